@@ -1,0 +1,875 @@
+RICH ring-finder tile specification
+===================================
+
+The tile is an LFE5U-85F (CABGA554, speed grade 7) that receives the hits of one event
+from eight front-end boards, votes every hit into circle-center accumulators for eight
+radii, extracts rings by peak search and hit stripping, and sends each event's rings on
+a four-lane trigger output link. A host reaches the registers, the channel map, the
+circle patterns and the hit spy buffer over Gigabit Ethernet. Tiles take events round
+robin, so one tile must sustain 40 kHz of Poisson arrivals with a mean of 32 hits and
+three rings per event.
+
+The algorithm is a Hough transform for circles of known radius, a relative of the
+receptive-field scheme of the artificial retina tracking processor (*A specialized
+processor for track reconstruction at the LHC crossing rate*, section 2, "The artificial
+retina algorithm"). Here a cell is a candidate center, a hit excites every cell at one
+radius from it, and rings are the local maxima of the excitation.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Clock
+     - Function
+   * - Link receiver (``link_receiver``)
+     - 8
+     - ``sclk_link_l`` or ``sclk_link_r``, FIFO read on ``clk_core``
+     - IDDRX2F 1:4 deserializer, DELAYF eye scan, comma word alignment, 8b/10b decode,
+       frame CRC, frame FIFO of 512 x 36 that releases whole good frames
+   * - Event builder (``event_builder``)
+     - 1
+     - ``clk_core``
+     - merges the eight frames of one event, event-number rules, time-out, link loss and
+       rejoin, channel map of 4096 entries, hit window, spy tap
+   * - Radius plane (``radius_plane``)
+     - 8
+     - ``clk_core``
+     - hit FIFO, 16 pattern lanes, two-stage rotation dispatch, skid buffers, 16
+       accumulator banks with read-modify-write loops and forwarding, clear sweep
+   * - Peak finder (``peak_array``)
+     - 1 (8 planes)
+     - ``clk_core``
+     - scan sequencer, 3 x 3 windows, cross-radius exchange, 3 x 3 x 3 suppression,
+       centroid refinement, eight strongest candidates per plane
+   * - Ring arbiter (``ring_arbiter``)
+     - 1
+     - ``clk_core``
+     - hit store, candidate list of 32, recount, ring selection, hit stripping, result
+       words
+   * - Trigger output link (``output_link``)
+     - 1
+     - ``clk_core`` into ``sclk_link_r``
+     - result FIFO, framing, CRC, 8b/10b, four ODDRX2F lanes
+   * - Ethernet register bridge (``eth_bridge``)
+     - 1
+     - ``clk_eth``, ``clk_rx``
+     - RGMII MAC, ARP, IPv4, UDP, host protocol with sessions and replay cache,
+       register file, spy readout
+   * - SDRAM controller (``sdram_controller``)
+     - 1
+     - ``clk_sdram``
+     - x16 SDR SDRAM, 32 MB spy ring, refresh, spy writer and host reader
+   * - Clocks, resets, monitors (``clock_reset``)
+     - 1
+     - all
+     - four PLLs, reference select, edge clocks and dividers, reset sequencing, clock
+       monitor
+
+Clocks
+------
+
+The clock table below is the source of the FREQUENCY constraints. The constraint file
+``constraints/clocks.lpf`` is generated from it by ``scripts/gen_clocks.py`` and the
+check fails if the two differ. The Net column names the net or port that carries the
+clock in the top level.
+
+.. list-table:: Clock table
+   :header-rows: 1
+   :name: clock-table
+
+   * - Clock
+     - Net
+     - Kind
+     - Frequency (MHz)
+     - Source
+     - Users
+   * - experiment clock
+     - clk_exp
+     - port
+     - 40
+     - LVDS input on the lower-left GPLL input pair
+     - reference select, clock monitor
+   * - reference
+     - clk_ref
+     - net
+     - 40
+     - glitch-free select of clk_exp and clk_sub
+     - PLL A and PLL C reference
+   * - left link edge clock
+     - eclk_link_l
+     - net
+     - 120
+     - PLL A CLKOP through ECLKSYNCB
+     - IDDRX2F of links 0 to 3
+   * - right link edge clock
+     - eclk_link_r
+     - net
+     - 120
+     - PLL C CLKOP through ECLKSYNCB
+     - IDDRX2F of links 4 to 7, ODDRX2F of the output lanes
+   * - left link clock
+     - sclk_link_l
+     - net
+     - 60
+     - CLKDIVF of eclk_link_l
+     - link receivers 0 to 3
+   * - right link clock
+     - sclk_link_r
+     - net
+     - 60
+     - CLKDIVF of eclk_link_r
+     - link receivers 4 to 7, output link lanes
+   * - core clock
+     - clk_core
+     - net
+     - 75
+     - PLL A CLKOS
+     - builder, planes, peak finder, arbiter, output framing
+   * - oscillator
+     - clk_osc
+     - port
+     - 25
+     - local oscillator on a GPLL input of the upper-left PLL
+     - PLL B and PLL D reference
+   * - substitute reference
+     - clk_sub
+     - net
+     - 40
+     - PLL D
+     - reference select
+   * - Ethernet clock
+     - clk_eth
+     - net
+     - 125
+     - PLL B CLKOP
+     - MAC transmit, bridge, registers, clock monitor
+   * - Ethernet transmit clock
+     - clk_eth90
+     - net
+     - 125
+     - PLL B CLKOS, 90 degrees
+     - RGMII TXC pin
+   * - RGMII receive clock
+     - clk_rx
+     - port
+     - 125
+     - RGMII RXC on a PCLK input
+     - MAC receive
+   * - SDRAM clock
+     - clk_sdram
+     - net
+     - 100
+     - PLL B CLKOS2
+     - SDRAM controller, read capture
+   * - SDRAM pin clock
+     - clk_sdram_ph
+     - net
+     - 100
+     - PLL B CLKOS3, phase from the SDRAM budget
+     - SDRAM CLK pin
+
+Link frame
+----------
+
+Each front-end board sends one frame per event on one LVDS pair at 240 Mb/s. The line
+code is 8b/10b (IEEE 802.3 clause 36 code groups), bit ``a`` of each code group first.
+A frame is a sequence of characters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Characters
+     - Content
+   * - start
+     - 1
+     - K27.7
+   * - hit words
+     - 4 each, most significant byte first
+     - one 32-bit hit word per hit, 0 to 255 hits
+   * - end marker
+     - 1
+     - K29.7
+   * - end-of-event word
+     - 4, most significant byte first
+     - event number and hit count
+   * - CRC
+     - 2, most significant byte first
+     - CRC-16 over the hit words and the end-of-event word
+   * - idle
+     - at least 2
+     - K28.5 commas between frames
+
+.. list-table:: Hit word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:29
+     - board (0 to 7)
+   * - 28:20
+     - channel (0 to 511)
+   * - 19:16
+     - reserved, sent as 0 and ignored
+   * - 15:0
+     - hit time in front-end time units, unsigned
+
+.. list-table:: End-of-event word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:16
+     - event number, modulo 2^16
+   * - 15:8
+     - reserved, sent as 0 and ignored
+   * - 7:0
+     - hit count of the frame
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection,
+no final XOR) over the bytes of the hit words and the end-of-event word in the order
+sent. Every board sends a frame for every event, empty or not. A 128-hit frame is 521
+characters or 21.7 us at 24 Mcharacters/s.
+
+Link receiver
+-------------
+
+The receiver deserializes the pair with an IDDRX2F (four bits per ``sclk_link`` cycle),
+finds the eye with a DELAYF, aligns code groups on the comma, decodes 8b/10b and parses
+frames. It writes each frame into its 512 x 36 FIFO and makes the frame visible to the
+read side only when the frame is complete and good, so the event builder never sees part
+of a frame. A frame is good when every character decodes without a code or disparity
+error, the K-codes appear only where the format allows, the hit count in the end-of-event
+word equals the number of hit words, and the CRC matches. The header word is written
+into a slot reserved at the start of the frame and is therefore read ahead of the hits.
+
+.. list-table:: FIFO word (36 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Header word
+     - Hit word
+   * - 35:34
+     - 2'b01
+     - 2'b00
+   * - 33
+     - a frame was dropped since the last frame released
+     - 0
+   * - 32
+     - 0
+     - 0
+   * - 31:0
+     - end-of-event word as received
+     - hit word as received
+
+A frame that fails, or that does not fit in the free space of the FIFO, is dropped whole
+and counted by cause (code error, CRC error, length error, overflow). The next released
+header carries the dropped bit.
+
+Alignment runs after reset and whenever the link is down. The receiver first looks for
+commas at its kept delay tap and bit alignment. If it finds 16 commas in a row there with
+no code error, it is up. Otherwise it scans all DELAYF taps, measuring code errors over
+a fixed dwell per tap, takes the center of the widest error-free run of taps and aligns
+on the comma again. The link goes down after 4 code errors within 256 characters or when
+no comma has been seen for 4096 characters. ``link_up`` is a level in the link clock
+domain that the core reads through a two-flop synchronizer.
+
+Event builder
+-------------
+
+The builder reads whole frames from the eight link FIFOs on ``clk_core``. It keeps the
+current event number ``E``, a set of active links, and a miss counter for each link. A
+frame with event number ``n`` is compared with ``E`` modulo 2^16, with ``d = (n - E)``
+taken as a signed 16-bit number.
+
+.. list-table:: Frame at the head of an active link's FIFO
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - ``d = 0``
+     - the frame is taken into event ``E``
+   * - ``d < 0``
+     - the frame is old and is discarded (counted)
+   * - ``d > 0``
+     - the link has missed ``E``; the frame stays at the head for a later event
+
+Event ``E`` closes when every active link has delivered its frame for ``E`` or holds a
+newer frame at its head, or when the time-out expires. The time-out (register
+``EVENT_TIMEOUT``, in core cycles) starts when the first frame with ``d >= 0`` of any link
+reaches the head of its FIFO. At the close every active link that delivered no frame for
+``E`` is marked missing in the event, and its miss counter is incremented. A link that
+delivers has its miss counter cleared. A link whose miss counter reaches ``LOSS_LIMIT``
+becomes inactive. A link whose receiver reports ``link_up`` low becomes inactive at once.
+
+An inactive link is reactivated by any good frame at the head of its FIFO. If the frame is
+for ``E`` it is taken, if it is old it is discarded, and if it is newer it stays at the
+head. A reactivated link is waited for from the next event on, so a link that always
+delivers last cannot starve. When no link is active, the builder adopts the smallest
+event number among the frames that arrive within one time-out of the first, sets ``E`` to
+it and marks the next event as a resync. After a close the next event is ``E + 1``,
+except when every active link holds a newer frame at its head, in which case ``E`` jumps
+to the smallest such event number. Events skipped in this way produce no output frame,
+and the output link reports them as lost.
+
+Each hit of a taken frame is mapped through the channel map at address
+``{board, channel}``. A hit is kept when its map entry is valid and its hit time lies in
+the window ``HIT_WINDOW_LOW <= time <= HIT_WINDOW_HIGH``. At most 128 hits are kept per
+event, in the order taken. Further hits are dropped and the event is marked truncated.
+Frames are taken in the order they become available, so which hits a truncated event
+keeps is not defined, and only its header is compared in verification.
+
+The builder sends the kept hits to the eight planes and the arbiter as one broadcast
+stream, and an event descriptor to the arbiter at the close. A hit beat moves only when
+all nine consumers are ready.
+
+.. list-table:: Hit beat (``hit_data``, 14 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13
+     - last beat of the event
+   * - 12
+     - empty event (no hit in this beat; set only with bit 13 when the event kept no hit)
+   * - 11:6
+     - y
+   * - 5:0
+     - x
+
+.. list-table:: Event descriptor (``event_data``, 64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - event number
+   * - 47:40
+     - missing-link mask (bit i for link i)
+   * - 39
+     - truncation
+   * - 38
+     - overflow (a link dropped a frame for lack of room since the previous event)
+   * - 37
+     - resync
+   * - 36:32
+     - reserved, 0
+   * - 31:24
+     - kept hit count (0 to 128)
+   * - 23:0
+     - close time, ``clk_core`` cycle counter
+
+The builder takes no frame while the run bit is off or the core is not ready. Frames that
+reach the head of a FIFO then are discarded and counted.
+
+The spy tap copies each taken frame, mapped or not, to the spy FIFO when the FIFO has room
+for all of it, and otherwise writes one gap marker and counts the frame. The tap never
+holds the builder.
+
+Grid, banks and patterns
+------------------------
+
+Hits map to a 64 x 64 grid of cells ``(x, y)``. The accumulator of a cell for one radius
+is held in bank ``4 (y mod 4) + (x mod 4)`` at address ``16 (y div 4) + (x div 4)``. Each
+plane has sixteen banks, one DP16KD each, organized as 256 words of 9 bits of which the
+lower 8 hold the count.
+
+The pattern of radius ``R`` is the set of offsets ``(dx, dy)`` with
+``(R - 1/2)^2 <= dx^2 + dy^2 < (R + 1/2)^2``, which for integers is
+``R^2 - R + 1 <= dx^2 + dy^2 <= R^2 + R``. A cell ``(cx, cy)`` receives a vote from a hit
+``(hx, hy)`` exactly when ``(hx - cx, hy - cy)`` is in the pattern, so the count of a
+cell is the number of kept hits that satisfy the pattern rule about it. Offsets that land
+outside the grid are dropped.
+
+A pattern is split into sixteen lane lists by ``lane = 4 (dy mod 4) + (dx mod 4)``, each
+list in ascending order of ``(dy, dx)``. For a hit at ``(hx, hy)`` every vote of lane
+``(a, b)`` lands in bank ``4 ((hy + b) mod 4) + ((hx + a) mod 4)``, so a hit sends at most
+one vote per bank per cycle. A hit takes ``VOTE_CYCLES`` cycles of its plane, the length
+of the longest lane list. A lane list holds up to 16 entries.
+
+.. list-table:: Pattern entry (13 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12
+     - valid
+   * - 11:6
+     - dy, two's complement
+   * - 5:0
+     - dx, two's complement
+
+The default radii are 8 to 15 cells in planes 0 to 7. Their longest lane lists are 4, 8,
+8, 6, 8, 8, 12 and 8 entries. A set of radii is legal when the radii are strictly
+increasing from plane 0 to plane 7, each lies between 2 and 31, and the longest lane list
+of each is at most 16. The host writes each plane's radius, vote cycles and pattern
+entries together, and the tile uses them without further check. The default patterns,
+the default channel map and the legal radius check are produced by
+``model/patterns.py``.
+
+Radius plane
+------------
+
+A plane votes the hits of one event, then gives its bank ports to the scan.
+
+The plane reads its hit FIFO (64 hits) one hit per ``VOTE_CYCLES`` cycles. In cycle
+``k`` of a hit, lane ``l`` issues entry ``k`` of its list when that entry is valid and
+its target cell is on the grid. The two-stage rotation by ``hx mod 4`` and ``hy mod 4``
+routes the sixteen lane outputs to the sixteen banks. Each bank has a skid buffer in
+front of its read-modify-write loop. When any bank is not ready the lane sequencer holds
+all sixteen lanes, and no vote is dropped or duplicated.
+
+The read-modify-write loop reads the count, adds one and writes it back. A vote that
+reads an address for which a write is still in flight takes the newest count of that
+address from the loop instead of the bank, so two votes for one cell are both counted,
+whatever their spacing. The outcome of any sequence of votes is the number of votes per
+cell and does not depend on their order or timing.
+
+A bank is not ready while its ports are owned by the scan or the clear sweep, and, with
+the test register ``STALL_TEST`` nonzero, in cycles chosen by a per-bank pseudo-random
+sequence with probability ``STALL_TEST / 256``.
+
+The vote of an event ends when the plane has read the event's last beat and every hit
+FIFO entry of that event, lane, skid buffer and loop stage is empty. The plane then
+asserts ``vote_done`` and reads no further hit until the scan of the event has ended. The
+scan starts only when all eight planes assert ``vote_done``.
+
+Scan and candidates
+-------------------
+
+The scan reads the sixteen banks of all eight planes in lockstep, one address (an aligned
+4 x 4 tile of cells) per cycle, in ascending address order, 256 cycles in all, and writes
+zero behind each read. After the scan every accumulator is zero. After a core reset the
+planes write zero to every address (the clear sweep, 256 cycles) before the core is
+ready.
+
+A cell ``(p, x, y)`` of plane ``p`` is a candidate when its count ``c`` is at least
+``PEAK_THRESHOLD`` and every other cell of its 3 x 3 x 3 neighborhood (planes ``p - 1``
+to ``p + 1``, cells ``x - 1`` to ``x + 1`` and ``y - 1`` to ``y + 1`` that exist) has a
+count below ``c``, or equal to ``c`` and a larger key ``(p, y, x)`` in lexicographic
+order. Each plane keeps its eight strongest candidates, ordered by count descending and
+then by ``(y, x)`` ascending.
+
+The refinement uses the counts ``w(i, j)`` of the 3 x 3 window of the candidate's own
+plane, ``i, j`` in ``{-1, 0, 1}``, with cells off the grid counted as zero, and the raw
+counts ``c_lo`` and ``c_hi`` of the same cell in planes ``p - 1`` and ``p + 1`` (zero
+beyond plane 0 or 7). With
+
+* ``S = sum w``, ``Sx = sum i w``, ``Sy = sum j w``
+* ``T = c_lo + c + c_hi``, ``N = c_hi (R[p+1] - R[p]) - c_lo (R[p] - R[p-1])``
+* ``round(a, b) = sign(a) floor((32 |a| + b) / (2 b))``, which rounds ``16 a / b`` to the
+  nearest integer, halves away from zero
+
+the refined values, in sixteenths of a cell, are
+
+* ``x16 = clamp(16 x + round(Sx, S), 0, 1023)``
+* ``y16 = clamp(16 y + round(Sy, S), 0, 1023)``
+* ``r16 = clamp(16 R[p] + round(N, T), 0, 1023)``
+
+where ``R[p]`` is the plane's radius register. The terms with ``R[p-1]`` or ``R[p+1]``
+are zero at the ends.
+
+.. list-table:: Candidate beat (``candidate_data``, 57 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 56
+     - last beat of the event
+   * - 55
+     - empty event (no candidate; set only with bit 56)
+   * - 54:52
+     - plane
+   * - 51:46
+     - x
+   * - 45:40
+     - y
+   * - 39:32
+     - count
+   * - 31:30
+     - reserved, 0
+   * - 29:20
+     - x16
+   * - 19:10
+     - y16
+   * - 9:0
+     - r16
+
+The candidates of one event leave in any order, ending with a beat that has bit 56 set.
+
+Ring arbiter
+------------
+
+The arbiter pairs each event descriptor with the event's hits from its hit store (512
+hits) and the event's candidates, in event order. It keeps the 32 strongest candidates,
+ordered by count descending and then by ``(p, y, x)`` ascending, and gives each kept hit a
+live bit. It then repeats three steps.
+
+1. Recount. The strength of every candidate not yet taken is the number of live hits
+   ``(hx, hy)`` with ``R^2 - R + 1 <= (hx - x)^2 + (hy - y)^2 <= R^2 + R`` for the
+   candidate's integer cell ``(x, y)`` and its plane radius ``R``.
+2. Select. The strongest candidate is taken, ties going to the smallest ``(p, y, x)``.
+   The loop stops when its strength is below ``RING_THRESHOLD`` or when eight rings have
+   been taken.
+3. Strip. The ring ``(x16, y16, r16, strength, p)`` is emitted, and every live hit with
+   ``max(r16 - W, 0)^2 <= (16 hx - x16)^2 + (16 hy - y16)^2 <= (r16 + W)^2`` loses its
+   live bit, with ``W`` the register ``STRIP_WIDTH`` in sixteenths of a cell. The
+   candidate is retired.
+
+The ranking rule, the strip width and the thresholds were chosen from the model's
+statistics and are given with their defaults in the ring extraction settings below. The
+arbiter then sends the result to the output link: a header beat and one beat per ring.
+The header beat carries the output frame header with the lost-event field zero, and the
+late flag set when the age ``now - close time`` exceeds ``LATE_LIMIT`` core cycles.
+
+Output frame
+------------
+
+Each event leaves as one frame on four lanes at 240 Mb/s, 8b/10b coded like the input
+links. The lanes send their characters in the same character slots. A frame starts with
+K27.7 on every lane, carries 64-bit words, and ends with K29.7 on every lane, followed by
+at least two K28.5 idles. Lane ``k`` carries bits ``16k + 15 .. 16k`` of each word, high
+byte first, so one word takes two character slots.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - event number
+   * - 47:44
+     - ring count (0 to 8)
+   * - 43
+     - late
+   * - 42
+     - truncation
+   * - 41
+     - overflow
+   * - 40
+     - resync
+   * - 39:32
+     - missing-link mask
+   * - 31:16
+     - lost events since the previous frame, saturating at 65535
+   * - 15:0
+     - reserved, 0
+
+.. list-table:: Ring word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:54
+     - center x in sixteenths of a cell
+   * - 53:44
+     - center y in sixteenths of a cell
+   * - 43:34
+     - radius in sixteenths of a cell
+   * - 33:26
+     - count (strength at selection)
+   * - 25:23
+     - plane
+   * - 22:16
+     - reserved, 0
+   * - 15:0
+     - quality, 0
+
+The last word of a frame is the trailer: bits 15:0 hold a CRC-16/CCITT-FALSE over the
+bytes of the header and ring words, most significant byte of each word first, and bits
+63:16 are zero. The output link counts the lost events itself as
+``(n - n_previous - 1) mod 2^16`` from the event numbers of consecutive frames, and
+reports zero on its first frame after its own reset.
+
+Registers
+---------
+
+Registers are 32 bits wide at 32-bit word addresses. Configuration registers live on
+``clk_eth`` and the core holds its own copy. The copy is loaded by a four-phase handshake
+whenever the run bit is off, and once more after every core reset before the core is
+ready, so a core reset in a run restores the host's settings. Writes to configuration
+registers, the channel map and the patterns are refused while the run bit is on.
+Accesses to the channel map, the patterns and core counters are core accesses: they are
+carried out by a four-phase handshake with the core and answered with the status
+``core not ready`` while the core is in reset or in its clear sweep.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ID
+     - R
+     - 0x52494348
+     - tile identifier
+   * - 0x0001
+     - VERSION
+     - R
+     - 0x00010000
+     - format version
+   * - 0x0002
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 run, bits 1 to 5 reset pulse of the core, left link, right link, SDRAM
+       and Ethernet domains (self-clearing)
+   * - 0x0003
+     - STATUS
+     - R
+     -
+     - bit 0 core ready, bit 1 experiment clock good, bit 2 substitute reference in
+       use, bits 3 to 6 PLL A to D lock, bits 15:8 link up, bits 23:16 link active
+   * - 0x0010
+     - PEAK_THRESHOLD
+     - RW
+     - see settings
+     - bits 7:0
+   * - 0x0011
+     - RING_THRESHOLD
+     - RW
+     - see settings
+     - bits 7:0
+   * - 0x0012
+     - STRIP_WIDTH
+     - RW
+     - see settings
+     - bits 5:0, sixteenths of a cell
+   * - 0x0013
+     - EVENT_TIMEOUT
+     - RW
+     - 1875
+     - bits 15:0, core cycles (25 us)
+   * - 0x0014
+     - LOSS_LIMIT
+     - RW
+     - 4
+     - bits 3:0, consecutive misses
+   * - 0x0015
+     - LATE_LIMIT
+     - RW
+     - 7350
+     - bits 15:0, core cycles (98 us)
+   * - 0x0016
+     - HIT_WINDOW
+     - RW
+     - 0xFFFF0000
+     - bits 15:0 low, bits 31:16 high
+   * - 0x0017
+     - STALL_TEST
+     - RW
+     - 0
+     - bits 7:0, bank stall probability in 1/256
+   * - 0x0018
+     - SPY_CONTROL
+     - RW
+     - 0
+     - bit 0 spy enable
+   * - 0x0020 + p
+     - RADIUS[p]
+     - RW
+     - 8 + p
+     - bits 4:0, radius of plane p in cells
+   * - 0x0028 + p
+     - VOTE_CYCLES[p]
+     - RW
+     - from the default patterns
+     - bits 4:0, longest lane list of plane p
+   * - 0x0100 + 4 i + k
+     - LINK_COUNT[i][k]
+     - R (core)
+     - 0
+     - link i counters: k = 0 frames taken, 1 frames dropped, 2 old frames discarded,
+       3 events missed
+   * - 0x0120
+     - EVENTS_OUT
+     - R (core)
+     - 0
+     - output frames sent
+   * - 0x0121
+     - LATE_COUNT
+     - R (core)
+     - 0
+     - late frames
+   * - 0x0122
+     - SPY_GAPS
+     - R (core)
+     - 0
+     - frames not copied to the spy buffer
+   * - 0x0200
+     - SPY_WRITE
+     - R
+     - 0
+     - spy write pointer, 16-bit word address in the SDRAM
+   * - 0x0201
+     - SPY_READ
+     - RW
+     - 0
+     - spy read pointer; a write outside the unread range is refused
+   * - 0x1000 + a
+     - MAP[a]
+     - RW (core)
+     - default map
+     - channel map entry for ``a = {board, channel}``: bit 12 valid, bits 11:6 y,
+       bits 5:0 x
+   * - 0x2000 + 256 p + 16 l + e
+     - PATTERN[p][l][e]
+     - RW (core)
+     - default patterns
+     - pattern entry e of lane l of plane p
+   * - 0x01000000 + w
+     - SPY[w]
+     - R
+     -
+     - 32-bit spy word w, read from the SDRAM
+
+Host protocol
+-------------
+
+The host protocol runs on UDP port 50200 of the tile's address. All fields are
+big-endian. A request is a 16-byte header followed by operations of 12 bytes each.
+
+.. list-table:: Request and reply header
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - magic 0x5254
+   * - 2
+     - version, 1
+   * - 3
+     - command: 1 open, 2 transact, 3 close; the reply sets bit 7
+   * - 4 to 7
+     - session number
+   * - 8 to 11
+     - sequence number
+   * - 12 to 13
+     - operation count
+   * - 14
+     - reply status: 0 done, 1 no session, 2 wrong sequence, 3 malformed
+   * - 15
+     - reserved, 0
+
+.. list-table:: Operation
+   :header-rows: 1
+
+   * - Bytes
+     - Request
+     - Reply
+   * - 0
+     - type: 1 read, 2 write, 3 block read
+     - type
+   * - 1
+     - 0
+     - status: 0 done, 1 core not ready, 2 refused during run, 3 no such register,
+       4 out of range
+   * - 2 to 3
+     - word count (1 for read and write, 1 to 256 for block read)
+     - word count
+   * - 4 to 7
+     - address
+     - address
+   * - 8 to 11
+     - write data, or 0
+     - read data, or the write data; a block read is followed by its words
+
+Operations are carried out in order. A request or reply that would exceed 1472 bytes is
+malformed and is not executed.
+
+The bridge keeps four client entries. An entry holds the client's IPv4 address and UDP
+port, a session number, the last sequence number ``S``, the CRC-32 of the last request's
+operations and the cached reply. An open request creates a session: the bridge assigns
+the next number of a 32-bit session counter that starts from a value taken at reset and
+never repeats within 2^32 opens, stores it in the client's entry (replacing any earlier
+session of the same address and port, or else a free entry, or else the least recently
+used one) and answers with it and ``S = 0``. A transact request is checked against the
+entry of its address and port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - no entry, or a different session number
+     - refused with status 1, not executed
+   * - sequence ``S + 1``
+     - executed, reply cached, ``S`` advances
+   * - sequence ``S`` and the same CRC-32
+     - the cached reply is sent again, not executed
+   * - any other sequence, or ``S`` with another CRC-32
+     - refused with status 2, the reply carries ``S + 1`` in its sequence field
+
+A client whose entry was replaced therefore gets status 1 and must open a new session.
+It cannot have a request executed twice, and it does not learn whether its last request
+was executed, so it reads back the state it needs. A close request frees the entry.
+
+Spy buffer
+----------
+
+The spy tap writes 32-bit words into a 64-word FIFO on ``clk_core`` that crosses to
+``clk_sdram``. The SDRAM controller writes them into a ring of 16M 16-bit words (32 MB)
+and the host reads it through the ``SPY`` window. A frame record is a header word
+``{4'hA, 1'b0, link[2:0], event number[15:0], hit count[7:0]}`` followed by the frame's
+hit words. A gap marker is ``{4'hB, 12'b0, frames skipped[15:0]}``. The writer stops
+before the write pointer would reach the read pointer, and the tap then writes gap
+markers. The host frees space by writing ``SPY_READ``, which is refused unless the new
+value lies between the old read pointer and the write pointer.
+
+Resets
+------
+
+Each clock domain has its own synchronous reset, asserted asynchronously and released
+synchronously. A reset of one domain alone has the effects below, and no port accepts a
+transfer while the logic behind it is in reset. A crossing is held empty and refuses
+writes while either of its sides is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset
+     - Effect
+   * - core
+     - events in the builder, planes, peak finder and arbiter are discarded; the planes
+       sweep their banks; the configuration copy is reloaded; then core ready is set and
+       the next event is adopted as a resync. Maps and patterns are kept.
+   * - left or right link
+     - the receivers of that side realign; the FIFOs are emptied; the builder sees the
+       links down and marks them missing. The output lanes are on the right link domain:
+       a frame being sent is cut and the next frame is whole.
+   * - Ethernet
+     - the MAC, the protocol engine and the client sessions are reset; the configuration
+       registers and the run bit keep their values, because only the power-up reset
+       clears them, so the settings of a run in progress do not change
+   * - SDRAM
+     - the spy ring is emptied (both pointers zero); the tap writes gap markers meanwhile
+   * - receive (``clk_rx``)
+     - the frame being received is dropped
+
+Clock loss and recovery
+-----------------------
+
+The clock monitor on ``clk_eth`` counts ``clk_exp`` edges in windows of 4096 ``clk_eth``
+cycles (32.8 us). The expected count is 1310.72, and the clock is good when the count
+lies in 1298 to 1323 (40 MHz plus or minus 1 %). When it is not good, the monitor
+switches the reference select to ``clk_sub`` at once, without waiting for an edge of
+``clk_exp``, and holds the link and core domains in reset. It releases them after the
+PLLs report lock and ``clk_core`` has measured within 1 % of 75 MHz for a full window.
+It switches back to ``clk_exp`` after ``clk_exp`` has been good for a full window, again
+holding the link and core domains in reset until the PLLs are steady. The recovery time
+is derived in the budgets below.
+
+.. include:: spec/settings.rst
+
+.. include:: spec/generator.rst
+
+.. include:: spec/budgets.rst
+
+.. include:: spec/model-checking.rst
