@@ -582,8 +582,10 @@ byte first, so one word takes two character slots.
 The last word of a frame is the trailer: bits 15:0 hold a CRC-16/CCITT-FALSE over the
 bytes of the header and ring words, most significant byte of each word first, and bits
 63:16 are zero. The output link counts the lost events itself as
-``(n - n_previous - 1) mod 2^16`` from the event numbers of consecutive frames, and
-reports zero on its first frame after its own reset.
+``(n - n_previous - 1) mod 2^16`` from the event numbers of consecutive frames. It keeps
+the number of the last event sent through every reset, clearing it only at
+configuration, so the first frame after a reset or a clock loss reports the events lost
+meanwhile, and the first frame after configuration reports zero.
 
 Registers
 ---------

@@ -1,0 +1,111 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+TOP := rich_tile
+PACKAGES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+LPF := constraints/pins.lpf constraints/clocks.lpf
+
+# device arguments, checked against flow/manifest.txt
+DEVICE := --85k --package CABGA554 --speed 7
+SEED := 1
+SEEDS := 1 2 3 4
+PLACER := static
+
+STAMP = $(PYTHON) scripts/stamp.py
+TOOLS_SYNTH := --tool "yosys -V"
+TOOLS_PNR := --tool "nextpnr-ecp5 --version 2>&1"
+
+.PHONY: test lint check pytest sim synth pack faults model full pnr bit clean FORCE
+
+test:
+	$(PYTHON) scripts/run_tests.py
+
+# pins, clocks and device arguments
+check:
+	$(PYTHON) scripts/gen_clocks.py --check
+	$(PYTHON) scripts/check_pins.py constraints/pins.lpf rtl/$(TOP).sv
+	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
+
+# lint
+$(BUILD)/synth/ecp5_blackbox.sv: scripts/gen_blackbox.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/gen_blackbox.py $@
+
+lint: $(BUILD)/synth/ecp5_blackbox.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) \
+	  -Isim/models $(RTL) $(wildcard sim/models/*.sv)
+	yosys -q -l $(BUILD)/synth/lint.log -p 'read_slang --top $(TOP) $(BUILD)/synth/ecp5_blackbox.sv $(RTL)'
+
+# model
+pytest:
+	$(PYTHON) -m pytest -q tests
+
+# simulation
+sim:
+	$(MAKE) -f sim/sim.mk BUILD=$(BUILD) all
+
+# synthesis of the whole design
+$(BUILD)/stamps/synth.sha: FORCE
+	@$(STAMP) $@ $(TOOLS_SYNTH) $(RTL) scripts/gen_blackbox.py flow/synth.tcl
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/stamps/synth.sha $(BUILD)/synth/ecp5_blackbox.sv
+	@mkdir -p $(@D)
+	yosys -l $(BUILD)/synth/synth.log -c flow/synth.tcl > /dev/null
+	$(PYTHON) scripts/check_log.py synth $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/$(TOP).json
+
+# nextpnr pack step, run in CI
+$(BUILD)/pack/pack.log: $(BUILD)/synth/$(TOP).json $(LPF)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
+	nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --pack-only -l $@.tmp > /dev/null 2>&1 || { tail -20 $@.tmp; exit 1; }
+	$(PYTHON) scripts/check_log.py pack $@.tmp
+	mv $@.tmp $@
+
+pack: $(BUILD)/pack/pack.log
+
+# planted faults
+faults:
+	$(PYTHON) scripts/faults.py run --build $(BUILD)/faults
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C formal BUILD=$(abspath $(BUILD))/formal
+
+# full-size runs, outside CI
+$(BUILD)/stamps/pnr.sha: FORCE
+	@$(STAMP) $@ $(TOOLS_PNR) $(BUILD)/synth/$(TOP).json $(LPF) Makefile
+
+$(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.sha
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
+	/usr/bin/time -f "%e s %M kB" -o $(@D)/time.txt \
+	  nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --seed $* \
+	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.tmp.json --write $(@D)/routed.json \
+	  --sdf $(@D)/$(TOP).sdf -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/exit_code
+	test -s $(@D)/report.tmp.json || { echo "seed $*: no timing report, see $(@D)/pnr.log"; tail -5 $(@D)/pnr.log; exit 1; }
+	mv $(@D)/report.tmp.json $@
+
+pnr: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
+	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS) --committed $(SEED)
+
+$(BUILD)/bit/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/report.json
+	@mkdir -p $(@D)
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $@
+
+bit: $(BUILD)/bit/$(TOP).bit
+
+full: test model pnr bit
+	$(MAKE) -f sim/sim.mk BUILD=$(BUILD) full
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

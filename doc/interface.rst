@@ -1,0 +1,141 @@
+RICH ring-finder tile interface
+==============================
+
+This document gives what is seen at the tile's pins, on its links and at its registers,
+with enough detail to verify the tile from outside. Field layouts are those of the
+specification (sections "Link frame", "Output frame", "Registers" and "Host protocol"),
+and pin locations are in the pin and bank plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Standard
+     - Function
+   * - ``clk_exp``
+     - in
+     - LVDS, 100 ohm on-chip termination
+     - 40 MHz experiment clock
+   * - ``link_rx[7:0]``
+     - in
+     - LVDS, 100 ohm on-chip termination
+     - front-end links, 240 Mb/s 8b/10b, board i on link i
+   * - ``trig_tx[3:0]``
+     - out
+     - LVDS
+     - trigger output lanes, 240 Mb/s 8b/10b
+   * - ``clk_osc``
+     - in
+     - LVCMOS33
+     - 25 MHz local oscillator
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - in
+     - LVCMOS33
+     - RGMII receive, 125 MHz, data on both edges
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - out
+     - LVCMOS33
+     - RGMII transmit, TXC shifted 90 degrees from the data
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``, ``sdram_ba[1:0]``, ``sdram_a[12:0]``, ``sdram_dqm[1:0]``
+     - out
+     - LVCMOS33
+     - x16 SDR SDRAM command and address, 100 MHz
+   * - ``sdram_dq[15:0]``
+     - inout
+     - LVCMOS33
+     - SDRAM data
+   * - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
+     - out, inout, out
+     - LVCMOS33
+     - PHY management and reset
+   * - ``led[1:0]``
+     - out
+     - LVCMOS33
+     - bit 0 core ready and run, bit 1 any link down or clock loss
+
+Trigger data
+------------
+
+An event enters as eight link frames and leaves as one output frame. Output frames leave
+in event-number order. An event that the builder skipped leaves no frame, and the next
+frame counts it in its lost-event field. The late flag is set when a frame's header was
+formed more than ``LATE_LIMIT`` core cycles after its event closed in the builder. The
+ring words of a frame follow the order in which the rings were taken, strongest first at
+each step.
+
+A frame that arrives on a link while the run bit is off is discarded and counted. A link
+frame that fails its checks is dropped whole and never contributes a hit. The event it
+belonged to is marked with that link missing.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two votes for one cell in one plane, at any spacing
+     - both are counted
+   * - a frame for event ``E`` and a frame for ``E + 1`` on one link, back to back
+     - each is taken into its own event, the second waits at the head of the FIFO
+   * - a frame of an event that has already closed
+     - discarded and counted in ``LINK_COUNT[i][2]``
+   * - a host write to a configuration register, the map or a pattern while the run
+       bit is on
+     - refused with operation status 2, nothing is written
+   * - a host write to the run bit while the run is on
+     - carried out; writes of other bits of ``CONTROL`` are carried out too
+   * - a core access (map, pattern, core counter) while the core is in reset or in its
+       clear sweep
+     - answered with operation status 1, nothing is done
+   * - a core access that meets a core reset during its handshake
+     - answered with operation status 1; a write is then either done or not done, and
+       the host must read it back
+   * - a spy read of a word inside the unread range while the writer is adding words
+     - returns the stored word; the writer never writes inside the unread range
+   * - a spy read of a word outside the unread range
+     - answered with operation status 4 and read data 0
+   * - a write of ``SPY_READ`` outside the range from the current read pointer to the
+       write pointer
+     - refused with operation status 4
+   * - a duplicate of the last request of a session (same sequence number and
+       operations)
+     - the cached reply is sent again, nothing is executed
+   * - a delayed copy of an older request of a session
+     - refused with reply status 2 and the expected sequence number
+   * - requests of two clients interleaved
+     - each client's sequence is checked against its own entry, the order between
+       clients is free
+   * - a restarted client that opens a new session on the same address and port
+     - gets a new session number, the old session's cached reply is never sent to it
+   * - a fifth client opening a session while four entries are in use
+     - takes the least recently used entry; the displaced client's next request is
+       refused with reply status 1
+   * - any request during an Ethernet reset
+     - not answered; after the reset every earlier session is refused with status 1
+
+Settings seen by an event
+-------------------------
+
+An event sees the configuration copy that the core held when the run bit was last set.
+Because writes of configuration registers, maps and patterns are refused during a run,
+the values the host reads back are the values in use. After a core reset in a run, the
+copy is reloaded from the configuration registers before the core is ready again, and
+the first output frame after the reset carries the resync flag.
+
+Links and clocks
+----------------
+
+A link is up after its receiver has found 16 commas in a row without a code error at its
+delay tap and alignment. A link that is down is marked missing in every event until it
+is up again and delivers a good frame. The clock monitor declares the experiment clock
+lost when a 32.8 us window counts it outside 40 MHz plus or minus 1 %. While it is lost,
+Ethernet and the registers keep working and the link and core domains are held in reset.
+The tile realigns without help, and the first output frame after recovery carries the
+resync flag and the number of events lost.

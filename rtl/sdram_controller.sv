@@ -1,0 +1,244 @@
+module sdram_controller #(
+  parameter int INIT_CYCLES = 20000,
+  parameter int REFRESH_INTERVAL = 750,
+  parameter int CAS_LATENCY = 3,
+  parameter int CAPTURE_DELAY = 1
+) (
+  input  logic clock,
+  input  logic reset,
+
+  // spy words, first-word fall-through
+  input  logic spy_valid,
+  output logic spy_read,
+  input  logic [31:0] spy_word,
+
+  // ring pointers in 32-bit words
+  output logic [22:0] write_pointer,
+  input  logic [22:0] read_pointer,
+
+  // host reads
+  input  logic read_request,
+  input  logic [22:0] read_address,
+  output logic read_done,
+  output logic [31:0] read_data,
+
+  output logic ready,
+
+  // pins
+  output logic sdram_cke,
+  output logic sdram_cs_n,
+  output logic sdram_ras_n,
+  output logic sdram_cas_n,
+  output logic sdram_we_n,
+  output logic [1:0] sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [1:0] sdram_dqm,
+  output logic [15:0] dq_out,
+  output logic dq_enable,
+  input  logic [15:0] dq_in
+);
+
+  // commands {ras_n, cas_n, we_n}
+  localparam logic [2:0] COMMAND_NOP = 3'b111;
+  localparam logic [2:0] COMMAND_ACTIVE = 3'b011;
+  localparam logic [2:0] COMMAND_READ = 3'b101;
+  localparam logic [2:0] COMMAND_WRITE = 3'b100;
+  localparam logic [2:0] COMMAND_PRECHARGE = 3'b010;
+  localparam logic [2:0] COMMAND_REFRESH = 3'b001;
+  localparam logic [2:0] COMMAND_MODE = 3'b000;
+
+  // burst of two, sequential, CAS latency 3
+  localparam logic [12:0] MODE_WORD = 13'h0031;
+
+  // timing in 10 ns cycles
+  localparam int T_RCD = 2;
+  localparam int T_RP = 2;
+  localparam int T_RFC = 7;
+  localparam int T_MRD = 2;
+  localparam int T_ROW_CYCLE = 8;
+
+  typedef enum logic [3:0] {
+    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH_1, INIT_REFRESH_2, INIT_MODE,
+    IDLE, ACTIVATE, WRITE_FIRST, WRITE_SECOND, READ_COMMAND, READ_WAIT, RECOVER
+  } state_t;
+
+  state_t state;
+
+  // the power-up wait is needed once; a later reset repeats only the short sequence, so
+  // refresh does not stop for 200 us
+  logic powered_up = 1'b0;
+  logic [14:0] wait_count;
+  logic [9:0] refresh_count;
+  logic refresh_due;
+  // deselected and idle from configuration on, before the first clock of the reset
+  logic [2:0] command = COMMAND_NOP;
+  logic select_n = 1'b1;
+  logic writing;
+  logic [22:0] address;
+  logic [31:0] write_word;
+  logic [3:0] capture_count;
+  logic [15:0] dq_capture;
+
+  // ring space: one word is kept free so that full and empty differ
+  logic [22:0] ring_free;
+  assign ring_free = read_pointer - write_pointer - 23'd1;
+
+  // address map: column 9 bits, bank 2 bits, row 13 bits of the 16-bit word address
+  logic [23:0] half_address;
+  assign half_address = {address, 1'b0};
+
+  assign sdram_cke = 1'b1;
+  assign sdram_cs_n = select_n;
+  assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
+
+  // refresh timer
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      refresh_count <= '0;
+      refresh_due <= 1'b0;
+    end else begin
+      if (refresh_count == 10'(REFRESH_INTERVAL - 1)) begin
+        refresh_count <= '0;
+        refresh_due <= 1'b1;
+      end else begin
+        refresh_count <= refresh_count + 10'd1;
+      end
+      if (state == IDLE && refresh_due && wait_count == 0) refresh_due <= 1'b0;
+    end
+  end
+
+  // command sequencer
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      state <= INIT_WAIT;
+      wait_count <= powered_up ? 15'd0 : 15'(INIT_CYCLES);
+      command <= COMMAND_NOP;
+      select_n <= 1'b1;
+      sdram_ba <= '0;
+      sdram_a <= '0;
+      sdram_dqm <= 2'b11;
+      dq_out <= '0;
+      dq_enable <= 1'b0;
+      writing <= 1'b0;
+      address <= '0;
+      write_word <= '0;
+      write_pointer <= '0;
+      spy_read <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      command <= COMMAND_NOP;
+      dq_enable <= 1'b0;
+      spy_read <= 1'b0;
+      if (wait_count != 0) wait_count <= wait_count - 15'd1;
+
+      case (state)
+        INIT_WAIT: if (wait_count == 0) begin
+          select_n <= 1'b0;
+          command <= COMMAND_PRECHARGE;
+          sdram_a <= 13'h0400;
+          wait_count <= 15'(T_RP);
+          state <= INIT_PRECHARGE;
+        end
+        INIT_PRECHARGE: if (wait_count == 0) begin
+          command <= COMMAND_REFRESH;
+          wait_count <= 15'(T_RFC);
+          state <= INIT_REFRESH_1;
+        end
+        INIT_REFRESH_1: if (wait_count == 0) begin
+          command <= COMMAND_REFRESH;
+          wait_count <= 15'(T_RFC);
+          state <= INIT_REFRESH_2;
+        end
+        INIT_REFRESH_2: if (wait_count == 0) begin
+          command <= COMMAND_MODE;
+          sdram_ba <= 2'b00;
+          sdram_a <= MODE_WORD;
+          wait_count <= 15'(T_MRD);
+          state <= INIT_MODE;
+        end
+        INIT_MODE: if (wait_count == 0) begin
+          ready <= 1'b1;
+          powered_up <= 1'b1;
+          state <= IDLE;
+        end
+
+        IDLE: if (wait_count == 0) begin
+          if (refresh_due) begin
+            command <= COMMAND_REFRESH;
+            wait_count <= 15'(T_RFC);
+          end else if (read_request && !read_done) begin
+            writing <= 1'b0;
+            address <= read_address;
+            state <= ACTIVATE;
+          end else if (spy_valid && ring_free != 0) begin
+            writing <= 1'b1;
+            address <= write_pointer;
+            write_word <= spy_word;
+            spy_read <= 1'b1;
+            state <= ACTIVATE;
+          end
+        end
+
+        ACTIVATE: begin
+          command <= COMMAND_ACTIVE;
+          sdram_ba <= half_address[10:9];
+          sdram_a <= half_address[23:11];
+          wait_count <= 15'(T_ROW_CYCLE - 1);
+          state <= writing ? WRITE_FIRST : READ_COMMAND;
+        end
+
+        WRITE_FIRST: if (wait_count == 15'(T_ROW_CYCLE - T_RCD)) begin
+          command <= COMMAND_WRITE;
+          sdram_a <= {2'b00, 1'b1, 1'b0, half_address[8:0]};
+          sdram_dqm <= 2'b00;
+          dq_out <= write_word[31:16];
+          dq_enable <= 1'b1;
+          state <= WRITE_SECOND;
+        end
+        WRITE_SECOND: begin
+          dq_out <= write_word[15:0];
+          dq_enable <= 1'b1;
+          write_pointer <= write_pointer + 23'd1;
+          state <= RECOVER;
+        end
+
+        READ_COMMAND: if (wait_count == 15'(T_ROW_CYCLE - T_RCD)) begin
+          command <= COMMAND_READ;
+          sdram_a <= {2'b00, 1'b1, 1'b0, half_address[8:0]};
+          sdram_dqm <= 2'b00;
+          state <= READ_WAIT;
+        end
+        READ_WAIT: if (capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY + 1)) begin
+          state <= RECOVER;
+        end
+
+        RECOVER: if (wait_count == 0) state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // read capture on clock: the first beat is taken CAS_LATENCY + CAPTURE_DELAY cycles after READ
+  always_ff @(posedge clock) begin
+    dq_capture <= dq_in;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      capture_count <= '0;
+      read_done <= 1'b0;
+      read_data <= '0;
+    end else begin
+      if (!read_request) read_done <= 1'b0;
+      if (state == READ_WAIT) capture_count <= capture_count + 4'd1;
+      else capture_count <= '0;
+      if (state == READ_WAIT && capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY)) read_data[31:16] <= dq_capture;
+      if (state == READ_WAIT && capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY + 1)) begin
+        read_data[15:0] <= dq_capture;
+        read_done <= 1'b1;
+      end
+    end
+  end
+
+endmodule

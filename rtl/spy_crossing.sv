@@ -1,0 +1,147 @@
+module spy_crossing (
+  input  logic clock_eth,
+  input  logic reset_eth,
+  input  logic clock_sdram,
+  input  logic reset_sdram,
+
+  // register file side, 16-bit word addresses
+  output logic [23:0] spy_write_pointer,
+  input  logic [23:0] spy_read_pointer,
+  input  logic spy_read_request,
+  input  logic [23:0] spy_read_address,
+  output logic [31:0] spy_read_data,
+  output logic spy_read_valid,
+
+  // controller side, 32-bit word addresses
+  input  logic [22:0] write_pointer,
+  output logic [22:0] read_pointer,
+  output logic read_request,
+  output logic [22:0] read_address,
+  input  logic read_done,
+  input  logic [31:0] read_data
+);
+
+  logic held_eth;
+  logic held_sdram;
+
+  reset_crossing resets (
+    .clock_a(clock_eth), .reset_a(reset_eth), .clock_b(clock_sdram), .reset_b(reset_sdram),
+    .held_a(held_eth), .held_b(held_sdram)
+  );
+
+  // write pointer: Gray code, it only counts up by one
+  logic [22:0] write_gray;
+  logic [22:0] write_gray_meta;
+  logic [22:0] write_gray_seen;
+
+  always_ff @(posedge clock_sdram) begin
+    if (held_sdram) write_gray <= '0;
+    else write_gray <= write_pointer ^ (write_pointer >> 1);
+  end
+
+  always_ff @(posedge clock_eth) begin
+    if (held_eth) begin
+      write_gray_meta <= '0;
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_meta <= write_gray;
+      write_gray_seen <= write_gray_meta;
+    end
+  end
+
+  always_comb begin
+    logic [22:0] binary;
+    binary[22] = write_gray_seen[22];
+    for (int i = 21; i >= 0; i--) binary[i] = binary[i + 1] ^ write_gray_seen[i];
+    spy_write_pointer = {binary, 1'b0};
+  end
+
+  // read pointer: four-phase transfer of the host's value, which may jump
+  logic pointer_request;
+  logic pointer_acknowledge;
+  logic [1:0] pointer_request_sync;
+  logic [1:0] pointer_acknowledge_sync;
+  logic [22:0] pointer_held;
+
+  always_ff @(posedge clock_eth) begin
+    if (held_eth) begin
+      pointer_request <= 1'b0;
+      pointer_held <= '0;
+      pointer_acknowledge_sync <= '0;
+    end else begin
+      pointer_acknowledge_sync <= {pointer_acknowledge_sync[0], pointer_acknowledge};
+      if (!pointer_request && !pointer_acknowledge_sync[1]) begin
+        pointer_held <= spy_read_pointer[23:1];
+        pointer_request <= 1'b1;
+      end else if (pointer_request && pointer_acknowledge_sync[1]) begin
+        pointer_request <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock_sdram) begin
+    if (held_sdram) begin
+      pointer_acknowledge <= 1'b0;
+      pointer_request_sync <= '0;
+      read_pointer <= '0;
+    end else begin
+      pointer_request_sync <= {pointer_request_sync[0], pointer_request};
+      if (pointer_request_sync[1] && !pointer_acknowledge) begin
+        read_pointer <= pointer_held;
+        pointer_acknowledge <= 1'b1;
+      end else if (!pointer_request_sync[1]) begin
+        pointer_acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // host reads: four-phase, the address and data are held by their owners meanwhile
+  typedef enum logic [1:0] {READ_IDLE, READ_WAIT_DONE, READ_WAIT_RELEASE, READ_WAIT_CLEAR} read_state_t;
+  read_state_t read_state;
+  logic read_request_eth;
+  logic [1:0] read_done_sync;
+  logic [1:0] read_request_sync;
+  logic [22:0] read_address_held;
+
+  always_ff @(posedge clock_eth) begin
+    if (held_eth) begin
+      read_state <= READ_IDLE;
+      read_request_eth <= 1'b0;
+      read_address_held <= '0;
+      read_done_sync <= '0;
+      spy_read_valid <= 1'b0;
+      spy_read_data <= '0;
+    end else begin
+      read_done_sync <= {read_done_sync[0], read_done};
+      spy_read_valid <= 1'b0;
+      case (read_state)
+        READ_IDLE: if (spy_read_request) begin
+          read_address_held <= spy_read_address[23:1];
+          read_request_eth <= 1'b1;
+          read_state <= READ_WAIT_DONE;
+        end
+        READ_WAIT_DONE: if (read_done_sync[1]) begin
+          spy_read_data <= read_data;
+          spy_read_valid <= spy_read_request;
+          read_request_eth <= 1'b0;
+          read_state <= READ_WAIT_RELEASE;
+        end else if (!spy_read_request) begin
+          read_request_eth <= 1'b0;
+          read_state <= READ_WAIT_CLEAR;
+        end
+        READ_WAIT_RELEASE: if (!spy_read_request) read_state <= READ_WAIT_CLEAR;
+        READ_WAIT_CLEAR: if (!read_done_sync[1]) read_state <= READ_IDLE;
+        default: read_state <= READ_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock_sdram) begin
+    if (held_sdram) read_request_sync <= '0;
+    else read_request_sync <= {read_request_sync[0], read_request_eth};
+  end
+
+  assign read_request = read_request_sync[1];
+  assign read_address = read_address_held;
+
+endmodule

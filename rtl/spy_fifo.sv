@@ -1,0 +1,105 @@
+module spy_fifo (
+  input  logic clock_core,
+  input  logic reset_core,
+  input  logic clock_sdram,
+  input  logic reset_sdram,
+
+  input  logic write,
+  input  logic [31:0] write_data,
+  output logic [9:0] free,
+
+  output logic read_valid,
+  input  logic read,
+  output logic [31:0] read_data
+);
+
+  localparam int ADDRESS_BITS = 9;
+  localparam int POINTER_BITS = ADDRESS_BITS + 1;
+
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] value);
+    logic [POINTER_BITS-1:0] result;
+    result[POINTER_BITS-1] = value[POINTER_BITS-1];
+    for (int i = POINTER_BITS - 2; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
+    return result;
+  endfunction
+
+  logic held_core;
+  logic held_sdram;
+
+  reset_crossing resets (
+    .clock_a(clock_core), .reset_a(reset_core), .clock_b(clock_sdram), .reset_b(reset_sdram),
+    .held_a(held_core), .held_b(held_sdram)
+  );
+
+  logic [31:0] memory [1 << ADDRESS_BITS];
+
+  // write side; the tap writes only when free says the words fit
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] read_gray_seen;
+  logic [POINTER_BITS-1:0] used;
+
+  assign used = write_pointer - from_gray(read_gray_seen);
+  assign free = held_core ? 10'd0 : 10'((1 << ADDRESS_BITS) - used);
+
+  always_ff @(posedge clock_core) begin
+    if (write && !held_core && free != 0) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+  end
+
+  always_ff @(posedge clock_core) begin
+    if (held_core) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else begin
+      if (write && free != 0) write_pointer <= write_pointer + 1'b1;
+      write_gray <= to_gray(write && free != 0 ? write_pointer + 1'b1 : write_pointer);
+    end
+  end
+
+  sync_bits #(.WIDTH(POINTER_BITS)) read_to_write (
+    .clock(clock_core), .reset(held_core), .data_in(read_gray), .data_out(read_gray_seen)
+  );
+
+  // read side: one word is fetched from the block RAM ahead of the reader
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_gray_seen;
+  logic fetch;
+  logic fetched;
+  logic [31:0] fetched_word;
+
+  sync_bits #(.WIDTH(POINTER_BITS)) write_to_read (
+    .clock(clock_sdram), .reset(held_sdram), .data_in(write_gray), .data_out(write_gray_seen)
+  );
+
+  assign fetch = !held_sdram && !fetched && !read_valid && read_pointer != from_gray(write_gray_seen);
+
+  always_ff @(posedge clock_sdram) begin
+    if (fetch) fetched_word <= memory[read_pointer[ADDRESS_BITS-1:0]];
+  end
+
+  always_ff @(posedge clock_sdram) begin
+    if (held_sdram) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      fetched <= 1'b0;
+      read_valid <= 1'b0;
+      read_data <= '0;
+    end else begin
+      fetched <= fetch;
+      if (fetch) read_pointer <= read_pointer + 1'b1;
+      if (fetched) begin
+        read_valid <= 1'b1;
+        read_data <= fetched_word;
+        read_gray <= to_gray(read_pointer);
+      end else if (read && read_valid) begin
+        read_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,214 @@
+module trigger_core
+  import tile_pkg::*;
+(
+  input  logic clock_core,
+  input  logic reset_core,
+  input  logic clock_link_left,
+  input  logic clock_edge_left,
+  input  logic reset_link_left,
+  input  logic clock_link_right,
+  input  logic clock_edge_right,
+  input  logic reset_link_right,
+
+  input  logic [LINKS-1:0] serial_in,
+  output logic [LANES-1:0] lane_out,
+
+  input  core_config_t config_copy,
+  input  logic run,
+
+  input  logic map_write,
+  input  logic [11:0] map_address,
+  input  logic [12:0] map_write_data,
+  output logic [12:0] map_read_data,
+  input  logic [PLANES-1:0] pattern_write,
+  input  logic [7:0] pattern_address,
+  input  logic [12:0] pattern_write_data,
+  output logic [PLANES*13-1:0] pattern_read_data,
+
+  output logic sweep_done,
+  output logic [LINKS-1:0] link_up,
+  output logic [LINKS-1:0] link_active,
+  output logic [LINKS*4*32-1:0] link_counts,
+  output logic [31:0] spy_gaps,
+  output logic frame_sent,
+  output logic late_event,
+
+  output logic spy_write,
+  output logic [31:0] spy_data,
+  input  logic [6:0] spy_free
+);
+
+  // core time base
+  logic [23:0] time_now;
+
+  always_ff @(posedge clock_core) begin
+    if (reset_core) time_now <= '0;
+    else time_now <= time_now + 24'd1;
+  end
+
+  // link receivers
+  logic [LINKS-1:0] frame_valid;
+  logic [LINKS-1:0] frame_read;
+  logic [LINKS*36-1:0] frame_word;
+
+  for (genvar link = 0; link < LINKS; link++) begin : receiver
+    localparam bit RIGHT = link >= LINKS / 2;
+
+    link_receiver #(.LINK(link)) receiver (
+      .serial_in(serial_in[link]),
+      .clock_link(RIGHT ? clock_link_right : clock_link_left),
+      .clock_edge(RIGHT ? clock_edge_right : clock_edge_left),
+      .reset_link(RIGHT ? reset_link_right : reset_link_left),
+      .clock_core(clock_core),
+      .reset_core(reset_core),
+      .frame_valid(frame_valid[link]),
+      .frame_read(frame_read[link]),
+      .frame_word(frame_word[36*link +: 36]),
+      .link_up(link_up[link])
+    );
+  end
+
+  // event builder
+  logic hit_valid;
+  logic hit_ready;
+  logic [HIT_WIDTH-1:0] hit_data;
+  logic event_valid;
+  logic event_ready;
+  logic [EVENT_WIDTH-1:0] event_data;
+
+  event_builder builder (
+    .clock(clock_core),
+    .reset(reset_core),
+    .frame_valid(frame_valid),
+    .frame_read(frame_read),
+    .frame_word(frame_word),
+    .link_up(link_up),
+    .run(run),
+    .event_timeout(config_copy.event_timeout),
+    .loss_limit(config_copy.loss_limit),
+    .window_low(config_copy.window_low),
+    .window_high(config_copy.window_high),
+    .spy_enable(config_copy.spy_enable),
+    .map_write(map_write),
+    .map_address(map_address),
+    .map_write_data(map_write_data),
+    .map_read_data(map_read_data),
+    .time_now(time_now),
+    .hit_valid(hit_valid),
+    .hit_ready(hit_ready),
+    .hit_data(hit_data),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_data(event_data),
+    .spy_write(spy_write),
+    .spy_data(spy_data),
+    .spy_free(spy_free),
+    .link_active(link_active),
+    .link_counts(link_counts),
+    .spy_gaps(spy_gaps)
+  );
+
+  // hit broadcast to the planes and the arbiter
+  logic [PLANES-1:0] plane_hit_ready;
+  logic arbiter_hit_ready;
+
+  assign hit_ready = &plane_hit_ready && arbiter_hit_ready;
+
+  // radius planes
+  logic [PLANES-1:0] plane_sweep_done;
+  logic [PLANES-1:0] vote_done;
+  logic scan_own;
+  logic scan_read;
+  logic [7:0] scan_address;
+  logic [PLANES*128-1:0] scan_counts;
+
+  for (genvar plane = 0; plane < PLANES; plane++) begin : plane_slot
+    radius_plane #(.PLANE(plane)) plane_unit (
+      .clock(clock_core),
+      .reset(reset_core),
+      .hit_valid(hit_valid && hit_ready),
+      .hit_ready(plane_hit_ready[plane]),
+      .hit_data(hit_data),
+      .vote_cycles(config_copy.vote_cycles[5*plane +: 5]),
+      .stall_test(config_copy.stall_test),
+      .pattern_write(pattern_write[plane]),
+      .pattern_address(pattern_address),
+      .pattern_write_data(pattern_write_data),
+      .pattern_read_data(pattern_read_data[13*plane +: 13]),
+      .sweep_done(plane_sweep_done[plane]),
+      .vote_done(vote_done[plane]),
+      .scan_own(scan_own),
+      .scan_read(scan_read),
+      .scan_address(scan_address),
+      .scan_counts(scan_counts[128*plane +: 128])
+    );
+  end
+
+  assign sweep_done = &plane_sweep_done;
+
+  // peak finder
+  logic candidate_valid;
+  logic candidate_ready;
+  logic [CANDIDATE_WIDTH-1:0] candidate_data;
+
+  peak_array peaks (
+    .clock(clock_core),
+    .reset(reset_core),
+    .vote_done(vote_done),
+    .scan_own(scan_own),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .scan_counts(scan_counts),
+    .peak_threshold(config_copy.peak_threshold),
+    .radius(config_copy.radius),
+    .candidate_valid(candidate_valid),
+    .candidate_ready(candidate_ready),
+    .candidate_data(candidate_data)
+  );
+
+  // ring arbiter
+  logic result_valid;
+  logic result_ready;
+  logic [RESULT_WIDTH-1:0] result_data;
+  logic result_last;
+
+  ring_arbiter arbiter (
+    .clock(clock_core),
+    .reset(reset_core),
+    .hit_valid(hit_valid && hit_ready),
+    .hit_ready(arbiter_hit_ready),
+    .hit_data(hit_data),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_data(event_data),
+    .candidate_valid(candidate_valid),
+    .candidate_ready(candidate_ready),
+    .candidate_data(candidate_data),
+    .ring_threshold(config_copy.ring_threshold),
+    .strip_width(config_copy.strip_width),
+    .radius(config_copy.radius),
+    .late_limit(config_copy.late_limit),
+    .time_now(time_now),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data),
+    .result_last(result_last),
+    .late_event(late_event)
+  );
+
+  // trigger output link
+  output_link output_lanes (
+    .clock_core(clock_core),
+    .reset_core(reset_core),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data),
+    .result_last(result_last),
+    .frame_sent(frame_sent),
+    .clock_link(clock_link_right),
+    .clock_edge(clock_edge_right),
+    .reset_link(reset_link_right),
+    .lane_out(lane_out)
+  );
+
+endmodule

@@ -1,0 +1,173 @@
+`timescale 1ps/1ps
+
+module sdram_controller_tb;
+
+  localparam int PERIOD = 10000;
+  localparam int T_CO = 4500;
+  localparam int PHASE = 5000;
+
+  logic clock = 1'b0;
+  logic reset = 1'b1;
+  always #(PERIOD / 2) clock = ~clock;
+
+  logic spy_valid = 1'b0;
+  logic spy_read;
+  logic [31:0] spy_word = '0;
+  logic [22:0] write_pointer;
+  logic [22:0] read_pointer = '0;
+  logic read_request = 1'b0;
+  logic [22:0] read_address = '0;
+  logic read_done;
+  logic [31:0] read_data;
+  logic ready;
+  logic [15:0] dq_out, dq_in;
+  logic dq_enable;
+  logic cke_reg, cs_reg, ras_reg, cas_reg, we_reg;
+  logic [1:0] ba_reg, dqm_reg;
+  logic [12:0] a_reg;
+
+  sdram_controller #(.INIT_CYCLES(10100), .CAPTURE_DELAY(4)) dut (
+    .clock(clock), .reset(reset),
+    .spy_valid(spy_valid), .spy_read(spy_read), .spy_word(spy_word),
+    .write_pointer(write_pointer), .read_pointer(read_pointer),
+    .read_request(read_request), .read_address(read_address), .read_done(read_done), .read_data(read_data),
+    .ready(ready),
+    .sdram_cke(cke_reg), .sdram_cs_n(cs_reg), .sdram_ras_n(ras_reg), .sdram_cas_n(cas_reg), .sdram_we_n(we_reg),
+    .sdram_ba(ba_reg), .sdram_a(a_reg), .sdram_dqm(dqm_reg), .dq_out(dq_out), .dq_enable(dq_enable), .dq_in(dq_in)
+  );
+
+  // the pin clock is the controller clock shifted by PHASE; both leave through I/O registers
+  logic clock_pin = 1'b0;
+  initial begin
+    #(PERIOD / 2 + PHASE);
+    forever begin
+      clock_pin = ~clock_pin;
+      #(PERIOD / 2);
+    end
+  end
+
+  logic clk_io, cke_io, cs_io, ras_io, cas_io, we_io;
+  logic [1:0] ba_io, dqm_io;
+  logic [12:0] a_io;
+  wire [15:0] dq_io;
+
+  sdram_io pads (
+    .clock(clock), .clock_pin(clock_pin),
+    .cke(cke_reg), .cs_n(cs_reg), .ras_n(ras_reg), .cas_n(cas_reg), .we_n(we_reg), .ba(ba_reg), .a(a_reg),
+    .dqm(dqm_reg), .dq_out(dq_out), .dq_enable(dq_enable), .dq_in(dq_in),
+    .sdram_clk(clk_io), .sdram_cke(cke_io), .sdram_cs_n(cs_io), .sdram_ras_n(ras_io), .sdram_cas_n(cas_io),
+    .sdram_we_n(we_io), .sdram_ba(ba_io), .sdram_a(a_io), .sdram_dqm(dqm_io), .sdram_dq(dq_io)
+  );
+
+  // pad and board delays
+  logic pin_clock, cke_pin, cs_pin, ras_pin, cas_pin, we_pin;
+  logic [1:0] ba_pin, dqm_pin;
+  logic [12:0] a_pin;
+  assign #(T_CO) {pin_clock, cke_pin, cs_pin, ras_pin, cas_pin, we_pin, ba_pin, dqm_pin, a_pin} =
+      {clk_io, cke_io, cs_io, ras_io, cas_io, we_io, ba_io, dqm_io, a_io};
+
+  sdram_model memory (.clk(pin_clock), .cke(cke_pin), .cs_n(cs_pin), .ras_n(ras_pin), .cas_n(cas_pin),
+                      .we_n(we_pin), .ba(ba_pin), .a(a_pin), .dqm(dqm_pin), .dq(dq_io));
+
+  int failures = 0;
+  logic [31:0] written [int];
+
+  task automatic push(input logic [31:0] word);
+    spy_word = word;
+    spy_valid = 1'b1;
+    do @(posedge clock); while (!spy_read);
+    #1 spy_valid = 1'b0;
+  endtask
+
+  task automatic read_word(input logic [22:0] address, output logic [31:0] value);
+    read_address = address;
+    read_request = 1'b1;
+    do @(posedge clock); while (!read_done);
+    value = read_data;
+    read_request = 1'b0;
+    do @(posedge clock); while (read_done);
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    repeat (5) @(posedge clock);
+    reset = 1'b0;
+    wait (ready);
+
+    // spy words then host reads
+    for (int i = 0; i < 64; i++) begin
+      written[i] = 32'hA5000000 ^ (i * 32'h01010101) ^ (i << 20);
+      push(written[i]);
+    end
+    repeat (20) @(posedge clock);
+    if (write_pointer != 23'd64) begin
+      $display("write pointer %0d, expected 64", write_pointer);
+      failures++;
+    end
+    for (int i = 0; i < 64; i++) begin
+      read_word(23'(i), value);
+      if (value !== written[i]) begin
+        $display("word %0d read %h, expected %h", i, value, written[i]);
+        failures++;
+      end
+    end
+
+    // ring full: the writer stops one word before the read pointer
+    read_pointer = 23'd70;
+    for (int i = 64; i < 69; i++) push(32'h11110000 + i);
+    spy_word = 32'hBAD0BAD0;
+    spy_valid = 1'b1;
+    repeat (200) @(posedge clock);
+    if (write_pointer != 23'd69 || spy_read) begin
+      $display("full ring: write pointer %0d, expected 69", write_pointer);
+      failures++;
+    end
+    spy_valid = 1'b0;
+
+    // refresh keeps running through 200 us of idle time
+    repeat (20000) @(posedge clock);
+    read_word(23'd3, value);
+    if (value !== written[3]) begin
+      $display("after idle: word 3 read %h, expected %h", value, written[3]);
+      failures++;
+    end
+
+    // reset in mid-traffic, then a write in the first cycle after it ends
+    fork
+      for (int i = 0; i < 8; i++) push(32'h22220000 + i);
+      begin
+        repeat (30) @(posedge clock);
+        reset = 1'b1;
+      end
+    join_any
+    disable fork;
+    spy_valid = 1'b0;
+    @(posedge clock);
+    reset = 1'b0;
+    if (ready || write_pointer != 0) begin
+      $display("controller ready or pointer nonzero right after reset");
+      failures++;
+    end
+    wait (ready);
+    read_pointer = 23'd0;
+    push(32'h33330000);
+    read_word(23'd0, value);
+    if (value !== 32'h33330000) begin
+      $display("after reset: word 0 read %h", value);
+      failures++;
+    end
+
+    failures += memory.errors;
+    $display("sdram_controller_tb: %0d refreshes, %0d model errors, %0d failures", memory.refreshes, memory.errors, failures);
+    if (failures == 0) $display("PASS");
+    else $display("FAIL");
+    $finish;
+  end
+
+  initial begin
+    #(5_000_000_000);
+    $display("FAIL: time-out");
+    $finish;
+  end
+
+endmodule
