@@ -1,0 +1,491 @@
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from model import generator, linkcode, patterns
+from model.tile import LINKS, Frame, Settings, Tile
+
+CHARS_PER_US = 24
+LEAD_IDLES = 1200
+TAIL_IDLES = 2400
+FRAME_GAP = 2
+
+REG_PEAK_THRESHOLD = 0x10
+REG_RING_THRESHOLD = 0x11
+REG_STRIP_WIDTH = 0x12
+REG_EVENT_TIMEOUT = 0x13
+REG_LOSS_LIMIT = 0x14
+REG_HIT_WINDOW = 0x16
+REG_MAP = 0x1000
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+
+@dataclass
+class LinkFrame:
+    hit_words: list
+    offset: int = 0
+    fault: str = ""
+
+
+@dataclass
+class CaseEvent:
+    number: int
+    slot: int
+    links: list
+    compare: str = "full"
+    order: list = None
+
+
+@dataclass
+class Case:
+    name: str
+    text: str
+    events: list = field(default_factory=list)
+    config: list = field(default_factory=list)
+    options: list = field(default_factory=list)
+    settings: object = None
+    channel_map: list = None
+
+
+def board_words(hits, times):
+    """Hit words of each board for cells placed by the default map."""
+    boards = [[] for _ in range(LINKS)]
+    for (x, y), time in zip(hits, times):
+        board, channel = patterns.cell_to_channel(x, y)
+        boards[board].append(linkcode.hit_word(board, channel, time))
+    return boards
+
+
+def plain_event(number, slot, hits, times):
+    return CaseEvent(number, slot, [LinkFrame(words) for words in board_words(hits, times)])
+
+
+# code-group streams
+
+def _has_comma(bits):
+    return "0011111" in bits or "1100000" in bits
+
+
+def bad_code(rd_before, rd_after, previous, following):
+    """An invalid code group that leaves the receiver at the transmitter's disparity
+    under both the code-group and the sub-block rule, and forms no comma with its
+    neighbors, so the error stays inside its frame."""
+    for code in range(1024):
+        if code in linkcode.DECODE:
+            continue
+        whole = rd_before if linkcode.disparity(code, 10) == 0 else -rd_before
+        if whole != rd_after or linkcode.sub_block_rd(code, rd_before) != rd_after:
+            continue
+        window = f"{previous:010b}{code:010b}{following:010b}"
+        if not _has_comma(window):
+            return code
+    raise ValueError("no invalid code group fits")
+
+
+def encode_frame(encoder, number, frame):
+    chars = linkcode.frame_characters(number, frame.hit_words)
+    if frame.fault == "crc":
+        byte, k = chars[-1]
+        chars[-1] = (byte ^ 0x01, k)
+    codes = []
+    rds = []
+    for byte, k in chars:
+        rd_before = encoder.rd
+        codes.append(encoder.control(byte) if k else encoder.data(byte))
+        rds.append((rd_before, encoder.rd))
+    if frame.fault == "code":
+        position = 1 + 4 * (len(frame.hit_words) // 2) + 2
+        following = codes[position + 1]
+        codes[position] = bad_code(*rds[position], codes[position - 1], following)
+    return codes
+
+
+def link_streams(case):
+    encoders = [linkcode.Encoder() for _ in range(LINKS)]
+    streams = [[] for _ in range(LINKS)]
+    for link in range(LINKS):
+        stream = streams[link]
+        for _ in range(LEAD_IDLES):
+            stream.append(encoders[link].control(linkcode.K28_5))
+        for event in case.events:
+            frame = event.links[link]
+            if frame is None or frame.fault == "silent":
+                continue
+            start = LEAD_IDLES + event.slot + frame.offset
+            while len(stream) < start:
+                stream.append(encoders[link].control(linkcode.K28_5))
+            stream.extend(encode_frame(encoders[link], event.number, frame))
+            for _ in range(FRAME_GAP):
+                stream.append(encoders[link].control(linkcode.K28_5))
+    length = max(len(s) for s in streams) + TAIL_IDLES
+    for link in range(LINKS):
+        while len(streams[link]) < length:
+            streams[link].append(encoders[link].control(linkcode.K28_5))
+    return streams
+
+
+# expected output
+
+def delivered_frames(case):
+    """Frames per event as the receivers release them, with the dropped bit."""
+    dropped = [False] * LINKS
+    result = []
+    for event in case.events:
+        frames = []
+        for link in range(LINKS):
+            frame = event.links[link]
+            if frame is None or frame.fault == "silent":
+                frames.append(None)
+            elif frame.fault in ("code", "crc"):
+                dropped[link] = True
+                frames.append(None)
+            else:
+                frames.append(Frame(frame.hit_words, dropped[link]))
+                dropped[link] = False
+        result.append(frames)
+    return result
+
+
+def expected_frames(case):
+    tile = Tile(case.settings, case.channel_map)
+    frames = []
+    for event, delivered in zip(case.events, delivered_frames(case)):
+        _, rings, words = tile.run_event(event.number, delivered, event.order)
+        frames.append((event.number, event.compare, words, rings))
+    return frames
+
+
+def config_lines(case):
+    s = case.settings
+    writes = [(REG_PEAK_THRESHOLD, s.peak_threshold), (REG_RING_THRESHOLD, s.ring_threshold),
+              (REG_STRIP_WIDTH, s.strip_width)]
+    if (s.event_timeout, s.loss_limit) != (1875, 4):
+        writes += [(REG_EVENT_TIMEOUT, s.event_timeout), (REG_LOSS_LIMIT, s.loss_limit)]
+    writes += case.config
+    return [f"{address:08x} {data:08x}" for address, data in writes]
+
+
+def write_case(case, root=CASES):
+    folder = root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "config.txt").write_text("\n".join(config_lines(case)) + "\n")
+    for link, stream in enumerate(link_streams(case)):
+        (folder / f"link{link}.txt").write_text("".join(f"{code:03x}\n" for code in stream))
+    lines = []
+    for number, compare, words, _ in expected_frames(case):
+        lines.append(f"frame {number:04x} {compare}")
+        lines.extend(f"{word:016x}" for word in words)
+    (folder / "expected.txt").write_text("\n".join(lines) + "\n")
+    text = case.text.strip() + "\n"
+    if case.options:
+        text += "\n" + "\n".join(case.options) + "\n"
+    (folder / "case.txt").write_text(text)
+
+
+# cases
+
+def us(value):
+    return int(round(value * CHARS_PER_US))
+
+
+def spaced_events(rng, first_number, count, start_us, spacing_us, make):
+    events = []
+    t = start_us
+    for i in range(count):
+        generated = make(rng)
+        events.append(plain_event(first_number + i, us(t), generated.hits, generated.times))
+        t += spacing_us[0] + rng.uniform(0, spacing_us[1] - spacing_us[0])
+    return events
+
+
+def clean_event(rng, ring_count=3):
+    parameters = generator.FROZEN
+    rings = []
+    while len(rings) < ring_count:
+        x, y = rng.uniform(16, 48, 2)
+        radius = rng.uniform(parameters.radius_low, parameters.radius_high)
+        if all(np.hypot(x - r.x, y - r.y) > 10 for r in rings):
+            rings.append(generator.make_ring(rng, parameters, x, y, radius, photons=int(1.3 * radius)))
+    return generator.assemble(rng, parameters, 0.0, rings, [])
+
+
+def case_basic(settings):
+    rng = np.random.default_rng(101)
+    case = Case("basic", """
+Five events of two or three well separated rings each with no noise hits, 6 to 9 us
+apart, with the default channel map, window and patterns. Every output word is compared.
+""", settings=settings)
+    case.events = spaced_events(rng, 0x0100, 5, 0.0, (6.0, 9.0), lambda r: clean_event(r, int(r.integers(2, 4))))
+    case.options = ["expect_late 0"]
+    return case
+
+
+def filled_event(rng, ring_count, total_hits, margin=12.0, photons=1.3):
+    """Rings placed anywhere with noise added to reach an exact hit count."""
+    parameters = generator.FROZEN
+    while True:
+        rings = []
+        for _ in range(ring_count):
+            x, y = rng.uniform(margin, 64 - margin, 2)
+            radius = rng.uniform(parameters.radius_low, parameters.radius_high)
+            rings.append(generator.make_ring(rng, parameters, x, y, radius, photons=int(photons * radius)))
+        event = generator.assemble(rng, parameters, 0.0, rings, [])
+        if len(event.hits) <= total_hits:
+            break
+    cells = set(event.hits)
+    noise = []
+    while len(cells) < total_hits:
+        cell = tuple(int(v) for v in rng.integers(0, 64, 2))
+        if cell not in cells:
+            cells.add(cell)
+            noise.append(cell)
+    return generator.assemble(rng, parameters, 0.0, rings, noise)
+
+
+def case_overlap_edge(settings):
+    rng = np.random.default_rng(202)
+    parameters = generator.FROZEN
+    layouts = [
+        [(30.0, 30.0, 12.3), (36.5, 33.0, 9.6)],
+        [(3.0, 40.0, 13.2), (60.5, 10.0, 11.4), (30.0, 61.0, 10.2)],
+        [(20.0, 20.0, 14.6), (26.0, 24.0, 8.3), (45.0, 44.0, 12.0)],
+        [(1.5, 1.5, 14.0), (62.0, 62.0, 8.8)],
+        [(32.0, 5.0, 15.3), (32.0, 14.0, 10.7), (52.0, 40.0, 12.7)],
+    ]
+    case = Case("overlap_edge", """
+Five events with overlapping rings (centers 4 to 9 cells apart) and rings clipped by
+every edge and corner of the grid, with the generator's noise and smearing. Every output
+word is compared.
+""", settings=settings)
+    t = 0.0
+    for i, layout in enumerate(layouts):
+        rings = [generator.make_ring(rng, parameters, x, y, r, photons=int(1.2 * r)) for x, y, r in layout]
+        noise = [tuple(c) for c in rng.integers(0, 64, (3, 2)).tolist()]
+        event = generator.assemble(rng, parameters, 0.0, rings, noise)
+        case.events.append(plain_event(0x0200 + i, us(t), event.hits, event.times))
+        t += rng.uniform(5.0, 10.0)
+    case.options = ["expect_late 0"]
+    return case
+
+
+def ghost_event():
+    from model import ghost
+    return ghost.event()
+
+
+def case_ghost_o1(settings):
+    event = ghost_event()
+    case = Case("ghost_o1", """
+The ghost-circle event: 38 hits in rings of 12, 10, 11 and 5 hits, with a plane-15
+local maximum at (42, 38) whose wide band crosses all four rings. Ranking by the live
+pattern count takes the real rings first. Every output word is compared.
+""", settings=settings)
+    case.events = [plain_event(0x0300, 0, event.hits, event.times)]
+    case.options = ["expect_late 0"]
+    return case
+
+
+def case_empty_events(settings):
+    rng = np.random.default_rng(404)
+    case = Case("empty_events", """
+Empty events, in which every board sends a frame with no hits, alternate with events of
+a few scattered hits that form no ring and with one event of two rings, 5 to 8 us apart.
+Every output word is compared, so an empty event must give a header and a trailer only.
+""", settings=settings)
+    t = 0.0
+    kinds = ["empty", "sparse", "empty", "empty", "rings", "sparse", "empty"]
+    for i, kind in enumerate(kinds):
+        if kind == "empty":
+            hits, times = [], []
+        elif kind == "sparse":
+            hits = list(dict.fromkeys(tuple(c) for c in rng.integers(0, 64, (4, 2)).tolist()))
+            times = [0x4000] * len(hits)
+        else:
+            event = clean_event(rng, 2)
+            hits, times = event.hits, event.times
+        case.events.append(plain_event(0x0400 + i, us(t), hits, times))
+        t += rng.uniform(5.0, 8.0)
+    case.options = ["expect_late 0"]
+    return case
+
+
+def case_truncation(settings):
+    rng = np.random.default_rng(505)
+    parameters = generator.FROZEN
+    case = Case("truncation", """
+One event with 150 kept hits between two ordinary events. Rings lie in the rows of
+boards 0 to 5, whose frames arrive first, and boards 6 and 7 send noise hits in frames
+that start later, so the 128-hit limit is reached inside board 6's frame. Only the header
+of the truncated event is compared. The ring count in it assumes that frames are taken
+in the order they complete.
+""", settings=settings)
+    while True:
+        rings = []
+        for _ in range(6):
+            x, y = rng.uniform(12, 52, 1)[0], rng.uniform(14, 32, 1)[0]
+            radius = rng.uniform(8.0, 12.0)
+            rings.append(generator.make_ring(rng, parameters, x, y, radius, photons=int(1.6 * radius)))
+        event = generator.assemble(rng, parameters, 0.0, rings, [])
+        ring_hits = [h for h in event.hits if h[1] < 48]
+        if 100 <= len(ring_hits) <= 110:
+            break
+    noise_cells = list(dict.fromkeys((int(x), int(y)) for x, y in zip(rng.integers(0, 64, 80), rng.integers(48, 64, 80))))[:50]
+    hits = ring_hits + noise_cells
+    times = [0x4000] * len(hits)
+    boards = board_words(hits, times)
+    truncated = CaseEvent(0x0501, us(8.0), [LinkFrame(words) for words in boards], compare="header",
+                          order=[0, 1, 2, 3, 4, 5, 6, 7])
+    early = max(len(boards[k]) for k in range(6))
+    truncated.links[6].offset = early * 4 + 8 + us(1.5)
+    truncated.links[7].offset = truncated.links[6].offset + len(boards[6]) * 4 + 8 + us(1.5)
+    before = clean_event(rng, 2)
+    after = clean_event(rng, 3)
+    case.events = [plain_event(0x0500, 0, before.hits, before.times), truncated,
+                   plain_event(0x0502, us(8.0) + truncated.links[7].offset + us(12.0), after.hits, after.times)]
+    case.options = ["expect_late 0"]
+    return case
+
+
+def case_link_errors(settings):
+    rng = np.random.default_rng(606)
+    case = Case("link_errors", """
+Six events of clean rings. In the third event link 2 sends a frame with an invalid code
+group in its hit words, and in the fifth event link 6 sends a frame with a wrong CRC.
+Each bad frame is dropped by its receiver, so the link is marked missing in that event,
+which closes when the link's next frame arrives or the time-out expires. The next frame of
+the link carries the dropped bit, which sets the overflow flag of the following event.
+Every output word is compared.
+""", settings=settings)
+    case.events = spaced_events(rng, 0x0600, 6, 0.0, (7.0, 10.0), lambda r: clean_event(r, 3))
+    for index, link, fault in ((2, 2, "code"), (4, 6, "crc")):
+        frame = case.events[index].links[link]
+        if not frame.hit_words:
+            frame.hit_words = [linkcode.hit_word(link, 5, 0x4000)]
+        frame.fault = fault
+    case.options = ["expect_late 0"]
+    return case
+
+
+def case_silent_link(settings):
+    rng = np.random.default_rng(707)
+    silent = 5
+    case = Case("silent_link", f"""
+Link {silent} stays aligned but sends only idles for events 3 to 8. Events 3 to 6 are 30 us
+apart and each closes by the event time-out with link {silent} missing. After the fourth
+miss (LOSS_LIMIT) the link is inactive, so events 7 and 8 close without waiting, still
+marked missing. In event 9 the link sends again, 3 us ahead of the other boards, and is
+taken back. Every output word is compared.
+""", settings=settings)
+    t = 0.0
+    for i in range(12):
+        event = clean_event(rng, 2)
+        case_event = plain_event(0x0700 + i, us(t), event.hits, event.times)
+        if 3 <= i <= 8:
+            case_event.links[silent].fault = "silent"
+        if i == 9:
+            for link in range(LINKS):
+                if link != silent:
+                    case_event.links[link].offset = us(3.0)
+        case.events.append(case_event)
+        t += 30.0 if 3 <= i <= 6 else 8.0
+    case.options = ["expect_late 0", f"silent_link {silent}"]
+    return case
+
+
+def case_back_to_back(settings):
+    rng = np.random.default_rng(808)
+    case = Case("back_to_back", """
+Four events of 64 hits and four rings each, sent back to back: every board starts the
+frame of the next event two idles after the previous one. This is the burst that the link
+FIFOs, the plane hit FIFOs and the arbiter hit store must hold without loss, and the last
+result must still leave inside the latency limit. Every output word is compared.
+""", settings=settings)
+    for i in range(4):
+        event = filled_event(rng, 4, 64)
+        case.events.append(plain_event(0x0800 + i, 0, event.hits, event.times))
+    case.options = ["expect_late 0"]
+    return case
+
+
+def case_map_window(settings):
+    rng = np.random.default_rng(909)
+    window = (0x3FF0, 0x4010)
+    case = Case("map_window", """
+Three events of clean rings with a loaded channel map and a narrowed hit window. Three
+channels that carry ring hits are marked invalid, one channel is moved to another cell,
+and a few hits of every event carry times outside the window, so all of these are
+dropped by the builder. Every output word is compared.
+""", settings=settings.with_(window_low=window[0], window_high=window[1]))
+    channel_map = patterns.default_map()
+    events = [clean_event(rng, 3) for _ in range(3)]
+    invalid = [events[0].hits[0], events[1].hits[3], events[2].hits[5]]
+    config = [(REG_HIT_WINDOW, window[1] << 16 | window[0])]
+    for x, y in invalid:
+        address = patterns.map_address(*patterns.cell_to_channel(x, y))
+        channel_map[address] = 0
+        config.append((REG_MAP + address, 0))
+    moved = patterns.map_address(*patterns.cell_to_channel(*events[0].hits[1]))
+    channel_map[moved] = 0x1000 | (3 << 6) | 60
+    config.append((REG_MAP + moved, channel_map[moved]))
+    t = 0.0
+    for i, event in enumerate(events):
+        times = list(event.times)
+        for j in range(2, len(times), 9):
+            times[j] = window[1] + 1 + j if j % 2 else window[0] - 1 - j
+        case.events.append(plain_event(0x0900 + i, us(t), event.hits, times))
+        t += 8.0
+    case.config = config
+    case.channel_map = channel_map
+    case.options = ["expect_late 0"]
+    return case
+
+
+def case_event_gap(settings):
+    rng = np.random.default_rng(1010)
+    case = Case("event_gap", """
+Event numbers that no board sends: the boards send events 0xfffc, 0xfffe, 0xffff, 0x0001
+and 0x0004, so events 0xfffd, 0x0000, 0x0002 and 0x0003 never exist. The builder moves to
+the next number that every active link holds, and the output link reports one, none, one
+and two lost events across the wrap of the event number. The first event is sent 30 us
+ahead of the others, so that the builder adopts it alone at the start.
+""", settings=settings)
+    t = 0.0
+    for number in (0xFFFC, 0xFFFE, 0xFFFF, 0x0001, 0x0004):
+        event = clean_event(rng, 2)
+        case.events.append(plain_event(number, us(t), event.hits, event.times))
+        t += 30.0 if number == 0xFFFC else 9.0
+    case.options = ["expect_late 0"]
+    return case
+
+
+BUILDERS = [case_basic, case_overlap_edge, case_ghost_o1, case_empty_events, case_truncation,
+            case_link_errors, case_silent_link, case_back_to_back, case_map_window, case_event_gap]
+
+
+def build_cases(settings=None):
+    settings = settings or Settings()
+    return [builder(settings) for builder in BUILDERS]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args(argv)
+    for case in build_cases():
+        if args.names and case.name not in args.names:
+            continue
+        write_case(case, args.out)
+        frames = expected_frames(case)
+        rings = sum(len(f[3]) for f in frames)
+        print(f"{case.name}: {len(case.events)} events, {len(frames)} frames, {rings} rings")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
