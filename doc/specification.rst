@@ -154,7 +154,7 @@ clock in the top level.
      - PLL B CLKOS, 90 degrees
      - RGMII TXC pin
    * - RGMII receive clock
-     - clk_rx
+     - rgmii_rxc
      - port
      - 125
      - RGMII RXC on a PCLK input

@@ -15,6 +15,8 @@ RULES = {
     "pack": [
         (r"^ERROR", "error"),
         (r"IO '.*' is unconstrained", "unconstrained port"),
+        (r"(?i)ignoring clock constraint", "clock constraint not applied"),
+        (r"(?i)unknown net|net .* not found", "constraint names an unknown net"),
     ],
 }
 REQUIRED = {

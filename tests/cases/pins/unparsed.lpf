@@ -1,0 +1,2 @@
+# expect: cannot parse
+LOCATE COMP led[0] SITE AA24;
