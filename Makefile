@@ -38,7 +38,7 @@ $(BUILD)/synth/ecp5_blackbox.sv: scripts/gen_blackbox.py
 	$(PYTHON) scripts/gen_blackbox.py $@
 
 lint: $(BUILD)/synth/ecp5_blackbox.sv
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ps/1ps --top-module $(TOP) \
 	  -Isim/models $(RTL) $(wildcard sim/models/*.sv)
 	yosys -q -l $(BUILD)/synth/lint.log -p 'read_slang --top $(TOP) $(BUILD)/synth/ecp5_blackbox.sv $(RTL)'
 
@@ -91,6 +91,8 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.tmp.json --write $(@D)/routed.json \
 	  --sdf $(@D)/$(TOP).sdf -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/exit_code
 	test -s $(@D)/report.tmp.json || { echo "seed $*: no timing report, see $(@D)/pnr.log"; tail -5 $(@D)/pnr.log; exit 1; }
+	$(PYTHON) scripts/hold_check.py $(@D)/$(TOP).sdf > $(@D)/hold.txt 2>&1 || true
+	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png > /dev/null
 	mv $(@D)/report.tmp.json $@
 
 pnr: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)

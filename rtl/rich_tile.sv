@@ -39,7 +39,8 @@ module rich_tile
   logic [3:0] pll_lock;
   logic [4:0] reset_request;
 
-  clock_reset clocks (
+  // sdram pin clock 180 degrees behind the controller clock (20 steps of 250 ps)
+  clock_reset #(.SDRAM_PHASE(20)) clocks (
     .clk_exp(clk_exp),
     .clk_osc(clk_osc),
     .clk_rx(rgmii_rxc),

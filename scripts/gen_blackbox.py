@@ -34,11 +34,19 @@ def stub(name, body):
     body = re.sub(r"`ifdef.*?`endif", "", body, flags=re.S)
     parameters = re.findall(r"parameter\s+(?:\[[^\]]*\]\s*)?(?:integer\s+|real\s+)?(\w+)\s*=\s*([^;,\n]+)[;,]", body)
     ports = []
-    for match in re.finditer(r"\b(input|output|inout)\b\s*(?:wire\s+|reg\s+)?(\[[^\]]*\]\s*)?([\w\s,]+)", body):
-        direction, width, names = match.group(1), (match.group(2) or "").strip(), match.group(3)
-        for port in re.split(r"[\s,]+", names.strip()):
-            if port and port not in ("input", "output", "inout", "wire", "reg") and port not in [p[2] for p in ports]:
-                ports.append((direction, width, port))
+    keyword = re.compile(r"\b(input|output|inout)\b")
+    marks = list(keyword.finditer(body))
+    for index, mark in enumerate(marks):
+        end = marks[index + 1].start() if index + 1 < len(marks) else len(body)
+        segment = re.split(r"[;)]", body[mark.end():end])[0]
+        segment = re.sub(r"\b(wire|reg)\b", "", segment)
+        width_match = re.match(r"\s*(\[[^\]]*\])", segment)
+        width = width_match.group(1) if width_match else ""
+        if width_match:
+            segment = segment[width_match.end():]
+        for port in re.split(r"[\s,]+", segment.strip()):
+            if port and re.fullmatch(r"\w+", port) and port not in [p[2] for p in ports]:
+                ports.append((mark.group(1), width, port))
     if not ports:
         sys.exit(f"gen_blackbox: no ports parsed for {name}")
     lines = ["(* blackbox *)"]

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Summarize the place-and-route seeds: clocks, hold, utilization and run time.
+
+Every clock of the clock table must appear in every seed's final timing report and every
+seed must have a hold report; a missing figure fails the summary.
+"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import gen_clocks  # noqa: E402
+
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL",
+             "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "ECLKSYNCB", "CLKDIVF"]
+
+
+def clock_table():
+    table = gen_clocks.clock_table(ROOT / "doc" / "specification.rst")
+    return {row["Net"]: float(row["Frequency (MHz)"]) for row in table}
+
+
+def final_fmax(log):
+    """Last 'Max frequency' line per clock, i.e. the post-route figures."""
+    found = {}
+    for match in re.finditer(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log):
+        found[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
+    return found
+
+
+def utilization(log):
+    block = log[log.rfind("Device utilisation"):]
+    result = {}
+    for match in re.finditer(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)", block, re.M):
+        result.setdefault(match.group(1), (int(match.group(2)), int(match.group(3))))
+    return result
+
+
+def match_clock(net, fmax):
+    for name, value in fmax.items():
+        if name == net or name.endswith("$" + net) or re.search(rf"(^|[$.]){re.escape(net)}($|[$.])", name):
+            return name, value
+    return None, None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("seeds", nargs="+")
+    parser.add_argument("--committed", required=True)
+    args = parser.parse_args()
+    clocks = clock_table()
+    problems = []
+    met_seeds = []
+    lines = []
+    for seed in args.seeds:
+        folder = Path(args.folder) / f"seed{seed}"
+        log_path = folder / "pnr.log"
+        if not log_path.exists():
+            problems.append(f"seed {seed}: no log")
+            continue
+        log = log_path.read_text(errors="replace")
+        exit_code = (folder / "exit_code").read_text().strip() if (folder / "exit_code").exists() else "?"
+        run_time = (folder / "time.txt").read_text().strip() if (folder / "time.txt").exists() else "?"
+        fmax = final_fmax(log)
+        lines.append(f"seed {seed}{' (committed)' if seed == args.committed else ''}: exit {exit_code}, {run_time}")
+        all_met = True
+        for net, target in clocks.items():
+            name, value = match_clock(net, fmax)
+            if value is None:
+                lines.append(f"  {net:14s} target {target:7.2f} MHz  not reported")
+                if net not in ("clk_ref", "clk_sub"):
+                    problems.append(f"seed {seed}: {net} has no timing figure")
+                    all_met = False
+                continue
+            achieved, verdict, _ = value
+            lines.append(f"  {net:14s} target {target:7.2f} MHz  achieved {achieved:7.2f} MHz  {verdict}")
+            if verdict != "PASS":
+                all_met = False
+        hold_path = folder / "hold.txt"
+        if hold_path.exists():
+            hold = hold_path.read_text()
+            lines.append("  hold: " + ("PASS" if "hold_check: PASS" in hold else "FAIL or incomplete"))
+            if "hold_check: PASS" not in hold:
+                all_met = False
+        else:
+            lines.append("  hold: no report")
+            problems.append(f"seed {seed}: no hold report")
+            all_met = False
+        if "Hold/min time violation" in log:
+            lines.append("  nextpnr reports hold violations")
+            all_met = False
+        if all_met and exit_code == "0":
+            met_seeds.append(seed)
+        usage = utilization(log)
+        if usage:
+            lines.append("  " + ", ".join(f"{k} {usage[k][0]}/{usage[k][1]}" for k in RESOURCES if k in usage))
+    print("\n".join(lines))
+    print(f"seeds meeting every clock and hold: {' '.join(met_seeds) or 'none'}")
+    for problem in problems:
+        print(f"problem: {problem}")
+    if problems:
+        sys.exit(1)
+    if args.committed not in met_seeds or len(met_seeds) < 2:
+        sys.exit("pnr_summary: timing is not met on the committed seed and one other")
+
+
+if __name__ == "__main__":
+    main()

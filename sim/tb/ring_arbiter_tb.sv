@@ -1,0 +1,362 @@
+`timescale 1ns / 1ps
+
+module ring_arbiter_tb;
+
+  localparam int DEPTH = 1 << 18;
+  localparam int EVENTS = 4096;
+  localparam int TIMEOUT = 4000000;
+
+  logic clock = 1'b0;
+  logic reset = 1'b1;
+  always #5 clock = !clock;
+
+  logic hit_valid, hit_ready;
+  logic [13:0] hit_data;
+  logic event_valid, event_ready;
+  logic [63:0] event_data;
+  logic candidate_valid, candidate_ready;
+  logic [56:0] candidate_data;
+  logic [7:0] ring_threshold;
+  logic [5:0] strip_width;
+  logic [39:0] radius;
+  logic [15:0] late_limit;
+  logic [23:0] time_now;
+  logic result_valid, result_ready, result_last, late_event;
+  logic [63:0] result_data;
+
+  ring_arbiter dut (.*);
+
+  // vectors
+  logic [13:0] hit_memory [DEPTH];
+  logic [63:0] event_memory [EVENTS];
+  logic [56:0] candidate_memory [DEPTH];
+  logic [64:0] expected_memory [DEPTH];
+  logic [39:0] settings [4];
+  int event_total, hit_total, candidate_total, expected_total;
+  int hit_start [EVENTS + 1];
+  int candidate_start [EVENTS + 1];
+  int expected_start [EVENTS + 1];
+  logic [23:0] close_time [EVENTS];
+
+  string directory;
+  int seed, stall, reset_at, reset_length, file, fields;
+  bit serial;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", directory))
+      $fatal(1, "no +vectors directory");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("stall=%d", stall))
+      stall = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = 0;
+    serial = $test$plusargs("serial");
+    reset_length = 20;
+    file = $fopen({directory, "/sizes.txt"}, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s/sizes.txt", directory);
+    fields = $fscanf(file, "%d %d %d %d", event_total, hit_total, candidate_total, expected_total);
+    $fclose(file);
+    if (fields != 4 || event_total < 1 || event_total > EVENTS || hit_total > DEPTH
+        || candidate_total > DEPTH || expected_total > DEPTH)
+      $fatal(1, "bad sizes.txt");
+    $readmemh({directory, "/hits.txt"}, hit_memory, 0, hit_total - 1);
+    $readmemh({directory, "/events.txt"}, event_memory, 0, event_total - 1);
+    $readmemh({directory, "/candidates.txt"}, candidate_memory, 0, candidate_total - 1);
+    $readmemh({directory, "/expected.txt"}, expected_memory, 0, expected_total - 1);
+    $readmemh({directory, "/settings.txt"}, settings);
+    ring_threshold = settings[0][7:0];
+    strip_width = settings[1][5:0];
+    radius = settings[2];
+    late_limit = settings[3][15:0];
+    void'($urandom(seed));
+  end
+
+  // event boundaries in each stream
+  initial begin
+    int h, c, e;
+    #1;
+    h = 0;
+    c = 0;
+    e = 0;
+    for (int n = 0; n < event_total; n++) begin
+      hit_start[n] = h;
+      candidate_start[n] = c;
+      expected_start[n] = e;
+      while (h < hit_total && !hit_memory[h][13])
+        h++;
+      h++;
+      while (c < candidate_total && !candidate_memory[c][56])
+        c++;
+      c++;
+      while (e < expected_total && !expected_memory[e][64])
+        e++;
+      e++;
+    end
+    hit_start[event_total] = h;
+    candidate_start[event_total] = c;
+    expected_start[event_total] = e;
+    if (h != hit_total || c != candidate_total || e != expected_total)
+      $fatal(1, "streams do not hold %0d events (%0d %0d %0d)", event_total, h, c, e);
+  end
+
+  // time base, started close to the wrap of the 24-bit counter
+  int cycle;
+  always @(posedge clock) begin
+    cycle <= cycle + 1;
+    time_now <= time_now + 24'd1;
+  end
+  initial begin
+    cycle = 0;
+    time_now = 24'hFFFFFF - 24'd3000;
+  end
+
+  // reset at start and once in mid-traffic when asked
+  int restart_event;
+  bit restart;
+  int errors;
+  int check_event, check_index;
+
+  // The streams and the checker go back to the first unfinished event while the reset is
+  // held, so the first beats after the reset are offered in its last cycle.
+  initial begin
+    restart = 1'b0;
+    repeat (10) @(posedge clock);
+    reset <= 1'b0;
+    if (reset_at > 0) begin
+      repeat (reset_at) @(posedge clock);
+      reset <= 1'b1;
+      @(posedge clock);
+      #1;
+      restart_event = check_event;
+      restart = 1'b1;
+      $display("reset at cycle %0d, restart from event %0d", cycle, restart_event);
+      @(posedge clock);
+      #1;
+      restart = 1'b0;
+      repeat (reset_length) @(posedge clock);
+      reset <= 1'b0;
+    end
+  end
+
+  // serial pacing for the cycle budget
+  int allowed_event, candidate_event;
+  int hit_next, event_next, candidate_next;
+  int hits_done_cycle, candidate_first_cycle, candidate_last_cycle;
+  bit candidates_open;
+
+  function automatic bit gap();
+    return stall > 0 && $urandom_range(99) < stall;
+  endfunction
+
+  // hit stream
+  always @(posedge clock) begin
+    if (hit_valid && hit_ready) begin
+      if (reset)
+        errors++;
+      hit_next = hit_next + 1;
+    end
+    if (restart)
+      hit_next = hit_start[restart_event];
+    if (reset) begin
+      hit_valid <= hit_next < hit_start[allowed_event + 1];
+      hit_data <= hit_memory[hit_next];
+    end else if (!hit_valid || hit_ready || restart)
+      if (hit_next < hit_start[allowed_event + 1] && (restart || !gap())) begin
+        hit_valid <= 1'b1;
+        hit_data <= hit_memory[hit_next];
+      end else
+        hit_valid <= 1'b0;
+  end
+
+  // descriptor stream, with the close time taken at the first offer
+  always @(posedge clock) begin
+    if (event_valid && event_ready) begin
+      if (reset)
+        errors++;
+      event_next = event_next + 1;
+    end
+    if (restart)
+      event_next = restart_event;
+    if (reset) begin
+      event_valid <= event_next <= allowed_event && event_next < event_total;
+      if (event_next < event_total) begin
+        event_data <= {event_memory[event_next][63:24], time_now};
+        close_time[event_next] = time_now;
+      end
+    end else if (!event_valid || event_ready || restart)
+      if (event_next <= allowed_event && event_next < event_total && (restart || !gap())) begin
+        event_valid <= 1'b1;
+        event_data <= {event_memory[event_next][63:24], time_now};
+        close_time[event_next] = time_now;
+      end else
+        event_valid <= 1'b0;
+  end
+
+  // candidate stream
+  always @(posedge clock) begin
+    if (candidate_valid && candidate_ready) begin
+      if (reset)
+        errors++;
+      candidate_next = candidate_next + 1;
+      candidate_last_cycle = cycle;
+    end
+    if (restart)
+      candidate_next = candidate_start[restart_event];
+    if (reset) begin
+      candidate_valid <= candidate_next < candidate_start[candidate_event + 1];
+      candidate_data <= candidate_memory[candidate_next];
+    end else if (!candidate_valid || candidate_ready || restart)
+      if (candidate_next < candidate_start[candidate_event + 1] && (restart || !gap())) begin
+        if (candidate_next == candidate_start[candidate_event])
+          candidate_first_cycle = cycle;
+        candidate_valid <= 1'b1;
+        candidate_data <= candidate_memory[candidate_next];
+      end else
+        candidate_valid <= 1'b0;
+  end
+
+  // result checks
+  bit pending, pending_late;
+  logic [63:0] pending_data;
+  logic [23:0] age;
+  int late_headers, late_pulses, words_seen;
+  bit expect_pulse;
+
+  always @(posedge clock) begin
+    if (restart) begin
+      check_event = restart_event;
+      check_index = expected_start[restart_event];
+      pending = 1'b0;
+    end
+    result_ready <= serial || !gap();
+
+    if (expect_pulse != late_event) begin
+      $display("late_event %b at cycle %0d, expected %b", late_event, cycle, expect_pulse);
+      errors++;
+    end
+    if (late_event)
+      late_pulses++;
+    expect_pulse = 1'b0;
+
+    // reduction rather than $isunknown, which Icarus 13 gets wrong on concatenations
+    if (!reset && (^{hit_ready, event_ready, candidate_ready, result_valid, late_event}) === 1'bx) begin
+      $display("unknown control output at cycle %0d: ready %b %b %b, result_valid %b, late_event %b", cycle,
+               hit_ready, event_ready, candidate_ready, result_valid, late_event);
+      errors++;
+    end
+    if (!reset && result_valid && (^{result_last, result_data}) === 1'bx) begin
+      $display("unknown result beat at cycle %0d", cycle);
+      errors++;
+    end
+    if (result_valid && reset) begin
+      $display("result offered in reset at cycle %0d", cycle);
+      errors++;
+    end
+    if (pending && (!result_valid || result_data != pending_data)) begin
+      $display("result beat changed before it was taken at cycle %0d", cycle);
+      errors++;
+    end
+    if (result_valid && !reset) begin
+      if (!pending && check_index < expected_total && check_index == expected_start[check_event]) begin
+        age = time_now - 24'd1 - close_time[check_event];
+        pending_late = age > {8'd0, late_limit};
+      end
+      if (check_index >= expected_total) begin
+        $display("extra result %016x at cycle %0d", result_data, cycle);
+        errors++;
+      end else if (result_ready) begin
+        logic [63:0] expected, got;
+        expected = expected_memory[check_index][63:0];
+        got = result_data;
+        if (check_index == expected_start[check_event]) begin
+          if (got[43] != pending_late) begin
+            $display("event %0d late %b, expected %b (age %0d)", check_event, got[43],
+                     pending_late, age);
+            errors++;
+          end
+          if (got[43]) begin
+            late_headers++;
+            expect_pulse = 1'b1;
+          end
+          got[43] = 1'b0;
+        end
+        if (got != expected || result_last != expected_memory[check_index][64]) begin
+          $display("event %0d word %0d: got %016x last %b, expected %016x last %b", check_event,
+                   check_index - expected_start[check_event], result_data, result_last, expected,
+                   expected_memory[check_index][64]);
+          errors++;
+        end
+        words_seen++;
+        check_index++;
+        if (check_index == expected_start[check_event + 1]) begin
+          if (serial)
+            $display("event %0d: %0d hits, %0d candidates, %0d rings, %0d cycles from the first candidate, %0d from the last",
+                     check_event, hit_start[check_event + 1] - hit_start[check_event] ,
+                     candidate_start[check_event + 1] - candidate_start[check_event],
+                     expected_start[check_event + 1] - expected_start[check_event] - 1,
+                     cycle - candidate_first_cycle, cycle - candidate_last_cycle);
+          check_event++;
+        end
+      end
+    end
+    pending = result_valid && !result_ready && !reset;
+    pending_data = result_data;
+    if (errors > 20)
+      $fatal(1, "FAIL: too many errors");
+  end
+
+  // pacing: all at once, or one event at a time with candidates after the hits
+  always @(posedge clock) begin
+    if (!serial) begin
+      allowed_event = event_total - 1;
+      candidate_event = event_total - 1;
+    end else begin
+      allowed_event = check_event;
+      if (hit_next == hit_start[allowed_event + 1] && event_next > allowed_event) begin
+        if (hits_done_cycle < 0)
+          hits_done_cycle = cycle;
+        if (cycle - hits_done_cycle >= 20)
+          candidate_event = allowed_event;
+      end else
+        hits_done_cycle = -1;
+    end
+  end
+
+  initial begin
+    hit_valid = 1'b0;
+    event_valid = 1'b0;
+    candidate_valid = 1'b0;
+    result_ready = 1'b0;
+    hit_next = 0;
+    event_next = 0;
+    candidate_next = 0;
+    allowed_event = 0;
+    candidate_event = -1;
+    hits_done_cycle = -1;
+    check_event = 0;
+    check_index = 0;
+    errors = 0;
+    late_headers = 0;
+    late_pulses = 0;
+    words_seen = 0;
+    pending = 1'b0;
+    expect_pulse = 1'b0;
+    wait (check_index == expected_total || cycle > TIMEOUT);
+    repeat (200) @(posedge clock);
+    if (cycle > TIMEOUT)
+      $display("time-out with %0d of %0d words checked", check_index, expected_total);
+    if (late_pulses != late_headers) begin
+      $display("%0d late_event pulses for %0d late headers", late_pulses, late_headers);
+      errors++;
+    end
+    if (errors == 0 && check_index == expected_total)
+      $display("PASS: %0d events, %0d words, %0d late, %0d cycles", event_total, words_seen,
+               late_headers, cycle);
+    else
+      $fatal(1, "FAIL: %0d errors, %0d of %0d words checked", errors, check_index, expected_total);
+    $finish;
+  end
+
+endmodule
