@@ -1,0 +1,359 @@
+module link_deserializer #(
+  parameter int DWELL = 64,
+  parameter int SETTLE = 8,
+  parameter int CHECK_LIMIT = 1024
+) (
+  input  logic serial_in,
+  input  logic clock_link,
+  input  logic clock_edge,
+  input  logic reset_link,
+  output logic symbol_valid,
+  output logic [7:0] symbol_data,
+  output logic symbol_k,
+  output logic symbol_error,
+  output logic link_up,
+  output logic [6:0] tap
+);
+
+  localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
+  localparam logic [9:0] COMMA_POSITIVE = 10'b1100000101;
+  localparam logic [6:0] LAST_TAP = 7'd127;
+
+  typedef enum logic [3:0] {
+    LOAD, CHECK, UP, SCAN_LOAD, SCAN_SETTLE, SCAN_DWELL, SCAN_RECORD, SCAN_FINISH, CENTER
+  } state_t;
+
+  state_t state;
+
+  // delay line and input register
+  logic delayed;
+  logic load_n;
+  logic move;
+  logic delay_limit;
+  logic [3:0] bits;
+
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay_line (
+    .A(serial_in), .LOADN(load_n), .MOVE(move), .DIRECTION(1'b0), .Z(delayed), .CFLAG(delay_limit)
+  );
+
+  IDDRX2F input_register (
+    .D(delayed), .SCLK(clock_link), .ECLK(clock_edge), .RST(reset_link), .ALIGNWD(1'b0),
+    .Q0(bits[0]), .Q1(bits[1]), .Q2(bits[2]), .Q3(bits[3])
+  );
+
+  // 4-to-10 gearbox with comma alignment, newest bit at position 0
+  logic [8:0] window;
+  logic [3:0] pending;
+  logic [12:0] window_next;
+  logic [4:0] filled;
+  logic [3:0] comma_at;
+  logic [12:0] stream;
+  logic [3:0] stream_comma;
+  logic align_enable;
+  logic emit;
+  logic realign;
+  logic [1:0] emit_offset;
+  logic [3:0] pending_next;
+  logic character_valid;
+  logic character_realigned;
+  logic [9:0] character;
+
+  assign window_next = {window[8:0], bits[0], bits[1], bits[2], bits[3]};
+  assign filled = {1'b0, pending} + 5'd4;
+  assign align_enable = state != UP;
+
+  always_comb begin
+    for (int o = 0; o < 4; o++)
+      comma_at[o] = window_next[o +: 10] == COMMA_NEGATIVE || window_next[o +: 10] == COMMA_POSITIVE;
+  end
+
+  // the bits and their comma flags are registered once before the character
+  // boundary is chosen, to keep the comma compare out of the boundary loop
+  always_ff @(posedge clock_link) begin
+    if (reset_link) begin
+      window <= '0;
+      stream <= '0;
+      stream_comma <= '0;
+    end else begin
+      window <= window_next[8:0];
+      stream <= window_next;
+      stream_comma <= comma_at;
+    end
+  end
+
+  always_comb begin
+    logic [1:0] comma_offset;
+    comma_offset = 2'd0;
+    for (int o = 3; o >= 0; o--)
+      if (stream_comma[o]) comma_offset = 2'(o);
+    realign = align_enable && stream_comma != 4'b0
+              && !(filled >= 5'd10 && filled - 5'd10 == {3'b0, comma_offset});
+    if (realign) begin
+      emit = 1'b1;
+      emit_offset = comma_offset;
+      pending_next = {2'b0, comma_offset};
+    end else if (filled >= 5'd10) begin
+      emit = 1'b1;
+      emit_offset = 2'(filled - 5'd10);
+      pending_next = 4'(filled - 5'd10);
+    end else begin
+      emit = 1'b0;
+      emit_offset = 2'd0;
+      pending_next = 4'(filled);
+    end
+  end
+
+  always_ff @(posedge clock_link) begin
+    if (reset_link) begin
+      pending <= '0;
+      character_valid <= 1'b0;
+      character_realigned <= 1'b0;
+      character <= '0;
+    end else begin
+      pending <= pending_next;
+      character_valid <= emit;
+      character_realigned <= realign;
+      character <= stream[{2'b0, emit_offset} +: 10];
+    end
+  end
+
+  // 8b/10b decode
+  logic disparity;
+  logic [7:0] decoded_data;
+  logic decoded_k;
+  logic code_error;
+  logic disparity_error;
+  logic disparity_next;
+  logic symbol_comma;
+  logic symbol_realigned;
+
+  decoder_8b10b decoder (
+    .code(character), .disparity_in(disparity), .data(decoded_data), .k(decoded_k),
+    .code_error(code_error), .disparity_error(disparity_error), .disparity_out(disparity_next)
+  );
+
+  always_ff @(posedge clock_link) begin
+    if (reset_link) begin
+      disparity <= 1'b0;
+      symbol_valid <= 1'b0;
+      symbol_data <= '0;
+      symbol_k <= 1'b0;
+      symbol_error <= 1'b0;
+      symbol_comma <= 1'b0;
+      symbol_realigned <= 1'b0;
+    end else begin
+      symbol_valid <= character_valid;
+      symbol_realigned <= character_valid && character_realigned;
+      if (character_valid) begin
+        disparity <= disparity_next;
+        symbol_data <= decoded_data;
+        symbol_k <= decoded_k;
+        symbol_error <= code_error || disparity_error;
+        symbol_comma <= decoded_k && decoded_data == 8'hBC && !code_error && !disparity_error;
+      end
+    end
+  end
+
+  // tap stepping, one MOVE pulse of two cycles high and two low per tap
+  /* verilator lint_off PROCASSINIT */
+  logic tap_known = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic step_start;
+  logic load_start;
+  logic [1:0] pulse_count;
+  logic step_busy;
+
+  assign step_busy = pulse_count != 0;
+
+  // The tap and the flag that it is known carry no reset, because the delay line keeps
+  // its setting through a link reset and the kept tap is tried first after one.
+  always_ff @(posedge clock_link) begin
+    if (load_start) begin
+      tap <= '0;
+      tap_known <= 1'b1;
+    end else if (step_start) begin
+      tap <= tap + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock_link) begin
+    if (reset_link) begin
+      move <= 1'b0;
+      load_n <= 1'b1;
+      pulse_count <= '0;
+    end else if (step_busy) begin
+      pulse_count <= pulse_count - 1'b1;
+      if (pulse_count == 2'd2) begin
+        move <= 1'b0;
+        load_n <= 1'b1;
+      end
+    end else if (load_start) begin
+      load_n <= 1'b0;
+      pulse_count <= 2'd3;
+    end else if (step_start) begin
+      move <= 1'b1;
+      pulse_count <= 2'd3;
+    end
+  end
+
+  // alignment, eye scan and link monitor
+  logic [11:0] count;
+  logic [4:0] comma_count;
+  logic [1:0] error_count;
+  logic aligned;
+  logic dwell_error;
+  logic [7:0] run_length;
+  logic [6:0] run_start;
+  logic [7:0] best_length;
+  logic [6:0] best_start;
+  logic [6:0] target;
+  logic [7:0] error_age [3];
+
+  always_comb begin
+    load_start = 1'b0;
+    step_start = 1'b0;
+    if (!step_busy) begin
+      case (state)
+        LOAD, SCAN_LOAD: load_start = 1'b1;
+        SCAN_FINISH: load_start = best_length != 0;
+        SCAN_RECORD: step_start = tap != LAST_TAP;
+        CENTER: step_start = tap != target;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock_link) begin
+    if (reset_link) begin
+      state <= tap_known ? CHECK : LOAD;
+      count <= '0;
+      comma_count <= '0;
+      error_count <= '0;
+      aligned <= 1'b0;
+      dwell_error <= 1'b0;
+      run_length <= '0;
+      run_start <= '0;
+      best_length <= '0;
+      best_start <= '0;
+      target <= '0;
+      for (int i = 0; i < 3; i++) error_age[i] <= 8'hFF;
+    end else begin
+      case (state)
+        LOAD: if (load_start) state <= CHECK;
+
+        CHECK: begin
+          if (symbol_valid) begin
+            count <= count + 1'b1;
+            if (symbol_comma) aligned <= 1'b1;
+            if (symbol_realigned) comma_count <= '0;
+            if (aligned && symbol_error) begin
+              comma_count <= '0;
+              error_count <= error_count + 1'b1;
+            end else if (symbol_comma) begin
+              comma_count <= (symbol_realigned ? 5'd0 : comma_count) + 1'b1;
+            end
+            if (symbol_comma && !symbol_realigned && comma_count == 5'd15) begin
+              state <= UP;
+              count <= '0;
+              for (int i = 0; i < 3; i++) error_age[i] <= 8'hFF;
+            end else if ((aligned && symbol_error && error_count == 2'd3) || count == 12'(CHECK_LIMIT - 1)) begin
+              state <= SCAN_LOAD;
+            end
+          end
+        end
+
+        UP: begin
+          if (symbol_valid) begin
+            for (int i = 0; i < 3; i++)
+              if (error_age[i] != 8'hFF) error_age[i] <= error_age[i] + 1'b1;
+            if (symbol_error) begin
+              error_age[0] <= 8'd0;
+              error_age[1] <= error_age[0];
+              error_age[2] <= error_age[1];
+            end
+            count <= symbol_comma ? 12'd0 : count + 1'b1;
+            if ((symbol_error && error_age[2] != 8'hFF) || (!symbol_comma && count == 12'hFFF)) begin
+              state <= CHECK;
+              count <= '0;
+              comma_count <= '0;
+              error_count <= '0;
+              aligned <= 1'b0;
+            end
+          end
+        end
+
+        SCAN_LOAD: begin
+          run_length <= '0;
+          best_length <= '0;
+          if (load_start) begin
+            state <= SCAN_SETTLE;
+            count <= '0;
+          end
+        end
+
+        SCAN_SETTLE: begin
+          if (symbol_valid) count <= count + 1'b1;
+          if (symbol_valid && count == 12'(SETTLE - 1)) begin
+            state <= SCAN_DWELL;
+            count <= '0;
+            dwell_error <= 1'b0;
+          end
+        end
+
+        SCAN_DWELL: begin
+          if (symbol_valid) begin
+            count <= count + 1'b1;
+            if (symbol_error) dwell_error <= 1'b1;
+            if (count == 12'(DWELL - 1)) state <= SCAN_RECORD;
+          end
+        end
+
+        SCAN_RECORD: begin
+          if (!step_busy) begin
+            if (!dwell_error) begin
+              if (run_length == 0) run_start <= tap;
+              run_length <= run_length + 1'b1;
+              if (run_length + 1'b1 > best_length) begin
+                best_length <= run_length + 1'b1;
+                best_start <= (run_length == 0) ? tap : run_start;
+              end
+            end else begin
+              run_length <= '0;
+            end
+            state <= (tap == LAST_TAP) ? SCAN_FINISH : SCAN_SETTLE;
+            count <= '0;
+          end
+        end
+
+        SCAN_FINISH: begin
+          if (!step_busy) begin
+            if (best_length == 0) begin
+              state <= SCAN_LOAD;
+            end else begin
+              target <= best_start + 7'((best_length - 1'b1) >> 1);
+              state <= CENTER;
+            end
+          end
+        end
+
+        CENTER: begin
+          if (!step_busy && tap == target) begin
+            state <= CHECK;
+            count <= '0;
+            comma_count <= '0;
+            error_count <= '0;
+            aligned <= 1'b0;
+          end
+        end
+
+        default: state <= CHECK;
+      endcase
+    end
+  end
+
+  assign link_up = state == UP;
+
+  logic unused;
+  assign unused = delay_limit;
+
+endmodule

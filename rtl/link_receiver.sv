@@ -1,0 +1,194 @@
+/* verilator lint_off UNUSEDPARAM */
+module link_receiver #(
+  parameter int LINK = 0
+) (
+  input  logic serial_in,
+  input  logic clock_link,
+  input  logic clock_edge,
+  input  logic reset_link,
+  input  logic clock_core,
+  input  logic reset_core,
+  output logic frame_valid,
+  input  logic frame_read,
+  output logic [35:0] frame_word,
+  output logic link_up,
+  output logic [79:0] link_counts            // clk_core: overflow, length, crc, code, released
+);
+  /* verilator lint_on UNUSEDPARAM */
+
+  localparam logic [7:0] K27_7 = 8'hFB;
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K29_7 = 8'hFD;
+
+  localparam int RELEASED = 0;
+  localparam int CODE = 1;
+  localparam int CHECKSUM_BAD = 2;
+  localparam int LENGTH = 3;
+  localparam int OVERFLOW = 4;
+
+  logic symbol_valid;
+  logic [7:0] symbol_data;
+  logic symbol_k;
+  logic symbol_error;
+  logic up;
+  logic [6:0] tap;
+
+  link_deserializer deserializer (
+    .serial_in(serial_in), .clock_link(clock_link), .clock_edge(clock_edge), .reset_link(reset_link),
+    .symbol_valid(symbol_valid), .symbol_data(symbol_data), .symbol_k(symbol_k),
+    .symbol_error(symbol_error), .link_up(up), .tap(tap)
+  );
+
+  // frame parser
+  typedef enum logic [1:0] {IDLE, HITS, TRAILER_WORD, CHECKSUM} parse_state_t;
+
+  parse_state_t state;
+  logic write_held;
+  logic read_held;
+  logic frame_begin;
+  logic word_write;
+  logic frame_commit;
+  logic frame_drop;
+  logic frame_overflow;
+  logic [4:0] event_pulse;
+  logic [1:0] byte_index;
+  logic [31:0] word;
+  logic [8:0] hits;
+  logic length_bad;
+  logic [15:0] crc;
+  logic [15:0] crc_next;
+  logic [7:0] crc_high;
+  logic symbol;
+  logic start_symbol;
+
+  crc16 #(.WIDTH(8)) checksum (.crc_in(crc), .data(symbol_data), .crc_out(crc_next));
+
+  assign symbol = symbol_valid && up && !symbol_error;
+  assign start_symbol = symbol && symbol_k && symbol_data == K27_7;
+
+  always_comb begin
+    frame_begin = 1'b0;
+    word_write = 1'b0;
+    frame_commit = 1'b0;
+    frame_drop = 1'b0;
+    event_pulse = '0;
+    if (state == IDLE) begin
+      frame_begin = start_symbol;
+    end else if (!up || (symbol_valid && symbol_error)) begin
+      frame_drop = 1'b1;
+      event_pulse[CODE] = 1'b1;
+    end else if (symbol_valid && symbol_k) begin
+      if (!(state == HITS && symbol_data == K29_7 && byte_index == 0)) begin
+        frame_drop = 1'b1;
+        frame_begin = symbol_data == K27_7;
+        if (symbol_data == K27_7 || symbol_data == K28_5 || (state == HITS && symbol_data == K29_7))
+          event_pulse[LENGTH] = 1'b1;
+        else
+          event_pulse[CODE] = 1'b1;
+      end
+    end else if (symbol_valid) begin
+      if (state == HITS && byte_index == 2'd3)
+        word_write = !length_bad && hits != 9'd255;
+      if (state == CHECKSUM && byte_index == 2'd1) begin
+        if (length_bad || hits[7:0] != word[7:0]) begin
+          frame_drop = 1'b1;
+          event_pulse[LENGTH] = 1'b1;
+        end else if (crc != {crc_high, symbol_data}) begin
+          frame_drop = 1'b1;
+          event_pulse[CHECKSUM_BAD] = 1'b1;
+        end else if (frame_overflow) begin
+          frame_drop = 1'b1;
+          event_pulse[OVERFLOW] = 1'b1;
+        end else begin
+          frame_commit = 1'b1;
+          event_pulse[RELEASED] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock_link) begin
+    if (write_held) begin
+      state <= IDLE;
+      byte_index <= '0;
+      word <= '0;
+      hits <= '0;
+      length_bad <= 1'b0;
+      crc <= 16'hFFFF;
+      crc_high <= '0;
+    end else if (frame_begin) begin
+      state <= HITS;
+      byte_index <= '0;
+      hits <= '0;
+      length_bad <= 1'b0;
+      crc <= 16'hFFFF;
+    end else if (frame_drop || frame_commit) begin
+      state <= IDLE;
+    end else if (state != IDLE && symbol_valid) begin
+      if (symbol_k) begin
+        state <= TRAILER_WORD;
+        byte_index <= '0;
+      end else begin
+        byte_index <= byte_index + 1'b1;
+        if (state != CHECKSUM) begin
+          word <= {word[23:0], symbol_data};
+          crc <= crc_next;
+        end
+        if (state == HITS && byte_index == 2'd3) begin
+          if (hits == 9'd255) length_bad <= 1'b1;
+          else hits <= hits + 1'b1;
+        end
+        if (state == TRAILER_WORD && byte_index == 2'd3) state <= CHECKSUM;
+        if (state == CHECKSUM) crc_high <= symbol_data;
+      end
+    end
+  end
+
+  frame_fifo fifo (
+    .clock_link(clock_link), .reset_link(reset_link), .clock_core(clock_core), .reset_core(reset_core),
+    .write_held(write_held), .frame_begin(frame_begin), .word_write(word_write),
+    .word_data({word[23:0], symbol_data}), .frame_commit(frame_commit), .header_data(word),
+    .frame_drop(frame_drop), .frame_overflow(frame_overflow), .read_held(read_held),
+    .frame_valid(frame_valid), .frame_read(frame_read), .frame_word(frame_word)
+  );
+
+  // link state into clk_core
+  sync_bits #(.WIDTH(1)) up_to_core (
+    .clock(clock_core), .reset(reset_core), .data_in(up), .data_out(link_up)
+  );
+
+  // Frame events cross as toggles. The toggles and their edge detectors carry no reset,
+  // so that a reset of either side cannot fake an event; frames are at least 20 link
+  // cycles apart, far more than the synchronizer needs.
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] event_toggle = '0;
+  logic [4:0] toggle_last = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [4:0] toggle_seen;
+  logic [15:0] counts [5];
+
+  always_ff @(posedge clock_link) event_toggle <= event_toggle ^ (write_held ? 5'b0 : event_pulse);
+
+  sync_bits #(.WIDTH(5)) events_to_core (
+    .clock(clock_core), .reset(1'b0), .data_in(event_toggle), .data_out(toggle_seen)
+  );
+
+  always_ff @(posedge clock_core) toggle_last <= toggle_seen;
+
+  always_ff @(posedge clock_core) begin
+    if (reset_core) begin
+      for (int i = 0; i < 5; i++) counts[i] <= '0;
+    end else begin
+      for (int i = 0; i < 5; i++)
+        if (toggle_seen[i] != toggle_last[i]) counts[i] <= counts[i] + 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) link_counts[16*i +: 16] = counts[i];
+  end
+
+  logic [7:0] unused;
+  assign unused = {tap, read_held};
+
+endmodule

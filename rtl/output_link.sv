@@ -1,0 +1,209 @@
+module output_link (
+  input  logic clock_core,
+  input  logic reset_core,
+  input  logic result_valid,
+  output logic result_ready,
+  input  logic [63:0] result_data,
+  input  logic result_last,
+  output logic frame_sent,
+  input  logic clock_link,
+  input  logic clock_edge,
+  input  logic reset_link,
+  output logic [3:0] lane_out
+);
+
+  localparam logic [7:0] K27_7 = 8'hFB;
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K29_7 = 8'hFD;
+  localparam logic [9:0] K28_5_NEGATIVE = 10'b0011111010;
+
+  // result crossing
+  logic write_held;
+  logic read_held;
+  logic fifo_ready;
+  logic in_frame;
+  logic discard;
+  logic accept;
+  logic head_valid;
+  logic head_read;
+  logic [64:0] head;
+
+  // A link reset empties the crossing; the rest of a frame that was being written then
+  // is taken and dropped, so that the crossing always starts on a header.
+  assign result_ready = !write_held && (discard || fifo_ready);
+  assign accept = result_valid && result_ready;
+
+  always_ff @(posedge clock_core) begin
+    if (reset_core) begin
+      in_frame <= 1'b0;
+      discard <= 1'b0;
+      frame_sent <= 1'b0;
+    end else begin
+      frame_sent <= accept && result_last && !discard;
+      if (write_held && in_frame) discard <= 1'b1;
+      if (accept) begin
+        in_frame <= !result_last;
+        if (result_last) discard <= 1'b0;
+      end
+    end
+  end
+
+  async_fifo #(.WIDTH(65), .ADDRESS_BITS(4)) results (
+    .clock_write(clock_core), .reset_write(reset_core), .clock_read(clock_link), .reset_read(reset_link),
+    .write_held(write_held), .read_held(read_held),
+    .write_valid(result_valid && !discard), .write_ready(fifo_ready),
+    .write_data({result_last, result_data}), .write_commit(result_last),
+    .read_valid(head_valid), .read_ready(head_read), .read_data(head)
+  );
+
+  // character slots, two in every five link cycles on all four lanes together
+  logic [3:0] count;
+  logic slot;
+  logic encode_pending;
+  logic [12:0] buffer [4];
+  logic [12:0] combined [4];
+  logic [9:0] lane_code [4];
+  logic [9:0] next_code [4];
+  logic disparity [4];
+  logic next_disparity [4];
+
+  assign slot = count < 4'd4;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      combined[k] = buffer[k] | (slot ? 13'({lane_code[k], 3'b0} >> count) : 13'b0);
+  end
+
+  always_ff @(posedge clock_link) begin
+    if (reset_link) begin
+      count <= '0;
+      for (int k = 0; k < 4; k++) buffer[k] <= '0;
+    end else begin
+      count <= count + (slot ? 4'd6 : 4'hC);
+      for (int k = 0; k < 4; k++) buffer[k] <= combined[k] << 4;
+    end
+  end
+
+  // framing
+  typedef enum logic [2:0] {IDLE, START, HIGH, LOW, FINISH} frame_state_t;
+
+  frame_state_t state;
+  logic idle_seen;
+  logic [3:0] symbol_k;
+  logic [31:0] symbol_data;
+  logic [63:0] word;
+  logic last;
+  logic trailer;
+  logic [15:0] crc;
+  logic [15:0] crc_next;
+  logic [15:0] previous = '0;
+  logic [15:0] number;
+  logic have_previous = 1'b0;
+  logic [15:0] lost;
+  logic [63:0] header;
+
+  crc16 #(.WIDTH(64)) checksum (.crc_in(crc), .data(word), .crc_out(crc_next));
+
+  assign lost = have_previous ? head[63:48] - previous - 1'b1 : 16'd0;
+  assign header = {head[63:32], lost, head[15:0]};
+  assign head_read = slot && !read_held && (state == START || (state == LOW && !trailer && !last));
+
+  always_ff @(posedge clock_link) begin
+    if (read_held) begin
+      state <= IDLE;
+      idle_seen <= 1'b0;
+      symbol_k <= 4'hF;
+      symbol_data <= {4{K28_5}};
+      word <= '0;
+      number <= '0;
+      last <= 1'b0;
+      trailer <= 1'b0;
+      crc <= 16'hFFFF;
+    end else if (slot) begin
+      case (state)
+        IDLE: begin
+          symbol_k <= 4'hF;
+          symbol_data <= {4{K28_5}};
+          idle_seen <= 1'b1;
+          if (idle_seen && head_valid) state <= START;
+        end
+        START: begin
+          symbol_k <= 4'hF;
+          symbol_data <= {4{K27_7}};
+          word <= header;
+          number <= head[63:48];
+          last <= head[64];
+          trailer <= 1'b0;
+          crc <= 16'hFFFF;
+          state <= HIGH;
+        end
+        HIGH: begin
+          symbol_k <= 4'h0;
+          for (int k = 0; k < 4; k++) symbol_data[8*k +: 8] <= word[16*k + 8 +: 8];
+          if (!trailer) crc <= crc_next;
+          state <= LOW;
+        end
+        LOW: begin
+          symbol_k <= 4'h0;
+          for (int k = 0; k < 4; k++) symbol_data[8*k +: 8] <= word[16*k +: 8];
+          if (trailer) begin
+            state <= FINISH;
+          end else if (last) begin
+            word <= {48'b0, crc};
+            trailer <= 1'b1;
+            state <= HIGH;
+          end else begin
+            word <= head[63:0];
+            last <= head[64];
+            state <= HIGH;
+          end
+        end
+        default: begin
+          symbol_k <= 4'hF;
+          symbol_data <= {4{K29_7}};
+          idle_seen <= 1'b0;
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // the last event number survives every reset and is cleared only at configuration, so
+  // the first frame after a reset or a clock loss counts the events lost meanwhile
+  always_ff @(posedge clock_link) begin
+    if (slot && !read_held && state == FINISH && !reset_link) begin
+      previous <= number;
+      have_previous <= 1'b1;
+    end
+  end
+
+  // 8b/10b, encoded in the cycle after each slot
+  for (genvar k = 0; k < 4; k++) begin : lane
+    encoder_8b10b encoder (
+      .data(symbol_data[8*k +: 8]), .k(symbol_k[k]), .disparity_in(disparity[k]),
+      .code(next_code[k]), .disparity_out(next_disparity[k])
+    );
+
+    always_ff @(posedge clock_link) begin
+      if (reset_link) begin
+        lane_code[k] <= K28_5_NEGATIVE;
+        disparity[k] <= 1'b1;
+      end else if (encode_pending) begin
+        lane_code[k] <= next_code[k];
+        disparity[k] <= next_disparity[k];
+      end
+    end
+
+    ODDRX2F serializer (
+      .SCLK(clock_link), .ECLK(clock_edge), .RST(reset_link),
+      .D0(combined[k][12]), .D1(combined[k][11]), .D2(combined[k][10]), .D3(combined[k][9]),
+      .Q(lane_out[k])
+    );
+  end
+
+  always_ff @(posedge clock_link) begin
+    if (reset_link) encode_pending <= 1'b0;
+    else encode_pending <= slot;
+  end
+
+endmodule

@@ -1,0 +1,469 @@
+`timescale 1ps/1ps
+module link_receiver_tb;
+  import links_tb_pkg::*;
+
+  localparam int BIT_TIME = 4167;
+  localparam logic [7:0] K27_7 = 8'hFB;
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K29_7 = 8'hFD;
+
+  typedef enum int {GOOD, CODE, CHECKSUM, COUNT, BYTES, TRUNCATE, KCODE, RESTART, TOO_LONG} fault_t;
+
+  logic clock_edge = 1'b0;
+  logic clock_link = 1'b0;
+  logic clock_core = 1'b0;
+  logic reset_link = 1'b1;
+  logic reset_core = 1'b1;
+  logic serial = 1'b0;
+  logic frame_valid;
+  logic frame_read = 1'b0;
+  logic [35:0] frame_word;
+  logic link_up;
+  logic [79:0] link_counts;
+
+  link_receiver #(.LINK(3)) dut (
+    .serial_in(serial), .clock_link(clock_link), .clock_edge(clock_edge), .reset_link(reset_link),
+    .clock_core(clock_core), .reset_core(reset_core), .frame_valid(frame_valid),
+    .frame_read(frame_read), .frame_word(frame_word), .link_up(link_up), .link_counts(link_counts)
+  );
+
+  // sclk is eclk divided by two with coincident rising edges
+  initial forever begin
+    #4167 clock_edge = 1'b1;
+    clock_link = ~clock_link;
+    #4167 clock_edge = 1'b0;
+  end
+
+  initial forever #6667 clock_core = ~clock_core;
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%t ERROR %s", $time, message);
+  endtask
+
+  // serial transmitter: phase offset, slow drift of 1 ps every 400 bits, 60 ps jitter
+  typedef struct {
+    bit k;
+    logic [7:0] data;
+    bit corrupt;
+    int event_number;
+  } character_t;
+
+  character_t transmit[$];
+  event start_sent;
+  bit transmit_positive = 1'b0;
+  longint start_time[int];
+  int phase = 4117;
+
+  initial begin
+    longint next_edge;
+    longint bits;
+    logic [9:0] code;
+    int index;
+    next_edge = phase;
+    bits = 0;
+    code = '0;
+    index = 10;
+    forever begin
+      automatic int jitter;
+      jitter = int'($urandom_range(120)) - 60;
+      if (index == 10) begin
+        automatic character_t c;
+        if (transmit.size() > 0) c = transmit.pop_front();
+        else c = '{k: 1'b1, data: K28_5, corrupt: 1'b0, event_number: -1};
+        code = encode(c.data, c.k, transmit_positive);
+        if (c.corrupt) code = 10'b1111111111;
+        if (c.event_number >= 0) begin
+          start_time[c.event_number] = next_edge;
+          -> start_sent;
+        end
+        index = 0;
+      end
+      begin
+        automatic int wait_time;
+        wait_time = int'(next_edge + jitter - longint'($time));
+        #(wait_time);
+      end
+      serial = code[9 - index];
+      index++;
+      bits++;
+      next_edge += BIT_TIME + ((bits % 400 == 0) ? 1 : 0);
+    end
+  end
+
+  function automatic void put(input bit k, input logic [7:0] data, input bit corrupt = 1'b0,
+                              input int event_number = -1);
+    transmit.push_back('{k: k, data: data, corrupt: corrupt, event_number: event_number});
+  endfunction
+
+  // expected output
+  logic [35:0] expected_headers[$];
+  logic [31:0] expected_hits[$];
+  bit dropped_since = 1'b0;
+  int expected_counts[5] = '{0, 0, 0, 0, 0};
+  int hit_seed = 1;
+
+  task automatic send_frame(input int hits, input int event_number, input fault_t fault = GOOD,
+                            input bit overflow = 1'b0, input int idles = 2);
+    logic [15:0] crc;
+    logic [31:0] words[$];
+    logic [31:0] trailer;
+    int count_field;
+    crc = 16'hFFFF;
+    count_field = hits;
+    if (fault == COUNT) count_field = hits + 1;
+    trailer = {16'(event_number), 8'h00, 8'(count_field)};
+    put(1'b1, K27_7, 1'b0, event_number);
+    for (int h = 0; h < hits; h++) begin
+      logic [31:0] hit;
+      hit_seed = hit_seed * 1103515245 + 12345;
+      hit = {3'(h), 9'(hit_seed >> 7), 4'h0, 16'(hit_seed >> 16)};
+      words.push_back(hit);
+      for (int b = 3; b >= 0; b--) begin
+        if (fault == TRUNCATE && h == hits / 2 && b == 1) begin
+          put(1'b1, K28_5);
+          expected_counts[3]++;
+          dropped_since = 1'b1;
+          return;
+        end
+        if (fault == RESTART && h == hits / 2 && b == 2) begin
+          expected_counts[3]++;
+          dropped_since = 1'b1;
+          return;
+        end
+        put(1'b0, hit[8*b +: 8], fault == CODE && h == hits / 2 && b == 2);
+        crc = crc_byte(crc, hit[8*b +: 8]);
+      end
+    end
+    if (fault == BYTES) begin
+      put(1'b0, 8'h5A);
+      crc = crc_byte(crc, 8'h5A);
+    end
+    put(1'b1, K29_7);
+    for (int b = 3; b >= 0; b--) begin
+      if (fault == KCODE && b == 1) put(1'b1, K29_7);
+      put(1'b0, trailer[8*b +: 8]);
+      crc = crc_byte(crc, trailer[8*b +: 8]);
+    end
+    if (fault == CHECKSUM) crc = crc ^ 16'h0100;
+    put(1'b0, crc[15:8]);
+    put(1'b0, crc[7:0]);
+    for (int i = 0; i < idles; i++) put(1'b1, K28_5);
+
+    case (fault)
+      GOOD: begin
+        if (overflow) begin
+          expected_counts[4]++;
+          dropped_since = 1'b1;
+        end else begin
+          expected_counts[0]++;
+          expected_headers.push_back({2'b01, dropped_since, 1'b0, trailer});
+          foreach (words[i]) expected_hits.push_back(words[i]);
+          dropped_since = 1'b0;
+        end
+      end
+      CODE, KCODE: begin expected_counts[1]++; dropped_since = 1'b1; end
+      CHECKSUM: begin expected_counts[2]++; dropped_since = 1'b1; end
+      default: begin expected_counts[3]++; dropped_since = 1'b1; end
+    endcase
+  endtask
+
+  task automatic wait_transmitted();
+    while (transmit.size() > 0) @(posedge clock_link);
+    repeat (200) @(posedge clock_link);
+  endtask
+
+  // reader with random gaps; strict mode compares with the expected queues
+  bit strict = 1'b1;
+  bit read_enable = 1'b1;
+  int read_percent = 70;
+  int remaining = 0;
+  int received_events[$];
+  int frames_read = 0;
+
+  always @(posedge clock_core) begin
+    if (frame_valid && frame_read) begin
+      if (frame_word[35:34] == 2'b01) begin
+        if (remaining != 0) fail($sformatf("header with %0d hits missing", remaining));
+        remaining = frame_word[7:0];
+        received_events.push_back(int'(frame_word[31:16]));
+        frames_read++;
+        if (strict) begin
+          if (expected_headers.size() == 0) fail($sformatf("unexpected header %h", frame_word));
+          else begin
+            automatic logic [35:0] want;
+            want = expected_headers.pop_front();
+            if (frame_word !== want) fail($sformatf("header %h, expected %h", frame_word, want));
+          end
+        end
+      end else begin
+        if (frame_word[35:32] != 4'b0000) fail($sformatf("bad word tag %h", frame_word));
+        if (remaining == 0) fail($sformatf("hit word %h outside a frame", frame_word));
+        else remaining--;
+        if (strict) begin
+          if (expected_hits.size() == 0) fail($sformatf("unexpected hit %h", frame_word));
+          else begin
+            automatic logic [31:0] want;
+            want = expected_hits.pop_front();
+            if (frame_word[31:0] !== want) fail($sformatf("hit %h, expected %h", frame_word[31:0], want));
+          end
+        end
+      end
+    end
+    frame_read <= read_enable && int'($urandom_range(99)) < read_percent;
+  end
+
+  // decoded frame starts, mapped back to the transmitter by their latency
+  longint start_latency = -1;
+  int started_free[$];
+  int started_held[$];
+  int first_cycle_release = 0;
+  int first_symbol_up = 0;
+  int first_cycle_events[$];
+  logic held_before = 1'b1;
+  bit symbol_since_up = 1'b0;
+
+  function automatic int transmitted_event(input longint decoded_time);
+    foreach (start_time[e])
+      if (decoded_time - start_latency - start_time[e] < 60000 && decoded_time - start_latency - start_time[e] > -60000)
+        return e;
+    return -1;
+  endfunction
+
+  always @(posedge clock_link) begin
+    if (dut.deserializer.symbol_valid && dut.deserializer.symbol_k && !dut.deserializer.symbol_error
+        && dut.deserializer.symbol_data == K27_7 && start_latency >= 0) begin
+      automatic int e;
+      e = transmitted_event($time);
+      if (dut.up && !dut.write_held) started_free.push_back(e);
+      else started_held.push_back(e);
+      if (dut.up && !dut.write_held && held_before) begin
+        first_cycle_release++;
+        first_cycle_events.push_back(e);
+      end
+      if (dut.up && !dut.write_held && !symbol_since_up) begin
+        first_symbol_up++;
+        first_cycle_events.push_back(e);
+      end
+    end
+    held_before = dut.write_held;
+    if (!dut.up) symbol_since_up = 1'b0;
+    else if (dut.deserializer.symbol_valid) symbol_since_up = 1'b1;
+  end
+
+  // measures the fixed latency from transmission to decoded start on one frame
+  task automatic measure_latency();
+    longint seen;
+    int e;
+    seen = 0;
+    e = 60000;
+    send_frame(0, e);
+    while (seen == 0) begin
+      @(posedge clock_link);
+      if (dut.deserializer.symbol_valid && dut.deserializer.symbol_k && dut.deserializer.symbol_data == K27_7)
+        seen = $time;
+    end
+    start_latency = seen - start_time[e];
+    wait_transmitted();
+    $display("start latency %0d ps", start_latency);
+  endtask
+
+  task automatic check_counts(input string phase_name);
+    string names[5] = '{"released", "code", "crc", "length", "overflow"};
+    for (int i = 0; i < 5; i++)
+      if (int'(link_counts[16*i +: 16]) != expected_counts[i])
+        fail($sformatf("%s: %s count %0d, expected %0d", phase_name, names[i], link_counts[16*i +: 16], expected_counts[i]));
+  endtask
+
+  task automatic wait_up(input longint limit_ps);
+    longint begin_time;
+    begin_time = $time;
+    while (!link_up && $time - begin_time < limit_ps) @(posedge clock_core);
+    if (!link_up) fail("link did not come up");
+  endtask
+
+  // streams of empty frames with a reset of one domain in the middle
+  bit streaming = 1'b0;
+  int stream_event = 1000;
+
+  initial begin
+    forever begin
+      @(posedge clock_link);
+      while (streaming) begin
+        if (transmit.size() < 20) begin
+          send_frame(0, stream_event);
+          stream_event++;
+        end
+        @(posedge clock_link);
+      end
+    end
+  end
+
+  task automatic reset_trial(input bit link_domain, input int length);
+    longint reset_time;
+    int free_after[$];
+    int received_after[$];
+    started_free.delete();
+    started_held.delete();
+    received_events.delete();
+    strict = 1'b0;
+    read_enable = 1'b1;
+    read_percent = 100;
+    streaming = 1'b1;
+    repeat (300) @(posedge clock_core);
+    reset_time = $time;
+    if (link_domain) begin
+      @(posedge clock_link) reset_link <= 1'b1;
+      repeat (length) @(posedge clock_link);
+      reset_link <= 1'b0;
+    end else begin
+      @(posedge clock_core) reset_core <= 1'b1;
+      repeat (20) @(posedge clock_core);
+      @(start_sent);
+      repeat (length) @(posedge clock_core);
+      reset_core <= 1'b0;
+    end
+    wait_up(64'd2_000_000_000);
+    repeat (1500) @(posedge clock_core);
+    streaming = 1'b0;
+    wait_transmitted();
+    repeat (100) @(posedge clock_core);
+
+    // every frame that started after the release came out, and nothing else did
+    foreach (started_free[i])
+      if (started_free[i] < 0) fail("decoded start without a transmitted frame");
+      else if (start_time[started_free[i]] > reset_time) free_after.push_back(started_free[i]);
+    foreach (received_events[i])
+      if (start_time.exists(received_events[i]) && start_time[received_events[i]] > reset_time)
+        received_after.push_back(received_events[i]);
+    if (free_after != received_after)
+      fail($sformatf("%s reset %0d: started %p, received %p", link_domain ? "link" : "core", length,
+                     free_after, received_after));
+    foreach (received_events[i])
+      foreach (started_held[j])
+        if (received_events[i] == started_held[j]) fail($sformatf("frame %0d from the reset came out", started_held[j]));
+    foreach (first_cycle_events[i]) begin
+      int found[$];
+      found = received_events.find_first_index(x) with (x == first_cycle_events[i]);
+      if (found.size() == 0) fail($sformatf("frame %0d started in the first cycle and was lost", first_cycle_events[i]));
+    end
+    first_cycle_events.delete();
+  endtask
+
+  // stimulus
+  initial begin
+    repeat (20) @(posedge clock_core);
+    reset_core <= 1'b0;
+    @(posedge clock_link) reset_link <= 1'b0;
+
+    // power-up: the kept tap fails, the eye scan runs and the link comes up
+    wait_up(64'd3_000_000_000);
+    $display("%t link up at tap %0d", $time, dut.deserializer.tap);
+    if (dut.deserializer.tap < 55 || dut.deserializer.tap > 75)
+      fail($sformatf("tap %0d is off the eye centre 65", dut.deserializer.tap));
+    measure_latency();
+
+    // good frames of various lengths, then each fault followed by a good frame
+    send_frame(0, 1);
+    send_frame(1, 2);
+    send_frame(5, 3);
+    send_frame(64, 4, GOOD, 1'b0, 7);
+    send_frame(255, 5);
+    send_frame(6, 6, CODE);
+    send_frame(3, 7);
+    send_frame(6, 8, CHECKSUM);
+    send_frame(3, 9);
+    send_frame(6, 10, COUNT);
+    send_frame(3, 11);
+    send_frame(6, 12, BYTES);
+    send_frame(3, 13);
+    send_frame(6, 14, TRUNCATE);
+    send_frame(3, 15);
+    send_frame(6, 16, KCODE);
+    send_frame(3, 17);
+    send_frame(6, 18, RESTART);
+    send_frame(4, 19);
+    send_frame(256, 20, TOO_LONG);
+    send_frame(2, 21);
+    wait_transmitted();
+    repeat (2000) @(posedge clock_core);
+
+    // overflow: seven frames of 65 words fit, the eighth does not, the ninth does
+    read_enable = 1'b0;
+    repeat (10) @(posedge clock_core);
+    for (int i = 0; i < 7; i++) send_frame(64, 30 + i);
+    send_frame(64, 37, GOOD, 1'b1);
+    send_frame(10, 38);
+    wait_transmitted();
+    read_enable = 1'b1;
+    repeat (3000) @(posedge clock_core);
+    if (expected_headers.size() != 0 || expected_hits.size() != 0)
+      fail($sformatf("%0d frames not released", expected_headers.size()));
+    check_counts("main");
+
+    // code errors in the idle stream take the link down, the kept tap brings it back
+    begin
+      automatic int tap_before;
+      tap_before = dut.deserializer.tap;
+      for (int i = 0; i < 6; i++) begin
+        put(1'b1, K28_5, 1'b1);
+        put(1'b1, K28_5);
+      end
+      fork
+        begin
+          wait (!link_up);
+          $display("%t link down after code errors", $time);
+        end
+        begin
+          repeat (2000) @(posedge clock_core);
+        end
+      join_any
+      disable fork;
+      if (link_up) fail("link stayed up through code errors");
+      wait_up(64'd200_000_000);
+      if (dut.deserializer.tap != tap_before) fail("tap changed although the kept tap was good");
+    end
+
+    // 4200 characters without a comma take the link down
+    for (int i = 0; i < 4200; i++) put(1'b0, 8'hB5);
+    fork
+      begin
+        wait (!link_up);
+        $display("%t link down without commas", $time);
+      end
+      begin
+        wait_transmitted();
+      end
+    join_any
+    disable fork;
+    if (link_up) fail("link stayed up without commas");
+    wait_up(64'd200_000_000);
+    send_frame(7, 40);
+    wait_transmitted();
+    repeat (500) @(posedge clock_core);
+    if (expected_headers.size() != 0) fail("frame after relink not released");
+
+    // core resets swept over a frame period, so one release meets a start symbol
+    for (int i = 0; i < 40; i++) reset_trial(1'b0, i);
+    $display("core resets: %0d starts in the first cycle after release", first_cycle_release);
+    if (first_cycle_release == 0) fail("no frame started in the first cycle after a core reset");
+
+    // link resets in mid-frame; the receiver realigns on its kept tap
+    for (int i = 0; i < 12; i++) reset_trial(1'b1, 3 + 7 * i);
+    $display("link resets: %0d starts in the first symbol after link up", first_symbol_up);
+    if (first_symbol_up == 0) fail("no frame started in the first symbol after link up");
+
+    if (errors == 0) $display("PASS link_receiver_tb");
+    else $display("FAIL link_receiver_tb: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    repeat (40) #1_000_000_000;
+    $display("FAIL link_receiver_tb: time-out");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,440 @@
+`timescale 1ps/1ps
+module output_link_tb;
+  import links_tb_pkg::*;
+
+  localparam logic [7:0] K27_7 = 8'hFB;
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K29_7 = 8'hFD;
+
+  logic clock_edge = 1'b0;
+  logic clock_link = 1'b0;
+  logic clock_core = 1'b0;
+  logic reset_link = 1'b1;
+  logic reset_core = 1'b1;
+  logic result_valid = 1'b0;
+  logic result_ready;
+  logic [63:0] result_data = '0;
+  logic result_last = 1'b0;
+  logic frame_sent;
+  logic [3:0] lane_out;
+
+  output_link dut (
+    .clock_core(clock_core), .reset_core(reset_core), .result_valid(result_valid),
+    .result_ready(result_ready), .result_data(result_data), .result_last(result_last),
+    .frame_sent(frame_sent), .clock_link(clock_link), .clock_edge(clock_edge),
+    .reset_link(reset_link), .lane_out(lane_out)
+  );
+
+  initial forever begin
+    #4167 clock_edge = 1'b1;
+    clock_link = ~clock_link;
+    #4167 clock_edge = 1'b0;
+  end
+
+  initial forever #6667 clock_core = ~clock_core;
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%t ERROR %s", $time, message);
+  endtask
+
+  // codec tables against the independent ones of the testbench
+  logic [7:0] codec_data;
+  logic codec_k;
+  logic codec_disparity;
+  logic [9:0] codec_code;
+  logic codec_disparity_out;
+  logic [7:0] decoded_data;
+  logic decoded_k;
+  logic decoded_code_error;
+  logic decoded_disparity_error;
+  logic decoded_disparity_out;
+
+  encoder_8b10b codec_encoder (
+    .data(codec_data), .k(codec_k), .disparity_in(codec_disparity),
+    .code(codec_code), .disparity_out(codec_disparity_out)
+  );
+
+  decoder_8b10b codec_decoder (
+    .code(codec_code), .disparity_in(codec_disparity), .data(decoded_data), .k(decoded_k),
+    .code_error(decoded_code_error), .disparity_error(decoded_disparity_error),
+    .disparity_out(decoded_disparity_out)
+  );
+
+  int checked = 0;
+
+  task automatic check_codec();
+    for (int c = 0; c < 259; c++) begin
+      for (int d = 0; d < 2; d++) begin
+        bit positive;
+        logic [9:0] want;
+        positive = d[0];
+        codec_data = c < 256 ? 8'(c) : (c == 256 ? K28_5 : c == 257 ? K27_7 : K29_7);
+        codec_k = c >= 256;
+        codec_disparity = d[0];
+        want = encode(codec_data, codec_k, positive);
+        #1;
+        if (codec_code !== want || codec_disparity_out !== positive)
+          fail($sformatf("encoder %h k%0d rd%0d: %b, expected %b", codec_data, codec_k, d, codec_code, want));
+        checked++;
+      end
+    end
+    // every code group: the decoder agrees with a search of the tables
+    for (int code = 0; code < 1024; code++) begin
+      for (int d = 0; d < 2; d++) begin
+        bit positive;
+        bit other;
+        logic [7:0] value;
+        bit is_k;
+        bit same_ok;
+        bit other_ok;
+        positive = d[0];
+        other = !d[0];
+        force codec_code = 10'(code);
+        codec_disparity = d[0];
+        #1;
+        same_ok = decode(10'(code), positive, value, is_k);
+        other_ok = !same_ok && decode(10'(code), other, value, is_k);
+        if (same_ok && (decoded_code_error || decoded_disparity_error || decoded_data !== value || decoded_k !== is_k))
+          fail($sformatf("decoder %b rd%0d: %h k%0d, expected %h k%0d", code[9:0], d, decoded_data, decoded_k, value, is_k));
+        if (other_ok && !decoded_disparity_error)
+          fail($sformatf("decoder %b rd%0d: disparity error missed", code[9:0], d));
+        // other K codes are legal groups that the links never send
+        if (!same_ok && !other_ok && !decoded_code_error && !decoded_k)
+          fail($sformatf("decoder %b rd%0d: code error missed", code[9:0], d));
+        release codec_code;
+      end
+    end
+    $display("codec: %0d encodings and 2048 decodings checked", checked);
+  endtask
+
+  // result driver with random gaps
+  typedef struct {
+    logic [63:0] words[$];
+    int epoch;
+  } frame_t;
+
+  int link_epoch = 0;
+  always @(posedge reset_link) link_epoch++;
+
+  frame_t pending[$];
+  logic [63:0] current[$];
+  logic [63:0] accepted_frame[$];
+  frame_t sent[$];
+  int valid_percent = 60;
+  bit drive_enable = 1'b1;
+
+  always @(posedge clock_core) begin
+    if (reset_core) begin
+      result_valid <= 1'b0;
+      current.delete();
+      accepted_frame.delete();
+    end else begin
+      if (result_valid && result_ready) begin
+        accepted_frame.push_back(result_data);
+        void'(current.pop_front());
+        if (result_last) accepted_frame.delete();
+      end
+      if (current.size() == 0 && pending.size() > 0 && !(result_valid && result_ready && !result_last)) begin
+        frame_t f;
+        f = pending.pop_front();
+        current = f.words;
+      end
+      if (current.size() > 0 && drive_enable && (result_valid && !(result_ready) ? 1'b1 : int'($urandom_range(99)) < valid_percent)) begin
+        result_valid <= 1'b1;
+        result_data <= current[0];
+        result_last <= current.size() == 1;
+      end else if (!(result_valid && !result_ready)) begin
+        result_valid <= 1'b0;
+      end
+    end
+  end
+
+  // the frame whose last beat was taken in the cycle before a frame_sent pulse
+  logic [63:0] last_taken[$];
+  logic [63:0] building[$];
+
+  always @(posedge clock_core) begin
+    if (frame_sent) begin
+      frame_t f;
+      f.words = last_taken;
+      sent.push_back(f);
+    end
+    if (reset_core) building.delete();
+    else if (result_valid && result_ready) begin
+      building.push_back(result_data);
+      if (result_last) begin
+        last_taken = building;
+        building.delete();
+      end
+    end
+  end
+
+  int event_number = 16'hFFF0;
+
+  function automatic void queue_frame(input int rings, input int step = 1);
+    frame_t f;
+    logic [63:0] header;
+    event_number = (event_number + step) & 16'hFFFF;
+    header = {16'(event_number), 4'(rings), 1'b0, 3'($urandom_range(7)), 8'($urandom_range(255)), 16'h0000, 16'h0000};
+    f.words.push_back(header);
+    for (int r = 0; r < rings; r++)
+      f.words.push_back({32'($urandom), 32'($urandom)} & 64'hFFFF_FFFF_FF80_0000);
+    pending.push_back(f);
+  endfunction
+
+  // lane receivers, sampled in the middle of each bit
+  logic [9:0] lane_bits [4];
+  int lane_count [4];
+  bit lane_aligned [4];
+  bit lane_positive [4];
+  int slots_seen = 0;
+
+  typedef struct {
+    logic [3:0] k;
+    logic [31:0] data;
+    logic [3:0] bad;
+  } slot_t;
+
+  slot_t slots[$];
+  bit lanes_disagree = 1'b0;
+
+  task automatic sample_lanes();
+    logic [3:0] emitted;
+    slot_t s;
+    emitted = '0;
+    for (int k = 0; k < 4; k++) begin
+      lane_bits[k] = {lane_bits[k][8:0], lane_out[k]};
+      lane_count[k]++;
+      if (lane_bits[k] == 10'b0011111010 || lane_bits[k] == 10'b1100000101) begin
+        lane_aligned[k] = 1'b1;
+        lane_count[k] = 10;
+      end
+      if (lane_aligned[k] && lane_count[k] >= 10) begin
+        logic [7:0] value;
+        bit is_k;
+        lane_count[k] = 0;
+        emitted[k] = 1'b1;
+        if (decode(lane_bits[k], lane_positive[k], value, is_k)) begin
+          s.k[k] = is_k;
+          s.data[8*k +: 8] = value;
+          s.bad[k] = 1'b0;
+        end else begin
+          s.bad[k] = 1'b1;
+          lane_positive[k] = $countones(lane_bits[k]) > 5 ? 1'b1 : $countones(lane_bits[k]) < 5 ? 1'b0 : lane_positive[k];
+        end
+      end
+    end
+    if (emitted != 4'b0000) begin
+      if (emitted != 4'b1111) lanes_disagree = 1'b1;
+      else slots.push_back(s);
+    end
+  endtask
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      lane_bits[k] = '0;
+      lane_count[k] = 0;
+      lane_aligned[k] = 1'b0;
+      lane_positive[k] = 1'b0;
+    end
+    forever begin
+      @(clock_edge);
+      #2083;
+      sample_lanes();
+    end
+  end
+
+  // frame parser on the slot stream
+  frame_t received[$];
+  int cut_frames = 0;
+  int bad_slots = 0;
+  int previous_epoch = -1;
+  int previous_event = 0;
+  int short_gaps = 0;
+
+  initial begin
+    int idles;
+    bit in_frame;
+    bit high;
+    logic [63:0] word;
+    logic [63:0] words[$];
+    int start_epoch;
+    idles = 0;
+    start_epoch = 0;
+    in_frame = 1'b0;
+    high = 1'b1;
+    forever begin
+      slot_t s;
+      wait (slots.size() > 0);
+      s = slots.pop_front();
+      if (s.bad != 4'b0000) begin
+        bad_slots++;
+        if (in_frame) cut_frames++;
+        in_frame = 1'b0;
+        idles = 0;
+      end else if (s.k == 4'hF && s.data == {4{K28_5}}) begin
+        if (in_frame) cut_frames++;
+        in_frame = 1'b0;
+        idles++;
+      end else if (s.k == 4'hF && s.data == {4{K27_7}}) begin
+        if (in_frame) cut_frames++;
+        if (idles < 2) short_gaps++;
+        in_frame = 1'b1;
+        high = 1'b1;
+        words.delete();
+        start_epoch = link_epoch;
+        idles = 0;
+      end else if (s.k == 4'hF && s.data == {4{K29_7}}) begin
+        if (in_frame && high) begin
+          frame_t f;
+          f.words = words;
+          f.epoch = start_epoch;
+          received.push_back(f);
+        end else begin
+          fail("end marker out of place");
+        end
+        in_frame = 1'b0;
+        idles = 0;
+      end else if (s.k == 4'h0 && in_frame) begin
+        for (int k = 0; k < 4; k++) word[16*k + (high ? 8 : 0) +: 8] = s.data[8*k +: 8];
+        if (!high) words.push_back(word);
+        high = !high;
+      end else begin
+        fail($sformatf("unexpected slot k=%b data=%h", s.k, s.data));
+        in_frame = 1'b0;
+      end
+    end
+  end
+
+  // compares the received frames with the frames taken, in order; frames may be
+  // missing only where allow_loss is set
+  int checked_frames = 0;
+
+  task automatic check_frames(input bit allow_loss, input string phase_name);
+    while (received.size() > 0) begin
+      frame_t got;
+      logic [15:0] crc;
+      logic [15:0] number;
+      logic [15:0] lost;
+      bit matched;
+      got = received.pop_front();
+      crc = 16'hFFFF;
+      matched = 1'b0;
+      if (got.words.size() < 2) begin
+        fail($sformatf("%s: frame of %0d words", phase_name, got.words.size()));
+        continue;
+      end
+      for (int i = 0; i < got.words.size() - 1; i++)
+        for (int b = 7; b >= 0; b--) crc = crc_byte(crc, got.words[i][8*b +: 8]);
+      if (got.words[got.words.size() - 1] !== {48'b0, crc})
+        fail($sformatf("%s: trailer %h, expected %h", phase_name, got.words[got.words.size() - 1], crc));
+      number = got.words[0][63:48];
+      lost = (previous_epoch >= 0) ? 16'(number - previous_event - 1) : 16'd0;
+      if (got.words[0][31:16] !== lost)
+        fail($sformatf("%s: event %h lost count %0d, expected %0d", phase_name, number, got.words[0][31:16], lost));
+      previous_epoch = got.epoch;
+      previous_event = number;
+      while (!matched && sent.size() > 0) begin
+        frame_t want;
+        logic [63:0] header;
+        want = sent.pop_front();
+        header = got.words[0];
+        header[31:16] = 16'h0000;
+        if (want.words[0] === header) begin
+          matched = 1'b1;
+          if (want.words.size() != got.words.size() - 1) fail($sformatf("%s: event %h length", phase_name, number));
+          else
+            for (int i = 1; i < want.words.size(); i++)
+              if (want.words[i] !== got.words[i]) fail($sformatf("%s: event %h word %0d", phase_name, number, i));
+        end else if (!allow_loss) begin
+          fail($sformatf("%s: frame %h missing", phase_name, want.words[0][63:48]));
+        end
+      end
+      if (!matched) fail($sformatf("%s: event %h was never taken", phase_name, number));
+      checked_frames++;
+    end
+  endtask
+
+  task automatic drain();
+    while (pending.size() > 0 || current.size() > 0) @(posedge clock_core);
+    repeat (600) @(posedge clock_core);
+  endtask
+
+  initial begin
+    check_codec();
+    repeat (20) @(posedge clock_core);
+    reset_core <= 1'b0;
+    @(posedge clock_link) reset_link <= 1'b0;
+
+    // steady traffic, lost events counted from the event numbers, a wrap of the number
+    for (int i = 0; i < 40; i++) queue_frame(i % 9, (i % 7 == 3) ? 3 : 1);
+    drain();
+    check_frames(1'b0, "steady");
+    if (sent.size() != 0) fail($sformatf("steady: %0d frames not received", sent.size()));
+    if (short_gaps != 0) fail("fewer than two idles between frames");
+    if (lanes_disagree) fail("lanes out of step");
+    if (cut_frames != 0 || bad_slots != 0) fail("damaged characters in steady traffic");
+
+    // back-to-back frames at full rate keep two idles between them
+    valid_percent = 100;
+    for (int i = 0; i < 20; i++) queue_frame(8);
+    drain();
+    check_frames(1'b0, "full rate");
+    if (short_gaps != 0) fail("fewer than two idles between frames at full rate");
+
+    // link resets while frames are being sent and written; the next frames go out whole
+    for (int trial = 0; trial < 8; trial++) begin
+      valid_percent = 50 + 6 * trial;
+      for (int i = 0; i < 12; i++) queue_frame(1 + (i + trial) % 8);
+      repeat (200 + 37 * trial) @(posedge clock_core);
+      @(posedge clock_link) reset_link <= 1'b1;
+      repeat (2 + trial) @(posedge clock_link);
+      reset_link <= 1'b0;
+      @(negedge dut.read_held);
+      drain();
+      check_frames(1'b1, $sformatf("link reset %0d", trial));
+    end
+    if (cut_frames == 0) fail("no frame was cut by a link reset");
+    $display("link resets: %0d frames cut", cut_frames);
+
+    // core resets, with a write offered in the first cycle after each
+    for (int trial = 0; trial < 8; trial++) begin
+      valid_percent = 100;
+      for (int i = 0; i < 12; i++) queue_frame(1 + (i + trial) % 8);
+      repeat (150 + 41 * trial) @(posedge clock_core);
+      reset_core <= 1'b1;
+      pending.delete();
+      queue_frame(3);
+      repeat (1 + trial) @(posedge clock_core);
+      reset_core <= 1'b0;
+      @(posedge clock_core);
+      if (!result_valid) fail("no write offered in the first cycle after a core reset");
+      if (result_ready) fail("crossing took a write while held");
+      drain();
+      check_frames(1'b1, $sformatf("core reset %0d", trial));
+      if (sent.size() != 0) fail($sformatf("core reset %0d: %0d frames not received", trial, sent.size()));
+    end
+
+    // a final run without resets must lose nothing
+    valid_percent = 70;
+    for (int i = 0; i < 10; i++) queue_frame(i % 9);
+    drain();
+    check_frames(1'b0, "final");
+    if (sent.size() != 0) fail($sformatf("final: %0d frames not received", sent.size()));
+
+    $display("%0d frames checked", checked_frames);
+    if (errors == 0) $display("PASS output_link_tb");
+    else $display("FAIL output_link_tb: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    repeat (20) #1_000_000_000;
+    $display("FAIL output_link_tb: time-out");
+    $finish;
+  end
+
+endmodule
