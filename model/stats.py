@@ -41,6 +41,12 @@ class Result:
             extra.append(f"octants>={s.octants}")
         if s.unvote:
             extra.append("unvote")
+        if s.recenter:
+            extra.append("recenter")
+        if s.rank == "fit" or s.recenter:
+            extra.append(f"fit {s.fit_passes}/{s.fit_gather}/{s.fit_width}")
+        if s.report_threshold:
+            extra.append(f"report {s.report_threshold}")
         return (f"peak {s.peak_threshold:2d} ring {s.ring_threshold:2d} strip {s.strip_width:2d} "
                 f"{' '.join(extra):18s} efficiency {100 * self.efficiency:6.2f} % "
                 f"({self.found}/{self.eligible})  fakes/event {self.fake_rate:.4f} ({self.fakes})")
@@ -123,11 +129,13 @@ def describe_fake(fake):
             f"n {ring.count} plane {ring.plane}; true rings {truths}")
 
 
-def grid(base, peaks, rings, strips, **options):
+def grid(base, peaks, rings, strips, reports=(0,), **options):
     for peak in peaks:
         for ring in rings:
             for strip in strips:
-                yield base.with_(peak_threshold=peak, ring_threshold=ring, strip_width=strip, **options)
+                for report in reports:
+                    yield base.with_(peak_threshold=peak, ring_threshold=ring, strip_width=strip,
+                                     report_threshold=report, **options)
 
 
 def main(argv=None):
@@ -137,10 +145,16 @@ def main(argv=None):
     parser.add_argument("--peak", type=int, nargs="+", default=[Settings().peak_threshold])
     parser.add_argument("--ring", type=int, nargs="+", default=[Settings().ring_threshold])
     parser.add_argument("--strip", type=int, nargs="+", default=[Settings().strip_width])
-    parser.add_argument("--rank", default="pattern", choices=["pattern", "band"])
+    parser.add_argument("--rank", default="pattern", choices=["pattern", "band", "fit"])
     parser.add_argument("--rank-width", type=int, default=16)
     parser.add_argument("--octants", type=int, default=0)
     parser.add_argument("--unvote", action="store_true")
+    parser.add_argument("--recenter", action="store_true", help="fit the taken ring to its live hits")
+    parser.add_argument("--fit-passes", type=int, default=Settings().fit_passes)
+    parser.add_argument("--fit-gather", type=int, default=Settings().fit_gather)
+    parser.add_argument("--fit-width", type=int, default=Settings().fit_width)
+    parser.add_argument("--report", type=int, nargs="+", default=[Settings().report_threshold],
+                        help="report threshold after the hits are shared out, 0 for none")
     parser.add_argument("--quiet", action="store_true", help="print no misses or fakes")
     args = parser.parse_args(argv)
 
@@ -148,10 +162,11 @@ def main(argv=None):
     events = generator.generate(args.events, args.seed)
     print(f"generator: {args.events} events, seed {args.seed}, "
           + ", ".join(f"{k} {v:.2f}" for k, v in generator.summary(events).items()))
-    options = dict(rank=args.rank, rank_width=args.rank_width, octants=args.octants, unvote=args.unvote)
+    options = dict(rank=args.rank, rank_width=args.rank_width, octants=args.octants, unvote=args.unvote,
+                   recenter=args.recenter, fit_passes=args.fit_passes, fit_gather=args.fit_gather, fit_width=args.fit_width)
     prepared = prepare(events, Settings(), min(args.peak))
     results = []
-    for settings in grid(Settings(), args.peak, args.ring, args.strip, **options):
+    for settings in grid(Settings(), args.peak, args.ring, args.strip, args.report, **options):
         result = evaluate(events, prepared, settings)
         results.append(result)
         print(result.line(), flush=True)

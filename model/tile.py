@@ -1,3 +1,4 @@
+import math
 from dataclasses import dataclass, field, replace
 
 import numpy as np
@@ -29,6 +30,11 @@ class Settings:
     rank_width: int = 16
     octants: int = 0
     unvote: bool = False
+    fit_passes: int = 3
+    fit_gather: int = 24
+    fit_width: int = 12
+    report_threshold: int = 0
+    recenter: bool = False
 
     def with_(self, **changes):
         return replace(self, **changes)
@@ -190,6 +196,84 @@ def octant_coverage(points, x, y):
     return len(set(octant.tolist()))
 
 
+def round_div(a, b):
+    magnitude = (2 * abs(a) + b) // (2 * b)
+    return magnitude if a >= 0 else -magnitude
+
+
+def isqrt_round(value):
+    root = math.isqrt(value)
+    return root + 1 if value - root * root > root else root
+
+
+FIT_MIN_MEMBERS = 5
+FIT_MAX_SHIFT = 48
+
+
+def circle_fit(points, members, x16, y16, r16):
+    """Algebraic circle fit over the member hits; None when it is degenerate."""
+    n = int(members.sum())
+    if n < FIT_MIN_MEMBERS:
+        return None
+    ox, oy = x16 >> 4, y16 >> 4
+    u = [int(v) for v in points[members, 0] - ox]
+    v = [int(w) for w in points[members, 1] - oy]
+    z = [a * a + b * b for a, b in zip(u, v)]
+    su, sv, sz = sum(u), sum(v), sum(z)
+    suu = sum(a * a for a in u)
+    svv = sum(b * b for b in v)
+    suv = sum(a * b for a, b in zip(u, v))
+    suz = sum(a * c for a, c in zip(u, z))
+    svz = sum(b * c for b, c in zip(v, z))
+    kuu = n * suu - su * su
+    kvv = n * svv - sv * sv
+    kuv = n * suv - su * sv
+    kuz = n * suz - su * sz
+    kvz = n * svz - sv * sz
+    determinant = kuu * kvv - kuv * kuv
+    if determinant <= 0:
+        return None
+    a16 = round_div(8 * (kuz * kvv - kvz * kuv), determinant)
+    b16 = round_div(8 * (kvz * kuu - kuz * kuv), determinant)
+    if abs(a16) > 1023 or abs(b16) > 1023:
+        return None
+    spread = 256 * sz - 32 * (a16 * su + b16 * sv) + n * (a16 * a16 + b16 * b16)
+    fitted = (16 * ox + a16, 16 * oy + b16, isqrt_round(round_div(spread, n)))
+    if not all(0 <= value <= 1023 for value in fitted):
+        return None
+    return fitted
+
+
+def fit_circle(points, live, candidate, settings):
+    circle = (candidate.x16, candidate.y16, candidate.r16)
+    for k in range(settings.fit_passes):
+        width = settings.fit_gather if k == 0 else settings.fit_width
+        members = live & band_mask(points, *circle, width)
+        fitted = circle_fit(points, members, *circle)
+        if fitted is None or max(abs(a - b) for a, b in zip(fitted, circle)) > FIT_MAX_SHIFT:
+            break
+        circle = fitted
+    return circle
+
+
+def compete(points, rings, width):
+    """Give each hit to the taken ring with the smallest |d^2 - r^2| / r and recount."""
+    best = [None] * len(points)
+    for k, ring in enumerate(rings):
+        d2 = (16 * points[:, 0] - ring.x16) ** 2 + (16 * points[:, 1] - ring.y16) ** 2
+        inside = band_mask(points, ring.x16, ring.y16, ring.r16, width)
+        for i in np.nonzero(inside)[0].tolist():
+            error = abs(int(d2[i]) - ring.r16 * ring.r16)
+            # cross-multiplied compare, ties kept by the ring taken first
+            if best[i] is None or error * rings[best[i][0]].r16 < best[i][1] * ring.r16:
+                best[i] = (k, error)
+    counts = [0] * len(rings)
+    for entry in best:
+        if entry is not None:
+            counts[entry[0]] += 1
+    return [replace(ring, count=count) for ring, count in zip(rings, counts)]
+
+
 def strongest(candidates, limit=MAX_CANDIDATES):
     return sorted(candidates, key=lambda c: (-c.count, c.plane, c.y, c.x))[:limit]
 
@@ -201,9 +285,13 @@ def arbitrate(candidates, hits, settings, trace=None):
     live = np.ones(len(points), dtype=bool)
     pool = strongest(candidates)
     rings = []
+    if settings.rank == "fit":
+        circles = {id(c): fit_circle(points, live, c, settings) for c in pool}
     while len(rings) < MAX_RINGS and pool:
         members = np.array([pattern_mask(points, c.x, c.y, radii[c.plane]) for c in pool]).reshape(len(pool), -1)
-        if settings.rank == "band":
+        if settings.rank == "fit":
+            ranked = np.array([band_mask(points, *circles[id(c)], settings.rank_width) for c in pool])
+        elif settings.rank == "band":
             ranked = np.array([band_mask(points, c.x16, c.y16, c.r16, settings.rank_width) for c in pool])
         else:
             ranked = members
@@ -222,14 +310,23 @@ def arbitrate(candidates, hits, settings, trace=None):
         if best is None or best[0] < settings.ring_threshold:
             break
         strength, chosen = best
-        rings.append(Ring(chosen.x16, chosen.y16, chosen.r16, strength, chosen.plane))
-        live &= ~band_mask(points, chosen.x16, chosen.y16, chosen.r16, settings.strip_width)
+        if settings.rank == "fit":
+            circle = circles[id(chosen)]
+        elif settings.recenter:
+            circle = fit_circle(points, live, chosen, settings)
+        else:
+            circle = (chosen.x16, chosen.y16, chosen.r16)
+        rings.append(Ring(*circle, strength, chosen.plane))
+        live &= ~band_mask(points, *circle, settings.strip_width)
         pool = [c for c in pool if c is not chosen]
         if settings.unvote:
             taken = {(r.plane, r.x16, r.y16) for r in rings}
             counts = vote([tuple(h) for h in points[live].tolist()], radii)
             pool = strongest([c for c in scan(counts, radii, settings.peak_threshold)
                               if (c.plane, c.x16, c.y16) not in taken])
+    if settings.report_threshold:
+        rings = [ring for ring in compete(points, rings, settings.rank_width)
+                 if ring.count >= settings.report_threshold]
     return rings
 
 

@@ -92,3 +92,81 @@ Lines from the run with the chosen settings, which prints every miss and fake::
 
 Not checked: the statistics use the model only. Nothing here has been compared with the
 RTL, which the testbench cases cover.
+
+Circle fit and shared hits
+--------------------------
+
+A classification of the current rule on 3,000 events (seed 1000) showed where its misses
+and fakes come from. Of 396 misses, 162 had their hits stripped by a ring taken earlier,
+132 were taken with a center 2 to 4 cells off, 20 with the radius off, and only 40 had no
+usable candidate. Of 573 fakes, 221 were ghosts made of the hits of several rings, and
+most of the rest were displaced copies of a ring that was then counted as missed. The
+refined center of the best candidate is good (95 % within 1.3 cells), so the center
+errors come from taking the wrong local maximum of a ring, often a smaller-radius circle
+that touches a ring of radius 15 or more from inside, and stripping about it.
+
+Three measures aimed at these causes were added to the model as options (defaults off):
+
+* ``recenter``: the taken candidate is re-centred by an algebraic circle fit to its live
+  hits (three passes, gather band 24, then 12 sixteenths), and the ring is emitted and
+  stripped about the fitted circle.
+* ``rank="fit"``: every kept candidate is fitted once to all hits before the loop and is
+  ranked by the live count in a band of ``rank_width`` about its fitted circle.
+* ``report_threshold``: after the loop every hit is given to the taken ring with the
+  smallest ``|d^2 - r^2| / r`` within the rank band, the rings are recounted, and only
+  rings that keep the threshold are reported. This removes ghosts whose hits belong to
+  rings taken after them.
+
+Commands::
+
+    python3 -m model.stats --events 10000 --seed 1000 --rank fit --rank-width 12 --report 0 8 9 10 --quiet
+    python3 -m model.stats --events 10000 --seed 2000 --rank fit --rank-width 12 --report 0 8 9 10 --quiet
+    python3 -m model.stats --events 10000 --seed 1000 --recenter --rank-width 12 --ring 5 --report 0 8 9 --quiet
+    python3 -m model.stats --events 10000 --seed 2000 --recenter --rank-width 12 --ring 5 --report 0 8 9 --quiet
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule (peak 6, strip 12)
+     - Seed 1000
+     - Seed 2000
+   * - live pattern count, ring 6 (default)
+     - 90.84 %, 0.188
+     - 90.30 %, 0.210
+   * - band count 16, ring 8
+     -
+     - 93.63 %, 0.100
+   * - 4. recentred, ring 5
+     - 93.97 %, 0.192
+     - 93.70 %, 0.212
+   * - 4. recentred, ring 5, report 8
+     - 93.18 %, 0.083
+     - 92.85 %, 0.091
+   * - 5. fitted band 12, ring 6
+     - 96.87 %, 0.114
+     - 97.05 %, 0.118
+   * - 5. fitted band 12, ring 6, report 8
+     - 96.55 %, 0.070
+     - 96.58 %, 0.072
+   * - 5. fitted band 12, ring 6, report 9
+     - 95.09 %, 0.043
+     - 95.19 %, 0.044
+
+The fit halves the displaced takes and the sharing of hits removes about 40 % of the
+fakes, so ranking by the fitted band count with a report threshold of 9 meets the
+efficiency target on both samples. It is rejected all the same, because it fails the
+ghost-circle event: the plane-15 ghost is fitted, ranked first with 17 hits, keeps 10
+after the hits are shared out and is reported, and the ring of ten hits beneath it is
+lost (``test_fitted_band_ranking_takes_the_ghost``). Ranking by the pattern count and
+only re-centring the taken ring keeps the ghost out
+(``test_recentred_rule_takes_the_real_rings``) but stays at 93 % and 0.08 fakes per event.
+
+Both targets are still missed. The best figures are 95.1 % at 0.043 fakes per event
+(rejected rule) and 93.2 % at 0.083 with a rule that handles the ghost event. At the
+0.043 point the remaining fakes on 3,000 events are ghosts of three or more overlapping
+rings taken before the rings they borrow from (about 55 %) and fits of rings of radius
+14.5 to 15.5 that settle on an inscribed circle 2 to 4 cells off (about 25 %). Both need
+the right ring to be ranked ahead of a larger circle that crosses it, which a band count
+cannot do and the pattern count does only at the cost of the center errors. Not tried:
+an azimuthal test on the fitted ring (a feature study predicts about 20 % fewer fakes for
+1 % of efficiency), and a fit with an exact geometric radius.

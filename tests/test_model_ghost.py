@@ -34,3 +34,18 @@ def test_chosen_rule_takes_the_real_rings():
     assert not any(near(f, 42, 38, 1.5) for f in rings)
     for truth in (r for r in event.rings if len(r.hits) >= 10):
         assert any(near(f, truth.x, truth.y, 2.0) and abs(f.r16 / 16 - truth.radius) <= 1.5 for f in rings)
+
+
+def test_fitted_band_ranking_takes_the_ghost():
+    event = ghost.event()
+    rings, _ = tile.find_rings(event.hits, Settings(rank="fit", rank_width=12, report_threshold=9))
+    assert near(rings[0], 42, 38, 1.5) and rings[0].plane == 7
+
+
+def test_recentred_rule_takes_the_real_rings():
+    event = ghost.event()
+    settings = Settings(ring_threshold=5, recenter=True, rank_width=12, report_threshold=8)
+    rings, _ = tile.find_rings(event.hits, settings)
+    assert not any(near(f, 42, 38, 1.5) for f in rings)
+    for truth in (r for r in event.rings if len(r.hits) >= 10):
+        assert any(near(f, truth.x, truth.y, 2.0) and abs(f.r16 / 16 - truth.radius) <= 1.5 for f in rings)

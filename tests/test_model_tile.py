@@ -172,3 +172,20 @@ def test_output_lost_count_and_crc():
 
 def test_empty_event_has_no_rings():
     assert tile.find_rings([], Settings())[0] == []
+
+
+def test_circle_fit_recovers_center_and_radius():
+    angles = np.linspace(0, 2 * np.pi, 14, endpoint=False)
+    points = np.array([(int(np.floor(20.5 + 11.3 * np.cos(a) + 0.5)), int(np.floor(30.25 + 11.3 * np.sin(a) + 0.5)))
+                       for a in angles])
+    members = np.ones(len(points), dtype=bool)
+    x16, y16, r16 = tile.circle_fit(points, members, 16 * 21, 16 * 31, 16 * 11)
+    assert abs(x16 - 328) <= 4 and abs(y16 - 484) <= 4 and abs(r16 - 181) <= 4
+    assert tile.circle_fit(points[:4], members[:4], 16 * 21, 16 * 31, 16 * 11) is None
+
+
+def test_compete_gives_a_shared_hit_to_the_nearer_ring():
+    points = np.array([(10, 0), (0, 10), (13, 0)])
+    rings = [tile.Ring(0, 0, 160, 3, 2), tile.Ring(16 * 24, 0, 16 * 11, 3, 3)]
+    shared = tile.compete(points, rings, 16)
+    assert [r.count for r in shared] == [2, 1]

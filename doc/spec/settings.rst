@@ -75,6 +75,13 @@ coverage and un-voting with a rescan were tried as further measures, and neither
 the targets. Un-voting gains two points of efficiency but holds the banks for a rescan per
 ring, which the occupancy budget does not allow, so the tile implements neither.
 
+Re-centring the taken ring by a circle fit, ranking by the band count about the fitted
+circle and sharing the hits among the taken rings before reporting were studied as
+further measures (``runs/model-stats.rst``). Ranking by the fitted band count with a
+report threshold of 9 reaches 95.1 % and 0.043 fakes per event, but it takes the ghost of
+the ``ghost_o1`` case first and loses one of its rings, so it is not adopted. The arbiter
+keeps the rule above.
+
 Matching rule
 ~~~~~~~~~~~~~
 
