@@ -19,7 +19,10 @@ REG_STRIP_WIDTH = 0x12
 REG_EVENT_TIMEOUT = 0x13
 REG_LOSS_LIMIT = 0x14
 REG_HIT_WINDOW = 0x16
+REG_RADIUS = 0x20
+REG_VOTE_CYCLES = 0x28
 REG_MAP = 0x1000
+REG_PATTERN = 0x2000
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -463,8 +466,42 @@ ahead of the others, so that the builder adopts it alone at the start.
     return case
 
 
+def case_radii_9_16(settings):
+    rng = np.random.default_rng(1111)
+    radii = tuple(range(9, 17))
+    patterns.check_radii(radii)
+    case = Case("radii_9_16", """
+The host loads radii 9 to 16 into the eight planes: the radius and vote-cycle registers
+and every pattern entry. Four events of clean rings with radii spread over 8.5 to 16.5
+cells, so that plane 7 finds rings of radius 16. The recount, refinement, strip band and
+output follow the loaded radii. Every output word is compared.
+""", settings=settings.with_(radii=radii))
+    parameters = generator.FROZEN
+    config = []
+    for plane, radius in enumerate(radii):
+        config.append((REG_RADIUS + plane, radius))
+        config.append((REG_VOTE_CYCLES + plane, patterns.vote_cycles(radius)))
+    for index, entry in enumerate(patterns.default_patterns(radii)):
+        config.append((REG_PATTERN + index, entry))
+    t = 0.0
+    for i in range(4):
+        rings = []
+        while len(rings) < 2:
+            x, y = rng.uniform(18, 46, 2)
+            radius = rng.uniform(8.5, 16.5) if rings else rng.uniform(15.5, 16.5)
+            if all(np.hypot(x - r.x, y - r.y) > 12 for r in rings):
+                rings.append(generator.make_ring(rng, parameters, x, y, radius, photons=int(1.3 * radius)))
+        event = generator.assemble(rng, parameters, 0.0, rings, [])
+        case.events.append(plain_event(0x0A00 + i, us(t), event.hits, event.times))
+        t += 9.0
+    case.config = config
+    case.options = ["expect_late 0"]
+    return case
+
+
 BUILDERS = [case_basic, case_overlap_edge, case_ghost_o1, case_empty_events, case_truncation,
-            case_link_errors, case_silent_link, case_back_to_back, case_map_window, case_event_gap]
+            case_link_errors, case_silent_link, case_back_to_back, case_map_window, case_event_gap,
+            case_radii_9_16]
 
 
 def build_cases(settings=None):
