@@ -50,9 +50,10 @@ Ports
      - LVCMOS33
      - SDRAM data
    * - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
-     - out, inout, out
+     - out, in, out
      - LVCMOS33
-     - PHY management and reset
+     - PHY management and reset; no management frames are sent, MDC stays low and MDIO
+       is left to its pull-up, so the PHY runs on its strapped settings
    * - ``led[1:0]``
      - out
      - LVCMOS33

@@ -26,7 +26,7 @@ module rich_tile
   inout  wire  [15:0] sdram_dq,
 
   output logic phy_mdc,
-  inout  wire  phy_mdio,
+  input  logic phy_mdio,
   output logic phy_reset_n,
   output logic [1:0] led
 );
@@ -302,9 +302,8 @@ module rich_tile
     .sdram_dq(sdram_dq)
   );
 
-  // phy management is not driven; the phy keeps its strapped settings
+  // no management master: mdio is left to its pull-up and the phy keeps its strapped settings
   assign phy_mdc = 1'b0;
-  assign phy_mdio = 1'bz;
   assign phy_reset_n = !reset_power;
 
   // status lights
