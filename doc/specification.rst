@@ -316,6 +316,15 @@ except when every active link holds a newer frame at its head, in which case ``E
 to the smallest such event number. Events skipped in this way produce no output frame,
 and the output link reports them as lost.
 
+The missing-link mask of an event marks every link that delivered no frame for it,
+inactive links included. The miss counter of a link counts only the events that waited
+for it. An event for which no frame was taken produces no descriptor and no hit beat.
+Its resync and overflow marks move to the next event that is sent, and the output link
+counts it as lost. A frame at the head of a link whose ``link_up`` is low, and any frame
+while the run bit is off, is discarded and counted, and never reactivates its link. A
+frame cut by a link reset is abandoned: the hits already taken stay in the event and the
+link is marked missing.
+
 Each hit of a taken frame is mapped through the channel map at address
 ``{board, channel}``. A hit is kept when its map entry is valid and its hit time lies in
 the window ``HIT_WINDOW_LOW <= time <= HIT_WINDOW_HIGH``. At most 128 hits are kept per

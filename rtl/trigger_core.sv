@@ -35,7 +35,7 @@ module trigger_core
 
   output logic spy_write,
   output logic [31:0] spy_data,
-  input  logic [6:0] spy_free
+  input  logic [9:0] spy_free
 );
 
   // core time base

@@ -1,0 +1,18 @@
+BUILD ?= ../build/formal
+RUN = ./run_model.sh
+
+.PHONY: all builder vote
+all: builder vote
+
+builder:
+	$(RUN) builder_protocol 0 pass $(BUILD)
+	$(RUN) builder_protocol 1 'events keep closing' $(BUILD)
+	$(RUN) builder_protocol 2 'frame taken into another event' $(BUILD)
+	$(RUN) builder_protocol 3 'events out of order or repeated' $(BUILD)
+	$(RUN) builder_protocol 4 'frames in flight stay within half the modulus' $(BUILD)
+
+vote:
+	$(RUN) vote_pipeline 0 pass $(BUILD)
+	$(RUN) vote_pipeline 1 'no vote in flight once the scan owns the banks' $(BUILD)
+	$(RUN) vote_pipeline 2 'scan count differs from the votes of the event' $(BUILD)
+	$(RUN) vote_pipeline 3 'skid buffer overflow' $(BUILD)

@@ -1,0 +1,606 @@
+module event_builder (
+  input  logic clock,
+  input  logic reset,
+  input  logic [7:0] frame_valid,
+  output logic [7:0] frame_read,
+  input  logic [287:0] frame_word,
+  input  logic [7:0] link_up,
+  input  logic run,
+  input  logic [15:0] event_timeout,
+  input  logic [3:0] loss_limit,
+  input  logic [15:0] window_low,
+  input  logic [15:0] window_high,
+  input  logic spy_enable,
+  input  logic map_write,
+  input  logic [11:0] map_address,
+  input  logic [12:0] map_write_data,
+  output logic [12:0] map_read_data,
+  input  logic [23:0] time_now,
+  output logic hit_valid,
+  input  logic hit_ready,
+  output logic [13:0] hit_data,
+  output logic event_valid,
+  input  logic event_ready,
+  output logic [63:0] event_data,
+  output logic spy_write,
+  output logic [31:0] spy_data,
+  input  logic [9:0] spy_free,
+  output logic [7:0] link_active,
+  output logic [8*4*32-1:0] link_counts,
+  output logic [31:0] spy_gaps
+);
+
+  localparam int LINKS = 8;
+  localparam int MAX_HITS = 128;
+  localparam int OUT_DEPTH = 4;
+
+  typedef enum logic [1:0] {
+    RUNNING,
+    ADOPT_WAIT,
+    ADOPT_WINDOW
+  } phase_t;
+
+  phase_t phase;
+  logic [15:0] current;
+  logic [15:0] first;
+  logic [LINKS-1:0] active, waited, delivered;
+  logic [3:0] misses [LINKS];
+  logic timer_running;
+  logic [15:0] timer_count;
+  logic timer_expired;
+  logic resync, truncated, overflow;
+  logic took;
+  logic [7:0] kept;
+
+  // take engine and map stage
+  logic setup;
+  logic taking;
+  logic hit_read;
+  logic [2:0] take_link;
+  logic [7:0] take_remaining;
+  logic copying;
+  logic lookup_valid;
+  logic [15:0] lookup_time;
+  logic mapped_valid, mapped_in_window;
+  logic [12:0] mapped_entry;
+  logic [12:0] lookup_data;
+  logic [11:0] lookup_address;
+
+  // output beats
+  logic held_valid;
+  logic [11:0] held_cell;
+  logic [13:0] out_beat [OUT_DEPTH];
+  logic [1:0] out_write, out_read;
+  logic [2:0] out_count;
+  logic out_push;
+  logic [13:0] out_push_data;
+
+  // head of every link
+  logic [35:0] word [LINKS];
+  logic [15:0] head_number [LINKS];
+  logic [7:0] draining [LINKS];
+  logic [LINKS-1:0] drain_busy, engaged;
+  logic [LINKS-1:0] usable, head, stray;
+
+  for (genvar i = 0; i < LINKS; i++) begin : heads
+    assign word[i] = frame_word[36 * i +: 36];
+    assign head_number[i] = word[i][31:16];
+    assign usable[i] = link_up[i] && run;
+    assign engaged[i] = drain_busy[i] || ((setup || taking) && take_link == 3'(i));
+    assign head[i] = frame_valid[i] && !engaged[i] && word[i][35:34] == 2'b01;
+    assign stray[i] = frame_valid[i] && !engaged[i] && word[i][35:34] != 2'b01;
+  end
+
+  // Header numbers are compared one cycle after they appear, so a head counts only when
+  // it was already there in the previous cycle and no number moved since.
+  logic renumber;
+  logic [LINKS-1:0] head_seen;
+  logic [15:0] distance [LINKS];
+  logic [15:0] from_first [LINKS];
+  logic [LINKS-1:0] head_old, head_same, head_newer;
+
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < LINKS; i++) begin
+      logic [15:0] difference;
+      difference = head_number[i] - current;
+      head_seen[i] <= !reset && head[i] && !frame_read[i] && !renumber;
+      distance[i] <= difference;
+      head_old[i] <= difference[15];
+      head_same[i] <= difference == 16'd0;
+      head_newer[i] <= !difference[15] && difference != 16'd0;
+      from_first[i] <= head_number[i] - first;
+    end
+  end
+
+  // decisions of this cycle
+  logic any_active;
+  logic processing;
+  logic [LINKS-1:0] discard, take_request, newer_at_head, present, survivors;
+  logic take_start;
+  logic [2:0] take_choice;
+  logic all_in;
+  logic close_request, close;
+  logic emit;
+  logic room_for_hit;
+  logic [LINKS-1:0] lost;
+
+  assign any_active = |active;
+  assign processing = phase == RUNNING && (any_active || timer_running);
+  assign timer_expired = timer_count >= event_timeout;
+
+  always_comb begin
+    for (int i = 0; i < LINKS; i++) begin
+      present[i] = head_seen[i] && frame_valid[i] && usable[i];
+      discard[i] = head_seen[i] && frame_valid[i] && (!usable[i] || (processing && head_old[i]));
+      take_request[i] = present[i] && processing && head_same[i];
+      newer_at_head[i] = present[i] && head_newer[i];
+    end
+
+    take_start = 1'b0;
+    take_choice = '0;
+    for (int i = LINKS - 1; i >= 0; i--)
+      if (take_request[i] && !setup && !taking && !lookup_valid && !mapped_valid) begin
+        take_start = 1'b1;
+        take_choice = 3'(i);
+      end
+
+    all_in = 1'b1;
+    for (int i = 0; i < LINKS; i++)
+      if (active[i] && waited[i] && usable[i] && !delivered[i] && !newer_at_head[i])
+        all_in = 1'b0;
+  end
+
+  assign room_for_hit = 32'(out_count) + 32'(lookup_valid) + 32'(mapped_valid) < OUT_DEPTH;
+  assign close_request = processing && timer_running && (all_in || timer_expired)
+                         && !setup && !taking && !lookup_valid && !mapped_valid
+                         && take_request == '0
+                         && out_count < 3'(OUT_DEPTH) && (!event_valid || event_ready);
+
+  // The next number comes out of registered compare trees three levels deep, so a close
+  // or an adoption waits until the heads have been still for four cycles.
+  logic [LINKS-1:0] survivors_before, newer_before, present_before;
+  logic [LINKS-1:0] newer_survivors;
+  logic [2:0] quiet;
+  logic adopt;
+
+  assign close = close_request && quiet >= 3'd4 && survivors == survivors_before
+                 && newer_survivors == newer_before;
+
+  // an event that took no frame leaves no trace and counts as lost downstream
+  assign emit = close && took;
+
+  // loss at the close and the number of the next event
+  logic [LINKS-1:0] last_chance;
+  logic all_newer;
+
+  always_ff @(posedge clock)
+    for (int i = 0; i < LINKS; i++)
+      last_chance[i] <= 5'(misses[i]) + 5'd1 >= 5'(loss_limit);
+
+  logic [14:0] smallest_step;
+  logic [15:0] smallest_from_first;
+
+  always_comb begin
+    for (int i = 0; i < LINKS; i++)
+      lost[i] = active[i] && waited[i] && !delivered[i] && last_chance[i];
+    survivors = active & usable & ~lost;
+    newer_survivors = survivors & newer_at_head;
+    all_newer = survivors != '0 && newer_survivors == survivors;
+  end
+
+  // compare trees, one level per cycle; adoption offsets are compared with the sign bit
+  // flipped, which orders them as signed numbers
+  logic [14:0] step_level1 [4];
+  logic [14:0] step_level2 [2];
+  logic [15:0] offset_level1 [4];
+  logic [15:0] offset_level2 [2];
+  logic [15:0] least_offset;
+
+  function automatic logic [14:0] smaller_step(input logic [14:0] a, input logic [14:0] b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic logic [15:0] smaller_offset(input logic [15:0] a, input logic [15:0] b);
+    return a < b ? a : b;
+  endfunction
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < 4; k++) begin
+      step_level1[k] <= smaller_step(newer_before[2 * k] ? distance[2 * k][14:0] : '1,
+                                     newer_before[2 * k + 1] ? distance[2 * k + 1][14:0] : '1);
+      offset_level1[k] <= smaller_offset(
+          present_before[2 * k] ? from_first[2 * k] ^ 16'h8000 : '1,
+          present_before[2 * k + 1] ? from_first[2 * k + 1] ^ 16'h8000 : '1);
+    end
+    for (int k = 0; k < 2; k++) begin
+      step_level2[k] <= smaller_step(step_level1[2 * k], step_level1[2 * k + 1]);
+      offset_level2[k] <= smaller_offset(offset_level1[2 * k], offset_level1[2 * k + 1]);
+    end
+    smallest_step <= smaller_step(step_level2[0], step_level2[1]);
+    least_offset <= smaller_offset(offset_level2[0], offset_level2[1]);
+    survivors_before <= survivors;
+    newer_before <= newer_survivors;
+    present_before <= present;
+    if (reset || survivors != survivors_before || newer_survivors != newer_before
+        || present != present_before)
+      quiet <= '0;
+    else if (quiet != 3'd7)
+      quiet <= quiet + 1'b1;
+  end
+
+  assign smallest_from_first = least_offset ^ 16'h8000;
+
+  // a close, an adoption and the first frame of an adoption move the numbers
+  assign adopt = phase == ADOPT_WINDOW && timer_expired && quiet >= 3'd4
+                 && present == present_before && present != '0;
+  assign renumber = close || (phase == ADOPT_WAIT && present != '0) || adopt;
+
+  // event state
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      phase <= ADOPT_WAIT;
+      current <= '0;
+      first <= '0;
+      active <= '0;
+      waited <= '0;
+      delivered <= '0;
+      for (int i = 0; i < LINKS; i++)
+        misses[i] <= '0;
+      timer_running <= 1'b0;
+      timer_count <= '0;
+      resync <= 1'b0;
+      took <= 1'b0;
+    end else begin
+      if (take_start)
+        took <= 1'b1;
+      if (close)
+        took <= 1'b0;
+
+      if (timer_running && !timer_expired)
+        timer_count <= timer_count + 1'b1;
+
+      case (phase)
+        RUNNING: begin
+          for (int i = 0; i < LINKS; i++) begin
+            if (!usable[i]) begin
+              active[i] <= 1'b0;
+              misses[i] <= '0;
+            end else if (processing && head[i] && !active[i]) begin
+              active[i] <= 1'b1;
+              misses[i] <= '0;
+            end
+          end
+          if (take_start)
+            delivered[take_choice] <= 1'b1;
+
+          // a frame cut by a link reset counts as missing, though its hits so far are kept
+          if (taking && !hit_read && !link_up[take_link])
+            delivered[take_link] <= 1'b0;
+          if (processing && !timer_running && (present & ~head_old) != '0) begin
+            timer_running <= 1'b1;
+            timer_count <= '0;
+          end
+
+          if (close) begin
+            for (int i = 0; i < LINKS; i++) begin
+              if (delivered[i])
+                misses[i] <= '0;
+              else if (lost[i]) begin
+                active[i] <= 1'b0;
+                misses[i] <= '0;
+              end else if (active[i] && waited[i] && misses[i] != 4'hf)
+                misses[i] <= misses[i] + 1'b1;
+            end
+            current <= all_newer ? current + {1'b0, smallest_step} : current + 1'b1;
+            waited <= survivors;
+            delivered <= '0;
+            timer_running <= 1'b0;
+            if (emit)
+              resync <= 1'b0;
+            if (survivors == '0)
+              phase <= ADOPT_WAIT;
+          end else if (!any_active && !timer_running) begin
+            phase <= ADOPT_WAIT;
+            waited <= '0;
+            delivered <= '0;
+          end
+        end
+
+        ADOPT_WAIT: begin
+          active <= '0;
+          timer_running <= 1'b0;
+          for (int i = LINKS - 1; i >= 0; i--)
+            if (present[i])
+              first <= head_number[i];
+          if (present != '0) begin
+            phase <= ADOPT_WINDOW;
+            timer_running <= 1'b1;
+            timer_count <= '0;
+          end
+        end
+
+        default: begin
+          if (timer_expired && quiet >= 3'd4 && present == present_before) begin
+            if (present == '0) begin
+              phase <= ADOPT_WAIT;
+              timer_running <= 1'b0;
+            end else begin
+              phase <= RUNNING;
+              current <= first + smallest_from_first;
+              active <= present;
+              waited <= present;
+              delivered <= '0;
+              for (int i = 0; i < LINKS; i++)
+                misses[i] <= '0;
+              resync <= 1'b1;
+              timer_count <= '0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // discards and stray words, one engine per link
+  logic [LINKS-1:0] discard_read, take_read;
+  logic [LINKS-1:0] dropped_bits;
+  logic [LINKS-1:0] header_popped;
+
+  for (genvar i = 0; i < LINKS; i++) begin : drains
+    // A link reset empties the FIFO, so while link_up is low every word is thrown away
+    // and no count of a cut frame is kept.
+    assign discard_read[i] = discard[i] || stray[i] || (drain_busy[i] && frame_valid[i])
+                             || (!link_up[i] && frame_valid[i]);
+    assign header_popped[i] = discard[i] || (take_start && take_choice == 3'(i));
+
+    always_ff @(posedge clock) begin
+      if (reset || !link_up[i]) begin
+        draining[i] <= '0;
+        drain_busy[i] <= 1'b0;
+      end else if (discard[i]) begin
+        draining[i] <= word[i][7:0];
+        drain_busy[i] <= word[i][7:0] != 0;
+      end else if (drain_busy[i] && frame_valid[i]) begin
+        draining[i] <= draining[i] - 1'b1;
+        drain_busy[i] <= draining[i] != 8'd1;
+      end
+    end
+  end
+
+  // take engine
+
+  assign hit_read = taking && frame_valid[take_link] && room_for_hit;
+
+  always_comb begin
+    take_read = '0;
+    if (take_start)
+      take_read[take_choice] = 1'b1;
+    if (hit_read)
+      take_read[take_link] = 1'b1;
+  end
+
+  assign frame_read = reset ? '0 : discard_read | take_read;
+
+  logic [31:0] take_word;
+  logic [15:0] take_number;
+  logic [7:0] take_count;
+
+  assign take_word = word[take_link][31:0];
+  assign lookup_address = take_word[31:20];
+
+  // the header is taken in one cycle, the spy decision is made in the next
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      setup <= 1'b0;
+      taking <= 1'b0;
+      take_link <= '0;
+      take_number <= '0;
+      take_count <= '0;
+      take_remaining <= '0;
+      lookup_valid <= 1'b0;
+      lookup_time <= '0;
+    end else begin
+      setup <= take_start;
+      if (take_start) begin
+        take_link <= take_choice;
+        take_number <= head_number[take_choice];
+        take_count <= word[take_choice][7:0];
+      end
+      if (setup) begin
+        taking <= take_count != 0;
+        take_remaining <= take_count;
+      end else if (hit_read) begin
+        take_remaining <= take_remaining - 1'b1;
+        if (take_remaining == 8'd1)
+          taking <= 1'b0;
+      end else if (taking && !link_up[take_link])
+        taking <= 1'b0;
+      lookup_valid <= hit_read;
+      lookup_time <= take_word[15:0];
+    end
+  end
+
+  builder_map map (
+    .clock(clock),
+    .lookup_address(lookup_address),
+    .lookup_data(lookup_data),
+    .host_write(map_write),
+    .host_address(map_address),
+    .host_write_data(map_write_data),
+    .host_read_data(map_read_data)
+  );
+
+  // kept hits; the newest is held back so that it can carry the last-beat bit
+  logic keep;
+
+  // The last beat and the descriptor leave one cycle after the close, from copies taken
+  // in every cycle. No hit can arrive in that cycle, because the close needs empty map
+  // stages and the numbers have just moved.
+  logic emit_late, close_late;
+  logic [13:0] last_beat;
+  logic [63:0] descriptor;
+  logic [LINKS-1:0] missed;
+
+  always_ff @(posedge clock) begin
+    emit_late <= !reset && emit;
+    close_late <= !reset && close;
+    missed <= ~delivered;
+    last_beat <= held_valid ? {2'b10, held_cell} : {2'b11, 12'd0};
+    descriptor <= {current, ~delivered, truncated, overflow || dropped_bits != '0, resync, 5'd0,
+                   kept, time_now};
+  end
+
+  // the map entry is registered straight out of the EBR
+  always_ff @(posedge clock) begin
+    mapped_valid <= !reset && lookup_valid;
+    mapped_entry <= lookup_data;
+    mapped_in_window <= lookup_time >= window_low && lookup_time <= window_high;
+  end
+
+  assign keep = mapped_valid && mapped_entry[12] && mapped_in_window;
+
+  always_comb begin
+    out_push = 1'b0;
+    out_push_data = '0;
+    if (emit_late) begin
+      out_push = 1'b1;
+      out_push_data = last_beat;
+    end else if (keep && 32'(kept) < MAX_HITS && held_valid) begin
+      out_push = 1'b1;
+      out_push_data = {2'b00, held_cell};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+      held_cell <= '0;
+      kept <= '0;
+      truncated <= 1'b0;
+    end else if (close) begin
+      held_valid <= 1'b0;
+      kept <= '0;
+      truncated <= 1'b0;
+    end else if (keep) begin
+      if (32'(kept) < MAX_HITS) begin
+        held_valid <= 1'b1;
+        held_cell <= mapped_entry[11:0];
+        kept <= kept + 1'b1;
+      end else
+        truncated <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      out_write <= '0;
+      out_read <= '0;
+      out_count <= '0;
+      for (int k = 0; k < OUT_DEPTH; k++)
+        out_beat[k] <= '0;
+    end else begin
+      if (out_push) begin
+        out_beat[out_write] <= out_push_data;
+        out_write <= out_write + 1'b1;
+      end
+      if (hit_valid && hit_ready)
+        out_read <= out_read + 1'b1;
+      out_count <= out_count + 3'(out_push) - 3'(hit_valid && hit_ready);
+    end
+  end
+
+  assign hit_valid = out_count != 0;
+  assign hit_data = out_beat[out_read];
+
+  // descriptor
+
+  for (genvar i = 0; i < LINKS; i++) begin : dropped
+    assign dropped_bits[i] = header_popped[i] && word[i][33];
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      event_valid <= 1'b0;
+      event_data <= '0;
+      overflow <= 1'b0;
+    end else begin
+      if (event_valid && event_ready)
+        event_valid <= 1'b0;
+      if (emit_late) begin
+        event_valid <= 1'b1;
+        event_data <= descriptor;
+      end
+      if (emit)
+        overflow <= 1'b0;
+      else if (dropped_bits != '0)
+        overflow <= 1'b1;
+    end
+  end
+
+  // spy tap; a frame is copied only when all of it fits, so the tap never waits
+  logic [15:0] skipped;
+  logic [9:0] spy_room;
+  logic spy_fits;
+
+  // spy_free does not yet count the word written in this cycle
+  assign spy_room = spy_free - {9'd0, spy_write};
+  assign spy_fits = {1'b0, spy_room} >= {3'd0, take_count} + 11'd1;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      copying <= 1'b0;
+      skipped <= '0;
+      spy_gaps <= '0;
+      spy_write <= 1'b0;
+      spy_data <= '0;
+    end else begin
+      spy_write <= 1'b0;
+      if (setup) begin
+        copying <= spy_enable && spy_fits;
+        if (spy_enable && spy_fits) begin
+          spy_write <= 1'b1;
+          spy_data <= {4'hA, 1'b0, take_link, take_number, take_count};
+          skipped <= '0;
+        end else if (spy_enable) begin
+          spy_gaps <= spy_gaps + 1'b1;
+          skipped <= skipped + 1'b1;
+          if (spy_room != 0) begin
+            spy_write <= 1'b1;
+            spy_data <= {4'hB, 12'd0, skipped + 1'b1};
+          end
+        end
+      end else if (hit_read && copying) begin
+        spy_write <= 1'b1;
+        spy_data <= take_word[31:0];
+      end
+    end
+  end
+
+  // counters: frames taken, frames dropped, frames discarded, events missed
+  logic [31:0] counts [LINKS][4];
+
+  for (genvar i = 0; i < LINKS; i++) begin : counters
+    always_ff @(posedge clock) begin
+      if (reset)
+        for (int k = 0; k < 4; k++)
+          counts[i][k] <= '0;
+      else begin
+        if (take_start && take_choice == 3'(i))
+          counts[i][0] <= counts[i][0] + 1'b1;
+        if (dropped_bits[i])
+          counts[i][1] <= counts[i][1] + 1'b1;
+        if (discard[i])
+          counts[i][2] <= counts[i][2] + 1'b1;
+        if (close_late && missed[i])
+          counts[i][3] <= counts[i][3] + 1'b1;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : fields
+      assign link_counts[32 * (4 * i + k) +: 32] = counts[i][k];
+    end
+  end
+
+  assign link_active = active;
+
+endmodule

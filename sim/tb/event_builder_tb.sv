@@ -1,0 +1,691 @@
+`timescale 1ns / 1ps
+
+module event_builder_tb;
+
+  localparam int TIMEOUT = 200;
+  localparam int WAIT_LIMIT = 20000;
+
+  logic clock = 1'b0;
+  always #5 clock = ~clock;
+
+  logic reset;
+  logic [7:0] frame_valid, frame_read;
+  logic [287:0] frame_word;
+  logic [7:0] link_up;
+  logic run;
+  logic [15:0] event_timeout;
+  logic [3:0] loss_limit;
+  logic [15:0] window_low, window_high;
+  logic spy_enable;
+  logic map_write;
+  logic [11:0] map_address;
+  logic [12:0] map_write_data, map_read_data;
+  logic [23:0] time_now;
+  logic hit_valid, hit_ready;
+  logic [13:0] hit_data;
+  logic event_valid, event_ready;
+  logic [63:0] event_data;
+  logic spy_write;
+  logic [31:0] spy_data;
+  logic [9:0] spy_free;
+  logic [7:0] link_active;
+  logic [8*4*32-1:0] link_counts;
+  logic [31:0] spy_gaps;
+
+  event_builder dut (.*);
+
+  int errors = 0;
+  string test_name = "";
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0t ERROR [%s] %s", $time, test_name, message);
+  endtask
+
+  // link FIFOs: whole frames appear at once, first-word fall-through
+  logic [35:0] fifo0 [$], fifo1 [$], fifo2 [$], fifo3 [$];
+  logic [35:0] fifo4 [$], fifo5 [$], fifo6 [$], fifo7 [$];
+  logic [35:0] staged [$];
+  int staged_link [$];
+  bit flush_all = 0;
+  logic [7:0] flush_links = '0;
+
+  function automatic int fifo_size(input int i);
+    case (i)
+      0: return fifo0.size();
+      1: return fifo1.size();
+      2: return fifo2.size();
+      3: return fifo3.size();
+      4: return fifo4.size();
+      5: return fifo5.size();
+      6: return fifo6.size();
+      default: return fifo7.size();
+    endcase
+  endfunction
+
+  function automatic logic [35:0] fifo_head(input int i);
+    case (i)
+      0: return fifo0.size() > 0 ? fifo0[0] : '0;
+      1: return fifo1.size() > 0 ? fifo1[0] : '0;
+      2: return fifo2.size() > 0 ? fifo2[0] : '0;
+      3: return fifo3.size() > 0 ? fifo3[0] : '0;
+      4: return fifo4.size() > 0 ? fifo4[0] : '0;
+      5: return fifo5.size() > 0 ? fifo5[0] : '0;
+      6: return fifo6.size() > 0 ? fifo6[0] : '0;
+      default: return fifo7.size() > 0 ? fifo7[0] : '0;
+    endcase
+  endfunction
+
+  task automatic fifo_pop(input int i);
+    case (i)
+      0: void'(fifo0.pop_front());
+      1: void'(fifo1.pop_front());
+      2: void'(fifo2.pop_front());
+      3: void'(fifo3.pop_front());
+      4: void'(fifo4.pop_front());
+      5: void'(fifo5.pop_front());
+      6: void'(fifo6.pop_front());
+      default: void'(fifo7.pop_front());
+    endcase
+  endtask
+
+  task automatic fifo_push(input int i, input logic [35:0] value);
+    case (i)
+      0: fifo0.push_back(value);
+      1: fifo1.push_back(value);
+      2: fifo2.push_back(value);
+      3: fifo3.push_back(value);
+      4: fifo4.push_back(value);
+      5: fifo5.push_back(value);
+      6: fifo6.push_back(value);
+      default: fifo7.push_back(value);
+    endcase
+  endtask
+
+  always @(posedge clock) begin
+    for (int i = 0; i < 8; i++)
+      if (frame_read[i]) begin
+        if (fifo_size(i) == 0)
+          fail($sformatf("link %0d read while empty", i));
+        else
+          fifo_pop(i);
+      end
+    if (flush_all) begin
+      staged.delete();
+      staged_link.delete();
+    end
+    if (flush_all || flush_links[0]) fifo0.delete();
+    if (flush_all || flush_links[1]) fifo1.delete();
+    if (flush_all || flush_links[2]) fifo2.delete();
+    if (flush_all || flush_links[3]) fifo3.delete();
+    if (flush_all || flush_links[4]) fifo4.delete();
+    if (flush_all || flush_links[5]) fifo5.delete();
+    if (flush_all || flush_links[6]) fifo6.delete();
+    if (flush_all || flush_links[7]) fifo7.delete();
+    while (staged.size() > 0)
+      fifo_push(staged_link.pop_front(), staged.pop_front());
+    for (int i = 0; i < 8; i++) begin
+      frame_valid[i] <= fifo_size(i) > 0;
+      frame_word[36 * i +: 36] <= fifo_head(i);
+    end
+  end
+
+  // frames
+  function automatic logic [8:0] channel_of(input logic [15:0] number, input int k);
+    return 9'((int'(number[5:0]) * 8 + k) % 512);
+  endfunction
+
+  function automatic logic [31:0] hit_word(input int board, input int channel, input int when);
+    return {3'(board), 9'(channel), 4'h0, 16'(when)};
+  endfunction
+
+  task automatic send(input int link, input logic [15:0] number, input int count,
+                      input bit dropped = 1'b0, input int when = 1000);
+    staged.push_back({2'b01, dropped, 1'b0, number, 8'h00, 8'(count)});
+    staged_link.push_back(link);
+    for (int k = 0; k < count; k++) begin
+      staged.push_back({2'b00, 2'b00, hit_word(link, int'(channel_of(number, k)), when)});
+      staged_link.push_back(link);
+    end
+  endtask
+
+  task automatic send_words(input int link, input logic [35:0] words [$]);
+    foreach (words[k]) begin
+      staged.push_back(words[k]);
+      staged_link.push_back(link);
+    end
+  endtask
+
+  // cells that a frame sent by send() gives through the identity map
+  task automatic add_cells(inout logic [11:0] cells [$], input int link,
+                           input logic [15:0] number, input int count);
+    for (int k = 0; k < count; k++)
+      cells.push_back({3'(link), channel_of(number, k)});
+  endtask
+
+  // consumers
+  logic [13:0] beats [$];
+  logic [63:0] descriptors [$];
+  logic [31:0] spy_words [$];
+  bit stall_outputs = 0;
+  bit hold_hits = 0;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      beats.delete();
+      descriptors.delete();
+      spy_words.delete();
+    end else begin
+      if (hit_valid && hit_ready)
+        beats.push_back(hit_data);
+      if (event_valid && event_ready)
+        descriptors.push_back(event_data);
+      if (spy_write)
+        spy_words.push_back(spy_data);
+    end
+    hit_ready <= hold_hits ? 1'b0 : stall_outputs ? ($urandom % 4 != 0) : 1'b1;
+    event_ready <= stall_outputs ? ($urandom % 3 != 0) : 1'b1;
+  end
+
+  always @(posedge clock)
+    time_now <= reset ? '0 : time_now + 1'b1;
+
+  // the builder reads no frame while it is in reset
+  always @(posedge clock)
+    if (reset && frame_read != '0)
+      fail("frame read during reset");
+
+  function automatic logic [31:0] count_of(input int link, input int k);
+    return link_counts[32 * (4 * link + k) +: 32];
+  endfunction
+
+  task automatic cycles(input int n);
+    repeat (n) begin
+      @(posedge clock); #1;
+      #1;
+    end
+  endtask
+
+  // waits for the next event and checks its descriptor and hits
+  task automatic expect_event(input logic [15:0] number, input logic [7:0] missing,
+                              input bit truncated, input bit overflow, input bit resync,
+                              input logic [11:0] cells [$], input bit header_only = 1'b0,
+                              input bit partial = 1'b0);
+    logic [63:0] descriptor;
+    logic [13:0] beat;
+    logic [11:0] got [$];
+    logic [11:0] want [$];
+    int waited;
+    bit done;
+
+    waited = 0;
+    while (descriptors.size() == 0 && waited < WAIT_LIMIT) begin
+      @(posedge clock); #1;
+      waited++;
+    end
+    if (descriptors.size() == 0) begin
+      fail($sformatf("no event, expected %04h", number));
+      return;
+    end
+    descriptor = descriptors.pop_front();
+
+    done = 1'b0;
+    waited = 0;
+    while (!done && waited < WAIT_LIMIT) begin
+      if (beats.size() > 0) begin
+        beat = beats.pop_front();
+        if (!beat[12])
+          got.push_back(beat[11:0]);
+        else if (!beat[13] || beat[11:0] != 0)
+          fail($sformatf("bad empty beat %04h", beat));
+        done = beat[13];
+      end else begin
+        @(posedge clock); #1;
+        waited++;
+      end
+    end
+    if (!done)
+      fail($sformatf("event %04h has no last beat", number));
+
+    if (descriptor[63:48] != number)
+      fail($sformatf("event %04h, expected %04h", descriptor[63:48], number));
+    if (descriptor[47:40] != missing)
+      fail($sformatf("event %04h missing %02h, expected %02h", number, descriptor[47:40], missing));
+    if (descriptor[39] != truncated || descriptor[38] != overflow || descriptor[37] != resync)
+      fail($sformatf("event %04h flags t%0d o%0d r%0d, expected t%0d o%0d r%0d", number,
+                     descriptor[39], descriptor[38], descriptor[37], truncated, overflow, resync));
+    if (descriptor[36:32] != 0)
+      fail("reserved descriptor bits set");
+    if (32'(descriptor[31:24]) != got.size())
+      fail($sformatf("event %04h kept count %0d, beats %0d", number, descriptor[31:24], got.size()));
+    if (descriptor[23:0] > time_now)
+      fail("close time in the future");
+
+    if (partial) begin
+      if (got.size() < cells.size())
+        fail($sformatf("event %04h kept %0d hits, expected at least %0d", number, got.size(),
+                       cells.size()));
+    end else if (header_only) begin
+      if (got.size() != cells.size())
+        fail($sformatf("event %04h kept %0d hits, expected %0d", number, got.size(), cells.size()));
+    end else begin
+      want = cells;
+      got.sort();
+      want.sort();
+      if (got != want)
+        fail($sformatf("event %04h hits differ: %0d kept, %0d expected", number, got.size(),
+                       want.size()));
+    end
+  endtask
+
+  task automatic expect_no_event(input int n);
+    cycles(n);
+    if (descriptors.size() != 0)
+      fail($sformatf("unexpected event %04h", descriptors[0][63:48]));
+  endtask
+
+  task automatic start_test(input string name);
+    test_name = name;
+    $display("%0t test %s", $time, name);
+  endtask
+
+  task automatic do_reset(input int n);
+    reset = 1'b1;
+    flush_all = 1'b1;
+    cycles(n);
+    flush_all = 1'b0;
+    reset = 1'b0;
+  endtask
+
+  // whole map to the identity, as the bitstream loads it
+  task automatic load_identity_map();
+    for (int a = 0; a < 4096; a++) begin
+      map_write = 1'b1;
+      map_address = 12'(a);
+      map_write_data = {1'b1, 12'(a)};
+      @(posedge clock); #1;
+    end
+    map_write = 1'b0;
+  endtask
+
+  task automatic write_map(input logic [11:0] a, input logic [12:0] value);
+    map_write = 1'b1;
+    map_address = a;
+    map_write_data = value;
+    @(posedge clock); #1;
+    map_write = 1'b0;
+  endtask
+
+  task automatic check_map(input logic [11:0] a, input logic [12:0] value);
+    map_address = a;
+    @(posedge clock); #1;
+    if (map_read_data != value)
+      fail($sformatf("map[%03h] reads %04h, expected %04h", a, map_read_data, value));
+  endtask
+
+  logic [11:0] cells [$];
+  logic [11:0] none [$];
+  logic [31:0] baseline [8][4];
+
+  task automatic snapshot_counts();
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < 4; k++)
+        baseline[i][k] = count_of(i, k);
+  endtask
+
+  task automatic check_count(input int link, input int k, input int increase);
+    if (count_of(link, k) - baseline[link][k] != 32'(increase))
+      fail($sformatf("link %0d counter %0d rose by %0d, expected %0d", link, k,
+                     count_of(link, k) - baseline[link][k], increase));
+  endtask
+
+  initial begin
+    reset = 1'b1;
+    frame_valid = '0;
+    frame_word = '0;
+    link_up = 8'hff;
+    run = 1'b0;
+    event_timeout = 16'(TIMEOUT);
+    loss_limit = 4'd2;
+    window_low = 16'h0000;
+    window_high = 16'hffff;
+    spy_enable = 1'b0;
+    spy_free = 10'd64;
+    map_write = 1'b0;
+    map_address = '0;
+    map_write_data = '0;
+    hit_ready = 1'b1;
+    event_ready = 1'b1;
+    cycles(4);
+    reset = 1'b0;
+    load_identity_map();
+    check_map(12'h000, 13'h1000);
+    check_map(12'h5a5, 13'h15a5);
+    check_map(12'hfff, 13'h1fff);
+    run = 1'b1;
+    cycles(4);
+
+    start_test("builder_basic");
+    stall_outputs = 1;
+    for (int n = 'h100; n < 'h103; n++) begin
+      cells.delete();
+      for (int i = 0; i < 8; i++) begin
+        send(i, 16'(n), 3);
+        add_cells(cells, i, 16'(n), 3);
+      end
+      expect_event(16'(n), 8'h00, 0, 0, n == 'h100, cells);
+    end
+    if (link_active != 8'hff)
+      fail($sformatf("link_active %02h", link_active));
+
+    start_test("builder_frames_out_of_order");
+    for (int i = 4; i < 8; i++) begin
+      send(i, 16'h0103, 2);
+      send(i, 16'h0104, 5);
+    end
+    cycles(60);
+    for (int i = 0; i < 4; i++) begin
+      send(i, 16'h0103, 4);
+      send(i, 16'h0104, 1);
+    end
+    cells.delete();
+    for (int i = 0; i < 8; i++)
+      add_cells(cells, i, 16'h0103, i < 4 ? 4 : 2);
+    expect_event(16'h0103, 8'h00, 0, 0, 0, cells);
+    cells.delete();
+    for (int i = 0; i < 8; i++)
+      add_cells(cells, i, 16'h0104, i < 4 ? 1 : 5);
+    expect_event(16'h0104, 8'h00, 0, 0, 0, cells);
+    stall_outputs = 0;
+
+    start_test("builder_silent_link_timeout");
+    snapshot_counts();
+    for (int n = 'h105; n < 'h10a; n++) begin
+      int opened;
+      cells.delete();
+      for (int i = 0; i < 8; i++)
+        if (i != 5) begin
+          send(i, 16'(n), 2);
+          add_cells(cells, i, 16'(n), 2);
+        end
+      opened = int'(time_now);
+      expect_event(16'(n), 8'h20, 0, 0, 0, cells);
+      // the first two events wait for the time-out, later ones do not
+      if (n < 'h107 && int'(time_now) - opened < TIMEOUT)
+        fail($sformatf("event %04h closed before its time-out", n));
+      if (n >= 'h108 && int'(time_now) - opened > TIMEOUT / 2)
+        fail($sformatf("event %04h still waited for the lost link", n));
+    end
+    if (link_active != 8'hdf)
+      fail($sformatf("link_active %02h after the silent link, expected df", link_active));
+    check_count(5, 3, 5);
+    check_count(0, 3, 0);
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(i, 16'h010a, 1);
+      add_cells(cells, i, 16'h010a, 1);
+    end
+    expect_event(16'h010a, 8'h00, 0, 0, 0, cells);
+    if (link_active != 8'hff)
+      fail($sformatf("link_active %02h after return, expected ff", link_active));
+
+    start_test("builder_jump");
+    // every active link holds a newer frame, so 010b and 010c produce nothing
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(i, 16'h010d, 1);
+      add_cells(cells, i, 16'h010d, 1);
+    end
+    expect_event(16'h010d, 8'h00, 0, 0, 0, cells);
+
+    start_test("builder_old_frame");
+    snapshot_counts();
+    send(3, 16'h010c, 2);
+    cycles(20);
+    check_count(3, 2, 1);
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(i, 16'h010e, 1);
+      add_cells(cells, i, 16'h010e, 1);
+    end
+    expect_event(16'h010e, 8'h00, 0, 0, 0, cells);
+
+    start_test("builder_overflow_flag");
+    snapshot_counts();
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(i, 16'h010f, 1, i == 6);
+      add_cells(cells, i, 16'h010f, 1);
+    end
+    expect_event(16'h010f, 8'h00, 0, 1, 0, cells);
+    check_count(6, 1, 1);
+    check_count(6, 0, 1);
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(i, 16'h0110, 1);
+      add_cells(cells, i, 16'h0110, 1);
+    end
+    expect_event(16'h0110, 8'h00, 0, 0, 0, cells);
+
+    start_test("builder_all_links_return");
+    // links 0 to 3 deliver, then every link is lost before the others' frames end
+    cells.delete();
+    for (int i = 0; i < 4; i++) begin
+      send(i, 16'h0111, 2);
+      add_cells(cells, i, 16'h0111, 2);
+    end
+    cycles(30);
+    link_up = 8'h00;
+    expect_event(16'h0111, 8'hf0, 0, 0, 0, cells);
+    cycles(1000);
+    if (link_active != 8'h00)
+      fail($sformatf("link_active %02h with every link down", link_active));
+    link_up = 8'hff;
+    cycles(20);
+    // 40000 events later, beyond half the number range, so only adoption can take them
+    for (int i = 4; i < 8; i++)
+      send(i, 16'h9c52, 1);
+    cycles(TIMEOUT / 4);
+    for (int i = 0; i < 4; i++) begin
+      send(i, 16'h9c51, 2);
+      send(i, 16'h9c52, 1);
+    end
+    cells.delete();
+    for (int i = 0; i < 4; i++)
+      add_cells(cells, i, 16'h9c51, 2);
+    expect_event(16'h9c51, 8'hf0, 0, 0, 1, cells);
+    cells.delete();
+    for (int i = 0; i < 8; i++)
+      add_cells(cells, i, 16'h9c52, 1);
+    expect_event(16'h9c52, 8'h00, 0, 0, 0, cells);
+    if (link_active != 8'hff)
+      fail($sformatf("link_active %02h after return, expected ff", link_active));
+
+    start_test("builder_number_wrap");
+    for (int n = 'h9c53; n < 'h1_0002; n += 'h3fff) begin
+      cells.delete();
+      for (int i = 0; i < 8; i++) begin
+        send(i, 16'(n), 1);
+        add_cells(cells, i, 16'(n), 1);
+      end
+      expect_event(16'(n), 8'h00, 0, 0, 0, cells);
+    end
+    for (int n = 'hfffe; n < 'h1_0002; n++) begin
+      cells.delete();
+      for (int i = 0; i < 8; i++) begin
+        send(i, 16'(n), 1);
+        add_cells(cells, i, 16'(n), 1);
+      end
+      expect_event(16'(n), 8'h00, 0, 0, 0, cells);
+    end
+    snapshot_counts();
+    send(2, 16'hffff, 1);
+    cycles(20);
+    check_count(2, 2, 1);
+
+    start_test("builder_window_map_truncation");
+    window_low = 16'd200;
+    window_high = 16'd300;
+    write_map({3'd1, 9'd5}, 13'h0000);
+    write_map({3'd1, 9'd6}, {1'b1, 6'd7, 6'd9});
+    check_map({3'd1, 9'd6}, {1'b1, 6'd7, 6'd9});
+    begin
+      logic [35:0] words [$];
+      words.push_back({2'b01, 2'b00, 16'h0002, 8'h00, 8'd5});
+      words.push_back({4'b0, hit_word(1, 5, 250)});
+      words.push_back({4'b0, hit_word(1, 6, 250)});
+      words.push_back({4'b0, hit_word(1, 7, 199)});
+      words.push_back({4'b0, hit_word(1, 8, 301)});
+      words.push_back({4'b0, hit_word(1, 9, 300)});
+      send_words(1, words);
+    end
+    for (int i = 0; i < 8; i++)
+      if (i != 1)
+        send(i, 16'h0002, 0);
+    cells.delete();
+    cells.push_back({6'd7, 6'd9});
+    cells.push_back({3'd1, 9'd9});
+    expect_event(16'h0002, 8'h00, 0, 0, 0, cells);
+    write_map({3'd1, 9'd5}, {1'b1, 3'd1, 9'd5});
+    write_map({3'd1, 9'd6}, {1'b1, 3'd1, 9'd6});
+    window_low = 16'h0000;
+    window_high = 16'hffff;
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(i, 16'h0003, i < 2 ? 70 : 0);
+      add_cells(cells, i, 16'h0003, i < 2 ? 70 : 0);
+    end
+    cells = cells[0:127];
+    expect_event(16'h0003, 8'h00, 1, 0, 0, cells, 1'b1);
+    cells.delete();
+    for (int i = 0; i < 8; i++)
+      send(i, 16'h0004, 0);
+    expect_event(16'h0004, 8'h00, 0, 0, 0, cells);
+
+    start_test("builder_spy");
+    spy_enable = 1'b1;
+    spy_free = 10'd64;
+    spy_words.delete();
+    send(4, 16'h0005, 3);
+    cycles(20);
+    spy_free = 10'd3;
+    send(5, 16'h0005, 3);
+    cycles(20);
+    spy_free = 10'd0;
+    send(6, 16'h0005, 3);
+    cycles(20);
+    spy_free = 10'd64;
+    for (int i = 0; i < 8; i++)
+      if (i < 4 || i == 7)
+        send(i, 16'h0005, 0);
+    cells.delete();
+    for (int i = 4; i < 7; i++)
+      add_cells(cells, i, 16'h0005, 3);
+    expect_event(16'h0005, 8'h00, 0, 0, 0, cells);
+    if (spy_gaps != 2)
+      fail($sformatf("spy_gaps %0d, expected 2", spy_gaps));
+    begin
+      logic [31:0] want [$];
+      want.push_back({4'hA, 1'b0, 3'd4, 16'h0005, 8'd3});
+      for (int k = 0; k < 3; k++)
+        want.push_back(hit_word(4, int'(channel_of(16'h0005, k)), 1000));
+      want.push_back({4'hB, 12'd0, 16'd1});
+      for (int i = 0; i < 8; i++)
+        if (i < 4 || i == 7)
+          want.push_back({4'hA, 1'b0, 3'(i), 16'h0005, 8'd0});
+      // links 0 to 3 and 7 are taken in index order after link 6
+      if (spy_words.size() != want.size())
+        fail($sformatf("%0d spy words, expected %0d", spy_words.size(), want.size()));
+      else
+        for (int k = 0; k < 5; k++)
+          if (spy_words[k] != want[k])
+            fail($sformatf("spy word %0d is %08h, expected %08h", k, spy_words[k], want[k]));
+    end
+    spy_enable = 1'b0;
+
+    start_test("builder_run_off");
+    snapshot_counts();
+    run = 1'b0;
+    cycles(2);
+    for (int i = 0; i < 8; i++)
+      send(i, 16'h0006, 2);
+    expect_no_event(3 * TIMEOUT);
+    for (int i = 0; i < 8; i++)
+      check_count(i, 2, 1);
+    run = 1'b1;
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(i, 16'h0007, 2);
+      add_cells(cells, i, 16'h0007, 2);
+    end
+    expect_event(16'h0007, 8'h00, 0, 0, 1, cells);
+
+    start_test("builder_reset_mid_event");
+    for (int i = 0; i < 4; i++)
+      send(i, 16'h0008, 3);
+    cycles(40);
+    do_reset(5);
+    // frames are visible in the first cycle after the reset
+    for (int i = 0; i < 8; i++)
+      send(i, 16'h0009, 2);
+    cells.delete();
+    for (int i = 0; i < 8; i++)
+      add_cells(cells, i, 16'h0009, 2);
+    expect_event(16'h0009, 8'h00, 0, 0, 1, cells);
+    expect_no_event(2 * TIMEOUT);
+
+    start_test("builder_first_cycle_after_reset");
+    reset = 1'b1;
+    flush_all = 1'b1;
+    cycles(3);
+    flush_all = 1'b0;
+    for (int i = 0; i < 8; i++)
+      send(i, 16'h0010, 1);
+    @(posedge clock); #1;
+    reset = 1'b0;
+    if (frame_valid != 8'hff)
+      fail("frames not visible in the first cycle after reset");
+    cells.delete();
+    for (int i = 0; i < 8; i++)
+      add_cells(cells, i, 16'h0010, 1);
+    expect_event(16'h0010, 8'h00, 0, 0, 1, cells);
+
+    start_test("builder_link_reset_mid_frame");
+    hold_hits = 1;
+    send(2, 16'h0011, 100);
+    cycles(30);
+    link_up[2] = 1'b0;
+    flush_links[2] = 1'b1;
+    cycles(2);
+    flush_links[2] = 1'b0;
+    cycles(10);
+    hold_hits = 0;
+    cells.delete();
+    for (int i = 0; i < 8; i++)
+      if (i != 2) begin
+        send(i, 16'h0011, 2);
+        add_cells(cells, i, 16'h0011, 2);
+      end
+    expect_event(16'h0011, 8'h04, 0, 0, 0, cells, 1'b0, 1'b1);
+    link_up[2] = 1'b1;
+    cycles(5);
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(i, 16'h0012, 1);
+      add_cells(cells, i, 16'h0012, 1);
+    end
+    expect_event(16'h0012, 8'h00, 0, 0, 0, cells);
+
+    cycles(10);
+    if (errors != 0)
+      $fatal(1, "event_builder_tb FAIL (%0d errors)", errors);
+    $display("event_builder_tb PASS");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "event_builder_tb FAIL (time limit)");
+  end
+
+endmodule
