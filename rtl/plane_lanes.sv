@@ -1,0 +1,85 @@
+module plane_lanes #(
+  parameter int PLANE = 0
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic issue,
+  input  logic fire,
+  input  logic [3:0] entry_index,
+  input  logic [5:0] hit_x,
+  input  logic [5:0] hit_y,
+  input  logic pattern_write,
+  input  logic [7:0] pattern_address,
+  input  logic [12:0] pattern_write_data,
+  output logic [12:0] pattern_read_data,
+  output logic [15:0] vote_valid,
+  output logic [15:0][7:0] vote_address,
+  output logic [1:0] shift_x,
+  output logic [1:0] shift_y,
+  output logic busy
+);
+
+  import default_patterns_pkg::*;
+
+  // The host reads back through the lane read port, so a readback is exact only while
+  // no hit is being issued.
+  logic [3:0] read_index;
+  assign read_index = issue ? entry_index : pattern_address[3:0];
+
+  // lane pattern lists
+  logic [15:0][12:0] entry;
+
+  for (genvar l = 0; l < 16; l++) begin : lane
+    logic [12:0] list [16];
+
+    initial
+      for (int e = 0; e < 16; e++)
+        list[e] = DEFAULT_PATTERN[256*PLANE + 16*l + e];
+
+    always_ff @(posedge clock)
+      if (pattern_write && pattern_address[7:4] == 4'(l))
+        list[pattern_address[3:0]] <= pattern_write_data;
+
+    assign entry[l] = list[read_index];
+  end
+
+  always_ff @(posedge clock)
+    pattern_read_data <= entry[pattern_address[7:4]];
+
+  // entry fetch
+  logic fetched;
+  logic [15:0][12:0] fetched_entry;
+  logic [5:0] fetched_x;
+  logic [5:0] fetched_y;
+
+  always_ff @(posedge clock) begin
+    fetched <= reset ? 1'b0 : fire;
+    fetched_entry <= entry;
+    fetched_x <= hit_x;
+    fetched_y <= hit_y;
+  end
+
+  // target cell and grid check
+  for (genvar l = 0; l < 16; l++) begin : target
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0] cell_x;
+    logic [7:0] cell_y;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign cell_x = {2'b00, fetched_x} + {{2{fetched_entry[l][5]}}, fetched_entry[l][5:0]};
+    assign cell_y = {2'b00, fetched_y} + {{2{fetched_entry[l][11]}}, fetched_entry[l][11:6]};
+
+    always_ff @(posedge clock) begin
+      vote_valid[l] <= !reset && fetched && fetched_entry[l][12]
+                       && cell_x[7:6] == 2'b00 && cell_y[7:6] == 2'b00;
+      vote_address[l] <= {cell_y[5:2], cell_x[5:2]};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    shift_x <= fetched_x[1:0];
+    shift_y <= fetched_y[1:0];
+    busy <= !reset && (fetched || vote_valid != '0);
+  end
+
+endmodule

@@ -1,0 +1,219 @@
+module radius_plane #(
+  parameter int PLANE = 0
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic hit_valid,
+  output logic hit_ready,
+  input  logic [13:0] hit_data,
+  input  logic [4:0] vote_cycles,
+  input  logic [7:0] stall_test,
+  input  logic pattern_write,
+  input  logic [7:0] pattern_address,
+  input  logic [12:0] pattern_write_data,
+  output logic [12:0] pattern_read_data,
+  output logic sweep_done,
+  output logic vote_done,
+  input  logic scan_own,
+  input  logic scan_read,
+  input  logic [7:0] scan_address,
+  output logic [127:0] scan_counts
+);
+
+  // hit fifo
+  logic hit_accept;
+  logic hit_space;
+  logic take;
+  logic hit_pending;
+  logic [13:0] hit_head;
+  logic [6:0] hit_count_next;
+
+  assign hit_ready = hit_space && !reset;
+  assign hit_accept = hit_valid && hit_ready;
+
+  plane_fifo #(.WIDTH(14), .DEPTH_BITS(6)) hits (
+    .clock(clock),
+    .reset(reset),
+    .write(hit_accept),
+    .write_data(hit_data),
+    .read(take),
+    .read_data(hit_head),
+    .not_empty(hit_pending),
+    .count_next(hit_count_next)
+  );
+
+  always_ff @(posedge clock)
+    hit_space <= reset || hit_count_next != 7'd64;
+
+  // clear sweep
+  logic sweeping;
+  logic [7:0] sweep_address;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      sweeping <= 1'b1;
+      sweep_address <= '0;
+    end else if (sweeping) begin
+      sweep_address <= sweep_address + 1'b1;
+      if (sweep_address == 8'd255)
+        sweeping <= 1'b0;
+    end
+
+  // vote control
+  typedef enum logic [2:0] {SWEEP, VOTE, DRAIN, DONE, SCAN} state_t;
+  state_t state;
+  logic last_taken;
+  logic [1:0] settle;
+  logic plane_busy;
+
+  logic issue;
+  logic fire;
+  logic hold;
+  logic [3:0] entry_index;
+  logic [3:0] last_index;
+  logic last_entry;
+  logic cycles_zero;
+  logic [5:0] hit_x;
+  logic [5:0] hit_y;
+
+  always_ff @(posedge clock) begin
+    cycles_zero <= vote_cycles == 5'd0;
+    last_index <= vote_cycles > 5'd16 ? 4'd15 : 4'(vote_cycles - 5'd1);
+  end
+
+  assign fire = issue && !hold;
+  assign take = state == VOTE && !last_taken && hit_pending && (!issue || (fire && last_entry));
+
+  // An empty-event beat, or a plane set to zero vote cycles, consumes its hit
+  // without issuing any entry.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      state <= SWEEP;
+      issue <= 1'b0;
+      last_taken <= 1'b0;
+      settle <= '0;
+      vote_done <= 1'b0;
+    end else begin
+      if (take) begin
+        issue <= !hit_head[12] && !cycles_zero;
+        entry_index <= '0;
+        last_entry <= last_index == 4'd0;
+        hit_x <= hit_head[5:0];
+        hit_y <= hit_head[11:6];
+        last_taken <= hit_head[13];
+      end else if (fire) begin
+        if (last_entry)
+          issue <= 1'b0;
+        entry_index <= entry_index + 1'b1;
+        last_entry <= entry_index + 4'd1 == last_index;
+      end
+
+      case (state)
+        SWEEP:
+          if (!sweeping)
+            state <= VOTE;
+        VOTE:
+          if (last_taken && !issue) begin
+            state <= DRAIN;
+            settle <= '0;
+          end
+        DRAIN: begin
+          if (settle != 2'd3)
+            settle <= settle + 1'b1;
+          else if (!plane_busy) begin
+            state <= DONE;
+            vote_done <= 1'b1;
+          end
+        end
+        DONE:
+          if (scan_own) begin
+            state <= SCAN;
+            vote_done <= 1'b0;
+          end
+        SCAN:
+          if (!scan_own) begin
+            state <= VOTE;
+            last_taken <= 1'b0;
+          end
+        default:
+          state <= SWEEP;
+      endcase
+    end
+  end
+
+  // pattern lanes
+  logic [15:0] lane_valid;
+  logic [15:0][7:0] lane_address;
+  logic [1:0] shift_x;
+  logic [1:0] shift_y;
+  logic lanes_busy;
+
+  plane_lanes #(.PLANE(PLANE)) lanes (
+    .clock(clock),
+    .reset(reset),
+    .issue(issue),
+    .fire(fire),
+    .entry_index(entry_index),
+    .hit_x(hit_x),
+    .hit_y(hit_y),
+    .pattern_write(pattern_write),
+    .pattern_address(pattern_address),
+    .pattern_write_data(pattern_write_data),
+    .pattern_read_data(pattern_read_data),
+    .vote_valid(lane_valid),
+    .vote_address(lane_address),
+    .shift_x(shift_x),
+    .shift_y(shift_y),
+    .busy(lanes_busy)
+  );
+
+  // rotation
+  logic [15:0] bank_valid;
+  logic [15:0][7:0] bank_address;
+  logic dispatch_busy;
+
+  plane_dispatch dispatch (
+    .clock(clock),
+    .reset(reset),
+    .lane_valid(lane_valid),
+    .lane_address(lane_address),
+    .shift_x(shift_x),
+    .shift_y(shift_y),
+    .bank_valid(bank_valid),
+    .bank_address(bank_address),
+    .busy(dispatch_busy)
+  );
+
+  // accumulator banks
+  logic [15:0] bank_room;
+  logic [15:0] bank_busy;
+
+  for (genvar b = 0; b < 16; b++) begin : bank
+    accumulator_bank #(
+      .SEED(16'hACE1 ^ 16'(40503 * (16 * PLANE + b + 1)))
+    ) unit (
+      .clock(clock),
+      .reset(reset),
+      .vote_valid(bank_valid[b]),
+      .vote_address(bank_address[b]),
+      .room(bank_room[b]),
+      .busy(bank_busy[b]),
+      .sweep(sweeping),
+      .sweep_address(sweep_address),
+      .stall_test(stall_test),
+      .scan_read(scan_read),
+      .scan_address(scan_address),
+      .scan_count(scan_counts[8*b +: 8])
+    );
+  end
+
+  // The busy flags of the lanes, the rotation and the banks are all registered on the
+  // same edge, so their OR is a true snapshot of the plane and the drain cannot miss a
+  // vote moving between two stages.
+  always_ff @(posedge clock) begin
+    hold <= !reset && bank_room != '1;
+    plane_busy <= !reset && (lanes_busy || dispatch_busy || bank_busy != '0);
+    sweep_done <= !reset && !sweeping;
+  end
+
+endmodule

@@ -1,0 +1,47 @@
+BUILD ?= build
+PYTHON ?= python3
+UNIT := $(BUILD)/sim/unit
+
+PACKAGES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+MODELS := $(filter-out sim/models/sdram_model.sv,$(sort $(wildcard sim/models/*.sv))) sim/models/sdram_model.sv
+TB_PACKAGES := $(sort $(wildcard sim/tb/*_pkg.sv))
+VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Isim/tb
+
+VERILATOR_UNITS := sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb \
+  radius_plane_tb peak_array_tb ring_arbiter_tb eth_bridge_tb
+
+.PHONY: all clock_reset_tb $(VERILATOR_UNITS)
+
+all: $(VERILATOR_UNITS) clock_reset_tb
+
+# each testbench is built against the whole RTL and model set; only its own hierarchy is elaborated
+$(UNIT)/%/tb: sim/tb/%.sv $(RTL) $(MODELS) $(TB_PACKAGES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module $* -Mdir $(@D)/obj -o ../tb $(RTL) $(MODELS) $(TB_PACKAGES) $< > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+
+define run_unit
+	cd $(UNIT)/$(1) && timeout 900 ./tb $(2) > run.log 2>&1; status=$$?; \
+	  tail -3 run.log; \
+	  if [ $$status -ne 0 ] || grep -q -E "FAIL|%Error|ASSERT" run.log || ! grep -q -E "PASS" run.log; then \
+	    echo "$(1): FAILED (exit $$status)"; exit 1; fi; echo "$(1): passed"
+endef
+
+sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb radius_plane_tb peak_array_tb eth_bridge_tb: %: $(UNIT)/%/tb
+	$(call run_unit,$*,)
+
+# arbiter vectors come from the model
+$(UNIT)/ring_arbiter_tb/vectors/model.done: sim/tb/vectors/arbiter_vectors.py $(wildcard model/*.py)
+	@mkdir -p $(@D)
+	$(PYTHON) sim/tb/vectors/arbiter_vectors.py model $(@D)/model --events 300 --seed 7 > /dev/null
+	$(PYTHON) sim/tb/vectors/arbiter_vectors.py stress $(@D)/stress --events 200 --seed 8 > /dev/null
+	touch $@
+
+ring_arbiter_tb: $(UNIT)/ring_arbiter_tb/tb $(UNIT)/ring_arbiter_tb/vectors/model.done
+	$(call run_unit,ring_arbiter_tb,+vectors=vectors/model +stall=30 +seed=3)
+	cd $(UNIT)/ring_arbiter_tb && timeout 900 ./tb +vectors=vectors/stress +stall=30 +seed=4 +reset_at=5000 > run_stress.log 2>&1; \
+	  tail -2 run_stress.log; ! grep -q FAIL run_stress.log && grep -q PASS run_stress.log
+
+clock_reset_tb:
+	$(MAKE) -f sim/tb/clock_reset.mk BUILD=$(BUILD) clock_reset_sim
