@@ -24,12 +24,21 @@ $(UNIT)/%/tb: sim/tb/%.sv $(RTL) $(MODELS) $(TB_PACKAGES)
 define run_unit
 	cd $(UNIT)/$(1) && timeout 900 ./tb $(2) > run.log 2>&1; status=$$?; \
 	  tail -3 run.log; \
-	  if [ $$status -ne 0 ] || grep -q -E "FAIL|%Error|ASSERT" run.log || ! grep -q -E "PASS" run.log; then \
+	  if [ $$status -ne 0 ] || grep -q -E "FAIL|%Error|ASSERT" run.log || ! grep -q -E "PASS|[0-9]+ passed, 0 failed" run.log; then \
 	    echo "$(1): FAILED (exit $$status)"; exit 1; fi; echo "$(1): passed"
 endef
 
-sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb radius_plane_tb peak_array_tb eth_bridge_tb: %: $(UNIT)/%/tb
+sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb peak_array_tb eth_bridge_tb: %: $(UNIT)/%/tb
 	$(call run_unit,$*,)
+
+# plane 6 has the longest lane lists
+$(UNIT)/radius_plane_tb/tb: sim/tb/radius_plane_tb.sv $(RTL) $(MODELS)
+	@mkdir -p $(@D)
+	$(VERILATOR) -Wno-UNOPTFLAT --x-assign unique --x-initial unique -GPLANE=6 --top-module radius_plane_tb \
+	  -Mdir $(@D)/obj -o ../tb $(RTL) $(MODELS) $< > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+radius_plane_tb: $(UNIT)/radius_plane_tb/tb
+	$(call run_unit,radius_plane_tb,)
 
 # arbiter vectors come from the model
 $(UNIT)/ring_arbiter_tb/vectors/model.done: sim/tb/vectors/arbiter_vectors.py $(wildcard model/*.py)
