@@ -151,7 +151,7 @@ module trigger_core
   logic candidate_ready;
   logic [CANDIDATE_WIDTH-1:0] candidate_data;
 
-  peak_array peaks (
+  peak_scan peaks (
     .clock(clock_core),
     .reset(reset_core),
     .vote_done(vote_done),

@@ -1,0 +1,213 @@
+module core_registers
+  import tile_pkg::*;
+(
+  input  logic         clock,
+  input  logic         reset,
+  input  logic         reset_eth,
+
+  // crossing from the register file
+  input  logic         run_eth,
+  input  core_config_t configuration_eth,
+  output logic         config_request,
+  input  logic         config_acknowledge,
+  input  logic         core_request,
+  input  logic         core_write,
+  input  logic [13:0]  core_address,
+  input  logic [31:0]  core_write_data,
+  output logic         core_acknowledge,
+  output logic [31:0]  core_read_data,
+  output logic         core_status,
+
+  // core units
+  output core_config_t configuration,
+  output logic         run,
+  output logic         core_ready,
+  input  logic         sweep_done,
+  output logic         map_write,
+  output logic [11:0]  map_address,
+  output logic [12:0]  map_write_data,
+  input  logic [12:0]  map_read_data,
+  output logic [PLANES-1:0] pattern_write,
+  output logic [7:0]   pattern_address,
+  output logic [12:0]  pattern_write_data,
+  input  logic [PLANES*13-1:0] pattern_read_data,
+  input  logic [LINKS*4*32-1:0] link_counts,
+  input  logic         frame_sent,
+  input  logic         late_event,
+  input  logic [31:0]  spy_gaps
+);
+  // synchronizers
+  logic [1:0] eth_reset_sync, run_sync, request_sync, acknowledge_sync;
+
+  always_ff @(posedge clock) begin
+    eth_reset_sync <= {eth_reset_sync[0], reset_eth};
+    run_sync <= {run_sync[0], run_eth};
+    request_sync <= {request_sync[0], core_request};
+    acknowledge_sync <= {acknowledge_sync[0], config_acknowledge};
+  end
+
+  // both ends of each handshake are held in reset while either domain is
+  logic handshake_reset;
+  assign handshake_reset = reset | eth_reset_sync[1];
+
+  // configuration copy, reloaded while the run is off and once after every core reset
+  typedef enum logic [1:0] {LOAD_IDLE, LOAD_REQUEST, LOAD_RELEASE} load_state_t;
+  load_state_t load_state;
+  logic loaded, fresh, load_in_run, load_done;
+
+  always_ff @(posedge clock) begin
+    if (handshake_reset) begin
+      load_state <= LOAD_IDLE;
+      config_request <= 1'b0;
+      load_in_run <= 1'b0;
+      load_done <= 1'b0;
+    end else begin
+      load_done <= 1'b0;
+      case (load_state)
+        LOAD_IDLE:
+          if (!loaded || !fresh || !run_sync[1]) begin
+            config_request <= 1'b1;
+            load_in_run <= run_sync[1];
+            load_state <= LOAD_REQUEST;
+          end
+
+        LOAD_REQUEST:
+          if (acknowledge_sync[1]) begin
+            config_request <= 1'b0;
+            load_state <= LOAD_RELEASE;
+          end
+
+        LOAD_RELEASE:
+          if (!acknowledge_sync[1]) begin
+            load_done <= 1'b1;
+            load_state <= LOAD_IDLE;
+          end
+
+        default: load_state <= LOAD_IDLE;
+      endcase
+    end
+  end
+
+  // the copy changes only here, and only a core reset clears it
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      configuration <= '0;
+      loaded <= 1'b0;
+      fresh <= 1'b0;
+      run <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      if (load_state == LOAD_REQUEST && acknowledge_sync[1] && !handshake_reset)
+        configuration <= configuration_eth;
+      if (load_done) begin
+        loaded <= 1'b1;
+        if (load_in_run)
+          fresh <= 1'b1;
+      end
+      if (!run_sync[1])
+        fresh <= 1'b0;
+      run <= run_sync[1] && fresh;
+      core_ready <= loaded && sweep_done;
+    end
+  end
+
+  // host accesses to maps, patterns and counters
+  logic [31:0] events_out, late_count;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      events_out <= '0;
+      late_count <= '0;
+    end else begin
+      if (frame_sent)
+        events_out <= events_out + 32'd1;
+      if (late_event)
+        late_count <= late_count + 32'd1;
+    end
+  end
+
+  typedef enum logic [2:0] {ACCESS_IDLE, ACCESS_WAIT, ACCESS_TAKE, ACCESS_HOLD} access_state_t;
+  access_state_t access_state;
+  logic [1:0] region;
+  logic [2:0] plane;
+  logic [5:0] counter;
+  logic [31:0] counter_value;
+
+  always_comb begin
+    counter_value = link_counts[32*counter[4:0] +: 32];
+    if (counter[5])
+      case (counter[1:0])
+        2'd0: counter_value = events_out;
+        2'd1: counter_value = late_count;
+        default: counter_value = spy_gaps;
+      endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (handshake_reset) begin
+      access_state <= ACCESS_IDLE;
+      core_acknowledge <= 1'b0;
+      core_read_data <= '0;
+      core_status <= 1'b0;
+      region <= '0;
+      plane <= '0;
+      counter <= '0;
+      map_write <= 1'b0;
+      map_address <= '0;
+      map_write_data <= '0;
+      pattern_write <= '0;
+      pattern_address <= '0;
+      pattern_write_data <= '0;
+    end else begin
+      map_write <= 1'b0;
+      pattern_write <= '0;
+      case (access_state)
+        ACCESS_IDLE:
+          if (request_sync[1]) begin
+            region <= core_address[13:12];
+            plane <= core_address[10:8];
+            counter <= core_address[5:0];
+            map_address <= core_address[11:0];
+            map_write_data <= core_write_data[12:0];
+            pattern_address <= core_address[7:0];
+            pattern_write_data <= core_write_data[12:0];
+            core_read_data <= core_write_data;
+            core_status <= 1'b0;
+            if (!core_ready) begin
+              core_status <= 1'b1;
+              core_acknowledge <= 1'b1;
+              access_state <= ACCESS_HOLD;
+            end else if (core_write) begin
+              map_write <= core_address[13:12] == 2'b01;
+              for (int p = 0; p < PLANES; p++)
+                pattern_write[p] <= core_address[13:11] == 3'b100 && core_address[10:8] == 3'(p);
+              core_acknowledge <= 1'b1;
+              access_state <= ACCESS_HOLD;
+            end else begin
+              access_state <= ACCESS_WAIT;
+            end
+          end
+
+        ACCESS_WAIT: access_state <= ACCESS_TAKE;
+
+        ACCESS_TAKE: begin
+          case (region)
+            2'b01: core_read_data <= {19'h0, map_read_data};
+            2'b10: core_read_data <= {19'h0, pattern_read_data[13*plane +: 13]};
+            default: core_read_data <= counter_value;
+          endcase
+          core_acknowledge <= 1'b1;
+          access_state <= ACCESS_HOLD;
+        end
+
+        ACCESS_HOLD:
+          if (!request_sync[1]) begin
+            core_acknowledge <= 1'b0;
+            access_state <= ACCESS_IDLE;
+          end
+
+        default: access_state <= ACCESS_IDLE;
+      endcase
+    end
+  end
+endmodule

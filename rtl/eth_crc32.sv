@@ -1,0 +1,12 @@
+module eth_crc32 (
+  input  logic [31:0] crc_in,
+  input  logic [7:0]  data,
+  output logic [31:0] crc_out
+);
+  // reflected IEEE 802.3 polynomial, least significant bit first
+  always_comb begin
+    crc_out = crc_in;
+    for (int i = 0; i < 8; i++)
+      crc_out = (crc_out >> 1) ^ ((crc_out[0] ^ data[i]) ? 32'hEDB8_8320 : 32'h0);
+  end
+endmodule

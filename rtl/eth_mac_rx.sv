@@ -1,0 +1,157 @@
+module eth_mac_rx (
+  input  logic       clock_rx,
+  input  logic       reset_rx,
+  input  logic [7:0] rx_data,
+  input  logic       rx_valid,
+  input  logic       rx_error,
+
+  input  logic       clock_eth,
+  input  logic       reset_eth,
+  output logic       frame_valid,
+  output logic [7:0] frame_data,
+  output logic       frame_end,
+  output logic       frame_good
+);
+  localparam logic [31:0] RESIDUE = 32'hDEBB_20E3;
+
+  // both ends of the crossing are held in reset while either domain is
+  logic [1:0] eth_reset_at_rx, rx_reset_at_eth;
+  logic hold_rx, hold_eth;
+
+  always_ff @(posedge clock_rx) eth_reset_at_rx <= {eth_reset_at_rx[0], reset_eth};
+  always_ff @(posedge clock_eth) rx_reset_at_eth <= {rx_reset_at_eth[0], reset_rx};
+  assign hold_rx = reset_rx | eth_reset_at_rx[1];
+  assign hold_eth = reset_eth | rx_reset_at_eth[1];
+
+  // frame fifo entries are {end, good, data}
+  logic [9:0] entries [16];
+  logic [4:0] write_pointer, read_pointer;
+  logic [4:0] write_gray, read_gray;
+  logic [4:0] read_gray_at_rx [2];
+  logic [4:0] write_gray_at_eth [2];
+  logic full, empty;
+  logic write_enable;
+  logic [9:0] write_entry;
+
+  always_ff @(posedge clock_rx) begin
+    read_gray_at_rx[0] <= read_gray;
+    read_gray_at_rx[1] <= read_gray_at_rx[0];
+  end
+
+  always_ff @(posedge clock_eth) begin
+    write_gray_at_eth[0] <= write_gray;
+    write_gray_at_eth[1] <= write_gray_at_eth[0];
+  end
+
+  assign full = write_gray == {~read_gray_at_rx[1][4:3], read_gray_at_rx[1][2:0]};
+  assign empty = read_gray == write_gray_at_eth[1];
+
+  always_ff @(posedge clock_rx) begin
+    if (write_enable && !full)
+      entries[write_pointer[3:0]] <= write_entry;
+  end
+
+  always_ff @(posedge clock_rx) begin
+    if (hold_rx) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_enable && !full) begin
+      write_pointer <= write_pointer + 5'd1;
+      write_gray <= (write_pointer + 5'd1) ^ ((write_pointer + 5'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge clock_eth) begin
+    if (hold_eth) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      frame_valid <= 1'b0;
+      frame_end <= 1'b0;
+      frame_good <= 1'b0;
+      frame_data <= '0;
+    end else begin
+      frame_valid <= 1'b0;
+      frame_end <= 1'b0;
+      if (!empty) begin
+        {frame_end, frame_good, frame_data} <= entries[read_pointer[3:0]];
+        frame_valid <= !entries[read_pointer[3:0]][9];
+        read_pointer <= read_pointer + 5'd1;
+        read_gray <= (read_pointer + 5'd1) ^ ((read_pointer + 5'd1) >> 1);
+      end
+    end
+  end
+
+  // preamble, data and fcs on clk_rx
+  typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, DISCARD} state_t;
+  state_t state;
+  logic [31:0] crc, crc_next;
+  logic [31:0] delay;
+  logic [2:0] delay_count;
+  logic bad, end_pending, end_good;
+
+  eth_crc32 fcs (.crc_in(crc), .data(rx_data), .crc_out(crc_next));
+
+  always_comb begin
+    write_enable = 1'b0;
+    write_entry = {2'b00, delay[31:24]};
+    if (end_pending) begin
+      write_enable = 1'b1;
+      write_entry = {1'b1, end_good, 8'h00};
+    end else if (state == DATA && rx_valid && delay_count == 3'd4) begin
+      write_enable = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock_rx) begin
+    if (hold_rx) begin
+      state <= IDLE;
+      crc <= '1;
+      delay <= '0;
+      delay_count <= '0;
+      bad <= 1'b0;
+      end_pending <= 1'b0;
+      end_good <= 1'b0;
+    end else begin
+      if (end_pending && !full)
+        end_pending <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (rx_valid)
+            state <= rx_data == 8'h55 ? PREAMBLE : DISCARD;
+
+        PREAMBLE:
+          if (!rx_valid)
+            state <= IDLE;
+          else if (rx_data == 8'hD5) begin
+            state <= DATA;
+            crc <= '1;
+            delay_count <= '0;
+            bad <= end_pending;
+          end else if (rx_data != 8'h55)
+            state <= DISCARD;
+
+        DATA:
+          if (rx_valid) begin
+            crc <= crc_next;
+            delay <= {delay[23:0], rx_data};
+            if (delay_count != 3'd4)
+              delay_count <= delay_count + 3'd1;
+            else if (full || end_pending)
+              bad <= 1'b1;
+            if (rx_error)
+              bad <= 1'b1;
+          end else begin
+            // the last four bytes are the fcs and never leave the mac
+            state <= IDLE;
+            end_pending <= 1'b1;
+            end_good <= !bad && crc == RESIDUE && delay_count == 3'd4;
+          end
+
+        DISCARD:
+          if (!rx_valid)
+            state <= IDLE;
+      endcase
+    end
+  end
+endmodule

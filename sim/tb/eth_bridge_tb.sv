@@ -1,0 +1,552 @@
+`timescale 1ns / 100fs
+
+module eth_bridge_tb;
+  import tile_pkg::*;
+
+  localparam realtime HOST_QUARTER = 2.0ns;
+
+  // clocks, the receive clock 125 ppm fast of clk_eth
+  logic clock_eth = 0, clock_eth90 = 0, clock_core = 0;
+  logic host_rxc = 0;
+  always #4ns clock_eth = ~clock_eth;
+  always @(clock_eth) clock_eth90 <= #2ns clock_eth;
+  always #6.6667ns clock_core = ~clock_core;
+  always #3.9995ns host_rxc = ~host_rxc;
+
+  logic reset_power = 1, reset_eth = 1, reset_rx = 1, reset_core = 1;
+  logic [3:0] host_rxd = 0;
+  logic host_rx_ctl = 0;
+  logic [3:0] host_txd;
+  logic host_tx_ctl, host_txc;
+
+  `include "host_model.svh"
+
+  // bridge
+  logic [4:0] reset_request;
+  logic core_ready, run_eth, config_request, config_acknowledge;
+  core_config_t configuration_eth, configuration;
+  logic core_request, core_write, core_acknowledge, core_status;
+  logic [13:0] core_address;
+  logic [31:0] core_write_data, core_read_data;
+  logic [23:0] spy_write_pointer = 24'h000400, spy_read_pointer, spy_read_address;
+  logic spy_reset = 0, spy_read_request, spy_read_valid = 0;
+  logic [31:0] spy_read_data = 0;
+
+  eth_bridge #(.SPY_TIMEOUT_CYCLES(256)) bridge (
+    .clock_eth, .clock_eth90, .clock_rx(host_rxc), .reset_power, .reset_eth, .reset_rx, .reset_core,
+    .rgmii_rxd(host_rxd), .rgmii_rx_ctl(host_rx_ctl), .rgmii_txd(host_txd), .rgmii_tx_ctl(host_tx_ctl),
+    .rgmii_txc(host_txc),
+    .reset_request, .clock_status(6'b111101), .link_up(8'hA5), .link_active(8'h3C), .core_ready,
+    .run(run_eth), .configuration(configuration_eth), .config_request, .config_acknowledge,
+    .core_request, .core_write, .core_address, .core_write_data, .core_acknowledge, .core_read_data,
+    .core_status,
+    .spy_write_pointer, .spy_read_pointer, .spy_reset, .spy_read_request, .spy_read_address,
+    .spy_read_data, .spy_read_valid
+  );
+
+  // core side
+  logic run_core, sweep_done = 0, map_write, frame_sent = 0, late_event = 0;
+  logic [11:0] map_address;
+  logic [12:0] map_write_data, map_read_data, pattern_write_data;
+  logic [7:0] pattern_write, pattern_address;
+  logic [PLANES*13-1:0] pattern_read_data;
+  logic [LINKS*4*32-1:0] link_counts;
+
+  for (genvar i = 0; i < LINKS * 4; i++) begin : counts
+    assign link_counts[32*i +: 32] = 32'h1000_0000 + i;
+  end
+
+  core_registers core (
+    .clock(clock_core), .reset(reset_core), .reset_eth(reset_eth | reset_power),
+    .run_eth, .configuration_eth, .config_request, .config_acknowledge,
+    .core_request, .core_write, .core_address, .core_write_data, .core_acknowledge, .core_read_data,
+    .core_status,
+    .configuration, .run(run_core), .core_ready, .sweep_done,
+    .map_write, .map_address, .map_write_data, .map_read_data,
+    .pattern_write, .pattern_address, .pattern_write_data, .pattern_read_data,
+    .link_counts, .frame_sent, .late_event, .spy_gaps(32'h0000_0055)
+  );
+
+  // map and pattern memories of the core, kept through core resets
+  logic [12:0] map_memory [4096];
+  logic [12:0] pattern_memory [PLANES][256];
+  int map_writes = 0;
+
+  initial begin
+    foreach (map_memory[a]) map_memory[a] = 13'(a);
+    foreach (pattern_memory[p, a]) pattern_memory[p][a] = 13'(p * 256 + a);
+  end
+
+  always_ff @(posedge clock_core) begin
+    if (map_write) begin
+      map_memory[map_address] <= map_write_data;
+      map_writes <= map_writes + 1;
+    end
+    map_read_data <= map_memory[map_address];
+    for (int p = 0; p < PLANES; p++) begin
+      if (pattern_write[p])
+        pattern_memory[p][pattern_address] <= pattern_write_data;
+      pattern_read_data[13*p +: 13] <= pattern_memory[p][pattern_address];
+    end
+  end
+
+  // the clear sweep after every core reset
+  int sweep_count = 0;
+  always_ff @(posedge clock_core) begin
+    if (reset_core) begin
+      sweep_done <= 1'b0;
+      sweep_count <= 0;
+    end else if (!sweep_done) begin
+      sweep_count <= sweep_count + 1;
+      sweep_done <= sweep_count == 255;
+    end
+  end
+
+  // spy reader answers a few cycles after each request unless silenced
+  bit spy_silent = 0;
+  int spy_wait = 0;
+  always_ff @(posedge clock_eth) begin
+    spy_read_valid <= 1'b0;
+    if (!spy_read_request)
+      spy_wait <= 0;
+    else if (!spy_silent && spy_wait >= 0) begin
+      spy_wait <= spy_wait + 1;
+      if (spy_wait == 5) begin
+        spy_read_valid <= 1'b1;
+        spy_read_data <= {8'hA5, spy_read_address};
+        spy_wait <= -1;
+      end
+    end
+  end
+
+  // reset pulses requested through CONTROL
+  int ethernet_resets = 0, core_resets = 0;
+  initial forever begin
+    @(posedge clock_eth);
+    if (reset_request[4]) begin
+      ethernet_resets++;
+      reset_eth <= 1'b1;
+      repeat (10) @(posedge clock_eth);
+      reset_eth <= 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge clock_eth);
+    if (reset_request[0]) begin
+      core_resets++;
+      @(posedge clock_core);
+      reset_core <= 1'b1;
+      repeat (20) @(posedge clock_core);
+      reset_core <= 1'b0;
+    end
+  end
+
+  // frame counter of the output link
+  initial forever begin
+    repeat (50) @(posedge clock_core);
+    frame_sent <= 1'b1;
+    @(posedge clock_core);
+    frame_sent <= 1'b0;
+  end
+
+  // checks
+  int errors = 0;
+  int checks = 0;
+
+  task automatic check(bit condition, string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("%t FAIL %s", $time, what);
+    end
+  endtask
+
+  function automatic logic [31:0] op_word(int op, int word);
+    return reply_word(12 * op + 4 * word);
+  endfunction
+
+  host_client_t client [6];
+  logic [31:0] client_session [6];
+  logic [31:0] client_sequence [6];
+
+  task automatic transact(int c, host_ops_t ops, output bit ok, input logic [31:0] sequence_number = 0,
+                          input bit same_sequence = 0);
+    logic [31:0] number;
+    number = same_sequence ? sequence_number : client_sequence[c] + 1;
+    host_send(host_udp_frame(client[c], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                             host_request(HOST_TRANSACT, client_session[c], number, ops), 0));
+    host_reply(client[c], ok);
+    if (ok && reply_status == 0 && !same_sequence)
+      client_sequence[c] = number;
+  endtask
+
+  task automatic open_session(int c, output bit ok);
+    host_ops_t none;
+    host_send(host_udp_frame(client[c], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                             host_request(HOST_OPEN, 0, 0, none), 0));
+    host_reply(client[c], ok);
+    if (ok) begin
+      client_session[c] = reply_session;
+      client_sequence[c] = 0;
+    end
+  endtask
+
+  task automatic run_tests();
+    bit ok;
+    host_bytes_t frame, first_reply;
+    host_ops_t ops;
+    logic [31:0] old_session;
+    int writes_before;
+
+    // arp
+    host_send(host_arp_request(client[0], HOST_TILE_IP));
+    host_next_frame(frame, ok);
+    check(ok && frame.size() >= 42, "arp reply arrives");
+    if (ok)
+      check({frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} == client[0].mac
+            && {frame[12], frame[13]} == 16'h0806 && {frame[20], frame[21]} == 16'h0002
+            && {frame[22], frame[23], frame[24], frame[25], frame[26], frame[27]} == HOST_TILE_MAC
+            && {frame[28], frame[29], frame[30], frame[31]} == HOST_TILE_IP
+            && {frame[38], frame[39], frame[40], frame[41]} == client[0].ip, "arp reply fields");
+    host_send(host_arp_request(client[0], HOST_TILE_IP + 1));
+    host_next_frame(frame, ok, 20);
+    check(!ok, "arp for another address is ignored");
+
+    // open and simple transact
+    open_session(0, ok);
+    check(ok && reply_command == 8'h81 && reply_status == 0 && reply_sequence == 0, "open");
+    ops = '{op_write(REG_PEAK_THRESHOLD, 9), op_read(REG_PEAK_THRESHOLD), op_read(REG_ID), op_read(REG_VERSION),
+            op_write(REG_MAP + 5, 32'h1ABC), op_read(REG_MAP + 5), op_write(REG_PATTERN + 256 * 3 + 16 * 2 + 1, 32'h0123),
+            op_read(REG_PATTERN + 256 * 3 + 16 * 2 + 1), op_block(REG_LINK_COUNT, 16), op_read(REG_EVENTS_OUT),
+            op_read(32'h3000), op_write(REG_ID, 1), op_read(REG_SPY + 16), op_read(REG_STATUS), op_read(REG_RADIUS + 7)};
+    transact(0, ops, ok);
+    check(ok && reply_command == 8'h82 && reply_status == 0 && reply_op_count == 15 && reply_sequence == 1, "first transact header");
+    check(op_word(0, 0) == 32'h0200_0001 && op_word(0, 2) == 9, "write reply");
+    check(op_word(1, 0) == 32'h0100_0001 && op_word(1, 1) == REG_PEAK_THRESHOLD && op_word(1, 2) == 9, "read back");
+    check(op_word(2, 2) == TILE_ID && op_word(3, 2) == TILE_VERSION, "id and version");
+    check(op_word(4, 0) == 32'h0200_0001 && map_memory[5] == 13'h1ABC, "map write");
+    check(op_word(5, 2) == 32'h1ABC, "map read");
+    check(pattern_memory[3][8'h21] == 13'h0123 && op_word(7, 2) == 32'h0123, "pattern write and read");
+    check(op_word(8, 0) == 32'h0300_0010, "block read header");
+    for (int i = 0; i < 16; i++)
+      check(reply_word(12 * 9 + 4 * i) == 32'h1000_0000 + i, $sformatf("block read word %0d", i));
+    check(reply_word(12 * 9 + 64) == 32'h0100_0001 && reply_word(12 * 9 + 64 + 8) != 0, "events out");
+    check(reply_word(12 * 10 + 64) == 32'h0103_0001, "no such register");
+    check(reply_word(12 * 11 + 64) == 32'h0203_0001, "write to id refused");
+    check(reply_word(12 * 12 + 64 + 8) == 32'hA500_0020, "spy window read");
+    check(reply_word(12 * 13 + 64 + 8) == 32'h003C_A57B, "status");
+    check(reply_word(12 * 14 + 64 + 8) == 15, "radius reset value");
+    first_reply = reply_frame;
+
+    // duplicate request replayed, not executed
+    writes_before = map_writes;
+    transact(0, ops, ok, 1, 1);
+    check(ok && reply_frame == first_reply, "duplicate replayed byte for byte");
+    check(map_writes == writes_before, "duplicate not executed");
+
+    // next request, then a delayed duplicate of the previous one
+    transact(0, '{op_write(REG_MAP + 6, 1)}, ok);
+    check(ok && reply_status == 0 && reply_sequence == 2, "second transact");
+    writes_before = map_writes;
+    transact(0, ops, ok, 1, 1);
+    check(ok && reply_status == 2 && reply_sequence == 3 && reply_op_count == 0, "delayed duplicate refused with S + 1");
+    check(map_writes == writes_before, "delayed duplicate not executed");
+    transact(0, '{op_write(REG_MAP + 6, 2)}, ok, 2, 1);
+    check(ok && reply_status == 2 && reply_sequence == 3, "same sequence with another body refused");
+    transact(0, '{op_read(REG_ID)}, ok, 9, 1);
+    check(ok && reply_status == 2 && reply_sequence == 3, "sequence ahead refused");
+
+    // wrong session
+    old_session = client_session[0];
+    client_session[0] = old_session + 1;
+    transact(0, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 1, "wrong session refused");
+    client_session[0] = old_session;
+
+    // two interleaved clients on one address
+    open_session(1, ok);
+    check(ok && reply_session != client_session[0], "second client opens its own session");
+    transact(0, '{op_write(REG_RING_THRESHOLD, 11)}, ok);
+    check(ok && reply_status == 0 && reply_sequence == 3, "client 0 sequence 3");
+    transact(1, '{op_write(REG_STRIP_WIDTH, 5)}, ok);
+    check(ok && reply_status == 0 && reply_sequence == 1, "client 1 sequence 1");
+    transact(0, '{op_write(REG_RING_THRESHOLD, 11)}, ok, 3, 1);
+    check(ok && reply_status == 0 && reply_sequence == 3 && reply_op_count == 1, "client 0 replay");
+    transact(1, '{op_write(REG_STRIP_WIDTH, 5)}, ok, 1, 1);
+    check(ok && reply_status == 0 && reply_sequence == 1 && reply_op_count == 1, "client 1 replay");
+    transact(1, '{op_read(REG_RING_THRESHOLD), op_read(REG_STRIP_WIDTH)}, ok);
+    check(ok && op_word(0, 2) == 11 && op_word(1, 2) == 5, "client 1 sees both writes");
+    transact(0, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 0 && reply_sequence == 4, "client 0 sequence 4");
+
+    // a restarted client on the same port opens a new session and is never replayed the old reply
+    old_session = client_session[0];
+    open_session(0, ok);
+    check(ok && reply_session != old_session, "restart gets a new session");
+    transact(0, '{op_write(REG_PEAK_THRESHOLD, 12)}, ok);
+    check(ok && reply_status == 0 && reply_sequence == 1 && op_word(0, 2) == 12, "restarted client's first request executed");
+    transact(0, '{op_read(REG_PEAK_THRESHOLD)}, ok);
+    check(ok && op_word(0, 2) == 12, "restarted client's write took effect");
+    client_session[0] = old_session;
+    transact(0, '{op_read(REG_ID)}, ok, 5, 1);
+    check(ok && reply_status == 1, "old session of the restarted client refused");
+    client_session[0] = reply_session;
+    open_session(0, ok);
+
+    // a fifth client displaces the least recently used entry
+    open_session(2, ok);
+    open_session(3, ok);
+    transact(1, '{op_read(REG_ID)}, ok);
+    transact(2, '{op_read(REG_ID)}, ok);
+    transact(3, '{op_read(REG_ID)}, ok);
+    transact(0, '{op_read(REG_ID)}, ok);
+    transact(2, '{op_read(REG_ID)}, ok);
+    open_session(4, ok);
+    check(ok, "fifth client opens");
+    transact(1, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 1, "least recently used client displaced");
+    transact(0, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 0, "client 0 kept");
+    transact(2, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 0, "client 2 kept");
+    transact(3, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 0, "client 3 kept");
+    transact(4, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 0, "client 4 works");
+
+    // close
+    host_send(host_udp_frame(client[4], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                             host_request(HOST_CLOSE, client_session[4], 0, '{}), 0));
+    host_reply(client[4], ok);
+    check(ok && reply_command == 8'h83 && reply_status == 0, "close");
+    transact(4, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 1, "closed session refused");
+
+    // malformed requests
+    transact(0, '{'{kind: 8'd7, count: 16'd1, address: 0, data: 0}}, ok);
+    check(ok && reply_status == 3, "unknown operation malformed");
+    transact(0, '{op_block(REG_MAP, 257)}, ok);
+    check(ok && reply_status == 3, "block read of 257 malformed");
+    ops = {};
+    for (int i = 0; i < 6; i++)
+      ops.push_back(op_block(REG_MAP, 256));
+    transact(0, ops, ok);
+    check(ok && reply_status == 3, "reply over 1472 bytes malformed");
+    transact(0, '{op_block(REG_MAP, 256), op_block(REG_MAP + 256, 103)}, ok);
+    check(ok && reply_status == 3, "reply of 1476 bytes malformed");
+    transact(0, '{op_block(REG_MAP, 256), op_block(REG_MAP + 256, 102)}, ok);
+    check(ok && reply_status == 0 && reply_body.size() == 1472 - 16, "reply of 1472 bytes");
+    check(reply_word(12 + 4 * 100) == 100 && reply_word(12 + 4 * 256 + 12 + 4 * 101) == 256 + 101, "block read data");
+
+    // a request that arrives while another is executed is dropped, the first is answered
+    host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                             host_request(HOST_TRANSACT, client_session[0], client_sequence[0] + 1,
+                                          '{op_block(REG_SPY, 64)}), 0));
+    host_send(host_udp_frame(client[2], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                             host_request(HOST_TRANSACT, client_session[2], client_sequence[2] + 1,
+                                          '{op_write(REG_MAP + 30, 32'h0333)}), 0));
+    host_reply(client[0], ok);
+    check(ok && reply_status == 0 && reply_sequence == client_sequence[0] + 1 && reply_word(12 + 4 * 63) == 32'hA500_007E,
+          "first request answered");
+    if (ok)
+      client_sequence[0]++;
+    host_next_frame(frame, ok, 50);
+    check(!ok && map_memory[30] != 13'h0333, "request during execution dropped");
+    transact(2, '{op_write(REG_MAP + 30, 32'h0333)}, ok);
+    check(ok && reply_status == 0 && map_memory[30] == 13'h0333, "dropped request retried");
+
+    // bad checksums and fcs are dropped
+    host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                             host_request(HOST_TRANSACT, client_session[0], client_sequence[0] + 1, '{op_write(REG_MAP, 7)}), 1));
+    host_next_frame(frame, ok, 20);
+    check(!ok, "bad udp checksum dropped");
+    host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                             host_request(HOST_TRANSACT, client_session[0], client_sequence[0] + 1, '{op_write(REG_MAP, 7)}), 0), 1);
+    host_next_frame(frame, ok, 20);
+    check(!ok && map_memory[0] != 7, "bad fcs dropped");
+
+    // spy window and read pointer
+    transact(0, '{op_block(REG_SPY + 32'h100, 4), op_write(REG_SPY_READ, 24'h000300), op_write(REG_SPY_READ, 24'h000500),
+                  op_write(REG_SPY_READ, 24'h000200), op_read(REG_SPY_READ), op_read(REG_SPY + 32'h0080_0000)}, ok);
+    check(ok && reply_word(12 + 12) == 32'hA500_0206, "spy block read");
+    check(reply_word(28) == 32'h0200_0001 && reply_word(40) == 32'h0204_0001 && reply_word(52) == 32'h0204_0001,
+          "read pointer only inside the unread range");
+    check(reply_word(72) == 32'h300 && reply_word(76) == 32'h0104_0001, "read pointer value and spy range");
+    spy_silent = 1;
+    transact(0, '{op_block(REG_SPY, 8), op_read(REG_ID)}, ok);
+    check(ok && op_word(0, 0) == 32'h0304_0008 && reply_word(12 + 32) == 32'h0100_0001, "spy time-out");
+    spy_silent = 0;
+
+    // writes refused during a run
+    transact(0, '{op_write(REG_CONTROL, 1), op_write(REG_PEAK_THRESHOLD, 3), op_write(REG_MAP + 9, 5),
+                  op_read(REG_PEAK_THRESHOLD), op_read(REG_MAP + 9), op_write(REG_SPY_CONTROL, 1), op_read(REG_CONTROL)}, ok);
+    check(ok && op_word(1, 0) == 32'h0202_0001 && op_word(2, 0) == 32'h0202_0001 && map_memory[9] == 9, "writes refused in run");
+    check(op_word(3, 2) == 12 && op_word(4, 2) == 9 && op_word(5, 0) == 32'h0202_0001 && op_word(6, 2) == 1, "reads in run");
+    repeat (40) @(posedge clock_core);
+    check(run_core && configuration.peak_threshold == 12 && configuration.ring_threshold == 11
+          && configuration.strip_width == 5, "core copy and run");
+
+    // core reset during a run: the copy is restored and accesses are refused until ready
+    @(posedge clock_core);
+    reset_core <= 1;
+    repeat (5) @(posedge clock_core);
+    check(!run_core && configuration.peak_threshold == 0, "core reset clears the copy");
+    transact(0, '{op_read(REG_MAP + 5), op_read(REG_LINK_COUNT), op_read(REG_STATUS)}, ok);
+    check(ok && op_word(0, 0) == 32'h0101_0001 && op_word(1, 0) == 32'h0101_0001 && op_word(2, 2) % 2 == 0,
+          "core accesses not ready during reset");
+    reset_core <= 0;
+    repeat (20) @(posedge clock_core);
+    transact(0, '{op_read(REG_MAP + 5)}, ok);
+    check(ok && op_word(0, 0) == 32'h0101_0001, "core access not ready during the sweep");
+    repeat (300) @(posedge clock_core);
+    check(run_core && configuration.peak_threshold == 12, "copy reloaded after the core reset in a run");
+    transact(0, '{op_read(REG_MAP + 5), op_write(REG_CONTROL, 0)}, ok);
+    check(ok && op_word(0, 2) == 32'h1ABC && op_word(1, 0) == 32'h0200_0001, "core ready again, run stopped");
+    repeat (20) @(posedge clock_core);
+    check(!run_core, "run off in the core");
+
+    // core reset in the middle of many writes: nothing confirmed that was not done
+    ops = {};
+    for (int i = 0; i < 60; i++)
+      ops.push_back(op_write(REG_MAP + 100 + i, 32'h1000 + i));
+    fork
+      transact(0, ops, ok);
+      begin
+        wait (map_writes > writes_before + 20);
+        @(posedge clock_core);
+        reset_core <= 1;
+        repeat (3) @(posedge clock_core);
+        reset_core <= 0;
+      end
+    join
+    begin
+      int done = 0, refused = 0;
+      for (int i = 0; i < 60; i++)
+        if (op_word(i, 0) == 32'h0200_0001) begin
+          done++;
+          check(map_memory[100 + i] == 13'h1000 + 13'(i), $sformatf("confirmed write %0d was done", i));
+        end else if (op_word(i, 0) == 32'h0201_0001)
+          refused++;
+      check(ok && done > 0 && refused > 0 && done + refused == 60, $sformatf("core reset mid-request (%0d done, %0d not ready)", done, refused));
+    end
+    repeat (400) @(posedge clock_core);
+
+    // a core access that meets the first cycle after a core reset
+    reset_core <= 1;
+    writes_before = map_writes;
+    fork
+      transact(0, '{op_write(REG_MAP + 20, 32'h0777)}, ok);
+      begin
+        wait (bridge.registers.state == 3'd1);
+        @(posedge clock_core);
+        reset_core <= 0;
+      end
+    join
+    check(ok && op_word(0, 0) == 32'h0201_0001 && map_writes == writes_before, "access at the end of a core reset refused");
+    repeat (400) @(posedge clock_core);
+
+    // CONTROL reset pulses, the ethernet one after its reply
+    transact(0, '{op_write(REG_CONTROL, 32'h1E)}, ok);
+    check(ok && reply_status == 0 && op_word(0, 0) == 32'h0200_0001, "reset pulses written");
+    repeat (400) @(posedge clock_core);
+    check(core_resets == 1, "core reset pulse");
+    transact(0, '{op_write(REG_CONTROL, 1), op_write(REG_CONTROL, 32'h21)}, ok);
+    check(ok && reply_status == 0, "ethernet reset requested and answered");
+    repeat (100) @(posedge clock_eth);
+    check(ethernet_resets == 1, "ethernet reset pulse after the reply");
+    transact(0, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 1, "sessions gone after the ethernet reset");
+    open_session(0, ok);
+    transact(0, '{op_read(REG_CONTROL), op_read(REG_PEAK_THRESHOLD), op_read(REG_STRIP_WIDTH)}, ok);
+    check(ok && op_word(0, 2) == 1 && op_word(1, 2) == 12 && op_word(2, 2) == 5, "settings and run kept");
+    check(run_core, "core run kept through the ethernet reset");
+
+    // ethernet reset alone in mid-traffic
+    fork
+      transact(0, '{op_block(REG_LINK_COUNT, 32)}, ok);
+      begin
+        wait (host_tx_ctl);
+        repeat (100) @(posedge clock_eth);
+        reset_eth <= 1;
+        repeat (8) @(posedge clock_eth);
+        reset_eth <= 0;
+      end
+    join
+    check(!ok, "reply cut by the ethernet reset");
+    repeat (2000) @(posedge clock_eth);
+    check(host_bad_frames == 1, "the cut reply is the only bad frame");
+    host_bad_frames = 0;
+    repeat (2000) @(posedge clock_eth);
+    host_rx_lengths.delete();
+    host_rx_bytes.delete();
+    fork
+      host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                               host_request(HOST_OPEN, 0, 0, '{}), 0));
+      begin
+        repeat (40) @(posedge host_rxc);
+        reset_eth <= 1;
+        repeat (8) @(posedge clock_eth);
+        reset_eth <= 0;
+      end
+    join
+    host_next_frame(frame, ok, 20);
+    check(!ok, "request cut by the ethernet reset is dropped");
+    open_session(0, ok);
+    check(ok && reply_status == 0, "open after the ethernet reset");
+    transact(0, '{op_read(REG_CONTROL), op_read(REG_PEAK_THRESHOLD)}, ok);
+    check(ok && op_word(0, 2) == 1 && op_word(1, 2) == 12 && run_core, "run and settings through the ethernet reset");
+
+    // a request in the first cycle after the ethernet and receive resets
+    @(posedge clock_eth);
+    reset_eth <= 1;
+    repeat (8) @(posedge clock_eth);
+    @(negedge host_rxc);
+    reset_eth <= 0;
+    open_session(0, ok);
+    check(ok && reply_status == 0, "request right after the ethernet reset");
+    @(posedge host_rxc);
+    reset_rx <= 1;
+    repeat (8) @(posedge host_rxc);
+    reset_rx <= 0;
+    transact(0, '{op_read(REG_ID)}, ok);
+    check(ok && reply_status == 0 && op_word(0, 2) == TILE_ID, "request right after the receive reset");
+    host_send(host_arp_request(client[3], HOST_TILE_IP));
+    host_next_frame(frame, ok);
+    check(ok && {frame[12], frame[13]} == 16'h0806, "arp after the resets");
+
+    transact(0, '{op_write(REG_CONTROL, 0)}, ok);
+    check(ok && reply_status == 0, "run stopped");
+  endtask
+
+  initial begin
+    fork
+      host_receive_loop();
+    join_none
+    for (int c = 0; c < 6; c++) begin
+      client[c].mac = 48'h02_11_22_33_44_50 + c;
+      client[c].ip = 32'hC0_A8_0A_01 + c / 2;
+      client[c].port = 16'd40000 + c;
+    end
+    repeat (20) @(posedge clock_eth);
+    reset_power <= 0;
+    reset_eth <= 0;
+    reset_rx <= 0;
+    @(posedge clock_core);
+    reset_core <= 0;
+    repeat (400) @(posedge clock_core);
+    run_tests();
+    $display("eth_bridge_tb: %0d checks, %0d errors, %0d bad frames", checks, errors, host_bad_frames);
+    if (errors == 0 && host_bad_frames == 0)
+      $display("eth_bridge_tb: PASS");
+    else
+      $display("eth_bridge_tb: FAIL");
+    $finish;
+  end
+
+  initial begin
+    #40ms;
+    $display("eth_bridge_tb: FAIL time-out");
+    $finish;
+  end
+endmodule
