@@ -1,0 +1,92 @@
+module scan_evaluate (
+  input  logic clock,
+  input  logic reset,
+  input  logic window_valid,
+  input  logic [2:0] window_plane,
+  input  logic [5:0] window_x,
+  input  logic [5:0] window_y,
+  input  logic [8:0][7:0] window,
+  input  logic [8:0] window_present,
+  input  logic [7:0] low_top,
+  input  logic [7:0] low_center,
+  input  logic [7:0] high_top,
+  input  logic [7:0] high_center,
+  output logic record_valid,
+  output logic record_pass,
+  output logic [72:0] record
+);
+
+  // own plane test: cells of a lower key (y, x) must be smaller, cells of a higher key may
+  // be equal, cells off the grid always pass
+  logic [7:0] count;
+  logic [8:0] pass;
+
+  assign count = window[4];
+
+  always_comb
+    for (int i = 0; i < 9; i++)
+      pass[i] = !window_present[i] || i == 4 || {count, i >= 4} > {window[i], 1'b0};
+
+  // column sums
+  logic [2:0][9:0] column;
+  logic [9:0] top, bottom;
+
+  always_comb begin
+    for (int d = 0; d < 3; d++) begin
+      column[d] = 10'(window[d]) + 10'(window[3 + d]) + 10'(window[6 + d]);
+    end
+    top = 10'(window[0]) + 10'(window[1]) + 10'(window[2]);
+    bottom = 10'(window[6]) + 10'(window[7]) + 10'(window[8]);
+  end
+
+  logic sum_valid;
+  logic sum_pass;
+  logic [2:0] sum_plane;
+  logic [5:0] sum_x, sum_y;
+  logic [7:0] sum_center;
+  logic [2:0][9:0] sum_column;
+  logic [9:0] sum_top, sum_bottom;
+
+  always_ff @(posedge clock) begin
+    sum_valid <= !reset && window_valid;
+    sum_pass <= &pass;
+    sum_plane <= window_plane;
+    sum_x <= window_x;
+    sum_y <= window_y;
+    sum_center <= window[4];
+    sum_column <= column;
+    sum_top <= top;
+    sum_bottom <= bottom;
+  end
+
+  // window maximum, sums
+  logic plane_valid;
+  logic plane_pass;
+  logic [2:0] plane;
+  logic [5:0] plane_x, plane_y;
+  logic [7:0] plane_center;
+  logic [11:0] plane_total;
+  logic signed [10:0] plane_dx, plane_dy;
+
+  always_ff @(posedge clock) begin
+    plane_valid <= !reset && sum_valid;
+    plane_pass <= sum_pass;
+    plane <= sum_plane;
+    plane_x <= sum_x;
+    plane_y <= sum_y;
+    plane_center <= sum_center;
+    plane_total <= 12'(sum_column[0]) + 12'(sum_column[1]) + 12'(sum_column[2]);
+    plane_dx <= 11'(sum_column[2]) - 11'(sum_column[0]);
+    plane_dy <= 11'(sum_bottom) - 11'(sum_top);
+  end
+
+  // decision, with the maxima and centers of planes p - 1 and p + 1 from the same read
+  always_ff @(posedge clock) begin
+    record_valid <= !reset && plane_valid;
+    record_pass <= plane_pass && (plane == 3'd0 || plane_center > low_top)
+                   && (plane == 3'd7 || plane_center >= high_top);
+    record <= {plane, plane_x, plane_y, plane_center, plane_total, plane_dx, plane_dy,
+               plane == 3'd0 ? 8'd0 : low_center, plane == 3'd7 ? 8'd0 : high_center};
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+module scan_neighbor (
+  input  logic clock,
+  input  logic [3:0][3:0][7:0] band,
+  input  logic [5:0] slot_x,
+  input  logic [5:0] slot_y,
+  output logic [7:0] top,
+  output logic [7:0] center
+);
+
+  // The band holds rows 2k to 2k + 3 of the four column groups. One row and one group
+  // lie outside the window, and cells off the grid are set to zero, so the maximum is
+  // taken over all sixteen without moving any of them.
+  logic [3:0] row_in, group_in;
+  logic [1:0] center_row;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_in[g] = 2'(g) != 2'(slot_x[1:0] + 2'd2) && !(slot_x == 6'd0 && g == 3)
+                    && !(slot_x == 6'd63 && g == 0);
+    end
+    if (slot_y[0])
+      row_in = {1'b0, slot_y != 6'd63, 2'b11};
+    else
+      row_in = {slot_y != 6'd63, 1'b1, slot_y != 6'd0, 1'b0};
+    center_row = slot_y[0] ? 2'd1 : 2'd2;
+  end
+
+  function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
+    larger = a > b ? a : b;
+  endfunction
+
+  logic [3:0][3:0][7:0] masked;
+  logic [3:0][7:0] row_top;
+  logic [7:0] center_1, center_2;
+
+  always_ff @(posedge clock) begin
+    for (int r = 0; r < 4; r++)
+      for (int g = 0; g < 4; g++)
+        masked[r][g] <= row_in[r] && group_in[g] ? band[r][g] : 8'd0;
+    center_1 <= band[center_row][slot_x[1:0]];
+
+    for (int r = 0; r < 4; r++)
+      row_top[r] <= larger(larger(masked[r][0], masked[r][1]), larger(masked[r][2], masked[r][3]));
+    center_2 <= center_1;
+
+    top <= larger(larger(row_top[0], row_top[1]), larger(row_top[2], row_top[3]));
+    center <= center_2;
+  end
+
+endmodule
