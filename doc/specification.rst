@@ -40,11 +40,12 @@ Units
      - ``clk_core``
      - hit FIFO, 16 pattern lanes, two-stage rotation dispatch, skid buffers, 16
        accumulator banks with read-modify-write loops and forwarding, clear sweep
-   * - Peak finder (``peak_array``)
+   * - Peak finder (``peak_scan``)
      - 1 (8 planes)
      - ``clk_core``
-     - scan sequencer, 3 x 3 windows, cross-radius exchange, 3 x 3 x 3 suppression,
-       centroid refinement, eight strongest candidates per plane
+     - scan sequencer, snapshot of the scanned counts in block RAM, walk over the cells
+       at or above the peak threshold with the 3 x 3 x 3 suppression, centroid
+       refinement, eight strongest candidates per plane
    * - Ring arbiter (``ring_arbiter``)
      - 1
      - ``clk_core``

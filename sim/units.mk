@@ -9,7 +9,7 @@ TB_PACKAGES := $(sort $(wildcard sim/tb/*_pkg.sv))
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Isim/tb
 
 VERILATOR_UNITS := sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb \
-  radius_plane_tb peak_array_tb ring_arbiter_tb eth_bridge_tb
+  radius_plane_tb peak_scan_tb ring_arbiter_tb eth_bridge_tb
 
 .PHONY: all clock_reset_tb $(VERILATOR_UNITS)
 
@@ -28,8 +28,20 @@ define run_unit
 	    echo "$(1): FAILED (exit $$status)"; exit 1; fi; echo "$(1): passed"
 endef
 
-sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb peak_array_tb eth_bridge_tb: %: $(UNIT)/%/tb
+sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb: %: $(UNIT)/%/tb
 	$(call run_unit,$*,)
+
+# peak finder vectors come from the model
+$(UNIT)/peak_scan_tb/vectors/done: sim/tb/vectors/peak_scan_vectors.py $(wildcard model/*.py)
+	@mkdir -p $(@D)
+	$(PYTHON) sim/tb/vectors/peak_scan_vectors.py $(@D) > /dev/null
+	touch $@
+
+peak_scan_tb: $(UNIT)/peak_scan_tb/tb $(UNIT)/peak_scan_tb/vectors/done
+	$(call run_unit,peak_scan_tb,+vectors=vectors)
+
+eth_bridge_tb:
+	$(MAKE) -f sim/tb/eth_bridge.mk BUILD=$(BUILD)/sim/unit eth_bridge_sim
 
 # plane 6 has the longest lane lists
 $(UNIT)/radius_plane_tb/tb: sim/tb/radius_plane_tb.sv $(RTL) $(MODELS)
