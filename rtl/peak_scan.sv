@@ -29,11 +29,15 @@ module peak_scan (
   // waits only when both halves still hold an event that is not fully read.
   assign scan_start = state == IDLE && &vote_done && halves_held != 2'd2;
   assign scan_end = state == SCAN && step == 9'd258;
-  assign writing = state == SCAN && step >= 9'd2 && step < 9'd258;
+
+  logic [7:0] write_tile;
+
+  assign write_tile = 8'(step - 9'd2);
 
   // sequencer; reads 0 to 255, counts return two cycles later and are written one cycle
   // after that, so the last write falls in step 258
   always_ff @(posedge clock) begin
+    writing <= !reset && state == SCAN && step >= 9'd1 && step < 9'd257;
     if (reset) begin
       state <= IDLE;
       step <= '0;
@@ -120,19 +124,28 @@ module peak_scan (
       for (int b = 0; b < 16; b++)
         hot[p][b] = counts[128*p + 8*b +: 8] >= threshold;
 
-  // hot tiles, one 16-bit mask per tile row
+  // hot tiles, one 16-bit mask per tile row, two cycles behind the snapshot writes
   logic [15:0] hot_rows [2][16];
   logic [14:0] row_bits;
+  logic [7:0] plane_hot;
   logic tile_hot;
+  logic [1:0] tile_valid;
+  logic [1:0][7:0] tile_number;
+  logic [1:0] tile_half;
 
-  assign tile_hot = |hot;
-
-  always_ff @(posedge clock)
-    if (counts_valid) begin
-      row_bits[counts_tile[3:0]] <= tile_hot;
-      if (counts_tile[3:0] == 4'd15)
-        hot_rows[scan_half][counts_tile[7:4]] <= {tile_hot, row_bits};
+  always_ff @(posedge clock) begin
+    tile_valid <= {tile_valid[0], counts_valid && !reset};
+    for (int p = 0; p < 8; p++)
+      plane_hot[p] <= |hot[p];
+    tile_hot <= |plane_hot;
+    tile_number <= {tile_number[0], counts_tile};
+    tile_half <= {tile_half[0], scan_half};
+    if (tile_valid[1]) begin
+      row_bits[tile_number[1][3:0]] <= tile_hot;
+      if (tile_number[1][3:0] == 4'd15)
+        hot_rows[tile_half[1]][tile_number[1][7:4]] <= {tile_hot, row_bits};
     end
+  end
 
   // snapshot memories, one address for every plane
   logic ram_enable;
@@ -148,19 +161,16 @@ module peak_scan (
       .address_a(ram_address_a),
       .address_b(ram_address_b),
       .counts(counts[128*p +: 128]),
-      .hot(hot[p]),
       .data_a(data_a[p]),
       .data_b(data_b[p])
     );
   end
 
   // walk over the hot tiles, their hot cells and the hot planes of each cell
-  typedef enum logic [2:0] {W_ROW, W_TILE, W_FLAGS, W_SETTLE, W_FIRST, W_PLANE, W_END} walk_t;
+  typedef enum logic [1:0] {W_WAIT, W_PLANE, W_END} walk_t;
   walk_t walk;
   logic [3:0] row;
-  logic [15:0] row_mask;
   logic [3:0] tile_x;
-  logic [1:0] wait_count;
   logic [15:0][7:0] cell_planes;
   logic [7:0] plane_mask;
   logic [5:0] cell_x, cell_y;
@@ -169,6 +179,7 @@ module peak_scan (
   logic [2:0] plane_next;
   logic plane_last;
   logic cell_issue;
+  logic take;
 
   function automatic logic [3:0] first16(input logic [15:0] value);
     first16 = '0;
@@ -184,43 +195,149 @@ module peak_scan (
         first8 = 3'(i);
   endfunction
 
-  assign room = outstanding < 5'd15;
+  // room is registered and misses the last two tokens, so the limit leaves space for them
+  always_ff @(posedge clock)
+    room <= outstanding < 5'd14;
   assign plane_next = first8(plane_mask);
-  assign plane_last = (plane_mask & (plane_mask - 8'd1)) == '0;
 
-  // next hot cell of the tile and its window address, registered, without the cell that
-  // is issued in the same cycle
-  logic following_valid;
-  logic [3:0] following_cell;
-  logic [7:0] following_planes;
-  logic [5:0] following_x, following_y;
-  logic [3:0][9:0] following_a, following_b;
+  typedef struct packed {
+    logic valid;
+    logic [15:0] first;
+    logic [7:0] planes;
+    logic [5:0] x, y;
+  } next_t;
+
+  function automatic next_t find(input logic [15:0][7:0] planes, input logic [15:0] any,
+                                 input logic [3:0] column_tile, input logic [3:0] row_tile);
+    logic [3:0] k;
+    k = first16(any);
+    find.valid = any != '0;
+    find.first = any & ~(any - 16'd1);
+    find.planes = '0;
+    for (int i = 0; i < 16; i++)
+      find.planes |= find.first[i] ? planes[i] : 8'd0;
+    find.x = {column_tile, k[1:0]};
+    find.y = {row_tile, k[3:2]};
+  endfunction
+
+  // tile fetch; the hot flags of the next hot tile are read from their own memories while
+  // the tile before is walked, and its first two hot cells are found before it is taken
+  typedef enum logic [2:0] {F_ROW, F_TILE, F_WAIT, F_FIRST, F_AFTER, F_FULL, F_END} fetch_t;
+  fetch_t fetch;
+  logic [3:0] fetch_row;
+  logic [15:0] fetch_mask;
+  logic [3:0] fetch_x;
+  logic [1:0] wait_count;
+  logic flags_enable, flags_write;
+  logic [8:0] flags_address;
+  logic [7:0][15:0] flags;
+  logic [15:0][7:0] next_planes;
+  logic [15:0] next_any;
+  next_t next_first, next_after;
+
+  scan_flags tile_flags (
+    .clock, .enable(flags_enable), .write(flags_write), .address(flags_address), .hot, .flags
+  );
 
   always_ff @(posedge clock) begin
-    logic [15:0] any;
-    logic [3:0] k;
-    logic [5:0] fx, fy;
-    for (int i = 0; i < 16; i++)
-      any[i] = |cell_planes[i] && !(cell_issue && following_cell == 4'(i));
-    k = first16(any);
-    fx = {tile_x, k[1:0]};
-    fy = {row, k[3:2]};
-    following_valid <= any != '0;
-    following_cell <= k;
-    following_planes <= cell_planes[k];
-    following_x <= fx;
-    following_y <= fy;
+    flags_enable <= 1'b0;
+    flags_write <= 1'b0;
+    if (writing) begin
+      flags_enable <= 1'b1;
+      flags_write <= 1'b1;
+      flags_address <= {scan_half, write_tile};
+    end
+
+    if (reset || phase != WALK) begin
+      fetch <= F_ROW;
+      fetch_row <= '0;
+    end else begin
+      case (fetch)
+        F_ROW: begin
+          fetch_mask <= hot_rows[walk_half][fetch_row];
+          fetch <= F_TILE;
+        end
+        F_TILE:
+          if (fetch_mask != '0) begin
+            if (!writing) begin
+              fetch_x <= first16(fetch_mask);
+              fetch_mask[first16(fetch_mask)] <= 1'b0;
+              flags_enable <= 1'b1;
+              flags_address <= {walk_half, fetch_row, first16(fetch_mask)};
+              wait_count <= '0;
+              fetch <= F_WAIT;
+            end
+          end else if (fetch_row == 4'd15) begin
+            fetch <= F_END;
+          end else begin
+            fetch_row <= fetch_row + 4'd1;
+            fetch <= F_ROW;
+          end
+        F_WAIT: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd2) begin
+            for (int c = 0; c < 16; c++) begin
+              logic [7:0] planes;
+              for (int p = 0; p < 8; p++)
+                planes[p] = flags[p][c];
+              next_planes[c] <= planes;
+              next_any[c] <= |planes;
+            end
+            fetch <= F_FIRST;
+          end
+        end
+        F_FIRST: begin
+          next_first <= find(next_planes, next_any, fetch_x, fetch_row);
+          fetch <= F_AFTER;
+        end
+        F_AFTER: begin
+          next_after <= find(next_planes, next_any & ~next_first.first, fetch_x, fetch_row);
+          fetch <= F_FULL;
+        end
+        F_FULL:
+          if (take)
+            fetch <= F_TILE;
+        default:
+          ;
+      endcase
+    end
+  end
+
+  // next hot cell of the tile in hand. Both the first hot cell and the first one after
+  // the cell now being issued are registered, so that the choice between them is the
+  // only logic after an issue.
+  next_t first_cell, after_issue, following;
+  /* verilator lint_off UNUSEDSIGNAL */
+  next_t source;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic issued, taken;
+  logic [15:0] cell_any;
+
+  always_ff @(posedge clock) begin
+    first_cell <= find(cell_planes, cell_any, tile_x, row);
+    after_issue <= find(cell_planes, cell_any & ~following.first, tile_x, row);
+    issued <= cell_issue;
+    taken <= take;
+  end
+
+  assign following = taken ? next_after : issued ? after_issue : first_cell;
+  assign source = take ? next_first : following;
+
+  // window address of the next cell
+  logic [3:0][9:0] source_a, source_b;
+
+  always_comb
     for (int g = 0; g < 4; g++) begin
       logic [1:0] offset;
       logic [3:0] column;
       // group g holds column x - 1, x or x + 1 of the window, or none of them
-      offset = 2'(g) - fx[1:0];
-      column = fx[5:2] + 4'(offset != 2'd3 && 3'(fx[1:0]) + 3'(offset) > 3'd3)
-               - 4'(offset == 2'd3 && fx[1:0] == 2'd0);
-      following_a[g] <= {walk_half, 5'(6'(fy - 6'd1) >> 1), column};
-      following_b[g] <= {walk_half, 5'((7'(fy) + 7'd1) >> 1), column};
+      offset = 2'(g) - source.x[1:0];
+      column = source.x[5:2]
+               + 4'(offset != 2'd3 && 3'(source.x[1:0]) + 3'(offset) > 3'd3)
+               - 4'(offset == 2'd3 && source.x[1:0] == 2'd0);
+      source_a[g] = {walk_half, 5'(6'(source.y - 6'd1) >> 1), column};
+      source_b[g] = {walk_half, 5'((7'(source.y) + 7'd1) >> 1), column};
     end
-  end
 
   // plane tokens, delayed by one cycle to meet the data of the read before them, and by
   // one more for the band registers
@@ -230,11 +347,12 @@ module peak_scan (
   logic delay_valid, band_valid;
   logic [2:0] delay_plane, band_plane;
   logic [5:0] delay_x, delay_y, band_x, band_y;
-  logic [7:0] write_tile;
+  logic tile_end;
 
-  assign write_tile = 8'(step - 9'd2);
-  assign cell_issue = phase == WALK && !writing && following_valid
-                      && (walk == W_FIRST || (walk == W_PLANE && room && plane_last));
+  assign tile_end = walk == W_PLANE && room && plane_last && !following.valid;
+  assign cell_issue = phase == WALK && !writing && walk == W_PLANE && room && plane_last
+                      && following.valid;
+  assign take = phase == WALK && !writing && fetch == F_FULL && (walk == W_WAIT || tile_end);
 
   always_ff @(posedge clock) begin
     ram_enable <= 1'b0;
@@ -255,71 +373,46 @@ module peak_scan (
     // writes. Reads already made are kept, because a write leaves the output register
     // of a port in NORMAL write mode as it was.
     if (reset || phase != WALK) begin
-      walk <= W_ROW;
-      row <= '0;
-    end else if (!(writing && (walk == W_TILE || walk == W_FIRST || walk == W_PLANE))) begin
+      walk <= W_WAIT;
+    end else if (!writing) begin
       case (walk)
-        W_ROW: begin
-          row_mask <= hot_rows[walk_half][row];
-          walk <= W_TILE;
-        end
-        W_TILE:
-          if (row_mask != '0) begin
-            tile_x <= first16(row_mask);
-            row_mask[first16(row_mask)] <= 1'b0;
-            ram_enable <= 1'b1;
-            for (int g = 0; g < 4; g++) begin
-              ram_address_a[g] <= {walk_half, row, 1'b0, first16(row_mask)};
-              ram_address_b[g] <= {walk_half, row, 1'b1, first16(row_mask)};
-            end
-            wait_count <= '0;
-            walk <= W_FLAGS;
-          end else if (row == 4'd15) begin
+        W_WAIT:
+          if (!take && fetch == F_END)
             walk <= W_END;
-          end else begin
-            row <= row + 4'd1;
-            walk <= W_ROW;
-          end
-        W_FLAGS: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd2) begin
-            for (int p = 0; p < 8; p++)
-              for (int g = 0; g < 4; g++) begin
-                cell_planes[g][p] <= data_a[p][g][8];
-                cell_planes[4 + g][p] <= data_a[p][g][17];
-                cell_planes[8 + g][p] <= data_b[p][g][8];
-                cell_planes[12 + g][p] <= data_b[p][g][17];
-              end
-            walk <= W_SETTLE;
-          end
-        end
-        W_SETTLE:
-          walk <= W_FIRST;
-        W_FIRST:
-          walk <= following_valid ? W_PLANE : W_TILE;
         W_PLANE:
           if (room) begin
+            logic [7:0] remaining;
+            remaining = plane_mask & (plane_mask - 8'd1);
             token_valid <= 1'b1;
             token_plane <= plane_next;
             token_x <= cell_x;
             token_y <= cell_y;
             plane_mask[plane_next] <= 1'b0;
-            if (plane_last && !following_valid)
-              walk <= W_TILE;
+            plane_last <= (remaining & (remaining - 8'd1)) == '0;
+            if (tile_end && !take)
+              walk <= fetch == F_END ? W_END : W_WAIT;
           end
         default:
           ;
       endcase
 
-      // next cell, at the last token of the cell before
-      if (cell_issue) begin
-        cell_x <= following_x;
-        cell_y <= following_y;
-        plane_mask <= following_planes;
-        cell_planes[following_cell] <= '0;
+      // next cell, at the last token of the cell before, from this tile or the next
+      if (cell_issue || take) begin
+        cell_x <= source.x;
+        cell_y <= source.y;
+        plane_mask <= source.planes;
+        plane_last <= (source.planes & (source.planes - 8'd1)) == '0;
+        cell_any <= cell_any & ~source.first;
         ram_enable <= 1'b1;
-        ram_address_a <= following_a;
-        ram_address_b <= following_b;
+        ram_address_a <= source_a;
+        ram_address_b <= source_b;
+        walk <= W_PLANE;
+      end
+      if (take) begin
+        cell_planes <= next_planes;
+        cell_any <= next_any & ~next_first.first;
+        tile_x <= fetch_x;
+        row <= fetch_row;
       end
     end
 
@@ -391,31 +484,43 @@ module peak_scan (
     if (queue_push)
       queue[queue_write] <= record;
 
-  // the head of the queue is dropped when its list is full of stronger candidates, and
-  // is otherwise given to a free refinement unit
+  // The head of the queue is checked against its list in the first stage and, in the
+  // second, dropped when the list is full of stronger candidates or given to a free
+  // refinement unit. The list may have grown stronger meanwhile, which only lets a
+  // candidate through that the insertion will then discard.
+  logic check_valid;
+  logic [72:0] check;
   logic stage_valid;
   logic [72:0] stage;
+  logic stage_weak;
   logic stage_drop;
   logic stage_given;
+  logic stage_free;
   logic [1:0] refine_ready;
   logic [7:0] lists_full;
   logic [7:0][19:0] lists_tail;
-  logic [19:0] stage_key, tail_key;
+  logic [19:0] check_key, tail_key;
 
-  assign stage_key = {stage[57:50], ~stage[63:58], ~stage[69:64]};
-  assign tail_key = {lists_tail[stage[72:70]][19:12], ~lists_tail[stage[72:70]][11:0]};
-  assign stage_drop = stage_valid && lists_full[stage[72:70]] && !(stage_key > tail_key);
-  assign stage_given = stage_valid && !stage_drop && |refine_ready;
-  assign queue_pop = queue_size != '0 && (!stage_valid || stage_drop || stage_given);
+  assign check_key = {check[57:50], ~check[63:58], ~check[69:64]};
+  assign tail_key = {lists_tail[check[72:70]][19:12], ~lists_tail[check[72:70]][11:0]};
+  assign stage_drop = stage_valid && stage_weak;
+  assign stage_given = stage_valid && !stage_weak && |refine_ready;
+  assign stage_free = !stage_valid || stage_drop || stage_given;
+  assign queue_pop = queue_size != '0 && (!check_valid || stage_free);
 
   always_ff @(posedge clock) begin
     if (queue_pop)
-      stage <= queue[queue_read];
+      check <= queue[queue_read];
+    if (check_valid && stage_free) begin
+      stage <= check;
+      stage_weak <= lists_full[check[72:70]] && !(check_key > tail_key);
+    end
     if (reset || phase == REST) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_size <= '0;
       outstanding <= '0;
+      check_valid <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
       if (queue_push)
@@ -424,9 +529,11 @@ module peak_scan (
         queue_read <= queue_read + 4'd1;
       queue_size <= queue_size + 5'(queue_push) - 5'(queue_pop);
       if (queue_pop)
-        stage_valid <= 1'b1;
-      else if (stage_drop || stage_given)
-        stage_valid <= 1'b0;
+        check_valid <= 1'b1;
+      else if (stage_free)
+        check_valid <= 1'b0;
+      if (stage_free)
+        stage_valid <= check_valid;
       outstanding <= outstanding + 5'(token_valid)
                      - 5'(record_valid && !record_pass) - 5'(stage_drop) - 5'(stage_given);
     end
@@ -442,7 +549,7 @@ module peak_scan (
   for (genvar k = 0; k < 2; k++) begin : unit
     scan_refine refine (
       .clock, .reset, .radius(radii[walk_half]),
-      .record_valid(stage_valid && !stage_drop && (k == 0 || !refine_ready[0])),
+      .record_valid(stage_valid && !stage_weak && (k == 0 || !refine_ready[0])),
       .record_ready(refine_ready[k]),
       .record(stage),
       .entry_valid(entry_valid[k]),
@@ -463,8 +570,8 @@ module peak_scan (
     .candidate_valid, .candidate_ready, .candidate_data
   );
 
-  assign walk_release = phase == WALK && walk == W_TILE && row_mask == '0 && row == 4'd15
-                        && !writing;
+  assign walk_release = phase == WALK && !writing && fetch == F_END && !take
+                        && (walk == W_WAIT || (tile_end && walk == W_PLANE));
   assign walk_done = walk == W_END && outstanding == '0 && &refine_idle && lists_idle;
 
 endmodule

@@ -5,20 +5,19 @@ module scan_snapshot (
   input  logic [3:0][9:0] address_a,
   input  logic [3:0][9:0] address_b,
   input  logic [127:0] counts,
-  input  logic [15:0] hot,
   output logic [3:0][17:0] data_a,
   output logic [3:0][17:0] data_b
 );
 
   // Group g holds column x mod 4 = g. A word holds two rows of one cell column, the even
-  // row in the low byte, each byte a hot flag over an 8-bit count. The top address bit
+  // row in the low nine bits, with the ninth bit of each unused. The top address bit
   // selects the snapshot half.
   for (genvar g = 0; g < 4; g++) begin : group
     logic [17:0] in_a, in_b;
     logic [13:0] word_a, word_b;
 
-    assign in_a = {hot[4 + g], counts[8*(4 + g) +: 8], hot[g], counts[8*g +: 8]};
-    assign in_b = {hot[12 + g], counts[8*(12 + g) +: 8], hot[8 + g], counts[8*(8 + g) +: 8]};
+    assign in_a = {1'b0, counts[8*(4 + g) +: 8], 1'b0, counts[8*g +: 8]};
+    assign in_b = {1'b0, counts[8*(12 + g) +: 8], 1'b0, counts[8*(8 + g) +: 8]};
     assign word_a = {address_a[g], 4'b0011};
     assign word_b = {address_b[g], 4'b0011};
 

@@ -152,3 +152,248 @@ Not run
 
 Hold time, the heap placer, a four-state run in Icarus, coverage, and any run inside the
 full tile were not run. The unit has not been swapped into ``trigger_core``.
+
+Second version
+==============
+
+Three changes were made in order, each passing the testbench before the next: the list
+insertion was pipelined, the snapshot was split into two halves so that the next scan can
+run while an event is walked, and the walk was rebuilt so that one hot cell and plane
+costs one cycle. The synthesis and place-and-route commands are those above, with the
+new files ``rtl/scan_band.sv``, ``rtl/scan_neighbor.sv`` and ``rtl/scan_flags.sv`` in the
+file list.
+
+List insertion
+--------------
+
+An insertion now registers the list size of its plane when it starts and reads entry
+``k + 1`` into a register while entry ``k`` is compared, so the compare and the write
+enable of the LUT RAM start from registers. This removed the insertion from the critical
+path of build c, but the Fmax barely moved (build d below), because the next path was the
+hot-tile mask written during the scan::
+
+  Source threshold_TRELLIS_FF_Q_2.Q
+  Sink hot_rows[0]_TRELLIS_FF_Q_224.M          12.18 ns
+
+Snapshot halves
+---------------
+
+The top address bit of every snapshot memory selects one of two halves. A scan starts
+when all planes report ``vote_done`` and fewer than two halves hold an event whose walk
+has not yet issued its last read. The half is released then, before the last candidates
+are refined and sent. The radius registers and the hot-tile masks are kept per half. The
+lists still hold one event, so the walk of an event starts only when the candidates of
+the one before have left.
+
+The scan writes 144 bits per plane in every one of its 256 cycles, which takes both ports
+of all four memories, so the walk cannot read the snapshot while a scan writes. The walk
+therefore holds before each read for as long as the scan writes, and goes on afterwards.
+Reads already made survive the writes, because a port in NORMAL write mode keeps its
+output register. The banks are owned for the 256 read cycles plus the two-cycle return,
+as before.
+
+Walk
+----
+
+A hot cell is read once, and each of its hot planes ``p`` takes one cycle in which the
+windows of planes ``p - 1``, ``p`` and ``p + 1`` are evaluated together. ``scan_band``
+gates every plane onto one of three buses by ``p mod 3`` and turns the buses into place,
+which costs about half of three plane multiplexers. ``scan_window`` takes the 3 x 3
+window of plane ``p`` for the suppression test and the sums. ``scan_neighbor`` takes the
+maximum of the window and the center count of ``p - 1`` and ``p + 1`` by masking the row
+and the column group outside the window, so that no count is moved. The next cell is read
+in the cycle of the last plane of the cell before.
+
+The hot flags of every tile are also written, during the scan, into four further DP16KD
+(``scan_flags``, two planes per memory), so the flags of the next hot tile are read while
+the tile before is walked, and its first two hot cells are found before it is needed. The
+snapshot no longer keeps a hot flag beside each count. A candidate whose list is already
+full of stronger entries is dropped before refinement, and two refinement units share the
+queue.
+
+Results
+-------
+
+Builds d to i continue the table above (Fmax after routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Logic cells
+     - FF
+     - DP16KD
+     - MULT18X18D
+     - Fmax seeds 1 / 2 / 3 (MHz)
+   * - d, pipelined insertion
+     - 2,726
+     - 745
+     - 75
+     - 4,366
+     - 2,274
+     - 32
+     - 2
+     - 90.60 / 93.10 / 88.96
+   * - e, two snapshot halves
+     - 3,253
+     - 751
+     - 71
+     - 4,897
+     - 2,838
+     - 32
+     - 2
+     - 86.01 / 95.08 / 85.43
+   * - f, one cycle per hot cell and plane
+     - 5,166
+     - 1,034
+     - 71
+     - 7,376
+     - 4,366
+     - 32
+     - 4
+     - 114.25 / 104.53 / 108.27
+   * - g, tile flags read ahead
+     - 5,472
+     - 1,050
+     - 71
+     - 7,714
+     - 4,596
+     - 36
+     - 4
+     - 90.99 / 95.82 / 93.69
+   * - h, g with the next-tile search split and the last-plane flag registered
+     - 5,499
+     - 1,058
+     - 71
+     - 7,757
+     - 4,606
+     - 36
+     - 4
+     - 99.59 / 102.08 / 100.26
+   * - i, h with the scan write flag registered
+     - 5,465
+     - 1,061
+     - 71
+     - 7,729
+     - 4,607
+     - 36
+     - 4
+     - 104.35 / 108.53 / 102.27
+
+Build i meets 100 MHz on all three seeds and stays inside 8,000 logic cells, 8,000 FF,
+40 DP16KD and 48 MULT18X18D. Its slowest seed runs from the registered scan write flag to
+the snapshot read address (9.78 ns, 7.65 ns of it routing), and the other two from the
+search for the first hot cell of the next tile (9.58 and 9.21 ns)::
+
+  Source writing_TRELLIS_FF_Q.Q
+  Sink ram_address_b_TRELLIS_FF_Q_15.DI        9.78 ns
+
+Build f is the design before the tile flags were read ahead. It met 100 MHz with more
+slack but takes a fifth longer on a 64-hit event.
+
+On the way to build f the walk first missed at 82 to 85 MHz, on the search for the next
+hot cell, the hot-tile mask and the full-list check. The next cell is now found in two
+registered copies (the first hot cell, and the first after the cell being issued), the
+tile mask is reduced in two stages, and the full-list check has its own register stage.
+Build g missed at 91 to 96 MHz on the search for the second hot cell of the next tile,
+which ran after the search for the first in one cycle, and on the last-plane test in
+front of the read address::
+
+  Source next_any_TRELLIS_FF_Q_2.Q
+  Sink next_after_TRELLIS_FF_Q_9.DI            10.99 ns
+  Source plane_mask_TRELLIS_FF_Q.Q
+  Sink ram_address_b_TRELLIS_FF_Q_14.DI        10.67 ns
+
+Build h searches the two cells in two cycles and registers the last-plane flag. Its
+slowest seed then ran from the scan step counter, through the test of whether the scan
+writes, to the read address (10.04 ns), so build i registers that flag too.
+
+Processing time
+---------------
+
+Cycles from the fall of ``scan_own`` to the acceptance of the last candidate beat, output
+always ready, from ``sim/tb/peak_scan_tb.sv``. Build d was run with the same vectors. Its
+times equal those of build c within one cycle, because the insertion was never the
+bottleneck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Hot cells and planes
+     - Build d
+     - Build f
+     - Build i
+   * - eight model events at threshold 6, mean (worst)
+     - 0 to 63
+     - 203 (480)
+     - 141 (315)
+     - 131 (289)
+   * - 64 voted hits, threshold 5
+     - 343
+     - 1,842
+     - 867
+     - 731
+   * - 128 voted hits, threshold 4
+     - 3,667
+     - 14,458
+     - 5,144
+     - 4,071
+   * - 128 hits packed into 21 columns, threshold 6
+     - 7,618
+     - 24,817
+     - 8,300
+     - 7,721
+   * - every cell hot (threshold 0), 1 and 64 candidates
+     - 32,768
+     - 103,719 and 103,794
+     - 34,346 and 34,416
+     - 32,787 and 32,857
+
+The walk of build i costs one cycle per hot cell and plane. The flags of a tile take about
+seven cycles to read and search, which is hidden behind the walk of the tile before
+unless that tile has fewer hot cells and planes. The candidates still queued when the walk
+ends are then refined and sent, one cycle per beat. At threshold 0 every cell and plane is hot, so no walk takes
+longer than about 32,800 cycles (437 us). Refinement takes 7.5 cycles per candidate with
+two units and runs during the walk. It can fall behind only when more than one local
+maximum in 7.5 hot cells and planes enters its list. There is at most one local maximum
+in every 2 x 2 x 2 block of cells and planes, 4,096 in all, so in the worst case it adds
+no more than 4,096 x 7.5 = 30,700 cycles. At threshold 6 an event of 128 hits casts at
+most 128 x 572 votes over the eight default patterns, so it has at most 12,200 hot cells
+and planes and its walk takes at most about 14,000 cycles. The packed event above, the worst arrangement found among blocks of 3 to
+39 columns, has 7,618.
+
+Four back-to-back events of 64 hits keep the banks for 64 x 12 + 12 + 256 = 1,036 cycles
+each, longer than the 731 cycles of a walk, so no scan waits for a free half. The fourth
+event's candidates have left about 4 x 1,036 + 731 = 4,875 cycles after the vote of the
+first event started, which leaves about 2,600 of the 7,500 cycles for the arbiter and the
+output. A 128-hit event keeps the banks for 128 x 12 + 12 + 256 = 1,804 cycles, and its
+candidates have left 1,804 + 4,071 = 5,875 cycles (78 us) after its vote started. These
+are arithmetic from the figures above, not runs of the tile.
+
+Verification
+------------
+
+The vectors gained one event (128 packed hits at threshold 6), so the testbench now runs
+20. The hold test was replaced by an overlap test: event 18 (every cell hot) is scanned,
+event 15 is requested at once and must start its scan within two cycles and end it
+before the first candidate of event 18, and event 16 is then requested and must wait
+while both halves are busy. A scan that starts on the half being walked fails the test,
+and the three events must come out whole and in order at 95 % output stalls. All 20
+events and every directed test passed with Verilator 5.046, also through
+``make -f sim/units.mk peak_scan_tb``, and
+``verilator --lint-only -Wall`` is clean. Three planted faults were caught on build i: a
+scan that waits for the previous event to drain failed the overlap test (97 errors), a
+scan that ignores the busy halves started on the half being walked and corrupted event 18
+(33 errors), and a high-plane test of ``>`` instead of ``>=`` failed 458 comparisons.
+
+Not run
+-------
+
+Hold time, the heap placer, a four-state run in Icarus, coverage and any run inside the
+full tile were not run. The four back-to-back events were not simulated. The
+specification's budget table still says that the scan of the next event waits until the
+arbiter has taken the candidates of the one before, which no longer holds.

@@ -34,7 +34,7 @@ module peak_scan_tb;
     if (!$value$plusargs("vectors=%s", directory))
       directory = "build/peakscan/vectors";
     if (!$value$plusargs("events=%d", events))
-      events = 19;
+      events = 20;
     foreach (vector_files[i]) begin
       int file;
       file = $fopen({directory, "/", vector_files[i]}, "r");

@@ -94,6 +94,10 @@ def events(rng):
                   DEFAULT, False))
     cases.append(("uniform counts, threshold 0", rng.integers(0, 256, (PLANES, GRID, GRID)), 0,
                   DEFAULT, False))
+
+    # 128 hits packed into a block of 21 columns, about the most hot cells at threshold 6
+    hits = [(22 + k % 21, 29 + k // 21) for k in range(128)]
+    cases.append(("packed 128 hits, threshold 6", tile.vote(hits, DEFAULT), 6, DEFAULT, False))
     return cases
 
 
