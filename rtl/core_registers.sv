@@ -126,7 +126,7 @@ module core_registers
     end
   end
 
-  typedef enum logic [2:0] {ACCESS_IDLE, ACCESS_WAIT, ACCESS_TAKE, ACCESS_HOLD} access_state_t;
+  typedef enum logic [2:0] {ACCESS_IDLE, ACCESS_WAIT, ACCESS_WAIT_MORE, ACCESS_TAKE, ACCESS_HOLD} access_state_t;
   access_state_t access_state;
   logic [1:0] region;
   logic [2:0] plane;
@@ -188,7 +188,10 @@ module core_registers
             end
           end
 
-        ACCESS_WAIT: access_state <= ACCESS_TAKE;
+        // the planes register the host address before their lane read port, so a pattern
+        // read takes two cycles
+        ACCESS_WAIT: access_state <= ACCESS_WAIT_MORE;
+        ACCESS_WAIT_MORE: access_state <= ACCESS_TAKE;
 
         ACCESS_TAKE: begin
           case (region)

@@ -148,6 +148,18 @@ module radius_plane #(
   logic [1:0] shift_y;
   logic lanes_busy;
 
+  // host access registered at the plane, so the route from the core registers does not
+  // reach into the lane read port that the vote shares
+  logic host_write;
+  logic [7:0] host_address;
+  logic [12:0] host_write_data;
+
+  always_ff @(posedge clock) begin
+    host_write <= pattern_write && !reset;
+    host_address <= pattern_address;
+    host_write_data <= pattern_write_data;
+  end
+
   plane_lanes #(.PLANE(PLANE)) lanes (
     .clock(clock),
     .reset(reset),
@@ -156,9 +168,9 @@ module radius_plane #(
     .entry_index(entry_index),
     .hit_x(hit_x),
     .hit_y(hit_y),
-    .pattern_write(pattern_write),
-    .pattern_address(pattern_address),
-    .pattern_write_data(pattern_write_data),
+    .pattern_write(host_write),
+    .pattern_address(host_address),
+    .pattern_write_data(host_write_data),
     .pattern_read_data(pattern_read_data),
     .vote_valid(lane_valid),
     .vote_address(lane_address),

@@ -18,16 +18,24 @@ module reference_select (
     sub_stages = '0;
   end
 
+  // the enable flip-flops are clocked from the global network: on general routing the
+  // skew between the two stages of each pair exceeded their hold margin in the routed design
+  logic exp_flop_clock;
+  logic sub_flop_clock;
+
+  DCCA exp_buffer (.CLKI(clock_exp), .CE(1'b1), .CLKO(exp_flop_clock));
+  DCCA sub_buffer (.CLKI(clock_sub), .CE(1'b1), .CLKO(sub_flop_clock));
+
   assign exp_enable = exp_stages[1];
   assign sub_enable = sub_stages[1];
 
   // a dead experiment clock cannot clear its own enable, so force_sub clears it directly
-  always_ff @(negedge clock_exp or posedge force_sub) begin
+  always_ff @(negedge exp_flop_clock or posedge force_sub) begin
     if (force_sub) exp_stages <= '0;
     else exp_stages <= {exp_stages[0], !select_sub && !sub_enable};
   end
 
-  always_ff @(negedge clock_sub) begin
+  always_ff @(negedge sub_flop_clock) begin
     sub_stages <= {sub_stages[0], select_sub && !exp_enable};
   end
 

@@ -49,11 +49,17 @@ module spy_crossing (
     end
   end
 
+  // the decode is a long exclusive-or chain, so its result is registered
+  logic [22:0] write_binary;
+
   always_comb begin
-    logic [22:0] binary;
-    binary[22] = write_gray_seen[22];
-    for (int i = 21; i >= 0; i--) binary[i] = binary[i + 1] ^ write_gray_seen[i];
-    spy_write_pointer = {binary, 1'b0};
+    write_binary[22] = write_gray_seen[22];
+    for (int i = 21; i >= 0; i--) write_binary[i] = write_binary[i + 1] ^ write_gray_seen[i];
+  end
+
+  always_ff @(posedge clock_eth) begin
+    if (held_eth) spy_write_pointer <= '0;
+    else spy_write_pointer <= {write_binary, 1'b0};
   end
 
   // read pointer: four-phase transfer of the host's value, which may jump

@@ -68,6 +68,28 @@ module trigger_core
     );
   end
 
+  // the receivers sit at the pins on both sides, so their frames reach the builder through
+  // a register stage in each direction
+  logic [LINKS-1:0] frame_valid_near;
+  logic [LINKS-1:0] frame_ready_near;
+  logic [LINKS*36-1:0] frame_word_near;
+  logic [LINKS-1:0] link_up_near;
+
+  for (genvar link = 0; link < LINKS; link++) begin : frame_stage
+    stream_register #(.WIDTH(36)) stage (
+      .clock(clock_core),
+      .reset(reset_core),
+      .in_valid(frame_valid[link]),
+      .in_ready(frame_read[link]),
+      .in_data(frame_word[36*link +: 36]),
+      .out_valid(frame_valid_near[link]),
+      .out_ready(frame_ready_near[link]),
+      .out_data(frame_word_near[36*link +: 36])
+    );
+  end
+
+  always_ff @(posedge clock_core) link_up_near <= link_up;
+
   // event builder
   logic hit_valid;
   logic hit_ready;
@@ -79,10 +101,10 @@ module trigger_core
   event_builder builder (
     .clock(clock_core),
     .reset(reset_core),
-    .frame_valid(frame_valid),
-    .frame_read(frame_read),
-    .frame_word(frame_word),
-    .link_up(link_up),
+    .frame_valid(frame_valid_near),
+    .frame_read(frame_ready_near),
+    .frame_word(frame_word_near),
+    .link_up(link_up_near),
     .run(run),
     .event_timeout(config_copy.event_timeout),
     .loss_limit(config_copy.loss_limit),

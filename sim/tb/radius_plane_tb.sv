@@ -313,6 +313,7 @@ module radius_plane_tb;
     for (int a = 0; a < 256; a++) begin
       pattern_address <= 8'(a);
       @(negedge clock);
+      @(negedge clock);
       checks++;
       if (pattern_read_data !== pattern[a / 16][a % 16])
         fail($sformatf("pattern %0d reads %h expected %h", a, pattern_read_data, pattern[a / 16][a % 16]));
