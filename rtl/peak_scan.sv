@@ -13,6 +13,9 @@ module peak_scan (
   output logic [56:0] candidate_data
 );
 
+  // the planes register the scan address, so counts return three cycles after each read
+  localparam int SCAN_LATENCY = 3;
+
   typedef enum logic [1:0] {IDLE, OWN, SCAN} state_t;
   state_t state;
   logic [8:0] step;
@@ -28,16 +31,16 @@ module peak_scan (
   // The snapshot has two halves. A scan may start while the other half is walked, and
   // waits only when both halves still hold an event that is not fully read.
   assign scan_start = state == IDLE && &vote_done && halves_held != 2'd2;
-  assign scan_end = state == SCAN && step == 9'd258;
+  assign scan_end = state == SCAN && step == 9'(256 + SCAN_LATENCY);
 
   logic [7:0] write_tile;
 
-  assign write_tile = 8'(step - 9'd2);
+  assign write_tile = 8'(step - 9'(SCAN_LATENCY));
 
-  // sequencer; reads 0 to 255, counts return two cycles later and are written one cycle
-  // after that, so the last write falls in step 258
+  // sequencer; reads 0 to 255, counts return SCAN_LATENCY cycles later and are written
+  // one cycle after that
   always_ff @(posedge clock) begin
-    writing <= !reset && state == SCAN && step >= 9'd1 && step < 9'd257;
+    writing <= !reset && state == SCAN && step >= 9'(SCAN_LATENCY - 1) && step < 9'(256 + SCAN_LATENCY - 1);
     if (reset) begin
       state <= IDLE;
       step <= '0;
@@ -67,7 +70,7 @@ module peak_scan (
     end
   end
 
-  assign scan_own = state == OWN || (state == SCAN && step < 9'd258);
+  assign scan_own = state == OWN || (state == SCAN && step < 9'(256 + SCAN_LATENCY));
   assign scan_read = state == SCAN && step < 9'd256;
   assign scan_address = step[7:0];
 
@@ -114,9 +117,9 @@ module peak_scan (
   logic [7:0][15:0] hot;
 
   always_ff @(posedge clock) begin
-    counts_valid <= !reset && state == SCAN && step >= 9'd2 && step < 9'd258;
+    counts_valid <= !reset && state == SCAN && step >= 9'(SCAN_LATENCY) && step < 9'(256 + SCAN_LATENCY);
     counts <= scan_counts;
-    counts_tile <= 8'(step - 9'd2);
+    counts_tile <= 8'(step - 9'(SCAN_LATENCY));
   end
 
   always_comb

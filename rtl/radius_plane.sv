@@ -196,6 +196,16 @@ module radius_plane #(
     .busy(dispatch_busy)
   );
 
+  // the scan address reaches every plane from the peak finder, so it is registered here
+  // and the counts leave three cycles after scan_read
+  logic scan_read_near;
+  logic [7:0] scan_address_near;
+
+  always_ff @(posedge clock) begin
+    scan_read_near <= scan_read && !reset;
+    scan_address_near <= scan_address;
+  end
+
   // accumulator banks
   logic [15:0] bank_room;
   logic [15:0] bank_busy;
@@ -213,8 +223,8 @@ module radius_plane #(
       .sweep(sweeping),
       .sweep_address(sweep_address),
       .stall_test(stall_test),
-      .scan_read(scan_read),
-      .scan_address(scan_address),
+      .scan_read(scan_read_near),
+      .scan_address(scan_address_near),
       .scan_count(scan_counts[8*b +: 8])
     );
   end

@@ -65,21 +65,24 @@ module peak_scan_tb;
       $display("ERROR %0t: %s", $time, message);
   endtask
 
-  // planes: counts two cycles after each read, reads checked in order
+  // planes: counts three cycles after each read, reads checked in order
   int current;
   int reads;
   logic [1023:0] read_1;
-  logic read_valid_1 = 1'b0, read_valid_2 = 1'b0;
+  logic read_valid_0 = 1'b0, read_valid_1 = 1'b0, read_valid_2 = 1'b0;
+  logic [7:0] address_0 = '0;
   logic own_before = 1'b0;
   longint cycle = 0;
   longint scan_end;
 
   always @(posedge clock) begin
     cycle <= cycle + 1;
-    read_valid_1 <= scan_read && !reset;
+    read_valid_0 <= scan_read && !reset;
+    address_0 <= scan_address;
+    read_valid_1 <= read_valid_0;
     read_valid_2 <= read_valid_1;
     for (int p = 0; p < 8; p++)
-      read_1[128*p +: 128] <= counts[(current * 8 + p) * 256 + int'(scan_address)];
+      read_1[128*p +: 128] <= counts[(current * 8 + p) * 256 + int'(address_0)];
     scan_counts <= read_valid_1 ? read_1 : {32{32'hDEAD_BEEF}};
 
     if (!reset) begin
@@ -94,7 +97,7 @@ module peak_scan_tb;
         scan_end = cycle;
         if (reads != 256)
           fail($sformatf("scan_own fell after %0d reads", reads));
-        if (read_valid_1 || read_valid_2 || scan_read)
+        if (read_valid_0 || read_valid_1 || read_valid_2 || scan_read)
           fail("scan_own fell before the last counts returned");
       end
     end

@@ -203,7 +203,7 @@ module radius_plane_tb;
       if (cycle >= 1 && vote_done)
         fail("vote_done stayed high in the scan");
       for (int a = 0; a < 256; a++)
-        if (!read_done[a] && a < next_address && read_time[a] + 2 == cycle) begin
+        if (!read_done[a] && a < next_address && read_time[a] + 3 == cycle) begin
           read_done[a] = 1'b1;
           for (int b = 0; b < 16; b++) begin
             cx = 4 * (a % 16) + b % 4;
