@@ -38,8 +38,8 @@ $(BUILD)/synth/ecp5_blackbox.sv: scripts/gen_blackbox.py
 	$(PYTHON) scripts/gen_blackbox.py $@
 
 lint: $(BUILD)/synth/ecp5_blackbox.sv
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ps/1ps --top-module $(TOP) \
-	  -Isim/models $(RTL) $(wildcard sim/models/*.sv)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) flow/lint.vlt \
+	  $(BUILD)/synth/ecp5_blackbox.sv $(RTL)
 	yosys -q -l $(BUILD)/synth/lint.log -p 'read_slang --top $(TOP) $(BUILD)/synth/ecp5_blackbox.sv $(RTL)'
 
 # model

@@ -87,14 +87,15 @@ Where requests meet
      - each is taken into its own event, the second waits at the head of the FIFO
    * - a frame of an event that has already closed
      - discarded and counted in ``LINK_COUNT[i][2]``
-   * - a host write to a configuration register, the map or a pattern while the run
-       bit is on
+   * - a host write to a configuration register, the map or a pattern, or a read of a
+       pattern, while the run bit is on
      - refused with operation status 2, nothing is written
    * - a host write to the run bit while the run is on
      - carried out; writes of other bits of ``CONTROL`` are carried out too
    * - a core access (map, pattern, core counter) while the core is in reset or in its
        clear sweep
-     - answered with operation status 1, nothing is done
+     - answered with operation status 1, nothing is done; this takes precedence over the
+       refusal during a run
    * - a core access that meets a core reset during its handshake
      - answered with operation status 1; a write is then either done or not done, and
        the host must read it back

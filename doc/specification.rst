@@ -309,8 +309,9 @@ becomes inactive. A link whose receiver reports ``link_up`` low becomes inactive
 
 An inactive link is reactivated by any good frame at the head of its FIFO. If the frame is
 for ``E`` it is taken, if it is old it is discarded, and if it is newer it stays at the
-head. A reactivated link is waited for from the next event on, so a link that always
-delivers last cannot starve. When no link is active, the builder adopts the smallest
+head. A reactivated link is waited for at once, in the event already open, so a link
+whose first frame back is late for its own event still delivers the next one, and a link
+that always delivers last cannot starve. When no link is active, the builder adopts the smallest
 event number among the frames that arrive within one time-out of the first, sets ``E`` to
 it and marks the next event as a resync. After a close the next event is ``E + 1``,
 except when every active link holds a newer frame at its head, in which case ``E`` jumps
@@ -604,7 +605,9 @@ Registers are 32 bits wide at 32-bit word addresses. Configuration registers liv
 ``clk_eth`` and the core holds its own copy. The copy is loaded by a four-phase handshake
 whenever the run bit is off, and once more after every core reset before the core is
 ready, so a core reset in a run restores the host's settings. Writes to configuration
-registers, the channel map and the patterns are refused while the run bit is on.
+registers, the channel map and the patterns are refused while the run bit is on, and so
+are reads of the patterns, because the planes read their lane lists through the port
+that the vote uses.
 Accesses to the channel map, the patterns and core counters are core accesses: they are
 carried out by a four-phase handshake with the core and answered with the status
 ``core not ready`` while the core is in reset or in its clear sweep.

@@ -291,8 +291,11 @@ ruleset i: link_t do
     !(active[i] & timer & builder_diff(head(i), current) > 0)
   ==>
     closed := false;
+    -- a reactivated link is waited for in the event already open, so a link whose first
+    -- frame back is late for its own event still delivers the next one
     if !active[i] then
       active[i] := true;
+      waited[i] := true;
       misses[i] := 0;
     endif;
     if builder_diff(head(i), current) = 0 | (VARIANT = 2 & builder_diff(head(i), current) > 0) then

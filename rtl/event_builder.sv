@@ -266,7 +266,10 @@ module event_builder (
               active[i] <= 1'b0;
               misses[i] <= '0;
             end else if (processing && head[i] && !active[i]) begin
+              // waited for in the event already open, so a link whose first frame back is
+              // late for its own event still delivers the next one
               active[i] <= 1'b1;
+              waited[i] <= 1'b1;
               misses[i] <= '0;
             end
           end

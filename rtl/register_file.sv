@@ -313,10 +313,10 @@ module register_file
           if (is_core) begin
             if (write && is_counter)
               access_status <= NO_REGISTER;
-            else if ((write || is_pattern) && run)
-              access_status <= REFUSED;
             else if (!core_ready_sync[1])
               access_status <= NOT_READY;
+            else if ((write || is_pattern) && run)
+              access_status <= REFUSED;
             else begin
               access_done <= 1'b0;
               state <= CORE;

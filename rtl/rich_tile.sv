@@ -26,13 +26,19 @@ module rich_tile
   inout  wire  [15:0] sdram_dq,
 
   output logic phy_mdc,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic phy_mdio,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic phy_reset_n,
   output logic [1:0] led
 );
 
-  // clocks and resets
-  logic clk_ref, clk_sub, clk_core, eclk_link_l, eclk_link_r, sclk_link_l, sclk_link_r;
+  // clocks and resets; clk_ref and clk_sub are used only inside the clock unit, and are
+  // named here for their clock constraints
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic clk_ref, clk_sub;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic clk_core, eclk_link_l, eclk_link_r, sclk_link_l, sclk_link_r;
   logic clk_eth, clk_eth90, clk_sdram, clk_sdram_ph;
   logic reset_power, reset_core, reset_link_l, reset_link_r, reset_eth, reset_rx, reset_sdram;
   logic exp_good, sub_in_use;
@@ -211,7 +217,9 @@ module rich_tile
   logic [22:0] write_pointer, read_pointer, read_address;
   logic read_request, read_done;
   logic [31:0] read_data;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic sdram_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   spy_fifo spy_words (
     .clock_core(clk_core),

@@ -79,9 +79,12 @@ module sdram_controller #(
   logic [3:0] capture_count;
   logic [15:0] dq_capture;
 
-  // ring space: one word is kept free so that full and empty differ
-  logic [22:0] ring_free;
-  assign ring_free = read_pointer - write_pointer - 23'd1;
+  // ring space: one word is kept free so that full and empty differ; the compare is
+  // registered, which is safe because a write is followed by at least five cycles of
+  // recovery before the next decision
+  logic ring_room;
+
+  always_ff @(posedge clock) ring_room <= !reset && (read_pointer - write_pointer - 23'd1) != 23'd0;
 
   // address map: column 9 bits, bank 2 bits, row 13 bits of the 16-bit word address
   logic [23:0] half_address;
@@ -170,7 +173,7 @@ module sdram_controller #(
             writing <= 1'b0;
             address <= read_address;
             state <= ACTIVATE;
-          end else if (spy_valid && ring_free != 0) begin
+          end else if (spy_valid && ring_room) begin
             writing <= 1'b1;
             address <= write_pointer;
             write_word <= spy_word;

@@ -44,7 +44,10 @@ module sdram_io (
   // data lines
   logic [15:0] data_pins;
   logic [15:0] rising;
+  // the data is single rate; the falling-edge samples of the input registers are unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] falling;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic enable_pins;
 
   always_ff @(posedge clock) enable_pins <= dq_enable;

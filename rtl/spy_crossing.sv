@@ -4,11 +4,13 @@ module spy_crossing (
   input  logic clock_sdram,
   input  logic reset_sdram,
 
-  // register file side, 16-bit word addresses
+  // register file side, 16-bit word addresses, always even
   output logic [23:0] spy_write_pointer,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0] spy_read_pointer,
   input  logic spy_read_request,
   input  logic [23:0] spy_read_address,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] spy_read_data,
   output logic spy_read_valid,
 
@@ -50,12 +52,13 @@ module spy_crossing (
   end
 
   // the decode is a long exclusive-or chain, so its result is registered
-  logic [22:0] write_binary;
+  function automatic logic [22:0] from_gray(input logic [22:0] gray);
+    from_gray[22] = gray[22];
+    for (int i = 21; i >= 0; i--) from_gray[i] = from_gray[i + 1] ^ gray[i];
+  endfunction
 
-  always_comb begin
-    write_binary[22] = write_gray_seen[22];
-    for (int i = 21; i >= 0; i--) write_binary[i] = write_binary[i + 1] ^ write_gray_seen[i];
-  end
+  logic [22:0] write_binary;
+  assign write_binary = from_gray(write_gray_seen);
 
   always_ff @(posedge clock_eth) begin
     if (held_eth) spy_write_pointer <= '0;

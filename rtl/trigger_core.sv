@@ -64,7 +64,10 @@ module trigger_core
       .frame_valid(frame_valid[link]),
       .frame_read(frame_read[link]),
       .frame_word(frame_word[36*link +: 36]),
-      .link_up(link_up[link])
+      .link_up(link_up[link]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .link_counts()
+      /* verilator lint_on PINCONNECTEMPTY */
     );
   end
 

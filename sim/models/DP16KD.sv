@@ -1,4 +1,3 @@
-// behavioural model of the ECP5 DP16KD; INITVAL_xx and INIT_DATA are accepted and ignored
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off UNUSEDPARAM */
@@ -103,14 +102,100 @@ module DP16KD #(
   // lower eight bits of a word, because those modes have no parity bits.
   logic [8:0] word [0:2047];
 
-  // contents start unknown unless DP16KD_ZERO_INIT is defined
-  initial
-    for (int i = 0; i < 2048; i++)
+  // INITVAL_xx holds sixteen 18-bit words in 20-bit slots; a block whose INITVAL are all
+  // zero starts unknown instead, unless DP16KD_ZERO_INIT is defined, so that a read of a
+  // word never written shows up in simulation
+  function automatic logic [319:0] initial_row(input int row);
+    case (row)
+      0: initial_row = INITVAL_00;
+      1: initial_row = INITVAL_01;
+      2: initial_row = INITVAL_02;
+      3: initial_row = INITVAL_03;
+      4: initial_row = INITVAL_04;
+      5: initial_row = INITVAL_05;
+      6: initial_row = INITVAL_06;
+      7: initial_row = INITVAL_07;
+      8: initial_row = INITVAL_08;
+      9: initial_row = INITVAL_09;
+      10: initial_row = INITVAL_0A;
+      11: initial_row = INITVAL_0B;
+      12: initial_row = INITVAL_0C;
+      13: initial_row = INITVAL_0D;
+      14: initial_row = INITVAL_0E;
+      15: initial_row = INITVAL_0F;
+      16: initial_row = INITVAL_10;
+      17: initial_row = INITVAL_11;
+      18: initial_row = INITVAL_12;
+      19: initial_row = INITVAL_13;
+      20: initial_row = INITVAL_14;
+      21: initial_row = INITVAL_15;
+      22: initial_row = INITVAL_16;
+      23: initial_row = INITVAL_17;
+      24: initial_row = INITVAL_18;
+      25: initial_row = INITVAL_19;
+      26: initial_row = INITVAL_1A;
+      27: initial_row = INITVAL_1B;
+      28: initial_row = INITVAL_1C;
+      29: initial_row = INITVAL_1D;
+      30: initial_row = INITVAL_1E;
+      31: initial_row = INITVAL_1F;
+      32: initial_row = INITVAL_20;
+      33: initial_row = INITVAL_21;
+      34: initial_row = INITVAL_22;
+      35: initial_row = INITVAL_23;
+      36: initial_row = INITVAL_24;
+      37: initial_row = INITVAL_25;
+      38: initial_row = INITVAL_26;
+      39: initial_row = INITVAL_27;
+      40: initial_row = INITVAL_28;
+      41: initial_row = INITVAL_29;
+      42: initial_row = INITVAL_2A;
+      43: initial_row = INITVAL_2B;
+      44: initial_row = INITVAL_2C;
+      45: initial_row = INITVAL_2D;
+      46: initial_row = INITVAL_2E;
+      47: initial_row = INITVAL_2F;
+      48: initial_row = INITVAL_30;
+      49: initial_row = INITVAL_31;
+      50: initial_row = INITVAL_32;
+      51: initial_row = INITVAL_33;
+      52: initial_row = INITVAL_34;
+      53: initial_row = INITVAL_35;
+      54: initial_row = INITVAL_36;
+      55: initial_row = INITVAL_37;
+      56: initial_row = INITVAL_38;
+      57: initial_row = INITVAL_39;
+      58: initial_row = INITVAL_3A;
+      59: initial_row = INITVAL_3B;
+      60: initial_row = INITVAL_3C;
+      61: initial_row = INITVAL_3D;
+      62: initial_row = INITVAL_3E;
+      63: initial_row = INITVAL_3F;
+      default: initial_row = '0;
+    endcase
+  endfunction
+
+  initial begin
+    logic [319:0] row;
+    logic [17:0] data;
+    logic loaded;
+    loaded = 1'b0;
+    for (int r = 0; r < 64; r++)
+      if (initial_row(r) != '0) loaded = 1'b1;
+    for (int r = 0; r < 64; r++) begin
+      row = initial_row(r);
+      for (int slot = 0; slot < 16; slot++) begin
+        data = row[20*slot +: 18];
 `ifdef DP16KD_ZERO_INIT
-      word[i] = 9'd0;
+        word[2 * (16 * r + slot)] = data[8:0];
+        word[2 * (16 * r + slot) + 1] = data[17:9];
 `else
-      word[i] = 9'bx;
+        word[2 * (16 * r + slot)] = loaded ? data[8:0] : 9'bx;
+        word[2 * (16 * r + slot) + 1] = loaded ? data[17:9] : 9'bx;
 `endif
+      end
+    end
+  end
 
   function automatic logic [2:0] chip_select(input logic [39:0] decode);
     case (decode)

@@ -1,0 +1,168 @@
+Top-level testbench
+===================
+
+The testbench ``sim/tb/tile_tb.sv`` drives ``rich_tile`` at its pins under Verilator 5.046
+(``--timing``, 1 ps resolution). Eight link transmitters play the code groups of a case from
+``tests/cases/<case>/link<i>.txt`` at 240 Mb/s, each with its own phase, a triangular wander
+of 150 to 290 ps and the drift that ``case.txt`` asks for. A host on the RGMII pins finds the
+tile by ARP, opens a session, writes and reads back ``config.txt`` and sets the run bit. A
+receiver recovers the bits of the four output lanes from their edge times, aligns on the
+comma, decodes 8b/10b and joins the lanes into 64-bit words, which are compared with
+``expected.txt``. The experiment clock runs 80 ppm slow (period 25,002 ps, so that a link
+bit is 4,167 ps), the oscillator 50 ppm fast and the PHY receive clock 250 ppm fast.
+
+Each link's bit edges are placed relative to the sampling edges of its side, measured on the
+edge clock when that side's links leave reset. The receiver accepts tap 0 at power-up after
+16 commas without measuring the eye, so a link whose edges happen to fall near the sampling
+edge comes up and later fails under wander. The ``eye_scan`` test puts links 2 and 6 60 ps
+ahead of the sampling edge and the ``*_phases`` runs spread the links over plus or minus
+1.7 ns.
+
+Running
+-------
+
+``make -f sim/sim.mk BUILD=build all`` builds the model and runs every test below, three at
+a time, and ends with ``N passed, N failed``. ``smoke`` runs ``basic`` alone and ``full`` adds
+the phase and heavy-stall runs. ``SIM_ARGS`` passes plusargs to every run (``+verbose``,
+``+trace_lanes``). Logs are in ``build/sim/results/<test>.log``.
+
+.. list-table:: Tests of ``all``
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Checked
+   * - the ten cases
+     - each case
+     - every frame word for word, late flag, latency, counters, final STATUS
+   * - ``stall``, ``stall_overlap``
+     - back_to_back, overlap_edge
+     - ``STALL_TEST`` 64 and 128, same output
+   * - ``link_loss``
+     - basic
+     - link 3 stops toggling for 10 us in event 1, STATUS shows it down, marks, rejoin
+   * - ``reset_core``
+     - basic
+     - core accesses in the resetting request answer 1, first access after the reset,
+       resync and lost count of the next frame
+   * - ``reset_left``, ``reset_right``, ``reset_right_rejoin``
+     - basic
+     - links of the side marked missing while down, cut output frame only during the
+       reset, rejoin (``reset_right_rejoin`` resets in event 2, so that links 4 and 5
+       deliver last in the events after it)
+   * - ``reset_sdram``
+     - basic
+     - trigger output unchanged, spy read from the end of the reset, ring restarted
+   * - ``reset_eth``
+     - basic
+     - request during the reset unanswered, old session refused in the first receive cycle
+       after it, run bit and settings kept, trigger output unchanged
+   * - ``clock_loss``
+     - basic
+     - STATUS and LEDs during 40 us without ``clk_exp``, recovery without help inside 1 ms,
+       resync and lost count, later frames exact
+   * - ``config_refused``
+     - basic
+     - writes of settings, map and patterns refused during the run, run bit write done,
+       values unchanged, output exact
+   * - ``spy``
+     - basic
+     - every taken frame once in the ring, reads during the run, unread range and
+       ``SPY_READ`` rules
+   * - ``eye_scan``
+     - ghost_o1
+     - links 2 and 6 found by the eye scan, output exact
+
+Disturbances come in event 1 (event 2 for ``reset_right_rejoin``) after an idle gap of
+120 us, inserted after event 0 so that its frame has left, and ``clock_loss`` adds 800 us
+after the disturbed event. The frames of events that had not left when the disturbance began
+and that started before the recovery, and of the next event, may lack the disturbed links
+and carry resync, overflow and lost counts. Every other frame must be the model's.
+
+Results
+-------
+
+The checkout fails every test, because ``sim/models/DP16KD.sv`` ignores ``INITVAL``. The
+default channel map of ``builder_map`` is therefore empty in simulation, every hit is
+dropped, and every frame has no ring::
+
+   tile_tb: FAIL MAP[123] reads 00000000 after power-up, the default map gives 00001123
+   tile_tb: FAIL frame 0 (0100): header 0100010000000000, expected 0100210000000000
+
+To see past this, the same run was made on a copy of the checkout in the build folder whose
+DP16KD model loads ``INITVAL`` (16 slots of 20 bits per row, 18 data bits each).
+
+.. list-table:: ``make -f sim/sim.mk all``
+   :header-rows: 1
+
+   * - Tests
+     - Checkout
+     - Copy with INITVAL modelled
+   * - ten cases, stalls, ``link_loss``, ``reset_left``, ``reset_eth``, ``clock_loss``,
+       ``eye_scan``
+     - fail (map)
+     - 17 pass
+   * - ``reset_core``, ``config_refused``
+     - fail
+     - fail, pattern reads refused during a run
+   * - ``reset_right``, ``reset_right_rejoin``
+     - fail
+     - fail, a reactivated link is not waited for
+   * - ``spy``, ``reset_sdram``
+     - fail
+     - fail, every spy word reads 0
+   * - total
+     - 0 passed, 23 failed
+     - 17 passed, 6 failed
+
+``full`` on the copy passes the ten phase runs and fails ``stall_heavy`` (below).
+
+Pattern reads during a run. ``register_file`` answers status 2 to a read of ``PATTERN`` while
+the run bit is on (``(write || is_pattern) && run``). The specification refuses writes only.
+In ``config_refused`` the reads of ``PATTERN[2][5][1]`` before and after the refused writes
+answer 2, and in ``reset_core`` the read of ``PATTERN[0][0][0]`` in the request that resets
+the core answers 2 where a core access during a core reset answers 1.
+
+Rejoin. In ``reset_right`` the right links are reset at 351.3 us and all are up at
+357.9 us. Link 5's frame of event 0x0102 arrives last, after the close, so the link misses
+that event, which is allowed. Its frame of event 0x0103, sent after the recovery, also
+arrives last and the event again closes without it (header ``0103102000000000``). A
+reactivated link must be waited for from the next event on. ``reset_right_rejoin`` shows the
+same for link 4 in event 0x0104.
+
+Spy ring. After ``basic`` the write pointer is 330 (165 words, the 40 frame records and
+their hits) and every word reads 0. The SDRAM model sees the writes with their data and, for
+a READ of column 0 at 483.175 us, drives 0xA001 at 483.200 us and 0x0000 at 483.210 us
+(CAS latency 3), but ``read_done`` at 483.260 us carries 0x00000000. The capture of read
+data in the tile (``sdram_io``, ``CAPTURE_DELAY``) misses the burst.
+
+Late flag. With ``STALL_TEST`` at 200 (``stall_heavy``), frame 0x0803 leaves 172.9 us after
+the last code group of its event without the late flag. The flag is measured from the close,
+and the close of the fourth back-to-back event waits for room in the plane hit FIFOs. The
+requirements ask for every result within 100 us of its last hit or flagged late, and the
+testbench checks that limit for every frame.
+
+Figures of the passing runs: the longest latency from the end of an event's link frames to
+its output frame is 95.6 us (``truncation``) and 91.6 us (``back_to_back``). After a link
+stops for 10 us it is up again 1.9 us after it restarts. The core is ready 6.7 us after a
+core reset is requested. After 40 us without ``clk_exp`` the tile is ready again 125 us
+after the clock returns.
+
+Speed and checks
+----------------
+
+The model is built without module inlining and compiled as one unit at ``-O1``, which takes
+1 min 45 s on the shared machine (a flattened build of the tile alone took 8 min 22 s). Runs simulate 40 to
+60 us of tile time per second, and a case with start-up and configuration takes 350 to 550
+us, so ``all`` takes 2 min 45 s to 3 min 30 s with the build and ``smoke`` 2 to 3.5 min, most
+of it the build.
+
+The checks were seen to fail on bad input. Fault F03 of ``tests/faults.tsv`` planted in a
+copy makes ``smoke`` fail (frames 0x0000 after 0x0100, four late flags, headers
+``00002800feff0000``). A ring word of ``basic/expected.txt`` changed by one bit fails the
+frame compare, and a missing ``link3.txt`` fails the run before simulation.
+
+Not covered: rates from a full-length case (no such case yet), netlist simulation, the
+output frame cut by a right-link reset (the reset did not land inside a frame in these
+runs, so the cut-frame rule was not exercised), and cases longer than five events for the
+disturbance tests.

@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+SIM := $(BUILD)/sim
+SIM_JOBS ?= 3
+# extra plusargs for every run, for example +verbose
+SIM_ARGS ?=
+CASES_DIR := tests/cases
+
+PACKAGES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+MODELS := $(sort $(wildcard sim/models/*.sv))
+TB := sim/tb/tile_tb.sv
+TB_INCLUDES := sim/tb/host_model.svh $(sort $(wildcard sim/tb/tile_tb_*.svh))
+
+# Modules are not inlined and the model is compiled as one unit at -O1: the flattened
+# tile compiles several times slower for a simulation only twice as fast.
+VERILATOR_FLAGS := --cc --exe --main --timing --timescale 1ps/1ps -fno-inline -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tile_tb -Isim/tb -Isim/models
+TILE_TB := $(SIM)/tile_tb/obj/Vtile_tb
+
+# plain cases, every output word compared with the model
+CASES := basic back_to_back empty_events event_gap ghost_o1 link_errors map_window overlap_edge \
+  silent_link truncation
+$(foreach c,$(CASES),$(eval ARGS_$(c) := +test=plain +case=$(c)))
+
+# directed tests
+ARGS_stall := +test=stall +case=back_to_back +stall=64
+ARGS_stall_overlap := +test=stall +case=overlap_edge +stall=128
+ARGS_link_loss := +test=link_loss +case=basic +loss_link=3 +loss_us=10
+ARGS_reset_core := +test=reset_core +case=basic
+ARGS_reset_left := +test=reset_left +case=basic
+ARGS_reset_right := +test=reset_right +case=basic
+ARGS_reset_right_rejoin := +test=reset_right +case=basic +disturb=2
+ARGS_reset_sdram := +test=reset_sdram +case=basic
+ARGS_reset_eth := +test=reset_eth +case=basic
+ARGS_clock_loss := +test=clock_loss +case=basic +stop_us=40 +pause_us=800
+ARGS_config_refused := +test=config_refused +case=basic
+ARGS_spy := +test=spy +case=basic
+ARGS_eye_scan := +test=eye_scan +case=ghost_o1
+DIRECTED := stall stall_overlap link_loss reset_core reset_left reset_right \
+  reset_right_rejoin reset_sdram reset_eth clock_loss config_refused spy eye_scan
+
+ALL_TESTS := $(CASES) $(DIRECTED)
+SMOKE_TESTS := basic
+# long runs: every case with random link phases, and heavier stalls
+$(foreach c,$(CASES),$(eval ARGS_$(c)_phases := +test=plain +case=$(c) +phase_seed=7))
+ARGS_stall_heavy := +test=stall +case=back_to_back +stall=200
+FULL_TESTS := $(ALL_TESTS) $(addsuffix _phases,$(CASES)) stall_heavy
+
+# unit testbenches, as make targets that fail on a failing test
+UNIT_TARGETS :=
+
+.PHONY: all smoke unit full build FORCE
+
+build: $(TILE_TB)
+
+$(TILE_TB): $(RTL) $(MODELS) $(TB) $(TB_INCLUDES) sim/sim.mk
+	@mkdir -p $(SIM)/tile_tb
+	@rm -rf $(SIM)/tile_tb/obj
+	verilator $(VERILATOR_FLAGS) -Mdir $(SIM)/tile_tb/obj -o Vtile_tb $(RTL) $(MODELS) $(TB) \
+	  > $(SIM)/tile_tb/build.log 2>&1 || { grep -m 20 '%Error' $(SIM)/tile_tb/build.log; \
+	  echo "tile_tb: verilator failed, see $(SIM)/tile_tb/build.log"; exit 1; }
+	$(MAKE) -s -C $(SIM)/tile_tb/obj -f Vtile_tb.mk VM_PARALLEL_BUILDS=0 OPT_FAST=-O1 OPT_SLOW=-O1 \
+	  >> $(SIM)/tile_tb/build.log 2>&1 || { grep -m 20 'error' $(SIM)/tile_tb/build.log; \
+	  echo "tile_tb: compile failed, see $(SIM)/tile_tb/build.log"; exit 1; }
+
+# one run per test; a run records its exit code and never stops the others
+$(SIM)/results/%.exit: $(TILE_TB) FORCE
+	@mkdir -p $(@D)
+	@test -n "$(ARGS_$*)" || { echo "tile_tb: no test named $*"; echo 2 > $@; exit 0; }
+	@start=$$(date +%s.%N); \
+	$(TILE_TB) $(ARGS_$*) $(SIM_ARGS) +cases=$(CASES_DIR) > $(SIM)/results/$*.log 2>&1; code=$$?; \
+	echo "$$start $$(date +%s.%N)" > $(SIM)/results/$*.time; \
+	echo $$code > $@
+
+define summary
+	@passed=0; failed=0; \
+	for test in $(1); do \
+	  log=$(SIM)/results/$$test.log; code=$$(cat $(SIM)/results/$$test.exit 2>/dev/null || echo missing); \
+	  seconds=$$(awk '{printf "%.0f", $$2 - $$1}' $(SIM)/results/$$test.time 2>/dev/null); \
+	  line=$$(grep -m 1 '^tile_tb: test ' $$log 2>/dev/null); \
+	  if [ "$$code" = 0 ] && grep -q '^1 passed, 0 failed$$' $$log; then \
+	    passed=$$((passed + 1)); echo "PASS $$test ($$seconds s) $${line#tile_tb: }"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$test (exit $$code, $$seconds s) $${line#tile_tb: }"; \
+	    grep -m 8 'FAIL\|%Error\|Assertion' $$log 2>/dev/null | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	if [ $$((passed + failed)) = 0 ]; then failed=1; echo "no test ran"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
+endef
+
+all: $(TILE_TB)
+	@rm -f $(addprefix $(SIM)/results/,$(addsuffix .exit,$(ALL_TESTS)))
+	@$(MAKE) -s -f sim/sim.mk BUILD=$(BUILD) -j $(SIM_JOBS) $(addprefix $(SIM)/results/,$(addsuffix .exit,$(ALL_TESTS)))
+	$(call summary,$(ALL_TESTS))
+
+smoke: $(TILE_TB)
+	@rm -f $(addprefix $(SIM)/results/,$(addsuffix .exit,$(SMOKE_TESTS)))
+	@$(MAKE) -s -f sim/sim.mk BUILD=$(BUILD) $(addprefix $(SIM)/results/,$(addsuffix .exit,$(SMOKE_TESTS)))
+	$(call summary,$(SMOKE_TESTS))
+
+unit:
+	@test -n "$(UNIT_TARGETS)" || { echo "unit: no unit testbench is listed in sim/sim.mk"; exit 1; }
+	$(MAKE) -f sim/sim.mk BUILD=$(BUILD) $(UNIT_TARGETS)
+
+full: $(TILE_TB)
+	@test -n "$(FULL_TESTS)" || { echo "full: no long run is listed in sim/sim.mk"; exit 1; }
+	@rm -f $(addprefix $(SIM)/results/,$(addsuffix .exit,$(FULL_TESTS)))
+	@$(MAKE) -s -f sim/sim.mk BUILD=$(BUILD) -j $(SIM_JOBS) $(addprefix $(SIM)/results/,$(addsuffix .exit,$(FULL_TESTS)))
+	$(call summary,$(FULL_TESTS))
+
+FORCE:

@@ -1,0 +1,199 @@
+// receiver of the four output lanes: bit recovery from edge times, comma alignment,
+// 8b/10b decode and framing
+
+class LaneFrame;
+  longint start_time;
+  longint end_time;
+  logic [7:0] bytes[$];
+  bit cut;
+endclass
+
+class OutFrame;
+  longint start_time;
+  longint end_time;
+  logic [63:0] words[$];
+endclass
+
+OutFrame received_frames[$];
+LaneFrame lane_frames [LANE_COUNT][$];
+LaneFrame lane_current [LANE_COUNT];
+longint lane_last_edge [LANE_COUNT];
+bit lane_level [LANE_COUNT];
+logic [9:0] lane_shift [LANE_COUNT];
+longint lane_bits [LANE_COUNT];
+int lane_phase [LANE_COUNT];
+bit lane_positive [LANE_COUNT];
+int lane_idles [LANE_COUNT];
+bit lane_framed_once [LANE_COUNT];
+bit trace_lanes = 1'b0;
+
+// faults on the lanes, each with its time, judged by the test against its reset windows
+longint lane_fault_times[$];
+string lane_fault_texts[$];
+longint cut_frame_times[$];
+
+class Lanes;
+
+  static function void lane_fault(int lane, string text);
+    lane_fault_times.push_back($time);
+    lane_fault_texts.push_back($sformatf("lane %0d: %s", lane, text));
+    if (verbose)
+      $display("%t tile_tb: lane %0d: %s", $time, lane, text);
+  endfunction
+
+  static function void lane_cut(int lane, string why);
+    if (lane_current[lane] != null) begin
+      lane_current[lane].cut = 1'b1;
+      lane_current[lane].end_time = $time;
+      lane_frames[lane].push_back(lane_current[lane]);
+      lane_current[lane] = null;
+      Lanes::lane_fault(lane, {"frame cut by ", why});
+      Lanes::lane_combine();
+    end
+  endfunction
+
+  static function void lane_character(int lane, character_t c);
+    if (c.code_error || c.disparity_error) begin
+      Lanes::lane_fault(lane, c.code_error ? "code error" : "disparity error");
+      Lanes::lane_cut(lane, "a code error");
+    end else if (Code::code_is(c, CODE_K28_5)) begin
+      Lanes::lane_cut(lane, "an idle");
+      lane_idles[lane]++;
+    end else if (Code::code_is(c, CODE_K27_7)) begin
+      Lanes::lane_cut(lane, "a start");
+      if (lane_framed_once[lane] && lane_idles[lane] < 2)
+        Lanes::lane_fault(lane, $sformatf("%0d idles between frames", lane_idles[lane]));
+      lane_current[lane] = new;
+      lane_current[lane].start_time = $time;
+      lane_framed_once[lane] = 1'b1;
+    end else if (Code::code_is(c, CODE_K29_7)) begin
+      if (lane_current[lane] == null) begin
+        Lanes::lane_fault(lane, "end outside a frame");
+      end else begin
+        lane_current[lane].end_time = $time;
+        lane_frames[lane].push_back(lane_current[lane]);
+        lane_current[lane] = null;
+        Lanes::lane_combine();
+      end
+      lane_idles[lane] = 0;
+    end else if (c.k) begin
+      Lanes::lane_fault(lane, $sformatf("unexpected control character %02h", c.data));
+      Lanes::lane_cut(lane, "a control character");
+    end else if (lane_current[lane] == null) begin
+      Lanes::lane_fault(lane, $sformatf("data %02h outside a frame", c.data));
+    end else begin
+      lane_current[lane].bytes.push_back(c.data);
+    end
+  endfunction
+
+  static function void lane_bit(int lane, bit value);
+    character_t decoded;
+    lane_shift[lane] = {lane_shift[lane][8:0], value};
+    lane_bits[lane]++;
+    if (lane_shift[lane] == 10'h0FA || lane_shift[lane] == 10'h305) begin
+      int phase;
+      phase = int'(lane_bits[lane] % 10);
+      if (lane_phase[lane] != phase) begin
+        if (lane_phase[lane] >= 0)
+          Lanes::lane_fault(lane, "comma at a new alignment");
+        Lanes::lane_cut(lane, "realignment");
+        lane_phase[lane] = phase;
+        lane_positive[lane] = lane_shift[lane] == 10'h305;
+        lane_idles[lane] = 0;
+      end
+    end
+    if (lane_phase[lane] >= 0 && int'(lane_bits[lane] % 10) == lane_phase[lane]) begin
+      if (trace_lanes)
+        $display("%t tile_tb: lane %0d code %03h", $time, lane, lane_shift[lane]);
+      decoded = Code::code_decode(lane_shift[lane], lane_positive[lane]);
+      lane_positive[lane] = decoded.positive;
+      Lanes::lane_character(lane, decoded);
+    end
+  endfunction
+
+  // the lane holds its level for a whole number of bit times between edges
+  static function void lane_edge(int lane, bit level);
+    longint bits;
+    bits = ($time - lane_last_edge[lane] + BIT_TIME / 2) / BIT_TIME;
+    if (bits > 12) begin
+      if (lane_phase[lane] >= 0)
+        Lanes::lane_fault(lane, $sformatf("no edge for %0d bit times", bits));
+      Lanes::lane_cut(lane, "a stopped lane");
+      lane_phase[lane] = -1;
+      bits = 12;
+    end
+    for (longint i = 0; i < bits; i++)
+      Lanes::lane_bit(lane, lane_level[lane]);
+    lane_last_edge[lane] = $time;
+    lane_level[lane] = level;
+  endfunction
+
+  // frames of the four lanes are taken together, in order
+  static function void lane_combine();
+    while (lane_frames[0].size() > 0 && lane_frames[1].size() > 0 && lane_frames[2].size() > 0
+           && lane_frames[3].size() > 0) begin
+      LaneFrame part [LANE_COUNT];
+      bit cut;
+      bit bad;
+      longint first;
+      longint last;
+      cut = 1'b0;
+      bad = 1'b0;
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        part[k] = lane_frames[k].pop_front();
+        cut |= part[k].cut;
+      end
+      first = part[0].start_time;
+      last = part[0].start_time;
+      for (int k = 1; k < LANE_COUNT; k++) begin
+        if (part[k].start_time < first) first = part[k].start_time;
+        if (part[k].start_time > last) last = part[k].start_time;
+      end
+      if (cut) begin
+        cut_frame_times.push_back(first);
+        $display("%t tile_tb: output frame started at %0t ns was cut", $time, first / 1000);
+        continue;
+      end
+      if (last - first > CHAR_TIME) begin
+        Lanes::lane_fault(0, $sformatf("frame starts %0d ps apart on the lanes", last - first));
+        bad = 1'b1;
+      end
+      for (int k = 0; k < LANE_COUNT; k++)
+        if (part[k].bytes.size() != part[0].bytes.size() || part[k].bytes.size() % 2 != 0
+            || part[k].bytes.size() < 4) begin
+          Lanes::lane_fault(k, $sformatf("frame of %0d characters, lane 0 has %0d", part[k].bytes.size(),
+                                  part[0].bytes.size()));
+          bad = 1'b1;
+        end
+      if (!bad) begin
+        OutFrame frame;
+        frame = new;
+        frame.start_time = first;
+        frame.end_time = part[0].end_time;
+        for (int w = 0; w < part[0].bytes.size() / 2; w++) begin
+          logic [63:0] word;
+          for (int k = 0; k < LANE_COUNT; k++)
+            word[16*k +: 16] = {part[k].bytes[2*w], part[k].bytes[2*w+1]};
+          frame.words.push_back(word);
+        end
+        received_frames.push_back(frame);
+        if (verbose)
+          $display("%t tile_tb: frame %04h received, %0d words", $time, frame.words[0][63:48], frame.words.size());
+      end
+    end
+  endfunction
+
+endclass
+
+initial begin
+  for (int k = 0; k < LANE_COUNT; k++) begin
+    lane_phase[k] = -1;
+    lane_last_edge[k] = 0;
+    lane_level[k] = 1'b0;
+    lane_current[k] = null;
+  end
+end
+
+for (genvar k = 0; k < LANE_COUNT; k++) begin : lane_receiver
+  always @(trig_tx[k]) Lanes::lane_edge(k, trig_tx[k]);
+end
