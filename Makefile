@@ -48,6 +48,7 @@ pytest:
 
 # simulation
 sim:
+	$(MAKE) -f sim/units.mk BUILD=$(BUILD) -k all
 	$(MAKE) -f sim/sim.mk BUILD=$(BUILD) all
 
 # synthesis of the whole design

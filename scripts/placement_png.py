@@ -13,6 +13,7 @@ UNITS = [
     ("peak", (240, 170, 40)),
     ("arbiter", (70, 160, 70)),
     ("builder", (60, 120, 220)),
+    ("receiver", (150, 90, 200)),
     ("link", (150, 90, 200)),
     ("output", (200, 90, 160)),
     ("eth", (40, 180, 190)),
@@ -48,11 +49,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("png")
-    parser.add_argument("--top", default="rich_tile")
     parser.add_argument("--scale", type=int, default=3)
     args = parser.parse_args()
     design = json.loads(Path(args.netlist).read_text())
-    cells = design["modules"][args.top]["cells"]
+    if len(design["modules"]) != 1:
+        sys.exit("placement_png: the routed netlist should hold exactly one module")
+    cells = next(iter(design["modules"].values()))["cells"]
     placed = []
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
