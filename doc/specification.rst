@@ -427,7 +427,9 @@ Radius plane
 
 A plane votes the hits of one event, then gives its bank ports to the scan.
 
-The plane reads its hit FIFO (64 hits) one hit per ``VOTE_CYCLES`` cycles. In cycle
+The plane reads its hit FIFO (64 hits) one hit per ``VOTE_CYCLES`` cycles. The broadcast
+reaches each plane through a two-entry register stage of its own, so the ready that the
+builder sees is a register in every plane. In cycle
 ``k`` of a hit, lane ``l`` issues entry ``k`` of its list when that entry is valid and
 its target cell is on the grid. The two-stage rotation by ``hx mod 4`` and ``hy mod 4``
 routes the sixteen lane outputs to the sixteen banks. Each bank has a skid buffer in

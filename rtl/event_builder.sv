@@ -545,8 +545,19 @@ module event_builder (
   logic [9:0] spy_room;
   logic spy_fits;
 
-  // spy_free does not yet count the word written in this cycle
-  assign spy_room = spy_free - {9'd0, spy_write};
+  // the free count comes from the spy FIFO beside the SDRAM controller and is registered
+  // here, so it misses the words written in this cycle and the one before
+  logic [9:0] spy_free_near;
+  logic spy_write_before;
+  logic [1:0] spy_in_flight;
+
+  always_ff @(posedge clock) begin
+    spy_free_near <= spy_free;
+    spy_write_before <= spy_write && !reset;
+  end
+
+  assign spy_in_flight = {1'b0, spy_write} + {1'b0, spy_write_before};
+  assign spy_room = spy_free_near > {8'd0, spy_in_flight} ? spy_free_near - {8'd0, spy_in_flight} : 10'd0;
   assign spy_fits = {1'b0, spy_room} >= {3'd0, take_count} + 11'd1;
 
   always_ff @(posedge clock) begin

@@ -49,7 +49,7 @@ module radius_plane #(
   logic sweeping;
   logic [7:0] sweep_address;
 
-  always_ff @(posedge clock)
+  (* keep *) always_ff @(posedge clock)
     if (reset) begin
       sweeping <= 1'b1;
       sweep_address <= '0;
@@ -154,7 +154,9 @@ module radius_plane #(
   logic [7:0] host_address;
   logic [12:0] host_write_data;
 
-  always_ff @(posedge clock) begin
+  // keep: the eight planes' copies are identical, and merged they would form one
+  // chip-wide register again
+  (* keep *) always_ff @(posedge clock) begin
     host_write <= pattern_write && !reset;
     host_address <= pattern_address;
     host_write_data <= pattern_write_data;
@@ -201,10 +203,16 @@ module radius_plane #(
   logic scan_read_near;
   logic [7:0] scan_address_near;
 
-  always_ff @(posedge clock) begin
+  (* keep *) always_ff @(posedge clock) begin
     scan_read_near <= scan_read && !reset;
     scan_address_near <= scan_address;
   end
+
+  // the stall setting reaches all 128 banks, so each plane takes its own copy; it changes
+  // only while the run is off
+  logic [7:0] stall_near;
+
+  (* keep *) always_ff @(posedge clock) stall_near <= stall_test;
 
   // accumulator banks
   logic [15:0] bank_room;
@@ -222,7 +230,7 @@ module radius_plane #(
       .busy(bank_busy[b]),
       .sweep(sweeping),
       .sweep_address(sweep_address),
-      .stall_test(stall_test),
+      .stall_test(stall_near),
       .scan_read(scan_read_near),
       .scan_address(scan_address_near),
       .scan_count(scan_counts[8*b +: 8])

@@ -51,18 +51,25 @@ module spy_crossing (
     end
   end
 
-  // the decode is a long exclusive-or chain, so its result is registered
-  function automatic logic [22:0] from_gray(input logic [22:0] gray);
-    from_gray[22] = gray[22];
-    for (int i = 21; i >= 0; i--) from_gray[i] = from_gray[i + 1] ^ gray[i];
-  endfunction
-
-  logic [22:0] write_binary;
-  assign write_binary = from_gray(write_gray_seen);
+  // the decode is a long exclusive-or chain, so it is split over two registered stages:
+  // the upper twelve bits first, then the lower eleven from the parity of the upper ones
+  logic [10:0] gray_held;
+  logic [11:0] upper_binary;
 
   always_ff @(posedge clock_eth) begin
-    if (held_eth) spy_write_pointer <= '0;
-    else spy_write_pointer <= {write_binary, 1'b0};
+    if (held_eth) begin
+      gray_held <= '0;
+      upper_binary <= '0;
+      spy_write_pointer <= '0;
+    end else begin
+      gray_held <= write_gray_seen[10:0];
+      for (int i = 11; i >= 0; i--)
+        upper_binary[i] <= ^(write_gray_seen[22:11] >> i);
+      for (int i = 0; i < 11; i++)
+        spy_write_pointer[i + 1] <= upper_binary[0] ^ (^(gray_held >> i));
+      spy_write_pointer[23:12] <= upper_binary;
+      spy_write_pointer[0] <= 1'b0;
+    end
   end
 
   // read pointer: four-phase transfer of the host's value, which may jump

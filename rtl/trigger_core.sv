@@ -72,19 +72,35 @@ module trigger_core
   end
 
   // the receivers sit at the pins on both sides, so their frames reach the builder through
-  // a register stage in each direction
+  // two register stages in each direction
   logic [LINKS-1:0] frame_valid_near;
   logic [LINKS-1:0] frame_ready_near;
   logic [LINKS*36-1:0] frame_word_near;
   logic [LINKS-1:0] link_up_near;
 
   for (genvar link = 0; link < LINKS; link++) begin : frame_stage
-    stream_register #(.WIDTH(36)) stage (
+    logic middle_valid;
+    logic middle_ready;
+    logic [35:0] middle_word;
+
+    // one stage beside the receiver's block RAM, one beside the builder
+    stream_register #(.WIDTH(36)) far_stage (
       .clock(clock_core),
       .reset(reset_core),
       .in_valid(frame_valid[link]),
       .in_ready(frame_read[link]),
       .in_data(frame_word[36*link +: 36]),
+      .out_valid(middle_valid),
+      .out_ready(middle_ready),
+      .out_data(middle_word)
+    );
+
+    stream_register #(.WIDTH(36)) near_stage (
+      .clock(clock_core),
+      .reset(reset_core),
+      .in_valid(middle_valid),
+      .in_ready(middle_ready),
+      .in_data(middle_word),
       .out_valid(frame_valid_near[link]),
       .out_ready(frame_ready_near[link]),
       .out_data(frame_word_near[36*link +: 36])
@@ -137,7 +153,7 @@ module trigger_core
   logic [PLANES-1:0] plane_hit_ready;
   logic arbiter_hit_ready;
 
-  assign hit_ready = &plane_hit_ready && arbiter_hit_ready;
+  assign hit_ready = &plane_stage_ready && arbiter_hit_ready;
 
   // radius planes
   logic [PLANES-1:0] plane_sweep_done;
@@ -147,13 +163,30 @@ module trigger_core
   logic [7:0] scan_address;
   logic [PLANES*128-1:0] scan_counts;
 
+  // the broadcast reaches each plane through a register stage of its own, so the ready
+  // that the builder combines is a register beside every plane
+  logic [PLANES-1:0] plane_hit_valid;
+  logic [PLANES-1:0][HIT_WIDTH-1:0] plane_hit_data;
+  logic [PLANES-1:0] plane_stage_ready;
+
   for (genvar plane = 0; plane < PLANES; plane++) begin : plane_slot
+    stream_register #(.WIDTH(HIT_WIDTH)) hit_stage (
+      .clock(clock_core),
+      .reset(reset_core),
+      .in_valid(hit_valid && hit_ready),
+      .in_ready(plane_stage_ready[plane]),
+      .in_data(hit_data),
+      .out_valid(plane_hit_valid[plane]),
+      .out_ready(plane_hit_ready[plane]),
+      .out_data(plane_hit_data[plane])
+    );
+
     radius_plane #(.PLANE(plane)) plane_unit (
       .clock(clock_core),
       .reset(reset_core),
-      .hit_valid(hit_valid && hit_ready),
+      .hit_valid(plane_hit_valid[plane]),
       .hit_ready(plane_hit_ready[plane]),
-      .hit_data(hit_data),
+      .hit_data(plane_hit_data[plane]),
       .vote_cycles(config_copy.vote_cycles[5*plane +: 5]),
       .stall_test(config_copy.stall_test),
       .pattern_write(pattern_write[plane]),

@@ -36,6 +36,8 @@ def main():
                         help="SOURCE_SUBSTRING=MHZ, the frequency of the clocks whose source pin contains it")
     parser.add_argument("--depth", type=int, default=3, help="hierarchy levels used to group endpoints")
     parser.add_argument("--show", type=int, default=30)
+    parser.add_argument("--crossings", action="store_true",
+                        help="list the longest routed delay of every path between two clock sources")
     args = parser.parse_args()
     periods = []
     for item in args.clock:
@@ -77,6 +79,23 @@ def main():
             if value > latest.get(key, -1.0):
                 latest[key] = value
                 heapq.heappush(heap, (-value, sink, root))
+
+    if args.crossings:
+        by_pin = collections.defaultdict(dict)
+        for (pin, root), value in latest.items():
+            by_pin[pin][root] = value
+        longest = collections.defaultdict(float)
+        for data, clock_pin, _, _ in checks:
+            capture = clocks[clock_pin][0]
+            for launch, value in by_pin.get(data, {}).items():
+                if launch != capture:
+                    group = ".".join(data.split(".")[:args.depth])
+                    group = re.sub(r"_TRELLIS_\w*|\$\S*|/\w+$", "", group)
+                    key = (launch, capture, re.sub(r"\[\d+\]", "[]", group))
+                    longest[key] = max(longest[key], value)
+        for (launch, capture, group), value in sorted(longest.items()):
+            print(f"{launch[:26]:26s} -> {capture[:26]:26s} {group[:60]:60s} {value / 1000:7.3f} ns")
+        return
 
     failing = collections.defaultdict(list)
     worst = {}
