@@ -16,6 +16,7 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED := 1
 SEEDS := 1 2 3 4
 PLACER := static
+ROUTER := router2
 
 STAMP = $(PYTHON) scripts/stamp.py
 TOOLS_SYNTH := --tool "yosys -V"
@@ -88,7 +89,7 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
 	/usr/bin/time -f "%e s %M kB" -o $(@D)/time.txt \
-	  nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --seed $* \
+	  nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --router $(ROUTER) --seed $* \
 	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.tmp.json --write $(@D)/routed.json \
 	  --sdf $(@D)/$(TOP).sdf -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/exit_code
 	test -s $(@D)/report.tmp.json || { echo "seed $*: no timing report, see $(@D)/pnr.log"; tail -5 $(@D)/pnr.log; exit 1; }
@@ -105,7 +106,10 @@ $(BUILD)/bit/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/report.json
 
 bit: $(BUILD)/bit/$(TOP).bit
 
-full: test model pnr bit
+# seeds run side by side, because nextpnr places and routes on one core
+full: test model
+	$(MAKE) -j 4 pnr
+	$(MAKE) bit
 	$(MAKE) -f sim/sim.mk BUILD=$(BUILD) full
 
 clean:

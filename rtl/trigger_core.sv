@@ -151,6 +151,7 @@ module trigger_core
 
   // hit broadcast to the planes and the arbiter
   logic [PLANES-1:0] plane_hit_ready;
+  logic [PLANES-1:0] plane_stage_ready;
   logic arbiter_hit_ready;
 
   assign hit_ready = &plane_stage_ready && arbiter_hit_ready;
@@ -167,7 +168,6 @@ module trigger_core
   // that the builder combines is a register beside every plane
   logic [PLANES-1:0] plane_hit_valid;
   logic [PLANES-1:0][HIT_WIDTH-1:0] plane_hit_data;
-  logic [PLANES-1:0] plane_stage_ready;
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : plane_slot
     stream_register #(.WIDTH(HIT_WIDTH)) hit_stage (
