@@ -166,3 +166,28 @@ Not covered: rates from a full-length case (no such case yet), netlist simulatio
 output frame cut by a right-link reset (the reset did not land inside a frame in these
 runs, so the cut-frame rule was not exercised), and cases longer than five events for the
 disturbance tests.
+
+Results after the fixes
+-----------------------
+
+The findings above led to these changes: the DP16KD model loads ``INITVAL``; pattern reads
+are refused during a run by the specification as well, because the lane read port is
+shared with the vote, and a core access during a core reset answers 1 before the run
+refusal is considered; the testbench gives the SDRAM clock and command pins the 4.5 ns of
+pad and board delay of the SDRAM budget, without which the capture four cycles after READ
+missed the data; a reactivated link is waited for in the event already open. On the tree
+of commit b4f260b, ``make -f sim/sim.mk all`` gives::
+
+    PASS radii_9_16 (48 s) test plain case radii_9_16: PASS, 4 frames received of 4 expected
+    PASS clock_loss (25 s) test clock_loss case basic: PASS, 4 frames received of 5 expected
+    KNOWN FAIL reset_right (exit 1, 9 s) test reset_right case basic: FAIL, 5 frames received of 5 expected, 1 errors
+    known failures, listed in the README: reset_right
+    23 passed, 0 failed
+
+``reset_right`` still fails: link 5 is marked missing in event 0x0103, which the testbench
+allows only up to 0x0102 (header ``0103102000000000``, expected ``0103200000000000``). The
+link is up again at 357.9 us, but its first good frame reaches the builder only after
+event 0x0103 has closed without it, and a link that is down is not waited for until that
+frame arrives. Whether the frame is late in the receiver or in the builder was not
+analysed. The test stays in the set as a known failure. ``stall_heavy`` of ``full`` still
+fails on the late flag, which is measured from the builder's close.
