@@ -277,8 +277,11 @@ Clock crossings
 Every crossing of the design is listed below. The delay column gives the routed delay of
 the crossing path (for a FIFO, the slowest bit of its pointer buses) from the routed run
 of the whole design. Rows owned by ``clock_reset`` carry the figure of the routed trial of
-``clock_reset`` with the committed constraint files (seed 1), and the other rows are
-filled from the first routed run of the full design.
+``clock_reset`` with the committed constraint files (seed 1), and the other rows come from
+the second full-size run, seed 2 (``runs/full-run-2.rst``), read from its SDF with
+``scripts/setup_report.py --crossings``. Every figure is below the period of the faster
+clock of its pair, so a Gray pointer or a held bus is never two values apart at the
+capture.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -295,73 +298,73 @@ filled from the first routed run of the full design.
      - frames of links 0 to 3
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - full run
+     - 5.89 (write pointer), 8.63 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - frames of links 4 to 7
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - full run
+     - 4.76 (write pointer), 6.33 (read pointer back)
    * - ``sclk_link_l``, ``sclk_link_r``
      - ``clk_core``
      - ``link_up``
      - two-flop level sync
      - ``link_receiver``
-     - full run
+     - 5.89 (left), 4.76 (right), with the frames
    * - ``clk_core``
      - ``sclk_link_r``
      - result words
      - async FIFO with Gray pointers
      - ``output_link``
-     - full run
+     - 4.56 (results), 3.97 (read pointer back)
    * - ``clk_eth``
      - ``clk_core``
      - configuration copy
      - four-phase handshake
      - register bridge
-     - full run
+     - 5.15 (the copy bits at the planes)
    * - ``clk_eth``
      - ``clk_core``
      - map, pattern and counter accesses
      - four-phase handshake
      - register bridge
-     - full run
+     - 3.80
    * - ``clk_eth``
      - ``clk_core``
      - run bit
      - two-flop level sync
      - register bridge
-     - full run
+     - 1.21
    * - ``clk_core``
      - ``clk_eth``
      - core ready, link up and link active status
      - two-flop level sync
      - register bridge
-     - full run
+     - 3.30
    * - ``clk_core``
      - ``clk_sdram``
      - spy words
      - async FIFO with Gray pointers
      - ``sdram_controller``
-     - full run
+     - 4.62 (reset), 1.71 (pointers), 3.59 (read pointer back)
    * - ``clk_eth``
      - ``clk_sdram``
      - spy reads, ``SPY_READ`` and ``SPY_WRITE``
      - four-phase handshake
      - ``sdram_controller``
-     - full run
+     - 3.15 (to clk_eth), 3.09 (to clk_sdram)
    * - ``clk_rx``
      - ``clk_eth``
      - received bytes
      - async FIFO with Gray pointers
      - ``eth_bridge``
-     - full run
+     - 1.61 (to clk_eth), 2.50 (back)
    * - either side of each FIFO above
      - the other side
      - FIFO reset
      - two-flop level sync
      - ``reset_crossing``
-     - full run
+     - at most 4.62
    * - ``clk_exp``
      - ``clk_eth``
      - sampled experiment clock

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the
 plan. Each row gives the failing case they showed, its severity, the fix now in the
 specification, and the test or run that covers it. A second reading of the plan added the
-cases R1 to R6. Status "open" means that the named test or run does not exist yet or has
-not passed.
+cases R1 to R6. The peak finder was later changed from a sixteen-cell evaluation during
+the scan to a snapshot of the counts with a walk over the cells at or above the
+threshold, because the first form did not fit the device; that change has not yet had a
+review of its own. A status says whether the named tests and runs pass on the current design.
 
 First review
 ------------
@@ -27,91 +29,91 @@ First review
      - Rank by the live pattern count, strip with the refined band, thresholds from the
        model's statistics with the generator frozen first.
      - ``tests/test_model_ghost.py``, testbench case ``ghost_o1``, ``runs/model-stats.rst``
-     - open
+     - passes; the statistics targets are missed, see the known issues
    * - O2
      - A restarted run-control script numbers its request 1 again and receives the
        cached reply of an earlier request.
      - serious
      - Client entries keyed by address and port, replay only on equal sequence number and
        body CRC, sessions opened by the host.
-     - ``eth_bridge_tb`` tests ``restarted_client`` and ``interleaved_clients``
-     - open
+     - ``eth_bridge_tb`` checks of the restarted client and the interleaved clients
+     - passes
    * - O3
      - A vote still in the loop when the scan starts is lost and lands after the clear.
      - moderate
      - The vote ends only when every FIFO, lane, skid buffer and loop stage is empty.
-     - Murphi ``vote_pipeline``, ``radius_plane_tb`` test ``vote_done_drain``
-     - open
+     - Murphi ``vote_pipeline``, ``radius_plane_tb`` test ``plane_vote_done_drain``
+     - passes; the Murphi model has a shallower loop than the RTL
    * - O4
      - Radius refinement from the neighbor planes' maxima gives 12.05 for a 12.5 ring.
      - moderate
      - Neighbor planes pass raw counts and the refinement uses them.
-     - ``tests/test_model.py`` refinement tests, ``peak_array_tb``
-     - open
+     - ``tests/test_model_tile.py`` refinement tests, ``peak_scan_tb`` against the model
+     - passes
    * - L1
      - A full spy ring or an SDRAM reset holds the builder and overflows the link FIFOs.
      - serious
      - The tap copies a frame only when it fits and otherwise writes a gap marker.
-     - ``event_builder_tb`` test ``spy_full``
-     - open
+     - ``event_builder_tb`` test ``builder_spy``
+     - passes
    * - L2
      - An aligned link that sends no frame deadlocks the builder.
      - serious
      - Event time-out, missing marks, loss after ``LOSS_LIMIT`` misses, rejoin.
-     - Murphi ``builder_protocol``, testbench case ``silent_link``
-     - open
+     - Murphi ``builder_protocol``, ``event_builder_tb`` test ``builder_silent_link_timeout``, testbench case ``silent_link``
+     - passes
    * - L3
      - Resetting the PLL on clock loss cannot meet the 1 ms recovery.
      - serious
      - PLLs are never reset; a substitute reference keeps them locked.
-     - ``clock_reset_tb`` test ``clock_loss``, routed top level
-     - open
+     - ``clock_reset_tb``, top-level test ``clock_loss``, routed run ``runs/full-run-1.rst``
+     - passes in simulation; the PLL pull-in time is assumed
    * - L4
      - A core reset clears a toggle handshake and the bridge confirms a write it never
        made.
      - serious
      - Four-phase handshakes reset at both ends, ``core not ready`` status during reset
        and sweep.
-     - ``eth_bridge_tb`` test ``core_access_in_core_reset``
-     - open
+     - ``eth_bridge_tb`` check of a core reset in the middle of 60 map writes
+     - passes
    * - L5
      - An Ethernet reset changes the trigger settings in mid-run.
      - serious
      - Core copy of the settings, loaded only with the run off, writes refused in a run,
        monitor reset from PLL B lock.
-     - ``eth_bridge_tb`` test ``eth_reset_keeps_settings``
-     - open
+     - ``eth_bridge_tb`` Ethernet reset checks, top-level test ``reset_eth``
+     - passes
    * - L6
      - A delayed duplicate moves the spy read pointer back.
      - moderate
      - Only ``S + 1`` executes, ``SPY_READ`` refused outside the unread range.
-     - ``eth_bridge_tb`` tests ``delayed_duplicate`` and ``spy_read_guard``
-     - open
+     - ``eth_bridge_tb`` checks of the delayed duplicate and the SPY_READ range
+     - passes
    * - B1
      - The clock plan needed PLL corners the pins do not give.
      - serious
      - Experiment clock on the lower-left GPLL input pair, one PLL per side.
-     - ``scripts/check_pins.py``, routed top level
-     - open
+     - ``scripts/check_pins.py``, routed run ``runs/full-run-1.rst``
+     - passes
    * - B2
      - The recovery time cannot be derived from the PLL lock time.
      - serious
      - As L3.
      - As L3
-     - open
+     - as L3
    * - B3
      - SDRAM read capture on the pin-clock phase has no valid edge.
      - moderate
      - Capture on ``clk_sdram`` or with DELAYG on DQ, figures from the SDRAM budget.
-     - SDRAM timing budget
-     - open
+     - SDRAM budget in the external interface timing budgets, ``sdram_controller_tb``, top-level test ``spy``
+     - passes in simulation with assumed SDRAM figures
    * - B4
      - A planted fault in a clock constraint or a device argument passes CI.
      - moderate
      - Clock constraints generated from the clock table and checked, device arguments
        checked against the manifest.
-     - ``make faults`` in CI
-     - open
+     - ``make faults`` in CI, rows F04 and F05
+     - passes
 
 Second review
 -------------
@@ -132,41 +134,40 @@ Second review
      - serious
      - Any good frame reactivates its link, which is waited for from the next event on.
        With no link active the builder adopts the smallest returning event number.
-     - Murphi ``builder_protocol``, ``event_builder_tb`` test ``all_links_return``
-     - open
+     - Murphi ``builder_protocol``, ``event_builder_tb`` test ``builder_all_links_return``
+     - passes
    * - R2
      - A dead experiment clock never releases the glitch-free select, and the core runs
        unreset from a drifting PLL.
      - serious
      - The monitor forces the select and holds link and core in reset until the PLLs are
        steady, then the core sweeps and reports the lost events.
-     - ``clock_reset_tb`` test ``dead_clock``
-     - open
+     - ``clock_reset_tb`` dead-clock case, top-level test ``clock_loss``
+     - passes
    * - R3
      - A core reset in a run clears the core's settings and nothing reloads them.
      - serious
      - The copy is reloaded after every core reset before core ready.
-     - ``eth_bridge_tb`` test ``core_reset_reload``
-     - open
+     - ``eth_bridge_tb`` check of the reload after a core reset in a run, top-level test ``reset_core``
+     - passes
    * - R4
      - Hits leave the link FIFO before their frame's event number and CRC are known.
      - serious
      - The receiver releases only whole good frames, header ahead of the hits.
-     - ``link_receiver_tb`` tests ``lost_start`` and ``bad_crc``, testbench case
-       ``link_errors``
-     - open
+     - ``link_receiver_tb`` fault frames, testbench case ``link_errors``
+     - passes
    * - R5
      - The arbiter and the refinement ignore the radii that the host loads.
      - serious
      - A radius register per plane, used by the recount, refinement, strip band and
        output, and a rule for legal radius sets.
-     - ``tests/test_model.py`` radius tests, testbench case ``radii_9_16``
-     - open
+     - ``tests/test_model_cases.py``, testbench case ``radii_9_16``
+     - passes
    * - R6
      - A restarted host program on a fixed port is given an old reply from the replay
        cache, and a full client table is not specified.
      - serious
      - Open request with a fresh session number, LRU replacement, displaced sessions
        refused.
-     - ``eth_bridge_tb`` tests ``restarted_client`` and ``fifth_client``
-     - open
+     - ``eth_bridge_tb`` checks of the restarted client and the fifth client
+     - passes

@@ -1,0 +1,119 @@
+External interface timing budgets
+=================================
+
+Each external interface is registered in the I/O cells, so its timing is set by the I/O
+cell and pad delays, the clock phase chosen for it, and the figures of the part at the
+other end. The I/O cell figures below are those of the nextpnr speed-7 timing database
+(the ``cells.json`` of the ECP5 speed-7 timing data that nextpnr reads). Figures of the
+external parts and of the board are assumed and are marked so. The clock insertion to
+the I/O registers is 0.15 to 0.25 ns in the routed SDF of the first full-size run
+(``runs/full-run-1.rst``), because nextpnr models the primary clock network with almost
+no delay. That figure is not trusted for interfaces where insertion does not cancel.
+
+.. list-table:: I/O cell figures, speed 7 (ns, minimum to maximum)
+   :header-rows: 1
+
+   * - Path
+     - Delay
+   * - ODDRX1F clock to output
+     - 0.861 to 0.865
+   * - LVCMOS33 output buffer
+     - 1.903 to 2.433
+   * - LVCMOS33 input buffer
+     - 0.956 to 1.055
+   * - IDDRX1F setup and hold at the data input
+     - 0.353 and 0.215
+   * - LVDS input buffer
+     - 0.465 to 0.467
+   * - LVDS output buffer
+     - 1.011 to 1.013
+   * - IDDRX2F setup and hold against ECLK
+     - 0.365 and 0.055
+
+SDR SDRAM
+---------
+
+The controller runs on ``clk_sdram`` (100 MHz, 10 ns) and drives command, address and
+data through ODDRX1F cells clocked by ``clk_sdram``. The SDRAM clock pin is driven by an
+ODDRX1F clocked by ``clk_sdram_ph``, the same PLL's output shifted by 180 degrees (5 ns,
+``SDRAM_PHASE`` of 20 steps of 250 ps). Both paths use the same cell types, so their
+delays cancel except for the spread of the output buffer (0.53 ns) and an assumed 0.3 ns
+between the two clock networks. The SDRAM figures are those of an assumed 133 MHz part at
+CAS latency 3: tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns, tOH 2.7 ns. The board adds an assumed
+0.5 ns each way.
+
+.. list-table:: SDRAM budget (ns)
+   :header-rows: 1
+
+   * - Check
+     - Arithmetic
+     - Margin
+   * - command setup at the SDRAM
+     - 5.0 - 0.53 - 0.3 - 1.5
+     - 2.67
+   * - command hold at the SDRAM
+     - 10.0 - 5.0 - 0.53 - 0.3 - 0.8
+     - 3.37
+   * - read data setup at the capture edge four cycles after READ
+     - 40.0 - 0.353 - 35.75
+     - 3.90
+   * - read data hold at that edge
+     - 42.42 - 40.0 - 0.215
+     - 2.21
+
+The read window follows from the SDRAM clock edge at the pin, 3.26 to 3.79 ns after the
+controller's edge plus the 5 ns phase. Data for CAS latency 3 is valid at the pin from
+the second edge after the command edge plus tAC to the third edge plus tOH, and reaches
+the input register 1.46 to 1.56 ns later, which gives a window of 35.75 to 42.42 ns after
+the command edge. The input register takes it at 40 ns, four cycles after the command,
+which is the controller's ``CAS_LATENCY + CAPTURE_DELAY`` with ``CAPTURE_DELAY`` 4
+including the I/O register stages. The SDRAM model of the testbenches applies these
+figures and checks tRCD, tRP, tRC, tRAS, tWR, tRFC and the refresh interval.
+
+RGMII
+-----
+
+Transmit data leaves ODDRX1F cells on ``clk_eth`` and TXC leaves an ODDRX1F on
+``clk_eth90``, 2 ns later. An RGMII receiver needs 1.0 ns of setup and hold (assumed,
+the RGMII figure for a PHY without internal delay on the transmit path). With the output
+buffer spread of 0.53 ns and 0.3 ns between the two clock networks, setup and hold are
+both 2.0 - 0.83 = 1.17 ns, a margin of 0.17 ns.
+
+On receive, the PHY is assumed to delay RXC by 2 ns inside (RGMII-ID), so data is valid
+1.2 ns before and after each RXC edge at the pins (assumed). RXC enters on a PCLK pin and
+reaches the IDDRX1F cells through the primary clock network, while the data enters the
+same cells directly. The capture edge therefore comes late by the clock insertion less
+the data input delay. With nextpnr's 0.25 ns insertion the margins are 1.2 + 0.25 - 0.353
+= 1.10 ns of setup and 1.2 - 0.25 - 0.215 = 0.74 ns of hold. If the real insertion were
+2 ns longer, as is usual for a primary clock on this family, the hold would fail; the
+data sheet's figure for primary clock insertion from a PCLK pin is not available here and
+must be checked, and a DELAYG on each data input is the fix if it exceeds 1 ns.
+
+LVDS links and output lanes
+---------------------------
+
+A link bit lasts 4.167 ns at 240 Mb/s. The receiver does not rely on a fixed phase: it
+scans the DELAYF taps for the widest error-free run and samples in its center, so the
+static skew of board, buffer and clock cancels. What remains is the eye width that the
+scan must find.
+
+.. list-table:: Link eye (ns)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - bit time
+     - 4.167
+   * - transmitter jitter and intersymbol interference (assumed)
+     - 0.8
+   * - IDDRX2F setup and hold
+     - 0.42
+   * - DELAYF tap step (assumed 25 ps) and slow drift between rescans (assumed 0.2)
+     - 0.23
+   * - remaining eye
+     - 2.72
+
+With 128 taps of an assumed 25 ps the scan covers 3.2 ns, more than the 2.72 ns eye, so
+the center of the eye is always inside the scan range. The output lanes are generated
+by ODDRX2F cells from the right edge clock; their far end is a receiver of the same kind,
+which scans for the eye itself.
