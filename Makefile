@@ -111,6 +111,7 @@ full: test model
 	$(MAKE) -j 4 pnr
 	$(MAKE) bit
 	$(MAKE) -f sim/sim.mk BUILD=$(BUILD) full
+	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) signoff
 
 clean:
 	rm -rf $(BUILD)/*

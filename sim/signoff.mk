@@ -1,0 +1,198 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+PYTHON ?= python3
+JOBS ?= 3
+
+# sources, flags, tests and run arguments of the top-level testbench
+include sim/sim.mk
+
+.DEFAULT_GOAL := signoff
+OUT := $(BUILD)/signoff
+TOP := rich_tile
+
+CELL_MODELS := $(addprefix sim/models/,LUT4.sv TRELLIS_FF.sv CCU2C.sv PFUMX.sv L6MUX21.sv TRELLIS_DPR16X4.sv)
+PRIMITIVE_MODELS := $(filter-out $(CELL_MODELS),$(MODELS))
+NETLIST_SUPPORT := sim/signoff/tbuf.sv
+
+.PHONY: signoff cells cells-plant netlist netlist-plant fourstate fourstate-plant \
+  coverage coverage-plant
+
+signoff:
+	@mkdir -p $(OUT)
+	-@$(MAKE) -s -f sim/signoff.mk BUILD=$(BUILD) cells; echo "cells $$?" > $(OUT)/summary.tmp
+	-@$(MAKE) -s -f sim/signoff.mk BUILD=$(BUILD) netlist; echo "netlist $$?" >> $(OUT)/summary.tmp
+	-@$(MAKE) -s -f sim/signoff.mk BUILD=$(BUILD) fourstate; echo "fourstate $$?" >> $(OUT)/summary.tmp
+	-@$(MAKE) -s -f sim/signoff.mk BUILD=$(BUILD) coverage; echo "coverage $$?" >> $(OUT)/summary.tmp
+	@mv $(OUT)/summary.tmp $(OUT)/summary.txt
+	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 }' $(OUT)/summary.txt
+	@awk '$$2 != 0 { failed = 1 } END { exit failed }' $(OUT)/summary.txt
+
+# cell models against the RTL of a small design, with and without the wide multiplexers
+CELL_CHECK ?= $(OUT)/cells
+CELL_CHECK_MODELS ?= $(CELL_MODELS)
+
+$(CELL_CHECK)/cell_mix_%.v: sim/signoff/cell_mix.sv
+	@mkdir -p $(@D)
+	yosys -q -l $(CELL_CHECK)/synth_$*.log -p 'read_slang --top cell_mix $<' \
+	  -p 'synth_ecp5 -top cell_mix $(if $(filter narrow,$*),-nowidelut)' \
+	  -p 'rename cell_mix cell_mix_netlist' -p 'write_verilog -noattr $@' > /dev/null
+
+$(CELL_CHECK)/%/Vcell_mix_tb: $(CELL_CHECK)/cell_mix_%.v sim/signoff/cell_mix_tb.sv sim/signoff/cell_mix.sv $(CELL_CHECK_MODELS)
+	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module cell_mix_tb \
+	  -Mdir $(@D) -o Vcell_mix_tb sim/signoff/cell_mix_tb.sv sim/signoff/cell_mix.sv $< $(CELL_CHECK_MODELS) \
+	  > $(CELL_CHECK)/build_$*.log 2>&1 || { grep -m 10 '%Error' $(CELL_CHECK)/build_$*.log; exit 1; }
+
+$(CELL_CHECK)/%.log: $(CELL_CHECK)/%/Vcell_mix_tb
+	$< > $@.run 2>&1; grep "^cell_mix_tb:" $@.run
+	grep -q '^cell_mix_tb: PASS' $@.run
+	mv $@.run $@
+
+cells: $(CELL_CHECK)/narrow.log $(CELL_CHECK)/wide.log
+
+# the carry chain model loses its generate term
+cells-plant:
+	@mkdir -p $(OUT)/cells-plant
+	sed 's/(INJECT0 ? 1.b0 : generate0)/1'"'"'b0/' sim/models/CCU2C.sv > $(OUT)/cells-plant/CCU2C.sv
+	! cmp -s sim/models/CCU2C.sv $(OUT)/cells-plant/CCU2C.sv
+	if $(MAKE) -f sim/signoff.mk BUILD=$(BUILD) CELL_CHECK=$(OUT)/cells-plant \
+	  CELL_CHECK_MODELS="$(filter-out sim/models/CCU2C.sv,$(CELL_MODELS)) $(OUT)/cells-plant/CCU2C.sv" \
+	  $(OUT)/cells-plant/narrow.log > $(OUT)/cells-plant/make.log 2>&1; then \
+	  echo "cells-plant: the broken carry model passed"; exit 1; fi
+	grep -q '^cell_mix_tb: FAIL' $(OUT)/cells-plant/narrow.log.run
+	@echo "cells-plant: the check failed on the broken carry model"
+
+# smoke test of the top-level testbench on the synthesized netlist
+NETLIST ?= $(OUT)/netlist
+SYNTH_JSON := $(BUILD)/synth/$(TOP).json
+NETLIST_MODELS ?= $(MODELS)
+
+# The cells are inlined and the C++ is not optimized. Kept apart, the 4,000 or so
+# parameter sets of the cells make a precompiled header that takes longer to build than
+# the whole inlined model.
+NETLIST_VERILATOR_FLAGS := $(filter-out -fno-inline,$(VERILATOR_FLAGS)) -MAKEFLAGS OPT_FAST=-O0
+
+$(NETLIST)/cells.txt: $(SYNTH_JSON) scripts/netlist_cells.py $(NETLIST_MODELS) $(NETLIST_SUPPORT)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/netlist_cells.py $< --top $(TOP) --models sim/models sim/signoff \
+	  --report $@.tmp --strip $(NETLIST)/strip.ys || { mv $@.tmp $(NETLIST)/cells.failed; exit 1; }
+	mv $@.tmp $@
+
+$(NETLIST)/$(TOP).v: $(SYNTH_JSON) $(NETLIST)/cells.txt
+	yosys -q -l $(NETLIST)/write.log -p 'read_json $<; script $(NETLIST)/strip.ys; write_verilog -noattr $@' > /dev/null
+
+$(NETLIST)/obj/Vtile_tb: $(NETLIST)/$(TOP).v $(PACKAGES) $(NETLIST_MODELS) $(NETLIST_SUPPORT) $(TB) $(TB_INCLUDES)
+	verilator $(NETLIST_VERILATOR_FLAGS) -j $(JOBS) -Mdir $(@D) -o Vtile_tb $(PACKAGES) $(NETLIST)/$(TOP).v $(NETLIST_MODELS) \
+	  $(NETLIST_SUPPORT) $(TB) > $(NETLIST)/build.log 2>&1 || { grep -m 20 '%Error' $(NETLIST)/build.log; exit 1; }
+
+$(NETLIST)/results/%.log: $(NETLIST)/obj/Vtile_tb
+	@mkdir -p $(@D)
+	@test -n "$(ARGS_$*)" || { echo "netlist: no test named $*"; exit 1; }
+	/usr/bin/time -f "%e s" -o $(@D)/$*.time $< $(ARGS_$*) +cases=$(CASES_DIR) > $@.run 2>&1; \
+	  echo $$? > $(@D)/$*.exit
+	mv $@.run $@
+
+$(NETLIST)/smoke.txt: $(foreach test,$(SMOKE_TESTS),$(NETLIST)/results/$(test).log)
+	@rm -f $@.tmp
+	@for test in $(SMOKE_TESTS); do \
+	  log=$(NETLIST)/results/$$test.log; code=$$(cat $(NETLIST)/results/$$test.exit); \
+	  if [ "$$code" = 0 ] && grep -q '^1 passed, 0 failed$$' $$log; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$test (exit $$code, $$(tail -n 1 $(NETLIST)/results/$$test.time))" | tee -a $@.tmp; \
+	  grep -m 8 'FAIL\|%Error\|Assertion' $$log | sed 's/^/    /'; \
+	done
+	@test -s $@.tmp || { echo "netlist: no smoke test ran"; exit 1; }
+	@! grep -q '^FAIL' $@.tmp
+	mv $@.tmp $@
+
+netlist:
+	$(MAKE) -f Makefile BUILD=$(BUILD) synth
+	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) $(NETLIST)/smoke.txt
+
+# a flip-flop model that ignores its clock enable makes the smoke test fail on the netlist
+netlist-plant:
+	@mkdir -p $(OUT)/netlist-plant
+	sed 's/else if (enable) Q <= DI;/else Q <= DI;/' sim/models/TRELLIS_FF.sv > $(OUT)/netlist-plant/TRELLIS_FF.sv
+	! cmp -s sim/models/TRELLIS_FF.sv $(OUT)/netlist-plant/TRELLIS_FF.sv
+	if $(MAKE) -f sim/signoff.mk BUILD=$(BUILD) NETLIST=$(OUT)/netlist-plant \
+	  NETLIST_MODELS="$(filter-out sim/models/TRELLIS_FF.sv,$(MODELS)) $(OUT)/netlist-plant/TRELLIS_FF.sv" \
+	  $(OUT)/netlist-plant/smoke.txt > $(OUT)/netlist-plant/make.log 2>&1; then \
+	  echo "netlist-plant: the broken flip-flop model passed"; exit 1; fi
+	grep -q '^FAIL' $(OUT)/netlist-plant/smoke.txt.tmp
+	@echo "netlist-plant: the smoke test failed on the broken flip-flop model"
+
+# four-state run of the top level from reset under Icarus
+FOURSTATE ?= $(OUT)/fourstate
+FOURSTATE_RTL ?= rtl
+FOURSTATE_SOURCES = $(FOURSTATE_RTL)/tile_pkg.sv $(FOURSTATE_RTL)/default_patterns_pkg.sv \
+  $(filter-out %/tile_pkg.sv %/default_patterns_pkg.sv,$(sort $(wildcard $(FOURSTATE_RTL)/*.sv)))
+ICARUS_MODELS := $(foreach model,$(PRIMITIVE_MODELS) sim/models/sdram_model.sv,\
+  $(firstword $(wildcard sim/models/icarus/$(notdir $(model))) $(model)))
+FOURSTATE_ARGS ?= +case=$(CASES_DIR)/basic +settle_ns=1000 +window_ns=20000 +progress_us=50
+
+$(FOURSTATE)/fourstate_tb.vvp: $(FOURSTATE_SOURCES) $(ICARUS_MODELS) sim/signoff/fourstate_tb.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -Wno-timescale -o $@ -s fourstate_tb sim/signoff/fourstate_tb.sv $(FOURSTATE_SOURCES) \
+	  $(sort $(ICARUS_MODELS)) > $(FOURSTATE)/build.log 2>&1 || { grep -v 'sorry: constant selects' \
+	  $(FOURSTATE)/build.log | head -n 30; exit 1; }
+
+$(FOURSTATE)/run.log: $(FOURSTATE)/fourstate_tb.vvp
+	vvp -N $< $(FOURSTATE_ARGS) +dump=$(FOURSTATE)/window.vcd > $@.tmp 2>&1; grep -v ' us, resets ' $@.tmp
+	grep -q '^fourstate_tb: window ends' $@.tmp
+	mv $@.tmp $@
+
+$(FOURSTATE)/passed: $(FOURSTATE)/run.log scripts/fourstate_check.py $(FOURSTATE_RTL)/$(TOP).sv
+	$(PYTHON) scripts/fourstate_check.py --vcd $(FOURSTATE)/window.vcd --top $(FOURSTATE_RTL)/$(TOP).sv \
+	  --scope fourstate_tb.dut --report $(FOURSTATE)/report.txt
+	touch $@
+
+fourstate: $(FOURSTATE)/passed
+
+# a handshake register without its reset must be reported
+PLANT := reset_less_acknowledge
+
+fourstate-plant:
+	$(PYTHON) scripts/signoff_plant.py $(PLANT) rtl $(OUT)/plant/rtl
+	if $(MAKE) -f sim/signoff.mk BUILD=$(BUILD) FOURSTATE=$(OUT)/plant FOURSTATE_RTL=$(OUT)/plant/rtl \
+	  fourstate > $(OUT)/plant/make.log 2>&1; then echo "fourstate-plant: the planted register passed"; exit 1; fi
+	grep -F "$$($(PYTHON) scripts/signoff_plant.py $(PLANT) --signal) unknown" $(OUT)/plant/report.txt
+	@echo "fourstate-plant: the check failed on the planted register"
+
+# line coverage of the RTL over the top-level tests
+COVERAGE ?= $(OUT)/coverage
+COVERAGE_TESTS ?= $(ALL_TESTS)
+COVERAGE_TARGET := 90
+COVERAGE_MODEL := $(OUT)/coverage/obj/Vtile_tb
+
+$(COVERAGE_MODEL): $(RTL) $(MODELS) $(TB) $(TB_INCLUDES) sim/signoff/coverage_on_fatal.cpp
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --coverage-line -CFLAGS -DVL_USER_FATAL -j $(JOBS) -Mdir $(@D) -o Vtile_tb \
+	  $(RTL) $(MODELS) $(TB) $(abspath sim/signoff/coverage_on_fatal.cpp) \
+	  > $(@D)/../build.log 2>&1 || { grep -m 20 '%Error' $(@D)/../build.log; exit 1; }
+
+$(COVERAGE)/results/%.dat: $(COVERAGE_MODEL)
+	@mkdir -p $(@D)
+	@test -n "$(ARGS_$*)" || { echo "coverage: no test named $*"; exit 1; }
+	$< $(ARGS_$*) +cases=$(CASES_DIR) +verilator+coverage+file+$@ > $(@D)/$*.log 2>&1; echo $$? > $(@D)/$*.exit
+	@test -s $@ || { echo "coverage: $* wrote no coverage data, see $(@D)/$*.log"; exit 1; }
+
+$(COVERAGE)/coverage.info: $(foreach test,$(COVERAGE_TESTS),$(COVERAGE)/results/$(test).dat)
+	verilator_coverage --write-info $@ $^ > $(COVERAGE)/merge.log
+
+$(COVERAGE)/report.txt: $(COVERAGE)/coverage.info scripts/coverage_report.py
+	$(PYTHON) scripts/coverage_report.py --info $< --rtl rtl --target $(COVERAGE_TARGET) \
+	  --tests $(foreach test,$(COVERAGE_TESTS),$(test):$$(cat $(COVERAGE)/results/$(test).exit)) \
+	  --report $@.tmp --uncovered $(COVERAGE)/uncovered.txt || { mv $@.tmp $(COVERAGE)/report.missed; exit 1; }
+	mv $@.tmp $@
+
+coverage:
+	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) -j $(JOBS) $(COVERAGE)/report.txt
+
+# the smoke case alone covers too little, so the check must fail on it
+coverage-plant:
+	if $(MAKE) -f sim/signoff.mk BUILD=$(BUILD) COVERAGE_TESTS="$(SMOKE_TESTS)" \
+	  COVERAGE=$(OUT)/coverage-smoke coverage > $(OUT)/coverage-smoke.log 2>&1; then \
+	  echo "coverage-plant: the smoke case alone met the target"; exit 1; fi
+	grep -q 'below the target' $(OUT)/coverage-smoke.log
+	@echo "coverage-plant: the check failed on the smoke case alone"
