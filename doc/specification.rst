@@ -10,10 +10,10 @@ robin, so one tile must sustain 40 kHz of Poisson arrivals with a mean of 32 hit
 three rings per event.
 
 The algorithm is a Hough transform for circles of known radius, a relative of the
-receptive-field scheme of the artificial retina tracking processor (*A specialized
-processor for track reconstruction at the LHC crossing rate*, section 2, "The artificial
-retina algorithm"). Here a cell is a candidate center, a hit excites every cell at one
-radius from it, and rings are the local maxima of the excitation.
+receptive-field scheme of the artificial retina tracking processor (*A Specialized
+Processor for Track Reconstruction at the LHC Crossing Rate*, section "Principles of the
+artificial retina algorithm"). Here a cell is a candidate center, a hit excites every
+cell at one radius from it, and rings are the local maxima of the excitation.
 
 Units
 -----
