@@ -27,6 +27,11 @@ class Stages:
     hit_store: int = 512
     frame_overhead: int = 8
     frame_gap: int = 2
+    # stage times measured on the RTL: the peak finder's walk after the scan, a quadratic
+    # through 131, 731 and 4,071 cycles at 32, 64 and 128 hits, and the arbiter's intake of
+    # 3 cycles per candidate, per pass rows x live candidates + 13, per ring 9 + rows, 6 to
+    # emit; off by default so the first estimate can be repeated
+    measured: bool = False
 
 
 def sample_events(count, seed, settings=tile.Settings()):
@@ -54,6 +59,21 @@ def arbiter_cycles(stages, hits, candidates, rings):
     return stages.arbiter_fixed + work
 
 
+def walk_cycles(hits):
+    return max(40.0, 0.3483 * hits * hits - 14.69 * hits + 244.4)
+
+
+def arbiter_cycles_measured(hits, candidates, rings):
+    rows = max(1, -(-hits // 16))
+    passes = rings + (1 if rings < tile.MAX_RINGS else 0)
+    work = 3 * candidates + 6
+    pool = candidates
+    for _ in range(passes):
+        work += rows * pool + 13
+        pool = max(pool - 1, 0)
+    return work + rings * (9 + rows)
+
+
 def output_cycles(rings):
     return (1 + 2 * (rings + 2) + 1 + 2) * CHAR_CYCLES
 
@@ -73,6 +93,7 @@ def simulate(arrivals, sizes, stages=Stages()):
     store_peak = 0
     bank_busy = 0.0
     scan_end = arbiter_start = arbiter_end = output_end = 0.0
+    walk_end = walk_end_before = 0.0
     previous_arbiter_start = 0.0
     link_occupancy = np.zeros(8, dtype=np.int64)
     dropped = 0
@@ -90,13 +111,24 @@ def simulate(arrivals, sizes, stages=Stages()):
         # vote and scan share the banks
         vote_start = max(close, scan_end)
         vote_end = vote_start + kept * stages.vote_cycles + stages.vote_drain
-        scan_start = max(vote_end, previous_arbiter_start)
+        if stages.measured:
+            # the snapshot has two halves: a scan waits only for the walk before the last
+            scan_start = max(vote_end, walk_end_before)
+        else:
+            scan_start = max(vote_end, previous_arbiter_start)
         scan_end = scan_start + stages.scan_cycles + stages.scan_latency
         bank_busy += scan_end - vote_start
 
-        # arbiter and output
-        arbiter_start = max(scan_end, arbiter_end)
-        arbiter_end = arbiter_start + arbiter_cycles(stages, kept, candidates, rings)
+        # peak walk, arbiter and output
+        if stages.measured:
+            walk_start = max(scan_end, walk_end)
+            walk_end_before = walk_end
+            walk_end = walk_start + walk_cycles(kept)
+            arbiter_start = max(walk_end, arbiter_end)
+            arbiter_end = arbiter_start + arbiter_cycles_measured(kept, candidates, rings)
+        else:
+            arbiter_start = max(scan_end, arbiter_end)
+            arbiter_end = arbiter_start + arbiter_cycles(stages, kept, candidates, rings)
         previous_arbiter_start = arbiter_start
         output_start = max(arbiter_end, output_end)
         output_end = output_start + output_cycles(rings)
@@ -151,6 +183,7 @@ def main(argv=None):
     parser.add_argument("--rate", type=float, default=40e3)
     parser.add_argument("--seed", type=int, default=2000)
     parser.add_argument("--sample", type=int, default=4000, help="model events whose sizes are resampled")
+    parser.add_argument("--measured", action="store_true", help="use the stage times measured on the RTL")
     args = parser.parse_args(argv)
 
     started = time.time()
@@ -162,7 +195,8 @@ def main(argv=None):
     rng = np.random.default_rng(args.seed + 1)
     arrivals = np.cumsum(rng.exponential(CORE_MHZ * 1e6 / args.rate, args.events))
     chosen = sizes[rng.integers(0, len(sizes), args.events)]
-    result = simulate(arrivals, chosen)
+    stages = Stages(measured=args.measured)
+    result = simulate(arrivals, chosen, stages)
     latency = result["latency"]
     print(f"events {args.events} at {args.rate / 1e3:.0f} kHz, seed {args.seed}")
     print(f"bank occupancy {100 * result['bank_occupancy']:.1f} %")
@@ -176,7 +210,7 @@ def main(argv=None):
           f"dropped {result['dropped']}")
 
     for label, share in (("spread over 8 links", None), ("all on one link", [64, 0, 0, 0, 0, 0, 0, 0])):
-        burst = back_to_back(board_share=share)
+        burst = back_to_back(stages=stages, board_share=share)
         print(f"four back-to-back 64-hit 4-ring events, {label}: last result after "
               f"{us(burst['latency'][-1]):.2f} us, link fifo {burst['link_peak']} words, "
               f"hit store {burst['store_peak']} hits, dropped {burst['dropped']}")

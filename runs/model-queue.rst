@@ -65,3 +65,36 @@ hit only 1 was flagged. The link frame time before the close is not seen by the 
 which the budgets record. The model is event-level: it does not simulate bank stalls, the
 time-out, link errors or the clock-crossing FIFOs cycle by cycle, and the stage latencies
 are estimates to be replaced by the RTL's when it exists.
+
+Rerun with the stage times measured on the RTL
+----------------------------------------------
+
+The first estimate used planned stage times. The RTL measured a peak-finder walk after
+the scan that grows with the event (131, 731 and 4,071 cycles at 32, 64 and 128 hits,
+``runs/peak-scan-ooc.rst``) and an arbiter about 50 cycles slower per typical event than
+assumed (``runs/arbiter-ooc.rst``). ``--measured`` puts both into the model: the walk as a
+quadratic through the three measurements, the arbiter as the fit of its testbench (3
+cycles per candidate, rows x live candidates + 13 per pass, 9 + rows per ring, 6 to
+emit), and the two snapshot halves, so that a scan waits only for the walk before the
+last one.
+
+Command::
+
+    python3 -m model.queue --measured
+
+Output::
+
+    bank occupancy 36.6 %
+    latency from last hit: mean 24.53 us, 99.9th percentile 107.06 us, max 177.27 us
+    results past 100 us: 1601 (1.60e-03)
+    results flagged late (age from close > 7350 cycles): 1434
+    worst link fifo 108 of 512 words, worst hit store 390 of 512 hits, dropped 0
+    four back-to-back 64-hit 4-ring events, spread over 8 links: last result after 76.53 us
+    four back-to-back 64-hit 4-ring events, all on one link: last result after 85.87 us
+
+With the measured times the late fraction is 0.16 %, above the 0.1 % target; occupancy,
+buffers, drops and the four back-to-back events stay inside their targets. The late
+results are the events of 60 hits and more, whose walk grows with the square of the hit
+count. The walk visits every cell at or above the threshold in every plane, and a large
+event has many; a walk engine per plane, or a higher peak threshold for large events,
+would shorten it. Neither was made.

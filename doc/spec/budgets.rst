@@ -46,6 +46,13 @@ from ``runs/model-queue.rst``.
      - 512 hits
      - 283 hits
 
+With the stage times measured on the RTL (``python3 -m model.queue --measured``, same
+record), the peak finder's walk after the scan grows with the square of the hit count.
+The bank occupancy is then 36.6 %, the mean latency 24.5 us, the 99.9th percentile
+107 us, and 0.16 % of the results leave later than 100 us, which misses the target of
+0.1 %. No event is dropped, and the four back-to-back 64-hit events finish after 76.5 us
+(85.9 us with all hits on one board).
+
 Latency and the late flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

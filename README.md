@@ -55,8 +55,8 @@ The figures below come from the commits named with them. `runs/` holds the recor
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
 | Top-level testbench against the model | 23 of 24 pass | `make -f sim/sim.mk all` on commit b4f260b; `reset_right` fails (known issues) |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 90.8 % and 0.188 with the built rule (`runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in the model's queue estimate | 36.3 %, 3 in 10^6 past 100 us, 0 dropped (`runs/model-queue.rst`); not measured in a full-length RTL run |
-| Four back-to-back 64-hit events inside 100 us | met in the queue estimate | 65.0 us (`runs/model-queue.rst`); the top-level `back_to_back` case has a longest latency of 36 us in simulation |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | **late fraction not met** | with the stage times measured on the RTL: 36.6 % occupancy, 0.16 % of results past 100 us, 0 dropped (`python3 -m model.queue --measured`, `runs/model-queue.rst`); the planned stage times gave 3 in 10^6. Not measured in a full-length RTL run |
+| Four back-to-back 64-hit events inside 100 us | met in the queue estimate | 76.5 us, 85.9 us with all hits on one board, with measured stage times (`runs/model-queue.rst`); the top-level `back_to_back` case has a longest latency of 36 us in simulation |
 | Recovery from clock loss within 1 ms | met in simulation | 125 us after a 40 us loss (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` (`runs/model-check.rst`); the vote model is shallower than the RTL |
 | Planted faults caught in CI | met | `make faults` in a clean clone of commit 5dfd9de: F02, F03, F04, F05 and F07 caught, F01 and F06 shown equivalent (`tests/faults.tsv`) |
@@ -77,7 +77,7 @@ The figures below come from the commits named with them. `runs/` holds the recor
 | Receiver power-up | at power-up a receiver accepts tap 0 when 16 commas pass there, without measuring the eye; a link near the sampling edge can come up and fail later under wander, after which it rescans |
 | Receiver drop counters | the counts of frames dropped by cause are built in each receiver but not mapped to registers; `LINK_COUNT` gives the total |
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`) |
-| Queue estimate | uses assumed stage times; the arbiter measured about 50 cycles more per typical event and the peak finder's walk times were measured later (`runs/peak-scan-ooc.rst`); not rerun |
+| Latency at 40 kHz | with the stage times measured on the RTL, 0.16 % of results leave later than 100 us against 0.1 %: the peak finder's walk after the scan grows with the square of the hit count; a walk engine per plane would shorten it and was not made |
 | Rate runs | no full-length Verilator run at 40 kHz exists yet, so the stated rates are not shown in RTL simulation |
 | CI time | 35 minutes in a clean clone of commit 5dfd9de on a loaded machine against the 20 minutes aimed at, mostly the testbenches (15 minutes), synthesis (8.5 minutes) and the planted faults (about 3.5 minutes each) |
 | Release checks | the netlist smoke test needs the DP16KD model to handle the x36 pseudo-dual-port mode that synthesis uses for the FIFOs; the four-state run needs RTL that Icarus accepts (enum values in conditional assignments, array parameters in `default_patterns_pkg`, part selects of struct members, variable indices into packed arrays); coverage is to be measured again on the passing test set (`runs/signoff-checks.rst`) |
