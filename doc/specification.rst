@@ -603,8 +603,9 @@ whatever their spacing. The outcome of any sequence of votes is the number of vo
 cell and does not depend on their order or timing.
 
 A bank is not ready while its ports are owned by the scan or the clear sweep, and, with
-the test register ``STALL_TEST`` nonzero, in cycles chosen by a per-bank pseudo-random
-sequence with probability ``STALL_TEST / 256``.
+the test register ``STALL_TEST`` nonzero, in cycles chosen with probability
+``STALL_TEST / 256`` by a pseudo-random sequence of its plane, which bank b follows b
+cycles late.
 
 The vote of an event ends when the plane has read the event's last beat and every hit
 FIFO entry of that event, lane, skid buffer and loop stage is empty. The plane then

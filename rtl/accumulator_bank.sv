@@ -1,5 +1,4 @@
 module accumulator_bank #(
-  parameter logic [15:0] SEED = 16'h0001,
   parameter int ROOM_LIMIT = 10
 ) (
   input  logic clock,
@@ -10,7 +9,7 @@ module accumulator_bank #(
   output logic busy,
   input  logic sweep,
   input  logic [7:0] sweep_address,
-  input  logic [7:0] stall_test,
+  input  logic stall,
   input  logic scan_read,
   input  logic [7:0] scan_address,
   output logic [7:0] scan_count
@@ -32,18 +31,6 @@ module accumulator_bank #(
     .not_empty(skid_not_empty),
     .count_next(skid_count_next)
   );
-
-  // stall test sequence
-  logic [15:0] lfsr;
-  logic stall;
-
-  always_ff @(posedge clock) begin
-    if (reset)
-      lfsr <= SEED;
-    else
-      lfsr <= lfsr[0] ? (lfsr >> 1) ^ 16'hB400 : lfsr >> 1;
-    stall <= !reset && lfsr[7:0] < stall_test;
-  end
 
   // The plane issues no vote from vote_done until the scan ends, so the skid buffer is
   // empty while the scan owns the ports and the scan needs no guard here.

@@ -208,20 +208,30 @@ module radius_plane #(
     scan_address_near <= scan_address;
   end
 
-  // the stall setting reaches all 128 banks, so each plane takes its own copy; it changes
-  // only while the run is off
+  // Bank stall test. One sequence per plane is compared with the setting, and bank b
+  // takes the outcome b cycles later, so every bank stalls with the set probability
+  // from a single comparator.
   logic [7:0] stall_near;
+  logic [15:0] stall_lfsr;
+  logic [15:0] stall_line;
 
-  (* keep *) always_ff @(posedge clock) stall_near <= stall_test;
+  always_ff @(posedge clock) begin
+    stall_near <= stall_test;
+    if (reset) begin
+      stall_lfsr <= 16'hACE1 ^ 16'(40503 * (PLANE + 1));
+      stall_line <= '0;
+    end else begin
+      stall_lfsr <= stall_lfsr[0] ? (stall_lfsr >> 1) ^ 16'hB400 : stall_lfsr >> 1;
+      stall_line <= {stall_line[14:0], stall_lfsr[7:0] < stall_near};
+    end
+  end
 
   // accumulator banks
   logic [15:0] bank_room;
   logic [15:0] bank_busy;
 
   for (genvar b = 0; b < 16; b++) begin : bank
-    accumulator_bank #(
-      .SEED(16'hACE1 ^ 16'(40503 * (16 * PLANE + b + 1)))
-    ) unit (
+    accumulator_bank unit (
       .clock(clock),
       .reset(reset),
       .vote_valid(bank_valid[b]),
@@ -230,7 +240,7 @@ module radius_plane #(
       .busy(bank_busy[b]),
       .sweep(sweeping),
       .sweep_address(sweep_address),
-      .stall_test(stall_near),
+      .stall(stall_line[b]),
       .scan_read(scan_read_near),
       .scan_address(scan_address_near),
       .scan_count(scan_counts[8*b +: 8])
