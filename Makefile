@@ -113,9 +113,16 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 pnr: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS) --committed $(SEED)
 
-$(BUILD)/bit/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/report.json
+# The bitstream packs the committed seed as routed by make pnr and never starts place
+# and route itself, so a seed that did not route, or one routed from older inputs, fails.
+ROUTED := $(BUILD)/pnr/seed$(SEED)
+
+$(BUILD)/bit/$(TOP).bit: $(BUILD)/stamps/pnr.sha FORCE
 	@mkdir -p $(@D)
-	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $@
+	@test -s $(ROUTED)/report.json || { echo "seed $(SEED): not routed, no bitstream"; exit 1; }
+	@test $(ROUTED)/report.json -nt $(BUILD)/stamps/pnr.sha || { echo "seed $(SEED): routed from older inputs, run make pnr"; exit 1; }
+	@test -s $(ROUTED)/$(TOP).config || { echo "seed $(SEED): no configuration"; exit 1; }
+	ecppack --compress $(ROUTED)/$(TOP).config $@
 
 bit: $(BUILD)/bit/$(TOP).bit
 
