@@ -60,12 +60,13 @@ sim:
 
 # synthesis of the whole design
 $(BUILD)/stamps/synth.sha: FORCE
-	@$(STAMP) $@ $(TOOLS_SYNTH) $(RTL) scripts/gen_blackbox.py flow/synth.tcl
+	@$(STAMP) $@ $(TOOLS_SYNTH) $(RTL) scripts/gen_blackbox.py flow/synth.tcl flow/carry_outputs.py
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/stamps/synth.sha $(BUILD)/synth/ecp5_blackbox.sv
 	@mkdir -p $(@D)
 	yosys -l $(BUILD)/synth/synth.log -c flow/synth.tcl > /dev/null
 	$(PYTHON) scripts/check_log.py synth $(BUILD)/synth/synth.log
+	$(PYTHON) flow/carry_outputs.py $(BUILD)/synth/$(TOP).mapped.json $@ --top $(TOP) | tee $(BUILD)/synth/carry_outputs.txt
 
 synth: $(BUILD)/synth/$(TOP).json
 

@@ -11,5 +11,7 @@ foreach file [lsort [glob rtl/*.sv]] {
 read_slang --top $top $build/ecp5_blackbox.sv {*}$sources
 hierarchy -check -top $top
 
-synth_ecp5 -top $top -nowidelut -json $build/$top.json
+# comparisons with a constant go to LUTs, because nextpnr adds a feed-in cell to every
+# carry chain
+synth_ecp5 -top $top -nowidelut -cmp2softlogic -json $build/$top.mapped.json
 tee -o $build/utilization.txt stat
