@@ -35,12 +35,22 @@ module reset_crossing #(
   assign stretched_a = reset_a || count_a != 0;
   assign stretched_b = reset_b || count_b != 0;
 
+  // Each side's level is registered before it crosses, because the decode of a counting
+  // register can glitch and a synchronizer must see a register output only.
+  /* verilator lint_off PROCASSINIT */
+  logic crossing_a = 1'b1;
+  logic crossing_b = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock_a) crossing_a <= stretched_a;
+  always_ff @(posedge clock_b) crossing_b <= stretched_b;
+
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_to_a (
-    .clock(clock_a), .reset(1'b0), .data_in(stretched_b), .data_out(from_b)
+    .clock(clock_a), .reset(1'b0), .data_in(crossing_b), .data_out(from_b)
   );
 
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_to_b (
-    .clock(clock_b), .reset(1'b0), .data_in(stretched_a), .data_out(from_a)
+    .clock(clock_b), .reset(1'b0), .data_in(crossing_a), .data_out(from_a)
   );
 
   assign held_a = stretched_a || from_b;

@@ -36,6 +36,8 @@ def main():
                         help="SOURCE_SUBSTRING=MHZ, the frequency of the clocks whose source pin contains it")
     parser.add_argument("--depth", type=int, default=3, help="hierarchy levels used to group endpoints")
     parser.add_argument("--show", type=int, default=30)
+    parser.add_argument("--paths", type=int, default=0,
+                        help="trace the worst path of this many of the worst groups back to its launch")
     parser.add_argument("--crossings", action="store_true",
                         help="list the longest routed delay of every path between two clock sources")
     args = parser.parse_args()
@@ -55,6 +57,7 @@ def main():
     for source, sink, _, _ in edges:
         order_in[sink] += 0
     latest = {}
+    previous = {}
     heap = []
     for clock_pin, output, _, high in launches:
         root, _, late = clocks[clock_pin]
@@ -78,6 +81,7 @@ def main():
             value = -negative + high
             if value > latest.get(key, -1.0):
                 latest[key] = value
+                previous[key] = pin
                 heapq.heappush(heap, (-value, sink, root))
 
     if args.crossings:
@@ -117,13 +121,22 @@ def main():
             worst[root] = (slack, data)
         if slack < 0:
             group = ".".join(data.split(".")[:args.depth])
-            failing[(root, group)].append(slack)
+            failing[(root, group)].append((slack, data))
     for root, (slack, data) in sorted(worst.items()):
         print(f"{root:40s} worst setup slack {slack / 1000:8.3f} ns at {data[:100]}")
     print()
     rows = sorted(failing.items(), key=lambda item: min(item[1]))
     for (root, group), slacks in rows[:args.show]:
-        print(f"{root[:24]:24s} {group[:70]:70s} {len(slacks):6d} endpoints, worst {min(slacks) / 1000:8.3f} ns")
+        print(f"{root[:24]:24s} {group[:70]:70s} {len(slacks):6d} endpoints, worst {min(slacks)[0] / 1000:8.3f} ns")
+    for (root, group), slacks in rows[:args.paths]:
+        slack, pin = min(slacks)
+        print(f"\n{group}: {slack / 1000:.3f} ns")
+        trace = []
+        while pin is not None:
+            trace.append((pin, latest.get((pin, root), 0.0)))
+            pin = previous.get((pin, root))
+        for pin, value in reversed(trace):
+            print(f"  {value / 1000:8.3f}  {pin[:120]}")
 
 
 if __name__ == "__main__":
