@@ -31,8 +31,11 @@ module core_registers
   output logic [7:0]   pattern_address,
   output logic [12:0]  pattern_write_data,
   input  logic [PLANES*13-1:0] pattern_read_data,
-  input  logic [LINKS*4*32-1:0] link_counts,
-  input  logic [LINKS*5*32-1:0] receiver_counts,
+  input  logic         counters_ready,
+  output logic         counter_request,
+  output logic [6:0]   counter_index,
+  input  logic         counter_valid,
+  input  logic [31:0]  counter_data,
   input  logic         frame_sent,
   input  logic         late_event,
   input  logic [31:0]  spy_gaps
@@ -108,7 +111,7 @@ module core_registers
       if (!run_sync[1])
         fresh <= 1'b0;
       run <= run_sync[1] && fresh;
-      core_ready <= loaded && sweep_done;
+      core_ready <= loaded && sweep_done && counters_ready;
     end
   end
 
@@ -127,7 +130,9 @@ module core_registers
     end
   end
 
-  typedef enum logic [2:0] {ACCESS_IDLE, ACCESS_WAIT, ACCESS_WAIT_MORE, ACCESS_TAKE, ACCESS_HOLD} access_state_t;
+  typedef enum logic [2:0] {
+    ACCESS_IDLE, ACCESS_WAIT, ACCESS_WAIT_MORE, ACCESS_COUNT, ACCESS_TAKE, ACCESS_HOLD
+  } access_state_t;
   access_state_t access_state;
   logic [1:0] region;
   logic [2:0] plane;
@@ -135,15 +140,11 @@ module core_registers
   logic [31:0] counter_value, counter_read;
 
   always_comb begin
-    counter_value = link_counts[32*counter[4:0] +: 32];
-    if (counter[6])
-      counter_value = counter[5:0] < 6'(LINKS * 5) ? receiver_counts[32*counter[5:0] +: 32] : '0;
-    else if (counter[5])
-      case (counter[1:0])
-        2'd0: counter_value = events_out;
-        2'd1: counter_value = late_count;
-        default: counter_value = spy_gaps;
-      endcase
+    case (counter[1:0])
+      2'd0: counter_value = events_out;
+      2'd1: counter_value = late_count;
+      default: counter_value = spy_gaps;
+    endcase
   end
 
   always_ff @(posedge clock) begin
@@ -156,6 +157,8 @@ module core_registers
       plane <= '0;
       counter <= '0;
       counter_read <= '0;
+      counter_request <= 1'b0;
+      counter_index <= '0;
       map_write <= 1'b0;
       map_address <= '0;
       map_write_data <= '0;
@@ -165,6 +168,7 @@ module core_registers
     end else begin
       map_write <= 1'b0;
       pattern_write <= '0;
+      counter_request <= 1'b0;
       case (access_state)
         ACCESS_IDLE:
           if (request_sync[1]) begin
@@ -194,13 +198,25 @@ module core_registers
 
         // the planes register the host address before their lane read port, so a pattern
         // read takes two cycles
-        ACCESS_WAIT: access_state <= ACCESS_WAIT_MORE;
+        ACCESS_WAIT: begin
+          counter_request <= 1'b1;
+          counter_index <= counter[6] ? 7'd32 + {1'b0, counter[5:0]} : {2'd0, counter[4:0]};
+          access_state <= ACCESS_WAIT_MORE;
+        end
 
-        // the counters come from both sides of the device, so their choice is registered
         ACCESS_WAIT_MORE: begin
           counter_read <= counter_value;
-          access_state <= ACCESS_TAKE;
+          access_state <= ACCESS_COUNT;
         end
+
+        // every core read also reads the counter bank, which answers three cycles later;
+        // LINK_COUNT and RECEIVER_COUNT are its words 4 i + k and 32 + 5 i + k
+        ACCESS_COUNT:
+          if (counter_valid) begin
+            if (counter[6] || !counter[5])
+              counter_read <= counter_data;
+            access_state <= ACCESS_TAKE;
+          end
 
         ACCESS_TAKE: begin
           case (region)

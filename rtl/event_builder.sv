@@ -25,7 +25,7 @@ module event_builder (
   output logic [31:0] spy_data,
   input  logic [9:0] spy_free,
   output logic [7:0] link_active,
-  output logic [8*4*32-1:0] link_counts,
+  output logic [8*4-1:0] link_events,
   output logic [31:0] spy_gaps
 );
 
@@ -673,9 +673,8 @@ module event_builder (
     end
   end
 
-  // counters: frames taken, frames dropped, frames discarded, events missed; each counts
-  // a registered copy of its strobe
-  logic [31:0] counts [LINKS][4];
+  // counter events: frames taken, frames dropped, frames discarded, events missed; each
+  // is a registered copy of its strobe
   logic [LINKS-1:0] taken_strobe, dropped_strobe, discard_strobe, missed_strobe;
 
   always_ff @(posedge clock) begin
@@ -686,25 +685,7 @@ module event_builder (
   end
 
   for (genvar i = 0; i < LINKS; i++) begin : counters
-    always_ff @(posedge clock) begin
-      if (reset)
-        for (int k = 0; k < 4; k++)
-          counts[i][k] <= '0;
-      else begin
-        if (taken_strobe[i])
-          counts[i][0] <= counts[i][0] + 1'b1;
-        if (dropped_strobe[i])
-          counts[i][1] <= counts[i][1] + 1'b1;
-        if (discard_strobe[i])
-          counts[i][2] <= counts[i][2] + 1'b1;
-        if (missed_strobe[i])
-          counts[i][3] <= counts[i][3] + 1'b1;
-      end
-    end
-
-    for (genvar k = 0; k < 4; k++) begin : fields
-      assign link_counts[32 * (4 * i + k) +: 32] = counts[i][k];
-    end
+    assign link_events[4 * i +: 4] = {missed_strobe[i], discard_strobe[i], dropped_strobe[i], taken_strobe[i]};
   end
 
   assign link_active = active;

@@ -13,7 +13,7 @@ module link_receiver #(
   input  logic frame_read,
   output logic [35:0] frame_word,
   output logic link_up,
-  output logic [159:0] frame_counts          // clk_core: overflow, length, crc, code, released
+  output logic [4:0] frame_events            // clk_core: overflow, length, crc, code, released
 );
   /* verilator lint_on UNUSEDPARAM */
 
@@ -178,7 +178,6 @@ module link_receiver #(
   logic [4:0] toggle_last = '0;
   /* verilator lint_on PROCASSINIT */
   logic [4:0] toggle_seen;
-  logic [31:0] counts [5];
 
   always_ff @(posedge clock_link) event_toggle <= event_toggle ^ (write_held ? 5'b0 : event_pulse);
 
@@ -188,18 +187,8 @@ module link_receiver #(
 
   always_ff @(posedge clock_core) toggle_last <= toggle_seen;
 
-  always_ff @(posedge clock_core) begin
-    if (reset_core) begin
-      for (int i = 0; i < 5; i++) counts[i] <= '0;
-    end else begin
-      for (int i = 0; i < 5; i++)
-        if (toggle_seen[i] != toggle_last[i]) counts[i] <= counts[i] + 1'b1;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 5; i++) frame_counts[32*i +: 32] = counts[i];
-  end
+  // the counter bank drops the pulses of a core reset
+  assign frame_events = toggle_seen ^ toggle_last;
 
   logic [7:0] unused;
   assign unused = {tap, read_held};

@@ -138,8 +138,9 @@ module rich_tile
   logic [7:0] pattern_address;
   logic [12:0] pattern_write_data;
   logic [PLANES*13-1:0] pattern_read_data;
-  logic [LINKS*4*32-1:0] link_counts;
-  logic [LINKS*5*32-1:0] receiver_counts;
+  logic counters_ready, counter_request, counter_valid;
+  logic [6:0] counter_index;
+  logic [31:0] counter_data;
   logic frame_sent, late_event;
   logic [31:0] spy_gaps;
 
@@ -170,8 +171,11 @@ module rich_tile
     .pattern_address(pattern_address),
     .pattern_write_data(pattern_write_data),
     .pattern_read_data(pattern_read_data),
-    .link_counts(link_counts),
-    .receiver_counts(receiver_counts),
+    .counters_ready(counters_ready),
+    .counter_request(counter_request),
+    .counter_index(counter_index),
+    .counter_valid(counter_valid),
+    .counter_data(counter_data),
     .frame_sent(frame_sent),
     .late_event(late_event),
     .spy_gaps(spy_gaps)
@@ -207,8 +211,11 @@ module rich_tile
     .sweep_done(sweep_done),
     .link_up(link_up),
     .link_active(link_active),
-    .link_counts(link_counts),
-    .receiver_counts(receiver_counts),
+    .counters_ready(counters_ready),
+    .counter_request(counter_request),
+    .counter_index(counter_index),
+    .counter_valid(counter_valid),
+    .counter_data(counter_data),
     .spy_gaps(spy_gaps),
     .frame_sent(frame_sent),
     .late_event(late_event),

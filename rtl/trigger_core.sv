@@ -29,8 +29,11 @@ module trigger_core
   output logic sweep_done,
   output logic [LINKS-1:0] link_up,
   output logic [LINKS-1:0] link_active,
-  output logic [LINKS*4*32-1:0] link_counts,
-  output logic [LINKS*5*32-1:0] receiver_counts,
+  output logic counters_ready,
+  input  logic counter_request,
+  input  logic [6:0] counter_index,
+  output logic counter_valid,
+  output logic [31:0] counter_data,
   output logic [31:0] spy_gaps,
   output logic frame_sent,
   output logic late_event,
@@ -48,6 +51,7 @@ module trigger_core
   time_base_sync right_time (.clock(clock_link_right), .time_gray(time_gray), .time_now(time_now_right));
 
   // link receivers
+  logic [LINKS*5-1:0] frame_events;
   logic [LINKS-1:0] frame_valid;
   logic [LINKS-1:0] frame_read;
   logic [LINKS*36-1:0] frame_word;
@@ -67,7 +71,7 @@ module trigger_core
       .frame_read(frame_read[link]),
       .frame_word(frame_word[36*link +: 36]),
       .link_up(link_up[link]),
-      .frame_counts(receiver_counts[160*link +: 160])
+      .frame_events(frame_events[5*link +: 5])
     );
   end
 
@@ -134,6 +138,7 @@ module trigger_core
   logic event_valid;
   logic event_ready;
   logic [EVENT_WIDTH-1:0] event_data;
+  logic [LINKS*4-1:0] link_events;
 
   event_builder builder (
     .clock(clock_core),
@@ -162,7 +167,7 @@ module trigger_core
     .spy_data(spy_data),
     .spy_free(spy_free),
     .link_active(link_active),
-    .link_counts(link_counts),
+    .link_events(link_events),
     .spy_gaps(spy_gaps)
   );
 
@@ -310,6 +315,18 @@ module trigger_core
     .reset_link(reset_link_right),
     .time_now(time_now_right),
     .lane_out(lane_out)
+  );
+
+  // statistics counters: LINK_COUNT[i][k] at 4 i + k, RECEIVER_COUNT[i][k] at 32 + 5 i + k
+  counter_bank #(.COUNTERS(LINKS * 9)) counters (
+    .clock(clock_core),
+    .reset(reset_core),
+    .increment({frame_events, link_events}),
+    .ready(counters_ready),
+    .read(counter_request),
+    .read_index(counter_index),
+    .read_valid(counter_valid),
+    .read_data(counter_data)
   );
 
 endmodule

@@ -56,6 +56,20 @@ module eth_bridge_tb;
     assign link_counts[32*i +: 32] = 32'h1000_0000 + i;
   end
 
+  // counter bank: LINK_COUNT words, answered three cycles after each read
+  logic counter_request, counter_valid;
+  logic [6:0] counter_index;
+  logic [31:0] counter_data;
+  logic [1:0] counter_pending = '0;
+  logic [6:0] counter_indices [2];
+
+  always_ff @(posedge clock_core) begin
+    counter_pending <= {counter_pending[0], counter_request};
+    counter_indices <= '{counter_index, counter_indices[0]};
+    counter_valid <= counter_pending[1];
+    counter_data <= counter_indices[1] < 7'd32 ? link_counts[32*counter_indices[1][4:0] +: 32] : '0;
+  end
+
   core_registers core (
     .clock(clock_core), .reset(reset_core), .reset_eth(reset_eth | reset_power),
     .run_eth, .configuration_eth, .config_request, .config_acknowledge,
@@ -64,7 +78,8 @@ module eth_bridge_tb;
     .configuration, .run(run_core), .core_ready, .sweep_done,
     .map_write, .map_address, .map_write_data, .map_read_data,
     .pattern_write, .pattern_address, .pattern_write_data, .pattern_read_data,
-    .link_counts, .frame_sent, .late_event, .spy_gaps(32'h0000_0055)
+    .counters_ready(1'b1), .counter_request, .counter_index, .counter_valid, .counter_data,
+    .frame_sent, .late_event, .spy_gaps(32'h0000_0055)
   );
 
   // map and pattern memories of the core, kept through core resets

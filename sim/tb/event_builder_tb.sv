@@ -28,10 +28,17 @@ module event_builder_tb;
   logic [31:0] spy_data;
   logic [9:0] spy_free;
   logic [7:0] link_active;
+  logic [8*4-1:0] link_events;
   logic [8*4*32-1:0] link_counts;
   logic [31:0] spy_gaps;
 
   event_builder dut (.*);
+
+  // the counts that the counter bank keeps, cleared by a reset
+  always @(posedge clock)
+    for (int i = 0; i < 8 * 4; i++)
+      if (reset) link_counts[32*i +: 32] <= '0;
+      else if (link_events[i]) link_counts[32*i +: 32] <= link_counts[32*i +: 32] + 1'b1;
 
   int errors = 0;
   string test_name = "";

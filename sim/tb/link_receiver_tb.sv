@@ -21,6 +21,7 @@ module link_receiver_tb;
   logic frame_read = 1'b0;
   logic [35:0] frame_word;
   logic link_up;
+  logic [4:0] frame_events;
   logic [159:0] frame_counts;
   logic [23:0] time_now = '0;
 
@@ -28,8 +29,14 @@ module link_receiver_tb;
     .serial_in(serial), .clock_link(clock_link), .clock_edge(clock_edge), .reset_link(reset_link),
     .time_now(time_now),
     .clock_core(clock_core), .reset_core(reset_core), .frame_valid(frame_valid),
-    .frame_read(frame_read), .frame_word(frame_word), .link_up(link_up), .frame_counts(frame_counts)
+    .frame_read(frame_read), .frame_word(frame_word), .link_up(link_up), .frame_events(frame_events)
   );
+
+  // the counts that the counter bank keeps, cleared by a core reset
+  always @(posedge clock_core)
+    for (int i = 0; i < 5; i++)
+      if (reset_core) frame_counts[32*i +: 32] <= '0;
+      else if (frame_events[i]) frame_counts[32*i +: 32] <= frame_counts[32*i +: 32] + 1'b1;
 
   // sclk is eclk divided by two with coincident rising edges
   initial forever begin

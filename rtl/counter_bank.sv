@@ -1,0 +1,147 @@
+module counter_bank #(
+  parameter int COUNTERS = 72
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic [COUNTERS-1:0] increment,
+  output logic ready,
+  input  logic read,
+  input  logic [6:0] read_index,
+  output logic read_valid,
+  output logic [31:0] read_data
+);
+
+  // A round shorter than four slots would read a word before its last write lands.
+  localparam int ROUND = COUNTERS < 4 ? 4 : COUNTERS;
+  localparam int GROUPS = (ROUND + 7) / 8;
+  localparam int PENDING_BITS = 5;
+
+  // round position
+  logic [6:0] slot;
+  logic clearing;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot <= '0;
+      clearing <= 1'b1;
+    end else if (slot == 7'(ROUND - 1)) begin
+      slot <= '0;
+      clearing <= 1'b0;
+    end else begin
+      slot <= slot + 1'b1;
+    end
+  end
+
+  // pending pulses, taken and restarted when the round visits the counter
+  logic [PENDING_BITS-1:0] pending [GROUPS * 8];
+  logic [7:0] member_select;
+  logic [GROUPS-1:0] group_select;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) member_select[m] = slot[2:0] == 3'(m);
+    for (int g = 0; g < GROUPS; g++) group_select[g] = slot[6:3] == 4'(g);
+  end
+
+  for (genvar j = 0; j < GROUPS * 8; j++) begin : counters
+    if (j < COUNTERS) begin : used
+      logic visit;
+      assign visit = member_select[j % 8] && group_select[j / 8];
+
+      always_ff @(posedge clock) begin
+        if (reset)
+          pending[j] <= '0;
+        else if (visit)
+          pending[j] <= PENDING_BITS'(increment[j]);
+        else if (increment[j] && pending[j] != '1)
+          pending[j] <= pending[j] + 1'b1;
+      end
+    end else begin : spare
+      assign pending[j] = '0;
+    end
+  end
+
+  // take the pending count of the visited counter, in two mux steps
+  logic [PENDING_BITS-1:0] group_pending [GROUPS];
+  logic [6:0] take_address;
+  logic take_valid, take_clearing;
+
+  always_ff @(posedge clock) begin
+    for (int g = 0; g < GROUPS; g++)
+      group_pending[g] <= pending[8 * g + int'(slot[2:0])];
+    take_address <= slot;
+    take_valid <= !reset;
+    take_clearing <= clearing;
+  end
+
+  // read the stored count
+  (* no_rw_check *) logic [31:0] count_memory [ROUND];
+  logic [31:0] stored;
+  logic [PENDING_BITS-1:0] amount;
+  logic [6:0] add_address;
+  logic add_valid, add_clearing;
+
+  always_ff @(posedge clock) begin
+    stored <= count_memory[take_address];
+    amount <= group_pending[take_address[6:3]];
+    add_address <= take_address;
+    add_valid <= !reset && take_valid;
+    add_clearing <= take_clearing;
+  end
+
+  // add; the clearing round writes the pending count alone
+  logic [31:0] sum;
+  logic [6:0] write_address;
+  logic write;
+
+  always_ff @(posedge clock) begin
+    sum <= (add_clearing ? 32'd0 : stored) + 32'(amount);
+    write_address <= add_address;
+    write <= !reset && add_valid;
+  end
+
+  // write both copies; the host copy gives the read port to the host alone
+  (* no_rw_check *) logic [31:0] host_memory [ROUND];
+
+  always_ff @(posedge clock) begin
+    if (write) begin
+      count_memory[write_address] <= sum;
+      host_memory[write_address] <= sum;
+    end
+  end
+
+  // The last word of the clearing round is written as ready rises.
+  always_ff @(posedge clock)
+    ready <= !reset && !clearing && !take_clearing && !add_clearing;
+
+  // host read
+  logic request_address, request_data;
+  logic [6:0] index;
+  logic [31:0] host_word, bypass_word;
+  logic collide, in_range;
+
+  always_ff @(posedge clock) begin
+    request_address <= read;
+    index <= read_index;
+  end
+
+  // A write to the word being read leaves the memory output undefined, so the word
+  // is taken from the write stage instead.
+  always_ff @(posedge clock) begin
+    request_data <= request_address;
+    host_word <= host_memory[index];
+    bypass_word <= sum;
+    collide <= write && write_address == index;
+    in_range <= 32'(index) < COUNTERS;
+  end
+
+  always_ff @(posedge clock) begin
+    read_valid <= request_data;
+    if (!in_range)
+      read_data <= '0;
+    else if (collide)
+      read_data <= bypass_word;
+    else
+      read_data <= host_word;
+  end
+
+endmodule
