@@ -33,7 +33,7 @@ module counter_bank #(
   end
 
   // pending pulses, taken and restarted when the round visits the counter
-  logic [PENDING_BITS-1:0] pending [GROUPS * 8];
+  logic [PENDING_BITS-1:0] pending [COUNTERS];
   logic [7:0] member_select;
   logic [GROUPS-1:0] group_select;
 
@@ -42,21 +42,17 @@ module counter_bank #(
     for (int g = 0; g < GROUPS; g++) group_select[g] = slot[6:3] == 4'(g);
   end
 
-  for (genvar j = 0; j < GROUPS * 8; j++) begin : counters
-    if (j < COUNTERS) begin : used
-      logic visit;
-      assign visit = member_select[j % 8] && group_select[j / 8];
+  for (genvar j = 0; j < COUNTERS; j++) begin : counters
+    logic visit;
+    assign visit = member_select[j % 8] && group_select[j / 8];
 
-      always_ff @(posedge clock) begin
-        if (reset)
-          pending[j] <= '0;
-        else if (visit)
-          pending[j] <= PENDING_BITS'(increment[j]);
-        else if (increment[j] && pending[j] != '1)
-          pending[j] <= pending[j] + 1'b1;
-      end
-    end else begin : spare
-      assign pending[j] = '0;
+    always_ff @(posedge clock) begin
+      if (reset)
+        pending[j] <= '0;
+      else if (visit)
+        pending[j] <= PENDING_BITS'(increment[j]);
+      else if (increment[j] && pending[j] != '1)
+        pending[j] <= pending[j] + 1'b1;
     end
   end
 
@@ -66,14 +62,19 @@ module counter_bank #(
   logic take_valid, take_clearing;
 
   always_ff @(posedge clock) begin
-    for (int g = 0; g < GROUPS; g++)
-      group_pending[g] <= pending[8 * g + int'(slot[2:0])];
+    for (int g = 0; g < GROUPS; g++) begin
+      int member;
+      member = 8 * g + int'(slot[2:0]);
+      group_pending[g] <= member < COUNTERS ? pending[member] : '0;
+    end
     take_address <= slot;
     take_valid <= !reset;
     take_clearing <= clearing;
   end
 
-  // read the stored count
+  // read the stored count; no_rw_check keeps yosys from adding collision logic, because
+  // the round never reads a word in the cycle it is written and the host read bypasses
+  // such a write
   (* no_rw_check *) logic [31:0] count_memory [ROUND];
   logic [31:0] stored;
   logic [PENDING_BITS-1:0] amount;
