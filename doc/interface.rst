@@ -130,8 +130,9 @@ of 0x0168 to 0x017F, is answered with status 3.
 
 A frame that K27.7 cuts is counted as a length error, and the K27.7 starts the next frame.
 A frame is not counted while its link is down, nor when a link or core reset cuts it.
-A count changes within five ``clk_core`` cycles of the decode of the frame's last
-character, so a read that meets the end of a frame returns the count before or after it.
+A read whose core access starts at least 105 ``clk_core`` cycles (1.4 us) after the decode
+of the frame's last character counts the frame. A read that comes sooner returns the count
+before or after it.
 
 Where requests meet
 -------------------
@@ -149,6 +150,9 @@ Where requests meet
      - discarded and counted in ``LINK_COUNT[i][2]``
    * - a read of ``RECEIVER_COUNT[i][k]`` while a frame of link ``i`` ends
      - returns the count before or after that frame, the order is free
+   * - a read of ``LINK_COUNT[i][k]`` whose core access starts less than 100 ``clk_core``
+       cycles after the builder takes, discards or misses what it counts
+     - returns the count before or after it, the order is free
    * - a host write to a configuration register, the map or a pattern, or a read of a
        pattern, while the run bit is on
      - refused with operation status 2, nothing is written

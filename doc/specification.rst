@@ -341,9 +341,11 @@ hit count is checked first, then the CRC, then the room in the FIFO.
      - released
      - a good frame written whole into the FIFO
 
-The counters are 32 bits wide on ``clk_core`` and wrap. Each frame end crosses from the
-link clock as a toggle, so a count changes within five ``clk_core`` cycles of the decode of
-the frame's last character. The parser is held while the FIFO crossing is held for a link
+The counters are 32 bits wide on ``clk_core`` and wrap, and they are kept in the counter
+bank (section "Statistics counters"). Each frame end crosses from the link clock as a
+toggle and reaches the bank as a pulse within five ``clk_core`` cycles of the decode of
+the frame's last character, so a read that starts 105 ``clk_core`` cycles after that decode
+counts the frame. The parser is held while the FIFO crossing is held for a link
 or core reset, so a frame cut by either reset, and anything received while the link is
 down, is not counted. A link reset leaves the counts unchanged, and a core reset clears
 them.
@@ -1009,6 +1011,74 @@ carried out by a four-phase handshake with the core and answered with the status
      - R
      -
      - 32-bit spy word w, read from the SDRAM
+
+Statistics counters
+-------------------
+
+The 72 statistics counters of the core, ``LINK_COUNT`` and ``RECEIVER_COUNT``, live in one
+counter bank (``counter_bank``) on ``clk_core``. The builder and the receivers give it
+one-cycle pulses, and each pulse adds one to its counter. Word ``4 i + k`` of the bank
+counts ``LINK_COUNT[i][k]`` and word ``32 + 5 i + k`` counts ``RECEIVER_COUNT[i][k]``.
+Every counter is 32 bits wide and wraps at 2^32.
+
+.. list-table:: Counter bank ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``reset``
+     - in
+     - synchronous core reset, active high
+   * - ``increment[71:0]``
+     - in
+     - one pulse per event to count, bit ``n`` for word ``n``
+   * - ``ready``
+     - out
+     - high once every counter has been cleared after a reset
+   * - ``read``, ``read_index[6:0]``
+     - in
+     - one-cycle read request and word
+   * - ``read_valid``, ``read_data[31:0]``
+     - out
+     - answer, exactly 3 cycles after each read
+
+Each counter has a pending count of 5 bits that collects its pulses and saturates at 31.
+A round visits one counter per cycle in index order, so every counter is visited once in
+every 72 cycles. A visit takes the pending count and restarts it, a pulse in the cycle of
+the visit being left for the next round. The stored count is read in the next cycle, the
+sum is formed in the one after and written three cycles after the visit. The sum goes to
+two copies of the memory, one read by the round and one by the host, so host reads never
+delay the round and may come in every cycle. Each copy is a 72 x 32 memory, and yosys maps
+each to one DP16KD in its 512 x 36 mode (``make synth`` at commit 7dd7b7c).
+
+A read in cycle ``r`` reads the host copy in cycle ``r + 1``. A sum written to the same word
+in that cycle is taken from the write stage, because the memory output is then undefined.
+The answer includes every pulse of the counter made at least 100 cycles before the read
+and none made in the cycle of the read or later. A pulse in cycle ``p`` is taken by a visit
+in one of the cycles ``p + 1`` to ``p + 72`` and written by cycle ``p + 75``, so a read from
+cycle ``p + 74`` on sees it. A pulse made after the read is written in cycle ``r + 4`` at the
+earliest. A ``read_index`` of 72 or more reads zero. Every read is answered, also while the
+bank is in reset or not ready, and the data is then unspecified.
+
+The callers space the pulses of one counter at least 20 cycles apart. A pending count
+gathers the pulses of 72 cycles, which is at most ``ceil(72 / 20) = 4`` pulses, so no pulse
+is lost whatever the read traffic. Complete frames on a link are at least eight characters
+(20 ``sclk_link`` cycles, 25 ``clk_core`` cycles) apart, but two sources can break the
+spacing. A stream of K27.7 characters ends a length error on every character, one in every
+3.1 ``clk_core`` cycles or 24 in 72 cycles. Old short frames that wait in a link FIFO are
+discarded a few cycles apart, at least 4 cycles from one discard to the next. The 5 bits
+keep every pulse of a counter that has at most 31 pulses in any 72 cycles, so both cases
+are counted in full.
+
+A core reset clears the pending counts, and pulses while reset is high are not counted.
+``ready`` falls in the cycle after reset is high. The first round after the reset writes
+the pending count alone to every word, without reading the stored count, and ``ready``
+rises 75 cycles after reset falls, when the last of these writes lands, within the bound
+of 80 cycles. Pulses after reset falls are counted, also while ``ready`` is low.
+This clearing ends long before the 256-cycle clear sweep of the planes, so the core becomes
+ready at the same time as before. A core read starts a bank read in its second cycle and
+waits for ``read_valid`` before it answers.
 
 Host protocol
 -------------
