@@ -1050,7 +1050,7 @@ the visit being left for the next round. The stored count is read in the next cy
 sum is formed in the one after and written three cycles after the visit. The sum goes to
 two copies of the memory, one read by the round and one by the host, so host reads never
 delay the round and may come in every cycle. Each copy is a 72 x 32 memory, and yosys maps
-each to one DP16KD in its 512 x 36 mode (``make synth`` at commit 7dd7b7c).
+each to one DP16KD in its 512 x 36 mode (``make synth`` at commit 0878f41).
 
 A read in cycle ``r`` reads the host copy in cycle ``r + 1``. A sum written to the same word
 in that cycle is taken from the write stage, because the memory output is then undefined.
