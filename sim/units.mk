@@ -9,7 +9,7 @@ TB_PACKAGES := $(sort $(wildcard sim/tb/*_pkg.sv))
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Isim/tb
 
 VERILATOR_UNITS := sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb \
-  radius_plane_tb peak_scan_tb ring_arbiter_tb eth_bridge_tb
+  radius_plane_tb peak_scan_tb ring_arbiter_tb eth_bridge_tb counter_bank_tb decode_table_tb
 
 .PHONY: all list clock_reset_tb $(VERILATOR_UNITS)
 
@@ -31,7 +31,7 @@ define run_unit
 	    echo "$(1): FAILED (exit $$status)"; exit 1; fi; echo "$(1): passed"
 endef
 
-sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb: %: $(UNIT)/%/tb
+sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb counter_bank_tb: %: $(UNIT)/%/tb
 	$(call run_unit,$*,)
 
 # peak finder vectors come from the model
@@ -42,6 +42,13 @@ $(UNIT)/peak_scan_tb/vectors/done: sim/tb/vectors/peak_scan_vectors.py $(wildcar
 
 peak_scan_tb: $(UNIT)/peak_scan_tb/tb $(UNIT)/peak_scan_tb/vectors/done
 	$(call run_unit,peak_scan_tb,+vectors=vectors)
+
+# decode expectations come from the link code model
+$(UNIT)/decode_table_tb/vectors/decode_table.hex: scripts/decode_table_vectors.py model/linkcode.py
+	$(PYTHON) scripts/decode_table_vectors.py $(@D)
+
+decode_table_tb: $(UNIT)/decode_table_tb/tb $(UNIT)/decode_table_tb/vectors/decode_table.hex
+	$(call run_unit,decode_table_tb,+vectors=vectors)
 
 eth_bridge_tb:
 	$(MAKE) -f sim/tb/eth_bridge.mk BUILD=$(BUILD)/sim/unit eth_bridge_sim
