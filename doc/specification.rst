@@ -1043,7 +1043,9 @@ Every counter is 32 bits wide and wraps at 2^32.
      - out
      - answer, exactly 3 cycles after each read
 
-Each counter has a pending count of 5 bits that collects its pulses and saturates at 31.
+The pulses are registered where they enter the bank, because they come from both sides of
+the device, and the cycles below count from that register. Each counter has a pending
+count of 5 bits that collects its pulses and saturates at 31.
 A round visits one counter per cycle in index order, so every counter is visited once in
 every 72 cycles. A visit takes the pending count and restarts it, a pulse in the cycle of
 the visit being left for the next round. The stored count is read in the next cycle, the
@@ -1056,8 +1058,8 @@ A read in cycle ``r`` reads the host copy in cycle ``r + 1``. A sum written to t
 in that cycle is taken from the write stage, because the memory output is then undefined.
 The answer includes every pulse of the counter made at least 100 cycles before the read
 and none made in the cycle of the read or later. A pulse in cycle ``p`` is taken by a visit
-in one of the cycles ``p + 1`` to ``p + 72`` and written by cycle ``p + 75``, so a read from
-cycle ``p + 74`` on sees it. A pulse made after the read is written in cycle ``r + 4`` at the
+in one of the cycles ``p + 2`` to ``p + 73`` and written by cycle ``p + 76``, so a read from
+cycle ``p + 75`` on sees it. A pulse made after the read is written in cycle ``r + 5`` at the
 earliest. A ``read_index`` of 72 or more reads zero. Every read is answered, also while the
 bank is in reset or not ready, and the data is then unspecified.
 

@@ -32,6 +32,11 @@ module counter_bank #(
     end
   end
 
+  // The pulses come from both sides of the device, so they are registered on arrival.
+  logic [COUNTERS-1:0] arrived;
+
+  always_ff @(posedge clock) arrived <= reset ? '0 : increment;
+
   // pending pulses, taken and restarted when the round visits the counter
   logic [PENDING_BITS-1:0] pending [COUNTERS];
   logic [7:0] member_select;
@@ -50,8 +55,8 @@ module counter_bank #(
       if (reset)
         pending[j] <= '0;
       else if (visit)
-        pending[j] <= PENDING_BITS'(increment[j]);
-      else if (increment[j] && pending[j] != '1)
+        pending[j] <= PENDING_BITS'(arrived[j]);
+      else if (arrived[j] && pending[j] != '1)
         pending[j] <= pending[j] + 1'b1;
     end
   end
