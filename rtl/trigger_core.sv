@@ -43,6 +43,23 @@ module trigger_core
   input  logic [9:0] spy_free
 );
 
+  // Core reset tree. The synchronized reset drives one register per unit, kept apart by
+  // the keep attribute, so the route across the device from the synchronizer ends at a
+  // register and no unit's logic sits behind it. Every unit leaves reset in the same cycle.
+  logic [LINKS-1:0] reset_receiver;
+  logic [PLANES-1:0] reset_plane;
+  logic reset_builder, reset_peaks, reset_arbiter, reset_output, reset_counters;
+
+  (* keep *) always_ff @(posedge clock_core) begin
+    reset_receiver <= {LINKS{reset_core}};
+    reset_plane <= {PLANES{reset_core}};
+    reset_builder <= reset_core;
+    reset_peaks <= reset_core;
+    reset_arbiter <= reset_core;
+    reset_output <= reset_core;
+    reset_counters <= reset_core;
+  end
+
   // time base in each link clock domain
   logic [23:0] time_now_left;
   logic [23:0] time_now_right;
@@ -66,7 +83,7 @@ module trigger_core
       .reset_link(RIGHT ? reset_link_right : reset_link_left),
       .time_now(RIGHT ? time_now_right : time_now_left),
       .clock_core(clock_core),
-      .reset_core(reset_core),
+      .reset_core(reset_receiver[link]),
       .frame_valid(frame_valid[link]),
       .frame_read(frame_read[link]),
       .frame_word(frame_word[36*link +: 36]),
@@ -91,7 +108,7 @@ module trigger_core
     // one stage beside the receiver's block RAM, one beside the builder
     stream_register #(.WIDTH(36)) far_stage (
       .clock(clock_core),
-      .reset(reset_core),
+      .reset(reset_receiver[link]),
       .in_valid(frame_valid[link]),
       .in_ready(frame_read[link]),
       .in_data(frame_word[36*link +: 36]),
@@ -102,7 +119,7 @@ module trigger_core
 
     stream_register #(.WIDTH(36)) near_stage (
       .clock(clock_core),
-      .reset(reset_core),
+      .reset(reset_builder),
       .in_valid(middle_valid),
       .in_ready(middle_ready),
       .in_data(middle_word),
@@ -142,7 +159,7 @@ module trigger_core
 
   event_builder builder (
     .clock(clock_core),
-    .reset(reset_core),
+    .reset(reset_builder),
     .frame_valid(frame_valid_near),
     .frame_read(frame_ready_near),
     .frame_word(frame_word_near),
@@ -202,7 +219,7 @@ module trigger_core
 
     stream_register #(.WIDTH(HIT_WIDTH)) hit_stage (
       .clock(clock_core),
-      .reset(reset_core),
+      .reset(reset_plane[plane]),
       .in_valid(hit_valid && hit_ready),
       .in_ready(plane_stage_ready[plane]),
       .in_data(hit_data),
@@ -213,7 +230,7 @@ module trigger_core
 
     radius_plane #(.PLANE(plane)) plane_unit (
       .clock(clock_core),
-      .reset(reset_core),
+      .reset(reset_plane[plane]),
       .hit_valid(plane_hit_valid[plane]),
       .hit_ready(plane_hit_ready[plane]),
       .hit_data(plane_hit_data[plane]),
@@ -249,7 +266,7 @@ module trigger_core
 
   peak_scan peaks (
     .clock(clock_core),
-    .reset(reset_core),
+    .reset(reset_peaks),
     .vote_done(vote_done),
     .scan_own(scan_own),
     .scan_read(scan_read),
@@ -280,7 +297,7 @@ module trigger_core
 
   ring_arbiter arbiter (
     .clock(clock_core),
-    .reset(reset_core),
+    .reset(reset_arbiter),
     .hit_valid(hit_valid && hit_ready),
     .hit_ready(arbiter_hit_ready),
     .hit_data(hit_data),
@@ -302,7 +319,7 @@ module trigger_core
   // trigger output link
   output_link output_lanes (
     .clock_core(clock_core),
-    .reset_core(reset_core),
+    .reset_core(reset_output),
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result_data(result_data),
@@ -320,7 +337,7 @@ module trigger_core
   // statistics counters: LINK_COUNT[i][k] at 4 i + k, RECEIVER_COUNT[i][k] at 32 + 5 i + k
   counter_bank #(.COUNTERS(LINKS * 9)) counters (
     .clock(clock_core),
-    .reset(reset_core),
+    .reset(reset_counters),
     .increment({frame_events, link_events}),
     .ready(counters_ready),
     .read(counter_request),
