@@ -56,7 +56,7 @@ module link_deserializer #(
   logic [3:0] pending_next;
   logic character_valid;
   logic character_realigned;
-  logic [9:0] character;
+  logic [9:0] character_next;
 
   assign window_next = {window[8:0], bits[0], bits[1], bits[2], bits[3]};
   assign filled = {1'b0, pending} + 5'd4;
@@ -108,36 +108,31 @@ module link_deserializer #(
       pending <= '0;
       character_valid <= 1'b0;
       character_realigned <= 1'b0;
-      character <= '0;
     end else begin
       pending <= pending_next;
       character_valid <= emit;
       character_realigned <= realign;
-      character <= stream[{2'b0, emit_offset} +: 10];
     end
   end
 
+  // The character register is the address register of the decode table. The reset does
+  // not clear it, because character_valid is low in the cycle after a reset.
+  assign character_next = stream[{2'b0, emit_offset} +: 10];
+
   // 8b/10b decode
-  // The character is decoded against both running disparities and registered, and the
-  // running disparity picks one result a cycle later. This keeps the decode and its
-  // check out of the disparity loop, at the cost of one cycle of latency.
+  // The table decodes the character against both running disparities, and the running
+  // disparity picks one result a cycle later. This keeps the decode out of the disparity
+  // loop.
   logic [7:0] decoded_data;
   logic decoded_k;
   logic [1:0] code_error;
   logic [1:0] disparity_error;
   logic [1:0] disparity_next;
 
-  decoder_8b10b decode_negative (
-    .code(character), .disparity_in(1'b0), .data(decoded_data), .k(decoded_k),
-    .code_error(code_error[0]), .disparity_error(disparity_error[0]), .disparity_out(disparity_next[0])
+  decode_table decode (
+    .clock(clock_link), .code(character_next), .data(decoded_data), .k(decoded_k),
+    .code_error(code_error), .disparity_error(disparity_error), .disparity_out(disparity_next)
   );
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  decoder_8b10b decode_positive (
-    .code(character), .disparity_in(1'b1), .data(), .k(),
-    .code_error(code_error[1]), .disparity_error(disparity_error[1]), .disparity_out(disparity_next[1])
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   logic decode_valid;
   logic decode_realigned;
