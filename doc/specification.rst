@@ -271,6 +271,15 @@ word equals the number of hit words, and the CRC matches. The header word and th
 word are written into two slots reserved at the start of the frame, so they are read
 ahead of the hits. A frame of ``n`` hits takes ``n + 2`` FIFO words.
 
+The 8b/10b decode is a table of 1024 entries in one DP16KD per receiver, loaded with the
+bitstream. The code group chosen by the gearbox is its address, so the address register
+of the block RAM is the character register. Each entry holds the data byte and the K
+flag, and for either running disparity a code error flag, a disparity error flag (a code
+group of the other disparity only) and the running disparity after the character. After
+a code error the running disparity follows the ones count of the code group: positive
+above five, negative below five, unchanged at five. The current running disparity picks
+one of the two results a cycle later, so the disparity loop holds only a 2:1 choice.
+
 .. list-table:: FIFO word (36 bits)
    :header-rows: 1
 
@@ -305,11 +314,11 @@ character of each hit word is decoded, and the stamp of a frame is the sample of
 hit word. A frame without hits is stamped when the last character of its end-of-event
 word is decoded. The sample is taken more than 6 and at most 8 ``sclk_link`` cycles (100
 to 133 ns) after the last bit of that character reaches the pin. The path holds the
-DELAYF, the capture and the two output registers of the IDDRX2F, the bit and character
-registers of the gearbox and the two registers of the decoder. The figure is measured by
-``link_receiver_tb`` on every good frame of its run, where the stamp lies 6 or 7 cycles
-past the ``time_now`` value at the pin, with the IDDRX2F model of the simulation library.
-The synchronizer of the time base adds its own delay.
+DELAYF, the capture and the two output registers of the IDDRX2F, the bit register of the
+gearbox, the character register in the decode table and the two registers after it. The
+figure is measured by ``link_receiver_tb`` on every good frame of its run, where the stamp
+lies 6 or 7 cycles past the ``time_now`` value at the pin, with the IDDRX2F model of the
+simulation library. The synchronizer of the time base adds its own delay.
 
 A frame that fails, or that does not fit in the free space of the FIFO, is dropped whole.
 The next released header carries the dropped bit. Every frame that the parser ends is
