@@ -839,7 +839,10 @@ bytes of the header and ring words, most significant byte of each word first, an
 ``(n - n_previous - 1) mod 2^16`` from the event numbers of consecutive frames. It keeps
 the number of the last event sent through every reset, clearing it only at
 configuration, so the first frame after a reset or a clock loss reports the events lost
-meanwhile, and the first frame after configuration reports zero.
+meanwhile, and the first frame after configuration reports zero. A frame is sent once its
+end character has left the serializers, eight ``sclk_link_r`` cycles after it is loaded. A
+link reset inside those cycles cuts the end character, and the frame is counted as lost by
+the next one. A core reset holds the framing only and does not cut a loaded end character.
 
 Late flag
 ~~~~~~~~~

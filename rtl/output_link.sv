@@ -180,10 +180,30 @@ module output_link (
 
   // the last event number survives every reset and is cleared only at configuration, so
   // the first frame after a reset or a clock loss counts the events lost meanwhile
+  //
+  // A frame counts as sent only once its end character has left the serializers, eight
+  // cycles after the slot that loads it. A link reset in between cuts the end character, so
+  // the number of the frame before is put back and the next frame counts this one as lost.
+  // A core reset holds the framing only, and the encoder still sends the loaded character.
+  logic [3:0] finish_wait;
+  logic [15:0] previous_before;
+  logic have_before;
+
   always_ff @(posedge clock_link) begin
-    if (slot && !read_held && state == FINISH && !reset_link) begin
+    if (reset_link) begin
+      finish_wait <= '0;
+      if (finish_wait != '0) begin
+        previous <= previous_before;
+        have_previous <= have_before;
+      end
+    end else if (slot && !read_held && state == FINISH) begin
+      finish_wait <= 4'd8;
+      previous_before <= previous;
+      have_before <= have_previous;
       previous <= number;
       have_previous <= 1'b1;
+    end else if (finish_wait != '0) begin
+      finish_wait <= finish_wait - 1'b1;
     end
   end
 
