@@ -147,6 +147,16 @@ module core_registers
     endcase
   end
 
+  // The map and the lane lists answer from the builder and the planes, so their words are
+  // registered here every cycle and taken in ACCESS_TAKE, at least four cycles after the
+  // address.
+  logic [12:0] map_data_near, pattern_data_near;
+
+  always_ff @(posedge clock) begin
+    map_data_near <= map_read_data;
+    pattern_data_near <= pattern_read_data[13*plane +: 13];
+  end
+
   always_ff @(posedge clock) begin
     if (handshake_reset) begin
       access_state <= ACCESS_IDLE;
@@ -220,8 +230,8 @@ module core_registers
 
         ACCESS_TAKE: begin
           case (region)
-            2'b01: core_read_data <= {19'h0, map_read_data};
-            2'b10: core_read_data <= {19'h0, pattern_read_data[13*plane +: 13]};
+            2'b01: core_read_data <= {19'h0, map_data_near};
+            2'b10: core_read_data <= {19'h0, pattern_data_near};
             default: core_read_data <= counter_read;
           endcase
           core_acknowledge <= 1'b1;

@@ -279,6 +279,22 @@ module trigger_core
     .candidate_data(candidate_data)
   );
 
+  // the candidates cross from the peak finder to the arbiter through a register stage
+  logic candidate_valid_near;
+  logic candidate_ready_near;
+  logic [CANDIDATE_WIDTH-1:0] candidate_data_near;
+
+  stream_register #(.WIDTH(CANDIDATE_WIDTH)) candidate_stage (
+    .clock(clock_core),
+    .reset(reset_arbiter),
+    .in_valid(candidate_valid),
+    .in_ready(candidate_ready),
+    .in_data(candidate_data),
+    .out_valid(candidate_valid_near),
+    .out_ready(candidate_ready_near),
+    .out_data(candidate_data_near)
+  );
+
   // ring arbiter
   logic [7:0] arbiter_ring_threshold;
   logic [5:0] arbiter_strip_width;
@@ -304,9 +320,9 @@ module trigger_core
     .event_valid(event_valid),
     .event_ready(event_ready),
     .event_data(event_data),
-    .candidate_valid(candidate_valid),
-    .candidate_ready(candidate_ready),
-    .candidate_data(candidate_data),
+    .candidate_valid(candidate_valid_near),
+    .candidate_ready(candidate_ready_near),
+    .candidate_data(candidate_data_near),
     .ring_threshold(arbiter_ring_threshold),
     .strip_width(arbiter_strip_width),
     .radius(arbiter_radius),
