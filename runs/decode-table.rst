@@ -56,6 +56,10 @@ part of the repository.
 The deserializer comparison used a copy of the IDDRX2F model whose aperture draws depend
 on the time only, so that both instances see the same samples.
 
+The smoke test ``basic`` also passed on the synthesized netlist of the whole design
+(the netlist flow of ``sim/signoff.mk`` on the ``make synth`` output of commit f1ae648),
+so the eight tables in block RAM decode the link streams.
+
 Synthesis
 ---------
 
