@@ -98,6 +98,9 @@ rate:
 $(BUILD)/stamps/pnr.sha: FORCE
 	@$(STAMP) $@ $(TOOLS_PNR) --tool "echo FLOORPLAN=$(FLOORPLAN)" $(BUILD)/synth/$(TOP).json $(LPF) $(PNR_SCRIPTS) Makefile
 
+# clock sources of the setup report, as the SDF names them
+SETUP_CLOCKS := --clock pll_a/CLKOS=75 --clock pll_b/CLKOP=125 --clock pll_b/CLKOS2=100
+
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
@@ -108,6 +111,9 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 	  --sdf $(@D)/$(TOP).sdf -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/exit_code
 	test -s $(@D)/report.tmp.json || { echo "seed $*: no timing report, see $(@D)/pnr.log"; tail -5 $(@D)/pnr.log; exit 1; }
 	$(PYTHON) scripts/hold_check.py $(@D)/$(TOP).sdf > $(@D)/hold.txt 2>&1 || true
+	$(PYTHON) scripts/setup_report.py $(@D)/$(TOP).sdf $(SETUP_CLOCKS) --paths 10 > $(@D)/setup.txt
+	$(PYTHON) scripts/setup_report.py $(@D)/$(TOP).sdf $(SETUP_CLOCKS) --crossings > $(@D)/crossings.txt
+	$(PYTHON) scripts/io_timing.py $(@D)/$(TOP).sdf > $(@D)/io.txt
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png > /dev/null
 	mv $(@D)/report.tmp.json $@
 
