@@ -71,3 +71,16 @@ Regions for the core units were tried and dropped. nextpnr's static placer does 
 respect regions in its analytic phase and moves the constrained cells into their
 regions only when it legalizes, which lengthened the wiring and the clk_core paths
 (``runs/floorplan-trials.rst``).
+
+Logic cells
+-----------
+
+The placer and the router need free logic cells to work with. At 91 % of the logic cells
+router2 did not converge on any seed, at 85 % it converged on one seed of four, so the
+design is kept well below that (``runs/full-run-4.rst``). Two properties of
+nextpnr-ecp5's packer count here. It puts a feed-out CCU2C after every carry chain whose
+last ``COUT`` port is connected, even to a net without a reader, so
+``flow/carry_outputs.py`` leaves such ports unconnected after synthesis. It also puts a
+feed-in CCU2C in front of every chain whose carry input is a constant, which costs two
+logic cells per chain and is left as it is. Comparisons with a constant are mapped to LUTs
+(``synth_ecp5 -cmp2softlogic``) for the same reason.
