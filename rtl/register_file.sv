@@ -119,8 +119,8 @@ module register_file
   state_t state;
 
   // address decode
-  logic [31:0] address;
-  logic low_page;
+  logic [23:0] address;
+  logic low_page, core_map_page, core_pattern_page, spy_page;
   logic decode_setting, decode_counter, decode_core, decode_read_only;
   logic is_setting, is_counter, is_core, is_pattern, is_spy, spy_in_range, spy_inside, is_read_only, is_control, is_spy_read;
   logic valid;
@@ -130,7 +130,7 @@ module register_file
   assign decode_counter = low_page && (address[9:5] == 5'b01000
                           || (address[9:2] == 8'b01001000 && address[1:0] != 2'b11)
                           || (address[9:6] == 4'b0101 && address[5:0] < 6'd40));
-  assign decode_core = decode_counter || address[31:12] == 20'h00001 || address[31:11] == 21'h000004;
+  assign decode_core = decode_counter || core_map_page || core_pattern_page;
   assign decode_read_only = low_page && (address[9:0] == REG_ID[9:0] || address[9:0] == REG_VERSION[9:0]
                             || address[9:0] == REG_STATUS[9:0] || address[9:0] == REG_SPY_WRITE[9:0]);
 
@@ -288,9 +288,9 @@ module register_file
     is_setting <= decode_setting;
     is_counter <= decode_counter;
     is_core <= decode_core;
-    is_pattern <= address[31:11] == 21'h000004;
+    is_pattern <= core_pattern_page;
     is_read_only <= decode_read_only;
-    is_spy <= address[31:24] == REG_SPY[31:24];
+    is_spy <= spy_page;
     spy_in_range <= address[23] == 1'b0;
     is_control <= low_page && address[9:0] == REG_CONTROL[9:0];
     is_spy_read <= low_page && address[9:0] == REG_SPY_READ[9:0];
@@ -338,6 +338,9 @@ module register_file
     if (reset || reset_power) begin
       state <= IDLE;
       low_page <= 1'b0;
+      core_map_page <= 1'b0;
+      core_pattern_page <= 1'b0;
+      spy_page <= 1'b0;
       no_register <= 1'b0;
       core_access <= 1'b0;
       core_refused <= 1'b0;
@@ -378,8 +381,13 @@ module register_file
       case (state)
         IDLE:
           if (access_request) begin
-            address <= access_address;
+            address <= access_address[23:0];
             low_page <= access_address[31:10] == 22'h0;
+            // the wide page compares are made with the address load, so the decode after
+            // it is one LUT level deep
+            core_map_page <= access_address[31:12] == 20'h00001;
+            core_pattern_page <= access_address[31:11] == 21'h000004;
+            spy_page <= access_address[31:24] == REG_SPY[31:24];
             write <= access_write;
             write_data <= access_write_data;
             state <= DECODE;

@@ -19,10 +19,18 @@ module scan_suppress (
 
   logic [127:0] hot, beaten;
 
+  // The threshold reaches 128 comparators, so each plane compares with a copy of its own.
+  // The threshold is loaded when the scan starts, cycles before the first counts arrive.
+  logic [7:0] plane_threshold [8];
+
+  (* keep *) always_ff @(posedge clock)
+    for (int p = 0; p < 8; p++)
+      plane_threshold[p] <= threshold;
+
   always_comb begin
     beaten = '0;
     for (int c = 0; c < 128; c++) begin
-      hot[c] = counts[8*c +: 8] >= threshold;
+      hot[c] = counts[8*c +: 8] >= plane_threshold[c / 16];
 
       // the second cell of each pair has the larger key, so it must be strictly larger
       // to beat the first, and loses on a tie

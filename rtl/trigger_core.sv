@@ -193,7 +193,24 @@ module trigger_core
   logic [PLANES-1:0] plane_stage_ready;
   logic arbiter_hit_ready;
 
-  assign hit_ready = &plane_stage_ready && arbiter_hit_ready;
+  // the arbiter takes the broadcast through a register stage as the planes do, so every
+  // ready that the builder combines is a register
+  logic arbiter_stage_ready;
+  logic arbiter_hit_valid;
+  logic [HIT_WIDTH-1:0] arbiter_hit_data;
+
+  assign hit_ready = &plane_stage_ready && arbiter_stage_ready;
+
+  stream_register #(.WIDTH(HIT_WIDTH)) arbiter_hit_stage (
+    .clock(clock_core),
+    .reset(reset_arbiter),
+    .in_valid(hit_valid && hit_ready),
+    .in_ready(arbiter_stage_ready),
+    .in_data(hit_data),
+    .out_valid(arbiter_hit_valid),
+    .out_ready(arbiter_hit_ready),
+    .out_data(arbiter_hit_data)
+  );
 
   // radius planes
   logic [PLANES-1:0] plane_sweep_done;
@@ -217,6 +234,19 @@ module trigger_core
       plane_stall_test <= config_copy.stall_test;
     end
 
+    // The host port comes from the core registers beside the Ethernet bridge, so each plane
+    // takes it through a register of its own. A pattern word then reaches the core
+    // registers five cycles after the address, one ahead of their read.
+    logic plane_pattern_write;
+    logic [7:0] plane_pattern_address;
+    logic [12:0] plane_pattern_data;
+
+    (* keep *) always_ff @(posedge clock_core) begin
+      plane_pattern_write <= pattern_write[plane] && !reset_plane[plane];
+      plane_pattern_address <= pattern_address;
+      plane_pattern_data <= pattern_write_data;
+    end
+
     stream_register #(.WIDTH(HIT_WIDTH)) hit_stage (
       .clock(clock_core),
       .reset(reset_plane[plane]),
@@ -236,9 +266,9 @@ module trigger_core
       .hit_data(plane_hit_data[plane]),
       .vote_cycles(plane_vote_cycles),
       .stall_test(plane_stall_test),
-      .pattern_write(pattern_write[plane]),
-      .pattern_address(pattern_address),
-      .pattern_write_data(pattern_write_data),
+      .pattern_write(plane_pattern_write),
+      .pattern_address(plane_pattern_address),
+      .pattern_write_data(plane_pattern_data),
       .pattern_read_data(pattern_read_data[13*plane +: 13]),
       .sweep_done(plane_sweep_done[plane]),
       .vote_done(vote_done[plane]),
@@ -314,9 +344,9 @@ module trigger_core
   ring_arbiter arbiter (
     .clock(clock_core),
     .reset(reset_arbiter),
-    .hit_valid(hit_valid && hit_ready),
+    .hit_valid(arbiter_hit_valid),
     .hit_ready(arbiter_hit_ready),
-    .hit_data(hit_data),
+    .hit_data(arbiter_hit_data),
     .event_valid(event_valid),
     .event_ready(event_ready),
     .event_data(event_data),
