@@ -9,8 +9,10 @@ of ``make pnr``, through nextpnr's rectangular region constraints.
 The regions are off in the released flow (``FLOORPLAN=0``, the default of the Makefile),
 and ``make pnr FLOORPLAN=1`` applies them. With the design at 91 % of the logic cells, the
 static placer's final legalization of the regions below did not end within 49 minutes on
-a trial netlist, while the same netlist without regions placed in about 25 minutes
-(``runs/floorplan-trials.rst``). The placement picture of each full-size run record shows
+a trial netlist, while the same netlist without regions placed in about 25 minutes. At
+79 % it did not end within 35 minutes either, and the heap placer, which keeps the regions
+during its analytic placement, found no legal place for a bridge cell in the Ethernet
+region (``runs/floorplan-trials.rst``). The placement picture of each full-size run record shows
 where the placer put the units without regions.
 
 Device grid

@@ -79,3 +79,21 @@ With regions, the placer reached its final strict legalization of 61,819 cells 6
 after the start and was still in it 49 minutes later, when the run was stopped; the
 netlist fills 76,312 of 83,640 logic cells (91 %). A release run with the regions on was
 stopped for the same reason, and the release flow runs without them (``FLOORPLAN=0``).
+
+Fourth set: regions at the pins, 79 % fill
+------------------------------------------
+
+The same four regions on the netlist of commit f62e1f9 (66,888 of 83,640 logic cells),
+beside the fifth full-size run. With the static placer, seeds 1 and 2 reached strict
+legalization of 57,747 cells and were still in it 35 minutes later, when they were stopped.
+With the heap placer (``--placer heap``, seed 1), which keeps regions in its analytic
+placement, the run stopped with an error after four minutes:
+
+.. code-block:: text
+
+   ERROR: Unable to find legal placement for cell 'bridge.protocol.entry_equal[3]_TRELLIS_FF_Q_4_DI_LUT4_Z'
+   of type 'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
+
+The Ethernet region holds 3,965 of the bridge's logic cells in 47 x 23 tiles, and the
+placer had filled its free tiles with other units before it came to the bridge. The regions
+stay off in the release flow.
