@@ -15,6 +15,8 @@ LPF := constraints/pins.lpf constraints/clocks.lpf
 DEVICE := --85k --package CABGA554 --speed 7
 SEED := 1
 SEEDS := 1 2 3 4
+# a seed on which router2 diverges is stopped here and reported as not routed
+PNR_TIMEOUT := 5400
 PLACER := static
 ROUTER := router2
 PNR_SCRIPTS := flow/floorplan.py flow/clock_users.py
@@ -105,7 +107,7 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
 	CLOCK_USERS=$(@D)/clock_users.txt FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(@D)/floorplan.txt /usr/bin/time -f "%e s %M kB" -o $(@D)/time.txt \
-	  nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --router $(ROUTER) --seed $* \
+	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --router $(ROUTER) --seed $* \
 	  --pre-place flow/floorplan.py --post-route flow/clock_users.py \
 	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.tmp.json --write $(@D)/routed.json \
 	  --sdf $(@D)/$(TOP).sdf -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/exit_code
@@ -117,7 +119,10 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png > /dev/null
 	mv $(@D)/report.tmp.json $@
 
-pnr: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
+# Every seed runs to its end or to the time-out even when another does not route, and the
+# summary then judges all four.
+pnr:
+	-$(MAKE) -k $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS) --committed $(SEED)
 
 # The bitstream packs the committed seed as routed by make pnr and never starts place

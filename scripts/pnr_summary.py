@@ -52,10 +52,10 @@ def clock_users(folder):
         return None
     users = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
-        match = re.fullmatch(r"(\d+) (\S+)", line.strip())
+        match = re.fullmatch(r"(\d+) (\d+) (\S+)", line.strip())
         if not match:
             raise ValueError(f"{path}:{number}: cannot parse '{line}'")
-        users[match.group(2)] = int(match.group(1))
+        users[match.group(3)] = (int(match.group(1)), int(match.group(2)))
     return users
 
 
@@ -78,6 +78,16 @@ def main():
         log = log_path.read_text(errors="replace")
         exit_code = (folder / "exit_code").read_text().strip() if (folder / "exit_code").exists() else "?"
         run_time = (folder / "time.txt").read_text().strip() if (folder / "time.txt").exists() else "?"
+        # an unrouted seed has only the placer's estimates in its log, which are not figures
+        if not (folder / "report.json").exists() or "Routing complete" not in log:
+            lines.append(f"seed {seed}{' (committed)' if seed == args.committed else ''}: "
+                         f"not routed, exit {exit_code}, {run_time}")
+            estimates = final_fmax(log)
+            for net in clocks:
+                _, value = match_clock(net, estimates)
+                if value is not None:
+                    lines.append(f"  {net:14s} placer estimate {value[0]:7.2f} MHz")
+            continue
         fmax = final_fmax(log)
         users = clock_users(folder)
         lines.append(f"seed {seed}{' (committed)' if seed == args.committed else ''}: exit {exit_code}, {run_time}")
@@ -90,13 +100,19 @@ def main():
                     problems.append(f"seed {seed}: {net} has no timing figure and no clock user list")
                     all_met = False
                     continue
-                _, count = match_clock(net, users)
-                if count:
-                    lines.append(f"  {net:14s} target {target:7.2f} MHz  not reported, {count} clock pins")
-                    problems.append(f"seed {seed}: {net} clocks {count} pins but has no timing figure")
+                # the global net of a clock and its source net both carry its name
+                registers = others = 0
+                for name, (count, other) in users.items():
+                    if match_clock(net, {name: None})[0] is not None:
+                        registers += count
+                        others += other
+                if registers:
+                    lines.append(f"  {net:14s} target {target:7.2f} MHz  not reported, {registers} register clock pins")
+                    problems.append(f"seed {seed}: {net} clocks {registers} registers but has no timing figure")
                     all_met = False
                 else:
-                    lines.append(f"  {net:14s} target {target:7.2f} MHz  clocks no register")
+                    lines.append(f"  {net:14s} target {target:7.2f} MHz  clocks no register "
+                                 f"({others} PLL, buffer, gearbox or forwarded-clock pins)")
                 continue
             achieved, verdict, _ = value
             lines.append(f"  {net:14s} target {target:7.2f} MHz  achieved {achieved:7.2f} MHz  {verdict}")
