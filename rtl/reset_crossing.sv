@@ -17,23 +17,37 @@ module reset_crossing #(
 
   logic [COUNT_BITS-1:0] count_a;
   logic [COUNT_BITS-1:0] count_b;
+  logic counting_a;
+  logic counting_b;
   logic stretched_a;
   logic stretched_b;
   logic from_b;
   logic from_a;
 
+  // counting is count != 0 as a register of its own, so the held outputs that gate the
+  // FIFO ports are one LUT behind registers
   always_ff @(posedge clock_a) begin
-    if (reset_a) count_a <= COUNT_BITS'(STRETCH);
-    else if (count_a != 0) count_a <= count_a - 1'b1;
+    if (reset_a) begin
+      count_a <= COUNT_BITS'(STRETCH);
+      counting_a <= 1'b1;
+    end else if (count_a != 0) begin
+      count_a <= count_a - 1'b1;
+      counting_a <= count_a != 1;
+    end
   end
 
   always_ff @(posedge clock_b) begin
-    if (reset_b) count_b <= COUNT_BITS'(STRETCH);
-    else if (count_b != 0) count_b <= count_b - 1'b1;
+    if (reset_b) begin
+      count_b <= COUNT_BITS'(STRETCH);
+      counting_b <= 1'b1;
+    end else if (count_b != 0) begin
+      count_b <= count_b - 1'b1;
+      counting_b <= count_b != 1;
+    end
   end
 
-  assign stretched_a = reset_a || count_a != 0;
-  assign stretched_b = reset_b || count_b != 0;
+  assign stretched_a = reset_a || counting_a;
+  assign stretched_b = reset_b || counting_b;
 
   // Each side's level is registered before it crosses, because the decode of a counting
   // register can glitch and a synchronizer must see a register output only.

@@ -43,16 +43,24 @@ module trigger_core
   input  logic [9:0] spy_free
 );
 
-  // Core reset tree. The synchronized reset drives one register per unit, kept apart by
-  // the keep attribute, so the route across the device from the synchronizer ends at a
-  // register and no unit's logic sits behind it. Every unit leaves reset in the same cycle.
+  // Core reset tree. The synchronized reset drives one register per unit, so the route
+  // across the device from the synchronizer ends at a register and no unit's logic sits
+  // behind it. Every unit leaves reset in the same cycle. Each copy is a one-bit register
+  // of its own block with the keep attribute, because synthesis merges equal bits of one
+  // register vector whatever its attributes.
   logic [LINKS-1:0] reset_receiver;
   logic [PLANES-1:0] reset_plane;
   logic reset_builder, reset_peaks, reset_arbiter, reset_output, reset_counters;
 
+  for (genvar link = 0; link < LINKS; link++) begin : receiver_reset
+    (* keep *) always_ff @(posedge clock_core) reset_receiver[link] <= reset_core;
+  end
+
+  for (genvar plane = 0; plane < PLANES; plane++) begin : plane_reset
+    (* keep *) always_ff @(posedge clock_core) reset_plane[plane] <= reset_core;
+  end
+
   (* keep *) always_ff @(posedge clock_core) begin
-    reset_receiver <= {LINKS{reset_core}};
-    reset_plane <= {PLANES{reset_core}};
     reset_builder <= reset_core;
     reset_peaks <= reset_core;
     reset_arbiter <= reset_core;
