@@ -217,17 +217,26 @@ module peak_scan (
     logic [5:0] x, y;
   } next_t;
 
-  // planes holds the eight flags of cell c at 8 c
+  // Planes holds the eight flags of cell c at 8 c. The first cell is found by a prefix OR
+  // and its number is encoded from the one-hot bit, because a subtraction for the lowest
+  // bit puts a carry chain and its routing in front of the plane multiplexer.
   function automatic next_t find(input logic [127:0] planes, input logic [15:0] any,
                                  input logic [3:0] column_tile, input logic [3:0] row_tile);
     logic [3:0] k;
     logic [15:0] first;
     logic [7:0] chosen;
-    k = first16(any);
-    first = any & ~(any - 16'd1);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      first[i] = any[i] && !below;
+      below = below || any[i];
+    end
+    k = '0;
     chosen = '0;
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 16; i++) begin
+      k |= first[i] ? 4'(i) : 4'd0;
       chosen |= first[i] ? planes[8*i +: 8] : 8'd0;
+    end
     find.valid = any != '0;
     find.first = first;
     find.planes = chosen;
@@ -275,7 +284,7 @@ module peak_scan (
 
   logic capture_valid, found_valid, spare_valid, head_valid;
   logic [127:0] capture_planes, found_planes, spare_planes, head_planes;
-  logic [15:0] capture_any, found_any, spare_any, head_any;
+  logic [15:0] capture_any, found_any, spare_any, head_rest;
   logic [7:0] capture_tile, found_tile, spare_tile, head_tile;
   next_t found_first, spare_first, spare_after, head_first, head_after;
   logic [79:0] head_address;
@@ -401,7 +410,7 @@ module peak_scan (
     end
     if (spare_move) begin
       head_planes <= spare_planes;
-      head_any <= spare_any;
+      head_rest <= spare_any & ~spare_first.first & ~spare_after.first;
       head_tile <= spare_tile;
       head_first <= spare_first;
       head_after <= spare_after;
@@ -409,15 +418,15 @@ module peak_scan (
     end
   end
 
-  // Walk over the cells of the tile in hand, one flagged plane per cycle. Both the first
-  // flagged cell and the first one after the cell now being issued are registered, so
-  // that the choice between them is the only logic after an issue.
+  // Walk over the cells of the tile in hand, one flagged plane per cycle. The next cell
+  // and the flagged cells after it are registers, so an issue only finds the first of
+  // those cells and moves it up.
   typedef enum logic [1:0] {W_WAIT, W_PLANE, W_END} walk_t;
   walk_t walk;
   logic [3:0] row;
   logic [3:0] tile_x;
   logic [127:0] cell_planes;
-  logic [15:0] cell_any;
+  logic [15:0] cell_rest;
   logic [7:0] plane_mask;
   logic [5:0] cell_x, cell_y;
   logic plane_last;
@@ -425,36 +434,11 @@ module peak_scan (
   logic cell_issue;
   logic tile_end;
   logic fetch_over;
-  next_t first_cell, after_issue, after_take, following;
   /* verilator lint_off UNUSEDSIGNAL */
-  next_t source;
+  next_t following, source, coming;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic issued, taken;
 
-  // the cell after each of the three that can follow, chosen only at the end
-  next_t after_taken, after_issued, after_first;
-
-  always_comb begin
-    after_taken = find(cell_planes, cell_any & ~after_take.first, tile_x, row);
-    after_issued = find(cell_planes, cell_any & ~after_issue.first, tile_x, row);
-    after_first = find(cell_planes, cell_any & ~first_cell.first, tile_x, row);
-  end
-
-  always_ff @(posedge clock) begin
-    first_cell <= find(cell_planes, cell_any, tile_x, row);
-    if (taken)
-      after_issue <= after_taken;
-    else if (issued)
-      after_issue <= after_issued;
-    else
-      after_issue <= after_first;
-    issued <= cell_issue;
-    taken <= take;
-    if (take)
-      after_take <= head_after;
-  end
-
-  assign following = taken ? after_take : issued ? after_issue : first_cell;
+  assign coming = find(cell_planes, cell_rest, tile_x, row);
   assign source = take ? head_first : following;
 
   assign advance = phase == WALK && !freeze;
@@ -478,7 +462,7 @@ module peak_scan (
   logic [2:0] delay_plane, band_plane;
   logic [7:0] delay_chosen;
   logic [1:0] delay_turn;
-  logic [5:0] delay_x, delay_y, band_x, band_y;
+  logic [5:0] delay_x, delay_y;
 
   always_ff @(posedge clock) begin
     ram_enable <= 1'b0;
@@ -533,15 +517,18 @@ module peak_scan (
         cell_y <= source.y;
         plane_mask <= source.planes;
         plane_last <= (source.planes & (source.planes - 8'd1)) == '0;
-        cell_any <= cell_any & ~source.first;
         ram_enable <= 1'b1;
         walk <= W_PLANE;
       end
       if (take) begin
         cell_planes <= head_planes;
-        cell_any <= head_any & ~head_first.first;
+        cell_rest <= head_rest;
+        following <= head_after;
         tile_x <= head_tile[3:0];
         row <= head_tile[7:4];
+      end else if (cell_issue) begin
+        cell_rest <= cell_rest & ~coming.first;
+        following <= coming;
       end
     end
 
@@ -555,8 +542,6 @@ module peak_scan (
     delay_y <= token_y;
     band_valid <= delay_valid && !reset;
     band_plane <= delay_plane;
-    band_x <= delay_x;
-    band_y <= delay_y;
   end
 
   // window and test
@@ -577,20 +562,20 @@ module peak_scan (
     .clock, .reset, .band(band_own),
     .slot_valid(band_valid),
     .slot_plane(band_plane),
-    .slot_x(band_x),
-    .slot_y(band_y),
+    .early_x(delay_x),
+    .early_y(delay_y),
     .window_valid, .window_plane, .window_x, .window_y, .window, .window_present
   );
 
   logic [7:0] low_top, low_center, high_top, high_center;
 
   scan_neighbor low (
-    .clock, .band(band_low), .slot_x(band_x), .slot_y(band_y),
+    .clock, .band(band_low), .early_x(delay_x), .early_y(delay_y),
     .top(low_top), .center(low_center)
   );
 
   scan_neighbor high (
-    .clock, .band(band_high), .slot_x(band_x), .slot_y(band_y),
+    .clock, .band(band_high), .early_x(delay_x), .early_y(delay_y),
     .top(high_top), .center(high_center)
   );
 

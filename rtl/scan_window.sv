@@ -4,8 +4,8 @@ module scan_window (
   input  logic [127:0] band,
   input  logic slot_valid,
   input  logic [2:0] slot_plane,
-  input  logic [5:0] slot_x,
-  input  logic [5:0] slot_y,
+  input  logic [5:0] early_x,
+  input  logic [5:0] early_y,
   output logic window_valid,
   output logic [2:0] window_plane,
   output logic [5:0] window_x,
@@ -15,22 +15,33 @@ module scan_window (
 );
 
   // The band holds rows 2k to 2k + 3 of the read, row r of column group g at 32 r + 8 g.
-  // Window cell 3 e + d is column x - 1 + d and row y - 1 + e.
+  // Window cell 3 e + d is column x - 1 + d and row y - 1 + e. The cell arrives a cycle
+  // ahead of its band, so that the selects and the grid edges leave registers.
+  logic [5:0] slot_x, slot_y;
+  logic [8:0] present, early_present;
+  logic first_row;
+  logic [5:0] groups;
   logic [71:0] value;
-  logic [8:0] present;
 
   always_comb
-    for (int d = 0; d < 3; d++) begin
-      logic [1:0] g;
-      logic [1:0] first_row;
-      g = slot_x[1:0] + 2'(d) - 2'd1;
-      first_row = slot_y[0] ? 2'd0 : 2'd1;
-      for (int e = 0; e < 3; e++) begin
-        value[8*(3*e + d) +: 8] = band[32*(32'(first_row) + e) + 8*32'(g) +: 8];
-        present[3*e + d] = !(d == 0 && slot_x == 6'd0) && !(d == 2 && slot_x == 6'd63)
-          && !(e == 0 && slot_y == 6'd0) && !(e == 2 && slot_y == 6'd63);
-      end
-    end
+    for (int d = 0; d < 3; d++)
+      for (int e = 0; e < 3; e++)
+        early_present[3*e + d] = !(d == 0 && early_x == 6'd0) && !(d == 2 && early_x == 6'd63)
+          && !(e == 0 && early_y == 6'd0) && !(e == 2 && early_y == 6'd63);
+
+  always_ff @(posedge clock) begin
+    slot_x <= early_x;
+    slot_y <= early_y;
+    present <= early_present;
+    first_row <= !early_y[0];
+    for (int d = 0; d < 3; d++)
+      groups[2*d +: 2] <= early_x[1:0] + 2'(d) - 2'd1;
+  end
+
+  always_comb
+    for (int d = 0; d < 3; d++)
+      for (int e = 0; e < 3; e++)
+        value[8*(3*e + d) +: 8] = band[32*(32'(first_row) + e) + 8*32'(groups[2*d +: 2]) +: 8];
 
   always_ff @(posedge clock) begin
     window_valid <= !reset && slot_valid;
