@@ -27,7 +27,7 @@ module peak_scan (
   logic scan_start, scan_end;
   logic [2:0] scan_closing;
   logic walk_start, walk_release;
-  logic writing, flags_writing, freeze;
+  logic writing, flags_writing;
 
   // The snapshot has two halves. A scan may start while the other half is walked, and
   // waits only when both halves still hold an event that is not fully read.
@@ -48,7 +48,6 @@ module peak_scan (
   always_ff @(posedge clock) begin
     writing <= writing_next;
     flags_writing <= !reset && writing;
-    freeze <= writing_next || (!reset && writing);
     if (reset) begin
       state <= IDLE;
       step <= '0;
@@ -79,7 +78,7 @@ module peak_scan (
   end
 
   // The walk holds while the scan owns the memory ports, from its first snapshot write to
-  // its last flag write; freeze is writing or flags_writing, registered.
+  // its last flag write (writing or flags_writing).
 
   assign scan_own = state == OWN || (state == SCAN && step < 9'(256 + SCAN_LATENCY));
   assign scan_read = state == SCAN && step < 9'd256;
@@ -93,10 +92,15 @@ module peak_scan (
   logic walk_done;
   logic sent;
   logic [39:0] walk_radii;
+  logic advance;
 
   assign walk_start = phase == REST && events_waiting != '0;
 
+  // the walk steps in the cycles of WALK that the scan leaves free; advance is decided a
+  // cycle ahead from the next phase and the scan writes, because it enables the whole walk
   always_ff @(posedge clock) begin
+    advance <= !reset && !writing_next && !writing
+               && (phase == REST ? walk_start : phase == WALK && !walk_done);
     scan_closing <= reset ? '0 : {scan_closing[1:0], scan_end};
     if (reset) begin
       phase <= REST;
@@ -299,8 +303,7 @@ module peak_scan (
   assign select_x = first16(select_mask);
   assign load = 3'(pending[0]) + 3'(pending[1]) + 3'(pending[2]) + 3'(capture_valid)
                 + 3'(found_valid) + 3'(spare_valid) + 3'(head_valid);
-  assign issue = phase == WALK && select == S_TILE && select_mask != '0 && !freeze
-                 && load < 3'd4;
+  assign issue = advance && select == S_TILE && select_mask != '0 && load < 3'd4;
 
   // Only the head refills in the cycle it is taken. The stages behind it move on from
   // registers alone, so the late take decides no more than the head's load.
@@ -430,7 +433,6 @@ module peak_scan (
   logic [7:0] plane_mask;
   logic [5:0] cell_x, cell_y;
   logic plane_last;
-  logic advance;
   logic cell_issue;
   logic tile_end;
   logic fetch_over;
@@ -441,7 +443,6 @@ module peak_scan (
   assign coming = find(cell_planes, cell_rest, tile_x, row);
   assign source = take ? head_first : following;
 
-  assign advance = phase == WALK && !freeze;
   assign fetch_over = select == S_END && pending == '0 && !capture_valid && !found_valid
                       && !spare_valid && !head_valid;
   assign tile_end = advance && walk == W_PLANE && plane_last && !following.valid;

@@ -32,10 +32,13 @@ module scan_lists (
   logic [23:0] read_plane;
   logic [399:0] stored, read;
   logic [7:0] present, stronger, write;
+  logic [7:1] follows;
 
   // Each stage reads the place of the entry that arrives in the next cycle, so the compare
   // starts from registers. The entry that leaves the stage writes the place it reads when
-  // both are of one plane, and then it is taken instead of the read.
+  // both are of one plane, and then it is taken instead of the read. Behind stage 0 the
+  // plane match is registered a cycle ahead (follows); it holds for the reads of the
+  // walk only, which is enough because no entry moves while the lists are sent.
   always_comb
     for (int k = 0; k < 8; k++)
       if (state != WAIT)
@@ -52,7 +55,11 @@ module scan_lists (
 
     assign address = read_plane[3*k +: 3];
     assign read[50*k +: 50] = slots[address];
-    assign same = write[k] && moving_plane[3*k +: 3] == address;
+    if (k == 0) begin : first
+      assign same = write[k] && moving_plane[3*k +: 3] == address;
+    end else begin : later
+      assign same = write[k] && follows[k];
+    end
     assign stronger[k] = key(moving[50*k + 30 +: 20]) > key(stored[50*k + 30 +: 20]);
     assign write[k] = moving_valid[k] && (!present[k] || stronger[k]);
 
@@ -68,6 +75,9 @@ module scan_lists (
     moving_valid[0] <= !reset && entry_valid;
     moving_plane[2:0] <= entry[52:50];
     moving[49:0] <= entry[49:0];
+    follows[1] <= moving_plane[2:0] == entry[52:50];
+    for (int k = 2; k < 8; k++)
+      follows[k] <= moving_plane[3*(k - 1) +: 3] == moving_plane[3*(k - 2) +: 3];
     for (int k = 0; k < 7; k++) begin
       moving_valid[k + 1] <= !reset && moving_valid[k] && present[k];
       moving_plane[3*(k + 1) +: 3] <= moving_plane[3*k +: 3];
