@@ -19,7 +19,7 @@ module peak_scan (
   typedef enum logic [1:0] {IDLE, OWN, SCAN} state_t;
   state_t state;
   logic [8:0] step;
-  logic [7:0] threshold;
+  logic [63:0] thresholds;
   logic [39:0] radii [2];
   logic scan_half;
   logic [1:0] halves_held;
@@ -57,7 +57,11 @@ module peak_scan (
         IDLE:
           if (scan_start) begin
             state <= OWN;
-            threshold <= peak_threshold;
+            // Every plane compares with its own copy of the threshold, to split the fanout
+            // of 128 compares. The copies hold the plane number XORed in, so that
+            // synthesis does not merge them back into one register.
+            for (int p = 0; p < 8; p++)
+              thresholds[8*p +: 8] <= peak_threshold ^ 8'(p);
             radii[scan_half] <= radius;
           end
         OWN: begin
@@ -144,7 +148,7 @@ module peak_scan (
     counts_half <= scan_half;
   end
 
-  scan_suppress suppress (.clock, .counts, .threshold, .flags(walk_flags));
+  scan_suppress suppress (.clock, .counts, .thresholds, .flags(walk_flags));
 
   // tiles with a flag, one 16-bit mask per tile row and half, and one bit per row; they
   // are complete three cycles after the last flags

@@ -29,41 +29,70 @@ module scan_lists (
   logic [23:0] moving_plane;
   logic [399:0] moving;
   logic [63:0] filled;
-  logic [23:0] read_plane;
+  logic [23:3] read_plane;
+  logic sending;
   logic [399:0] stored, read;
   logic [7:0] present, stronger, write;
   logic [7:1] follows;
 
-  // Each stage reads the place of the entry that arrives in the next cycle, so the compare
-  // starts from registers. The entry that leaves the stage writes the place it reads when
-  // both are of one plane, and then it is taken instead of the read. Behind stage 0 the
-  // plane match is registered a cycle ahead (follows); it holds for the reads of the
-  // walk only, which is enough because no entry moves while the lists are sent.
-  always_comb
-    for (int k = 0; k < 8; k++)
-      if (state != WAIT)
-        read_plane[3*k +: 3] = plane;
-      else if (k == 0)
-        read_plane[2:0] = entry[52:50];
-      else
-        read_plane[3*k +: 3] = moving_plane[3*(k - 1) +: 3];
+  // Each stage reads the place of the entry that arrives in the next cycle. The entry that
+  // leaves the stage writes the place it reads when both are of one plane, and then it is
+  // taken instead of the read. Behind stage 0 the read address and the plane match
+  // (follows) are registered a cycle ahead. The match holds for the reads of the walk
+  // only, which is enough because no entry moves while the lists are sent.
+  logic sending_next;
+
+  assign sending_next = !reset && (state == COUNT || state == SEND);
+
+  always_ff @(posedge clock) begin
+    sending <= sending_next;
+    read_plane[5:3] <= sending_next ? plane_next : entry[52:50];
+    for (int k = 2; k < 8; k++)
+      read_plane[3*k +: 3] <= sending_next ? plane_next : moving_plane[3*(k - 2) +: 3];
+  end
 
   for (genvar k = 0; k < 8; k++) begin : stage
     logic [49:0] slots [8];
     logic [2:0] address;
     logic same;
 
-    assign address = read_plane[3*k +: 3];
+    if (k == 0) begin : first_address
+      assign address = sending ? plane : entry[52:50];
+    end else begin : later_address
+      assign address = read_plane[3*k +: 3];
+    end
     assign read[50*k +: 50] = slots[address];
     if (k == 0) begin : first
       assign same = write[k] && moving_plane[3*k +: 3] == address;
     end else begin : later
       assign same = write[k] && follows[k];
     end
-    assign stronger[k] = key(moving[50*k + 30 +: 20]) > key(stored[50*k + 30 +: 20]);
     assign write[k] = moving_valid[k] && (!present[k] || stronger[k]);
 
+    // The compare of the entry that arrives next with its place is made a cycle ahead for
+    // both entries it can be (the one or the place of the stage before) and both places
+    // it can meet (the read or the entry leaving now), so that the bypass loop holds no
+    // compare.
+    logic ahead;
+
+    if (k == 0) begin : first_compare
+      logic over_read, over_leaving;
+
+      assign over_read = key(entry[49:30]) > key(read[30 +: 20]);
+      assign over_leaving = key(entry[49:30]) > key(moving[30 +: 20]);
+      assign ahead = same ? over_leaving : over_read;
+    end else begin : later_compare
+      logic [3:0] over;
+
+      assign over[0] = key(moving[50*(k - 1) + 30 +: 20]) > key(read[50*k + 30 +: 20]);
+      assign over[1] = key(stored[50*(k - 1) + 30 +: 20]) > key(read[50*k + 30 +: 20]);
+      assign over[2] = key(moving[50*(k - 1) + 30 +: 20]) > key(moving[50*k + 30 +: 20]);
+      assign over[3] = key(stored[50*(k - 1) + 30 +: 20]) > key(moving[50*k + 30 +: 20]);
+      assign ahead = over[{same, stronger[k - 1]}];
+    end
+
     always_ff @(posedge clock) begin
+      stronger[k] <= ahead;
       stored[50*k +: 50] <= same ? moving[50*k +: 50] : read[50*k +: 50];
       present[k] <= same || filled[8*k + 32'(address)];
       if (write[k])

@@ -1,7 +1,7 @@
 module scan_suppress (
   input  logic clock,
   input  logic [1023:0] counts,
-  input  logic [7:0] threshold,
+  input  logic [63:0] thresholds,
   output logic [127:0] flags
 );
 
@@ -22,7 +22,7 @@ module scan_suppress (
   always_comb begin
     beaten = '0;
     for (int c = 0; c < 128; c++) begin
-      hot[c] = counts[8*c +: 8] >= threshold;
+      hot[c] = counts[8*c +: 8] >= (thresholds[8*(c / 16) +: 8] ^ 8'(c / 16));
 
       // the second cell of each pair has the larger key, so it must be strictly larger
       // to beat the first, and loses on a tie
