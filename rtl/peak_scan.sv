@@ -465,7 +465,7 @@ module peak_scan (
   logic [5:0] token_x, token_y;
   logic delay_valid, band_valid;
   logic [2:0] delay_plane, band_plane;
-  logic [7:0] delay_chosen;
+  logic [7:0] delay_chosen, delay_skipped;
   logic [1:0] delay_turn;
   logic [5:0] delay_x, delay_y;
 
@@ -539,9 +539,12 @@ module peak_scan (
 
     delay_valid <= token_valid && !reset;
     delay_plane <= token_plane;
-    for (int q = 0; q < 8; q++)
+    for (int q = 0; q < 8; q++) begin
       delay_chosen[q] <= 3'(q) == token_plane || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
                          || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7);
+      delay_skipped[q] <= !(3'(q) == token_plane || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
+                            || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7));
+    end
     delay_turn <= 2'(token_plane % 3'd3);
     delay_x <= token_x;
     delay_y <= token_y;
@@ -559,7 +562,7 @@ module peak_scan (
 
   // the plane of a token is decoded a cycle ahead, because it gates every count of the read
   scan_band band (
-    .clock, .data_a, .data_b, .chosen(delay_chosen), .turn(delay_turn),
+    .clock, .data_a, .data_b, .chosen(delay_chosen), .skipped(delay_skipped), .turn(delay_turn),
     .low(band_low), .own(band_own), .high(band_high)
   );
 

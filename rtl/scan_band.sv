@@ -5,6 +5,7 @@ module scan_band (
   input  logic [575:0] data_b,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0] chosen,
+  input  logic [7:0] skipped,
   input  logic [1:0] turn,
   output logic [127:0] low,
   output logic [127:0] own,
@@ -14,7 +15,8 @@ module scan_band (
   // Planes p - 1, p and p + 1 differ modulo 3, so each chosen plane is gated onto the bus
   // of its residue p mod 3 (turn) and the three buses are then turned into place. This
   // costs about half of three separate plane multiplexers. Count (row r, group g) of a
-  // plane sits at 32 r + 8 g.
+  // plane sits at 32 r + 8 g. The rows of port A are gated by chosen, those of port B by
+  // skipped, its inverse in a register of its own, to halve the fanout of each.
   logic [1023:0] counts;
   logic [383:0] bus;
   logic [1:0] below, above;
@@ -30,9 +32,12 @@ module scan_band (
 
   always_comb begin
     bus = '0;
-    for (int q = 0; q < 8; q++)
+    for (int q = 0; q < 8; q++) begin
       if (chosen[q])
-        bus[128*(q % 3) +: 128] = bus[128*(q % 3) +: 128] | counts[128*q +: 128];
+        bus[128*(q % 3) +: 64] = bus[128*(q % 3) +: 64] | counts[128*q +: 64];
+      if (!skipped[q])
+        bus[128*(q % 3) + 64 +: 64] = bus[128*(q % 3) + 64 +: 64] | counts[128*q + 64 +: 64];
+    end
     below = turn == 2'd0 ? 2'd2 : turn - 2'd1;
     above = turn == 2'd2 ? 2'd0 : turn + 2'd1;
   end
