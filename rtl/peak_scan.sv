@@ -225,27 +225,46 @@ module peak_scan (
     logic [5:0] x, y;
   } next_t;
 
-  // Planes holds the eight flags of cell c at 8 c. The first cell is found by a prefix OR
-  // and its number is encoded from the one-hot bit, because a subtraction for the lowest
-  // bit puts a carry chain and its routing in front of the plane multiplexer.
+  // Planes holds the eight flags of cell c at 8 c. The first cell is chosen inside each
+  // row of four cells and then among the rows, so the search is two short priority
+  // selections and holds no carry chain.
   function automatic next_t find(input logic [127:0] planes, input logic [15:0] any,
                                  input logic [3:0] column_tile, input logic [3:0] row_tile);
-    logic [3:0] k;
     logic [15:0] first;
+    logic [31:0] row_planes;
+    logic [7:0] row_cell;
+    logic [3:0] row_any;
     logic [7:0] chosen;
+    logic [3:0] k;
     logic below;
-    below = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      first[i] = any[i] && !below;
-      below = below || any[i];
+
+    // first cell of every row
+    for (int j = 0; j < 4; j++) begin
+      row_any[j] = any[4*j +: 4] != '0;
+      row_planes[8*j +: 8] = '0;
+      row_cell[2*j +: 2] = '0;
+      below = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        first[4*j + i] = any[4*j + i] && !below;
+        row_planes[8*j +: 8] |= first[4*j + i] ? planes[8*(4*j + i) +: 8] : 8'd0;
+        row_cell[2*j +: 2] |= first[4*j + i] ? 2'(i) : 2'd0;
+        below = below || any[4*j + i];
+      end
     end
-    k = '0;
+
+    // first row
     chosen = '0;
-    for (int i = 0; i < 16; i++) begin
-      k |= first[i] ? 4'(i) : 4'd0;
-      chosen |= first[i] ? planes[8*i +: 8] : 8'd0;
+    k = '0;
+    below = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (below)
+        first[4*j +: 4] = '0;
+      chosen |= row_any[j] && !below ? row_planes[8*j +: 8] : 8'd0;
+      k |= row_any[j] && !below ? {2'(j), row_cell[2*j +: 2]} : 4'd0;
+      below = below || row_any[j];
     end
-    find.valid = any != '0;
+
+    find.valid = row_any != '0;
     find.first = first;
     find.planes = chosen;
     find.x = {column_tile, k[1:0]};
@@ -436,7 +455,7 @@ module peak_scan (
   logic [15:0] cell_rest;
   logic [7:0] plane_mask;
   logic [5:0] cell_x, cell_y;
-  logic plane_last;
+  logic waiting, closing;
   logic cell_issue;
   logic tile_end;
   logic fetch_over;
@@ -449,9 +468,12 @@ module peak_scan (
 
   assign fetch_over = select == S_END && pending == '0 && !capture_valid && !found_valid
                       && !spare_valid && !head_valid;
-  assign tile_end = advance && walk == W_PLANE && plane_last && !following.valid;
-  assign cell_issue = advance && walk == W_PLANE && plane_last && following.valid;
-  assign take = advance && head_valid && (walk == W_WAIT || tile_end);
+  // The walk state is also kept as two flags, waiting (W_WAIT) and closing (W_PLANE at
+  // the last flagged plane of the cell), so that the issue and the take are decided one
+  // LUT level from registers.
+  assign tile_end = advance && closing && !following.valid;
+  assign cell_issue = advance && closing && following.valid;
+  assign take = advance && head_valid && (waiting || tile_end);
 
   // window address of the next cell, for the head tile ahead of time
   logic [79:0] follow_address;
@@ -491,11 +513,15 @@ module peak_scan (
     // register of a port in NORMAL write mode as it was.
     if (reset || phase != WALK) begin
       walk <= W_WAIT;
+      waiting <= 1'b1;
+      closing <= 1'b0;
     end else if (advance) begin
       case (walk)
         W_WAIT:
-          if (!take && fetch_over)
+          if (!take && fetch_over) begin
             walk <= W_END;
+            waiting <= 1'b0;
+          end
         W_PLANE: begin
           logic [7:0] remaining;
           remaining = plane_mask & (plane_mask - 8'd1);
@@ -504,8 +530,10 @@ module peak_scan (
           token_x <= cell_x;
           token_y <= cell_y;
           plane_mask <= remaining;
-          plane_last <= (remaining & (remaining - 8'd1)) == '0;
+          closing <= (remaining & (remaining - 8'd1)) == '0;
           if (tile_end && !take) begin
+            closing <= 1'b0;
+            waiting <= !fetch_over;
             if (fetch_over)
               walk <= W_END;
             else
@@ -521,9 +549,10 @@ module peak_scan (
         cell_x <= source.x;
         cell_y <= source.y;
         plane_mask <= source.planes;
-        plane_last <= (source.planes & (source.planes - 8'd1)) == '0;
+        closing <= (source.planes & (source.planes - 8'd1)) == '0;
         ram_enable <= 1'b1;
         walk <= W_PLANE;
+        waiting <= 1'b0;
       end
       if (take) begin
         cell_planes <= head_planes;
@@ -630,7 +659,7 @@ module peak_scan (
   // The last token is issued in the cycle the walk ends and counted one cycle later, so
   // walk_done waits for it. Otherwise a walk whose other tokens are all decided is sent
   // without it, and its record lands in the next walk.
-  assign walk_release = advance && fetch_over && !take && (walk == W_WAIT || tile_end);
+  assign walk_release = advance && fetch_over && !take && (waiting || tile_end);
   assign walk_done = walk == W_END && !token_valid && outstanding == '0 && !refine_busy && !lists_busy;
 
 endmodule
