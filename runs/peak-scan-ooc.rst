@@ -530,3 +530,201 @@ Not run
 
 A run of the tile with the third version (the four back-to-back events of ``overlap_64``
 as a top-level case), hold time, the heap placer and coverage.
+
+Walk and list loops at 100 MHz
+==============================
+
+Commit 59a5538 (build o with the wait for the last token) missed 100 MHz out of context
+on both seeds, and in the fourth full-size run its walk missed even 75 MHz by 0.42 ns,
+from ``cell_any`` through the subtraction for the lowest flagged cell, the 16-to-1 plane
+multiplexer and the three-way choice into ``after_issue``. Every build below was run
+with seeds 1 and 2 side by side:
+
+.. code-block:: sh
+
+   yosys -p 'read_slang --top peak_scan --blackboxed-module DP16KD sim/models/DP16KD.sv \
+       rtl/scan_*.sv rtl/peak_scan.sv; synth_ecp5 -nowidelut -top peak_scan -json x.json; stat'
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json x.json --out-of-context \
+       --freq 100 --seed N --placer static --router router2
+
+Logic cells are LUT4 + 2 CCU2C + 2 TRELLIS_DPR16X4. Every build uses 36 DP16KD and 2
+MULT18X18D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build (commit)
+     - Change
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Logic cells
+     - FF
+     - Fmax seeds 1 / 2 (MHz)
+   * - before (59a5538)
+     - build o and the wait for the last token
+     - 6,483
+     - 2,654
+     - 122
+     - 12,035
+     - 5,719
+     - 85.44 / 89.30
+   * - p (a917019)
+     - next cell and the cells after it in registers, window masks from the cell a cycle ahead
+     - 5,929
+     - 2,606
+     - 122
+     - 11,385
+     - 5,592
+     - 96.56 / 93.34
+   * - q (344fa2d)
+     - walk enable registered, list plane match registered
+     - 5,938
+     - 2,606
+     - 122
+     - 11,394
+     - 5,599
+     - 92.49 / 94.03
+   * - r (not committed)
+     - list compare a cycle ahead
+     - 6,355
+     - 2,825
+     - 122
+     - 12,249
+     - 5,587
+     - 89.51 / 86.78
+   * - s (not committed)
+     - list read addresses registered
+     - 6,344
+     - 2,826
+     - 122
+     - 12,240
+     - 5,611
+     - 91.48 / 85.48
+   * - t (79259a0)
+     - read address without the send request, one threshold copy per plane
+     - 6,309
+     - 2,826
+     - 122
+     - 12,205
+     - 5,614
+     - 102.28 / 94.86
+   * - u (5b7af1b)
+     - counts of port B gated by an inverted copy of the plane choice
+     - 6,360
+     - 2,825
+     - 122
+     - 12,254
+     - 5,622
+     - 105.26 / 93.94
+   * - v (not committed)
+     - walk state also kept as the flags waiting and closing
+     - 6,346
+     - 2,826
+     - 122
+     - 12,242
+     - 5,623
+     - 93.55 / 98.35
+   * - w (8577da9)
+     - first flagged cell chosen inside each row of four, then among the rows
+     - 6,255
+     - 2,826
+     - 122
+     - 12,151
+     - 5,623
+     - 110.05 / 103.20
+
+Build w meets 100 MHz on both seeds with 12,151 logic cells, 116 (1.0 %) more than the
+build before, and keeps 36 DP16KD and 2 MULT18X18D. Seed 2 has 0.31 ns to spare, so a
+third seed may still miss.
+
+Cause and fix
+-------------
+
+The walk now registers the next cell (``following``) and a mask of the flagged cells
+after it (``cell_rest``). An issue finds the first cell of the mask and moves it up, and a
+take loads both from the head tile, whose mask is formed as the tile enters the head.
+This replaces three searches over the tile, each with a subtraction for the lowest bit,
+and the choice among them, and the search left the critical path with build p. Seed 1 of
+the build before failed elsewhere, on the grid-edge masks of ``scan_window`` and
+``scan_neighbor``, which synthesis shared and drove across the device into the
+synchronous resets of the masked counts (4.57 ns on one net). Both modules now take the
+cell a cycle ahead of its band and register their masks and selects.
+
+Build p failed on the walk enable, from ``phase`` through the scan write test and the
+take into the mask register (3.32 ns on one net), and on the key compare of a list stage
+through the write test and the bypass select into the place register. Build q registers
+``advance`` from the next phase and the next scan writes, and registers the plane match
+of every list stage behind stage 0. Both seeds then failed only in the lists::
+
+  seed 1: Source lists.moving_TRELLIS_FF_Q_237.Q  Sink lists.stored_TRELLIS_FF_Q_259.DI
+          2.56 ns logic, 8.22 ns routing
+
+Build r makes the compare a cycle ahead. The entry that arrives next at stage ``k`` is the
+entry or the place of stage ``k - 1``, and the place it meets is the read or the entry that
+leaves stage ``k``. The four compares are made, and the one chosen by ``stronger[k - 1]``
+and the bypass is registered as ``stronger[k]``, so the loop through the bypass starts at
+a register. The read then fed a compare, and both seeds failed from the plane of the send
+through the read address and the LUT RAM. Build s registers the read addresses behind
+stage 0, which put the send request in front of them (seed 1, 10.93 ns from
+``token_valid``). Its seed 2 failed on the threshold, one register that drove 128
+compares of the scan (7.77 ns of routing on one net). Build t takes the plane of the send
+as read address from the COUNT state on, because no read is used in the cycle of the
+request, and gives every plane its own copy of the threshold. Synthesis merges identical
+registers, so each copy holds the plane number XORed in. Build t met 100 MHz on seed 1,
+and its seed 2 failed on the plane gating of ``scan_band``, where one register per plane
+gates the 128 counts that the memories of the plane deliver::
+
+  seed 2: Source delay_chosen_TRELLIS_FF_Q_3.Q  Sink band.high_TRELLIS_FF_Q_23.DI
+          1.30 ns logic, 9.26 ns routing (6.06 ns on delay_chosen[3])
+
+Build u gates the counts of port B with an inverted copy of the choice. Its seed 2 missed
+on the walk control, from ``plane_last`` through five LUT levels of the issue and take
+tests to the clock enable of ``cell_rest`` (1.51 ns logic, 9.15 ns routing). Build v keeps
+the walk state also as two flags, ``waiting`` (W_WAIT) and ``closing`` (W_PLANE at the
+last flagged plane), so that the issue and the take are one LUT level from registers. Both
+its seeds then failed on the search for the first flagged cell, which synthesis had
+mapped into seven LUT levels, in the tile fetch (seed 1, ``capture_any`` to
+``found_first``) and in the walk (seed 2, ``cell_rest`` to ``following``). Build w chooses
+the first cell inside each row of four cells and then among the four rows. Its slowest
+paths are a list compare of the read and the take into the next cell::
+
+  seed 1: Source lists.plane_TRELLIS_FF_Q.Q  Sink lists.stronger_TRELLIS_FF_Q.DI
+          1.93 ns logic, 7.16 ns routing
+  seed 2: Source head_valid_TRELLIS_FF_Q.Q  Sink following_TRELLIS_FF_Q_18.DI
+          1.51 ns logic, 8.18 ns routing
+
+Processing time
+---------------
+
+No candidate and no event changes its time. ``peak_scan_tb`` prints the same candidates
+and cycles on builds p to w as on 59a5538 for all 59 events, for the event walked with a
+scan 400 cycles after its own (848 cycles), and for the overlap and pair tests.
+``sim/tb/peak_scan_timing.py`` gives the same times for its 46 walks on build w as on
+59a5538 (worst 7.9 % from the model).
+
+Verification
+------------
+
+``make -f sim/units.mk peak_scan_tb`` passes on every build of the table (Verilator
+5.046), and ``make lint`` is clean. The testbench does not reach the bypass of the list
+stages behind stage 0, because a copy of build t whose stages ignore it there still
+passes. The new ``scan_lists`` was therefore run in lockstep with the one of 59a5538 in a
+bench kept outside the repository, with random entries over one to three planes, 4,000
+walks, output stalls and resets. No output differed in 255,393 cycles, and the copy that
+ignores the bypass gave 5,572 mismatches. All RTL of the unit compiles with ``iverilog
+-g2012``.
+
+The tile testbench (``sim/tb/tile_tb.sv``, every output word compared with the model)
+passes the cases ``basic``, ``back_to_back``, ``overlap_edge``, ``ghost_o1`` and
+``rate_lost_rings`` and the directed test ``stall_overlap`` on build w (8577da9), each
+with the same longest latency as on build t (for example 90,383 ns for
+``back_to_back``). The other cases of ``sim/sim.mk`` were not run.
+
+Not run
+-------
+
+Hold time, a third seed, the heap placer, the four-state run of ``peak_scan_tb`` under
+Icarus, and a full-size run with build w were not run. The lockstep bench of the lists is
+not in the repository, and ``peak_scan_tb`` still has no event in which passing cells of
+one plane follow each other behind stage 0.
