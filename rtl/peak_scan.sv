@@ -19,7 +19,7 @@ module peak_scan (
   typedef enum logic [1:0] {IDLE, OWN, SCAN} state_t;
   state_t state;
   logic [8:0] step;
-  logic [7:0] threshold;
+  logic [63:0] thresholds;
   logic [39:0] radii [2];
   logic scan_half;
   logic [1:0] halves_held;
@@ -27,7 +27,7 @@ module peak_scan (
   logic scan_start, scan_end;
   logic [2:0] scan_closing;
   logic walk_start, walk_release;
-  logic writing, flags_writing, freeze;
+  logic writing, flags_writing;
 
   // The snapshot has two halves. A scan may start while the other half is walked, and
   // waits only when both halves still hold an event that is not fully read.
@@ -48,7 +48,6 @@ module peak_scan (
   always_ff @(posedge clock) begin
     writing <= writing_next;
     flags_writing <= !reset && writing;
-    freeze <= writing_next || (!reset && writing);
     if (reset) begin
       state <= IDLE;
       step <= '0;
@@ -58,7 +57,11 @@ module peak_scan (
         IDLE:
           if (scan_start) begin
             state <= OWN;
-            threshold <= peak_threshold;
+            // Every plane compares with its own copy of the threshold, to split the fanout
+            // of 128 compares. The copies hold the plane number XORed in, so that
+            // synthesis does not merge them back into one register.
+            for (int p = 0; p < 8; p++)
+              thresholds[8*p +: 8] <= peak_threshold ^ 8'(p);
             radii[scan_half] <= radius;
           end
         OWN: begin
@@ -79,7 +82,7 @@ module peak_scan (
   end
 
   // The walk holds while the scan owns the memory ports, from its first snapshot write to
-  // its last flag write; freeze is writing or flags_writing, registered.
+  // its last flag write (writing or flags_writing).
 
   assign scan_own = state == OWN || (state == SCAN && step < 9'(256 + SCAN_LATENCY));
   assign scan_read = state == SCAN && step < 9'd256;
@@ -93,10 +96,15 @@ module peak_scan (
   logic walk_done;
   logic sent;
   logic [39:0] walk_radii;
+  logic advance;
 
   assign walk_start = phase == REST && events_waiting != '0;
 
+  // the walk steps in the cycles of WALK that the scan leaves free; advance is decided a
+  // cycle ahead from the next phase and the scan writes, because it enables the whole walk
   always_ff @(posedge clock) begin
+    advance <= !reset && !writing_next && !writing
+               && (phase == REST ? walk_start : phase == WALK && !walk_done);
     scan_closing <= reset ? '0 : {scan_closing[1:0], scan_end};
     if (reset) begin
       phase <= REST;
@@ -140,7 +148,7 @@ module peak_scan (
     counts_half <= scan_half;
   end
 
-  scan_suppress suppress (.clock, .counts, .threshold, .flags(walk_flags));
+  scan_suppress suppress (.clock, .counts, .thresholds, .flags(walk_flags));
 
   // tiles with a flag, one 16-bit mask per tile row and half, and one bit per row; they
   // are complete three cycles after the last flags
@@ -217,18 +225,46 @@ module peak_scan (
     logic [5:0] x, y;
   } next_t;
 
-  // planes holds the eight flags of cell c at 8 c
+  // Planes holds the eight flags of cell c at 8 c. The first cell is chosen inside each
+  // row of four cells and then among the rows, so the search is two short priority
+  // selections and holds no carry chain.
   function automatic next_t find(input logic [127:0] planes, input logic [15:0] any,
                                  input logic [3:0] column_tile, input logic [3:0] row_tile);
-    logic [3:0] k;
     logic [15:0] first;
+    logic [31:0] row_planes;
+    logic [7:0] row_cell;
+    logic [3:0] row_any;
     logic [7:0] chosen;
-    k = first16(any);
-    first = any & ~(any - 16'd1);
+    logic [3:0] k;
+    logic below;
+
+    // first cell of every row
+    for (int j = 0; j < 4; j++) begin
+      row_any[j] = any[4*j +: 4] != '0;
+      row_planes[8*j +: 8] = '0;
+      row_cell[2*j +: 2] = '0;
+      below = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        first[4*j + i] = any[4*j + i] && !below;
+        row_planes[8*j +: 8] |= first[4*j + i] ? planes[8*(4*j + i) +: 8] : 8'd0;
+        row_cell[2*j +: 2] |= first[4*j + i] ? 2'(i) : 2'd0;
+        below = below || any[4*j + i];
+      end
+    end
+
+    // first row
     chosen = '0;
-    for (int i = 0; i < 16; i++)
-      chosen |= first[i] ? planes[8*i +: 8] : 8'd0;
-    find.valid = any != '0;
+    k = '0;
+    below = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (below)
+        first[4*j +: 4] = '0;
+      chosen |= row_any[j] && !below ? row_planes[8*j +: 8] : 8'd0;
+      k |= row_any[j] && !below ? {2'(j), row_cell[2*j +: 2]} : 4'd0;
+      below = below || row_any[j];
+    end
+
+    find.valid = row_any != '0;
     find.first = first;
     find.planes = chosen;
     find.x = {column_tile, k[1:0]};
@@ -275,7 +311,7 @@ module peak_scan (
 
   logic capture_valid, found_valid, spare_valid, head_valid;
   logic [127:0] capture_planes, found_planes, spare_planes, head_planes;
-  logic [15:0] capture_any, found_any, spare_any, head_any;
+  logic [15:0] capture_any, found_any, spare_any, head_rest;
   logic [7:0] capture_tile, found_tile, spare_tile, head_tile;
   next_t found_first, spare_first, spare_after, head_first, head_after;
   logic [79:0] head_address;
@@ -290,8 +326,7 @@ module peak_scan (
   assign select_x = first16(select_mask);
   assign load = 3'(pending[0]) + 3'(pending[1]) + 3'(pending[2]) + 3'(capture_valid)
                 + 3'(found_valid) + 3'(spare_valid) + 3'(head_valid);
-  assign issue = phase == WALK && select == S_TILE && select_mask != '0 && !freeze
-                 && load < 3'd4;
+  assign issue = advance && select == S_TILE && select_mask != '0 && load < 3'd4;
 
   // Only the head refills in the cycle it is taken. The stages behind it move on from
   // registers alone, so the late take decides no more than the head's load.
@@ -401,7 +436,7 @@ module peak_scan (
     end
     if (spare_move) begin
       head_planes <= spare_planes;
-      head_any <= spare_any;
+      head_rest <= spare_any & ~spare_first.first & ~spare_after.first;
       head_tile <= spare_tile;
       head_first <= spare_first;
       head_after <= spare_after;
@@ -409,60 +444,36 @@ module peak_scan (
     end
   end
 
-  // Walk over the cells of the tile in hand, one flagged plane per cycle. Both the first
-  // flagged cell and the first one after the cell now being issued are registered, so
-  // that the choice between them is the only logic after an issue.
+  // Walk over the cells of the tile in hand, one flagged plane per cycle. The next cell
+  // and the flagged cells after it are registers, so an issue only finds the first of
+  // those cells and moves it up.
   typedef enum logic [1:0] {W_WAIT, W_PLANE, W_END} walk_t;
   walk_t walk;
   logic [3:0] row;
   logic [3:0] tile_x;
   logic [127:0] cell_planes;
-  logic [15:0] cell_any;
+  logic [15:0] cell_rest;
   logic [7:0] plane_mask;
   logic [5:0] cell_x, cell_y;
-  logic plane_last;
-  logic advance;
+  logic waiting, closing;
   logic cell_issue;
   logic tile_end;
   logic fetch_over;
-  next_t first_cell, after_issue, after_take, following;
   /* verilator lint_off UNUSEDSIGNAL */
-  next_t source;
+  next_t following, source, coming;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic issued, taken;
 
-  // the cell after each of the three that can follow, chosen only at the end
-  next_t after_taken, after_issued, after_first;
-
-  always_comb begin
-    after_taken = find(cell_planes, cell_any & ~after_take.first, tile_x, row);
-    after_issued = find(cell_planes, cell_any & ~after_issue.first, tile_x, row);
-    after_first = find(cell_planes, cell_any & ~first_cell.first, tile_x, row);
-  end
-
-  always_ff @(posedge clock) begin
-    first_cell <= find(cell_planes, cell_any, tile_x, row);
-    if (taken)
-      after_issue <= after_taken;
-    else if (issued)
-      after_issue <= after_issued;
-    else
-      after_issue <= after_first;
-    issued <= cell_issue;
-    taken <= take;
-    if (take)
-      after_take <= head_after;
-  end
-
-  assign following = taken ? after_take : issued ? after_issue : first_cell;
+  assign coming = find(cell_planes, cell_rest, tile_x, row);
   assign source = take ? head_first : following;
 
-  assign advance = phase == WALK && !freeze;
   assign fetch_over = select == S_END && pending == '0 && !capture_valid && !found_valid
                       && !spare_valid && !head_valid;
-  assign tile_end = advance && walk == W_PLANE && plane_last && !following.valid;
-  assign cell_issue = advance && walk == W_PLANE && plane_last && following.valid;
-  assign take = advance && head_valid && (walk == W_WAIT || tile_end);
+  // The walk state is also kept as two flags, waiting (W_WAIT) and closing (W_PLANE at
+  // the last flagged plane of the cell), so that the issue and the take are decided one
+  // LUT level from registers.
+  assign tile_end = advance && closing && !following.valid;
+  assign cell_issue = advance && closing && following.valid;
+  assign take = advance && head_valid && (waiting || tile_end);
 
   // window address of the next cell, for the head tile ahead of time
   logic [79:0] follow_address;
@@ -476,9 +487,9 @@ module peak_scan (
   logic [5:0] token_x, token_y;
   logic delay_valid, band_valid;
   logic [2:0] delay_plane, band_plane;
-  logic [7:0] delay_chosen;
+  logic [7:0] delay_chosen, delay_skipped;
   logic [1:0] delay_turn;
-  logic [5:0] delay_x, delay_y, band_x, band_y;
+  logic [5:0] delay_x, delay_y;
 
   always_ff @(posedge clock) begin
     ram_enable <= 1'b0;
@@ -502,11 +513,15 @@ module peak_scan (
     // register of a port in NORMAL write mode as it was.
     if (reset || phase != WALK) begin
       walk <= W_WAIT;
+      waiting <= 1'b1;
+      closing <= 1'b0;
     end else if (advance) begin
       case (walk)
         W_WAIT:
-          if (!take && fetch_over)
+          if (!take && fetch_over) begin
             walk <= W_END;
+            waiting <= 1'b0;
+          end
         W_PLANE: begin
           logic [7:0] remaining;
           remaining = plane_mask & (plane_mask - 8'd1);
@@ -515,8 +530,10 @@ module peak_scan (
           token_x <= cell_x;
           token_y <= cell_y;
           plane_mask <= remaining;
-          plane_last <= (remaining & (remaining - 8'd1)) == '0;
+          closing <= (remaining & (remaining - 8'd1)) == '0;
           if (tile_end && !take) begin
+            closing <= 1'b0;
+            waiting <= !fetch_over;
             if (fetch_over)
               walk <= W_END;
             else
@@ -532,31 +549,36 @@ module peak_scan (
         cell_x <= source.x;
         cell_y <= source.y;
         plane_mask <= source.planes;
-        plane_last <= (source.planes & (source.planes - 8'd1)) == '0;
-        cell_any <= cell_any & ~source.first;
+        closing <= (source.planes & (source.planes - 8'd1)) == '0;
         ram_enable <= 1'b1;
         walk <= W_PLANE;
+        waiting <= 1'b0;
       end
       if (take) begin
         cell_planes <= head_planes;
-        cell_any <= head_any & ~head_first.first;
+        cell_rest <= head_rest;
+        following <= head_after;
         tile_x <= head_tile[3:0];
         row <= head_tile[7:4];
+      end else if (cell_issue) begin
+        cell_rest <= cell_rest & ~coming.first;
+        following <= coming;
       end
     end
 
     delay_valid <= token_valid && !reset;
     delay_plane <= token_plane;
-    for (int q = 0; q < 8; q++)
+    for (int q = 0; q < 8; q++) begin
       delay_chosen[q] <= 3'(q) == token_plane || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
                          || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7);
+      delay_skipped[q] <= !(3'(q) == token_plane || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
+                            || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7));
+    end
     delay_turn <= 2'(token_plane % 3'd3);
     delay_x <= token_x;
     delay_y <= token_y;
     band_valid <= delay_valid && !reset;
     band_plane <= delay_plane;
-    band_x <= delay_x;
-    band_y <= delay_y;
   end
 
   // window and test
@@ -569,7 +591,7 @@ module peak_scan (
 
   // the plane of a token is decoded a cycle ahead, because it gates every count of the read
   scan_band band (
-    .clock, .data_a, .data_b, .chosen(delay_chosen), .turn(delay_turn),
+    .clock, .data_a, .data_b, .chosen(delay_chosen), .skipped(delay_skipped), .turn(delay_turn),
     .low(band_low), .own(band_own), .high(band_high)
   );
 
@@ -577,20 +599,20 @@ module peak_scan (
     .clock, .reset, .band(band_own),
     .slot_valid(band_valid),
     .slot_plane(band_plane),
-    .slot_x(band_x),
-    .slot_y(band_y),
+    .early_x(delay_x),
+    .early_y(delay_y),
     .window_valid, .window_plane, .window_x, .window_y, .window, .window_present
   );
 
   logic [7:0] low_top, low_center, high_top, high_center;
 
   scan_neighbor low (
-    .clock, .band(band_low), .slot_x(band_x), .slot_y(band_y),
+    .clock, .band(band_low), .early_x(delay_x), .early_y(delay_y),
     .top(low_top), .center(low_center)
   );
 
   scan_neighbor high (
-    .clock, .band(band_high), .slot_x(band_x), .slot_y(band_y),
+    .clock, .band(band_high), .early_x(delay_x), .early_y(delay_y),
     .top(high_top), .center(high_center)
   );
 
@@ -637,7 +659,7 @@ module peak_scan (
   // The last token is issued in the cycle the walk ends and counted one cycle later, so
   // walk_done waits for it. Otherwise a walk whose other tokens are all decided is sent
   // without it, and its record lands in the next walk.
-  assign walk_release = advance && fetch_over && !take && (walk == W_WAIT || tile_end);
+  assign walk_release = advance && fetch_over && !take && (waiting || tile_end);
   assign walk_done = walk == W_END && !token_valid && outstanding == '0 && !refine_busy && !lists_busy;
 
 endmodule
