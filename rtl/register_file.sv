@@ -530,20 +530,23 @@ module register_file
     end
   end
 
+  // the address and data of a core access are read only with its request, so they carry
+  // no reset and the handshake reset drives the control registers alone
+  always_ff @(posedge clock)
+    if (state == DECODE) begin
+      core_address <= address[13:0];
+      core_write_data <= write_data;
+    end
+
   // core access and configuration handshakes, eth end
   always_ff @(posedge clock) begin
     if (handshake_reset) begin
       core_request <= 1'b0;
       core_write <= 1'b0;
-      core_address <= '0;
-      core_write_data <= '0;
       config_acknowledge <= 1'b0;
     end else begin
-      if (state == DECODE) begin
+      if (state == DECODE)
         core_write <= write;
-        core_address <= address[13:0];
-        core_write_data <= write_data;
-      end
       core_request <= state == CORE && core_ready_sync[1] && !(core_request && acknowledge_sync[1]);
       config_acknowledge <= request_sync[1] && !setting_strobe;
     end
