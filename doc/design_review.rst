@@ -244,3 +244,65 @@ Peak finder review
        and 3 (12.7 %) and meets it at 5 (0.026 %).
      - ``eth_bridge_tb`` check of a write of 4, queue estimates at thresholds 3 to 6
      - passes
+
+Changes for fill and timing
+---------------------------
+
+The design was reduced and pipelined to route at full size. These changes keep the
+architecture, and each finding below came with a case that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - A FIFO reset crossing passed ``reset || count != 0`` straight into its
+       synchronizer, and the decode of a counting register can glitch low for a moment,
+       releasing the other side's hold.
+     - moderate
+     - Each side's level is registered before it crosses, and ``count != 0`` is a register
+       of its own.
+     - found by reading; ``link_receiver_tb``, ``output_link_tb`` and
+       ``sdram_controller_tb`` pass after the change, none can show the glitch
+     - no test of the glitch
+   * - C2
+     - A link reset within the eight cycles in which a frame's end character leaves the
+       serializers cut the frame, but the output link had already counted it as sent, so
+       the next frame reported one lost event too few.
+     - moderate
+     - The frame counts as sent only after those cycles, and a link reset inside them
+       puts back the number of the frame before.
+     - ``output_link_tb`` link-reset trials (failed before the fix)
+     - passes
+   * - C3
+     - The decode table filled at elaboration through functions with ``case`` statements
+       synthesized with the default item of every ``case`` (916 of 1024 codes wrong),
+       while the RTL simulated correctly.
+     - serious
+     - Tables as packed constants read by part-select, no ``case`` in functions that an
+       initial block calls.
+     - netlist smoke test ``basic`` on the synthesized design, ``runs/decode-table.rst``
+     - passes
+   * - C4
+     - The counter bank was to receive pulses at least 20 cycles apart, but a stream of
+       K27.7 characters gives a length error every 3.1 cycles and discards of waiting
+       short frames come 4 cycles apart.
+     - moderate
+     - Pending counts of 5 bits, which hold 31 pulses of one counter per round of 72
+       cycles.
+     - ``counter_bank_tb`` keeps the 20-cycle spacing; the 3-cycle spacing ran once in a
+       bench that is not in the repository
+     - the committed bench does not reach the fast case
+   * - C5
+     - 128 bank stall comparators cost about 1,900 logic cells at 91 % fill.
+     - minor
+     - One sequence and comparator per plane, bank b taking the outcome b cycles later.
+     - ``radius_plane_tb`` bank stall test: skid buffers reach 15 of 16 entries, votes
+       all counted
+     - passes
