@@ -104,7 +104,10 @@ ram-plant:
 
 # smoke test of the top-level testbench on the synthesized netlist
 NETLIST ?= $(OUT)/netlist
-SYNTH_JSON := $(BUILD)/synth/$(TOP).json
+# The netlist as synthesis wrote it. The place-and-route copy differs only in carry
+# outputs without a reader, which it leaves unconnected (flow/carry_outputs.py) and which
+# Verilator refuses as outputs tied to a constant.
+SYNTH_JSON := $(BUILD)/synth/$(TOP).mapped.json
 NETLIST_MODELS ?= $(MODELS)
 
 # The cells are inlined and the C++ is not optimized. Kept apart, the 4,000 or so
