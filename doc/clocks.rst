@@ -293,15 +293,14 @@ Clock crossings
 ---------------
 
 Every crossing of the design is listed below. The delay column gives the routed delay of
-the crossing path (for a FIFO, the slowest bit of its pointer buses) from the routed run
-of the whole design. Rows owned by ``clock_reset`` carry the figure of the routed trial of
-``clock_reset`` with the committed constraint files (seed 1). The rows of the output
-link and the time base come from the routed run of commit e75762a, seeds 1 and 3
-(``runs/reference-select-hold.rst``), and the other rows from the second full-size run,
-seed 2 (``runs/full-run-2.rst``), all read from the SDF with
-``scripts/setup_report.py --crossings``. Every figure is below the period of the faster
-clock of its pair, so a Gray pointer or a held bus is never two values apart at the
-capture.
+the crossing path, from the launching clock's source to the capturing register (for a
+FIFO, the slowest bit of its pointer buses), in the routed SDF of seed 1 of release 1.1
+(``runs/release-1.1.rst``), which ``make pnr`` writes with
+``scripts/setup_report.py --crossings`` to ``crossings.txt`` beside the seed's log. Rows
+that this report does not list, because their source is a pad or a PLL output and not a
+register, keep the figure of the earlier run named in the row. Every figure is below the
+period of the faster clock of its pair, so a Gray pointer or a held bus is never two values
+apart at the capture.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -318,98 +317,97 @@ capture.
      - frames of links 0 to 3
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - 5.89 (write pointer), 8.63 (read pointer back)
+     - 4.06 (write pointer, frame events, ``link_up``), 2.14 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - frames of links 4 to 7
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - 4.76 (write pointer), 6.33 (read pointer back)
+     - 1.78 (write pointer, frame events, ``link_up``), 1.66 (read pointer back)
    * - ``sclk_link_l``, ``sclk_link_r``
      - ``clk_core``
      - ``link_up``
      - two-flop level sync
      - ``link_receiver``
-     - 5.89 (left), 4.76 (right), with the frames
+     - 4.06 (left), 1.78 (right), with the frames
    * - ``clk_core``
      - ``sclk_link_r``
      - result words with ``LATE_LIMIT``
      - async FIFO with Gray pointers
      - ``output_link``
-     - 4.78 and 5.45 (results), 3.57 and 3.62 (read pointer back)
+     - 1.53 (results), 1.76 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - late frame (``late_event``)
      - toggle, two-flop sync
      - ``output_link``
-     - 1.23, 1.68
+     - 1.24
    * - ``clk_sub``
      - ``sclk_link_l``, ``sclk_link_r``
      - time base ``time_gray``
      - Gray code, two-flop sync per bit
      - ``time_base_sync``
-     - 1.71 (``sclk_link_l``), 1.70 (``sclk_link_r``), trial run without regions on the
-       RTL of commit 5593576 (``runs/floorplan-trials.rst``)
+     - 1.72 (``sclk_link_l``), 1.94 (``sclk_link_r``)
    * - ``clk_eth``
      - ``clk_core``
      - configuration copy
      - four-phase handshake
      - register bridge
-     - 5.15 (the copy bits at the planes)
+     - 3.34
    * - ``clk_eth``
      - ``clk_core``
      - map, pattern and counter accesses
      - four-phase handshake
      - register bridge
-     - 3.80
+     - 3.23 (request, address, data and strobes), 5.29 (read data back)
    * - ``clk_eth``
      - ``clk_core``
      - run bit
      - two-flop level sync
      - register bridge
-     - 1.21
+     - 1.69
    * - ``clk_core``
      - ``clk_eth``
      - core ready, link up and link active status
      - two-flop level sync
      - register bridge
-     - 3.30
+     - 2.97
    * - ``clk_core``
      - ``clk_sdram``
      - spy words
      - async FIFO with Gray pointers
      - ``sdram_controller``
-     - 4.62 (reset), 1.71 (pointers), 3.59 (read pointer back)
+     - 1.05 (reset), 1.23 (pointers), 1.47 (read pointer back)
    * - ``clk_eth``
      - ``clk_sdram``
      - spy reads, ``SPY_READ`` and ``SPY_WRITE``
      - four-phase handshake
      - ``sdram_controller``
-     - 3.15 (to clk_eth), 3.09 (to clk_sdram)
+     - 3.13 (to clk_eth), 2.38 (to clk_sdram)
    * - ``clk_rx``
      - ``clk_eth``
      - received bytes
      - async FIFO with Gray pointers
      - ``eth_bridge``
-     - 1.61 (to clk_eth), 2.50 (back)
+     - 1.55 (to clk_eth), 1.68 (back)
    * - either side of each FIFO above
      - the other side
      - FIFO reset
      - two-flop level sync
      - ``reset_crossing``
-     - at most 4.62
+     - at most 2.27
    * - ``clk_exp``
      - ``clk_eth``
      - sampled experiment clock
      - two-flop level sync
      - ``clock_monitor``
-     - 5.24 (pad to first flip-flop)
+     - 5.24 (pad to first flip-flop, second full-size run)
    * - ``clk_core``
      - ``clk_eth``
      - divided core clock
      - two-flop level sync
      - ``clock_monitor``
-     - 0.89
+     - 1.45
    * - PLL A to D
      - ``clk_eth``
      - LOCK
@@ -421,37 +419,37 @@ capture.
      - reference select
      - two-flop level sync
      - ``reference_select``
-     - 1.65, 1.43
+     - 1.65, 1.82
    * - ``clk_exp``
      - ``clk_sub``
      - enables of the select
      - two-flop level sync
      - ``reference_select``
-     - 1.29 and 1.20 back
+     - 3.32 and 1.72 back
    * - ``clk_eth``
      - ``clk_core``
      - ``reset_core``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 1.98
+     - 2.36
    * - ``clk_eth``
      - ``sclk_link_l``, ``sclk_link_r``
      - ``reset_link_l``, ``reset_link_r``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 1.95, 2.17
+     - 2.71, 2.00
    * - ``clk_eth``
      - ``clk_sdram``
      - ``reset_sdram``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 1.72
+     - 2.27
    * - ``clk_eth``
      - ``clk_rx``
      - ``reset_rx``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 1.97
+     - 2.27
 
 ``clk_eth`` and ``clk_eth90`` come from one PLL with a fixed phase, and so do
 ``clk_sdram`` and ``clk_sdram_ph``. Paths between them are timed as related clocks and are
