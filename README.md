@@ -48,45 +48,47 @@ not their dates.
 ## Status
 
 The figures below come from the commits and runs named with them. `runs/` holds the
-records. Release 1.0 is commit eebb947, run with `make full` from a clean clone
-(`runs/release-1.0.rst`). The commits after it read every builder strobe from registers,
-specify the link drop count as one per run of drops, let the netlist testbench build, and
-bring the documents up to date; they have not been through a full-size run.
+records. Release 1.1 is commit f3f6dc4, run with `make full` from a clean clone
+(`runs/release-1.1.rst`); release 1.0 (commit eebb947, `runs/release-1.0.rst`) did not
+route. The commits after release 1.1 change documents only.
 
 | Target | Status | Figure and source |
 |---|---|---|
-| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.0 has 43,186 LUT4, 9,158 CCU2C, 1,290 DPR16X4, 39,849 flip-flops, 183 DP16KD and 36 MULT18X18D, which nextpnr packs into 76,312 of 83,640 logic cells (91 %) |
-| Every clock met, hold too | **not met** | release 1.0: routing did not finish on any of the four seeds at 91 % fill (least overuse 285 wires, seed 4), so no routed figure, hold check or bitstream (`runs/release-1.0.rst`); best routed figures, trial of commit 5593576 without regions: clk_core 63.3 MHz of 75, clk_eth 101.8 of 125, link clocks, clk_sdram and RGMII receive met (`runs/floorplan-trials.rst`) |
-| Bitstream packs | **not made in release 1.0** | no routed seed; the CI pack step passes |
+| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.1 has 40,003 LUT4, 7,796 CCU2C, 1,290 DPR16X4, 36,781 flip-flops, 193 DP16KD and 36 MULT18X18D, which nextpnr packs into 67,163 of 83,640 logic cells (80 %) |
+| Every clock met, hold too | **not met** | release 1.1: seed 1 routed with every clock met but clk_core, 62.2 MHz of 75, and hold met; router2 did not converge on seeds 2 to 4, which were stopped (`runs/release-1.1.rst`). Best routed figures of the last three runs: clk_core 79.8 MHz (fifth run, seed 1), clk_eth 132.5 MHz (release 1.1, seed 1) |
+| Bitstream packs | met, not closed | `make bit` of release 1.1 packed seed 1, which misses clk_core |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
-| Top-level testbench against the model | 47 of 50 pass, 3 listed | long runs of release 1.0 (`make full`): 47 passed, `reset_right`, `link_drops` and `link_drops_phases` listed failures at that commit; `link_drops` passes since commit 9006772 (the count it checks was specified as one per run of drops). Every test checks the late rule from the last hit at the pins |
+| Top-level testbench against the model | 49 of 50 pass, 1 listed | long runs of release 1.1 (`make full`): 49 passed, `reset_right` listed. Every test checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of release 1.0 (`make rate`, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 18.6 us, 99.9th percentile 77.7 us, longest 96.1 us (`runs/release-1.0.rst`); queue estimate 36.2 % and 70 in 10^6 late, all flagged (`runs/model-queue.rst`) |
-| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 1.0: 59.4, 69.8, 80.1 and 90.4 us from the last hit at the pins to the trailer end; queue estimate of four overlapping-ring events 67.2 us (`runs/model-queue.rst`) |
-| Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its three results past 100 us (longest 168.3 us); `plant_late` and `plant_flag` fail as they must (release 1.0) |
-| Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass in release 1.0; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
-| Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 1.0; the vote model follows the RTL's loop stage for stage for one bank of three addresses (`runs/model-check.rst`) |
-| Planted faults caught in CI | met | CI steps of release 1.0: F02, F03, F04, F05 and F08 caught; F01 and F06 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`) |
-| CI within 20 minutes | met | CI steps of release 1.0: `20 passed, 0 failed` in 8.5 minutes on 8 cores beside the other release steps; `bash .ci/run` in a clean clone of commit 03de468 with an empty HOME: `20 passed, 0 failed` in 10.5 minutes on 12 cores, 32 top-level tests passed and `reset_right` listed |
-| Line coverage at least 90 % | met | 96.5 % (3,989 of 4,135 lines) on the passing top-level tests of release 1.0 |
-| Four-state run from reset | met | passes in release 1.0: no unknown output port or handshake after reset, 7 request fields of the protocol engine listed as data (`runs/signoff-checks.rst`) |
-| Netlist smoke test | **failed in the release 1.0 run**, passes after | the netlist testbench did not build, because testbench probes named hierarchy that the netlist lacks; with those probes left out of the netlist build (commit c90877c) `basic` passes on the synthesized netlist of release 1.0 (`runs/release-1.0.rst`) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of release 1.1 (`make rate`, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 18.6 us, 99.9th percentile 77.7 us, longest 96.1 us (`runs/release-1.1.rst`); queue estimate 36.2 % and 70 in 10^6 late, all flagged (`runs/model-queue.rst`) |
+| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 1.1: 59.4, 69.8, 80.2 and 90.4 us from the last hit at the pins to the trailer end; queue estimate of four overlapping-ring events 67.2 us (`runs/model-queue.rst`) |
+| Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must (release 1.1) |
+| Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass in release 1.1; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
+| Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 1.1 (`runs/model-check.rst`) |
+| Planted faults caught in CI | met | CI steps of release 1.1: F02, F03, F04, F05 and F08 caught; F01 and F06 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`) |
+| CI within 20 minutes | met | CI steps of release 1.1: `22 passed, 0 failed` in 10.2 minutes on 8 cores beside the other release steps; `make test` in a separate checkout of commit b1dd2d7 on 10 cores: `22 passed, 0 failed` in 9.5 minutes |
+| Line coverage at least 90 % | met | 96.2 % (4,144 of 4,309 lines) on the passing top-level tests of release 1.1 |
+| Four-state run from reset | met | passes in release 1.1: no unknown output port or handshake after reset, 7 request fields of the protocol engine listed as data (`runs/signoff-checks.rst`) |
+| Netlist smoke test | **failed** | release 1.1: `basic` on the synthesized netlist differs from the model in two of five frames, where two rings are taken in the other order; the RTL passes (`runs/release-1.1.rst`) |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Timing not closed, release 1.0 not routed | at 91 % of the logic cells router2 did not converge on any seed of release 1.0, nor on a trial netlist with the same peak finder; the trial of commit 5593576 at 85 % routed to clk_core 63.3 MHz of 75 and clk_eth 101.8 of 125. Three attempts since the third full run (pipelined builder close with per-unit settings and a pipelined Ethernet bridge, two floorplans, the release run) are recorded in `runs/release-1.0.rst` and `runs/floorplan-trials.rst`. The fill must come down first, chiefly the peak finder (12,076 logic cells, estimate 6,400) and the receivers (about 1,170 each, estimate 550); no routed crossing delays, hold check or bitstream exist for release 1.0 |
-| `make bit` without a routed seed | the bitstream target depends on the seed's report, so when no seed was routed it starts that seed's place and route again instead of failing |
-| Floorplan regions off | `flow/floorplan.py` places the units at the pins beside their banks, but at this fill the static placer's final legalization with the regions did not end within 49 minutes, so `make pnr` runs with `FLOORPLAN=0` (`doc/floorplan.rst`) |
+| clk_core not met | release 1.1 routed 62.2 MHz on seed 1 against 75 MHz. The limit is the peak finder's walk: the search for the second flagged cell of a tile (`spare_after` from `found_any`, six LUT levels) met 103 to 110 MHz alone but its cells spread over the device at full size, 4.5 ns of routing between levels (-2.75 ns); next come the host port of the lane lists from the core registers to the planes (-1.46 ns) and the peak finder's band stage (-0.82 ns). Three attempts since release 1.0 are recorded with cause and fix: the fourth, fifth and sixth full-size runs (`runs/full-run-4.rst` to `runs/full-run-6.rst`); the best clk_core figure is 79.8 MHz on seed 1 of the fifth run |
+| Netlist smoke test fails | in release 1.1, `basic` on the synthesized netlist takes the two rings of frame 2 in the other order and shares the common hits of the two rings of frame 3 the other way; the RTL passes all long runs, and the peak finder and the arbiter pass their unit testbenches as netlists synthesized alone, so the difference lies in the whole design's netlist and was not found; it passed on release 1.0 after commit c90877c (`runs/release-1.1.rst`) |
+| Router2 convergence | at 79 % of the logic cells router2 converged on two of four seeds of the fifth run, four of six of the sixth and one of four of release 1.1; the seeds that did not converge were stopped with their overuse still growing. A seed is stopped after 90 minutes by `make pnr` and reported as not routed with its placer estimates |
+| Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
+| Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
 | Ring-finding statistics | the built rule (band about the refined circle, hits shared among the taken rings, report threshold 8) gives 92.7 % efficiency and 0.077 fakes per event on the confirming sample against 95 % and 0.02; seventeen attempts are recorded in `runs/model-stats.rst`. A circle fit of every candidate reaches 95.0 % and 0.043 but needs about 900 arbiter cycles per event and nearly three times the logic, which the latency and resource budgets do not allow. What limits the built rule is the refined circle, which can lie two cells off a ring of ten hits that crosses another |
 | `ghost_o1` loses a ring | the built rule takes the ghost first, its strip removes hits of the ring of ten hits beneath it, and the sharing then drops the ghost but cannot bring the ring back; two of the three rings of ten or more hits are reported (`test_chosen_rule_takes_the_real_rings` is an expected failure) |
 | `reset_right` fails | the test keeps its first form, which sends the next event about 120 us after the right links leave reset, before their eye scan (about 390 us) ends, so the tile has not resumed when the case ends. `reset_right_realign`, the same reset with a pause, passes. The builder race seen earlier (a rejoining link's first frame in the cycle of a close) cannot occur in the pipelined close, which admits no reactivation in its closing cycle, but no test puts a frame in that cycle |
+| Test gaps | `counter_bank_tb` drives pulses at least 20 cycles apart, while a K27.7 stream gives one every 3.1 cycles (ran once in a bench that is not in the repository); `peak_scan_tb` does not reach the list bypass behind stage 0 (a lockstep bench that is not in the repository compared the lists); the glitch that the reset crossing's registered levels remove cannot be shown in simulation (`doc/design_review.rst`, C1 and C4) |
+| ROM contents from synthesis | yosys-slang fills a ROM from an initial block with the default item of every `case` in the functions it calls, while simulation fills it correctly; the decode table and the lane lists use part-selects, and only the netlist smoke test checks synthesized ROM contents (`runs/decode-table.rst`) |
 | Arbiter settings fixed in the RTL | the rank band (16 sixteenths), the sharing band (12) and the report threshold (8) of the ring rule are constants, not registers |
-| Peak finder size and speed | 12,076 logic cells (estimate 6,400) and 92 to 93 MHz alone against the 100 MHz aimed at (`runs/peak-ooc.rst`); no top-level case of the four back-to-back overlapping events |
 | Queue model against the RTL | for the four events of `back_to_back` the model gives 71.0 us and the tile 89.8 us; the cause was not found (`runs/model-queue.rst`) |
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
 | Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
-| Resources against the estimates | receivers about 1,170 logic cells each (estimate 550), Ethernet bridge 3,630 LUT4 (3,000), builder 3,800 (2,600), arbiter 5,940 logic cells (2,800) and 34 multipliers (32), peak finder 12,076 (6,400) with 36 DP16KD (0); the estimates were not targets |
+| Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32), peak finder 12,151 (6,400) with 36 DP16KD (0); the estimates were not targets |
 | Quality word | the per-ring quality word planned after the release is not built; its field is zero |
 | PHY management | no MDIO master; the PHY runs on its strapped settings |
