@@ -9,12 +9,18 @@ module scan_suppress (
   // one tile row, one tile column or the same cell of planes p and p + 1 is compared once,
   // and the cell that the other beats under the candidate rule loses its flag, so that
   // only cells that can still pass the 3 x 3 x 3 test are walked.
+
+  // Written as a priority chain rather than a subtraction, so that it maps to LUTs. The
+  // 432 comparisons as carry chains took about 860 more logic cells, most of them carry
+  // feed-ins, and tied the placer to their columns.
   function automatic logic above(input logic [7:0] high, input logic [7:0] low);
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [8:0] difference;
-    /* verilator lint_on UNUSEDSIGNAL */
-    difference = {1'b0, low} - {1'b0, high};
-    above = difference[8];
+    logic equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 7; i >= 0; i--) begin
+      above = above || (equal && high[i] && !low[i]);
+      equal = equal && high[i] == low[i];
+    end
   endfunction
 
   logic [127:0] hot, beaten;
@@ -22,7 +28,7 @@ module scan_suppress (
   always_comb begin
     beaten = '0;
     for (int c = 0; c < 128; c++) begin
-      hot[c] = counts[8*c +: 8] >= (thresholds[8*(c / 16) +: 8] ^ 8'(c / 16));
+      hot[c] = !above(thresholds[8*(c / 16) +: 8] ^ 8'(c / 16), counts[8*c +: 8]);
 
       // the second cell of each pair has the larger key, so it must be strictly larger
       // to beat the first, and loses on a tie
