@@ -131,7 +131,8 @@ module core_registers
   end
 
   typedef enum logic [2:0] {
-    ACCESS_IDLE, ACCESS_WAIT, ACCESS_WAIT_MORE, ACCESS_COUNT, ACCESS_TAKE, ACCESS_HOLD
+    ACCESS_IDLE, ACCESS_WAIT, ACCESS_WAIT_MORE, ACCESS_COUNT, ACCESS_SETTLE, ACCESS_TAKE,
+    ACCESS_HOLD
   } access_state_t;
   access_state_t access_state;
   logic [1:0] region;
@@ -148,8 +149,7 @@ module core_registers
   end
 
   // The map and the lane lists answer from the builder and the planes, so their words are
-  // registered here every cycle and taken in ACCESS_TAKE, at least four cycles after the
-  // address.
+  // registered here every cycle and taken in ACCESS_TAKE, seven cycles after the address.
   logic [12:0] map_data_near, pattern_data_near;
 
   always_ff @(posedge clock) begin
@@ -225,8 +225,10 @@ module core_registers
           if (counter_valid) begin
             if (counter[6] || !counter[5])
               counter_read <= counter_data;
-            access_state <= ACCESS_TAKE;
+            access_state <= ACCESS_SETTLE;
           end
+
+        ACCESS_SETTLE: access_state <= ACCESS_TAKE;
 
         ACCESS_TAKE: begin
           case (region)

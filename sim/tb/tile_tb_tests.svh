@@ -27,6 +27,8 @@ int link_centre [LINK_COUNT] = '{-900, -500, -200, 100, 400, 700, 1000, -700};
 
 config_write_t applied[$];
 logic [11:0] map_probes [3] = '{12'h000, 12'h123, 12'hFC0};
+// pattern words read back before the run, one per plane, when a test asks for it
+bit probe_patterns = 1'b0;
 
 // a link that only sends idles stays up and becomes inactive, and is active again at the end
 bit silent_seen_inactive = 1'b0;
@@ -197,6 +199,7 @@ class Tests;
         Checks::check_fail($sformatf("MAP[%03h] reads %08h after power-up, the default map gives %08h", map_probes[i],
                                      data, {19'h0, 1'b1, map_probes[i]}));
     end
+    if (probe_patterns) Tests::check_pattern_port();
     Tests::apply_config(extra);
     Tests::set_run();
     if (case_silent_link >= 0) fork Tests::watch_silent_link(); join_none
@@ -684,6 +687,35 @@ class Tests;
     Tests::check_status_end();
   endtask
 
+  // Each plane's pattern word is written with a new value and read back, then restored.
+  // The words of neighbouring planes and entries differ, so a read that lands a cycle
+  // early or late, or in another plane, returns a wrong word.
+  static task check_pattern_port();
+    logic [31:0] address [8];
+    logic [31:0] original [8];
+    logic [31:0] data;
+    foreach (address[p]) begin
+      address[p] = REG_PATTERN + 256 * p + 16 * (p % 16) + (3 * p + 1) % 16;
+      Host::reg_read_checked(address[p], original[p]);
+    end
+    foreach (address[p])
+      Host::reg_write_checked(address[p], {19'h0, 13'(original[p]) ^ 13'(32'h1555 + 32'h101 * p)});
+    foreach (address[p]) begin
+      Host::reg_read_checked(address[p], data);
+      if (data != {19'h0, 13'(original[p]) ^ 13'(32'h1555 + 32'h101 * p)})
+        Checks::check_fail($sformatf("pattern %08h reads %08h, written %08h", address[p], data,
+                                     {19'h0, 13'(original[p]) ^ 13'(32'h1555 + 32'h101 * p)}));
+    end
+    foreach (address[p])
+      Host::reg_write_checked(address[p], original[p]);
+    foreach (address[p]) begin
+      Host::reg_read_checked(address[p], data);
+      if (data != original[p])
+        Checks::check_fail($sformatf("pattern %08h reads %08h after the restore, %08h before", address[p], data,
+                                     original[p]));
+    end
+  endtask
+
   static task test_config_refused();
     config_write_t none[$];
     logic [31:0] data;
@@ -691,6 +723,7 @@ class Tests;
     logic [31:0] targets [6] = '{REG_PEAK_THRESHOLD, REG_EVENT_TIMEOUT, REG_STALL_TEST, REG_RADIUS + 3,
                                  REG_MAP + 12'h123, REG_PATTERN + 256 * 2 + 16 * 5 + 1};
     logic [31:0] previous [6];
+    probe_patterns = 1'b1;
     Tests::start_tile(none);
     foreach (targets[i]) begin
       if (targets[i][31:12] == REG_PATTERN[31:12]) begin
