@@ -217,6 +217,28 @@ module peak_scan (
         first8 = 3'(i);
   endfunction
 
+  // Plane masks are cleared and tested bit by bit rather than with x & (x - 1), so that the
+  // walk's next-state logic maps to LUTs and holds no carry chain.
+  function automatic logic [7:0] without_lowest(input logic [7:0] mask);
+    logic seen;
+    seen = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      without_lowest[p] = mask[p] && seen;
+      seen = seen || mask[p];
+    end
+  endfunction
+
+  function automatic logic at_most_one(input logic [7:0] mask);
+    logic seen;
+    at_most_one = 1'b1;
+    seen = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      if (mask[p] && seen)
+        at_most_one = 1'b0;
+      seen = seen || mask[p];
+    end
+  endfunction
+
   // a cell of a tile: its bit among the sixteen, its flagged planes and its place
   typedef struct packed {
     logic valid;
@@ -271,6 +293,34 @@ module peak_scan (
     find.y = {row_tile, k[3:2]};
   endfunction
 
+  // lowest flagged cell as a one-hot mask, without a carry chain
+  function automatic logic [15:0] lowest(input logic [15:0] any);
+    logic seen;
+    seen = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      lowest[c] = any[c] && !seen;
+      seen = seen || any[c];
+    end
+  endfunction
+
+  // the cell of a one-hot mask, its planes and its place
+  function automatic next_t pick(input logic [127:0] planes, input logic [15:0] hot,
+                                 input logic [3:0] column_tile, input logic [3:0] row_tile);
+    logic [7:0] chosen;
+    logic [3:0] k;
+    chosen = '0;
+    k = '0;
+    for (int c = 0; c < 16; c++) begin
+      chosen |= hot[c] ? planes[8*c +: 8] : 8'd0;
+      k |= hot[c] ? 4'(c) : 4'd0;
+    end
+    pick.valid = hot != '0;
+    pick.first = hot;
+    pick.planes = chosen;
+    pick.x = {column_tile, k[1:0]};
+    pick.y = {row_tile, k[3:2]};
+  endfunction
+
   // snapshot addresses of the 3 x 3 window around (x, y): port A reads the row pair of
   // y - 1, port B the row pair of y + 1, group g at 10 g
   function automatic logic [79:0] window_address(input logic [5:0] x, input logic [5:0] y,
@@ -290,8 +340,9 @@ module peak_scan (
   endfunction
 
   // Tile fetch. The flags of the tiles ahead are read from their own memories, one tile
-  // per cycle, and the first two flagged cells of each are found in two stages before it
-  // reaches the head, which the walk takes. The four places from the capture to the head
+  // per cycle. The first two flagged cells of each are found as masks in one stage and
+  // their planes and places picked in the next, before the tile reaches the head, which
+  // the walk takes. The four places from the capture to the head
   // are shared out when a read is issued, so a read always finds the capture free.
   typedef enum logic [1:0] {S_ROW, S_MASK, S_TILE, S_END} select_t;
   select_t select;
@@ -311,9 +362,9 @@ module peak_scan (
 
   logic capture_valid, found_valid, spare_valid, head_valid;
   logic [127:0] capture_planes, found_planes, spare_planes, head_planes;
-  logic [15:0] capture_any, found_any, spare_any, head_rest;
+  logic [15:0] capture_any, found_first, found_second, found_rest, spare_rest, head_rest;
   logic [7:0] capture_tile, found_tile, spare_tile, head_tile;
-  next_t found_first, spare_first, spare_after, head_first, head_after;
+  next_t spare_first, spare_after, head_first, head_after;
   logic [79:0] head_address;
   logic head_free, spare_move, spare_free, found_move, found_free, capture_move;
   logic take;
@@ -422,21 +473,25 @@ module peak_scan (
       capture_tile <= pending_tile[2];
     end
     if (capture_move) begin
+      logic [15:0] first, second;
+      first = lowest(capture_any);
+      second = lowest(capture_any & ~first);
       found_planes <= capture_planes;
-      found_any <= capture_any;
       found_tile <= capture_tile;
-      found_first <= find(capture_planes, capture_any, capture_tile[3:0], capture_tile[7:4]);
+      found_first <= first;
+      found_second <= second;
+      found_rest <= capture_any & ~first & ~second;
     end
     if (found_move) begin
       spare_planes <= found_planes;
-      spare_any <= found_any;
+      spare_rest <= found_rest;
       spare_tile <= found_tile;
-      spare_first <= found_first;
-      spare_after <= find(found_planes, found_any & ~found_first.first, found_tile[3:0], found_tile[7:4]);
+      spare_first <= pick(found_planes, found_first, found_tile[3:0], found_tile[7:4]);
+      spare_after <= pick(found_planes, found_second, found_tile[3:0], found_tile[7:4]);
     end
     if (spare_move) begin
       head_planes <= spare_planes;
-      head_rest <= spare_any & ~spare_first.first & ~spare_after.first;
+      head_rest <= spare_rest;
       head_tile <= spare_tile;
       head_first <= spare_first;
       head_after <= spare_after;
@@ -480,16 +535,16 @@ module peak_scan (
 
   assign follow_address = window_address(following.x, following.y, walk_half);
 
-  // plane tokens, delayed by one cycle to meet the data of the read before them, and by
-  // one more for the band registers
+  // plane tokens, delayed by one cycle to meet the data of the read before them, by one
+  // for the gated buses and by one more for the band registers
   logic token_valid;
   logic [2:0] token_plane;
   logic [5:0] token_x, token_y;
-  logic delay_valid, band_valid;
-  logic [2:0] delay_plane, band_plane;
+  logic delay_valid, bus_valid, band_valid;
+  logic [2:0] delay_plane, bus_plane, band_plane;
   logic [7:0] delay_chosen, delay_skipped;
   logic [1:0] delay_turn;
-  logic [5:0] delay_x, delay_y;
+  logic [5:0] delay_x, delay_y, bus_x, bus_y;
 
   always_ff @(posedge clock) begin
     ram_enable <= 1'b0;
@@ -524,13 +579,13 @@ module peak_scan (
           end
         W_PLANE: begin
           logic [7:0] remaining;
-          remaining = plane_mask & (plane_mask - 8'd1);
+          remaining = without_lowest(plane_mask);
           token_valid <= 1'b1;
           token_plane <= first8(plane_mask);
           token_x <= cell_x;
           token_y <= cell_y;
           plane_mask <= remaining;
-          closing <= (remaining & (remaining - 8'd1)) == '0;
+          closing <= at_most_one(remaining);
           if (tile_end && !take) begin
             closing <= 1'b0;
             waiting <= !fetch_over;
@@ -549,7 +604,7 @@ module peak_scan (
         cell_x <= source.x;
         cell_y <= source.y;
         plane_mask <= source.planes;
-        closing <= (source.planes & (source.planes - 8'd1)) == '0;
+        closing <= at_most_one(source.planes);
         ram_enable <= 1'b1;
         walk <= W_PLANE;
         waiting <= 1'b0;
@@ -577,8 +632,12 @@ module peak_scan (
     delay_turn <= 2'(token_plane % 3'd3);
     delay_x <= token_x;
     delay_y <= token_y;
-    band_valid <= delay_valid && !reset;
-    band_plane <= delay_plane;
+    bus_valid <= delay_valid && !reset;
+    bus_plane <= delay_plane;
+    bus_x <= delay_x;
+    bus_y <= delay_y;
+    band_valid <= bus_valid && !reset;
+    band_plane <= bus_plane;
   end
 
   // window and test
@@ -599,20 +658,20 @@ module peak_scan (
     .clock, .reset, .band(band_own),
     .slot_valid(band_valid),
     .slot_plane(band_plane),
-    .early_x(delay_x),
-    .early_y(delay_y),
+    .early_x(bus_x),
+    .early_y(bus_y),
     .window_valid, .window_plane, .window_x, .window_y, .window, .window_present
   );
 
   logic [7:0] low_top, low_center, high_top, high_center;
 
   scan_neighbor low (
-    .clock, .band(band_low), .early_x(delay_x), .early_y(delay_y),
+    .clock, .band(band_low), .early_x(bus_x), .early_y(bus_y),
     .top(low_top), .center(low_center)
   );
 
   scan_neighbor high (
-    .clock, .band(band_high), .early_x(delay_x), .early_y(delay_y),
+    .clock, .band(band_high), .early_x(bus_x), .early_y(bus_y),
     .top(high_top), .center(high_center)
   );
 

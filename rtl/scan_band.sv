@@ -42,10 +42,19 @@ module scan_band (
     above = turn == 2'd2 ? 2'd0 : turn + 2'd1;
   end
 
+  // The planes' memories lie apart, so the gated buses are registered before they are
+  // turned, and the three outputs follow a cycle later.
+  logic [383:0] bus_late;
+  logic [1:0] below_late, above_late, turn_late;
+
   always_ff @(posedge clock) begin
-    own <= bus[128*turn +: 128];
-    low <= bus[128*below +: 128];
-    high <= bus[128*above +: 128];
+    bus_late <= bus;
+    turn_late <= turn;
+    below_late <= below;
+    above_late <= above;
+    own <= bus_late[128*turn_late +: 128];
+    low <= bus_late[128*below_late +: 128];
+    high <= bus_late[128*above_late +: 128];
   end
 
 endmodule
