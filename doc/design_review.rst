@@ -306,3 +306,20 @@ architecture, and each finding below came with a case that failed.
      - ``radius_plane_tb`` bank stall test: skid buffers reach 15 of 16 entries, votes
        all counted
      - passes
+   * - C6
+     - A second register stage on the host pattern port, needed for its route across the
+       device, would leave a pattern read sampled in the cycle its word arrives, and no
+       tile test read a pattern word back.
+     - moderate
+     - The core registers take a read one state later (``ACCESS_SETTLE``), seven cycles
+       after the address and one after the word.
+     - ``config_refused`` writes, reads back and restores a word of every plane before
+       the run; it failed with a read taken right after the address
+     - passes
+   * - C7
+     - The 432 comparisons of the peak finder's suppression were carry chains, about 860
+       logic cells of feed-ins and fixed columns at 80 % fill.
+     - minor
+     - Comparisons written as priority chains, which map to LUTs.
+     - ``peak_scan_tb`` reversed-tie fault, netlist smoke test ``basic``
+     - ``peak_scan_tb`` passes

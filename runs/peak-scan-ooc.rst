@@ -728,3 +728,92 @@ Hold time, a third seed, the heap placer, the four-state run of ``peak_scan_tb``
 Icarus, and a full-size run with build w were not run. The lockstep bench of the lists is
 not in the repository, and ``peak_scan_tb`` still has no event in which passing cells of
 one plane follow each other behind stage 0.
+
+Tile fetch and band at full size
+================================
+
+In release 1.1 (seed 1) the peak finder held the five slowest paths of ``clk_core``, with
+routes of 2.4 to 10 ns on single nets where its logic spreads between the planes'
+memories::
+
+  trigger.peaks.spare_after  -2.75 ns   found_any -> masked second search, 6 LUT levels
+  trigger.peaks.found_first  -1.84 ns   capture_any -> first search (7.87 ns on one net)
+  trigger.peaks.band         -0.82 ns   delay_skipped -> plane gating -> bus -> turn (10.1 ns)
+
+Three builds followed, each run with seeds 1 and 2 side by side by the commands of the
+section before, with 36 DP16KD and 2 MULT18X18D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build (commit)
+     - Change
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Logic cells
+     - FF
+     - Fmax seeds 1 / 2 (MHz)
+   * - x (8e099ae and part of a9af32f)
+     - suppression compares in LUTs, first two flagged cells found as masks a stage
+       before their planes and places are picked
+     - 10,077
+     - 792
+     - 122
+     - 11,905
+     - 5,577
+     - 102.12 / 104.12
+   * - y (not committed)
+     - plane buses of ``scan_band`` registered before they are turned
+     - 10,061
+     - 793
+     - 122
+     - 11,891
+     - 5,983
+     - 97.70 / 104.12
+   * - z (a9af32f)
+     - walk plane masks cleared and tested without a subtraction
+     - 10,078
+     - 782
+     - 122
+     - 11,886
+     - 5,983
+     - 93.40 / 97.39
+
+Cause and fix
+-------------
+
+The search for the second flagged cell of a tile masked the result of the first search
+and searched again in the next stage, so its input was a LUT behind a register and
+reached 16 places. Both cells are now found as one-hot masks from ``capture_any`` in one
+stage, with the cells left after them, and the next stage only multiplexes their planes
+and encodes their places. The 432 comparisons of ``scan_suppress`` were subtractions
+mapped to carry chains. They are now written as priority chains and map to LUTs, which
+takes 859 fewer logic cells after packing (5,195 against 6,054 for the unit alone,
+``nextpnr-ecp5 --pack-only``), most of them carry feed-ins. The band's gated buses are
+registered before the turn into place, a cycle that the window and neighbour units and
+the token count absorb. Seed 1 of build y then missed on the walk's ``closing`` flag, where
+``x & (x - 1)`` of the plane mask had become a carry chain behind the take::
+
+  seed 1 (y): Source advance_TRELLIS_FF_Q.Q  Sink closing_TRELLIS_FF_Q.DI
+              2.49 ns logic, 7.74 ns routing
+
+Build z clears and tests the masks bit by bit. Its slowest paths are routing, the list
+read address of stage 0 and the walk's next cell::
+
+  seed 1 (z): Source lists.plane_TRELLIS_FF_Q.Q  2.12 ns logic, 8.58 ns routing
+  seed 2 (z): Source cell_rest_TRELLIS_FF_Q_13.Q  1.71 ns logic, 8.56 ns routing
+
+Build z misses the 100 MHz out-of-context target on both seeds (93.40 and 97.39 MHz),
+below build w (110.05 and 103.20 MHz). More than four fifths of either path is routing
+and the two seeds of build y differ by 6.4 MHz, so the loss is not traced to one change.
+The full-size run decides, because the unit's 75 MHz clock is there.
+
+Verification
+------------
+
+``make -f sim/units.mk peak_scan_tb`` passes on builds x, y and z (Verilator 5.046) and
+``make lint`` is clean. The tile testbench (``make -f sim/sim.mk all``, every case and
+directed test) passed on build y with the pattern port change of eac75cc: 32 passed, 0
+failed, with ``reset_right`` on the known list. Build z was not run through the tile
+testbench before the full-size run.
