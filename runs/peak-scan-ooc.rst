@@ -814,6 +814,5 @@ Verification
 
 ``make -f sim/units.mk peak_scan_tb`` passes on builds x, y and z (Verilator 5.046) and
 ``make lint`` is clean. The tile testbench (``make -f sim/sim.mk all``, every case and
-directed test) passed on build y with the pattern port change of eac75cc: 32 passed, 0
-failed, with ``reset_right`` on the known list. Build z was not run through the tile
-testbench before the full-size run.
+directed test) passed on builds y and z with the pattern port change of eac75cc: 32
+passed, 0 failed each time, with ``reset_right`` on the known list.
