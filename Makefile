@@ -62,7 +62,8 @@ sim:
 
 # synthesis of the whole design
 $(BUILD)/stamps/synth.sha: FORCE
-	@$(STAMP) $@ $(TOOLS_SYNTH) $(RTL) scripts/gen_blackbox.py flow/synth.tcl flow/carry_outputs.py
+	@$(STAMP) $@ $(TOOLS_SYNTH) $(RTL) scripts/gen_blackbox.py flow/synth.tcl flow/compare_map.ys flow/compare_order.v \
+	  flow/carry_outputs.py
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/stamps/synth.sha $(BUILD)/synth/ecp5_blackbox.sv
 	@mkdir -p $(@D)

@@ -13,5 +13,6 @@ hierarchy -check -top $top
 
 # comparisons with a constant go to LUTs, because nextpnr adds a feed-in cell to every
 # carry chain
-synth_ecp5 -top $top -nowidelut -cmp2softlogic -json $build/$top.mapped.json
+script flow/compare_map.ys
+synth_ecp5 -top $top -nowidelut -json $build/$top.mapped.json
 tee -o $build/utilization.txt stat
