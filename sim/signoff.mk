@@ -17,7 +17,7 @@ CELL_MODELS := $(addprefix sim/models/,LUT4.sv TRELLIS_FF.sv CCU2C.sv PFUMX.sv L
 PRIMITIVE_MODELS := $(filter-out $(CELL_MODELS),$(MODELS))
 NETLIST_SUPPORT := sim/signoff/tbuf.sv
 
-.PHONY: signoff cells cells-plant ram-plant netlist netlist-plant fourstate fourstate-plant \
+.PHONY: signoff cells cells-plant ram-plant compare-plant netlist netlist-plant fourstate fourstate-plant \
   coverage coverage-plant
 
 signoff:
@@ -30,14 +30,18 @@ signoff:
 	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 }' $(OUT)/summary.txt
 	@awk '$$2 != 0 { failed = 1 } END { exit failed }' $(OUT)/summary.txt
 
-# cell models against the RTL of a small design, with and without the wide multiplexers
+# cell models against the RTL of a small design, with and without the wide multiplexers,
+# synthesized with the comparison map of the flow
 CELL_CHECK ?= $(OUT)/cells
 CELL_CHECK_MODELS ?= $(CELL_MODELS)
+CELL_CHECK_MAP ?= script flow/compare_map.ys
+CELL_CHECK_SYNTH ?=
+COMPARE_MAP := flow/compare_map.ys flow/compare_order.v
 
-$(CELL_CHECK)/cell_mix_%.v: sim/signoff/cell_mix.sv
+$(CELL_CHECK)/cell_mix_%.v: sim/signoff/cell_mix.sv $(COMPARE_MAP)
 	@mkdir -p $(@D)
-	yosys -q -l $(CELL_CHECK)/synth_$*.log -p 'read_slang --top cell_mix $<' \
-	  -p 'synth_ecp5 -top cell_mix $(if $(filter narrow,$*),-nowidelut)' \
+	yosys -q -l $(CELL_CHECK)/synth_$*.log -p 'read_slang --top cell_mix $<' -p '$(CELL_CHECK_MAP)' \
+	  -p 'synth_ecp5 -top cell_mix $(CELL_CHECK_SYNTH) $(if $(filter narrow,$*),-nowidelut)' \
 	  -p 'rename cell_mix cell_mix_netlist' -p 'write_verilog -noattr $@' > /dev/null
 
 $(CELL_CHECK)/%/Vcell_mix_tb: $(CELL_CHECK)/cell_mix_%.v sim/signoff/cell_mix_tb.sv sim/signoff/cell_mix.sv $(CELL_CHECK_MODELS)
@@ -53,10 +57,11 @@ $(CELL_CHECK)/%.log: $(CELL_CHECK)/%/Vcell_mix_tb
 # block RAM in the modes that synthesis infers, with initial contents
 CELL_CHECK_RAM_MODELS ?= $(CELL_MODELS) sim/models/DP16KD.sv
 
-$(CELL_CHECK)/ram_mix.json: sim/signoff/ram_mix.sv
+$(CELL_CHECK)/ram_mix.json: sim/signoff/ram_mix.sv $(COMPARE_MAP)
 	@mkdir -p $(@D)
 	yosys -q -l $(CELL_CHECK)/synth_ram.log -p 'read_slang --unroll-limit 20000 --top ram_mix $<' \
-	  -p 'synth_ecp5 -top ram_mix -nowidelut' -p 'rename ram_mix ram_mix_netlist' -p 'write_json $@' > /dev/null
+	  -p '$(CELL_CHECK_MAP)' -p 'synth_ecp5 -top ram_mix -nowidelut' -p 'rename ram_mix ram_mix_netlist' \
+	  -p 'write_json $@' > /dev/null
 
 $(CELL_CHECK)/ram_mix.v: $(CELL_CHECK)/ram_mix.json scripts/netlist_cells.py
 	$(PYTHON) scripts/netlist_cells.py $< --top ram_mix_netlist --models sim/models \
@@ -88,6 +93,7 @@ cells-plant:
 	grep -q '^cell_mix_tb: FAIL' $(OUT)/cells-plant/narrow.log.run
 	@echo "cells-plant: the check failed on the broken carry model"
 	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) ram-plant
+	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) compare-plant
 
 # the block RAM model takes the lane write enables of the x36 mode in reverse order
 ram-plant:
@@ -101,6 +107,17 @@ ram-plant:
 	  echo "ram-plant: the broken block RAM model passed"; exit 1; fi
 	grep -q '^ram_mix_tb: FAIL' $(OUT)/ram-plant/ram.log.run
 	@echo "ram-plant: the check failed on the broken block RAM model"
+
+# the comparison map of synth_ecp5 -cmp2softlogic alone, which flips the equal case of a
+# comparison whose constant is on the left
+compare-plant:
+	@mkdir -p $(OUT)/compare-plant
+	if $(MAKE) -f sim/signoff.mk BUILD=$(BUILD) CELL_CHECK=$(OUT)/compare-plant CELL_CHECK_MAP=proc \
+	  CELL_CHECK_SYNTH=-cmp2softlogic $(OUT)/compare-plant/narrow.log > $(OUT)/compare-plant/make.log 2>&1; then \
+	  echo "compare-plant: the comparison map of synth_ecp5 passed"; exit 1; fi
+	grep -q '^cell_mix_tb: FAIL' $(OUT)/compare-plant/narrow.log.run
+	grep -m 1 'mismatch' $(OUT)/compare-plant/narrow.log.run
+	@echo "compare-plant: the check failed on the comparison map of synth_ecp5"
 
 # smoke test of the top-level testbench on the synthesized netlist
 NETLIST ?= $(OUT)/netlist

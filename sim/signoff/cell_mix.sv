@@ -13,6 +13,7 @@ module cell_mix (
   output logic [16:0] sum,
   output logic [15:0] difference,
   output logic [2:0] compare,
+  output logic [7:0] constant_compare,
   output logic [11:0] count,
   output logic [15:0] cleared,
   output logic [15:0] falling,
@@ -29,6 +30,12 @@ module cell_mix (
     difference <= a - b;
     compare <= {$signed(a) < $signed(b), a < b, a == b};
   end
+
+  // comparisons with a constant on either side, on narrow fields so that equal values are
+  // frequent
+  always_ff @(posedge clock)
+    constant_compare <= {4'd9 < a[3:0], 4'd9 <= a[3:0], 4'd6 > a[7:4], 4'd6 >= a[7:4],
+                         b[3:0] < 4'd11, b[3:0] <= 4'd11, 8'd77 > b[15:8], 8'd77 <= b[15:8]};
 
   // counter with synchronous reset and enable
   always_ff @(posedge clock)

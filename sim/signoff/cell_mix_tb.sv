@@ -11,6 +11,7 @@ module cell_mix_tb;
   logic [16:0] sum [2];
   logic [15:0] difference [2];
   logic [2:0] compare [2];
+  logic [7:0] constant_compare [2];
   logic [11:0] count [2];
   logic [15:0] cleared [2], falling [2], preset [2];
   logic picked [2];
@@ -18,14 +19,16 @@ module cell_mix_tb;
 
   cell_mix reference (
     .clock, .reset, .clear, .enable, .a, .b, .select, .wide, .write, .write_address, .read_address,
-    .sum(sum[0]), .difference(difference[0]), .compare(compare[0]), .count(count[0]),
+    .sum(sum[0]), .difference(difference[0]), .compare(compare[0]),
+    .constant_compare(constant_compare[0]), .count(count[0]),
     .cleared(cleared[0]), .falling(falling[0]), .preset(preset[0]), .picked(picked[0]),
     .table_out(table_out[0]), .ram_out(ram_out[0]), .rom_out(rom_out[0])
   );
 
   cell_mix_netlist netlist (
     .clock, .reset, .clear, .enable, .a, .b, .select, .wide, .write, .write_address, .read_address,
-    .sum(sum[1]), .difference(difference[1]), .compare(compare[1]), .count(count[1]),
+    .sum(sum[1]), .difference(difference[1]), .compare(compare[1]),
+    .constant_compare(constant_compare[1]), .count(count[1]),
     .cleared(cleared[1]), .falling(falling[1]), .preset(preset[1]), .picked(picked[1]),
     .table_out(table_out[1]), .ram_out(ram_out[1]), .rom_out(rom_out[1])
   );
@@ -37,14 +40,15 @@ module cell_mix_tb;
 
   task automatic compare_outputs();
     checks++;
-    if ({sum[0], difference[0], compare[0], count[0], cleared[0], falling[0], preset[0], picked[0],
-         table_out[0], ram_out[0], rom_out[0]} !==
-        {sum[1], difference[1], compare[1], count[1], cleared[1], falling[1], preset[1], picked[1],
-         table_out[1], ram_out[1], rom_out[1]}) begin
+    if ({sum[0], difference[0], compare[0], constant_compare[0], count[0], cleared[0], falling[0],
+         preset[0], picked[0], table_out[0], ram_out[0], rom_out[0]} !==
+        {sum[1], difference[1], compare[1], constant_compare[1], count[1], cleared[1], falling[1],
+         preset[1], picked[1], table_out[1], ram_out[1], rom_out[1]}) begin
       errors++;
       if (errors <= 10)
-        $display("%0t mismatch: sum %h/%h difference %h/%h compare %b/%b count %h/%h cleared %h/%h falling %h/%h preset %h/%h picked %b/%b table %h/%h ram %h/%h rom %h/%h",
+        $display("%0t mismatch: sum %h/%h difference %h/%h compare %b/%b constant compare %b/%b count %h/%h cleared %h/%h falling %h/%h preset %h/%h picked %b/%b table %h/%h ram %h/%h rom %h/%h",
                  $time, sum[0], sum[1], difference[0], difference[1], compare[0], compare[1],
+                 constant_compare[0], constant_compare[1],
                  count[0], count[1], cleared[0], cleared[1], falling[0], falling[1], preset[0], preset[1],
                  picked[0], picked[1], table_out[0], table_out[1], ram_out[0], ram_out[1],
                  rom_out[0], rom_out[1]);
