@@ -306,3 +306,13 @@ architecture, and each finding below came with a case that failed.
      - ``radius_plane_tb`` bank stall test: skid buffers reach 15 of 16 entries, votes
        all counted
      - passes
+   * - C6
+     - ``synth_ecp5 -cmp2softlogic`` maps a comparison with the constant on the left with
+       its equal case flipped, so the arbiter kept the lane after an event's last hit and
+       the netlist took the rings of frame 2 of ``basic`` in the other order.
+     - serious
+     - The flow turns such comparisons round and maps them itself ahead of
+       ``synth_ecp5``, without that flag.
+     - netlist smoke test ``basic``, ``cells`` with constant comparisons and
+       ``compare-plant``, ``runs/netlist-smoke.rst``
+     - passes

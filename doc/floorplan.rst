@@ -85,4 +85,4 @@ last ``COUT`` port is connected, even to a net without a reader, so
 ``flow/carry_outputs.py`` leaves such ports unconnected after synthesis. It also puts a
 feed-in CCU2C in front of every chain whose carry input is a constant, which costs two
 logic cells per chain and is left as it is. Comparisons with a constant are mapped to LUTs
-(``synth_ecp5 -cmp2softlogic``) for the same reason.
+(``flow/compare_map.ys``) for the same reason.

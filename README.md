@@ -69,14 +69,14 @@ route. The commits after release 1.1 change documents only.
 | CI within 20 minutes | met | CI steps of release 1.1: `22 passed, 0 failed` in 10.2 minutes on 8 cores beside the other release steps; `make test` in a separate checkout of commit b1dd2d7 on 10 cores: `22 passed, 0 failed` in 9.5 minutes |
 | Line coverage at least 90 % | met | 96.2 % (4,144 of 4,309 lines) on the passing top-level tests of release 1.1 |
 | Four-state run from reset | met | passes in release 1.1: no unknown output port or handshake after reset, 7 request fields of the protocol engine listed as data (`runs/signoff-checks.rst`) |
-| Netlist smoke test | **failed** | release 1.1: `basic` on the synthesized netlist differs from the model in two of five frames, where two rings are taken in the other order; the RTL passes (`runs/release-1.1.rst`) |
+| Netlist smoke test | **failed** in release 1.1 | release 1.1: `basic` on the synthesized netlist differs from the model in two of five frames, where two rings are taken in the other order; the RTL passes (`runs/release-1.1.rst`). The cause was the comparison map of `synth_ecp5 -cmp2softlogic`, and with the flow's own map `basic` passes on the synthesis of commit 1c66f68 (`runs/netlist-smoke.rst`) |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
 | clk_core not met | release 1.1 routed 62.2 MHz on seed 1 against 75 MHz. The limit is the peak finder's walk: the search for the second flagged cell of a tile (`spare_after` from `found_any`, six LUT levels) met 103 to 110 MHz alone but its cells spread over the device at full size, 4.5 ns of routing between levels (-2.75 ns); next come the host port of the lane lists from the core registers to the planes (-1.46 ns) and the peak finder's band stage (-0.82 ns). Three attempts since release 1.0 are recorded with cause and fix: the fourth, fifth and sixth full-size runs (`runs/full-run-4.rst` to `runs/full-run-6.rst`); the best clk_core figure is 79.8 MHz on seed 1 of the fifth run |
-| Netlist smoke test fails | in release 1.1, `basic` on the synthesized netlist takes the two rings of frame 2 in the other order and shares the common hits of the two rings of frame 3 the other way; the RTL passes all long runs, and the peak finder and the arbiter pass their unit testbenches as netlists synthesized alone, so the difference lies in the whole design's netlist and was not found; it passed on release 1.0 after commit c90877c (`runs/release-1.1.rst`) |
+| Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Place and route of that netlist has not been run |
 | Router2 convergence | at 79 % of the logic cells router2 converged on two of four seeds of the fifth run, four of six of the sixth and one of four of release 1.1; the seeds that did not converge were stopped with their overuse still growing. A seed is stopped after 90 minutes by `make pnr` and reported as not routed with its placer estimates |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
