@@ -323,3 +323,13 @@ architecture, and each finding below came with a case that failed.
      - Comparisons written as priority chains, which map to LUTs.
      - ``peak_scan_tb`` reversed-tie fault, netlist smoke test ``basic``
      - ``peak_scan_tb`` passes
+   * - C8
+     - ``synth_ecp5 -cmp2softlogic`` maps a comparison with the constant on the left with
+       its equal case flipped, so the arbiter kept the lane after an event's last hit and
+       the netlist took the rings of frame 2 of ``basic`` in the other order.
+     - serious
+     - The flow turns such comparisons round and maps them itself ahead of
+       ``synth_ecp5``, without that flag.
+     - netlist smoke test ``basic``, ``cells`` with constant comparisons and
+       ``compare-plant``, ``runs/netlist-smoke.rst``
+     - passes
