@@ -143,10 +143,13 @@ module peak_scan (
 
   always_ff @(posedge clock) begin
     counts_valid <= !reset && state == SCAN && step >= 9'(SCAN_LATENCY) && step < 9'(256 + SCAN_LATENCY);
-    counts <= scan_counts;
     counts_tile <= write_tile;
     counts_half <= scan_half;
   end
+
+  // kept apart from the snapshot's own copy of the counts
+  (* keep *) always_ff @(posedge clock)
+    counts <= scan_counts;
 
   scan_suppress suppress (.clock, .counts, .thresholds, .flags(walk_flags));
 
@@ -194,7 +197,7 @@ module peak_scan (
       .write(ram_write),
       .address_a(ram_address_a),
       .address_b(ram_address_b),
-      .counts(counts[128*p +: 128]),
+      .scan_counts(scan_counts[128*p +: 128]),
       .data_a(plane_a),
       .data_b(plane_b)
     );

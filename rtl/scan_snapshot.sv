@@ -4,10 +4,25 @@ module scan_snapshot (
   input  logic write,
   input  logic [39:0] address_a,
   input  logic [39:0] address_b,
-  input  logic [127:0] counts,
+  input  logic [127:0] scan_counts,
   output logic [71:0] data_a,
   output logic [71:0] data_b
 );
+
+  // The counts are registered here, beside the memories, rather than taken from the
+  // register that feeds the suppression, whose 1,024 outputs would otherwise also run to
+  // every memory from the middle of the finder. One-bit registers keep synthesis from
+  // merging the copy with that register.
+  logic [127:0] counts;
+
+  for (genvar b = 0; b < 128; b++) begin : copy
+    logic held;
+
+    (* keep *) always_ff @(posedge clock)
+      held <= scan_counts[b];
+
+    assign counts[b] = held;
+  end
 
   // Group g holds column x mod 4 = g. A word holds two rows of one cell column, the even
   // row in the low nine bits, with the ninth bit of each unused. The top address bit

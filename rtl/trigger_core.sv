@@ -84,11 +84,25 @@ module trigger_core
   for (genvar link = 0; link < LINKS; link++) begin : receiver
     localparam bit RIGHT = link >= LINKS / 2;
 
+    // The side's link reset reaches each receiver through a register of its own, which
+    // is set at once like the synchronizer before it and released a cycle later, so no
+    // receiver logic sits behind the route across the side.
+    logic clock_side, reset_side, reset_near;
+
+    assign clock_side = RIGHT ? clock_link_right : clock_link_left;
+    assign reset_side = RIGHT ? reset_link_right : reset_link_left;
+
+    (* keep *) always_ff @(posedge clock_side or posedge reset_side)
+      if (reset_side)
+        reset_near <= 1'b1;
+      else
+        reset_near <= 1'b0;
+
     link_receiver #(.LINK(link)) receiver (
       .serial_in(serial_in[link]),
-      .clock_link(RIGHT ? clock_link_right : clock_link_left),
+      .clock_link(clock_side),
       .clock_edge(RIGHT ? clock_edge_right : clock_edge_left),
-      .reset_link(RIGHT ? reset_link_right : reset_link_left),
+      .reset_link(reset_near),
       .time_now(RIGHT ? time_now_right : time_now_left),
       .clock_core(clock_core),
       .reset_core(reset_receiver[link]),
