@@ -82,8 +82,22 @@ module register_file
   always_ff @(posedge clock) spy_write_seen <= spy_write_pointer;
 
   // both ends of each handshake with the core are held in reset while either domain is
-  logic handshake_reset;
-  assign handshake_reset = reset | reset_power | core_reset_sync[1];
+  // Both resets, and the handshake reset, reach the access logic through registers of
+  // their own: an OR of the two resets in front of the sequencer's registers took a 4 ns
+  // route and a LUT into their reset inputs, which missed clk_eth. Each is set and
+  // released a cycle after its sources; every other party of the register file is in
+  // reset or waits for a handshake in that cycle.
+  logic handshake_reset, reset_local;
+
+  initial begin
+    handshake_reset = 1'b1;
+    reset_local = 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    handshake_reset <= reset | reset_power | core_reset_sync[1];
+    reset_local <= reset | reset_power;
+  end
 
   // settings, cleared by the power-up reset only
   logic [7:0]  peak_threshold, ring_threshold, stall_test;
@@ -335,7 +349,7 @@ module register_file
 
   // access sequencer
   always_ff @(posedge clock) begin
-    if (reset || reset_power) begin
+    if (reset_local) begin
       state <= IDLE;
       low_page <= 1'b0;
       core_map_page <= 1'b0;
@@ -513,7 +527,7 @@ module register_file
   end
 
   always_ff @(posedge clock) begin
-    if (reset || reset_power) begin
+    if (reset_local) begin
       access_status <= DONE;
       access_read_data <= '0;
     end else if (reply_window) begin
