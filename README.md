@@ -48,14 +48,12 @@ not their dates.
 ## Status
 
 The figures below come from the commits and runs named with them. `runs/` holds the
-records. Release 1.1 is commit f3f6dc4, run with `make full` from a clean clone
-(`runs/release-1.1.rst`); release 1.0 (commit eebb947, `runs/release-1.0.rst`) did not
-route. The commits after release 1.1 change documents only.
+records. Release 1.2 is commit cf037ef, run with `make full` from a clean clone (`runs/release-1.2.rst`): clk_core and the link clocks met on three routed seeds, hold met, clk_eth missed on all three (110.8, 122.6 and 124.9 MHz of 125); the Murphi models and the model tests did not run there (rumur and pytest missing on that machine). The rows below still give release 1.1 where release 1.2 did not change them. The commit after release 1.2 changes the register file's resets against the clk_eth miss and has not been routed.
 
 | Target | Status | Figure and source |
 |---|---|---|
 | Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.1 has 40,003 LUT4, 7,796 CCU2C, 1,290 DPR16X4, 36,781 flip-flops, 193 DP16KD and 36 MULT18X18D, which nextpnr packs into 67,163 of 83,640 logic cells (80 %) |
-| Every clock met, hold too | **not met** | release 1.1: seed 1 routed with every clock met but clk_core, 62.2 MHz of 75, and hold met; router2 did not converge on seeds 2 to 4, which were stopped (`runs/release-1.1.rst`). Best routed figures of the last three runs: clk_core 79.8 MHz (fifth run, seed 1), clk_eth 132.5 MHz (release 1.1, seed 1) |
+| Every clock met, hold too | **not met** | release 1.2: seeds 1 to 3 routed with clk_core (81.6, 80.8, 78.6 MHz) and every other clock met but clk_eth (110.8, 122.6, 124.9 MHz of 125), hold met; seed 4 did not converge (`runs/release-1.2.rst`) |
 | Bitstream packs | met, not closed | `make bit` of release 1.1 packed seed 1, which misses clk_core |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
 | Top-level testbench against the model | 49 of 50 pass, 1 listed | long runs of release 1.1 (`make full`): 49 passed, `reset_right` listed. Every test checks the late rule from the last hit at the pins |
@@ -75,7 +73,8 @@ route. The commits after release 1.1 change documents only.
 
 | Item | Reason |
 |---|---|
-| clk_core not met | release 1.1 routed 62.2 MHz on seed 1 against 75 MHz. The limit is the peak finder's walk: the search for the second flagged cell of a tile (`spare_after` from `found_any`, six LUT levels) met 103 to 110 MHz alone but its cells spread over the device at full size, 4.5 ns of routing between levels (-2.75 ns); next come the host port of the lane lists from the core registers to the planes (-1.46 ns) and the peak finder's band stage (-0.82 ns). Three attempts since release 1.0 are recorded with cause and fix: the fourth, fifth and sixth full-size runs (`runs/full-run-4.rst` to `runs/full-run-6.rst`); the best clk_core figure is 79.8 MHz on seed 1 of the fifth run |
+| clk_eth not met | release 1.2 missed clk_eth on seeds 1 to 3, limited by the OR of the register file's two resets into about a hundred reset inputs (seeds 1 and 3) and the reply stream's word enable (seed 2, three LUT levels, 7 ns routing). The reset fix is committed after the release and not routed; the word enable is not changed |
+| Release 1.2 steps not run | the Murphi models and the model tests failed for want of rumur and pytest on the release machine; `make full` does not install them |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Place and route of that netlist has not been run |
 | Router2 convergence | at 79 % of the logic cells router2 converged on two of four seeds of the fifth run, four of six of the sixth and one of four of release 1.1; the seeds that did not converge were stopped with their overuse still growing. A seed is stopped after 90 minutes by `make pnr` and reported as not routed with its placer estimates |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
