@@ -15,8 +15,10 @@ LPF := constraints/pins.lpf constraints/clocks.lpf
 DEVICE := --85k --package CABGA554 --speed 7
 SEED := 1
 SEEDS := 1 2 3 4
-# a seed on which router2 diverges is stopped here and reported as not routed
-PNR_TIMEOUT := 5400
+# a seed on which router2 diverges is stopped here and reported as not routed; the seeds
+# of release 1.2 that converged took 799 to 912 s, and the one that did not was still
+# growing its overuse after an hour
+PNR_TIMEOUT := 2700
 PLACER := static
 ROUTER := router2
 PNR_SCRIPTS := flow/floorplan.py flow/clock_users.py

@@ -1075,13 +1075,20 @@ module eth_protocol (
     end
   end
 
+  // The word register's enable and select come from registers with one gate between:
+  // with the current word valid the enable is produce, and a finishing produce selects the
+  // next word (when none is waiting the current word becomes invalid and its contents do not
+  // matter); with no current word the enable is next_valid and the select the next word.
+  // This is the same load as the current_valid update above, without produce in the select.
+  logic word_enable, word_select_next;
+  assign word_enable = produce || (next_valid && !current_valid);
+  assign word_select_next = !current_valid || finishing;
+
   always_ff @(posedge clock) begin
     if (read_pending[1])
       next_word <= memory_read_data;
-    if (produce)
-      current_word <= current_word << 8;
-    if ((!current_valid || word_finished) && next_valid)
-      current_word <= next_word;
+    if (word_enable)
+      current_word <= word_select_next ? next_word : current_word << 8;
   end
 
   always_ff @(posedge clock) begin

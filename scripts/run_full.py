@@ -4,6 +4,7 @@
 Every step runs even when another failed, except where it needs that step's output.
 """
 import os
+import subprocess
 import sys
 
 from run_tests import Step, run
@@ -29,4 +30,8 @@ def plan():
 
 
 if __name__ == "__main__":
+    # the release steps need pytest and rumur besides the machine's flow tools
+    if subprocess.run(["scripts/install_tools.sh"]).returncode != 0:
+        print("full: machine set-up failed, no step run")
+        sys.exit(1)
     sys.exit(run(plan(), int(os.environ.get("FULL_JOBS", os.cpu_count() or 1)), "full"))

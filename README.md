@@ -76,7 +76,7 @@ records. Release 1.2 is commit cf037ef, run with `make full` from a clean clone 
 | clk_eth not met | release 1.2 missed clk_eth on seeds 1 to 3, limited by the OR of the register file's two resets into about a hundred reset inputs (seeds 1 and 3) and the reply stream's word enable (seed 2, three LUT levels, 7 ns routing). The reset fix is committed after the release and not routed; the word enable is not changed |
 | Release 1.2 steps not run | the Murphi models and the model tests failed for want of rumur and pytest on the release machine; `make full` does not install them |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Place and route of that netlist has not been run |
-| Router2 convergence | at 79 % of the logic cells router2 converged on two of four seeds of the fifth run, four of six of the sixth and one of four of release 1.1; the seeds that did not converge were stopped with their overuse still growing. A seed is stopped after 90 minutes by `make pnr` and reported as not routed with its placer estimates |
+| Router2 convergence | at 79 % of the logic cells router2 converged on two of four seeds of the fifth run, four of six of the sixth and one of four of release 1.1; the seeds that did not converge were stopped with their overuse still growing. A seed is stopped after 45 minutes by `make pnr` (converged seeds of release 1.2 took 13 to 15 minutes) and reported as not routed with its placer estimates |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
 | Ring-finding statistics | the built rule (band about the refined circle, hits shared among the taken rings, report threshold 8) gives 92.7 % efficiency and 0.077 fakes per event on the confirming sample against 95 % and 0.02; seventeen attempts are recorded in `runs/model-stats.rst`. A circle fit of every candidate reaches 95.0 % and 0.043 but needs about 900 arbiter cycles per event and nearly three times the logic, which the latency and resource budgets do not allow. What limits the built rule is the refined circle, which can lie two cells off a ring of ten hits that crosses another |
