@@ -16,8 +16,9 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED := 1
 SEEDS := 1 2 3 4
 # a seed on which router2 diverges is stopped here and reported as not routed; the seeds
-# of release 1.2 that converged took 799 to 912 s, and the one that did not was still
-# growing its overuse after an hour
+# of release 1.2 that converged took 799 to 912 s, those of release 1.3 1,517 and 1,737 s
+# beside the other release steps, and the ones that did not were still growing their
+# overuse at the stop
 PNR_TIMEOUT := 2700
 PLACER := static
 ROUTER := router2

@@ -294,13 +294,16 @@ Clock crossings
 
 Every crossing of the design is listed below. The delay column gives the routed delay of
 the crossing path, from the launching clock's source to the capturing register (for a
-FIFO, the slowest bit of its pointer buses), in the routed SDF of seed 1 of release 1.1
-(``runs/release-1.1.rst``), which ``make pnr`` writes with
+FIFO, the slowest bit of its pointer buses), in the routed SDF of seed 1 of release 1.3
+(``runs/release-1.3.rst``), which ``make pnr`` writes with
 ``scripts/setup_report.py --crossings`` to ``crossings.txt`` beside the seed's log. Rows
 that this report does not list, because their source is a pad or a PLL output and not a
-register, keep the figure of the earlier run named in the row. Every figure is below the
+register, take the figure of nextpnr's critical path report in the log of the seeds named
+in the row (the pad) or are not timed (the PLL outputs). Every figure is below the
 period of the faster clock of its pair, so a Gray pointer or a held bus is never two values
-apart at the capture.
+apart at the capture, except the sampled experiment clock: the monitor counts the edges
+of a free-running waveform, and a fixed delay from the pad only shifts those edges, so it
+has no bound.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -317,97 +320,97 @@ apart at the capture.
      - frames of links 0 to 3
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - 4.06 (write pointer, frame events, ``link_up``), 2.14 (read pointer back)
+     - 4.80 (write pointer, frame events, ``link_up``), 1.96 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - frames of links 4 to 7
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - 1.78 (write pointer, frame events, ``link_up``), 1.66 (read pointer back)
+     - 1.78 (write pointer, frame events, ``link_up``), 1.78 (read pointer back)
    * - ``sclk_link_l``, ``sclk_link_r``
      - ``clk_core``
      - ``link_up``
      - two-flop level sync
      - ``link_receiver``
-     - 4.06 (left), 1.78 (right), with the frames
+     - 4.80 (left), 1.78 (right), with the frames
    * - ``clk_core``
      - ``sclk_link_r``
      - result words with ``LATE_LIMIT``
      - async FIFO with Gray pointers
      - ``output_link``
-     - 1.53 (results), 1.76 (read pointer back)
+     - 1.45 (results), 1.49 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - late frame (``late_event``)
      - toggle, two-flop sync
      - ``output_link``
-     - 1.24
+     - 1.32
    * - ``clk_sub``
      - ``sclk_link_l``, ``sclk_link_r``
      - time base ``time_gray``
      - Gray code, two-flop sync per bit
      - ``time_base_sync``
-     - 1.72 (``sclk_link_l``), 1.94 (``sclk_link_r``)
+     - 2.16 (``sclk_link_l``), 1.99 (``sclk_link_r``)
    * - ``clk_eth``
      - ``clk_core``
      - configuration copy
      - four-phase handshake
      - register bridge
-     - 3.34
+     - 3.10
    * - ``clk_eth``
      - ``clk_core``
      - map, pattern and counter accesses
      - four-phase handshake
      - register bridge
-     - 3.23 (request, address, data and strobes), 5.29 (read data back)
+     - 3.83 (request, address, data and strobes), 3.24 (read data back)
    * - ``clk_eth``
      - ``clk_core``
      - run bit
      - two-flop level sync
      - register bridge
-     - 1.69
+     - 2.54
    * - ``clk_core``
      - ``clk_eth``
      - core ready, link up and link active status
      - two-flop level sync
      - register bridge
-     - 2.97
+     - 3.52
    * - ``clk_core``
      - ``clk_sdram``
      - spy words
      - async FIFO with Gray pointers
      - ``sdram_controller``
-     - 1.05 (reset), 1.23 (pointers), 1.47 (read pointer back)
+     - 1.44 (reset), 1.46 (pointers), 1.47 (read pointer back)
    * - ``clk_eth``
      - ``clk_sdram``
      - spy reads, ``SPY_READ`` and ``SPY_WRITE``
      - four-phase handshake
      - ``sdram_controller``
-     - 3.13 (to clk_eth), 2.38 (to clk_sdram)
+     - 1.95 (to clk_eth), 2.01 (to clk_sdram)
    * - ``clk_rx``
      - ``clk_eth``
      - received bytes
      - async FIFO with Gray pointers
      - ``eth_bridge``
-     - 1.55 (to clk_eth), 1.68 (back)
+     - 1.42 (to clk_eth), 1.68 (back)
    * - either side of each FIFO above
      - the other side
      - FIFO reset
      - two-flop level sync
      - ``reset_crossing``
-     - at most 2.27
+     - at most 2.42
    * - ``clk_exp``
      - ``clk_eth``
      - sampled experiment clock
      - two-flop level sync
      - ``clock_monitor``
-     - 5.24 (pad to first flip-flop, second full-size run)
+     - 10.60 (seed 1) and 7.80 (seed 2), pad to first flip-flop
    * - ``clk_core``
      - ``clk_eth``
      - divided core clock
      - two-flop level sync
      - ``clock_monitor``
-     - 1.45
+     - 1.23
    * - PLL A to D
      - ``clk_eth``
      - LOCK
@@ -419,37 +422,37 @@ apart at the capture.
      - reference select
      - two-flop level sync
      - ``reference_select``
-     - 1.65, 1.82
+     - 1.84 (``clk_exp``), 1.39 (``clk_sub``)
    * - ``clk_exp``
      - ``clk_sub``
      - enables of the select
      - two-flop level sync
      - ``reference_select``
-     - 3.32 and 1.72 back
+     - 4.74 and 1.76 back
    * - ``clk_eth``
      - ``clk_core``
      - ``reset_core``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.36
+     - 2.61
    * - ``clk_eth``
      - ``sclk_link_l``, ``sclk_link_r``
      - ``reset_link_l``, ``reset_link_r``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.71, 2.00
+     - 2.08, 2.13
    * - ``clk_eth``
      - ``clk_sdram``
      - ``reset_sdram``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.27
+     - 1.91
    * - ``clk_eth``
      - ``clk_rx``
      - ``reset_rx``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.27
+     - 2.42
 
 ``clk_eth`` and ``clk_eth90`` come from one PLL with a fixed phase, and so do
 ``clk_sdram`` and ``clk_sdram_ph``. Paths between them are timed as related clocks and are

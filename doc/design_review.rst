@@ -333,3 +333,31 @@ architecture, and each finding below came with a case that failed.
      - netlist smoke test ``basic``, ``cells`` with constant comparisons and
        ``compare-plant``, ``runs/netlist-smoke.rst``
      - passes
+   * - C9
+     - One link reset register of each side fed the FIFO logic of its four receivers
+       over an 11 ns route, and ``sclk_link_l`` missed its 60 MHz at 54.2 MHz in the
+       seventh full-size run.
+     - moderate
+     - Each receiver takes the side's link reset through a register of its own, kept
+       apart from its twins in synthesis.
+     - place and route of release 1.2 and release 1.3, ``runs/release-1.3.rst``;
+       ``link_receiver_tb`` and the top-level resets
+     - passes: ``sclk_link_l`` 72.6 and 66.6 MHz on the routed seeds of release 1.3
+   * - C10
+     - The register file ORed its power-up and Ethernet resets in a LUT into about a
+       hundred reset inputs, which limited ``clk_eth`` to 110.8 and 124.9 MHz on two
+       seeds of release 1.2.
+     - moderate
+     - The register file takes both resets and its handshake reset through registers.
+     - place and route of release 1.3, ``runs/release-1.3.rst``; ``eth_bridge_tb`` and
+       the top-level resets
+     - passes: ``clk_eth`` 135.7 and 138.0 MHz on the routed seeds of release 1.3
+   * - C11
+     - The reply stream's word register took its enable through three LUT levels from
+       ``streaming`` and limited ``clk_eth`` to 122.6 MHz on a seed of release 1.2.
+     - moderate
+     - Enable and select come from registers through one gate; a finishing word with no
+       successor loads a word whose contents are not used.
+     - ``eth_bridge_tb`` replies, top-level tests ``spy`` and ``config_refused``, place
+       and route of release 1.3
+     - passes

@@ -48,35 +48,37 @@ not their dates.
 ## Status
 
 The figures below come from the commits and runs named with them. `runs/` holds the
-records. Release 1.2 is commit cf037ef, run with `make full` from a clean clone (`runs/release-1.2.rst`): clk_core and the link clocks met on three routed seeds, hold met, clk_eth missed on all three (110.8, 122.6 and 124.9 MHz of 125); the Murphi models and the model tests did not run there (rumur and pytest missing on that machine). The rows below still give release 1.1 where release 1.2 did not change them. The commit after release 1.2 changes the register file's resets against the clk_eth miss and has not been routed.
+records. Release 1.3 is commit d6fcd22, run with `make full` from a clean clone
+(`runs/release-1.3.rst`): `8 passed, 0 failed` in 75.9 minutes; every clock and hold met on
+seeds 1 (committed) and 2, seeds 3 and 4 not routed within 45 minutes. The rows below give
+release 1.3 unless they name another run.
 
 | Target | Status | Figure and source |
 |---|---|---|
-| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.1 has 40,003 LUT4, 7,796 CCU2C, 1,290 DPR16X4, 36,781 flip-flops, 193 DP16KD and 36 MULT18X18D, which nextpnr packs into 67,163 of 83,640 logic cells (80 %) |
-| Every clock met, hold too | **not met** | release 1.2: seeds 1 to 3 routed with clk_core (81.6, 80.8, 78.6 MHz) and every other clock met but clk_eth (110.8, 122.6, 124.9 MHz of 125), hold met; seed 4 did not converge (`runs/release-1.2.rst`) |
-| Bitstream packs | met, not closed | `make bit` of release 1.1 packed seed 1, which misses clk_core |
+| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.3 has 43,621 LUT4, 5,762 CCU2C, 1,290 DPR16X4, 38,351 flip-flops, 193 DP16KD and 36 MULT18X18D, which nextpnr packs into 65,589 of 83,640 logic cells (78 %) |
+| Every clock met, hold too | met on two of four seeds | release 1.3, seed 1 (committed): clk_core 81.57, clk_eth 135.69, clk_sdram 108.92, sclk_link_l 72.63, sclk_link_r 90.14, rgmii_rxc 184.13 MHz; seed 2: 75.49, 138.01, 114.25, 66.56, 85.30, 141.36 MHz; hold met on both (worst 0.228 ns); seeds 3 and 4 did not route within 45 minutes (`runs/release-1.3.rst`) |
+| Bitstream packs | met | `make bit` of release 1.3 packed seed 1, which meets every clock and hold (1,719,681 bytes) |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
-| Top-level testbench against the model | 49 of 50 pass, 1 listed | long runs of release 1.1 (`make full`): 49 passed, `reset_right` listed. Every test checks the late rule from the last hit at the pins |
+| Top-level testbench against the model | 49 of 50 pass, 1 listed | long runs of release 1.3 (`make full`): 49 passed, `reset_right` listed. Every test checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of release 1.1 (`make rate`, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 18.6 us, 99.9th percentile 77.7 us, longest 96.1 us (`runs/release-1.1.rst`); queue estimate 36.2 % and 70 in 10^6 late, all flagged (`runs/model-queue.rst`) |
-| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 1.1: 59.4, 69.8, 80.2 and 90.4 us from the last hit at the pins to the trailer end; queue estimate of four overlapping-ring events 67.2 us (`runs/model-queue.rst`) |
-| Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must (release 1.1) |
-| Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass in release 1.1; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
-| Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 1.1 (`runs/model-check.rst`) |
-| Planted faults caught in CI | met | CI steps of release 1.1: F02, F03, F04, F05 and F08 caught; F01 and F06 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`) |
-| CI within 20 minutes | met | CI steps of release 1.1: `22 passed, 0 failed` in 10.2 minutes on 8 cores beside the other release steps; `make test` in a separate checkout of commit b1dd2d7 on 10 cores: `22 passed, 0 failed` in 9.5 minutes |
-| Line coverage at least 90 % | met | 96.2 % (4,144 of 4,309 lines) on the passing top-level tests of release 1.1 |
-| Four-state run from reset | met | passes in release 1.1: no unknown output port or handshake after reset, 7 request fields of the protocol engine listed as data (`runs/signoff-checks.rst`) |
-| Netlist smoke test | **failed** in release 1.1 | release 1.1: `basic` on the synthesized netlist differs from the model in two of five frames, where two rings are taken in the other order; the RTL passes (`runs/release-1.1.rst`). The cause was the comparison map of `synth_ecp5 -cmp2softlogic`, and with the flow's own map `basic` passes on the synthesis of commit 1c66f68 (`runs/netlist-smoke.rst`) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of release 1.3 (`make rate`, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 18.63 us, 99.9th percentile 77.67 us, longest 96.18 us (`runs/release-1.3.rst`); queue estimate 36.2 % and 70 in 10^6 late, all flagged (`runs/model-queue.rst`) |
+| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 1.3: 59.42, 69.84, 80.17 and 90.43 us from the last hit at the pins to the trailer end; queue estimate of four overlapping-ring events 67.2 us (`runs/model-queue.rst`) |
+| Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must (release 1.3) |
+| Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass in release 1.3; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
+| Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 1.3: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
+| Planted faults caught in CI | met | CI steps of release 1.3: F02, F03, F04, F05 and F08 caught; F01 and F06 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`) |
+| CI within 20 minutes | met | CI steps of release 1.3: `22 passed, 0 failed` in 6.3 minutes on 8 cores beside the other release steps; `make test` in a separate checkout of commit b1dd2d7 on 10 cores: `22 passed, 0 failed` in 9.5 minutes |
+| Line coverage at least 90 % | met | 96.2 % (4,210 of 4,375 lines) on the passing top-level tests of release 1.3 |
+| Four-state run from reset | met | passes in release 1.3: no unknown output port or handshake after reset (18 ports, 1,101 signals checked) (`runs/signoff-checks.rst`) |
+| Netlist smoke test | met | release 1.3: `basic` on the synthesized netlist equals the model (`runs/release-1.3.rst`); it failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| clk_eth not met | release 1.2 missed clk_eth on seeds 1 to 3, limited by the OR of the register file's two resets into about a hundred reset inputs (seeds 1 and 3) and the reply stream's word enable (seed 2, three LUT levels, 7 ns routing). The reset fix is committed after the release and not routed; the word enable is not changed |
-| Release 1.2 steps not run | the Murphi models and the model tests failed for want of rumur and pytest on the release machine; `make full` does not install them |
-| Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Place and route of that netlist has not been run |
-| Router2 convergence | at 79 % of the logic cells router2 converged on two of four seeds of the fifth run, four of six of the sixth and one of four of release 1.1; the seeds that did not converge were stopped with their overuse still growing. A seed is stopped after 45 minutes by `make pnr` (converged seeds of release 1.2 took 13 to 15 minutes) and reported as not routed with its placer estimates |
+| Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1; both limits are routes of 9 to 11 ns inside the peak finder, which spreads over much of the device with its snapshot memories (`runs/release-1.3.rst`). A change of the netlist can move either seed across the limit |
+| Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
+| Router2 convergence | at 78 % of the logic cells router2 converged on seeds 1 and 2 of release 1.3 and not on seeds 3 to 6 of the same netlist, whose overuse was still growing at the stop; earlier runs converged on two of four, four of six, one of four and three of four seeds. A seed is stopped after 45 minutes by `make pnr` and reported as not routed with its placer estimates; the converged seeds took 13 to 15 minutes in release 1.2 and 25 and 29 minutes in release 1.3, with the other release steps on the machine, so a seed that would converge later than 45 minutes is cut off |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
 | Ring-finding statistics | the built rule (band about the refined circle, hits shared among the taken rings, report threshold 8) gives 92.7 % efficiency and 0.077 fakes per event on the confirming sample against 95 % and 0.02; seventeen attempts are recorded in `runs/model-stats.rst`. A circle fit of every candidate reaches 95.0 % and 0.043 but needs about 900 arbiter cycles per event and nearly three times the logic, which the latency and resource budgets do not allow. What limits the built rule is the refined circle, which can lie two cells off a ring of ten hits that crosses another |
