@@ -30,8 +30,16 @@ module peak_scan (
   logic writing, flags_writing;
 
   // The snapshot has two halves. A scan may start while the other half is walked, and
-  // waits only when both halves still hold an event that is not fully read.
-  assign scan_start = state == IDLE && &vote_done && halves_held != 2'd2;
+  // waits only when both halves still hold an event that is not fully read. The planes'
+  // vote_done flags lie across the device and are ANDed into a register first. A plane
+  // clears its flag only once it sees the scan own the memories, never in IDLE, so the
+  // registered flag is never stale there.
+  logic all_voted;
+
+  always_ff @(posedge clock)
+    all_voted <= !reset && &vote_done;
+
+  assign scan_start = state == IDLE && all_voted && halves_held != 2'd2;
   assign scan_end = state == SCAN && step == 9'(256 + SCAN_LATENCY);
 
   logic [7:0] write_tile;
@@ -545,7 +553,7 @@ module peak_scan (
   logic [5:0] token_x, token_y;
   logic delay_valid, bus_valid, band_valid;
   logic [2:0] delay_plane, bus_plane, band_plane;
-  logic [7:0] delay_chosen, delay_skipped;
+  logic [31:0] delay_chosen, delay_skipped;
   logic [1:0] delay_turn;
   logic [5:0] delay_x, delay_y, bus_x, bus_y;
 
@@ -626,12 +634,6 @@ module peak_scan (
 
     delay_valid <= token_valid && !reset;
     delay_plane <= token_plane;
-    for (int q = 0; q < 8; q++) begin
-      delay_chosen[q] <= 3'(q) == token_plane || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
-                         || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7);
-      delay_skipped[q] <= !(3'(q) == token_plane || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
-                            || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7));
-    end
     delay_turn <= 2'(token_plane % 3'd3);
     delay_x <= token_x;
     delay_y <= token_y;
@@ -651,7 +653,21 @@ module peak_scan (
   logic [8:0] window_present;
   logic [127:0] band_low, band_own, band_high;
 
-  // the plane of a token is decoded a cycle ahead, because it gates every count of the read
+  // The plane of a token is decoded a cycle ahead, because it gates every count of the
+  // read. Each group of four count columns has its own copy of the gates, to split their
+  // fanout over the planes' memories.
+  (* keep *) always_ff @(posedge clock) begin
+    for (int g = 0; g < 4; g++)
+      for (int q = 0; q < 8; q++) begin
+        delay_chosen[8*g + q] <= 3'(q) == token_plane
+                                 || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
+                                 || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7);
+        delay_skipped[8*g + q] <= !(3'(q) == token_plane
+                                    || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
+                                    || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7));
+      end
+  end
+
   scan_band band (
     .clock, .data_a, .data_b, .chosen(delay_chosen), .skipped(delay_skipped), .turn(delay_turn),
     .low(band_low), .own(band_own), .high(band_high)

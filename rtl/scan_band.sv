@@ -4,8 +4,8 @@ module scan_band (
   input  logic [575:0] data_a,
   input  logic [575:0] data_b,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [7:0] chosen,
-  input  logic [7:0] skipped,
+  input  logic [31:0] chosen,
+  input  logic [31:0] skipped,
   input  logic [1:0] turn,
   output logic [127:0] low,
   output logic [127:0] own,
@@ -16,7 +16,8 @@ module scan_band (
   // of its residue p mod 3 (turn) and the three buses are then turned into place. This
   // costs about half of three separate plane multiplexers. Count (row r, group g) of a
   // plane sits at 32 r + 8 g. The rows of port A are gated by chosen, those of port B by
-  // skipped, its inverse in a register of its own, to halve the fanout of each.
+  // skipped, its inverse in a register of its own, to halve the fanout of each, and
+  // group g takes gate 8 g + q of plane q.
   logic [1023:0] counts;
   logic [383:0] bus;
   logic [1:0] below, above;
@@ -32,12 +33,13 @@ module scan_band (
 
   always_comb begin
     bus = '0;
-    for (int q = 0; q < 8; q++) begin
-      if (chosen[q])
-        bus[128*(q % 3) +: 64] = bus[128*(q % 3) +: 64] | counts[128*q +: 64];
-      if (!skipped[q])
-        bus[128*(q % 3) + 64 +: 64] = bus[128*(q % 3) + 64 +: 64] | counts[128*q + 64 +: 64];
-    end
+    for (int q = 0; q < 8; q++)
+      for (int r = 0; r < 4; r++)
+        for (int g = 0; g < 4; g++) begin
+          if (r < 2 ? chosen[8*g + q] : !skipped[8*g + q])
+            bus[128*(q % 3) + 32*r + 8*g +: 8] = bus[128*(q % 3) + 32*r + 8*g +: 8]
+                                                 | counts[128*q + 32*r + 8*g +: 8];
+        end
     below = turn == 2'd0 ? 2'd2 : turn - 2'd1;
     above = turn == 2'd2 ? 2'd0 : turn + 2'd1;
   end
