@@ -296,9 +296,12 @@ architecture, and each finding below came with a case that failed.
      - moderate
      - Pending counts of 5 bits, which hold 31 pulses of one counter per round of 72
        cycles.
-     - ``counter_bank_tb`` keeps the 20-cycle spacing; the 3-cycle spacing ran once in a
-       bench that is not in the repository
-     - the committed bench does not reach the fast case
+     - ``counter_bank_tb`` after its 20-cycle phase pulses one counter every 3 cycles,
+       all counters every 3 to 4 cycles as K27.7 streams and discards, and all counters
+       in bursts of 31 pulses in 72 cycles, and reads every count back exactly (run
+       record "Counter bank at fast pulse spacing")
+     - passes on seeds 1 to 6. Pending counts of 3 or 4 bits, or saturating at 30,
+       fail the fast phases and not the 20-cycle phase
    * - C5
      - 128 bank stall comparators cost about 1,900 logic cells at 91 % fill.
      - minor

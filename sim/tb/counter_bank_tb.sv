@@ -7,6 +7,8 @@ module counter_bank_tb;
   localparam int SETTLE = 100;
   localparam int LATENCY = 3;
   localparam int CLEAR_LIMIT = COUNTERS + 8;
+  localparam int ROUND = COUNTERS;
+  localparam int ROUND_PULSES = 31;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
@@ -32,13 +34,14 @@ module counter_bank_tb;
   endtask
 
   // reference counts since the last reset, and the cycles of recent pulses
-  localparam int RECENT = 8;
+  localparam int RECENT = SETTLE;
   int cycle = 0;
   logic [31:0] count [COUNTERS];
   int recent [COUNTERS][RECENT];
   int recent_head [COUNTERS];
   int last_pulse [COUNTERS];
   int next_pulse [COUNTERS];
+  logic [ROUND-1:0] window [COUNTERS];
 
   // expected read results by the cycle they are due in
   typedef enum int {NONE, CHECK, VALID_ONLY, DONT_CARE} expect_kind_t;
@@ -49,8 +52,11 @@ module counter_bank_tb;
   int due_read_cycle [8];
 
   // stimulus settings
-  int pulse_mode = 0;          // 0 none, 1 every SPACING cycles, 2 random gaps
-  int pulse_chance = 10;       // percent per allowed cycle in mode 2
+  int pulse_mode = 0;          // 0 none, 1 every SPACING cycles, 2 random gaps, 3 paced, 4 bursts
+  int pulse_chance = 10;       // percent per allowed cycle in modes 2 and 4
+  int pace [COUNTERS];         // eighths of a cycle between pulses in mode 3, 0 for none, 25 for a K27.7 stream
+  int pace_due [COUNTERS];
+  int burst_start [COUNTERS];
   int read_mode = 0;           // 0 none, 1 random, 2 every cycle
   int read_chance = 50;
   bit reset_request = 1'b1;
@@ -85,6 +91,10 @@ module counter_bank_tb;
   int resets = 0;
   int resets_while_clearing = 0;
   int readouts = 0;
+  int pulses_paced = 0;
+  int pulses_burst = 0;
+  int window_peak = 0;
+  int errors_reported = 0;
 
   function automatic int in_flight(input int counter, input int now);
     int total = 0;
@@ -182,8 +192,21 @@ module counter_bank_tb;
       if (pulse_mode == 2 && cycle - last_pulse[i] >= SPACING && $urandom_range(99) < pulse_chance) pulse = 1'b1;
       if (force_first_access && first_cycle && cycle - last_pulse[i] >= SPACING && (i % 3 == 0 || pulse_mode == 0))
         pulse = 1'b1;
+      if (pulse_mode == 3 && pace[i] != 0 && 8 * cycle >= pace_due[i]) begin
+        pulse = 1'b1;
+        pace_due[i] += pace[i];
+      end
+      if (pulse_mode == 4 && cycle >= burst_start[i] && $countones(window[i][ROUND-2:0]) < ROUND_PULSES
+          && $urandom_range(99) < pulse_chance)
+        pulse = 1'b1;
+      window[i] = {window[i][ROUND-2:0], pulse};
+      if ($countones(window[i]) > window_peak) window_peak = $countones(window[i]);
       if (!pulse) continue;
-      if (cycle - last_pulse[i] < SPACING) $fatal(1, "FAIL testbench spaced pulses of counter %0d too closely", i);
+      if (pulse_mode < 3 && cycle - last_pulse[i] < SPACING) $fatal(1, "FAIL testbench spaced pulses of counter %0d too closely", i);
+      if ($countones(window[i]) > ROUND_PULSES)
+        $fatal(1, "FAIL testbench gave counter %0d more than %0d pulses in %0d cycles", i, ROUND_PULSES, ROUND);
+      if (pulse_mode == 3) pulses_paced++;
+      if (pulse_mode == 4) pulses_burst++;
       pulses[i] = 1'b1;
       last_pulse[i] = cycle;
       next_pulse[i] = cycle + SPACING;
@@ -262,6 +285,16 @@ module counter_bank_tb;
     foreach (next_pulse[i]) if (next_pulse[i] < last_pulse[i] + SPACING) next_pulse[i] = last_pulse[i] + SPACING;
   endtask
 
+  // start every paced counter within its own period
+  task automatic pace_phases;
+    foreach (pace_due[i]) pace_due[i] = 8 * cycle + (pace[i] == 0 ? 0 : $urandom_range(pace[i] - 1));
+  endtask
+
+  task automatic phase_done(input string name);
+    $display("%s: %0d errors, %0d cycles", name, errors - errors_reported, cycle);
+    errors_reported = errors;
+  endtask
+
   task automatic apply_reset(input int cycles);
     reset_request = 1'b1;
     run(cycles);
@@ -307,6 +340,7 @@ module counter_bank_tb;
     void'($urandom(seed));
     clear_reference();
     foreach (last_pulse[i]) last_pulse[i] = -1000;
+    foreach (window[i]) window[i] = '0;
     foreach (due_kind[i]) due_kind[i] = NONE;
 
     // reset alone
@@ -370,6 +404,43 @@ module counter_bank_tb;
     apply_reset(4);
     run(CLEAR_LIMIT + 20);
     readout();
+    phase_done("spacing of 20 cycles");
+
+    // one counter every 3 cycles, each in turn, the others quiet
+    for (int n = 0; n < COUNTERS; n++) begin
+      foreach (pace[i]) pace[i] = i == n ? 24 : 0;
+      pace_phases();
+      pulse_mode = 3;
+      traffic(3 * ROUND);
+      readout();
+    end
+    phase_done("one counter every 3 cycles");
+
+    // every counter every 3 to 4 cycles
+    for (int round = 0; round < 8; round++) begin
+      foreach (pace[i]) pace[i] = round == 0 ? 24 : round == 1 ? 25 : $urandom_range(2) == 0 ? 32 : 24 + $urandom_range(1);
+      pace_phases();
+      pulse_mode = 3;
+      traffic(3000);
+      readout();
+    end
+    phase_done("all counters every 3 to 4 cycles");
+
+    // bursts of 31 pulses in 72 cycles
+    for (int round = 0; round < 12; round++) begin
+      pulse_mode = 4;
+      pulse_chance = round % 3 == 0 ? 100 : $urandom_range(100, 60);
+      for (int burst = 0; burst < 4; burst++) begin
+        foreach (burst_start[i]) burst_start[i] = cycle + $urandom_range(ROUND - 1);
+        traffic($urandom_range(800, 150));
+      end
+      if (round % 4 == 2) begin
+        apply_reset($urandom_range(6, 1));
+        traffic($urandom_range(600, 150));
+      end
+      readout();
+    end
+    phase_done("bursts of 31 pulses in 72 cycles");
 
     $display("reads: %0d exact, %0d bounded, %0d out of range, %0d while not ready, %0d in the first cycle after reset, %0d around reset",
              reads_exact, reads_bounded, reads_out_of_range, reads_not_ready, reads_first_cycle, reads_dont_care);
@@ -378,9 +449,12 @@ module counter_bank_tb;
     $display("resets: %0d, %0d while clearing, ready after %0d to %0d cycles (limit %0d), %0d readouts, %0d sweeps after ready, longest read burst %0d",
              resets, resets_while_clearing, ready_latency_max > 0 ? ready_latency_min : 0, ready_latency_max,
              CLEAR_LIMIT, readouts, sweeps, burst_longest);
+    $display("fast pulses: %0d paced at 3 to 4 cycles, %0d in bursts, at most %0d of one counter in %0d cycles",
+             pulses_paced, pulses_burst, window_peak, ROUND);
 
     if (reads_first_cycle < 10 || pulses_first_cycle == 0 || reads_not_ready == 0 || resets_while_clearing == 0
-        || reads_bounded == 0 || (COUNTERS < 128 && reads_out_of_range == 0) || burst_longest < 100 || sweeps < 12)
+        || reads_bounded == 0 || (COUNTERS < 128 && reads_out_of_range == 0) || burst_longest < 100 || sweeps < 12
+        || pulses_paced == 0 || pulses_burst == 0 || window_peak != ROUND_PULSES)
       fail("stimulus missed a case it should cover");
     if (errors == 0) $display("PASS counter_bank_tb: %0d cycles", cycle);
     else $display("FAIL counter_bank_tb: %0d errors in %0d cycles", errors, cycle);
