@@ -23,7 +23,7 @@ module peak_scan_tb;
 
   // vectors from sim/tb/vectors/peak_scan_vectors.py
   logic [127:0] counts [MAX_EVENTS * 8 * 256];
-  logic [49:0] settings [MAX_EVENTS];
+  logic [50:0] settings [MAX_EVENTS];
   logic [54:0] expected [MAX_EVENTS * 64];
   logic [7:0] expected_count [MAX_EVENTS];
   logic [31:0] timing [MAX_EVENTS];
@@ -160,6 +160,36 @@ module peak_scan_tb;
     ready_before <= candidate_ready;
     data_before <= candidate_data;
   end
+
+  // list bypass per stage
+  // An entry that leaves a stage writing its place while the next entry of the same plane
+  // moves into that stage must hand its own value on, because the place read a cycle ahead
+  // is stale. Stage k counts only when that next entry is valid and really moves on.
+  logic [7:0] bypass_taken;
+  longint bypass [8] = '{default: 0};
+
+  for (genvar k = 0; k < 8; k++) begin : bypass_stage
+    if (k == 0) begin : first
+      assign bypass_taken[k] = dut.lists.stage[k].same && dut.lists.entry_valid;
+    end else begin : later
+      assign bypass_taken[k] = dut.lists.stage[k].same && dut.lists.moving_valid[k - 1]
+                               && dut.lists.present[k - 1];
+    end
+  end
+
+  always @(posedge clock)
+    if (!reset)
+      for (int k = 0; k < 8; k++)
+        if (bypass_taken[k])
+          bypass[k]++;
+
+  function automatic string bypass_counts(input longint start [8]);
+    string text;
+    text = "";
+    for (int k = 0; k < 8; k++)
+      text = {text, $sformatf(" %0d", bypass[k] - start[k])};
+    return text;
+  endfunction
 
   // the candidates of an event as a set: every expected beat is matched once
   task automatic compare(input int e);
@@ -378,7 +408,11 @@ module peak_scan_tb;
 
   initial begin
     longint cycles_after_scan;
+    longint bypass_before [8];
+    int bypass_events;
+    int errors_before;
     stall_percent = 0;
+    bypass_events = 0;
     repeat (5) @(posedge clock);
     reset <= 1'b0;
 
@@ -386,9 +420,19 @@ module peak_scan_tb;
     for (int e = 0; e < events; e++) begin
       if ($test$plusargs("stall_only"))
         break;
+      bypass_before = bypass;
+      errors_before = errors;
       run_event(e, 0, cycles_after_scan);
       $display("event %0d: %0d candidates, %0d cycles after the scan%s", e, received_count,
                cycles_after_scan, settings[e][48] ? ", typical" : "");
+      if (settings[e][50]) begin
+        bypass_events++;
+        for (int k = 0; k < 8; k++)
+          if (bypass[k] == bypass_before[k])
+            fail($sformatf("event %0d: list bypass of stage %0d not taken", e, k));
+        $display("event %0d: list bypass taken at stages 0 to 7:%s, %0d errors", e,
+                 bypass_counts(bypass_before), errors - errors_before);
+      end
       if (settings[e][48]) begin
         typical_events++;
         total_typical += cycles_after_scan;
@@ -427,6 +471,13 @@ module peak_scan_tb;
       run_event(9, 400, cycles_after_scan);
       run_event(10, 2000, cycles_after_scan);
       run_event(9, 0, cycles_after_scan);
+    end
+
+    // the timing set has no bypass event
+    if (!$test$plusargs("timing")) begin
+      $display("list bypass, all tests, stages 0 to 7:%s", bypass_counts('{default: 0}));
+      if (bypass_events == 0)
+        fail("no list bypass event was run");
     end
 
     $display("typical events: mean %0d, worst %0d cycles from the end of the scan to the last beat",

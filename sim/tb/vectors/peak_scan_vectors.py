@@ -116,8 +116,9 @@ def write_events(path):
             events_file.write(name + " " + " ".join("%d,%d" % hit for hit in hits) + "\n")
 
 
-# event lists: (name, counts, threshold, radii, typical, timed), and optionally paired, for an
-# event whose scan is followed at once by that of the next one
+# event lists: (name, counts, threshold, radii, typical, timed), then optionally paired, for an
+# event whose scan is followed at once by that of the next one, and bypass, for an event that
+# must take the list bypass of every stage
 
 def stock_cases(rng):
     cases = []
@@ -247,11 +248,50 @@ def single_cell_cases(rng):
     return cases
 
 
+def walk_cells():
+    """The even cells of the grid in walk order, the four of a tile together."""
+    for address in range(256):
+        tile_y, tile_x = divmod(address, 16)
+        for y, x in ((0, 0), (0, 2), (2, 0), (2, 2)):
+            yield 4 * tile_y + y, 4 * tile_x + x
+
+
+def list_bypass_cases():
+    """Candidates of one plane in consecutive cycles, so that an entry arrives at a list
+    stage right after the entry before it has written there. Peaks on the even cells are
+    not neighbours, so the four of a tile are flagged, pass and are walked back to back."""
+    cells = list(walk_cells())
+    cases = []
+    for name, plane, counts_in_order in (("descending run", 3, range(60, 48, -1)),
+                                         ("ascending run", 7, range(49, 61))):
+        counts = np.zeros((PLANES, GRID, GRID), dtype=np.int64)
+        for (y, x), count in zip(cells, counts_in_order):
+            counts[plane, y, x] = count
+        cases.append(("list bypass, " + name, counts, 1, DEFAULT, False, False, False, True))
+
+    # counts that rise along the walk keep entries going deep into the lists, and planes
+    # 1, 4 and 6 do not meet in the candidate rule
+    rng = np.random.default_rng(29)
+    counts = np.zeros((PLANES, GRID, GRID), dtype=np.int64)
+    for position, (y, x) in enumerate(cells):
+        for plane in (1, 4, 6):
+            if rng.random() < 0.6:
+                counts[plane, y, x] = 1 + position * 200 // len(cells) + rng.integers(0, 48)
+    cases.append(("list bypass, rising counts in three planes", counts, 1, DEFAULT, False, False, False, True))
+
+    # ties on four counts, broken by (y, x) against the walk order
+    counts = np.zeros((PLANES, GRID, GRID), dtype=np.int64)
+    for y, x in cells:
+        counts[2, y, x] = rng.integers(1, 5)
+    cases.append(("list bypass, ties in one plane", counts, 1, DEFAULT, False, False, False, True))
+    return cases
+
+
 def unit_cases(rng):
     """The testbench set: the first 20 events are used by index in its directed tests."""
     names = sorted(queue.read_events())
     return (stock_cases(rng) + stored_cases(names) + border_cases() + low_threshold_cases()
-            + single_cell_cases(rng))
+            + single_cell_cases(rng) + list_bypass_cases())
 
 
 def timing_cases(rng):
@@ -292,15 +332,16 @@ def main():
          open(arguments.directory / "timing.hex", "w") as timing_file, \
          open(arguments.directory / "model.txt", "w") as model_file, \
          open(arguments.directory / "cases.txt", "w") as names_file:
-        for index, (name, counts, threshold, radii, typical, timed, *paired) in enumerate(cases):
+        for index, (name, counts, threshold, radii, typical, timed, *flags) in enumerate(cases):
+            paired, bypass = (flags + [False, False])[:2]
             counts = np.asarray(counts, dtype=np.int64)
             assert counts.min() >= 0 and counts.max() <= 255
             for p in range(PLANES):
                 for word in bank_words(counts[p]):
                     counts_file.write("%032x\n" % word)
             radius_field = sum(r << (5 * p) for p, r in enumerate(radii))
-            settings_file.write("%013x\n" % ((int(any(paired)) << 49) | (int(typical) << 48) | (threshold << 40)
-                                              | radius_field))
+            settings_file.write("%013x\n" % ((int(bypass) << 50) | (int(paired) << 49) | (int(typical) << 48)
+                                              | (threshold << 40) | radius_field))
             candidates = tile.scan(counts, radii, threshold)
             count_file.write("%02x\n" % len(candidates))
             beats = [c.beat() for c in candidates]

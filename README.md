@@ -84,7 +84,7 @@ release 1.3 unless they name another run.
 | Ring-finding statistics | the built rule (band about the refined circle, hits shared among the taken rings, report threshold 8) gives 92.7 % efficiency and 0.077 fakes per event on the confirming sample against 95 % and 0.02; seventeen attempts are recorded in `runs/model-stats.rst`. A circle fit of every candidate reaches 95.0 % and 0.043 but needs about 900 arbiter cycles per event and nearly three times the logic, which the latency and resource budgets do not allow. What limits the built rule is the refined circle, which can lie two cells off a ring of ten hits that crosses another |
 | `ghost_o1` loses a ring | the built rule takes the ghost first, its strip removes hits of the ring of ten hits beneath it, and the sharing then drops the ghost but cannot bring the ring back; two of the three rings of ten or more hits are reported (`test_chosen_rule_takes_the_real_rings` is an expected failure) |
 | `reset_right` fails | the test keeps its first form, which sends the next event about 120 us after the right links leave reset, before their eye scan (about 390 us) ends, so the tile has not resumed when the case ends. `reset_right_realign`, the same reset with a pause, passes. The builder race seen earlier (a rejoining link's first frame in the cycle of a close) cannot occur in the pipelined close, which admits no reactivation in its closing cycle, but no test puts a frame in that cycle |
-| Test gaps | `counter_bank_tb` drives pulses at least 20 cycles apart, while a K27.7 stream gives one every 3.1 cycles (ran once in a bench that is not in the repository); `peak_scan_tb` does not reach the list bypass behind stage 0 (a lockstep bench that is not in the repository compared the lists); the glitch that the reset crossing's registered levels remove cannot be shown in simulation (`doc/design_review.rst`, C1 and C4) |
+| Test gaps | `counter_bank_tb` drives pulses at least 20 cycles apart, while a K27.7 stream gives one every 3.1 cycles (ran once in a bench that is not in the repository); `peak_scan_tb` now has four events whose candidates of one plane enter the lists in consecutive cycles, each of which must take the list bypass at all eight stages, and a copy of the lists that ignores the bypass behind stage 0 fails them and 21 of the other 59 events; the glitch that the reset crossing's registered levels remove cannot be shown in simulation (`doc/design_review.rst`, C1 and C4) |
 | ROM contents from synthesis | yosys-slang fills a ROM from an initial block with the default item of every `case` in the functions it calls, while simulation fills it correctly; the decode table and the lane lists use part-selects, and only the netlist smoke test checks synthesized ROM contents (`runs/decode-table.rst`) |
 | Arbiter settings fixed in the RTL | the rank band (16 sixteenths), the sharing band (12) and the report threshold (8) of the ring rule are constants, not registers |
 | Queue model against the RTL | for the four events of `back_to_back` the model gives 71.0 us and the tile 89.8 us; the cause was not found (`runs/model-queue.rst`) |
