@@ -1010,11 +1010,11 @@ module eth_protocol (
 
   // the bytes leave through an output register and a spare register, so the ready of the
   // transmitter ends at that pair and the word buffer sees a registered ready
-  logic        out_valid, spare_valid, out_last, spare_last;
+  logic        out_valid, spare_valid, spare_copy, out_last, spare_last;
   logic [7:0]  out_byte, spare_byte;
 
   assign stream_read = streaming && read_pending == 2'b00 && !next_valid && words_remain;
-  assign produce = streaming && current_valid && !spare_valid;
+  assign produce = streaming && current_valid && !spare_copy;
   assign word_finished = produce && finishing;
   assign stream_valid = out_valid;
   assign stream_data = out_byte;
@@ -1101,6 +1101,18 @@ module eth_protocol (
     end else if (produce) begin
       spare_valid <= 1'b1;
     end
+  end
+
+  // The output pair sits by the transmitter and the word buffer by its memory, so the
+  // buffer takes its own copy of spare_valid.
+
+  (* keep *) always_ff @(posedge clock) begin
+    if (reset_stream || stream_start)
+      spare_copy <= 1'b0;
+    else if (stream_ready || !out_valid)
+      spare_copy <= 1'b0;
+    else if (produce)
+      spare_copy <= 1'b1;
   end
 
   always_ff @(posedge clock) begin

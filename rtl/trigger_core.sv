@@ -257,20 +257,23 @@ module trigger_core
     end
 
     // The host port comes from the core registers beside the Ethernet bridge, so each plane
-    // takes it through two registers of its own, which the placer can spread over the
+    // takes it through registers of its own, which the placer can spread over the
     // distance. A pattern word then reaches the core registers six cycles after the
-    // address, one ahead of their read.
-    logic port_write, plane_pattern_write;
+    // address, one ahead of their read. The write and its data take a third register,
+    // because the core registers hold address and data for the whole access.
+    logic port_write, middle_write, plane_pattern_write;
     logic [7:0] port_address, plane_pattern_address;
-    logic [12:0] port_data, plane_pattern_data;
+    logic [12:0] port_data, middle_data, plane_pattern_data;
 
     (* keep *) always_ff @(posedge clock_core) begin
       port_write <= pattern_write[plane] && !reset_plane[plane];
       port_address <= pattern_address;
       port_data <= pattern_write_data;
-      plane_pattern_write <= port_write && !reset_plane[plane];
+      middle_write <= port_write && !reset_plane[plane];
+      middle_data <= port_data;
+      plane_pattern_write <= middle_write && !reset_plane[plane];
       plane_pattern_address <= port_address;
-      plane_pattern_data <= port_data;
+      plane_pattern_data <= middle_data;
     end
 
     stream_register #(.WIDTH(HIT_WIDTH)) hit_stage (
