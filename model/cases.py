@@ -407,16 +407,19 @@ taken back. Every output word is compared.
     return case
 
 
-def case_back_to_back(settings):
+def back_to_back_events():
     rng = np.random.default_rng(808)
+    return [filled_event(rng, 4, 64) for _ in range(4)]
+
+
+def case_back_to_back(settings):
     case = Case("back_to_back", """
 Four events of 64 hits and four rings each, sent back to back: every board starts the
 frame of the next event two idles after the previous one. This is the burst that the link
 FIFOs, the plane hit FIFOs and the arbiter hit store must hold without loss, and the last
 result must still leave inside the latency limit. Every output word is compared.
 """, settings=settings)
-    for i in range(4):
-        event = filled_event(rng, 4, 64)
+    for i, event in enumerate(back_to_back_events()):
         case.events.append(plain_event(0x0800 + i, 0, event.hits, event.times))
     case.options = ["expect_late 0"]
     return case

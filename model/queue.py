@@ -7,7 +7,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model import generator, patterns, tile
+from model import cases, generator, patterns, tile
 
 CORE_MHZ = 75.0
 CHAR_CYCLES = CORE_MHZ / 24.0
@@ -23,6 +23,8 @@ class Stages:
     arbiter_fixed: int = 48
     arbiter_hits_per_cycle: int = 16
     receiver_latency: int = 24
+    # a builder with no active link adopts the first event one time-out after its first frame
+    event_timeout: int = tile.Settings().event_timeout
     output_fixed: int = 75
     link_fifo_words: int = 512
     plane_fifo_hits: int = 64
@@ -112,6 +114,9 @@ WALK_EMPTY = 10
 SCAN_FREEZE = 257
 SCAN_FREEZE_START = 6
 
+# builder takes after an adoption, per frame beside one cycle per hit
+ADOPT_TAKE = 4
+
 
 def walk_counts(counts, threshold):
     """What the peak finder's walk visits: the hot cell-planes that no neighbour in the
@@ -193,14 +198,20 @@ def output_cycles(rings):
     return (1 + 2 * (rings + 2) + 1 + 2) * CHAR_CYCLES
 
 
-def simulate(arrivals, rows, stages=Stages()):
+STAGE_TIMES = ("stamp", "close", "vote_start", "vote_end", "scan_start", "scan_end", "walk_start",
+               "send_end", "arbiter_start", "arbiter_end", "output_start", "done")
+
+
+def simulate(arrivals, rows, stages=Stages(), adopt=False):
     """Event-level pipeline in core cycles: link frames, builder close, vote and scan on
     the banks, the walk on one of two snapshot halves, the arbiter's candidate intake and
     work, the output frame. The scan of event i starts when its vote has ended and the
     walk of event i - 2 has made its last read; the walk of event i starts when its scan
     has ended and the candidates of event i - 1 have been taken, and holds while the
-    scan of event i + 1 writes."""
+    scan of event i + 1 writes. With adopt, the first event meets a builder with no active
+    link, which takes no frame until one time-out after the first frame reaches it."""
     n = len(arrivals)
+    times = {name: np.empty(n) for name in STAGE_TIMES}
     latency = np.empty(n)
     from_event = np.empty(n)
     flagged = np.zeros(n, dtype=bool)
@@ -229,6 +240,7 @@ def simulate(arrivals, rows, stages=Stages()):
         nonlocal send_end, output_end, release
         row = rows[j]
         start = max(scan_ends[j], send_end)
+        times["walk_start"][j] = start
         freeze = None if freeze_at is None else freeze_at - start
         issue, held = walk_issue(row[PACED], row[TOKENS], freeze)
         release = start + issue
@@ -243,6 +255,11 @@ def simulate(arrivals, rows, stages=Stages()):
         output_start = max(arbiter_end, output_end)
         output_end = output_start + output_cycles(row[RINGS])
         done = output_end + stages.output_fixed
+        times["send_end"][j] = send_end
+        times["arbiter_start"][j] = arbiter_start
+        times["arbiter_end"][j] = arbiter_end
+        times["output_start"][j] = output_start
+        times["done"][j] = done
         latency[j] = done - stamps[j]
         from_event[j] = done - arrivals[j]
         # the output link flags from the age of the stamp when it loads the header
@@ -261,14 +278,23 @@ def simulate(arrivals, rows, stages=Stages()):
         tail = np.where(per_link > 0, stages.frame_tail, 2)
         stamps[i] = (frame_end - tail * CHAR_CYCLES).max()
         close = frame_end.max() + stages.receiver_latency
+        vote_ready = close
+
+        # adoption window; the takes then run at a hit a cycle, far ahead of the vote
+        if adopt and i == 0:
+            vote_ready = frame_end.min() + stages.receiver_latency + stages.event_timeout
+            close = max(close, vote_ready + kept + ADOPT_TAKE * len(per_link))
 
         # vote and scan share the banks; two snapshot halves
-        vote_start = max(close, scan_end_previous)
+        vote_start = max(vote_ready, scan_end_previous)
         vote_end = vote_start + kept * stages.vote_cycles + stages.vote_drain
         scan_start = max(vote_end, release)
         scan_ends[i] = scan_start + stages.scan_cycles + stages.scan_latency
         scan_end_previous = scan_ends[i]
         bank_busy += scan_ends[i] - vote_start
+        for name, value in (("stamp", stamps[i]), ("close", close), ("vote_start", vote_start),
+                            ("vote_end", vote_end), ("scan_start", scan_start), ("scan_end", scan_ends[i])):
+            times[name][i] = value
 
         # the walk before this one ends, knowing when this scan writes
         if i >= 1:
@@ -305,6 +331,7 @@ def simulate(arrivals, rows, stages=Stages()):
         "link_peak": int(link_peak.max()),
         "store_peak": int(store_peak),
         "dropped": dropped,
+        "times": times,
     }
 
 
@@ -319,19 +346,23 @@ def read_events(path=EVENTS):
 
 
 def bursts(settings=tile.Settings()):
-    """Four back-to-back events of 64 hits and four rings, by name: the same event four
-    times, or four different ones, with the boards of the default channel map, and the
-    first with all hits on one board."""
+    """Four back-to-back events of 64 hits and four rings, by name, and whether they open
+    the run: the same event four times, or four different ones, with the boards of the
+    default channel map, the first with all hits on one board, and the events of the
+    top-level case back_to_back, which opens the run in the testbench."""
     events = read_events()
     rows = {name: event_row(hits, settings) for name, hits in events.items() if "_64" in name}
-    cases = [("four overlapping rings, four times", [rows["overlap_64"]] * 4)]
+    listed = [("four overlapping rings, four times", [rows["overlap_64"]] * 4, False)]
     one_board = list(rows["overlap_64"])
     one_board[LINK] = [64, 0, 0, 0, 0, 0, 0, 0]
-    cases.append(("four overlapping rings, four times, all on one board", [one_board] * 4))
-    cases.append(("rings 4 to 5 cells apart, four events", [rows["near_64_%d" % k] for k in range(4)]))
-    cases.append(("rings 4 to 5 cells apart, four more", [rows["near_64_%d" % k] for k in range(4, 8)]))
-    cases.append(("four rings anywhere, four events", [rows["rings_64_%d" % k] for k in range(4)]))
-    return cases
+    listed.append(("four overlapping rings, four times, all on one board", [one_board] * 4, False))
+    listed.append(("rings 4 to 5 cells apart, four events", [rows["near_64_%d" % k] for k in range(4)], False))
+    listed.append(("rings 4 to 5 cells apart, four more", [rows["near_64_%d" % k] for k in range(4, 8)], False))
+    listed.append(("four rings anywhere, four events", [rows["rings_64_%d" % k] for k in range(4)], False))
+    top_level = [event_row(event.hits, settings) for event in cases.back_to_back_events()]
+    listed.append(("back_to_back, builder running", top_level, False))
+    listed.append(("back_to_back, opening the run", top_level, True))
+    return listed
 
 
 def us(cycles):
@@ -384,8 +415,8 @@ def main(argv=None):
     print(f"worst link fifo {result['link_peak']} of 512 words, worst hit store {result['store_peak']} of "
           f"512 hits, dropped {result['dropped']}")
 
-    for label, burst in bursts(settings):
-        out = simulate(np.zeros(4), np.array(burst, dtype=np.int64), stages)
+    for label, burst, adopt in bursts(settings):
+        out = simulate(np.zeros(4), np.array(burst, dtype=np.int64), stages, adopt)
         print(f"burst, {label}: results after " + ", ".join(f"{us(v):.1f}" for v in out["latency"])
               + " us from the last hit word (" + ", ".join(f"{us(v):.1f}" for v in out["from_event"])
               + f" from the event), walks " + ", ".join(f"{v:.0f}" for v in out["walk"])
