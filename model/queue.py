@@ -277,17 +277,28 @@ def simulate(arrivals, rows, stages=Stages(), adopt=False):
         link_free = frame_end + stages.frame_gap * CHAR_CYCLES
         tail = np.where(per_link > 0, stages.frame_tail, 2)
         stamps[i] = (frame_end - tail * CHAR_CYCLES).max()
-        close = frame_end.max() + stages.receiver_latency
-        vote_ready = close
+        taken = frame_end + stages.receiver_latency
+        close = taken.max()
 
         # adoption window; the takes then run at a hit a cycle, far ahead of the vote
         if adopt and i == 0:
-            vote_ready = frame_end.min() + stages.receiver_latency + stages.event_timeout
-            close = max(close, vote_ready + kept + ADOPT_TAKE * len(per_link))
+            window_end = taken.min() + stages.event_timeout
+            taken = np.maximum(taken, window_end)
+            close = max(close, window_end + kept + ADOPT_TAKE * len(per_link))
+
+        # The planes vote the hits of each frame as it is taken, so the vote can run dry
+        # before the last frame and ends no earlier than each frame plus the hits after it.
+        order = np.argsort(taken, kind="stable")
+        later_hits = np.minimum(np.cumsum(per_link[order][::-1])[::-1], kept)
+        with_hits = per_link[order] > 0
+        first_taken = taken[order][with_hits].min() if with_hits.any() else close
 
         # vote and scan share the banks; two snapshot halves
-        vote_start = max(vote_ready, scan_end_previous)
-        vote_end = vote_start + kept * stages.vote_cycles + stages.vote_drain
+        vote_start = max(first_taken, scan_end_previous)
+        vote_end = vote_start + kept * stages.vote_cycles
+        if with_hits.any():
+            vote_end = max(vote_end, (taken[order] + later_hits * stages.vote_cycles)[with_hits].max())
+        vote_end += stages.vote_drain
         scan_start = max(vote_end, release)
         scan_ends[i] = scan_start + stages.scan_cycles + stages.scan_latency
         scan_end_previous = scan_ends[i]

@@ -9,9 +9,15 @@ def burst():
     return np.array([queue.event_row(event.hits) for event in cases.back_to_back_events()], dtype=np.int64)
 
 
-def test_running_builder_votes_at_the_close(burst):
-    times = queue.simulate(np.zeros(4), burst)["times"]
-    assert times["vote_start"][0] == times["close"][0]
+def test_vote_follows_the_frames_as_they_are_taken(burst):
+    stages = queue.Stages()
+    times = queue.simulate(np.zeros(4), burst, stages)["times"]
+    per_link = burst[0, queue.LINK]
+    taken = (stages.frame_overhead + 4 * per_link) * queue.CHAR_CYCLES + stages.receiver_latency
+    assert times["vote_start"][0] == pytest.approx(taken[per_link > 0].min())
+    last = np.argmax(taken)
+    assert times["vote_end"][0] >= taken[last] + per_link[last] * stages.vote_cycles + stages.vote_drain
+    assert times["vote_end"][0] >= times["vote_start"][0] + burst[0, queue.KEPT] * stages.vote_cycles
     assert np.all(np.diff(times["done"]) > 0)
 
 
