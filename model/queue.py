@@ -25,7 +25,8 @@ class Stages:
     receiver_latency: int = 24
     # a builder with no active link adopts the first event one time-out after its first frame
     event_timeout: int = tile.Settings().event_timeout
-    output_fixed: int = 75
+    # from the last result word to the trailer end, beside the character slots of the frame
+    output_fixed: int = 3
     link_fifo_words: int = 512
     plane_fifo_hits: int = 64
     hit_store: int = 512
