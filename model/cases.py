@@ -425,6 +425,21 @@ result must still leave inside the latency limit. Every output word is compared.
     return case
 
 
+def case_back_to_back_running(settings):
+    rng = np.random.default_rng(1414)
+    case = Case("back_to_back_running", """
+The four events of back_to_back, sent back to back 100 us after one event of two clean
+rings. The builder has adopted that first event, so the burst meets a running builder and
+its first event does not wait for the adoption window. Every output word is compared.
+""", settings=settings)
+    lead = clean_event(rng, 2)
+    case.events.append(plain_event(0x07FF, 0, lead.hits, lead.times))
+    for i, event in enumerate(back_to_back_events()):
+        case.events.append(plain_event(0x0800 + i, us(100.0), event.hits, event.times))
+    case.options = ["expect_late 0"]
+    return case
+
+
 def case_map_window(settings):
     rng = np.random.default_rng(909)
     window = (0x3FF0, 0x4010)
@@ -633,9 +648,9 @@ output word is compared.
 
 
 BUILDERS = [case_basic, case_overlap_edge, case_ghost_o1, case_empty_events, case_truncation,
-            case_link_errors, case_silent_link, case_back_to_back, case_map_window, case_event_gap,
-            case_radii_9_16, case_long_run, case_link_drops, case_rate_misses, case_rate_lost_rings,
-            case_rate_hang]
+            case_link_errors, case_silent_link, case_back_to_back, case_back_to_back_running,
+            case_map_window, case_event_gap, case_radii_9_16, case_long_run, case_link_drops,
+            case_rate_misses, case_rate_lost_rings, case_rate_hang]
 
 
 def build_cases(settings=None):

@@ -22,7 +22,7 @@ VERILATOR_FLAGS := --cc --exe --main --timing --timescale 1ps/1ps -fno-inline -W
 TILE_TB := $(SIM)/tile_tb/obj/Vtile_tb
 
 # plain cases, every output word compared with the model
-CASES := basic back_to_back empty_events event_gap ghost_o1 link_errors map_window overlap_edge \
+CASES := basic back_to_back back_to_back_running empty_events event_gap ghost_o1 link_errors map_window overlap_edge \
   silent_link truncation radii_9_16 long_run link_drops rate_misses rate_lost_rings rate_hang
 $(foreach c,$(CASES),$(eval ARGS_$(c) := +test=plain +case=$(c)))
 
