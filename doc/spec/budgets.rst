@@ -17,13 +17,14 @@ Queue estimate
 each drawn from 4,000 events of the frozen generator (seed 2000). An event carries the
 model's kept hits, candidates, rings taken and reported, its hits per board, the flagged
 cell-planes of each tile of its scan and its candidates in the order they are sent. The
-stage times are those of the RTL: the vote and the 268-cycle scan on the banks, the walk
-of "Scan and candidates" with its hold while the next scan writes, the arbiter's intake
-of the candidate beats (3 cycles for a kept beat, 1 for a dropped one and 33 more after a
-replacement in a full list of 32), the arbiter's work (``arbiter_cycles_measured``) and
-the output frame. The model follows the two snapshot halves, the lists of one event and
+stage times are those of the RTL: the vote, which takes each frame's hits as the builder
+takes the frame, and the 268-cycle scan on the banks, the walk of "Scan and candidates"
+with its hold while the next scan writes, the arbiter's intake of the candidate beats (3
+cycles for a kept beat, 1 for a dropped one and 33 more after a replacement in a full
+list of 32), the arbiter's work (``arbiter_cycles_measured``) and the output frame. The model follows the two snapshot halves, the lists of one event and
 the arbiter's two candidate buffers. Latency is counted from the event's last hit word at
-the receiver pins to the end of its output frame. The figures are from
+the receiver pins to the end of its output frame. The builder of the estimate has already
+adopted, which it does once in a run (section Buffers for a burst). The figures are from
 ``runs/model-queue.rst``.
 
 .. list-table:: Queue figures at 40 kHz
@@ -34,16 +35,16 @@ the receiver pins to the end of its output frame. The figures are from
      - Estimate
    * - bank occupancy
      - at most 40 %
-     - 36.2 %
+     - 36.4 %
    * - mean latency
      -
-     - 21.6 us
+     - 19.3 us
    * - 99.9th percentile latency
      -
-     - 83.5 us
+     - 79.7 us
    * - results later than 100 us
      - under 0.1 %
-     - 70 in 10^6, all flagged
+     - 43 in 10^6, all flagged
    * - dropped events
      - 0
      - 0
@@ -56,9 +57,9 @@ the receiver pins to the end of its output frame. The figures are from
 
 The walk of a model event takes 95 cycles on average and 658 at the 99.9th percentile
 when it starts at once. In the queue it waits for the intake of the event before, and
-2.1 % of the walks are held by a scan for 238 cycles on average. Measured from the time
+2.0 % of the walks are held by a scan for 238 cycles on average. Measured from the time
 of the event at the front ends, which adds the wait of its frames behind earlier ones on
-their links, the mean is 23.3 us and the 99.9th percentile 87.1 us.
+their links, the mean is 21.0 us and the 99.9th percentile 83.9 us.
 
 Latency and the late flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,7 +107,7 @@ and 100 us may be. The path from the last hit to the header load includes the 25
 scan (3.4 us), so an age is never negative.
 
 Every result that the queue estimate above counts as later than 100 us is flagged under
-this rule, and the estimate flags 2 more in 10^6 that leave just under 100 us.
+this rule, and the estimate flags 10 more in 10^6 that leave just under 100 us.
 
 Buffers for a burst
 ~~~~~~~~~~~~~~~~~~~
@@ -147,26 +148,38 @@ the next event's vote and scan, so the walks do not queue and no scan writes dur
      - From the last hit word (us)
      - From the event (us)
    * - ``overlap_64`` four times
-     - 38.5, 48.1, 57.6, 67.2
-     - 42.5, 56.5, 70.5, 84.5
+     - 35.9, 45.5, 55.0, 64.6
+     - 39.9, 53.9, 67.9, 81.9
    * - ``overlap_64`` four times, all hits on one board
-     - 38.5, 41.4, 44.3, 47.2
-     - 49.2, 63.2, 77.2, 91.1
+     - 37.5, 40.4, 43.3, 46.2
+     - 48.2, 62.2, 76.2, 90.2
    * - ``near_64_0`` to ``near_64_3`` (centres 4 to 5 cells apart)
-     - 37.1, 49.7, 62.3, 71.7
-     - 41.2, 55.8, 71.5, 83.8
+     - 33.0, 45.6, 58.2, 67.6
+     - 37.0, 51.7, 67.4, 79.7
    * - ``near_64_4`` to ``near_64_7``
-     - 38.1, 51.4, 61.1, 75.9
-     - 41.8, 58.0, 70.3, 87.0
+     - 35.3, 48.7, 58.4, 73.1
+     - 39.0, 55.3, 67.6, 84.2
    * - ``rings_64_0`` to ``rings_64_3`` (centres anywhere)
-     - 32.8, 43.8, 53.3, 66.4
-     - 35.3, 47.7, 59.7, 74.5
+     - 29.7, 40.7, 50.2, 63.3
+     - 32.2, 44.6, 56.5, 71.4
+   * - events of ``back_to_back``
+     - 36.0, 45.8, 57.1, 67.3
+     - 39.7, 52.0, 67.2, 80.1
+   * - events of ``back_to_back``, opening the run
+     - 60.2, 69.9, 81.3, 91.4
+     - 63.9, 76.2, 91.3, 104.2
 
-Every result leaves within 100 us, and none is dropped. With all hits on one board its
-four frames of 264 characters take 44 us on the link, which is the difference between
-the two columns. The top-level case ``back_to_back`` (four other such events) shows a
-longest latency of 89.8 us in simulation where the model gives 71.0 us from the last hit
-word, so the model is short by up to 19 us on a burst (``runs/model-queue.rst``).
+Every result leaves within 100 us of its last hit, and none is dropped. With all hits on
+one board its four frames of 264 characters take 44 us on the link, which is the
+difference between the two columns.
+
+The builder of a run that has not yet adopted an event takes no frame until one
+``EVENT_TIMEOUT`` (25 us by default) after the first frame reaches it (section Event
+builder), so a burst that opens the run waits up to that much longer, as in the last row.
+The top-level cases ``back_to_back`` (opening the run) and ``back_to_back_running``
+(after one earlier event) send these four events, and the tile leaves them after 59.5,
+69.8, 80.2 and 90.5 us and after 35.3, 45.7, 56.1 and 66.3 us. The model lies 0.06 to
+1.04 us above both (``runs/model-queue.rst``).
 
 Link and output bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,8 +61,8 @@ release 1.3 unless they name another run.
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
 | Top-level testbench against the model | 49 of 50 pass, 1 listed | long runs of release 1.3 (`make full`): 49 passed, `reset_right` listed. Every test checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of release 1.3 (`make rate`, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 18.63 us, 99.9th percentile 77.67 us, longest 96.18 us (`runs/release-1.3.rst`); queue estimate 36.2 % and 70 in 10^6 late, all flagged (`runs/model-queue.rst`) |
-| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 1.3: 59.42, 69.84, 80.17 and 90.43 us from the last hit at the pins to the trailer end; queue estimate of four overlapping-ring events 67.2 us (`runs/model-queue.rst`) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of release 1.3 (`make rate`, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 18.63 us, 99.9th percentile 77.67 us, longest 96.18 us (`runs/release-1.3.rst`); queue estimate 36.4 % and 43 in 10^6 late, all flagged (`runs/model-queue.rst`, commit a83bbbb) |
+| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 1.3: 59.42, 69.84, 80.17 and 90.43 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit 4a4e5f4) 35.34 to 66.30 us; queue estimate of four overlapping-ring events 64.6 us on a running builder (`runs/model-queue.rst`) |
 | Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must (release 1.3) |
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass in release 1.3; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 1.3: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
@@ -87,7 +87,7 @@ release 1.3 unless they name another run.
 | Reset-crossing glitch | the glitch that the reset crossing's registered levels remove cannot be shown in simulation (design review, C1) |
 | ROM contents from synthesis | yosys-slang fills a ROM from an initial block with the default item of every `case` in the functions it calls, while simulation fills it correctly; the decode table and the lane lists use part-selects, and only the netlist smoke test checks synthesized ROM contents (`runs/decode-table.rst`) |
 | Arbiter settings fixed in the RTL | the rank band (16 sixteenths), the sharing band (12) and the report threshold (8) of the ring rule are constants, not registers |
-| Queue model against the RTL | for the four events of `back_to_back` the model gives 71.0 us and the tile 89.8 us; the cause was not found (`runs/model-queue.rst`) |
+| Queue model against the RTL | the 19 us that the model lacked on `back_to_back` were the builder's adoption window: the case opens the run, so the builder takes no frame until one `EVENT_TIMEOUT` (25 us) after the first, as the specification states. With the adoption, the vote from the first frame taken and the measured output stage, the model lies 0.06 to 1.04 us above the tile on `back_to_back` (91.4 against 90.5 us for the fourth event) and on `back_to_back_running` (67.3 against 66.3 us). The receiver latency is still a planned figure, and the builder's hold on full plane hit FIFOs is not modelled (`runs/model-queue.rst`) |
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
 | Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
 | Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32), peak finder 12,151 (6,400) with 36 DP16KD (0); the estimates were not targets |
