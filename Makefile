@@ -22,7 +22,7 @@ SEEDS := 1 2 3 4
 PNR_TIMEOUT := 2700
 PLACER := static
 ROUTER := router2
-PNR_SCRIPTS := flow/floorplan.py flow/clock_users.py
+PNR_SCRIPTS := flow/floorplan.py flow/placement_dump.py flow/clock_users.py
 # the regions stay off at this fill: the static placer's final legalization did not end
 # with them (floorplan trials)
 FLOORPLAN ?= 0
@@ -110,17 +110,21 @@ SETUP_CLOCKS := --clock pll_a/CLKOS=75 --clock pll_b/CLKOP=125 --clock pll_b/CLK
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
-	CLOCK_USERS=$(@D)/clock_users.txt FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(@D)/floorplan.txt /usr/bin/time -f "%e s %M kB" -o $(@D)/time.txt \
+	rm -rf $(@D)/heat && mkdir -p $(@D)/heat
+	CLOCK_USERS=$(@D)/clock_users.txt FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(@D)/floorplan.txt PLACEMENT_DUMP=$(@D)/placement.txt \
+	  /usr/bin/time -f "%e s %M kB" -o $(@D)/time.txt \
 	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --router $(ROUTER) --seed $* \
-	  --pre-place flow/floorplan.py --post-route flow/clock_users.py \
+	  --pre-place flow/floorplan.py --pre-route flow/placement_dump.py --post-route flow/clock_users.py \
+	  --router2-heatmap $(@D)/heat/router2 \
 	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.tmp.json --write $(@D)/routed.json \
 	  --sdf $(@D)/$(TOP).sdf -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/exit_code
+	$(PYTHON) scripts/congestion.py $(@D) > $(@D)/congestion.txt
+	$(PYTHON) scripts/placement_png.py $(@D)/placement.txt $(@D)/placement.png --heat $(@D)/heat > /dev/null
 	test -s $(@D)/report.tmp.json || { echo "seed $*: no timing report, see $(@D)/pnr.log"; tail -5 $(@D)/pnr.log; exit 1; }
 	$(PYTHON) scripts/hold_check.py $(@D)/$(TOP).sdf > $(@D)/hold.txt 2>&1 || true
 	$(PYTHON) scripts/setup_report.py $(@D)/$(TOP).sdf $(SETUP_CLOCKS) --paths 10 > $(@D)/setup.txt
 	$(PYTHON) scripts/setup_report.py $(@D)/$(TOP).sdf $(SETUP_CLOCKS) --crossings > $(@D)/crossings.txt
 	$(PYTHON) scripts/io_timing.py $(@D)/$(TOP).sdf > $(@D)/io.txt
-	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png > /dev/null
 	mv $(@D)/report.tmp.json $@
 
 # Every seed runs to its end or to the time-out even when another does not route, and the

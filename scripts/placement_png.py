@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Draw the placement of a routed nextpnr JSON as a small PNG, one colour per unit."""
+"""Draw a nextpnr placement as a small PNG, one colour per unit, from a routed JSON or from
+the placement dump of flow/placement_dump.py, with router2's overused tiles outlined."""
 import argparse
+import csv
 import json
 import re
 import struct
@@ -33,6 +35,24 @@ def colour(name):
     return OTHER
 
 
+def overused_tiles(folder):
+    maps = {int(re.search(r"_(\d+)\.csv$", path.name).group(1)): path
+            for path in folder.glob("*_by_coordinate_*.csv")}
+    if not maps:
+        sys.exit(f"placement_png: no router2 heat maps in {folder}")
+    last = max(maps)
+    tiles = set()
+    for iteration in range(max(1, last - last // 3), last + 1):
+        if iteration not in maps:
+            sys.exit(f"placement_png: heat map of iteration {iteration} missing")
+        # one row per column x, one entry per row y
+        for x, row in enumerate(csv.reader(maps[iteration].open())):
+            for y, value in enumerate(row):
+                if value.strip() not in ("", "0"):
+                    tiles.add((x, y))
+    return tiles
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\0" + bytes(v for rgb in row for v in rgb) for row in pixels)
 
@@ -50,14 +70,23 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=3)
+    parser.add_argument("--heat", help="router2 heat map folder; tiles overused in the last third of the iterations are outlined")
     args = parser.parse_args()
-    design = json.loads(Path(args.netlist).read_text())
-    if len(design["modules"]) != 1:
-        sys.exit("placement_png: the routed netlist should hold exactly one module")
-    cells = next(iter(design["modules"].values()))["cells"]
     placed = []
-    for name, cell in cells.items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    if args.netlist.endswith(".json"):
+        design = json.loads(Path(args.netlist).read_text())
+        if len(design["modules"]) != 1:
+            sys.exit("placement_png: the routed netlist should hold exactly one module")
+        cells = next(iter(design["modules"].values()))["cells"]
+        bels = [(name, cell.get("attributes", {}).get("NEXTPNR_BEL")) for name, cell in cells.items()]
+    else:
+        bels = []
+        for number, line in enumerate(Path(args.netlist).read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 3:
+                sys.exit(f"placement_png: {args.netlist}:{number}: expected name, type and bel")
+            bels.append((fields[0], fields[2]))
+    for name, bel in bels:
         if not bel:
             continue
         match = re.match(r"X(\d+)/Y(\d+)/(\w+)", bel)
@@ -78,8 +107,16 @@ def main():
             for px in range(x * cell_size + dx * args.scale, x * cell_size + dx * args.scale + size):
                 if py < height and px < width:
                     pixels[py][px] = rgb
+    outlined = overused_tiles(Path(args.heat)) if args.heat else set()
+    for x, y in outlined:
+        for step in range(cell_size):
+            for px, py in ((x * cell_size + step, y * cell_size), (x * cell_size + step, y * cell_size + cell_size - 1),
+                           (x * cell_size, y * cell_size + step), (x * cell_size + cell_size - 1, y * cell_size + step)):
+                if py < height and px < width:
+                    pixels[py][px] = (0, 0, 0)
     write_png(Path(args.png), width, height, pixels)
-    print(f"{len(placed)} placed cells drawn on {columns} x {rows} tiles into {args.png}")
+    print(f"{len(placed)} placed cells drawn on {columns} x {rows} tiles into {args.png}"
+          + (f", {len(outlined)} overused tiles outlined" if args.heat else ""))
 
 
 if __name__ == "__main__":

@@ -87,6 +87,17 @@ def main():
                 _, value = match_clock(net, estimates)
                 if value is not None:
                     lines.append(f"  {net:14s} placer estimate {value[0]:7.2f} MHz")
+            congestion = folder / "congestion.txt"
+            if not congestion.exists():
+                problems.append(f"seed {seed}: not routed and no congestion report")
+                continue
+            report = congestion.read_text().splitlines()
+            if not report or not report[0].startswith("router2 iterations") or "net groups, overused wire-iterations:" not in report:
+                problems.append(f"seed {seed}: congestion report unreadable")
+                continue
+            start = report.index("net groups, overused wire-iterations:") + 1
+            lines.append(f"  {report[0]}, most overused net groups:")
+            lines.extend("  " + line for line in report[start:start + 3])
             continue
         fmax = final_fmax(log)
         users = clock_users(folder)
