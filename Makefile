@@ -43,7 +43,8 @@ check:
 	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
 
 # lint
-$(BUILD)/synth/ecp5_blackbox.sv: scripts/gen_blackbox.py
+# the synthesis stamp holds the generator and the yosys version, so a fresh checkout keeps it
+$(BUILD)/synth/ecp5_blackbox.sv: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/gen_blackbox.py $@
 
