@@ -5,4 +5,4 @@ import os
 with open(os.environ["PLACEMENT_DUMP"], "w") as dump:
     for name, cell in ctx.cells:
         if cell.bel is not None:
-            dump.write(f"{name} {cell.type} {ctx.getBelName(cell.bel)}\n")
+            dump.write("%s %s %s\n" % (name, cell.type, cell.bel))
