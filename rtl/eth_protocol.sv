@@ -850,6 +850,22 @@ module eth_protocol (
     else if (state == FETCH || state == READ_TYPE || state == READ_WAIT || state == WRITE_DATA)
       engine_read_address <= engine_read_address + 11'd1;
 
+  // The data field loads from registered state flags. The state decode drove its 32 inputs
+  // over one long route, which limited clk_eth to 107 MHz on one seed. request_data is high
+  // exactly in READ_LAST and read_waiting exactly in ACCESS_WAIT of a read operation.
+  logic request_data, read_waiting;
+
+  always_ff @(posedge clock) begin
+    request_data <= !reset_engine && state == READ_DATA;
+    read_waiting <= !reset_engine && ((state == ACCESS && op_read) || (read_waiting && !access_done));
+  end
+
+  always_ff @(posedge clock)
+    if (request_data)
+      data_field <= memory_read_data;
+    else if (read_waiting && access_done)
+      data_field <= access_status == 3'd0 ? access_read_data : 32'h0;
+
   // engine data; every register is loaded before a decision reads it, so none has a reset
   always_ff @(posedge clock) begin
     if (touching) begin
@@ -939,7 +955,6 @@ module eth_protocol (
 
       READ_LAST: begin
         access_write_data <= memory_read_data;
-        data_field <= memory_read_data;
         words_left <= op_block ? op_count[8:0] : 9'd1;
         last_word <= !op_block || op_count[8:0] == 9'd1;
         op_status <= STATUS_DONE;
@@ -954,8 +969,6 @@ module eth_protocol (
           access_address <= access_address + 32'd1;
           words_left <= words_left - 9'd1;
           last_word <= words_left == 9'd2;
-          if (op_read)
-            data_field <= access_status == 3'd0 ? access_read_data : 32'h0;
           if (op_block)
             data_pointer <= data_pointer + 11'd1;
         end
