@@ -86,3 +86,21 @@ last ``COUT`` port is connected, even to a net without a reader, so
 feed-in CCU2C in front of every chain whose carry input is a constant, which costs two
 logic cells per chain and is left as it is. Comparisons with a constant are mapped to LUTs
 (``flow/compare_map.ys``) for the same reason.
+
+Congestion
+----------
+
+At 78 % of the logic cells the router's trouble is local. ``make pnr`` keeps router2's heat
+maps (``--router2-heatmap``) and a dump of the placement taken before routing
+(``flow/placement_dump.py``) beside each seed's log, draws the placement picture from that
+dump with the tiles that stayed overused in the last third of the iterations outlined, and
+writes ``congestion.txt`` with the net groups, units and tiles that stayed overused
+(``scripts/congestion.py``). The summary of a seed that did not route lists its three most
+overused net groups.
+
+On the seeds that did not route in the ninth full run, the overuse stayed on the peak
+finder's copy of the scan counts (``counts`` in ``peak_scan``), on the count buses from the
+planes and in the suppress step, which the placer had put in one block near the centre of
+the device, where the 1,024 count bits of all eight planes meet. On the seed that routed
+in the trial that followed, the peak finder lay in a band across the device
+(``runs/full-run-9.rst``, ``runs/router-weights.rst``).

@@ -78,7 +78,7 @@ release 1.3 unless they name another run.
 |---|---|
 | Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1; both limits are routes of 9 to 11 ns inside the peak finder, which spreads over much of the device with its snapshot memories (`runs/release-1.3.rst`). A change of the netlist can move either seed across the limit |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
-| Router2 convergence | at 78 % of the logic cells router2 converged on seeds 1 and 2 of release 1.3 and not on seeds 3 to 6 of the same netlist, whose overuse was still growing at the stop; earlier runs converged on two of four, four of six, one of four and three of four seeds. A seed is stopped after 45 minutes by `make pnr` and reported as not routed with its placer estimates; the converged seeds took 13 to 15 minutes in release 1.2 and 25 and 29 minutes in release 1.3, with the other release steps on the machine, so a seed that would converge later than 45 minutes is cut off |
+| Router2 convergence | at 78 % of the logic cells router2 converges on some seeds only: on seeds 1 and 2 of release 1.3 and not on seeds 3 to 6 of that netlist, on none of seeds 1 to 4 of the netlist of commit cfae9cd (`runs/full-run-9.rst`) and on one of seeds 5 to 8 of the same netlist (`runs/router-weights.rst`). The overuse that stays is on the peak finder's copy of the scan counts, the count buses from the planes and the suppress step, where the placer puts them in one block near the device centre; on the seed that routed they lay in a band across the device. Seeds that came within 2 to 8 overused wires then diverged, because router2 raises its present-congestion weight in every iteration without bound. `--router2-alt-weights` kept the overuse falling on all eight seeds tried but routed none within the 45-minute stop of `make pnr`, so the Makefile keeps router2's own weights. `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
 | Ring-finding statistics | the built rule (band about the refined circle, hits shared among the taken rings, report threshold 8) gives 92.7 % efficiency and 0.077 fakes per event on the confirming sample against 95 % and 0.02; seventeen attempts are recorded in `runs/model-stats.rst`. A circle fit of every candidate reaches 95.0 % and 0.043 but needs about 900 arbiter cycles per event and nearly three times the logic, which the latency and resource budgets do not allow. What limits the built rule is the refined circle, which can lie two cells off a ring of ten hits that crosses another |
