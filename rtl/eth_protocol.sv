@@ -454,7 +454,6 @@ module eth_protocol (
     found_index = '0;
     free_found = 1'b0;
     free_index = '0;
-    oldest_index = '0;
     for (int i = CLIENTS - 1; i >= 0; i--) begin
       if (hit[i]) begin
         found = 1'b1;
@@ -464,9 +463,12 @@ module eth_protocol (
         free_found = 1'b1;
         free_index = 2'(i);
       end
-      if (entry_age[i] == 2'd3)
-        oldest_index = 2'(i);
     end
+
+    // The ages are always a permutation of 0 to 3, so exactly one entry is the oldest and its
+    // index is an OR of the age compares. A search for it took seven LUT levels.
+    oldest_index[0] = entry_age[1] == 2'd3 || entry_age[3] == 2'd3;
+    oldest_index[1] = entry_age[2] == 2'd3 || entry_age[3] == 2'd3;
   end
 
   assign next_client = found ? found_index : free_found ? free_index : oldest_index;

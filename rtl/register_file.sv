@@ -136,7 +136,7 @@ module register_file
   logic [23:0] address;
   logic low_page, core_map_page, core_pattern_page, spy_page;
   logic decode_setting, decode_counter, decode_core, decode_read_only;
-  logic is_setting, is_counter, is_core, is_pattern, is_spy, spy_in_range, spy_inside, is_read_only, is_control, is_spy_read;
+  logic is_setting, is_counter, is_core, is_core_compare, is_pattern, is_spy, spy_in_range, spy_inside, is_read_only, is_control, is_spy_read;
   logic valid;
 
   assign decode_setting = low_page && address[9:6] == 4'h0
@@ -293,7 +293,12 @@ module register_file
     end
   end
 
-  assign plain_write = !is_core && !is_spy && valid && write && !is_read_only;
+  assign plain_write = !is_core_compare && !is_spy && valid && write && !is_read_only;
+
+  // the decisions of COMPARE take their own copy of the core decode, because the one register
+  // that also feeds the read data select reached them over a 6.7 ns route
+  (* keep *) always_ff @(posedge clock)
+    is_core_compare <= decode_core;
 
   // The decode and the read data run in every cycle from the address, which holds from IDLE to
   // the next access, and from settings that only this sequencer changes, so they need neither
@@ -414,12 +419,12 @@ module register_file
           state <= COMPARE;
 
         COMPARE: begin
-          no_register <= (is_core && write && is_counter) || (is_spy && !is_core && write)
-                         || (!is_core && !is_spy && !valid) || (!is_core && !is_spy && valid && write && is_read_only);
-          core_access <= is_core && !(write && is_counter);
+          no_register <= (is_core_compare && write && is_counter) || (is_spy && !is_core_compare && write)
+                         || (!is_core_compare && !is_spy && !valid) || (!is_core_compare && !is_spy && valid && write && is_read_only);
+          core_access <= is_core_compare && !(write && is_counter);
           core_refused <= (write || is_pattern) && run;
-          spy_out <= !is_core && is_spy && !write && (!spy_in_range || !spy_inside);
-          spy_read <= !is_core && is_spy && !write && spy_in_range && spy_inside;
+          spy_out <= !is_core_compare && is_spy && !write && (!spy_in_range || !spy_inside);
+          spy_read <= !is_core_compare && is_spy && !write && spy_in_range && spy_inside;
           setting_refused <= plain_write && is_setting && run;
           setting_write <= plain_write && is_setting && !run && !threshold_low;
           threshold_refused <= plain_write && is_setting && !run && threshold_low;
