@@ -58,8 +58,10 @@ runs of `make full` did not meet every clock on two seeds: commit b68ebc4 met ev
 and hold on seed 1 and missed clk_core and clk_eth on seed 2 (`runs/full-run-8.rst`),
 commit cfae9cd routed on no seed (`runs/full-run-9.rst`), and commit e8be5f1 routed on
 seeds 2 and 4 with every clock and hold met but clk_eth, 118.04 and 120.11 MHz
-(`runs/full-run-10.rst`). The causes found on the routed seeds are fixed on main after
-each run and were not yet placed and routed.
+(`runs/full-run-10.rst`). Commit 171bf54 fixed those clk_eth causes, and its run (commit
+9bf581b, `runs/full-run-11.rst`) met clk_eth on all three seeds that routed. Seed 4 met every
+clock and hold there, but the committed seed 1 missed clk_core by 0.022 ns (74.88 MHz) and
+seed 3 reached 65.67 MHz, so that run is no release either.
 
 | Target | Status | Figure and source |
 |---|---|---|
@@ -84,7 +86,7 @@ each run and were not yet placed and routed.
 
 | Item | Reason |
 |---|---|
-| Timing of the RTL after release 1.3 | the last full run, of commit e8be5f1, missed clk_eth on both seeds that routed (118.04 and 120.11 MHz): a 6.7 ns route from the register file's core decode and a seven-level client search in the protocol engine. Both are changed on main (commit 171bf54) and pass `eth_bridge_tb` and the top-level testbench, but have not been placed and routed; the release remains release 1.3 (`runs/full-run-10.rst`) |
+| Timing of the RTL after release 1.3 | on main (RTL of commit 171bf54) only seed 4 of four met every clock and hold. The committed seed 1 missed clk_core by 0.022 ns in the peak finder's suppress step. Seed 3 reached 65.67 MHz, because one pattern data register in the register file feeds all eight plane slots over routes up to 14.8 ns. Seed 2 did not route. Release 1.3 remains the release (`runs/full-run-11.rst`) |
 | Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1; both limits are routes of 9 to 11 ns inside the peak finder, which spreads over much of the device with its snapshot memories (`runs/release-1.3.rst`). A change of the netlist can move either seed across the limit |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | at 78 % of the logic cells router2 converges on some seeds only: on seeds 1 and 2 of release 1.3 and not on seeds 3 to 6 of that netlist, on none of seeds 1 to 4 of the netlist of commit cfae9cd (`runs/full-run-9.rst`) and on one of seeds 5 to 8 of the same netlist (`runs/router-weights.rst`). The overuse that stays is on the peak finder's copy of the scan counts, the count buses from the planes and the suppress step, where the placer puts them in one block near the device centre; on the seed that routed they lay in a band across the device. Seeds that came within 2 to 8 overused wires then diverged, because router2 raises its present-congestion weight in every iteration without bound. `--router2-alt-weights` kept the overuse falling on all eight seeds tried but routed none within the 45-minute stop of `make pnr`, so the Makefile keeps router2's own weights. `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
