@@ -53,7 +53,7 @@ records. Release 1.3 is commit d6fcd22, run with `make full` from a clean clone
 seeds 1 (committed) and 2, seeds 3 and 4 not routed within 45 minutes. The rows below give
 release 1.3 unless they name another run.
 
-The RTL on main has changed since release 1.3 and is not released. Three later clean-clone
+The RTL on main has changed since release 1.3 and is not released. Four later clean-clone
 runs of `make full` did not meet every clock on two seeds: commit b68ebc4 met every clock
 and hold on seed 1 and missed clk_core and clk_eth on seed 2 (`runs/full-run-8.rst`),
 commit cfae9cd routed on no seed (`runs/full-run-9.rst`), and commit e8be5f1 routed on
