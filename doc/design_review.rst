@@ -364,3 +364,63 @@ architecture, and each finding below came with a case that failed.
      - ``eth_bridge_tb`` replies, top-level tests ``spy`` and ``config_refused``, place
        and route of release 1.3
      - passes
+
+Second release
+--------------
+
+The sections of the plan on the ring quality word and on the peak finder's placement after
+release 1.3 were read against the requirements and the specification of release 1.3, by
+reading and arithmetic only. Statuses give the state of the named tests and runs on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - Q1
+     - Partitioning the peak finder with only refined candidates leaving each plane's
+       slice needs an evaluator and a refiner in every slice, about 800 to 1,000 logic
+       cells and two multipliers each. Seven more copies take the fill from 65,589 to about
+       72,000 of 83,640 logic cells (86 %), where router2 converged on one seed of four.
+     - serious
+     - One walk, one evaluator and one refiner between planes 3 and 4. The slices keep the
+       snapshots and the hot-cell flags, assemble the walked window and pass it over a
+       registered chain between adjacent slices. The route from the farthest slice is
+       checked on a trial placement before the block RAM sites are fixed, and the fill
+       stays near 78 %.
+     - ``peak_scan_tb``, every top-level test, the peak finder out of context, the packed
+       fill and place and route of the next full run
+     - open
+   * - Q2
+     - A quality sum kept beside the provisional owner keeps the errors of hits that move
+       to a later ring. Rings A (r16 = 160) and B share a hit with errors 3,000 and 400.
+       With ten members and a true sum of 4,000, A is reported with q = 35 instead of 20.
+     - serious
+     - The sum follows each hit's final owner and its error with that owner. Widths at the
+       largest reachable r16 of 496: errors up to 12,048, a sum of 21 bits, a dividend of 25
+       bits and a divisor of 17 bits.
+     - ``ring_arbiter_tb`` moving-hit case, the model's quality tests, every top-level test
+     - open
+   * - Q3
+     - Eighty divider cycles ahead of each event's beats delay every later event of a burst,
+       because the arbiter is the bottleneck of back-to-back events. The fourth event rises
+       by 3.1 us with four rings each, and release 1.3's longest latency of 96.2 us would
+       pass the late flag's guaranteed clear bound of 97 us.
+     - moderate
+     - The divider works beside the beats or the next event's hit load, off the arbiter's
+       loop. The bound comes from the queue model with the divider in the arbiter's stage
+       and from the rate runs.
+     - ``python3 -m model.queue``, ``make rate``
+     - open
+   * - Q4
+     - Twelve hits exactly on the circle (512, 512, 160) give a quality of zero, the value
+       that release 1.x always sends, and the VERSION register would not tell them apart.
+     - minor
+     - The VERSION register's reset value is raised and documented.
+     - ``ring_arbiter_tb`` circle case, ``eth_bridge_tb`` version read
+     - open

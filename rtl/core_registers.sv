@@ -28,8 +28,8 @@ module core_registers
   output logic [12:0]  map_write_data,
   input  logic [12:0]  map_read_data,
   output logic [PLANES-1:0] pattern_write,
-  output logic [7:0]   pattern_address,
-  output logic [12:0]  pattern_write_data,
+  output logic [PLANES*8-1:0] pattern_address,
+  output logic [PLANES*13-1:0] pattern_write_data,
   input  logic [PLANES*13-1:0] pattern_read_data,
   input  logic         counters_ready,
   output logic         counter_request,
@@ -173,8 +173,6 @@ module core_registers
       map_address <= '0;
       map_write_data <= '0;
       pattern_write <= '0;
-      pattern_address <= '0;
-      pattern_write_data <= '0;
     end else begin
       map_write <= 1'b0;
       pattern_write <= '0;
@@ -187,8 +185,6 @@ module core_registers
             counter <= core_address[6:0];
             map_address <= core_address[11:0];
             map_write_data <= core_write_data[12:0];
-            pattern_address <= core_address[7:0];
-            pattern_write_data <= core_write_data[12:0];
             core_read_data <= core_write_data;
             core_status <= 1'b0;
             if (!core_ready) begin
@@ -250,4 +246,18 @@ module core_registers
       endcase
     end
   end
+  // Every plane takes the pattern address and data from a register of its own, because one
+  // register driving all eight plane ports gave a single 14.8 ns route to the farthest plane.
+  // The keep stops synthesis from merging the copies.
+  for (genvar p = 0; p < PLANES; p++) begin : pattern_copy
+    (* keep *) always_ff @(posedge clock)
+      if (handshake_reset) begin
+        pattern_address[8*p +: 8] <= '0;
+        pattern_write_data[13*p +: 13] <= '0;
+      end else if (access_state == ACCESS_IDLE && request_sync[1]) begin
+        pattern_address[8*p +: 8] <= core_address[7:0];
+        pattern_write_data[13*p +: 13] <= core_write_data[12:0];
+      end
+  end
+
 endmodule

@@ -135,8 +135,8 @@ module rich_tile
   logic [11:0] map_address;
   logic [12:0] map_write_data, map_read_data;
   logic [PLANES-1:0] pattern_write;
-  logic [7:0] pattern_address;
-  logic [12:0] pattern_write_data;
+  logic [PLANES*8-1:0] pattern_address;
+  logic [PLANES*13-1:0] pattern_write_data;
   logic [PLANES*13-1:0] pattern_read_data;
   logic counters_ready, counter_request, counter_valid;
   logic [6:0] counter_index;

@@ -22,8 +22,8 @@ module trigger_core
   input  logic [12:0] map_write_data,
   output logic [12:0] map_read_data,
   input  logic [PLANES-1:0] pattern_write,
-  input  logic [7:0] pattern_address,
-  input  logic [12:0] pattern_write_data,
+  input  logic [PLANES*8-1:0] pattern_address,
+  input  logic [PLANES*13-1:0] pattern_write_data,
   output logic [PLANES*13-1:0] pattern_read_data,
 
   output logic sweep_done,
@@ -267,8 +267,8 @@ module trigger_core
 
     (* keep *) always_ff @(posedge clock_core) begin
       port_write <= pattern_write[plane] && !reset_plane[plane];
-      port_address <= pattern_address;
-      port_data <= pattern_write_data;
+      port_address <= pattern_address[8*plane +: 8];
+      port_data <= pattern_write_data[13*plane +: 13];
       middle_write <= port_write && !reset_plane[plane];
       middle_data <= port_data;
       plane_pattern_write <= middle_write && !reset_plane[plane];

@@ -47,8 +47,10 @@ module eth_bridge_tb;
   // core side
   logic run_core, sweep_done = 0, map_write, frame_sent = 0, late_event = 0;
   logic [11:0] map_address;
-  logic [12:0] map_write_data, map_read_data, pattern_write_data;
-  logic [7:0] pattern_write, pattern_address;
+  logic [12:0] map_write_data, map_read_data;
+  logic [PLANES*13-1:0] pattern_write_data;
+  logic [7:0] pattern_write;
+  logic [PLANES*8-1:0] pattern_address;
   logic [PLANES*13-1:0] pattern_read_data;
   logic [LINKS*4*32-1:0] link_counts;
 
@@ -100,8 +102,8 @@ module eth_bridge_tb;
     map_read_data <= map_memory[map_address];
     for (int p = 0; p < PLANES; p++) begin
       if (pattern_write[p])
-        pattern_memory[p][pattern_address] <= pattern_write_data;
-      pattern_read_data[13*p +: 13] <= pattern_memory[p][pattern_address];
+        pattern_memory[p][pattern_address[8*p +: 8]] <= pattern_write_data[13*p +: 13];
+      pattern_read_data[13*p +: 13] <= pattern_memory[p][pattern_address[8*p +: 8]];
     end
   end
 
