@@ -179,9 +179,9 @@ def header_word(event_number, ring_count, late=0, truncation=0, overflow=0, resy
             | (missing & 0xFF) << 32 | (min(lost, 0xFFFF) & 0xFFFF) << 16)
 
 
-def ring_word(x16, y16, r16, count, plane):
+def ring_word(x16, y16, r16, count, plane, quality=0):
     return ((x16 & 0x3FF) << 54 | (y16 & 0x3FF) << 44 | (r16 & 0x3FF) << 34
-            | (count & 0xFF) << 26 | (plane & 7) << 23)
+            | (count & 0xFF) << 26 | (plane & 7) << 23 | (quality & 0xFFFF))
 
 
 def output_crc(words):

@@ -67,9 +67,10 @@ class Ring:
     r16: int
     count: int
     plane: int
+    quality: int = 0
 
     def word(self):
-        return linkcode.ring_word(self.x16, self.y16, self.r16, self.count, self.plane)
+        return linkcode.ring_word(self.x16, self.y16, self.r16, self.count, self.plane, self.quality)
 
 
 @dataclass
@@ -263,10 +264,23 @@ def fit_circle(points, live, candidate, settings):
     return circle
 
 
+QUALITY_LIMIT = 65535
+
+
+def quality(total, members, r16):
+    """Mean |e| / 2 r16 of the members in 1/256 of a cell, halves rounded up."""
+    divisor = 2 * r16 * members
+    # r16 is zero only with a radius register at zero; the divider then saturates
+    if divisor == 0:
+        return QUALITY_LIMIT
+    return min(QUALITY_LIMIT, (16 * total + r16 * members) // divisor)
+
+
 def compete(points, rings, width, metric="scaled"):
-    """Give each hit to the taken ring that explains it best and recount. The error is
-    |d^2 - r^2| / r (scaled), |d^2 - r^2| (raw) or the index of the narrowest of a set of
-    nested bands (a tuple of widths)."""
+    """Give each hit to the taken ring that explains it best, recount, and sum the |e| of
+    each ring's final members into its quality. The error that decides is |d^2 - r^2| / r
+    (scaled), |d^2 - r^2| (raw) or the index of the narrowest of a set of nested bands (a
+    tuple of widths)."""
     best = [None] * len(points)
     for k, ring in enumerate(rings):
         d2 = (16 * points[:, 0] - ring.x16) ** 2 + (16 * points[:, 1] - ring.y16) ** 2
@@ -277,6 +291,7 @@ def compete(points, rings, width, metric="scaled"):
                 classes[band_mask(points, ring.x16, ring.y16, ring.r16, metric[q])] = q
         for i in np.nonzero(inside)[0].tolist():
             error = abs(int(d2[i]) - ring.r16 * ring.r16)
+            deviation = error
             # ties are kept by the ring taken first
             if metric == "scaled":
                 better = best[i] is None or error * rings[best[i][0]].r16 < best[i][1] * ring.r16
@@ -285,12 +300,17 @@ def compete(points, rings, width, metric="scaled"):
                     error = int(classes[i])
                 better = best[i] is None or error < best[i][1]
             if better:
-                best[i] = (k, error)
+                best[i] = (k, error, deviation)
+
+    # a hit counts only for its final owner, with its error about that ring
     counts = [0] * len(rings)
+    totals = [0] * len(rings)
     for entry in best:
         if entry is not None:
             counts[entry[0]] += 1
-    return [replace(ring, count=count) for ring, count in zip(rings, counts)]
+            totals[entry[0]] += entry[2]
+    return [replace(ring, count=count, quality=quality(total, count, ring.r16))
+            for ring, count, total in zip(rings, counts, totals)]
 
 
 def strongest(candidates, limit=MAX_CANDIDATES):

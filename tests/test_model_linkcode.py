@@ -78,6 +78,7 @@ def test_output_words_and_lanes():
     ring = lc.ring_word(1023, 5, 200, 17, 6)
     assert ring >> 54 == 1023 and ring >> 44 & 0x3FF == 5 and ring >> 34 & 0x3FF == 200
     assert ring >> 26 & 0xFF == 17 and ring >> 23 & 7 == 6 and ring & 0x7FFFFF == 0
+    assert lc.ring_word(1023, 5, 200, 17, 6, 0xBEEF) == ring | 0xBEEF
     words = lc.output_words(header, [ring])
     data = b"".join(w.to_bytes(8, "big") for w in words[:2])
     assert words[2] == lc.crc16(data)
