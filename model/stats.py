@@ -1,4 +1,5 @@
 import argparse
+import math
 import sys
 import time
 from dataclasses import dataclass
@@ -23,6 +24,8 @@ class Result:
     fakes: int
     misses: list
     fake_list: list
+    matched_quality: list
+    fake_quality: list
 
     @property
     def efficiency(self):
@@ -51,6 +54,22 @@ class Result:
         return (f"peak {s.peak_threshold:2d} ring {s.ring_threshold:2d} strip {s.strip_width:2d} "
                 f"{' '.join(extra):18s} efficiency {100 * self.efficiency:6.2f} % "
                 f"({self.found}/{self.eligible})  fakes/event {self.fake_rate:.4f} ({self.fakes})")
+
+    def quality_line(self):
+        parts = []
+        for label, values in (("matched", self.matched_quality), ("fake", self.fake_quality)):
+            if values:
+                parts.append(f"{label} rings median {rank(values, 50)}, 90th percentile {rank(values, 90)} "
+                             f"({len(values)})")
+            else:
+                parts.append(f"{label} rings none")
+        return "quality in 1/256 cell: " + "; ".join(parts)
+
+
+def rank(values, percent):
+    """Nearest-rank percentile."""
+    ordered = sorted(values)
+    return ordered[max(0, math.ceil(percent / 100 * len(ordered)) - 1)]
 
 
 def eligible(event, ring):
@@ -90,6 +109,7 @@ def prepare(events, settings, floor):
 def evaluate(events, prepared, settings):
     eligible_count = found = fakes = 0
     misses, fake_list = [], []
+    matched_quality, fake_quality = [], []
     for index, (event, (hits, candidates)) in enumerate(zip(events, prepared)):
         if settings.unvote:
             rings, _ = tile.find_rings(hits, settings)
@@ -107,10 +127,14 @@ def evaluate(events, prepared, settings):
                 else:
                     misses.append((index, truth, rings))
         for f, ring in enumerate(rings):
-            if f not in matched_found:
+            if f in matched_found:
+                matched_quality.append(ring.quality)
+            else:
                 fakes += 1
                 fake_list.append((index, ring, event))
-    return Result(settings, len(events), eligible_count, found, fakes, misses, fake_list)
+                fake_quality.append(ring.quality)
+    return Result(settings, len(events), eligible_count, found, fakes, misses, fake_list, matched_quality,
+                  fake_quality)
 
 
 def describe_miss(events, miss):
@@ -175,6 +199,7 @@ def main(argv=None):
         result = evaluate(events, prepared, settings)
         results.append(result)
         print(result.line(), flush=True)
+        print(result.quality_line(), flush=True)
 
     if len(results) == 1 and not args.quiet:
         result = results[0]
