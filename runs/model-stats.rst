@@ -343,3 +343,46 @@ events that the peak finder's walk already delays spend 10 % longer in the arbit
 
 Not checked: the classification of misses and fakes and the fit cost figures come from
 the model and the unit testbench only. Methods 7 to 16 were not built.
+
+Quality of the reported rings
+-----------------------------
+
+The quality word of every reported ring was taken from the model of commit 410f60e with
+the chosen rule, on the tuning and the confirming sample, by commit 6947895::
+
+    python3 -m model.stats --quiet
+    python3 -m model.stats --quiet --seed 5000
+
+Percentiles are by nearest rank, in 1/256 of a cell. These are figures of the model, not
+targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - Matched rings
+     - Median
+     - 90th percentile
+     - Fake rings
+     - Median
+     - 90th percentile
+   * - seed 1000
+     - 17,175
+     - 72
+     - 93
+     - 725
+     - 78
+     - 103
+   * - seed 5000
+     - 17,122
+     - 72
+     - 93
+     - 770
+     - 80
+     - 106
+
+Efficiency and fakes are unchanged by the quality word (93.01 % and 0.0725 on seed 1000,
+92.73 % and 0.0770 on seed 5000). The fakes sit only 6 to 8 above the matched rings at
+the median and 10 to 13 at the 90th percentile, so the quality word alone separates them
+poorly. Most fakes are displaced circles of a real ring, whose members lie close to the
+displaced circle as well.
