@@ -71,6 +71,12 @@ latency is under ``LATE_LIMIT - 3`` microseconds never carries it, and in betwee
 outcome is allowed. ``LATE_COUNT`` counts the late frames. The ring words of a frame
 follow the order in which the rings were taken, strongest first at each step.
 
+Bits 15:0 of every ring word hold the ring's quality, the mean distance of its member hits
+from its circle in 1/256 of a cell, rounded to the nearest integer. It is computed from the
+hits that the ring holds after the sharing, as the specification defines it (section "Ring
+arbiter", Quality word), which also gives its range. A tile whose ``VERSION`` reads
+0x00010000 sends zero in this field.
+
 A frame that arrives on a link while the run bit is off is discarded and counted. A link
 frame that fails its checks is dropped whole and never contributes a hit. The event it
 belonged to is marked with that link missing.

@@ -780,6 +780,180 @@ least-squares fit to 1,500 model events run one at a time through the unit testb
 two in the sharing unit) and 2 DP16KD (hit store and candidate list). The member hits,
 the best error of every hit and the circles of the candidates are in distributed RAM.
 
+Quality word
+~~~~~~~~~~~~
+
+Every reported ring carries a quality ``q`` in bits 15:0 of its ring word, the mean
+distance of its member hits from its circle in 1/256 of a cell. The members are the hits
+that the sharing gives to the ring, and the error of a member is the one that the sharing
+compares,
+
+``e = (16 hx - x16)^2 + (16 hy - y16)^2 - r16^2``
+
+with ``(x16, y16, r16)`` the ring's circle. With ``n`` the ring's count and ``S`` the sum
+of ``|e|`` over its members,
+
+``q = min(65535, floor((16 S + r16 n) / (2 r16 n)))``
+
+which is ``8 S / (r16 n)`` rounded to the nearest integer, halves rounded up. Because
+``d - r = e / (d + r)``, ``|e| / (2 r16)`` gives the distance from the circle in sixteenths
+to within ``|d - r| / (2 r)``, under 5 % of it inside the sharing band at the default radii.
+
+Each hit adds its ``|e|`` only to the ring that holds it after the sharing, with its
+error about that ring. A hit that a later ring wins from an earlier one counts for the
+later ring alone (example 3 below).
+
+Release 1.x sends zero in bits 15:0. From the release that computes the quality,
+``VERSION`` reads 0x00020000, so a host can tell a computed zero from the zero field.
+
+Ranges and widths
+^^^^^^^^^^^^^^^^^
+
+A member lies inside the sharing band, ``max(r16 - 12, 0)^2 <= d^2 <= (r16 + 12)^2`` with
+``d^2 = (16 hx - x16)^2 + (16 hy - y16)^2``, so ``|e| <= 24 r16 + 144``. The refined radius
+is a weighted mean of the radius registers of the candidate's plane and its two neighbour
+planes, rounded to a sixteenth, so ``16 min R <= r16 <= 16 max R`` over those planes.
+``RADIUS[p]`` holds 5 bits, so ``r16 <= 496`` whatever the host writes, and a legal radius
+set (2 to 31, strictly increasing) gives ``32 <= r16 <= 496``. An event keeps at most 128
+hits and a ring is reported only with at least 8 members, so ``8 <= n <= 128``. The largest
+values come at ``r16 = 496`` and ``n = 128``.
+
+.. list-table:: Largest values of the quality arithmetic
+   :header-rows: 1
+
+   * - Quantity
+     - Largest value
+     - Bits
+   * - ``|e|``
+     - 24 x 496 + 144 = 12,048
+     - 14
+   * - ``S``
+     - 128 x 12,048 = 1,542,144
+     - 21
+   * - dividend ``16 S + r16 n``
+     - 24,674,304 + 63,488 = 24,737,792
+     - 25
+   * - divisor ``2 r16 n``
+     - 2 x 496 x 128 = 126,976
+     - 17
+   * - quotient
+     - 228 with a legal radius set, 1,344 for any ``r16 >= 1``
+     - 8 and 11
+
+With every member at the edge of the band the quotient is
+``floor((16 n (24 r16 + 144) + r16 n) / (2 r16 n)) = floor(192.5 + 1152 / r16)``, which is
+194 at ``r16 = 496``, 228 at ``r16 = 32`` and 1,344 at ``r16 = 1``.
+
+The limit of 65535 acts only when ``r16 = 0``. The divisor is then zero and ``q`` is 65535,
+whatever ``S`` is. A refined radius of zero needs a ``RADIUS`` register of 0 in the
+candidate's plane or a neighbour plane, which no legal radius set has. ``n`` is never zero
+in a reported ring. A divider may therefore compute eleven quotient bits and give 65535
+when the quotient would exceed 2047, which agrees with the rule for every input that the
+tile can produce.
+
+Cycles of the quality word
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+**Open, to be written with the arbiter's RTL of the quality word:** where ``S`` is summed
+(by subtraction on a move or in one pass over the best errors after the sharing), the
+cycles of the serial divider per reported ring, and whether and by how much they lengthen
+the arbiter's cycles per event in the table above. Until then that table holds for the
+arbiter without the quality word.
+
+Examples
+^^^^^^^^
+
+The examples below are worked by hand from the rule. Their hits, candidates and expected
+result words are in ``tests/cases/quality``, in the vector format of the arbiter's unit
+testbench, written and checked against the model by ``tests/cases/quality/examples.py``
+(radii 2, 10, 11, 12, 16, 24, 28 and 31, ``RING_THRESHOLD`` 6, ``STRIP_WIDTH`` 16). Each
+example is one event, and its circles are the candidates, taken in the order listed.
+
+.. list-table:: Quality examples
+   :header-rows: 1
+
+   * - Example
+     - Circle ``(x16, y16, r16)``
+     - Members and their ``e``
+     - ``n``
+     - ``S``
+     - ``16 S + r16 n``
+     - ``2 r16 n``
+     - ``q``
+   * - 1. hits on the circle
+     - (512, 512, 160)
+     - the twelve cells at distance 10 from (32, 32): (32 +- 10, 32), (32, 32 +- 10),
+       (32 +- 6, 32 +- 8), (32 +- 8, 32 +- 6), ``e = 0``
+     - 12
+     - 0
+     - 1,920
+     - 3,840
+     - 0
+   * - 2. eight members
+     - (512, 512, 160)
+     - (32 +- 10, 32), (32, 32 +- 10) with ``e = 0``, (32 +- 7, 32 +- 7) with ``e = -512``
+     - 8
+     - 2,048
+     - 34,048
+     - 2,560
+     - 13
+   * - 3. hit moved, ring A
+     - (526, 526, 160)
+     - ten hits with ``e`` of -440, 72, -312, 392, -504, 648, 648, 648, 72 and 264; the hit
+       (38, 25), ``e = -3,000`` about A and 400 about B, goes to B
+     - 10
+     - 4,000
+     - 65,600
+     - 3,200
+     - 20
+   * - 3. hit moved, ring B
+     - (684, 240, 176)
+     - nine hits with ``|e|`` summing to 6,672, and (38, 25) with ``e = 400``
+     - 10
+     - 7,072
+     - 114,912
+     - 3,520
+     - 32
+   * - 4. largest sum
+     - (500, 512, 496)
+     - (63, 32) 128 times, ``e = 12,048``
+     - 128
+     - 1,542,144
+     - 24,737,792
+     - 126,976
+     - 194
+   * - 5. smallest radius
+     - (512, 512, 32)
+     - (32 +- 1, 32 +- 1) with ``e = -512``, (32 +- 2, 32) and (32, 32 +- 2) with
+       ``e = 0``, (32 +- 2, 32 +- 1) and (32 +- 1, 32 +- 2) with ``e = 256``
+     - 16
+     - 4,096
+     - 66,048
+     - 1,024
+     - 64
+   * - 6. largest radius
+     - (512, 512, 496)
+     - (32 +- 31, 32), (32, 32 +- 31) with ``e = 0``, (32 +- 22, 32 +- 22) with
+       ``e = 1,792``
+     - 8
+     - 7,168
+     - 118,656
+     - 7,936
+     - 14
+   * - 7. rounding tie
+     - (512, 514, 160)
+     - (22, 32) 4, (25, 25) -60, (39, 25) -60, (40, 26) 388, (42, 33) 196, (34, 42) 388,
+       (30, 42) 388, (22, 33) 196
+     - 8
+     - 1,680
+     - 28,160
+     - 2,560
+     - 11
+
+In example 3, ring A is taken first and the hit (38, 25) enters its sum provisionally. A
+sum that kept it after B wins the hit would be 7,000 and give 35. In example 7,
+``8 S / (r16 n)`` is exactly 10.5, and the tie is rounded up.
+
 Output frame
 ------------
 
@@ -831,7 +1005,7 @@ byte first, so one word takes two character slots.
    * - 22:16
      - reserved, 0
    * - 15:0
-     - quality, 0
+     - quality in 1/256 of a cell (section Quality word), 0 in release 1.x
 
 The last word of a frame is the trailer: bits 15:0 hold a CRC-16/CCITT-FALSE over the
 bytes of the header and ring words, most significant byte of each word first, and bits
@@ -899,8 +1073,9 @@ carried out by a four-phase handshake with the core and answered with the status
    * - 0x0001
      - VERSION
      - R
-     - 0x00010000
-     - format version
+     - 0x00020000
+     - format version; 0x00020000 has the quality word in bits 15:0 of every ring word,
+       0x00010000 (release 1.x) sends zero there
    * - 0x0002
      - CONTROL
      - RW

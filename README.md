@@ -102,5 +102,5 @@ seed 3 reached 65.67 MHz, so that run is no release either.
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
 | Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
 | Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32), peak finder 12,151 (6,400) with 36 DP16KD (0); the estimates were not targets |
-| Quality word | the per-ring quality word planned after the release is not built; its field is zero |
+| Quality word | the model computes the per-ring quality word and `VERSION` reads 0x00020000, but the arbiter's RTL still sends zero in bits 15:0 of every ring word, so `ring_arbiter_tb` and every top-level test that compares ring words fail until that RTL is built; the expected outputs of `tests/cases` carry the quality (specification, Quality word) |
 | PHY management | no MDIO master; the PHY runs on its strapped settings |
