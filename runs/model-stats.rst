@@ -384,5 +384,4 @@ targets.
 Efficiency and fakes are unchanged by the quality word (93.01 % and 0.0725 on seed 1000,
 92.73 % and 0.0770 on seed 5000). The fakes sit only 6 to 8 above the matched rings at
 the median and 10 to 13 at the 90th percentile, so the quality word alone separates them
-poorly. Most fakes are displaced circles of a real ring, whose members lie close to the
-displaced circle as well.
+poorly. Why the fakes fit their hits nearly as well as the matched rings was not examined.
