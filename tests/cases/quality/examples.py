@@ -1,10 +1,5 @@
-"""Ring arbiter vectors for the worked examples of the quality word.
-
-Run from the repository root as `python3 tests/cases/quality/examples.py`. It checks every
-example against the model and the worked values of the specification (section "Quality
-word", examples), then writes hits.txt, events.txt, candidates.txt, expected.txt,
-settings.txt and sizes.txt beside itself in the format of ring_arbiter_tb (+vectors=).
-"""
+"""Arbiter testbench vectors of the quality examples, written beside this file by
+`python3 tests/cases/quality/examples.py` from the repository root."""
 import sys
 from pathlib import Path
 
