@@ -16,7 +16,8 @@ module arbiter_compete (
   input  logic [11:0] beat_hit,
   output logic busy,
   input  logic [2:0] count_index,
-  output logic [7:0] count
+  output logic [7:0] count,
+  output logic [21:0] sum
 );
 
   // rings in the order they were taken
@@ -49,6 +50,7 @@ module arbiter_compete (
 
   // error |d^2 - r^2| of each member about its ring, in sixteenths squared
   logic valid_1, valid_2, valid_3;
+  logic end_1, end_2, end_3;
   logic [6:0] index_1, index_2, index_3;
   logic [2:0] owner_1, owner_2, owner_3;
   logic [21:0] square_1, square_2;
@@ -64,10 +66,16 @@ module arbiter_compete (
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
+      end_1 <= 1'b0;
+      end_2 <= 1'b0;
+      end_3 <= 1'b0;
     end else begin
       valid_1 <= beat_valid && beat_member;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
+      end_1 <= pop;
+      end_2 <= end_1;
+      end_3 <= end_2;
     end
     index_1 <= beat_index;
     owner_1 <= head[44:42];
@@ -90,12 +98,11 @@ module arbiter_compete (
   // members never share a hit, because a new row always costs the serializer a cycle.
   (* ram_style = "distributed" *)
   logic [18:0] best [128];
-  logic valid_4, write_5;
+  logic valid_4, write_5, end_4, end_5;
   logic [6:0] index_4, index_5;
   logic [2:0] owner_4;
   logic [14:0] error_4;
-  logic [18:0] entry, update_5;
-  logic [3:0] previous_5;
+  logic [18:0] entry, update_5, previous_5;
   logic better;
   logic [7:0] counts [8];
 
@@ -105,9 +112,13 @@ module arbiter_compete (
     if (reset) begin
       valid_4 <= 1'b0;
       write_5 <= 1'b0;
+      end_4 <= 1'b0;
+      end_5 <= 1'b0;
     end else begin
       valid_4 <= valid_3;
       write_5 <= valid_4 && better;
+      end_4 <= end_3;
+      end_5 <= end_4;
     end
     index_4 <= index_3;
     owner_4 <= owner_3;
@@ -118,7 +129,7 @@ module arbiter_compete (
       entry <= best[index_3];
     index_5 <= index_4;
     update_5 <= {1'b1, owner_4, error_4};
-    previous_5 <= entry[18:15];
+    previous_5 <= entry;
   end
 
   always_ff @(posedge clock)
@@ -135,10 +146,47 @@ module arbiter_compete (
       for (int k = 0; k < 8; k++)
         if (k[2:0] == update_5[17:15])
           counts[k] <= counts[k] + 8'd1;
-        else if (previous_5[3] && k[2:0] == previous_5[2:0])
+        else if (previous_5[18] && k[2:0] == previous_5[17:15])
           counts[k] <= counts[k] - 8'd1;
 
   assign count = counts[count_index];
-  assign busy = ring_count != 4'd0 || valid_1 || valid_2 || valid_3 || valid_4 || write_5;
+
+  // Error sum of every ring over the hits it holds. A ring's own gains are added up while
+  // its members pass and written at its end; a hit that a later ring takes away then
+  // subtracts its old error from the earlier ring. The end write lands a cycle after the
+  // end beat, which never meets a subtraction because rows are a cycle apart.
+  (* ram_style = "distributed" *)
+  logic [21:0] sums [8];
+  logic [21:0] gain, gain_next, kept_sum;
+  logic store_6, moved;
+  logic [2:0] store_owner_6, sum_address;
+  logic [21:0] store_sum_6;
+
+  assign moved = write_5 && previous_5[18];
+  assign gain_next = gain + (write_5 ? {7'd0, update_5[14:0]} : 22'd0);
+  assign sum_address = moved ? previous_5[17:15] : count_index;
+  assign kept_sum = sums[sum_address];
+  assign sum = kept_sum;
+
+  always_ff @(posedge clock) begin
+    if (reset || clear) begin
+      gain <= '0;
+      store_6 <= 1'b0;
+    end else begin
+      gain <= end_5 ? 22'd0 : gain_next;
+      store_6 <= end_5;
+    end
+    store_owner_6 <= update_5[17:15];
+    store_sum_6 <= gain_next;
+  end
+
+  always_ff @(posedge clock)
+    if (store_6)
+      sums[store_owner_6] <= store_sum_6;
+    else if (moved)
+      sums[previous_5[17:15]] <= kept_sum - {7'd0, previous_5[14:0]};
+
+  assign busy = ring_count != 4'd0 || valid_1 || valid_2 || valid_3 || valid_4 || write_5
+                || end_1 || end_2 || end_3 || end_4 || end_5 || store_6;
 
 endmodule

@@ -218,6 +218,7 @@ module ring_arbiter (
   logic ring_push, compete_busy, event_begin;
   logic [2:0] report_index;
   logic [7:0] owned;
+  logic [21:0] owned_sum;
 
   arbiter_compete compete (
     .clock(clock),
@@ -237,7 +238,8 @@ module ring_arbiter (
     .beat_hit(member_hit),
     .busy(compete_busy),
     .count_index(report_index),
-    .count(owned)
+    .count(owned),
+    .sum(owned_sum)
   );
 
   // event and pass state
@@ -263,6 +265,7 @@ module ring_arbiter (
   logic [9:0] ring_x16, ring_y16, ring_r16;
   logic [21:0] strip_low, strip_high;
   logic begin_pass, setup_issue, prepare_issue, emit_start, emit_free, ring_room, row_issue;
+  logic report_begin, report_write;
 
   // slots of the rank band squares in flight, in issue order
   logic [44:0] pending [4];
@@ -285,11 +288,15 @@ module ring_arbiter (
   assign load_write = beat_valid && !beat_data[12] && !hit_index[7];
 
   assign emit_free = emit_state == EMIT_IDLE || emit_state == EMIT_DRAIN;
-  assign event_begin = state == WAIT && event_full && descriptor_count != 5'd0 && clear_done && emit_free;
+  assign event_begin = state == WAIT && event_full && descriptor_count != 5'd0 && clear_done;
   assign begin_pass = (state == PREPARE && prepared == total)
                       || (state == STRIP && strip_row == last_row);
   assign setup_issue = prepare_issue || (state == SETUP && setup_count != 2'd3);
   assign emit_start = state == FINISH && emit_state == EMIT_IDLE;
+
+  // the ring words and the divider's operands of the event before must have left
+  assign report_begin = state == COMPETE_DRAIN && rows_out == 5'd0 && !compete_busy && !member_valid
+                        && emit_free;
   assign descriptor_pop = emit_start;
   assign release_event = emit_start;
   assign clear = emit_start;
@@ -500,7 +507,7 @@ module ring_arbiter (
           end
 
         COMPETE_DRAIN:
-          if (rows_out == 5'd0 && !compete_busy && !member_valid) begin
+          if (report_begin) begin
             report_index <= '0;
             state <= REPORT;
           end
@@ -533,9 +540,76 @@ module ring_arbiter (
     if (state == SETUP && square_valid && square_count == 2'd2)
       shares[taken_count[2:0] - 3'd1] <= {share_held_low, share_held_high, square_low};
 
+  assign report_write = state == REPORT && slot_settled && owned >= REPORT_THRESHOLD;
+
   always_ff @(posedge clock)
-    if (state == REPORT && slot_settled && owned >= REPORT_THRESHOLD)
+    if (report_write)
       ring_buffer[rings[2:0]] <= {circle_x16, circle_y16, circle_r16, owned, circle_key[14:12]};
+
+  // quality of the reported rings, r16 n from the multiplier two cycles after the report
+  logic operand_write_1, operand_write_2, divide_start, divide_free, quality_valid, quality_take;
+  logic [2:0] operand_slot_1, operand_slot_2;
+  logic [21:0] operand_sum_1, operand_sum_2;
+  logic [16:0] ring_product;
+  logic [38:0] operands [8];
+  logic [3:0] operand_count, divide_index;
+  logic [21:0] divide_sum;
+  logic [16:0] divide_product;
+  logic [15:0] quality;
+
+  arbiter_multiply multiply (
+    .clock(clock),
+    .radius(circle_r16),
+    .count(owned),
+    .product(ring_product)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      operand_write_1 <= 1'b0;
+      operand_write_2 <= 1'b0;
+    end else begin
+      operand_write_1 <= report_write;
+      operand_write_2 <= operand_write_1;
+    end
+    operand_slot_1 <= rings[2:0];
+    operand_slot_2 <= operand_slot_1;
+    operand_sum_1 <= owned_sum;
+    operand_sum_2 <= operand_sum_1;
+  end
+
+  always_ff @(posedge clock)
+    if (operand_write_2)
+      operands[operand_slot_2] <= {operand_sum_2, ring_product};
+
+  assign {divide_sum, divide_product} = operands[divide_index[2:0]];
+
+  // the divider takes the rings in report order as their operands land, ahead of the emitter
+  always_ff @(posedge clock) begin
+    if (reset || report_begin) begin
+      operand_count <= '0;
+      divide_index <= '0;
+    end else begin
+      if (operand_write_2)
+        operand_count <= operand_count + 4'd1;
+      if (divide_start)
+        divide_index <= divide_index + 4'd1;
+    end
+  end
+
+  assign divide_start = divide_free && divide_index != operand_count;
+
+  arbiter_divide divide (
+    .clock(clock),
+    .reset(reset),
+    .start(divide_start),
+    .sum(divide_sum),
+    .product(divide_product),
+    .take(quality_take),
+    .free(divide_free),
+    .valid(quality_valid),
+    .quality(quality)
+  );
 
   // setup beats: rank band limits while preparing, then three for each ring taken
   always_ff @(posedge clock) begin
@@ -635,6 +709,7 @@ module ring_arbiter (
   // no beat is offered while in reset
   assign result_valid = result_loaded && !reset;
   assign advance = !result_loaded || result_ready;
+  assign quality_take = emit_state == EMIT_RINGS && advance && quality_valid;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -667,10 +742,10 @@ module ring_arbiter (
           end
 
         EMIT_RINGS:
-          if (advance) begin
+          if (quality_take) begin
             result_loaded <= 1'b1;
             result_last <= {1'b0, emit_index} == emit_rings - 4'd1;
-            result_data <= {ring_buffer[emit_index], 23'd0};
+            result_data <= {ring_buffer[emit_index], 7'd0, quality};
             emit_index <= emit_index + 3'd1;
             if ({1'b0, emit_index} == emit_rings - 4'd1)
               emit_state <= EMIT_DRAIN;
