@@ -27,6 +27,11 @@ class Stages:
     event_timeout: int = tile.Settings().event_timeout
     # from the last result word to the trailer end, beside the character slots of the frame
     output_fixed: int = 3
+    # quality word: the sum write at the end of the sharing holds the loop, the divider
+    # holds only the ring words, from the arbiter testbench (see quality_cycles)
+    quality_loop: float = 1.4
+    quality_fixed: float = 2.2
+    quality_per_ring: float = 10.1
     link_fifo_words: int = 512
     plane_fifo_hits: int = 64
     hit_store: int = 512
@@ -195,12 +200,20 @@ def arbiter_cycles_measured(hits, candidates, taken):
 ARBITER = arbiter_cycles_measured
 
 
+def quality_cycles(stages, rings):
+    """Cycles that the quality divider adds to the last result word of an event beyond the
+    arbiter's loop. The divider takes 13 cycles per reported ring from the report of the
+    first, beside the report and the header; the figures are a least-squares fit of the
+    arbiter testbench (1,500 events, rms error 1.2 cycles)."""
+    return stages.quality_fixed + stages.quality_per_ring * rings if rings else 0.0
+
+
 def output_cycles(rings):
     return (1 + 2 * (rings + 2) + 1 + 2) * CHAR_CYCLES
 
 
 STAGE_TIMES = ("stamp", "close", "vote_start", "vote_end", "scan_start", "scan_end", "walk_start",
-               "send_end", "arbiter_start", "arbiter_end", "output_start", "done")
+               "send_end", "arbiter_start", "arbiter_end", "result_end", "output_start", "done")
 
 
 def simulate(arrivals, rows, stages=Stages(), adopt=False):
@@ -233,12 +246,13 @@ def simulate(arrivals, rows, stages=Stages(), adopt=False):
     release = 0.0
     send_end = 0.0
     arbiter_ends = [0.0, 0.0]
+    result_end = 0.0
     output_end = 0.0
     stamps = np.empty(n)
     scan_ends = np.empty(n)
 
     def finish(j, freeze_at):
-        nonlocal send_end, output_end, release
+        nonlocal send_end, output_end, release, result_end
         row = rows[j]
         start = max(scan_ends[j], send_end)
         times["walk_start"][j] = start
@@ -252,13 +266,19 @@ def simulate(arrivals, rows, stages=Stages(), adopt=False):
         walk_held[j] = held
         arbiter_start = max(send_end, arbiter_ends[1])
         arbiter_end = arbiter_start + ARBITER(row[KEPT], row[CANDIDATES], row[TAKEN])
+        if row[TAKEN]:
+            # the report starts only when the ring words of the event before have left
+            arbiter_end = max(arbiter_end + stages.quality_loop,
+                              result_end + 2 * row[TAKEN] + row[RINGS] + 3)
         arbiter_ends[:] = [arbiter_ends[1], arbiter_end]
-        output_start = max(arbiter_end, output_end)
+        result_end = arbiter_end + quality_cycles(stages, row[RINGS])
+        output_start = max(result_end, output_end)
         output_end = output_start + output_cycles(row[RINGS])
         done = output_end + stages.output_fixed
         times["send_end"][j] = send_end
         times["arbiter_start"][j] = arbiter_start
         times["arbiter_end"][j] = arbiter_end
+        times["result_end"][j] = result_end
         times["output_start"][j] = output_start
         times["done"][j] = done
         latency[j] = done - stamps[j]
@@ -402,7 +422,9 @@ def main(argv=None):
     print(f"walk alone: mean {walks.mean():.0f}, 99.9th percentile {np.percentile(walks, 99.9):.0f}, "
           f"max {walks.max()} cycles; flagged cell-planes mean {rows[:, TOKENS].mean():.1f}; "
           f"candidate intake mean {rows[:, INTAKE].mean():.0f}, max {rows[:, INTAKE].max()} cycles")
-    print(f"arbiter cycle function: {ARBITER.__name__}")
+    print(f"arbiter cycle function: {ARBITER.__name__}; quality {stages.quality_loop} cycles on the loop "
+          f"per event with a ring taken, {stages.quality_fixed} + {stages.quality_per_ring} per reported ring "
+          f"beside it")
 
     rng = np.random.default_rng(args.seed + 1)
     arrivals = np.cumsum(rng.exponential(CORE_MHZ * 1e6 / args.rate, args.events))

@@ -1,3 +1,5 @@
+from dataclasses import replace
+
 import numpy as np
 import pytest
 
@@ -32,3 +34,17 @@ def test_adoption_holds_the_first_vote_one_time_out(burst):
     delay = opening["latency"] - running["latency"]
     assert np.all(delay > 0)
     assert np.all(delay <= delay[0] + 1e-9)
+
+
+def test_quality_divider_holds_the_results_and_not_the_loop(burst):
+    stages = queue.Stages()
+    plain = queue.simulate(np.zeros(4), burst, replace(stages, quality_loop=0, quality_fixed=0,
+                                                       quality_per_ring=0))
+    quality = queue.simulate(np.zeros(4), burst, stages)
+    taken = (burst[:, queue.TAKEN] > 0).astype(float)
+    earlier = np.cumsum(taken) - taken
+    shift = quality["times"]["arbiter_start"] - plain["times"]["arbiter_start"]
+    assert np.all(shift <= stages.quality_loop * earlier + 1e-9)
+    spread = quality["times"]["result_end"] - quality["times"]["arbiter_end"]
+    assert spread == pytest.approx([queue.quality_cycles(stages, r) for r in burst[:, queue.RINGS]])
+    assert np.all(quality["latency"] > plain["latency"])
