@@ -768,17 +768,43 @@ field zero, and with the event's time stamp from the descriptor in bits 23:0.
      - 5
    * - ``N`` candidates, ``h`` hits, ``T`` rings taken
      - ``12 + 4 N + R + 24.5 P + 3.75 T ceil(h / 16)``
+   * - ``Q`` of them reported, beside the loop
+     - ``2.2 + 10.1 Q`` more to the last result word
    * - 32 hits, 16 candidates, 3 rings (testbench)
-     - 317
+     - 351
    * - 128 hits, 32 candidates, 8 rings (testbench)
-     - 2,439
+     - 2,524
 
 Here ``P = T + 1`` passes (``T`` when eight rings are taken) and ``R`` is the sum over the
 passes of ``ceil(h / 16)`` times the candidates not yet taken. The formula is a
 least-squares fit to 1,500 model events run one at a time through the unit testbench
-(rms error 9 cycles, mean 298). The arbiter uses 34 MULT18X18D (two per recount lane and
-two in the sharing unit) and 2 DP16KD (hit store and candidate list). The member hits,
-the best error of every hit and the circles of the candidates are in distributed RAM.
+(rms error 9 cycles, mean 298), made before the quality word. The quality adds the
+second row (rms error 1.2 cycles over the same events) and 1.4 cycles on average to an
+event that takes a ring. The arbiter uses 35 MULT18X18D (two per recount lane, two in
+the sharing unit and one for the quality) and 2 DP16KD (hit store and candidate list).
+The member hits, the best error of every hit, the circles of the candidates and the
+error sums of the rings are in distributed RAM.
+
+The sharing step also forms the quality word of every reported ring (section Quality
+word). The sharing unit keeps the sum ``S`` of ``|e|`` of each taken ring over the hits it
+holds. A ring's own errors are added up as its members pass and the total is written one
+cycle after its last member. When a later ring takes a hit away, the hit's error about
+the earlier ring is subtracted from that ring's sum, so every sum ends over the final
+members. At the report a MULT18X18D forms ``r16 n``, and two cycles later the sum and the
+product are queued for one serial divider shared by the rings. It forms the twelve
+quotient bits of ``16 S / (r16 n)``, one a cycle, and rounds the quotient half up to the
+quality, which is ``floor((16 S + r16 n) / (2 r16 n))``. With ``r16`` at zero it gives
+65535. A member has ``|e| <= 24 r16 + 144`` inside the sharing band, below ``256 r16``, so
+the quotient stays below 2^12 and the quality at or below 1,344. The widths hold for any
+``r16`` of the candidate beat (up to 1023, of which the radius registers reach 496): ``S``
+below 2^22 and ``r16 n`` below 2^17.
+
+The divider takes 13 cycles per reported ring, starting three cycles after the report of
+the first. The header beat leaves at once and each ring beat as soon as its quality is
+ready. The report of the next event waits until the last ring beat of the event before
+has been loaded, which leaves the load of the next event's hits and its passes free to
+run beside the divider. The loop of the arbiter, which limits back-to-back events, grows
+only by the final write of the sums.
 
 Output frame
 ------------

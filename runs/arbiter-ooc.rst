@@ -10,13 +10,125 @@ Commands, from the repository root::
 
     yosys -p 'read_slang --top ring_arbiter --blackboxed-module DP16KD --blackboxed-module MULT18X18D
               sim/models/DP16KD.sv sim/models/MULT18X18D.sv rtl/tile_pkg.sv rtl/arbiter_ram.sv
-              rtl/arbiter_square.sv rtl/arbiter_members.sv rtl/arbiter_compete.sv
+              rtl/arbiter_square.sv rtl/arbiter_multiply.sv rtl/arbiter_divide.sv
+              rtl/arbiter_members.sv rtl/arbiter_compete.sv
               rtl/arbiter_hit_store.sv rtl/arbiter_candidates.sv rtl/arbiter_recount.sv
               rtl/arbiter_strip.sv rtl/ring_arbiter.sv;
               hierarchy -check -top ring_arbiter;
               synth_ecp5 -nowidelut -top ring_arbiter -json build/arbiter/ring_arbiter.json'
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq F
                  --json build/arbiter/ring_arbiter.json --seed N --placer static --router router2
+
+The two quality files exist from commit 9167202 on and are left out for earlier commits.
+
+Quality word
+------------
+
+The arbiter of commit 9167202 adds the quality word to every ring word. Release 1.3
+(commit d6fcd22, whose arbiter is also that of main at 28427a7) was synthesized from a
+worktree with the same commands and the same tools (yosys 0.69, nextpnr-0.11.1). Seeds 1
+and 2 ran side by side at 100 MHz and seed 3 after them, each about 1:30 on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Release 1.3
+     - Quality word
+     - Growth
+   * - LUT4
+     - 1,850
+     - 2,003
+     - 153
+   * - CCU2C
+     - 983
+     - 1,021
+     - 38
+   * - TRELLIS_DPR16X4
+     - 248
+     - 264
+     - 16
+   * - logic cells, LUT4 + 2 CCU2C + 2 DPR16X4
+     - 4,312
+     - 4,573
+     - 261 (6.1 %)
+   * - TRELLIS_COMB (nextpnr)
+     - 5,850
+     - 6,191
+     - 341 (5.8 %)
+   * - FF
+     - 2,288
+     - 2,472
+     - 184
+   * - DP16KD
+     - 2
+     - 2
+     - 0
+   * - MULT18X18D
+     - 34
+     - 35
+     - 1
+
+The limit is a tenth of the release's logic cells, 594 on the 5,940 of the architecture
+and 585 on the 5,850 TRELLIS_COMB measured here, so the growth of 341 meets it either
+way. Synthesized alone, the sharing unit (``arbiter_compete``) grows by 22 CCU2C, 49 LUT4
+and 6 DPR16X4 (105 cells) for the error sums, and the divider (``arbiter_divide``) takes
+16 CCU2C and 72 LUT4 (104 cells). The rest is the operand store of the divider (10
+DPR16X4) and its control. The new MULT18X18D forms ``r16 n``, which would take an estimated
+200 cells in LUTs.
+
+The sums are kept by subtracting on a move rather than by a pass over the best-error
+entries after the sharing. The pass would save the gain register and the end write but
+needs its own sum memory with a cleared flag per ring, a hit counter and a second
+address into the best-error memory, an estimated 85 cells by the same count against the
+105 above (not synthesized). It would also add one cycle per kept hit (33 on average,
+128 at most) before the first division, and it would race the next event's hit load,
+which clears the same entries. Subtracting adds no cycle to the results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Release 1.3 (MHz)
+     - Quality word (MHz)
+     - Worst path of the quality word
+   * - 1
+     - 81.77
+     - 95.31
+     - weakest key of the candidate list to its block RAM address
+   * - 2
+     - 98.32
+     - 101.63
+     - candidate keys to the enable of the weakest-key search
+   * - 3
+     - 102.01
+     - 102.04
+     - candidate keys to the weakest slot
+
+The worst path of every run with the quality word lies in the candidate list
+(``arbiter_candidates``), which is unchanged, so the quality logic is not on it. The
+release itself misses 100 MHz on seeds 1 and 2 with these tools, on the candidate list
+(seed 1) and on the circle table to the recount bounds (seed 2). Seed 1 of the quality
+word::
+
+    Info:   clk-to-q  0.46  0.46 Source candidates.weakest_key_TRELLIS_FF_Q_15.Q
+    Info:      setup  0.23  10.49 Source candidates.memory.memory.ADA4
+    Info: 1.93 ns logic, 8.56 ns routing
+    ERROR: Max frequency for clock 'clock': 95.31 MHz (FAIL at 100.00 MHz)
+
+Every run meets the 75 MHz of the core clock. The quality word was not placed in the whole
+design, and neither hold nor the ports were timed (section Not checked).
+
+Cycles were measured with ``ring_arbiter_tb +serial`` on the same 1,500 model events
+(``sim/tb/vectors/arbiter_vectors.py model --events 1500 --seed 11``) at both commits,
+with a copy of the testbench that also prints the cycle of each header beat. The header
+beat follows the end of the arbiter's loop. It comes 1.4 cycles later on average in an
+event that takes a ring (0 to 5 cycles), because the sharing waits for the final write of
+the error sums. The last ring word comes a further 2.2 + 10.1 cycles per reported ring
+later (least-squares fit, rms error 1.2 cycles), which is the divider's 13 cycles per
+ring less the report and the emission that it overlaps. The budget events of
+``arbiter_vectors.py budget`` take 351 and 2,524 cycles from the last candidate to the
+last word, against 317 and 2,439 in release 1.3.
 
 Hit sharing
 -----------
