@@ -778,33 +778,11 @@ field zero, and with the event's time stamp from the descriptor in bits 23:0.
 Here ``P = T + 1`` passes (``T`` when eight rings are taken) and ``R`` is the sum over the
 passes of ``ceil(h / 16)`` times the candidates not yet taken. The formula is a
 least-squares fit to 1,500 model events run one at a time through the unit testbench
-(rms error 9 cycles, mean 298), made before the quality word. The quality adds the
-second row (rms error 1.2 cycles over the same events) and 1.4 cycles on average to an
-event that takes a ring. The arbiter uses 35 MULT18X18D (two per recount lane, two in
-the sharing unit and one for the quality) and 2 DP16KD (hit store and candidate list).
-The member hits, the best error of every hit, the circles of the candidates and the
-error sums of the rings are in distributed RAM.
-
-The sharing step also forms the quality word of every reported ring (section Quality
-word). The sharing unit keeps the sum ``S`` of ``|e|`` of each taken ring over the hits it
-holds. A ring's own errors are added up as its members pass and the total is written one
-cycle after its last member. When a later ring takes a hit away, the hit's error about
-the earlier ring is subtracted from that ring's sum, so every sum ends over the final
-members. At the report a MULT18X18D forms ``r16 n``, and two cycles later the sum and the
-product are queued for one serial divider shared by the rings. It forms the twelve
-quotient bits of ``16 S / (r16 n)``, one a cycle, and rounds the quotient half up to the
-quality, which is ``floor((16 S + r16 n) / (2 r16 n))``. With ``r16`` at zero it gives
-65535. A member has ``|e| <= 24 r16 + 144`` inside the sharing band, below ``256 r16``, so
-the quotient stays below 2^12 and the quality at or below 1,344. The widths hold for any
-``r16`` of the candidate beat (up to 1023, of which the radius registers reach 496): ``S``
-below 2^22 and ``r16 n`` below 2^17.
-
-The divider takes 13 cycles per reported ring, starting three cycles after the report of
-the first. The header beat leaves at once and each ring beat as soon as its quality is
-ready. The report of the next event waits until the last ring beat of the event before
-has been loaded, which leaves the load of the next event's hits and its passes free to
-run beside the divider. The loop of the arbiter, which limits back-to-back events, grows
-only by the final write of the sums.
+(rms error 9 cycles, mean 298), made before the quality word, which adds the second row
+(section Cycles of the quality word). The arbiter uses 35 MULT18X18D (two per recount
+lane, two in the sharing unit and one for the quality) and 2 DP16KD (hit store and
+candidate list). The member hits, the best error of every hit, the circles of the
+candidates and the error sums of the rings are in distributed RAM.
 
 Quality word
 ~~~~~~~~~~~~
@@ -880,11 +858,29 @@ tile can produce.
 Cycles of the quality word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-**Open, to be written with the arbiter's RTL of the quality word:** where ``S`` is summed
-(by subtraction on a move or in one pass over the best errors after the sharing), the
-cycles of the serial divider per reported ring, and whether and by how much they lengthen
-the arbiter's cycles per event in the table above. Until then that table holds for the
-arbiter without the quality word.
+The sharing unit keeps ``S`` of each taken ring by subtraction on a move. A ring's own
+errors are added up as its members pass, and the total is written one cycle after its
+last member. When a later ring takes a hit away, the hit's error about the earlier ring
+is subtracted from that ring's sum. A pass over the best errors after the sharing would
+cost a cycle per kept hit and would race the next event's hit load, which clears the
+same entries.
+
+At the report a MULT18X18D forms ``r16 n``, and two cycles later the sum and the product
+are queued for one serial divider shared by the rings. It forms the twelve quotient bits
+of ``16 S / (r16 n)``, one a cycle, and rounds them half up, which gives ``q``. It gives
+65535 when ``r16`` is zero. Because ``|e| < 256 r16`` for ``r16 >= 1``, the quotient stays
+below 2^12. ``S`` (22 bits) and ``r16 n`` (17 bits) are sized for any ``r16`` that the
+candidate beat can carry, up to 1023, so the arbiter's unit testbench may drive radii
+beyond the 496 of the registers.
+
+The divider takes 13 cycles per reported ring and starts three cycles after the report
+of the first. The header beat leaves at once and each ring beat as soon as its quality is
+ready. The report of the next event waits until the last ring beat of the event before
+has been loaded, so the next event's hit load and passes run beside the divider. The
+arbiter's loop, which limits back-to-back events, grows only by the final write of the
+sums, 1.4 cycles on average for an event that takes a ring (0 to 5). The last ring word
+comes ``2.2 + 10.1 Q`` cycles later than without the quality word, ``Q`` being the rings
+reported, with an rms error of 1.2 cycles over the 1,500 events of the fit above.
 
 Examples
 ^^^^^^^^
