@@ -279,6 +279,75 @@ failure, and ``make -f sim/sim.mk BUILD=build SIM_JOBS=2 all`` gives 33 passed, 
 with ``reset_right`` the listed failure. The long runs, the rate runs and the rest of
 ``make test`` were not run.
 
+Quality word
+------------
+
+The quality word adds two stage times to the arbiter (``quality_cycles`` and
+``Stages.quality_loop``, commit ee4e34b). Both come from ``ring_arbiter_tb +serial`` on
+1,500 model events at the commits before and after the quality word
+(``runs/arbiter-ooc.rst``, Quality word). The final write of the error sums holds the
+arbiter's loop for 1.4 cycles on average in an event that takes a ring. The divider holds
+only the event's ring words, by 2.2 + 10.1 cycles per reported ring, and the next
+event's report waits until those words have left. The same command as above ran at
+commit 28427a7 (before) and at ee4e34b (after), 240 s each on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Before
+     - With the quality word
+   * - bank occupancy
+     - at most 40 %
+     - 36.4 %
+     - 36.4 %
+   * - mean latency
+     -
+     - 19.33 us
+     - 19.63 us
+   * - 99.9th percentile latency
+     -
+     - 79.67 us
+     - 80.31 us
+   * - longest latency
+     -
+     - 124.72 us
+     - 125.85 us
+   * - results past 100 us
+     - under 0.1 %
+     - 43 in 10^6
+     - 48 in 10^6
+   * - flagged late, late and not flagged
+     - all late flagged
+     - 53, 0
+     - 58, 0
+   * - ``back_to_back``, builder running
+     - 100 us
+     - 36.0, 45.8, 57.1, 67.3 us
+     - 36.6, 46.4, 57.7, 67.8 us
+   * - ``back_to_back``, opening the run
+     - 100 us
+     - 60.2, 69.9, 81.3, 91.4 us
+     - 60.8, 70.5, 81.8, 92.0 us
+   * - ``overlap_64`` four times
+     - 100 us
+     - 35.9, 45.5, 55.0, 64.6 us
+     - 36.2, 45.8, 55.3, 64.9 us
+
+Every event of a burst is 0.3 to 0.6 us later by its own divider, and the delays do not
+add up along the burst, because the divider works beside the next event's load and
+passes instead of on the loop, where its cycles would have added to every later event of
+the burst. The other bursts move by the same 0.3 to 0.6 us (``doc/spec/budgets.rst``).
+
+With the quality word::
+
+    latency from the last hit word: mean 19.63 us, 99.9th percentile 80.31 us, max 125.85 us
+    latency from the event time: mean 21.29 us, 99.9th percentile 84.61 us, max 129.89 us
+    results past 100 us: 48 (4.80e-05), flagged late 58, late and not flagged 0
+
+The rate runs of the RTL were not repeated with the quality word.
+
 Peak threshold
 --------------
 

@@ -8,7 +8,8 @@ the lanes, skid buffers and loops, and then for the 256-cycle scan. With the mod
 of 33.2 kept hits that is about 400 + 12 + 268 = 680 cycles, so the banks are busy 36 % of
 the time. The arbiter works on one event while the banks vote the next. It needs
 ``ceil(hits / 16)`` cycles per live candidate per pass, one pass per ring and one more,
-plus a fixed latency.
+plus a fixed latency. The divider of the quality word then takes 13 cycles per reported
+ring beside the next event's hit load and passes (section Cycles of the quality word).
 
 Queue estimate
 ~~~~~~~~~~~~~~
@@ -21,8 +22,10 @@ stage times are those of the RTL: the vote, which takes each frame's hits as the
 takes the frame, and the 268-cycle scan on the banks, the walk of "Scan and candidates"
 with its hold while the next scan writes, the arbiter's intake of the candidate beats (3
 cycles for a kept beat, 1 for a dropped one and 33 more after a replacement in a full
-list of 32), the arbiter's work (``arbiter_cycles_measured``) and the output frame. The model follows the two snapshot halves, the lists of one event and
-the arbiter's two candidate buffers. Latency is counted from the event's last hit word at
+list of 32), the arbiter's work (``arbiter_cycles_measured``), the quality word's final
+sum write on the arbiter's loop and its divider beside it (``quality_cycles``), and the
+output frame. The model follows the two snapshot halves, the lists of one event and the
+arbiter's two candidate buffers. Latency is counted from the event's last hit word at
 the receiver pins to the end of its output frame. The builder of the estimate has already
 adopted, which it does once in a run (section Buffers for a burst). The figures are from
 ``runs/model-queue.rst``.
@@ -38,13 +41,13 @@ adopted, which it does once in a run (section Buffers for a burst). The figures 
      - 36.4 %
    * - mean latency
      -
-     - 19.3 us
+     - 19.6 us
    * - 99.9th percentile latency
      -
-     - 79.7 us
+     - 80.3 us
    * - results later than 100 us
      - under 0.1 %
-     - 43 in 10^6, all flagged
+     - 48 in 10^6, all flagged
    * - dropped events
      - 0
      - 0
@@ -59,7 +62,7 @@ The walk of a model event takes 95 cycles on average and 658 at the 99.9th perce
 when it starts at once. In the queue it waits for the intake of the event before, and
 2.0 % of the walks are held by a scan for 238 cycles on average. Measured from the time
 of the event at the front ends, which adds the wait of its frames behind earlier ones on
-their links, the mean is 21.0 us and the 99.9th percentile 83.9 us.
+their links, the mean is 21.3 us and the 99.9th percentile 84.6 us.
 
 Latency and the late flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,26 +151,26 @@ the next event's vote and scan, so the walks do not queue and no scan writes dur
      - From the last hit word (us)
      - From the event (us)
    * - ``overlap_64`` four times
-     - 35.9, 45.5, 55.0, 64.6
-     - 39.9, 53.9, 67.9, 81.9
+     - 36.2, 45.8, 55.3, 64.9
+     - 40.3, 54.2, 68.2, 82.2
    * - ``overlap_64`` four times, all hits on one board
-     - 37.5, 40.4, 43.3, 46.2
-     - 48.2, 62.2, 76.2, 90.2
+     - 37.9, 40.7, 43.6, 46.5
+     - 48.6, 62.5, 76.5, 90.5
    * - ``near_64_0`` to ``near_64_3`` (centres 4 to 5 cells apart)
-     - 33.0, 45.6, 58.2, 67.6
-     - 37.0, 51.7, 67.4, 79.7
+     - 33.6, 46.1, 58.8, 68.2
+     - 37.6, 52.3, 68.0, 80.3
    * - ``near_64_4`` to ``near_64_7``
-     - 35.3, 48.7, 58.4, 73.1
-     - 39.0, 55.3, 67.6, 84.2
+     - 35.9, 49.2, 59.0, 73.7
+     - 39.6, 55.9, 68.2, 84.8
    * - ``rings_64_0`` to ``rings_64_3`` (centres anywhere)
-     - 29.7, 40.7, 50.2, 63.3
-     - 32.2, 44.6, 56.5, 71.4
+     - 30.3, 41.3, 50.6, 63.6
+     - 32.8, 45.2, 57.0, 71.7
    * - events of ``back_to_back``
-     - 36.0, 45.8, 57.1, 67.3
-     - 39.7, 52.0, 67.2, 80.1
+     - 36.6, 46.4, 57.7, 67.8
+     - 40.3, 52.7, 67.7, 80.6
    * - events of ``back_to_back``, opening the run
-     - 60.2, 69.9, 81.3, 91.4
-     - 63.9, 76.2, 91.3, 104.2
+     - 60.8, 70.5, 81.8, 92.0
+     - 64.5, 76.8, 91.9, 104.8
 
 Every result leaves within 100 us of its last hit, and none is dropped. With all hits on
 one board its four frames of 264 characters take 44 us on the link, which is the
