@@ -346,7 +346,13 @@ With the quality word::
     latency from the event time: mean 21.29 us, 99.9th percentile 84.61 us, max 129.89 us
     results past 100 us: 48 (4.80e-05), flagged late 58, late and not flagged 0
 
-The rate runs of the RTL were not repeated with the quality word.
+The top-level cases give the same picture at commit 92bc58f (``make -f sim/sim.mk
+BUILD=B SIM_JOBS=1 SIM_ARGS=+latency_file=FILE`` on each result file). ``back_to_back``
+leaves its events after 60.05, 70.47, 80.80 and 91.05 us (59.46, 69.84, 80.22 and 90.47
+us before) and ``back_to_back_running`` after 35.92, 46.26, 56.67 and 66.92 us (35.34,
+45.67, 56.09 and 66.30 us before), every event 0.58 to 0.63 us later. The model lies 0.03
+to 1.03 us above the tile on both. The rate runs of the RTL were not repeated with the
+quality word.
 
 Peak threshold
 --------------

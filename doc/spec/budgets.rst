@@ -180,9 +180,9 @@ The builder of a run that has not yet adopted an event takes no frame until one
 ``EVENT_TIMEOUT`` (25 us by default) after the first frame reaches it (section Event
 builder), so a burst that opens the run waits up to that much longer, as in the last row.
 The top-level cases ``back_to_back`` (opening the run) and ``back_to_back_running``
-(after one earlier event) send these four events, and the tile leaves them after 59.5,
-69.8, 80.2 and 90.5 us and after 35.3, 45.7, 56.1 and 66.3 us. The model lies 0.06 to
-1.04 us above both (``runs/model-queue.rst``).
+(after one earlier event) send these four events, and the tile leaves them after 60.0,
+70.5, 80.8 and 91.1 us and after 35.9, 46.3, 56.7 and 66.9 us. The model lies 0.03 to
+1.03 us above both (``runs/model-queue.rst``).
 
 Link and output bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -101,6 +101,6 @@ seed 3 reached 65.67 MHz, so that run is no release either.
 | Queue model against the RTL | the 19 us that the model lacked on `back_to_back` were the builder's adoption window: the case opens the run, so the builder takes no frame until one `EVENT_TIMEOUT` (25 us) after the first, as the specification states. With the adoption, the vote from the first frame taken and the measured output stage, the model lies 0.06 to 1.04 us above the tile on `back_to_back` (91.4 against 90.5 us for the fourth event) and on `back_to_back_running` (67.3 against 66.3 us). The receiver latency is still a planned figure, and the builder's hold on full plane hit FIFOs is not modelled (`runs/model-queue.rst`) |
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
 | Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
-| Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32), peak finder 12,151 (6,400) with 36 DP16KD (0); the estimates were not targets |
-| Quality word | the model computes the per-ring quality word and `VERSION` reads 0x00020000, but the arbiter's RTL still sends zero in bits 15:0 of every ring word, so `ring_arbiter_tb` and every top-level test that compares ring words fail until that RTL is built; the expected outputs of `tests/cases` carry the quality (specification, Quality word) |
+| Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32) in release 1.3, one multiplier more with the quality word, peak finder 12,151 (6,400) with 36 DP16KD (0); the estimates were not targets |
+| Quality word | built in the arbiter (sums by subtraction on a move, one serial divider beside the loop, specification, Cycles of the quality word). Out of context it adds 341 of the 5,850 TRELLIS_COMB of release 1.3 and one MULT18X18D, and meets 100 MHz on seeds 2 and 3 and 95.31 MHz on seed 1, where the unchanged candidate list limits it as in the release (`runs/arbiter-ooc.rst`). The whole design was not synthesized, placed or routed with it, and the rate runs and the long top-level runs were not repeated |
 | PHY management | no MDIO master; the PHY runs on its strapped settings |
