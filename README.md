@@ -102,5 +102,5 @@ seed 3 reached 65.67 MHz, so that run is no release either.
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
 | Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
 | Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32) in release 1.3, one multiplier more with the quality word, peak finder 12,151 (6,400) with 36 DP16KD (0); the estimates were not targets |
-| Quality word | built in the arbiter (sums by subtraction on a move, one serial divider beside the loop, specification, Cycles of the quality word). Out of context it adds 341 of the 5,850 TRELLIS_COMB of release 1.3 and one MULT18X18D, and meets 100 MHz on seeds 2 and 3 and 95.31 MHz on seed 1, where the unchanged candidate list limits it as in the release (`runs/arbiter-ooc.rst`). The whole design was not synthesized, placed or routed with it, and the rate runs and the long top-level runs were not repeated |
+| Quality word | built in the arbiter (sums by subtraction on a move, one serial divider beside the loop, specification, Cycles of the quality word). Out of context it adds 341 of the 5,850 TRELLIS_COMB of release 1.3 and one MULT18X18D, and meets 100 MHz on seeds 2 and 3 and 95.31 MHz on seed 1, where the unchanged candidate list limits it as in the release (`runs/arbiter-ooc.rst`). `make synth` of the whole design at commit 2f134f4 passes with 43,780 LUT4, 5,805 CCU2C, 1,306 DPR16X4, 193 DP16KD and 37 MULT18X18D, but it was not placed or routed with it, and the rate runs and the long top-level runs were not repeated |
 | PHY management | no MDIO master; the PHY runs on its strapped settings |
