@@ -69,10 +69,19 @@ $(UNIT)/ring_arbiter_tb/vectors/model.done: sim/tb/vectors/arbiter_vectors.py $(
 	$(PYTHON) sim/tb/vectors/arbiter_vectors.py stress $(@D)/stress --events 200 --seed 8 > /dev/null
 	touch $@
 
-ring_arbiter_tb: $(UNIT)/ring_arbiter_tb/tb $(UNIT)/ring_arbiter_tb/vectors/model.done
+# quality events placed by hand, with their own reference of the arbiter
+$(UNIT)/ring_arbiter_tb/vectors/quality.done: sim/tb/vectors/quality_vectors.py
+	@mkdir -p $(@D)
+	$(PYTHON) sim/tb/vectors/quality_vectors.py quality $(@D)/quality > /dev/null
+	$(PYTHON) sim/tb/vectors/quality_vectors.py limits $(@D)/limits > /dev/null
+	touch $@
+
+ring_arbiter_tb: $(UNIT)/ring_arbiter_tb/tb $(UNIT)/ring_arbiter_tb/vectors/model.done \
+  $(UNIT)/ring_arbiter_tb/vectors/quality.done
 	$(call run_unit,ring_arbiter_tb,+vectors=vectors/model +stall=30 +seed=3)
 	cd $(UNIT)/ring_arbiter_tb && timeout 900 ./tb +vectors=vectors/stress +stall=30 +seed=4 +reset_at=5000 > run_stress.log 2>&1; \
 	  tail -2 run_stress.log; ! grep -q FAIL run_stress.log && grep -q PASS run_stress.log
+	cd $(UNIT)/ring_arbiter_tb && bash $(CURDIR)/sim/tb/ring_quality_runs.sh
 
 clock_reset_tb:
 	$(MAKE) -f sim/tb/clock_reset.mk BUILD=$(BUILD) clock_reset_sim

@@ -30,15 +30,16 @@ module ring_arbiter_tb;
   logic [63:0] event_memory [EVENTS];
   logic [56:0] candidate_memory [DEPTH];
   logic [64:0] expected_memory [DEPTH];
-  logic [39:0] settings [4];
+  logic [39:0] settings [6];
   int event_total, hit_total, candidate_total, expected_total;
   int hit_start [EVENTS + 1];
   int candidate_start [EVENTS + 1];
   int expected_start [EVENTS + 1];
   logic [23:0] stamp [EVENTS];
 
-  string directory;
+  string directory, line;
   int seed, stall, reset_at, reset_length, file, fields;
+  int reset_event, reset_delay, reset_word, radius_switch, error_limit;
   bit serial;
 
   initial begin
@@ -50,6 +51,17 @@ module ring_arbiter_tb;
       stall = 0;
     if (!$value$plusargs("reset_at=%d", reset_at))
       reset_at = 0;
+    // a reset placed in one event: cycles after its last candidate, or after one of its words
+    if (!$value$plusargs("reset_event=%d", reset_event))
+      reset_event = -1;
+    if (!$value$plusargs("reset_delay=%d", reset_delay))
+      reset_delay = -1;
+    if (!$value$plusargs("reset_word=%d", reset_word))
+      reset_word = -1;
+    if (reset_event >= 0 && (reset_delay < 0) == (reset_word < 0))
+      $fatal(1, "+reset_event needs one of +reset_delay and +reset_word");
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 20;
     serial = $test$plusargs("serial");
     reset_length = 20;
     file = $fopen({directory, "/sizes.txt"}, "r");
@@ -65,6 +77,18 @@ module ring_arbiter_tb;
     $readmemh({directory, "/candidates.txt"}, candidate_memory, 0, candidate_total - 1);
     $readmemh({directory, "/expected.txt"}, expected_memory, 0, expected_total - 1);
     $readmemh({directory, "/settings.txt"}, settings);
+
+    // a sixth line gives the event from which the fifth line's radii apply
+    radius_switch = -1;
+    file = $fopen({directory, "/settings.txt"}, "r");
+    fields = 0;
+    while ($fgets(line, file) > 0)
+      fields++;
+    $fclose(file);
+    if (fields >= 6) begin
+      radius_switch = int'(settings[5]);
+      $display("radius registers %010x from event %0d", settings[4], radius_switch);
+    end
     ring_threshold = settings[0][7:0];
     strip_width = settings[1][5:0];
     radius = settings[2];
@@ -116,14 +140,20 @@ module ring_arbiter_tb;
   int errors;
   int check_event, check_index;
 
+  bit reset_due, reset_done;
+  int reset_from;
+
   // The streams and the checker go back to the first unfinished event while the reset is
   // held, so the first beats after the reset are offered in its last cycle.
   initial begin
     restart = 1'b0;
     repeat (10) @(posedge clock);
     reset <= 1'b0;
-    if (reset_at > 0) begin
+    if (reset_at > 0)
       repeat (reset_at) @(posedge clock);
+    else if (reset_event >= 0)
+      wait (reset_due);
+    if (reset_at > 0 || reset_event >= 0) begin
       reset <= 1'b1;
       @(posedge clock);
       #1;
@@ -135,8 +165,24 @@ module ring_arbiter_tb;
       restart = 1'b0;
       repeat (reset_length) @(posedge clock);
       reset <= 1'b0;
+      reset_done = 1'b1;
     end
   end
+
+  initial begin
+    reset_due = 1'b0;
+    reset_done = 1'b0;
+    reset_from = -1;
+  end
+
+  always @(posedge clock)
+    if (reset_delay >= 0 && reset_from >= 0 && cycle - reset_from >= reset_delay)
+      reset_due <= 1'b1;
+
+  // radius registers changed between events
+  always @(posedge clock)
+    if (radius_switch >= 0 && check_event >= radius_switch)
+      radius <= settings[4];
 
   // serial pacing for the cycle budget
   int allowed_event, candidate_event;
@@ -199,6 +245,8 @@ module ring_arbiter_tb;
         errors++;
       candidate_next = candidate_next + 1;
       candidate_last_cycle = cycle;
+      if (reset_event >= 0 && candidate_next == candidate_start[reset_event + 1] && reset_from < 0)
+        reset_from = cycle;
     end
     if (restart)
       candidate_next = candidate_start[restart_event];
@@ -267,8 +315,13 @@ module ring_arbiter_tb;
           $display("event %0d word %0d: got %016x last %b, expected %016x last %b", check_event,
                    check_index - expected_start[check_event], result_data, result_last, expected,
                    expected_memory[check_index][64]);
+          if (check_index != expected_start[check_event] && got[63:16] == expected[63:16])
+            $display("event %0d ring %0d: quality %0d, expected %0d", check_event,
+                     check_index - expected_start[check_event] - 1, got[15:0], expected[15:0]);
           errors++;
         end
+        if (check_event == reset_event && check_index - expected_start[check_event] == reset_word)
+          reset_due <= 1'b1;
         words_seen++;
         check_index++;
         if (check_index == expected_start[check_event + 1]) begin
@@ -284,7 +337,7 @@ module ring_arbiter_tb;
     end
     pending = result_valid && !result_ready && !reset;
     pending_data = result_data;
-    if (errors > 20)
+    if (errors > error_limit)
       $fatal(1, "FAIL: too many errors");
   end
 
@@ -325,6 +378,10 @@ module ring_arbiter_tb;
     repeat (200) @(posedge clock);
     if (cycle > TIMEOUT)
       $display("time-out with %0d of %0d words checked", check_index, expected_total);
+    if (reset_event >= 0 && !reset_done) begin
+      $display("no reset in event %0d", reset_event);
+      errors++;
+    end
     if (errors == 0 && check_index == expected_total)
       $display("PASS: %0d events, %0d words, %0d cycles", event_total, words_seen, cycle);
     else

@@ -1,0 +1,39 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "sim" / "tb" / "vectors"))
+
+import quality_vectors as reference  # noqa: E402
+from model import tile  # noqa: E402
+
+
+def all_cases():
+    before, after = reference.limits_set()
+    return reference.directed_cases() + before + after
+
+
+def test_worked_values():
+    # the moved hit of the design review: 20 over the final members, 35 with the moved error
+    assert reference.quality(4000, 160, 10) == 20
+    assert reference.quality(4000 + 3000, 160, 10) == 35
+    assert reference.quality(0, 160, 12) == 0
+    assert reference.quality(4100, 160, 10) == 21
+    assert reference.quality(3689, 160, 9) == 20
+
+    # largest sum: 128 members at |e| = (496 + 12)^2 - 496^2
+    largest = (496 + 12) ** 2 - 496 ** 2
+    assert largest == 12048
+    total = 128 * largest
+    assert total < 2 ** 21 and 16 * total + 496 * 128 < 2 ** 25 and 2 * 496 * 128 < 2 ** 17
+    assert reference.quality(total, 496, 128) == 194
+
+
+@pytest.mark.parametrize("case", all_cases(), ids=lambda case: case.name)
+def test_model_takes_the_same_rings(case):
+    rings = reference.check(case)
+    candidates = [tile.Candidate(c.plane, c.x, c.y, c.count, c.x16, c.y16, c.r16) for c in case.candidates]
+    modelled = tile.arbitrate(candidates, case.hits, tile.Settings())
+    assert [(r.x16, r.y16, r.r16, r.count, r.plane) for r in modelled] == [
+        (r.candidate.x16, r.candidate.y16, r.candidate.r16, r.count, r.candidate.plane) for r in rings]
