@@ -12,6 +12,11 @@ from pathlib import Path
 
 LOGS = Path("build/ci")
 
+# Summary lines of a step that count listed failures apart: the testbench's own
+# ("32 passed, 0 failed, 1 known failure"), this script's, and pytest's expected failures.
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed(?:, (\d+) known failures?)?$")
+PYTEST = re.compile(r"^=*\s*(\d+ \w+(?:, \d+ \w+)*) in [\d.]+s")
+
 
 @dataclass
 class Step:
@@ -26,6 +31,8 @@ class Step:
     state: str = "waiting"
     code: int = 0
     seconds: float = 0.0
+    # the step's summary line when it counts listed failures
+    known: str = ""
 
 
 def listing(command):
@@ -86,6 +93,35 @@ def run_step(step, done):
     done.put(step)
 
 
+def known_failures(lines):
+    """The last summary line among lines and the number of listed failures it counts."""
+    for line in reversed(lines):
+        line = line.strip()
+        match = SUMMARY.match(line)
+        if match:
+            return line, int(match.group(3) or 0)
+        match = PYTEST.match(line)
+        if match:
+            counts = dict((word, int(number)) for number, word in
+                          (part.split() for part in match.group(1).split(", ")))
+            return line.strip("= "), counts.get("xfailed", 0)
+    return "", 0
+
+
+def judge(step):
+    """A step that ends well but whose summary counts listed failures is a known failure."""
+    if step.code != 0:
+        return "failed"
+    line, known = known_failures(log_name(step.name).read_text(errors="replace").splitlines())
+    match = SUMMARY.match(line)
+    if match and int(match.group(2)) != 0:
+        return "failed"
+    if known:
+        step.known = line
+        return "known"
+    return "passed"
+
+
 def tail(step, lines):
     text = log_name(step.name).read_text(errors="replace").splitlines()
     return text[1:] if len(text) <= lines + 1 else text[-lines:]
@@ -133,12 +169,15 @@ def run(steps, cores, title):
         step = done.get()
         free += step.cores
         running -= 1
-        step.state = "passed" if step.code == 0 else "failed"
-        if not step.counted and step.state == "passed":
+        step.state = judge(step)
+        if not step.counted and step.state != "failed":
             continue
         stamp = f"{(time.time() - begin) / 60:5.1f} min"
         if step.state == "passed":
             print(f"== [{stamp}] {step.name}: passed in {step.seconds:.0f} s", flush=True)
+        elif step.state == "known":
+            print(f"== [{stamp}] {step.name}: KNOWN FAILURE in {step.seconds:.0f} s, {step.known}",
+                  flush=True)
         else:
             print(f"== [{stamp}] {step.name}: FAILED (exit {step.code}) in {step.seconds:.0f} s, "
                   f"see {log_name(step.name)}", flush=True)
@@ -148,12 +187,22 @@ def run(steps, cores, title):
             sys.stdout.flush()
 
     counted = [step for step in steps if step.counted]
-    failed = [step for step in counted if step.state != "passed"]
+    failed = [step for step in counted if step.state not in ("passed", "known")]
+    known = [step for step in counted if step.state == "known"]
     for step in failed:
         print(f"failed step: {step.name}")
+    for step in known:
+        print(f"known failure: {step.name}: {step.known}")
     print(f"{title} time {(time.time() - begin) / 60:.1f} min on {cores} cores")
-    print(f"{len(counted) - len(failed)} passed, {len(failed)} failed")
+    print(summary_line(len(counted) - len(failed) - len(known), len(failed), len(known)))
     return 1 if failed else 0
+
+
+def summary_line(passed, failed, known):
+    line = f"{passed} passed, {failed} failed"
+    if known:
+        line += f", {known} known failure" + ("s" if known > 1 else "")
+    return line
 
 
 if __name__ == "__main__":

@@ -90,8 +90,8 @@ $(SIM)/results/%.exit: $(TILE_TB) FORCE
 	echo $$code > $@
 
 # Tests that fail on the current design and are listed in the known issues of the README.
-# They still run and are reported; a listed test that passes fails the run, so that the
-# list is kept true.
+# They still run and are counted apart in the summary line; a listed test that passes
+# fails the run, so that the list is kept true.
 KNOWN_FAILING := reset_right
 
 define summary
@@ -123,9 +123,12 @@ define summary
 	    grep -m 8 'FAIL\|%Error\|Assertion' $$log 2>/dev/null | sed 's/^/    /'; \
 	  fi; \
 	done; \
-	if [ $$((passed + failed)) = 0 ]; then failed=1; echo "no test ran"; fi; \
+	known_count=$$(echo $$known | wc -w); \
+	if [ $$((passed + failed + known_count)) = 0 ]; then failed=1; echo "no test ran"; fi; \
 	if [ -n "$$known" ]; then echo "known failures, listed in the README:$$known"; fi; \
-	echo "$$passed passed, $$failed failed"; \
+	case $$known_count in 0) echo "$$passed passed, $$failed failed";; \
+	  1) echo "$$passed passed, $$failed failed, 1 known failure";; \
+	  *) echo "$$passed passed, $$failed failed, $$known_count known failures";; esac; \
 	test $$failed = 0
 endef
 
