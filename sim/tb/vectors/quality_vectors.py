@@ -242,6 +242,17 @@ def rounding_case():
     return Case("rounding_tie", hits, candidates, [(10, 21), (9, 20)])
 
 
+# With r16 and n odd, 16 S + r16 n can lie one below a multiple of 2 r16 n. Nine hits with |e|
+# adding up to 3,713 about STEP give floor(60857 / 2898) = 20, one step short of 21.
+STEP = (513, 513, 161)
+STEP_HITS = [(24, 26), (30, 22), (32, 22), (38, 24), (42, 30), (40, 38), (33, 42), (26, 40),
+             (22, 33)]
+
+
+def rounding_step_case():
+    return Case("rounding_step", STEP_HITS, [candidate_for(2, STEP, STEP_HITS)], [(9, 20)])
+
+
 def eight_hits_case():
     # a ring of exactly eight hits is reported, a taken ring of seven is not
     rng = random.Random(14)
@@ -317,7 +328,7 @@ def check(case):
 def directed_cases():
     return [exact_case(), eight_hits_case(), eight_rings_case(21), moved_case("moved", False),
              moved_case("moved_first", True), moved_twice_case(), dropped_owner_case(),
-             sharing_tie_case(), rounding_case(), eight_rings_case(22)]
+             sharing_tie_case(), rounding_case(), rounding_step_case(), eight_rings_case(22)]
 
 
 def quality_set():
