@@ -38,3 +38,36 @@ def test_model_takes_the_same_rings(case):
     modelled = tile.arbitrate(candidates, case.hits, tile.Settings())
     assert [(r.x16, r.y16, r.r16, r.count, r.plane) for r in modelled] == [
         (r.candidate.x16, r.candidate.y16, r.candidate.r16, r.count, r.candidate.plane) for r in rings]
+
+
+@pytest.mark.parametrize("case", all_cases(), ids=lambda case: case.name)
+def test_model_words_equal_the_reference(case):
+    candidates = [tile.Candidate(c.plane, c.x, c.y, c.count, c.x16, c.y16, c.r16) for c in case.candidates]
+    modelled = tile.arbitrate(candidates, case.hits, tile.Settings())
+    assert [ring.word() for ring in modelled] == [ring.word() for ring in reference.check(case)]
+
+
+def test_worked_examples_of_the_specification():
+    folder = Path(__file__).resolve().parent / "cases" / "quality"
+    settings = [int(line, 16) for line in (folder / "settings.txt").read_text().split()]
+    hits = [int(line, 16) for line in (folder / "hits.txt").read_text().split()]
+    beats = [int(line, 16) for line in (folder / "candidates.txt").read_text().split()]
+    words = [int(line, 16) for line in (folder / "expected.txt").read_text().split()]
+    events = []
+    while hits:
+        end = next(k for k, hit in enumerate(hits) if hit >> 13 & 1) + 1
+        event_hits = [(hit & 63, hit >> 6 & 63) for hit in hits[:end] if not hit >> 12 & 1]
+        hits = hits[end:]
+        end = next(k for k, beat in enumerate(beats) if beat >> 56 & 1) + 1
+        candidates = [reference.Candidate(b >> 52 & 7, b >> 46 & 63, b >> 40 & 63, b >> 32 & 255,
+                                          b >> 20 & 1023, b >> 10 & 1023, b & 1023)
+                      for b in beats[:end] if not b >> 55 & 1]
+        beats = beats[end:]
+        end = next(k for k, word in enumerate(words) if word >> 64 & 1) + 1
+        expected = [word & (2 ** 64 - 1) for word in words[1:end]]
+        words = words[end:]
+        rings = reference.arbitrate(candidates, event_hits, settings[0], settings[1])
+        events.append(([ring.word() for ring in rings], expected))
+    assert len(events) == 7
+    for got, expected in events:
+        assert got == expected
