@@ -22,6 +22,7 @@ def test_worked_values():
     assert reference.quality(4100, 160, 10) == 21
     assert reference.quality(3689, 160, 9) == 20
     assert reference.quality(3713, 161, 9) == 20 and (16 * 3713 + 161 * 9 + 1) // (2 * 161 * 9) == 21
+    assert reference.quality(1024, 0, 8) == 65535
 
     # largest sum: 128 members at |e| = (496 + 12)^2 - 496^2
     largest = (496 + 12) ** 2 - 496 ** 2

@@ -21,8 +21,9 @@ MAX_HITS = 128
 GRID = 64
 
 DEFAULT_RADII = (8, 9, 10, 11, 12, 13, 14, 15)
-# smallest and largest radius of a legal set in planes 0 and 7
-LIMIT_RADII = (2, 7, 10, 13, 17, 21, 26, 31)
+# The radius registers take any 5-bit value, so plane 0 holds 0 and plane 7 the largest, 31.
+# Plane 1 holds 2, the smallest radius of a legal set.
+LIMIT_RADII = (0, 2, 10, 13, 17, 21, 26, 31)
 RING_THRESHOLD = 6
 STRIP_WIDTH = 16
 
@@ -62,6 +63,8 @@ def in_band(hit, circle, width):
 
 
 def quality(total, r16, members):
+    if r16 == 0:
+        return 65535
     return min(65535, (16 * total + r16 * members) // (2 * r16 * members))
 
 
@@ -292,10 +295,18 @@ def eight_rings_case(seed):
 
 
 def smallest_radius_case():
-    # r16 32, a radius of 2 cells in plane 0, every cell of the sharing band
+    # r16 32, a radius of 2 cells in plane 1, every cell of the sharing band
     circle = (522, 300, 32)
     hits = band_cells(circle)
-    return Case("smallest_radius", hits, [candidate_for(0, circle, hits)])
+    return Case("smallest_radius", hits, [candidate_for(1, circle, hits)])
+
+
+def zero_radius_case():
+    # r16 0 in plane 0: eight hits at d^2 = 128 give S = 1,024 and a divisor of zero, so q is
+    # the limit 65535
+    circle = (520, 520, 0)
+    hits = [(32, 32), (33, 32), (32, 33), (33, 33)] * 2
+    return Case("zero_radius", hits, [candidate_for(0, circle, hits)], [(8, 65535)])
 
 
 def largest_error_case():
@@ -338,8 +349,8 @@ def quality_set():
 
 def limits_set():
     before = [exact_case(), moved_case("moved", False), largest_error_case()]
-    after = [smallest_radius_case(), largest_error_case(), largest_count_case(), exact_case(),
-             moved_case("moved", False)]
+    after = [smallest_radius_case(), zero_radius_case(), largest_error_case(), largest_count_case(),
+             exact_case(), moved_case("moved", False)]
     return before, after
 
 
