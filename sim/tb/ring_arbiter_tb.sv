@@ -39,7 +39,7 @@ module ring_arbiter_tb;
 
   string directory, line;
   int seed, stall, reset_at, reset_length, file, fields;
-  int reset_event, reset_delay, reset_word, radius_switch, error_limit;
+  int reset_event, reset_delay, reset_word, radius_switch, error_limit, settings_lines;
   bit serial;
 
   initial begin
@@ -81,11 +81,11 @@ module ring_arbiter_tb;
     // a sixth line gives the event from which the fifth line's radii apply
     radius_switch = -1;
     file = $fopen({directory, "/settings.txt"}, "r");
-    fields = 0;
+    settings_lines = 0;
     while ($fgets(line, file) > 0)
-      fields++;
+      settings_lines++;
     $fclose(file);
-    if (fields >= 6) begin
+    if (settings_lines >= 6) begin
       radius_switch = int'(settings[5]);
       $display("radius registers %010x from event %0d", settings[4], radius_switch);
     end

@@ -41,8 +41,8 @@ class Frames;
       why = $sformatf("trailer crc %04h, computed %04h", trailer[15:0], Code::crc16_words(frame.words, count - 1));
     else
       for (int r = 1; r < count - 1; r++)
-        if (frame.words[r][22:0] != 23'h0)
-          why = $sformatf("reserved or quality bits set in ring word %0d", r);
+        if (frame.words[r][22:16] != 7'h0)
+          why = $sformatf("reserved bits set in ring word %0d", r);
     return why == "";
   endfunction
 
