@@ -108,12 +108,12 @@ class Walk:
 
 
 # peak finder walk, calibrated on sim/tb/peak_scan_tb.sv with sim/tb/peak_scan_timing.py
-WALK_FIRST = 16
+WALK_FIRST = 22
 WALK_TILE = 2
-WALK_DRAIN = 31
-WALK_EMPTY = 10
-SCAN_FREEZE = 257
-SCAN_FREEZE_START = 6
+WALK_DRAIN = 37
+WALK_EMPTY = 16
+SCAN_FREEZE = 264
+SCAN_FREEZE_START = 5
 
 # builder takes after an adoption, per frame beside one cycle per hit
 ADOPT_TAKE = 4

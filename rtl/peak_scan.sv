@@ -16,6 +16,10 @@ module peak_scan (
   // the planes register the scan address, so counts return three cycles after each read
   localparam int SCAN_LATENCY = 3;
 
+  // The slices flag their cells FLAG_DELAY cycles later than the counts register of the
+  // scan, and take their memory commands and counts through two registers each.
+  localparam int FLAG_DELAY = 6;
+
   typedef enum logic [1:0] {IDLE, OWN, SCAN} state_t;
   state_t state;
   logic [8:0] step;
@@ -25,9 +29,10 @@ module peak_scan (
   logic [1:0] halves_held;
   logic [1:0] events_waiting;
   logic scan_start, scan_end;
-  logic [2:0] scan_closing;
+  logic [FLAG_DELAY+2:0] scan_closing;
   logic walk_start, walk_release;
-  logic writing, flags_writing;
+  logic writing;
+  logic [FLAG_DELAY:0] flag_valid;
 
   // The snapshot has two halves. A scan may start while the other half is walked, and
   // waits only when both halves still hold an event that is not fully read. The planes'
@@ -42,20 +47,21 @@ module peak_scan (
   assign scan_start = state == IDLE && all_voted && halves_held != 2'd2;
   assign scan_end = state == SCAN && step == 9'(256 + SCAN_LATENCY);
 
-  logic [7:0] write_tile;
+  logic [7:0] write_tile, arrive_tile;
 
-  assign write_tile = 8'(step - 9'(SCAN_LATENCY));
+  assign write_tile = 8'(step - 9'(SCAN_LATENCY - 1));
+  assign arrive_tile = 8'(step - 9'(SCAN_LATENCY));
 
   // sequencer; reads 0 to 255, counts return SCAN_LATENCY cycles later and are written
-  // one cycle after that, their walk flags one cycle later again
+  // two cycles after that in the slices, whose commands leave here a cycle after the
+  // decision, so the writes are decided a cycle before the counts arrive
   logic writing_next;
 
-  assign writing_next = !reset && state == SCAN && step >= 9'(SCAN_LATENCY - 1)
-                        && step < 9'(256 + SCAN_LATENCY - 1);
+  assign writing_next = !reset && state == SCAN && step >= 9'(SCAN_LATENCY - 2)
+                        && step < 9'(256 + SCAN_LATENCY - 2);
 
   always_ff @(posedge clock) begin
     writing <= writing_next;
-    flags_writing <= !reset && writing;
     if (reset) begin
       state <= IDLE;
       step <= '0;
@@ -90,7 +96,7 @@ module peak_scan (
   end
 
   // The walk holds while the scan owns the memory ports, from its first snapshot write to
-  // its last flag write (writing or flags_writing).
+  // its last flag write.
 
   assign scan_own = state == OWN || (state == SCAN && step < 9'(256 + SCAN_LATENCY));
   assign scan_read = state == SCAN && step < 9'd256;
@@ -111,9 +117,9 @@ module peak_scan (
   // the walk steps in the cycles of WALK that the scan leaves free; advance is decided a
   // cycle ahead from the next phase and the scan writes, because it enables the whole walk
   always_ff @(posedge clock) begin
-    advance <= !reset && !writing_next && !writing
+    advance <= !reset && !writing_next && !writing && !flag_valid[FLAG_DELAY - 1]
                && (phase == REST ? walk_start : phase == WALK && !walk_done);
-    scan_closing <= reset ? '0 : {scan_closing[1:0], scan_end};
+    scan_closing <= reset ? '0 : {scan_closing[FLAG_DELAY+1:0], scan_end};
     if (reset) begin
       phase <= REST;
       walk_half <= 1'b0;
@@ -121,7 +127,7 @@ module peak_scan (
       events_waiting <= '0;
     end else begin
       halves_held <= halves_held + 2'(scan_start) - 2'(walk_release);
-      events_waiting <= events_waiting + 2'(scan_closing[2]) - 2'(walk_start);
+      events_waiting <= events_waiting + 2'(scan_closing[FLAG_DELAY+2]) - 2'(walk_start);
       case (phase)
         REST:
           if (walk_start) begin
@@ -142,24 +148,20 @@ module peak_scan (
     end
   end
 
-  // counts in, walk flags one cycle later
-  logic [1023:0] counts;
-  logic [7:0] counts_tile;
-  logic counts_half;
-  logic counts_valid;
+  // tiles on their way to the walk flags, which the slices deliver FLAG_DELAY cycles after
+  // the tile's counts have arrived and passed one register
+  logic [FLAG_DELAY:0] flag_half;
+  logic [7:0] flag_tile [FLAG_DELAY + 1];
   logic [127:0] walk_flags;
 
   always_ff @(posedge clock) begin
-    counts_valid <= !reset && state == SCAN && step >= 9'(SCAN_LATENCY) && step < 9'(256 + SCAN_LATENCY);
-    counts_tile <= write_tile;
-    counts_half <= scan_half;
+    flag_valid <= reset ? '0 : {flag_valid[FLAG_DELAY-1:0],
+                                state == SCAN && step >= 9'(SCAN_LATENCY) && step < 9'(256 + SCAN_LATENCY)};
+    flag_half <= {flag_half[FLAG_DELAY-1:0], scan_half};
+    flag_tile[0] <= arrive_tile;
+    for (int k = 1; k <= FLAG_DELAY; k++)
+      flag_tile[k] <= flag_tile[k - 1];
   end
-
-  // kept apart from the snapshot's own copy of the counts
-  (* keep *) always_ff @(posedge clock)
-    counts <= scan_counts;
-
-  scan_suppress suppress (.clock, .counts, .thresholds, .flags(walk_flags));
 
   // tiles with a flag, one 16-bit mask per tile row and half, and one bit per row; they
   // are complete three cycles after the last flags
@@ -173,11 +175,11 @@ module peak_scan (
   logic [2:0] tile_half;
 
   always_ff @(posedge clock) begin
-    tile_valid <= reset ? '0 : {tile_valid[1:0], counts_valid};
-    tile_number[0] <= counts_tile;
+    tile_valid <= reset ? '0 : {tile_valid[1:0], flag_valid[FLAG_DELAY]};
+    tile_number[0] <= flag_tile[FLAG_DELAY];
     tile_number[1] <= tile_number[0];
     tile_number[2] <= tile_number[1];
-    tile_half <= {tile_half[1:0], counts_half};
+    tile_half <= {tile_half[1:0], flag_half[FLAG_DELAY]};
     for (int p = 0; p < 8; p++)
       plane_hot[p] <= |walk_flags[16*p +: 16];
     tile_hot <= |plane_hot;
@@ -190,29 +192,64 @@ module peak_scan (
     end
   end
 
-  // snapshot memories, one address for every plane
-  logic ram_enable;
-  logic ram_write;
-  logic [39:0] ram_address_a, ram_address_b;
-  logic [575:0] data_a, data_b;
+  // Plane slices: counts, snapshot and tile flags beside each plane's banks. Commands
+  // reach every slice through two registers, and the flags and windows come back on two
+  // chains that move one slice per cycle, planes 0 to 3 upwards and 7 to 4 downwards, so
+  // that each plane talks only to its neighbours and the centre only to slices 3 and 4.
+  logic [28:0] command;
+  logic [7:0] gates;
+  logic [127:0] plane_counts [8];
+  logic [15:0] upper_wins [8];
+  logic [63:0] flag_chain [8];
+  logic [383:0] window_chain [8];
 
   for (genvar p = 0; p < 8; p++) begin : plane
-    logic [71:0] plane_a, plane_b;
+    logic [127:0] upper_counts;
+    logic [15:0] wins_below;
+    logic [63:0] flags_in;
+    logic [383:0] window_in;
 
-    scan_snapshot snapshot (
+    if (p < 7) begin : upper
+      assign upper_counts = plane_counts[p + 1];
+    end else begin : top
+      assign upper_counts = '0;
+    end
+
+    if (p > 0) begin : lower
+      assign wins_below = upper_wins[p - 1];
+    end else begin : bottom
+      assign wins_below = '1;
+    end
+
+    if (p == 0 || p == 7) begin : chain_end
+      assign flags_in = '0;
+      assign window_in = '0;
+    end else if (p < 4) begin : chain_up
+      assign flags_in = flag_chain[p - 1];
+      assign window_in = window_chain[p - 1];
+    end else begin : chain_down
+      assign flags_in = flag_chain[p + 1];
+      assign window_in = window_chain[p + 1];
+    end
+
+    scan_slice #(.PLANE(p)) slice (
       .clock,
-      .enable(ram_enable),
-      .write(ram_write),
-      .address_a(ram_address_a),
-      .address_b(ram_address_b),
       .scan_counts(scan_counts[128*p +: 128]),
-      .data_a(plane_a),
-      .data_b(plane_b)
+      .threshold(thresholds[8*p +: 8]),
+      .counts(plane_counts[p]),
+      .upper_counts,
+      .upper_wins(upper_wins[p]),
+      .wins_below,
+      .flags_in,
+      .flags_out(flag_chain[p]),
+      .command,
+      .chosen(gates[p]),
+      .window_in,
+      .window_out(window_chain[p])
     );
-
-    assign data_a[72*p +: 72] = plane_a;
-    assign data_b[72*p +: 72] = plane_b;
   end
+
+  assign walk_flags = {flag_chain[4], flag_chain[3]};
 
   function automatic logic [3:0] first16(input logic [15:0] value);
     first16 = '0;
@@ -332,22 +369,19 @@ module peak_scan (
     pick.y = {row_tile, k[3:2]};
   endfunction
 
-  // snapshot addresses of the 3 x 3 window around (x, y): port A reads the row pair of
-  // y - 1, port B the row pair of y + 1, group g at 10 g
-  function automatic logic [79:0] window_address(input logic [5:0] x, input logic [5:0] y,
+  // snapshot address of the 3 x 3 window around (x, y): the half, the row pair of y + 1
+  // for port B and of y - 1 for port A, and the tile column of group g at 4 g
+  function automatic logic [26:0] window_address(input logic [5:0] x, input logic [5:0] y,
                                                  input logic half);
-    logic [39:0] port_a, port_b;
+    logic [15:0] columns;
     for (int g = 0; g < 4; g++) begin
       logic [1:0] offset;
-      logic [3:0] column;
       // group g holds column x - 1, x or x + 1 of the window, or none of them
       offset = 2'(g) - x[1:0];
-      column = x[5:2] + 4'(offset != 2'd3 && 3'(x[1:0]) + 3'(offset) > 3'd3)
-               - 4'(offset == 2'd3 && x[1:0] == 2'd0);
-      port_a[10*g +: 10] = {half, 5'(6'(y - 6'd1) >> 1), column};
-      port_b[10*g +: 10] = {half, 5'((7'(y) + 7'd1) >> 1), column};
+      columns[4*g +: 4] = x[5:2] + 4'(offset != 2'd3 && 3'(x[1:0]) + 3'(offset) > 3'd3)
+                          - 4'(offset == 2'd3 && x[1:0] == 2'd0);
     end
-    window_address = {port_b, port_a};
+    window_address = {half, 5'((7'(y) + 7'd1) >> 1), 5'(6'(y - 6'd1) >> 1), columns};
   endfunction
 
   // Tile fetch. The flags of the tiles ahead are read from their own memories, one tile
@@ -367,8 +401,6 @@ module peak_scan (
   logic [2:0] load;
   logic flags_enable, flags_write;
   logic [8:0] flags_address;
-  logic [7:0] write_tile_late;
-  logic write_half_late;
   logic [127:0] flags;
 
   logic capture_valid, found_valid, spare_valid, head_valid;
@@ -376,7 +408,7 @@ module peak_scan (
   logic [15:0] capture_any, found_first, found_second, found_rest, spare_rest, head_rest;
   logic [7:0] capture_tile, found_tile, spare_tile, head_tile;
   next_t spare_first, spare_after, head_first, head_after;
-  logic [79:0] head_address;
+  logic [26:0] head_address;
   logic head_free, spare_move, spare_free, found_move, found_free, capture_move;
   logic take;
 
@@ -400,14 +432,12 @@ module peak_scan (
   assign capture_move = capture_valid && found_free;
 
   always_ff @(posedge clock) begin
-    write_tile_late <= write_tile;
-    write_half_late <= scan_half;
     flags_enable <= 1'b0;
     flags_write <= 1'b0;
-    if (flags_writing) begin
+    if (flag_valid[FLAG_DELAY]) begin
       flags_enable <= 1'b1;
       flags_write <= 1'b1;
-      flags_address <= {write_half_late, write_tile_late};
+      flags_address <= {flag_half[FLAG_DELAY], flag_tile[FLAG_DELAY]};
     end
     if (issue) begin
       flags_enable <= 1'b1;
@@ -542,20 +572,31 @@ module peak_scan (
   assign take = advance && head_valid && (waiting || tile_end);
 
   // window address of the next cell, for the head tile ahead of time
-  logic [79:0] follow_address;
+  logic [26:0] follow_address;
 
   assign follow_address = window_address(following.x, following.y, walk_half);
 
-  // plane tokens, delayed by one cycle to meet the data of the read before them, by one
-  // for the gated buses and by one more for the band registers
+  // Plane tokens meet the data of the read before them at the slices' gates three cycles
+  // later. The window then takes a cycle per slice on the chain to slice 3 or 4 and two
+  // more in the band registers.
+  localparam int WINDOW_DELAY = 9;
+
+  logic ram_enable;
+  logic ram_write;
+  logic [26:0] ram_address;
   logic token_valid;
   logic [2:0] token_plane;
   logic [5:0] token_x, token_y;
-  logic delay_valid, bus_valid, band_valid;
-  logic [2:0] delay_plane, bus_plane, band_plane;
-  logic [31:0] delay_chosen, delay_skipped;
-  logic [1:0] delay_turn;
-  logic [5:0] delay_x, delay_y, bus_x, bus_y;
+  logic [WINDOW_DELAY:1] slot_valid;
+  logic [2:0] slot_plane [1:WINDOW_DELAY];
+  logic [5:0] slot_x [1:WINDOW_DELAY-1];
+  logic [5:0] slot_y [1:WINDOW_DELAY-1];
+  logic [1:0] band_turn;
+  logic band_valid;
+  logic [2:0] band_plane;
+  logic [5:0] bus_x, bus_y;
+
+  assign command = {ram_enable, ram_write, ram_address};
 
   always_ff @(posedge clock) begin
     ram_enable <= 1'b0;
@@ -567,12 +608,9 @@ module peak_scan (
     if (writing) begin
       ram_enable <= 1'b1;
       ram_write <= 1'b1;
-      for (int g = 0; g < 4; g++) begin
-        ram_address_a[10*g +: 10] <= {scan_half, write_tile[7:4], 1'b0, write_tile[3:0]};
-        ram_address_b[10*g +: 10] <= {scan_half, write_tile[7:4], 1'b1, write_tile[3:0]};
-      end
+      ram_address <= {scan_half, write_tile[7:4], 1'b1, write_tile[7:4], 1'b0, {4{write_tile[3:0]}}};
     end else begin
-      {ram_address_b, ram_address_a} <= take ? head_address : follow_address;
+      ram_address <= take ? head_address : follow_address;
     end
 
     // Reads already made survive the scan writes, because a write leaves the output
@@ -632,18 +670,29 @@ module peak_scan (
       end
     end
 
-    delay_valid <= token_valid && !reset;
-    delay_plane <= token_plane;
-    delay_turn <= 2'(token_plane % 3'd3);
-    delay_x <= token_x;
-    delay_y <= token_y;
-    bus_valid <= delay_valid && !reset;
-    bus_plane <= delay_plane;
-    bus_x <= delay_x;
-    bus_y <= delay_y;
-    band_valid <= bus_valid && !reset;
-    band_plane <= bus_plane;
+    slot_valid <= reset ? '0 : {slot_valid[WINDOW_DELAY-1:1], token_valid};
+    slot_plane[1] <= token_plane;
+    slot_x[1] <= token_x;
+    slot_y[1] <= token_y;
+    for (int k = 2; k <= WINDOW_DELAY; k++)
+      slot_plane[k] <= slot_plane[k - 1];
+    for (int k = 2; k < WINDOW_DELAY; k++) begin
+      slot_x[k] <= slot_x[k - 1];
+      slot_y[k] <= slot_y[k - 1];
+    end
+    band_turn <= 2'(slot_plane[WINDOW_DELAY - 3] % 3'd3);
+
+    // gates of the planes p - 1, p and p + 1 of each token
+    for (int q = 0; q < 8; q++)
+      gates[q] <= 3'(q) == token_plane
+                  || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
+                  || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7);
   end
+
+  assign band_valid = slot_valid[WINDOW_DELAY];
+  assign band_plane = slot_plane[WINDOW_DELAY];
+  assign bus_x = slot_x[WINDOW_DELAY - 1];
+  assign bus_y = slot_y[WINDOW_DELAY - 1];
 
   // window and test
   logic window_valid;
@@ -653,23 +702,8 @@ module peak_scan (
   logic [8:0] window_present;
   logic [127:0] band_low, band_own, band_high;
 
-  // The plane of a token is decoded a cycle ahead, because it gates every count of the
-  // read. Each group of four count columns has its own copy of the gates, to split their
-  // fanout over the planes' memories.
-  (* keep *) always_ff @(posedge clock) begin
-    for (int g = 0; g < 4; g++)
-      for (int q = 0; q < 8; q++) begin
-        delay_chosen[8*g + q] <= 3'(q) == token_plane
-                                 || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
-                                 || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7);
-        delay_skipped[8*g + q] <= !(3'(q) == token_plane
-                                    || (3'(q) == token_plane - 3'd1 && token_plane != 3'd0)
-                                    || (3'(q) == token_plane + 3'd1 && token_plane != 3'd7));
-      end
-  end
-
   scan_band band (
-    .clock, .data_a, .data_b, .chosen(delay_chosen), .skipped(delay_skipped), .turn(delay_turn),
+    .clock, .lower_chain(window_chain[3]), .upper_chain(window_chain[4]), .turn(band_turn),
     .low(band_low), .own(band_own), .high(band_high)
   );
 

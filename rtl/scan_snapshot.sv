@@ -1,28 +1,18 @@
 module scan_snapshot (
   input  logic clock,
-  input  logic enable,
-  input  logic write,
-  input  logic [39:0] address_a,
-  input  logic [39:0] address_b,
-  input  logic [127:0] scan_counts,
+  input  logic [28:0] command,
+  input  logic [127:0] counts,
   output logic [71:0] data_a,
   output logic [71:0] data_b
 );
 
-  // The counts are registered here, beside the memories, rather than taken from the
-  // register that feeds the suppression, whose 1,024 outputs would otherwise also run to
-  // every memory from the middle of the finder. One-bit registers keep synthesis from
-  // merging the copy with that register.
-  logic [127:0] counts;
+  // command bits: enable, write, half, the row pairs of ports B and A (five bits each) and
+  // the tile column of each group, group g at 4 g
+  logic enable, write, half;
+  logic [4:0] row_a, row_b;
+  logic [15:0] column;
 
-  for (genvar b = 0; b < 128; b++) begin : copy
-    logic held;
-
-    (* keep *) always_ff @(posedge clock)
-      held <= scan_counts[b];
-
-    assign counts[b] = held;
-  end
+  assign {enable, write, half, row_b, row_a, column} = command;
 
   // Group g holds column x mod 4 = g. A word holds two rows of one cell column, the even
   // row in the low nine bits, with the ninth bit of each unused. The top address bit
@@ -33,8 +23,8 @@ module scan_snapshot (
 
     assign in_a = {1'b0, counts[8*(4 + g) +: 8], 1'b0, counts[8*g +: 8]};
     assign in_b = {1'b0, counts[8*(12 + g) +: 8], 1'b0, counts[8*(8 + g) +: 8]};
-    assign word_a = {address_a[10*g +: 10], 4'b0011};
-    assign word_b = {address_b[10*g +: 10], 4'b0011};
+    assign word_a = {half, row_a, column[4*g +: 4], 4'b0011};
+    assign word_b = {half, row_b, column[4*g +: 4], 4'b0011};
 
     DP16KD #(
       .DATA_WIDTH_A(18),

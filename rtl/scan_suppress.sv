@@ -1,18 +1,21 @@
 module scan_suppress (
   input  logic clock,
-  input  logic [1023:0] counts,
-  input  logic [63:0] thresholds,
-  output logic [127:0] flags
+  input  logic [127:0] counts,
+  input  logic [127:0] upper_counts,
+  input  logic [7:0] threshold,
+  output logic [15:0] flags,
+  output logic [15:0] upper_wins
 );
 
-  // Cell c = 16 p + 4 (y mod 4) + (x mod 4) of the scan word. Each pair of neighbours in
-  // one tile row, one tile column or the same cell of planes p and p + 1 is compared once,
-  // and the cell that the other beats under the candidate rule loses its flag, so that
-  // only cells that can still pass the 3 x 3 x 3 test are walked.
+  // Cell c = 4 (y mod 4) + (x mod 4) of one plane's scan word. Each pair of neighbours in
+  // one tile row or one tile column is compared once, and so is each cell with the same
+  // cell of the plane above. The cell that the other beats under the candidate rule loses
+  // its flag, so that only cells that can still pass the 3 x 3 x 3 test are walked. The
+  // plane above learns its side of the plane pairs from upper_wins.
 
   // Written as a priority chain rather than a subtraction, so that it maps to LUTs. The
-  // 432 comparisons as carry chains took about 860 more logic cells, most of them carry
-  // feed-ins, and tied the placer to their columns.
+  // 432 comparisons of the eight planes as carry chains took about 860 more logic cells,
+  // most of them carry feed-ins, and tied the placer to their columns.
   function automatic logic above(input logic [7:0] high, input logic [7:0] low);
     logic equal;
     above = 1'b0;
@@ -23,12 +26,12 @@ module scan_suppress (
     end
   endfunction
 
-  logic [127:0] hot, beaten;
+  logic [15:0] hot, beaten, wins;
 
   always_comb begin
     beaten = '0;
-    for (int c = 0; c < 128; c++) begin
-      hot[c] = !above(thresholds[8*(c / 16) +: 8] ^ 8'(c / 16), counts[8*c +: 8]);
+    for (int c = 0; c < 16; c++) begin
+      hot[c] = !above(threshold, counts[8*c +: 8]);
 
       // the second cell of each pair has the larger key, so it must be strictly larger
       // to beat the first, and loses on a tie
@@ -38,22 +41,19 @@ module scan_suppress (
         else
           beaten[c + 1] = 1'b1;
       end
-      if (c % 16 < 12) begin
+      if (c < 12) begin
         if (above(counts[8*(c + 4) +: 8], counts[8*c +: 8]))
           beaten[c] = 1'b1;
         else
           beaten[c + 4] = 1'b1;
       end
-      if (c < 112) begin
-        if (above(counts[8*(c + 16) +: 8], counts[8*c +: 8]))
-          beaten[c] = 1'b1;
-        else
-          beaten[c + 16] = 1'b1;
-      end
+      wins[c] = above(upper_counts[8*c +: 8], counts[8*c +: 8]);
     end
   end
 
-  always_ff @(posedge clock)
-    flags <= hot & ~beaten;
+  always_ff @(posedge clock) begin
+    flags <= hot & ~beaten & ~wins;
+    upper_wins <= wins;
+  end
 
 endmodule
