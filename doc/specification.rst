@@ -41,12 +41,12 @@ Units
      - hit FIFO, 16 pattern lanes, two-stage rotation dispatch, skid buffers, 16
        accumulator banks with read-modify-write loops and forwarding, clear sweep
    * - Peak finder (``peak_scan``)
-     - 1 (8 planes)
+     - 1 (8 slices)
      - ``clk_core``
-     - scan sequencer with a first suppression inside each tile, snapshot of the scanned
-       counts in two halves of block RAM, walk over the flagged cells with the
-       3 x 3 x 3 suppression, pipelined centroid refinement, eight strongest candidates
-       per plane
+     - one slice per plane (``scan_slice``) with a first suppression inside each tile and
+       a snapshot of the scanned counts in two halves of block RAM; scan sequencer, walk
+       over the flagged cells with the 3 x 3 x 3 suppression, pipelined centroid
+       refinement and eight strongest candidates per plane in the centre
    * - Ring arbiter (``ring_arbiter``)
      - 1
      - ``clk_core``
@@ -698,6 +698,35 @@ the last read of its walk, before the last candidates of that event are refined 
 sent. The lists of eight candidates per plane hold one event, so the walk of an event
 starts only after the last beat of the event before has been taken.
 
+The snapshot and the first suppression are divided by plane, so that the counts stay
+beside the banks that produce them. Each plane has a slice (``scan_slice``) that registers
+the plane's counts, writes them into its own snapshot of four DP16KD and flags the
+plane's cells. The centre holds the scan sequencer, the walk, the tile flag memories, the
+evaluation, the refinement and the lists, and is meant to be placed between planes 3 and
+4. Slice ``p`` takes the counts of plane ``p + 1`` from that slice through a register,
+compares each cell with the same cell of plane ``p + 1`` and returns the 16 outcomes
+through another register, so each pair of planes is compared once.
+
+The tile flags and the window reads reach the centre on two chains of registers that
+move one slice per cycle, from slice 0 up to slice 3 and from slice 7 down to slice 4.
+Each slice holds its own part back by the number of slices beyond it on its chain, so a
+tile or a window leaves both chains complete in one cycle. On the window chain slice
+``p`` puts its read, gated by the token's planes, on lane ``p mod 3``. The centre merges
+the two chains and turns the lanes into planes ``p - 1``, ``p`` and ``p + 1``. The
+snapshot commands and the plane gates reach every slice through two registers.
+
+.. list-table:: Peak finder latencies
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - counts at ``scan_counts`` to their tile flags at the centre
+     - 8
+   * - snapshot command at the centre to the read data at the slices' gates
+     - 4
+   * - token of the walk to the counts of its three planes in the centre's band registers
+     - 9
+
 While the scan reads a tile, every hot cell (count at least ``PEAK_THRESHOLD``) is
 compared with its neighbours inside the same 4 x 4 tile: the cells to its left, right,
 above and below in its own plane, and the same cell in planes ``p - 1`` and ``p + 1``. A
@@ -708,25 +737,25 @@ cell in ascending scan address, the flagged cells of a tile in ascending order o
 ``4 (y mod 4) + (x mod 4)`` and the flagged planes of a cell in ascending order, one
 flagged cell-plane per cycle, and applies the full rule to each from the snapshot.
 
-A scan writes all ports of the snapshot for 257 cycles, starting four cycles after
-``scan_own`` rises, and the walk makes no read in that time, whichever half it walks.
-Reads already made are kept.
+A scan writes all ports of the snapshot and, six cycles behind, of the tile flag
+memories. The walk makes no read of either for 264 cycles, starting three cycles after
+``scan_own`` rises, whichever half it walks. Reads already made are kept.
 
 With ``candidate_ready`` held high, the time from the fall of ``scan_own`` to the
 acceptance of the last beat is
 
-``T = 16 + sum over tiles of max(f, 2) + 31 + N + 1`` cycles
+``T = 22 + sum over tiles of max(f, 2) + 37 + N + 1`` cycles
 
 where ``f`` is the number of flagged cell-planes of a tile, summed over the tiles that
 hold one, and ``N`` the number of candidates sent. An event without a flagged cell takes
-10 cycles. A scan of the next event that starts writing before the last read of the walk
-adds its 257 cycles, less any part of them before the walk's first read. The send waits
+16 cycles. A scan of the next event that starts writing before the last read of the walk
+adds its 264 cycles, less any part of them before the walk's first read. The send waits
 while ``candidate_ready`` is low. No two flagged cells of a tile are compared neighbours,
 so at most 64 of its 128 cell-planes are flagged and no walk takes more than
-16 + 16,384 + 31 + 64 + 1 = 16,496 cycles (220 us at 75 MHz). At a threshold of 6 an
+22 + 16,384 + 37 + 64 + 1 = 16,508 cycles (220 us at 75 MHz). At a threshold of 6 an
 event of 128 hits casts at most 128 x 572 votes over the default patterns and has at
-most 12,202 hot cell-planes, so its walk takes at most 16 + 12,202 + 256 + 31 + 64 + 1 =
-12,570 cycles.
+most 12,202 hot cell-planes, so its walk takes at most 22 + 12,202 + 256 + 37 + 64 + 1 =
+12,582 cycles.
 
 Ring arbiter
 ------------

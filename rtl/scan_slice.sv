@@ -53,7 +53,7 @@ module scan_slice #(
     threshold_near <= threshold;
 
   // tile flags of the plane, completed with the pair compares made in the slice below
-  logic [15:0] flags_early, flags_held, wins;
+  logic [15:0] flags_early, wins;
   logic [15:0] flags;
 
   scan_suppress suppress (
@@ -65,12 +65,10 @@ module scan_slice #(
     .upper_wins
   );
 
-  always_ff @(posedge clock) begin
-    flags_held <= flags_early;
+  always_ff @(posedge clock)
     wins <= wins_below;
-  end
 
-  assign flags = flags_held & wins;
+  assign flags = flags_early & wins;
 
   // memory commands and the plane gate, two registers from the centre
   logic [28:0] command_near, command_memory;

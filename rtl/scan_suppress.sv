@@ -26,34 +26,47 @@ module scan_suppress (
     end
   endfunction
 
-  logic [15:0] hot, beaten, wins;
+  // The compares are registered before the flags are formed from them, because in one
+  // cycle with the routes between the memories and the compares they took up to nine
+  // LUT levels.
+  logic [15:0] hot, wins;
+  logic [11:0] right_larger, lower_larger;
+
+  always_ff @(posedge clock)
+    for (int c = 0; c < 16; c++) begin
+      hot[c] <= !above(threshold, counts[8*c +: 8]);
+      wins[c] <= above(upper_counts[8*c +: 8], counts[8*c +: 8]);
+      if (c % 4 != 3)
+        right_larger[3*(c / 4) + c % 4] <= above(counts[8*(c + 1) +: 8], counts[8*c +: 8]);
+      if (c < 12)
+        lower_larger[c] <= above(counts[8*(c + 4) +: 8], counts[8*c +: 8]);
+    end
+
+  // the second cell of each pair has the larger key, so it must be strictly larger to beat
+  // the first, and loses on a tie
+  logic [15:0] beaten;
 
   always_comb begin
     beaten = '0;
     for (int c = 0; c < 16; c++) begin
-      hot[c] = !above(threshold, counts[8*c +: 8]);
-
-      // the second cell of each pair has the larger key, so it must be strictly larger
-      // to beat the first, and loses on a tie
       if (c % 4 != 3) begin
-        if (above(counts[8*(c + 1) +: 8], counts[8*c +: 8]))
+        if (right_larger[3*(c / 4) + c % 4])
           beaten[c] = 1'b1;
         else
           beaten[c + 1] = 1'b1;
       end
       if (c < 12) begin
-        if (above(counts[8*(c + 4) +: 8], counts[8*c +: 8]))
+        if (lower_larger[c])
           beaten[c] = 1'b1;
         else
           beaten[c + 4] = 1'b1;
       end
-      wins[c] = above(upper_counts[8*c +: 8], counts[8*c +: 8]);
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge clock)
     flags <= hot & ~beaten & ~wins;
-    upper_wins <= wins;
-  end
+
+  assign upper_wins = wins;
 
 endmodule
