@@ -1,7 +1,9 @@
 yosys -import
 
 set top rich_tile
+# the Makefile passes its own build folder
 set build build/synth
+if {[info exists ::env(SYNTH_BUILD)]} { set build $::env(SYNTH_BUILD) }
 set packages {rtl/tile_pkg.sv rtl/default_patterns_pkg.sv}
 set sources $packages
 foreach file [lsort [glob rtl/*.sv]] {
