@@ -34,8 +34,8 @@ module scan_slice #(
     counts <= scan_counts;
 
   // The link from the slice above has the same input as that slice's counts_late, so both
-  // are kept apart. So are the threshold, the command and the gate, which every slice
-  // registers from the same source.
+  // are kept apart. So are the threshold and the command, which every slice registers
+  // from the same source.
   logic [127:0] upper_late;
   logic [7:0] threshold_near;
 
@@ -72,21 +72,16 @@ module scan_slice #(
 
   // memory commands and the plane gate, two registers from the centre
   logic [28:0] command_near, command_memory;
-  logic chosen_near;
-  logic [3:0] gate;
+  logic chosen_near, gate;
 
-  (* keep *) always_ff @(posedge clock) begin
-    command_near <= command;
-    chosen_near <= chosen;
-  end
-
-  always_ff @(posedge clock)
-    command_memory <= command_near;
-
-  // one gate per column group, to split the fanout
   (* keep *) always_ff @(posedge clock)
-    for (int g = 0; g < 4; g++)
-      gate[g] <= chosen_near;
+    command_near <= command;
+
+  always_ff @(posedge clock) begin
+    command_memory <= command_near;
+    chosen_near <= chosen;
+    gate <= chosen_near;
+  end
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] data_a, data_b;
@@ -99,10 +94,10 @@ module scan_slice #(
 
   always_comb
     for (int g = 0; g < 4; g++) begin
-      gated[8*g +: 8] = gate[g] ? data_a[18*g +: 8] : 8'd0;
-      gated[32 + 8*g +: 8] = gate[g] ? data_a[18*g + 9 +: 8] : 8'd0;
-      gated[64 + 8*g +: 8] = gate[g] ? data_b[18*g +: 8] : 8'd0;
-      gated[96 + 8*g +: 8] = gate[g] ? data_b[18*g + 9 +: 8] : 8'd0;
+      gated[8*g +: 8] = gate ? data_a[18*g +: 8] : 8'd0;
+      gated[32 + 8*g +: 8] = gate ? data_a[18*g + 9 +: 8] : 8'd0;
+      gated[64 + 8*g +: 8] = gate ? data_b[18*g +: 8] : 8'd0;
+      gated[96 + 8*g +: 8] = gate ? data_b[18*g + 9 +: 8] : 8'd0;
     end
 
   // The chains move one slice per cycle, so the flags and the window of this slice wait
