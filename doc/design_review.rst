@@ -195,7 +195,7 @@ Peak finder review
      - serious
      - Hot cells that a neighbour in their own tile beats are dropped during the scan,
        the tile fetch runs four tiles ahead, refinement and list insertion take one
-       candidate per cycle. The walk of that event takes 591 cycles, 848 with a scan
+       candidate per cycle. The walk of that event takes 604 cycles, 868 with a scan
        during it. The freeze stays, because a second snapshot needs 32 more DP16KD.
      - ``peak_scan_tb`` timed walk of ``overlap_64``, bursts of ``python3 -m model.queue``
      - passes in the unit and the queue estimate; no top-level case of the burst
@@ -230,7 +230,7 @@ Peak finder review
        long a walk takes.
      - moderate
      - "Scan and candidates" states the two halves, the scan start condition, the
-       release at the last read, the lists of one event, the 257-cycle freeze and the
+       release at the last read, the lists of one event, the 264-cycle freeze and the
        walk time. The budgets' burst row is corrected.
      - ``peak_scan_tb`` overlap test and timed walks
      - passes; no tile-level assertion on ``scan_own``

@@ -698,6 +698,16 @@ the last read of its walk, before the last candidates of that event are refined 
 sent. The lists of eight candidates per plane hold one event, so the walk of an event
 starts only after the last beat of the event before has been taken.
 
+While the scan reads a tile, every hot cell (count at least ``PEAK_THRESHOLD``) is
+compared with its neighbours inside the same 4 x 4 tile: the cells to its left, right,
+above and below in its own plane, and the same cell in planes ``p - 1`` and ``p + 1``. A
+cell that one of them beats under the candidate rule (a neighbour with a smaller key
+``(p, y, x)`` beats it on an equal count, one with a larger key only on a larger count)
+cannot be a candidate and is not flagged. The walk visits the tiles that hold a flagged
+cell in ascending scan address, the flagged cells of a tile in ascending order of
+``4 (y mod 4) + (x mod 4)`` and the flagged planes of a cell in ascending order, one
+flagged cell-plane per cycle, and applies the full rule to each from the snapshot.
+
 The snapshot and the first suppression are divided by plane, so that the counts stay
 beside the banks that produce them. Each plane has a slice (``scan_slice``) that registers
 the plane's counts, writes them into its own snapshot of four DP16KD and flags the
@@ -726,16 +736,6 @@ snapshot commands and the plane gates reach every slice through two registers.
      - 4
    * - token of the walk to the counts of its three planes in the centre's band registers
      - 9
-
-While the scan reads a tile, every hot cell (count at least ``PEAK_THRESHOLD``) is
-compared with its neighbours inside the same 4 x 4 tile: the cells to its left, right,
-above and below in its own plane, and the same cell in planes ``p - 1`` and ``p + 1``. A
-cell that one of them beats under the candidate rule (a neighbour with a smaller key
-``(p, y, x)`` beats it on an equal count, one with a larger key only on a larger count)
-cannot be a candidate and is not flagged. The walk visits the tiles that hold a flagged
-cell in ascending scan address, the flagged cells of a tile in ascending order of
-``4 (y mod 4) + (x mod 4)`` and the flagged planes of a cell in ascending order, one
-flagged cell-plane per cycle, and applies the full rule to each from the snapshot.
 
 A scan writes all ports of the snapshot and, six cycles behind, of the tile flag
 memories. The walk makes no read of either for 264 cycles, starting three cycles after

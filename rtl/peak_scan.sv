@@ -16,8 +16,7 @@ module peak_scan (
   // the planes register the scan address, so counts return three cycles after each read
   localparam int SCAN_LATENCY = 3;
 
-  // The slices flag their cells FLAG_DELAY cycles later than the counts register of the
-  // scan, and take their memory commands and counts through two registers each.
+  // the slices deliver the flags of a tile FLAG_DELAY + 2 cycles after its counts arrive
   localparam int FLAG_DELAY = 6;
 
   typedef enum logic [1:0] {IDLE, OWN, SCAN} state_t;
@@ -148,8 +147,7 @@ module peak_scan (
     end
   end
 
-  // tiles on their way to the walk flags, which the slices deliver FLAG_DELAY cycles after
-  // the tile's counts have arrived and passed one register
+  // tile of the counts, followed until its walk flags arrive
   logic [FLAG_DELAY:0] flag_half;
   logic [7:0] flag_tile [FLAG_DELAY + 1];
   logic [127:0] walk_flags;

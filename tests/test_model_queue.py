@@ -32,3 +32,14 @@ def test_adoption_holds_the_first_vote_one_time_out(burst):
     delay = opening["latency"] - running["latency"]
     assert np.all(delay > 0)
     assert np.all(delay <= delay[0] + 1e-9)
+
+
+def test_walk_follows_the_specification():
+    # flagged cell-planes of 4 and 1 in two tiles, three candidates
+    walk = queue.Walk(tokens=5, tiles=2, rows=1, candidates=3, paced=4 + 2)
+    assert queue.walk_cycles(queue.Walk(0, 0, 0, 0, 0)) == 16
+    assert queue.walk_cycles(walk) == 22 + 6 + 37 + 3 + 1
+
+    # a scan requested as this one ends holds the walk from its fifth cycle for 264 cycles,
+    # 17 of them before the walk's first read
+    assert queue.walk_cycles(walk, scan_after=0) == 22 + 6 + 264 - 17 + 37 + 3 + 1

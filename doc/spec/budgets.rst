@@ -25,7 +25,8 @@ list of 32), the arbiter's work (``arbiter_cycles_measured``) and the output fra
 the arbiter's two candidate buffers. Latency is counted from the event's last hit word at
 the receiver pins to the end of its output frame. The builder of the estimate has already
 adopted, which it does once in a run (section Buffers for a burst). The figures are from
-``runs/model-queue.rst``.
+the run of commit 428b74c in ``runs/peak-partition-ooc.rst``, with the walk of the peak
+finder's slices; ``runs/model-queue.rst`` records how the model was built.
 
 .. list-table:: Queue figures at 40 kHz
    :header-rows: 1
@@ -38,13 +39,13 @@ adopted, which it does once in a run (section Buffers for a burst). The figures 
      - 36.4 %
    * - mean latency
      -
-     - 19.3 us
+     - 19.5 us
    * - 99.9th percentile latency
      -
-     - 79.7 us
+     - 80.0 us
    * - results later than 100 us
      - under 0.1 %
-     - 43 in 10^6, all flagged
+     - 45 in 10^6, all flagged
    * - dropped events
      - 0
      - 0
@@ -55,11 +56,11 @@ adopted, which it does once in a run (section Buffers for a burst). The figures 
      - 512 hits
      - 396 hits
 
-The walk of a model event takes 95 cycles on average and 658 at the 99.9th percentile
+The walk of a model event takes 106 cycles on average and 670 at the 99.9th percentile
 when it starts at once. In the queue it waits for the intake of the event before, and
-2.0 % of the walks are held by a scan for 238 cycles on average. Measured from the time
+2.2 % of the walks are held by a scan for 245 cycles on average. Measured from the time
 of the event at the front ends, which adds the wait of its frames behind earlier ones on
-their links, the mean is 21.0 us and the 99.9th percentile 83.9 us.
+their links, the mean is 21.2 us and the 99.9th percentile 84.1 us.
 
 Latency and the late flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +139,7 @@ The banks are then busy 4 x (64 x 12 + 12 + 268) = 4,192 cycles, 56 us. The burs
 use the 64-hit events of four rings in ``tests/cases/peak_scan/events.txt``, among them
 four copies of the event of four overlapping rings (``overlap_64``, 495 flagged
 cell-planes, 42 candidates, hits on boards 1 to 4). The walk of each event with the
-arbiter's intake of its candidates takes 197 to 961 cycles, less than the 1,048 cycles of
+arbiter's intake of its candidates takes 209 to 973 cycles, less than the 1,048 cycles of
 the next event's vote and scan, so the walks do not queue and no scan writes during one.
 
 .. list-table:: Latency of four back-to-back 64-hit events in the queue estimate
@@ -148,26 +149,26 @@ the next event's vote and scan, so the walks do not queue and no scan writes dur
      - From the last hit word (us)
      - From the event (us)
    * - ``overlap_64`` four times
-     - 35.9, 45.5, 55.0, 64.6
-     - 39.9, 53.9, 67.9, 81.9
+     - 36.1, 45.6, 55.2, 64.7
+     - 40.1, 54.1, 68.0, 82.0
    * - ``overlap_64`` four times, all hits on one board
-     - 37.5, 40.4, 43.3, 46.2
-     - 48.2, 62.2, 76.2, 90.2
+     - 37.7, 40.6, 43.5, 46.4
+     - 48.4, 62.4, 76.4, 90.3
    * - ``near_64_0`` to ``near_64_3`` (centres 4 to 5 cells apart)
-     - 33.0, 45.6, 58.2, 67.6
-     - 37.0, 51.7, 67.4, 79.7
+     - 33.2, 45.7, 58.4, 67.7
+     - 37.2, 51.8, 67.6, 79.9
    * - ``near_64_4`` to ``near_64_7``
-     - 35.3, 48.7, 58.4, 73.1
-     - 39.0, 55.3, 67.6, 84.2
+     - 35.5, 48.8, 58.5, 73.3
+     - 39.2, 55.4, 67.7, 84.4
    * - ``rings_64_0`` to ``rings_64_3`` (centres anywhere)
-     - 29.7, 40.7, 50.2, 63.3
-     - 32.2, 44.6, 56.5, 71.4
+     - 29.9, 40.8, 50.3, 63.5
+     - 32.4, 44.8, 56.7, 71.6
    * - events of ``back_to_back``
-     - 36.0, 45.8, 57.1, 67.3
-     - 39.7, 52.0, 67.2, 80.1
+     - 36.2, 45.9, 57.3, 67.4
+     - 39.9, 52.2, 67.3, 80.2
    * - events of ``back_to_back``, opening the run
-     - 60.2, 69.9, 81.3, 91.4
-     - 63.9, 76.2, 91.3, 104.2
+     - 60.3, 70.1, 81.4, 91.6
+     - 64.0, 76.3, 91.5, 104.4
 
 Every result leaves within 100 us of its last hit, and none is dropped. With all hits on
 one board its four frames of 264 characters take 44 us on the link, which is the
@@ -177,9 +178,11 @@ The builder of a run that has not yet adopted an event takes no frame until one
 ``EVENT_TIMEOUT`` (25 us by default) after the first frame reaches it (section Event
 builder), so a burst that opens the run waits up to that much longer, as in the last row.
 The top-level cases ``back_to_back`` (opening the run) and ``back_to_back_running``
-(after one earlier event) send these four events, and the tile leaves them after 59.5,
-69.8, 80.2 and 90.5 us and after 35.3, 45.7, 56.1 and 66.3 us. The model lies 0.06 to
-1.04 us above both (``runs/model-queue.rst``).
+(after one earlier event) send these four events, and the tile left them after 59.5,
+69.8, 80.2 and 90.5 us and after 35.3, 45.7, 56.1 and 66.3 us before the peak finder was
+divided into slices (``runs/model-queue.rst``). With the slices the last of each burst
+leaves after 90.6 and 66.5 us (top-level testbench, commit 428b74c), and the model lies
+1.0 and 0.9 us above them.
 
 Link and output bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
