@@ -48,3 +48,14 @@ def test_quality_divider_holds_the_results_and_not_the_loop(burst):
     spread = quality["times"]["result_end"] - quality["times"]["arbiter_end"]
     assert spread == pytest.approx([queue.quality_cycles(stages, r) for r in burst[:, queue.RINGS]])
     assert np.all(quality["latency"] > plain["latency"])
+
+
+def test_walk_follows_the_specification():
+    # flagged cell-planes of 4 and 1 in two tiles, three candidates
+    walk = queue.Walk(tokens=5, tiles=2, rows=1, candidates=3, paced=4 + 2)
+    assert queue.walk_cycles(queue.Walk(0, 0, 0, 0, 0)) == 16
+    assert queue.walk_cycles(walk) == 22 + 6 + 37 + 3 + 1
+
+    # a scan requested as this one ends holds the walk from its fifth cycle for 264 cycles,
+    # 17 of them before the walk's first read
+    assert queue.walk_cycles(walk, scan_after=0) == 22 + 6 + 264 - 17 + 37 + 3 + 1

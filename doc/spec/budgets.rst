@@ -28,7 +28,8 @@ output frame. The model follows the two snapshot halves, the lists of one event 
 arbiter's two candidate buffers. Latency is counted from the event's last hit word at
 the receiver pins to the end of its output frame. The builder of the estimate has already
 adopted, which it does once in a run (section Buffers for a burst). The figures are from
-``runs/model-queue.rst``.
+the last run in ``runs/model-queue.rst``, with the walk of the peak finder's slices and
+the quality word, and that record also says how the model was built.
 
 .. list-table:: Queue figures at 40 kHz
    :header-rows: 1
@@ -41,13 +42,13 @@ adopted, which it does once in a run (section Buffers for a burst). The figures 
      - 36.4 %
    * - mean latency
      -
-     - 19.6 us
+     - 19.8 us
    * - 99.9th percentile latency
      -
-     - 80.3 us
+     - 80.6 us
    * - results later than 100 us
      - under 0.1 %
-     - 48 in 10^6, all flagged
+     - 50 in 10^6, all flagged
    * - dropped events
      - 0
      - 0
@@ -58,11 +59,11 @@ adopted, which it does once in a run (section Buffers for a burst). The figures 
      - 512 hits
      - 396 hits
 
-The walk of a model event takes 95 cycles on average and 658 at the 99.9th percentile
+The walk of a model event takes 106 cycles on average and 670 at the 99.9th percentile
 when it starts at once. In the queue it waits for the intake of the event before, and
-2.0 % of the walks are held by a scan for 238 cycles on average. Measured from the time
+2.2 % of the walks are held by a scan for 245 cycles on average. Measured from the time
 of the event at the front ends, which adds the wait of its frames behind earlier ones on
-their links, the mean is 21.3 us and the 99.9th percentile 84.6 us.
+their links, the mean is 21.5 us and the 99.9th percentile 84.8 us.
 
 Latency and the late flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,7 +142,7 @@ The banks are then busy 4 x (64 x 12 + 12 + 268) = 4,192 cycles, 56 us. The burs
 use the 64-hit events of four rings in ``tests/cases/peak_scan/events.txt``, among them
 four copies of the event of four overlapping rings (``overlap_64``, 495 flagged
 cell-planes, 42 candidates, hits on boards 1 to 4). The walk of each event with the
-arbiter's intake of its candidates takes 197 to 961 cycles, less than the 1,048 cycles of
+arbiter's intake of its candidates takes 209 to 973 cycles, less than the 1,048 cycles of
 the next event's vote and scan, so the walks do not queue and no scan writes during one.
 
 .. list-table:: Latency of four back-to-back 64-hit events in the queue estimate
@@ -151,26 +152,26 @@ the next event's vote and scan, so the walks do not queue and no scan writes dur
      - From the last hit word (us)
      - From the event (us)
    * - ``overlap_64`` four times
-     - 36.2, 45.8, 55.3, 64.9
-     - 40.3, 54.2, 68.2, 82.2
+     - 36.4, 45.9, 55.5, 65.0
+     - 40.4, 54.4, 68.4, 82.3
    * - ``overlap_64`` four times, all hits on one board
-     - 37.9, 40.7, 43.6, 46.5
-     - 48.6, 62.5, 76.5, 90.5
+     - 38.0, 40.9, 43.8, 46.7
+     - 48.7, 62.7, 76.7, 90.6
    * - ``near_64_0`` to ``near_64_3`` (centres 4 to 5 cells apart)
-     - 33.6, 46.1, 58.8, 68.2
-     - 37.6, 52.3, 68.0, 80.3
+     - 33.7, 46.3, 58.9, 68.3
+     - 37.8, 52.4, 68.1, 80.5
    * - ``near_64_4`` to ``near_64_7``
-     - 35.9, 49.2, 59.0, 73.7
-     - 39.6, 55.9, 68.2, 84.8
+     - 36.1, 49.4, 59.1, 73.9
+     - 39.8, 56.0, 68.3, 85.0
    * - ``rings_64_0`` to ``rings_64_3`` (centres anywhere)
-     - 30.3, 41.3, 50.6, 63.6
-     - 32.8, 45.2, 57.0, 71.7
+     - 30.4, 41.4, 50.8, 63.8
+     - 33.0, 45.4, 57.2, 71.9
    * - events of ``back_to_back``
-     - 36.6, 46.4, 57.7, 67.8
-     - 40.3, 52.7, 67.7, 80.6
+     - 36.8, 46.5, 57.9, 68.0
+     - 40.5, 52.8, 67.9, 80.8
    * - events of ``back_to_back``, opening the run
-     - 60.8, 70.5, 81.8, 92.0
-     - 64.5, 76.8, 91.9, 104.8
+     - 60.9, 70.7, 82.0, 92.1
+     - 64.6, 77.0, 92.0, 104.9
 
 Every result leaves within 100 us of its last hit, and none is dropped. With all hits on
 one board its four frames of 264 characters take 44 us on the link, which is the
@@ -180,9 +181,11 @@ The builder of a run that has not yet adopted an event takes no frame until one
 ``EVENT_TIMEOUT`` (25 us by default) after the first frame reaches it (section Event
 builder), so a burst that opens the run waits up to that much longer, as in the last row.
 The top-level cases ``back_to_back`` (opening the run) and ``back_to_back_running``
-(after one earlier event) send these four events, and the tile leaves them after 60.0,
-70.5, 80.8 and 91.1 us and after 35.9, 46.3, 56.7 and 66.9 us. The model lies 0.03 to
-1.03 us above both (``runs/model-queue.rst``).
+(after one earlier event) send these four events. Before the quality word and the slices
+the tile left them after 59.5, 69.8, 80.2 and 90.5 us and after 35.3, 45.7, 56.1 and 66.3 us
+(``runs/model-queue.rst``). With the slices and the quality word the last of each burst
+leaves after 91.2 and 67.1 us in the top-level testbench, and the model lies 0.9 us above
+both.
 
 Link and output bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
