@@ -407,3 +407,19 @@ cycle by cycle, and the receiver latency is a planned figure. The vote from the 
 frame and the output figure were compared with the testbench only on the four events of
 ``back_to_back`` (frames of four rings). The peak threshold figures above were not re-run
 with this model. No full-length RTL run of the queue model's events exists.
+
+Slices and quality word together
+--------------------------------
+
+``python3 -m model.queue`` at commit d6f5a1b, which carries the walk of the peak finder's
+slices (12 cycles more per walk, a scan hold of 264 cycles) and the quality word's stage
+times, gave::
+
+    latency from the last hit word: mean 19.80 us, 99.9th percentile 80.56 us, max 126.10 us
+    results past 100 us: 50 (5.00e-05), flagged late 60, late and not flagged 0
+    walk from the end of the scan to the last beat taken: mean 191, 99.9th percentile 2257 cycles
+    burst, back_to_back, builder running: results after 36.8, 46.5, 57.9, 68.0 us
+    burst, back_to_back, opening the run: results after 60.9, 70.7, 82.0, 92.1 us
+
+The top-level testbench of the same commit left the last event of ``back_to_back`` after
+91.2 us and that of ``back_to_back_running`` after 67.1 us, 0.9 us below the model on both.
