@@ -71,7 +71,7 @@ $(BUILD)/stamps/synth.sha: FORCE
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/stamps/synth.sha $(BUILD)/synth/ecp5_blackbox.sv
 	@mkdir -p $(@D)
-	yosys -l $(BUILD)/synth/synth.log -c flow/synth.tcl > /dev/null
+	SYNTH_DIR=$(@D) yosys -l $(BUILD)/synth/synth.log -c flow/synth.tcl > /dev/null
 	$(PYTHON) scripts/check_log.py synth $(BUILD)/synth/synth.log
 	$(PYTHON) flow/carry_outputs.py $(BUILD)/synth/$(TOP).mapped.json $@ --top $(TOP) | tee $(BUILD)/synth/carry_outputs.txt
 

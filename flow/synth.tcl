@@ -2,6 +2,7 @@ yosys -import
 
 set top rich_tile
 set build build/synth
+if {[info exists ::env(SYNTH_DIR)]} { set build $::env(SYNTH_DIR) }
 set packages {rtl/tile_pkg.sv rtl/default_patterns_pkg.sv}
 set sources $packages
 foreach file [lsort [glob rtl/*.sv]] {
