@@ -22,10 +22,12 @@ SEEDS := 1 2 3 4
 PNR_TIMEOUT := 2700
 PLACER := static
 ROUTER := router2
-PNR_SCRIPTS := flow/floorplan.py flow/placement_dump.py flow/clock_users.py
+PNR_SCRIPTS := flow/floorplan.py flow/ram_sites.py flow/placement_dump.py flow/clock_users.py
 # the regions stay off at this fill: the static placer's final legalization did not end
 # with them (floorplan trials)
 FLOORPLAN ?= 0
+# block RAM sites of the planes and the peak finder, RAM_SITES=0 leaves them to the placer
+RAM_SITES ?= 1
 
 STAMP = $(PYTHON) scripts/stamp.py
 TOOLS_SYNTH := --tool "yosys -V"
@@ -103,7 +105,7 @@ rate:
 
 # full-size runs, outside CI
 $(BUILD)/stamps/pnr.sha: FORCE
-	@$(STAMP) $@ $(TOOLS_PNR) --tool "echo FLOORPLAN=$(FLOORPLAN)" $(BUILD)/synth/$(TOP).json $(LPF) $(PNR_SCRIPTS) Makefile
+	@$(STAMP) $@ $(TOOLS_PNR) --tool "echo FLOORPLAN=$(FLOORPLAN) RAM_SITES=$(RAM_SITES)" $(BUILD)/synth/$(TOP).json $(LPF) $(PNR_SCRIPTS) Makefile
 
 # clock sources of the setup report, as the SDF names them
 SETUP_CLOCKS := --clock pll_a/CLKOS=75 --clock pll_b/CLKOP=125 --clock pll_b/CLKOS2=100
@@ -113,9 +115,10 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
 	rm -rf $(@D)/heat && mkdir -p $(@D)/heat
 	CLOCK_USERS=$(@D)/clock_users.txt FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(@D)/floorplan.txt PLACEMENT_DUMP=$(@D)/placement.txt \
+	  RAM_SITES=$(RAM_SITES) RAM_SITES_REPORT=$(@D)/ram_sites.txt \
 	  /usr/bin/time -f "%e s %M kB" -o $(@D)/time.txt \
 	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --router $(ROUTER) --seed $* \
-	  --pre-place flow/floorplan.py --pre-route flow/placement_dump.py --post-route flow/clock_users.py \
+	  --pre-place flow/floorplan.py --pre-place flow/ram_sites.py --pre-route flow/placement_dump.py --post-route flow/clock_users.py \
 	  --router2-heatmap $(@D)/heat/router2 \
 	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.tmp.json --write $(@D)/routed.json \
 	  --sdf $(@D)/$(TOP).sdf -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/exit_code
