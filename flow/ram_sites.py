@@ -11,6 +11,10 @@ SNAPSHOTS = 4
 FLAGS = 4
 PER_PLANE = BANKS + SNAPSHOTS
 
+# sites of every row left and right of the centre column gap on the LFE5U-85F
+LEFT_SITES = 28
+RIGHT_SITES = 24
+
 # planes of each block RAM row from the top, left and right of the centre column gap; the
 # order turns at every row, so that planes next in radius lie side by side at the gap or
 # above each other, and planes 3 and 4 lie above and below the peak finder's centre
@@ -113,23 +117,16 @@ def site_map(rows):
             plan[("bank", plane, number)] = sites[SNAPSHOTS + number]
 
     for index, ((y, left, right), (left_plane, right_plane)) in enumerate(zip(rows, ROW_PLANES)):
+        if len(left) != LEFT_SITES or len(right) != RIGHT_SITES:
+            raise SiteError(f"ram sites: row y={y} has {len(left)} sites left of its gap and "
+                            f"{len(right)} right of it, {LEFT_SITES} and {RIGHT_SITES} expected")
         inward = left[::-1]
         if index == FLAGS_ROW:
             for number, site in enumerate(reversed(inward[:FLAGS])):
                 plan[("flags", number)] = site
             inward = inward[FLAGS:]
-        if len(inward) < PER_PLANE or len(right) < PER_PLANE:
-            raise SiteError(f"ram sites: row y={y} has {len(left)} sites left of its gap and "
-                            f"{len(right)} right of it, too few for the site map")
         assign(left_plane, inward[:PER_PLANE])
         assign(right_plane, right[:PER_PLANE])
-
-    taken = defaultdict(list)
-    for key, site in plan.items():
-        taken[site].append(key)
-    twice = {site: keys for site, keys in taken.items() if len(keys) > 1}
-    if twice:
-        raise SiteError(f"ram sites: sites taken twice {twice}")
     return plan
 
 
@@ -176,12 +173,9 @@ def place(context, report_path):
     memories = match(names)
 
     for key, name in memories.items():
-        site = plan.get(key)
-        if site not in bels:
-            raise SiteError(f"ram sites: no site {site} for {name}")
-        bel = bels[site]
+        bel = bels[plan[key]]
         if not context.checkBelAvail(bel):
-            raise SiteError(f"ram sites: {site} for {name} is taken by {context.getBoundBelCell(bel).name}")
+            raise SiteError(f"ram sites: {plan[key]} for {name} is taken by {context.getBoundBelCell(bel).name}")
         context.bindBel(bel, context.cells[name], STRENGTH_USER)
 
     with open(report_path, "w") as report:
