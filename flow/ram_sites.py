@@ -1,6 +1,5 @@
-# nextpnr-ecp5 --pre-place script: block RAM sites of the planes' banks and snapshots and
-# of the peak finder's flags memory; their logic and the other units' block RAMs stay with
-# the placer
+# nextpnr-ecp5 --pre-place script: block RAM sites of the planes' banks and snapshots, of
+# the peak finder's flags memory and of the units at the pins; all logic stays with the placer
 import os
 import re
 from collections import defaultdict
@@ -8,24 +7,64 @@ from collections import defaultdict
 PLANES = 8
 BANKS = 16
 SNAPSHOTS = 4
-FLAGS = 4
-PER_PLANE = BANKS + SNAPSHOTS
 
 # sites of every row left and right of the centre column gap on the LFE5U-85F
 LEFT_SITES = 28
 RIGHT_SITES = 24
 
-# planes of each block RAM row from the top, left and right of the centre column gap; the
-# order turns at every row, so that planes next in radius lie side by side at the gap or
-# above each other, and planes 3 and 4 lie above and below the peak finder's centre
-ROW_PLANES = [(0, 1), (3, 2), (4, 5), (7, 6)]
-FLAGS_ROW = 1
+# Memory groups by name. A group is the role with the indices that the pattern captures,
+# and the memories of a group are told apart by the indices after the match. The snapshot
+# may move from the finder into a slice of its plane, so only the plane index and the
+# word snapshot are relied on.
+PATTERNS = [
+    ("bank", re.compile(r"plane\w*\[(\d+)\]\..*\bbank\[(\d+)\]\.")),
+    ("snapshot", re.compile(r"(?:plane|slice)\w*\[(\d+)\]\..*\bsnapshot\b")),
+    ("flags", re.compile(r"flags")),
+    ("fifo", re.compile(r"receiver\[(\d+)\]\..*\bfifo\b")),
+    ("decode", re.compile(r"receiver\[(\d+)\]\..*\bdecode\b")),
+    ("ethernet", re.compile(r"\breply_memory\[(\d+)\]")),
+    ("spy", re.compile(r"\bspy_words\.")),
+    ("builder", re.compile(r"\bbuilder\..*\bmap\.")),
+    ("arbiter", re.compile(r"\barbiter\..*\b(candidates|hit_store)\.")),
+]
 
-# the snapshot may sit in the finder or in a slice of its own, so only the plane index and
-# the word snapshot are relied on
-BANK = re.compile(r"plane\w*\[(\d+)\]\..*\bbank\[(\d+)\]\.")
-SNAPSHOT = re.compile(r"(?:plane|slice)\w*\[(\d+)\]\..*\bsnapshot\b")
-FLAGS_MEMORY = re.compile(r"flags")
+
+def plane(number):
+    return [(("snapshot", number), SNAPSHOTS)] + [(("bank", number, bank), 1) for bank in range(BANKS)]
+
+
+def receivers(*numbers):
+    return [((role, number), 1) for number in numbers for role in ("fifo", "decode")]
+
+
+def free(count):
+    return [(None, count)]
+
+
+# Rows from the top, each as its sites left of the centre gap and right of it, both counted
+# from the gap outwards. Two planes share a row in radius order, and the order turns at
+# every row, so that planes next in radius lie side by side or above each other, and
+# planes 3 and 4 lie above and below the flags memory at the gap. The links' memories lie
+# beside their banks (left y 83 to 92, right y 80 to 89), the Ethernet reply memories and
+# the spy FIFO at the top between the RGMII and SDRAM pins.
+ROWS = [
+    (
+        [(("ethernet", number), 1) for number in (3, 2, 1, 0)] + free(4) + plane(0),
+        [(("spy",), 1)] + free(3) + plane(1),
+    ),
+    (
+        [(("flags",), 4)] + plane(3) + free(4),
+        plane(2) + [(("arbiter", "candidates"), 1), (("arbiter", "hit_store"), 1)] + free(2),
+    ),
+    (
+        plane(4) + [(("builder",), 4)] + free(4),
+        plane(5) + receivers(6, 7),
+    ),
+    (
+        plane(7) + receivers(3, 2, 1, 0),
+        plane(6) + receivers(5, 4),
+    ),
+]
 
 
 class SiteError(Exception):
@@ -36,54 +75,43 @@ def indices(text):
     return tuple(int(number) for number in re.findall(r"\[(\d+)\]", text))
 
 
+def expected():
+    counts = {}
+    for left, right in ROWS:
+        for group, count in left + right:
+            if group is not None:
+                counts[group] = count
+    return counts
+
+
 def match(names):
-    """Key every memory of the site map: ("bank", p, b), ("snapshot", p, g), ("flags", m)."""
-    banks = defaultdict(list)
-    snapshots = defaultdict(list)
-    flags = []
+    """Key every memory of the site map by its group and its rank in the group."""
+    found = defaultdict(list)
     problems = []
     for name in names:
-        bank = BANK.search(name)
-        snapshot = SNAPSHOT.search(name)
-        roles = [role for role, found in (("bank", bank), ("snapshot", snapshot),
-                                          ("flags", FLAGS_MEMORY.search(name))) if found]
-        if len(roles) > 1:
-            problems.append(f"{name} matches {' and '.join(roles)}")
-        elif bank:
-            banks[(int(bank.group(1)), int(bank.group(2)))].append(name)
-        elif snapshot:
-            snapshots[int(snapshot.group(1))].append(name)
-        elif roles:
-            flags.append(name)
+        hits = []
+        for role, pattern in PATTERNS:
+            hit = pattern.search(name)
+            if hit:
+                group = (role,) + tuple(int(value) if value.isdigit() else value for value in hit.groups())
+                hits.append((group, hit.end()))
+        if len(hits) > 1:
+            problems.append(f"{name} matches {' and '.join(group[0] for group, _ in hits)}")
+        elif hits:
+            group, end = hits[0]
+            found[group].append((indices(name[end:]), name))
 
     memories = {}
-    for plane in range(PLANES):
-        for number in range(BANKS):
-            found = banks.pop((plane, number), [])
-            if len(found) != 1:
-                problems.append(f"plane {plane} bank {number}: {len(found)} memories {found}")
-            else:
-                memories[("bank", plane, number)] = found[0]
-    for plane, number in sorted(banks):
-        problems.append(f"plane {plane} bank {number} is outside the site map: {banks[(plane, number)]}")
-
-    # snapshot memories of one plane in the order of their indices below the snapshot
-    for plane in range(PLANES):
-        found = sorted(snapshots.pop(plane, []), key=lambda name: (indices(name.split("snapshot", 1)[1]), name))
-        if len(found) != SNAPSHOTS:
-            problems.append(f"plane {plane}: {len(found)} snapshot memories, {SNAPSHOTS} expected {found}")
-        else:
-            for number, name in enumerate(found):
-                memories[("snapshot", plane, number)] = name
-    for plane in sorted(snapshots):
-        problems.append(f"snapshot of plane {plane} is outside the site map: {snapshots[plane]}")
-
-    flags.sort(key=lambda name: (indices(name), name))
-    if len(flags) != FLAGS:
-        problems.append(f"{len(flags)} flags memories, {FLAGS} expected {flags}")
-    else:
-        for number, name in enumerate(flags):
-            memories[("flags", number)] = name
+    for group, count in expected().items():
+        members = sorted(found.pop(group, []))
+        if len(members) != count:
+            problems.append(f"{' '.join(map(str, group))}: {len(members)} memories, {count} expected "
+                            f"{[name for _, name in members]}")
+            continue
+        for rank, (_, name) in enumerate(members):
+            memories[group + (rank,)] = name
+    for group, members in sorted(found.items()):
+        problems.append(f"{' '.join(map(str, group))} is outside the site map: {[name for _, name in members]}")
 
     if problems:
         raise SiteError("ram sites: " + "; ".join(problems))
@@ -105,29 +133,31 @@ def rows_of(sites):
 
 
 def site_map(rows):
-    if len(rows) != len(ROW_PLANES):
-        raise SiteError(f"ram sites: {len(rows)} block RAM rows, {len(ROW_PLANES)} expected")
+    if len(rows) != len(ROWS):
+        raise SiteError(f"ram sites: {len(rows)} block RAM rows, {len(ROWS)} expected")
     plan = {}
-
-    def assign(plane, sites):
-        # snapshots nearest the centre gap, banks outwards from them
-        for number in range(SNAPSHOTS):
-            plan[("snapshot", plane, number)] = sites[number]
-        for number in range(BANKS):
-            plan[("bank", plane, number)] = sites[SNAPSHOTS + number]
-
-    for index, ((y, left, right), (left_plane, right_plane)) in enumerate(zip(rows, ROW_PLANES)):
+    for (y, left, right), layout in zip(rows, ROWS):
         if len(left) != LEFT_SITES or len(right) != RIGHT_SITES:
             raise SiteError(f"ram sites: row y={y} has {len(left)} sites left of its gap and "
                             f"{len(right)} right of it, {LEFT_SITES} and {RIGHT_SITES} expected")
-        inward = left[::-1]
-        if index == FLAGS_ROW:
-            for number, site in enumerate(reversed(inward[:FLAGS])):
-                plan[("flags", number)] = site
-            inward = inward[FLAGS:]
-        assign(left_plane, inward[:PER_PLANE])
-        assign(right_plane, right[:PER_PLANE])
+        for sites, groups in zip((left[::-1], right), layout):
+            position = 0
+            for group, count in groups:
+                for rank in range(count):
+                    if group is not None:
+                        plan[group + (rank,)] = sites[position]
+                    position += 1
     return plan
+
+
+def label(key):
+    if key is None:
+        return "free"
+    if key[0] in ("bank", "snapshot"):
+        return f"plane {key[1]}"
+    if key[0] in ("fifo", "decode"):
+        return f"receiver {key[1]}"
+    return key[0]
 
 
 def describe(rows, plan, memories):
@@ -136,21 +166,20 @@ def describe(rows, plan, memories):
     lines = []
     for y, left, right in rows:
         spans = []
-        for label, group in (("left", left), ("right", right)):
+        for side, group in (("left", left), ("right", right)):
             runs = []
             for site in group:
-                key = owner.get(site)
-                unit = "free" if key is None else "flags" if key[0] == "flags" else f"plane {key[1]}"
+                unit = label(owner.get(site))
                 x = int(re.match(r"X(\d+)", site).group(1))
                 if runs and runs[-1][0] == unit:
                     runs[-1][2] = x
                 else:
                     runs.append([unit, x, x])
-            spans.append(f"{label}: " + ", ".join(f"{unit} x {first}..{last}" for unit, first, last in runs))
+            spans.append(f"{side}: " + ", ".join(f"{unit} x {first}..{last}" for unit, first, last in runs))
         lines.append(f"row y={y}  " + "  ".join(spans))
-    free = sum(1 for y, left, right in rows for site in left + right if site not in owner)
-    lines.append(f"{len(memories)} memories fixed, {free} sites left to the placer")
-    for key in sorted(memories, key=lambda key: (key[0], key[1:])):
+    free_sites = sum(1 for y, left, right in rows for site in left + right if site not in owner)
+    lines.append(f"{len(memories)} memories fixed, {free_sites} sites left to the placer")
+    for key in sorted(memories, key=str):
         lines.append(f"{plan[key]:14s} {memories[key]}")
     return lines
 

@@ -21,14 +21,19 @@ def device_sites(rows=ROWS, columns=COLUMNS):
             for y in rows for index, x in enumerate(columns)}
 
 
-# the names of the synthesized netlist of commit 171bf54, other units included
+# the memories of the synthesized netlist of commit 171bf54
 def netlist_names():
     names = [f"trigger.plane_slot[{p}].plane_unit.bank[{b}].unit.memory" for p in range(8) for b in range(16)]
     names += [f"trigger.peaks.plane[{p}].snapshot.group[{g}].memory" for p in range(8) for g in range(4)]
     names += [f"trigger.peaks.tile_flags.memory[{m}].flags_memory" for m in range(4)]
-    names += [f"trigger.receiver[{r}].receiver.fifo.memory.0.0" for r in range(8)]
+    for r in range(8):
+        names += [f"trigger.receiver[{r}].receiver.fifo.memory.0.0",
+                  f"trigger.receiver[{r}].receiver.deserializer.decode.rom.0.0"]
     names += [f"bridge.protocol.reply_memory[{m}].memory" for m in range(4)]
-    names += ["spy_words.memory.0.0", "trigger.arbiter.candidates.memory.memory"]
+    names += [f"trigger.builder.map.blocks[{m}].ram" for m in range(4)]
+    names += ["spy_words.memory.0.0", "trigger.arbiter.candidates.memory.memory",
+              "trigger.arbiter.hit_store.memory.memory", "trigger.counters.count_memory.0.0",
+              "trigger.counters.host_memory.0.0"]
     return names
 
 
@@ -95,16 +100,21 @@ def place(names, tmp_path, sites=None):
 def test_netlist_places_every_memory(tmp_path):
     context = place(netlist_names(), tmp_path)
     sites = {name: cell.bel for name, cell in context.cells.items() if cell.bel}
-    assert len(sites) == 164
-    assert sites["trigger.peaks.plane[0].snapshot.group[0].memory"] == "X64/Y22/EBR3"
-    assert sites["trigger.peaks.plane[1].snapshot.group[0].memory"] == "X69/Y22/EBR0"
+    assert len(sites) == 191
+    assert sites["trigger.peaks.plane[0].snapshot.group[0].memory"] == "X46/Y22/EBR3"
+    assert sites["trigger.peaks.plane[1].snapshot.group[0].memory"] == "X78/Y22/EBR0"
     assert sites["trigger.plane_slot[7].plane_unit.bank[15].unit.memory"] == "X22/Y82/EBR0"
-    assert sites["trigger.peaks.tile_flags.memory[0].flags_memory"] == "X58/Y46/EBR0"
+    assert sites["trigger.peaks.tile_flags.memory[0].flags_memory"] == "X64/Y46/EBR3"
     assert sites["trigger.peaks.plane[3].snapshot.group[0].memory"] == "X55/Y46/EBR3"
-    assert "trigger.receiver[0].receiver.fifo.memory.0.0" not in sites
+    assert sites["trigger.receiver[0].receiver.deserializer.decode.rom.0.0"] == "X4/Y82/EBR0"
+    assert sites["trigger.receiver[7].receiver.fifo.memory.0.0"] == "X118/Y70/EBR2"
+    assert sites["bridge.protocol.reply_memory[3].memory"] == "X64/Y22/EBR3"
+    assert sites["trigger.arbiter.hit_store.memory.memory"] == "X116/Y46/EBR1"
+    assert "trigger.counters.count_memory.0.0" not in sites
     report = (tmp_path / "ram_sites.txt").read_text()
-    assert "row y=46  left: free x 4..10, plane 3 x 13..55, flags x 58..64" in report
-    assert "164 memories fixed, 44 sites left to the placer" in report
+    assert ("row y=46  left: free x 4..10, plane 3 x 13..55, flags x 58..64  "
+            "right: plane 2 x 69..111, arbiter x 114..116, free x 118..120") in report
+    assert "191 memories fixed, 17 sites left to the placer" in report
 
 
 # a snapshot moved into a slice of its own plane keeps its sites
@@ -117,19 +127,19 @@ def test_snapshot_in_a_slice(tmp_path):
 
 def test_missing_snapshot_fails(tmp_path):
     names = [name for name in netlist_names() if name != "trigger.peaks.plane[5].snapshot.group[2].memory"]
-    with pytest.raises(ram_sites.SiteError, match=r"plane 5: 3 snapshot memories"):
+    with pytest.raises(ram_sites.SiteError, match=r"snapshot 5: 3 memories, 4 expected"):
         place(names, tmp_path)
 
 
 def test_bank_split_in_two_fails(tmp_path):
     names = netlist_names() + ["trigger.plane_slot[2].plane_unit.bank[9].unit.memory_1"]
-    with pytest.raises(ram_sites.SiteError, match=r"plane 2 bank 9: 2 memories"):
+    with pytest.raises(ram_sites.SiteError, match=r"bank 2 9: 2 memories, 1 expected"):
         place(names, tmp_path)
 
 
 def test_renamed_bank_fails(tmp_path):
     names = [name.replace("bank[4]", "column[4]") for name in netlist_names()]
-    with pytest.raises(ram_sites.SiteError, match=r"plane 0 bank 4: 0 memories"):
+    with pytest.raises(ram_sites.SiteError, match=r"bank 0 4: 0 memories, 1 expected"):
         place(names, tmp_path)
 
 
@@ -147,6 +157,18 @@ def test_missing_row_fails(tmp_path):
 
 def test_taken_site_fails(tmp_path):
     context = Context(netlist_names())
-    context.bound["X69/Y46/EBR0"] = Cell("trigger.arbiter.candidates.memory.memory", "DP16KD")
-    with pytest.raises(ram_sites.SiteError, match=r"X69/Y46/EBR0 .* is taken by trigger.arbiter"):
+    context.bound["X69/Y46/EBR0"] = Cell("trigger.counters.count_memory.0.0", "DP16KD")
+    with pytest.raises(ram_sites.SiteError, match=r"X69/Y46/EBR0 .* is taken by trigger.counters"):
         ram_sites.place(context, tmp_path / "ram_sites.txt")
+
+
+def test_second_ethernet_bank_fails(tmp_path):
+    names = netlist_names() + ["bridge.protocol.reply_memory[4].memory"]
+    with pytest.raises(ram_sites.SiteError, match=r"ethernet 4 is outside the site map"):
+        place(names, tmp_path)
+
+
+def test_memory_of_two_roles_fails(tmp_path):
+    names = netlist_names() + ["trigger.peaks.plane[2].snapshot.flags.memory"]
+    with pytest.raises(ram_sites.SiteError, match=r"matches snapshot and flags"):
+        place(names, tmp_path)
