@@ -16,7 +16,7 @@ circle patterns, and drains a hit spy buffer in SDR SDRAM over RGMII Gigabit Eth
 | `doc/interface.rst` | what is seen at the pins, links and registers, and the outcome where requests meet |
 | `doc/pinout.rst` | pin and bank plan |
 | `doc/clocks.rst` | clock and reset plan, clock crossings |
-| `doc/floorplan.rst` | device grid, the region script and why its regions are off |
+| `doc/floorplan.rst` | device grid, block RAM sites and their trial, the region script and why its regions are off |
 | `doc/io_budget.rst` | timing budgets of the SDRAM, RGMII and LVDS interfaces |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `runs/` | records of the runs that decided something, failed ones included |
@@ -91,6 +91,7 @@ seed 3 reached 65.67 MHz, so that run is no release either.
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | at 78 % of the logic cells router2 converges on some seeds only: on seeds 1 and 2 of release 1.3 and not on seeds 3 to 6 of that netlist, on none of seeds 1 to 4 of the netlist of commit cfae9cd (`runs/full-run-9.rst`) and on one of seeds 5 to 8 of the same netlist (`runs/router-weights.rst`). The overuse that stays is on the peak finder's copy of the scan counts, the count buses from the planes and the suppress step, where the placer puts them in one block near the device centre; on the seed that routed they lay in a band across the device. Seeds that came within 2 to 8 overused wires then diverged, because router2 raises its present-congestion weight in every iteration without bound. `--router2-alt-weights` kept the overuse falling on all eight seeds tried but routed none within the 45-minute stop of `make pnr`, so the Makefile keeps router2's own weights. `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
+| Block RAM sites on today's peak finder | `make pnr` fixes the block RAMs of the planes, the snapshots, the flags memory and the units at the pins to the sites of `doc/floorplan.rst`, which are laid out for the peak finder partitioned by plane. On the netlist of main (RTL of commit 171bf54) router2 converged on none of seeds 1 to 4 with either of two site maps, because the finder's copy of all counts, its suppress step and its band selection gathered in one strip at the gap of the rows, where the eleventh full run routed three seeds without fixed sites (`runs/bram-floorplan-trial.rst`). `make pnr RAM_SITES=0` places as before |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
 | Ring-finding statistics | the built rule (band about the refined circle, hits shared among the taken rings, report threshold 8) gives 92.7 % efficiency and 0.077 fakes per event on the confirming sample against 95 % and 0.02; seventeen attempts are recorded in `runs/model-stats.rst`. A circle fit of every candidate reaches 95.0 % and 0.043 but needs about 900 arbiter cycles per event and nearly three times the logic, which the latency and resource budgets do not allow. What limits the built rule is the refined circle, which can lie two cells off a ring of ten hits that crosses another |
 | `ghost_o1` loses a ring | the built rule takes the ghost first, its strip removes hits of the ring of ten hits beneath it, and the sharing then drops the ghost but cannot bring the ring back; two of the three rings of ten or more hits are reported (`test_chosen_rule_takes_the_real_rings` is an expected failure) |
