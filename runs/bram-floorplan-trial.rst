@@ -122,3 +122,11 @@ neither its placer estimates nor its overuse by iteration, so its routed figures
 only comparison. The map was not tried on the partitioned finder, which is not on main.
 Hold, the setup report and the crossings were not produced, because they need a routed
 seed. ``make pnr`` stopped each seed with exit code 124 at 2,700 s.
+
+The site check was seen to stop nextpnr (exit code 125) on a copy of the netlist in which
+one snapshot memory of plane 5 was renamed to plane 9:
+
+.. code-block:: text
+
+   SiteError: ram sites: snapshot 5: 3 memories, 4 expected [...]; snapshot 9 is outside
+   the site map: ['trigger.peaks.plane[9].snapshot.group[2].memory']
