@@ -42,6 +42,14 @@ module scan_slice #(
   (* keep *) always_ff @(posedge clock)
     counts_late <= counts;
 
+  // The snapshot takes a copy of its own, so that the compares can be placed apart from the
+  // memories. With one register for both, its outputs were the most overused nets of the
+  // full-size runs around each snapshot.
+  logic [127:0] counts_memory;
+
+  (* keep *) always_ff @(posedge clock)
+    counts_memory <= counts;
+
   if (PLANE < 7) begin : link
     (* keep *) always_ff @(posedge clock)
       upper_late <= upper_counts;
@@ -87,7 +95,7 @@ module scan_slice #(
   logic [71:0] data_a, data_b;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  scan_snapshot snapshot (.clock, .command(command_memory), .counts(counts_late), .data_a, .data_b);
+  scan_snapshot snapshot (.clock, .command(command_memory), .counts(counts_memory), .data_a, .data_b);
 
   // row r of group g at 32 r + 8 g, rows 0 and 1 from port A
   logic [127:0] gated;
