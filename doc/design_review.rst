@@ -393,9 +393,10 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
        registered chain between adjacent slices. The route from the farthest slice is
        checked on a trial placement before the block RAM sites are fixed, and the fill
        stays near 78 %.
-     - ``peak_scan_tb``, every top-level test, the peak finder out of context, the packed
-       fill and place and route of the next full run
-     - open
+     - ``peak_scan_tb``, every top-level test, the peak finder out of context
+       (``runs/peak-partition-ooc.rst``), the packed fill and place and route of the full runs
+     - built: ``peak_scan_tb`` and every top-level test pass with unchanged candidates,
+       66,041 logic cells (79 %); not routed in the twelfth full run (``runs/full-run-12.rst``)
    * - Q2
      - A quality sum kept beside the provisional owner keeps the errors of hits that move
        to a later ring. Rings A (r16 = 160) and B share a hit with errors 3,000 and 400.
@@ -404,8 +405,10 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
      - The sum follows each hit's final owner and its error with that owner. Widths at the
        largest reachable r16 of 496: errors up to 12,048, a sum of 21 bits, a dividend of 25
        bits and a divisor of 17 bits.
-     - ``ring_arbiter_tb`` moving-hit case, the model's quality tests, every top-level test
-     - open
+     - ``ring_arbiter_tb`` quality runs (moved hit, twice moved hit, dropped owner),
+       ``tests/test_model_quality.py``, every top-level test
+     - passes: 97 quality runs of ``ring_arbiter_tb``, the model's tests and every
+       top-level test (``runs/quality-tests.rst``, ``runs/full-run-12.rst``)
    * - Q3
      - Eighty divider cycles ahead of each event's beats delay every later event of a burst,
        because the arbiter is the bottleneck of back-to-back events. The fourth event rises
@@ -415,12 +418,13 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
      - The divider works beside the beats or the next event's hit load, off the arbiter's
        loop. The bound comes from the queue model with the divider in the arbiter's stage
        and from the rate runs.
-     - ``python3 -m model.queue``, ``make rate``
-     - open
+     - ``python3 -m model.queue``, ``tests/test_model_queue.py``, ``make rate``
+     - passes in the model: results 0.3 to 0.6 us later and no growth along a burst
+       (``runs/model-queue.rst``); rate runs in ``runs/full-run-12.rst``
    * - Q4
      - Twelve hits exactly on the circle (512, 512, 160) give a quality of zero, the value
        that release 1.x always sends, and the VERSION register would not tell them apart.
      - minor
      - The VERSION register's reset value is raised and documented.
-     - ``ring_arbiter_tb`` circle case, ``eth_bridge_tb`` version read
-     - open
+     - ``ring_arbiter_tb`` exact circle case, the top-level VERSION read
+     - passes: the exact circle gives 0 and VERSION reads 0x00020000
