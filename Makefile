@@ -26,8 +26,10 @@ PNR_SCRIPTS := flow/floorplan.py flow/ram_sites.py flow/placement_dump.py flow/c
 # the regions stay off at this fill: the static placer's final legalization did not end
 # with them (floorplan trials)
 FLOORPLAN ?= 0
-# block RAM sites of the planes and the peak finder, RAM_SITES=0 leaves them to the placer
-RAM_SITES ?= 1
+# block RAM sites of the planes and the peak finder, off: with the sites router2 converged
+# on no seed of the partitioned peak finder in three trials of two site maps, without them
+# it routed (doc/floorplan.rst, Trials)
+RAM_SITES ?= 0
 
 STAMP = $(PYTHON) scripts/stamp.py
 TOOLS_SYNTH := --tool "yosys -V"

@@ -31,13 +31,17 @@ module spy_crossing (
     .held_a(held_eth), .held_b(held_sdram)
   );
 
-  // The handshake registers on clk_eth take the hold directly. The write pointer decode takes a
-  // registered copy, which enters and leaves the hold one cycle late; the hold lasts sixteen
-  // cycles at least, and the decoded pointer is zero for all but its first cycle.
-  logic hold_pointer;
+  // The handshake registers and the write pointer decode on clk_eth take registered copies of
+  // the hold, which enter and leave it one cycle late. The hold lasts sixteen cycles at
+  // least, so the other side is held long before it ends, and the decoded pointer is zero
+  // for all but its first cycle. The hold itself is a LUT of the bridge's reset, whose
+  // route across the device to the handshakes' set-reset inputs limited clk_eth to 109.9 MHz.
+  logic hold_pointer, hold_handshake;
 
   initial hold_pointer = 1'b1;
+  initial hold_handshake = 1'b1;
   (* keep *) always_ff @(posedge clock_eth) hold_pointer <= held_eth;
+  (* keep *) always_ff @(posedge clock_eth) hold_handshake <= held_eth;
 
   // the requests of the register file come from the far side of the device and are registered first
   logic [22:0] read_pointer_seen, read_address_seen;
@@ -99,7 +103,7 @@ module spy_crossing (
   logic [22:0] pointer_held;
 
   always_ff @(posedge clock_eth) begin
-    if (held_eth) begin
+    if (hold_handshake) begin
       pointer_request <= 1'b0;
       pointer_acknowledge_sync <= '0;
     end else begin
@@ -141,7 +145,7 @@ module spy_crossing (
   logic [22:0] read_address_held;
 
   always_ff @(posedge clock_eth) begin
-    if (held_eth) begin
+    if (hold_handshake) begin
       read_state <= READ_IDLE;
       read_request_eth <= 1'b0;
       read_done_sync <= '0;
