@@ -1,18 +1,13 @@
 Floorplan
 =========
 
-The floorplan fixes the block RAMs of the radius planes, of the peak finder and of the units
-at the pins to sites of their own, and leaves every logic cell to the placer. Each plane
-with its snapshot memories takes half of one block RAM row, in radius order, and the link,
-Ethernet and spy memories sit beside their pins. ``flow/ram_sites.py`` binds the memories
-before placement (``--pre-place``) on every seed of ``make pnr``, and ``make pnr
-RAM_SITES=0`` leaves them to the placer. The rectangular regions of ``flow/floorplan.py``
-are off (Regions below).
-
-The sites are laid out for the peak finder partitioned by plane, in which each plane's
-slice holds its snapshot beside its banks and the window passes between adjacent slices.
-On the netlist of today's finder, which reads all eight snapshots and all eight count
-buses in one block, no seed routed with them (Trial below).
+The released flow leaves the placement of every cell to nextpnr's placer. The I/O of each
+interface is fixed by the pin plan, and the units that talk to pins are drawn towards their
+banks by their pad paths. Two forms of floorplan are kept as scripts that ``make pnr`` runs
+before placement (``--pre-place``) and that are off by default: the block RAM sites of
+``flow/ram_sites.py`` (``make pnr RAM_SITES=1``) and the rectangular regions of
+``flow/floorplan.py`` (``make pnr FLOORPLAN=1``). Both made closure worse in their trials,
+as the sections below record.
 
 Device grid
 -----------
@@ -29,6 +24,10 @@ lanes at ``y`` = 80 to 92. The pin plan gives the balls.
 
 Block RAM sites
 ---------------
+
+With ``RAM_SITES=1``, ``flow/ram_sites.py`` fixes the block RAMs of the radius planes, of
+the peak finder and of the units at the pins to the sites below and leaves every logic cell
+to the placer.
 
 .. list-table:: Sites of ``flow/ram_sites.py`` (tile columns ``x``, both ends included)
    :header-rows: 1
@@ -78,7 +77,7 @@ which lie there between the RGMII pins and the SDRAM pins. Row 82 holds the memo
 four left links and of the two lowest right links (4 and 5), and links 6 and 7 take the
 right end of row 70. The builder's map and the arbiter's two memories are fixed as well,
 because the placer otherwise spread them over whichever free edge sites lay nearest
-(Trial). The map sits beside the left links, and the arbiter on the free sites nearest to
+(Trials of the sites). The map sits beside the left links, and the arbiter on the free sites nearest to
 the output lanes.
 
 Cell names
@@ -87,7 +86,7 @@ Cell names
 The script takes the DP16KD cells of the netlist and matches their names with the
 patterns below (Python ``re.search``). The snapshot pattern relies only on the plane index
 and the word ``snapshot``, so the snapshot may move from the finder into a slice of its
-plane (``trigger.peaks.plane[3].snapshot.group[1].memory`` today). The memories of one
+plane (``trigger.peaks.plane[3].slice.snapshot.group[1].memory``). The memories of one
 group are ordered by the indices in their names after the match.
 
 .. list-table::
@@ -133,56 +132,72 @@ has other than four block RAM rows of 28 and 24 sites, or when a site is already
 memory. With ``RAM_SITES=0`` it fixes nothing and says so in that file. The script and the
 setting are both part of the place-and-route stamp, so a change of either places again.
 
-Trial
------
+Trials of the sites
+-------------------
 
-The sites were placed and routed on the netlist of main at commit 28427a7, the netlist of
-the eleventh full run, with ``make -j4 pnr SEEDS="1 2 3 4"`` and the 45-minute stop
-(``runs/bram-floorplan-trial.rst``). The first map fixed only the planes, the snapshots and
-the flags memory (commit f6aba68), the second is the map above (commit 0307536). Router2
-converged on no seed of either, where the eleventh full run without fixed sites routed
-seeds 1, 3 and 4. The fixed sites therefore make closure of today's netlist worse.
+Five attempts were placed and routed with fixed block RAM sites, two on the netlist before
+the peak finder was partitioned and three on the partitioned finder. None converged.
 
-.. list-table:: Trial figures (placer estimates in MHz, overused wires of router2)
+.. list-table:: Attempts with fixed sites (placer estimates in MHz, overused wires of router2)
    :header-rows: 1
 
-   * - Map
-     - clk_core
-     - clk_eth
-     - sclk_link_r
+   * - Attempt
+     - Netlist
+     - Seeds
+     - clk_core estimate
      - Fewest overused wires
      - Routed
-   * - none (eleventh full run)
-     - 74.88, 65.67, 81.01 routed
-     - 126.63 to 130.04 routed
-     - 78.70 to 87.72 routed
-     - 132 at the stop on seed 2
-     - seeds 1, 3, 4
-   * - planes, snapshots, flags
+     - Record
+   * - planes, snapshots and flags memory only
+     - commit 28427a7, finder before the partition
+     - 1 to 4
      - 55.20 to 61.18
-     - 75.61 to 93.53
-     - 40.95 to 63.78
      - 1,393 to 2,193
      - none
-   * - all of the table above
+     - ``runs/bram-floorplan-trial.rst``
+   * - the map above
+     - commit 28427a7
+     - 1 to 4
      - 62.55 to 70.35
-     - 83.70 to 109.02
-     - 84.27 to 98.60
      - 543 to 967
      - none
+     - ``runs/bram-floorplan-trial.rst``
+   * - the map above
+     - commit 16c52ed, partitioned finder
+     - 1 to 4
+     - 59.94 to 67.02
+     - 971 to 1,372
+     - none
+     - ``runs/full-run-12.rst``
+   * - the map above
+     - commit da8ad79, snapshot with its own copy of the counts
+     - 1, 2
+     - 64.80, 68.98
+     - 678, 839
+     - none
+     - ``runs/partition-trials.rst``
+   * - snapshots in the middle of each plane's half row
+     - commit da8ad79
+     - 1, 2
+     - 61.70, 61.17
+     - 9, 555
+     - none
+     - ``runs/partition-trials.rst``
 
-The overuse stayed on the nets of today's peak finder: its 1,024-bit copy of the scan
-counts, its suppress step, its band selection of the snapshot reads and the count buses.
-With the snapshots at the gap of every row and the flags memory at the gap of row 46, the
-placer drew these into one strip at ``x`` = 49 to 76 down most of the device's height, and
-the count buses of all planes and the reads of all snapshots run into it. The second map
-kept the link and Ethernet memories beside their pins, which the placer had spread over the
-row ends with the first, but did not change the finder's strip. The map is laid out for the
-partitioned finder, whose slices keep the counts and the snapshot reads beside their banks.
+Without fixed sites the same netlists routed: seeds 1, 3 and 4 of commit 28427a7 in the
+eleventh full run, and seed 1 of commit da8ad79 with clk_core at 77.92 MHz.
 
-The next attempt is the second map on the partitioned finder, with the chain's steps and the
-route from the slices of planes 0 and 1 to the centre read from the setup report. Until
-that netlist is on main, ``make pnr RAM_SITES=0`` places as the eleventh full run did.
+On the finder before the partition the overuse stayed on its 1,024-bit copy of the scan
+counts, its suppress step and its band selection, which the sites drew into one strip at
+``x`` = 49 to 76, because every count bus and every snapshot read runs into the finder's
+centre. On the partitioned finder the map gathered all eight slices, both window chains,
+the finder's centre at the flags memory and most of the arbiter into the column at the gap,
+and the overused tiles filled that column from row 10 to row 85. The planes fixed on row
+22, with the finder's candidate lists pushed to the top edge, also took the area of the
+Ethernet bridge and the SDRAM controller, whose estimates fell to 75 to 104 MHz and 76 to 83
+MHz. Moving the snapshots to the middle of each half row spread the slices over two
+columns, but put a chain step across every row and pulled the centre between them, and
+clk_core fell to about 61 MHz in the placer's estimate.
 
 Regions
 -------
