@@ -1439,9 +1439,10 @@ writes while either of its sides is in reset.
        registers and the run bit keep their values, because only the power-up reset
        clears them, so the settings of a run in progress do not change. The bridge takes
        the reset through registers, so the MAC, ARP and UDP units follow it one cycle late
-       and the protocol engine two cycles late. The register file and the handshake
-       registers of the spy crossing follow it at once. No datagram can reach the engine
-       within those cycles
+       and the protocol engine two cycles late. The register file follows it at once and
+       the handshake registers of the spy crossing one cycle late, inside the crossing's
+       hold of at least sixteen cycles. No datagram can reach the engine within those
+       cycles
    * - SDRAM
      - the spy ring is emptied (both pointers zero); the tap writes gap markers meanwhile
    * - receive (``clk_rx``)
