@@ -74,23 +74,37 @@ module spy_crossing (
     end
   end
 
-  // the decode is a long exclusive-or chain, so it is split over two registered stages:
-  // the upper twelve bits first, then the lower eleven from the parity of the upper ones
-  logic [10:0] gray_held;
-  logic [11:0] upper_binary;
+  // The decode takes three registered stages, because synthesis maps a parity over many bits
+  // as a chain of LUTs, which reached ten levels on clk_eth. Bit i of the binary pointer is the
+  // parity of the Gray bits from i upwards: first the parity inside each group of four, then
+  // the parity of the groups above, then both together.
+  logic [22:0] group_parity, group_parity_late;
+  logic [5:0] groups_above;
 
   always_ff @(posedge clock_eth) begin
     if (hold_pointer) begin
-      gray_held <= '0;
-      upper_binary <= '0;
+      group_parity <= '0;
+      group_parity_late <= '0;
+      groups_above <= '0;
       spy_write_pointer <= '0;
     end else begin
-      gray_held <= write_gray_seen[10:0];
-      for (int i = 11; i >= 0; i--)
-        upper_binary[i] <= ^(write_gray_seen[22:11] >> i);
-      for (int i = 0; i < 11; i++)
-        spy_write_pointer[i + 1] <= upper_binary[0] ^ (^(gray_held >> i));
-      spy_write_pointer[23:12] <= upper_binary;
+      for (int i = 0; i < 23; i++) begin
+        logic parity;
+        parity = 1'b0;
+        for (int j = i; j < 23 && j < 4 * (i / 4) + 4; j++)
+          parity = parity ^ write_gray_seen[j];
+        group_parity[i] <= parity;
+      end
+      group_parity_late <= group_parity;
+      for (int k = 0; k < 6; k++) begin
+        logic parity;
+        parity = 1'b0;
+        for (int above = k + 1; above < 6; above++)
+          parity = parity ^ group_parity[4 * above];
+        groups_above[k] <= parity;
+      end
+      for (int i = 0; i < 23; i++)
+        spy_write_pointer[i + 1] <= group_parity_late[i] ^ groups_above[i / 4];
       spy_write_pointer[0] <= 1'b0;
     end
   end
