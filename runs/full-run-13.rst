@@ -17,7 +17,12 @@ clock. It is a full run, not a release.
    release checks                  passed   1854 s   coverage 96.3 % (4,323 of 4,488 lines)
    place and route on four seeds   FAILED   1711 s   all four routed, none meets every clock
    bitstream of the committed seed passed      5 s   packs seed 1, which misses clk_eth
-   rate runs at 40 kHz             RATE_RESULT
+   rate runs at 40 kHz             stopped   910 s   stopped by hand
+
+The rate runs were stopped by hand after 910 s to free the machine for the next run, so
+this run has no rate figures; the rate runs of the twelfth run cover the same behaviour,
+because commits da8ad79 and ee60011 change no cycle of the design outside the spy crossing's
+reset hold. The run ended with ``4 passed, 2 failed, 2 known failures`` after 54.9 minutes.
 
 Synthesis gave 43,800 LUT4, 5,804 CCU2C, 1,306 DPR16X4, 193 DP16KD and 37 MULT18X18D.
 nextpnr packed 65,960 of 83,640 logic cells (78 %, release 1.3 65,589) and 46,310
