@@ -305,6 +305,14 @@ apart at the capture, except the sampled experiment clock: the monitor counts th
 of a free-running waveform, and a fixed delay from the pad only shifts those edges, so it
 has no bound.
 
+The address and data of a four-phase handshake need less. The register file loads them at
+least one ``clk_eth`` cycle before it raises the request, and the core registers take them
+only when the request has passed its two-flop synchronizer, so their bound is one
+``clk_eth`` period and one ``clk_core`` period, 21.3 ns. On main the core registers keep a
+copy of the pattern address and data for every plane, which the placer puts towards its
+plane, and the routed delay of that bus is 9.01 ns on seed 1 of the thirteenth run
+(``runs/full-run-13.rst``), inside that bound but above the 8 ns of ``clk_eth``.
+
 .. list-table:: Clock crossings
    :header-rows: 1
    :name: clock-crossings
