@@ -395,8 +395,10 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
        stays near 78 %.
      - ``peak_scan_tb``, every top-level test, the peak finder out of context
        (``runs/peak-partition-ooc.rst``), the packed fill and place and route of the full runs
-     - built: ``peak_scan_tb`` and every top-level test pass with unchanged candidates,
-       66,041 logic cells (79 %); not routed in the twelfth full run (``runs/full-run-12.rst``)
+     - passes: ``peak_scan_tb`` and every top-level test with unchanged candidates, 65,993
+       logic cells (78 %); no seed of the thirteenth and fourteenth runs misses clk_core in
+       the peak finder (``runs/full-run-13.rst``, ``runs/full-run-14.rst``),
+       which do not close other clocks on two seeds
    * - Q2
      - A quality sum kept beside the provisional owner keeps the errors of hits that move
        to a later ring. Rings A (r16 = 160) and B share a hit with errors 3,000 and 400.

@@ -185,7 +185,9 @@ the peak finder was partitioned and three on the partitioned finder. None conver
      - ``runs/partition-trials.rst``
 
 Without fixed sites the same netlists routed: seeds 1, 3 and 4 of commit 28427a7 in the
-eleventh full run, and seed 1 of commit da8ad79 with clk_core at 77.92 MHz.
+eleventh full run and seed 1 of commit da8ad79 with clk_core at 77.92 MHz, and then all four
+seeds of commit ee60011 and seeds 1, 3 and 4 of commit a51d432 in the thirteenth and
+fourteenth full runs (``runs/full-run-13.rst``, ``runs/full-run-14.rst``).
 
 On the finder before the partition the overuse stayed on its 1,024-bit copy of the scan
 counts, its suppress step and its band selection, which the sites drew into one strip at

@@ -57,43 +57,43 @@ release 1.3 unless they name another run.
 
 Main carries the work of the second release and is not released: the ring quality word
 in bits 15:0 of every ring word, with VERSION raised to 0x00020000, and the peak finder's
-storage partitioned by plane (`scan_slice`). Its last clean-clone run, of commit ee60011
-(`runs/full-run-13.rst`), routed on all four seeds with hold met, but no seed met every
-clock: the committed seed 1 missed clk_eth (103.85 MHz), seed 2 missed clk_eth by 0.08 ns,
-seed 3 missed clk_core (72.70 MHz) and clk_eth, and seed 4 missed sclk_link_r (53.44 MHz).
-Commit a51d432 removes the clk_eth limit of seeds 1 and 2, the spy crossing's Gray decode;
-its run is not recorded here. The run of commit 16c52ed with fixed block RAM sites routed on
-no seed (`runs/full-run-12.rst`). Release 1.3 is therefore the last closed release. Rows
-that name main give the thirteenth run or the commit they name.
+storage partitioned by plane (`scan_slice`). Its last clean-clone run, of commit a51d432
+(`runs/full-run-14.rst`), met every clock and hold on the committed seed 1, with clk_core at
+79.97 MHz (0.83 ns of slack) and clk_eth at 133.60 MHz, but on no other seed: seeds 3 and 4
+missed clk_core (70.78 and 73.01 MHz) and seed 3 clk_eth, and seed 2 did not route within the 45-minute stop. The run before
+it, of commit ee60011 (`runs/full-run-13.rst`), routed all four seeds and met every clock on
+none, and the run of commit 16c52ed with fixed block RAM sites routed on no seed
+(`runs/full-run-12.rst`). Release 1.3 is therefore the last closed release. Rows that name
+main give the run or the commit they name.
 
 | Target | Status | Figure and source |
 |---|---|---|
-| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.3 has 43,621 LUT4, 5,762 CCU2C, 1,290 DPR16X4, 38,351 flip-flops, 193 DP16KD and 36 MULT18X18D, which nextpnr packs into 65,589 of 83,640 logic cells (78 %); main (commit ee60011) has 43,800 LUT4, 5,804 CCU2C, 1,306 DPR16X4, 46,310 flip-flops, 193 DP16KD and 37 MULT18X18D, packed into 65,960 logic cells (78 %) |
-| Every clock met, hold too | met on two of four seeds in release 1.3, not met on main | release 1.3, seed 1 (committed): clk_core 81.57, clk_eth 135.69, clk_sdram 108.92, sclk_link_l 72.63, sclk_link_r 90.14, rgmii_rxc 184.13 MHz; seed 2: 75.49, 138.01, 114.25, 66.56, 85.30, 141.36 MHz; hold met on both (worst 0.228 ns); seeds 3 and 4 did not route within 45 minutes (`runs/release-1.3.rst`). Main (commit ee60011): all four seeds routed with hold met, none met every clock; seed 1: clk_core 77.81, clk_eth **103.85**, clk_sdram 116.74, sclk_link_l 81.88, sclk_link_r 82.26, rgmii_rxc 143.41 MHz; seed 4 met every clock but sclk_link_r (53.44 MHz) (`runs/full-run-13.rst`) |
-| Bitstream packs | met | `make bit` of release 1.3 packed seed 1, which meets every clock and hold (1,719,681 bytes); on main it packed seed 1 of the thirteenth run, which misses clk_eth, so that image is no release image |
+| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.3 has 43,621 LUT4, 5,762 CCU2C, 1,290 DPR16X4, 38,351 flip-flops, 193 DP16KD and 36 MULT18X18D, which nextpnr packs into 65,589 of 83,640 logic cells (78 %); main (commit a51d432) has 43,845 LUT4, 5,799 CCU2C, 1,306 DPR16X4, 46,337 flip-flops, 193 DP16KD and 37 MULT18X18D, packed into 65,993 logic cells (78 %) |
+| Every clock met, hold too | met on two of four seeds in release 1.3; on main on the committed seed only | release 1.3, seed 1 (committed): clk_core 81.57, clk_eth 135.69, clk_sdram 108.92, sclk_link_l 72.63, sclk_link_r 90.14, rgmii_rxc 184.13 MHz; seed 2: 75.49, 138.01, 114.25, 66.56, 85.30, 141.36 MHz; hold met on both (worst 0.228 ns); seeds 3 and 4 did not route within 45 minutes (`runs/release-1.3.rst`). Main (commit a51d432), seed 1: clk_core 79.97, clk_eth 133.60, clk_sdram 115.67, sclk_link_l 71.19, sclk_link_r 83.43, rgmii_rxc 179.57 MHz, hold met; seeds 3 and 4 miss clk_core, seed 2 did not route (`runs/full-run-14.rst`) |
+| Bitstream packs | met | `make bit` of release 1.3 packed seed 1, which meets every clock and hold (1,719,681 bytes); on main `make bit` packed seed 1 of commit a51d432, which meets every clock and hold, but main is not released |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
-| Top-level testbench against the model | 50 of 51 pass, 1 listed | long runs of main (`make full`, commit ee60011): `51 passed, 0 failed, 1 known failure`, `reset_right` listed; release 1.3: 49 passed, `reset_right` listed. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
+| Top-level testbench against the model | 50 of 51 pass, 1 listed | long runs of main (`make full`, commits ee60011 and a51d432): `51 passed, 0 failed, 1 known failure`, `reset_right` listed; release 1.3: 49 passed, `reset_right` listed. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of main with the quality word and the slices (`make rate` in the twelfth run, commit 16c52ed, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us (`runs/full-run-12.rst`); release 1.3: 18.63, 77.67 and 96.18 us; queue estimate with both 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of main with the quality word and the slices (`make rate` in the twelfth and fourteenth runs, commits 16c52ed and a51d432, the same figures, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us (`runs/full-run-12.rst`); release 1.3: 18.63, 77.67 and 96.18 us; queue estimate with both 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
 | Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of main (commit 16c52ed): 60.21, 70.63, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`runs/full-run-12.rst`, `doc/spec/budgets.rst`) |
 | Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must (release 1.3) |
 | Per-ring quality word | built, not released | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass in release 1.3; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 1.3: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
 | Planted faults caught in CI | met | CI steps of main (twelfth and thirteenth runs): F02, F03, F04, F05 and F08 caught, and F09, F10 and F11 in the quality word's divider; F01 and F06 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`, `runs/quality-tests.rst`) |
-| CI within 20 minutes | met | CI steps of main (commit ee60011): `23 passed, 0 failed, 2 known failures` in 5.4 minutes on 8 cores beside the other release steps; `make test` in a separate checkout of commit b1dd2d7 on 10 cores: `22 passed, 0 failed` in 9.5 minutes |
-| Line coverage at least 90 % | met | main (commit ee60011): 96.3 % (4,323 of 4,488 lines) on the passing top-level tests; release 1.3: 96.2 % |
-| Four-state run from reset | met | passes in release 1.3: no unknown output port or handshake after reset (18 ports, 1,101 signals checked) (`runs/signoff-checks.rst`) |
-| Netlist smoke test | met | release 1.3: `basic` on the synthesized netlist equals the model (`runs/release-1.3.rst`); it failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
+| CI within 20 minutes | met | CI steps of main (commit a51d432): `23 passed, 0 failed, 2 known failures` in 5.7 minutes on 8 cores beside the other release steps; `make test` in a separate checkout of commit b1dd2d7 on 10 cores: `22 passed, 0 failed` in 9.5 minutes |
+| Line coverage at least 90 % | met | main (commit a51d432): 96.3 % (4,333 of 4,498 lines) on the passing top-level tests; release 1.3: 96.2 % |
+| Four-state run from reset | met | passes on main (commit a51d432, `runs/full-run-14.rst`) and in release 1.3: no unknown output port or handshake after reset (18 ports, 1,101 signals checked) (`runs/signoff-checks.rst`) |
+| Netlist smoke test | met | main (commit a51d432) and release 1.3: `basic` on the synthesized netlist equals the model, quality field included on main (`runs/full-run-14.rst`, `runs/release-1.3.rst`); it failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Timing of the RTL after release 1.3 | no clean-clone run of main since release 1.3 met every clock on two seeds. Best figures, thirteenth run (commit ee60011): clk_eth 128.78 MHz on seed 4 and 123.76 on seed 2, limited on seeds 1 and 2 by the spy crossing's Gray decode (ten LUTs, fixed in commit a51d432, not yet run) and on seed 1 also by ARP set-reset routes of 3.6 and 4.0 ns; clk_core 79.27 and 77.81 MHz, missed on seed 3 (72.70) in the arbiter's candidate list at the device's right edge; sclk_link_r 53.44 MHz on seed 4, where receiver 7's memory and logic were placed in the middle of the device. Earlier runs: `runs/full-run-8.rst` to `runs/full-run-13.rst`. Release 1.3 remains the last closed release |
-| Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1 (`runs/release-1.3.rst`). On main the committed seed 1 has 0.48 ns (77.81 MHz) against the aim of more than 0.5 ns, seed 2 0.10 ns, and seed 3 misses by 0.42 ns (`runs/full-run-13.rst`); the peak finder is the limit on none of them |
+| Timing of the RTL after release 1.3 | no clean-clone run of main since release 1.3 met every clock and hold on two seeds. Best run, commit a51d432 (`runs/full-run-14.rst`): the committed seed 1 meets every clock; seed 3 misses clk_core (70.78 MHz, a plane's host read of its lane lists over a 4.0 ns route) and clk_eth (104.10 MHz, two 4.5 ns routes in the protocol engine), seed 4 clk_core (73.01 MHz, the builder's spy write decision to the spy FIFO's address), and seed 2 did not route. Each miss is one path of one unit placed apart from the rest of that unit, and which unit it is changes from netlist to netlist, as in `runs/full-run-8.rst` to `runs/full-run-13.rst`. Release 1.3 remains the last closed release |
+| Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1 (`runs/release-1.3.rst`). On main the committed seed 1 has 0.83 ns (79.97 MHz, commit a51d432), above the aim of 0.5 ns, but seeds 3 and 4 of the same netlist miss by 0.80 and 0.36 ns in units outside the peak finder (`runs/full-run-14.rst`) |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
-| Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s), against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
+| Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) and on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
 | Block RAM sites off | the site map of `flow/ram_sites.py` (two planes per block RAM row in radius order, snapshots at the centre gap, the units at the pins beside their banks) and a second map with the snapshots in the middle of each half row routed on none of the seeds of five attempts, two on the finder before the partition and three on the partitioned finder, each with its figures in `doc/floorplan.rst` (Trials of the sites). The map gathered the slices, the chains, the finder's centre and the arbiter in the column at the gap. `make pnr` therefore leaves the block RAMs to the placer (`RAM_SITES=0`), which on seed 4 of the thirteenth run put receiver 7's memories in the middle of the device. A map that fixes only the memories of the units at the pins was not tried |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
