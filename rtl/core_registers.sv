@@ -101,7 +101,9 @@ module core_registers
       run <= 1'b0;
       core_ready <= 1'b0;
     end else begin
-      if (load_state == LOAD_REQUEST && acknowledge_sync[1] && !handshake_reset)
+      // in this branch the core reset is low, so of handshake_reset only the Ethernet reset
+      // is left; leaving the core reset out keeps its long route off the copy's enable
+      if (load_state == LOAD_REQUEST && acknowledge_sync[1] && !eth_reset_sync[1])
         configuration <= configuration_eth;
       if (load_done) begin
         loaded <= 1'b1;
@@ -138,6 +140,7 @@ module core_registers
   logic [1:0] region;
   logic [2:0] plane;
   logic [6:0] counter;
+  logic [1:0] settle;
   logic [31:0] counter_value, counter_read;
 
   always_comb begin
@@ -149,7 +152,7 @@ module core_registers
   end
 
   // The map and the lane lists answer from the builder and the planes, so their words are
-  // registered here every cycle and taken in ACCESS_TAKE, seven cycles after the address.
+  // registered here every cycle and taken in ACCESS_TAKE, nine cycles after the address.
   logic [12:0] map_data_near, pattern_data_near;
 
   always_ff @(posedge clock) begin
@@ -166,6 +169,7 @@ module core_registers
       region <= '0;
       plane <= '0;
       counter <= '0;
+      settle <= '0;
       counter_read <= '0;
       counter_request <= 1'b0;
       counter_index <= '0;
@@ -202,8 +206,6 @@ module core_registers
             end
           end
 
-        // the planes register the host address before their lane read port, so a pattern
-        // read takes two cycles
         ACCESS_WAIT: begin
           counter_request <= 1'b1;
           counter_index <= counter[6] ? 7'd32 + {1'b0, counter[5:0]} : {2'd0, counter[4:0]};
@@ -222,9 +224,17 @@ module core_registers
             if (counter[6] || !counter[5])
               counter_read <= counter_data;
             access_state <= ACCESS_SETTLE;
+            settle <= 2'd2;
           end
 
-        ACCESS_SETTLE: access_state <= ACCESS_TAKE;
+        // three cycles, because a pattern word is in pattern_data_near eight cycles after
+        // the address (the plane copies in the trigger core and the plane's own read), a cycle
+        // before ACCESS_TAKE
+        ACCESS_SETTLE:
+          if (settle == 2'd0)
+            access_state <= ACCESS_TAKE;
+          else
+            settle <= settle - 2'd1;
 
         ACCESS_TAKE: begin
           case (region)

@@ -22,19 +22,34 @@ module plane_lanes #(
   import default_patterns_pkg::*;
 
   // The host reads back through the lane read port, so a readback is exact only while
-  // no hit is being issued.
-  logic [3:0] read_index;
-  assign read_index = issue ? entry_index : pattern_address[3:0];
+  // no hit is being issued. Each lane takes the host's entry index into a register of its
+  // own, beside its list, and the word comes back from the fetch registers below, so the
+  // host address and the lane select reach the lists and the output over whole cycles:
+  // pattern_read_data follows pattern_address three cycles later.
+  logic [3:0] lane_select, read_select;
+
+  always_ff @(posedge clock) begin
+    lane_select <= pattern_address[7:4];
+    read_select <= lane_select;
+  end
 
   // lane pattern lists
   logic [15:0][12:0] entry;
 
   for (genvar l = 0; l < 16; l++) begin : lane
     logic [12:0] list [16];
+    logic [3:0] host_index, read_index;
 
     initial
       for (int e = 0; e < 16; e++)
         list[e] = default_pattern(256*PLANE + 16*l + e);
+
+    // keep: the sixteen copies are identical, and merged they would be one register
+    // driving all the lists of the plane again
+    (* keep *) always_ff @(posedge clock)
+      host_index <= pattern_address[3:0];
+
+    assign read_index = issue ? entry_index : host_index;
 
     always_ff @(posedge clock)
       if (pattern_write && pattern_address[7:4] == 4'(l))
@@ -42,9 +57,6 @@ module plane_lanes #(
 
     assign entry[l] = list[read_index];
   end
-
-  always_ff @(posedge clock)
-    pattern_read_data <= entry[pattern_address[7:4]];
 
   // entry fetch
   logic fetched;
@@ -58,6 +70,9 @@ module plane_lanes #(
     fetched_x <= hit_x;
     fetched_y <= hit_y;
   end
+
+  always_ff @(posedge clock)
+    pattern_read_data <= fetched_entry[read_select];
 
   // target cell and grid check
   for (genvar l = 0; l < 16; l++) begin : target

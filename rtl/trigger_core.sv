@@ -258,8 +258,8 @@ module trigger_core
 
     // The host port comes from the core registers beside the Ethernet bridge, so each plane
     // takes it through registers of its own, which the placer can spread over the
-    // distance. A pattern word then reaches the core registers six cycles after the
-    // address, one ahead of their read. The write and its data take a third register,
+    // distance. With the four cycles of the plane's own read, a pattern word reaches the core
+    // registers eight cycles after the address, one ahead of their read. The write and its data take a third register,
     // because the core registers hold address and data for the whole access.
     logic port_write, middle_write, plane_pattern_write;
     logic [7:0] port_address, plane_pattern_address;

@@ -317,8 +317,9 @@ module radius_plane_tb;
   task automatic check_patterns();
     for (int a = 0; a < 256; a++) begin
       pattern_address <= 8'(a);
-      @(negedge clock);
-      @(negedge clock);
+      // the plane registers the address, each lane its index, the fetch registers the
+      // lane words and the output the selected word: four cycles
+      repeat (4) @(negedge clock);
       checks++;
       if (pattern_read_data !== pattern[a / 16][a % 16])
         fail($sformatf("pattern %0d reads %h expected %h", a, pattern_read_data, pattern[a / 16][a % 16]));
