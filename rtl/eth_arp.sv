@@ -44,6 +44,7 @@ module eth_arp #(
   logic [7:0] expected, compare_data, compare_expected, address_expected, address_expected_r;
   logic check, compare, address_compare;
   logic address_zone, mac_zone, ip_zone, long_enough;
+  logic [2:0] address_byte;
 
   // one reply is kept, a request that finds it busy is dropped
   logic pending, listening;
@@ -61,9 +62,17 @@ module eth_arp #(
         expected = expected | IP_ADDRESS[31 - 8*i -: 8];
     address_expected = 8'h00;
     for (int i = 0; i < 6; i++)
-      if (at[i])
-        address_expected = address_expected | MAC_ADDRESS[47 - 8*i -: 8];
+      if (address_byte == 3'(i))
+        address_expected = MAC_ADDRESS[47 - 8*i -: 8];
   end
+
+  // The destination address bytes are counted by a register of their own beside the
+  // compare, rather than decoded from the byte position shift register that spans the frame.
+  always_ff @(posedge clock)
+    if (reset || in_end)
+      address_byte <= '0;
+    else if (in_valid && address_byte != 3'd6)
+      address_byte <= address_byte + 3'd1;
 
   assign check = |at[21:12] || |at[41:38];
 

@@ -57,14 +57,17 @@ module eth_protocol (
   localparam logic [7:0] OP_BLOCK = 8'd3;
 
   // four reply slots of 384 words, the request, the session words of each client and a scratch reply
-  logic        memory_write;
-  logic [10:0] memory_write_address;
-  logic [31:0] memory_write_data;
-  logic [10:0] memory_read_address;
-  logic [31:0] memory_read_data;
+  // Each byte lane's block RAM takes its ports from registers of its own (set at the end of
+  // this module), because the four block RAMs can be placed apart and one multiplexer for all
+  // four gave routes of up to 5.7 ns to the farthest.
+  logic [3:0]       memory_write;
+  logic [3:0][10:0] memory_write_address;
+  logic [31:0]      memory_write_data;
+  logic [3:0][10:0] memory_read_address;
+  logic [31:0]      memory_read_data;
 
   // one block ram per byte lane, read through its output register two cycles after the address
-  for (genvar lane = 0; lane < 4; lane++) begin : reply_memory
+  for (genvar byte_lane = 0; byte_lane < 4; byte_lane++) begin : reply_memory
     logic [7:0] read_lane;
 
     // verilator lint_off PINCONNECTEMPTY
@@ -79,16 +82,16 @@ module eth_protocol (
       .CSDECODE_B("0b000"),
       .GSR("DISABLED")
     ) memory (
-      .CLKA(clock), .CEA(1'b1), .OCEA(1'b1), .WEA(memory_write), .RSTA(1'b0),
+      .CLKA(clock), .CEA(1'b1), .OCEA(1'b1), .WEA(memory_write[byte_lane]), .RSTA(1'b0),
       .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
       .ADA0(1'b0), .ADA1(1'b0), .ADA2(1'b0),
-      .ADA3(memory_write_address[0]), .ADA4(memory_write_address[1]), .ADA5(memory_write_address[2]),
-      .ADA6(memory_write_address[3]), .ADA7(memory_write_address[4]), .ADA8(memory_write_address[5]),
-      .ADA9(memory_write_address[6]), .ADA10(memory_write_address[7]), .ADA11(memory_write_address[8]),
-      .ADA12(memory_write_address[9]), .ADA13(memory_write_address[10]),
-      .DIA0(memory_write_data[8*lane]), .DIA1(memory_write_data[8*lane+1]), .DIA2(memory_write_data[8*lane+2]),
-      .DIA3(memory_write_data[8*lane+3]), .DIA4(memory_write_data[8*lane+4]), .DIA5(memory_write_data[8*lane+5]),
-      .DIA6(memory_write_data[8*lane+6]), .DIA7(memory_write_data[8*lane+7]), .DIA8(1'b0),
+      .ADA3(memory_write_address[byte_lane][0]), .ADA4(memory_write_address[byte_lane][1]), .ADA5(memory_write_address[byte_lane][2]),
+      .ADA6(memory_write_address[byte_lane][3]), .ADA7(memory_write_address[byte_lane][4]), .ADA8(memory_write_address[byte_lane][5]),
+      .ADA9(memory_write_address[byte_lane][6]), .ADA10(memory_write_address[byte_lane][7]), .ADA11(memory_write_address[byte_lane][8]),
+      .ADA12(memory_write_address[byte_lane][9]), .ADA13(memory_write_address[byte_lane][10]),
+      .DIA0(memory_write_data[8*byte_lane]), .DIA1(memory_write_data[8*byte_lane+1]), .DIA2(memory_write_data[8*byte_lane+2]),
+      .DIA3(memory_write_data[8*byte_lane+3]), .DIA4(memory_write_data[8*byte_lane+4]), .DIA5(memory_write_data[8*byte_lane+5]),
+      .DIA6(memory_write_data[8*byte_lane+6]), .DIA7(memory_write_data[8*byte_lane+7]), .DIA8(1'b0),
       .DIA9(1'b0), .DIA10(1'b0), .DIA11(1'b0), .DIA12(1'b0), .DIA13(1'b0), .DIA14(1'b0),
       .DIA15(1'b0), .DIA16(1'b0), .DIA17(1'b0),
       .DOA0(), .DOA1(), .DOA2(), .DOA3(),
@@ -99,10 +102,10 @@ module eth_protocol (
       .CLKB(clock), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
       .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
       .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0),
-      .ADB3(memory_read_address[0]), .ADB4(memory_read_address[1]), .ADB5(memory_read_address[2]),
-      .ADB6(memory_read_address[3]), .ADB7(memory_read_address[4]), .ADB8(memory_read_address[5]),
-      .ADB9(memory_read_address[6]), .ADB10(memory_read_address[7]), .ADB11(memory_read_address[8]),
-      .ADB12(memory_read_address[9]), .ADB13(memory_read_address[10]),
+      .ADB3(memory_read_address[byte_lane][0]), .ADB4(memory_read_address[byte_lane][1]), .ADB5(memory_read_address[byte_lane][2]),
+      .ADB6(memory_read_address[byte_lane][3]), .ADB7(memory_read_address[byte_lane][4]), .ADB8(memory_read_address[byte_lane][5]),
+      .ADB9(memory_read_address[byte_lane][6]), .ADB10(memory_read_address[byte_lane][7]), .ADB11(memory_read_address[byte_lane][8]),
+      .ADB12(memory_read_address[byte_lane][9]), .ADB13(memory_read_address[byte_lane][10]),
       .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0),
       .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0),
       .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
@@ -114,7 +117,7 @@ module eth_protocol (
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    assign memory_read_data[8*lane +: 8] = read_lane;
+    assign memory_read_data[8*byte_lane +: 8] = read_lane;
   end
 
   function automatic logic [10:0] slot_base(input logic [1:0] client);
@@ -203,8 +206,6 @@ module eth_protocol (
   logic [31:0] request_ip;
   logic [15:0] request_port;
 
-  logic        capture_write;
-  logic [10:0] capture_address;
   logic [31:0] capture_data;
 
   // The crc is linear in its state and its data, so the part of each byte is taken with the
@@ -251,9 +252,7 @@ module eth_protocol (
       sequence_zone <= 1'b0;
       count_zone <= 1'b0;
       header_at <= 16'h0001;
-      capture_write <= 1'b0;
     end else begin
-      capture_write <= take_word && lane[3] && !words_full;
 
       if (in_valid) begin
         receiving <= 1'b1;
@@ -376,7 +375,6 @@ module eth_protocol (
       crc <= crc_next;
     if (take_word) begin
       shift <= {shift[15:0], in_data};
-      capture_address <= REQUEST_BASE | {2'b00, word_index};
       capture_data <= {shift, in_data};
     end
     if (sender_end) begin
@@ -521,8 +519,8 @@ module eth_protocol (
   localparam int FROM_STORE = 8;
   localparam int SOURCES = 12;
 
-  logic        engine_write, write_go, write_step;
-  logic [10:0] engine_write_address, write_address, step_address, engine_read_address;
+  logic        write_go, write_step;
+  logic [10:0] write_address, step_address, engine_read_address;
   logic [31:0] engine_write_data, write_word, write_word_low, step_word, step_word_low;
   logic [SOURCES-1:0] write_from;
   logic [10:0] reply_pointer, data_pointer, header_base, client_slot;
@@ -595,10 +593,8 @@ module eth_protocol (
   always_ff @(posedge clock) begin
     if (reset_engine) begin
       write_step <= 1'b0;
-      engine_write <= 1'b0;
     end else begin
       write_step <= write_go;
-      engine_write <= write_step;
     end
   end
 
@@ -606,7 +602,6 @@ module eth_protocol (
     step_address <= write_address;
     step_word <= write_word;
     step_word_low <= write_word_low;
-    engine_write_address <= step_address;
     engine_write_data <= step_word | step_word_low;
   end
 
@@ -1023,13 +1018,21 @@ module eth_protocol (
     length_zero <= stream_length == 11'd0;
   end
 
-  // the bytes leave through an output register and a spare register, so the ready of the
-  // transmitter ends at that pair and the word buffer sees a registered ready
-  logic        out_valid, spare_valid, spare_copy, out_last, spare_last;
-  logic [7:0]  out_byte, spare_byte;
+  // The bytes cross from the word buffer by the memory to the transmitter side through a
+  // registered byte, a queue of eight and an output register. The word buffer sends a byte
+  // only with a credit for a free queue entry, and the credit comes back, registered, when
+  // the output register takes the entry, so every path between the two sides starts and ends
+  // at a register. The credit loop is four cycles, so eight entries keep a byte per cycle.
+  localparam int QUEUE = 8;
+  logic       has_credit, credit_return;
+  logic [3:0] credits, credits_next;
+  logic       send_valid, send_last;
+  logic [7:0] send_byte;
+  logic       out_valid, out_last;
+  logic [7:0] out_byte;
 
   assign stream_read = streaming && read_pending == 2'b00 && !next_valid && words_remain;
-  assign produce = streaming && current_valid && !spare_copy;
+  assign produce = streaming && current_valid && has_credit;
   assign word_finished = produce && finishing;
   assign stream_valid = out_valid;
   assign stream_data = out_byte;
@@ -1106,43 +1109,100 @@ module eth_protocol (
       current_word <= word_select_next ? next_word : current_word << 8;
   end
 
+  assign credits_next = credits - 4'(produce) + 4'(credit_return);
+
   always_ff @(posedge clock) begin
-    if (reset_stream || stream_start) begin
+    if (reset_stream) begin
+      credits <= 4'(QUEUE);
+      has_credit <= 1'b1;
+      send_valid <= 1'b0;
+    end else begin
+      credits <= credits_next;
+      has_credit <= credits_next != 4'd0;
+      send_valid <= produce;
+    end
+    send_byte <= current_word[31:24];
+    send_last <= bytes_one;
+  end
+
+  // Transmitter side, with a reset register of its own. A stream ends only when its last
+  // byte has left, so the queue is empty and every credit home when the next one starts.
+  logic       reset_output;
+  logic [8:0] queue [QUEUE];
+  logic [3:0] queue_write, queue_read;
+  logic       queue_take;
+
+  initial reset_output = 1'b1;
+  (* keep *) always_ff @(posedge clock) reset_output <= reset;
+
+  assign queue_take = queue_write != queue_read && (stream_ready || !out_valid);
+
+  always_ff @(posedge clock)
+    if (send_valid)
+      queue[queue_write[2:0]] <= {send_last, send_byte};
+
+  always_ff @(posedge clock) begin
+    if (reset_output) begin
+      queue_write <= '0;
+      queue_read <= '0;
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (stream_ready || !out_valid) begin
-      out_valid <= spare_valid || produce;
-      spare_valid <= 1'b0;
-    end else if (produce) begin
-      spare_valid <= 1'b1;
+      credit_return <= 1'b0;
+    end else begin
+      if (send_valid)
+        queue_write <= queue_write + 4'd1;
+      credit_return <= queue_take;
+      if (queue_take) begin
+        queue_read <= queue_read + 4'd1;
+        out_valid <= 1'b1;
+      end else if (stream_ready) begin
+        out_valid <= 1'b0;
+      end
     end
+    if (queue_take)
+      {out_last, out_byte} <= queue[queue_read[2:0]];
   end
 
-  // The output pair sits by the transmitter and the word buffer by its memory, so the
-  // buffer takes its own copy of spare_valid.
+  // Per-lane copies of the registers that drive the memory ports, each updated exactly as its
+  // original above; keep stops synthesis from merging them back into one.
+  for (genvar byte_lane = 0; byte_lane < 4; byte_lane++) begin : port_copy
+    logic        engine_write_c, capture_write_c, streaming_c;
+    logic [10:0] engine_write_address_c, capture_address_c, stream_address_c, engine_read_address_c;
 
-  (* keep *) always_ff @(posedge clock) begin
-    if (reset_stream || stream_start)
-      spare_copy <= 1'b0;
-    else if (stream_ready || !out_valid)
-      spare_copy <= 1'b0;
-    else if (produce)
-      spare_copy <= 1'b1;
-  end
-
-  always_ff @(posedge clock) begin
-    if (stream_ready || !out_valid) begin
-      out_byte <= spare_valid ? spare_byte : current_word[31:24];
-      out_last <= spare_valid ? spare_last : bytes_one;
+    (* keep *) always_ff @(posedge clock) begin
+      engine_write_c <= reset_engine ? 1'b0 : write_step;
+      engine_write_address_c <= step_address;
+      capture_write_c <= reset_capture ? 1'b0 : take_word && lane[3] && !words_full;
+      if (take_word)
+        capture_address_c <= REQUEST_BASE | {2'b00, word_index};
     end
-    if (produce) begin
-      spare_byte <= current_word[31:24];
-      spare_last <= bytes_one;
-    end
-  end
 
-  assign memory_write = engine_write || capture_write;
-  assign memory_write_address = engine_write ? engine_write_address : capture_address;
-  assign memory_write_data = engine_write ? engine_write_data : capture_data;
-  assign memory_read_address = streaming ? stream_address : engine_read_address;
+    (* keep *) always_ff @(posedge clock)
+      if (state == SELECT)
+        engine_read_address_c <= CLIENT_BASE | {7'h0, chosen, 2'd0};
+      else if (outcome[EXECUTED])
+        engine_read_address_c <= REQUEST_BASE;
+      else if (state == FETCH || state == READ_TYPE || state == READ_WAIT || state == WRITE_DATA)
+        engine_read_address_c <= engine_read_address_c + 11'd1;
+
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset_stream) begin
+        streaming_c <= 1'b0;
+        stream_address_c <= '0;
+      end else if (stream_start) begin
+        streaming_c <= 1'b1;
+        stream_address_c <= stream_base;
+      end else begin
+        if (stream_read)
+          stream_address_c <= stream_address_c + 11'd1;
+        if (produce && bytes_one)
+          streaming_c <= 1'b0;
+      end
+    end
+
+    assign memory_write[byte_lane] = engine_write_c || capture_write_c;
+    assign memory_write_address[byte_lane] = engine_write_c ? engine_write_address_c : capture_address_c;
+    assign memory_write_data[8*byte_lane +: 8] = engine_write_c ? engine_write_data[8*byte_lane +: 8]
+                                                                : capture_data[8*byte_lane +: 8];
+    assign memory_read_address[byte_lane] = streaming_c ? stream_address_c : engine_read_address_c;
+  end
 endmodule
