@@ -289,6 +289,12 @@ The receive domain has no bit of its own and follows the Ethernet reset. The mon
 the reference select are reset only by PLL B lock, so an Ethernet reset leaves the
 reference and the hold state untouched.
 
+The spy FIFO's write side takes its hold from a register beside the FIFO, because
+``reset_core`` comes from the register file across the device and its route reached the
+FIFO's write enable in one cycle (seed 4 of the fourteenth full run, ``runs/full-run-14.rst``).
+The write pointer therefore clears one ``clk_core`` cycle after the core reset begins and
+counts again one cycle later than before.
+
 Clock crossings
 ---------------
 

@@ -27,13 +27,20 @@ module spy_fifo (
     return result;
   endfunction
 
+  logic held_core_any;
   logic held_core;
   logic held_sdram;
 
   reset_crossing resets (
     .clock_a(clock_core), .reset_a(reset_core), .clock_b(clock_sdram), .reset_b(reset_sdram),
-    .held_a(held_core), .held_b(held_sdram)
+    .held_a(held_core_any), .held_b(held_sdram)
   );
+
+  // The core reset comes from the register file across the device, so the write side takes
+  // its hold from a register beside the FIFO: the write pointer clears a cycle after the
+  // hold begins and counts again a cycle after it ends. The read side's hold is unchanged.
+  always_ff @(posedge clock_core)
+    held_core <= held_core_any;
 
   logic [31:0] memory [1 << ADDRESS_BITS];
 
@@ -54,8 +61,13 @@ module spy_fifo (
   assign used = write_pointer - read_seen;
   assign free = held_core ? 10'd0 : 10'((1 << ADDRESS_BITS) - used);
 
+  // full by comparing the pointers, without the subtraction that free needs
+  logic full, accept;
+  assign full = write_pointer == {~read_seen[ADDRESS_BITS], read_seen[ADDRESS_BITS-1:0]};
+  assign accept = write && !held_core && !full;
+
   always_ff @(posedge clock_core) begin
-    if (write && !held_core && free != 0) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+    if (accept) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
   end
 
   always_ff @(posedge clock_core) begin
@@ -63,7 +75,7 @@ module spy_fifo (
       write_pointer <= '0;
       write_gray <= '0;
     end else begin
-      if (write && free != 0) write_pointer <= write_pointer + 1'b1;
+      if (accept) write_pointer <= write_pointer + 1'b1;
       // Gray code of the registered pointer, a cycle after the word is in the block RAM
       write_gray <= to_gray(write_pointer);
     end
