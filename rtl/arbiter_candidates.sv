@@ -106,15 +106,19 @@ module arbiter_candidates (
       scanning <= 1'b1;
       scan_slot <= '0;
     end else if (scanning) begin
-      if (scan_slot == 5'd0 || scan_key < scan_weakest_key) begin
-        scan_weakest_key <= scan_key;
-        scan_weakest_slot <= scan_slot;
-      end
       scan_slot <= scan_slot + 5'd1;
       if (scan_slot == 5'd31)
         scanning <= 1'b0;
     end
   end
+
+  // No candidate is taken while scanning, so the running minimum needs no term of the
+  // intake: its enable stays off the key comparison of the candidate stage.
+  always_ff @(posedge clock)
+    if (scanning && (scan_slot == 5'd0 || scan_key < scan_weakest_key)) begin
+      scan_weakest_key <= scan_key;
+      scan_weakest_slot <= scan_slot;
+    end
 
   // hand-over between the collecting and the working buffer
   always_ff @(posedge clock) begin

@@ -40,19 +40,21 @@ module scan_neighbor (
     larger = a > b ? a : b;
   endfunction
 
-  logic [127:0] masked;
+  // One comparison per stage in the first two: the larger of each pair of masked cells,
+  // then the top of each row; the last stage takes the top of the four rows.
+  logic [63:0] pair_top;
   logic [31:0] row_top;
   logic [7:0] center_1, center_2;
 
   always_ff @(posedge clock) begin
     for (int r = 0; r < 4; r++)
-      for (int g = 0; g < 4; g++)
-        masked[32*r + 8*g +: 8] <= kept[4*r + g] ? band[32*r + 8*g +: 8] : 8'd0;
+      for (int h = 0; h < 2; h++)
+        pair_top[16*r + 8*h +: 8] <= larger(kept[4*r + 2*h] ? band[32*r + 16*h +: 8] : 8'd0,
+                                            kept[4*r + 2*h + 1] ? band[32*r + 16*h + 8 +: 8] : 8'd0);
     center_1 <= band[8*center_cell +: 8];
 
     for (int r = 0; r < 4; r++)
-      row_top[8*r +: 8] <= larger(larger(masked[32*r +: 8], masked[32*r + 8 +: 8]),
-                                  larger(masked[32*r + 16 +: 8], masked[32*r + 24 +: 8]));
+      row_top[8*r +: 8] <= larger(pair_top[16*r +: 8], pair_top[16*r + 8 +: 8]);
     center_2 <= center_1;
 
     top <= larger(larger(row_top[7:0], row_top[15:8]), larger(row_top[23:16], row_top[31:24]));
