@@ -57,19 +57,18 @@ release 1.3 unless they name another run.
 
 Main carries the work of the second release and is not released: the ring quality word
 in bits 15:0 of every ring word, with VERSION raised to 0x00020000, and the peak finder's
-storage partitioned by plane (`scan_slice`). Its last clean-clone run, of commit a51d432
-(`runs/full-run-14.rst`), met every clock and hold on the committed seed 1, with clk_core at
-79.97 MHz (0.83 ns of slack) and clk_eth at 133.60 MHz, but on no other seed: seeds 3 and 4
-missed clk_core (70.78 and 73.01 MHz) and seed 3 clk_eth, and seed 2 did not route within the 45-minute stop. The run before
-it, of commit ee60011 (`runs/full-run-13.rst`), routed all four seeds and met every clock on
-none, and the run of commit 16c52ed with fixed block RAM sites routed on no seed
-(`runs/full-run-12.rst`). Release 1.3 is therefore the last closed release. Rows that name
-main give the run or the commit they name.
+storage partitioned by plane (`scan_slice`). Its last clean-clone run, of commit ea6ee97
+(`runs/full-run-15.rst`), met clk_core on seeds 1, 2 and 4 with 0.89 to 1.30 ns of slack
+and every clock and hold on seed 2, but the committed seed 1 (clk_eth 105.60 MHz) and
+seed 4 (113.25 MHz) missed clk_eth in the Ethernet bridge, and seed 3 did not route within
+the 45-minute stop. The run before it, of commit a51d432 (`runs/full-run-14.rst`), met
+every clock and hold on the committed seed only. Release 1.3 is therefore the last closed
+release. Rows that name main give the run or the commit they name.
 
 | Target | Status | Figure and source |
 |---|---|---|
 | Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.3 has 43,621 LUT4, 5,762 CCU2C, 1,290 DPR16X4, 38,351 flip-flops, 193 DP16KD and 36 MULT18X18D, which nextpnr packs into 65,589 of 83,640 logic cells (78 %); main (commit a51d432) has 43,845 LUT4, 5,799 CCU2C, 1,306 DPR16X4, 46,337 flip-flops, 193 DP16KD and 37 MULT18X18D, packed into 65,993 logic cells (78 %) |
-| Every clock met, hold too | met on two of four seeds in release 1.3; on main on the committed seed only | release 1.3, seed 1 (committed): clk_core 81.57, clk_eth 135.69, clk_sdram 108.92, sclk_link_l 72.63, sclk_link_r 90.14, rgmii_rxc 184.13 MHz; seed 2: 75.49, 138.01, 114.25, 66.56, 85.30, 141.36 MHz; hold met on both (worst 0.228 ns); seeds 3 and 4 did not route within 45 minutes (`runs/release-1.3.rst`). Main (commit a51d432), seed 1: clk_core 79.97, clk_eth 133.60, clk_sdram 115.67, sclk_link_l 71.19, sclk_link_r 83.43, rgmii_rxc 179.57 MHz, hold met; seeds 3 and 4 miss clk_core, seed 2 did not route (`runs/full-run-14.rst`) |
+| Every clock met, hold too | met on two of four seeds in release 1.3; on main on one seed per run, not on two | release 1.3, seed 1 (committed): clk_core 81.57, clk_eth 135.69, clk_sdram 108.92, sclk_link_l 72.63, sclk_link_r 90.14, rgmii_rxc 184.13 MHz; seed 2: 75.49, 138.01, 114.25, 66.56, 85.30, 141.36 MHz; hold met on both (worst 0.228 ns); seeds 3 and 4 did not route within 45 minutes (`runs/release-1.3.rst`). Main (commit ea6ee97), seed 2: clk_core 83.09, clk_eth 128.11, clk_sdram 117.73, sclk_link_l 69.26, sclk_link_r 83.34, rgmii_rxc 177.53 MHz, hold met; the committed seed 1 has clk_core 82.90 but clk_eth 105.60 MHz, seed 4 clk_eth 113.25 MHz, seed 3 did not route (`runs/full-run-15.rst`); commit a51d432 met every clock on the committed seed only (`runs/full-run-14.rst`) |
 | Bitstream packs | met | `make bit` of release 1.3 packed seed 1, which meets every clock and hold (1,719,681 bytes); on main `make bit` packed seed 1 of commit a51d432, which meets every clock and hold, but main is not released |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
 | Top-level testbench against the model | 50 of 51 pass, 1 listed | long runs of main (`make full`, commits ee60011 and a51d432): `51 passed, 0 failed, 1 known failure`, `reset_right` listed; release 1.3: 49 passed, `reset_right` listed. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
@@ -90,8 +89,8 @@ main give the run or the commit they name.
 
 | Item | Reason |
 |---|---|
-| Timing of the RTL after release 1.3 | no clean-clone run of main since release 1.3 met every clock and hold on two seeds. Best run, commit a51d432 (`runs/full-run-14.rst`): the committed seed 1 meets every clock; seed 3 misses clk_core (70.78 MHz, a plane's host read of its lane lists over a 4.0 ns route) and clk_eth (104.10 MHz, two 4.5 ns routes in the protocol engine), seed 4 clk_core (73.01 MHz, the builder's spy write decision to the spy FIFO's address), and seed 2 did not route. Each miss is one path of one unit placed apart from the rest of that unit, and which unit it is changes from netlist to netlist, as in `runs/full-run-8.rst` to `runs/full-run-13.rst`. Release 1.3 remains the last closed release |
-| Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1 (`runs/release-1.3.rst`). On main the committed seed 1 has 0.83 ns (79.97 MHz, commit a51d432), above the aim of 0.5 ns, but seeds 3 and 4 of the same netlist miss by 0.80 and 0.36 ns in units outside the peak finder (`runs/full-run-14.rst`) |
+| Timing of the RTL after release 1.3 | no clean-clone run of main since release 1.3 met every clock and hold on two seeds. Commit a51d432 (`runs/full-run-14.rst`) met every clock on the committed seed 1 only; commit ea6ee97 (`runs/full-run-15.rst`), with the paths of that run fixed, met clk_core on three seeds with 0.89 to 1.30 ns of slack and every clock on seed 2, but missed clk_eth on seeds 1 (105.60 MHz: the spy crossing's valid into the register file's state decode, the UDP receiver's byte into the protocol engine's CRC, the word buffer's read decision) and 4 (113.25 MHz: the protocol engine's access request to the register file's load enables), and seed 3 did not route. The Ethernet bridge lies in a strip along the bottom edge, with its protocol engine over about 48 columns. Release 1.3 remains the last closed release |
+| Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1 (`runs/release-1.3.rst`). On main (commit ea6ee97) the routed seeds have 1.27, 1.30 and 0.89 ns (82.90, 83.09 and 80.39 MHz, `runs/full-run-15.rst`); the margin of clk_eth is now the thin one |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) and on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
