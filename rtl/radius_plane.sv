@@ -198,15 +198,18 @@ module radius_plane #(
     .busy(dispatch_busy)
   );
 
-  // the scan address reaches every plane from the peak finder, so it is registered here
-  // and the counts leave three cycles after scan_read
-  logic scan_read_near;
-  logic [7:0] scan_address_near;
+  // The scan address reaches every plane from the peak finder, so it is registered here
+  // and the counts leave three cycles after scan_read. Each group of four banks has its own
+  // copy, because one register for all sixteen block RAMs of the plane reached the farthest
+  // over a 10.2 ns route on seed 4 of the thirteenth full run.
+  logic [3:0] scan_read_near;
+  logic [3:0][7:0] scan_address_near;
 
-  (* keep *) always_ff @(posedge clock) begin
-    scan_read_near <= scan_read && !reset;
-    scan_address_near <= scan_address;
-  end
+  (* keep *) always_ff @(posedge clock)
+    for (int g = 0; g < 4; g++) begin
+      scan_read_near[g] <= scan_read && !reset;
+      scan_address_near[g] <= scan_address;
+    end
 
   // Bank stall test. One sequence per plane is compared with the setting, and bank b
   // takes the outcome b cycles later, so every bank stalls with the set probability
@@ -241,8 +244,8 @@ module radius_plane #(
       .sweep(sweeping),
       .sweep_address(sweep_address),
       .stall(stall_line[b]),
-      .scan_read(scan_read_near),
-      .scan_address(scan_address_near),
+      .scan_read(scan_read_near[b / 4]),
+      .scan_address(scan_address_near[b / 4]),
       .scan_count(scan_counts[8*b +: 8])
     );
   end

@@ -250,6 +250,19 @@ module register_file
   always_ff @(posedge clock)
     setting_strobe <= !reset && !reset_power && setting_go;
 
+  // The same strobe, one register for each target, so the enable of each setting comes
+  // straight from a register and not from a gate behind one register for all of them (a
+  // radius register's enable reached it over a 5.2 ns route behind that gate on seed 2 of
+  // the thirteenth full run).
+  logic [8:0] setting_take;
+  logic [PLANES-1:0] radius_take, vote_take;
+
+  always_ff @(posedge clock) begin
+    setting_take <= !reset && !reset_power && setting_go ? setting_select : '0;
+    radius_take <= !reset && !reset_power && setting_go ? radius_select : '0;
+    vote_take <= !reset && !reset_power && setting_go ? vote_select : '0;
+  end
+
   always_ff @(posedge clock) begin
     if (reset_power) begin
       run <= 1'b0;
@@ -273,20 +286,18 @@ module register_file
         run <= write_data[0];
       if (read_pointer_write)
         spy_read_pointer <= pointer_value;
-      if (setting_strobe) begin
-        if (setting_select[0]) peak_threshold <= write_data[7:0];
-        if (setting_select[1]) ring_threshold <= write_data[7:0];
-        if (setting_select[2]) strip_width <= write_data[5:0];
-        if (setting_select[3]) event_timeout <= write_data[15:0];
-        if (setting_select[4]) loss_limit <= write_data[3:0];
-        if (setting_select[5]) late_limit <= write_data[15:0];
-        if (setting_select[6]) {window_high, window_low} <= write_data;
-        if (setting_select[7]) stall_test <= write_data[7:0];
-        if (setting_select[8]) spy_enable <= write_data[0];
-        for (int p = 0; p < PLANES; p++) begin
-          if (radius_select[p]) radius[p] <= write_data[4:0];
-          if (vote_select[p]) vote_cycles[p] <= write_data[4:0];
-        end
+      if (setting_take[0]) peak_threshold <= write_data[7:0];
+      if (setting_take[1]) ring_threshold <= write_data[7:0];
+      if (setting_take[2]) strip_width <= write_data[5:0];
+      if (setting_take[3]) event_timeout <= write_data[15:0];
+      if (setting_take[4]) loss_limit <= write_data[3:0];
+      if (setting_take[5]) late_limit <= write_data[15:0];
+      if (setting_take[6]) {window_high, window_low} <= write_data;
+      if (setting_take[7]) stall_test <= write_data[7:0];
+      if (setting_take[8]) spy_enable <= write_data[0];
+      for (int p = 0; p < PLANES; p++) begin
+        if (radius_take[p]) radius[p] <= write_data[4:0];
+        if (vote_take[p]) vote_cycles[p] <= write_data[4:0];
       end
       if (spy_reset_sync[1])
         spy_read_pointer <= '0;
