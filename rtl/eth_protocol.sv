@@ -142,6 +142,26 @@ module eth_protocol (
   (* keep *) always_ff @(posedge clock) reset_engine <= reset;
   (* keep *) always_ff @(posedge clock) reset_stream <= reset;
 
+  // The datagram bytes come from the UDP receiver, which the placer can put far from the
+  // engine (a 6.7 ns route into the byte compares on seed 1 of the fifteenth full run), so
+  // they pass a register stage of their own first; every input of the datagram is delayed
+  // alike, and the addresses of the sender hold long after the end.
+  logic        datagram_valid, datagram_end, datagram_good;
+  logic [7:0]  datagram_data;
+
+  always_ff @(posedge clock) begin
+    if (reset_capture) begin
+      datagram_valid <= 1'b0;
+      datagram_end <= 1'b0;
+      datagram_good <= 1'b0;
+    end else begin
+      datagram_valid <= payload_valid;
+      datagram_end <= payload_end;
+      datagram_good <= payload_good;
+    end
+    datagram_data <= payload_data;
+  end
+
   // datagrams are registered on entry, the addresses of the sender hold long after the end;
   // the compares that the checks need are made on the way in and registered with the byte
   logic        in_valid, in_end, in_good;
@@ -155,25 +175,25 @@ module eth_protocol (
       in_end <= 1'b0;
       in_good <= 1'b0;
     end else begin
-      in_valid <= payload_valid;
-      in_end <= payload_end;
-      in_good <= payload_good;
+      in_valid <= datagram_valid;
+      in_end <= datagram_end;
+      in_good <= datagram_good;
     end
   end
 
   always_ff @(posedge clock) begin
-    in_data <= payload_data;
-    byte_zero <= payload_data == 8'd0;
-    byte_one <= payload_data == 8'd1;
-    byte_version <= payload_data == VERSION;
-    byte_open <= payload_data == OPEN;
-    byte_close <= payload_data == CLOSE;
-    byte_above_close <= payload_data > CLOSE;
-    byte_read <= payload_data == OP_READ;
-    byte_write <= payload_data == OP_WRITE;
-    byte_block <= payload_data == OP_BLOCK;
-    byte_magic_high <= payload_data == MAGIC[15:8];
-    byte_magic_low <= payload_data == MAGIC[7:0];
+    in_data <= datagram_data;
+    byte_zero <= datagram_data == 8'd0;
+    byte_one <= datagram_data == 8'd1;
+    byte_version <= datagram_data == VERSION;
+    byte_open <= datagram_data == OPEN;
+    byte_close <= datagram_data == CLOSE;
+    byte_above_close <= datagram_data > CLOSE;
+    byte_read <= datagram_data == OP_READ;
+    byte_write <= datagram_data == OP_WRITE;
+    byte_block <= datagram_data == OP_BLOCK;
+    byte_magic_high <= datagram_data == MAGIC[15:8];
+    byte_magic_low <= datagram_data == MAGIC[7:0];
   end
 
   // request capture
@@ -213,7 +233,7 @@ module eth_protocol (
   logic [31:0] crc_shifted, byte_part, byte_part_next;
 
   eth_crc32 operations_crc (.crc_in(crc), .data(8'h00), .crc_out(crc_shifted));
-  eth_crc32 byte_crc (.crc_in(32'h0), .data(payload_data), .crc_out(byte_part_next));
+  eth_crc32 byte_crc (.crc_in(32'h0), .data(datagram_data), .crc_out(byte_part_next));
 
   always_ff @(posedge clock) byte_part <= byte_part_next;
   assign crc_next = crc_shifted ^ byte_part;
@@ -225,7 +245,7 @@ module eth_protocol (
   // one for the crc and one for the stored words
   logic operation_next;
 
-  assign operation_next = payload_valid && !in_end && (in_operations || (take && header_at[15]));
+  assign operation_next = datagram_valid && !in_end && (in_operations || (take && header_at[15]));
 
   (* keep *) always_ff @(posedge clock) take_operation <= !reset_capture && operation_next;
   (* keep *) always_ff @(posedge clock) take_word <= !reset_capture && operation_next;
@@ -233,7 +253,7 @@ module eth_protocol (
   // the end of a captured datagram, a cycle ahead, to take the sender's addresses
   logic sender_end;
 
-  always_ff @(posedge clock) sender_end <= !reset_capture && payload_end && capturing;
+  always_ff @(posedge clock) sender_end <= !reset_capture && datagram_end && capturing;
 
   // one pulse between the fifteenth and the sixteenth header byte
   logic ops_begin;
@@ -1031,7 +1051,20 @@ module eth_protocol (
   logic       out_valid, out_last;
   logic [7:0] out_byte;
 
-  assign stream_read = streaming && read_pending == 2'b00 && !next_valid && words_remain;
+  // The read decision takes its own copy of next_valid, so the original stays with the word
+  // registers that it enables and the copy with the read counters (on seed 1 of the
+  // fifteenth full run next_valid reached both over routes of 3.8 and 4.8 ns).
+  logic next_valid_read;
+
+  assign stream_read = streaming && read_pending == 2'b00 && !next_valid_read && words_remain;
+
+  (* keep *) always_ff @(posedge clock)
+    if (reset_stream || stream_start)
+      next_valid_read <= 1'b0;
+    else if ((!current_valid || word_finished) && next_valid_read)
+      next_valid_read <= 1'b0;
+    else if (read_pending[1])
+      next_valid_read <= 1'b1;
   assign produce = streaming && current_valid && has_credit;
   assign word_finished = produce && finishing;
   assign stream_valid = out_valid;

@@ -363,14 +363,44 @@ module register_file
     if (state == IDLE)
       pointer_value <= access_write_data[23:0];
 
-  // access sequencer
+  // The protocol engine holds the address, the direction and the data of an access from
+  // before its request until it is done, so they are loaded in every cycle of IDLE and the
+  // request only moves the state: the request reached these enables over a 5.3 ns route
+  // on seed 4 of the fifteenth full run.
   always_ff @(posedge clock) begin
     if (reset_local) begin
-      state <= IDLE;
+      address <= '0;
       low_page <= 1'b0;
       core_map_page <= 1'b0;
       core_pattern_page <= 1'b0;
       spy_page <= 1'b0;
+      write <= 1'b0;
+      write_data <= '0;
+    end else if (state == IDLE) begin
+      address <= access_address[23:0];
+      low_page <= access_address[31:10] == 22'h0;
+      // the wide page compares are made with the address load, so the decode after
+      // it is one LUT level deep
+      core_map_page <= access_address[31:12] == 20'h00001;
+      core_pattern_page <= access_address[31:11] == 21'h000004;
+      spy_page <= access_address[31:24] == REG_SPY[31:24];
+      write <= access_write;
+      write_data <= access_write_data;
+    end
+  end
+
+  // the spy crossing's valid pulse is registered here, because the crossing sits by the
+  // SDRAM controller (a 4.5 ns route into the state decode on seed 1 of the fifteenth full
+  // run); its data holds until the next read, and it waits for the request to drop
+  logic spy_valid_near;
+
+  always_ff @(posedge clock)
+    spy_valid_near <= !reset_local && spy_read_valid;
+
+  // access sequencer
+  always_ff @(posedge clock) begin
+    if (reset_local) begin
+      state <= IDLE;
       no_register <= 1'b0;
       core_access <= 1'b0;
       core_refused <= 1'b0;
@@ -384,9 +414,6 @@ module register_file
       control_write <= 1'b0;
       reply_data <= '0;
       reply_from_core <= 1'b0;
-      address <= '0;
-      write <= 1'b0;
-      write_data <= '0;
       access_done <= 1'b0;
       reply_window <= 1'b0;
       serving_core <= 1'b0;
@@ -410,18 +437,8 @@ module register_file
 
       case (state)
         IDLE:
-          if (access_request) begin
-            address <= access_address[23:0];
-            low_page <= access_address[31:10] == 22'h0;
-            // the wide page compares are made with the address load, so the decode after
-            // it is one LUT level deep
-            core_map_page <= access_address[31:12] == 20'h00001;
-            core_pattern_page <= access_address[31:11] == 21'h000004;
-            spy_page <= access_address[31:24] == REG_SPY[31:24];
-            write <= access_write;
-            write_data <= access_write_data;
+          if (access_request)
             state <= DECODE;
-          end
 
         DECODE:
           state <= GATHER;
@@ -511,7 +528,7 @@ module register_file
           spy_read_address <= {address[22:0], 1'b0};
           timeout <= timeout + 12'd1;
           timeout_end <= timeout == 12'(SPY_TIMEOUT_CYCLES - 2);
-          if ((spy_read_request && spy_read_valid) || timeout_end) begin
+          if ((spy_read_request && spy_valid_near) || timeout_end) begin
             spy_read_request <= 1'b0;
             access_done <= 1'b1;
             state <= IDLE;
@@ -548,8 +565,8 @@ module register_file
       access_read_data <= '0;
     end else if (reply_window) begin
       if (serving_spy) begin
-        access_status <= spy_read_request && spy_read_valid ? DONE : OUT_OF_RANGE;
-        access_read_data <= spy_read_request && spy_read_valid ? spy_read_data : '0;
+        access_status <= spy_read_request && spy_valid_near ? DONE : OUT_OF_RANGE;
+        access_read_data <= spy_read_request && spy_valid_near ? spy_read_data : '0;
       end else if (serving_core) begin
         access_status <= !core_ready_sync[1] || core_status ? NOT_READY : DONE;
         access_read_data <= !core_ready_sync[1] ? '0 : reply_from_core ? core_read_data : reply_data;
