@@ -138,6 +138,14 @@ module eth_protocol (
     reset_engine = 1'b1;
     reset_stream = 1'b1;
   end
+  // The register file loads the access address, direction and data in every cycle of its
+  // IDLE state, so they start known; they have no reset because they hold during accesses.
+  initial begin
+    access_write = 1'b0;
+    access_address = '0;
+    access_write_data = '0;
+  end
+
   (* keep *) always_ff @(posedge clock) reset_capture <= reset;
   (* keep *) always_ff @(posedge clock) reset_engine <= reset;
   (* keep *) always_ff @(posedge clock) reset_stream <= reset;

@@ -257,10 +257,15 @@ module register_file
   logic [8:0] setting_take;
   logic [PLANES-1:0] radius_take, vote_take;
 
+  // They carry no reset term: the settings themselves are cleared by reset_power with
+  // priority, and an Ethernet reset without it comes only from CONTROL, which waits until
+  // the bridge is idle, so it never meets a settings write (reset_power reached these
+  // registers through two gates as a set-reset over a 3.6 ns route on seed 3 of the
+  // sixteenth full run).
   always_ff @(posedge clock) begin
-    setting_take <= !reset && !reset_power && setting_go ? setting_select : '0;
-    radius_take <= !reset && !reset_power && setting_go ? radius_select : '0;
-    vote_take <= !reset && !reset_power && setting_go ? vote_select : '0;
+    setting_take <= setting_go ? setting_select : '0;
+    radius_take <= setting_go ? radius_select : '0;
+    vote_take <= setting_go ? vote_select : '0;
   end
 
   always_ff @(posedge clock) begin

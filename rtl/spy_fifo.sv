@@ -29,11 +29,12 @@ module spy_fifo (
 
   logic held_core_any;
   logic held_core;
+  logic held_sdram_any;
   logic held_sdram;
 
   reset_crossing resets (
     .clock_a(clock_core), .reset_a(reset_core), .clock_b(clock_sdram), .reset_b(reset_sdram),
-    .held_a(held_core_any), .held_b(held_sdram)
+    .held_a(held_core_any), .held_b(held_sdram_any)
   );
 
   // The core reset comes from the register file across the device, so the write side takes
@@ -41,6 +42,13 @@ module spy_fifo (
   // hold begins and counts again a cycle after it ends. The read side's hold is unchanged.
   always_ff @(posedge clock_core)
     held_core <= held_core_any;
+
+  // The read side does the same with the SDRAM reset, which comes from the register file
+  // (a 4.6 ns route through two gates into the read register's reset on seed 4 of the
+  // sixteenth full run): its pointers clear a cycle after its hold begins and it reads
+  // again a cycle after the hold ends.
+  always_ff @(posedge clock_sdram)
+    held_sdram <= held_sdram_any;
 
   logic [31:0] memory [1 << ADDRESS_BITS];
 
