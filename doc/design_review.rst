@@ -397,8 +397,10 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
        (``runs/peak-partition-ooc.rst``), the packed fill and place and route of the full runs
      - passes: ``peak_scan_tb`` and every top-level test with unchanged candidates, 65,993
        logic cells (78 %); no seed of the thirteenth and fourteenth runs misses clk_core in
-       the peak finder (``runs/full-run-13.rst``, ``runs/full-run-14.rst``),
-       which do not close other clocks on two seeds
+       the peak finder in the thirteenth to sixteenth runs, and clk_core has 0.89 to 1.71 ns
+       of slack on every routed seed of the fifteenth and sixteenth
+       (``runs/full-run-13.rst`` to ``runs/full-run-16.rst``), which do not close the
+       other clocks on two seeds; 66,813 logic cells (79 %) in the fifteenth run
    * - Q2
      - A quality sum kept beside the provisional owner keeps the errors of hits that move
        to a later ring. Rings A (r16 = 160) and B share a hit with errors 3,000 and 400.
