@@ -397,7 +397,7 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
        (``runs/peak-partition-ooc.rst``), the packed fill and place and route of the full runs
      - passes: ``peak_scan_tb`` and every top-level test with unchanged candidates, 65,993
        logic cells (78 %); no seed of the thirteenth and fourteenth runs misses clk_core in
-       the peak finder in the thirteenth to sixteenth runs, and clk_core has 0.89 to 1.71 ns
+       the peak finder in the thirteenth to sixteenth runs, and clk_core has 0.37 to 1.71 ns
        of slack on every routed seed of the fifteenth and sixteenth
        (``runs/full-run-13.rst`` to ``runs/full-run-16.rst``), which do not close the
        other clocks on two seeds; 66,813 logic cells (79 %) in the fifteenth run
