@@ -293,7 +293,10 @@ The spy FIFO's write side takes its hold from a register beside the FIFO, becaus
 ``reset_core`` comes from the register file across the device and its route reached the
 FIFO's write enable in one cycle (seed 4 of the fourteenth full run, ``runs/full-run-14.rst``).
 The write pointer therefore clears one ``clk_core`` cycle after the core reset begins and
-counts again one cycle later than before.
+counts again one cycle later than before. The read side does the same on ``clk_sdram``,
+because the SDRAM reset reached the spy FIFO's read registers through the reset crossing's
+gates on seed 4 of the sixteenth full run (``runs/full-run-16.rst``). The reset crossing
+itself keeps its combinational hold outputs for the other FIFOs.
 
 Clock crossings
 ---------------

@@ -94,7 +94,7 @@ commit they name.
 | Item | Reason |
 |---|---|
 | Timing of the RTL after release 1.3 | no clean-clone run of main since release 1.3 met every clock and hold on two seeds. The sixteenth run (commit ae30999, `runs/full-run-16.rst`) met every clock on no seed: seeds 1 and 2 did not route, seed 3 missed clk_eth (106.45 MHz, a reset into the new setting enables), seed 4 clk_sdram (83.90 MHz, the SDRAM reset through the reset crossing into the spy FIFO) and sclk_link_r (57.49 MHz, receiver 6 spread over 31 columns); commit c2863c9 fixes the two reset paths and has not been placed and routed. Commit a51d432 (`runs/full-run-14.rst`) met every clock on the committed seed 1 only; commit ea6ee97 (`runs/full-run-15.rst`), with the paths of that run fixed, met clk_core on three seeds with 0.89 to 1.30 ns of slack and every clock on seed 2, but missed clk_eth on seeds 1 (105.60 MHz: the spy crossing's valid into the register file's state decode, the UDP receiver's byte into the protocol engine's CRC, the word buffer's read decision) and 4 (113.25 MHz: the protocol engine's access request to the register file's load enables), and seed 3 did not route. The Ethernet bridge lies in a strip along the bottom edge, with its protocol engine over about 48 columns. Release 1.3 remains the last closed release |
-| Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1 (`runs/release-1.3.rst`). On main (commit ea6ee97) the routed seeds have 1.27, 1.30 and 0.89 ns (82.90, 83.09 and 80.39 MHz, `runs/full-run-15.rst`); the margin of clk_eth is now the thin one |
+| Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1 (`runs/release-1.3.rst`). On main (commit ea6ee97) the routed seeds have 1.27, 1.30 and 0.89 ns (82.90, 83.09 and 80.39 MHz, `runs/full-run-15.rst`), and the routed seeds 3 and 4 of commit ae30999 have 1.71 and 0.37 ns (86.07 and 77.16 MHz, `runs/full-run-16.rst`); the margin of clk_eth is now the thin one |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth and on seeds 3 and 4 of the sixteenth, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
