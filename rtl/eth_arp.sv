@@ -188,6 +188,24 @@ module eth_arp #(
 
   assign produce = sending && !spare_valid;
 
+  // The 64-bit shift register and the spare byte take their enable from copies of sending
+  // and spare_valid, so that the wide enable net starts at registers of its own and not at
+  // the one LUT that also steers the counters (one clk_eth route of 3 ns each way).
+  // keep stops synthesis from merging the copies back into the originals.
+  logic sending_wide, spare_wide, produce_wide;
+
+  (* keep *) always_ff @(posedge clock)
+    if (reset) sending_wide <= 1'b0;
+    else if (produce && produce_last) sending_wide <= 1'b0;
+    else if (accept) sending_wide <= 1'b1;
+
+  (* keep *) always_ff @(posedge clock)
+    if (reset) spare_wide <= 1'b0;
+    else if (reply_ready || !out_valid) spare_wide <= 1'b0;
+    else if (produce) spare_wide <= 1'b1;
+
+  assign produce_wide = sending_wide && !spare_wide;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       pending <= 1'b0;
@@ -225,7 +243,7 @@ module eth_arp #(
     next_group <= group_choice;
     if (accept)
       reply_shift <= group[0];
-    else if (produce)
+    else if (produce_wide)
       reply_shift <= group_byte[7] ? next_group : reply_shift << 8;
   end
 
@@ -246,7 +264,7 @@ module eth_arp #(
       out_byte <= spare_valid ? spare_byte : reply_shift[63:56];
       out_last <= spare_valid ? spare_last : produce_last;
     end
-    if (produce) begin
+    if (produce_wide) begin
       spare_byte <= reply_shift[63:56];
       spare_last <= produce_last;
     end

@@ -5,6 +5,10 @@ module peak_scan (
   output logic scan_own,
   output logic scan_read,
   output logic [7:0] scan_address,
+  // the same three signals from one copy of the sequencer per plane
+  output logic [7:0] plane_scan_own,
+  output logic [7:0] plane_scan_read,
+  output logic [63:0] plane_scan_address,
   input  logic [1023:0] scan_counts,
   input  logic [7:0] peak_threshold,
   input  logic [39:0] radius,
@@ -59,17 +63,46 @@ module peak_scan (
   assign writing_next = !reset && state == SCAN && step >= 9'(SCAN_LATENCY - 2)
                         && step < 9'(256 + SCAN_LATENCY - 2);
 
+  // next state and step of the sequencer, for the sequencer and for its copies
+  state_t state_next;
+  logic [8:0] step_next;
+
+  always_comb begin
+    state_next = state;
+    step_next = step;
+    if (reset) begin
+      state_next = IDLE;
+      step_next = '0;
+    end else begin
+      case (state)
+        IDLE:
+          if (scan_start)
+            state_next = OWN;
+        OWN: begin
+          state_next = SCAN;
+          step_next = '0;
+        end
+        SCAN: begin
+          step_next = step + 9'd1;
+          if (scan_end)
+            state_next = IDLE;
+        end
+        default:
+          state_next = IDLE;
+      endcase
+    end
+  end
+
   always_ff @(posedge clock) begin
     writing <= writing_next;
+    state <= state_next;
+    step <= step_next;
     if (reset) begin
-      state <= IDLE;
-      step <= '0;
       scan_half <= 1'b0;
     end else begin
       case (state)
         IDLE:
           if (scan_start) begin
-            state <= OWN;
             // Every plane compares with its own copy of the threshold, to split the fanout
             // of 128 compares. The copies hold the plane number XORed in, so that
             // synthesis does not merge them back into one register.
@@ -77,19 +110,10 @@ module peak_scan (
               thresholds[8*p +: 8] <= peak_threshold ^ 8'(p);
             radii[scan_half] <= radius;
           end
-        OWN: begin
-          state <= SCAN;
-          step <= '0;
-        end
-        SCAN: begin
-          step <= step + 9'd1;
-          if (scan_end) begin
-            state <= IDLE;
+        SCAN:
+          if (scan_end)
             scan_half <= !scan_half;
-          end
-        end
-        default:
-          state <= IDLE;
+        default: ;
       endcase
     end
   end
@@ -100,6 +124,26 @@ module peak_scan (
   assign scan_own = state == OWN || (state == SCAN && step < 9'(256 + SCAN_LATENCY));
   assign scan_read = state == SCAN && step < 9'd256;
   assign scan_address = step[7:0];
+
+  // Each plane takes the scan signals from a copy of the sequencer's state and step of its
+  // own, loaded from the same next values, so the route from the centre to a plane is cut
+  // at a register that the placer can put between them. With one step register for all
+  // planes the scan address reached plane 4 over a 13.5 ns route on seed 1 of the
+  // seventeenth full run. keep stops synthesis from merging the copies.
+  state_t plane_state [8];
+  logic [8:0] plane_step [8];
+
+  for (genvar p = 0; p < 8; p++) begin : plane_copy
+    (* keep *) always_ff @(posedge clock) begin
+      plane_state[p] <= state_next;
+      plane_step[p] <= step_next;
+    end
+
+    assign plane_scan_own[p] = plane_state[p] == OWN
+                               || (plane_state[p] == SCAN && plane_step[p] < 9'(256 + SCAN_LATENCY));
+    assign plane_scan_read[p] = plane_state[p] == SCAN && plane_step[p] < 9'd256;
+    assign plane_scan_address[8*p +: 8] = plane_step[p][7:0];
+  end
 
   // walk and send of the oldest scanned event; an event is ready for its walk once the
   // hot-tile masks of its last tile row are written

@@ -11,7 +11,10 @@ module reset_sync #(
 
   initial stages = '1;
 
-  always_ff @(posedge clock or posedge reset_async) begin
+  // keep: two synchronizers of the same source and clock (the power reset and the clock
+  // monitor's reset, both from PLL B's lock on clk_eth) stay apart, each placed by its own
+  // users; merged, the monitor's reset ran 5.5 ns from the register file
+  (* keep *) always_ff @(posedge clock or posedge reset_async) begin
     if (reset_async) stages <= '1;
     else stages <= {stages[STAGES-2:0], 1'b0};
   end

@@ -68,6 +68,10 @@ module sdram_controller #(
   // refresh does not stop for 200 us
   logic powered_up = 1'b0;
   logic [14:0] wait_count;
+  // wait_count == 0 and wait_count == T_ROW_CYCLE - T_RCD as registers, set with every load
+  // and decrement of the counter, so the sequencer's decisions start at a flip-flop and not
+  // at a 15-bit compare (seed 1 of the seventeenth full run missed clk_sdram on that path)
+  logic wait_zero, wait_column;
   logic [9:0] refresh_count;
   logic refresh_due;
   // deselected and idle from configuration on, before the first clock of the reset
@@ -106,7 +110,7 @@ module sdram_controller #(
       end else begin
         refresh_count <= refresh_count + 10'd1;
       end
-      if (state == IDLE && refresh_due && wait_count == 0) refresh_due <= 1'b0;
+      if (state == IDLE && refresh_due && wait_zero) refresh_due <= 1'b0;
     end
   end
 
@@ -115,6 +119,8 @@ module sdram_controller #(
     if (reset) begin
       state <= INIT_WAIT;
       wait_count <= powered_up ? 15'd0 : 15'(INIT_CYCLES);
+      wait_zero <= powered_up || INIT_CYCLES == 0;
+      wait_column <= powered_up ? T_ROW_CYCLE - T_RCD == 0 : INIT_CYCLES == T_ROW_CYCLE - T_RCD;
       command <= COMMAND_NOP;
       select_n <= 1'b1;
       sdram_ba <= '0;
@@ -132,43 +138,57 @@ module sdram_controller #(
       command <= COMMAND_NOP;
       dq_enable <= 1'b0;
       spy_read <= 1'b0;
-      if (wait_count != 0) wait_count <= wait_count - 15'd1;
+      if (!wait_zero) begin
+        wait_count <= wait_count - 15'd1;
+        wait_zero <= wait_count == 15'd1;
+        wait_column <= wait_count == 15'(T_ROW_CYCLE - T_RCD + 1);
+      end
 
       case (state)
-        INIT_WAIT: if (wait_count == 0) begin
+        INIT_WAIT: if (wait_zero) begin
           select_n <= 1'b0;
           command <= COMMAND_PRECHARGE;
           sdram_a <= 13'h0400;
           wait_count <= 15'(T_RP);
+          wait_zero <= T_RP == 0;
+          wait_column <= T_RP == T_ROW_CYCLE - T_RCD;
           state <= INIT_PRECHARGE;
         end
-        INIT_PRECHARGE: if (wait_count == 0) begin
+        INIT_PRECHARGE: if (wait_zero) begin
           command <= COMMAND_REFRESH;
           wait_count <= 15'(T_RFC);
+          wait_zero <= T_RFC == 0;
+          wait_column <= T_RFC == T_ROW_CYCLE - T_RCD;
           state <= INIT_REFRESH_1;
         end
-        INIT_REFRESH_1: if (wait_count == 0) begin
+        INIT_REFRESH_1: if (wait_zero) begin
           command <= COMMAND_REFRESH;
           wait_count <= 15'(T_RFC);
+          wait_zero <= T_RFC == 0;
+          wait_column <= T_RFC == T_ROW_CYCLE - T_RCD;
           state <= INIT_REFRESH_2;
         end
-        INIT_REFRESH_2: if (wait_count == 0) begin
+        INIT_REFRESH_2: if (wait_zero) begin
           command <= COMMAND_MODE;
           sdram_ba <= 2'b00;
           sdram_a <= MODE_WORD;
           wait_count <= 15'(T_MRD);
+          wait_zero <= T_MRD == 0;
+          wait_column <= T_MRD == T_ROW_CYCLE - T_RCD;
           state <= INIT_MODE;
         end
-        INIT_MODE: if (wait_count == 0) begin
+        INIT_MODE: if (wait_zero) begin
           ready <= 1'b1;
           powered_up <= 1'b1;
           state <= IDLE;
         end
 
-        IDLE: if (wait_count == 0) begin
+        IDLE: if (wait_zero) begin
           if (refresh_due) begin
             command <= COMMAND_REFRESH;
             wait_count <= 15'(T_RFC);
+            wait_zero <= T_RFC == 0;
+            wait_column <= T_RFC == T_ROW_CYCLE - T_RCD;
           end else if (read_request && !read_done) begin
             writing <= 1'b0;
             address <= read_address;
@@ -187,13 +207,15 @@ module sdram_controller #(
           sdram_ba <= half_address[10:9];
           sdram_a <= half_address[23:11];
           wait_count <= 15'(T_ROW_CYCLE - 1);
+          wait_zero <= T_ROW_CYCLE - 1 == 0;
+          wait_column <= T_ROW_CYCLE - 1 == T_ROW_CYCLE - T_RCD;
           if (writing)
             state <= WRITE_FIRST;
           else
             state <= READ_COMMAND;
         end
 
-        WRITE_FIRST: if (wait_count == 15'(T_ROW_CYCLE - T_RCD)) begin
+        WRITE_FIRST: if (wait_column) begin
           command <= COMMAND_WRITE;
           sdram_a <= {2'b00, 1'b1, 1'b0, half_address[8:0]};
           sdram_dqm <= 2'b00;
@@ -208,7 +230,7 @@ module sdram_controller #(
           state <= RECOVER;
         end
 
-        READ_COMMAND: if (wait_count == 15'(T_ROW_CYCLE - T_RCD)) begin
+        READ_COMMAND: if (wait_column) begin
           command <= COMMAND_READ;
           sdram_a <= {2'b00, 1'b1, 1'b0, half_address[8:0]};
           sdram_dqm <= 2'b00;
@@ -218,7 +240,7 @@ module sdram_controller #(
           state <= RECOVER;
         end
 
-        RECOVER: if (wait_count == 0) state <= IDLE;
+        RECOVER: if (wait_zero) state <= IDLE;
 
         default: state <= IDLE;
       endcase

@@ -237,9 +237,10 @@ module trigger_core
   // radius planes
   logic [PLANES-1:0] plane_sweep_done;
   logic [PLANES-1:0] vote_done;
-  logic scan_own;
-  logic scan_read;
-  logic [7:0] scan_address;
+  // scan signals, each plane from its own copy of the peak finder's sequencer
+  logic [7:0] plane_scan_own;
+  logic [7:0] plane_scan_read;
+  logic [63:0] plane_scan_address;
   logic [PLANES*128-1:0] scan_counts;
 
   // the broadcast reaches each plane through a register stage of its own, so the ready
@@ -301,9 +302,9 @@ module trigger_core
       .pattern_read_data(pattern_read_data[13*plane +: 13]),
       .sweep_done(plane_sweep_done[plane]),
       .vote_done(vote_done[plane]),
-      .scan_own(scan_own),
-      .scan_read(scan_read),
-      .scan_address(scan_address),
+      .scan_own(plane_scan_own[plane]),
+      .scan_read(plane_scan_read[plane]),
+      .scan_address(plane_scan_address[8*plane +: 8]),
       .scan_counts(scan_counts[128*plane +: 128])
     );
   end
@@ -327,9 +328,15 @@ module trigger_core
     .clock(clock_core),
     .reset(reset_peaks),
     .vote_done(vote_done),
-    .scan_own(scan_own),
-    .scan_read(scan_read),
-    .scan_address(scan_address),
+    // the planes take the scan signals from their copies below; these serve the unit test
+    /* verilator lint_off PINCONNECTEMPTY */
+    .scan_own(),
+    .scan_read(),
+    .scan_address(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .plane_scan_own(plane_scan_own),
+    .plane_scan_read(plane_scan_read),
+    .plane_scan_address(plane_scan_address),
     .scan_counts(scan_counts),
     .peak_threshold(peak_threshold),
     .radius(peak_radius),

@@ -12,6 +12,9 @@ module peak_scan_tb;
   logic scan_own;
   logic scan_read;
   logic [7:0] scan_address;
+  logic [7:0] plane_scan_own;
+  logic [7:0] plane_scan_read;
+  logic [63:0] plane_scan_address;
   logic [1023:0] scan_counts = '0;
   logic [7:0] peak_threshold = '0;
   logic [39:0] radius = '0;
@@ -92,6 +95,11 @@ module peak_scan_tb;
     scan_counts <= read_valid_1 ? read_1 : {32{32'hDEAD_BEEF}};
 
     if (!reset) begin
+      // the planes' copies of the scan signals equal the sequencer's in every cycle
+      if (plane_scan_own !== {8{scan_own}} || plane_scan_read !== {8{scan_read}}
+          || plane_scan_address !== {8{scan_address}})
+        fail($sformatf("plane copies own %b read %b address %h against %b %b %h", plane_scan_own,
+                       plane_scan_read, plane_scan_address, scan_own, scan_read, scan_address));
       if (scan_read && !scan_own)
         fail("scan_read without scan_own");
       if (scan_read) begin

@@ -36,6 +36,21 @@ module sdram_controller_tb;
     .sdram_ba(ba_reg), .sdram_a(a_reg), .sdram_dqm(dqm_reg), .dq_out(dq_out), .dq_enable(dq_enable), .dq_in(dq_in)
   );
 
+  // The sequencer decides on registered flags of its wait counter; they must equal the
+  // compares they replace in every cycle once the counter has been loaded by a reset.
+  int flag_errors = 0;
+  logic counter_loaded = 1'b0;
+
+  always @(posedge clock) begin
+    if (reset) counter_loaded <= 1'b1;
+    if (counter_loaded && !reset
+        && (dut.wait_zero !== (dut.wait_count == 15'd0) || dut.wait_column !== (dut.wait_count == 15'd6))) begin
+      if (flag_errors < 5)
+        $display("wait flags %b %b against wait_count %0d", dut.wait_zero, dut.wait_column, dut.wait_count);
+      flag_errors++;
+    end
+  end
+
   // the pin clock is the controller clock shifted by PHASE; both leave through I/O registers
   logic clock_pin = 1'b0;
   initial begin
@@ -158,6 +173,8 @@ module sdram_controller_tb;
     end
 
     failures += memory.errors;
+    failures += flag_errors;
+    $display("sdram_controller_tb: %0d wait flag errors", flag_errors);
     $display("sdram_controller_tb: %0d refreshes, %0d model errors, %0d failures", memory.refreshes, memory.errors, failures);
     if (failures == 0) $display("PASS");
     else $display("FAIL");
