@@ -209,7 +209,11 @@ module eth_protocol (
   // checks need is compared as it passes, so the checks later read single flags.
   logic        pending;
   logic        receiving, capturing, operations, in_operations, take;
-  logic        collecting, command_at, session_zone, sequence_zone, count_zone;
+  // collecting drives no logic; the bridge testbench checks that the header zones imply it
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        collecting;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        command_at, session_zone, sequence_zone, count_zone;
   logic        take_operation, take_word;
   logic [15:0] header_at;
   logic [11:0] op_at;
@@ -393,7 +397,11 @@ module eth_protocol (
   always_ff @(posedge clock) begin
     if (take && !receiving)
       crc <= '1;
-    if (in_valid && collecting) begin
+    // A header zone is set only by a taken byte after the first and cleared with collecting,
+    // so it implies collecting, and the field enables leave collecting out (its route into
+    // them missed clk_eth by 1.6 ns on seed 3 of the seventeenth full run). The bridge
+    // testbench checks the implication in every cycle.
+    if (in_valid) begin
       if (command_at) request_command <= in_data[6:0];
       if (session_zone) request_session <= {request_session[23:0], in_data};
       if (sequence_zone) request_sequence <= {request_sequence[23:0], in_data};
@@ -1064,7 +1072,49 @@ module eth_protocol (
   // fifteenth full run next_valid reached both over routes of 3.8 and 4.8 ns).
   logic next_valid_read;
 
-  assign stream_read = streaming && read_pending == 2'b00 && !next_valid_read && words_remain;
+  // The read decision is a register, loaded with the same test on the next values of its
+  // inputs, so the enables of the read counters and of the memory ports' address copies start
+  // at a flip-flop (three LUTs ran between next_valid_read and those enables, with clk_eth
+  // missed there on seeds 1 and 3 of the seventeenth full run). stream_read_now is the test
+  // on the present values; it drives nothing, and the bridge testbench compares the two in
+  // every cycle.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic stream_read_now;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic streaming_next, words_remain_next, next_valid_read_next;
+  logic [1:0] read_pending_next;
+
+  assign stream_read_now = streaming && read_pending == 2'b00 && !next_valid_read && words_remain;
+
+  always_comb begin
+    if (reset_stream) begin
+      streaming_next = 1'b0;
+      read_pending_next = '0;
+      words_remain_next = 1'b0;
+    end else if (stream_start) begin
+      streaming_next = 1'b1;
+      read_pending_next = '0;
+      words_remain_next = !length_zero;
+    end else begin
+      streaming_next = streaming && !(produce && bytes_one);
+      read_pending_next = {read_pending[0], stream_read};
+      words_remain_next = stream_read ? stream_words != 10'd1 : words_remain;
+    end
+    if (reset_stream || stream_start)
+      next_valid_read_next = 1'b0;
+    else if ((!current_valid || word_finished) && next_valid_read)
+      next_valid_read_next = 1'b0;
+    else if (read_pending[1])
+      next_valid_read_next = 1'b1;
+    else
+      next_valid_read_next = next_valid_read;
+  end
+
+  initial stream_read = 1'b0;
+
+  always_ff @(posedge clock)
+    stream_read <= streaming_next && read_pending_next == 2'b00 && !next_valid_read_next
+                   && words_remain_next;
 
   (* keep *) always_ff @(posedge clock)
     if (reset_stream || stream_start)
@@ -1139,9 +1189,37 @@ module eth_protocol (
   // next word (when none is waiting the current word becomes invalid and its contents do not
   // matter); with no current word the enable is next_valid and the select the next word.
   // This is the same load as the current_valid update above, without produce in the select.
+  // The enable is a register too, loaded with the same test on the next values of the
+  // stream registers (one LUT and a 3.5 ns route to the 32 enables missed clk_eth on seed 1
+  // of the seventeenth full run); word_enable_now is the test on the present values, which
+  // drives nothing and which the bridge testbench compares with it in every cycle.
   logic word_enable, word_select_next;
-  assign word_enable = produce || (next_valid && !current_valid);
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic word_enable_now;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic current_valid_next, next_valid_next;
+
+  assign word_enable_now = produce || (next_valid && !current_valid);
   assign word_select_next = !current_valid || finishing;
+
+  always_comb begin
+    if (reset_stream || stream_start) begin
+      current_valid_next = 1'b0;
+      next_valid_next = 1'b0;
+    end else if ((!current_valid || word_finished) && next_valid) begin
+      current_valid_next = 1'b1;
+      next_valid_next = 1'b0;
+    end else begin
+      current_valid_next = current_valid && !word_finished;
+      next_valid_next = next_valid || read_pending[1];
+    end
+  end
+
+  initial word_enable = 1'b0;
+
+  always_ff @(posedge clock)
+    word_enable <= (streaming_next && current_valid_next && (reset_stream || credits_next != 4'd0))
+                   || (next_valid_next && !current_valid_next);
 
   always_ff @(posedge clock) begin
     if (read_pending[1])

@@ -214,6 +214,10 @@ module register_file
   // a second copy of the unread count for the second subtraction
   logic [23:0] unread_spy;
 
+  // Both copies are kept: on seed 3 of the seventeenth full run, with keep on the second
+  // only, the read range check took its operand from that register over a 5.8 ns route,
+  // so synthesis had merged the two.
+  (* keep *) always_ff @(posedge clock) unread <= spy_write_seen - spy_read_pointer;
   (* keep *) always_ff @(posedge clock) unread_spy <= spy_write_seen - spy_read_pointer;
 
   assign read_borrow = {1'b0, unread} - {1'b0, read_advance};
@@ -345,7 +349,6 @@ module register_file
     end
     read_advance <= pointer_value - spy_read_pointer;
     spy_advance <= {address[22:0], 1'b0} - spy_read_pointer;
-    unread <= spy_write_seen - spy_read_pointer;
 
     case (read_select[3:2])
       2'd0: setting_data_r <= {16'h0, setting_low_r};

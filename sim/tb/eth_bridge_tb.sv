@@ -179,6 +179,34 @@ module eth_bridge_tb;
     end
   endtask
 
+  // The reply stream's read decision is a register loaded a cycle ahead; it must equal the
+  // decision on the present values in every cycle out of reset. The header zones of a
+  // request imply that it is being collected, which the field enables rely on.
+  int stream_read_mismatches = 0;
+  int zone_mismatches = 0;
+
+  always @(posedge clock_eth)
+    if (!bridge.protocol.reset_stream) begin
+      if (bridge.protocol.stream_read !== bridge.protocol.stream_read_now) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL stream_read %b, decision on present values %b", $time,
+                   bridge.protocol.stream_read, bridge.protocol.stream_read_now);
+        stream_read_mismatches++;
+      end
+      if (bridge.protocol.word_enable !== bridge.protocol.word_enable_now) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL word_enable %b, decision on present values %b", $time,
+                   bridge.protocol.word_enable, bridge.protocol.word_enable_now);
+        stream_read_mismatches++;
+      end
+      if ((bridge.protocol.command_at || bridge.protocol.session_zone || bridge.protocol.sequence_zone
+           || bridge.protocol.count_zone) && !bridge.protocol.collecting) begin
+        if (zone_mismatches < 5)
+          $display("%t FAIL header zone outside collecting", $time);
+        zone_mismatches++;
+      end
+    end
+
   function automatic logic [31:0] op_word(int op, int word);
     return reply_word(12 * op + 4 * word);
   endfunction
@@ -559,6 +587,8 @@ module eth_bridge_tb;
     reset_core <= 0;
     repeat (400) @(posedge clock_core);
     run_tests();
+    check(stream_read_mismatches == 0, $sformatf("stream read or word enable differed in %0d cycles", stream_read_mismatches));
+    check(zone_mismatches == 0, $sformatf("header zone outside collecting in %0d cycles", zone_mismatches));
     $display("eth_bridge_tb: %0d checks, %0d errors, %0d bad frames", checks, errors, host_bad_frames);
     if (errors == 0 && host_bad_frames == 0)
       $display("eth_bridge_tb: PASS");
