@@ -247,7 +247,8 @@ module eth_arp #(
       reply_shift <= group_byte[7] ? next_group : reply_shift << 8;
   end
 
-  always_ff @(posedge clock) begin
+  // keep, like the copies above: without it synthesis merged spare_valid into spare_wide
+  (* keep *) always_ff @(posedge clock) begin
     if (reset) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;

@@ -130,18 +130,22 @@ module peak_scan (
   // at a register that the placer can put between them. With one step register for all
   // planes the scan address reached plane 4 over a 13.5 ns route on seed 1 of the
   // seventeenth full run. keep stops synthesis from merging the copies.
-  state_t plane_state [8];
-  logic [8:0] plane_step [8];
+  logic [7:0][1:0] plane_state;
+  logic [7:0][8:0] plane_step;
 
-  for (genvar p = 0; p < 8; p++) begin : plane_copy
-    (* keep *) always_ff @(posedge clock) begin
-      plane_state[p] <= state_next;
+  // One always_ff and packed arrays for all eight copies: as unpacked arrays written in one
+  // always_ff per generate iteration, synthesis merged the eight copies into one (netlist
+  // of commit 5862bde).
+  (* keep *) always_ff @(posedge clock)
+    for (int p = 0; p < 8; p++) begin
+      plane_state[p] <= 2'(state_next);
       plane_step[p] <= step_next;
     end
 
-    assign plane_scan_own[p] = plane_state[p] == OWN
-                               || (plane_state[p] == SCAN && plane_step[p] < 9'(256 + SCAN_LATENCY));
-    assign plane_scan_read[p] = plane_state[p] == SCAN && plane_step[p] < 9'd256;
+  for (genvar p = 0; p < 8; p++) begin : plane_copy
+    assign plane_scan_own[p] = plane_state[p] == 2'(OWN)
+                               || (plane_state[p] == 2'(SCAN) && plane_step[p] < 9'(256 + SCAN_LATENCY));
+    assign plane_scan_read[p] = plane_state[p] == 2'(SCAN) && plane_step[p] < 9'd256;
     assign plane_scan_address[8*p +: 8] = plane_step[p][7:0];
   end
 
