@@ -580,11 +580,19 @@ module eth_protocol (
   logic [CLIENTS-1:0] touch_select;
   logic [1:0]  touch_age;
 
+  // The register file's done pulse is registered here first and the engine acts on the copy,
+  // a cycle later. The register file holds the status and the read data from its done pulse
+  // to the next request, so the copy sees them unchanged. On seed 1 of the eighteenth full
+  // run the pulse reached the 32 enables of the access address over a 9.2 ns route.
+  logic access_done_near;
+
+  (* keep *) always_ff @(posedge clock) access_done_near <= !reset_engine && access_done;
+
   // a memory write in every cycle of the writing states, and for each word of a block read
   always_ff @(posedge clock)
     write_go <= !reset_engine && (state == FILL || state == WRITE_TYPE || state == WRITE_ADDRESS
                                   || state == WRITE_DATA || state == HEADER || state == STORE
-                                  || (state == ACCESS_WAIT && access_done && op_block));
+                                  || (state == ACCESS_WAIT && access_done_near && op_block));
 
   // the address and the source of a memory write, by state; they count only with write_go
   always_ff @(posedge clock) begin
@@ -813,7 +821,7 @@ module eth_protocol (
         end
 
         ACCESS_WAIT:
-          if (access_done) begin
+          if (access_done_near) begin
             if (last_word)
               state <= WRITE_TYPE;
             else if (access_status == 3'd0)
@@ -890,13 +898,13 @@ module eth_protocol (
 
   always_ff @(posedge clock) begin
     request_data <= !reset_engine && state == READ_DATA;
-    read_waiting <= !reset_engine && ((state == ACCESS && op_read) || (read_waiting && !access_done));
+    read_waiting <= !reset_engine && ((state == ACCESS && op_read) || (read_waiting && !access_done_near));
   end
 
   always_ff @(posedge clock)
     if (request_data)
       data_field <= memory_read_data;
-    else if (read_waiting && access_done)
+    else if (read_waiting && access_done_near)
       data_field <= access_status == 3'd0 ? access_read_data : 32'h0;
 
   // engine data; every register is loaded before a decision reads it, so none has a reset
@@ -997,7 +1005,7 @@ module eth_protocol (
         access_write <= op_write;
 
       ACCESS_WAIT:
-        if (access_done) begin
+        if (access_done_near) begin
           op_status <= {5'h0, access_status};
           access_address <= access_address + 32'd1;
           words_left <= words_left - 9'd1;

@@ -205,11 +205,16 @@ module radius_plane #(
   logic [3:0] scan_read_near;
   logic [3:0][7:0] scan_address_near;
 
-  (* keep *) always_ff @(posedge clock)
-    for (int g = 0; g < 4; g++) begin
+  // Each group's copy is an always_ff of its own: written as one loop over the groups,
+  // synthesis merged the four one-bit scan_read copies into one register (netlist of commit
+  // 5862bde), which reached the address select of bank 8 of plane 0 over a 9.3 ns route on
+  // seed 1 of the eighteenth full run, while the eight-bit address copies stayed apart.
+  for (genvar g = 0; g < 4; g++) begin : scan_copy
+    (* keep *) always_ff @(posedge clock) begin
       scan_read_near[g] <= scan_read && !reset;
       scan_address_near[g] <= scan_address;
     end
+  end
 
   // Bank stall test. One sequence per plane is compared with the setting, and bank b
   // takes the outcome b cycles later, so every bank stalls with the set probability
