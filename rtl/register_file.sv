@@ -272,8 +272,17 @@ module register_file
     vote_take <= setting_go ? vote_select : '0;
   end
 
+  // The settings take the power reset from a register of their own, a cycle later, so it
+  // starts beside them (reset_power reached the radius enables over a 7.6 ns route on seed 3
+  // of the eighteenth full run). The bridge leaves reset no earlier, so no write meets it.
+  logic reset_settings;
+
+  initial reset_settings = 1'b1;
+
+  (* keep *) always_ff @(posedge clock) reset_settings <= reset_power;
+
   always_ff @(posedge clock) begin
-    if (reset_power) begin
+    if (reset_settings) begin
       run <= 1'b0;
       peak_threshold <= PEAK_THRESHOLD_RESET;
       ring_threshold <= RING_THRESHOLD_RESET;
