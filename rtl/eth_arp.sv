@@ -186,25 +186,40 @@ module eth_arp #(
   logic out_valid, spare_valid, out_last, spare_last;
   logic [7:0] out_byte, spare_byte;
 
-  assign produce = sending && !spare_valid;
+  // The decision to produce a byte is taken three times, each from a pair of registers of its
+  // own (sending and spare_valid or their copies), and each pair follows only its own
+  // decision: one for the counters, one for the output pair, one for the 64-bit shift
+  // register and the spare byte. No decision then crosses between the groups, which the
+  // placer spreads (on seed 1 of the nineteenth full run the output pair's spare_valid fed the
+  // counters' decision over a 4.5 ns route and that decision the copies over 3.9 ns). keep
+  // stops synthesis from merging the copies; the bridge testbench checks in every cycle that
+  // the three pairs agree.
+  logic sending_out, sending_wide, spare_control, spare_wide;
+  logic produce_out, produce_wide;
 
-  // The 64-bit shift register and the spare byte take their enable from copies of sending
-  // and spare_valid, so that the wide enable net starts at registers of its own and not at
-  // the one LUT that also steers the counters (one clk_eth route of 3 ns each way).
-  // keep stops synthesis from merging the copies back into the originals.
-  logic sending_wide, spare_wide, produce_wide;
+  assign produce = sending && !spare_control;
+  assign produce_out = sending_out && !spare_valid;
+  assign produce_wide = sending_wide && !spare_wide;
+
+  (* keep *) always_ff @(posedge clock)
+    if (reset) sending_out <= 1'b0;
+    else if (produce_out && produce_last) sending_out <= 1'b0;
+    else if (accept) sending_out <= 1'b1;
 
   (* keep *) always_ff @(posedge clock)
     if (reset) sending_wide <= 1'b0;
-    else if (produce && produce_last) sending_wide <= 1'b0;
+    else if (produce_wide && produce_last) sending_wide <= 1'b0;
     else if (accept) sending_wide <= 1'b1;
+
+  (* keep *) always_ff @(posedge clock)
+    if (reset) spare_control <= 1'b0;
+    else if (reply_ready || !out_valid) spare_control <= 1'b0;
+    else if (produce) spare_control <= 1'b1;
 
   (* keep *) always_ff @(posedge clock)
     if (reset) spare_wide <= 1'b0;
     else if (reply_ready || !out_valid) spare_wide <= 1'b0;
-    else if (produce) spare_wide <= 1'b1;
-
-  assign produce_wide = sending_wide && !spare_wide;
+    else if (produce_wide) spare_wide <= 1'b1;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -247,15 +262,14 @@ module eth_arp #(
       reply_shift <= group_byte[7] ? next_group : reply_shift << 8;
   end
 
-  // keep, like the copies above: without it synthesis merged spare_valid into spare_wide
   (* keep *) always_ff @(posedge clock) begin
     if (reset) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (reply_ready || !out_valid) begin
-      out_valid <= spare_valid || produce;
+      out_valid <= spare_valid || produce_out;
       spare_valid <= 1'b0;
-    end else if (produce) begin
+    end else if (produce_out) begin
       spare_valid <= 1'b1;
     end
   end

@@ -235,7 +235,7 @@ module register_file
   logic plain_write, reply_window, serving_core, serving_spy;
   logic [31:0] reply_data;
   logic [23:0] pointer_value;
-  logic pick_write, pick_spy, pick_plane, pick_setting, pick_system, reply_from_core;
+  logic reply_from_core;
 
   logic [11:0] timeout;
   logic timeout_end;
@@ -367,13 +367,35 @@ module register_file
     plane_data_r <= plane_quad_r[plane_select[3:2]];
     read_inside <= !read_borrow[24];
     spy_inside <= spy_borrow[24];
-    // the reply of a spy read comes later or is zero, that of a core access comes from the core
-    pick_write <= write;
-    pick_spy <= !write && !(is_spy && !is_core) && address[9];
-    pick_plane <= !write && !(is_spy && !is_core) && !address[9] && address[5];
-    pick_setting <= !write && !(is_spy && !is_core) && !address[9] && !address[5] && address[4];
-    pick_system <= !write && !(is_spy && !is_core) && !address[9] && !address[5] && !address[4];
   end
+
+  // The reply sources are picked by selects of which each byte of the reply has its own copy,
+  // each an always_ff of its own so that synthesis keeps them apart (one select register for
+  // all 32 bits reached them over a 5.5 ns route on seed 2 of the nineteenth full run). The
+  // reply of a spy read comes later or is zero, that of a core access comes from the core.
+  logic [3:0] pick_write, pick_spy, pick_plane, pick_setting, pick_system;
+
+  for (genvar b = 0; b < 4; b++) begin : pick_copy
+    (* keep *) always_ff @(posedge clock) begin
+      pick_write[b] <= write;
+      pick_spy[b] <= !write && !(is_spy && !is_core) && address[9];
+      pick_plane[b] <= !write && !(is_spy && !is_core) && !address[9] && address[5];
+      pick_setting[b] <= !write && !(is_spy && !is_core) && !address[9] && !address[5] && address[4];
+      pick_system[b] <= !write && !(is_spy && !is_core) && !address[9] && !address[5] && !address[4];
+    end
+  end
+
+  logic [31:0] reply_next, plane_reply;
+
+  assign plane_reply = {27'h0, plane_data_r};
+
+  always_comb
+    for (int b = 0; b < 4; b++)
+      reply_next[8*b +: 8] = (pick_write[b] ? write_data[8*b +: 8] : 8'h0)
+                             | (pick_spy[b] ? spy_data_r[8*b +: 8] : 8'h0)
+                             | (pick_plane[b] ? plane_reply[8*b +: 8] : 8'h0)
+                             | (pick_setting[b] ? setting_data_r[8*b +: 8] : 8'h0)
+                             | (pick_system[b] ? system_data_r[8*b +: 8] : 8'h0);
 
   // a copy of the low write data for the read pointer, apart from the wide fan-out of write_data
   (* keep *) always_ff @(posedge clock)
@@ -476,9 +498,7 @@ module register_file
           read_pointer_refused <= plain_write && !is_setting && is_spy_read && !read_inside;
           read_pointer_write <= plain_write && !is_setting && is_spy_read && read_inside;
           control_write <= plain_write && !is_setting && !is_spy_read && is_control;
-          reply_data <= (pick_write ? write_data : '0) | (pick_spy ? spy_data_r : '0)
-                        | (pick_plane ? {27'h0, plane_data_r} : '0) | (pick_setting ? setting_data_r : '0)
-                        | (pick_system ? system_data_r : '0);
+          reply_data <= reply_next;
           reply_from_core <= !write;
           state <= EXECUTE;
           reply_window <= 1'b1;

@@ -199,6 +199,14 @@ module eth_bridge_tb;
                    bridge.protocol.word_enable, bridge.protocol.word_enable_now);
         stream_read_mismatches++;
       end
+      if (bridge.arp.sending_out !== bridge.arp.sending || bridge.arp.sending_wide !== bridge.arp.sending
+          || bridge.arp.spare_control !== bridge.arp.spare_valid || bridge.arp.spare_wide !== bridge.arp.spare_valid) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL ARP copies sending %b %b %b spare %b %b %b", $time, bridge.arp.sending,
+                   bridge.arp.sending_out, bridge.arp.sending_wide, bridge.arp.spare_valid,
+                   bridge.arp.spare_control, bridge.arp.spare_wide);
+        stream_read_mismatches++;
+      end
       if ((bridge.protocol.command_at || bridge.protocol.session_zone || bridge.protocol.sequence_zone
            || bridge.protocol.count_zone) && !bridge.protocol.collecting) begin
         if (zone_mismatches < 5)
@@ -587,7 +595,7 @@ module eth_bridge_tb;
     reset_core <= 0;
     repeat (400) @(posedge clock_core);
     run_tests();
-    check(stream_read_mismatches == 0, $sformatf("stream read or word enable differed in %0d cycles", stream_read_mismatches));
+    check(stream_read_mismatches == 0, $sformatf("stream read, word enable or ARP copies differed in %0d cycles", stream_read_mismatches));
     check(zone_mismatches == 0, $sformatf("header zone outside collecting in %0d cycles", zone_mismatches));
     $display("eth_bridge_tb: %0d checks, %0d errors, %0d bad frames", checks, errors, host_bad_frames);
     if (errors == 0 && host_bad_frames == 0)
