@@ -132,6 +132,16 @@ module clock_reset #(
 
   assign sub_in_use = select_sub;
 
+  // The soft reset stretchers and the reset sources take the monitor's reset from a kept
+  // register of their own, a cycle later, so it starts beside them (the monitor's reset
+  // register reached core_source over an 8.4 ns route on seed 4 of the twentieth full run).
+  // Configuration starts it asserted, like the synchronizer before it.
+  logic sources_reset;
+
+  initial sources_reset = 1'b1;
+
+  (* keep *) always_ff @(posedge clk_eth) sources_reset <= monitor_reset;
+
   // soft reset pulses, stretched to 16 clk_eth cycles
   logic [4:0] soft_reset;
 
@@ -139,12 +149,12 @@ module clock_reset #(
     logic [3:0] count;
 
     always_ff @(posedge clk_eth) begin
-      if (monitor_reset) count <= '0;
+      if (sources_reset) count <= '0;
       else if (reset_request[i]) count <= 4'd15;
       else if (count != 0) count <= count - 1'b1;
     end
 
-    always_ff @(posedge clk_eth) soft_reset[i] <= !monitor_reset && (reset_request[i] || count != 0);
+    always_ff @(posedge clk_eth) soft_reset[i] <= !sources_reset && (reset_request[i] || count != 0);
   end
 
   // reset sources, registered on clk_eth so the asynchronous inputs see no glitch
@@ -163,11 +173,11 @@ module clock_reset #(
   end
 
   always_ff @(posedge clk_eth) begin
-    core_source <= monitor_reset || hold || soft_reset[REQUEST_CORE];
-    side_l_source <= monitor_reset || hold || soft_reset[REQUEST_LINK_L];
-    side_r_source <= monitor_reset || hold || soft_reset[REQUEST_LINK_R];
-    sdram_source <= monitor_reset || soft_reset[REQUEST_SDRAM];
-    eth_source <= monitor_reset || soft_reset[REQUEST_ETH];
+    core_source <= sources_reset || hold || soft_reset[REQUEST_CORE];
+    side_l_source <= sources_reset || hold || soft_reset[REQUEST_LINK_L];
+    side_r_source <= sources_reset || hold || soft_reset[REQUEST_LINK_R];
+    sdram_source <= sources_reset || soft_reset[REQUEST_SDRAM];
+    eth_source <= sources_reset || soft_reset[REQUEST_ETH];
   end
 
   // edge clocks and dividers

@@ -69,7 +69,7 @@ Causes on the other seeds
    seed 4  bridge.registers.address/CE             -0.830 ns   the protocol engine's access
            request over 2.9 and 5.3 ns routes to the load enable of the register file
 
-Every miss is in the Ethernet bridge, which the placer lays in a strip along the bottom edge
+Every miss is in the Ethernet bridge, which the placer lays in a strip along the top edge
 between the RGMII pins and the SDRAM controller: on seed 1 the protocol engine spans
 columns 70 to 118 and the register file columns 83 to 98 (tenth to ninetieth percentile of
 its cells in ``placement.txt``).
