@@ -396,11 +396,17 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
      - ``peak_scan_tb``, every top-level test, the peak finder out of context
        (``runs/peak-partition-ooc.rst``), the packed fill and place and route of the full runs
      - passes: ``peak_scan_tb`` and every top-level test with unchanged candidates, 65,993
-       logic cells (78 %); no seed of the thirteenth and fourteenth runs misses clk_core in
-       the peak finder in the thirteenth to sixteenth runs, and clk_core has 0.37 to 1.71 ns
-       of slack on every routed seed of the fifteenth and sixteenth
-       (``runs/full-run-13.rst`` to ``runs/full-run-16.rst``), which do not close the
-       other clocks on two seeds; 66,813 logic cells (79 %) in the fifteenth run
+       logic cells (78 %); no routed seed of the thirteenth to sixteenth runs misses
+       clk_core in the peak finder, and clk_core has 0.37 to 1.71 ns of slack on every
+       routed seed of the fifteenth and sixteenth (``runs/full-run-13.rst`` to
+       ``runs/full-run-16.rst``). In the seventeenth run seed 1 missed clk_core on the
+       route from the finder's sequencer to a plane's scan address copy (13.5 ns), which
+       did not recur once every plane took a copy of the sequencer; in the eighteenth to twentieth runs the
+       clk_core misses lay inside the planes, and seeds 2 and 3 of the twentieth also
+       missed in the finder (the walk's advance by 0.03 ns, the candidate registers by
+       0.96 ns over routes of 4.6 and 3.7 ns) (``runs/full-run-17.rst`` to
+       ``runs/full-run-20.rst``). The runs do not close the other clocks on the committed seed and one other; 67,145
+       logic cells (80 %) in the twentieth run
    * - Q2
      - A quality sum kept beside the provisional owner keeps the errors of hits that move
        to a later ring. Rings A (r16 = 160) and B share a hit with errors 3,000 and 400.

@@ -56,6 +56,8 @@ Causes
            4.0 ns routes into the read data select
            clk_core  plane 3 bank 11 skid not_empty/DI  -0.995 ns   the plane's sweeping flag
            7.7 ns into the bank's pop decision, then the skid count
+           clk_core  peaks.found_second/DI            -0.960 ns   the candidate capture flag
+           over routes of 4.6 and 3.7 ns around five gates
    seed 4  clk_eth   clocks.core_source/DI            -1.237 ns   the clock monitor's reset
            register 8.4 ns from the reset sources
 
