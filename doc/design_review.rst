@@ -405,7 +405,8 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
        clk_core misses lay inside the planes, and seeds 2 and 3 of the twentieth also
        missed in the finder (the walk's advance by 0.03 ns, the candidate registers by
        0.96 ns over routes of 4.6 and 3.7 ns) (``runs/full-run-17.rst`` to
-       ``runs/full-run-20.rst``). The runs do not close the other clocks on the committed seed and one other; 67,145
+       ``runs/full-run-20.rst``); clk_core met on every routed seed of the twenty-first,
+       with 0.33 ns of slack at least (``runs/full-run-21.rst``). The runs do not close the other clocks on the committed seed and one other; 67,145
        logic cells (80 %) in the twentieth run
    * - Q2
      - A quality sum kept beside the provisional owner keeps the errors of hits that move
