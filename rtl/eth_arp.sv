@@ -181,45 +181,49 @@ module eth_arp #(
   end
 
   // The bytes are produced from the shift register into an output register and a spare
-  // register, so the ready of the mac ends at that pair and the producer sees a registered ready.
+  // register, so the ready of the mac ends at that pair.
+  //
+  // The decision to produce a byte is itself a register, loaded a cycle ahead from the
+  // occupancy of the pair that the next cycle will see: a byte is produced when that
+  // occupancy is at most one, so the pair never overflows, and a byte taken by the mac is
+  // replaced one cycle later, so a reply that the mac has started never runs dry (the mac
+  // starts only after the pair is full and then takes a byte in every cycle). Every enable of
+  // the shift register, the counters and the pair then comes straight from a register, not
+  // from a gate behind them (on seed 1 of the twenty-first full run the shift register's own
+  // decision loop, a register over 4.0 ns to its gate and 3.7 ns back, missed clk_eth).
+  //
+  // The decision is loaded three times, into produce for the counters, produce_out for the
+  // output pair and produce_wide for the 64-bit shift register and the spare byte; keep and
+  // their own always_ff blocks stop synthesis from merging them. The bridge testbench checks
+  // in every cycle that the copies agree, that no byte is produced into a full pair and that a
+  // started reply never finds the pair empty.
   logic sending, produce, produce_last;
+  logic produce_out, produce_wide;
   logic out_valid, spare_valid, out_last, spare_last;
   logic [7:0] out_byte, spare_byte;
+  logic decide;
 
-  // The decision to produce a byte is taken three times, each from a pair of registers of its
-  // own (sending and spare_valid or their copies), and each pair follows only its own
-  // decision: one for the counters, one for the output pair, one for the 64-bit shift
-  // register and the spare byte. No decision then crosses between the groups, which the
-  // placer spreads (on seed 1 of the nineteenth full run the output pair's spare_valid fed the
-  // counters' decision over a 4.5 ns route and that decision the copies over 3.9 ns). keep
-  // stops synthesis from merging the copies; the bridge testbench checks in every cycle that
-  // the three pairs agree.
-  logic sending_out, sending_wide, spare_control, spare_wide;
-  logic produce_out, produce_wide;
+  always_comb begin
+    logic taken;
+    logic [1:0] kept;
+    taken = reply_ready && out_valid;
+    // bytes in the pair in the next cycle: the ones there now, the one produced now, less the
+    // one the mac takes now
+    kept = 2'(out_valid) + 2'(spare_valid) + 2'(produce) - 2'(taken);
+    decide = sending && !(produce && produce_last) && kept <= 2'd1;
+  end
 
-  assign produce = sending && !spare_control;
-  assign produce_out = sending_out && !spare_valid;
-  assign produce_wide = sending_wide && !spare_wide;
-
-  (* keep *) always_ff @(posedge clock)
-    if (reset) sending_out <= 1'b0;
-    else if (produce_out && produce_last) sending_out <= 1'b0;
-    else if (accept) sending_out <= 1'b1;
+  always_ff @(posedge clock)
+    if (reset) produce <= 1'b0;
+    else produce <= decide;
 
   (* keep *) always_ff @(posedge clock)
-    if (reset) sending_wide <= 1'b0;
-    else if (produce_wide && produce_last) sending_wide <= 1'b0;
-    else if (accept) sending_wide <= 1'b1;
+    if (reset) produce_out <= 1'b0;
+    else produce_out <= decide;
 
   (* keep *) always_ff @(posedge clock)
-    if (reset) spare_control <= 1'b0;
-    else if (reply_ready || !out_valid) spare_control <= 1'b0;
-    else if (produce) spare_control <= 1'b1;
-
-  (* keep *) always_ff @(posedge clock)
-    if (reset) spare_wide <= 1'b0;
-    else if (reply_ready || !out_valid) spare_wide <= 1'b0;
-    else if (produce_wide) spare_wide <= 1'b1;
+    if (reset) produce_wide <= 1'b0;
+    else produce_wide <= decide;
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -250,8 +250,49 @@ module eth_protocol (
   always_ff @(posedge clock) byte_part <= byte_part_next;
   assign crc_next = crc_shifted ^ byte_part;
 
-  // a datagram that arrives while a request is pending is dropped and leaves it untouched
-  assign take = in_valid && (receiving ? capturing : !pending);
+  // A datagram that arrives while a request is pending is dropped and leaves it untouched.
+  // Whether a byte would be taken is a register, loaded a cycle ahead from the next values
+  // of receiving, capturing and pending, so take is one gate behind registers of its own
+  // (pending reached the request flags through take over 4.7 ns on seed 1 of the
+  // twenty-first full run). open_now is the same decision on the present values; the bridge
+  // testbench checks in every cycle that the two agree.
+  logic open_take, open_next;
+  // read by the bridge testbench only
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic open_now;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic receiving_next, capturing_next, pending_next;
+  logic request_complete;
+
+  assign request_complete = in_end && capturing && in_good && magic_ok;
+
+  always_comb begin
+    receiving_next = receiving;
+    capturing_next = capturing;
+    if (in_valid) begin
+      receiving_next = 1'b1;
+      if (!receiving)
+        capturing_next = !pending;
+    end
+    if (in_end || reset_capture) begin
+      receiving_next = 1'b0;
+      capturing_next = 1'b0;
+    end
+    pending_next = pending;
+    if (request_complete)
+      pending_next = 1'b1;
+    if (state == SEND || reset_engine)
+      pending_next = 1'b0;
+    open_next = receiving_next ? capturing_next : !pending_next;
+  end
+
+  assign open_now = receiving ? capturing : !pending;
+
+  initial open_take = 1'b0;
+
+  (* keep *) always_ff @(posedge clock) open_take <= open_next;
+
+  assign take = in_valid && open_take;
 
   // an operation byte in the next cycle, decided a cycle ahead; the copies are kept apart,
   // one for the crc and one for the stored words
@@ -751,7 +792,7 @@ module eth_protocol (
       header_phase <= header_phase << 1;
       store_phase <= store_phase << 1;
 
-      if (in_end && capturing && in_good && magic_ok)
+      if (request_complete)
         pending <= 1'b1;
 
       case (state)
@@ -901,11 +942,22 @@ module eth_protocol (
     read_waiting <= !reset_engine && ((state == ACCESS && op_read) || (read_waiting && !access_done_near));
   end
 
+  // The word of an access is checked against its status a cycle ahead, in every cycle, so the
+  // data field's load from the reply memory passes a two-way select only (the memory's output
+  // reached it through the status check on seed 1 of the twenty-first full run). The register
+  // file holds its read data and status from its done pulse until the next request, so
+  // access_word equals the checked word when access_done_near loads it; the bridge testbench
+  // checks that in every load.
+  logic [31:0] access_word;
+
+  always_ff @(posedge clock)
+    access_word <= access_status == 3'd0 ? access_read_data : 32'h0;
+
   always_ff @(posedge clock)
     if (request_data)
       data_field <= memory_read_data;
     else if (read_waiting && access_done_near)
-      data_field <= access_status == 3'd0 ? access_read_data : 32'h0;
+      data_field <= access_word;
 
   // engine data; every register is loaded before a decision reads it, so none has a reset
   always_ff @(posedge clock) begin

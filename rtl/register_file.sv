@@ -272,6 +272,22 @@ module register_file
     vote_take <= setting_go ? vote_select : '0;
   end
 
+  // The settings take their data from registers of their own, loaded in every cycle from
+  // write_data, one for each plane's radius and vote cycles and one for the other settings,
+  // so the route from the register file's write data to a setting that the placer pulls
+  // towards the core is cut in two (write_data reached a radius setting over a 7.8 ns route
+  // on seed 3 of the twenty-first full run). write_data holds from IDLE to the end of the
+  // access and the takes come two cycles after it at the earliest, so a copy equals
+  // write_data whenever it is taken; the bridge testbench checks that in every take.
+  logic [31:0] setting_data;
+  logic [PLANES-1:0][4:0] plane_data;
+
+  (* keep *) always_ff @(posedge clock) setting_data <= write_data;
+
+  for (genvar p = 0; p < PLANES; p++) begin : plane_copy
+    (* keep *) always_ff @(posedge clock) plane_data[p] <= write_data[4:0];
+  end
+
   // The settings take the power reset from a register of their own, a cycle later, so it
   // starts beside them (reset_power reached the radius enables over a 7.6 ns route on seed 3
   // of the eighteenth full run). The bridge leaves reset no earlier, so no write meets it.
@@ -304,18 +320,18 @@ module register_file
         run <= write_data[0];
       if (read_pointer_write)
         spy_read_pointer <= pointer_value;
-      if (setting_take[0]) peak_threshold <= write_data[7:0];
-      if (setting_take[1]) ring_threshold <= write_data[7:0];
-      if (setting_take[2]) strip_width <= write_data[5:0];
-      if (setting_take[3]) event_timeout <= write_data[15:0];
-      if (setting_take[4]) loss_limit <= write_data[3:0];
-      if (setting_take[5]) late_limit <= write_data[15:0];
-      if (setting_take[6]) {window_high, window_low} <= write_data;
-      if (setting_take[7]) stall_test <= write_data[7:0];
-      if (setting_take[8]) spy_enable <= write_data[0];
+      if (setting_take[0]) peak_threshold <= setting_data[7:0];
+      if (setting_take[1]) ring_threshold <= setting_data[7:0];
+      if (setting_take[2]) strip_width <= setting_data[5:0];
+      if (setting_take[3]) event_timeout <= setting_data[15:0];
+      if (setting_take[4]) loss_limit <= setting_data[3:0];
+      if (setting_take[5]) late_limit <= setting_data[15:0];
+      if (setting_take[6]) {window_high, window_low} <= setting_data;
+      if (setting_take[7]) stall_test <= setting_data[7:0];
+      if (setting_take[8]) spy_enable <= setting_data[0];
       for (int p = 0; p < PLANES; p++) begin
-        if (radius_take[p]) radius[p] <= write_data[4:0];
-        if (vote_take[p]) vote_cycles[p] <= write_data[4:0];
+        if (radius_take[p]) radius[p] <= plane_data[p];
+        if (vote_take[p]) vote_cycles[p] <= plane_data[p];
       end
       if (spy_reset_sync[1])
         spy_read_pointer <= '0;

@@ -44,7 +44,7 @@ The picture shows seed 2 as routed.
    hold                   met         met         met           -
    run time             1872 s      2102 s      1875 s      2700 s stop
 
-2700 s stopEXT clk_core met on every routed seed, with 0.33 ns of slack on seed 1.
+clk_core met on every routed seed, with 0.33 ns of slack on seed 1.
 
 Causes
 ------

@@ -199,12 +199,37 @@ module eth_bridge_tb;
                    bridge.protocol.word_enable, bridge.protocol.word_enable_now);
         stream_read_mismatches++;
       end
-      if (bridge.arp.sending_out !== bridge.arp.sending || bridge.arp.sending_wide !== bridge.arp.sending
-          || bridge.arp.spare_control !== bridge.arp.spare_valid || bridge.arp.spare_wide !== bridge.arp.spare_valid) begin
+      if (bridge.protocol.open_take !== bridge.protocol.open_now) begin
         if (stream_read_mismatches < 5)
-          $display("%t FAIL ARP copies sending %b %b %b spare %b %b %b", $time, bridge.arp.sending,
-                   bridge.arp.sending_out, bridge.arp.sending_wide, bridge.arp.spare_valid,
-                   bridge.arp.spare_control, bridge.arp.spare_wide);
+          $display("%t FAIL open_take %b, decision on present values %b", $time,
+                   bridge.protocol.open_take, bridge.protocol.open_now);
+        stream_read_mismatches++;
+      end
+      // the data field loads the access word checked a cycle ahead
+      if (bridge.protocol.read_waiting && bridge.protocol.access_done_near
+          && bridge.protocol.access_word !== (bridge.protocol.access_status == 3'd0 ? bridge.protocol.access_read_data : 32'h0)) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL access word %h, status %0d, read data %h", $time, bridge.protocol.access_word,
+                   bridge.protocol.access_status, bridge.protocol.access_read_data);
+        stream_read_mismatches++;
+      end
+      // a settings write takes its data from the register file's copies of write_data
+      if ((bridge.registers.setting_take != 0 && bridge.registers.setting_data !== bridge.registers.write_data)
+          || ((bridge.registers.radius_take | bridge.registers.vote_take) != 0
+              && bridge.registers.plane_data !== {8{bridge.registers.write_data[4:0]}})) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL settings data copies %h %h, write data %h", $time, bridge.registers.setting_data,
+                   bridge.registers.plane_data, bridge.registers.write_data);
+        stream_read_mismatches++;
+      end
+      // the ARP's registered produce decision: its three copies agree, no byte is produced
+      // into a full output pair, and the mac never takes from an empty pair
+      if (bridge.arp.produce_out !== bridge.arp.produce || bridge.arp.produce_wide !== bridge.arp.produce
+          || (bridge.arp.produce && bridge.arp.spare_valid) || (bridge.arp_ready && !bridge.arp_valid)) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL ARP produce %b %b %b spare %b ready %b valid %b", $time, bridge.arp.produce,
+                   bridge.arp.produce_out, bridge.arp.produce_wide, bridge.arp.spare_valid,
+                   bridge.arp_ready, bridge.arp_valid);
         stream_read_mismatches++;
       end
       if ((bridge.protocol.command_at || bridge.protocol.session_zone || bridge.protocol.sequence_zone
@@ -332,6 +357,10 @@ module eth_bridge_tb;
     check(ok && op_word(0, 2) == 11 && op_word(1, 2) == 5, "client 1 sees both writes");
     transact(0, '{op_read(REG_ID)}, ok);
     check(ok && reply_status == 0 && reply_sequence == 4, "client 0 sequence 4");
+    // a plane's radius and vote cycles take their data from that plane's copy of the write data
+    transact(1, '{op_write(REG_RADIUS + 3, 14), op_write(REG_VOTE_CYCLES + 6, 7), op_read(REG_RADIUS + 3),
+                  op_read(REG_VOTE_CYCLES + 6)}, ok);
+    check(ok && reply_status == 0 && op_word(2, 2) == 14 && op_word(3, 2) == 7, "plane settings written");
 
     // a restarted client on the same port opens a new session and is never replayed the old reply
     old_session = client_session[0];
@@ -595,7 +624,7 @@ module eth_bridge_tb;
     reset_core <= 0;
     repeat (400) @(posedge clock_core);
     run_tests();
-    check(stream_read_mismatches == 0, $sformatf("stream read, word enable or ARP copies differed in %0d cycles", stream_read_mismatches));
+    check(stream_read_mismatches == 0, $sformatf("stream read, word enable, take, access word, settings data or ARP copies differed in %0d cycles", stream_read_mismatches));
     check(zone_mismatches == 0, $sformatf("header zone outside collecting in %0d cycles", zone_mismatches));
     $display("eth_bridge_tb: %0d checks, %0d errors, %0d bad frames", checks, errors, host_bad_frames);
     if (errors == 0 && host_bad_frames == 0)
