@@ -22,6 +22,12 @@ SEEDS := 1 2 3 4
 PNR_TIMEOUT := 2700
 PLACER := static
 ROUTER := router2
+# Router2 also rips up and re-routes the nets of arcs that fail their clock. On the
+# placement of seed 3 of the twenty-first run's netlist it raised clk_eth from 121.80 to
+# 135.41 MHz in the same run time. A seed whose misses come from the placement keeps
+# ripping up until the time-out and is then reported as not routed, with the number of
+# overused wires and failing arcs at the stop (doc/floorplan.rst, Routing).
+ROUTER_OPTIONS := --tmg-ripup
 PNR_SCRIPTS := flow/floorplan.py flow/ram_sites.py flow/placement_dump.py flow/clock_users.py
 # the regions stay off at this fill: the static placer's final legalization did not end
 # with them (floorplan trials)
@@ -71,13 +77,15 @@ sim:
 # synthesis of the whole design
 $(BUILD)/stamps/synth.sha: FORCE
 	@$(STAMP) $@ $(TOOLS_SYNTH) $(RTL) scripts/gen_blackbox.py flow/synth.tcl flow/compare_map.ys flow/compare_order.v \
-	  flow/carry_outputs.py
+	  flow/carry_outputs.py flow/control_sets.py
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/stamps/synth.sha $(BUILD)/synth/ecp5_blackbox.sv
 	@mkdir -p $(@D)
 	SYNTH_BUILD=$(BUILD)/synth yosys -l $(BUILD)/synth/synth.log -c flow/synth.tcl > /dev/null
 	$(PYTHON) scripts/check_log.py synth $(BUILD)/synth/synth.log
-	$(PYTHON) flow/carry_outputs.py $(BUILD)/synth/$(TOP).mapped.json $@ --top $(TOP) | tee $(BUILD)/synth/carry_outputs.txt
+	$(PYTHON) flow/control_sets.py $(BUILD)/synth/$(TOP).mapped.json $(BUILD)/synth/$(TOP).folded.json --top $(TOP) \
+	  | tee $(BUILD)/synth/control_sets.txt
+	$(PYTHON) flow/carry_outputs.py $(BUILD)/synth/$(TOP).folded.json $@ --top $(TOP) | tee $(BUILD)/synth/carry_outputs.txt
 
 synth: $(BUILD)/synth/$(TOP).json
 
@@ -119,7 +127,7 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 	CLOCK_USERS=$(@D)/clock_users.txt FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(@D)/floorplan.txt PLACEMENT_DUMP=$(@D)/placement.txt \
 	  RAM_SITES=$(RAM_SITES) RAM_SITES_REPORT=$(@D)/ram_sites.txt \
 	  /usr/bin/time -f "%e s %M kB" -o $(@D)/time.txt \
-	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --router $(ROUTER) --seed $* \
+	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< $(addprefix --lpf ,$(LPF)) --placer $(PLACER) --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* \
 	  --pre-place flow/floorplan.py --pre-place flow/ram_sites.py --pre-route flow/placement_dump.py --post-route flow/clock_users.py \
 	  --router2-heatmap $(@D)/heat/router2 \
 	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.tmp.json --write $(@D)/routed.json \

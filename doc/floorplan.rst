@@ -271,6 +271,35 @@ feed-in CCU2C in front of every chain whose carry input is a constant, which cos
 logic cells per chain and is left as it is. Comparisons with a constant are mapped to LUTs
 (``flow/compare_map.ys``) for the same reason.
 
+Control sets
+------------
+
+The two flip-flops of an ECP5 slice share their clock, clock enable and set-reset. A
+flip-flop whose control set has no other member needs a slice whose other flip-flop is
+free, and the static placer's final legalization, which moves the cells still overlapping
+after its analytic placement (about a tenth of the logic at this fill) to free places
+nearby, put such flip-flops more than 20 tiles from their logic in 8 to 11 % of the cases,
+against 2 to 4 % for the others. ``flow/control_sets.py`` therefore gives every flip-flop
+of a single-member control set its enable and synchronous set-reset through a LUT4 in
+front of it, with its own enable tied high and its set-reset low. The synthesis rule of the
+Makefile runs it on the netlist of yosys before ``flow/carry_outputs.py`` and writes the
+count to ``control_sets.txt``: 475 flip-flops and as many LUT4 on the netlist of the
+twenty-first run. Folded, those flip-flops lay within 20 tiles of their logic in 96 % of
+the cases (``runs/control-set-trials.rst``). Flip-flops with an asynchronous set-reset or
+an inverted clock are left alone. The netlist smoke test runs on the folded netlist, the
+cell check compares a small design folded in full with its RTL, and ``fold-plant`` shows
+that check failing on a folding that swaps the enable.
+
+Routing
+-------
+
+``make pnr`` runs router2 with ``--tmg-ripup``, so that the nets of arcs that miss their
+clock are ripped up and routed again with their criticality. On one placement it raised
+clk_eth from 121.80 to 135.41 MHz in the same run time. When a miss comes from the
+placement instead, the router keeps ripping up the failing arcs until ``make pnr``'s
+time-out, and the summary reports the seed as not routed, with its overused wires and
+failing arcs at the stop (``runs/control-set-trials.rst``).
+
 Congestion
 ----------
 

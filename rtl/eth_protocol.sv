@@ -546,7 +546,19 @@ module eth_protocol (
     oldest_index[1] = entry_age[2] == 2'd3 || entry_age[3] == 2'd3;
   end
 
-  assign next_client = found ? found_index : free_found ? free_index : oldest_index;
+  // The choice without a hit, a free entry or else the oldest, depends on the valid bits and
+  // the ages alone. A request changes them in DECIDE and in its touch, several cycles before
+  // the next request reaches CHOOSE, so that choice is a register loaded in every cycle and
+  // only the hit is decided in the cycle itself (the ages reached the chosen entry through six
+  // LUT levels and a 3.4 ns route on seed 2 of the twenty-second full run). The bridge
+  // testbench checks in every CHOOSE that the register equals the choice on present values.
+  logic [1:0] spare_choice, spare_choice_now;
+
+  assign spare_choice_now = free_found ? free_index : oldest_index;
+
+  always_ff @(posedge clock) spare_choice <= spare_choice_now;
+
+  assign next_client = found ? found_index : spare_choice;
 
   always_ff @(posedge clock) begin
     chosen <= next_client;

@@ -82,6 +82,13 @@ def main():
         if not (folder / "report.json").exists() or "Routing complete" not in log:
             lines.append(f"seed {seed}{' (committed)' if seed == args.committed else ''}: "
                          f"not routed, exit {exit_code}, {run_time}")
+            # the last router2 iteration tells congestion (overused wires) from a timing-driven
+            # rip-up that still had failing arcs at the stop
+            iterations = re.findall(r"iter=(\d+) wires=\d+ overused=(\d+) overuse=\d+(?: tmgfail=(\d+))?", log)
+            if iterations:
+                number, overused, failing = iterations[-1]
+                lines.append(f"  stopped after router2 iteration {number}: {overused} overused wires"
+                             + (f", {failing} arcs failing timing" if failing else ""))
             estimates = final_fmax(log)
             for net in clocks:
                 _, value = match_clock(net, estimates)

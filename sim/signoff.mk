@@ -17,7 +17,7 @@ CELL_MODELS := $(addprefix sim/models/,LUT4.sv TRELLIS_FF.sv CCU2C.sv PFUMX.sv L
 PRIMITIVE_MODELS := $(filter-out $(CELL_MODELS),$(MODELS))
 NETLIST_SUPPORT := sim/signoff/tbuf.sv
 
-.PHONY: signoff cells cells-plant ram-plant compare-plant netlist netlist-plant fourstate fourstate-plant \
+.PHONY: signoff cells cells-plant ram-plant compare-plant fold-plant netlist netlist-plant fourstate fourstate-plant \
   coverage coverage-plant
 
 signoff:
@@ -43,6 +43,20 @@ $(CELL_CHECK)/cell_mix_%.v: sim/signoff/cell_mix.sv $(COMPARE_MAP)
 	yosys -q -l $(CELL_CHECK)/synth_$*.log -p 'read_slang --top cell_mix $<' -p '$(CELL_CHECK_MAP)' \
 	  -p 'synth_ecp5 -top cell_mix $(CELL_CHECK_SYNTH) $(if $(filter narrow,$*),-nowidelut)' \
 	  -p 'rename cell_mix cell_mix_netlist' -p 'write_verilog -noattr $@' > /dev/null
+
+# the narrow netlist with every flip-flop that flow/control_sets.py can fold folded, whatever
+# the size of its control set
+CONTROL_SETS ?= flow/control_sets.py
+
+$(CELL_CHECK)/cell_mix_folded.v: sim/signoff/cell_mix.sv $(COMPARE_MAP) $(CONTROL_SETS)
+	@mkdir -p $(@D)
+	yosys -q -l $(CELL_CHECK)/synth_folded.log -p 'read_slang --top cell_mix $<' -p '$(CELL_CHECK_MAP)' \
+	  -p 'synth_ecp5 -top cell_mix $(CELL_CHECK_SYNTH) -nowidelut' -p 'rename cell_mix cell_mix_netlist' \
+	  -p 'write_json $(CELL_CHECK)/cell_mix_folded.mapped.json' > /dev/null
+	$(PYTHON) $(CONTROL_SETS) $(CELL_CHECK)/cell_mix_folded.mapped.json $(CELL_CHECK)/cell_mix_folded.json \
+	  --top cell_mix_netlist --largest 1000000 | tee $(CELL_CHECK)/control_sets.txt
+	grep -q ': [1-9][0-9]* flip-flops folded' $(CELL_CHECK)/control_sets.txt
+	yosys -q -p 'read_json $(CELL_CHECK)/cell_mix_folded.json' -p 'write_verilog -noattr $@' > /dev/null
 
 $(CELL_CHECK)/%/Vcell_mix_tb: $(CELL_CHECK)/cell_mix_%.v sim/signoff/cell_mix_tb.sv sim/signoff/cell_mix.sv $(CELL_CHECK_MODELS)
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module cell_mix_tb \
@@ -79,7 +93,7 @@ $(CELL_CHECK)/ram.log: $(CELL_CHECK)/ram/Vram_mix_tb
 	grep -q '^ram_mix_tb: PASS' $@.run
 	mv $@.run $@
 
-cells: $(CELL_CHECK)/narrow.log $(CELL_CHECK)/wide.log $(CELL_CHECK)/ram.log
+cells: $(CELL_CHECK)/narrow.log $(CELL_CHECK)/wide.log $(CELL_CHECK)/folded.log $(CELL_CHECK)/ram.log
 
 # the carry chain model loses its generate term
 cells-plant:
@@ -94,6 +108,18 @@ cells-plant:
 	@echo "cells-plant: the check failed on the broken carry model"
 	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) ram-plant
 	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) compare-plant
+	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) fold-plant
+
+# the folding script holds the register when its enable is active instead of when it is not
+fold-plant:
+	@mkdir -p $(OUT)/fold-plant
+	sed 's/(a if enable_active else b)/(b if enable_active else a)/' flow/control_sets.py > $(OUT)/fold-plant/control_sets.py
+	! cmp -s flow/control_sets.py $(OUT)/fold-plant/control_sets.py
+	if $(MAKE) -f sim/signoff.mk BUILD=$(BUILD) CELL_CHECK=$(OUT)/fold-plant CONTROL_SETS=$(OUT)/fold-plant/control_sets.py \
+	  $(OUT)/fold-plant/folded.log > $(OUT)/fold-plant/make.log 2>&1; then \
+	  echo "fold-plant: the broken folding passed"; exit 1; fi
+	grep -q '^cell_mix_tb: FAIL' $(OUT)/fold-plant/folded.log.run
+	@echo "fold-plant: the check failed on the broken folding"
 
 # the block RAM model takes the lane write enables of the x36 mode in reverse order
 ram-plant:
@@ -121,10 +147,11 @@ compare-plant:
 
 # smoke test of the top-level testbench on the synthesized netlist
 NETLIST ?= $(OUT)/netlist
-# The netlist as synthesis wrote it. The place-and-route copy differs only in carry
-# outputs without a reader, which it leaves unconnected (flow/carry_outputs.py) and which
-# Verilator refuses as outputs tied to a constant.
-SYNTH_JSON := $(BUILD)/synth/$(TOP).mapped.json
+# The netlist as synthesis wrote it, with the flip-flops of single-member control sets
+# folded (flow/control_sets.py). The place-and-route copy differs only in carry outputs
+# without a reader, which it leaves unconnected (flow/carry_outputs.py) and which Verilator
+# refuses as outputs tied to a constant.
+SYNTH_JSON := $(BUILD)/synth/$(TOP).folded.json
 NETLIST_MODELS ?= $(MODELS)
 
 # The cells are inlined and the C++ is not optimized. Kept apart, the 4,000 or so

@@ -205,6 +205,14 @@ module eth_bridge_tb;
                    bridge.protocol.open_take, bridge.protocol.open_now);
         stream_read_mismatches++;
       end
+      // the client choice without a hit is registered a cycle ahead of CHOOSE
+      if (bridge.protocol.state == bridge.protocol.CHOOSE
+          && bridge.protocol.spare_choice !== bridge.protocol.spare_choice_now) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL spare choice %0d, on present values %0d", $time, bridge.protocol.spare_choice,
+                   bridge.protocol.spare_choice_now);
+        stream_read_mismatches++;
+      end
       // the data field loads the access word checked a cycle ahead
       if (bridge.protocol.read_waiting && bridge.protocol.access_done_near
           && bridge.protocol.access_word !== (bridge.protocol.access_status == 3'd0 ? bridge.protocol.access_read_data : 32'h0)) begin
@@ -624,7 +632,7 @@ module eth_bridge_tb;
     reset_core <= 0;
     repeat (400) @(posedge clock_core);
     run_tests();
-    check(stream_read_mismatches == 0, $sformatf("stream read, word enable, take, access word, settings data or ARP copies differed in %0d cycles", stream_read_mismatches));
+    check(stream_read_mismatches == 0, $sformatf("stream read, word enable, take, client choice, access word, settings data or ARP copies differed in %0d cycles", stream_read_mismatches));
     check(zone_mismatches == 0, $sformatf("header zone outside collecting in %0d cycles", zone_mismatches));
     $display("eth_bridge_tb: %0d checks, %0d errors, %0d bad frames", checks, errors, host_bad_frames);
     if (errors == 0 && host_bad_frames == 0)
