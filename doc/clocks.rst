@@ -303,8 +303,8 @@ Clock crossings
 
 Every crossing of the design is listed below. The delay column gives the routed delay of
 the crossing path, from the launching clock's source to the capturing register (for a
-FIFO, the slowest bit of its pointer buses), in the routed SDF of seed 1 of release 1.3
-(``runs/release-1.3.rst``), which ``make pnr`` writes with
+FIFO, the slowest bit of its pointer buses), in the routed SDF of seed 1 of release 2.0
+(``runs/release-2.0.rst``), which ``make pnr`` writes with
 ``scripts/setup_report.py --crossings`` to ``crossings.txt`` beside the seed's log. Rows
 that this report does not list, because their source is a pad or a PLL output and not a
 register, take the figure of nextpnr's critical path report in the log of the seeds named
@@ -317,10 +317,10 @@ has no bound.
 The address and data of a four-phase handshake need less. The register file loads them at
 least one ``clk_eth`` cycle before it raises the request, and the core registers take them
 only when the request has passed its two-flop synchronizer, so their bound is one
-``clk_eth`` period and one ``clk_core`` period, 21.3 ns. On main the core registers keep a
-copy of the pattern address and data for every plane, which the placer puts towards its
-plane, and the routed delay of that bus is 9.01 ns on seed 1 of the thirteenth run
-(``runs/full-run-13.rst``), inside that bound but above the 8 ns of ``clk_eth``.
+``clk_eth`` period and one ``clk_core`` period, 21.3 ns. The core registers keep a copy of
+the pattern address and data for every plane, which the placer puts towards its plane. The
+routed delay of that bus is 6.24 ns on seed 1 of release 2.0, inside that bound and below
+the 8 ns of ``clk_eth`` as well.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -337,97 +337,115 @@ plane, and the routed delay of that bus is 9.01 ns on seed 1 of the thirteenth r
      - frames of links 0 to 3
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - 4.80 (write pointer, frame events, ``link_up``), 1.96 (read pointer back)
+     - 5.56 (write pointer, frame events, ``link_up``), 2.76 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - frames of links 4 to 7
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - 1.78 (write pointer, frame events, ``link_up``), 1.78 (read pointer back)
+     - 2.65 (write pointer, frame events, ``link_up``), 1.67 (read pointer back)
    * - ``sclk_link_l``, ``sclk_link_r``
      - ``clk_core``
      - ``link_up``
      - two-flop level sync
      - ``link_receiver``
-     - 4.80 (left), 1.78 (right), with the frames
+     - 5.56 (left), 2.65 (right), with the frames
    * - ``clk_core``
      - ``sclk_link_r``
      - result words with ``LATE_LIMIT``
      - async FIFO with Gray pointers
      - ``output_link``
-     - 1.45 (results), 1.49 (read pointer back)
+     - 1.46 (results), 1.78 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - late frame (``late_event``)
      - toggle, two-flop sync
      - ``output_link``
-     - 1.32
+     - 1.43
    * - ``clk_sub``
      - ``sclk_link_l``, ``sclk_link_r``
      - time base ``time_gray``
      - Gray code, two-flop sync per bit
      - ``time_base_sync``
-     - 2.16 (``sclk_link_l``), 1.99 (``sclk_link_r``)
+     - 1.94 (``sclk_link_l``), 1.77 (``sclk_link_r``)
    * - ``clk_eth``
      - ``clk_core``
      - configuration copy
      - four-phase handshake
      - register bridge
-     - 3.10
+     - 3.85
    * - ``clk_eth``
      - ``clk_core``
      - map, pattern and counter accesses
      - four-phase handshake
      - register bridge
-     - 3.83 (request, address, data and strobes), 3.24 (read data back)
+     - 6.24 (request, address, data and strobes), 3.23 (read data back)
    * - ``clk_eth``
      - ``clk_core``
      - run bit
      - two-flop level sync
      - register bridge
-     - 2.54
+     - 1.68
    * - ``clk_core``
      - ``clk_eth``
      - core ready, link up and link active status
      - two-flop level sync
      - register bridge
-     - 3.52
+     - 2.67
+   * - ``clk_eth``
+     - ``clk_core``
+     - ``reset_eth``, holding the core end of the handshakes
+     - two-flop level sync
+     - register bridge
+     - 2.56
+   * - ``clk_core``
+     - ``clk_eth``
+     - ``reset_core``, holding the Ethernet end of the handshakes
+     - two-flop level sync
+     - register bridge
+     - 2.70
    * - ``clk_core``
      - ``clk_sdram``
      - spy words
      - async FIFO with Gray pointers
      - ``sdram_controller``
-     - 1.44 (reset), 1.46 (pointers), 1.47 (read pointer back)
+     - 1.21 (reset), 1.40 (pointers), 1.73 (read pointer back)
    * - ``clk_eth``
      - ``clk_sdram``
-     - spy reads, ``SPY_READ`` and ``SPY_WRITE``
-     - four-phase handshake
+     - spy reads and ``SPY_READ``, ``SPY_WRITE``
+     - four-phase handshake, Gray pointer for ``SPY_WRITE``
      - ``sdram_controller``
-     - 1.95 (to clk_eth), 2.01 (to clk_sdram)
+     - 2.77 (to clk_eth), 2.84 (to clk_sdram), 2.44 (``SPY_WRITE``)
+   * - ``clk_sdram``
+     - ``clk_eth``
+     - ``reset_sdram``, clearing ``SPY_READ``
+     - two-flop level sync
+     - register bridge
+     - 1.95
    * - ``clk_rx``
      - ``clk_eth``
      - received bytes
      - async FIFO with Gray pointers
      - ``eth_bridge``
-     - 1.42 (to clk_eth), 1.68 (back)
-   * - either side of each FIFO above
+     - 1.42 (to clk_eth), 1.46 (back)
+   * - either side of each FIFO above and of the spy reads
      - the other side
      - FIFO reset
      - two-flop level sync
-     - ``reset_crossing``
-     - at most 2.42
+     - ``reset_crossing``, ``eth_bridge`` (received bytes)
+     - at most 2.64
    * - ``clk_exp``
      - ``clk_eth``
      - sampled experiment clock
      - two-flop level sync
      - ``clock_monitor``
-     - 10.60 (seed 1) and 7.80 (seed 2), pad to first flip-flop
+     - 10.81 (seed 1) and 7.80 (seed 2 of release 1.3), pad to first flip-flop
    * - ``clk_core``
      - ``clk_eth``
      - divided core clock
      - two-flop level sync
      - ``clock_monitor``
-     - 1.23
+     - 1.04
    * - PLL A to D
      - ``clk_eth``
      - LOCK
@@ -439,37 +457,37 @@ plane, and the routed delay of that bus is 9.01 ns on seed 1 of the thirteenth r
      - reference select
      - two-flop level sync
      - ``reference_select``
-     - 1.84 (``clk_exp``), 1.39 (``clk_sub``)
+     - 2.51 (``clk_exp``), 2.48 (``clk_sub``)
    * - ``clk_exp``
      - ``clk_sub``
      - enables of the select
      - two-flop level sync
      - ``reference_select``
-     - 4.74 and 1.76 back
+     - 4.19 and 1.54 back
    * - ``clk_eth``
      - ``clk_core``
      - ``reset_core``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.61
+     - 2.03
    * - ``clk_eth``
      - ``sclk_link_l``, ``sclk_link_r``
      - ``reset_link_l``, ``reset_link_r``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.08, 2.13
+     - 1.84, 2.03
    * - ``clk_eth``
      - ``clk_sdram``
      - ``reset_sdram``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 1.91
+     - 2.15
    * - ``clk_eth``
      - ``clk_rx``
      - ``reset_rx``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.42
+     - 3.11
 
 ``clk_eth`` and ``clk_eth90`` come from one PLL with a fixed phase, and so do
 ``clk_sdram`` and ``clk_sdram_ph``. Paths between them are timed as related clocks and are

@@ -395,19 +395,12 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
        stays near 78 %.
      - ``peak_scan_tb``, every top-level test, the peak finder out of context
        (``runs/peak-partition-ooc.rst``), the packed fill and place and route of the full runs
-     - passes: ``peak_scan_tb`` and every top-level test with unchanged candidates, 65,993
-       logic cells (78 %); no routed seed of the thirteenth to sixteenth runs misses
-       clk_core in the peak finder, and clk_core has 0.37 to 1.71 ns of slack on every
-       routed seed of the fifteenth and sixteenth (``runs/full-run-13.rst`` to
-       ``runs/full-run-16.rst``). In the seventeenth run seed 1 missed clk_core on the
-       route from the finder's sequencer to a plane's scan address copy (13.5 ns), which
-       did not recur once every plane took a copy of the sequencer; in the eighteenth to twentieth runs the
-       clk_core misses lay inside the planes, and seeds 2 and 3 of the twentieth also
-       missed in the finder (the walk's advance by 0.03 ns, the candidate registers by
-       0.96 ns over routes of 4.6 and 3.7 ns) (``runs/full-run-17.rst`` to
-       ``runs/full-run-20.rst``); clk_core met on every routed seed of the twenty-first,
-       with 0.33 ns of slack at least (``runs/full-run-21.rst``). The runs do not close the other clocks on the committed seed and one other; 67,145
-       logic cells (80 %) in the twentieth run
+     - passes: ``peak_scan_tb`` and every top-level test with unchanged candidates. In
+       release 2.0 clk_core met on seeds 1, 2 and 3 with 2.63, 0.87 and 0.70 ns of slack,
+       and every other clock and hold met on those seeds. Router2 did not converge on seed
+       4, whose overuse lay on the planes and the peak finder's slices. The design packs
+       into 67,617 logic cells (80 %) (``runs/release-2.0.rst``). The full runs between
+       release 1.3 and release 2.0 are ``runs/full-run-13.rst`` to ``runs/full-run-22.rst``
    * - Q2
      - A quality sum kept beside the provisional owner keeps the errors of hits that move
        to a later ring. Rings A (r16 = 160) and B share a hit with errors 3,000 and 400.
@@ -419,7 +412,8 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
      - ``ring_arbiter_tb`` quality runs (moved hit, twice moved hit, dropped owner),
        ``tests/test_model_quality.py``, every top-level test
      - passes: 97 quality runs of ``ring_arbiter_tb``, the model's tests and every
-       top-level test (``runs/quality-tests.rst``, ``runs/full-run-12.rst``)
+       top-level test (``runs/quality-tests.rst``, ``runs/full-run-12.rst``), and in the
+       CI steps and long runs of release 2.0 (``runs/release-2.0.rst``)
    * - Q3
      - Eighty divider cycles ahead of each event's beats delay every later event of a burst,
        because the arbiter is the bottleneck of back-to-back events. The fourth event rises
@@ -431,7 +425,9 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
        and from the rate runs.
      - ``python3 -m model.queue``, ``tests/test_model_queue.py``, ``make rate``
      - passes in the model: results 0.3 to 0.6 us later and no growth along a burst
-       (``runs/model-queue.rst``); rate runs in ``runs/full-run-12.rst``
+       (``runs/model-queue.rst``); the rate runs of ``runs/full-run-12.rst`` and of release
+       2.0 gave no late or dropped event, with the longest latency 97.34 us, flagged by
+       neither (``runs/release-2.0.rst``)
    * - Q4
      - Twelve hits exactly on the circle (512, 512, 160) give a quality of zero, the value
        that release 1.x always sends, and the VERSION register would not tell them apart.

@@ -26,9 +26,11 @@ Two changes were tried:
    cs_s1rip   1     yes      yes      converged at iteration 86      83.40  129.43    117.16   met    1070 s
    cs_s3rip   3     yes      yes      1,050 overused wires at          -       -        -       -     stopped
                                       iteration 113, rising
+   cs_s3      3     yes      no       1,638 overused wires at          -       -        -       -     stopped
+                                      iteration 135, rising
 
    * missed. The twenty-first full run gave seed 3 of this netlist clk_eth 121.80 MHz
-   without tmg-ripup. s1rip and cs_s3rip were stopped by hand.
+   without tmg-ripup. s1rip, cs_s3rip and cs_s3 were stopped by hand.
 
 On s1base and cs_s1rip every other clock met (links 72.20/80.97 and 77.97/73.97 MHz,
 rgmii_rxc 165.32 and 162.58 MHz). On s3rip the links reached 76.03 and 76.80 MHz and
@@ -68,11 +70,12 @@ cells on its data, enable, set-reset and output nets (nets of up to 64 users):
 (436 of the folded flip-flops have a net to another placed cell besides their own LUT.)
 Folded, the former single-member flip-flops lie as close to their logic as the others.
 The divergence of cs_s3rip was on the peak finder's nets and the planes, the congestion
-that stops router2 on one or two seeds in most full runs; these two seeds alone do not
-tell whether the folding or the rip-up changed its odds.
+that stops router2 on one or two seeds in most full runs. Seed 3 folded without the rip-up
+(cs_s3) diverged as well, with 1,638 overused wires at iteration 135 and rising when it was
+stopped by hand, so on that placement the rip-up was not the cause.
 
 What was not run
 ----------------
 
-Seeds 2 and 4 of these netlists, and seed 3 folded without the rip-up, were not run
-before the twenty-third full run was started.
+Seeds 2 and 4 of these netlists were not run. The full run that followed, with both
+changes, is ``runs/release-2.0.rst``.

@@ -16,7 +16,7 @@ circle patterns, and drains a hit spy buffer in SDR SDRAM over RGMII Gigabit Eth
 | `doc/interface.rst` | what is seen at the pins, links and registers, and the outcome where requests meet |
 | `doc/pinout.rst` | pin and bank plan |
 | `doc/clocks.rst` | clock and reset plan, clock crossings |
-| `doc/floorplan.rst` | device grid, the block RAM site map and its trials, the region script, and why both are off |
+| `doc/floorplan.rst` | device grid, the block RAM site map and its trials, the region script and why both are off, the control-set folding and the router's timing-driven rip-up |
 | `doc/io_budget.rst` | timing budgets of the SDRAM, RGMII and LVDS interfaces |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `runs/` | records of the runs that decided something, failed ones included |
@@ -50,54 +50,44 @@ not their dates.
 ## Status
 
 The figures below come from the commits and runs named with them. `runs/` holds the
-records. Release 1.3 is commit d6fcd22, run with `make full` from a clean clone
-(`runs/release-1.3.rst`): `8 passed, 0 failed` in 75.9 minutes; every clock and hold met on
-seeds 1 (committed) and 2, seeds 3 and 4 not routed within 45 minutes. The rows below give
-release 1.3 unless they name another run.
-
-Main carries the work of the second release and is not released: the ring quality word
-in bits 15:0 of every ring word, with VERSION raised to 0x00020000, and the peak finder's
-storage partitioned by plane (`scan_slice`). Five clean-clone runs of main followed the
-sixteenth (`runs/full-run-17.rst` to `runs/full-run-21.rst`), each with the fixes of the
-misses of the run before. Seed 4 of commit 3ca5b27, seeds 2 and 4 of commit 5862bde and
-seed 2 of commit 0b69354 (main's head for the RTL) met every clock and hold, and router2
-converged on all four seeds of 5862bde, but the committed seed 1 missed in every run:
-clk_core, clk_sdram and clk_eth in the seventeenth, clk_core and clk_eth in the eighteenth,
-clk_eth alone in the nineteenth (99.95 MHz, commit 866fb8a) and the twenty-first (105.30
-MHz, commit 0b69354), and it did not route in the twentieth (commit 4228a2e). The misses
-move from seed to seed and from run to run; most are a single route of 4 to 9 ns between
-registers of one unit that the placer spread, in the Ethernet bridge above all. Release
-1.3 is therefore the last closed release. Rows that name main give the run or the commit
-they name.
+records. Release 2.0 is commit 20196ed, run with `make full` from a clean clone
+(`runs/release-2.0.rst`): `6 passed, 0 failed, 2 known failures` in 53.1 minutes; every
+clock and hold met on seeds 1 (committed), 2 and 3, and router2 did not converge on seed 4
+within the 45-minute time-out. Release 2.0 adds to release 1.3 the ring quality word in
+bits 15:0 of every ring word, with VERSION raised to 0x00020000, and the peak finder's
+storage partitioned by plane (`scan_slice`). `constraints/pins.lpf` and
+`constraints/clocks.lpf` are those of release 1.3. The rows below give release 2.0 unless
+they name another run; release 1.3 (commit d6fcd22, `runs/release-1.3.rst`) is named where
+it is compared.
 
 | Target | Status | Figure and source |
 |---|---|---|
-| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; the synthesized netlist of release 1.3 has 43,621 LUT4, 5,762 CCU2C, 1,290 DPR16X4, 38,351 flip-flops, 193 DP16KD and 36 MULT18X18D, which nextpnr packs into 65,589 of 83,640 logic cells (78 %); main (commit 0b69354, `runs/full-run-21.rst`) has 44,870 LUT4, 5,835 CCU2C, 1,309 DPR16X4, 47,321 flip-flops, 193 DP16KD and 37 MULT18X18D, packed into 67,120 logic cells (80 %) |
-| Every clock met, hold too | met on two of four seeds in release 1.3; on main on one or two seeds per run, never on the committed seed 1 | release 1.3, seed 1 (committed): clk_core 81.57, clk_eth 135.69, clk_sdram 108.92, sclk_link_l 72.63, sclk_link_r 90.14, rgmii_rxc 184.13 MHz; seed 2: 75.49, 138.01, 114.25, 66.56, 85.30, 141.36 MHz; hold met on both (worst 0.228 ns); seeds 3 and 4 did not route within 45 minutes (`runs/release-1.3.rst`). Main: seeds 2 and 4 of commit 5862bde met every clock and hold, seed 2 with clk_core 83.63, clk_eth 137.78, clk_sdram 147.12, sclk_link_l 66.33, sclk_link_r 76.48, rgmii_rxc 143.84 MHz and seed 4 with 87.21, 129.89, 118.48, 70.96, 79.74 and 183.35 MHz, while the committed seed 1 missed clk_core (71.19) and clk_eth (80.24 MHz) (`runs/full-run-18.rst`); seed 2 of commit 0b69354 met every clock and hold too (`runs/full-run-21.rst`); the closest the committed seed came was every clock but clk_eth, on commits 866fb8a (99.95 MHz, `runs/full-run-19.rst`) and 0b69354 (105.30 MHz); commit a51d432 met every clock on the committed seed only (`runs/full-run-14.rst`) |
-| Bitstream packs | met | `make bit` of release 1.3 packed seed 1, which meets every clock and hold (1,719,681 bytes); on main `make bit` packed seed 1 of commit a51d432, which meets every clock and hold, and seed 1 of commits ea6ee97, 3ca5b27, 5862bde and 866fb8a, which miss at least one clock; seed 1 of commit 4228a2e did not route; main is not released |
+| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; synthesis gives 44,886 LUT4, 5,840 CCU2C, 1,309 DPR16X4, 47,426 flip-flops, 193 DP16KD and 37 MULT18X18D, the control-set folding adds 471 LUT4, and nextpnr packs 67,617 of 83,640 logic cells (80 %); release 1.3 packed 65,589 (78 %) |
+| Every clock met, hold too | met on three of four seeds | seed 1 (committed): clk_core 93.44, clk_eth 132.63, clk_sdram 119.43, sclk_link_l 73.76, sclk_link_r 79.46, rgmii_rxc 155.04 MHz; seed 2: 80.24, 136.63, 111.67, 79.40, 86.15, 151.81 MHz; seed 3: 79.13, 126.41, 127.08, 69.31, 80.22, 188.61 MHz; hold met on all three (worst 0.228 ns); seed 4 not routed, 9,944 overused wires at the time-out (`runs/release-2.0.rst`) |
+| Bitstream packs | met | `make bit` packed seed 1 (1,775,154 bytes) |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
-| Top-level testbench against the model | 50 of 51 pass, 1 listed | long runs of main (`make full`, commits ee60011 to 0b69354): `51 passed, 0 failed, 1 known failure`, `reset_right` listed; release 1.3: 49 passed, `reset_right` listed. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
+| Top-level testbench against the model | 50 of 51 pass, 1 listed | long runs: `51 passed, 0 failed, 1 known failure`, `reset_right` listed. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | rate runs of main with the quality word and the slices (`make rate` in the twelfth, fourteenth, seventeenth and twenty-first runs, commits 16c52ed, a51d432, 3ca5b27 and 0b69354, the same figures, 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's): busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us (`runs/full-run-12.rst`); release 1.3: 18.63, 77.67 and 96.18 us; queue estimate with both 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
-| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of main (commit 16c52ed): 60.21, 70.63, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`runs/full-run-12.rst`, `doc/spec/budgets.rst`) |
-| Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must (release 1.3) |
-| Per-ring quality word | built, not released | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
-| Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass in release 1.3; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
-| Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 1.3: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
-| Planted faults caught in CI | met | CI steps of main (twelfth and thirteenth runs): F02, F03, F04, F05 and F08 caught, and F09, F10 and F11 in the quality word's divider; F01 and F06 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`, `runs/quality-tests.rst`) |
-| CI within 20 minutes | met | CI steps of main (commit a51d432): `23 passed, 0 failed, 2 known failures` in 5.7 minutes on 8 cores beside the other release steps; `make test` in a separate checkout of commit b1dd2d7 on 10 cores: `22 passed, 0 failed` in 9.5 minutes |
-| Line coverage at least 90 % | met | main (commit 0b69354, `runs/full-run-21.rst`): 96.5 % (4,511 of 4,676 lines); commit ea6ee97: 96.4 % (4,381 of 4,546 lines); commit a51d432: 96.3 % (4,333 of 4,498 lines) on the passing top-level tests; release 1.3: 96.2 % |
-| Four-state run from reset | met | passes on main (commits a51d432 and ea6ee97, `runs/full-run-15.rst`, and in the release checks of the seventeenth to twenty-first runs, commits 3ca5b27 to 0b69354, with 1,109 handshake signals on 0b69354) and in release 1.3; failed on commit ae30999, whose register file loaded an access address without reset (`runs/full-run-16.rst`), fixed in c2863c9. Release 1.3: no unknown output port or handshake after reset (18 ports, 1,101 signals checked) (`runs/signoff-checks.rst`) |
-| Netlist smoke test | met | main (commits a51d432 and 3ca5b27 to 0b69354, the latter in the release checks of the seventeenth to twenty-first runs) and release 1.3: `basic` on the synthesized netlist equals the model, quality field included on main (`runs/full-run-14.rst`, `runs/release-1.3.rst`); it failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate`: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us; release 1.3: 18.63, 77.67 and 96.18 us; queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
+| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs: 60.17, 70.59, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
+| Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must |
+| Per-ring quality word | met | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
+| Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
+| Murphi models of the builder protocol and the vote pipeline | pass | `make model`: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
+| Planted faults caught in CI | met | F02, F03, F04, F05 and F08 caught, and F09, F10 and F11 in the quality word's divider; F01 and F06 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`, `runs/quality-tests.rst`) |
+| CI within 20 minutes | met | CI steps of release 2.0: `23 passed, 0 failed, 2 known failures` in 4.0 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit 293e884 with an empty HOME: `23 passed, 0 failed, 2 known failures` in 12.3 minutes |
+| Line coverage at least 90 % | met | 96.5 % (4,536 of 4,701 lines) on the passing top-level tests; release 1.3: 96.2 % |
+| Four-state run from reset | met | no unknown on the ports of its report or on 1,110 handshake signals after reset; it failed on commit ae30999, whose register file loaded an access address without reset (`runs/full-run-16.rst`), fixed in c2863c9 (`runs/signoff-checks.rst`) |
+| Netlist smoke test | met | `basic` on the synthesized and folded netlist equals the model, quality field included; the cell check compares the narrow, wide and folded netlists of a small design with its RTL; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Timing of the RTL after release 1.3 | no clean-clone run of main since release 1.3 met every clock and hold on the committed seed 1 and one other. Twenty-first run (commit 0b69354, `runs/full-run-21.rst`): every clock and hold on seed 2; seed 1 missed clk_eth only (105.30 MHz, the ARP shift register's own decision loop over two 4 ns routes), seed 3 clk_eth (121.80 MHz). Twentieth run (commit 4228a2e, `runs/full-run-20.rst`): seed 1 did not route, seeds 2 to 4 missed clk_eth (103.12 to 108.26 MHz) and seeds 2 and 3 clk_core (72.62 and 69.79 MHz). Nineteenth (commit 866fb8a, `runs/full-run-19.rst`): seed 1 met every clock but clk_eth (99.95 MHz, the ARP's shared produce decision), seed 2 missed clk_eth by 0.09 ns, seeds 3 and 4 did not route. Eighteenth (commit 5862bde, `runs/full-run-18.rst`): every clock and hold on seeds 2 and 4, router2 converged on all four seeds, seed 1 missed clk_core (71.19 MHz) and clk_eth (80.24 MHz). Seventeenth (commit 3ca5b27, `runs/full-run-17.rst`): every clock and hold on seed 4 only. Each run fixed the misses of the run before (scan signals from per-plane copies of the peak finder's sequencer, registered SDRAM wait flags, registered decisions in the reply stream, kept copies that synthesis had merged), and each new placement showed new ones: mostly a single route of 4 to 9 ns between registers of one unit, often to a flip-flop that the placer left 40 to 100 tiles from the rest of its register, in the Ethernet bridge above all. The bridge lies in a strip along the top edge between the RGMII and SDRAM pins. Release 1.3 remains the last closed release |
-| Thin clk_core margin | release 1.3 meets clk_core by 0.09 ns on seed 2 (75.49 MHz) and by 1.07 ns on seed 1 (`runs/release-1.3.rst`). On main the routed seeds that met clk_core had 0.33 to 1.87 ns of slack in the seventeenth to twenty-first runs (`runs/full-run-17.rst` to `runs/full-run-21.rst`), and four of fifteen routed seeds missed it (69.79 to 72.62 MHz), each on a route of 7.7 to 13.5 ns between registers of one plane or from the peak finder to a plane; clk_eth misses more often |
+| Timing margins and seeds | release 2.0 meets every clock and hold on seeds 1, 2 and 3, and router2 did not converge on seed 4 (`runs/release-2.0.rst`). The margins are thin on some seeds: clk_eth is met by 0.089 ns on seed 3 and by 0.460 ns on the committed seed. The runs between release 1.3 and release 2.0 (`runs/full-run-17.rst` to `runs/full-run-22.rst`) met every clock and hold on one or two seeds each but never on the committed seed; their misses were mostly a single route of 4 to 9 ns between registers of one unit, in the Ethernet bridge above all, each fixed in the run after. Trials on one netlist showed two causes, which release 2.0 addresses in the flow (`runs/control-set-trials.rst`, `doc/floorplan.rst`): routes that router2 left long, which `--tmg-ripup` re-routes, and flip-flops of single-member control sets that the placer's legalization left far from their logic, which `flow/control_sets.py` folds. Any change of the netlist moves the placement of every seed, so a later netlist can miss on other seeds |
+| Timing-driven rip-up on placement misses | when a seed's failing arcs come from the placement, router2 with `--tmg-ripup` keeps ripping them up until `make pnr`'s 45-minute time-out, and the seed is reported as not routed, with its overused wires and failing arcs at the stop but without timing figures (seed 1 of the twenty-first run's netlist stopped with 0 overused wires and 4 failing arcs, `runs/control-set-trials.rst`). nextpnr-ecp5 0.11 has no option that bounds those iterations |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
-| Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
+| Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, on seeds 2, 3 and 4 of the twenty-second and on seeds 1, 2 and 3 of release 2.0, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). The seeds that diverge do so on the planes and the peak finder's slices, plane counts and candidate lists (seed 1 of the twenty-second run, seed 4 of release 2.0). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
 | Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
 | Block RAM sites off | the site map of `flow/ram_sites.py` (two planes per block RAM row in radius order, snapshots at the centre gap, the units at the pins beside their banks) and a second map with the snapshots in the middle of each half row routed on none of the seeds of five attempts, two on the finder before the partition and three on the partitioned finder, each with its figures in `doc/floorplan.rst` (Trials of the sites). The map gathered the slices, the chains, the finder's centre and the arbiter in the column at the gap. `make pnr` therefore leaves the block RAMs to the placer (`RAM_SITES=0`), which on seed 4 of the thirteenth run put receiver 7's memories in the middle of the device and on seed 4 of the sixteenth spread receiver 6 far enough to miss sclk_link_r. A map that fixes only the memories of the units at the pins was not tried |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
@@ -111,5 +101,4 @@ they name.
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
 | Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
 | Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32) in release 1.3, one multiplier more with the quality word, peak finder 12,151 (6,400) with 36 DP16KD (0); the partitioned peak finder out of context 11,723 logic cells and 13,497 flip-flops, 6,441 flip-flops more than before, most of them in the window chains and their alignment (`runs/peak-partition-ooc.rst`); the estimates were not targets |
-| Quality word | built and tested (see the status row); not in a release, because no run of main has met every clock on two seeds |
 | PHY management | no MDIO master; the PHY runs on its strapped settings |
