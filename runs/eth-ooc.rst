@@ -92,6 +92,9 @@ Results
    * - commit d04c7e8, ARP output and spare registers, copies of wide selects
      - 177.05
      - 181.09
+   * - commit 20196ed (release 2.0), folded by ``flow/control_sets.py``, ``--tmg-ripup``
+     - 183.89
+     - 178.25
 
 ``clock_rx`` reached 167.76 and 145.58 MHz before and 236.85 and 182.52 MHz on commit
 d04c7e8. On that commit seeds 3 and 4 gave 164.10 and 169.95 MHz for ``clock_eth`` (199.92
@@ -127,6 +130,17 @@ and 201.49 MHz for ``clock_rx``). The last runs end with:
      - 768
      - 3,783
      - 4
+
+Release 2.0
+-----------
+
+The bridge of release 2.0 (registered ARP produce decision, registered take and client
+choice, setting data copies) was synthesized as above, folded by ``flow/control_sets.py``
+(77 of its 4,120 flip-flops) and placed and routed with ``--tmg-ripup`` on four seeds side
+by side. ``clock_eth`` reached 183.89, 178.25, 181.79 and 170.94 MHz and ``clock_rx``
+192.83, 224.06, 202.06 and 201.90 MHz on seeds 1 to 4, all above 167 MHz, with 4,093
+logic cells and 4,120 flip-flops. In the full device the same bridge met 125 MHz with
+0.089 to 0.681 ns of slack on the three routed seeds (``runs/release-2.0.rst``).
 
 What still limits
 -----------------
