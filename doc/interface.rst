@@ -50,10 +50,10 @@ Ports
      - LVCMOS33
      - SDRAM data
    * - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
-     - out, in, out
+     - out, inout, out
      - LVCMOS33
-     - PHY management and reset; no management frames are sent, MDC stays low and MDIO
-       is left to its pull-up, so the PHY runs on its strapped settings
+     - PHY management (clause 22, MDC 1.95 MHz, MDIO driven low or released to the
+       board's pull-up) and PHY reset, which follows the power-up reset
    * - ``led[1:0]``
      - out
      - LVCMOS33
@@ -80,6 +80,28 @@ arbiter", Quality word), which also gives its range. A tile whose ``VERSION`` re
 A frame that arrives on a link while the run bit is off is discarded and counted. A link
 frame that fails its checks is dropped whole and never contributes a hit. The event it
 belonged to is marked with that link missing.
+
+Ring-rule settings
+------------------
+
+``RANK_BAND`` (1 to 63 sixteenths, reset 16), ``SHARE_BAND`` (1 to 15 sixteenths, reset
+12) and ``REPORT_THRESHOLD`` (1 to 128 members, reset 8) set the ring rule of the arbiter
+(specification, section "Ring arbiter"). They are configuration registers like
+``STRIP_WIDTH``: refused with status 2 while the run bit is on, carried into the core's
+copy, and restored in the core after a core reset. A write whose 32-bit value lies outside
+the range is refused with status 4. At the reset values every output word is that of a
+tile whose ``VERSION`` reads 0x00020000.
+
+PHY management
+--------------
+
+A host reads or writes a PHY register by writing ``MDIO_COMMAND`` and reading
+``MDIO_STATUS`` until ``busy`` (bit 31) is clear and the operation and addresses in bits
+27:16 equal those of its command. Bits 15:0 then hold the register's value (a read) or the
+value written (a write). Bit 30 set after a read means that no PHY drove the turnaround,
+and the data is then all ones from the pull-up. A frame takes 32.8 us, and a command waits
+at most one MDC period (512 ns) for its first falling edge. The MDIO registers work during
+a run and while the core is in reset.
 
 Receiver counters
 -----------------
@@ -180,6 +202,20 @@ Where requests meet
      - refused with operation status 4
    * - a write of ``PEAK_THRESHOLD`` below 5 while the run bit is off
      - refused with operation status 4, nothing is written
+   * - a write of ``RANK_BAND``, ``SHARE_BAND`` or ``REPORT_THRESHOLD`` outside its range
+       while the run bit is off
+     - refused with operation status 4, nothing is written; during a run the status is 2
+   * - a write of ``MDIO_COMMAND`` while a management frame is in progress
+     - refused with operation status 5, the frame in progress and ``MDIO_STATUS`` are
+       unchanged
+   * - a write of ``MDIO_COMMAND`` with operation 0 or 3
+     - refused with operation status 4
+   * - two clients' management frames in turn
+     - each frame runs whole in the order accepted; ``MDIO_STATUS`` names the frame whose
+       data it holds, so each client matches its own
+   * - an Ethernet reset requested through ``CONTROL`` during a management frame
+     - the frame completes, then the reset takes place; ``MDIO_STATUS`` keeps the
+       frame's result through the reset
    * - a duplicate of the last request of a session (same sequence number and
        operations)
      - the cached reply is sent again, nothing is executed

@@ -769,7 +769,7 @@ all lengths in sixteenths of a cell. The circle of a candidate is its refined ce
 radius. The arbiter repeats three steps.
 
 1. Recount. The strength of every candidate not yet taken is the number of live hits in
-   the band of width 16 about its circle.
+   the band of width ``RANK_BAND`` about its circle.
 2. Select. The strongest candidate is taken, ties going to the smallest ``(p, y, x)``.
    The loop stops when its strength is below ``RING_THRESHOLD`` or when eight rings have
    been taken.
@@ -778,12 +778,15 @@ radius. The arbiter repeats three steps.
 
 The taken rings then share the hits. Every kept hit, live or not, goes to the taken ring
 with the smallest ``|(16 hx - x16)^2 + (16 hy - y16)^2 - r16^2|`` among those whose band
-of width 12 holds it, ties going to the ring taken first. A ring that holds at least 8
-hits is reported with that number as its count, and the others are dropped. Reported
-rings keep the order in which they were taken.
+of width ``SHARE_BAND`` holds it, ties going to the ring taken first. A ring that holds at
+least ``REPORT_THRESHOLD`` hits is reported with that number as its count, and the others
+are dropped. Reported rings keep the order in which they were taken.
 
-The band widths, the report threshold of 8 and the register defaults were chosen from
-the model's statistics and are given in the ring extraction settings below. The
+The arbiter takes ``RING_THRESHOLD``, ``STRIP_WIDTH``, ``RANK_BAND``, ``SHARE_BAND`` and
+``REPORT_THRESHOLD`` from the core's configuration copy when it loads an event, so one
+event sees one set. The defaults (rank band 16, sharing band 12, report threshold 8) were
+chosen from the model's statistics and are given in the ring extraction settings below,
+and at these values the tile's output is that of release 2.0. The
 arbiter then sends the result to the output link: a header beat and one beat per ring.
 The header beat carries the output frame header with the late flag and the lost-event
 field zero, and with the event's time stamp from the descriptor in bits 23:0.
@@ -837,7 +840,8 @@ error about that ring. A hit that a later ring wins from an earlier one counts f
 later ring alone (example 3 below).
 
 Release 1.x sends zero in bits 15:0. From the release that computes the quality,
-``VERSION`` reads 0x00020000, so a host can tell a computed zero from the zero field.
+``VERSION`` reads 0x00020000 or more, so a host can tell a computed zero from the zero
+field.
 
 Ranges and widths
 ^^^^^^^^^^^^^^^^^
@@ -1108,6 +1112,14 @@ Accesses to the channel map, the patterns and core counters are core accesses: t
 carried out by a four-phase handshake with the core and answered with the status
 ``core not ready`` while the core is in reset or in its clear sweep.
 
+A write to ``PEAK_THRESHOLD``, ``RANK_BAND``, ``SHARE_BAND`` or ``REPORT_THRESHOLD`` whose
+value lies outside the register's range is refused with status 4 and changes nothing. For
+the three ring-rule registers the whole 32-bit write data is compared with the range, so a
+value such as 65 for ``RANK_BAND`` is refused and not taken modulo the field. The
+refusal during a run (status 2) comes before the range check. The MDIO registers are
+neither configuration registers nor core accesses, and they are accepted during a run and
+while the core is in reset.
+
 .. list-table:: Register map
    :header-rows: 1
 
@@ -1124,9 +1136,11 @@ carried out by a four-phase handshake with the core and answered with the status
    * - 0x0001
      - VERSION
      - R
-     - 0x00020000
-     - format version; 0x00020000 has the quality word in bits 15:0 of every ring word,
-       0x00010000 (release 1.x) sends zero there
+     - 0x00020100
+     - format version; 0x00020100 adds ``RANK_BAND``, ``SHARE_BAND``,
+       ``REPORT_THRESHOLD`` and the MDIO registers to the frame format of 0x00020000, which
+       has the quality word in bits 15:0 of every ring word, while 0x00010000 (release 1.x)
+       sends zero there
    * - 0x0002
      - CONTROL
      - RW
@@ -1184,6 +1198,21 @@ carried out by a four-phase handshake with the core and answered with the status
      - RW
      - 0
      - bit 0 spy enable
+   * - 0x0019
+     - RANK_BAND
+     - RW
+     - 16
+     - sixteenths of a cell, 1 to 63, width of the rank band (section Ring arbiter)
+   * - 0x001A
+     - SHARE_BAND
+     - RW
+     - 12
+     - sixteenths of a cell, 1 to 15, width of the sharing band
+   * - 0x001B
+     - REPORT_THRESHOLD
+     - RW
+     - 8
+     - members, 1 to 128, smallest count of a reported ring
    * - 0x0020 + p
      - RADIUS[p]
      - RW
@@ -1194,6 +1223,19 @@ carried out by a four-phase handshake with the core and answered with the status
      - RW
      - from the default patterns
      - bits 4:0, longest lane list of plane p
+   * - 0x0030
+     - MDIO_COMMAND
+     - RW
+     - 0
+     - a write starts a management frame (section PHY management): bits 27:26 operation
+       (1 write, 2 read), bits 25:21 PHY address, bits 20:16 register address, bits 15:0
+       write data; a read returns the last command accepted
+   * - 0x0031
+     - MDIO_STATUS
+     - R
+     - 0
+     - bit 31 busy, bit 30 no response, bits 27:26 operation, bits 25:21 PHY address,
+       bits 20:16 register address and bits 15:0 data of the last frame completed
    * - 0x0100 + 4 i + k
      - LINK_COUNT[i][k]
      - R (core)
@@ -1360,7 +1402,7 @@ big-endian. A request is a 16-byte header followed by operations of 12 bytes eac
    * - 1
      - 0
      - status: 0 done, 1 core not ready, 2 refused during run, 3 no such register,
-       4 out of range
+       4 out of range, 5 management frame in progress
    * - 2 to 3
      - word count (1 for read and write, 1 to 256 for block read)
      - word count
@@ -1400,6 +1442,77 @@ entry of its address and port:
 A client whose entry was replaced therefore gets status 1 and must open a new session.
 It cannot have a request executed twice, and it does not learn whether its last request
 was executed, so it reads back the state it needs. A close request frees the entry.
+
+PHY management
+--------------
+
+The tile manages the Ethernet PHY through a clause 22 MDIO master (IEEE 802.3 clause 22,
+section "Management frame structure") on ``clk_eth``. ``phy_mdc`` is ``clk_eth`` divided
+by 64, a 1.95 MHz clock that is high for 32 and low for 32 cycles (256 ns each) and runs
+from the end of the power-up reset. ``phy_mdio`` is driven low or released, and the
+board's pull-up gives the ones. A frame is 64 bits, one per MDC period (32.8 us):
+
+.. list-table:: Management frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Write
+     - Read
+   * - 32
+     - preamble
+     - ones
+     - ones
+   * - 2
+     - start
+     - 01
+     - 01
+   * - 2
+     - operation
+     - 01
+     - 10
+   * - 5
+     - PHY address
+     - ``MDIO_COMMAND[25:21]``, most significant bit first
+     - as for a write
+   * - 5
+     - register address
+     - ``MDIO_COMMAND[20:16]``
+     - as for a write
+   * - 2
+     - turnaround
+     - 10
+     - released, then the PHY drives 0
+   * - 16
+     - data
+     - ``MDIO_COMMAND[15:0]``
+     - from the PHY
+
+The master changes ``phy_mdio`` in the ``clk_eth`` cycle in which MDC falls, and it
+samples a read on the last ``clk_eth`` cycle before MDC rises, through two synchronizing
+flip-flops. That sample is the pin's value 24 ns before the rising edge, 488 ns after the
+rising edge before it, which leaves 188 ns beyond a PHY clock-to-output of 300 ns. The
+master releases ``phy_mdio`` from the turnaround of a read to the end of the frame, and
+between frames. A frame starts at the first falling edge of MDC after its command is
+accepted, and the next command can start at the falling edge that ends the frame.
+
+A write to ``MDIO_COMMAND`` is accepted when no frame is in progress and its operation
+is 1 or 2, and it sets ``busy`` (``MDIO_STATUS`` bit 31) in the same cycle. A write while
+``busy`` is set is refused with status 5, a write whose operation is 0 or 3 is refused
+with status 4, and a refused write changes nothing. When a frame ends, the master clears ``busy``
+and loads the other fields of ``MDIO_STATUS`` together: the frame's operation and
+addresses, its data (the write data, or the 16 bits read) and, for a read, bit 30 when the
+second turnaround bit was sampled as 1, which means that no PHY answered. Because the
+fields always describe the same frame, a client compares the operation and addresses with
+its own command before it takes the data, and the data of another client's frame is never
+taken for its own.
+
+A clause 22 PHY has no time-out, so a frame that is cut is completed by the ones of the
+next preamble, which writes a corrupted value and loses the next frame as well. A frame is
+therefore never cut. The master is reset only by the power-up reset, which also holds the
+PHY in reset through ``phy_reset_n``. An Ethernet reset requested through ``CONTROL``
+waits until the master is idle as well as the bridge, which is at most one frame
+(32.8 us), and the frame in progress completes.
 
 Spy buffer
 ----------
@@ -1442,7 +1555,9 @@ writes while either of its sides is in reset.
        and the protocol engine two cycles late. The register file follows it at once and
        the handshake registers of the spy crossing one cycle late, inside the crossing's
        hold of at least sixteen cycles. No datagram can reach the engine within those
-       cycles
+       cycles. A reset requested through ``CONTROL`` waits until the bridge and the
+       MDIO master are idle. The MDIO master and its two registers follow only the power-up
+       reset, so a management frame in progress completes
    * - SDRAM
      - the spy ring is emptied (both pointers zero); the tap writes gap markers meanwhile
    * - receive (``clk_rx``)

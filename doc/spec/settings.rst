@@ -1,11 +1,13 @@
 Ring extraction settings
 ------------------------
 
-The arbiter ranks the candidates by their live hits in a band of 16 sixteenths about the
-refined circle, strips a band of ``STRIP_WIDTH`` about each ring it takes, and reports a
-ring only when it holds at least 8 hits after the taken rings have shared the hits. The
-widths of the rank band (16) and of the sharing band (12) and the report threshold (8)
-are fixed in the RTL. The thresholds and the strip width are registers.
+The arbiter ranks the candidates by their live hits in a band of ``RANK_BAND`` sixteenths
+about the refined circle, strips a band of ``STRIP_WIDTH`` about each ring it takes, and
+reports a ring only when it holds at least ``REPORT_THRESHOLD`` hits after the taken rings
+have shared the hits within a band of ``SHARE_BAND``. Every one of these is a register,
+so the rule can be tuned to the running conditions without a new image. The defaults
+below are the values of release 2.0, whose rank band (16), sharing band (12) and report
+threshold (8) were fixed in the RTL.
 
 .. list-table:: Ring extraction defaults
    :header-rows: 1
@@ -26,6 +28,18 @@ are fixed in the RTL. The thresholds and the strip width are registers.
      - 16 (one cell)
      - nearest to both targets on the tuning and the confirming sample; 12 keeps a
        quarter of a point more efficiency at 0.01 more fakes per event
+   * - ``RANK_BAND``
+     - 16 (one cell)
+     - the rank band of the chosen rule in the table below
+   * - ``SHARE_BAND``
+     - 12
+     - the sharing band of the chosen rule. The range ends at 15 so that the quality
+       divider's twelve-bit quotient holds at a refined radius of one sixteenth (section
+       Ring arbiter, Quality word)
+   * - ``REPORT_THRESHOLD``
+     - 8
+     - 7 gives 95.3 % at 0.133 fakes per event, 9 gives 88.6 % at 0.041. A threshold of
+       0 would report a ring without members, so the range starts at 1
 
 The figures below come from ``python3 -m model.stats`` on 10,000 events of the event
 generator, tuned on seed 1000 and confirmed on seed 5000 (``runs/model-stats.rst``). One
