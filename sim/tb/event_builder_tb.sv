@@ -477,6 +477,142 @@ module event_builder_tb;
       fail("spy word written in the two cycles before a setup");
   end
 
+  // cycles of the closes and of the headers that reach the head of link 7
+  int unsigned close_cycles [$];
+  int unsigned arrival_cycle = 0;
+  logic link7_valid_before = 1'b0;
+
+  always @(posedge clock) begin
+    if (!reset && dut.close)
+      close_cycles.push_back(time_now);
+    link7_valid_before <= frame_valid[7];
+    if (frame_valid[7] && !link7_valid_before && frame_word[36 * 7 + 34 +: 2] == 2'b01)
+      arrival_cycle <= time_now;
+  end
+
+  // Link 7 returns from a reset, and its first frame reaches the head of its FIFO at a
+  // given offset from the cycle of a close. A first event without link 7 gives the number
+  // of cycles from the last send to its close, and the second event repeats the same sends
+  // with the frame of link 7 timed against that close. The frame is for the closing event,
+  // or for the next one when on_time is set.
+  int close_delay = -1;
+
+  task automatic rejoin_around_close(input int offset, input bit on_time,
+                                     inout logic [15:0] number);
+    int unsigned start, close_cycle, arrival;
+    int delay;
+    bit joins, discarded, missing;
+    logic [23:0] stamp_before;
+
+    // first event, without link 7
+    link_up[7] = 1'b0;
+    cycles(5);
+    link_up[7] = 1'b1;
+    cycles(5);
+    if (link_active != 8'h7f)
+      fail($sformatf("link_active %02h with link 7 reset, expected 7f", link_active));
+    cells.delete();
+    close_cycles.delete();
+    @(posedge clock); #1;
+    start = time_now;
+    for (int i = 0; i < 7; i++) begin
+      send(i, number, 1);
+      add_cells(cells, i, number, 1);
+    end
+    expect_event(number, 8'h80, 0, 0, 0, cells);
+    if (close_cycles.size() != 1) begin
+      fail($sformatf("%0d closes for event %04h", close_cycles.size(), number));
+      return;
+    end
+    delay = int'(close_cycles[0] - start);
+    if (close_delay < 0)
+      close_delay = delay;
+    else if (delay != close_delay)
+      fail($sformatf("event %04h closed %0d cycles after its sends, an earlier one %0d",
+                     number, delay, close_delay));
+    number++;
+
+    // second event, the same sends and the frame of link 7
+    link_up[7] = 1'b0;
+    cycles(5);
+    link_up[7] = 1'b1;
+    cycles(5);
+    snapshot_counts();
+    cells.delete();
+    close_cycles.delete();
+    @(posedge clock); #1;
+    start = time_now;
+    for (int i = 0; i < 7; i++) begin
+      send(i, number, 1);
+      add_cells(cells, i, number, 1);
+    end
+    close_cycle = start + delay;
+    arrival = close_cycle + offset;
+    while (time_now + 1 < arrival) begin
+      @(posedge clock); #1;
+    end
+    stamp_before = latest_stamp[number];
+    send(7, on_time ? number + 1'b1 : number, 1);
+
+    // a header in the cycle before the close reactivates its link and defers the close
+    joins = !on_time && offset < 0;
+    discarded = !on_time && offset >= 0;
+    missing = !joins;
+    if (joins)
+      add_cells(cells, 7, number, 1);
+    if (discarded)
+      latest_stamp[number] = stamp_before;
+    expect_event(number, missing ? 8'h80 : 8'h00, 0, 0, 0, cells);
+    cycles(20);
+    if (close_cycles.size() > 0)
+      $display("%0t   header of link 7 in cycle %0d, close of %04h in cycle %0d", $time,
+               arrival_cycle, number, close_cycles[0]);
+    if (arrival_cycle != arrival)
+      fail($sformatf("header of link 7 at the head in cycle %0d, not %0d", arrival_cycle,
+                     arrival));
+    if (close_cycles.size() != 1)
+      fail($sformatf("%0d closes for event %04h", close_cycles.size(), number));
+    else if (offset >= 0 && close_cycles[0] != close_cycle)
+      fail($sformatf("event %04h closed in cycle %0d, not in cycle %0d", number,
+                     close_cycles[0], close_cycle));
+    else if (offset < 0 && close_cycles[0] <= close_cycle)
+      fail($sformatf("event %04h closed in cycle %0d, not after cycle %0d", number,
+                     close_cycles[0], close_cycle));
+    if (link_active != 8'hff)
+      fail($sformatf("link_active %02h after the frame of link 7, expected ff", link_active));
+    if (dut.misses[7] != 4'(on_time && offset < 0))
+      fail($sformatf("link 7 has %0d misses after event %04h, expected %0d", dut.misses[7],
+                     number, on_time && offset < 0));
+    // a frame for the next event is taken as soon as the close has renumbered
+    check_count(7, 0, int'(joins || on_time));
+    check_count(7, 2, int'(discarded));
+    check_count(7, 3, int'(missing));
+    number++;
+
+    // The next event must wait for link 7. A late frame comes well after the cycle in
+    // which the others' frames alone would close the event.
+    cells.delete();
+    for (int i = 0; i < 8; i++) begin
+      if (i < 7)
+        send(i, number, 1);
+      add_cells(cells, i, number, 1);
+    end
+    if (!on_time) begin
+      cycles(delay + 20);
+      send(7, number, 1);
+    end
+    expect_event(number, 8'h00, 0, 0, 0, cells);
+    cycles(20);
+    if (dut.misses[7] != 0)
+      fail($sformatf("link 7 has %0d misses after event %04h", dut.misses[7], number));
+    for (int i = 0; i < 8; i++) begin
+      check_count(i, 0, i < 7 ? 2 : 1 + int'(joins));
+      check_count(i, 2, i < 7 ? 0 : int'(discarded));
+      check_count(i, 3, i < 7 ? 0 : int'(missing));
+    end
+    number++;
+  endtask
+
   initial begin
     reset = 1'b1;
     frame_valid = '0;
@@ -955,6 +1091,20 @@ module event_builder_tb;
       expect_event(16'(16'h001b + pass), 8'h00, 0, 0, 0, cells);
     end
     word_gaps = 0;
+
+    begin
+      logic [15:0] number;
+      number = 16'h001d;
+      for (int on_time = 0; on_time < 2; on_time++)
+        for (int offset = -1; offset <= 1; offset++) begin
+          start_test($sformatf("builder_rejoin_at_close %s %0d", on_time ? "next" : "late",
+                               offset));
+          rejoin_around_close(offset, on_time != 0, number);
+        end
+      if (close_delay < 0 || close_delay + 30 > TIMEOUT)
+        fail($sformatf("close %0d cycles after the sends, against a time-out of %0d",
+                       close_delay, TIMEOUT));
+    end
     if (close_checks == 0 || adopt_checks == 0)
       fail($sformatf("%0d closes and %0d adoptions checked", close_checks, adopt_checks));
     $display("%0d closes and %0d adoptions checked against the rules", close_checks,
