@@ -176,6 +176,10 @@ Where requests meet
      - each is taken into its own event, the second waits at the head of the FIFO
    * - a frame of an event that has already closed
      - discarded and counted in ``LINK_COUNT[i][2]``
+   * - a returning link's first frame at the head of its FIFO in the cycle of a close
+     - the close acts without it; a frame of the closing event is discarded and counted
+       in ``LINK_COUNT[i][2]``, a frame of the next event is taken into it. One cycle
+       earlier the link rejoins the closing event instead
    * - a read of ``RECEIVER_COUNT[i][k]`` while a frame of link ``i`` ends
      - returns the count before or after that frame, the order is free
    * - a read of ``LINK_COUNT[i][k]`` whose core access starts less than 100 ``clk_core``

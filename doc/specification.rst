@@ -547,6 +547,16 @@ compared with the next event. A frame of ``E`` is then discarded as old, and on 
 link that can only be a second frame for ``E``. A close follows the last word read for
 its event by at least six cycles, against the 1,875 cycles between events at 40 kHz.
 
+A returning link (inactive, ``link_up`` high again) whose first frame reaches the head of
+its FIFO in the cycle before the armed cycle is reactivated there, which holds off the
+close, and it is waited for in ``E``. A frame for ``E`` then joins ``E``, and a frame for
+``E + 1`` stays at the head, so ``E`` counts the link as missing. When the frame reaches the
+head in the cycle of the close or later, the close acts without the link. A frame for
+``E`` is then discarded as old and counted, a frame for ``E + 1`` is taken into ``E + 1``,
+and the link is reactivated in the next cycle and waited for in ``E + 1``. No frame is
+lost or taken twice at any of these timings (``event_builder_tb``, test
+``builder_rejoin_at_close``).
+
 The spy tap copies each taken frame, mapped or not, to the spy FIFO when the FIFO has room
 for all of it, and otherwise writes one gap marker and counts the frame. The tap never
 holds the builder. The copy is the tap's header word and the hit words; the stamp word is
