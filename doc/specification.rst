@@ -782,14 +782,16 @@ of width ``SHARE_BAND`` holds it, ties going to the ring taken first. A ring tha
 least ``REPORT_THRESHOLD`` hits is reported with that number as its count, and the others
 are dropped. Reported rings keep the order in which they were taken.
 
-The arbiter takes ``RING_THRESHOLD``, ``STRIP_WIDTH``, ``RANK_BAND``, ``SHARE_BAND`` and
-``REPORT_THRESHOLD`` from the core's configuration copy when it loads an event, so one
-event sees one set. The defaults (rank band 16, sharing band 12, report threshold 8) were
-chosen from the model's statistics and are given in the ring extraction settings below,
-and at these values the tile's output is that of release 2.0. The
-arbiter then sends the result to the output link: a header beat and one beat per ring.
-The header beat carries the output frame header with the late flag and the lost-event
-field zero, and with the event's time stamp from the descriptor in bits 23:0.
+The arbiter copies ``RING_THRESHOLD``, ``STRIP_WIDTH``, ``RANK_BAND``, ``SHARE_BAND`` and
+``REPORT_THRESHOLD`` from the core's configuration copy in the cycle in which it begins an
+event, once the event's hits, candidates and descriptor are all in, and works on the event
+with these copies, so one event sees one set. The defaults (rank band 16, sharing band
+12, report threshold 8) were chosen from the model's statistics and are given in the ring
+extraction settings below, and at these values the tile's output is that of release 2.0.
+The arbiter then sends the
+result to the output link: a header beat and one beat per ring. The header beat carries
+the output frame header with the late flag and the lost-event field zero, and with the
+event's time stamp from the descriptor in bits 23:0.
 
 .. list-table:: Arbiter cycles per event, from the last candidate to the last result word
    :header-rows: 1
@@ -816,6 +818,63 @@ lane, two in the sharing unit and one for the quality) and 2 DP16KD (hit store a
 candidate list). The member hits, the best error of every hit, the circles of the
 candidates and the error sums of the rings are in distributed RAM.
 
+The formula and the two testbench events are measured at the default settings.
+``RANK_BAND``, ``STRIP_WIDTH``, ``RING_THRESHOLD`` and ``REPORT_THRESHOLD`` decide which
+rings are taken and reported, which ``T`` and ``Q`` count, but not the cycles of a pass or
+of a ring. The cycles of the sharing step also grow with ``SHARE_BAND``.
+
+Sharing cycles
+~~~~~~~~~~~~~~
+
+The sharing step sends each taken ring's rows of 16 hits through the band test and queues
+every row with its band for the member serializer, which passes one member a cycle. The
+serializer spends one cycle taking a row from its queue and then one cycle for each member
+of the row, or one cycle when the row has none, so a row takes ``1 + max(m, 1)`` cycles,
+``m`` being the row's kept hits in the ring's sharing band. The band tests run ahead of
+the serializer and the error pipeline follows it, so the serializer sets the length of
+the step, ``T ceil(h / 16)`` rows of 2 to 17 cycles. A wider band gives more members and
+so more cycles.
+
+Whatever the band, the serializer takes at most 17 cycles a row, 1,088 for eight rings of
+128 hits. Between two values of ``SHARE_BAND`` only ``m`` changes, so an event at
+``SHARE_BAND`` 15 spends at most 15 cycles a row more than at 12, at most
+``15 T ceil(h / 16)`` cycles, which is 960 cycles or 12.8 us at 75 MHz. Each ring that the
+wider band brings over the report threshold adds its 13 divider cycles beside the loop
+(section Cycles of the quality word).
+
+The event below reaches both bounds. It can be run through the arbiter's unit testbench.
+
+.. list-table:: Largest sharing event
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - hits
+     - 128, sixteen copies of each of (41, 38), (23, 38), (41, 26), (23, 26), (38, 41),
+       (26, 41), (38, 23) and (26, 23), each at ``d^2 = 29,952`` from (512, 512)
+   * - candidates
+     - eight, planes 0 to 7, each at cell (32, 32) with count 20 and circle
+       (512, 512, 160)
+   * - radius registers
+     - 8 to 15 (the defaults)
+   * - settings
+     - ``RING_THRESHOLD`` 6, ``STRIP_WIDTH`` 12, ``RANK_BAND`` 16, ``REPORT_THRESHOLD`` 8
+   * - ``SHARE_BAND`` 12
+     - eight rings taken in plane order, each of strength 128. No hit lies in a sharing
+       band (``172^2 = 29,584``), so there are 0 member beats and 128 serializer cycles,
+       and the header reports no ring
+   * - ``SHARE_BAND`` 15
+     - the same eight rings. Every hit lies in every sharing band (``175^2 = 30,625``),
+       so there are 1,024 member beats and 1,088 serializer cycles. The first ring wins
+       every hit on the tie and is reported with count 128 and quality 218 (``e = 4,352``,
+       ``S = 557,056``), and the other seven hold none
+
+Every hit lies inside the rank band (``176^2 = 30,976``) and outside the strip band, so
+every candidate keeps its strength of 128 after each strip. The cycle formula and the
+rate runs hold at the default band. At ``SHARE_BAND`` 15 the extra cycles delay the event
+and those queued behind it, and a result delayed past ``LATE_LIMIT`` is flagged (section
+Late flag).
+
 Quality word
 ~~~~~~~~~~~~
 
@@ -833,7 +892,9 @@ of ``|e|`` over its members,
 
 which is ``8 S / (r16 n)`` rounded to the nearest integer, halves rounded up. Because
 ``d - r = e / (d + r)``, ``|e| / (2 r16)`` gives the distance from the circle in sixteenths
-to within ``|d - r| / (2 r)``, under 5 % of it inside the sharing band at the default radii.
+to within ``|d - r| / (2 r)`` of it, which inside a sharing band of width ``B`` is at most
+``B / (2 r16)``. At the default radii (``r16 >= 128``) that is under 5 % at the default
+band and under 6 % at a band of 15.
 
 Each hit adds its ``|e|`` only to the ring that holds it after the sharing, with its
 error about that ring. A hit that a later ring wins from an earlier one counts for the
@@ -846,47 +907,93 @@ field.
 Ranges and widths
 ^^^^^^^^^^^^^^^^^
 
-A member lies inside the sharing band, ``max(r16 - 12, 0)^2 <= d^2 <= (r16 + 12)^2`` with
-``d^2 = (16 hx - x16)^2 + (16 hy - y16)^2``, so ``|e| <= 24 r16 + 144``. The refined radius
-is a weighted mean of the radius registers of the candidate's plane and its two neighbour
-planes, rounded to a sixteenth, so ``16 min R <= r16 <= 16 max R`` over those planes.
-``RADIUS[p]`` holds 5 bits, so ``r16 <= 496`` whatever the host writes, and a legal radius
-set (2 to 31, strictly increasing) gives ``32 <= r16 <= 496``. An event keeps at most 128
-hits and a ring is reported only with at least 8 members, so ``8 <= n <= 128``. The largest
-values come at ``r16 = 496`` and ``n = 128``.
+The sharing band of width ``B = SHARE_BAND`` about ``r16`` holds a hit when
+``max(r16 - B, 0)^2 <= d^2 <= (r16 + B)^2``, with ``d^2 = (16 hx - x16)^2 + (16 hy -
+y16)^2``. The rank and strip bands have the same form with ``RANK_BAND`` and
+``STRIP_WIDTH``, which reach 63, while ``B`` reaches 15. The outer edge gives the largest
+error of a member, ``|e| <= 2 B r16 + B^2``, because the inner edge gives ``2 B r16 - B^2``,
+or ``r16^2`` when ``r16 < B``.
 
-.. list-table:: Largest values of the quality arithmetic
+The refined radius is a weighted mean of the radius registers of the candidate's plane
+and its two neighbour planes, rounded to a sixteenth, so ``16 min R <= r16 <= 16 max R``
+over those planes. ``RADIUS[p]`` holds 5 bits, so ``r16 <= 496`` whatever the host
+writes, and a legal radius set (2 to 31, strictly increasing) gives ``32 <= r16 <= 496``.
+The candidate beat carries 10 bits of radius, so the arbiter's unit testbench can drive
+``r16`` up to 1023, and every width of the arbiter holds for that as well. An event keeps
+at most 128 hits and ``REPORT_THRESHOLD`` is at least 1, so ``1 <= n <= 128`` in a
+reported ring. The largest values come at ``B = 15`` (63 for the other bands), the
+largest ``r16`` and ``n = 128``.
+
+.. list-table:: Largest values of the band and quality arithmetic
    :header-rows: 1
 
    * - Quantity
-     - Largest value
-     - Bits
-   * - ``|e|``
-     - 24 x 496 + 144 = 12,048
-     - 14
-   * - ``S``
-     - 128 x 12,048 = 1,542,144
-     - 21
+     - Tile, ``r16 <= 496``
+     - Unit testbench, ``r16 <= 1023``
+     - Arbiter register
+   * - rank or strip band root ``r16 + 63``
+     - 559 (10 bits)
+     - 1,086 (11 bits)
+     - 11 bits
+   * - its square, the band limit
+     - 312,481 (19 bits)
+     - 1,179,396 (21 bits)
+     - 22 bits
+   * - sharing band root ``r16 + 15``
+     - 511 (9 bits)
+     - 1,038 (11 bits)
+     - 11 bits
+   * - its square
+     - 261,121 (18 bits)
+     - 1,077,444 (21 bits)
+     - 22 bits
+   * - ``r16^2``
+     - 246,016 (18 bits)
+     - 1,046,529 (20 bits)
+     - 22 bits
+   * - ``|e| = 2 B r16 + B^2``
+     - 30 x 496 + 225 = 15,105 (14 bits)
+     - 30 x 1023 + 225 = 30,915 (15 bits)
+     - 15 bits
+   * - ``S``, 128 members
+     - 1,933,440 (21 bits)
+     - 3,957,120 (22 bits)
+     - 22 bits
    * - dividend ``16 S + r16 n``
-     - 24,674,304 + 63,488 = 24,737,792
-     - 25
+     - 30,935,040 + 63,488 = 30,998,528 (25 bits)
+     - 63,313,920 + 130,944 = 63,444,864 (26 bits)
+     - not formed
+   * - ``r16 n``
+     - 63,488 (16 bits)
+     - 130,944 (17 bits)
+     - 17 bits
    * - divisor ``2 r16 n``
-     - 2 x 496 x 128 = 126,976
-     - 17
-   * - quotient
-     - 228 with a legal radius set, 1,344 for any ``r16 >= 1``
-     - 8 and 11
+     - 126,976 (17 bits)
+     - 261,888 (18 bits)
+     - not formed
+   * - quotient ``16 S / (r16 n)``
+     - 592 with a legal radius set, 4,080 for any ``r16 >= 1`` (12 bits)
+     - 4,080 (12 bits)
+     - 12 bits
+   * - ``q``
+     - 296 with a legal radius set, 2,040 for any ``r16 >= 1`` (11 bits)
+     - 2,040 (11 bits)
+     - 12 bits
 
-With every member at the edge of the band the quotient is
-``floor((16 n (24 r16 + 144) + r16 n) / (2 r16 n)) = floor(192.5 + 1152 / r16)``, which is
-194 at ``r16 = 496``, 228 at ``r16 = 32`` and 1,344 at ``r16 = 1``.
+The quotient is bounded member by member. Every ``|e|`` is at most ``2 B r16 + B^2``, so
+``16 S / (r16 n) <= 32 B + 16 B^2 / r16`` whatever ``n`` is, which is 4,080 at
+``r16 = 1`` and ``B = 15`` and 592 at ``r16 = 32``. A band of 16 would give 4,608 at
+``r16 = 1``, past the twelve bits of the divider, so ``SHARE_BAND`` ends at 15. With every
+member at the edge of the band, ``q = floor(16 B + 8 B^2 / r16 + 1/2)``. At the default band
+of 12 that is 194 at ``r16 = 496``, 228 at ``r16 = 32`` and 1,344 at ``r16 = 1``, and at
+a band of 15 it is 244, 296 and 2,040.
 
 The limit of 65535 acts only when ``r16 = 0``. The divisor is then zero and ``q`` is 65535,
 whatever ``S`` is. A refined radius of zero needs a ``RADIUS`` register of 0 in the
 candidate's plane or a neighbour plane, which no legal radius set has. ``n`` is never zero
-in a reported ring. A divider may therefore compute eleven quotient bits and give 65535
-when the quotient would exceed 2047, which agrees with the rule for every input that the
-tile can produce.
+in a reported ring. A divider may therefore compute eleven bits of ``q`` and give 65535
+when ``q`` would exceed 2047, which agrees with the rule for every input that the tile can
+produce.
 
 Cycles of the quality word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -901,10 +1008,11 @@ same entries.
 At the report a MULT18X18D forms ``r16 n``, and two cycles later the sum and the product
 are queued for one serial divider shared by the rings. It forms the twelve quotient bits
 of ``16 S / (r16 n)``, one a cycle, and rounds them half up, which gives ``q``. It gives
-65535 when ``r16`` is zero. Because ``|e| < 256 r16`` for ``r16 >= 1``, the quotient stays
-below 2^12. ``S`` (22 bits) and ``r16 n`` (17 bits) are sized for any ``r16`` that the
-candidate beat can carry, up to 1023, so the arbiter's unit testbench may drive radii
-beyond the 496 of the registers.
+65535 when ``r16`` is zero. Because ``|e| <= 2 B r16 + B^2 < 256 r16`` for ``B <= 15`` and
+``r16 >= 1``, the quotient stays below 2^12, so the first partial remainder,
+``floor(16 S / 2^12)``, is below the divisor. The error (15 bits), ``S`` (22 bits) and ``r16 n`` (17 bits) are sized
+for every band and for any ``r16`` that the candidate beat can carry, up to 1023, so the
+arbiter's unit testbench may drive radii beyond the 496 of the registers.
 
 The divider takes 13 cycles per reported ring and starts three cycles after the report
 of the first. The header beat leaves at once and each ring beat as soon as its quality is
@@ -921,8 +1029,10 @@ Examples
 The examples below are worked by hand from the rule. Their hits, candidates and expected
 result words are in ``tests/cases/quality``, in the vector format of the arbiter's unit
 testbench, written and checked against the model by ``tests/cases/quality/examples.py``
-(radii 2, 10, 11, 12, 16, 24, 28 and 31, ``RING_THRESHOLD`` 6, ``STRIP_WIDTH`` 16). Each
-example is one event, and its circles are the candidates, taken in the order listed.
+(radii 2, 10, 11, 12, 16, 24, 28 and 31, ``RING_THRESHOLD`` 6, ``STRIP_WIDTH`` 16 and the
+default ring-rule settings). Each example is one event, and its circles are the
+candidates, taken in the order listed. Example 4 has the largest sum at the default
+sharing band.
 
 .. list-table:: Quality examples
    :header-rows: 1
