@@ -89,7 +89,8 @@ module arbiter_compete (
     dy_2 <= 22'(dy_1 * dy_1);
     index_3 <= index_2;
     owner_3 <= owner_2;
-    // a member lies within 12 sixteenths of the radius, so the error stays below 2^15
+    // a member lies within 15 sixteenths of the radius, so the error, at most
+    // 30 r16 + 225, stays below 2^15 for any r16 the candidate beat carries
     error_3 <= 15'(difference < 0 ? -difference : difference);
   end
 

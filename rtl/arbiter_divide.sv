@@ -43,8 +43,9 @@ module arbiter_divide (
     end
   end
 
-  // Every member has |e| at most 24 r16 + 144 inside the sharing band, below 256 r16, so
-  // 16 sum / product stays below 2^12 and the top of the dividend starts below the divisor.
+  // Every member has |e| at most 2 B r16 + B^2 inside a sharing band B of at most 15, below
+  // 256 r16, so 16 sum / product stays below 2^12 and the top of the dividend starts below
+  // the divisor.
   always_ff @(posedge clock)
     if (start) begin
       remainder <= {3'd0, sum[21:8]};

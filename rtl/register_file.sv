@@ -4,6 +4,9 @@ module register_file
   parameter logic [7:0] PEAK_THRESHOLD_RESET = 8'd6,
   parameter logic [7:0] RING_THRESHOLD_RESET = 8'd6,
   parameter logic [5:0] STRIP_WIDTH_RESET = 6'd16,
+  parameter logic [5:0] RANK_BAND_RESET = 6'd16,
+  parameter logic [3:0] SHARE_BAND_RESET = 4'd12,
+  parameter logic [7:0] REPORT_THRESHOLD_RESET = 8'd8,
   parameter int SPY_TIMEOUT_CYCLES = 4096
 ) (
   input  logic        clock,
@@ -100,8 +103,9 @@ module register_file
   end
 
   // settings, cleared by the power-up reset only
-  logic [7:0]  peak_threshold, ring_threshold, stall_test;
-  logic [5:0]  strip_width;
+  logic [7:0]  peak_threshold, ring_threshold, stall_test, report_threshold;
+  logic [5:0]  strip_width, rank_band;
+  logic [3:0]  share_band;
   logic [15:0] event_timeout, late_limit, window_low, window_high;
   logic [3:0]  loss_limit;
   logic        spy_enable;
@@ -125,6 +129,9 @@ module register_file
     configuration.window_high = window_high;
     configuration.stall_test = stall_test;
     configuration.spy_enable = spy_enable;
+    configuration.rank_band = rank_band;
+    configuration.share_band = share_band;
+    configuration.report_threshold = report_threshold;
     configuration.radius = radius_bits;
     configuration.vote_cycles = vote_cycles_bits;
   end
@@ -140,7 +147,7 @@ module register_file
   logic valid;
 
   assign decode_setting = low_page && address[9:6] == 4'h0
-                          && ((address[5:4] == 2'b01 && address[3:0] <= 4'h8) || address[5:4] == 2'b10);
+                          && ((address[5:4] == 2'b01 && address[3:0] <= 4'hB) || address[5:4] == 2'b10);
   assign decode_counter = low_page && (address[9:5] == 5'b01000
                           || (address[9:2] == 8'b01001000 && address[1:0] != 2'b11)
                           || (address[9:6] == 4'b0101 && address[5:0] < 6'd40));
@@ -170,11 +177,12 @@ module register_file
   logic [15:0] setting_low;
   logic [31:0] setting_high;
   logic [4:0]  plane_quad [4];
+  logic [7:0]  setting_ring;
   logic [31:0] system_data_r, spy_data_r, setting_high_r, setting_data_r;
   logic [15:0] setting_low_r;
+  logic [7:0]  setting_ring_r;
   logic [4:0]  plane_quad_r [4];
   logic [4:0]  plane_data_r;
-  logic        spy_enable_r;
 
   always_comb begin
     case (system_select)
@@ -194,6 +202,12 @@ module register_file
       2'd1: setting_high = {16'h0, late_limit};
       2'd2: setting_high = {window_high, window_low};
       default: setting_high = {24'h0, stall_test};
+    endcase
+    case (read_select[1:0])
+      2'd0: setting_ring = {7'h0, spy_enable};
+      2'd1: setting_ring = {2'h0, rank_band};
+      2'd2: setting_ring = {4'h0, share_band};
+      default: setting_ring = report_threshold;
     endcase
     for (int q = 0; q < 4; q++)
       plane_quad[q] = q < 2 ? radius[4 * (q % 2) + int'(plane_select[1:0])] : vote_cycles[4 * (q % 2) + int'(plane_select[1:0])];
@@ -224,14 +238,14 @@ module register_file
   assign spy_borrow = {1'b0, spy_advance} - {1'b0, unread_spy};
 
   // one-hot targets of a settings write, decoded in DECODE
-  logic [8:0] setting_select;
+  logic [11:0] setting_select;
   logic [PLANES-1:0] radius_select, vote_select;
 
   // the outcome of EXECUTE by class, taken in COMPARE, where only the core, the settings copy and
   // the ready synchronizer can still change it
   logic no_register, core_access, core_refused, spy_out, spy_read, setting_refused, setting_write;
   logic read_pointer_refused, read_pointer_write, control_write;
-  logic threshold_low, threshold_refused;
+  logic setting_outside, threshold_refused;
   logic plain_write, reply_window, serving_core, serving_spy;
   logic [31:0] reply_data;
   logic [23:0] pointer_value;
@@ -245,7 +259,23 @@ module register_file
   // settings do not change while the core copies them
   assign config_busy = config_acknowledge || request_sync[1];
   assign setting_go = setting_write && !config_busy;
-  assign threshold_low = setting_select[0] && write_data[7:0] < PEAK_THRESHOLD_FLOOR;
+
+  // Range checks. The write data holds from IDLE, so its compares are registered in DECODE
+  // and joined with the target in GATHER, and COMPARE takes one register. The ring-rule
+  // settings compare the whole 32-bit word, not their field.
+  logic peak_low, upper_clear, rank_outside, share_outside, report_outside;
+
+  always_ff @(posedge clock) begin
+    peak_low <= write_data[7:0] < PEAK_THRESHOLD_FLOOR;
+    upper_clear <= write_data[31:8] == 24'h0;
+    rank_outside <= write_data[7:6] != 2'b00 || write_data[5:0] == 6'h0;
+    share_outside <= write_data[7:4] != 4'h0 || write_data[3:0] == 4'h0;
+    report_outside <= write_data[7:0] == 8'h0 || (write_data[7] && write_data[6:0] != 7'h0);
+    setting_outside <= (setting_select[0] && peak_low)
+                       || (setting_select[9] && (!upper_clear || rank_outside))
+                       || (setting_select[10] && (!upper_clear || share_outside))
+                       || (setting_select[11] && (!upper_clear || report_outside));
+  end
 
   // The write itself lands one cycle after the check, and the acknowledge of a copy that is
   // requested in that cycle waits one cycle more, so a copy never meets a changing setting.
@@ -258,7 +288,7 @@ module register_file
   // straight from a register and not from a gate behind one register for all of them (a
   // radius register's enable reached it over a 5.2 ns route behind that gate on seed 2 of
   // the thirteenth full run).
-  logic [8:0] setting_take;
+  logic [11:0] setting_take;
   logic [PLANES-1:0] radius_take, vote_take;
 
   // They carry no reset term: the settings themselves are cleared by reset_power with
@@ -303,6 +333,9 @@ module register_file
       peak_threshold <= PEAK_THRESHOLD_RESET;
       ring_threshold <= RING_THRESHOLD_RESET;
       strip_width <= STRIP_WIDTH_RESET;
+      rank_band <= RANK_BAND_RESET;
+      share_band <= SHARE_BAND_RESET;
+      report_threshold <= REPORT_THRESHOLD_RESET;
       event_timeout <= 16'd1875;
       loss_limit <= 4'd4;
       late_limit <= 16'd100;
@@ -329,6 +362,9 @@ module register_file
       if (setting_take[6]) {window_high, window_low} <= setting_data;
       if (setting_take[7]) stall_test <= setting_data[7:0];
       if (setting_take[8]) spy_enable <= setting_data[0];
+      if (setting_take[9]) rank_band <= setting_data[5:0];
+      if (setting_take[10]) share_band <= setting_data[3:0];
+      if (setting_take[11]) report_threshold <= setting_data[7:0];
       for (int p = 0; p < PLANES; p++) begin
         if (radius_take[p]) radius[p] <= plane_data[p];
         if (vote_take[p]) vote_cycles[p] <= plane_data[p];
@@ -363,10 +399,10 @@ module register_file
     spy_data_r <= spy_data;
     setting_low_r <= setting_low;
     setting_high_r <= setting_high;
-    spy_enable_r <= spy_enable;
+    setting_ring_r <= setting_ring;
     for (int q = 0; q < 4; q++)
       plane_quad_r[q] <= plane_quad[q];
-    for (int k = 0; k < 9; k++)
+    for (int k = 0; k < 12; k++)
       setting_select[k] <= address[5:0] == 6'(16 + k);
     for (int p = 0; p < PLANES; p++) begin
       radius_select[p] <= address[5:0] == 6'(32 + p);
@@ -378,7 +414,7 @@ module register_file
     case (read_select[3:2])
       2'd0: setting_data_r <= {16'h0, setting_low_r};
       2'd1: setting_data_r <= setting_high_r;
-      default: setting_data_r <= {31'h0, spy_enable_r};
+      default: setting_data_r <= {24'h0, setting_ring_r};
     endcase
     plane_data_r <= plane_quad_r[plane_select[3:2]];
     read_inside <= !read_borrow[24];
@@ -509,8 +545,8 @@ module register_file
           spy_out <= !is_core_compare && is_spy && !write && (!spy_in_range || !spy_inside);
           spy_read <= !is_core_compare && is_spy && !write && spy_in_range && spy_inside;
           setting_refused <= plain_write && is_setting && run;
-          setting_write <= plain_write && is_setting && !run && !threshold_low;
-          threshold_refused <= plain_write && is_setting && !run && threshold_low;
+          setting_write <= plain_write && is_setting && !run && !setting_outside;
+          threshold_refused <= plain_write && is_setting && !run && setting_outside;
           read_pointer_refused <= plain_write && !is_setting && is_spy_read && !read_inside;
           read_pointer_write <= plain_write && !is_setting && is_spy_read && read_inside;
           control_write <= plain_write && !is_setting && !is_spy_read && is_control;

@@ -14,6 +14,9 @@ module ring_arbiter (
   input  logic [56:0] candidate_data,
   input  logic [7:0] ring_threshold,
   input  logic [5:0] strip_width,
+  input  logic [5:0] rank_band,
+  input  logic [3:0] share_band,
+  input  logic [7:0] report_threshold,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0] radius,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -26,9 +29,6 @@ module ring_arbiter (
   import tile_pkg::MAX_RINGS;
 
   localparam int TAG_WIDTH = 24;
-  localparam int RANK_WIDTH = 16;
-  localparam int SHARE_WIDTH = 12;
-  localparam logic [7:0] REPORT_THRESHOLD = 8'd8;
 
   typedef enum logic [3:0] {
     LOAD, WAIT, PREPARE, PASS, CHOOSE, SETUP, STRIP, COMPETE, COMPETE_DRAIN, REPORT, FINISH
@@ -284,6 +284,20 @@ module ring_arbiter (
 
   logic [40:0] ring_buffer [8];
 
+  // ring-rule settings of the event, taken in the cycle that begins it
+  logic [7:0] event_ring_threshold, event_report_threshold;
+  logic [5:0] event_strip_width, event_rank_band;
+  logic [3:0] event_share_band;
+
+  always_ff @(posedge clock)
+    if (state == WAIT) begin
+      event_ring_threshold <= ring_threshold;
+      event_strip_width <= strip_width;
+      event_rank_band <= rank_band;
+      event_share_band <= share_band;
+      event_report_threshold <= report_threshold;
+    end
+
   assign fetch = state == LOAD;
   assign load_write = beat_valid && !beat_data[12] && !hit_index[7];
 
@@ -446,7 +460,7 @@ module ring_arbiter (
         end
 
         CHOOSE:
-          if (best_valid && best_strength >= ring_threshold) begin
+          if (best_valid && best_strength >= event_ring_threshold) begin
             taken[best_slot] <= 1'b1;
             taken_slots[taken_count[2:0]] <= best_slot;
             taken_count <= taken_count + 4'd1;
@@ -516,7 +530,7 @@ module ring_arbiter (
         REPORT:
           if (slot_settled) begin
             report_index <= report_index + 3'd1;
-            if (owned >= REPORT_THRESHOLD)
+            if (owned >= event_report_threshold)
               rings <= rings + 4'd1;
             if (last_ring)
               state <= FINISH;
@@ -540,7 +554,7 @@ module ring_arbiter (
     if (state == SETUP && square_valid && square_count == 2'd2)
       shares[taken_count[2:0] - 3'd1] <= {share_held_low, share_held_high, square_low};
 
-  assign report_write = state == REPORT && slot_settled && owned >= REPORT_THRESHOLD;
+  assign report_write = state == REPORT && slot_settled && owned >= event_report_threshold;
 
   always_ff @(posedge clock)
     if (report_write)
@@ -614,17 +628,17 @@ module ring_arbiter (
   // setup beats: rank band limits while preparing, then three for each ring taken
   always_ff @(posedge clock) begin
     if (prepare_issue) begin
-      root_low <= candidate_word[9:0] > 10'(RANK_WIDTH) ? {1'b0, candidate_word[9:0] - 10'(RANK_WIDTH)} : 11'd0;
-      root_high <= {1'b0, candidate_word[9:0]} + 11'(RANK_WIDTH);
+      root_low <= candidate_word[9:0] > {4'd0, event_rank_band} ? {1'b0, candidate_word[9:0] - {4'd0, event_rank_band}} : 11'd0;
+      root_high <= {1'b0, candidate_word[9:0]} + {5'd0, event_rank_band};
     end else
       case (setup_count)
         2'd0: begin
-          root_low <= ring_r16 > {4'd0, strip_width} ? {1'b0, ring_r16 - {4'd0, strip_width}} : 11'd0;
-          root_high <= {1'b0, ring_r16} + {5'd0, strip_width};
+          root_low <= ring_r16 > {4'd0, event_strip_width} ? {1'b0, ring_r16 - {4'd0, event_strip_width}} : 11'd0;
+          root_high <= {1'b0, ring_r16} + {5'd0, event_strip_width};
         end
         2'd1: begin
-          root_low <= ring_r16 > 10'(SHARE_WIDTH) ? {1'b0, ring_r16 - 10'(SHARE_WIDTH)} : 11'd0;
-          root_high <= {1'b0, ring_r16} + 11'(SHARE_WIDTH);
+          root_low <= ring_r16 > {6'd0, event_share_band} ? {1'b0, ring_r16 - {6'd0, event_share_band}} : 11'd0;
+          root_high <= {1'b0, ring_r16} + {7'd0, event_share_band};
         end
         default: begin
           root_low <= {1'b0, ring_r16};

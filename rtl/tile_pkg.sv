@@ -43,6 +43,9 @@ package tile_pkg;
     logic [15:0] window_high;
     logic [7:0] stall_test;
     logic spy_enable;
+    logic [5:0] rank_band;
+    logic [3:0] share_band;
+    logic [7:0] report_threshold;
     logic [PLANES*5-1:0] radius;
     logic [PLANES*5-1:0] vote_cycles;
   } core_config_t;
@@ -61,6 +64,9 @@ package tile_pkg;
   localparam logic [31:0] REG_HIT_WINDOW = 32'h0000_0016;
   localparam logic [31:0] REG_STALL_TEST = 32'h0000_0017;
   localparam logic [31:0] REG_SPY_CONTROL = 32'h0000_0018;
+  localparam logic [31:0] REG_RANK_BAND = 32'h0000_0019;
+  localparam logic [31:0] REG_SHARE_BAND = 32'h0000_001A;
+  localparam logic [31:0] REG_REPORT_THRESHOLD = 32'h0000_001B;
   localparam logic [31:0] REG_RADIUS = 32'h0000_0020;
   localparam logic [31:0] REG_VOTE_CYCLES = 32'h0000_0028;
   localparam logic [31:0] REG_LINK_COUNT = 32'h0000_0100;
@@ -75,6 +81,6 @@ package tile_pkg;
   localparam logic [31:0] REG_SPY = 32'h0100_0000;
 
   localparam logic [31:0] TILE_ID = 32'h5249_4348;
-  localparam logic [31:0] TILE_VERSION = 32'h0002_0000;
+  localparam logic [31:0] TILE_VERSION = 32'h0002_0100;
 
 endpackage

@@ -364,11 +364,17 @@ module trigger_core
   // ring arbiter
   logic [7:0] arbiter_ring_threshold;
   logic [5:0] arbiter_strip_width;
+  logic [5:0] arbiter_rank_band;
+  logic [3:0] arbiter_share_band;
+  logic [7:0] arbiter_report_threshold;
   logic [PLANES*5-1:0] arbiter_radius;
 
   (* keep *) always_ff @(posedge clock_core) begin
     arbiter_ring_threshold <= config_copy.ring_threshold;
     arbiter_strip_width <= config_copy.strip_width;
+    arbiter_rank_band <= config_copy.rank_band;
+    arbiter_share_band <= config_copy.share_band;
+    arbiter_report_threshold <= config_copy.report_threshold;
     arbiter_radius <= config_copy.radius;
   end
 
@@ -391,6 +397,9 @@ module trigger_core
     .candidate_data(candidate_data_near),
     .ring_threshold(arbiter_ring_threshold),
     .strip_width(arbiter_strip_width),
+    .rank_band(arbiter_rank_band),
+    .share_band(arbiter_share_band),
+    .report_threshold(arbiter_report_threshold),
     .radius(arbiter_radius),
     .result_valid(result_valid),
     .result_ready(result_ready),

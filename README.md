@@ -96,7 +96,7 @@ it is compared.
 | `reset_right` fails | the test keeps its first form, which sends the next event about 120 us after the right links leave reset, before their eye scan (about 390 us) ends, so the tile has not resumed when the case ends. `reset_right_realign`, the same reset with a pause, passes. The builder race seen earlier (a rejoining link's first frame in the cycle of a close) cannot occur in the pipelined close, which admits no reactivation in its closing cycle, but no test puts a frame in that cycle |
 | Reset-crossing glitch | the glitch that the reset crossing's registered levels remove cannot be shown in simulation (design review, C1) |
 | ROM contents from synthesis | yosys-slang fills a ROM from an initial block with the default item of every `case` in the functions it calls, while simulation fills it correctly; the decode table and the lane lists use part-selects, and only the netlist smoke test checks synthesized ROM contents (`runs/decode-table.rst`) |
-| Arbiter settings fixed in the RTL | the rank band (16 sixteenths), the sharing band (12) and the report threshold (8) of the ring rule are constants, not registers |
+| Sharing band above its default | the arbiter's cycle formula, the queue estimate and the rate runs hold at the default `SHARE_BAND` of 12. At 15 the member serializer can take up to 960 cycles (12.8 us) more per event, reached by the largest sharing event of the specification (section Ring arbiter, Sharing cycles); results that this delays past `LATE_LIMIT` are flagged |
 | Queue model against the RTL | the 19 us that the model lacked on `back_to_back` were the builder's adoption window: the case opens the run, so the builder takes no frame until one `EVENT_TIMEOUT` (25 us) after the first, as the specification states. With the adoption, the vote from the first frame taken and the measured output stage, the model lies 0.06 to 1.04 us above the tile on `back_to_back` and `back_to_back_running`; with the slices and the quality word it gives 92.1 and 68.0 us for the fourth event against 91.2 and 67.1 us in the top-level testbench (commit d6f5a1b). The receiver latency is still a planned figure, and the builder's hold on full plane hit FIFOs is not modelled (`runs/model-queue.rst`) |
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
 | Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
