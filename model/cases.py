@@ -19,6 +19,9 @@ REG_STRIP_WIDTH = 0x12
 REG_EVENT_TIMEOUT = 0x13
 REG_LOSS_LIMIT = 0x14
 REG_HIT_WINDOW = 0x16
+REG_RANK_BAND = 0x19
+REG_SHARE_BAND = 0x1A
+REG_REPORT_THRESHOLD = 0x1B
 REG_RADIUS = 0x20
 REG_VOTE_CYCLES = 0x28
 REG_MAP = 0x1000
@@ -176,6 +179,12 @@ def config_lines(case):
               (REG_STRIP_WIDTH, s.strip_width)]
     if (s.event_timeout, s.loss_limit) != (1875, 4):
         writes += [(REG_EVENT_TIMEOUT, s.event_timeout), (REG_LOSS_LIMIT, s.loss_limit)]
+    ring_rule = (s.rank_width, s.share_width, s.report_threshold)
+    if not (1 <= s.rank_width <= 63 and 1 <= s.share_width <= 15 and 1 <= s.report_threshold <= 128):
+        raise ValueError(f"{case.name}: ring-rule settings {ring_rule} outside the registers' ranges")
+    if ring_rule != (Settings().rank_width, Settings().share_width, Settings().report_threshold):
+        writes += [(REG_RANK_BAND, s.rank_width), (REG_SHARE_BAND, s.share_width),
+                   (REG_REPORT_THRESHOLD, s.report_threshold)]
     writes += case.config
     return [f"{address:08x} {data:08x}" for address, data in writes]
 

@@ -4,6 +4,7 @@ from pathlib import Path
 import pytest
 
 from model import cases, linkcode
+from model.tile import Settings
 
 ROOT = Path(__file__).resolve().parent.parent
 COMMITTED = ROOT / "tests" / "cases"
@@ -70,3 +71,13 @@ def test_expected_file_format(regenerated):
             address, data = line.split("#")[0].split()
             assert len(address) == 8 and len(data) == 8
         assert (folder / "case.txt").read_text().strip()
+
+
+def test_ring_rule_registers_written_off_their_defaults():
+    default = cases.Case("default", "", settings=Settings())
+    assert not [line for line in cases.config_lines(default) if line[:8] in ("00000019", "0000001a", "0000001b")]
+    wide = cases.Case("wide", "", settings=Settings().with_(share_width=15))
+    lines = cases.config_lines(wide)
+    assert {"00000019 00000010", "0000001a 0000000f", "0000001b 00000008"} <= set(lines)
+    with pytest.raises(ValueError):
+        cases.config_lines(cases.Case("outside", "", settings=Settings().with_(share_width=16)))
