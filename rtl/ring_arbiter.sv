@@ -320,11 +320,15 @@ module ring_arbiter (
   assign row_issue = state == COMPETE && (ring_started || ring_room);
   assign ring_push = state == COMPETE && !ring_started && ring_room;
 
-  // the slot of the ring being shared or reported is registered, so a new ring index
-  // waits a cycle for it
+  // The slot of the ring being shared or reported is registered, so a new ring index
+  // waits a cycle for it. The report decision is registered in that cycle as well, because
+  // the counts no longer change once the sharing has drained.
+  logic report_pass;
+
   always_ff @(posedge clock) begin
     ring_slot <= taken_slots[report_index];
     settled_index <= report_index;
+    report_pass <= owned >= event_report_threshold;
   end
 
   assign slot_settled = settled_index == report_index;
@@ -530,7 +534,7 @@ module ring_arbiter (
         REPORT:
           if (slot_settled) begin
             report_index <= report_index + 3'd1;
-            if (owned >= event_report_threshold)
+            if (report_pass)
               rings <= rings + 4'd1;
             if (last_ring)
               state <= FINISH;
@@ -554,7 +558,7 @@ module ring_arbiter (
     if (state == SETUP && square_valid && square_count == 2'd2)
       shares[taken_count[2:0] - 3'd1] <= {share_held_low, share_held_high, square_low};
 
-  assign report_write = state == REPORT && slot_settled && owned >= event_report_threshold;
+  assign report_write = state == REPORT && slot_settled && report_pass;
 
   always_ff @(posedge clock)
     if (report_write)
