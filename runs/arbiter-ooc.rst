@@ -21,6 +21,130 @@ Commands, from the repository root::
 
 The two quality files exist from commit 9167202 on and are left out for earlier commits.
 
+Ring-rule settings
+------------------
+
+In release 2.1 the arbiter takes ``RANK_BAND``, ``SHARE_BAND`` and ``REPORT_THRESHOLD`` as
+ports and copies them, with ``RING_THRESHOLD`` and ``STRIP_WIDTH``, into registers of its
+own in the cycle that begins an event. The copies replace the constants as operands of
+the band roots and of the report decision. Release 2.0 (commit bf208cf) and the change
+(commit 54635d2) were exported clean and synthesized with the commands above (yosys
+0.69, nextpnr-0.11.1), and each netlist was placed at 100 MHz on seeds 1 to 8, four runs
+side by side, 50 to 95 s each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Release 2.0
+     - Settings
+     - Growth
+   * - LUT4
+     - 1,993
+     - 2,007
+     - 14
+   * - CCU2C
+     - 1,021
+     - 1,029
+     - 8
+   * - TRELLIS_DPR16X4
+     - 264
+     - 264
+     - 0
+   * - logic cells, LUT4 + 2 CCU2C + 2 DPR16X4
+     - 4,563
+     - 4,593
+     - 30 (0.7 %)
+   * - TRELLIS_COMB (nextpnr)
+     - 6,181
+     - 6,211
+     - 30
+   * - FF
+     - 2,472
+     - 2,505
+     - 33
+   * - DP16KD, MULT18X18D
+     - 2, 35
+     - 2, 35
+     - 0
+
+The flip-flops are the five settings of the event (32) and the registered report
+decision. The first netlist of the change (commit d7b5405) compared the ring's count
+with ``REPORT_THRESHOLD`` between the ring index and the enables of the ring count and the
+ring buffer, and seed 3 missed on that path::
+
+    Info:   clk-to-q  0.46  0.46 Source report_index_TRELLIS_FF_Q_2_DI_LUT4_A_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  10.23 Source rings_TRELLIS_FF_Q_1.CE
+    Info: 2.27 ns logic, 7.96 ns routing
+    ERROR: Max frequency for clock 'clock': 97.77 MHz (FAIL at 100.00 MHz)
+
+Release 2.0 has the same path with the constant 8 (seed 1, to the write enable of the ring
+buffer). Commit 54635d2 registers the decision in the wait cycle that every ring index
+already has, which adds no cycle. Its seeds 1 to 4 gave 95.78, 103.23, 97.77 and
+101.08 MHz with the first netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Release 2.0 (MHz)
+     - Settings (MHz)
+     - Worst path with the settings
+   * - 1
+     - 94.80
+     - 99.33
+     - candidate cursor through the circle table to the rank band limits
+   * - 2
+     - 98.21
+     - 92.04
+     - state through the circle table to the rank band limits
+   * - 3
+     - 103.96
+     - 96.20
+     - best slot through the circle table to the multiplier of ``r16 n``
+   * - 4
+     - 91.28
+     - 91.78
+     - candidate keys to the enable of the weakest-key search
+   * - 5
+     - 105.19
+     - 101.48
+     - weakest key of the candidate list to its enable
+   * - 6
+     - 103.05
+     - 97.05
+     - candidate cursor through the circle table to the rank band limits
+   * - 7
+     - 101.18
+     - 101.48
+     - candidate keys to the enable of the weakest-key search
+   * - 8
+     - 104.61
+     - 100.91
+     - candidate keys to the weakest key
+
+No worst path of the change passes through a setting or its copy. They lie in the circle
+table and the candidate list, like those of release 2.0, whose worst paths on seeds 2 to
+5 run through the circle table as well. The mean falls from 100.3 to 97.5 MHz, less than
+the spread between seeds (91.3 to 105.2 MHz for release 2.0), and three of eight seeds
+meet 100 MHz against five. Every run meets the 75 MHz of the core clock. Seed 1::
+
+    Info:   clk-to-q  0.46  0.46 Source cursor_slot_TRELLIS_FF_Q_5.Q
+    Info:      setup  0.00  10.07 Source bound_high_TRELLIS_FF_Q_8.DI
+    Info: 1.71 ns logic, 8.36 ns routing
+    ERROR: Max frequency for clock 'clock': 99.33 MHz (FAIL at 100.00 MHz)
+
+The settings cost no cycle at their reset values. The unit testbench run one event at a
+time (``+serial``) on the 1,500 model events of ``arbiter_vectors.py model --events 1500
+--seed 11`` gave the same cycle count for every event on release 2.0 and on commit
+54635d2, and the budget events still take 351 and 2,524 cycles. The largest sharing event
+of the specification (section Ring arbiter, Sharing cycles) took 714 cycles from its last
+candidate to its last word at ``SHARE_BAND`` 12 and 1,675 at 15, 961 more, with a copy of
+the testbench that takes the three settings from plusargs. The same copy matched the
+model on 150 model events at each of five other settings (rank, sharing and report of
+8/15/1, 63/1/128, 1/15/4, 24/6/12 and 40/15/2). Hold, the ports and the whole design were
+not timed here.
+
 Quality word
 ------------
 
