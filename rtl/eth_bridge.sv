@@ -50,7 +50,12 @@ module eth_bridge
   output logic         spy_read_request,
   output logic [23:0]  spy_read_address,
   input  logic [31:0]  spy_read_data,
-  input  logic         spy_read_valid
+  input  logic         spy_read_valid,
+
+  // phy management pins
+  output logic         phy_mdc,
+  output logic         phy_mdio_low,
+  input  logic         phy_mdio_in
 );
   // The domain reset is registered once per unit, so the route from the reset unit and the
   // fan-out inside each unit get a cycle each. The copies are kept apart on purpose. The
@@ -152,6 +157,9 @@ module eth_bridge
   logic access_request, access_write, access_done, protocol_idle;
   logic [31:0] access_address, access_write_data, access_read_data;
   logic [2:0] access_status;
+  logic mdio_start;
+  logic [27:0] mdio_write_data, mdio_command;
+  logic [31:0] mdio_status;
 
   // sessions restart from the running cycle count, so numbers from before an ethernet reset are unlikely to recur
   always_ff @(posedge clock_eth) begin
@@ -180,6 +188,20 @@ module eth_bridge
     .core_request, .core_write, .core_address, .core_write_data,
     .core_acknowledge, .core_read_data, .core_status,
     .spy_write_pointer, .spy_read_pointer, .spy_reset,
-    .spy_read_request, .spy_read_address, .spy_read_data, .spy_read_valid
+    .spy_read_request, .spy_read_address, .spy_read_data, .spy_read_valid,
+    .mdio_start, .mdio_write_data, .mdio_command, .mdio_status
+  );
+
+  // phy management, reset by the power-up reset alone so that no frame is ever cut
+  logic reset_mdio;
+
+  initial reset_mdio = 1'b1;
+
+  (* keep *) always_ff @(posedge clock_eth) reset_mdio <= reset_power;
+
+  mdio_master management (
+    .clock(clock_eth), .reset(reset_mdio),
+    .start(mdio_start), .start_command(mdio_write_data), .command(mdio_command), .status(mdio_status),
+    .mdc(phy_mdc), .mdio_low(phy_mdio_low), .mdio_in(phy_mdio_in)
   );
 endmodule

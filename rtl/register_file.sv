@@ -50,13 +50,20 @@ module register_file
   output logic        spy_read_request,
   output logic [23:0] spy_read_address,
   input  logic [31:0] spy_read_data,
-  input  logic        spy_read_valid
+  input  logic        spy_read_valid,
+
+  // mdio master
+  output logic        mdio_start,
+  output logic [27:0] mdio_write_data,
+  input  logic [27:0] mdio_command,
+  input  logic [31:0] mdio_status
 );
   localparam logic [2:0] DONE = 3'd0;
   localparam logic [2:0] NOT_READY = 3'd1;
   localparam logic [2:0] REFUSED = 3'd2;
   localparam logic [2:0] NO_REGISTER = 3'd3;
   localparam logic [2:0] OUT_OF_RANGE = 3'd4;
+  localparam logic [2:0] FRAME_IN_PROGRESS = 3'd5;
 
   // lower peak thresholds make the peak finder's walk too long for 40 kHz
   localparam logic [7:0] PEAK_THRESHOLD_FLOOR = 8'd5;
@@ -138,6 +145,7 @@ module register_file
   logic decode_setting, decode_counter, decode_core, decode_read_only;
   logic is_setting, is_counter, is_core, is_core_compare, is_pattern, is_spy, spy_in_range, spy_inside, is_read_only, is_control, is_spy_read;
   logic valid;
+  logic is_mdio_command, is_mdio_write;
 
   assign decode_setting = low_page && address[9:6] == 4'h0
                           && ((address[5:4] == 2'b01 && address[3:0] <= 4'h8) || address[5:4] == 2'b10);
@@ -146,7 +154,8 @@ module register_file
                           || (address[9:6] == 4'b0101 && address[5:0] < 6'd40));
   assign decode_core = decode_counter || core_map_page || core_pattern_page;
   assign decode_read_only = low_page && (address[9:0] == REG_ID[9:0] || address[9:0] == REG_VERSION[9:0]
-                            || address[9:0] == REG_STATUS[9:0] || address[9:0] == REG_SPY_WRITE[9:0]);
+                            || address[9:0] == REG_STATUS[9:0] || address[9:0] == REG_SPY_WRITE[9:0]
+                            || address[9:0] == REG_MDIO_STATUS[9:0]);
 
 
   // read data, chosen by the two low address bits in DECODE and by the next two in GATHER, from
@@ -166,6 +175,13 @@ module register_file
     if (state == IDLE)
       system_select <= access_address[1:0];
 
+  // the MDIO registers reach the reply through the plane path, bit 4 set
+  logic [1:0] mdio_select;
+
+  (* keep *) always_ff @(posedge clock)
+    if (state == IDLE)
+      mdio_select <= {access_address[4], access_address[0]};
+
   logic [31:0] system_data, spy_data;
   logic [15:0] setting_low;
   logic [31:0] setting_high;
@@ -173,7 +189,7 @@ module register_file
   logic [31:0] system_data_r, spy_data_r, setting_high_r, setting_data_r;
   logic [15:0] setting_low_r;
   logic [4:0]  plane_quad_r [4];
-  logic [4:0]  plane_data_r;
+  logic [31:0] plane_data_r, mdio_data_r;
   logic        spy_enable_r;
 
   always_comb begin
@@ -358,7 +374,9 @@ module register_file
     spy_in_range <= address[23] == 1'b0;
     is_control <= low_page && address[9:0] == REG_CONTROL[9:0];
     is_spy_read <= low_page && address[9:0] == REG_SPY_READ[9:0];
-    valid <= is_setting || is_read_only || is_control || is_spy_read;
+    is_mdio_command <= low_page && address[9:0] == REG_MDIO_COMMAND[9:0];
+    is_mdio_write <= low_page && address[9:0] == REG_MDIO_COMMAND[9:0] && write;
+    valid <= is_setting || is_read_only || is_control || is_spy_read || is_mdio_command;
     system_data_r <= system_data;
     spy_data_r <= spy_data;
     setting_low_r <= setting_low;
@@ -380,7 +398,8 @@ module register_file
       2'd1: setting_data_r <= setting_high_r;
       default: setting_data_r <= {31'h0, spy_enable_r};
     endcase
-    plane_data_r <= plane_quad_r[plane_select[3:2]];
+    mdio_data_r <= mdio_select[0] ? mdio_status : {4'h0, mdio_command};
+    plane_data_r <= mdio_select[1] ? mdio_data_r : {27'h0, plane_quad_r[plane_select[3:2]]};
     read_inside <= !read_borrow[24];
     spy_inside <= spy_borrow[24];
   end
@@ -403,7 +422,7 @@ module register_file
 
   logic [31:0] reply_next, plane_reply;
 
-  assign plane_reply = {27'h0, plane_data_r};
+  assign plane_reply = plane_data_r;
 
   always_comb
     for (int b = 0; b < 4; b++)
@@ -452,6 +471,21 @@ module register_file
   always_ff @(posedge clock)
     spy_valid_near <= !reset_local && spy_read_valid;
 
+  // MDIO commands
+  // The master is started from a copy of the write data, and its busy flag is taken into
+  // a register that also counts the start pulse as busy, so neither the check in COMPARE
+  // nor the Ethernet reset sees a frame late. Only this sequencer starts frames, so the
+  // one-cycle delay never lets a start through while a frame runs.
+  logic mdio_idle_seen, mdio_operation_bad;
+  logic mdio_refused, mdio_operation_refused;
+
+  (* keep *) always_ff @(posedge clock) mdio_write_data <= write_data[27:0];
+
+  always_ff @(posedge clock) begin
+    mdio_idle_seen <= !mdio_status[31] && !mdio_start;
+    mdio_operation_bad <= mdio_write_data[27] == mdio_write_data[26];
+  end
+
   // access sequencer
   always_ff @(posedge clock) begin
     if (reset_local) begin
@@ -479,13 +513,16 @@ module register_file
       timeout_end <= 1'b0;
       reset_request <= '0;
       ethernet_reset_pending <= 1'b0;
+      mdio_start <= 1'b0;
+      mdio_refused <= 1'b0;
+      mdio_operation_refused <= 1'b0;
     end else begin
       access_done <= 1'b0;
       reset_request[3:0] <= '0;
 
       // the ethernet reset waits until the reply that requested it has left
       reset_request[4] <= 1'b0;
-      if (ethernet_reset_pending && bridge_idle && state == IDLE) begin
+      if (ethernet_reset_pending && bridge_idle && state == IDLE && mdio_idle_seen) begin
         reset_request[4] <= 1'b1;
         ethernet_reset_pending <= 1'b0;
       end
@@ -514,6 +551,9 @@ module register_file
           read_pointer_refused <= plain_write && !is_setting && is_spy_read && !read_inside;
           read_pointer_write <= plain_write && !is_setting && is_spy_read && read_inside;
           control_write <= plain_write && !is_setting && !is_spy_read && is_control;
+          mdio_refused <= is_mdio_write && !mdio_idle_seen;
+          mdio_operation_refused <= is_mdio_write && mdio_idle_seen && mdio_operation_bad;
+          mdio_start <= is_mdio_write && mdio_idle_seen && !mdio_operation_bad;
           reply_data <= reply_next;
           reply_from_core <= !write;
           state <= EXECUTE;
@@ -534,6 +574,9 @@ module register_file
           read_pointer_refused <= 1'b0;
           read_pointer_write <= 1'b0;
           control_write <= 1'b0;
+          mdio_start <= 1'b0;
+          mdio_refused <= 1'b0;
+          mdio_operation_refused <= 1'b0;
           if (core_access && core_ready_sync[1] && !core_refused) begin
             access_done <= 1'b0;
             state <= CORE;
@@ -610,6 +653,10 @@ module register_file
       execute_status = OUT_OF_RANGE;
     if (setting_refused)
       execute_status = REFUSED;
+    if (mdio_operation_refused)
+      execute_status = OUT_OF_RANGE;
+    if (mdio_refused)
+      execute_status = FRAME_IN_PROGRESS;
   end
 
   always_ff @(posedge clock) begin

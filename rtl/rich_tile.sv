@@ -26,9 +26,7 @@ module rich_tile
   inout  wire  [15:0] sdram_dq,
 
   output logic phy_mdc,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic phy_mdio,
-  /* verilator lint_on UNUSEDSIGNAL */
+  inout  wire  phy_mdio,
   output logic phy_reset_n,
   output logic [1:0] led
 );
@@ -88,6 +86,7 @@ module rich_tile
   logic [23:0] spy_write_pointer, spy_read_pointer, spy_read_address;
   logic spy_read_request, spy_read_valid;
   logic [31:0] spy_read_data;
+  logic phy_mdio_low;
 
   eth_bridge bridge (
     .clock_eth(clk_eth),
@@ -124,7 +123,10 @@ module rich_tile
     .spy_read_request(spy_read_request),
     .spy_read_address(spy_read_address),
     .spy_read_data(spy_read_data),
-    .spy_read_valid(spy_read_valid)
+    .spy_read_valid(spy_read_valid),
+    .phy_mdc(phy_mdc),
+    .phy_mdio_low(phy_mdio_low),
+    .phy_mdio_in(phy_mdio)
   );
 
   // core copy of the settings and core accesses
@@ -323,8 +325,8 @@ module rich_tile
     .sdram_dq(sdram_dq)
   );
 
-  // no management master: mdio is left to its pull-up and the phy keeps its strapped settings
-  assign phy_mdc = 1'b0;
+  // mdio is pulled low or released to the board's pull-up
+  assign phy_mdio = phy_mdio_low ? 1'b0 : 1'bz;
   assign phy_reset_n = !reset_power;
 
   // status lights

@@ -63,6 +63,8 @@ package tile_pkg;
   localparam logic [31:0] REG_SPY_CONTROL = 32'h0000_0018;
   localparam logic [31:0] REG_RADIUS = 32'h0000_0020;
   localparam logic [31:0] REG_VOTE_CYCLES = 32'h0000_0028;
+  localparam logic [31:0] REG_MDIO_COMMAND = 32'h0000_0030;
+  localparam logic [31:0] REG_MDIO_STATUS = 32'h0000_0031;
   localparam logic [31:0] REG_LINK_COUNT = 32'h0000_0100;
   localparam logic [31:0] REG_EVENTS_OUT = 32'h0000_0120;
   localparam logic [31:0] REG_LATE_COUNT = 32'h0000_0121;
