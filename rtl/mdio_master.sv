@@ -60,21 +60,27 @@ module mdio_master (
       received <= {received[15:0], mdio_sync[1]};
   end
 
-  // frame bits after the preamble
-  logic read;
-  logic [31:0] frame_bits;
-
-  assign read = command[27:26] == 2'b10;
-  assign frame_bits = {2'b01, command[27:16], read ? 2'b11 : 2'b10, read ? 16'hFFFF : command[15:0]};
-
-  // count is the number of bits begun, 0 again after the 64th
+  // count is the number of bits begun, 0 again after the 64th; the bits after the preamble
+  // leave from the top of a shift register, a one being a release
   logic busy, active, finish;
   logic [5:0] count;
+  logic [31:0] frame;
   logic [30:0] result;
-  logic bit_value;
+
+  // the frame state holds for many cycles before a step, so its load and shift are decided
+  // a cycle ahead
+  logic read, load, shift;
+
+  always_ff @(posedge clock) begin
+    load <= phase == 6'd31 && !active;
+    shift <= phase == 6'd31 && active && count[5];
+  end
 
   always_ff @(posedge clock)
-    bit_value <= count[5] ? frame_bits[~count[4:0]] : 1'b1;
+    if (load)
+      frame <= {2'b01, command[27:16], 1'b1, read, {16{read}} | command[15:0]};
+    else if (shift)
+      frame <= {frame[30:0], 1'b1};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -84,6 +90,7 @@ module mdio_master (
       count <= '0;
       drive <= 1'b0;
       command <= '0;
+      read <= 1'b0;
       result <= '0;
     end else begin
       finish <= 1'b0;
@@ -91,10 +98,11 @@ module mdio_master (
       if (start && !busy) begin
         busy <= 1'b1;
         command <= start_command;
+        read <= start_command[27:26] == 2'b10;
       end
 
       if (step) begin
-        drive <= active && !bit_value;
+        drive <= active && count[5] && !frame[31];
         if (active) begin
           count <= count + 6'd1;
           if (count == 6'd0) begin

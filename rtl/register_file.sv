@@ -375,7 +375,7 @@ module register_file
     is_control <= low_page && address[9:0] == REG_CONTROL[9:0];
     is_spy_read <= low_page && address[9:0] == REG_SPY_READ[9:0];
     is_mdio_command <= low_page && address[9:0] == REG_MDIO_COMMAND[9:0];
-    is_mdio_write <= low_page && address[9:0] == REG_MDIO_COMMAND[9:0] && write;
+    is_mdio_write <= is_mdio_command && write;
     valid <= is_setting || is_read_only || is_control || is_spy_read || is_mdio_command;
     system_data_r <= system_data;
     spy_data_r <= spy_data;
@@ -472,10 +472,10 @@ module register_file
     spy_valid_near <= !reset_local && spy_read_valid;
 
   // MDIO commands
-  // The master is started from a copy of the write data, and its busy flag is taken into
-  // a register that also counts the start pulse as busy, so neither the check in COMPARE
-  // nor the Ethernet reset sees a frame late. Only this sequencer starts frames, so the
-  // one-cycle delay never lets a start through while a frame runs.
+  // The master is started from a copy of the write data. Its busy flag is taken into a
+  // register that also counts the start pulse as busy, so neither the check in COMPARE nor
+  // the Ethernet reset sees the master idle while a frame starts. The flag clears a cycle
+  // after the master's, which only delays them.
   logic mdio_idle_seen, mdio_operation_bad;
   logic mdio_refused, mdio_operation_refused;
 

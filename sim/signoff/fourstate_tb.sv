@@ -15,7 +15,7 @@ module fourstate_tb;
   wire [1:0] sdram_ba, sdram_dqm;
   wire [12:0] sdram_a;
   wire [15:0] sdram_dq;
-  wire phy_mdc, phy_reset_n;
+  wire phy_mdc, phy_mdio, phy_reset_n;
   wire [1:0] led;
 
   rich_tile dut (
@@ -40,7 +40,7 @@ module fourstate_tb;
     .sdram_dqm(sdram_dqm),
     .sdram_dq(sdram_dq),
     .phy_mdc(phy_mdc),
-    .phy_mdio(1'b1),
+    .phy_mdio(phy_mdio),
     .phy_reset_n(phy_reset_n),
     .led(led)
   );
@@ -57,6 +57,9 @@ module fourstate_tb;
     .dqm(sdram_dqm),
     .dq(sdram_dq)
   );
+
+  // board pull-up of the management data line
+  pullup (phy_mdio);
 
   // board clocks
   always #12500 clk_exp = !clk_exp;

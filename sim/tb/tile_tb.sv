@@ -53,6 +53,9 @@ module tile_tb;
   wire phy_mdc, phy_mdio, phy_reset_n;
   wire [1:0] led;
 
+  // board pull-up of the management data line
+  pullup (phy_mdio);
+
   rich_tile dut (
     .clk_exp(clk_exp), .link_rx(link_rx), .trig_tx(trig_tx), .clk_osc(clk_osc),
     .rgmii_rxc(host_rxc), .rgmii_rx_ctl(host_rx_ctl), .rgmii_rxd(host_rxd),
