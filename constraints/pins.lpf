@@ -164,7 +164,7 @@ LOCATE COMP "phy_reset_n" SITE "AB24";
 LOCATE COMP "led[0]" SITE "AA24";
 LOCATE COMP "led[1]" SITE "AB25";
 IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=4;
-IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS33 PULLMODE=UP;
+IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=4 PULLMODE=UP;
 IOBUF PORT "phy_reset_n" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=4;
 IOBUF PORT "led[0]" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=8;
 IOBUF PORT "led[1]" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=8;

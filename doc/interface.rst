@@ -100,8 +100,8 @@ A host reads or writes a PHY register by writing ``MDIO_COMMAND`` and reading
 27:16 equal those of its command. Bits 15:0 then hold the register's value (a read) or the
 value written (a write). Bit 30 set after a read means that no PHY drove the turnaround,
 and the data is then all ones from the pull-up. A frame takes 32.8 us, and a command waits
-at most one MDC period (512 ns) for its first falling edge. The MDIO registers work during
-a run and while the core is in reset.
+16 to 520 ns for its first falling edge. The MDIO registers work during a run and while
+the core is in reset.
 
 Receiver counters
 -----------------
@@ -209,7 +209,8 @@ Where requests meet
      - refused with operation status 5, the frame in progress and ``MDIO_STATUS`` are
        unchanged
    * - a write of ``MDIO_COMMAND`` with operation 0 or 3
-     - refused with operation status 4
+     - refused with operation status 4 when no frame is in progress, with status 5 while
+       one is
    * - two clients' management frames in turn
      - each frame runs whole in the order accepted; ``MDIO_STATUS`` names the frame whose
        data it holds, so each client matches its own

@@ -10,9 +10,11 @@ the I/O registers is 0.15 to 0.25 ns in the routed SDF of seed 1 of release 2.0
 (``io.txt``, which ``make pnr`` writes with ``scripts/io_timing.py`` beside each seed's log,
 and ``runs/release-2.0.rst``), the same as in the first full-size run and releases 1.1 and
 1.3, because nextpnr models the primary clock network with almost no delay. That figure
-is not trusted for interfaces where insertion does not cancel. Every input and output is
-registered in its I/O cell, so the SDF holds no routed path between a pad and a register,
-and the pad figures below are the cell figures of the timing database.
+is not trusted for interfaces where insertion does not cancel. Every input and output but
+the PHY management pins is registered in its I/O cell, so the SDF holds no routed path
+between a pad and a register for them, and the pad figures below are the cell figures of
+the timing database. The management pins leave and enter fabric flip-flops, because their
+margins are hundreds of nanoseconds.
 
 .. list-table:: I/O cell figures, speed 7 (ns, minimum to maximum)
    :header-rows: 1
@@ -121,3 +123,64 @@ With 128 taps of an assumed 25 ps the scan covers 3.2 ns, more than the 2.72 ns 
 the center of the eye is always inside the scan range. The output lanes are generated
 by ODDRX2F cells from the right edge clock; their far end is a receiver of the same kind,
 which scans for the eye itself.
+
+PHY management
+--------------
+
+MDC and MDIO leave flip-flops in the fabric that ``clk_eth`` (125 MHz, 8 ns) clocks, and
+MDIO enters through two synchronizing flip-flops. MDC is high for 32 and low for 32
+cycles, and MDIO changes at the edge at which MDC falls. The PHY figures are those of IEEE
+802.3 clause 22 (sections "MDC (management data clock)" and "MDIO timing relationship to
+MDC"): MDC high and low at least 160 ns, a period of at least 400 ns, MDIO setup and hold
+of 10 ns about the rising edge of MDC at the PHY, and a PHY clock-to-output of 0 to 300 ns
+for read data. The PHY is assumed to meet the standard's figures and no tighter ones.
+
+The skew between the MDC and MDIO outputs, ``s = d_mdio - d_mdc``, and the delays of the
+two pins each way are routed fabric delays, which a full-size run gives in its SDF. Until
+the next full run they are bounded by assumption: a fabric route of at most 10 ns (the
+longest single routes of the full runs were about 9 ns), the LVCMOS33 buffers of the table
+above, and 0.5 ns of board each way, so ``|s| <= 11`` ns and a one-way pin delay is at most
+13 ns. The slow slew of both outputs is assumed to add at most 5 ns between the rising and
+the falling delay of MDC.
+
+.. list-table:: MDC and MDIO budget (ns)
+   :header-rows: 1
+
+   * - Check
+     - Arithmetic
+     - Margin
+   * - MDC high against 160
+     - 32 x 8 - 5 - 160
+     - 91
+   * - MDC low against 160
+     - 32 x 8 - 5 - 160
+     - 91
+   * - MDC period against 400
+     - 64 x 8 - 400
+     - 112
+   * - MDIO setup before MDC rises, against 10
+     - 256 - 11 - 10
+     - 235
+   * - MDIO hold after MDC rises, against 10
+     - 256 - 11 - 10
+     - 235
+   * - read data setup at the first synchronizer, PHY at 300
+     - 488 - 300 - 13 - 13 - 0.4
+     - 161.6
+   * - read data hold at the first synchronizer, PHY at 0
+     - 24 + 0 - 0.3
+     - 23.7
+
+The read sample is the first synchronizer's value at the edge three cycles before the edge
+at which the MDC flip-flop rises, 488 ns after the rising edge before it. The PHY's data
+reaches that flip-flop after the MDC delay, the PHY's clock-to-output and the MDIO input
+delay, and it changes no earlier than the next rising edge, 24 ns after the sample, so the
+read hold holds even with zero pin delays. The flip-flop's setup and hold (0.4 and 0.3 ns)
+are assumed fabric figures.
+
+A released MDIO rises through the board's pull-up, assumed to be 1.5 kohm against 50 pF
+of pins and trace. Its rise from 10 to 90 percent takes 2.2 RC = 165 ns,
+and the PHY samples a released bit 256 ns after the release (91 ns of margin). A second
+turnaround bit that no PHY drives is sampled 744 ns after the release, so the no-response
+flag does not depend on the rise time. The pull-up of the I/O cell (``PULLMODE=UP``) only
+keeps the line defined where the board has none, and is too weak to meet the rise time.

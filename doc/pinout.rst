@@ -134,6 +134,10 @@ I/O settings
      - LVCMOS33
      - ``SLEWRATE=SLOW DRIVE=8``
 
+``phy_mdio`` is bidirectional. The tile pulls it low or releases it, so it has the drive
+of the other slow outputs, and the board's pull-up gives the ones. The I/O cell's pull-up
+only keeps the line defined on a board without one.
+
 The constraint file also states the supply of every bank (``BANK n VCCIO v V``).
 nextpnr ignores these lines and derives the bank supply from the I/O types, so the check
 below compares both with the bank plan.

@@ -1488,21 +1488,31 @@ board's pull-up gives the ones. A frame is 64 bits, one per MDC period (32.8 us)
      - ``MDIO_COMMAND[15:0]``
      - from the PHY
 
-The master changes ``phy_mdio`` in the ``clk_eth`` cycle in which MDC falls, and it
-samples a read on the last ``clk_eth`` cycle before MDC rises, through two synchronizing
-flip-flops. That sample is the pin's value 24 ns before the rising edge, 488 ns after the
-rising edge before it, which leaves 188 ns beyond a PHY clock-to-output of 300 ns. The
-master releases ``phy_mdio`` from the turnaround of a read to the end of the frame, and
-between frames. A frame starts at the first falling edge of MDC after its command is
-accepted, and the next command can start at the falling edge that ends the frame.
+MDC is low and ``phy_mdio`` released during the power-up reset. The master changes
+``phy_mdio`` at the ``clk_eth`` edge at which MDC falls, and it samples a read through two
+synchronizing flip-flops, so that the sample is in its data register in the last
+``clk_eth`` cycle before MDC rises. The first flip-flop takes the pin's value at the edge
+three cycles (24 ns) before the edge at which MDC rises, 488 ns after the rising edge
+before it, which leaves 188 ns beyond a PHY clock-to-output of 300 ns. The master releases
+``phy_mdio`` from the turnaround of a read to the end of the frame, and between frames.
+
+A frame starts at the first falling edge of MDC that comes two or more ``clk_eth`` cycles
+after its command is accepted, so a command waits 16 to 520 ns for it. The frame ends at
+the falling edge after its 64th bit, at which ``phy_mdio`` is released. A command accepted
+after that starts at a later falling edge, so frames are at least one MDC period apart
+with ``phy_mdio`` released between them.
 
 A write to ``MDIO_COMMAND`` is accepted when no frame is in progress and its operation
-is 1 or 2, and it sets ``busy`` (``MDIO_STATUS`` bit 31) in the same cycle. A write while
-``busy`` is set is refused with status 5, a write whose operation is 0 or 3 is refused
-with status 4, and a refused write changes nothing. When a frame ends, the master clears ``busy``
-and loads the other fields of ``MDIO_STATUS`` together: the frame's operation and
-addresses, its data (the write data, or the 16 bits read) and, for a read, bit 30 when the
-second turnaround bit was sampled as 1, which means that no PHY answered. Because the
+is 1 or 2, and it sets ``busy`` (``MDIO_STATUS`` bit 31) at the edge at which the register
+file ends the access, so any later read sees it. A write while ``busy`` is set is refused
+with status 5, whatever its operation. A write whose operation is 0 or 3 is refused with
+status 4 when no frame is in progress. A refused write changes nothing, and bits 31:28 of
+an accepted write are ignored and read back as 0. ``MDIO_STATUS`` is read-only, and a write
+to it is answered with status 3. At the falling edge of MDC that ends a frame, the master
+clears ``busy`` and loads the other fields of ``MDIO_STATUS`` together: the frame's
+operation and addresses, its data (the write data, or the 16 bits read) and, for a read,
+bit 30 when the second turnaround bit was sampled as 1, which means that no PHY answered.
+Bit 30 is 0 after a write, and bits 29:28 are always 0. Because the
 fields always describe the same frame, a client compares the operation and addresses with
 its own command before it takes the data, and the data of another client's frame is never
 taken for its own.
@@ -1511,8 +1521,11 @@ A clause 22 PHY has no time-out, so a frame that is cut is completed by the ones
 next preamble, which writes a corrupted value and loses the next frame as well. A frame is
 therefore never cut. The master is reset only by the power-up reset, which also holds the
 PHY in reset through ``phy_reset_n``. An Ethernet reset requested through ``CONTROL``
-waits until the master is idle as well as the bridge, which is at most one frame
-(32.8 us), and the frame in progress completes.
+waits until the master is idle as well as the bridge, and the frame in progress
+completes. The master holds the reset back for at most 4,163 ``clk_eth`` cycles (33.3 us)
+after the last command accepted, which are up to 65 cycles to the first falling edge, 64
+MDC periods and two cycles to the request. A command accepted while the reset waits, for
+example one of the same request, extends the wait.
 
 Spy buffer
 ----------
