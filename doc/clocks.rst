@@ -488,6 +488,12 @@ the 8 ns of ``clk_eth`` as well.
      - two-flop level sync (reset)
      - ``clock_reset``
      - 3.11
+   * - ``phy_mdio`` pad (the PHY, clocked by MDC)
+     - ``clk_eth``
+     - read data and turnaround of a management frame
+     - two-flop sync, sampled 188 ns after the latest change and 24 ns before the earliest
+     - ``mdio_master``
+     - pad to first flip-flop not yet routed; the budget allows 13 ns (``doc/io_budget.rst``)
 
 ``clk_eth`` and ``clk_eth90`` come from one PLL with a fixed phase, and so do
 ``clk_sdram`` and ``clk_sdram_ph``. Paths between them are timed as related clocks and are

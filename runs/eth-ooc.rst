@@ -142,6 +142,95 @@ by side. ``clock_eth`` reached 183.89, 178.25, 181.79 and 170.94 MHz and ``clock
 logic cells and 4,120 flip-flops. In the full device the same bridge met 125 MHz with
 0.089 to 0.681 ns of slack on the three routed seeds (``runs/release-2.0.rst``).
 
+Release 2.1, MDIO master
+------------------------
+
+The bridge with the MDIO master and its two registers was run as above, with
+``rtl/mdio_master.sv`` added to the sources, folded by ``flow/control_sets.py`` and placed
+and routed with ``--tmg-ripup`` on four seeds side by side (about 45 s each). On the tools
+of this build (yosys 0.69+post, nextpnr 0.11.1) the release 2.0 RTL did not give the
+figures of the section above: the same netlist size (4,120 flip-flops, 77 folded) reached
+162.15, 152.63, 171.85 and 169.75 MHz, with 4,197 logic LUT4 after packing against the
+4,093 logic cells recorded there. The release 2.0 RTL was therefore run again beside each
+new commit, and every row below comes from these tools. A second method, closer to the
+full flow, maps the constant comparisons with ``flow/compare_map.ys`` before
+``synth_ecp5`` and disconnects unread carry outputs with ``flow/carry_outputs.py`` after
+the folding.
+
+.. list-table:: Maximum frequency of clock_eth after routing, target 167 MHz (MHz)
+   :header-rows: 1
+
+   * - RTL and method
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - commit bf208cf (release 2.0 RTL), as above
+     - 162.15
+     - 152.63
+     - 171.85
+     - 169.75
+   * - commit bf208cf, full-flow synthesis
+     - 169.20
+     - 182.15
+     - 181.42
+     - 164.99
+   * - commit fff6ace, first master, as above
+     - 164.45
+     - 167.06
+     - 169.64
+     - 169.58
+   * - commit fff6ace, full-flow synthesis
+     - 178.35
+     - 167.17
+     - 176.74
+     - 172.86
+   * - commit 6b62beb, frame shift register, as above
+     - 181.82
+     - 164.53
+     - 180.44
+     - 173.88
+   * - commit 6b62beb, full-flow synthesis
+     - 166.22
+     - 167.73
+     - 169.09
+     - 174.83
+
+``clock_rx`` reached 189.97, 176.74, 224.42 and 215.61 MHz on commit 6b62beb as above, and
+191.57 to 205.34 MHz with the full-flow synthesis. The master and its registers add 230
+flip-flops (4,350 against 4,120) and 135 logic LUT4 (4,332 against 4,197).
+
+Every seed's worst path lies in logic that release 2.0 already had (the protocol
+engine's outcome and stream decisions, the transmit CRC and state, the register file's
+settings read), except on the full-flow seed 4 of commit fff6ace:
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clock_eth': 172.86 MHz (PASS at 167.00 MHz)
+   Source management.command_TRELLIS_FF_Q_27.Q -> management.bit_value_TRELLIS_FF_Q.DI
+   1.71 ns logic, 4.08 ns routing
+
+The select of the frame bit from the command took six LUT levels, so commit 6b62beb
+shifts the bits out of a register whose load and shift are decided a cycle ahead of the
+MDC step. On commit 6b62beb the arrivals at the endpoints of the MDIO logic, taken from
+each seed's SDF by propagating its delays from every flip-flop with ideal clocks, are
+at most 4.55 ns in the master, 4.55 ns in the register file's MDIO decode and read
+path, and 4.2 to 5.1 ns at the Ethernet reset request, which now also waits for the
+master, against 5.2 to 5.9 ns at the same request on the release 2.0 RTL with the first
+method (period 5.99 ns). Two variants that were not committed, one with the shift
+register alone and one that also took the master's idle flag into a register of its own
+ahead of that request, gave 143.72 to 189.25 MHz on the same seeds, with their worst paths
+again in the protocol engine and the MAC. The spread comes from the placement of those
+units, not from the master.
+
+These runs do not place the pins. The master's pins are in bank 4 at the bottom edge,
+while the bridge lies along the top, so the routes from the master's flip-flops to
+``phy_mdc`` and ``phy_mdio``, and from the master to the register file, are set only in a
+full-size run. The pin paths are not timed by nextpnr and are budgeted in
+``doc/io_budget.rst``. Every signal between the register file and the master, and into
+the two pin flip-flops, goes from one flip-flop to another through at most one LUT, so a
+long route there has most of the period to itself.
+
 What still limits
 -----------------
 

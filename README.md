@@ -17,7 +17,7 @@ circle patterns, and drains a hit spy buffer in SDR SDRAM over RGMII Gigabit Eth
 | `doc/pinout.rst` | pin and bank plan |
 | `doc/clocks.rst` | clock and reset plan, clock crossings |
 | `doc/floorplan.rst` | device grid, the block RAM site map and its trials, the region script and why both are off, the control-set folding and the router's timing-driven rip-up |
-| `doc/io_budget.rst` | timing budgets of the SDRAM, RGMII and LVDS interfaces |
+| `doc/io_budget.rst` | timing budgets of the SDRAM, RGMII, LVDS and PHY management interfaces |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `runs/` | records of the runs that decided something, failed ones included |
 
@@ -101,4 +101,4 @@ it is compared.
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
 | Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
 | Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32) in release 1.3, one multiplier more with the quality word, peak finder 12,151 (6,400) with 36 DP16KD (0); the partitioned peak finder out of context 11,723 logic cells and 13,497 flip-flops, 6,441 flip-flops more than before, most of them in the window chains and their alignment (`runs/peak-partition-ooc.rst`); the estimates were not targets |
-| PHY management | no MDIO master; the PHY runs on its strapped settings |
+| MDIO pin timing | the management pins leave and enter fabric flip-flops, and their routed delays, on which the MDC and MDIO margins of `doc/io_budget.rst` rest, come only from a full-size run, none of which has been made with the MDIO master; the budget bounds them by assumption |
