@@ -31,9 +31,9 @@ module mdio_master (
     end
   end
 
-  // Step and the MDIO change are one cycle apart, and clock_next is one cycle ahead of
-  // mdc, so MDIO changes at the edge at which MDC falls. The pin registers are plain
-  // copies, so that a long route to the pins costs no logic level.
+  // drive is set at the step and mdc follows clock_next, both a cycle ahead of the pins,
+  // so MDIO changes at the edge at which MDC falls. The pin registers are plain copies,
+  // so a long route to the pins costs no logic level.
   logic drive;
 
   always_ff @(posedge clock) begin

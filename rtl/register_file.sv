@@ -520,7 +520,8 @@ module register_file
       access_done <= 1'b0;
       reset_request[3:0] <= '0;
 
-      // the ethernet reset waits until the reply that requested it has left
+      // the ethernet reset waits until the reply that requested it has left and no
+      // management frame runs
       reset_request[4] <= 1'b0;
       if (ethernet_reset_pending && bridge_idle && state == IDLE && mdio_idle_seen) begin
         reset_request[4] <= 1'b1;
