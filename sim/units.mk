@@ -82,6 +82,7 @@ ring_arbiter_tb: $(UNIT)/ring_arbiter_tb/tb $(UNIT)/ring_arbiter_tb/vectors/mode
 	cd $(UNIT)/ring_arbiter_tb && timeout 900 ./tb +vectors=vectors/stress +stall=30 +seed=4 +reset_at=5000 > run_stress.log 2>&1; \
 	  tail -2 run_stress.log; ! grep -q FAIL run_stress.log && grep -q PASS run_stress.log
 	cd $(UNIT)/ring_arbiter_tb && bash $(CURDIR)/sim/tb/ring_quality_runs.sh
+	cd $(UNIT)/ring_arbiter_tb && bash $(CURDIR)/sim/tb/ring_band_runs.sh $(CURDIR)/tests/cases
 
 clock_reset_tb:
 	$(MAKE) -f sim/tb/clock_reset.mk BUILD=$(BUILD) clock_reset_sim

@@ -33,7 +33,7 @@ module ring_arbiter_tb;
   logic [63:0] event_memory [EVENTS];
   logic [56:0] candidate_memory [DEPTH];
   logic [64:0] expected_memory [DEPTH];
-  logic [39:0] settings [6];
+  logic [39:0] settings [9];
   int event_total, hit_total, candidate_total, expected_total;
   int hit_start [EVENTS + 1];
   int candidate_start [EVENTS + 1];
@@ -81,7 +81,8 @@ module ring_arbiter_tb;
     $readmemh({directory, "/expected.txt"}, expected_memory, 0, expected_total - 1);
     $readmemh({directory, "/settings.txt"}, settings);
 
-    // a sixth line gives the event from which the fifth line's radii apply
+    // a sixth line gives the event from which the fifth line's radii apply, and lines seven
+    // to nine the rank band, the sharing band and the report threshold
     radius_switch = -1;
     file = $fopen({directory, "/settings.txt"}, "r");
     settings_lines = 0;
@@ -90,7 +91,14 @@ module ring_arbiter_tb;
     $fclose(file);
     if (settings_lines >= 6) begin
       radius_switch = int'(settings[5]);
-      $display("radius registers %010x from event %0d", settings[4], radius_switch);
+      if (radius_switch < event_total)
+        $display("radius registers %010x from event %0d", settings[4], radius_switch);
+    end
+    if (settings_lines >= 9) begin
+      rank_band = settings[6][5:0];
+      share_band = settings[7][3:0];
+      report_threshold = settings[8][7:0];
+      $display("rank band %0d, sharing band %0d, report threshold %0d", rank_band, share_band, report_threshold);
     end
     ring_threshold = settings[0][7:0];
     strip_width = settings[1][5:0];
@@ -190,7 +198,7 @@ module ring_arbiter_tb;
   // serial pacing for the cycle budget
   int allowed_event, candidate_event;
   int hit_next, event_next, candidate_next;
-  int hits_done_cycle, candidate_first_cycle, candidate_last_cycle;
+  int hits_done_cycle, candidate_first_cycle, candidate_last_cycle, header_cycle;
   bit candidates_open;
 
   function automatic bit gap();
@@ -307,6 +315,7 @@ module ring_arbiter_tb;
         got = result_data;
         // the header carries the descriptor's stamp, and the late flag is left to the output link
         if (check_index == expected_start[check_event]) begin
+          header_cycle = cycle;
           if (got[31:0] != {8'd0, stamp[check_event]}) begin
             $display("event %0d header stamp %06x, expected %06x", check_event, got[23:0],
                      stamp[check_event]);
@@ -329,11 +338,11 @@ module ring_arbiter_tb;
         check_index++;
         if (check_index == expected_start[check_event + 1]) begin
           if (serial)
-            $display("event %0d: %0d hits, %0d candidates, %0d rings, %0d cycles from the first candidate, %0d from the last",
+            $display("event %0d: %0d hits, %0d candidates, %0d rings, %0d cycles from the first candidate, %0d from the last, header %0d from the last",
                      check_event, hit_start[check_event + 1] - hit_start[check_event] ,
                      candidate_start[check_event + 1] - candidate_start[check_event],
                      expected_start[check_event + 1] - expected_start[check_event] - 1,
-                     cycle - candidate_first_cycle, cycle - candidate_last_cycle);
+                     cycle - candidate_first_cycle, cycle - candidate_last_cycle, header_cycle - candidate_last_cycle);
           check_event++;
         end
       end

@@ -145,8 +145,13 @@ def write(out, settings, late_limit, events, rng):
         for i, word in enumerate(words):
             expected_lines.append(f"{int(i == len(words) - 1) << 64 | word:017x}")
     radius = sum(r << 5 * p for p, r in enumerate(settings.radii))
-    (out / "settings.txt").write_text(
-        f"{settings.ring_threshold:x}\n{settings.strip_width:x}\n{radius:010x}\n{late_limit:x}\n")
+    lines = [settings.ring_threshold, settings.strip_width, f"{radius:010x}", late_limit]
+    rule = [settings.rank_width, settings.share_width, settings.report_threshold]
+    # the ring rule follows the radii of a switch that no event reaches
+    if rule != [tile.Settings().rank_width, tile.Settings().share_width, tile.Settings().report_threshold]:
+        lines += [f"{radius:010x}", len(events)] + rule
+    (out / "settings.txt").write_text("".join(f"{line:x}\n" if isinstance(line, int) else f"{line}\n"
+                                              for line in lines))
     (out / "sizes.txt").write_text(
         f"{len(event_lines)} {len(hit_lines)} {len(candidate_lines)} {len(expected_lines)}\n")
     for name, lines in (("hits", hit_lines), ("events", event_lines),
