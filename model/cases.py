@@ -6,7 +6,7 @@ from pathlib import Path
 import numpy as np
 
 from model import generator, linkcode, patterns
-from model.tile import LINKS, Frame, Settings, Tile
+from model.tile import LINKS, Frame, Settings, Tile, find_rings
 
 CHARS_PER_US = 24
 LEAD_IDLES = 1200
@@ -656,10 +656,31 @@ output word is compared.
     return case
 
 
+def case_ring_rule(settings):
+    rng = np.random.default_rng(2101)
+    rule = settings.with_(rank_width=24, share_width=15, report_threshold=10)
+    case = Case("ring_rule", """
+Twelve events of two or three clean rings, 8 to 12 us apart, with RANK_BAND 24,
+SHARE_BAND 15 and REPORT_THRESHOLD 10. Every event is one whose rings or ring words at
+these settings differ from those at the reset values, and each of the three settings
+alone changes some of them. Every output word is compared.
+""", settings=rule)
+    t = 0.0
+    while len(case.events) < 12:
+        event = clean_event(rng, int(rng.integers(2, 4)))
+        rings = [ring.word() for ring in find_rings(event.hits, rule)[0]]
+        if rings == [ring.word() for ring in find_rings(event.hits, settings)[0]]:
+            continue
+        case.events.append(plain_event(0x1000 + len(case.events), us(t), event.hits, event.times))
+        t += rng.uniform(8.0, 12.0)
+    case.options = ["expect_late 0"]
+    return case
+
+
 BUILDERS = [case_basic, case_overlap_edge, case_ghost_o1, case_empty_events, case_truncation,
             case_link_errors, case_silent_link, case_back_to_back, case_back_to_back_running,
             case_map_window, case_event_gap, case_radii_9_16, case_long_run, case_link_drops,
-            case_rate_misses, case_rate_lost_rings, case_rate_hang]
+            case_rate_misses, case_rate_lost_rings, case_rate_hang, case_ring_rule]
 
 
 def build_cases(settings=None):

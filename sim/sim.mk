@@ -24,6 +24,8 @@ TILE_TB := $(SIM)/tile_tb/obj/Vtile_tb
 # plain cases, every output word compared with the model
 CASES := basic back_to_back back_to_back_running empty_events event_gap ghost_o1 link_errors map_window overlap_edge \
   silent_link truncation radii_9_16 long_run link_drops rate_misses rate_lost_rings rate_hang
+# the ring rule at RANK_BAND 24, SHARE_BAND 15 and REPORT_THRESHOLD 10
+CASES += ring_rule
 $(foreach c,$(CASES),$(eval ARGS_$(c) := +test=plain +case=$(c)))
 
 # directed tests
