@@ -48,6 +48,10 @@ ARGS_eye_scan := +test=eye_scan +case=ghost_o1
 ARGS_eye_powerup := +test=eye_powerup +case=long_run
 DIRECTED := stall stall_overlap link_loss reset_core reset_left reset_right reset_right_realign \
   reset_right_rejoin reset_sdram reset_eth clock_loss config_refused spy eye_scan eye_powerup
+# ring-rule registers: values, refusals and resets, on the case run at non-default settings
+ARGS_ring_registers := +test=ring_registers +case=ring_rule +disturb=3
+ARGS_ring_reset_eth := +test=ring_reset_eth +case=ring_rule
+DIRECTED += ring_registers ring_reset_eth
 
 # runs that must fail with the message given (dots for spaces): a frame made late in the
 # testbench receiver without its flag, and a frame given the flag far below the limit

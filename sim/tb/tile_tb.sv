@@ -87,6 +87,7 @@ module tile_tb;
   `include "tile_tb_host.svh"
   `include "tile_tb_check.svh"
   `include "tile_tb_rate.svh"
+  `include "tile_tb_ring.svh"
   `include "tile_tb_tests.svh"
 
 endmodule

@@ -967,6 +967,8 @@ initial begin
     "clock_loss": Tests::test_clock_loss();
     "config_refused": Tests::test_config_refused();
     "spy": Tests::test_spy();
+    "ring_registers": RingRule::test_registers();
+    "ring_reset_eth": RingRule::test_reset_eth();
     default: Checks::check_fail({"unknown test ", test_name});
   endcase
   Tests::finish_test();
