@@ -38,7 +38,8 @@ OPERATORS = [
 ]
 
 # A row names the cheapest check that catches its fault. unit:NAME is a unit testbench of
-# sim/units.mk, and rtl is the name the first rows use for tile.
+# sim/units.mk, test:NAME a top-level test of sim/sim.mk, and rtl is the name the first rows
+# use for tile.
 CHECKS = {
     "tile": "make -s lint && make -s -f sim/sim.mk BUILD=build smoke",
     "rtl": "make -s lint && make -s -f sim/sim.mk BUILD=build smoke",
@@ -50,6 +51,10 @@ CHECKS = {
 def check_command(check):
     if check.startswith("unit:"):
         return f"make -s -f sim/units.mk BUILD=build {check[5:]}"
+    if check.startswith("test:"):
+        # the run records its exit code in the file and always ends well itself
+        result = f"build/sim/results/{check[5:]}.exit"
+        return f"make -s lint && make -s -f sim/sim.mk BUILD=build {result} && grep -qx 0 {result}"
     if check not in CHECKS:
         sys.exit(f"faults: unknown check {check}")
     return CHECKS[check]
@@ -77,12 +82,23 @@ def plant(name, text):
     raise SystemExit(f"faults: unknown operator {name}")
 
 
-def candidates(files, kinds):
+def changed_lines(path, revision):
+    """Text of the lines of path that were added or rewritten since revision."""
+    result = subprocess.run(["git", "diff", "-U0", revision, "--", path], cwd=ROOT, capture_output=True,
+                            text=True, check=True)
+    return {line[1:].strip() for line in result.stdout.splitlines()
+            if line.startswith("+") and not line.startswith("+++")}
+
+
+def candidates(files, kinds, revision=None):
     rows = []
     for path in files:
         kind = kinds(path)
+        changed = changed_lines(path, revision) if revision else None
         for number, text in enumerate((ROOT / path).read_text().splitlines(), 1):
             stripped = text.strip()
+            if changed is not None and stripped not in changed:
+                continue
             if not stripped or stripped.startswith(("//", "#", "module", "import", "localparam",
                                                      "parameter", "input", "output", "logic")):
                 continue
@@ -114,7 +130,7 @@ def draw(args):
     flow = ["constraints/clocks.lpf", "Makefile"]
     kind = lambda path: "tile" if path.startswith("rtl/") else (
         "constraints" if path.startswith("constraints/") else "flow")
-    pool_rtl = candidates(rtl, kind)
+    pool_rtl = candidates(rtl, kind, args.changed_since)
     pool_flow = [c for c in candidates(flow, kind)
                  if c[2] in ("frequency_tenth", "speed_grade", "package")]
     taken = {(r["file"], r["line"], r["operator"]) for r in rows}
@@ -234,6 +250,7 @@ def main():
     draw_parser.add_argument("--rtl", type=int, default=3)
     draw_parser.add_argument("--flow", type=int, default=2)
     draw_parser.add_argument("--rtl-files", required=True)
+    draw_parser.add_argument("--changed-since", help="draw only RTL lines added or rewritten since this revision")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", required=True)
     run_parser.add_argument("--only", default="")
