@@ -53,8 +53,9 @@ def check_command(check):
         return f"make -s -f sim/units.mk BUILD=build {check[5:]}"
     if check.startswith("test:"):
         # the run records its exit code in the file and always ends well itself
-        result = f"build/sim/results/{check[5:]}.exit"
-        return f"make -s lint && make -s -f sim/sim.mk BUILD=build {result} && grep -qx 0 {result}"
+        result = f"build/sim/results/{check[5:]}"
+        return (f"make -s lint && make -s -f sim/sim.mk BUILD=build {result}.exit"
+                f" && {{ grep -qx 0 {result}.exit || {{ grep -m 8 FAIL {result}.log; false; }}; }}")
     if check not in CHECKS:
         sys.exit(f"faults: unknown check {check}")
     return CHECKS[check]
