@@ -434,4 +434,77 @@ reading and arithmetic only. Statuses give the state of the named tests and runs
      - minor
      - The VERSION register's reset value is raised and documented.
      - ``ring_arbiter_tb`` exact circle case, the top-level VERSION read
-     - passes: the exact circle gives 0 and VERSION reads 0x00020000
+     - passes: the exact circle gives 0 and VERSION reads 0x00020000, and 0x00020100 from
+       release 2.1
+
+Release 2.1
+-----------
+
+The section of the plan on the ring-rule settings, the MDIO master and the folding check was
+read against the requirements and the specification and RTL of release 2.0, by reading and
+arithmetic only. No fault was found in the MDC and MDIO timing figures, the reset values of
+the new registers, the core copy's handshake or the folding check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - An Ethernet reset in the middle of a management frame leaves the PHY, which has no
+       time-out, holding part of a write. A write of 0x1140 to BMCR cut after 26 us is
+       completed by the next preamble's ones, BMCR becomes 0x1FFF (power-down and isolate)
+       and the RGMII link is lost, with ``phy_reset_n`` following the power-up reset only.
+     - serious
+     - A frame is never cut. The master and its registers follow the power-up reset only,
+       and a reset requested through ``CONTROL`` waits until the master is idle as well as
+       the bridge, at most 4,163 cycles (33.3 us) after the last command accepted.
+     - ``mdio_master_tb`` (Ethernet reset in a write frame), top-level ``mdio_reset_eth``
+       with the PHY model
+     - STATUS_M1
+   * - M2
+     - The quotient bound of the quality divider assumed the smallest legal radius, but
+       ``RADIUS`` takes every 5-bit value. With ``r16 = 16`` and a sharing band of 63, eight
+       hits at (4, 2) from the centre give 16 S / (r16 n) = 4,864, past the twelve-bit
+       quotient, where the rule gives 2,432.
+     - serious
+     - ``SHARE_BAND`` takes 1 to 15, so the quotient stays at most 32 B + 16 B^2 / r16 =
+       4,080 for every ``r16 >= 1`` and the divider is kept. Writes outside the range are
+       refused with status 4, the whole word compared.
+     - ``ring_arbiter_tb`` vectors ``share_1`` and ``share_15`` (largest quotient at
+       ``r16 = 1``, q = 2,040), top-level ``ring_registers`` (0, 16 and 17 refused)
+     - STATUS_M2
+   * - M3
+     - The sharing step passes the members one a cycle, and their number grows with the
+       band. Eight concentric rings of 16 hits at radii 8 to 15 with a band of 63 give 704
+       member beats against about 128 at 12.
+     - minor
+     - The cycle formula and the rate runs hold at the default band. The specification
+       bounds the extra cycles at the largest band, 15 T ceil(h / 16), at most 960 cycles
+       (12.8 us), and names the event that reaches it. Results delayed past the late limit
+       are flagged.
+     - ``ring_arbiter_tb`` vectors ``sharing_12`` and ``sharing_15``, which measure the
+       cycles against the bound
+     - STATUS_M3
+   * - M4
+     - ``MDIO_STATUS`` held no tag. Client A starts a read of BMSR, client B's read of
+       register 2 is accepted after it ends, and A takes register 2's data for BMSR.
+     - minor
+     - ``MDIO_STATUS`` holds the operation and the PHY and register addresses of the frame
+       whose data it holds, loaded together when the frame ends.
+     - ``mdio_master_tb`` (status fields matched to each frame), top-level ``mdio_access``
+       (two clients' reads in turn)
+     - STATUS_M4
+   * - M5
+     - A report threshold of 0 reports a ring whose every hit a later ring has won, with
+       n = 0 and 65535 from the divider where the rule gives 0/0.
+     - minor
+     - ``REPORT_THRESHOLD`` takes 1 to 128, and a write of 0 is refused with status 4.
+     - ``ring_arbiter_tb`` vector ``report_1`` (an emptied ring is not reported), top-level
+       ``ring_registers`` (0 and 129 refused)
+     - STATUS_M5

@@ -157,6 +157,7 @@ module eth_bridge
   logic access_request, access_write, access_done, protocol_idle;
   logic [31:0] access_address, access_write_data, access_read_data;
   logic [2:0] access_status;
+  logic access_good;
   logic mdio_start;
   logic [27:0] mdio_write_data, mdio_command;
   logic [31:0] mdio_status;
@@ -175,13 +176,13 @@ module eth_bridge
     .send_start, .send_mac, .send_ip, .send_port, .send_length, .send_done,
     .stream_valid, .stream_ready, .stream_data, .stream_last,
     .access_request, .access_write, .access_address, .access_write_data,
-    .access_done, .access_status, .access_read_data, .idle(protocol_idle)
+    .access_done, .access_status, .access_good, .access_read_data, .idle(protocol_idle)
   );
 
   register_file #(.SPY_TIMEOUT_CYCLES(SPY_TIMEOUT_CYCLES)) registers (
     .clock(clock_eth), .reset_power, .reset(reset_eth), .reset_core,
     .access_request, .access_write, .access_address, .access_write_data,
-    .access_done, .access_status, .access_read_data,
+    .access_done, .access_status, .access_good, .access_read_data,
     .bridge_idle(protocol_idle && mac_idle && grant == NONE),
     .reset_request, .clock_status, .link_up, .link_active, .core_ready,
     .run, .configuration, .config_request, .config_acknowledge,

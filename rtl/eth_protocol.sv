@@ -31,6 +31,7 @@ module eth_protocol (
   output logic [31:0] access_write_data,
   input  logic        access_done,
   input  logic [2:0]  access_status,
+  input  logic        access_good,
   input  logic [31:0] access_read_data,
 
   output logic        idle
@@ -963,7 +964,7 @@ module eth_protocol (
   logic [31:0] access_word;
 
   always_ff @(posedge clock)
-    access_word <= access_status == 3'd0 ? access_read_data : 32'h0;
+    access_word <= access_good ? access_read_data : 32'h0;
 
   always_ff @(posedge clock)
     if (request_data)

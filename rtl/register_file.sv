@@ -21,6 +21,7 @@ module register_file
   input  logic [31:0] access_write_data,
   output logic        access_done,
   output logic [2:0]  access_status,
+  output logic        access_good,
   output logic [31:0] access_read_data,
   input  logic        bridge_idle,
 
@@ -711,6 +712,23 @@ module register_file
         access_status <= execute_status;
         access_read_data <= reply_data;
       end
+    end
+  end
+
+  // The protocol engine clears its copy of the read data on a failed status through the
+  // set-reset of 32 flip-flops. That net is driven by this flag, which equals
+  // access_status == DONE in every cycle, so no gate sits between the register and the far
+  // flip-flops (a 6.2 ns route behind that gate missed clk_eth by 0.03 ns in a trial run).
+  (* keep *) always_ff @(posedge clock) begin
+    if (reset_local)
+      access_good <= 1'b1;
+    else if (reply_window) begin
+      if (serving_spy)
+        access_good <= spy_read_request && spy_valid_near;
+      else if (serving_core)
+        access_good <= core_ready_sync[1] && !core_status;
+      else
+        access_good <= execute_status == DONE;
     end
   end
 

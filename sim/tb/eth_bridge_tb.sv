@@ -221,6 +221,13 @@ module eth_bridge_tb;
                    bridge.protocol.access_status, bridge.protocol.access_read_data);
         stream_read_mismatches++;
       end
+      // the status flag of the register file equals its status check in every cycle
+      if (bridge.registers.access_good !== (bridge.registers.access_status == 3'd0)) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL access_good %b, status %0d", $time, bridge.registers.access_good,
+                   bridge.registers.access_status);
+        stream_read_mismatches++;
+      end
       // a settings write takes its data from the register file's copies of write_data
       if ((bridge.registers.setting_take != 0 && bridge.registers.setting_data !== bridge.registers.write_data)
           || ((bridge.registers.radius_take | bridge.registers.vote_take) != 0
