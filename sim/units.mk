@@ -11,12 +11,12 @@ VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --times
 VERILATOR_UNITS := sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb \
   radius_plane_tb peak_scan_tb ring_arbiter_tb eth_bridge_tb counter_bank_tb decode_table_tb
 
-.PHONY: all list clock_reset_tb $(VERILATOR_UNITS)
+.PHONY: all list clock_reset_tb mdio_master_tb $(VERILATOR_UNITS)
 
-all: $(VERILATOR_UNITS) clock_reset_tb
+all: $(VERILATOR_UNITS) clock_reset_tb mdio_master_tb
 
 list:
-	@echo $(VERILATOR_UNITS) clock_reset_tb
+	@echo $(VERILATOR_UNITS) clock_reset_tb mdio_master_tb
 
 # each testbench is built against the whole RTL and model set; only its own hierarchy is elaborated
 $(UNIT)/%/tb: sim/tb/%.sv $(RTL) $(MODELS) $(TB_PACKAGES)
@@ -85,3 +85,31 @@ ring_arbiter_tb: $(UNIT)/ring_arbiter_tb/tb $(UNIT)/ring_arbiter_tb/vectors/mode
 
 clock_reset_tb:
 	$(MAKE) -f sim/tb/clock_reset.mk BUILD=$(BUILD) clock_reset_sim
+
+# The MDIO master with the register file runs in Icarus, so that a pin left unknown or
+# driven by both ends shows. The PHY model drives read data 0 to 300 ns after the rising
+# edge of MDC. Fixed at 480 ns it must still be read, and at 496 ns it must not, which
+# places the master's sample within a clk_eth cycle of the specified 488 ns. Both figures
+# keep off the clk_eth edges, where the order of a change and a sample is free.
+MDIO_TB := $(UNIT)/mdio_master_tb
+MDIO_SOURCES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv rtl/register_file.sv rtl/mdio_master.sv \
+  sim/models/phy_model.sv sim/tb/mdio_master_tb.sv
+# busy clears in the cycle after the falling edge of MDC that ends a frame, so a waiting
+# command starts a period later than the specification allows (README, known issues)
+MDIO_KNOWN := next_frame_edge
+MDIO_RUN = cd $(MDIO_TB) && timeout 600 vvp -N tb.vvp +known_failing=$(MDIO_KNOWN)
+
+$(MDIO_TB)/tb.vvp: $(MDIO_SOURCES)
+	@mkdir -p $(@D)
+	iverilog -g2012 -Wall -Wno-timescale -o $@ -s mdio_master_tb $(MDIO_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(@D)/build.log | head -20; exit 1; }
+
+mdio_master_tb: $(MDIO_TB)/tb.vvp
+	$(MDIO_RUN) +phy_delay_ns=480 > edge.log 2>&1; grep -q -E '^[0-9]+ passed, 0 failed' edge.log \
+	  || { grep -m 5 FAIL edge.log; echo "mdio_master_tb: read data 480 ns after the rising edge of MDC not taken"; exit 1; }
+	$(MDIO_RUN) +phy_delay_ns=496 > late.log 2>&1; grep -q 'FAIL check single: read of phy' late.log \
+	  || { tail -3 late.log; echo "mdio_master_tb: read data 496 ns after the rising edge of MDC taken"; exit 1; }
+	$(MDIO_RUN) > run.log 2>&1; status=$$?; grep -m 20 'FAIL\|fails as listed\|\.phy: error' run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q -E '^[0-9]+ passed, 0 failed' run.log; then \
+	    grep -E '^[0-9]+ passed' run.log; echo "mdio_master_tb: FAILED (exit $$status)"; exit 1; fi; \
+	  echo "mdio_master_tb: read data at 480 ns taken, at 496 ns not taken"; grep -E '^[0-9]+ passed' run.log
