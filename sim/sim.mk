@@ -46,6 +46,11 @@ ARGS_eye_scan := +test=eye_scan +case=ghost_o1
 ARGS_eye_powerup := +test=eye_powerup +case=long_run
 DIRECTED := stall stall_overlap link_loss reset_core reset_left reset_right reset_right_realign \
   reset_right_rejoin reset_sdram reset_eth clock_loss config_refused spy eye_scan eye_powerup
+# PHY registers written and read by two clients during a run, and an Ethernet reset in a
+# write frame
+ARGS_mdio_access := +test=mdio_access +case=long_run
+ARGS_mdio_reset_eth := +test=mdio_reset_eth +case=basic
+DIRECTED += mdio_access mdio_reset_eth
 
 # runs that must fail with the message given (dots for spaces): a frame made late in the
 # testbench receiver without its flag, and a frame given the flag far below the limit

@@ -76,7 +76,7 @@ module phy_model #(
   int position = -1;
   logic [1:0] operation;
   logic [4:0] phy;
-  logic [4:0] register;
+  logic [4:0] register_address;
   logic [15:0] data;
   logic [15:0] read_data;
   bit addressed = 1'b0;
@@ -205,12 +205,12 @@ module phy_model #(
       34, 35: operation = {operation[0], value};
       36, 37, 38, 39, 40: phy = {phy[3:0], value};
       41, 42, 43, 44, 45: begin
-        register = {register[3:0], value};
+        register_address = {register_address[3:0], value};
         if (position == 45) begin
           if (operation != 2'b01 && operation != 2'b10)
             fail($sformatf("operation %b", operation));
           addressed = present && phy == address && (operation == 2'b01 || operation == 2'b10);
-          read_data = registers[register];
+          read_data = registers[register_address];
         end
       end
       46: begin
@@ -249,14 +249,14 @@ module phy_model #(
 
   task automatic end_frame();
     if (addressed && operation == 2'b01)
-      registers[register] = data;
+      registers[register_address] = data;
     if (verbose)
       $display("%0t %s: %s phy %0d register %0d data %04h%s, preamble %0d", $time, name,
-               operation == 2'b10 ? "read" : "write", phy, register, operation == 2'b10 ? read_data : data,
+               operation == 2'b10 ? "read" : "write", phy, register_address, operation == 2'b10 ? read_data : data,
                addressed ? "" : " (not answered)", ones);
     log_operation.push_back(operation);
     log_phy.push_back(phy);
-    log_register.push_back(register);
+    log_register.push_back(register_address);
     log_data.push_back(operation == 2'b10 && addressed ? read_data : data);
     log_answered.push_back(addressed);
     log_preamble.push_back(ones);

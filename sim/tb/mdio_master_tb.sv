@@ -51,7 +51,7 @@ module mdio_master_tb;
   logic soft_reset = 1'b0;
   wire reset_eth = reset_power || soft_reset;
 
-  // register file, with the core, the crossings and the spy buffer idle
+  // register_address file, with the core, the crossings and the spy buffer idle
   logic access_request = 1'b0;
   logic access_write = 1'b0;
   logic [31:0] access_address = '0;
@@ -132,8 +132,8 @@ module mdio_master_tb;
   endtask
 
   function automatic logic [31:0] command_word(input logic [1:0] operation, input logic [4:0] phy_address,
-                                               input logic [4:0] register, input logic [15:0] data);
-    return {4'h0, operation, phy_address, register, data};
+                                               input logic [4:0] register_address, input logic [15:0] data);
+    return {4'h0, operation, phy_address, register_address, data};
   endfunction
 
   // commands accepted, in order, with their times
@@ -259,8 +259,8 @@ module mdio_master_tb;
     if (index >= busy_cleared.size())
       fail($sformatf("busy never cleared after frame %0d", index));
     else if (busy_cleared[index] < phy.log_end[index] - 24_000)
-      fail($sformatf("busy cleared %0d ps before the last rising edge of frame %0d", phy.log_end[index] - busy_cleared[index],
-                     index));
+      fail($sformatf("busy cleared %0d ps before the last rising edge of frame %0d",
+                     phy.log_end[index] - busy_cleared[index], index));
     else if (busy_cleared[index] > phy.log_end[index] + MDC_PHASE)
       fail($sformatf("busy cleared %0d ps after the last rising edge of frame %0d, after the falling edge that ends it",
                      busy_cleared[index] - phy.log_end[index], index), "next_frame_edge");
@@ -274,10 +274,10 @@ module mdio_master_tb;
   endtask
 
   // one command, then its status once the frame has ended
-  task automatic transfer(input logic [1:0] operation, input logic [4:0] phy_address, input logic [4:0] register,
+  task automatic transfer(input logic [1:0] operation, input logic [4:0] phy_address, input logic [4:0] register_address,
                           input logic [15:0] data, output logic [15:0] result);
     logic [31:0] status_word, word;
-    command_when_free(command_word(operation, phy_address, register, data));
+    command_when_free(command_word(operation, phy_address, register_address, data));
     wait_idle(status_word);
     check_frame(accepted.size() - 1, status_word, 1'b0);
     result = status_word[15:0];
@@ -286,22 +286,23 @@ module mdio_master_tb;
       fail($sformatf("MDIO_COMMAND reads %08h, the last command accepted is %08h", word, last_accepted));
   endtask
 
-  task automatic read_expect(input logic [4:0] phy_address, input logic [4:0] register, input logic [15:0] expected,
+  task automatic read_expect(input logic [4:0] phy_address, input logic [4:0] register_address, input logic [15:0] expected,
                              input bit answered);
     logic [15:0] result;
     logic [31:0] status_word;
-    transfer(2'b10, phy_address, register, 16'h0, result);
+    transfer(2'b10, phy_address, register_address, 16'h0, result);
     read_register(REG_MDIO_STATUS, status_word);
     if (result !== expected || status_word[30] !== !answered)
-      fail($sformatf("read of phy %0d register %0d: %04h, bit 30 %b, expected %04h and %b", phy_address, register,
+      fail($sformatf("read of phy %0d register %0d: %04h, bit 30 %b, expected %04h and %b", phy_address, register_address,
                      result, status_word[30], expected, !answered));
   endtask
 
-  task automatic write_expect(input logic [4:0] phy_address, input logic [4:0] register, input logic [15:0] data);
+  task automatic write_expect(input logic [4:0] phy_address, input logic [4:0] register_address, input logic [15:0] data);
     logic [15:0] result;
-    transfer(2'b01, phy_address, register, data, result);
-    if (phy_address == phy.address && phy.present && phy.registers[register] !== data)
-      fail($sformatf("phy register %0d holds %04h after a write of %04h", register, phy.registers[register], data));
+    transfer(2'b01, phy_address, register_address, data, result);
+    if (phy_address == phy.address && phy.present && phy.registers[register_address] !== data)
+      fail($sformatf("phy register %0d holds %04h after a write of %04h", register_address,
+                     phy.registers[register_address], data));
   endtask
 
   // refusals change neither the frame in progress nor the registers
@@ -389,7 +390,8 @@ module mdio_master_tb;
       return;
     end
     frame_end = phy.log_end[index];
-    $display("mdio_master_tb: Ethernet reset %0d ns after the last rising edge of the frame", (reset_begin - frame_end) / 1000);
+    $display("mdio_master_tb: Ethernet reset %0d ns after the last rising edge of the frame",
+             (reset_begin - frame_end) / 1000);
     if (phy.registers[0] !== 16'h1140)
       fail($sformatf("phy register 0 holds %04h after the frame cut by the reset, written 1140", phy.registers[0]));
     while (soft_reset) @(posedge clock);
@@ -448,10 +450,10 @@ module mdio_master_tb;
 
   // a read releases MDIO after bit `hold_to`
   task automatic probe_frame(input int preamble, input logic [1:0] start, input logic [1:0] operation,
-                             input logic [4:0] phy_address, input logic [4:0] register,
+                             input logic [4:0] phy_address, input logic [4:0] register_address,
                              input logic [1:0] turnaround, input logic [15:0] data, input int hold_to = 45);
     logic [63:0] bits;
-    bits = {32'hFFFF_FFFF, start, operation, phy_address, register, turnaround, data};
+    bits = {32'hFFFF_FFFF, start, operation, phy_address, register_address, turnaround, data};
     for (int i = 0; i < preamble - 32; i++)
       probe_bit(0, 1'b1, 1'b1);
     for (int i = preamble < 32 ? 32 - preamble : 0; i < 64; i++)

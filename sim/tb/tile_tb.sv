@@ -79,6 +79,18 @@ module tile_tb;
     .we_n(board_we_n), .ba(board_ba), .a(board_a), .dqm(board_dqm), .dq(sdram_dq)
   );
 
+  // PHY management: the board's pull-up and the PHY at address 1
+  pullup (phy_mdio);
+
+  phy_model #(.ADDRESS(5'd1), .SEED(3)) phy (
+`ifndef TILE_NETLIST
+    .station_drive(dut.phy_mdio_low),
+`else
+    .station_drive(1'b0),
+`endif
+    .reset_n(phy_reset_n), .mdc(phy_mdc), .mdio(phy_mdio)
+  );
+
   `include "host_model.svh"
   `include "tile_tb_code.svh"
   `include "tile_tb_case.svh"
@@ -87,6 +99,7 @@ module tile_tb;
   `include "tile_tb_host.svh"
   `include "tile_tb_check.svh"
   `include "tile_tb_rate.svh"
+  `include "tile_tb_mdio.svh"
   `include "tile_tb_tests.svh"
 
 endmodule

@@ -878,12 +878,13 @@ class Tests;
   // summary and exit
   static task finish_test();
     int errors;
-    errors = check_errors + case_errors + host_errors + host_bad_frames + memory.errors;
+    errors = check_errors + case_errors + host_errors + host_bad_frames + memory.errors + phy.errors;
     if (verbose)
       for (int link = 0; link < LINK_COUNT; link++)
         $display("tile_tb: link %0d sent %0d edges, phase %0d ps", link, link_edges[link], link_phase[link]);
     if (host_bad_frames != 0) $display("tile_tb: FAIL %0d malformed Ethernet frames from the tile", host_bad_frames);
     if (memory.errors != 0) $display("tile_tb: FAIL %0d SDRAM protocol errors", memory.errors);
+    if (phy.errors != 0) $display("tile_tb: FAIL %0d PHY management errors", phy.errors);
     if (host_errors != 0) $display("tile_tb: FAIL %0d host access errors", host_errors);
     $display("tile_tb: test %s case %s: %s, %0d frames received of %0d expected, %0d errors, %0t ns simulated, longest latency %0t ns",
              test_name, case_name, errors == 0 ? "PASS" : "FAIL", received_frames.size(), expected_frames.size(),
@@ -948,6 +949,8 @@ initial begin
   join_none
 
   case (test_name)
+    "mdio_access": MdioTests::test_access();
+    "mdio_reset_eth": MdioTests::test_reset_eth();
     "plain", "eye_scan": Tests::test_plain(extra);
     "eye_powerup": Tests::test_eye_powerup();
     "rate": Tests::test_rate();
