@@ -4,7 +4,8 @@
 The dump covers the window after reset that the testbench chose. Output ports must be 0
 or 1 throughout. Inout ports may float (z) but never be x. Every signal below the design
 scope whose name has a valid, ready, request or acknowledge word must be 0 or 1, unless a
-data field list names it with the reason why it carries data and not a handshake.
+data field list names it with the reason why it carries data and not a handshake. The
+signals of a control list, such as the drive of an inout port, must be 0 or 1 as well.
 """
 import argparse
 import re
@@ -34,7 +35,7 @@ def port_directions(source):
     return ports
 
 
-def data_fields(path):
+def named_lines(path):
     """Return {name below the scope: reason} from lines of a name and its reason."""
     fields = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -106,13 +107,16 @@ def main():
     parser.add_argument("--scope", required=True, help="hierarchical name of the design in the dump")
     parser.add_argument("--report", required=True)
     parser.add_argument("--data-fields", help="signals with a handshake word in their name that carry data")
+    parser.add_argument("--controls", help="further signals that must be known, each with its function")
     args = parser.parse_args()
 
     if not Path(args.vcd).is_file():
         sys.exit(f"fourstate_check: {args.vcd} missing")
-    if args.data_fields and not Path(args.data_fields).is_file():
-        sys.exit(f"fourstate_check: {args.data_fields} missing")
-    fields = data_fields(args.data_fields) if args.data_fields else {}
+    for listing in (args.data_fields, args.controls):
+        if listing and not Path(listing).is_file():
+            sys.exit(f"fourstate_check: {listing} missing")
+    fields = named_lines(args.data_fields) if args.data_fields else {}
+    controls = named_lines(args.controls) if args.controls else {}
     ports = port_directions(args.top)
     names, first_x, first_z, end_time = read_vcd(args.vcd, args.scope)
 
@@ -163,6 +167,21 @@ def main():
         hit = unknown(by_name[full], False)
         field_rows.append((full, f"unknown at {hit[0]}" if hit else "known", reason))
 
+    # listed control signals
+    control_rows = []
+    for name, function in controls.items():
+        full = f"{args.scope}.{name}"
+        if full not in by_name:
+            failures.append(f"control {name}: not in the dump")
+            control_rows.append((full, "missing", function))
+            continue
+        hit = unknown(by_name[full], False)
+        status = "known"
+        if hit:
+            status = f"unknown at {hit[0]} ({hit[1]})"
+            failures.append(f"control {name}: {status}")
+        control_rows.append((full, status, function))
+
     handshake_bad = []
     for full in handshake:
         hit = unknown(by_name[full], False)
@@ -177,6 +196,10 @@ def main():
     lines.append(f"{'port':<16} {'direction':<10} status")
     for port, direction, status in port_rows:
         lines.append(f"{port:<16} {direction:<10} {status}")
+    lines.append("")
+    lines.append(f"control signals checked: {len(control_rows)}")
+    for full, status, function in control_rows:
+        lines.append(f"  {full} {status}, {function}")
     lines.append("")
     lines.append(f"handshake signals checked: {len(handshake)}, unknown: {len(handshake_bad)}")
     for full, (time, value) in handshake_bad:
@@ -194,8 +217,9 @@ def main():
 
     for failure in failures[:40]:
         print(f"fourstate_check: {failure}")
-    print(f"fourstate_check: {len(port_rows)} output ports, {len(handshake)} handshake signals, "
-          f"{len(field_rows)} data fields not checked, {len(failures)} failures, report {args.report}")
+    print(f"fourstate_check: {len(port_rows)} output ports, {len(control_rows)} control signals, "
+          f"{len(handshake)} handshake signals, {len(field_rows)} data fields not checked, "
+          f"{len(failures)} failures, report {args.report}")
     sys.exit(1 if failures else 0)
 
 

@@ -9,13 +9,20 @@ import shutil
 import sys
 from pathlib import Path
 
-# name: (file, text, replacement, signal that the four-state check must report)
+# name: (file, [(text, replacement), ...], signal that the four-state check must report)
 PLANTS = {
     "reset_less_acknowledge": (
         "core_registers.sv",
-        "      access_state <= ACCESS_IDLE;\n      core_acknowledge <= 1'b0;\n",
-        "      access_state <= ACCESS_IDLE;\n",
+        [("      access_state <= ACCESS_IDLE;\n      core_acknowledge <= 1'b0;\n",
+          "      access_state <= ACCESS_IDLE;\n")],
         "dut.registers.core_acknowledge",
+    ),
+    # the MDC divider and the MDIO drive without reset: the drive is loaded only on a step
+    # of the divider, which never comes
+    "reset_less_mdio_drive": (
+        "mdio_master.sv",
+        [("      phase <= '0;\n", ""), ("      drive <= 1'b0;\n", "")],
+        "dut.phy_mdio_low",
     ),
 }
 
@@ -28,7 +35,7 @@ def main():
     parser.add_argument("--signal", action="store_true", help="print the signal the check must name")
     args = parser.parse_args()
 
-    name, text, replacement, signal = PLANTS[args.plant]
+    name, replacements, signal = PLANTS[args.plant]
     if args.signal:
         print(signal)
         return
@@ -44,10 +51,12 @@ def main():
     if not target.is_file():
         sys.exit(f"signoff_plant: {target} missing")
     content = target.read_text()
-    count = content.count(text)
-    if count != 1:
-        sys.exit(f"signoff_plant: the text of {args.plant} occurs {count} times in {source / name}")
-    target.write_text(content.replace(text, replacement))
+    for text, replacement in replacements:
+        count = content.count(text)
+        if count != 1:
+            sys.exit(f"signoff_plant: a text of {args.plant} occurs {count} times in {source / name}")
+        content = content.replace(text, replacement)
+    target.write_text(content)
     print(f"signoff_plant: {args.plant} planted in {target}")
 
 

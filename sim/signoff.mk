@@ -230,10 +230,13 @@ $(FOURSTATE)/run.log: $(FOURSTATE)/fourstate_tb.vvp
 	mv $@.tmp $@
 
 FOURSTATE_DATA ?= sim/signoff/fourstate_data.txt
+FOURSTATE_CONTROLS := sim/signoff/fourstate_controls.txt
 
-$(FOURSTATE)/passed: $(FOURSTATE)/run.log scripts/fourstate_check.py $(FOURSTATE_RTL)/$(TOP).sv $(FOURSTATE_DATA)
+$(FOURSTATE)/passed: $(FOURSTATE)/run.log scripts/fourstate_check.py $(FOURSTATE_RTL)/$(TOP).sv $(FOURSTATE_DATA) \
+  $(FOURSTATE_CONTROLS)
 	$(PYTHON) scripts/fourstate_check.py --vcd $(FOURSTATE)/window.vcd --top $(FOURSTATE_RTL)/$(TOP).sv \
-	  --scope fourstate_tb.dut --data-fields $(FOURSTATE_DATA) --report $(FOURSTATE)/report.txt
+	  --scope fourstate_tb.dut --data-fields $(FOURSTATE_DATA) --controls $(FOURSTATE_CONTROLS) \
+	  --report $(FOURSTATE)/report.txt
 	touch $@
 
 fourstate: $(FOURSTATE)/passed

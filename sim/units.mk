@@ -88,9 +88,10 @@ clock_reset_tb:
 
 # The MDIO master with the register file runs in Icarus, so that a pin left unknown or
 # driven by both ends shows. The PHY model drives read data 0 to 300 ns after the rising
-# edge of MDC. Fixed at 480 ns it must still be read, and at 496 ns it must not, which
-# places the master's sample within a clk_eth cycle of the specified 488 ns. Both figures
-# keep off the clk_eth edges, where the order of a change and a sample is free.
+# edge of MDC. Fixed at 484 ns it must still be read, and at 492 ns it must not, which
+# places the master's sample on the clk_eth edge 488 ns after the rising edge, as
+# specified. Both figures lie between clk_eth edges, where a change and a sample do not
+# meet.
 MDIO_TB := $(UNIT)/mdio_master_tb
 MDIO_SOURCES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv rtl/register_file.sv rtl/mdio_master.sv \
   sim/models/phy_model.sv sim/tb/mdio_master_tb.sv
@@ -98,6 +99,7 @@ MDIO_SOURCES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv rtl/register_file.sv
 # command starts a period later than the specification allows (README, known issues)
 MDIO_KNOWN := next_frame_edge
 MDIO_RUN = cd $(MDIO_TB) && timeout 600 vvp -N tb.vvp +known_failing=$(MDIO_KNOWN)
+MDIO_FAILURES = grep -m 20 'FAIL\|fails as listed\|\.phy: error'
 
 $(MDIO_TB)/tb.vvp: $(MDIO_SOURCES)
 	@mkdir -p $(@D)
@@ -105,11 +107,12 @@ $(MDIO_TB)/tb.vvp: $(MDIO_SOURCES)
 	  || { grep -v 'sorry: constant selects' $(@D)/build.log | head -20; exit 1; }
 
 mdio_master_tb: $(MDIO_TB)/tb.vvp
-	$(MDIO_RUN) +phy_delay_ns=480 > edge.log 2>&1; grep -q -E '^[0-9]+ passed, 0 failed' edge.log \
-	  || { grep -m 5 FAIL edge.log; echo "mdio_master_tb: read data 480 ns after the rising edge of MDC not taken"; exit 1; }
-	$(MDIO_RUN) +phy_delay_ns=496 > late.log 2>&1; grep -q 'FAIL check single: read of phy' late.log \
-	  || { tail -3 late.log; echo "mdio_master_tb: read data 496 ns after the rising edge of MDC taken"; exit 1; }
-	$(MDIO_RUN) > run.log 2>&1; status=$$?; grep -m 20 'FAIL\|fails as listed\|\.phy: error' run.log; \
+	$(MDIO_RUN) > run.log 2>&1; status=$$?; $(MDIO_FAILURES) run.log; \
 	  if [ $$status -ne 0 ] || ! grep -q -E '^[0-9]+ passed, 0 failed' run.log; then \
-	    grep -E '^[0-9]+ passed' run.log; echo "mdio_master_tb: FAILED (exit $$status)"; exit 1; fi; \
-	  echo "mdio_master_tb: read data at 480 ns taken, at 496 ns not taken"; grep -E '^[0-9]+ passed' run.log
+	    grep -E '^[0-9]+ passed' run.log; echo "mdio_master_tb: FAILED (exit $$status)"; exit 1; fi
+	$(MDIO_RUN) +phy_delay_ns=484 > early.log 2>&1; grep -q -E '^[0-9]+ passed, 0 failed' early.log \
+	  || { $(MDIO_FAILURES) early.log; echo "mdio_master_tb: FAILED with read data 484 ns after the rising edge of MDC"; exit 1; }
+	$(MDIO_RUN) +phy_delay_ns=492 > late.log 2>&1; grep -q 'FAIL check single: read of phy' late.log \
+	  || { echo "mdio_master_tb: FAILED, read data 492 ns after the rising edge of MDC was taken"; exit 1; }
+	@echo "mdio_master_tb: read data 484 ns after the rising edge of MDC taken, 492 ns not taken"
+	@grep -E '^[0-9]+ passed' $(MDIO_TB)/run.log

@@ -16,7 +16,11 @@ module fourstate_tb;
   wire [12:0] sdram_a;
   wire [15:0] sdram_dq;
   wire phy_mdc, phy_reset_n;
+  wire phy_mdio;
   wire [1:0] led;
+
+  // the board's pull-up
+  pullup (phy_mdio);
 
   rich_tile dut (
     .clk_exp(clk_exp),
@@ -40,7 +44,7 @@ module fourstate_tb;
     .sdram_dqm(sdram_dqm),
     .sdram_dq(sdram_dq),
     .phy_mdc(phy_mdc),
-    .phy_mdio(1'b1),
+    .phy_mdio(phy_mdio),
     .phy_reset_n(phy_reset_n),
     .led(led)
   );

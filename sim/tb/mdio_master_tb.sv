@@ -37,6 +37,8 @@ module mdio_master_tb;
     int index;
     index = name == "" ? check : check_index(name);
     check_failures[index]++;
+    if (check_failures[index] > 20)
+      return;
     if (contains(known_failing, check_names[index]))
       $display("%0t mdio_master_tb: listed failure of check %s: %s", $time, check_names[index], message);
     else
@@ -683,7 +685,7 @@ module mdio_master_tb;
   end
 
   initial begin
-    #50ms;
+    #10ms;
     fail("time-out");
     summary();
     $finish;
