@@ -121,6 +121,8 @@ def draw(args):
     for pool, count in ((pool_rtl, args.rtl), (pool_flow, args.flow)):
         pool = [c for c in pool if c[:3] not in taken]
         for path, line, op_name, kind_name in rng.sample(pool, min(count, len(pool))):
+            if kind_name == "tile" and args.check:
+                kind_name = args.check
             rows.append({"id": f"F{len(rows) + 1:02d}", "file": path, "line": line,
                          "operator": op_name, "planted": plant(op_name, line),
                          "check": kind_name, "note": ""})
@@ -234,6 +236,7 @@ def main():
     draw_parser.add_argument("--rtl", type=int, default=3)
     draw_parser.add_argument("--flow", type=int, default=2)
     draw_parser.add_argument("--rtl-files", required=True)
+    draw_parser.add_argument("--check", default="", help="check of the drawn RTL rows, tile when not given")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", required=True)
     run_parser.add_argument("--only", default="")
