@@ -1229,13 +1229,14 @@ while the core is in reset.
      - 0
      - a write starts a management frame (section PHY management): bits 27:26 operation
        (1 write, 2 read), bits 25:21 PHY address, bits 20:16 register address, bits 15:0
-       write data; a read returns the last command accepted
+       write data; a read returns the last command accepted, with bits 31:28 zero
    * - 0x0031
      - MDIO_STATUS
      - R
      - 0
      - bit 31 busy, bit 30 no response, bits 27:26 operation, bits 25:21 PHY address,
-       bits 20:16 register address and bits 15:0 data of the last frame completed
+       bits 20:16 register address and bits 15:0 data of the last frame completed, bits
+       29:28 zero
    * - 0x0100 + 4 i + k
      - LINK_COUNT[i][k]
      - R (core)

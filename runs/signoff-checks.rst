@@ -45,8 +45,10 @@ Checks
        models, idle Ethernet, the SDRAM model and the link streams of the ``basic`` case
        from the release of all seven domain resets. From 1 us after the release it dumps
        20 us, which ``scripts/fourstate_check.py`` reads
-     - no output port is x or z, no inout port is x, and no signal below the top level
-       whose name holds the word valid, ready, request, acknowledge, req or ack is x or z.
+     - no output port is x or z, no inout port is x, no signal of
+       ``sim/signoff/fourstate_controls.txt`` (the MDIO drive ``phy_mdio_low``) is x or z,
+       and no signal below the top level whose name holds the word valid, ready, request,
+       acknowledge, req or ack is x or z.
        The signals in ``sim/signoff/fourstate_data.txt`` hold such a word but carry data.
        They are reported with their state and not counted, and an entry that names no such
        signal in the dump fails the check

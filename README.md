@@ -99,6 +99,6 @@ it is compared.
 | Arbiter settings fixed in the RTL | the rank band (16 sixteenths), the sharing band (12) and the report threshold (8) of the ring rule are constants, not registers |
 | Queue model against the RTL | the 19 us that the model lacked on `back_to_back` were the builder's adoption window: the case opens the run, so the builder takes no frame until one `EVENT_TIMEOUT` (25 us) after the first, as the specification states. With the adoption, the vote from the first frame taken and the measured output stage, the model lies 0.06 to 1.04 us above the tile on `back_to_back` and `back_to_back_running`; with the slices and the quality word it gives 92.1 and 68.0 us for the fourth event against 91.2 and 67.1 us in the top-level testbench (commit d6f5a1b). The receiver latency is still a planned figure, and the builder's hold on full plane hit FIFOs is not modelled (`runs/model-queue.rst`) |
 | Assumed figures | DELAYF tap step 25 ps, PLL pull-in 100 us and lock time 15 ms, oscillator tolerance 100 ppm, SDRAM and PHY timing, board delays: none was checked against a data sheet here. The RGMII receive hold depends on the primary clock insertion, which nextpnr models as 0.25 ns (`doc/io_budget.rst`). A loss of PLL D lock can make the time base step wrongly (specification, late rule) |
-| Four-state run | it covers 20 us after reset with idle Ethernet and checks ports and signals with handshake names only (`runs/signoff-checks.rst`) |
+| Four-state run | it covers 20 us after reset with idle Ethernet and checks ports, the MDIO drive and signals with handshake names only (`runs/signoff-checks.rst`) |
 | Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32) in release 1.3, one multiplier more with the quality word, peak finder 12,151 (6,400) with 36 DP16KD (0); the partitioned peak finder out of context 11,723 logic cells and 13,497 flip-flops, 6,441 flip-flops more than before, most of them in the window chains and their alignment (`runs/peak-partition-ooc.rst`); the estimates were not targets |
 | MDIO frames back to back | the MDIO master clears busy in the clk_eth cycle after the falling edge of MDC that ends a frame, so a command that waits for it starts its frame one MDC period later than the specification allows (a preamble of 33 ones, 512 ns more per frame). The frames are correct, and `mdio_master_tb` lists its check `next_frame_edge` as failing |
