@@ -15,12 +15,8 @@ module fourstate_tb;
   wire [1:0] sdram_ba, sdram_dqm;
   wire [12:0] sdram_a;
   wire [15:0] sdram_dq;
-  wire phy_mdc, phy_reset_n;
-  wire phy_mdio;
+  wire phy_mdc, phy_mdio, phy_reset_n;
   wire [1:0] led;
-
-  // the board's pull-up
-  pullup (phy_mdio);
 
   rich_tile dut (
     .clk_exp(clk_exp),
@@ -61,6 +57,9 @@ module fourstate_tb;
     .dqm(sdram_dqm),
     .dq(sdram_dq)
   );
+
+  // board pull-up of the management data line
+  pullup (phy_mdio);
 
   // board clocks
   always #12500 clk_exp = !clk_exp;
