@@ -95,9 +95,8 @@ clock_reset_tb:
 MDIO_TB := $(UNIT)/mdio_master_tb
 MDIO_SOURCES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv rtl/register_file.sv rtl/mdio_master.sv \
   sim/models/phy_model.sv sim/tb/mdio_master_tb.sv
-# busy clears in the cycle after the falling edge of MDC that ends a frame, so a waiting
-# command starts a period later than the specification allows (README, known issues)
-MDIO_KNOWN := next_frame_edge
+# checks listed as failing, by name
+MDIO_KNOWN :=
 MDIO_RUN = cd $(MDIO_TB) && timeout 600 vvp -N tb.vvp +known_failing=$(MDIO_KNOWN)
 MDIO_FAILURES = grep -m 20 'FAIL\|fails as listed\|\.phy: error'
 

@@ -8,6 +8,7 @@ module mdio_master_tb;
   localparam longint MDC_PERIOD = 512_000;
   // the first start bit is sampled 32.5 periods after the falling edge that begins the frame
   localparam longint START_OFFSET = 32 * MDC_PERIOD + MDC_PHASE;
+  localparam longint CYCLE = 2 * CLOCK_HALF;
   localparam int STATUS_DONE = 0;
   localparam int STATUS_OUT_OF_RANGE = 4;
   localparam int STATUS_FRAME = 5;
@@ -22,7 +23,7 @@ module mdio_master_tb;
   // and it must fail, so that the list stays true.
   localparam int CHECK_COUNT = 11;
   string check_names [CHECK_COUNT] = '{"model", "pins", "power_up", "single", "refusals", "back_to_back", "reset",
-                                       "mdc", "phy", "status_load", "next_frame_edge"};
+                                       "mdc", "phy", "status_load", "frame_edges"};
   int check_failures [CHECK_COUNT];
   int check = 0;
   string known_failing = "";
@@ -138,7 +139,7 @@ module mdio_master_tb;
     return {4'h0, operation, phy_address, register_address, data};
   endfunction
 
-  // commands accepted, in order, with their times
+  // commands accepted, in order, with the clk_eth edges at which their accesses ended
   logic [31:0] accepted [$];
   longint accepted_at [$];
   logic [31:0] last_accepted = '0;
@@ -149,7 +150,7 @@ module mdio_master_tb;
     access(1'b1, REG_MDIO_COMMAND, word, status, echo);
     if (status == STATUS_DONE) begin
       accepted.push_back(word);
-      accepted_at.push_back($time);
+      accepted_at.push_back($time - CYCLE);
       last_accepted = word;
     end
   endtask
@@ -180,11 +181,20 @@ module mdio_master_tb;
     fail("MDIO_STATUS busy for more than 40000 reads");
   endtask
 
-  // pins and status, cycle by cycle
+  // pins and status, cycle by cycle; a change is dated to the edge before the one at
+  // which it is seen
   bit powered = 1'b0;
   logic [31:0] previous_status;
   longint busy_cleared [$];
   logic [31:0] status_cleared [$];
+
+  int reset_edges = 0;
+
+  always @(posedge clock)
+    if (reset_power && reset_edges < 3)
+      reset_edges++;
+    else if (reset_power && (mdc !== 1'b0 || mdio_low !== 1'b0))
+      fail($sformatf("MDC %b and MDIO drive %b during the power-up reset", mdc, mdio_low), "pins");
 
   always @(posedge clock)
     if (powered) begin
@@ -198,11 +208,17 @@ module mdio_master_tb;
         fail($sformatf("MDIO_STATUS fields changed from %08h to %08h without the end of a frame", previous_status,
                        mdio_status), "status_load");
       if (previous_status[31] && !mdio_status[31]) begin
-        busy_cleared.push_back($time);
+        busy_cleared.push_back($time - CYCLE);
         status_cleared.push_back(mdio_status);
       end
       previous_status = mdio_status;
     end
+
+  longint reset_requested [$];
+
+  always @(posedge clock)
+    if (reset_request[4] === 1'b1)
+      reset_requested.push_back($time - CYCLE);
 
   // MDC high and low times
   longint mdc_rise = -1;
@@ -249,23 +265,21 @@ module mdio_master_tb;
     if (word[27:26] == 2'b01 && phy.log_data[index] != word[15:0])
       fail($sformatf("write frame %0d carries %04h, command %08h", index, phy.log_data[index], word));
 
-    // the frame begins at the first falling edge of MDC after the command is accepted
+    // the frame begins at the first falling edge of MDC two or more cycles after the
+    // command is accepted, and ends at the falling edge after its 64th bit, where busy
+    // clears; frames that follow at once are one MDC period apart
     frame_begin = phy.log_start[index] - START_OFFSET;
-    if (frame_begin <= accepted_at[index] || frame_begin > accepted_at[index] + MDC_PERIOD)
-      fail($sformatf("frame %0d begins %0d ps after its command is accepted", index, frame_begin - accepted_at[index]));
-    if (back_to_back && phy.log_preamble[index] != 32)
+    if (frame_begin - accepted_at[index] < 2 * CYCLE || frame_begin - accepted_at[index] > MDC_PERIOD + CYCLE)
+      fail($sformatf("frame %0d begins %0d ps after its command is accepted", index, frame_begin - accepted_at[index]),
+           "frame_edges");
+    if (back_to_back && phy.log_preamble[index] != 33)
       fail($sformatf("frame %0d follows the one before with %0d ones, a command was waiting", index,
-                     phy.log_preamble[index]), "next_frame_edge");
-
-    // busy clears after the last data bit is sampled and before the falling edge that ends the frame
+                     phy.log_preamble[index]), "frame_edges");
     if (index >= busy_cleared.size())
       fail($sformatf("busy never cleared after frame %0d", index));
-    else if (busy_cleared[index] < phy.log_end[index] - 24_000)
-      fail($sformatf("busy cleared %0d ps before the last rising edge of frame %0d",
-                     phy.log_end[index] - busy_cleared[index], index));
-    else if (busy_cleared[index] > phy.log_end[index] + MDC_PHASE)
-      fail($sformatf("busy cleared %0d ps after the last rising edge of frame %0d, after the falling edge that ends it",
-                     busy_cleared[index] - phy.log_end[index], index), "next_frame_edge");
+    else if (busy_cleared[index] != phy.log_end[index] + MDC_PHASE)
+      fail($sformatf("busy cleared %0d ps after the last rising edge of frame %0d, not at the falling edge after it",
+                     busy_cleared[index] - phy.log_end[index], index), "frame_edges");
 
     // the status names the frame and holds its data
     expected = phy.log_data[index];
@@ -284,7 +298,7 @@ module mdio_master_tb;
     check_frame(accepted.size() - 1, status_word, 1'b0);
     result = status_word[15:0];
     read_register(REG_MDIO_COMMAND, word);
-    if (word[27:0] !== last_accepted[27:0])
+    if (word !== {4'h0, last_accepted[27:0]})
       fail($sformatf("MDIO_COMMAND reads %08h, the last command accepted is %08h", word, last_accepted));
   endtask
 
@@ -312,6 +326,19 @@ module mdio_master_tb;
     int status;
     logic [31:0] command_before, status_before, now;
     int frames_before;
+    logic [15:0] result;
+
+    // bits 31:28 of a command are ignored, and MDIO_STATUS takes no write
+    command_when_free(command_word(2'b01, 5'd1, 5'd5, 16'h5AA5) | 32'hA000_0000);
+    wait_idle(now);
+    check_frame(accepted.size() - 1, now, 1'b0);
+    read_register(REG_MDIO_COMMAND, now);
+    if (now !== command_word(2'b01, 5'd1, 5'd5, 16'h5AA5))
+      fail($sformatf("MDIO_COMMAND reads %08h after a command with bits 31:28 set", now));
+    access(1'b1, REG_MDIO_STATUS, 32'h0000_0000, status, now);
+    if (status != 3)
+      fail($sformatf("write of MDIO_STATUS: status %0d, expected 3", status));
+
     read_register(REG_MDIO_COMMAND, command_before);
     read_register(REG_MDIO_STATUS, status_before);
     frames_before = phy.frames;
@@ -342,6 +369,11 @@ module mdio_master_tb;
     command(command_word(2'b01, 5'd1, 5'd6, 16'h0BAD), status);
     if (status != STATUS_FRAME)
       fail($sformatf("write command during a frame: status %0d, expected 5", status));
+    for (int operation = 0; operation < 4; operation += 3) begin
+      command(command_word(operation, 5'd1, 5'd6, 16'h0BAD), status);
+      if (status != STATUS_FRAME)
+        fail($sformatf("command with operation %0d during a frame: status %0d, expected 5", operation, status));
+    end
     read_register(REG_MDIO_COMMAND, now);
     if (now[27:0] !== last_accepted[27:0])
       fail($sformatf("MDIO_COMMAND %08h after refused commands, last accepted %08h", now, last_accepted));
@@ -394,6 +426,16 @@ module mdio_master_tb;
     frame_end = phy.log_end[index];
     $display("mdio_master_tb: Ethernet reset %0d ns after the last rising edge of the frame",
              (reset_begin - frame_end) / 1000);
+
+    // the master holds the reset back for at most 4,163 cycles after the last command
+    if (reset_requested.size() != 1)
+      fail($sformatf("%0d Ethernet reset requests", reset_requested.size()));
+    else if (reset_requested[0] - accepted_at[index] > 4163 * CYCLE)
+      fail($sformatf("Ethernet reset requested %0d cycles after the last command was accepted",
+                     (reset_requested[0] - accepted_at[index]) / CYCLE));
+    else
+      $display("mdio_master_tb: Ethernet reset requested %0d cycles after the last command was accepted",
+               (reset_requested[0] - accepted_at[index]) / CYCLE);
     if (phy.registers[0] !== 16'h1140)
       fail($sformatf("phy register 0 holds %04h after the frame cut by the reset, written 1140", phy.registers[0]));
     while (soft_reset) @(posedge clock);
