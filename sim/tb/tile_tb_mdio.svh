@@ -125,6 +125,10 @@ class MdioTests;
 
     MdioTests::command_accepted(read_a, refusals);
     MdioTests::use_client(1);
+    MdioTests::command(read_b | 32'h0C00_0000, status_b);
+    if (status_b != STATUS_FRAME_IN_PROGRESS)
+      Checks::check_fail($sformatf("client B's command of operation 3 during client A's frame: status %0d, expected 5",
+                                   status_b));
     MdioTests::command(read_b, status_b);
     if (status_b != STATUS_FRAME_IN_PROGRESS)
       Checks::check_fail($sformatf("client B's command during client A's frame: status %0d, expected 5", status_b));
