@@ -88,28 +88,35 @@ them, and an Ethernet reset lasts 16 clk_eth cycles, as in the clock and reset u
      - no error of the model on the master's frames
    * - ``status_load``
      - the fields of MDIO_STATUS change only in the cycle in which busy clears
-   * - ``next_frame_edge``
-     - busy clears by the falling edge of MDC that ends a frame, and a waiting command's
-       frame starts at that edge (a preamble of exactly 32 ones)
+   * - ``frame_edges``
+     - the first falling edge of a frame 16 to 520 ns after the edge that accepted its
+       command, busy clearing at the falling edge after the 64th bit, and frames that
+       follow at once one MDC period apart (33 ones)
 
 Every frame is compared with the command accepted for it: operation, addresses and data
-on the pins, the first falling edge of the frame within 512 ns of the acceptance, busy
-clearing no earlier than 24 ns before the last rising edge, and MDIO_STATUS equal to
-``{0, no response, 00, operation, PHY address, register address, data}`` of that frame.
+on the pins, and MDIO_STATUS equal to ``{0, no response, 00, operation, PHY address,
+register address, data}`` of that frame. ``refusals`` also covers operations 0 and 3
+during a frame (status 5), a command with bits 31:28 set (ignored, read back as 0) and a
+write of MDIO_STATUS (status 3), and ``pins`` MDC low and MDIO released during the
+power-up reset. ``reset`` also requires the reset request within 4,163 cycles of the last
+command accepted. A check named in ``+known_failing=`` counts as a listed failure, and
+fails the run if it passes. None is listed.
 
-Result on the merged RTL (``10 passed, 0 failed, 1 known failure``, about 13 s per run)::
+Result on the RTL of commit 51e135e (``11 passed, 0 failed``, about 13 s per run)::
 
+    mdio_master_tb: Ethernet reset requested 4148 cycles after the last command was accepted
     mdio_master_tb: MDC high 256 to 256 ns, low 256 to 256 ns
-    mdio_master_tb: 35 frames checked, 11074 commands refused while busy
-    mdio_master_tb: check next_frame_edge fails as listed (51 failures)
+    mdio_master_tb: 36 frames checked, 11073 commands refused while busy
     mdio_master_tb: read data 484 ns after the rising edge of MDC taken, 492 ns not taken
 
-``next_frame_edge`` fails and is listed in the known issues. Busy clears 264 ns after the
-last rising edge of a frame, one clk_eth cycle after the falling edge that ends it, so a
-command that waits for the master is accepted after that edge and its frame starts one
-MDC period later, with a preamble of 33 ones. The specification allows the next frame to
-start at the falling edge that ends the frame. The frames themselves are correct, and the
-listed check fails the run if it ever passes, so the list stays true.
+The first form of the testbench followed the earlier text of the specification, by which
+the next command could start at the falling edge that ends a frame. On the RTL of commit
+fff6ace it found busy clearing at that edge, so a command offered in every access slot
+started its frame one MDC period later, with a preamble of 33 ones, and the check was
+listed as failing. It also dated a change of a register one cycle late, at the edge at
+which the testbench saw it. The specification now says that a frame ends at the falling
+edge after its 64th bit and that frames are at least one MDC period apart, the testbench
+dates every change to the edge that made it, and the check passes.
 
 Top-level tests
 ---------------
@@ -123,13 +130,14 @@ Top-level tests
    * - ``mdio_access`` (case ``long_run``)
      - during the run: a write of 0DE1 to register 4 and its read, a read of register 3, a
        read of an address no PHY answers, operations 0 and 3 refused with status 4; then
-       client A's read of register 1 is accepted, client B's read of register 2 is refused
-       with status 5 and retried until accepted, B finds its own frame in MDIO_STATUS, A
+       client A's read of register 1 is accepted, client B's command of operation 3 and
+       its read of register 2 are refused with status 5, and the read is retried until
+       accepted, B finds its own frame in MDIO_STATUS, A
        finds B's frame there, does not take its data and reads again. Every MDIO_STATUS
        with busy clear must equal the last frame that the model saw. The accesses must end
        before the link streams, and every output word is compared with the model
      - pass, 60 of 60 frames, 7 PHY frames from 618.6 to 871.7 us inside streams from 559.5
-       to 1,298.5 us; B's read accepted after 16 more refusals, A finds ``08225a3c``
+       to 1,298.5 us; B's read accepted after 15 more refusals, A finds ``08225a3c``
    * - ``mdio_reset_eth`` (case ``basic``)
      - CONTROL's Ethernet reset (with the run bit) requested in the address bits of a
        write of 1140 to register 0; the frame must complete before the reset, the PHY
@@ -142,10 +150,10 @@ Top-level tests
 Four-state run
 --------------
 
-``sim/signoff/fourstate_tb.sv`` now ties ``phy_mdio`` to a pulled-up wire, and
+``sim/signoff/fourstate_tb.sv`` ties ``phy_mdio`` to a pulled-up wire, and
 ``scripts/fourstate_check.py`` takes a list of control signals that must be known
 throughout the window (``sim/signoff/fourstate_controls.txt``, the MDIO drive
-``phy_mdio_low``). ``make -f sim/signoff.mk fourstate`` on the merged RTL::
+``phy_mdio_low``). ``make -f sim/signoff.mk fourstate`` on the RTL of commit 51e135e::
 
     fourstate_check: 18 output ports, 1 control signals, 1110 handshake signals, 7 data fields not checked, 0 failures
     phy_mdc          output     ok
@@ -161,6 +169,8 @@ Checks seen failing
 -------------------
 
 Each change below was made in a scratch copy of the checkout and run with the check named.
+The unit runs used the RTL of commit 51e135e, the top-level runs that of commit fff6ace,
+whose register file and bridge lines are the same.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +180,12 @@ Each change below was made in a scratch copy of the checkout and run with the ch
      - Outcome
    * - register file starts the master and answers status 0 while a frame runs
      - ``mdio_master_tb``; ``mdio_access``
-     - ``refusals`` and ``back_to_back`` fail; client B's command answered with status 0,
-       A finds its own read, 2 frames instead of 3
+     - ``refusals``, ``back_to_back`` and ``reset`` fail; client B's command answered
+       with status 0, A finds its own read, 2 frames instead of 3
+   * - operation 0 or 3 during a frame not refused with status 5
+     - ``mdio_master_tb``
+     - ``refusals`` fails (status 0), and ``back_to_back``, ``reset`` and ``frame_edges``
+       after it
    * - Ethernet reset without waiting for the master
      - ``mdio_master_tb``; ``mdio_reset_eth``
      - ``reset`` fails; the frame did not complete before the reset, MDIO_STATUS busy
@@ -195,10 +209,6 @@ Each change below was made in a scratch copy of the checkout and run with the ch
      - ``mdio_master_tb``; ``mdio_access``
      - ``single``, ``refusals``, ``back_to_back`` and ``reset`` fail; every status differs
        from the frame on the pins
-   * - a preamble of 31 bits (F13)
-     - ``mdio_master_tb``
-     - frames begin up to 456 ns early; the model itself counts the idle ones before the
-       first frame of a burst, and the late clearing of busy adds one to every later one
    * - sample one clk_eth cycle early, and one late
      - ``mdio_master_tb``
      - the run at 484 ns fails, and the run at 492 ns passes where it must fail
@@ -214,40 +224,45 @@ Planted faults
 
 ``scripts/faults.py draw --seed 2101 --rtl 3 --flow 0 --rtl-files mdio_master.sv --check
 unit:mdio_master_tb`` added F12 to F14 to ``tests/faults.tsv``, committed before they were
-run. All three are caught:
+run. All three are caught, on the RTL of commit fff6ace and again on that of 51e135e:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Fault
-     - Outcome
+     - Checks that fail (RTL of 51e135e)
    * - F12
      - ``if (count != 6'd0) begin``, the end of a frame
-     - caught, 5 checks pass and 6 fail
+     - ``pins`` (MDIO_STATUS loaded from the unreset sample register), ``single``,
+       ``refusals``, ``back_to_back``, ``reset``
    * - F13
      - ``count <= 6'd2;``, a preamble of 31 bits
-     - caught, 4 checks fail
+     - ``frame_edges``; the model counts the idle ones before a frame, so the short
+       preamble of the frame itself is not its error
    * - F14
      - ``count <= count + 6'd2;``, every other bit
-     - caught, 2 checks fail
+     - ``single``, ``frame_edges``
 
 CI
 --
 
-``make test`` with this branch (build folder linked from ``build``): ``26 passed, 0 failed,
-3 known failures`` in 10.6 minutes on 15 cores. The known failures are ``mdio_master_tb``
-(``next_frame_edge``), the model tests' expected failure and the top-level testbench's
-``reset_right``. ``mdio_access`` took 41 s and ``mdio_reset_eth`` 21 s, the unit target
-106 s beside the other steps, and F12 to F14 39 to 200 s. ``make test BUILD=<folder>`` does
-not work, because ``scripts/run_tests.py`` names ``build/`` in its targets.
+``make test`` on commit a065ad4 (RTL of 51e135e, build folder linked from
+``build``): ``27 passed, 0 failed, 2 known failures`` in 8.9 minutes on 15 cores, the
+known failures being the model tests' expected failure and the top-level testbench's
+``reset_right``. ``mdio_access`` took 29 s, ``mdio_reset_eth`` 17 s, the unit target 64 s
+beside the other steps, and F12 to F14 23 to 95 s. On the RTL of fff6ace, with
+``next_frame_edge`` listed, it gave ``26 passed, 0 failed, 3 known failures`` in 10.6
+minutes. ``make test BUILD=<folder>`` does not work, because ``scripts/run_tests.py``
+names ``build/`` in its targets.
 
-``make -f sim/signoff.mk JOBS=6 signoff`` on the same checkout passed all four checks in
-17.4 minutes: the cell models, the smoke test ``basic`` on the synthesized and folded
-netlist (the model's contention check is off there, because the drive register has no
-name in the netlist), the four-state run, and line coverage of 96.6 % (4,614 of 4,778
-lines) over the passing tests, ``mdio_master.sv`` 51 of 51 lines and ``register_file.sv``
-345 of 347.
+``make -f sim/signoff.mk JOBS=6 signoff`` on commit a065ad4 passed all four checks in 16.3
+minutes: the cell models, the smoke test ``basic`` on the synthesized and folded netlist
+(the model's contention check is off there, because the drive register has no name in
+the netlist), the four-state run, and line coverage of 96.6 % (4,622 of 4,786 lines) over
+the passing tests, ``mdio_master.sv`` 59 of 59 lines and ``register_file.sv`` 345 of 347.
+On the RTL of fff6ace it had passed in 17.4 minutes with the same coverage figure.
+``fourstate-plant PLANT=reset_less_mdio_drive`` failed as intended on both.
 
 Not run: ``make full``, place and route of the merged RTL, the rate runs.
 
