@@ -52,6 +52,11 @@ DIRECTED := stall stall_overlap link_loss reset_core reset_left reset_right rese
 ARGS_ring_registers := +test=ring_registers +case=ring_rule +disturb=3
 ARGS_ring_reset_eth := +test=ring_reset_eth +case=ring_rule
 DIRECTED += ring_registers ring_reset_eth
+# PHY registers written and read by two clients during a run, and an Ethernet reset in a
+# write frame
+ARGS_mdio_access := +test=mdio_access +case=long_run
+ARGS_mdio_reset_eth := +test=mdio_reset_eth +case=basic
+DIRECTED += mdio_access mdio_reset_eth
 
 # runs that must fail with the message given (dots for spaces): a frame made late in the
 # testbench receiver without its flag, and a frame given the flag far below the limit

@@ -11,12 +11,12 @@ VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --times
 VERILATOR_UNITS := sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb \
   radius_plane_tb peak_scan_tb ring_arbiter_tb eth_bridge_tb counter_bank_tb decode_table_tb
 
-.PHONY: all list clock_reset_tb $(VERILATOR_UNITS)
+.PHONY: all list clock_reset_tb mdio_master_tb $(VERILATOR_UNITS)
 
-all: $(VERILATOR_UNITS) clock_reset_tb
+all: $(VERILATOR_UNITS) clock_reset_tb mdio_master_tb
 
 list:
-	@echo $(VERILATOR_UNITS) clock_reset_tb
+	@echo $(VERILATOR_UNITS) clock_reset_tb mdio_master_tb
 
 # each testbench is built against the whole RTL and model set; only its own hierarchy is elaborated
 $(UNIT)/%/tb: sim/tb/%.sv $(RTL) $(MODELS) $(TB_PACKAGES)
@@ -86,3 +86,33 @@ ring_arbiter_tb: $(UNIT)/ring_arbiter_tb/tb $(UNIT)/ring_arbiter_tb/vectors/mode
 
 clock_reset_tb:
 	$(MAKE) -f sim/tb/clock_reset.mk BUILD=$(BUILD) clock_reset_sim
+
+# The MDIO master with the register file runs in Icarus, so that a pin left unknown or
+# driven by both ends shows. The PHY model drives read data 0 to 300 ns after the rising
+# edge of MDC. Fixed at 484 ns it must still be read, and at 492 ns it must not, which
+# places the master's sample on the clk_eth edge 488 ns after the rising edge, as
+# specified. Both figures lie between clk_eth edges, where a change and a sample do not
+# meet.
+MDIO_TB := $(UNIT)/mdio_master_tb
+MDIO_SOURCES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv rtl/register_file.sv rtl/mdio_master.sv \
+  sim/models/phy_model.sv sim/tb/mdio_master_tb.sv
+# checks listed as failing, by name
+MDIO_KNOWN :=
+MDIO_RUN = cd $(MDIO_TB) && timeout 600 vvp -N tb.vvp +known_failing=$(MDIO_KNOWN)
+MDIO_FAILURES = grep -m 20 'FAIL\|fails as listed\|\.phy: error'
+
+$(MDIO_TB)/tb.vvp: $(MDIO_SOURCES)
+	@mkdir -p $(@D)
+	iverilog -g2012 -Wall -Wno-timescale -o $@ -s mdio_master_tb $(MDIO_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(@D)/build.log | head -20; exit 1; }
+
+mdio_master_tb: $(MDIO_TB)/tb.vvp
+	$(MDIO_RUN) > run.log 2>&1; status=$$?; $(MDIO_FAILURES) run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q -E '^[0-9]+ passed, 0 failed' run.log; then \
+	    grep -E '^[0-9]+ passed' run.log; echo "mdio_master_tb: FAILED (exit $$status)"; exit 1; fi
+	$(MDIO_RUN) +phy_delay_ns=484 > early.log 2>&1; grep -q -E '^[0-9]+ passed, 0 failed' early.log \
+	  || { $(MDIO_FAILURES) early.log; echo "mdio_master_tb: FAILED with read data 484 ns after the rising edge of MDC"; exit 1; }
+	$(MDIO_RUN) +phy_delay_ns=492 > late.log 2>&1; grep -q 'FAIL check single: read of phy' late.log \
+	  || { echo "mdio_master_tb: FAILED, read data 492 ns after the rising edge of MDC was taken"; exit 1; }
+	@echo "mdio_master_tb: read data 484 ns after the rising edge of MDC taken, 492 ns not taken"
+	@grep -E '^[0-9]+ passed' $(MDIO_TB)/run.log
