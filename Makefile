@@ -16,10 +16,10 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED := 1
 SEEDS := 1 2 3 4
 # a seed on which router2 diverges is stopped here and reported as not routed; the seeds
-# of release 1.2 that converged took 799 to 912 s, those of release 1.3 1,517 and 1,737 s
-# beside the other release steps, and the ones that did not were still growing their
-# overuse at the stop
-PNR_TIMEOUT := 2700
+# of release 1.3 that converged took 1,517 and 1,737 s beside the other release steps, seed
+# 1 of the twenty-fourth run 2,174 s in 376 router2 iterations, and the ones that did not
+# were still growing their overuse at the stop
+PNR_TIMEOUT := 3600
 PLACER := static
 ROUTER := router2
 # Router2 also rips up and re-routes the nets of arcs that fail their clock. On the
