@@ -93,7 +93,7 @@ it is compared.
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
 | Ring-finding statistics | the built rule (band about the refined circle, hits shared among the taken rings, report threshold 8) gives 92.7 % efficiency and 0.077 fakes per event on the confirming sample against 95 % and 0.02; seventeen attempts are recorded in `runs/model-stats.rst`. A circle fit of every candidate reaches 95.0 % and 0.043 but needs about 900 arbiter cycles per event and nearly three times the logic, which the latency and resource budgets do not allow. What limits the built rule is the refined circle, which can lie two cells off a ring of ten hits that crosses another |
 | `ghost_o1` loses a ring | the built rule takes the ghost first, its strip removes hits of the ring of ten hits beneath it, and the sharing then drops the ghost but cannot bring the ring back; two of the three rings of ten or more hits are reported (`test_chosen_rule_takes_the_real_rings` is an expected failure) |
-| `reset_right` fails | the test keeps its first form, which sends the next event about 120 us after the right links leave reset, before their eye scan (about 390 us) ends, so the tile has not resumed when the case ends. `reset_right_realign`, the same reset with a pause, passes. The builder race seen earlier (a rejoining link's first frame in the cycle of a close) cannot occur in the pipelined close, which admits no reactivation in its closing cycle, but no test puts a frame in that cycle |
+| `reset_right` fails | the test keeps its first form, which sends the next event about 120 us after the right links leave reset, before their eye scan (about 390 us) ends, so the tile has not resumed when the case ends. `reset_right_realign`, the same reset with a pause, passes. The builder race seen earlier (a rejoining link's first frame in the cycle of a close) does not occur in the pipelined close: `builder_rejoin_at_close` in `event_builder_tb` puts that frame one cycle before, in and one cycle after a close timed from the same event without it, and passes. A frame of the closing event joins it one cycle before, because its reactivation holds off the close; in or after the close cycle it is discarded and counted, and its link is waited for in the next event (specification, Event builder) |
 | Reset-crossing glitch | the glitch that the reset crossing's registered levels remove cannot be shown in simulation (design review, C1) |
 | ROM contents from synthesis | yosys-slang fills a ROM from an initial block with the default item of every `case` in the functions it calls, while simulation fills it correctly; the decode table and the lane lists use part-selects, and only the netlist smoke test checks synthesized ROM contents (`runs/decode-table.rst`) |
 | Sharing band above its default | the arbiter's cycle formula, the queue estimate and the rate runs hold at the default `SHARE_BAND` of 12. At 15 the member serializer can take up to 960 cycles (12.8 us) more per event, reached by the largest sharing event of the specification (section Ring arbiter, Sharing cycles); results that this delays past `LATE_LIMIT` are flagged |
