@@ -17,8 +17,8 @@ CELL_MODELS := $(addprefix sim/models/,LUT4.sv TRELLIS_FF.sv CCU2C.sv PFUMX.sv L
 PRIMITIVE_MODELS := $(filter-out $(CELL_MODELS),$(MODELS))
 NETLIST_SUPPORT := sim/signoff/tbuf.sv
 
-.PHONY: signoff cells cells-plant ram-plant compare-plant fold-plant netlist netlist-plant fourstate fourstate-plant \
-  coverage coverage-plant
+.PHONY: signoff cells cells-plant ram-plant compare-plant fold-plant netlist netlist-plant equivalence equivalence-plant \
+  fourstate fourstate-plant coverage coverage-plant
 
 signoff:
 	@mkdir -p $(OUT)
@@ -208,6 +208,49 @@ netlist-plant:
 	  echo "netlist-plant: the broken flip-flop model passed"; exit 1; fi
 	grep -q '^FAIL' $(OUT)/netlist-plant/smoke.txt.tmp
 	@echo "netlist-plant: the smoke test failed on the broken flip-flop model"
+
+# formal equivalence of the synthesized netlist before and after the control-set folding,
+# flip-flops matched by name
+EQUIVALENCE ?= $(OUT)/equivalence
+EQUIVALENCE_BEFORE ?= $(BUILD)/synth/$(TOP).mapped.json
+EQUIVALENCE_AFTER ?= $(SYNTH_JSON)
+EQUIVALENCE_TOP ?= $(TOP)
+# the full-size netlists took 368 s and 5.7 GB alone
+EQUIVALENCE_TIMEOUT := 1800
+
+$(EQUIVALENCE)/passed: $(EQUIVALENCE_BEFORE) $(EQUIVALENCE_AFTER) flow/fold_check.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	FOLD_BEFORE=$(EQUIVALENCE_BEFORE) FOLD_AFTER=$(EQUIVALENCE_AFTER) FOLD_TOP=$(EQUIVALENCE_TOP) FOLD_REPORT=$(@D) \
+	  timeout $(EQUIVALENCE_TIMEOUT) yosys -q -c flow/fold_check.tcl > $(@D)/yosys.log 2>&1; echo $$? > $(@D)/exit
+	@cat $(@D)/summary.txt 2>/dev/null || echo "equivalence: no summary"
+	@code=$$(cat $(@D)/exit); \
+	  if [ "$$code" = 124 ]; then echo "equivalence: FAIL, time-out after $(EQUIVALENCE_TIMEOUT) s"; exit 1; fi; \
+	  if [ "$$code" != 0 ]; then grep -m 10 'ERROR' $(@D)/yosys.log; head -n 20 $(@D)/unproven.txt 2>/dev/null; \
+	    echo "equivalence: FAIL (yosys exit $$code)"; exit 1; fi
+	@echo "equivalence: PASS"
+	@touch $@
+
+equivalence:
+	$(MAKE) -f Makefile BUILD=$(BUILD) synth
+	$(MAKE) -f sim/signoff.mk BUILD=$(BUILD) $(EQUIVALENCE)/passed
+
+# The first folded LUT whose data input is a net loads it while its enable is low. A LUT
+# with its data input tied to 0 never reads that row, and flipping it there was proved
+# equal.
+EQUIVALENCE_PLANT := $(OUT)/equivalence-plant
+FOLDED_LUT := "attributes": {"src": "flow\/control_sets.py"}, "port_directions": {[^}]*}, "connections": {"A": \[[0-9]
+
+equivalence-plant:
+	@mkdir -p $(EQUIVALENCE_PLANT)
+	sed 's/\("INIT": "[01]\{14\}\)0\([01]"}, $(FOLDED_LUT)\)/\11\2/' $(EQUIVALENCE_AFTER) \
+	  > $(EQUIVALENCE_PLANT)/$(TOP).folded.json
+	! cmp -s $(EQUIVALENCE_AFTER) $(EQUIVALENCE_PLANT)/$(TOP).folded.json
+	if $(MAKE) -f sim/signoff.mk BUILD=$(BUILD) EQUIVALENCE=$(EQUIVALENCE_PLANT)/check \
+	  EQUIVALENCE_AFTER=$(EQUIVALENCE_PLANT)/$(TOP).folded.json $(EQUIVALENCE_PLANT)/check/passed \
+	  > $(EQUIVALENCE_PLANT)/make.log 2>&1; then echo "equivalence-plant: the broken folding passed"; exit 1; fi
+	cat $(EQUIVALENCE_PLANT)/check/summary.txt
+	grep -q '^flip-flops proved: [0-9]*, unproven: 1$$' $(EQUIVALENCE_PLANT)/check/summary.txt
+	@echo "equivalence-plant: the check failed on the broken folding"
 
 # four-state run of the top level from reset under Icarus
 FOURSTATE ?= $(OUT)/fourstate
