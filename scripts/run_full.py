@@ -18,6 +18,8 @@ def plan():
         Step("Murphi models", "make -s model"),
         Step("place and route on four seeds", "make -s -j 4 pnr", cores=4,
              needs=["synthesis of the whole design"], show=True),
+        Step("folding equivalence", "make -s -f sim/signoff.mk BUILD=build equivalence",
+             needs=["synthesis of the whole design"], show=True),
         Step("bitstream of the committed seed", "make -s bit",
              needs=["place and route on four seeds"], after_failure=True),
         Step("long top-level runs", "make -s -f sim/sim.mk BUILD=build SIM_JOBS=6 full", cores=6,
