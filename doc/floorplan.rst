@@ -290,6 +290,57 @@ an inverted clock are left alone. The netlist smoke test runs on the folded netl
 cell check compares a small design folded in full with its RTL, and ``fold-plant`` shows
 that check failing on a folding that swaps the enable.
 
+The folding is also proved formally on the full netlist. ``make -f sim/signoff.mk
+equivalence`` runs ``flow/fold_check.tcl`` in yosys on the netlist of synthesis
+(``rich_tile.mapped.json``) and the folded one (``rich_tile.folded.json``), and ``make
+full`` runs it as a step of its own once synthesis has ended. Both netlists are flattened
+through the ECP5 cell models of the installed yosys (``ecp5/cells_sim.v`` in its share
+folder), so that every LUT4, CCU2C, PFUMX, L6MUX21 and TRELLIS_FF becomes logic and each
+flip-flop is named after its cell. ``equiv_make`` then merges the flip-flops, block RAMs,
+distributed RAMs, multipliers, clock and I/O cells and tri-state buffers that have the same
+name, type and parameters in both netlists. Their state is thereby shared, and what
+remains to prove are their inputs: the next state (data, enable and set-reset) and clock
+of every flip-flop, folded or not, and every input of the other merged cells. Every net
+that both netlists name is a cut point, whose readers see one free value, and
+``equiv_simple`` proves each ``$equiv`` cell over the logic back to the nearest cut points.
+Because the merged flip-flops make every obligation combinational, no induction is needed.
+One SAT problem of the whole design (``equiv_induct``) had 11 million variables and found
+no base case within four minutes. Without the cut points, or with cells that still read a
+hidden alias of their net, the proofs ran back to the flip-flops and took 42 minutes or
+more (``runs/fold-equivalence.rst``).
+
+The check fails on an unproven ``$equiv`` cell, on a flip-flop or black box without a
+partner of the same name, on a missing netlist, on an error of yosys and after its
+30-minute time-out. It writes ``summary.txt`` and lists the flip-flops that were not
+proved in ``unproven.txt``. The netlists of release 2.0 (commit 20196ed) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Flip-flops before and after the folding
+     - 47,426 and 47,426
+   * - LUT4 before and after the folding
+     - 44,886 and 45,357
+   * - Flip-flops matched by name and proved
+     - 47,426 and 47,426
+   * - ``$equiv`` cells proved
+     - 266,413 of 266,413
+   * - Run time on one core
+     - 366 s alone, 492 s beside ``make test`` on eight cores
+   * - Peak memory
+     - 5.8 GB
+
+``equivalence-plant`` flips the row with data high and present state, enable and
+set-reset low in the first folded LUT whose data input is a net, and passes only when the check then leaves exactly
+that flip-flop unproven. ``tests/test_fold_equivalence.py`` runs the check on the small
+cell mix folded in full, once with its enables and set-resets inverted, and on a flipped
+LUT row, a folding that drops the inversion of the set-reset, a renamed flip-flop and a
+missing netlist. The proof takes the two netlists' flip-flops to hold equal values and
+shows that their next values are equal. Initial values are not compared, and the folding
+does not change them.
+
 Routing
 -------
 

@@ -215,7 +215,7 @@ EQUIVALENCE ?= $(OUT)/equivalence
 EQUIVALENCE_BEFORE ?= $(BUILD)/synth/$(TOP).mapped.json
 EQUIVALENCE_AFTER ?= $(SYNTH_JSON)
 EQUIVALENCE_TOP ?= $(TOP)
-# the full-size netlists took 368 s and 5.7 GB alone
+# the full-size netlists of release 2.0 took 366 s and 5.8 GB alone
 EQUIVALENCE_TIMEOUT := 1800
 
 $(EQUIVALENCE)/passed: $(EQUIVALENCE_BEFORE) $(EQUIVALENCE_AFTER) flow/fold_check.tcl
@@ -249,6 +249,8 @@ equivalence-plant:
 	  EQUIVALENCE_AFTER=$(EQUIVALENCE_PLANT)/$(TOP).folded.json $(EQUIVALENCE_PLANT)/check/passed \
 	  > $(EQUIVALENCE_PLANT)/make.log 2>&1; then echo "equivalence-plant: the broken folding passed"; exit 1; fi
 	cat $(EQUIVALENCE_PLANT)/check/summary.txt
+	grep -q '^cells without a partner: 0$$' $(EQUIVALENCE_PLANT)/check/summary.txt
+	grep -q '^\$$equiv cells: [0-9]*, unproven 1$$' $(EQUIVALENCE_PLANT)/check/summary.txt
 	grep -q '^flip-flops proved: [0-9]*, unproven: 1$$' $(EQUIVALENCE_PLANT)/check/summary.txt
 	@echo "equivalence-plant: the check failed on the broken folding"
 
