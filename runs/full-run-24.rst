@@ -11,7 +11,7 @@ release step was run.
 
 .. code-block:: text
 
-   synthesis   45,015 LUT4, 5,856 CCU2C, 47,763 flip-flops, 193 DP16KD, 37 MULT18X18D,
+   synthesis   45,002 LUT4, 5,856 CCU2C, 47,763 flip-flops, 193 DP16KD, 37 MULT18X18D,
                473 flip-flops folded into a LUT
    packed      67,782 of 83,640 logic cells (81 %)
 
@@ -47,6 +47,6 @@ it was the closest any converging seed has come to the 2,700 s stop of ``make pn
 stop was therefore raised to 3,600 s, which changes no routed result and bounds a seed
 that does not converge at one hour.
 
-The twenty-third run's netlist routed on one seed and this one on all four, with 1 LUT4
-and 1 flip-flop between them. The difference between the two runs lies in the placements,
+The twenty-third run's netlist routed on one seed and this one on all four, with 12 LUT4
+fewer and 1 flip-flop more in this one. The difference between the two runs lies in the placements,
 not in the design's size, as in the runs before release 2.0.
