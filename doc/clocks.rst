@@ -303,12 +303,14 @@ Clock crossings
 
 Every crossing of the design is listed below. The delay column gives the routed delay of
 the crossing path, from the launching clock's source to the capturing register (for a
-FIFO, the slowest bit of its pointer buses), in the routed SDF of seed 1 of release 2.0
-(``runs/release-2.0.rst``), which ``make pnr`` writes with
+FIFO, the slowest bit of its pointer buses), in the routed SDF of seed 1 of release 2.1
+(``runs/release-2.1.rst``), which ``make pnr`` writes with
 ``scripts/setup_report.py --crossings`` to ``crossings.txt`` beside the seed's log. Rows
 that this report does not list, because their source is a pad or a PLL output and not a
 register, take the figure of nextpnr's critical path report in the log of the seeds named
-in the row (the pad) or are not timed (the PLL outputs). Every figure is below the
+in the row (the pad) or are not timed (the PLL outputs). nextpnr reports only the longest
+pad path into ``clk_eth``, which is the experiment clock's, so the MDIO input takes the
+route from its pad to the first flip-flop in the same SDF. Every figure is below the
 period of the faster clock of its pair, so a Gray pointer or a held bus is never two values
 apart at the capture, except the sampled experiment clock: the monitor counts the edges
 of a free-running waveform, and a fixed delay from the pad only shifts those edges, so it
@@ -319,7 +321,7 @@ least one ``clk_eth`` cycle before it raises the request, and the core registers
 only when the request has passed its two-flop synchronizer, so their bound is one
 ``clk_eth`` period and one ``clk_core`` period, 21.3 ns. The core registers keep a copy of
 the pattern address and data for every plane, which the placer puts towards its plane. The
-routed delay of that bus is 6.24 ns on seed 1 of release 2.0, inside that bound and below
+routed delay of that bus is 6.01 ns on seed 1 of release 2.1, inside that bound and below
 the 8 ns of ``clk_eth`` as well.
 
 .. list-table:: Clock crossings
@@ -337,49 +339,50 @@ the 8 ns of ``clk_eth`` as well.
      - frames of links 0 to 3
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - 5.56 (write pointer, frame events, ``link_up``), 2.76 (read pointer back)
+     - 4.06 (write pointer, frame events, ``link_up``), 1.73 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - frames of links 4 to 7
      - async FIFO with Gray pointers
      - ``link_receiver``
-     - 2.65 (write pointer, frame events, ``link_up``), 1.67 (read pointer back)
+     - 1.73 (write pointer, frame events, ``link_up``), 1.68 (read pointer back)
    * - ``sclk_link_l``, ``sclk_link_r``
      - ``clk_core``
      - ``link_up``
      - two-flop level sync
      - ``link_receiver``
-     - 5.56 (left), 2.65 (right), with the frames
+     - 4.06 (left), 1.73 (right), with the frames
    * - ``clk_core``
      - ``sclk_link_r``
      - result words with ``LATE_LIMIT``
      - async FIFO with Gray pointers
      - ``output_link``
-     - 1.46 (results), 1.78 (read pointer back)
+     - 1.44 (results), 1.45 (read pointer back)
    * - ``sclk_link_r``
      - ``clk_core``
      - late frame (``late_event``)
      - toggle, two-flop sync
      - ``output_link``
-     - 1.43
+     - 1.04
    * - ``clk_sub``
      - ``sclk_link_l``, ``sclk_link_r``
      - time base ``time_gray``
      - Gray code, two-flop sync per bit
      - ``time_base_sync``
-     - 1.94 (``sclk_link_l``), 1.77 (``sclk_link_r``)
+     - 1.71 (``sclk_link_l``), 1.71 (``sclk_link_r``)
    * - ``clk_eth``
      - ``clk_core``
      - configuration copy
      - four-phase handshake
      - register bridge
-     - 3.85
+     - 4.58
    * - ``clk_eth``
      - ``clk_core``
      - map, pattern and counter accesses
      - four-phase handshake
      - register bridge
-     - 6.24 (request, address, data and strobes), 3.23 (read data back)
+     - 6.01 (request, address, data and strobes), 3.28 (read data, ``access_status`` and
+       ``access_good`` back)
    * - ``clk_eth``
      - ``clk_core``
      - run bit
@@ -391,61 +394,61 @@ the 8 ns of ``clk_eth`` as well.
      - core ready, link up and link active status
      - two-flop level sync
      - register bridge
-     - 2.67
+     - 2.63
    * - ``clk_eth``
      - ``clk_core``
      - ``reset_eth``, holding the core end of the handshakes
      - two-flop level sync
      - register bridge
-     - 2.56
+     - 2.76
    * - ``clk_core``
      - ``clk_eth``
      - ``reset_core``, holding the Ethernet end of the handshakes
      - two-flop level sync
      - register bridge
-     - 2.70
+     - 2.25
    * - ``clk_core``
      - ``clk_sdram``
      - spy words
      - async FIFO with Gray pointers
      - ``sdram_controller``
-     - 1.21 (reset), 1.40 (pointers), 1.73 (read pointer back)
+     - 1.44 (reset), 1.95 (pointers), 2.02 (read pointer back)
    * - ``clk_eth``
      - ``clk_sdram``
      - spy reads and ``SPY_READ``, ``SPY_WRITE``
      - four-phase handshake, Gray pointer for ``SPY_WRITE``
      - ``sdram_controller``
-     - 2.77 (to clk_eth), 2.84 (to clk_sdram), 2.44 (``SPY_WRITE``)
+     - 2.99 (to clk_eth), 2.28 (to clk_sdram), 1.76 (``SPY_WRITE``)
    * - ``clk_sdram``
      - ``clk_eth``
      - ``reset_sdram``, clearing ``SPY_READ``
      - two-flop level sync
      - register bridge
-     - 1.95
+     - 1.74
    * - ``clk_rx``
      - ``clk_eth``
      - received bytes
      - async FIFO with Gray pointers
      - ``eth_bridge``
-     - 1.42 (to clk_eth), 1.46 (back)
+     - 1.61 (to clk_eth), 1.67 (back)
    * - either side of each FIFO above and of the spy reads
      - the other side
      - FIFO reset
      - two-flop level sync
      - ``reset_crossing``, ``eth_bridge`` (received bytes)
-     - at most 2.64
+     - at most 1.96
    * - ``clk_exp``
      - ``clk_eth``
      - sampled experiment clock
      - two-flop level sync
      - ``clock_monitor``
-     - 10.81 (seed 1) and 7.80 (seed 2 of release 1.3), pad to first flip-flop
+     - 8.30 (seed 1) and 9.37 (seed 2), pad to first flip-flop
    * - ``clk_core``
      - ``clk_eth``
      - divided core clock
      - two-flop level sync
      - ``clock_monitor``
-     - 1.04
+     - 1.24
    * - PLL A to D
      - ``clk_eth``
      - LOCK
@@ -457,43 +460,44 @@ the 8 ns of ``clk_eth`` as well.
      - reference select
      - two-flop level sync
      - ``reference_select``
-     - 2.51 (``clk_exp``), 2.48 (``clk_sub``)
+     - 1.73 (``clk_exp``), 1.60 (``clk_sub``)
    * - ``clk_exp``
      - ``clk_sub``
      - enables of the select
      - two-flop level sync
      - ``reference_select``
-     - 4.19 and 1.54 back
+     - 3.46 and 1.62 back
    * - ``clk_eth``
      - ``clk_core``
      - ``reset_core``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.03
+     - 3.34
    * - ``clk_eth``
      - ``sclk_link_l``, ``sclk_link_r``
      - ``reset_link_l``, ``reset_link_r``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 1.84, 2.03
+     - 1.54, 1.91
    * - ``clk_eth``
      - ``clk_sdram``
      - ``reset_sdram``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 2.15
+     - 2.83
    * - ``clk_eth``
      - ``clk_rx``
      - ``reset_rx``
      - two-flop level sync (reset)
      - ``clock_reset``
-     - 3.11
+     - 2.07
    * - ``phy_mdio`` pad (the PHY, clocked by MDC)
      - ``clk_eth``
      - read data and turnaround of a management frame
-     - two-flop sync, sampled 188 ns after the latest change and 24 ns before the earliest
+     - two-flop sync (``mdio_sync``), sampled 188 ns after the latest change and 24 ns
+       before the earliest
      - ``mdio_master``
-     - pad to first flip-flop not yet routed; the budget allows 13 ns (``doc/io_budget.rst``)
+     - 2.94, pad to first flip-flop
 
 ``clk_eth`` and ``clk_eth90`` come from one PLL with a fixed phase, and so do
 ``clk_sdram`` and ``clk_sdram_ph``. Paths between them are timed as related clocks and are

@@ -6,10 +6,10 @@ cell and pad delays, the clock phase chosen for it, and the figures of the part 
 other end. The I/O cell figures below are those of the nextpnr speed-7 timing database
 (the ``cells.json`` of the ECP5 speed-7 timing data that nextpnr reads). Figures of the
 external parts and of the board are assumed and are marked so. The clock insertion to
-the I/O registers is 0.15 to 0.25 ns in the routed SDF of seed 1 of release 2.0
+the I/O registers is 0.15 to 0.25 ns in the routed SDF of seed 1 of release 2.1
 (``io.txt``, which ``make pnr`` writes with ``scripts/io_timing.py`` beside each seed's log,
-and ``runs/release-2.0.rst``), the same as in the first full-size run and releases 1.1 and
-1.3, because nextpnr models the primary clock network with almost no delay. That figure
+and ``runs/release-2.1.rst``), the same as in the first full-size run and releases 1.1, 1.3
+and 2.0, because nextpnr models the primary clock network with almost no delay. That figure
 is not trusted for interfaces where insertion does not cancel. Every input and output but
 the PHY management pins is registered in its I/O cell, so the SDF holds no routed path
 between a pad and a register for them, and the pad figures below are the cell figures of
