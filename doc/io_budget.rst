@@ -138,14 +138,15 @@ for read data. The PHY is assumed to meet the standard's figures and no tighter 
 The skew between the MDC and MDIO outputs, ``s = d_mdio - d_mdc``, and the delays of the
 two pins each way are routed fabric delays, which a full-size run gives in its SDF. The
 budget bounds them by a fabric route of at most 10 ns, the LVCMOS33 buffers of the table
-above, and 0.5 ns of board each way, so ``|s| <= 11`` ns and a one-way pin delay is at most 13 ns. On the committed
-seed of release 2.1 the routes in the SDF (slow figures) were 3.42 ns from the MDC
-flip-flop to its pin, 4.84 ns from the MDIO drive flip-flop through the enable's inverter
-to its pin and 2.94 ns from the MDIO pin to the first synchronizer, so ``s`` is 1.42 ns
-there, well inside the bound. The other seeds place these flip-flops elsewhere, and the
-longest pad route of release 2.1, the experiment clock's sample on seed 4, is 10.64 ns, so
-the 10 ns bound is an assumption for the management pins and not a limit of the device. The slow slew of both outputs is assumed to add at most 5 ns between the rising and
-the falling delay of MDC.
+above, and 0.5 ns of board each way, so ``|s| <= 11`` ns and a one-way pin delay is at
+most 13 ns. On the committed seed of release 2.1 the routes in the SDF (slow figures) were
+3.42 ns from the MDC flip-flop to its pin, 4.84 ns from the MDIO drive flip-flop through
+the enable's inverter to its pin and 2.94 ns from the MDIO pin to the first synchronizer,
+so ``s`` is 1.42 ns there, well inside the bound. The other seeds place these flip-flops
+elsewhere, and the longest pad route of release 2.1, the experiment clock's sample on seed
+4, is 10.64 ns, so the 10 ns bound is an assumption for the management pins and not a
+limit of the device. The slow slew of both outputs is assumed to add at most 5 ns between
+the rising and the falling delay of MDC.
 
 .. list-table:: MDC and MDIO budget (ns)
    :header-rows: 1
