@@ -466,7 +466,7 @@ the new registers, the core copy's handshake or the folding check.
        the bridge, at most 4,163 cycles (33.3 us) after the last command accepted.
      - ``mdio_master_tb`` (Ethernet reset in a write frame), top-level ``mdio_reset_eth``
        with the PHY model
-     - STATUS_M1
+     - passes: the frame completes and the PHY model's register holds 0x1140 before the reset, in the CI steps and long runs of release 2.1 (``runs/release-2.1.rst``, ``runs/mdio-tests.rst``)
    * - M2
      - The quotient bound of the quality divider assumed the smallest legal radius, but
        ``RADIUS`` takes every 5-bit value. With ``r16 = 16`` and a sharing band of 63, eight
@@ -478,7 +478,7 @@ the new registers, the core copy's handshake or the folding check.
        refused with status 4, the whole word compared.
      - ``ring_arbiter_tb`` vectors ``share_1`` and ``share_15`` (largest quotient at
        ``r16 = 1``, q = 2,040), top-level ``ring_registers`` (0, 16 and 17 refused)
-     - STATUS_M2
+     - passes: q = 2,040 at ``r16 = 1`` and band 15 equals the model, and the refusals hold, in the CI steps and long runs of release 2.1
    * - M3
      - The sharing step passes the members one a cycle, and their number grows with the
        band. Eight concentric rings of 16 hits at radii 8 to 15 with a band of 63 give 704
@@ -490,7 +490,7 @@ the new registers, the core copy's handshake or the folding check.
        are flagged.
      - ``ring_arbiter_tb`` vectors ``sharing_12`` and ``sharing_15``, which measure the
        cycles against the bound
-     - STATUS_M3
+     - passes: the largest sharing event takes 960 cycles more at band 15 than at 12 to its header, against the bound of 960, in the CI steps of release 2.1; the rate runs of release 2.1 at the default band meet their bars
    * - M4
      - ``MDIO_STATUS`` held no tag. Client A starts a read of BMSR, client B's read of
        register 2 is accepted after it ends, and A takes register 2's data for BMSR.
@@ -499,7 +499,7 @@ the new registers, the core copy's handshake or the folding check.
        whose data it holds, loaded together when the frame ends.
      - ``mdio_master_tb`` (status fields matched to each frame), top-level ``mdio_access``
        (two clients' reads in turn)
-     - STATUS_M4
+     - passes: each client takes the data of its own frame, in the CI steps and long runs of release 2.1
    * - M5
      - A report threshold of 0 reports a ring whose every hit a later ring has won, with
        n = 0 and 65535 from the divider where the rule gives 0/0.
@@ -507,4 +507,4 @@ the new registers, the core copy's handshake or the folding check.
      - ``REPORT_THRESHOLD`` takes 1 to 128, and a write of 0 is refused with status 4.
      - ``ring_arbiter_tb`` vector ``report_1`` (an emptied ring is not reported), top-level
        ``ring_registers`` (0 and 129 refused)
-     - STATUS_M5
+     - passes: the emptied ring is not reported and 0 is refused, in the CI steps and long runs of release 2.1
