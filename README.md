@@ -82,7 +82,7 @@ records and documents.
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model`: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
 | Planted faults caught in CI | met | F02, F03, F04, F05 and F08 caught, F09, F10 and F11 in the quality word's divider, F12, F14, F15 and F16 in the ring-rule settings and F17, F18 and F19 in the MDIO master; F01, F06 and F13 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`, `runs/quality-tests.rst`, `runs/mdio-tests.rst`) |
-| CI within 20 minutes | met | CI steps of release 2.1: `31 passed, 0 failed, 2 known failures` in 6.6 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit 12128a5 (release 2.1's tests without the folding check's pytest) with an empty HOME on 15 cores: `31 passed, 0 failed, 2 known failures` in 12.8 minutes; release 2.0: 8.8 minutes |
+| CI within 20 minutes | met | CI steps of release 2.1: `31 passed, 0 failed, 2 known failures` in 6.6 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit 4f78495 (release 2.1's RTL, flow and tests) with an empty HOME on 15 cores: `31 passed, 0 failed, 2 known failures` in 7.0 minutes, and 12.8 minutes on commit 12128a5 beside place and route; release 2.0: 8.8 minutes |
 | Line coverage at least 90 % | met | 96.6 % (4,664 of 4,828 lines) on the passing top-level tests; release 2.0: 96.5 % |
 | Four-state run from reset | met | no unknown on the ports of its report (`phy_mdc` and `phy_mdio` included), on the MDIO drive or on 1,110 handshake signals after reset; it failed on commit ae30999, whose register file loaded an access address without reset (`runs/full-run-16.rst`), fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Netlist smoke test | met | `basic` on the synthesized and folded netlist equals the model, quality field included; the cell check compares the narrow, wide and folded netlists of a small design with its RTL; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
