@@ -1256,8 +1256,10 @@ while the core is in reset.
    * - 0x0001
      - VERSION
      - R
-     - 0x00020100
-     - format version; 0x00020100 adds ``RANK_BAND``, ``SHARE_BAND``,
+     - 0x00020200
+     - format version; 0x00020200 adds ``MDIO_COUNT``, ``RESET_COUNT``, ``LINK_EYE``,
+       ``LINK_SCANS`` and ``LINK_DROPS`` and keeps the spy pointers through an SDRAM
+       reset; 0x00020100 adds ``RANK_BAND``, ``SHARE_BAND``,
        ``REPORT_THRESHOLD`` and the MDIO registers to the frame format of 0x00020000, which
        has the quality word in bits 15:0 of every ring word, while 0x00010000 (release 1.x)
        sends zero there
@@ -1357,6 +1359,17 @@ while the core is in reset.
      - bit 31 busy, bit 30 no response, bits 27:26 operation, bits 25:21 PHY address,
        bits 20:16 register address and bits 15:0 data of the last frame completed, bits
        29:28 zero
+   * - 0x0032
+     - MDIO_COUNT
+     - R
+     - 0
+     - management frames accepted, modulo 2^32; cleared only by the power-up reset
+   * - 0x0038 + d
+     - RESET_COUNT[d]
+     - R
+     - 0
+     - reset pulses requested through ``CONTROL`` for domain d (0 core, 1 left link,
+       2 right link, 3 SDRAM, 4 Ethernet), modulo 2^32; cleared only by the power-up reset
    * - 0x0100 + 4 i + k
      - LINK_COUNT[i][k]
      - R (core)
@@ -1386,16 +1399,34 @@ while the core is in reset.
      - bits 31:0, frames of the receiver of link i by outcome: k = 0 released, 1 code
        error, 2 CRC error, 3 length error, 4 overflow; wraps at 2^32, cleared only by a
        core reset
+   * - 0x0168 + i
+     - LINK_EYE[i]
+     - R (core)
+     - 0
+     - result of the last eye scan of link i: bit 31 up, bits 30:29 outcome, bits 28:21
+       good taps, bits 20:14 last and bits 13:7 first tap of the widest run, bits 6:0
+       chosen tap (section Link receiver); kept through every reset but the configuration
+   * - 0x0170 + i
+     - LINK_SCANS[i]
+     - R (core)
+     - 0
+     - eye scans ended on link i, modulo 2^32; cleared by a core reset
+   * - 0x0178 + i
+     - LINK_DROPS[i]
+     - R (core)
+     - 0
+     - times link i went down, modulo 2^32; cleared by a core reset
    * - 0x0200
      - SPY_WRITE
      - R
      - 0
-     - spy write pointer, 16-bit word address in the SDRAM
+     - spy write pointer, 16-bit word address in the SDRAM; cleared only by the power-up reset
    * - 0x0201
      - SPY_READ
      - RW
      - 0
-     - spy read pointer; a write outside the unread range is refused
+     - spy read pointer; a write outside the unread range is refused; cleared only by
+       the power-up reset, and an SDRAM reset sets it to ``SPY_WRITE``
    * - 0x1000 + a
      - MAP[a]
      - RW (core)

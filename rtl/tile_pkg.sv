@@ -71,11 +71,16 @@ package tile_pkg;
   localparam logic [31:0] REG_VOTE_CYCLES = 32'h0000_0028;
   localparam logic [31:0] REG_MDIO_COMMAND = 32'h0000_0030;
   localparam logic [31:0] REG_MDIO_STATUS = 32'h0000_0031;
+  localparam logic [31:0] REG_MDIO_COUNT = 32'h0000_0032;
+  localparam logic [31:0] REG_RESET_COUNT = 32'h0000_0038;
   localparam logic [31:0] REG_LINK_COUNT = 32'h0000_0100;
   localparam logic [31:0] REG_EVENTS_OUT = 32'h0000_0120;
   localparam logic [31:0] REG_LATE_COUNT = 32'h0000_0121;
   localparam logic [31:0] REG_SPY_GAPS = 32'h0000_0122;
   localparam logic [31:0] REG_RECEIVER_COUNT = 32'h0000_0140;
+  localparam logic [31:0] REG_LINK_EYE = 32'h0000_0168;
+  localparam logic [31:0] REG_LINK_SCANS = 32'h0000_0170;
+  localparam logic [31:0] REG_LINK_DROPS = 32'h0000_0178;
   localparam logic [31:0] REG_SPY_WRITE = 32'h0000_0200;
   localparam logic [31:0] REG_SPY_READ = 32'h0000_0201;
   localparam logic [31:0] REG_MAP = 32'h0000_1000;
@@ -83,6 +88,6 @@ package tile_pkg;
   localparam logic [31:0] REG_SPY = 32'h0100_0000;
 
   localparam logic [31:0] TILE_ID = 32'h5249_4348;
-  localparam logic [31:0] TILE_VERSION = 32'h0002_0100;
+  localparam logic [31:0] TILE_VERSION = 32'h0002_0200;
 
 endpackage
