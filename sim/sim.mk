@@ -57,6 +57,14 @@ DIRECTED += ring_registers ring_reset_eth
 ARGS_mdio_access := +test=mdio_access +case=long_run
 ARGS_mdio_reset_eth := +test=mdio_reset_eth +case=basic
 DIRECTED += mdio_access mdio_reset_eth
+# link eyes and their counters, reset and management frame counts, the spy ring across an
+# SDRAM reset and a core reset, and a core access in the first cycle after a core reset
+ARGS_link_eye := +test=link_eye +case=basic
+ARGS_reset_counts := +test=reset_counts +case=basic
+ARGS_spy_sdram_reset := +test=spy_sdram_reset +case=long_run
+ARGS_spy_core_reset := +test=spy_core_reset +case=long_run
+ARGS_core_first_cycle := +test=core_first_cycle +case=basic
+DIRECTED += link_eye reset_counts spy_sdram_reset spy_core_reset core_first_cycle
 
 # runs that must fail with the message given (dots for spaces): a frame made late in the
 # testbench receiver without its flag, and a frame given the flag far below the limit

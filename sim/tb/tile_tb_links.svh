@@ -13,6 +13,10 @@ longint link_phase [LINK_COUNT];
 int link_wander [LINK_COUNT];
 longint link_wander_period [LINK_COUNT];
 longint link_edges [LINK_COUNT];
+// lines that send D21.5 in every slot, which decodes at any alignment and holds no comma
+bit link_no_comma [LINK_COUNT];
+// every link without wander, so that its eye stands still through a scan
+bit links_still = 1'b0;
 
 class Links;
 
@@ -105,7 +109,7 @@ task automatic link_transmit(int link);
   forever begin
     logic [9:0] code;
     longint base;
-    code = Links::link_code_at(link, slot);
+    code = link_no_comma[link] ? 10'b1010101010 : Links::link_code_at(link, slot);
     base = Links::link_slot_time(slot) + link_phase[link] + Links::link_offset(link, Links::link_slot_time(slot));
     if (link_silent[link]) begin
       if (base + CHAR_TIME > $time) #(base + CHAR_TIME - $time);

@@ -57,7 +57,7 @@ class Tests;
         link_centre[link] = (phase_seed * 7919 + link * 104729) % 3401 - 1700;
       target = eye_links[link] ? edge_time - 60 : edge_time + BIT_TIME / 2 + link_centre[link];
       link_phase[link] = ((target - link_origin) % BIT_TIME + BIT_TIME) % BIT_TIME;
-      link_wander[link] = (eye_links[link] && !eye_wander) ? 0 : (phase_seed != 0 ? 300 : 150 + 20 * link);
+      link_wander[link] = ((eye_links[link] && !eye_wander) || links_still) ? 0 : (phase_seed != 0 ? 300 : 150 + 20 * link);
       link_wander_period[link] = longint'(180 + 25 * link) * 1000000;
       link_running[link] = 1'b1;
     end
@@ -972,6 +972,11 @@ initial begin
     "spy": Tests::test_spy();
     "ring_registers": RingRule::test_registers();
     "ring_reset_eth": RingRule::test_reset_eth();
+    "link_eye": Diag::test_link_eye();
+    "reset_counts": Diag::test_reset_counts();
+    "spy_sdram_reset": Diag::test_spy_sdram_reset();
+    "spy_core_reset": Diag::test_spy_core_reset();
+    "core_first_cycle": Diag::test_core_first_cycle();
     default: Checks::check_fail({"unknown test ", test_name});
   endcase
   Tests::finish_test();
