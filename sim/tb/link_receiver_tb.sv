@@ -24,12 +24,16 @@ module link_receiver_tb;
   logic [4:0] frame_events;
   logic [159:0] frame_counts;
   logic [23:0] time_now = '0;
+  logic [30:0] eye;
+  logic eye_load;
+  logic link_drop;
 
   link_receiver #(.LINK(3)) dut (
     .serial_in(serial), .clock_link(clock_link), .clock_edge(clock_edge), .reset_link(reset_link),
     .time_now(time_now),
     .clock_core(clock_core), .reset_core(reset_core), .frame_valid(frame_valid),
-    .frame_read(frame_read), .frame_word(frame_word), .link_up(link_up), .frame_events(frame_events)
+    .frame_read(frame_read), .frame_word(frame_word), .link_up(link_up), .frame_events(frame_events),
+    .eye(eye), .eye_load(eye_load), .link_drop(link_drop)
   );
 
   // the counts that the counter bank keeps, cleared by a core reset
@@ -45,7 +49,41 @@ module link_receiver_tb;
     #4167 clock_edge = 1'b0;
   end
 
-  initial forever #6667 clock_core = ~clock_core;
+  // The core clock can change its period and hold a low phase until a chosen rising edge,
+  // so that the eye handshake meets the link clock at several phases.
+  int core_half = 6667;
+  longint core_restart = -1;
+
+  initial forever begin
+    #(core_half);
+    if (core_restart >= 0 && !clock_core) begin
+      if (core_restart > $time) #(core_restart - $time);
+      core_restart = -1;
+    end
+    clock_core = ~clock_core;
+  end
+
+  // the core's copy of the eye result, its scan count and its drop count
+  logic [30:0] core_eye = '0;
+  int eye_loads = 0;
+  int drop_pulses = 0;
+  int up_falls = 0;
+  logic up_last = 1'b0;
+
+  always @(posedge clock_core) begin
+    if (eye_load) begin
+      core_eye <= eye;
+      eye_loads++;
+    end
+    if (link_drop) drop_pulses++;
+    if (up_last && !link_up) up_falls++;
+    up_last <= link_up;
+  end
+
+  // sweeps of the delay line that reached its last tap, one in every scan
+  int scan_sweeps = 0;
+
+  always @(posedge dut.deserializer.delay_line.CFLAG) scan_sweeps++;
 
   // time base in link cycles, so that a stamp gives its delay from the pin exactly
   always @(posedge clock_link) time_now <= time_now + 1'b1;
@@ -57,7 +95,15 @@ module link_receiver_tb;
     $display("%t ERROR %s", $time, message);
   endtask
 
-  // serial transmitter: phase offset, slow drift of 1 ps every 400 bits, 60 ps jitter
+  // serial transmitter: phase offset, slow drift of 1 ps every 400 bits, 60 ps jitter; the
+  // eye trials turn drift and jitter off, shift the phase, hold the line at zero or send
+  // D21.5 instead of idle commas
+  typedef enum int {LINE_COMMAS, LINE_DEAD, LINE_NO_COMMAS} line_t;
+  line_t line = LINE_COMMAS;
+  int jitter_ps = 60;
+  bit drift = 1'b1;
+  longint phase_shift = 0;
+
   typedef struct {
     bit k;
     logic [7:0] data;
@@ -87,11 +133,14 @@ module link_receiver_tb;
     index = 10;
     forever begin
       automatic int jitter;
-      jitter = int'($urandom_range(120)) - 60;
+      jitter = int'($urandom_range(2 * jitter_ps)) - jitter_ps;
       if (index == 10) begin
         automatic character_t c;
         if (transmit.size() > 0) c = transmit.pop_front();
+        else if (line == LINE_NO_COMMAS) c = '{k: 1'b0, data: 8'hB5, corrupt: 1'b0, event_number: -1, stamp_event: -1};
         else c = '{k: 1'b1, data: K28_5, corrupt: 1'b0, event_number: -1, stamp_event: -1};
+        next_edge += phase_shift;
+        phase_shift = 0;
         code = encode(c.data, c.k, transmit_positive);
         if (c.corrupt) code = 10'b1111111111;
         if (c.event_number >= 0) begin
@@ -106,11 +155,11 @@ module link_receiver_tb;
         wait_time = int'(next_edge + jitter - longint'($time));
         #(wait_time);
       end
-      serial = code[9 - index];
+      serial = line == LINE_DEAD ? 1'b0 : code[9 - index];
       if (index == 9 && stamp_event >= 0) stamp_pin[stamp_event] = time_now;
       index++;
       bits++;
-      next_edge += BIT_TIME + ((bits % 400 == 0) ? 1 : 0);
+      next_edge += BIT_TIME + ((drift && bits % 400 == 0) ? 1 : 0);
       edge_phase = next_edge % BIT_TIME;
     end
   end
@@ -440,6 +489,172 @@ module link_receiver_tb;
     first_cycle_events.delete();
   endtask
 
+  // Eye of the line as the DELAYF and IDDRX2F models see it without jitter or drift. The
+  // sampling edges lie on multiples of BIT_TIME, and a tap is bad when its delayed bit edge
+  // comes less than the aperture before one.
+  localparam int TAP_STEP = 25;
+  localparam int APERTURE = 150;
+
+  function automatic bit tap_bad(input int tap);
+    longint ahead;
+    ahead = -(edge_phase + TAP_STEP * tap);
+    ahead = ((ahead % BIT_TIME) + BIT_TIME) % BIT_TIME;
+    return ahead < APERTURE;
+  endfunction
+
+  // Widest run of good taps, the first on a tie. The tap after the closed part can also be
+  // bad on a line with commas, where the comma alignment moves there, so results are
+  // compared to within one tap.
+  function automatic void line_eye(output int first, output int last, output int good);
+    int low = -1;
+    int high = -1;
+    good = 0;
+    for (int tap = 0; tap < 128; tap++)
+      if (tap_bad(tap)) begin
+        if (low < 0) low = tap;
+        high = tap;
+      end else begin
+        good++;
+      end
+    if (low < 0) begin
+      first = 0;
+      last = 127;
+    end else if (low >= 127 - high) begin
+      first = 0;
+      last = low - 1;
+    end else begin
+      first = high + 1;
+      last = 127;
+    end
+  endfunction
+
+  function automatic string eye_text(input logic [30:0] result);
+    return $sformatf("outcome %0d, %0d good taps, run %0d to %0d, chosen %0d", result[30:29], result[28:21], result[13:7],
+                     result[20:14], result[6:0]);
+  endfunction
+
+  int eye_checks = 0;
+
+  task automatic check_eye(input string name, input logic [30:0] result, input int outcome);
+    int first, last, good;
+    eye_checks++;
+    if (result[30:29] != 2'(outcome)) fail($sformatf("%s: %s, expected outcome %0d", name, eye_text(result), outcome));
+    if (outcome == 2) begin
+      if (result[28:0] != 29'h0) fail($sformatf("%s: %s, expected no taps", name, eye_text(result)));
+      return;
+    end
+    line_eye(first, last, good);
+    if (int'(result[13:7]) < first - 1 || int'(result[13:7]) > first + 1 || int'(result[20:14]) < last - 1
+        || int'(result[20:14]) > last + 1)
+      fail($sformatf("%s: %s, the line's widest run is %0d to %0d", name, eye_text(result), first, last));
+    if (int'(result[6:0]) != int'(result[13:7]) + (int'(result[20:14]) - int'(result[13:7])) / 2)
+      fail($sformatf("%s: %s, the chosen tap is not the centre of the run", name, eye_text(result)));
+    if (int'(result[28:21]) < good - 1 || int'(result[28:21]) > good)
+      fail($sformatf("%s: %s, the line has %0d good taps", name, eye_text(result), good));
+  endtask
+
+  // moves the bit edges so that the delayed edge of tap 0 lies `ahead` ps before a sampling edge
+  task automatic set_phase(input int ahead);
+    longint shift;
+    shift = -longint'(ahead) - edge_phase;
+    phase_shift = ((shift % BIT_TIME) + BIT_TIME) % BIT_TIME;
+    while (phase_shift != 0) @(posedge clock_link);
+    repeat (20) @(posedge clock_link);
+  endtask
+
+  task automatic wait_result(input int count, input longint limit_ps);
+    longint begin_time;
+    begin_time = $time;
+    while (eye_loads < count && $time - begin_time < limit_ps) @(posedge clock_core);
+    if (eye_loads < count) fail($sformatf("no eye result within %0d ns", limit_ps / 1000));
+    repeat (3) @(posedge clock_core);
+  endtask
+
+  // A link reset, then one scan on a line of the given phase. The result at the core must
+  // equal the line's eye and the receiver's own held result, and an up link must sit on
+  // the chosen tap.
+  task automatic eye_trial(input string name, input line_t mode, input int ahead, input int outcome);
+    int results;
+    @(posedge clock_link) reset_link <= 1'b1;
+    line = mode;
+    set_phase(ahead);
+    results = eye_loads;
+    reset_link <= 1'b0;
+    wait_result(results + 1, 64'd600_000_000);
+    $display("%t eye trial %s: %s", $time, name, eye_text(core_eye));
+    check_eye(name, core_eye, outcome);
+    if (core_eye !== eye) fail($sformatf("%s: the core holds %h, the receiver %h", name, core_eye, eye));
+    if (eye_loads != results + 1) fail($sformatf("%s: %0d results for one scan", name, eye_loads - results));
+    if (outcome == 1) begin
+      wait_up(64'd100_000_000);
+      if (dut.deserializer.delay_line.tap != int'(core_eye[6:0]))
+        fail($sformatf("%s: link up at tap %0d, chosen tap %0d", name, dut.deserializer.delay_line.tap, core_eye[6:0]));
+    end
+  endtask
+
+  // The result of an up scan stays at both ends while the line goes dead and the next scan
+  // runs, and changes once when that scan ends. The fall of up gives one drop pulse.
+  task automatic held_trial();
+    logic [30:0] held;
+    int results, drops;
+    held = core_eye;
+    results = eye_loads;
+    drops = drop_pulses;
+    line = LINE_DEAD;
+    while (link_up) @(posedge clock_core);
+    repeat (10) @(posedge clock_core);
+    if (drop_pulses != drops + 1) fail($sformatf("%0d drop pulses when the line went dead", drop_pulses - drops));
+    for (int i = 0; i < 3; i++) begin
+      #100us;
+      if (core_eye !== held || eye !== held || eye_loads != results)
+        fail($sformatf("%0d us into the scan after the line went dead: core %h, receiver %h, held %h, %0d results",
+                       100 * (i + 1), core_eye, eye, held, eye_loads - results));
+    end
+    wait_result(results + 1, 64'd200_000_000);
+    $display("%t held result kept for 300 us of the next scan, then %s", $time, eye_text(core_eye));
+    check_eye("dead line after an up scan", core_eye, 2);
+  endtask
+
+  // Scans that alternate between a dead line and a line without commas, which restart at
+  // once, at several periods and phases of the core clock. The line changes 1 us into each
+  // scan, in its tap 0, which lies outside the widest run. Each scan end gives exactly one
+  // result at the core, equal to the receiver's, and none is lost.
+  task automatic phase_trials();
+    int halves [6] = '{6667, 8334, 8334, 8334, 4001, 20011};
+    int offsets [6] = '{0, 0, 4167, 7334, 1, 333};
+    int results, sweeps;
+    @(posedge clock_link) reset_link <= 1'b1;
+    line = LINE_DEAD;
+    set_phase(137 + 25 * 20);
+    results = eye_loads;
+    reset_link <= 1'b0;
+    wait_result(results + 1, 64'd600_000_000);
+    #1us;
+    for (int s = 0; s < 6; s++) begin
+      // the rising core edge lands the offset after a rising link clock edge
+      @(posedge clock_link);
+      core_half = halves[s];
+      core_restart = $time + 4 * 16668 + offsets[s];
+      for (int scan = 0; scan < 2; scan++) begin
+        line_t mode;
+        mode = line == LINE_DEAD ? LINE_NO_COMMAS : LINE_DEAD;
+        line = mode;
+        results = eye_loads;
+        sweeps = scan_sweeps;
+        wait_result(results + 1, 64'd600_000_000);
+        #1us;
+        check_eye($sformatf("core half period %0d ps, offset %0d ps, %s line", halves[s], offsets[s],
+                            mode == LINE_DEAD ? "dead" : "comma-free"), core_eye, mode == LINE_DEAD ? 2 : 3);
+        if (core_eye !== eye) fail($sformatf("core half period %0d ps: the core holds %h, the receiver %h", halves[s], core_eye, eye));
+        if (eye_loads - results != 1 || scan_sweeps - sweeps != 1)
+          fail($sformatf("core half period %0d ps: %0d results for %0d scans ended", halves[s], eye_loads - results,
+                         scan_sweeps - sweeps));
+      end
+      $display("%t core half period %0d ps at offset %0d ps: %s", $time, halves[s], offsets[s], eye_text(core_eye));
+    end
+    core_half = 6667;
+  endtask
+
   // stimulus
   initial begin
     repeat (20) @(posedge clock_core);
@@ -537,6 +752,37 @@ module link_receiver_tb;
     for (int i = 0; i < 12; i++) reset_trial(1'b1, 3 + 7 * i);
     $display("link resets: %0d starts in the first symbol after link up", first_symbol_up);
     if (first_symbol_up == 0) fail("no frame started in the first symbol after link up");
+
+    // eye results: known windows of the DELAYF model, every outcome, the held result and the
+    // handshake at several core clock phases
+    begin
+      int drops, falls;
+      drops = drop_pulses;
+      falls = up_falls;
+      jitter_ps = 0;
+      drift = 1'b0;
+      eye_trial("closed at taps 20 to 25", LINE_COMMAS, 137 + 25 * 20, 1);
+      eye_trial("closed at taps 60 to 65", LINE_COMMAS, 137 + 25 * 60, 1);
+      eye_trial("closed at taps 100 to 105", LINE_COMMAS, 137 + 25 * 100, 1);
+      eye_trial("open at every tap", LINE_COMMAS, 3700, 1);
+      held_trial();
+      eye_trial("without commas", LINE_NO_COMMAS, 137 + 25 * 40, 3);
+      eye_trial("dead line", LINE_DEAD, 137 + 25 * 40, 2);
+      phase_trials();
+      line = LINE_COMMAS;
+      eye_trial("link reset while up, after the phase trials", LINE_COMMAS, 137 + 25 * 20, 1);
+      @(posedge clock_link) reset_link <= 1'b1;
+      repeat (10) @(posedge clock_link);
+      reset_link <= 1'b0;
+      repeat (20) @(posedge clock_core);
+      if (drop_pulses - drops != up_falls - falls || drop_pulses == drops)
+        fail($sformatf("%0d drop pulses for %0d falls of link up", drop_pulses - drops, up_falls - falls));
+      $display("eye results: %0d checked, %0d drop pulses for %0d falls of link up", eye_checks, drop_pulses - drops,
+               up_falls - falls);
+      jitter_ps = 60;
+      drift = 1'b1;
+      wait_up(64'd600_000_000);
+    end
 
     $display("link up %0d times; longest realign %0d ns; least eye margin %0d ps", rises_checked,
              realign_worst / 1000, margin_least);
