@@ -10,13 +10,17 @@ localparam int EYE_APERTURE = 150;
 localparam int DIAG_DEAD_LINK = 2;
 localparam int DIAG_SILENT_LINK = 5;
 localparam int DIAG_DROP_LINK = 0;
-// a link that never comes up rescans every 386 to 437 us (specification, Link receiver)
-localparam longint SCAN_PERIOD_LOW = 64'd385_000_000;
-localparam longint SCAN_PERIOD_HIGH = 64'd438_000_000;
+// A scan of a link that never comes up ends after its 128 taps of 72 characters, 384.0 us,
+// or after the comma check that follows, at most 437.3 us from its start (specification,
+// Link receiver). The check ends at most 51.2 us after the sweep.
+localparam longint SCAN_PERIOD_LOW = 64'd384_000_000;
+localparam longint SCAN_PERIOD_HIGH = 64'd437_300_000;
+localparam longint SCAN_CHECK_LONGEST = 64'd51_200_000;
 localparam logic [31:0] SPY_RESET_MARKER = 32'hB000_0000;
 
-// scan starts of every link from its delay line, and the tap at each rise of link up
-longint scan_loads [LINK_COUNT][$];
+// ends of the tap sweeps of every link, where its delay line reaches the last tap, and the
+// tap at each rise of link up
+longint scan_sweeps [LINK_COUNT][$];
 int up_tap [LINK_COUNT] = '{default: -1};
 
 // clk_core edges of the core's access port: the last edge taken in reset and the edges at
@@ -34,6 +38,9 @@ int spy_record_left = 0;
 int spy_cut_first[$];
 int spy_cut_left[$];
 bit spy_resetting = 1'b0;
+
+// RESET_COUNT[0 to 4] and MDIO_COUNT that the requests so far must have given
+logic [31:0] counts_expected [6];
 logic [31:0] spy_cut_header[$];
 logic [31:0] spy_header = '0;
 
@@ -51,7 +58,7 @@ always @(posedge dut.reset_eth) eth_resets++;
 
 `ifndef TILE_NETLIST
 for (genvar i = 0; i < LINK_COUNT; i++) begin : scan_watch
-  always @(negedge dut.trigger.receiver[i].receiver.deserializer.delay_line.LOADN) scan_loads[i].push_back($time);
+  always @(posedge dut.trigger.receiver[i].receiver.deserializer.delay_line.CFLAG) scan_sweeps[i].push_back($time);
   always @(posedge dut.link_up[i]) up_tap[i] = dut.trigger.receiver[i].receiver.deserializer.delay_line.tap;
 end
 
@@ -204,12 +211,10 @@ class Diag;
     if (!ok) Checks::check_fail($sformatf("STATUS %08h after %0d us, expected %08h", status, limit_us, value));
   endtask
 
-  // scans that the delay line shows ended between two times: every scan but the first after
-  // a reset ends where the next one loads tap 0
-  static function int loads_between(int link, longint from, longint to);
+  static function int sweeps_between(int link, longint from, longint to);
     int count = 0;
-    foreach (scan_loads[link][i])
-      if (scan_loads[link][i] > from && scan_loads[link][i] <= to) count++;
+    foreach (scan_sweeps[link][i])
+      if (scan_sweeps[link][i] > from && scan_sweeps[link][i] <= to) count++;
     return count;
   endfunction
 
@@ -285,24 +290,25 @@ class Diag;
     for (int link = 0; link < LINK_COUNT; link++) begin
       int ended, ended_late;
       if (!never_up[link]) continue;
-      ended = Diag::loads_between(link, first_read, read_begin);
-      ended_late = Diag::loads_between(link, first_read - 64'd20_000_000, second_read);
-      $display("tile_tb: link %0d: LINK_SCANS from %0d to %0d in %0t ns, %0d scans ended on the line", link, scans_before[link],
-               scans[link], (second_read - first_read) / 1000, ended);
+      // a scan ends at its sweep's end or at most the comma check later
+      ended = Diag::sweeps_between(link, first_read, read_begin - SCAN_CHECK_LONGEST);
+      ended_late = Diag::sweeps_between(link, first_read - SCAN_CHECK_LONGEST, second_read);
+      $display("tile_tb: link %0d: LINK_SCANS from %0d to %0d in %0t ns, %0d to %0d scans ended on the line", link,
+               scans_before[link], scans[link], (second_read - first_read) / 1000, ended, ended_late);
       if (scans[link] - scans_before[link] < ended || scans[link] - scans_before[link] > ended_late)
-        Checks::check_fail($sformatf("link %0d: LINK_SCANS grew by %0d, %0d scans ended", link, scans[link] - scans_before[link],
-                                     ended));
+        Checks::check_fail($sformatf("link %0d: LINK_SCANS grew by %0d, %0d to %0d scans ended", link,
+                                     scans[link] - scans_before[link], ended, ended_late));
       if (scans[link] - scans_before[link] < 2)
         Checks::check_fail($sformatf("link %0d: LINK_SCANS grew by %0d in 1.2 ms", link, scans[link] - scans_before[link]));
-      for (int i = 1; i < scan_loads[link].size(); i++) begin
+      for (int i = 1; i < scan_sweeps[link].size(); i++) begin
         longint period;
-        period = scan_loads[link][i] - scan_loads[link][i - 1];
+        period = scan_sweeps[link][i] - scan_sweeps[link][i - 1];
         if (period < SCAN_PERIOD_LOW || period > SCAN_PERIOD_HIGH)
           Checks::check_fail($sformatf("link %0d rescans after %0t ns", link, period / 1000));
       end
-      if (scan_loads[link].size() > 1)
+      if (scan_sweeps[link].size() > 1)
         $display("tile_tb: link %0d rescans every %0t ns", link,
-                 (scan_loads[link][scan_loads[link].size() - 1] - scan_loads[link][0]) / (scan_loads[link].size() - 1) / 1000);
+                 (scan_sweeps[link][scan_sweeps[link].size() - 1] - scan_sweeps[link][0]) / (scan_sweeps[link].size() - 1) / 1000);
     end
     Diag::check_eye(DIAG_DEAD_LINK, eye[DIAG_DEAD_LINK], 2, 1'b0, "later");
     Diag::check_eye(DIAG_SILENT_LINK, eye[DIAG_SILENT_LINK], 3, 1'b0, "later");
@@ -386,10 +392,21 @@ class Diag;
 
   // A CONTROL write between two reads of the counts in one request. The reads after the
   // write already see its pulses.
-  static task control_pulse(input logic [31:0] control, inout logic [31:0] expected [6], input string name);
+  static function string control_name(logic [31:0] control);
+    string names [5] = '{"core", "left link", "right link", "SDRAM", "Ethernet"};
+    string text;
+    text = "";
+    for (int d = 0; d < 5; d++)
+      if (control[d + 1]) text = {text, text == "" ? "" : " and ", names[d]};
+    return text == "" ? $sformatf("CONTROL write of %08h", control) : {text, " reset"};
+  endfunction
+
+  static task control_pulse(input logic [31:0] control);
     OpReply replies[$];
     int reply;
+    string name;
     logic [31:0] earlier [6], after [6];
+    name = Diag::control_name(control);
     Host::host_transact('{op_block(REG_RESET_COUNT, 5), op_read(REG_MDIO_COUNT), op_write(REG_CONTROL, control),
                           op_block(REG_RESET_COUNT, 5), op_read(REG_MDIO_COUNT)}, replies, reply);
     if (reply != 0 || replies.size() != 5) begin
@@ -405,10 +422,10 @@ class Diag;
     end
     earlier[5] = replies[1].data;
     after[5] = replies[4].data;
-    Diag::expect_counts(earlier, expected, {"before the ", name});
+    Diag::expect_counts(earlier, counts_expected, {"before the ", name});
     for (int d = 0; d < 5; d++)
-      if (control[d + 1]) expected[d]++;
-    Diag::expect_counts(after, expected, {"after the ", name, " in the same request"});
+      if (control[d + 1]) counts_expected[d]++;
+    Diag::expect_counts(after, counts_expected, {"after the ", name, " in the same request"});
     $display("tile_tb: CONTROL %08h (%s): %s", control, name, Diag::counts_text(after));
   endtask
 
@@ -416,20 +433,19 @@ class Diag;
   // MDIO_COUNT adds one for every command accepted and follows the frames at the PHY; the
   // counts survive every domain reset and a clock loss, which they do not count.
   static task test_reset_counts();
-    logic [31:0] counts [6], expected [6];
+    logic [31:0] counts [6];
     logic [31:0] data, status_word;
     int status;
     longint when;
     OpReply replies[$];
     int reply;
     bit ok;
-    string names [5] = '{"core reset", "left link reset", "right link reset", "SDRAM reset", "Ethernet reset"};
     int resets_before;
     Tests::host_bring_up();
     Tests::wait_ready(1500, when);
-    expected = '{default: 0};
+    counts_expected = '{default: 0};
     Diag::read_counts(counts);
-    Diag::expect_counts(counts, expected, "after power-up");
+    Diag::expect_counts(counts, counts_expected, "after power-up");
 
     // read-only, and nothing above the fifth count
     Host::reg_write(REG_MDIO_COUNT, 32'h0, status);
@@ -445,15 +461,15 @@ class Diag;
 
     // one domain at a time; the count stays when the reset has ended
     for (int d = 0; d < 4; d++) begin
-      Diag::control_pulse(32'h1 << (d + 1), expected, names[d]);
+      Diag::control_pulse(32'h1 << (d + 1));
       #20us;
       Diag::read_counts(counts);
-      Diag::expect_counts(counts, expected, {"20 us after the ", names[d]});
+      Diag::expect_counts(counts, counts_expected, {"20 us after the ", Diag::control_name(32'h1 << (d + 1))});
     end
-    Diag::control_pulse(32'h18, expected, "SDRAM and right link resets together");
-    Diag::control_pulse(32'h0, expected, "CONTROL write without a reset bit");
-    Diag::control_pulse(32'h1, expected, "run bit");
-    Diag::control_pulse(32'h0, expected, "run bit cleared");
+    Diag::control_pulse(32'h18);
+    Diag::control_pulse(32'h0);
+    Diag::control_pulse(32'h1);
+    Diag::control_pulse(32'h0);
     #20us;
 
     // management frames: the count of the same request moves with the accepted command
@@ -476,10 +492,10 @@ class Diag;
             Checks::check_fail($sformatf("management request: operation %0d status %0d, expected %0d", i, replies[i].status,
                                          statuses[i]));
         seen = '{replies[0].data, replies[2].data, replies[5].data};
-        if (seen[0] != expected[5] || seen[1] != expected[5] + 1 || seen[2] != expected[5] + 1)
+        if (seen[0] != counts_expected[5] || seen[1] != counts_expected[5] + 1 || seen[2] != counts_expected[5] + 1)
           Checks::check_fail($sformatf("MDIO_COUNT %0d, %0d and %0d around an accepted and two refused commands, expected %0d, %0d and %0d",
-                                       seen[0], seen[1], seen[2], expected[5], expected[5] + 1, expected[5] + 1));
-        expected[5]++;
+                                       seen[0], seen[1], seen[2], counts_expected[5], counts_expected[5] + 1, counts_expected[5] + 1));
+        counts_expected[5]++;
       end
       MdioTests::status_idle(status_word);
       if (phy.frames != first + 1) Checks::check_fail($sformatf("%0d frames at the PHY for one command", phy.frames - first));
@@ -488,16 +504,16 @@ class Diag;
       MdioTests::expect_write(phy.address, 5'd4, 16'h0DE1);
       MdioTests::expect_read(phy.address, 5'd4, 16'h0DE1, 1'b1);
       MdioTests::expect_read(phy.address ^ 5'd8, 5'd2, 16'hFFFF, 1'b0);
-      expected[5] += 3;
+      counts_expected[5] += 3;
       Diag::read_counts(counts);
-      Diag::expect_counts(counts, expected, "after four management frames");
+      Diag::expect_counts(counts, counts_expected, "after four management frames");
       if (counts[5] != phy.frames)
         Checks::check_fail($sformatf("MDIO_COUNT %0d, the PHY saw %0d frames since power-up", counts[5], phy.frames));
     end
 
     // Ethernet reset: its count is seen in the request, and every count survives the reset
     resets_before = eth_resets;
-    Diag::control_pulse(32'h20, expected, names[4]);
+    Diag::control_pulse(32'h20);
     #1us;
     wait (!host_busy);
     for (int i = 0; i < 100 && (eth_resets == resets_before || dut.reset_eth || dut.reset_rx); i++) #100ns;
@@ -506,7 +522,7 @@ class Diag;
     Host::host_open(ok);
     if (!ok) Checks::check_fail("no session after the Ethernet reset");
     Diag::read_counts(counts);
-    Diag::expect_counts(counts, expected, "after the Ethernet reset");
+    Diag::expect_counts(counts, counts_expected, "after the Ethernet reset");
 
     // a clock loss resets the core and the links, which is not counted
     exp_stopped = 1'b1;
@@ -514,7 +530,7 @@ class Diag;
     exp_stopped = 1'b0;
     Tests::wait_ready(1200, when);
     Diag::read_counts(counts);
-    Diag::expect_counts(counts, expected, "after a clock loss");
+    Diag::expect_counts(counts, counts_expected, "after a clock loss");
     if (counts[5] != phy.frames)
       Checks::check_fail($sformatf("MDIO_COUNT %0d at the end, the PHY saw %0d frames", counts[5], phy.frames));
     $display("tile_tb: counts at the end: %s, %0d frames at the PHY", Diag::counts_text(counts), phy.frames);
@@ -690,7 +706,6 @@ class Diag;
       Tests::wait_until(Tests::event_time(event_index));
       taken = spy_taken;
       while (spy_taken == taken) #100ns;
-      #200ns;
       if (fault_begin < 0) fault_begin = $time;
       Host::reg_write_checked(REG_CONTROL, 32'h3);
       resets++;
@@ -722,9 +737,11 @@ class Diag;
       Host::reg_read_checked(REG_SPY_WRITE, pointer);
       samples.push_back(pointer);
     end
+    // the resets fall inside events, whose frames they cut on some links, so those events
+    // may mark any link missing
     Tests::wait_streams_end(60);
     Checks::check_common(1, 0);
-    Checks::check_rules(fault_begin, recovered, 8'h00, 1'b1, 1'b1);
+    Checks::check_rules(fault_begin, recovered, 8'hFF, 1'b1, 1'b1);
 
     Host::reg_read_checked(REG_SPY_READ, read_pointer);
     Host::reg_read_checked(REG_SPY_WRITE, pointer);
