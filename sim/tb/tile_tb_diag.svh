@@ -689,6 +689,7 @@ class Diag;
     int starts[$];
     int whole_end, records, skipped, resets, cut;
     logic [31:0] cut_header;
+    bit place_known = 1'b1;
     longint fault_begin, recovered;
     longint when;
     extra.push_back(Diag::spy_on());
@@ -717,6 +718,9 @@ class Diag;
       end
       $display("tile_tb: core reset %0d at %0t ns: %0d words of record %08h left to copy", resets, $time / 1000,
                spy_cut_left[resets - 1], spy_cut_header[resets - 1]);
+      // With one word left the writer may still take it before the hold reaches it, so such a
+      // reset is not counted as a cut, and the ring positions after it are no longer known.
+      if (spy_cut_left[resets - 1] == 1) place_known = 1'b0;
       if (spy_cut_first[resets - 1] >= 0 && spy_cut_left[resets - 1] >= 2) begin
         cut = resets - 1;
         cut_header = spy_cut_header[cut];
@@ -759,14 +763,17 @@ class Diag;
         Checks::check_fail($sformatf("the record %08h cut by the core reset is kept at ring word %0d", cut_header, starts[i]));
     end
 
-    // Before the first reset the ring position of a word is the number of words taken before
-    // it, so the place of a record cut by the first reset is known.
-    if (cut == 0) begin
+    // The ring position of a word is the number of words taken before it and one marker for
+    // each earlier reset that cut nothing, so the place of the cut record is known.
+    if (cut >= 0 && place_known) begin
       int place;
-      place = spy_cut_first[0] - int'(read_pointer / 2);
+      place = spy_cut_first[cut] + cut - int'(read_pointer / 2);
       if (place < 0 || place >= words.size() || words[place] != SPY_RESET_MARKER)
         Checks::check_fail($sformatf("ring word %0d, where the cut record began, holds %08h, expected the reset marker",
-                                     spy_cut_first[0], place >= 0 && place < words.size() ? words[place] : 32'hDEAD_BEEF));
+                                     place + int'(read_pointer / 2), place >= 0 && place < words.size() ? words[place] : 32'hDEAD_BEEF));
+      else
+        $display("tile_tb: the reset marker is at ring word %0d, where the cut record %08h began", place + int'(read_pointer / 2),
+                 cut_header);
     end
     if (Diag::markers(words) != resets)
       Checks::check_fail($sformatf("%0d reset markers in the ring after %0d core resets", Diag::markers(words), resets));
