@@ -1,0 +1,406 @@
+import os
+import signal
+import struct
+import sys
+import threading
+import time
+from dataclasses import dataclass
+
+from . import registers
+from .client import (HEADER, LIMIT, OPERATION, BLOCK_WORDS, Client, Operation, OperationRefused,
+                     RichctlError, status_text)
+
+REG_SPY_WRITE = registers.address("SPY_WRITE")
+REG_SPY_READ = registers.address("SPY_READ")
+SPY_BASE = registers.SPY_BASE
+SPY_WORDS = registers.SPY_WORDS
+POINTER_MASK = 2 * SPY_WORDS - 1
+RING_BYTES = 4 * SPY_WORDS
+
+
+class DrainFormatError(RichctlError):
+    pass
+
+
+class SpyReset(RichctlError):
+    pass
+
+
+@dataclass
+class FrameRecord:
+    link: int
+    event: int
+    hits: list
+
+
+@dataclass
+class GapMarker:
+    skipped: int
+
+    @property
+    def reset(self):
+        return self.skipped == 0
+
+
+@dataclass
+class PassReport:
+    fill: int = 0
+    words: int = 0
+    records: int = 0
+    gaps: int = 0
+    reset: bool = False
+    growing: bool = False
+
+
+def decode(words, offset=0):
+    """Whole records at the start of words, and the number of words they take."""
+    records = []
+    position = 0
+    while position < len(words):
+        word = words[position]
+        if word >> 27 == 0x14:
+            count = word & 0xFF
+            if position + 1 + count > len(words):
+                break
+            records.append(FrameRecord(word >> 24 & 7, word >> 8 & 0xFFFF,
+                                       list(words[position + 1:position + 1 + count])))
+            position += 1 + count
+        elif word >> 16 == 0xB000:
+            records.append(GapMarker(word & 0xFFFF))
+            position += 1
+        else:
+            raise DrainFormatError(f"word {offset + position}: 0x{word:08x} starts no record")
+    return records, position
+
+
+def read_drain(path):
+    data = open(path, "rb").read()
+    if len(data) % 4:
+        raise DrainFormatError(f"{path}: {len(data)} bytes, not whole words")
+    words = struct.unpack(f">{len(data) // 4}I", data)
+    records, used = decode(words)
+    if used != len(words):
+        raise DrainFormatError(f"{path}: record at word {used} cut by the end of the file")
+    return records
+
+
+def ring_segments(read_pointer, words):
+    start = (read_pointer & POINTER_MASK) >> 1
+    first = min(words, SPY_WORDS - start)
+    segments = [(start, first)] if first else []
+    if words > first:
+        segments.append((0, words - first))
+    return segments
+
+
+def spy_requests(segments):
+    """Block reads of the SPY window in requests whose replies fill the limit."""
+    requests, current, reply = [], [], HEADER.size
+    for start, count in segments:
+        while count:
+            room = (LIMIT - reply - OPERATION.size) // 4
+            if room < 1:
+                requests.append(current)
+                current, reply = [], HEADER.size
+                continue
+            size = min(count, BLOCK_WORDS, room)
+            current.append(Operation.block_read(SPY_BASE + start, size))
+            reply += OPERATION.size + 4 * size
+            start, count = start + size, count - size
+    if current:
+        requests.append(current)
+    return requests
+
+
+@dataclass
+class Commit:
+    pointer: int
+    length: int
+    previous: int
+    previous_length: int
+
+    def text(self):
+        return (f"pointer=0x{self.pointer:06x} length={self.length} "
+                f"previous=0x{self.previous:06x} previous_length={self.previous_length}\n")
+
+    @classmethod
+    def parse(cls, text, path):
+        try:
+            fields = dict(item.split("=", 1) for item in text.split())
+            return cls(int(fields["pointer"], 16), int(fields["length"]),
+                       int(fields["previous"], 16), int(fields["previous_length"]))
+        except (KeyError, ValueError) as error:
+            raise DrainFormatError(f"{path}: unreadable committed pointer ({error})") from error
+
+
+@dataclass
+class Totals:
+    words: int = 0
+    records: int = 0
+    gaps: int = 0
+    resets: int = 0
+    passes: int = 0
+
+
+class Drain:
+    def __init__(self, path, *, host, port, sessions=3, timeout=0.2, retries=5, pass_words=65536,
+                 new=False, log=None, client_log=None):
+        if not 1 <= sessions <= 3:
+            raise ValueError("sessions must be 1 to 3")
+        if pass_words < 2 * BLOCK_WORDS:
+            raise ValueError(f"a pass must allow {2 * BLOCK_WORDS} words or more")
+        self.path = str(path)
+        self.commit_path = self.path + ".commit"
+        self.pass_words = pass_words
+        self.log = log or (lambda text: print(text, file=sys.stderr))
+        self.clients = [Client(host, port, timeout=timeout, retries=retries, log=client_log)
+                        for _ in range(sessions)]
+        self.control = self.clients[0]
+        self.totals = Totals()
+        self.pointers = None
+        self.last_fill = None
+        self.stop_requested = False
+        self._open_file(new)
+
+    def __enter__(self):
+        return self
+
+    def __exit__(self, *exception):
+        self.close()
+
+    def close(self):
+        for client in self.clients:
+            client.close()
+        self.file.close()
+
+    # files
+
+    def _open_file(self, new):
+        if new:
+            for name in (self.path, self.commit_path):
+                if os.path.exists(name):
+                    os.remove(name)
+        exists = os.path.exists(self.path)
+        if exists and not os.path.exists(self.commit_path):
+            raise FileExistsError(f"{self.path} exists without {self.commit_path}; give --new to replace it")
+        self.commit = None
+        if exists:
+            with open(self.commit_path) as file:
+                self.commit = Commit.parse(file.read(), self.commit_path)
+            size = os.path.getsize(self.path)
+            if size < self.commit.length:
+                raise DrainFormatError(f"{self.path}: {size} bytes, shorter than its commit of {self.commit.length}")
+            if size > self.commit.length:
+                self.log(f"drain: {self.path} cut from {size} to {self.commit.length} bytes, its last commit")
+        self.file = open(self.path, "r+b" if exists else "w+b")
+        if self.commit:
+            self._truncate(self.commit.length)
+        self.restarted = self.commit is not None
+
+    def _truncate(self, length):
+        self.file.truncate(length)
+        self.file.seek(length)
+        self.file.flush()
+        os.fsync(self.file.fileno())
+
+    def _write_commit(self, commit):
+        temporary = self.commit_path + ".new"
+        with open(temporary, "w") as file:
+            file.write(commit.text())
+            file.flush()
+            os.fsync(file.fileno())
+        os.replace(temporary, self.commit_path)
+        self.commit = commit
+
+    # tile
+
+    def _read_pointers(self):
+        results = self.control.transact([Operation.read(REG_SPY_WRITE), Operation.read(REG_SPY_READ)])
+        for result in results:
+            self.control.check(result)
+        return results[0].data & POINTER_MASK, results[1].data & POINTER_MASK
+
+    def _adopt(self, read_pointer, reason):
+        self.totals.resets += 1
+        self.log(f"drain: {reason}; continuing from SPY_READ 0x{read_pointer:06x}")
+        length = self.commit.length
+        self._write_commit(Commit(read_pointer, length, read_pointer, length))
+
+    def _start(self):
+        write_pointer, read_pointer = self._read_pointers()
+        commit = self.commit
+        if commit is None:
+            self._write_commit(Commit(read_pointer, 0, read_pointer, 0))
+        elif read_pointer == commit.pointer:
+            pass
+        elif read_pointer == commit.previous:
+            result = self.control.transact([Operation.write(REG_SPY_READ, commit.pointer)])[0]
+            if result.status == 0:
+                self.log(f"drain: last commit finished, SPY_READ 0x{commit.pointer:06x}")
+            else:
+                self._adopt(read_pointer, f"SPY_READ 0x{commit.pointer:06x} of the last commit refused "
+                                          f"({status_text(result.status)}), so the ring was reset")
+        else:
+            self._adopt(read_pointer, f"SPY_READ 0x{read_pointer:06x} differs from the last commit "
+                                      f"0x{commit.pointer:06x}, so the ring was reset or drained by another reader")
+        self.restarted = False
+        self.pointers = self._read_pointers()
+
+    def _fetch(self, requests):
+        results = [None] * len(requests)
+        errors = []
+        lock = threading.Lock()
+        queue = iter(range(len(requests)))
+
+        def worker(client):
+            while True:
+                with lock:
+                    if errors:
+                        return
+                    index = next(queue, None)
+                if index is None:
+                    return
+                try:
+                    results[index] = client.transact(requests[index])
+                except Exception as error:
+                    with lock:
+                        errors.append(error)
+                    return
+
+        workers = self.clients[:max(1, min(len(self.clients), len(requests)))]
+        if len(workers) == 1:
+            worker(workers[0])
+        else:
+            threads = [threading.Thread(target=worker, args=(client,)) for client in workers]
+            for thread in threads:
+                thread.start()
+            for thread in threads:
+                thread.join()
+        if errors:
+            raise errors[0]
+
+        words = []
+        for reply in results:
+            for result in reply:
+                if result.status == 4:
+                    raise SpyReset(f"spy read of word 0x{result.address - SPY_BASE:06x} refused "
+                                   f"({status_text(4)})")
+                if result.status != 0:
+                    raise OperationRefused(f"spy read: {status_text(result.status)}", result)
+                words += result.words
+        return words
+
+    def run_pass(self):
+        if self.restarted or self.commit is None:
+            self._start()
+        if self.pointers is None:
+            self.pointers = self._read_pointers()
+        write_pointer, read_pointer = self.pointers
+        self.pointers = None
+        if read_pointer != self.commit.pointer:
+            self._adopt(read_pointer, f"SPY_READ moved from the committed 0x{self.commit.pointer:06x} "
+                                      f"to 0x{read_pointer:06x}")
+
+        report = PassReport(fill=((write_pointer - read_pointer) & POINTER_MASK) >> 1)
+        report.growing = (self.last_fill is not None and report.fill > self.pass_words
+                          and report.fill > self.last_fill)
+        self.last_fill = report.fill
+        words_wanted = min(report.fill, self.pass_words)
+        if not words_wanted:
+            return report
+
+        try:
+            words = self._fetch(spy_requests(ring_segments(read_pointer, words_wanted)))
+        except SpyReset as error:
+            self.totals.resets += 1
+            self.log(f"drain: {error}; the pass is discarded, the ring was reset")
+            report.reset = True
+            self._adopt_after_reset()
+            return report
+
+        records, used = decode(words)
+        if not used:
+            return report
+        report.words = used
+        report.gaps = sum(isinstance(record, GapMarker) for record in records)
+        report.records = len(records) - report.gaps
+
+        self.file.write(struct.pack(f">{used}I", *words[:used]))
+        self.file.flush()
+        os.fsync(self.file.fileno())
+        length = self.commit.length + 4 * used
+        pointer = (read_pointer + 2 * used) & POINTER_MASK
+        self._write_commit(Commit(pointer, length, read_pointer, self.commit.length))
+
+        results = self.control.transact([Operation.write(REG_SPY_READ, pointer), Operation.read(REG_SPY_WRITE),
+                                         Operation.read(REG_SPY_READ)])
+        for result in results[1:]:
+            self.control.check(result)
+        self.pointers = (results[1].data & POINTER_MASK, results[2].data & POINTER_MASK)
+        if results[0].status == 4:
+            self.totals.resets += 1
+            self.log(f"drain: SPY_READ 0x{pointer:06x} refused ({status_text(4)}); the pass is discarded "
+                     "back to the last commit, the ring was reset")
+            previous_length = self.commit.previous_length
+            self._truncate(previous_length)
+            read_pointer = self.pointers[1]
+            self._write_commit(Commit(read_pointer, previous_length, read_pointer, previous_length))
+            return PassReport(fill=report.fill, reset=True, growing=report.growing)
+        self.control.check(results[0])
+
+        self.totals.words += used
+        self.totals.records += report.records
+        self.totals.gaps += report.gaps
+        return report
+
+    def _adopt_after_reset(self):
+        _, read_pointer = self._read_pointers()
+        length = self.commit.length
+        self._write_commit(Commit(read_pointer, length, read_pointer, length))
+
+    def _request_stop(self, *arguments):
+        self.stop_requested = True
+
+    def run(self, duration=None, until_empty=False, interval=0.05, report=1.0, out=None):
+        out = out or (lambda text: print(text, flush=True))
+        handler = None
+        if threading.current_thread() is threading.main_thread():
+            handler = signal.signal(signal.SIGINT, self._request_stop)
+        try:
+            start = last_report = time.monotonic()
+            words_at_report = self.totals.words
+            fill = fill_at_report = 0
+            while not self.stop_requested:
+                result = self.run_pass()
+                self.totals.passes += 1
+                fill = result.fill
+                now = time.monotonic()
+                if now - last_report >= report:
+                    rate = 4 * (self.totals.words - words_at_report) / (now - last_report)
+                    out(self._report_line(fill, rate))
+                    if fill > self.pass_words and fill > fill_at_report:
+                        self.log(f"warning: spy fill growing, {mb(4 * fill)} MB ({100 * 4 * fill / RING_BYTES:.1f} %), "
+                                 f"up {mb(4 * (fill - fill_at_report))} MB since the last report")
+                    last_report, words_at_report, fill_at_report = now, self.totals.words, fill
+                if duration is not None and now - start >= duration:
+                    break
+                if not result.words and not result.reset:
+                    if until_empty:
+                        break
+                    time.sleep(interval)
+            elapsed = time.monotonic() - last_report
+            rate = 4 * (self.totals.words - words_at_report) / elapsed if elapsed > 0 else 0.0
+            out(self._report_line(fill, rate))
+        finally:
+            if handler is not None:
+                signal.signal(signal.SIGINT, handler)
+        return 6 if self.totals.resets else 0
+
+    def _report_line(self, fill, rate):
+        return (f"fill {mb(4 * fill)} MB ({100 * 4 * fill / RING_BYTES:.1f} %)  drained {rate / 1e6:.2f} MB/s  "
+                f"file {mb(self.commit.length if self.commit else 0, 1)} MB  records {self.totals.records} "
+                f"gaps {self.totals.gaps}")
+
+
+def mb(value, digits=2):
+    return f"{value / 1e6:.{digits}f}"
