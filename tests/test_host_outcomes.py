@@ -167,3 +167,10 @@ def test_lost_count_read_is_unknown():
     stub.execute = execute
     with pytest.raises(OutcomeUnknown, match="cannot be read"):
         Tile(stub).reset(["right"], wait=False)
+
+
+def test_phy_write_not_run_while_another_client_read():
+    stub = StubTile()
+    stub.losses = [("before", lambda s: s.command(mdio_command(2, 1, 0), by="other"))]
+    Tile(stub).phy_write(1, 0, 0x1340)
+    assert own(stub) == [("tool", "mdio", mdio_command(1, 1, 0, 0x1340))]
