@@ -94,8 +94,8 @@ block reads. Each word is printed as name, address and value.
    RADIUS[2]  0x00000022  0x0000000a
 
 ``write REGISTER VALUE`` writes one register and prints nothing. Writes of
-``MDIO_COMMAND`` and of ``CONTROL`` with any of bits 1 to 5 set are not taken here, because
-they are not idempotent. They go through ``phy`` and ``reset``.
+``MDIO_COMMAND`` and of ``CONTROL`` with any of bits 1 to 5 set are refused here with exit
+code 2, because they are not idempotent. They go through ``phy`` and ``reset``.
 
 ::
 
@@ -136,14 +136,15 @@ Domain resets
 ``reset DOMAIN ...`` pulses the reset of each named domain through ``CONTROL`` bits 1 to
 5. Domains are ``core``, ``left``, ``right``, ``sdram`` and ``ethernet`` (``RESET_COUNT``
 index 0 to 4). The run bit is written back as it was read. After a core reset the command
-waits up to 10 ms for ``STATUS`` bit 0 (core ready), unless ``--no-wait`` is given.
+waits for ``STATUS`` bit 0 (core ready) for up to ``--ready-wait`` seconds (1.0 by
+default), unless ``--no-wait`` is given.
 
 ::
 
    $ python3 -m richctl reset core sdram
-   core    done  RESET_COUNT[0] 0x00000003 -> 0x00000004
-   sdram   done  RESET_COUNT[3] 0x00000000 -> 0x00000001
-   core ready after 0.4 ms
+   core      done  RESET_COUNT[0] 0x00000000 -> 0x00000001
+   sdram     done  RESET_COUNT[3] 0x00000000 -> 0x00000001
+   core ready after 0.2 ms
 
 A reset pulse is not idempotent, so it follows the rule of section Lost replies.
 
@@ -163,10 +164,11 @@ and the command then fails with exit code 1.
 ::
 
    $ python3 -m richctl counters
-   link up eye    good first last chosen scans drops  taken dropped old missed released code crc length overflow
-      0  1 up      41    38   78     58     1     0   1200       0   0      0     1200    0   0      0        0
-      ...
-   EVENTS_OUT 1200
+   link up eye good first last chosen scans drops taken dropped old missed released code crc length overflow
+      0  1 up    41    38   78     58     0     0     0       0   0      0        0    0   0      0        0
+   ...
+      7  1 up    41    38   78     58     0     0     0       0   0      0        0    0   0      0        0
+   EVENTS_OUT 0
    LATE_COUNT 0
    SPY_GAPS   0
 
@@ -178,6 +180,7 @@ management frame through ``MDIO_COMMAND`` and ``MDIO_STATUS``. The tool waits un
 frame is in progress, writes the command in a request that first reads ``MDIO_COUNT``,
 then reads ``MDIO_STATUS`` until ``busy`` is clear and the operation and addresses are its
 own. A read prints the value. Bit 30 (no response) fails the command with exit code 1.
+``--mdio-wait SECONDS`` (1.0 by default) bounds each wait for ``busy`` to clear.
 
 ::
 
@@ -222,18 +225,26 @@ the limits below), and keeps the committed pointer in ``FILE.commit``. Options:
 A pass reads ``SPY_WRITE`` and ``SPY_READ``, reads the unread words from ``SPY_READ`` on in
 ring order, appends the whole records to the file, flushes it to disk, and only then
 writes ``SPY_READ`` at the end of the last whole record. A record cut by the end of the
-pass is read again by the next pass. Each fill report is one line on stdout:
+pass is read again by the next pass. Each fill report is one line on stdout, and the last
+line gives the mean rate of the whole run:
 
 ::
 
-   $ python3 -m richctl drain run17.spy --duration 60
-   fill 0.31 MB (1.0 %)  drained 6.41 MB/s  file 6.4 MB  records 7996 gaps 0
-   fill 0.30 MB (0.9 %)  drained 6.39 MB/s  file 12.8 MB  records 15992 gaps 0
-   warning: spy fill growing, 4.20 MB (13.1 %), up 0.52 MB since the last pass
+   $ python3 -m richctl drain run17.spy --duration 3
+   fill 0.05 MB (0.1 %)  drained 5.16 MB/s  file 5.2 MB  records 236208 gaps 1
+   fill 0.04 MB (0.1 %)  drained 1.44 MB/s  file 6.9 MB  records 311838 gaps 1
+   fill 0.02 MB (0.1 %)  drained 2.76 MB/s  file 8.4 MB  records 379921 gaps 1  (whole run)
 
-The fill is the unread part of the ring at the start of a pass, in MB of 10^6 bytes and
-as a share of the 32 MB ring. A warning is printed on stderr while the fill is above one
-pass and grows from one pass to the next, because the drain then does not keep up.
+The fill is the unread part of the ring at the start of the last pass, in MB of 10^6
+bytes and as a share of the 33.55 MB (32 MiB) ring. The rate is that of the words
+committed since the previous report, and ``records`` and ``gaps`` count the frame records
+and gap markers (resets included) committed by this run. A warning is printed on stderr at
+a report when the fill is above one pass and larger than at the previous report (or than
+at the first pass), because the drain then does not keep up:
+
+::
+
+   warning: spy fill growing, 4.20 MB (12.5 %), up 0.52 MB since the last report
 
 ``decode FILE`` prints the records of a drain file, one per line, and ``--hits`` adds
 each hit word. ``--summary`` prints only the totals.
@@ -241,13 +252,16 @@ each hit word. ``--summary`` prints only the totals.
 ::
 
    $ python3 -m richctl decode run17.spy --hits
-   frame link 3 event 0x01a2 hits 2
-     board 3 channel 17 time 0x3ff2
-     board 3 channel 18 time 0x3ff5
-   gap skipped 4
    gap reset
+   frame link 4 event 0xfc44 hits 7
+     board 4 channel 251 time 0xf23f
+     board 4 channel 261 time 0x7edc
+   ...
    $ python3 -m richctl decode run17.spy --summary
-   words 1581234 frames 316240 hits 948720 gaps 3 skipped 12 resets 1
+   words 2089495 frames 379921 hits 1709573 gaps 0 skipped 0 resets 1
+
+In the summary ``gaps`` counts the gap markers of the tap (``skipped`` 1 or more) and
+``resets`` those with ``skipped`` 0.
 
 File formats
 ------------
@@ -452,6 +466,15 @@ reports the fill, whose growth shows when the assumption fails. A pass also cost
 round trip for its commit, which is also the pointer read of the next pass, or about 0.5 %
 at the default pass of 65,536 words.
 
+The host's own share was measured against the protocol responder of the tests on the
+loopback address, with a full ring and passes of 65,536 words. The drain used 99 ms of
+processor time per MB with one session and 112 ms with three (user and system time of the
+tool's process, Python 3.11), so one core carries about 9 MB/s of spy data. That covers
+the mean rate of 6.4 MB/s but not the 12.8 MB/s of a backlog drain, which this tool
+reaches only on a faster host. The responder, a Python process on the same machine,
+limited the drained rate in these runs to 1.8 MB/s with one session and 2.8 MB/s with
+three, so they show nothing about the tile's rate.
+
 Library
 -------
 
@@ -553,9 +576,10 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
 
    * - Name
      - Description
-   * - ``Tile(client, *, attempts=None)``
+   * - ``Tile(client, *, attempts=None, ready_wait=1.0, mdio_wait=1.0, log=None)``
      - bring-up operations on an open ``Client``; ``attempts`` bounds the attempts of a
-       command that is not idempotent (the client's retries when ``None``)
+       command that is not idempotent (the client's retries when ``None``), the waits are in
+       seconds, and ``log`` receives notes on lost replies
    * - ``identity() -> tuple[int, int]``
      - ``ID`` and ``VERSION``
    * - ``status() -> Status``
@@ -570,7 +594,10 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
      - set or clear the run bit
    * - ``reset(domains, wait=True) -> dict[str, tuple[int, int]]``
      - pulse the named domains' resets; returns each domain's ``RESET_COUNT`` before and
-       after; raises ``OutcomeUnknown``
+       after; raises ``OutcomeUnknown``; with ``wait`` it waits for core ready after a core
+       reset
+   * - ``wait_core_ready() -> float``
+     - waits for ``STATUS`` bit 0 and returns the seconds waited
    * - ``counters() -> Counters``
      - one snapshot of the core counters and eyes
    * - ``phy_read(phy, register) -> int``, ``phy_write(phy, register, value)``
@@ -607,21 +634,28 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
      - the whole records at the start of ``words`` and the number of words they take; a
        record cut at the end is left out; raises ``DrainFormatError`` on a word that starts
        no record
+   * - ``scan(words) -> tuple[int, int, int]``
+     - as ``decode``, without building records: the words taken, the frame records and the
+       gap markers
    * - ``read_drain(path) -> list``
      - every record of a drain file; raises ``DrainFormatError`` on a malformed or cut file
    * - ``ring_segments(read_pointer, words) -> list[tuple[int, int]]``
      - ``(window word, count)`` pieces of ``words`` 32-bit words from ``read_pointer`` in
        ring order, split at the wrap
    * - ``Drain(path, *, host, port, sessions=3, timeout=0.2, retries=5, pass_words=65536,
-       new=False, log=None)``
-     - the drain of section Spy drain; ``log`` receives the report lines (stderr when
-       ``None``); a context manager
+       new=False, log=None, client_log=None)``
+     - the drain of section Spy drain, with its sessions open from the first pass; ``log``
+       receives warnings and resets (stderr when ``None``), ``client_log`` the clients'
+       notes; a context manager
    * - ``Drain.run_pass() -> PassReport``
      - one pass; ``PassReport`` has ``fill`` (unread words at its start), ``words``
        (words committed), ``records``, ``gaps``, ``reset`` (the pass was discarded) and
        ``growing``
-   * - ``Drain.run(duration=None, until_empty=False, interval=0.05, report=1.0) -> int``
-     - passes until a limit or an interrupt; returns the exit code (0 or 6)
+   * - ``Drain.run(duration=None, until_empty=False, interval=0.05, report=1.0, out=None) -> int``
+     - passes until a limit or an interrupt, with the report lines to ``out`` (stdout when
+       ``None``); returns the exit code (0 or 6)
+   * - ``Drain.commit``
+     - the last ``Commit`` (``pointer``, ``length``, ``previous``, ``previous_length``)
    * - ``DrainFormatError``
      - malformed drain data
    * - ``SpyReset``

@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 from . import registers
@@ -265,6 +266,9 @@ def main(argv=None):
     except (NoReply, ProtocolError, RichctlError) as error:
         print(f"richctl: {error}", file=sys.stderr)
         return NO_REPLY
+    except BrokenPipeError:
+        sys.stdout = open(os.devnull, "w")
+        return DONE
     except KeyError as error:
         print(f"richctl: no register named {error}", file=sys.stderr)
         return USAGE

@@ -73,6 +73,26 @@ def decode(words, offset=0):
     return records, position
 
 
+def scan(words):
+    """Words taken by the whole records at the start of words, with their frame and marker counts."""
+    position = frames = markers = 0
+    end = len(words)
+    while position < end:
+        word = words[position]
+        if word >> 27 == 0x14:
+            following = position + 1 + (word & 0xFF)
+            if following > end:
+                break
+            frames += 1
+            position = following
+        elif word >> 16 == 0xB000:
+            markers += 1
+            position += 1
+        else:
+            raise DrainFormatError(f"word {position}: 0x{word:08x} starts no record")
+    return position, frames, markers
+
+
 def read_drain(path):
     data = open(path, "rb").read()
     if len(data) % 4:
@@ -318,12 +338,11 @@ class Drain:
             self._adopt_after_reset()
             return report
 
-        records, used = decode(words)
+        used, report.records, report.gaps = scan(words)
         if not used:
+            report.records = report.gaps = 0
             return report
         report.words = used
-        report.gaps = sum(isinstance(record, GapMarker) for record in records)
-        report.records = len(records) - report.gaps
 
         self.file.write(struct.pack(f">{used}I", *words[:used]))
         self.file.flush()
@@ -369,11 +388,14 @@ class Drain:
         try:
             start = last_report = time.monotonic()
             words_at_report = self.totals.words
-            fill = fill_at_report = 0
+            fill = 0
+            fill_at_report = None
             while not self.stop_requested:
                 result = self.run_pass()
                 self.totals.passes += 1
                 fill = result.fill
+                if fill_at_report is None:
+                    fill_at_report = fill
                 now = time.monotonic()
                 if now - last_report >= report:
                     rate = 4 * (self.totals.words - words_at_report) / (now - last_report)
@@ -388,9 +410,8 @@ class Drain:
                     if until_empty:
                         break
                     time.sleep(interval)
-            elapsed = time.monotonic() - last_report
-            rate = 4 * (self.totals.words - words_at_report) / elapsed if elapsed > 0 else 0.0
-            out(self._report_line(fill, rate))
+            elapsed = time.monotonic() - start
+            out(self._report_line(fill, 4 * self.totals.words / elapsed if elapsed > 0 else 0.0) + "  (whole run)")
         finally:
             if handler is not None:
                 signal.signal(signal.SIGINT, handler)
