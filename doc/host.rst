@@ -72,7 +72,7 @@ columns list link 0 first.
 
    $ python3 -m richctl status
    STATUS       0x0000ff7b
-   run          on
+   run          off
    core ready   yes
    clock good   yes
    substitute   no
@@ -107,7 +107,7 @@ Channel map and patterns
 ``load FILE ...`` writes every entry of one or more table files (section File formats),
 in file order, and then reads every entry back and compares. ``verify FILE ...`` only
 reads back and compares. Both print one line per file with the number of entries, and
-every mismatch as address, name, expected and read values. Maps and patterns are refused
+every mismatch as name, address, expected and read values. Maps and patterns are refused
 by the tile while the run bit is on, so ``load`` checks ``CONTROL`` bit 0 first and stops
 with exit code 1 when it is set. ``verify`` of patterns is refused during a run as well.
 
@@ -289,7 +289,7 @@ Drain file
 ~~~~~~~~~~
 
 A drain file holds the spy words as read from the ring, each as four bytes, most
-significant byte first. It begins and ends on a record boundary. A frame record is its
+significant byte first. It begins and ends on a record boundary. A frame record is a
 header word ``{4'hA, 1'b0, link[2:0], event[15:0], count[7:0]}`` followed by ``count``
 hit words in the link format (board in bits 31:29, channel in 28:20, time in 15:0). A gap
 marker is ``{4'hB, 12'b0, skipped[15:0]}``, and ``skipped`` 0 marks a core or SDRAM
@@ -350,8 +350,9 @@ Exit codes
    * - 2
      - usage error, unknown register name, unreadable or malformed input file
    * - 3
-     - no reply after every retransmission, or a reply that breaks the protocol
-       (status 2 on every transmission, status 3)
+     - no reply after every retransmission, a reply that breaks the protocol (status 2 on
+       every transmission, status 3), a command known not to have run after ``--retries``
+       attempts, or a core not ready within ``--ready-wait``
    * - 4
      - check failed: a verify mismatch, a wrong ``ID`` or ``VERSION``, a malformed drain file
    * - 5
@@ -392,8 +393,8 @@ Lost replies
 A write of ``MDIO_COMMAND`` and a ``CONTROL`` write with a reset bit are not idempotent.
 The tool reads the count that such a command advances (``MDIO_COUNT`` or
 ``RESET_COUNT[d]``) in one request, then sends the command in a request whose first
-operation reads that count again. When the reply is lost for good (no reply, or status 1
-after a retransmission), the tool opens a new session and reads the count and
+operation reads that count again. When the reply is lost for good (no reply after every
+retransmission, or status 1), the tool opens a new session and reads the count and
 ``MDIO_STATUS``, waiting until ``busy`` is clear:
 
 .. list-table::
@@ -411,8 +412,9 @@ after a retransmission), the tool opens a new session and reads the count and
    * - two or more
      - unknown outcome, exit code 5, with both counts printed
 
-A command is never sent again without this decision, and at most ``--retries`` attempts
-are made. When the count cannot be read at all, the outcome is unknown as well. A second
+A reset of several domains is one write, so it has run only when every named count has
+advanced by one, and not run when any of them is unchanged. A command is never sent again
+without this decision, and at most ``--retries`` attempts are made. When the count cannot be read at all, the outcome is unknown as well. A second
 client that sends a command with the same tag between the reads makes the outcome look
 as if this one ran, which leaves the PHY in the same state. When the tag of a completed
 read is overwritten by another client's frame before the tool reads it, the read is run
@@ -441,7 +443,8 @@ or repeated and the file ends on a record boundary.
 Throughput
 ----------
 
-At 40 kHz the spy tap writes 6.4 MB/s (specification, section Budgets). A drain request
+At 40 kHz the spy tap writes 6.4 MB/s (specification, section Budgets, Link and output
+bandwidth). A drain request
 carries a block read of 256 words and one of 102 words of the ``SPY`` window, whose reply
 is 16 + 12 + 1,024 + 12 + 408 = 1,472 bytes, the largest allowed, with 1,432 bytes of spy
 data. A session keeps one request in flight, because a retransmission relies on the one
@@ -463,8 +466,9 @@ The tile serves such a request within 111.9 us (1,432 B at 12.8 MB/s), so three
 requests in a row take 336 us of tile time. The round trips above are an assumption on
 the host and the network, which the tool cannot check. It measures the drained rate and
 reports the fill, whose growth shows when the assumption fails. A pass also costs one
-round trip for its commit, which is also the pointer read of the next pass, or about 0.5 %
-at the default pass of 65,536 words.
+round trip for its commit, which is also the pointer read of the next pass. The default
+pass of 65,536 words takes 184 requests, or 62 round trips of three sessions, so the
+commit adds 1.6 %.
 
 The host's own share was measured against the protocol responder of the tests on the
 loopback address, with a full ring and passes of 65,536 words. The drain used 99 ms of
