@@ -256,7 +256,20 @@ class Client:
             return None
         return reply
 
+    def _discard_pending(self):
+        self.socket.setblocking(False)
+        try:
+            while True:
+                self.socket.recvfrom(65536)
+                self.counts["ignored"] += 1
+        except (BlockingIOError, ConnectionRefusedError):
+            pass
+        finally:
+            self.socket.setblocking(True)
+
     def open(self):
+        # a late reply to an earlier open would name a session that the tile has replaced
+        self._discard_pending()
         self.session = None
         self.counts["requests"] += 1
         reply = self._exchange(encode_request(OPEN, 0, 0, []), OPEN, 0, 0)
