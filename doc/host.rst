@@ -471,13 +471,12 @@ pass of 65,536 words takes 184 requests, or 62 round trips of three sessions, so
 commit adds 1.6 %.
 
 The host's own share was measured against the protocol responder of the tests on the
-loopback address, with a full ring and passes of 65,536 words. The drain used 99 ms of
-processor time per MB with one session and 112 ms with three (user and system time of the
-tool's process, Python 3.11), so one core carries about 9 MB/s of spy data. That covers
-the mean rate of 6.4 MB/s but not the 12.8 MB/s of a backlog drain, which this tool
-reaches only on a faster host. The responder, a Python process on the same machine,
-limited the drained rate in these runs to 1.8 MB/s with one session and 2.8 MB/s with
-three, so they show nothing about the tile's rate.
+loopback address, with a full ring and passes of 65,536 words. The drain used 127 to
+143 ms of processor time per MB with three sessions and 81 to 90 ms with one (user and
+system time of the tool's process, Python 3.11), so one core carries 7 to 8 MB/s of spy
+data with three sessions. That covers the mean rate of 6.4 MB/s but not the 12.8 MB/s of
+a backlog drain, which this tool reaches only on a faster host. The responder is not a
+model of the tile's timing, so these runs show nothing about the tile's rate.
 
 Library
 -------
