@@ -46,9 +46,10 @@ TOOLS_PNR := --tool "nextpnr-ecp5 --version 2>&1"
 test:
 	$(PYTHON) scripts/run_tests.py
 
-# pins, clocks and device arguments
+# pins, clocks, device arguments and the host tool's register table
 check:
 	$(PYTHON) scripts/gen_clocks.py --check
+	$(PYTHON) scripts/gen_registers.py --check
 	$(PYTHON) scripts/check_pins.py constraints/pins.lpf rtl/$(TOP).sv
 	$(PYTHON) scripts/check_manifest.py flow/manifest.txt -- $(DEVICE)
 
