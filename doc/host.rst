@@ -492,9 +492,11 @@ Every exception of the package derives from ``richctl.client.RichctlError``.
 
    * - Name
      - Description
-   * - ``Client(host="192.168.10.20", port=50200, *, timeout=0.2, retries=5, local=("", 0))``
-     - one session from one UDP socket, bound to ``local``; a context manager that opens on
-       entry and closes on exit
+   * - ``Client(host="192.168.10.20", port=50200, *, timeout=0.2, retries=5, local=("", 0),
+       log=None)``
+     - one session from one UDP socket, bound to ``local``; ``log`` receives notes on
+       retransmissions, renewed sessions and ignored datagrams; a context manager that opens
+       on entry and closes on exit
    * - ``Client.open() -> int``
      - opens a session (replacing the client's own, if any) and returns its number
    * - ``Client.close()``
@@ -510,6 +512,8 @@ Every exception of the package derives from ``richctl.client.RichctlError``.
        ``Client.read_block(address, count) -> list[int]``
      - one access (a block read of any length is split); raises ``OperationRefused`` on
        a status other than 0
+   * - ``Client.check(result) -> Result``
+     - returns the result, or raises ``OperationRefused`` on a status other than 0
    * - ``Client.session``, ``Client.sequence``
      - the open session number (``None`` when none) and the last sequence number sent
    * - ``Client.counts``
@@ -620,6 +624,10 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
      - ``("core", "left", "right", "sdram", "ethernet")``, index d of ``RESET_COUNT``
    * - ``read_table(path) -> list[tuple[int, int]]``
      - parse a table file; raises ``ValueError`` naming the line
+   * - ``register_address(register) -> int``
+     - address of a name with indices, a number in text, or an integer
+   * - ``mdio_command(operation, phy, register, data=0) -> int``
+     - the ``MDIO_COMMAND`` word of a frame (operation 1 write, 2 read)
 
 ``richctl.drain``
 ~~~~~~~~~~~~~~~~~
