@@ -224,7 +224,8 @@ the limits below), and keeps the committed pointer in ``FILE.commit``. Options:
 
 A pass reads ``SPY_WRITE`` and ``SPY_READ``, reads the unread words from ``SPY_READ`` on in
 ring order, appends the whole records to the file, flushes it to disk, and only then
-writes ``SPY_READ`` at the end of the last whole record. A record cut by the end of the
+writes ``SPY_READ`` at the end of the last whole record. The request of that write also
+reads both pointers again for the next pass. A record cut by the end of the
 pass is read again by the next pass. Each fill report is one line on stdout, and the last
 line gives the mean rate of the whole run:
 
