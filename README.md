@@ -19,6 +19,7 @@ circle patterns, and drains a hit spy buffer in SDR SDRAM over RGMII Gigabit Eth
 | `doc/floorplan.rst` | device grid, the block RAM site map and its trials, the region script and why both are off, the control-set folding and the router's timing-driven rip-up |
 | `doc/io_budget.rst` | timing budgets of the SDRAM, RGMII, LVDS and PHY management interfaces |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `doc/host.rst` | the host tool `richctl` (`host/richctl`): commands, library, file formats, exit codes, failure handling and drain throughput |
 | `runs/` | records of the runs that decided something, failed ones included |
 
 ## Building and testing
