@@ -12,7 +12,9 @@ module link_deserializer #(
   output logic symbol_k,
   output logic symbol_error,
   output logic link_up,
-  output logic [6:0] tap
+  output logic [6:0] tap,
+  output logic scan_end,
+  output logic [30:0] eye
 );
 
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
@@ -238,7 +240,16 @@ module link_deserializer #(
   logic [7:0] best_length;
   logic [6:0] best_start;
   logic [6:0] target;
+  logic [7:0] good_taps;
   logic [7:0] error_age [3];
+  logic check_passed, check_failed, sweep_failed;
+
+  // ends of a scan
+  assign check_passed = state == CHECK && symbol_valid && symbol_comma && !symbol_realigned
+                        && comma_count == 5'd15;
+  assign check_failed = state == CHECK && symbol_valid && !check_passed
+                        && ((aligned && symbol_error && error_count == 2'd3) || count == 12'(CHECK_LIMIT - 1));
+  assign sweep_failed = state == SCAN_FINISH && !step_busy && best_length == 0;
 
   always_comb begin
     load_start = 1'b0;
@@ -257,6 +268,7 @@ module link_deserializer #(
   always_ff @(posedge clock_link) begin
     if (reset_link) begin
       state <= SCAN_LOAD;
+      link_up <= 1'b0;
       count <= '0;
       comma_count <= '0;
       error_count <= '0;
@@ -267,6 +279,7 @@ module link_deserializer #(
       best_length <= '0;
       best_start <= '0;
       target <= '0;
+      good_taps <= '0;
       for (int i = 0; i < 3; i++) error_age[i] <= 8'hFF;
     end else begin
       case (state)
@@ -281,11 +294,12 @@ module link_deserializer #(
             end else if (symbol_comma) begin
               comma_count <= (symbol_realigned ? 5'd0 : comma_count) + 1'b1;
             end
-            if (symbol_comma && !symbol_realigned && comma_count == 5'd15) begin
+            if (check_passed) begin
               state <= UP;
+              link_up <= 1'b1;
               count <= '0;
               for (int i = 0; i < 3; i++) error_age[i] <= 8'hFF;
-            end else if ((aligned && symbol_error && error_count == 2'd3) || count == 12'(CHECK_LIMIT - 1)) begin
+            end else if (check_failed) begin
               state <= SCAN_LOAD;
             end
           end
@@ -301,14 +315,17 @@ module link_deserializer #(
               error_age[2] <= error_age[1];
             end
             count <= symbol_comma ? 12'd0 : count + 1'b1;
-            if ((symbol_error && error_age[2] != 8'hFF) || (!symbol_comma && count == 12'hFFF))
+            if ((symbol_error && error_age[2] != 8'hFF) || (!symbol_comma && count == 12'hFFF)) begin
               state <= SCAN_LOAD;
+              link_up <= 1'b0;
+            end
           end
         end
 
         SCAN_LOAD: begin
           run_length <= '0;
           best_length <= '0;
+          good_taps <= '0;
           tap_error <= 1'b0;
           if (load_start) begin
             state <= SCAN_SETTLE;
@@ -341,6 +358,7 @@ module link_deserializer #(
             if (!tap_error) begin
               if (run_length == 0) run_start <= tap;
               run_length <= run_length + 1'b1;
+              good_taps <= good_taps + 1'b1;
               if (run_length + 1'b1 > best_length) begin
                 best_length <= run_length + 1'b1;
                 best_start <= (run_length == 0) ? tap : run_start;
@@ -356,13 +374,11 @@ module link_deserializer #(
         end
 
         SCAN_FINISH: begin
-          if (!step_busy) begin
-            if (best_length == 0) begin
-              state <= SCAN_LOAD;
-            end else begin
-              target <= best_start + 7'((best_length - 1'b1) >> 1);
-              state <= CENTER;
-            end
+          if (sweep_failed) begin
+            state <= SCAN_LOAD;
+          end else if (!step_busy) begin
+            target <= best_start + 7'((best_length - 1'b1) >> 1);
+            state <= CENTER;
           end
         end
 
@@ -376,12 +392,53 @@ module link_deserializer #(
           end
         end
 
-        default: state <= SCAN_LOAD;
+        default: begin
+          state <= SCAN_LOAD;
+          link_up <= 1'b0;
+        end
       endcase
     end
   end
 
-  assign link_up = state == UP;
+  // eye result of the last scan that ended
+  localparam logic [1:0] OUTCOME_UP = 2'd1;
+  localparam logic [1:0] OUTCOME_NO_TAP = 2'd2;
+  localparam logic [1:0] OUTCOME_NO_COMMA = 2'd3;
+
+  // The result is not cleared by a link reset, because it is the eye of the last scan that
+  // ended and the crossing to the core may still be taking it.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] eye_outcome = '0;
+  logic [7:0] eye_good = '0;
+  logic [6:0] eye_last = '0;
+  logic [6:0] eye_first = '0;
+  logic [6:0] eye_chosen = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock_link) begin
+    if (!reset_link && sweep_failed) begin
+      eye_outcome <= OUTCOME_NO_TAP;
+      eye_good <= '0;
+      eye_last <= '0;
+      eye_first <= '0;
+      eye_chosen <= '0;
+    end else if (!reset_link && (check_passed || check_failed)) begin
+      eye_outcome <= check_passed ? OUTCOME_UP : OUTCOME_NO_COMMA;
+      eye_good <= good_taps;
+      eye_last <= best_start + 7'(best_length - 1'b1);
+      eye_first <= best_start;
+      eye_chosen <= target;
+    end
+  end
+
+  always_ff @(posedge clock_link) begin
+    if (reset_link)
+      scan_end <= 1'b0;
+    else
+      scan_end <= sweep_failed || check_passed || check_failed;
+  end
+
+  assign eye = {eye_outcome, eye_good, eye_last, eye_first, eye_chosen};
 
   logic unused;
   assign unused = delay_limit;
