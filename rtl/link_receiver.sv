@@ -13,7 +13,10 @@ module link_receiver #(
   input  logic frame_read,
   output logic [35:0] frame_word,
   output logic link_up,
-  output logic [4:0] frame_events            // clk_core: overflow, length, crc, code, released
+  output logic [4:0] frame_events,           // clk_core: overflow, length, crc, code, released
+  output logic [30:0] eye,                   // sclk_link, steady while eye_load is high
+  output logic eye_load,
+  output logic link_drop
 );
   /* verilator lint_on UNUSEDPARAM */
 
@@ -33,11 +36,12 @@ module link_receiver #(
   logic symbol_error;
   logic up;
   logic [6:0] tap;
+  logic scan_end;
 
   link_deserializer deserializer (
     .serial_in(serial_in), .clock_link(clock_link), .clock_edge(clock_edge), .reset_link(reset_link),
     .symbol_valid(symbol_valid), .symbol_data(symbol_data), .symbol_k(symbol_k),
-    .symbol_error(symbol_error), .link_up(up), .tap(tap)
+    .symbol_error(symbol_error), .link_up(up), .tap(tap), .scan_end(scan_end), .eye(eye)
   );
 
   // frame parser
@@ -189,6 +193,44 @@ module link_receiver #(
 
   // the counter bank drops the pulses of a core reset
   assign frame_events = toggle_seen ^ toggle_last;
+
+  // Eye results cross by a four-phase handshake, and the fall of the up level is found
+  // on clk_core. Neither carries a reset, so that a link or core reset can neither fake nor
+  // cut a transfer. A new result is loaded only at the end of a scan, at least 384 us after
+  // the last, and the handshake is idle again within 0.3 us.
+  /* verilator lint_off PROCASSINIT */
+  logic eye_pending = 1'b0;
+  logic eye_request = 1'b0;
+  logic eye_acknowledge = 1'b0;
+  (* async_reg = "true" *) logic [1:0] acknowledge_seen = '0;
+  (* async_reg = "true" *) logic [1:0] request_seen = '0;
+  (* async_reg = "true" *) logic [1:0] up_seen = '0;
+  logic up_last = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  // link side
+  always_ff @(posedge clock_link) begin
+    acknowledge_seen <= {acknowledge_seen[0], eye_acknowledge};
+    if (eye_request && acknowledge_seen[1])
+      eye_request <= 1'b0;
+    else if (eye_pending && !eye_request && !acknowledge_seen[1])
+      eye_request <= 1'b1;
+    if (scan_end)
+      eye_pending <= 1'b1;
+    else if (!eye_request && !acknowledge_seen[1])
+      eye_pending <= 1'b0;
+  end
+
+  // core side; eye_load is also the scan pulse for the counter bank
+  always_ff @(posedge clock_core) begin
+    request_seen <= {request_seen[0], eye_request};
+    eye_acknowledge <= request_seen[1];
+    up_seen <= {up_seen[0], up};
+    up_last <= up_seen[1];
+  end
+
+  assign eye_load = request_seen[1] && !eye_acknowledge;
+  assign link_drop = up_last && !up_seen[1];
 
   logic [7:0] unused;
   assign unused = {tap, read_held};
