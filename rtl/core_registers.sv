@@ -36,6 +36,7 @@ module core_registers
   output logic [6:0]   counter_index,
   input  logic         counter_valid,
   input  logic [31:0]  counter_data,
+  input  logic [LINKS*32-1:0] link_eye,
   input  logic         frame_sent,
   input  logic         late_event,
   input  logic [31:0]  spy_gaps
@@ -160,6 +161,14 @@ module core_registers
     pattern_data_near <= pattern_read_data[13*plane +: 13];
   end
 
+  // LINK_EYE sits at counter addresses 0x68 to 0x6F
+  logic [31:0] eye_word;
+  logic eye_address;
+
+  assign eye_address = counter[6:3] == 4'b1101;
+
+  always_ff @(posedge clock) eye_word <= link_eye[32*counter[2:0] +: 32];
+
   always_ff @(posedge clock) begin
     if (handshake_reset) begin
       access_state <= ACCESS_IDLE;
@@ -208,7 +217,12 @@ module core_registers
 
         ACCESS_WAIT: begin
           counter_request <= 1'b1;
-          counter_index <= counter[6] ? 7'd32 + {1'b0, counter[5:0]} : {2'd0, counter[4:0]};
+          if (!counter[6])
+            counter_index <= {2'd0, counter[4:0]};
+          else if (counter[5:4] == 2'b11)
+            counter_index <= 7'd72 + {3'd0, counter[3:0]};
+          else
+            counter_index <= 7'd32 + {1'b0, counter[5:0]};
           access_state <= ACCESS_WAIT_MORE;
         end
 
@@ -218,10 +232,13 @@ module core_registers
         end
 
         // every core read also reads the counter bank, which answers three cycles later;
-        // LINK_COUNT and RECEIVER_COUNT are its words 4 i + k and 32 + 5 i + k
+        // LINK_COUNT and RECEIVER_COUNT are its words 4 i + k and 32 + 5 i + k, LINK_SCANS
+        // and LINK_DROPS its words 72 + i and 80 + i
         ACCESS_COUNT:
           if (counter_valid) begin
-            if (counter[6] || !counter[5])
+            if (eye_address)
+              counter_read <= eye_word;
+            else if (counter[6] || !counter[5])
               counter_read <= counter_data;
             access_state <= ACCESS_SETTLE;
             settle <= 2'd2;

@@ -83,6 +83,7 @@ module rich_tile
   logic [31:0] core_write_data, core_read_data;
   logic core_ready;
   logic [LINKS-1:0] link_up, link_active;
+  logic [LINKS*32-1:0] link_eye;
   logic [23:0] spy_write_pointer, spy_read_pointer, spy_read_address;
   logic spy_read_request, spy_read_valid;
   logic [31:0] spy_read_data;
@@ -178,6 +179,7 @@ module rich_tile
     .counter_index(counter_index),
     .counter_valid(counter_valid),
     .counter_data(counter_data),
+    .link_eye(link_eye),
     .frame_sent(frame_sent),
     .late_event(late_event),
     .spy_gaps(spy_gaps)
@@ -213,6 +215,7 @@ module rich_tile
     .sweep_done(sweep_done),
     .link_up(link_up),
     .link_active(link_active),
+    .link_eye(link_eye),
     .counters_ready(counters_ready),
     .counter_request(counter_request),
     .counter_index(counter_index),

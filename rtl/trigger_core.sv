@@ -29,6 +29,7 @@ module trigger_core
   output logic sweep_done,
   output logic [LINKS-1:0] link_up,
   output logic [LINKS-1:0] link_active,
+  output logic [LINKS*32-1:0] link_eye,
   output logic counters_ready,
   input  logic counter_request,
   input  logic [6:0] counter_index,
@@ -80,6 +81,8 @@ module trigger_core
   logic [LINKS-1:0] frame_valid;
   logic [LINKS-1:0] frame_read;
   logic [LINKS*36-1:0] frame_word;
+  logic [LINKS-1:0] scan_ended;
+  logic [LINKS-1:0] link_drops;
 
   for (genvar link = 0; link < LINKS; link++) begin : receiver
     localparam bit RIGHT = link >= LINKS / 2;
@@ -88,6 +91,7 @@ module trigger_core
     // is set at once like the synchronizer before it and released a cycle later, so no
     // receiver logic sits behind the route across the side.
     logic clock_side, reset_side, reset_near;
+    logic [30:0] eye;
 
     assign clock_side = RIGHT ? clock_link_right : clock_link_left;
     assign reset_side = RIGHT ? reset_link_right : reset_link_left;
@@ -110,8 +114,21 @@ module trigger_core
       .frame_read(frame_read[link]),
       .frame_word(frame_word[36*link +: 36]),
       .link_up(link_up[link]),
-      .frame_events(frame_events[5*link +: 5])
+      .frame_events(frame_events[5*link +: 5]),
+      .eye(eye),
+      .eye_load(scan_ended[link]),
+      .link_drop(link_drops[link])
     );
+
+    // last eye result, kept through every reset
+    /* verilator lint_off PROCASSINIT */
+    logic [30:0] eye_copy = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clock_core)
+      if (scan_ended[link]) eye_copy <= eye;
+
+    assign link_eye[32*link +: 32] = {link_up[link], eye_copy};
   end
 
   // The receivers sit at the pins on both sides, so their frames reach the builder through
@@ -425,11 +442,12 @@ module trigger_core
     .lane_out(lane_out)
   );
 
-  // statistics counters: LINK_COUNT[i][k] at 4 i + k, RECEIVER_COUNT[i][k] at 32 + 5 i + k
-  counter_bank #(.COUNTERS(LINKS * 9)) counters (
+  // statistics counters: LINK_COUNT[i][k] at 4 i + k, RECEIVER_COUNT[i][k] at 32 + 5 i + k,
+  // LINK_SCANS[i] at 72 + i and LINK_DROPS[i] at 80 + i
+  counter_bank #(.COUNTERS(LINKS * 11)) counters (
     .clock(clock_core),
     .reset(reset_counters),
-    .increment({frame_events, link_events}),
+    .increment({link_drops, scan_ended, frame_events, link_events}),
     .ready(counters_ready),
     .read(counter_request),
     .read_index(counter_index),

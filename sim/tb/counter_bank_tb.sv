@@ -1,7 +1,7 @@
 `timescale 1ps/1ps
 module counter_bank_tb;
 
-  parameter int COUNTERS = 72;
+  parameter int COUNTERS = 88;
 
   localparam int SPACING = 20;
   localparam int SETTLE = 100;
@@ -426,7 +426,7 @@ module counter_bank_tb;
     end
     phase_done("all counters every 3 to 4 cycles");
 
-    // bursts of 31 pulses in 72 cycles
+    // bursts of 31 pulses in a round
     for (int round = 0; round < 12; round++) begin
       pulse_mode = 4;
       pulse_chance = round % 3 == 0 ? 100 : $urandom_range(100, 60);
@@ -440,7 +440,7 @@ module counter_bank_tb;
       end
       readout();
     end
-    phase_done("bursts of 31 pulses in 72 cycles");
+    phase_done($sformatf("bursts of 31 pulses in %0d cycles", ROUND));
 
     $display("reads: %0d exact, %0d bounded, %0d out of range, %0d while not ready, %0d in the first cycle after reset, %0d around reset",
              reads_exact, reads_bounded, reads_out_of_range, reads_not_ready, reads_first_cycle, reads_dont_care);
