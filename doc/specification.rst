@@ -369,7 +369,7 @@ run of good taps, aligns on the comma and is up after 16 commas without a code e
 When no tap is good, or the 16 commas do not arrive within 1,024 characters, it scans
 again. A link is therefore never up before its eye has been measured, and it keeps no tap
 from an earlier alignment. The link goes down after 4 code errors within 256 characters
-or when no comma has been seen for 4096 characters. ``link_up`` is a level in the link
+or when no comma has been seen for 4096 characters. ``link_up`` is a register in the link
 clock domain that the core reads through a two-flop synchronizer.
 
 .. list-table:: Alignment time on a good line
@@ -400,6 +400,75 @@ and reset plan, section "Clock loss and recovery"), so the links are up again wi
 669 us, inside the 1 ms of the requirements. The comma check needs 16 idle characters
 within 1,024. A link at 40 kHz carries about 26 characters per event of 600, so the check
 fails only in a long burst of large frames, after which the receiver scans again.
+
+Every scan ends with an outcome, and the receiver keeps the result of the last scan that
+ended in registers of its own ``sclk_link`` domain. A scan ends at the end of the tap
+sweep when no tap is good, and otherwise at the end of the comma check, whether the link
+comes up or not. A scan cut by a link reset does not end and leaves the result unchanged.
+The core keeps a copy of the last result of every link, which a host reads as
+``LINK_EYE[i]`` together with the link's present up level.
+
+.. list-table:: ``LINK_EYE[i]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 31
+     - up
+     - ``link_up`` of the link through the core's synchronizer, the level of ``STATUS``
+       bit ``8 + i``
+   * - 30:29
+     - outcome
+     - 0 no scan has ended since configuration, 1 up (16 commas without a code error at
+       the chosen tap), 2 no good tap, 3 comma check failed (16 commas not within 1,024
+       characters, or 4 code errors during the check)
+   * - 28:21
+     - good taps
+     - number of good taps of the scan, 0 to 128, inside the widest run or not
+   * - 20:14
+     - last
+     - last tap of the widest run of good taps
+   * - 13:7
+     - first
+     - first tap of the widest run of good taps
+   * - 6:0
+     - chosen
+     - ``first + (last - first) / 2`` rounded down, the tap that the receiver stepped to
+
+With outcome 2 the tap fields and the good taps are 0, and with outcome 0 every bit but
+bit 31 is 0. Of two runs of equal width the first is the widest. The fields of one read
+always come from one scan.
+
+The result crosses to ``clk_core`` by a four-phase handshake. The receiver loads the
+result at the end of the scan, marks it pending and raises the request two ``sclk_link``
+cycles later. The core takes the result into its copy and gives one pulse to
+``LINK_SCANS[i]`` in the cycle after the request has passed its two-flop synchronizer, and
+raises the acknowledge. The receiver then drops the request, and the core drops the
+acknowledge when it sees the request low. A request is raised only while the acknowledge
+seen in the link domain is low, so each result is taken once. The copy holds the result
+within 74 ns of the end of the scan, or 87 ns when the first synchronizer flip-flop
+resolves late, plus the route of the request, and the handshake is idle again within
+0.3 us. A scan lasts at least 384 us, so a result
+never changes while it crosses, and every ended scan gives exactly one pulse. The up
+level crosses by its own synchronizer, so bit 31 can show the link up with the previous
+result for up to 0.1 us after the scan that brought it up.
+
+The core copy and both ends of the handshake have no reset. They are set to zero when the
+device is configured and are kept through core, link and Ethernet resets and through a
+clock loss. A link reset neither fakes nor cuts a transfer: a result that was pending
+when the reset came still reaches the core. A core reset does not stop the core end
+either, so ``LINK_EYE`` takes every result, also during the reset. ``LINK_SCANS`` counts
+only the pulses that reach the counter bank after the core reset has ended, so a scan that
+ends during a core reset is counted only if its result arrives after the reset, and the
+count can be one short of the scans ended since the reset began.
+
+The core also finds every fall of the up level on ``clk_core``, through a second two-flop
+synchronizer without reset, and gives one pulse to ``LINK_DROPS[i]`` for it. The link goes
+down after 4 code errors within 256 characters, after 4096 characters without a comma, or
+by a link reset while it is up. A core reset cannot make a fall, and a fall while the core
+is in reset is not counted. A link is down for at least one scan after each fall, so the
+pulses of one link are at least 384 us apart, and so are its scan pulses.
 
 Event builder
 -------------
@@ -1447,10 +1516,24 @@ while the core is in reset.
 Statistics counters
 -------------------
 
-The 72 statistics counters of the core, ``LINK_COUNT`` and ``RECEIVER_COUNT``, live in one
-counter bank (``counter_bank``) on ``clk_core``. The builder and the receivers give it
-one-cycle pulses, and each pulse adds one to its counter. Word ``4 i + k`` of the bank
-counts ``LINK_COUNT[i][k]`` and word ``32 + 5 i + k`` counts ``RECEIVER_COUNT[i][k]``.
+The 88 statistics counters of the core, ``LINK_COUNT``, ``RECEIVER_COUNT``, ``LINK_SCANS``
+and ``LINK_DROPS``, live in one counter bank (``counter_bank``) on ``clk_core``. The builder
+and the receivers give it one-cycle pulses, and each pulse adds one to its counter.
+
+.. list-table:: Counter bank words
+   :header-rows: 1
+
+   * - Word
+     - Counter
+   * - ``4 i + k``
+     - ``LINK_COUNT[i][k]``
+   * - ``32 + 5 i + k``
+     - ``RECEIVER_COUNT[i][k]``
+   * - ``72 + i``
+     - ``LINK_SCANS[i]``
+   * - ``80 + i``
+     - ``LINK_DROPS[i]``
+
 Every counter is 32 bits wide and wraps at 2^32.
 
 .. list-table:: Counter bank ports
@@ -1462,7 +1545,7 @@ Every counter is 32 bits wide and wraps at 2^32.
    * - ``reset``
      - in
      - synchronous core reset, active high
-   * - ``increment[71:0]``
+   * - ``increment[87:0]``
      - in
      - one pulse per event to count, bit ``n`` for word ``n``
    * - ``ready``
@@ -1479,40 +1562,41 @@ The pulses are registered where they enter the bank, because they come from both
 the device, and the cycles below count from that register. Each counter has a pending
 count of 5 bits that collects its pulses and saturates at 31.
 A round visits one counter per cycle in index order, so every counter is visited once in
-every 72 cycles. A visit takes the pending count and restarts it, a pulse in the cycle of
+every 88 cycles. A visit takes the pending count and restarts it, a pulse in the cycle of
 the visit being left for the next round. The stored count is read in the next cycle, the
 sum is formed in the one after and written three cycles after the visit. The sum goes to
 two copies of the memory, one read by the round and one by the host, so host reads never
-delay the round and may come in every cycle. Each copy is a 72 x 32 memory, and yosys maps
-each to one DP16KD in its 512 x 36 mode (``make synth`` at commit 0878f41).
+delay the round and may come in every cycle. Each copy is an 88 x 32 memory, and yosys maps
+each to one DP16KD in its 512 x 36 mode (``make synth`` of the tile with the eye readout).
 
 A read in cycle ``r`` reads the host copy in cycle ``r + 1``. A sum written to the same word
 in that cycle is taken from the write stage, because the memory output is then undefined.
 The answer includes every pulse of the counter made at least 100 cycles before the read
 and none made in the cycle of the read or later. A pulse in cycle ``p`` is taken by a visit
-in one of the cycles ``p + 2`` to ``p + 73`` and written by cycle ``p + 76``, so a read from
-cycle ``p + 75`` on sees it. A pulse made after the read is written in cycle ``r + 5`` at the
-earliest. A ``read_index`` of 72 or more reads zero. Every read is answered, also while the
+in one of the cycles ``p + 2`` to ``p + 89`` and written by cycle ``p + 92``, so a read from
+cycle ``p + 91`` on sees it. A pulse made after the read is written in cycle ``r + 5`` at the
+earliest. A ``read_index`` of 88 or more reads zero. Every read is answered, also while the
 bank is in reset or not ready, and the data is then unspecified.
 
-The callers space the pulses of one counter at least 20 cycles apart. A pending count
-gathers the pulses of 72 cycles, which is at most ``ceil(72 / 20) = 4`` pulses, so no pulse
-is lost whatever the read traffic. Complete frames on a link are at least eight characters
-(20 ``sclk_link`` cycles, 25 ``clk_core`` cycles) apart, but two sources can break the
-spacing. A stream of K27.7 characters ends a length error on every character, one in every
-3.1 ``clk_core`` cycles or 24 in 72 cycles. Old short frames that wait in a link FIFO are
-discarded a few cycles apart, at least 4 cycles from one discard to the next. The 5 bits
-keep every pulse of a counter that has at most 31 pulses in any 72 cycles, so both cases
-are counted in full.
+The callers space the pulses of one counter at least 20 cycles apart (the scan and drop
+pulses of a link at least 384 us). A pending count gathers the pulses of 88 cycles, which
+is at most ``ceil(88 / 20) = 5`` pulses, so no pulse is lost whatever the read traffic.
+Complete frames on a link are at least eight characters (20 ``sclk_link`` cycles, 25
+``clk_core`` cycles) apart, but two sources can break the spacing. A stream of K27.7
+characters ends a length error on every character, one in every 3.125 ``clk_core`` cycles
+or 29 in 88 cycles. Old short frames that wait in a link FIFO are discarded a few cycles
+apart, at least 4 cycles from one discard to the next. The 5 bits keep every pulse of a
+counter that has at most 31 pulses in any 88 cycles, so both cases are counted in full.
+The K27.7 stream would fill a pending count in a bank of 97 words.
 
 A core reset clears the pending counts, and pulses while reset is high are not counted.
 ``ready`` falls in the cycle after reset is high. The first round after the reset writes
-the pending count alone to every word, without reading the stored count, and ``ready``
-rises 75 cycles after reset falls, when the last of these writes lands, within the bound
-of 80 cycles. Pulses after reset falls are counted, also while ``ready`` is low.
-This clearing ends long before the 256-cycle clear sweep of the planes, so the core becomes
-ready at the same time as before. A core read starts a bank read in its second cycle and
-waits for ``read_valid`` before it answers.
+the pending count alone to every word, without reading the stored count. ``ready`` rises
+91 cycles after reset falls, when the write of the last of the 88 visits lands three
+cycles after it, within the bound of 96 cycles. Pulses after reset falls are counted, also
+while ``ready`` is low. This clearing ends 165 cycles before the 256-cycle clear sweep of
+the planes, so the core still becomes ready when the sweep ends, as before. A core read
+starts a bank read in its second cycle and waits for ``read_valid`` before it answers.
 
 Host protocol
 -------------
