@@ -324,6 +324,15 @@ the pattern address and data for every plane, which the placer puts towards its 
 routed delay of that bus is 6.01 ns on seed 1 of release 2.1, inside that bound and below
 the 8 ns of ``clk_eth`` as well.
 
+The eye result of each link crosses the same way. The receiver loads the 31 bits at the
+end of a scan and raises the request two ``sclk_link`` cycles later, and the core takes
+them one ``clk_core`` cycle after the request has left its two-flop synchronizer, so
+their bound is two ``sclk_link`` periods and one ``clk_core`` period, 46.7 ns. The result
+then holds for at least 384 us, the length of a scan. The request, the acknowledge and the
+up level are single bits and need only the synchronizer. None of these registers has a
+reset, so a reset on either side cannot start or cut a transfer. The routed delays of
+these rows come from the next full run.
+
 .. list-table:: Clock crossings
    :header-rows: 1
    :name: clock-crossings
@@ -352,6 +361,18 @@ the 8 ns of ``clk_eth`` as well.
      - two-flop level sync
      - ``link_receiver``
      - 4.06 (left), 1.73 (right), with the frames
+   * - ``sclk_link_l``, ``sclk_link_r``
+     - ``clk_core``
+     - eye result of the last scan (31 bits held, request), acknowledge back
+     - four-phase handshake, two-flop sync each way, no reset
+     - ``link_receiver``, copy in ``trigger_core``
+     - not yet routed; bound 46.7 ns for the result (below)
+   * - ``sclk_link_l``, ``sclk_link_r``
+     - ``clk_core``
+     - up level for ``LINK_DROPS``
+     - two-flop level sync, no reset
+     - ``link_receiver``
+     - not yet routed
    * - ``clk_core``
      - ``sclk_link_r``
      - result words with ``LATE_LIMIT``

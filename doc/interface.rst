@@ -126,8 +126,8 @@ status 1 while the core is in reset or in its clear sweep.
        reads
 
 ``i`` is the link (0 to 7) and ``k`` the outcome (0 to 4), so the 40 counts fill 0x0140 to
-0x0167 and one block read of 40 words returns them all. A write to any of them, and a read
-of 0x0168 to 0x017F, is answered with status 3.
+0x0167 and one block read of 40 words returns them all. A write to any of them is answered
+with status 3. The link eye registers follow at 0x0168 to 0x017F (section Link eye).
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +161,90 @@ A frame is not counted while its link is down, nor when a link or core reset cut
 A read whose core access starts at least 105 ``clk_core`` cycles (1.4 us) after the decode
 of the frame's last character counts the frame. A read that comes sooner returns the count
 before or after it.
+
+Link eye
+--------
+
+Every alignment of a link scans the 128 delay taps, steps to the center of the widest run
+of good taps and checks for 16 commas there. Each scan ends with an outcome, and the tile
+keeps the result of the last scan of every link in ``LINK_EYE[i]``, with counts of the
+scans and of the times the link went down beside it. All three are core registers, read
+through a core access that is answered with status 1 while the core is in reset or in its
+clear sweep. A write to any of them is answered with status 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Content
+     - Value after configuration
+     - Clearing
+   * - 0x0168 + i
+     - LINK_EYE[i]
+     - result of the last scan of link ``i`` (fields below)
+     - 0, bit 31 the present up level
+     - none; kept through core, link and Ethernet resets and clock loss
+   * - 0x0170 + i
+     - LINK_SCANS[i]
+     - scans ended, whatever their outcome, modulo 2^32
+     - 0
+     - core reset only
+   * - 0x0178 + i
+     - LINK_DROPS[i]
+     - times the link went down, modulo 2^32
+     - 0
+     - core reset only
+
+.. list-table:: ``LINK_EYE[i]`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 31
+     - up
+     - the link is up now (as ``STATUS`` bit ``8 + i``)
+   * - 30:29
+     - outcome
+     - 0 no scan ended since configuration, 1 up, 2 no good tap, 3 comma check failed
+       (16 commas not within 1,024 characters, or 4 code errors in the check)
+   * - 28:21
+     - good taps
+     - good taps of the scan, 0 to 128, in the widest run or not
+   * - 20:14
+     - last
+     - last tap of the widest run of good taps
+   * - 13:7
+     - first
+     - first tap of the widest run of good taps (the first of two equal runs)
+   * - 6:0
+     - chosen
+     - ``first + (last - first) / 2`` rounded down, the tap the receiver stepped to
+
+With outcome 2 bits 28:0 are 0. A scan ends at the end of the tap sweep when no tap is
+good, and at the end of the comma check otherwise, so a scan takes 386 to 437 us. A link
+that does not come up scans again at once, and its ``LINK_SCANS`` grows by about 2,300 to
+2,600 each second while ``LINK_EYE`` shows the last of these scans. ``LINK_DROPS`` counts
+a loss of the link (4 code errors within 256 characters or 4096 characters without a
+comma) and a link reset while the link is up. After a drop the outcome stays 1 until the
+next scan ends.
+
+At bring-up one block read of 24 words at 0x0168 returns the eyes and both counts of all
+eight links. A link that is up with a narrow run (``last - first`` small) has a marginal
+pair. A link with outcome 2 sees no usable eye at any tap, and one with outcome 3 has an
+eye but no commas at its center, which points at the sender or at a run too narrow to
+hold the alignment. Reading the block twice, some seconds apart, tells a link that keeps
+rescanning from one that scanned once.
+
+A core reset clears ``LINK_SCANS`` and ``LINK_DROPS`` but keeps every ``LINK_EYE``, and a
+scan that ends during the reset updates ``LINK_EYE`` but may be missing from
+``LINK_SCANS``. A link reset starts a new scan and leaves ``LINK_EYE`` unchanged until that
+scan ends. It counts as a drop if the link was up. A read of ``LINK_EYE[i]`` while a scan
+of link ``i`` ends returns the result of that scan or of the one before, the order is
+free, and the fields always come from one scan. Bit 31 follows the up level on its own,
+so for up to 0.1 us after a link comes up it can show up beside the previous result. A
+scan or a drop is counted by a read whose core access starts 1.5 us after it or later.
 
 Where requests meet
 -------------------
