@@ -70,10 +70,29 @@ module link_receiver_tb;
   int up_falls = 0;
   logic up_last = 1'b0;
 
+  // time from a new result in the link domain to its load at the core, at 75 MHz
+  localparam longint EYE_CROSSING_LIMIT = 87000;
+  longint eye_changed = -1;
+  longint eye_crossing_worst = 0;
+
+  logic [30:0] eye_before = '0;
+
+  // the result loads at a link clock edge, which the edge after it finds
+  always @(posedge clock_link) begin
+    if (eye != eye_before) eye_changed = $time - 16668;
+    eye_before = eye;
+  end
+
   always @(posedge clock_core) begin
     if (eye_load) begin
       core_eye <= eye;
       eye_loads++;
+      if (eye_changed >= 0 && core_half == 6667) begin
+        if ($time - eye_changed > eye_crossing_worst) eye_crossing_worst = $time - eye_changed;
+        if ($time - eye_changed > EYE_CROSSING_LIMIT)
+          fail($sformatf("eye result at the core %0d ps after the receiver's", $time - eye_changed));
+      end
+      eye_changed = -1;
     end
     if (link_drop) drop_pulses++;
     if (up_last && !link_up) up_falls++;
@@ -655,6 +674,36 @@ module link_receiver_tb;
     core_half = 6667;
   endtask
 
+  // A link reset just after a result is loaded does not cut its transfer, and a core reset
+  // does not stop the core end, which takes the result of a scan that ends during it.
+  task automatic handshake_resets();
+    int results;
+    logic [30:0] held;
+    line = line == LINE_DEAD ? LINE_NO_COMMAS : LINE_DEAD;
+    results = eye_loads;
+    held = eye;
+    wait (eye != held);
+    @(posedge clock_link) reset_link <= 1'b1;
+    repeat (8) @(posedge clock_link);
+    reset_link <= 1'b0;
+    repeat (30) @(posedge clock_core);
+    if (eye_loads != results + 1 || core_eye !== eye)
+      fail($sformatf("link reset after a scan end: %0d results, the core holds %h, the receiver %h", eye_loads - results,
+                     core_eye, eye));
+    #1us;
+    line = line == LINE_DEAD ? LINE_NO_COMMAS : LINE_DEAD;
+    results = eye_loads;
+    held = eye;
+    @(posedge clock_core) reset_core <= 1'b1;
+    wait (eye != held);
+    repeat (30) @(posedge clock_core);
+    if (eye_loads != results + 1 || core_eye !== eye)
+      fail($sformatf("scan end during a core reset: %0d results, the core holds %h, the receiver %h", eye_loads - results,
+                     core_eye, eye));
+    reset_core <= 1'b0;
+    $display("%t results taken across a link reset and during a core reset: %s", $time, eye_text(core_eye));
+  endtask
+
   // stimulus
   initial begin
     repeat (20) @(posedge clock_core);
@@ -769,6 +818,7 @@ module link_receiver_tb;
       eye_trial("without commas", LINE_NO_COMMAS, 137 + 25 * 40, 3);
       eye_trial("dead line", LINE_DEAD, 137 + 25 * 40, 2);
       phase_trials();
+      handshake_resets();
       line = LINE_COMMAS;
       eye_trial("link reset while up, after the phase trials", LINE_COMMAS, 137 + 25 * 20, 1);
       @(posedge clock_link) reset_link <= 1'b1;
@@ -777,8 +827,8 @@ module link_receiver_tb;
       repeat (20) @(posedge clock_core);
       if (drop_pulses - drops != up_falls - falls || drop_pulses == drops)
         fail($sformatf("%0d drop pulses for %0d falls of link up", drop_pulses - drops, up_falls - falls));
-      $display("eye results: %0d checked, %0d drop pulses for %0d falls of link up", eye_checks, drop_pulses - drops,
-               up_falls - falls);
+      $display("eye results: %0d checked, %0d drop pulses for %0d falls of link up, at most %0d ps to the core at 75 MHz",
+               eye_checks, drop_pulses - drops, up_falls - falls, eye_crossing_worst);
       jitter_ps = 60;
       drift = 1'b1;
       wait_up(64'd600_000_000);
