@@ -159,11 +159,12 @@ module register_file
                           && ((address[5:4] == 2'b01 && address[3:0] <= 4'hB) || address[5:4] == 2'b10);
   assign decode_counter = low_page && (address[9:5] == 5'b01000
                           || (address[9:2] == 8'b01001000 && address[1:0] != 2'b11)
-                          || (address[9:6] == 4'b0101 && address[5:0] < 6'd40));
+                          || address[9:6] == 4'b0101);
   assign decode_core = decode_counter || core_map_page || core_pattern_page;
   assign decode_read_only = low_page && (address[9:0] == REG_ID[9:0] || address[9:0] == REG_VERSION[9:0]
                             || address[9:0] == REG_STATUS[9:0] || address[9:0] == REG_SPY_WRITE[9:0]
-                            || address[9:0] == REG_MDIO_STATUS[9:0]);
+                            || address[9:0] == REG_MDIO_STATUS[9:0] || address[9:0] == REG_MDIO_COUNT[9:0]
+                            || (address[9:3] == REG_RESET_COUNT[9:3] && address[2:0] <= 3'd4));
 
 
   // read data, chosen by the two low address bits in DECODE and by the next two in GATHER, from
@@ -190,6 +191,19 @@ module register_file
     if (state == IDLE)
       mdio_select <= {access_address[4], access_address[0]};
 
+  // the counts reach the reply through the plane path as well, a cycle behind a select of
+  // their own
+  logic [3:0] count_select;
+  logic count_pick;
+  logic [31:0] mdio_count;
+  logic [31:0] reset_count [5];
+
+  (* keep *) always_ff @(posedge clock)
+    if (state == IDLE) begin
+      count_select <= access_address[3:0];
+      count_pick <= access_address[4] && (access_address[3] || access_address[1]);
+    end
+
   logic [31:0] system_data, spy_data;
   logic [15:0] setting_low;
   logic [31:0] setting_high;
@@ -199,7 +213,7 @@ module register_file
   logic [15:0] setting_low_r;
   logic [7:0]  setting_ring_r;
   logic [4:0]  plane_quad_r [4];
-  logic [31:0] plane_data_r, mdio_data_r;
+  logic [31:0] plane_data_r, mdio_data_r, count_data_r;
 
   always_comb begin
     case (system_select)
@@ -387,7 +401,7 @@ module register_file
         if (vote_take[p]) vote_cycles[p] <= plane_data[p];
       end
       if (spy_reset_sync[1])
-        spy_read_pointer <= '0;
+        spy_read_pointer <= spy_write_seen;
     end
   end
 
@@ -436,7 +450,18 @@ module register_file
       default: setting_data_r <= {24'h0, setting_ring_r};
     endcase
     mdio_data_r <= mdio_select[0] ? mdio_status : {4'h0, mdio_command};
-    plane_data_r <= mdio_select[1] ? mdio_data_r : {27'h0, plane_quad_r[plane_select[3:2]]};
+    case (count_select[3:0])
+      4'h8: count_data_r <= reset_count[0];
+      4'h9: count_data_r <= reset_count[1];
+      4'hA: count_data_r <= reset_count[2];
+      4'hB: count_data_r <= reset_count[3];
+      4'hC: count_data_r <= reset_count[4];
+      default: count_data_r <= mdio_count;
+    endcase
+    if (count_pick)
+      plane_data_r <= count_data_r;
+    else
+      plane_data_r <= mdio_select[1] ? mdio_data_r : {27'h0, plane_quad_r[plane_select[3:2]]};
     read_inside <= !read_borrow[24];
     spy_inside <= spy_borrow[24];
   end
@@ -521,6 +546,24 @@ module register_file
   always_ff @(posedge clock) begin
     mdio_idle_seen <= !mdio_status[31] && !mdio_start;
     mdio_operation_bad <= mdio_write_data[27] == mdio_write_data[26];
+  end
+
+  // Frame and reset counts, cleared by the power-up reset only. They advance in EXECUTE, at
+  // the edge that ends the access, so a later operation of the same request reads the new
+  // value. Their enables come from the registered decisions of COMPARE.
+
+  always_ff @(posedge clock) begin
+    if (reset_settings) begin
+      mdio_count <= '0;
+      for (int d = 0; d < 5; d++)
+        reset_count[d] <= '0;
+    end else begin
+      if (mdio_start)
+        mdio_count <= mdio_count + 32'd1;
+      for (int d = 0; d < 5; d++)
+        if (control_write && write_data[d + 1])
+          reset_count[d] <= reset_count[d] + 32'd1;
+    end
   end
 
   // access sequencer
