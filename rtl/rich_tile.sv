@@ -227,7 +227,7 @@ module rich_tile
   );
 
   // spy buffer
-  logic spy_valid, spy_read;
+  logic spy_valid, spy_read, spy_held;
   logic [31:0] spy_word;
   logic [22:0] write_pointer, read_pointer, read_address;
   logic read_request, read_done;
@@ -246,7 +246,8 @@ module rich_tile
     .free(spy_free),
     .read_valid(spy_valid),
     .read(spy_read),
-    .read_data(spy_word)
+    .read_data(spy_word),
+    .read_held(spy_held)
   );
 
   spy_crossing spy_access (
@@ -276,6 +277,8 @@ module rich_tile
   sdram_controller #(.CAPTURE_DELAY(4)) sdram (
     .clock(clk_sdram),
     .reset(reset_sdram),
+    .reset_power(reset_power),
+    .spy_held(spy_held),
     .spy_valid(spy_valid),
     .spy_read(spy_read),
     .spy_word(spy_word),

@@ -6,8 +6,10 @@ module sdram_controller #(
 ) (
   input  logic clock,
   input  logic reset,
+  input  logic reset_power,
 
   // spy words, first-word fall-through
+  input  logic spy_held,
   input  logic spy_valid,
   output logic spy_read,
   input  logic [31:0] spy_word,
@@ -83,12 +85,47 @@ module sdram_controller #(
   logic [3:0] capture_count;
   logic [15:0] dq_capture;
 
+  // The ring pointers survive an SDRAM reset and are cleared by the power-up reset alone,
+  // which comes from clk_eth and is synchronized here. It lasts far longer than the two
+  // stages, and configuration starts them set.
+  (* async_reg = "true" *) logic [1:0] power_sync = 2'b11;
+  logic reset_pointers;
+
+  always_ff @(posedge clock) power_sync <= {power_sync[0], reset_power};
+
+  assign reset_pointers = power_sync[1];
+
+  // Records. The write pointer is published only at the end of a whole record or gap
+  // marker, so it always lies on a record boundary; write_next runs ahead of it inside a
+  // record. After every hold of the spy crossing, the first word written is a gap marker
+  // with frames skipped 0, placed at the published pointer, which drops a record that the
+  // hold cut. The power-up reset holds the crossing too, and writes no marker.
+  localparam logic [31:0] RESET_MARKER = {4'hB, 28'h0};
+
+  logic [22:0] write_next;
+  logic [7:0] record_left;
+  logic record_end;
+  logic marker_due, marker_write, held_before;
+
+  always_ff @(posedge clock) begin
+    if (reset_pointers) begin
+      held_before <= 1'b1;
+      marker_due <= 1'b0;
+    end else begin
+      held_before <= spy_held || reset;
+      if (state == ACTIVATE && marker_write)
+        marker_due <= 1'b0;
+      if ((spy_held || reset) && !held_before)
+        marker_due <= 1'b1;
+    end
+  end
+
   // ring space: one word is kept free so that full and empty differ; the compare is
   // registered, which is safe because a write is followed by at least five cycles of
   // recovery before the next decision
   logic ring_room;
 
-  always_ff @(posedge clock) ring_room <= !reset && (read_pointer - write_pointer - 23'd1) != 23'd0;
+  always_ff @(posedge clock) ring_room <= !reset && (read_pointer - write_next - 23'd1) != 23'd0;
 
   // address map: column 9 bits, bank 2 bits, row 13 bits of the 16-bit word address
   logic [23:0] half_address;
@@ -129,9 +166,10 @@ module sdram_controller #(
       dq_out <= '0;
       dq_enable <= 1'b0;
       writing <= 1'b0;
+      marker_write <= 1'b0;
+      record_end <= 1'b0;
       address <= '0;
       write_word <= '0;
-      write_pointer <= '0;
       spy_read <= 1'b0;
       ready <= 1'b0;
     end else begin
@@ -193,9 +231,21 @@ module sdram_controller #(
             writing <= 1'b0;
             address <= read_address;
             state <= ACTIVATE;
+          end else if (marker_due) begin
+            if (ring_room) begin
+              writing <= 1'b1;
+              marker_write <= 1'b1;
+              record_end <= 1'b1;
+              address <= write_pointer;
+              write_word <= RESET_MARKER;
+              state <= ACTIVATE;
+            end
           end else if (spy_valid && ring_room) begin
             writing <= 1'b1;
-            address <= write_pointer;
+            marker_write <= 1'b0;
+            record_end <= record_left == 8'd0 ? spy_word[31:28] != 4'hA || spy_word[7:0] == 8'd0
+                                              : record_left == 8'd1;
+            address <= write_next;
             write_word <= spy_word;
             spy_read <= 1'b1;
             state <= ACTIVATE;
@@ -226,7 +276,6 @@ module sdram_controller #(
         WRITE_SECOND: begin
           dq_out <= write_word[15:0];
           dq_enable <= 1'b1;
-          write_pointer <= write_pointer + 23'd1;
           state <= RECOVER;
         end
 
@@ -244,6 +293,29 @@ module sdram_controller #(
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // ring pointers and the record count; a reset cuts a write before WRITE_SECOND, so the
+  // word is not counted
+  always_ff @(posedge clock) begin
+    if (reset_pointers) begin
+      write_pointer <= '0;
+      write_next <= '0;
+      record_left <= '0;
+    end else if (reset) begin
+      write_next <= write_pointer;
+      record_left <= '0;
+    end else if (state == WRITE_SECOND) begin
+      write_next <= address + 23'd1;
+      if (record_end)
+        write_pointer <= address + 23'd1;
+      if (marker_write)
+        record_left <= '0;
+      else if (record_left == 8'd0)
+        record_left <= write_word[31:28] == 4'hA ? write_word[7:0] : 8'd0;
+      else
+        record_left <= record_left - 8'd1;
     end
   end
 

@@ -31,16 +31,13 @@ module spy_crossing (
     .held_a(held_eth), .held_b(held_sdram)
   );
 
-  // The handshake registers and the write pointer decode on clk_eth take registered copies of
-  // the hold, which enter and leave it one cycle late. The hold lasts sixteen cycles at
-  // least, so the other side is held long before it ends, and the decoded pointer is zero
-  // for all but its first cycle. The hold itself is a LUT of the bridge's reset, whose
-  // route across the device to the handshakes' set-reset inputs limited clk_eth to 109.9 MHz.
-  logic hold_pointer, hold_handshake;
+  // The handshake registers on clk_eth take a registered copy of the hold, which enters and
+  // leaves it one cycle late. The hold lasts sixteen cycles at least, so the other side is
+  // held long before it ends. The hold itself is a LUT of the bridge's reset, whose route
+  // across the device to the handshakes' set-reset inputs limited clk_eth to 109.9 MHz.
+  logic hold_handshake;
 
-  initial hold_pointer = 1'b1;
   initial hold_handshake = 1'b1;
-  (* keep *) always_ff @(posedge clock_eth) hold_pointer <= held_eth;
   (* keep *) always_ff @(posedge clock_eth) hold_handshake <= held_eth;
 
   // the requests of the register file come from the far side of the device and are registered first
@@ -54,58 +51,39 @@ module spy_crossing (
 
   always_ff @(posedge clock_eth) read_request_seen <= !held_eth && spy_read_request;
 
-  // write pointer: Gray code, it only counts up by one
-  logic [22:0] write_gray;
-  logic [22:0] write_gray_meta;
-  logic [22:0] write_gray_seen;
+  // Write pointer. The controller publishes it a whole record at a time, so it can jump,
+  // and it crosses as a held value with a two-phase handshake that runs continuously: the
+  // clk_sdram side loads the pointer and toggles, the clk_eth side takes the value when it
+  // sees the toggle and returns it. The pointer is cleared only by the power-up reset, so no
+  // domain reset holds this handshake, and SPY_WRITE on clk_eth always equals a value
+  // that the controller published, at most one round (about 60 ns) old.
+  logic [22:0] write_held;
+  logic write_toggle, write_taken;
+  logic [1:0] write_taken_sync, write_toggle_sync;
 
-  always_ff @(posedge clock_sdram) begin
-    if (held_sdram) write_gray <= '0;
-    else write_gray <= write_pointer ^ (write_pointer >> 1);
+  initial begin
+    write_held = '0;
+    write_toggle = 1'b0;
+    write_taken = 1'b0;
+    write_taken_sync = '0;
+    write_toggle_sync = '0;
   end
 
-  always_ff @(posedge clock_eth) begin
-    if (hold_pointer) begin
-      write_gray_meta <= '0;
-      write_gray_seen <= '0;
-    end else begin
-      write_gray_meta <= write_gray;
-      write_gray_seen <= write_gray_meta;
+  always_ff @(posedge clock_sdram) begin
+    write_taken_sync <= {write_taken_sync[0], write_taken};
+    if (write_taken_sync[1] == write_toggle) begin
+      write_held <= write_pointer;
+      write_toggle <= !write_toggle;
     end
   end
 
-  // The decode takes three registered stages, because synthesis maps a parity over many bits
-  // as a chain of LUTs, which reached ten levels on clk_eth. Bit i of the binary pointer is the
-  // parity of the Gray bits from i upwards: first the parity inside each group of four, then
-  // the parity of the groups above, then both together.
-  logic [22:0] group_parity, group_parity_late;
-  logic [5:0] groups_above;
+  initial spy_write_pointer = '0;
 
   always_ff @(posedge clock_eth) begin
-    if (hold_pointer) begin
-      group_parity <= '0;
-      group_parity_late <= '0;
-      groups_above <= '0;
-      spy_write_pointer <= '0;
-    end else begin
-      for (int i = 0; i < 23; i++) begin
-        logic parity;
-        parity = 1'b0;
-        for (int j = i; j < 23 && j < 4 * (i / 4) + 4; j++)
-          parity = parity ^ write_gray_seen[j];
-        group_parity[i] <= parity;
-      end
-      group_parity_late <= group_parity;
-      for (int k = 0; k < 6; k++) begin
-        logic parity;
-        parity = 1'b0;
-        for (int above = k + 1; above < 6; above++)
-          parity = parity ^ group_parity[4 * above];
-        groups_above[k] <= parity;
-      end
-      for (int i = 0; i < 23; i++)
-        spy_write_pointer[i + 1] <= group_parity_late[i] ^ groups_above[i / 4];
-      spy_write_pointer[0] <= 1'b0;
+    write_toggle_sync <= {write_toggle_sync[0], write_toggle};
+    if (write_toggle_sync[1] != write_taken) begin
+      spy_write_pointer <= {write_held, 1'b0};
+      write_taken <= write_toggle_sync[1];
     end
   end
 
@@ -134,11 +112,14 @@ module spy_crossing (
     if (!pointer_request && !pointer_acknowledge_sync[1])
       pointer_held <= read_pointer_seen;
 
+  // the copy of the read pointer is kept through a hold, because the register file's pointer
+  // never moves back; an old copy only makes the ring look fuller
+  initial read_pointer = '0;
+
   always_ff @(posedge clock_sdram) begin
     if (held_sdram) begin
       pointer_acknowledge <= 1'b0;
       pointer_request_sync <= '0;
-      read_pointer <= '0;
     end else begin
       pointer_request_sync <= {pointer_request_sync[0], pointer_request};
       if (pointer_request_sync[1] && !pointer_acknowledge) begin

@@ -10,7 +10,8 @@ module spy_fifo (
 
   output logic read_valid,
   input  logic read,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  output logic read_held
 );
 
   localparam int ADDRESS_BITS = 9;
@@ -50,6 +51,8 @@ module spy_fifo (
   always_ff @(posedge clock_sdram)
     held_sdram <= held_sdram_any;
 
+  assign read_held = held_sdram;
+
   logic [31:0] memory [1 << ADDRESS_BITS];
 
   // write side; the tap writes only when free says the words fit
@@ -72,7 +75,35 @@ module spy_fifo (
   // full by comparing the pointers, without the subtraction that free needs
   logic full, accept;
   assign full = write_pointer == {~read_seen[ADDRESS_BITS], read_seen[ADDRESS_BITS-1:0]};
-  assign accept = write && !held_core && !full;
+
+  // Records. The tap goes on copying a frame through a hold that the core reset does not
+  // cause (an SDRAM reset), and the hold empties the FIFO, so the rest of that record is
+  // dropped here and the stream after a hold starts on a record boundary. Every word of
+  // the tap is counted, taken or not.
+  logic [7:0] record_left;
+  logic record_kept;
+  logic record_start;
+
+  assign record_start = record_left == 8'd0;
+  assign accept = write && !held_core && !full && (record_start || record_kept);
+
+  always_ff @(posedge clock_core) begin
+    if (reset_core) begin
+      record_left <= '0;
+      record_kept <= 1'b0;
+    end else begin
+      if (write) begin
+        if (record_start)
+          record_left <= write_data[31:28] == 4'hA ? write_data[7:0] : 8'd0;
+        else
+          record_left <= record_left - 8'd1;
+      end
+      if (write && record_start)
+        record_kept <= !held_core && !full;
+      else if (held_core)
+        record_kept <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clock_core) begin
     if (accept) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;

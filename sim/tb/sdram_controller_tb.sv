@@ -8,8 +8,10 @@ module sdram_controller_tb;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
+  logic reset_power = 1'b1;
   always #(PERIOD / 2) clock = ~clock;
 
+  logic spy_held = 1'b0;
   logic spy_valid = 1'b0;
   logic spy_read;
   logic [31:0] spy_word = '0;
@@ -27,7 +29,7 @@ module sdram_controller_tb;
   logic [12:0] a_reg;
 
   sdram_controller #(.INIT_CYCLES(10100), .CAPTURE_DELAY(4)) dut (
-    .clock(clock), .reset(reset),
+    .clock(clock), .reset(reset), .reset_power(reset_power), .spy_held(spy_held),
     .spy_valid(spy_valid), .spy_read(spy_read), .spy_word(spy_word),
     .write_pointer(write_pointer), .read_pointer(read_pointer),
     .read_request(read_request), .read_address(read_address), .read_done(read_done), .read_data(read_data),
@@ -103,16 +105,51 @@ module sdram_controller_tb;
     do @(posedge clock); while (read_done);
   endtask
 
+  // a frame record of a header and its hit words, the words also kept in written
+  task automatic push_record(input int first, input int hits);
+    written[first] = {4'hA, 1'b0, 3'(first), 16'(first), 8'(hits)};
+    push(written[first]);
+    for (int h = 1; h <= hits; h++) begin
+      written[first + h] = 32'h0500_0000 ^ ((first + h) * 32'h0101_0101) ^ ((first + h) << 20);
+      push(written[first + h]);
+    end
+  endtask
+
+  task automatic expect_word(input logic [22:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_word(address, value);
+    if (value !== expected) begin
+      $display("%s: word %0d read %h, expected %h", what, address, value, expected);
+      failures++;
+    end
+  endtask
+
+  task automatic expect_pointer(input logic [22:0] expected, input string what);
+    if (write_pointer != expected) begin
+      $display("%s: write pointer %0d, expected %0d", what, write_pointer, expected);
+      failures++;
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     repeat (5) @(posedge clock);
     reset = 1'b0;
+    reset_power = 1'b0;
     wait (ready);
 
-    // spy words then host reads
-    for (int i = 0; i < 64; i++) begin
-      written[i] = 32'hA5000000 ^ (i * 32'h01010101) ^ (i << 20);
-      push(written[i]);
+    // spy records then host reads; the pointer moves a record at a time
+    for (int first = 0; first < 64; first += 4) begin
+      written[first] = {4'hA, 1'b0, 3'(first), 16'(first), 8'd3};
+      push(written[first]);
+      for (int h = 1; h <= 3; h++) begin
+        if (h == 3) begin
+          repeat (12) @(posedge clock);
+          expect_pointer(23'(first), "inside a record");
+        end
+        written[first + h] = 32'h0600_0000 + 32'(first + h);
+        push(written[first + h]);
+      end
     end
     repeat (20) @(posedge clock);
     if (write_pointer != 23'd64) begin
@@ -129,8 +166,8 @@ module sdram_controller_tb;
 
     // ring full: the writer stops one word before the read pointer
     read_pointer = 23'd70;
-    for (int i = 64; i < 69; i++) push(32'h11110000 + i);
-    spy_word = 32'hBAD0BAD0;
+    push_record(64, 4);
+    spy_word = 32'hB000BAD0;
     spy_valid = 1'b1;
     repeat (200) @(posedge clock);
     if (write_pointer != 23'd69 || spy_read) begin
@@ -147,9 +184,29 @@ module sdram_controller_tb;
       failures++;
     end
 
-    // reset in mid-traffic, then a write in the first cycle after it ends
+    // a hold of the crossing inside a record: the record is dropped and a gap marker with
+    // frames skipped 0 takes its place
+    read_pointer = 23'd69;
+    repeat (20) @(posedge clock);
+    push_record(69, 1);
+    push({4'hA, 1'b0, 3'd1, 16'd71, 8'd5});
+    push(32'h0700_0001);
+    repeat (12) @(posedge clock);
+    spy_held = 1'b1;
+    repeat (20) @(posedge clock);
+    spy_held = 1'b0;
+    push_record(72, 1);
+    repeat (20) @(posedge clock);
+    expect_pointer(23'd74, "after a hold");
+    expect_word(23'd71, 32'hB000_0000, "marker after a hold");
+    expect_word(23'd72, written[72], "record after a hold");
+
+    // reset in mid-record, then a write in the first cycle after it ends; the pointers
+    // are kept and the marker is written first
+    read_pointer = 23'd74;
+    repeat (20) @(posedge clock);
     fork
-      for (int i = 0; i < 8; i++) push(32'h22220000 + i);
+      push_record(74, 8);
       begin
         repeat (30) @(posedge clock);
         reset = 1'b1;
@@ -159,18 +216,32 @@ module sdram_controller_tb;
     spy_valid = 1'b0;
     @(posedge clock);
     reset = 1'b0;
-    if (ready || write_pointer != 0) begin
-      $display("controller ready or pointer nonzero right after reset");
+    if (ready) begin
+      $display("controller ready right after reset");
       failures++;
     end
+    expect_pointer(23'd74, "right after reset");
     wait (ready);
+    push(32'hB000_0003);
+    repeat (20) @(posedge clock);
+    expect_pointer(23'd76, "after reset");
+    expect_word(23'd74, 32'hB000_0000, "marker after reset");
+    expect_word(23'd75, 32'hB000_0003, "first word after reset");
+
+    // the power-up reset clears the pointer and writes no marker
+    reset = 1'b1;
+    reset_power = 1'b1;
+    repeat (5) @(posedge clock);
+    reset = 1'b0;
+    reset_power = 1'b0;
     read_pointer = 23'd0;
-    push(32'h33330000);
-    read_word(23'd0, value);
-    if (value !== 32'h33330000) begin
-      $display("after reset: word 0 read %h", value);
-      failures++;
-    end
+    repeat (5) @(posedge clock);
+    expect_pointer(23'd0, "power-up reset");
+    wait (ready);
+    push(32'h3333_0000);
+    repeat (20) @(posedge clock);
+    expect_pointer(23'd1, "after the power-up reset");
+    expect_word(23'd0, 32'h3333_0000, "after the power-up reset");
 
     failures += memory.errors;
     failures += flag_errors;

@@ -319,9 +319,9 @@ class Tests;
   endtask
 
   // spy ring records against the frames of the case
-  static task spy_read_words(input int count, output logic [31:0] words[$]);
+  static task spy_read_words(input int count, output logic [31:0] words[$], input int start = 0);
     words.delete();
-    for (int first = 0; first < count; first += 256) begin
+    for (int first = start; first < count; first += 256) begin
       OpReply replies[$];
       int reply;
       int length;
@@ -483,21 +483,26 @@ class Tests;
         Checks::check_rules(fault_begin, recovered, 8'hF0, 1'b1, 1'b0);
       end
       default: begin
-        logic [31:0] pointer;
+        logic [31:0] pointer, start;
         logic [31:0] words[$];
         int records, skipped;
         Checks::check_common(1, 0);
         Checks::check_exact();
-        Host::reg_read_checked(REG_SPY_READ, pointer);
-        if (pointer != 0) Checks::check_fail($sformatf("SPY_READ %08h after the SDRAM reset", pointer));
+        // the reset empties the ring by moving the read pointer, and the writer resumes
+        // there with a gap marker of zero frames skipped
+        Host::reg_read_checked(REG_SPY_READ, start);
+        if (start == 0) Checks::check_fail("SPY_READ zero after an SDRAM reset that followed spy records");
         Host::reg_read_checked(REG_SPY_WRITE, pointer);
-        Tests::spy_read_words(int'(pointer / 2), words);
-        if (first_spy_status == STATUS_DONE && (words.size() == 0 || words[0] != first_spy_data))
-          Checks::check_fail($sformatf("SPY[0] read %08h at the end of the SDRAM reset and %08h later", first_spy_data,
+        Tests::spy_read_words(int'(pointer / 2), words, int'(start / 2));
+        if (words.size() == 0 || words[0] != 32'hB000_0000)
+          Checks::check_fail($sformatf("first spy word after the SDRAM reset %08h, expected the gap marker B0000000",
                                        words.size() == 0 ? 32'hDEAD_BEEF : words[0]));
+        if (first_spy_status == STATUS_DONE && start == 0 && words[0] != first_spy_data)
+          Checks::check_fail($sformatf("SPY[0] read %08h at the end of the SDRAM reset and %08h later", first_spy_data,
+                                       words[0]));
         Tests::spy_check(words, 1'b0, records, skipped);
-        $display("tile_tb: spy ring after the reset holds %0d words, %0d records, %0d frames skipped", pointer / 2,
-                 records, skipped);
+        $display("tile_tb: spy ring after the reset holds %0d words from %0d, %0d records, %0d frames skipped",
+                 (pointer - start) / 2, start / 2, records, skipped);
       end
     endcase
     Tests::check_status_end();
@@ -970,6 +975,7 @@ initial begin
     "clock_loss": Tests::test_clock_loss();
     "config_refused": Tests::test_config_refused();
     "spy": Tests::test_spy();
+    "spy_service": ServiceTests::test_service();
     "ring_registers": RingRule::test_registers();
     "ring_reset_eth": RingRule::test_reset_eth();
     default: Checks::check_fail({"unknown test ", test_name});
