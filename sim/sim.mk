@@ -57,6 +57,11 @@ DIRECTED += ring_registers ring_reset_eth
 ARGS_mdio_access := +test=mdio_access +case=long_run
 ARGS_mdio_reset_eth := +test=mdio_reset_eth +case=basic
 DIRECTED += mdio_access mdio_reset_eth
+# spy drain requests of 256 + 102 words served beside a 40 kHz spy stream; the case is
+# written into the build folder by the rate run's generator
+SERVICE_CASES := $(SIM)/cases
+ARGS_spy_service := +test=spy_service +case=spy_service +cases=$(SERVICE_CASES)
+DIRECTED += spy_service
 
 # runs that must fail with the message given (dots for spaces): a frame made late in the
 # testbench receiver without its flag, and a frame given the flag far below the limit
@@ -90,6 +95,12 @@ $(TILE_TB): $(RTL) $(MODELS) $(TB) $(TB_INCLUDES) sim/sim.mk
 	$(MAKE) -s -C $(SIM)/tile_tb/obj -f Vtile_tb.mk VM_PARALLEL_BUILDS=0 OPT_FAST=-O1 OPT_SLOW=-O1 \
 	  >> $(SIM)/tile_tb/build.log 2>&1 || { grep -m 20 'error' $(SIM)/tile_tb/build.log; \
 	  echo "tile_tb: compile failed, see $(SIM)/tile_tb/build.log"; exit 1; }
+
+$(SERVICE_CASES)/spy_service/expected.txt: scripts/rate_case.py
+	@mkdir -p $(SERVICE_CASES)
+	python3 scripts/rate_case.py --out $(SERVICE_CASES) --name spy_service --events 60 --seed 40040 > /dev/null
+
+$(SIM)/results/spy_service.exit: $(SERVICE_CASES)/spy_service/expected.txt
 
 # one run per test; a run records its exit code and never stops the others
 $(SIM)/results/%.exit: $(TILE_TB) FORCE

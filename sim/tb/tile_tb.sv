@@ -102,6 +102,7 @@ module tile_tb;
   `include "tile_tb_rate.svh"
   `include "tile_tb_ring.svh"
   `include "tile_tb_mdio.svh"
+  `include "tile_tb_service.svh"
   `include "tile_tb_tests.svh"
 
 endmodule
