@@ -525,6 +525,11 @@ module register_file
     end
   end
 
+  // The spy address follows the access address from IDLE on, four cycles and more ahead of
+  // the request, so the crossing compares it with its buffer before the request arrives.
+  always_ff @(posedge clock)
+    spy_read_address <= {address[22:0], 1'b0};
+
   // the spy crossing's valid pulse is registered here, because the crossing sits by the
   // SDRAM controller (a 4.5 ns route into the state decode on seed 1 of the fifteenth full
   // run); its data holds until the next read, and it waits for the request to drop
@@ -588,7 +593,6 @@ module register_file
       serving_core <= 1'b0;
       serving_spy <= 1'b0;
       spy_read_request <= 1'b0;
-      spy_read_address <= '0;
       timeout <= '0;
       timeout_end <= 1'b0;
       reset_request <= '0;
@@ -702,7 +706,6 @@ module register_file
 
         SPY: begin
           spy_read_request <= 1'b1;
-          spy_read_address <= {address[22:0], 1'b0};
           timeout <= timeout + 12'd1;
           timeout_end <= timeout == 12'(SPY_TIMEOUT_CYCLES - 2);
           if ((spy_read_request && spy_valid_near) || timeout_end) begin

@@ -230,7 +230,8 @@ module rich_tile
   logic spy_valid, spy_read, spy_held;
   logic [31:0] spy_word;
   logic [22:0] write_pointer, read_pointer, read_address;
-  logic read_request, read_done;
+  logic read_request, read_done, read_word_valid;
+  logic [2:0] read_word_index;
   logic [31:0] read_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic sdram_ready;
@@ -266,6 +267,8 @@ module rich_tile
     .read_request(read_request),
     .read_address(read_address),
     .read_done(read_done),
+    .read_word_valid(read_word_valid),
+    .read_word_index(read_word_index),
     .read_data(read_data)
   );
 
@@ -287,6 +290,8 @@ module rich_tile
     .read_request(read_request),
     .read_address(read_address),
     .read_done(read_done),
+    .read_word_valid(read_word_valid),
+    .read_word_index(read_word_index),
     .read_data(read_data),
     .ready(sdram_ready),
     .sdram_cke(cke),

@@ -18,10 +18,13 @@ module sdram_controller #(
   output logic [22:0] write_pointer,
   input  logic [22:0] read_pointer,
 
-  // host reads
+  // host reads: the words from read_address to the end of its group of eight, each given
+  // with its place in the group, then done
   input  logic read_request,
   input  logic [22:0] read_address,
   output logic read_done,
+  output logic read_word_valid,
+  output logic [2:0] read_word_index,
   output logic [31:0] read_data,
 
   output logic ready,
@@ -61,7 +64,7 @@ module sdram_controller #(
 
   typedef enum logic [3:0] {
     INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH_1, INIT_REFRESH_2, INIT_MODE,
-    IDLE, ACTIVATE, WRITE_FIRST, WRITE_SECOND, READ_COMMAND, READ_WAIT, RECOVER
+    IDLE, ACTIVATE, WRITE_FIRST, WRITE_SECOND, READ_COMMAND, READ_PAUSE, READ_NEXT, READ_WAIT, RECOVER
   } state_t;
 
   state_t state;
@@ -82,7 +85,9 @@ module sdram_controller #(
   logic writing;
   logic [22:0] address;
   logic [31:0] write_word;
-  logic [3:0] capture_count;
+  logic [2:0] reads_left;
+  logic read_issue, read_issue_last;
+  logic read_done_next;
   logic [15:0] dq_capture;
 
   // The ring pointers survive an SDRAM reset and are cleared by the power-up reset alone,
@@ -230,6 +235,7 @@ module sdram_controller #(
           end else if (read_request && !read_done) begin
             writing <= 1'b0;
             address <= read_address;
+            reads_left <= 3'd7 - read_address[2:0];
             state <= ACTIVATE;
           end else if (marker_due) begin
             if (ring_room) begin
@@ -279,13 +285,26 @@ module sdram_controller #(
           state <= RECOVER;
         end
 
+        // The words of a group lie in one row. Their reads follow each other every two cycles,
+        // the burst length, so the data beats are back to back, and the last read closes the
+        // row by auto-precharge.
         READ_COMMAND: if (wait_column) begin
           command <= COMMAND_READ;
-          sdram_a <= {2'b00, 1'b1, 1'b0, half_address[8:0]};
+          sdram_a <= {2'b00, reads_left == 3'd0, 1'b0, half_address[8:0]};
           sdram_dqm <= 2'b00;
-          state <= READ_WAIT;
+          state <= reads_left == 3'd0 ? READ_WAIT : READ_PAUSE;
         end
-        READ_WAIT: if (capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY + 1)) begin
+        READ_PAUSE: begin
+          address <= address + 23'd1;
+          reads_left <= reads_left - 3'd1;
+          state <= READ_NEXT;
+        end
+        READ_NEXT: begin
+          command <= COMMAND_READ;
+          sdram_a <= {2'b00, reads_left == 3'd0, 1'b0, half_address[8:0]};
+          state <= reads_left == 3'd0 ? READ_WAIT : READ_PAUSE;
+        end
+        READ_WAIT: if (read_done_next) begin
           state <= RECOVER;
         end
 
@@ -324,20 +343,46 @@ module sdram_controller #(
     dq_capture <= dq_in;
   end
 
+  // Each read's beats are taken CAS_LATENCY + CAPTURE_DELAY and one more cycle after its
+  // command, by a delay line of the read pulses. Done rises with the write of the last word
+  // into the crossing's buffer, so the buffer is stable before the far side sees done.
+  localparam int CAPTURE = CAS_LATENCY + CAPTURE_DELAY;
+
+  logic [CAPTURE:0] read_delay, last_delay;
+  logic command_read_next, last_written;
+
+  assign command_read_next = (state == READ_COMMAND && wait_column) || state == READ_NEXT;
+
+  assign read_done_next = last_delay[CAPTURE];
+
+  always_ff @(posedge clock) begin
+    read_issue <= !reset && command_read_next;
+    read_issue_last <= !reset && command_read_next && reads_left == 3'd0;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      capture_count <= '0;
+      read_delay <= '0;
+      last_delay <= '0;
       read_done <= 1'b0;
+      last_written <= 1'b0;
+      read_word_valid <= 1'b0;
+      read_word_index <= '0;
       read_data <= '0;
     end else begin
+      read_delay <= {read_delay[CAPTURE-1:0], read_issue};
+      last_delay <= {last_delay[CAPTURE-1:0], read_issue_last};
+      read_word_valid <= 1'b0;
       if (!read_request) read_done <= 1'b0;
-      if (state == READ_WAIT) capture_count <= capture_count + 4'd1;
-      else capture_count <= '0;
-      if (state == READ_WAIT && capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY)) read_data[31:16] <= dq_capture;
-      if (state == READ_WAIT && capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY + 1)) begin
+      if (state == ACTIVATE) read_word_index <= address[2:0] - 3'd1;
+      if (read_delay[CAPTURE-1]) read_data[31:16] <= dq_capture;
+      if (read_delay[CAPTURE]) begin
         read_data[15:0] <= dq_capture;
-        read_done <= 1'b1;
+        read_word_valid <= 1'b1;
+        read_word_index <= read_word_index + 3'd1;
       end
+      last_written <= read_done_next;
+      if (last_written) read_done <= 1'b1;
     end
   end
 

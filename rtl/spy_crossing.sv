@@ -20,6 +20,8 @@ module spy_crossing (
   output logic read_request,
   output logic [22:0] read_address,
   input  logic read_done,
+  input  logic read_word_valid,
+  input  logic [2:0] read_word_index,
   input  logic [31:0] read_data
 );
 
@@ -131,8 +133,38 @@ module spy_crossing (
     end
   end
 
-  // host reads: four-phase, the address and data are held by their owners meanwhile
-  typedef enum logic [1:0] {READ_IDLE, READ_WAIT_DONE, READ_WAIT_RELEASE, READ_WAIT_CLEAR} read_state_t;
+  // Host reads. The controller fills a buffer with the words from the address asked for to
+  // the end of its group of eight, in one open row, and the following reads of that group
+  // are answered from the buffer without a request to the controller. Only words that lay
+  // between the requested address and SPY_WRITE when the fill was asked for count as
+  // held, so every held word lay in the unread range, where the writer never writes. The
+  // buffer is dropped when SPY_READ moves and by every hold.
+  logic [31:0] buffer [8];
+
+  always_ff @(posedge clock_sdram)
+    if (read_word_valid)
+      buffer[read_word_index] <= read_data;
+
+  // The register file gives the address from the start of an access, at least four cycles
+  // ahead of its request, so the compares with the buffer's group are registered in time.
+  logic [19:0] buffer_group;
+  logic [2:0] buffer_low;
+  logic [3:0] buffer_high, fill_high, fill_high_held;
+  logic buffer_valid, fill_stale;
+  logic group_equal, inside_group;
+  logic [22:0] write_room, read_pointer_last;
+  logic pointer_moved;
+
+  always_ff @(posedge clock_eth) begin
+    group_equal <= read_address_seen[22:3] == buffer_group;
+    inside_group <= read_address_seen[2:0] >= buffer_low && {1'b0, read_address_seen[2:0]} < buffer_high;
+    write_room <= spy_write_pointer[23:1] - {read_address_seen[22:3], 3'd0};
+    fill_high <= write_room[22:3] != '0 ? 4'd8 : {1'b0, write_room[2:0]};
+    read_pointer_last <= read_pointer_seen;
+    pointer_moved <= read_pointer_seen != read_pointer_last;
+  end
+
+  typedef enum logic [2:0] {READ_IDLE, READ_WAIT_DONE, READ_WAIT_RELEASE, READ_WAIT_CLEAR, READ_HIT_RELEASE} read_state_t;
   read_state_t read_state;
   logic read_request_eth;
   logic [1:0] read_done_sync;
@@ -145,17 +177,35 @@ module spy_crossing (
       read_request_eth <= 1'b0;
       read_done_sync <= '0;
       spy_read_valid <= 1'b0;
+      buffer_valid <= 1'b0;
+      fill_stale <= 1'b0;
     end else begin
       read_done_sync <= {read_done_sync[0], read_done};
       spy_read_valid <= 1'b0;
+      if (pointer_moved) begin
+        buffer_valid <= 1'b0;
+        fill_stale <= 1'b1;
+      end
       case (read_state)
         READ_IDLE: if (read_request_seen) begin
-          read_request_eth <= 1'b1;
-          read_state <= READ_WAIT_DONE;
+          if (buffer_valid && group_equal && inside_group && !pointer_moved) begin
+            spy_read_valid <= 1'b1;
+            read_state <= READ_HIT_RELEASE;
+          end else begin
+            read_request_eth <= 1'b1;
+            buffer_valid <= 1'b0;
+            fill_stale <= 1'b0;
+            fill_high_held <= fill_high;
+            read_state <= READ_WAIT_DONE;
+          end
         end
         READ_WAIT_DONE: if (read_done_sync[1]) begin
           spy_read_valid <= read_request_seen;
           read_request_eth <= 1'b0;
+          buffer_group <= read_address_held[22:3];
+          buffer_low <= read_address_held[2:0];
+          buffer_high <= fill_high_held;
+          buffer_valid <= !fill_stale && !pointer_moved;
           read_state <= READ_WAIT_RELEASE;
         end else if (!read_request_seen) begin
           read_request_eth <= 1'b0;
@@ -163,17 +213,17 @@ module spy_crossing (
         end
         READ_WAIT_RELEASE: if (!read_request_seen) read_state <= READ_WAIT_CLEAR;
         READ_WAIT_CLEAR: if (!read_done_sync[1]) read_state <= READ_IDLE;
+        READ_HIT_RELEASE: if (!read_request_seen) read_state <= READ_IDLE;
         default: read_state <= READ_IDLE;
       endcase
     end
   end
 
-  // the address and the data count only with the request and the valid
+  // the address counts only with the request, the data only with the valid
   always_ff @(posedge clock_eth) begin
     if (read_state == READ_IDLE)
       read_address_held <= read_address_seen;
-    if (read_state == READ_WAIT_DONE && read_done_sync[1])
-      spy_read_data <= read_data;
+    spy_read_data <= buffer[read_address_seen[2:0]];
   end
 
   always_ff @(posedge clock_sdram) begin

@@ -19,7 +19,8 @@ module sdram_controller_tb;
   logic [22:0] read_pointer = '0;
   logic read_request = 1'b0;
   logic [22:0] read_address = '0;
-  logic read_done;
+  logic read_done, read_word_valid;
+  logic [2:0] read_word_index;
   logic [31:0] read_data;
   logic ready;
   logic [15:0] dq_out, dq_in;
@@ -32,7 +33,8 @@ module sdram_controller_tb;
     .clock(clock), .reset(reset), .reset_power(reset_power), .spy_held(spy_held),
     .spy_valid(spy_valid), .spy_read(spy_read), .spy_word(spy_word),
     .write_pointer(write_pointer), .read_pointer(read_pointer),
-    .read_request(read_request), .read_address(read_address), .read_done(read_done), .read_data(read_data),
+    .read_request(read_request), .read_address(read_address), .read_done(read_done),
+    .read_word_valid(read_word_valid), .read_word_index(read_word_index), .read_data(read_data),
     .ready(ready),
     .sdram_cke(cke_reg), .sdram_cs_n(cs_reg), .sdram_ras_n(ras_reg), .sdram_cas_n(cas_reg), .sdram_we_n(we_reg),
     .sdram_ba(ba_reg), .sdram_a(a_reg), .sdram_dqm(dqm_reg), .dq_out(dq_out), .dq_enable(dq_enable), .dq_in(dq_in)
@@ -96,11 +98,35 @@ module sdram_controller_tb;
     #1 spy_valid = 1'b0;
   endtask
 
+  // a read returns the words from its address to the end of the group of eight, each once
+  // and in order, and the group's other words are checked against what was written
+  logic [31:0] group_words [8];
+  logic [7:0] group_seen;
+  int burst_errors = 0;
+
+  always @(posedge clock)
+    if (read_word_valid) begin
+      group_words[read_word_index] = read_data;
+      if (group_seen[read_word_index]) burst_errors++;
+      group_seen[read_word_index] = 1'b1;
+    end
+
   task automatic read_word(input logic [22:0] address, output logic [31:0] value);
+    group_seen = '0;
     read_address = address;
     read_request = 1'b1;
     do @(posedge clock); while (!read_done);
-    value = read_data;
+    value = group_words[address[2:0]];
+    if (group_seen != 8'hFF << address[2:0]) begin
+      $display("read of word %0d filled the group words %b", address, group_seen);
+      burst_errors++;
+    end
+    for (int i = int'(address[2:0]) + 1; i < 8; i++)
+      if (written.exists(int'({address[22:3], 3'(i)})) && group_words[i] !== written[int'({address[22:3], 3'(i)})]) begin
+        $display("read of word %0d: word %0d of the group %h, written %h", address, i, group_words[i],
+                 written[int'({address[22:3], 3'(i)})]);
+        burst_errors++;
+      end
     read_request = 1'b0;
     do @(posedge clock); while (read_done);
   endtask
@@ -198,6 +224,7 @@ module sdram_controller_tb;
     push_record(72, 1);
     repeat (20) @(posedge clock);
     expect_pointer(23'd74, "after a hold");
+    written[71] = 32'hB000_0000;
     expect_word(23'd71, 32'hB000_0000, "marker after a hold");
     expect_word(23'd72, written[72], "record after a hold");
 
@@ -221,6 +248,9 @@ module sdram_controller_tb;
       failures++;
     end
     expect_pointer(23'd74, "right after reset");
+    for (int i = 75; i <= 82; i++) written.delete(i);
+    written[74] = 32'hB000_0000;
+    written[75] = 32'hB000_0003;
     wait (ready);
     push(32'hB000_0003);
     repeat (20) @(posedge clock);
@@ -244,6 +274,7 @@ module sdram_controller_tb;
     expect_word(23'd0, 32'h3333_0000, "after the power-up reset");
 
     failures += memory.errors;
+    failures += burst_errors;
     failures += flag_errors;
     $display("sdram_controller_tb: %0d wait flag errors", flag_errors);
     $display("sdram_controller_tb: %0d refreshes, %0d model errors, %0d failures", memory.refreshes, memory.errors, failures);
