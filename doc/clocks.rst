@@ -415,16 +415,30 @@ the 8 ns of ``clk_eth`` as well.
      - 1.44 (reset), 1.95 (pointers), 2.02 (read pointer back)
    * - ``clk_eth``
      - ``clk_sdram``
-     - spy reads and ``SPY_READ``, ``SPY_WRITE``
-     - four-phase handshake, Gray pointer for ``SPY_WRITE``
+     - spy reads and ``SPY_READ``
+     - four-phase handshake; the words of a read group are written into the crossing's
+       eight-word buffer on ``clk_sdram`` before done rises and read on ``clk_eth`` after
+       it is synchronized
      - ``sdram_controller``
-     - 2.99 (to clk_eth), 2.28 (to clk_sdram), 1.76 (``SPY_WRITE``)
+     - 2.99 (to clk_eth), 2.28 (to clk_sdram) in release 2.1; the buffer not yet routed
    * - ``clk_sdram``
      - ``clk_eth``
-     - ``reset_sdram``, clearing ``SPY_READ``
+     - ``SPY_WRITE``
+     - two-phase handshake of a held value, running without a reset
+     - ``sdram_controller``
+     - not yet routed
+   * - ``clk_sdram``
+     - ``clk_eth``
+     - ``reset_sdram``, moving ``SPY_READ`` to ``SPY_WRITE``
      - two-flop level sync
      - register bridge
      - 1.74
+   * - ``clk_eth``
+     - ``clk_sdram``
+     - ``reset_power``, clearing the ring pointers
+     - two-flop level sync
+     - ``sdram_controller``
+     - not yet routed
    * - ``clk_rx``
      - ``clk_eth``
      - received bytes

@@ -103,6 +103,28 @@ and the data is then all ones from the pull-up. A frame takes 32.8 us, and a com
 16 to 520 ns for its first falling edge. The MDIO registers work during a run and while
 the core is in reset.
 
+Reset and frame counts
+----------------------
+
+``MDIO_COUNT`` (0x0032) counts the writes of ``MDIO_COMMAND`` that were accepted, and
+``RESET_COUNT[d]`` (0x0038 + d) counts the writes of ``CONTROL`` that requested a reset of
+domain ``d`` (0 core, 1 left links, 2 right links, 3 SDRAM, 4 Ethernet, the domain of
+``CONTROL`` bit ``d + 1``). Both are 32-bit counts that wrap, are cleared only by the
+power-up reset and work during a run and while the core is in reset. A count advances at
+the end of the write's access, so in one request a read before the write returns the old
+count and a read after it the new one. A refused write is not counted, and neither is a
+reset from another source (clock loss, loss of PLL lock).
+
+A client sends a write that it must not repeat in a request that first reads the count
+that the write advances, for example a read of ``RESET_COUNT[0]`` followed by a write of
+``CONTROL`` with bit 1 set. When the reply is lost and the session is replaced, the
+client reads the count again. A count equal to the one it read means that the write was
+not carried out, and it may send it again. A count larger by one means that the write was
+carried out, or that another client's write was and its own was not, so a client that
+shares the tile also reads ``MDIO_STATUS`` (operation and addresses) or the state that its
+write changes, and reports the outcome as unknown when the counts cannot tell. A count
+larger by more than one always needs that report.
+
 Receiver counters
 -----------------
 
@@ -201,9 +223,31 @@ Where requests meet
      - returns the stored word; the writer never writes inside the unread range
    * - a spy read of a word outside the unread range
      - answered with operation status 4 and read data 0
+   * - a read of ``SPY_WRITE`` while the writer is adding a frame record
+     - returns the pointer before or after the whole record, never one inside it
    * - a write of ``SPY_READ`` outside the range from the current read pointer to the
        write pointer
      - refused with operation status 4
+   * - a write of ``SPY_READ`` equal to the current read pointer
+     - accepted, nothing is freed
+   * - an SDRAM reset between a read of ``SPY_WRITE`` and a write of ``SPY_READ`` computed
+       from it
+     - the reset moves ``SPY_READ`` to ``SPY_WRITE`` and the write is refused with operation
+       status 4, unless it equals the new read pointer; the first word at the new read
+       pointer is the gap marker ``0xB0000000``
+   * - a spy read or a write of ``SPY_READ`` while the SDRAM is in reset
+     - the unread range is empty: a read is answered with status 4, a write is refused
+       unless it equals the current read pointer
+   * - a core reset or an SDRAM reset while a frame record is copied into the ring
+     - the record is dropped, and the gap marker ``0xB0000000`` follows the last whole
+       record; ``SPY_WRITE`` stays on a record boundary
+   * - a read of ``MDIO_COUNT`` or ``RESET_COUNT[d]`` in the request of the write that
+       advances it
+     - a read before the write returns the count before it, a read after the write the
+       count after it
+   * - writes of ``CONTROL`` or ``MDIO_COMMAND`` by two clients
+     - each accepted write advances its count by one, in the order in which the writes
+       are carried out
    * - a write of ``PEAK_THRESHOLD`` below 5 while the run bit is off
      - refused with operation status 4, nothing is written
    * - a write of ``RANK_BAND``, ``SHARE_BAND`` or ``REPORT_THRESHOLD`` outside its range

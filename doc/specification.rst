@@ -1240,6 +1240,22 @@ refusal during a run (status 2) comes before the range check. The MDIO registers
 neither configuration registers nor core accesses, and they are accepted during a run and
 while the core is in reset.
 
+``MDIO_COUNT`` and ``RESET_COUNT[d]`` count the writes that a client must not repeat
+blindly, so that it can tell after a lost reply whether its write was carried out. They
+live on ``clk_eth``, are not core accesses and are cleared only by the power-up reset.
+``MDIO_COUNT`` advances by one for every write of ``MDIO_COMMAND`` that is accepted, and
+``RESET_COUNT[d]`` for every write of ``CONTROL`` that has bit ``d + 1`` set, also when
+the reset waits (an Ethernet reset waits until the bridge and the MDIO master are idle).
+A count advances at the clock edge that ends the write's access, so a later operation of
+the same request reads the new value, and the read of the same request before the write
+reads the old one. A refused write does not count, and resets from other sources (clock
+loss, loss of PLL lock) are not counted. Both wrap at 2^32. A write to them is answered
+with status 3, and so is a read of 0x003D to 0x003F.
+
+``LINK_EYE``, ``LINK_SCANS`` and ``LINK_DROPS`` (0x0168 to 0x017F) are read-only core
+accesses like the counters below them, and a write to any of them is answered with
+status 3. Reads and writes of 0x0180 to 0x01FF are answered with status 3.
+
 .. list-table:: Register map
    :header-rows: 1
 
@@ -1595,6 +1611,63 @@ A client whose entry was replaced therefore gets status 1 and must open a new se
 It cannot have a request executed twice, and it does not learn whether its last request
 was executed, so it reads back the state it needs. A close request frees the entry.
 
+Service rate
+~~~~~~~~~~~~
+
+A spy drain request carries a block read of 256 words and one of 102 words of the ``SPY``
+window. Its reply is 16 + 12 + 1,024 + 12 + 408 = 1,472 bytes, of which 1,432 bytes are
+spy data. The tile must serve it at 12.8 MB/s or more, twice the spy stream of 6.4 MB/s
+at 40 kHz (section Link and output bandwidth), which is at most 1,432 / 12.8 = 111.9 us from
+the last bit of the request at the RGMII receive pins to the last bit of the reply at the
+transmit pins, with the spy writer and refresh running.
+
+The protocol engine carries out the words of a block read one access at a time, and it
+sends the reply once the last operation is done. A read held in the spy crossing's buffer
+takes 13 ``clk_eth`` cycles from one access to the next: the request, DECODE, GATHER,
+COMPARE, EXECUTE and the first SPY cycle of the register file, the crossing's registered
+request and its answer from the buffer, the register file's registered valid and done,
+and the engine's registered done and next request. A read that fills the buffer adds the
+handshake to ``clk_sdram`` and back and the controller's group read (a command slot,
+the activate, two cycles to the column, eight reads two cycles apart and the capture
+pipeline), 40 cycles in all, so it takes 53 cycles. The 358 words start at any place in a
+group and cover at most 46 groups, because the second block read goes on in the group
+where the first ended. The controller takes a read before a waiting spy word, but a spy
+write that has begun (ten ``clk_sdram`` cycles) or a refresh that is due (eight cycles,
+one every 7.5 us) goes first, and the bound counts a write before every fill and ten
+refreshes.
+
+.. list-table:: Time to serve a drain request, worst case
+   :header-rows: 1
+
+   * - Step
+     - Time (us)
+   * - request's last bit to the first access (MAC, UDP, session lookup, first operation)
+     - 0.31
+   * - 312 reads from the buffer, 13 cycles each
+     - 32.45
+   * - 46 fills, 53 cycles each
+     - 19.50
+   * - the second operation's header, 8 cycles
+     - 0.06
+   * - one spy write before every fill, 100 ns each
+     - 4.60
+   * - ten refreshes, 80 ns each
+     - 0.80
+   * - last access to the reply's first bit
+     - 0.18
+   * - reply of 1,526 bytes with preamble and FCS, 8 ns each
+     - 12.21
+   * - total
+     - 70.11
+
+The bound is 70.1 us (20.4 MB/s), 41.8 us inside the limit. The top-level test
+``spy_service`` times four requests beside a spy stream of the 40 kHz rate generator and
+measures 64.49 to 64.90 us (22.1 to 22.2 MB/s). The first two rows and the last two are
+measured there, the rest follow from the RTL. The engine's own cycles (the 13 of a
+buffered read) are now the largest share. Without the buffer, when every word was a
+single read of its own row, a word took about 270 ns and a request 112.5 to 118.7 us,
+above the limit.
+
 PHY management
 --------------
 
@@ -1655,8 +1728,8 @@ after that starts at a later falling edge, so frames are at least one MDC period
 with ``phy_mdio`` released between them.
 
 A write to ``MDIO_COMMAND`` is accepted when no frame is in progress and its operation
-is 1 or 2, and it sets ``busy`` (``MDIO_STATUS`` bit 31) at the edge at which the register
-file ends the access, so any later read sees it. A write while ``busy`` is set is refused
+is 1 or 2, and it sets ``busy`` (``MDIO_STATUS`` bit 31) and advances ``MDIO_COUNT`` by one
+at the edge at which the register file ends the access, so any later read sees both. A write while ``busy`` is set is refused
 with status 5, whatever its operation. A write whose operation is 0 or 3 is refused with
 status 4 when no frame is in progress. A refused write changes nothing, and bits 31:28 of
 an accepted write are ignored and read back as 0. ``MDIO_STATUS`` is read-only, and a write
@@ -1684,12 +1757,107 @@ Spy buffer
 
 The spy tap writes 32-bit words into a 512-word FIFO (one DP16KD) on ``clk_core`` that crosses to
 ``clk_sdram``. The SDRAM controller writes them into a ring of 16M 16-bit words (32 MB)
-and the host reads it through the ``SPY`` window. A frame record is a header word
-``{4'hA, 1'b0, link[2:0], event number[15:0], hit count[7:0]}`` followed by the frame's
-hit words. A gap marker is ``{4'hB, 12'b0, frames skipped[15:0]}``. The writer stops
-before the write pointer would reach the read pointer, and the tap then writes gap
-markers. The host frees space by writing ``SPY_READ``, which is refused unless the new
-value lies between the old read pointer and the write pointer.
+and the host reads it through the ``SPY`` window. ``SPY_WRITE`` and ``SPY_READ`` are
+16-bit word addresses and always even, so ``SPY[w]`` is the word at ``SPY_READ`` when ``w``
+is ``SPY_READ / 2``, and the ring wraps from 0x7FFFFF to 0 in ``w``. A frame record is a
+header word ``{4'hA, 1'b0, link[2:0], event number[15:0], hit count[7:0]}`` followed by
+the frame's hit words. A gap marker is ``{4'hB, 12'b0, frames skipped[15:0]}``. The words
+from ``SPY_READ`` up to ``SPY_WRITE`` are the unread range. The writer stops before the
+word after its next write would reach the read pointer, and the tap then writes gap
+markers, whose count of frames skipped is 1 or more.
+
+Ring rules
+~~~~~~~~~~
+
+The ring holds only whole frame records and gap markers. The controller writes the words
+of a record at a write address of its own that runs ahead of ``SPY_WRITE``, and it
+publishes the write address as ``SPY_WRITE`` only when the last word of a record, or a
+gap marker, is written. ``SPY_WRITE`` therefore always lies on a record boundary, and a
+reader that starts at ``SPY_READ`` on a boundary decodes every word up to ``SPY_WRITE``.
+A record with no hits is one word.
+
+The host frees space by writing ``SPY_READ``. The write is accepted when the new value lies
+in the range from the current read pointer to the current write pointer, both included,
+counted in ring order, and is refused with status 4 otherwise. A write of the current
+read pointer is accepted and frees nothing. A read of a ``SPY`` word outside the unread
+range is answered with status 4 and read data 0. Both pointers are cleared only by the
+power-up reset, which writes no gap marker.
+
+Every hold of the spy crossing other than the power-up reset (a core reset, a clock loss
+that holds the core, or an SDRAM reset) is marked in the stream. The first word that the
+controller writes after the hold begins is a gap marker with frames skipped 0,
+``{4'hB, 12'b0, 16'h0000}``, placed at ``SPY_WRITE``. A record whose copy the hold cut is
+therefore not kept, because the marker overwrites its first word and the write address
+starts again after the marker. A record that was written whole before the hold began is
+kept. The marker waits for room like any other word, and a hold that begins while a
+marker is pending writes one marker only.
+
+A core reset during a record's copy resets the tap, and the hold empties the FIFO. The
+words of the cut record that reached the ring lie beyond ``SPY_WRITE``, where no read is
+accepted, and the marker takes the place of the record's header. The stream from
+``SPY_READ`` then reads: the records written whole before the reset, the marker, and the
+records of the frames that the builder takes after the core is ready again. A frame
+taken after the reset whose copy did not fit in the FIFO gives a gap marker with frames
+skipped 1 or more, as in normal operation.
+
+An SDRAM reset does not reset the tap, which may be in the middle of copying a frame while
+the FIFO is held. The FIFO counts the tap's words against the header's hit count whether
+it takes them or not, and it drops the rest of a record whose header it took before the
+hold or refused during it, so the first word that it passes on after a hold is a header
+or a gap marker. The reset empties the ring: from two or three ``clk_eth`` cycles after
+``reset_sdram`` rises until as long after it falls, the register file sets
+``SPY_READ`` to ``SPY_WRITE`` in every cycle, so the unread range is empty during the
+reset, every ``SPY`` read is answered with status 4 and the only ``SPY_READ`` write that
+is accepted is one of the current value. When the reset ends, the controller writes the
+marker at ``SPY_WRITE``, which is now also ``SPY_READ``, and the ring holds the marker and
+the records that follow it. A ``SPY_READ`` write computed before the reset names a value
+behind the new read pointer in ring order, unless it equals it, and is refused.
+
+No word written after an SDRAM reset is freed unread by the move of the read pointer,
+because the move ends long before the first new value of ``SPY_WRITE`` can reach the
+register file:
+
+- The controller publishes ``SPY_WRITE`` only at the end of a write, so the value is
+  constant from the first cycle of the reset. It crosses to ``clk_eth`` as a held value
+  by a two-phase handshake that no domain reset stops. One round takes at most three
+  ``clk_sdram`` and three ``clk_eth`` cycles (54 ns), so the value on ``clk_eth``
+  equals the final one at most two rounds (108 ns) after the reset rises, and one cycle
+  later in the register file.
+- A reset requested through ``CONTROL`` holds ``reset_sdram`` for at least the 16
+  ``clk_eth`` cycles of the pulse (128 ns), and the register file follows it, through a
+  two-flop synchronizer, until two or three cycles after it falls. The last value that
+  the read pointer takes is therefore the final ``SPY_WRITE``, with 128 + 16 - 108 - 8 =
+  28 ns and more to spare.
+- After the reset the controller repeats its short initialisation (precharge, two
+  refreshes and the mode register) and then writes the marker (activate, two cycles to
+  the column and two data cycles), so the first new value is published 28 ``clk_sdram``
+  cycles (280 ns) after the reset falls, and it reaches the register file one handshake
+  round later. The move ends at most three ``clk_eth`` cycles (24 ns) after the reset
+  falls. The top-level test ``reset_sdram`` shows 280 ns and 14 ns.
+
+A reset from the loss of lock of PLL B is a power-up reset and clears both pointers.
+
+Reads of the ring
+~~~~~~~~~~~~~~~~~
+
+A ``SPY`` read that is not held in the spy crossing asks the controller for the words from
+its address to the end of its group of eight aligned words, which lie in one row of one
+bank. The controller opens the row and issues one read every two cycles (a burst of two
+16-bit beats each, the last with auto-precharge), so the beats follow each other without a
+gap, and it writes each word into an eight-word buffer of the crossing by its place in
+the group. It signals done with the write of the last word. The crossing answers the
+read from the buffer and keeps the buffer for the following reads of the same group,
+which it answers on ``clk_eth`` without a request to the controller.
+
+A buffered word is only used when it was safe to read when the buffer was filled and no
+word can have changed since. The words held are those from the requested address up to
+the last word below ``SPY_WRITE`` as the crossing saw it when it asked for the fill. These
+words lay in the unread range, which the writer never enters, and they stay unchanged
+until ``SPY_READ`` moves past them. The crossing therefore drops the buffer whenever
+``SPY_READ`` changes (two ``clk_eth`` cycles after the write, at least six cycles before
+the next read can arrive) and whenever it is held by an Ethernet or SDRAM reset. The
+register file checks every read against the unread range before it is passed to the
+crossing, as before.
 
 Resets
 ------
@@ -1707,7 +1875,9 @@ writes while either of its sides is in reset.
    * - core
      - events in the builder, planes, peak finder and arbiter are discarded; the planes
        sweep their banks; the configuration copy is reloaded; then core ready is set and
-       the next event is adopted as a resync. Maps and patterns are kept.
+       the next event is adopted as a resync. Maps and patterns are kept. A spy record cut
+       by the reset is dropped, and a gap marker of zero frames skipped follows the last
+       whole record
    * - left or right link
      - the receivers of that side realign; the FIFOs are emptied; the builder sees the
        links down and marks them missing. The output lanes are on the right link domain:
@@ -1724,9 +1894,17 @@ writes while either of its sides is in reset.
        MDIO master are idle. The MDIO master and its two registers follow only the power-up
        reset, so a management frame in progress completes
    * - SDRAM
-     - the spy ring is emptied (both pointers zero); the tap writes gap markers meanwhile
+     - the spy ring is emptied by moving ``SPY_READ`` to ``SPY_WRITE``, which is kept; the
+       record being written is dropped and the writer resumes at ``SPY_WRITE`` with a gap
+       marker of zero frames skipped (section Spy buffer); the spy FIFO drops the rest of a
+       record that the tap is copying, and the tap writes gap markers while the FIFO is
+       held
    * - receive (``clk_rx``)
      - the frame being received is dropped
+
+The configuration registers, ``MDIO_COUNT``, ``RESET_COUNT``, ``SPY_WRITE`` and ``SPY_READ``
+(apart from the move of an SDRAM reset) keep their values through every reset but the
+power-up reset, which clears them.
 
 Clock loss and recovery
 -----------------------
