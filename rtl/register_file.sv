@@ -191,17 +191,18 @@ module register_file
     if (state == IDLE)
       mdio_select <= {access_address[4], access_address[0]};
 
-  // the counts reach the reply through the plane path as well, a cycle behind a select of
-  // their own
-  logic [3:0] count_select;
-  logic count_pick;
+  // The counts reach the reply through a pick of their own, in two registered steps from
+  // selects of their own: a four-way choice of the first reset counts beside a two-way one
+  // of the fifth and the frame count, then one of the two.
+  logic [2:0] count_select;
+  logic count_fifth;
   logic [31:0] mdio_count;
   logic [31:0] reset_count [5];
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE) begin
-      count_select <= access_address[3:0];
-      count_pick <= access_address[4] && (access_address[3] || access_address[1]);
+      count_select <= {access_address[3], access_address[1:0]};
+      count_fifth <= !access_address[3] || access_address[2];
     end
 
   logic [31:0] system_data, spy_data;
@@ -213,7 +214,8 @@ module register_file
   logic [15:0] setting_low_r;
   logic [7:0]  setting_ring_r;
   logic [4:0]  plane_quad_r [4];
-  logic [31:0] plane_data_r, mdio_data_r, count_data_r;
+  logic [31:0] plane_data_r, mdio_data_r, count_data_r, count_quad_r, count_fifth_r;
+  logic count_fifth_r_pick;
 
   always_comb begin
     case (system_select)
@@ -450,18 +452,11 @@ module register_file
       default: setting_data_r <= {24'h0, setting_ring_r};
     endcase
     mdio_data_r <= mdio_select[0] ? mdio_status : {4'h0, mdio_command};
-    case (count_select[3:0])
-      4'h8: count_data_r <= reset_count[0];
-      4'h9: count_data_r <= reset_count[1];
-      4'hA: count_data_r <= reset_count[2];
-      4'hB: count_data_r <= reset_count[3];
-      4'hC: count_data_r <= reset_count[4];
-      default: count_data_r <= mdio_count;
-    endcase
-    if (count_pick)
-      plane_data_r <= count_data_r;
-    else
-      plane_data_r <= mdio_select[1] ? mdio_data_r : {27'h0, plane_quad_r[plane_select[3:2]]};
+    plane_data_r <= mdio_select[1] ? mdio_data_r : {27'h0, plane_quad_r[plane_select[3:2]]};
+    count_quad_r <= reset_count[{1'b0, count_select[1:0]}];
+    count_fifth_r <= count_select[2] ? reset_count[4] : mdio_count;
+    count_fifth_r_pick <= count_fifth;
+    count_data_r <= count_fifth_r_pick ? count_fifth_r : count_quad_r;
     read_inside <= !read_borrow[24];
     spy_inside <= spy_borrow[24];
   end
@@ -470,13 +465,17 @@ module register_file
   // each an always_ff of its own so that synthesis keeps them apart (one select register for
   // all 32 bits reached them over a 5.5 ns route on seed 2 of the nineteenth full run). The
   // reply of a spy read comes later or is zero, that of a core access comes from the core.
-  logic [3:0] pick_write, pick_spy, pick_plane, pick_setting, pick_system;
+  logic [3:0] pick_write, pick_spy, pick_plane, pick_setting, pick_system, pick_count;
+  logic count_address;
+
+  assign count_address = address[4] && (address[3] || address[1]);
 
   for (genvar b = 0; b < 4; b++) begin : pick_copy
     (* keep *) always_ff @(posedge clock) begin
       pick_write[b] <= write;
       pick_spy[b] <= !write && !(is_spy && !is_core) && address[9];
-      pick_plane[b] <= !write && !(is_spy && !is_core) && !address[9] && address[5];
+      pick_plane[b] <= !write && !(is_spy && !is_core) && !address[9] && address[5] && !count_address;
+      pick_count[b] <= !write && !(is_spy && !is_core) && !address[9] && address[5] && count_address;
       pick_setting[b] <= !write && !(is_spy && !is_core) && !address[9] && !address[5] && address[4];
       pick_system[b] <= !write && !(is_spy && !is_core) && !address[9] && !address[5] && !address[4];
     end
@@ -492,7 +491,8 @@ module register_file
                              | (pick_spy[b] ? spy_data_r[8*b +: 8] : 8'h0)
                              | (pick_plane[b] ? plane_reply[8*b +: 8] : 8'h0)
                              | (pick_setting[b] ? setting_data_r[8*b +: 8] : 8'h0)
-                             | (pick_system[b] ? system_data_r[8*b +: 8] : 8'h0);
+                             | (pick_system[b] ? system_data_r[8*b +: 8] : 8'h0)
+                             | (pick_count[b] ? count_data_r[8*b +: 8] : 8'h0);
 
   // a copy of the low write data for the read pointer, apart from the wide fan-out of write_data
   (* keep *) always_ff @(posedge clock)
