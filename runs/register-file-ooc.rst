@@ -133,3 +133,81 @@ Not checked
 The ports of an out-of-context design are not timed, so the route from the settings to the
 core's configuration copy, the resets and the spy pointer are not covered, and nor is
 hold. The full-size run with this RTL has not been made.
+
+Release 2.2: reset and frame counts
+-----------------------------------
+
+Release 2.2 adds ``MDIO_COUNT`` and ``RESET_COUNT[0..4]`` (six 32-bit counters advanced
+from the registered decisions of EXECUTE), widens the core counter decode to 0x017F,
+makes ``SPY_READ`` follow ``SPY_WRITE`` during an SDRAM reset and gives the spy crossing
+the access address from IDLE on. The register file was run as above at 167 MHz, four
+seeds, three at a time, from main at commit 745fb11 and from the change. The first form
+(commit 6f5e51f) chose the count in one registered 6:1 select and fed it into the plane
+path of the reply. That select, with its fan-out of 32 bits, became the worst path on
+seeds 2 to 4 and took 170.71 MHz on seed 2:
+
+.. code-block:: text
+
+   Info:   clk-to-q  0.46  0.46 Source count_select_TRELLIS_FF_Q_1.Q
+   Info: Max frequency for clock 'clock': 170.71 MHz (PASS at 167.00 MHz)
+
+The second form (commit 7338849) chooses in two registered steps, a four-way choice of
+the first four reset counts beside a two-way one of the fifth and the frame count, then
+one of the two, and gives the counts a reply pick of their own. The reply OR keeps its
+two LUT levels with a sixth pick. No worst path then touches the change.
+
+.. list-table:: Maximum frequency of the register file's clock, target 167 MHz (MHz)
+   :header-rows: 1
+
+   * - Seed
+     - Commit 745fb11
+     - Counts, one select
+     - Counts, two steps
+     - Worst path with the counts in two steps
+   * - 1
+     - 206.78
+     - 178.09
+     - 188.75
+     - write data to the ring-rule range flag
+   * - 2
+     - 196.70
+     - 170.71
+     - 199.68
+     - access address to the core decode copy
+   * - 3
+     - 195.96
+     - 180.12
+     - 203.33
+     - core access decision to the serving flag
+   * - 4
+     - 194.67
+     - 178.03
+     - 182.98
+     - read pointer advance to the read range check
+
+.. list-table:: Utilization of the register file
+   :header-rows: 1
+
+   * - RTL
+     - LUT4 (yosys)
+     - CCU2C (yosys)
+     - TRELLIS_COMB (nextpnr)
+     - FF
+   * - commit 745fb11
+     - 635
+     - 72
+     - 805
+     - 1,106
+   * - counts, two steps
+     - 854
+     - 168
+     - 1,229
+     - 1,403
+
+The 297 flip-flops are the six counts (192), the count selects and picks (8) and the
+three 32-bit registers of the two steps (96), with one more select copy. The counts'
+incrementers take the 96 new carry cells.
+
+Not checked: the ports are not timed out of context, so the routes of the spy address
+to the crossing and of ``reset_sdram`` are not covered, and nor is hold. The Ethernet
+bridge as a whole and the full-size run with this RTL have not been run.
