@@ -1762,9 +1762,9 @@ and the host reads it through the ``SPY`` window. ``SPY_WRITE`` and ``SPY_READ``
 is ``SPY_READ / 2``, and the ring wraps from 0x7FFFFF to 0 in ``w``. A frame record is a
 header word ``{4'hA, 1'b0, link[2:0], event number[15:0], hit count[7:0]}`` followed by
 the frame's hit words. A gap marker is ``{4'hB, 12'b0, frames skipped[15:0]}``. The words
-from ``SPY_READ`` up to ``SPY_WRITE`` are the unread range. The writer stops before the
-word after its next write would reach the read pointer, and the tap then writes gap
-markers, whose count of frames skipped is 1 or more.
+from ``SPY_READ`` up to ``SPY_WRITE`` are the unread range. The writer stops before its
+write address would reach the read pointer, and the tap then writes gap markers, whose
+count of frames skipped is 1 or more.
 
 Ring rules
 ~~~~~~~~~~
@@ -1784,9 +1784,10 @@ range is answered with status 4 and read data 0. Both pointers are cleared only 
 power-up reset, which writes no gap marker.
 
 Every hold of the spy crossing other than the power-up reset (a core reset, a clock loss
-that holds the core, or an SDRAM reset) is marked in the stream. The first word that the
-controller writes after the hold begins is a gap marker with frames skipped 0,
-``{4'hB, 12'b0, 16'h0000}``, placed at ``SPY_WRITE``. A record whose copy the hold cut is
+that holds the core, or an SDRAM reset) is marked in the stream. Once the hold reaches the
+controller, the next word that it writes is a gap marker with frames skipped 0,
+``{4'hB, 12'b0, 16'h0000}``, placed at ``SPY_WRITE``. A word that it had taken from the
+FIFO before is still written, and the marker follows it. A record whose copy the hold cut is
 therefore not kept, because the marker overwrites its first word and the write address
 starts again after the marker. A record that was written whole before the hold began is
 kept. The marker waits for room like any other word, and a hold that begins while a
