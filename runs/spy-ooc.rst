@@ -89,3 +89,34 @@ It has 1.1 ns of slack at 133 MHz on seed 1 (DOA14, 6.37 ns) and 1.2 ns on seed 
 ``reset_crossing``, three LUT levels into the hold of the SDRAM side (5.15 and 4.36 ns).
 The routed delay between the register file and the crossing, and the reset paths from the
 reset unit, show only in a full-size run, which has not been made with this RTL.
+
+Release 2.2: record boundaries and read groups
+----------------------------------------------
+
+Release 2.2 replaces the Gray-coded ``SPY_WRITE`` and its three-stage decode by a
+two-phase handshake of the held pointer, because the controller now publishes the pointer
+a record at a time, and adds the eight-word read buffer (distributed RAM written on
+``clk_sdram``), its group compares and the drop of the buffer when ``SPY_READ`` moves.
+``spy_crossing`` ran as above, with ``--tmg-ripup``, from main at commit 745fb11 and from
+commit 7338849, seeds 1 and 2 side by side.
+
+.. list-table:: Maximum frequency after routing (MHz), seeds 1 / 2
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Commit 745fb11
+     - Release 2.2
+   * - clock_eth
+     - 167
+     - 323.52 / 297.97
+     - 202.92 / 222.22
+   * - clock_sdram
+     - 133
+     - 263.64 / 276.93
+     - 256.08 / 237.14
+
+The crossing grows from 113 to 180 logic cells and keeps 322 flip-flops against 326,
+and the buffer takes 8 distributed RAM cells. The ports are not timed here, so the route
+of the buffer's read data to the register file and the handshakes' synchronizers are
+left to the full-size run, which has not been made with this RTL.
