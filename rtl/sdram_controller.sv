@@ -292,7 +292,10 @@ module sdram_controller #(
           command <= COMMAND_READ;
           sdram_a <= {2'b00, reads_left == 3'd0, 1'b0, half_address[8:0]};
           sdram_dqm <= 2'b00;
-          state <= reads_left == 3'd0 ? READ_WAIT : READ_PAUSE;
+          if (reads_left == 3'd0)
+            state <= READ_WAIT;
+          else
+            state <= READ_PAUSE;
         end
         READ_PAUSE: begin
           address <= address + 23'd1;
@@ -302,7 +305,10 @@ module sdram_controller #(
         READ_NEXT: begin
           command <= COMMAND_READ;
           sdram_a <= {2'b00, reads_left == 3'd0, 1'b0, half_address[8:0]};
-          state <= reads_left == 3'd0 ? READ_WAIT : READ_PAUSE;
+          if (reads_left == 3'd0)
+            state <= READ_WAIT;
+          else
+            state <= READ_PAUSE;
         end
         READ_WAIT: if (read_done_next) begin
           state <= RECOVER;
