@@ -230,10 +230,11 @@ module rich_tile
   );
 
   // spy buffer
-  logic spy_valid, spy_read;
+  logic spy_valid, spy_read, spy_held;
   logic [31:0] spy_word;
   logic [22:0] write_pointer, read_pointer, read_address;
-  logic read_request, read_done;
+  logic read_request, read_done, read_word_valid;
+  logic [2:0] read_word_index;
   logic [31:0] read_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic sdram_ready;
@@ -249,7 +250,8 @@ module rich_tile
     .free(spy_free),
     .read_valid(spy_valid),
     .read(spy_read),
-    .read_data(spy_word)
+    .read_data(spy_word),
+    .read_held(spy_held)
   );
 
   spy_crossing spy_access (
@@ -268,6 +270,8 @@ module rich_tile
     .read_request(read_request),
     .read_address(read_address),
     .read_done(read_done),
+    .read_word_valid(read_word_valid),
+    .read_word_index(read_word_index),
     .read_data(read_data)
   );
 
@@ -279,6 +283,8 @@ module rich_tile
   sdram_controller #(.CAPTURE_DELAY(4)) sdram (
     .clock(clk_sdram),
     .reset(reset_sdram),
+    .reset_power(reset_power),
+    .spy_held(spy_held),
     .spy_valid(spy_valid),
     .spy_read(spy_read),
     .spy_word(spy_word),
@@ -287,6 +293,8 @@ module rich_tile
     .read_request(read_request),
     .read_address(read_address),
     .read_done(read_done),
+    .read_word_valid(read_word_valid),
+    .read_word_index(read_word_index),
     .read_data(read_data),
     .ready(sdram_ready),
     .sdram_cke(cke),
