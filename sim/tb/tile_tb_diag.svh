@@ -1,5 +1,4 @@
-// link eyes, scan and drop counters, reset and frame counts, spy ring rules across resets,
-// and a core access in the first cycle after a core reset
+// link diagnostics, reset counts and the spy ring across resets
 
 typedef class Tests;
 
@@ -37,12 +36,12 @@ int spy_record_first = -1;
 int spy_record_left = 0;
 int spy_cut_first[$];
 int spy_cut_left[$];
+logic [31:0] spy_cut_header[$];
+logic [31:0] spy_header = '0;
 bit spy_resetting = 1'b0;
 
 // RESET_COUNT[0 to 4] and MDIO_COUNT that the requests so far must have given
 logic [31:0] counts_expected [6];
-logic [31:0] spy_cut_header[$];
-logic [31:0] spy_header = '0;
 
 // resets of the SDRAM and Ethernet domains, counted as they begin
 int sdram_resets = 0;
