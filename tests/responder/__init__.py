@@ -1,0 +1,5 @@
+from .server import Impairment, Responder
+from .spy import SpyRing, frame_record
+from .tile import Eye, Tile
+
+__all__ = ["Eye", "Impairment", "Responder", "SpyRing", "Tile", "frame_record"]

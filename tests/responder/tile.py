@@ -1,0 +1,301 @@
+import time
+from collections import Counter
+
+from .spy import SpyRing
+
+TILE_ID = 0x52494348
+TILE_VERSION = 0x00020200
+
+READ = 1
+WRITE = 2
+BLOCK_READ = 3
+
+DONE = 0
+NOT_READY = 1
+REFUSED = 2
+NO_REGISTER = 3
+OUT_OF_RANGE = 4
+FRAME_IN_PROGRESS = 5
+
+CONTROL = 0x0002
+STATUS = 0x0003
+MDIO_COMMAND = 0x0030
+MDIO_STATUS = 0x0031
+MDIO_COUNT = 0x0032
+RESET_COUNT = 0x0038
+LINK_COUNT = 0x0100
+EVENTS_OUT = 0x0120
+LATE_COUNT = 0x0121
+SPY_GAPS = 0x0122
+RECEIVER_COUNT = 0x0140
+LINK_EYE = 0x0168
+LINK_SCANS = 0x0170
+LINK_DROPS = 0x0178
+SPY_WRITE = 0x0200
+SPY_READ = 0x0201
+MAP = 0x1000
+PATTERN = 0x2000
+SPY = 0x01000000
+
+DOMAINS = ("core", "left", "right", "sdram", "ethernet")
+LINKS = 8
+
+# address, name, reset, field mask, legal range of the whole write data
+SETTINGS = [
+    (0x0010, "PEAK_THRESHOLD", 6, 0xFF, None),
+    (0x0011, "RING_THRESHOLD", 6, 0xFF, None),
+    (0x0012, "STRIP_WIDTH", 16, 0x3F, None),
+    (0x0013, "EVENT_TIMEOUT", 1875, 0xFFFF, None),
+    (0x0014, "LOSS_LIMIT", 4, 0xF, None),
+    (0x0015, "LATE_LIMIT", 100, 0xFFFF, None),
+    (0x0016, "HIT_WINDOW", 0xFFFF0000, 0xFFFFFFFF, None),
+    (0x0017, "STALL_TEST", 0, 0xFF, None),
+    (0x0018, "SPY_CONTROL", 0, 0x1, None),
+    (0x0019, "RANK_BAND", 16, 0x3F, (1, 63)),
+    (0x001A, "SHARE_BAND", 12, 0xF, (1, 15)),
+    (0x001B, "REPORT_THRESHOLD", 8, 0xFF, (1, 128)),
+]
+SETTINGS += [(0x0020 + p, f"RADIUS[{p}]", 8 + p, 0x1F, None) for p in range(8)]
+SETTINGS += [(0x0028 + p, f"VOTE_CYCLES[{p}]", cycles, 0x1F, None)
+             for p, cycles in enumerate((4, 8, 8, 6, 8, 8, 12, 8))]
+PEAK_FLOOR = 5
+
+# clause 22 registers of the PHY at reset: control, status, identifiers, advertisement
+PHY_RESET = {0: 0x1140, 1: 0x796D, 2: 0x0141, 3: 0x0DD1, 4: 0x01E1}
+PHY_READ_ONLY = (1, 2, 3)
+
+
+class Eye:
+    def __init__(self, outcome=1, good=41, first=38, last=78):
+        self.outcome = outcome
+        self.good = good if outcome != 2 else 0
+        self.first = first if outcome != 2 else 0
+        self.last = last if outcome != 2 else 0
+
+    @property
+    def chosen(self):
+        return self.first + (self.last - self.first) // 2
+
+    def word(self, up):
+        if self.outcome == 0:
+            return int(up) << 31
+        return (int(up) << 31 | self.outcome << 29 | self.good << 21 | self.last << 14
+                | self.first << 7 | self.chosen)
+
+
+class Tile:
+    """Registers and memories of the tile as the host protocol sees them."""
+
+    def __init__(self, ring_bits=24, mdio_frame_seconds=32.8e-6, core_reset_seconds=0.0, phys=(1,),
+                 eyes=None):
+        self.mdio_frame_seconds = mdio_frame_seconds
+        self.core_reset_seconds = core_reset_seconds
+        self.spy = SpyRing(ring_bits)
+
+        # power-up state
+        self.run = False
+        self.settings = {address: reset for address, _, reset, _, _ in SETTINGS}
+        self.masks = {address: mask for address, _, _, mask, _ in SETTINGS}
+        self.ranges = {address: legal for address, _, _, _, legal in SETTINGS if legal}
+        self.map = [0] * 4096
+        self.pattern = [0] * 2048
+        self.counters = Counter()
+        self.eyes = list(eyes) if eyes else [Eye() for _ in range(LINKS)]
+        for link in range(LINKS):
+            self.counters[LINK_SCANS + link] = 1
+        self.reset_count = [0] * 5
+        self.mdio_count = 0
+        self.mdio_command = 0
+        self.mdio_status = 0
+        self.mdio_busy_until = None
+        self.phys = {phy: dict(PHY_RESET) for phy in phys}
+        self.core_ready_at = 0.0
+        self.core_held = False
+        self.ethernet_reset_due = False
+
+        # execution records
+        self.log = []
+        self.writes = Counter()
+        self.frames = []
+
+    # state seen by the host
+    def link_up(self, link):
+        return self.eyes[link].outcome == 1
+
+    def core_ready(self):
+        return not self.core_held and time.monotonic() >= self.core_ready_at
+
+    def status_word(self):
+        up = sum(1 << link for link in range(LINKS) if self.link_up(link))
+        active = up if self.run else 0
+        return int(self.core_ready()) | 1 << 1 | 0xF << 3 | up << 8 | active << 16
+
+    # management frames
+    def mdio_update(self):
+        if self.mdio_busy_until is None or time.monotonic() < self.mdio_busy_until:
+            return
+        self.mdio_busy_until = None
+        operation = self.mdio_command >> 26 & 3
+        phy = self.mdio_command >> 21 & 0x1F
+        register = self.mdio_command >> 16 & 0x1F
+        data = self.mdio_command & 0xFFFF
+        silent = 0
+        if phy not in self.phys:
+            if operation == 2:
+                data = 0xFFFF
+                silent = 1
+        elif operation == 1:
+            self.phy_write(phy, register, data)
+        else:
+            data = self.phys[phy].get(register, 0)
+        self.mdio_status = silent << 30 | operation << 26 | phy << 21 | register << 16 | data
+        self.frames.append((operation, phy, register, data))
+
+    def phy_write(self, phy, register, data):
+        table = self.phys[phy]
+        if register in PHY_READ_ONLY:
+            return
+        if register == 0 and data & 0x8000:
+            table.clear()
+            table.update(PHY_RESET)
+            return
+        # restart of autonegotiation clears itself
+        table[register] = data & ~0x0200 if register == 0 else data
+
+    def mdio_busy(self):
+        self.mdio_update()
+        return self.mdio_busy_until is not None
+
+    def mdio_finish(self):
+        if self.mdio_busy_until is not None:
+            self.mdio_busy_until = 0.0
+            self.mdio_update()
+
+    # domain resets
+    def pulse(self, domain):
+        self.reset_count[domain] = (self.reset_count[domain] + 1) & 0xFFFFFFFF
+        if domain == 0:
+            for address in list(self.counters):
+                if not LINK_EYE <= address < LINK_EYE + LINKS:
+                    self.counters[address] = 0
+            self.core_held = True
+            self.spy.core_reset()
+        elif domain in (1, 2):
+            for link in range(4 * (domain - 1), 4 * domain):
+                if self.link_up(link):
+                    self.counters[LINK_DROPS + link] += 1
+                self.counters[LINK_SCANS + link] += 1
+        elif domain == 3:
+            self.spy.sdram_reset()
+        else:
+            # the tile waits for the reply and for the management frame in progress
+            self.mdio_finish()
+            self.ethernet_reset_due = True
+
+    def end_request(self):
+        if self.core_held:
+            self.core_held = False
+            self.core_ready_at = time.monotonic() + self.core_reset_seconds
+
+    # accesses
+    def access(self, kind, address, data, client=None):
+        """One word access; returns the status and the read data, or the write data."""
+        self.mdio_update()
+        if kind == WRITE:
+            status = self.write(address, data)
+            self.writes[(address, data)] += 1
+            self.log.append((client, WRITE, address, data, status))
+            return status, data
+        status, value = self.read(address)
+        return status, value if status == DONE else 0
+
+    def core_access(self):
+        return DONE if self.core_ready() else NOT_READY
+
+    def read(self, address):
+        if address == 0x0000:
+            return DONE, TILE_ID
+        if address == 0x0001:
+            return DONE, TILE_VERSION
+        if address == CONTROL:
+            return DONE, int(self.run)
+        if address == STATUS:
+            return DONE, self.status_word()
+        if address in self.settings:
+            return DONE, self.settings[address]
+        if address == MDIO_COMMAND:
+            return DONE, self.mdio_command
+        if address == MDIO_STATUS:
+            return DONE, int(self.mdio_busy_until is not None) << 31 | self.mdio_status
+        if address == MDIO_COUNT:
+            return DONE, self.mdio_count
+        if RESET_COUNT <= address < RESET_COUNT + 5:
+            return DONE, self.reset_count[address - RESET_COUNT]
+        if LINK_EYE <= address < LINK_EYE + LINKS:
+            link = address - LINK_EYE
+            return self.core_access(), self.eyes[link].word(self.link_up(link))
+        if self.counter(address):
+            return self.core_access(), self.counters[address] & 0xFFFFFFFF
+        if address == SPY_WRITE:
+            return DONE, self.spy.write
+        if address == SPY_READ:
+            return DONE, self.spy.read
+        if MAP <= address < MAP + 4096:
+            return self.core_access(), self.map[address - MAP]
+        if PATTERN <= address < PATTERN + 2048:
+            status = self.core_access()
+            if status == DONE and self.run:
+                status = REFUSED
+            return status, self.pattern[address - PATTERN]
+        if SPY <= address < SPY + self.spy.size // 2:
+            half = 2 * (address - SPY)
+            if not self.spy.inside(half):
+                return OUT_OF_RANGE, 0
+            return DONE, self.spy.word(half)
+        return NO_REGISTER, 0
+
+    def counter(self, address):
+        return (LINK_COUNT <= address < LINK_COUNT + 32 or EVENTS_OUT <= address <= SPY_GAPS
+                or RECEIVER_COUNT <= address < RECEIVER_COUNT + 40
+                or LINK_SCANS <= address < LINK_DROPS + LINKS)
+
+    def write(self, address, data):
+        if address == CONTROL:
+            self.run = bool(data & 1)
+            for domain in range(5):
+                if data >> (domain + 1) & 1:
+                    self.pulse(domain)
+            return DONE
+        if address in self.settings:
+            if self.run:
+                return REFUSED
+            legal = self.ranges.get(address)
+            if legal and not legal[0] <= data <= legal[1]:
+                return OUT_OF_RANGE
+            if address == 0x0010 and data & 0xFF < PEAK_FLOOR:
+                return OUT_OF_RANGE
+            self.settings[address] = data & self.masks[address]
+            return DONE
+        if address == MDIO_COMMAND:
+            if self.mdio_busy():
+                return FRAME_IN_PROGRESS
+            if (data >> 26 & 3) not in (1, 2):
+                return OUT_OF_RANGE
+            self.mdio_command = data & 0x0FFFFFFF
+            self.mdio_busy_until = time.monotonic() + self.mdio_frame_seconds
+            self.mdio_count = (self.mdio_count + 1) & 0xFFFFFFFF
+            return DONE
+        if address == SPY_READ:
+            return DONE if self.spy.set_read(data) else OUT_OF_RANGE
+        if MAP <= address < MAP + 4096 or PATTERN <= address < PATTERN + 2048:
+            status = self.core_access()
+            if status != DONE:
+                return status
+            if self.run:
+                return REFUSED
+            if address < PATTERN:
+                self.map[address - MAP] = data & 0x1FFF
+            else:
+                self.pattern[address - PATTERN] = data & 0x1FFF
+            return DONE
+        return NO_REGISTER
