@@ -44,7 +44,7 @@ TOOLS_PNR := --tool "nextpnr-ecp5 --version 2>&1"
 .PHONY: test lint check pytest sim synth pack faults model rate full pnr bit clean FORCE
 
 test:
-	$(PYTHON) scripts/run_tests.py
+	BUILD=$(BUILD) $(PYTHON) scripts/run_tests.py
 
 # pins, clocks and device arguments
 check:

@@ -3,6 +3,7 @@
 import os
 import queue
 import re
+import shlex
 import subprocess
 import sys
 import threading
@@ -10,7 +11,17 @@ import time
 from dataclasses import dataclass, field
 from pathlib import Path
 
-LOGS = Path("build/ci")
+
+def build_folder():
+    """The build folder that make test was given, build/ by default."""
+    return os.environ.get("BUILD") or "build"
+
+
+def logs_folder():
+    return Path(build_folder()) / "ci"
+
+
+LOGS = logs_folder()
 
 # Summary lines of a step that count listed failures apart: the testbench's own
 # ("32 passed, 0 failed, 1 known failure"), this script's, and pytest's expected failures.
@@ -55,29 +66,33 @@ def plan():
 
     # The longest step goes first. Lint and synthesis share the generated black boxes,
     # so those are written once before either starts.
+    build = build_folder()
+    folder = shlex.quote(build)
+    make = f"make -s BUILD={folder}"
+    sim = f"make -s -f sim/sim.mk BUILD={folder}"
+    results = shlex.quote(f"{build}/sim/results")
     steps = [
-        Step("black boxes", "make -s build/synth/ecp5_blackbox.sv", counted=False),
-        Step("synthesis of the whole design", "make -s synth", needs=["black boxes"]),
-        Step("top-level testbench build",
-             "rm -f build/sim/results/*.exit && make -s -f sim/sim.mk BUILD=build build", counted=False),
+        Step("black boxes", f"{make} {shlex.quote(build + '/synth/ecp5_blackbox.sv')}", counted=False),
+        Step("synthesis of the whole design", f"{make} synth", needs=["black boxes"]),
+        Step("top-level testbench build", f"rm -f {results}/*.exit && {sim} build", counted=False),
     ]
-    steps += [Step(f"unit {unit}", f"make -s -f sim/units.mk BUILD=build {unit}") for unit in units]
+    steps += [Step(f"unit {unit}", f"make -s -f sim/units.mk BUILD={folder} {unit}") for unit in units]
     steps += [Step(f"planted fault {fault}",
-                   f"python3 scripts/faults.py run --build build/faults --only {fault}", show=True)
+                   f"python3 scripts/faults.py run --build {shlex.quote(build + '/faults')} --only {fault}",
+                   show=True)
               for fault in faults]
     steps += [
-        Step("pins, clocks and device arguments", "make -s check"),
-        Step("lint", "make -s lint", needs=["black boxes"]),
-        Step("model tests", "make -s pytest"),
+        Step("pins, clocks and device arguments", f"{make} check"),
+        Step("lint", f"{make} lint", needs=["black boxes"]),
+        Step("model tests", f"{make} pytest"),
     ]
-    steps += [Step(f"top-level test {test}",
-                   f"make -s -f sim/sim.mk BUILD=build build/sim/results/{test}.exit",
+    steps += [Step(f"top-level test {test}", f"{sim} {results}/{test}.exit",
                    needs=["top-level testbench build"], counted=False) for test in tests]
     steps += [
-        Step("top-level testbench", "make -s -f sim/sim.mk BUILD=build report",
+        Step("top-level testbench", f"{sim} report",
              needs=["top-level testbench build"] + [f"top-level test {test}" for test in tests],
              after_failure=True, show=True),
-        Step("nextpnr pack step", "make -s pack", needs=["synthesis of the whole design"]),
+        Step("nextpnr pack step", f"{make} pack", needs=["synthesis of the whole design"]),
     ]
     return steps
 
@@ -128,6 +143,8 @@ def tail(step, lines):
 
 
 def main():
+    global LOGS
+    LOGS = logs_folder()
     # CI_JOBS can hold CI to fewer cores than the machine has
     cores = int(os.environ.get("CI_JOBS", os.cpu_count() or 1))
     sys.exit(run(plan(), cores, "CI"))
