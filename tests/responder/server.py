@@ -9,7 +9,7 @@ import zlib
 from collections import Counter
 from dataclasses import dataclass
 
-from .tile import BLOCK_READ, DONE, READ, SPY_GAPS, WRITE, Tile
+from .tile import BLOCK_READ, READ, SPY_GAPS, WRITE, Tile
 
 MAGIC = 0x5254
 VERSION = 1
@@ -96,6 +96,7 @@ class Responder:
         self.lock = threading.RLock()
         self.stats = Counter()
         self.executions = Counter()
+        self.service_seconds = 0.0
         self.request_hook = None
         self.reply_hook = None
         self.held = []
@@ -189,7 +190,9 @@ class Responder:
             if self.request_hook and self.request_hook(client, datagram) is False:
                 self.stats["requests lost by hook"] += 1
                 return
+            start = time.perf_counter()
             reply = self.handle(datagram, client)
+            self.service_seconds += time.perf_counter() - start
             if reply is None:
                 return
             if self.reply_hook and self.reply_hook(client, datagram, reply) is False:
@@ -289,14 +292,9 @@ class Responder:
         parts = []
         for kind, words, address, data in operations:
             if kind == BLOCK_READ:
-                status = DONE
-                values = []
-                for word in range(words):
-                    if status == DONE:
-                        status, value = self.tile.access(READ, (address + word) & 0xFFFFFFFF, 0, client)
-                    values.append(value if status == DONE else 0)
+                status, values = self.tile.block_read(address, words)
                 parts.append(OPERATION.pack(kind, status, words, address, data))
-                parts.append(struct.pack(f">{words}I", *values))
+                parts.append(values)
             else:
                 status, value = self.tile.access(kind, address, data, client)
                 parts.append(OPERATION.pack(kind, status, 1, address, value))

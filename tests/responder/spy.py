@@ -1,3 +1,4 @@
+import struct
 import time
 from collections import deque
 
@@ -20,7 +21,8 @@ class SpyRing:
 
     def __init__(self, ring_bits=RING_BITS):
         self.size = 1 << ring_bits
-        self.words = {}
+        # two bytes for each 16-bit word, a 32-bit word most significant half first
+        self.data = bytearray(2 * self.size)
         self.write = 0
         self.read = 0
         self.pending = deque()
@@ -59,7 +61,21 @@ class SpyRing:
         self.marker_due = True
 
     def word(self, address):
-        return self.words.get((address % self.size) // 2, 0)
+        offset = 2 * (address % self.size & ~1)
+        return int.from_bytes(self.data[offset:offset + 4], "big")
+
+    def block(self, address, words):
+        """The bytes of words 32-bit words from an even address, and how many lie unread."""
+        inside = 0
+        start = (address - self.read) % self.size
+        unread = self.unread()
+        if start < unread:
+            inside = min(words, (unread - start) // 2)
+        offset = 2 * (address % self.size)
+        end = offset + 4 * words
+        if end <= len(self.data):
+            return bytes(self.data[offset:end]), inside
+        return bytes(self.data[offset:]) + bytes(self.data[:end - len(self.data)]), inside
 
     # writer
     def append(self, records):
@@ -76,7 +92,7 @@ class SpyRing:
 
     def put(self, record):
         for word in record:
-            self.words[self.write // 2] = word
+            self.data[2 * self.write:2 * self.write + 4] = struct.pack(">I", word)
             self.write = (self.write + 2) % self.size
         self.written.extend(record)
 

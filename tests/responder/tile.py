@@ -1,3 +1,4 @@
+import struct
 import time
 from collections import Counter
 
@@ -25,7 +26,6 @@ MDIO_COUNT = 0x0032
 RESET_COUNT = 0x0038
 LINK_COUNT = 0x0100
 EVENTS_OUT = 0x0120
-LATE_COUNT = 0x0121
 SPY_GAPS = 0x0122
 RECEIVER_COUNT = 0x0140
 LINK_EYE = 0x0168
@@ -37,7 +37,6 @@ MAP = 0x1000
 PATTERN = 0x2000
 SPY = 0x01000000
 
-DOMAINS = ("core", "left", "right", "sdram", "ethernet")
 LINKS = 8
 
 # address, name, reset, field mask, legal range of the whole write data
@@ -208,6 +207,26 @@ class Tile:
             return status, data
         status, value = self.read(address)
         return status, value if status == DONE else 0
+
+    def block_read(self, address, words):
+        """The bytes of words words from address on; the first failing word ends the read, and
+        the words after it are zero."""
+        self.mdio_update()
+        spy = self.spy
+        if SPY <= address and address + words <= SPY + spy.size // 2:
+            data, inside = spy.block(2 * (address - SPY), words)
+            if inside == words:
+                return DONE, data
+            return OUT_OF_RANGE, data[:4 * inside] + bytes(4 * (words - inside))
+        values = []
+        status = DONE
+        for word in range(words):
+            status, value = self.read((address + word) & 0xFFFFFFFF)
+            if status != DONE:
+                break
+            values.append(value)
+        values += [0] * (words - len(values))
+        return status, struct.pack(f">{words}I", *values)
 
     def core_access(self):
         return DONE if self.core_ready() else NOT_READY
