@@ -41,7 +41,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 TOOLS_SYNTH := --tool "yosys -V"
 TOOLS_PNR := --tool "nextpnr-ecp5 --version 2>&1"
 
-.PHONY: test lint check pytest sim synth pack faults model rate full pnr bit clean FORCE
+.PHONY: test lint check pytest host-test sim synth pack faults model rate full pnr bit clean FORCE
 
 test:
 	BUILD=$(BUILD) $(PYTHON) scripts/run_tests.py
@@ -65,7 +65,11 @@ lint: $(BUILD)/synth/ecp5_blackbox.sv
 
 # model
 pytest:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests --ignore-glob='*/test_host_*.py'
+
+# host tool against the protocol responder
+host-test:
+	timeout 600 $(PYTHON) -m pytest -q -s tests/test_host_*.py
 
 # simulation
 SIM_JOBS ?= 8

@@ -85,6 +85,7 @@ def plan():
         Step("pins, clocks and device arguments", f"{make} check"),
         Step("lint", f"{make} lint", needs=["black boxes"]),
         Step("model tests", f"{make} pytest"),
+        Step("host tool tests", f"{make} host-test"),
     ]
     steps += [Step(f"top-level test {test}", f"{sim} {results}/{test}.exit",
                    needs=["top-level testbench build"], counted=False) for test in tests]
