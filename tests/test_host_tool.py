@@ -1,6 +1,7 @@
 import os
 import random
 import signal
+import socket
 import struct
 import subprocess
 import sys
@@ -156,6 +157,17 @@ def test_bring_up_under_impairments(tmp_path):
         assert stats.get(what, 0) > 0, what
 
 
+def test_write_command_refuses_commands_that_are_not_idempotent():
+    tile = Tile()
+    with Responder(tile, seed=22) as responder:
+        control = richctl(responder, "write", "CONTROL", "0x3")
+        command = richctl(responder, "write", "MDIO_COMMAND", "0x04200000")
+        with responder.lock:
+            writes = [key for key in tile.writes if key[0] in (CONTROL, MDIO_COMMAND)]
+    assert control.returncode != 0 and command.returncode != 0
+    assert writes == [] and tile.reset_count == [0] * 5 and tile.mdio_count == 0
+
+
 # spy drain
 def drain_file(path):
     data = path.read_bytes()
@@ -190,6 +202,53 @@ def test_drain_under_impairments(tmp_path):
     assert words == expected
     assert all(count == 1 for _, count in pointer_writes), pointer_writes
     assert stats["requests dropped"] > 0 and stats["replies dropped"] > 0 and stats["replies duplicated"] > 0
+
+
+def test_drain_across_the_wrap_with_sessions_replaced(tmp_path):
+    records = spy_records(9, 6000)
+    tile = Tile()
+    output = tmp_path / "run.spy"
+    with Responder(tile, seed=20, requests=IMPAIRED, replies=IMPAIRED) as responder:
+        with responder.lock:
+            # the ring starts 20,000 16-bit words before its end, so the drain crosses the wrap
+            tile.spy.read = tile.spy.write = tile.spy.size - 20000
+            tile.spy.append(records)
+        served = []
+        others = [socket.socket(socket.AF_INET, socket.SOCK_DGRAM) for _ in range(2)]
+
+        def before(client, datagram):
+            # two more clients open sessions now and then, so five share the four entries
+            served.append(client)
+            if len(served) % 20 == 0:
+                for other in others:
+                    other.sendto(struct.pack(">HBBIIHBB", 0x5254, 1, 1, 0, 0, 0, 0, 0), responder.address)
+            return True
+
+        responder.request_hook = before
+        richctl(responder, "drain", str(output), "--new", "--until-empty", "--pass-words", "3000", check=0)
+        for other in others:
+            other.close()
+        with responder.lock:
+            expected = tile.spy.expected()
+            wrapped = tile.spy.write < tile.spy.size - 20000
+            replaced = responder.stats["entries replaced"]
+            refused = responder.stats["no session"]
+    assert wrapped and replaced > 0 and refused > 0
+    assert drain_file(output) == expected
+
+
+def test_drain_refuses_file_without_commit(tmp_path):
+    output = tmp_path / "run.spy"
+    output.write_bytes(struct.pack(">I", 0xB0000000))
+    tile = Tile()
+    with Responder(tile, seed=23) as responder:
+        with responder.lock:
+            tile.spy.append(spy_records(11, 10))
+        result = richctl(responder, "drain", str(output), "--until-empty")
+        with responder.lock:
+            pointer_writes = [key for key in tile.writes if key[0] == SPY_READ]
+    assert result.returncode == 2
+    assert output.read_bytes() == struct.pack(">I", 0xB0000000) and pointer_writes == []
 
 
 def test_drain_restarted_after_kill_before_commit(tmp_path):
@@ -270,8 +329,13 @@ def test_drain_killed_at_chosen_times(tmp_path):
     assert drain_file(output) == expected
 
 
-def test_drain_reports_sdram_reset(tmp_path):
-    """An SDRAM reset lands between a pass's reads and its commit, so the commit is stale."""
+def spy_reads(datagram):
+    return [address for kind, address, _ in operations_of(datagram) if kind == 3 and address >= 0x01000000]
+
+
+@pytest.mark.parametrize("moment", ["before the commit", "during the reads"])
+def test_drain_reports_sdram_reset(tmp_path, moment):
+    """An SDRAM reset lands inside a pass, so its reads or its commit are refused."""
     records = spy_records(7, 2000)
     tile = Tile()
     output = tmp_path / "run.spy"
@@ -279,10 +343,13 @@ def test_drain_reports_sdram_reset(tmp_path):
         with responder.lock:
             tile.spy.append(records[:1000])
         resets = []
+        reads = []
 
         def before(client, datagram):
-            if writes_to(datagram, SPY_READ) and not resets:
-                resets.append(writes_to(datagram, SPY_READ)[0])
+            reads.extend(spy_reads(datagram))
+            due = writes_to(datagram, SPY_READ) if moment == "before the commit" else len(reads) > 6
+            if due and not resets:
+                resets.append(tile.spy.write)
                 tile.pulse(3)
                 tile.spy.append(records[1000:])
                 responder.spy_run()
@@ -293,11 +360,44 @@ def test_drain_reports_sdram_reset(tmp_path):
         with responder.lock:
             expected = tile.spy.expected()
             refused = [entry for entry in tile.log if entry[1:3] == (2, SPY_READ) and entry[4] == 4]
-    assert resets and refused
+    assert resets
+    assert refused or moment == "during the reads"
     assert result.returncode == 6, result.stdout + result.stderr
     words = drain_file(output)
     assert words[:1] == [0xB0000000], result.stdout + result.stderr
     assert words == expected
+
+
+def test_drain_keeps_gap_markers_and_core_resets(tmp_path):
+    records = spy_records(10, 3000)
+    # gap markers of the tap, as a full ring leaves them
+    for index in range(150, 3000, 300):
+        records.insert(index, [0xB0000000 | index])
+    tile = Tile()
+    output = tmp_path / "run.spy"
+    with Responder(tile, seed=21) as responder:
+        with responder.lock:
+            tile.spy.append(records[:1000])
+        passes = []
+
+        def before(client, datagram):
+            if writes_to(datagram, SPY_READ):
+                passes.append(client)
+                if len(passes) == 2:
+                    tile.pulse(0)
+                    tile.end_request()
+                tile.spy.append(records[1000 + 500 * (len(passes) - 1):1000 + 500 * len(passes)])
+            return True
+
+        responder.request_hook = before
+        richctl(responder, "drain", str(output), "--new", "--until-empty", "--pass-words", "2048", check=0)
+        with responder.lock:
+            expected = tile.spy.expected()
+            left = tile.spy.unread()
+    words = drain_file(output)
+    assert left == 0
+    assert words == expected
+    assert 0xB0000000 in words and sum(word >> 28 == 0xB and word & 0xFFFF != 0 for word in words) >= 3
 
 
 # lost replies of commands that are not idempotent
