@@ -1,0 +1,169 @@
+Host tool against the protocol responder
+========================================
+
+The host tool ``richctl`` is tested in CI against ``tests/responder``, a second
+implementation of the tile's side of the host protocol in Python. It serves a UDP socket
+on the loopback address with the four client entries, the session and sequence table, the
+cached replies and their CRC-32, and the 1,472-byte limits of the specification (section
+Host protocol), and it holds the registers, the channel map, the patterns, the MDIO master
+with a table of PHY registers, the reset pulses with their counts and the spy ring with its
+writer. It counts how often each write ran and each request was executed, and it can lose,
+duplicate and hold back requests and replies from a seed. It is not a model of the tile's
+timing: an access takes no time, a management frame lasts a set time (32.8 us by default),
+and an SDRAM reset moves the read pointer at once.
+
+The tests run with ``make host-test``, a CI step of its own. The figures below are from the
+tool at commit 8d80b6d of its branch and the responder at the commit of this record, on the
+shared 15-core machine.
+
+Protocol tests
+--------------
+
+``tests/test_host_responder.py`` sends raw datagrams and checks every row of the session
+table (no entry, another session, ``S + 1``, ``S`` with the same and with another CRC-32,
+older and later sequence numbers, the wrap of ``S``), the close, a restarted client, a
+fifth client that takes the least recently used entry, requests and replies at and above
+1,472 bytes, malformed bodies and headers, the register rules and the spy ring. 40 passed.
+
+Each check was seen failing on a changed copy of the responder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failed test
+   * - a replayed request is executed again
+     - ``test_same_sequence_same_crc_replayed_not_executed``
+   * - an open replaces the most recently used entry
+     - ``test_fifth_client_replaces_least_recently_used``, ``test_refused_requests_do_not_touch_entry``
+   * - limit raised to 1,476 bytes
+     - ``test_reply_limit`` (256 + 103 words)
+
+A well-formed request is 16 + 12 n bytes, 1,468 or 1,480 near the limit, so the request
+limit is checked at 1,480 bytes.
+
+Tool tests
+----------
+
+``tests/test_host_tool.py`` runs the command line as a subprocess and the library in the
+test's own process. The impaired runs lose 10 % of the datagrams in each direction,
+duplicate 2 % and hold back 5 % by 1 to 80 ms, with a time-out of 50 ms in the tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What must hold
+   * - bring-up under impairments
+     - ``id``, ``status``, ``load`` and ``verify`` of a map and patterns, writes, PHY
+       writes and reads, ``start``, ``reset``, ``counters``, ``stop``, an Ethernet reset,
+       and 400 single writes from the library; every write ran exactly once, every reset
+       domain was pulsed once and every management frame ran once
+   * - drain under impairments
+     - a drain of 1 s while the writer adds records, then a drain until empty; the file
+       equals the written stream and every ``SPY_READ`` value was written once
+   * - drain across the wrap
+     - the ring starts 20,000 words before its end and two other clients open sessions
+       every 20 requests, so drain sessions are replaced; the file equals the stream
+   * - drain killed before its commit
+     - the responder kills the tool when its ``SPY_READ`` write arrives, once before the
+       write runs and once after, with the reply lost; the next drain finishes the commit
+       and the file equals the stream
+   * - drain killed at chosen times
+     - six kills at 0.3 to 0.7 s under impairments while the writer runs; the final file
+       equals the stream
+   * - SDRAM reset in a pass
+     - a reset before the commit and one during the reads; exit code 6, the file starts with
+       the reset's gap marker and holds exactly what the ring kept
+   * - gap markers and a core reset
+     - markers with frames skipped and the core reset's marker are kept in the file
+   * - file without its commit
+     - refused with exit code 2, the file and ``SPY_READ`` untouched
+   * - lost reply of a PHY write (H5)
+     - the reply lost with another client's frame in between gives an unknown outcome;
+       a reply lost alone, or lost for good by time-out, is resolved as run; a request
+       lost with another client's frame in between is sent again; the command runs exactly
+       once in every case, and exit code 5 from the command line
+   * - lost reply of a reset pulse
+     - resolved from ``RESET_COUNT``, pulsed once
+   * - ``write`` of ``CONTROL`` reset bits or ``MDIO_COMMAND``
+     - refused by the tool, nothing sent
+
+Every drain test's comparison is with what the responder's writer put into the ring, less
+what an SDRAM reset threw away unread. The guide offers no hook between the file write and
+the commit, so the kill is made by the responder when the commit's ``SPY_READ`` write
+arrives, which the guide orders after the flush and the commit file.
+
+Five runs of the whole suite gave ``59 passed, 2 xfailed`` each, in 30.6 to 36.4 s. An
+impaired bring-up executed 531 requests, with 78 requests and 68 replies lost, 11 of each
+duplicated, 37 and 41 held back, 98 replayed from the cache and 23 late copies refused with
+status 2.
+
+Each tool check was seen failing on a changed copy of the tool:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failed test
+   * - a status 2 reply makes the client resend its request with the sequence of the reply
+     - bring-up under impairments (``0x1041 written 2 times``)
+   * - a time-out opens a new session and sends the request again
+     - lost reply of a PHY write, lost for good (``own command run 2 times``)
+   * - ``SPY_READ`` written before the file and the commit file
+     - drain killed before its commit, drain killed at chosen times
+   * - the MDIO tag ignored after a lost reply
+     - lost PHY write request with another client's frame in between
+
+Drain rate
+----------
+
+The drain of 150,000 frame records (3.90 MB) from a full responder ring on loopback is
+measured from the tool's own report line, so the start of the process is left out. Each
+reply carries 1,432 bytes of spy data, and the round trip of a session is the sessions
+times 1,432 bytes over the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sessions
+     - Runs
+     - Rate (MB/s)
+     - Round trip of a session (us)
+     - Responder per request (us)
+   * - 1
+     - 5
+     - 4.79 to 7.35
+     - 195 to 299
+     - 17 to 22
+   * - 2
+     - 5
+     - 4.54 to 6.37
+     - 450 to 631
+     - 19 to 28
+   * - 3
+     - 15
+     - 4.29 to 6.19
+     - 694 to 1,001
+     - 23 to 35
+
+The host's share of the budget is therefore about 180 to 280 us of processing for each
+reply, and it does not overlap between sessions. At the mean spy rate of 6.4 MB/s a reply
+must be taken every 224 us, and at 12.8 MB/s every 112 us, before the network and the tile
+are counted. The host alone misses both. Three sessions carry no more than one because the
+tool handles every session in one Python process, and a profile of a one-session drain
+gave 0.29 s of 0.97 s to the decoding of the records, which runs after the reads of each
+pass and before the next. ``test_drain_carries_mean_spy_rate`` and
+``test_drain_carries_twice_mean_spy_rate`` are expected failures until the tool is faster.
+The first is not strict, because the rate moves with the machine's load and came within
+4 % of 6.4 MB/s.
+
+Not checked
+-----------
+
+The responder answers at once, so the tool's behaviour while a core reset lasts, during
+the 32.8 us of a real management frame and during an SDRAM reset that is still held is
+seen only where the tests set it. A request during an Ethernet reset is always answered
+here. A reply to a request over 1,472 bytes is status 3 as the specification states, while
+the tile's UDP receiver drops such a datagram unanswered. The tool is not run against the
+simulated tile here.

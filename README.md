@@ -28,8 +28,9 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It checks the pins, the clock constraints and the device arguments, lints the RTL with
-Verilator and read_slang, runs the model's tests under pytest, runs the unit testbenches
-and the top-level testbench, synthesizes the whole design with `synth_ecp5`, runs the
+Verilator and read_slang, runs the model's tests under pytest, runs the host tool's tests
+against the protocol responder (`tests/responder`, `make host-test`), runs the unit
+testbenches and the top-level testbench, synthesizes the whole design with `synth_ecp5`, runs the
 nextpnr pack step and the planted-fault check, and ends with a line `N passed, N failed`
 counting those steps. A step that passes while its own summary counts a listed failure (the
 top-level testbench with `reset_right`, the model tests with their expected failure) is
@@ -44,7 +45,8 @@ Outside CI:
 | `make full` | every release step side by side (`scripts/run_full.py`): synthesis, the CI steps, the Murphi models, place and route on four seeds with the hold check, the bitstream of the committed seed, the formal check of the control-set folding on the full netlist, the long top-level runs, the release checks (netlist smoke test, four-state run, line coverage) and the rate runs, each reported, ending with `N passed, N failed` and the known failures counted apart as in `make test` |
 | `python3 -m model.stats`, `python3 -m model.queue` | the ring-finding statistics and the queue estimate |
 
-`build/` holds every output. Each stage is redone when the content of its inputs changes,
+`build/` holds every output, or the folder given to make as `BUILD=<folder>`, also for
+`make test`. Each stage is redone when the content of its inputs changes,
 not their dates.
 
 ## Status
@@ -112,4 +114,4 @@ records and documents.
 | MDIO tests | the PHY model's setup and hold checks see zero-delay simulation, so they can fail only on a station that the testbench drives; under Verilator contention on `phy_mdio` is seen only through the master's drive signal, which the netlist smoke test lacks; a command accepted while an Ethernet reset waits, which lengthens the wait, is not tested (`runs/mdio-tests.rst`) |
 | First cycle after a core reset | the host reaches the registers only through the UDP bridge, whose operations are 16 `clk_eth` cycles apart, so `ring_registers` lands its accesses 14 cycles before and 2 cycles after the end of a core reset, not in its first cycle; the test prints the offsets and fails if they stop spanning the end |
 | Folding proof | the check assumes equal flip-flop states and proves equal next states, so initial values are not compared (the folding does not change them); it rests on yosys's own ECP5 cell models, and block RAMs, multipliers, distributed RAMs, clock and I/O cells and the SDRAM tri-state buffers are compared by name, type, parameters and inputs only (`runs/fold-equivalence.rst`) |
-| Build folder of `make test` | `scripts/run_tests.py` names `build/` in its targets, so `make test BUILD=<folder>` fails; `build/` can be a link to another folder |
+| Host drain rate | the drain of `richctl` carries 4.3 to 6.2 MB/s with three sessions against the protocol responder on loopback, below the mean spy rate of 6.4 MB/s and half the 12.8 MB/s that drains a backlog. The tool processes every reply in one Python process, about 250 us per 1,432-byte reply, so more sessions do not help (`runs/host-tool.rst`; `test_drain_carries_mean_spy_rate` and `test_drain_carries_twice_mean_spy_rate` are expected failures) |
