@@ -13,8 +13,8 @@ timing: an access takes no time, a management frame lasts a set time (32.8 us by
 and an SDRAM reset moves the read pointer at once.
 
 The tests run with ``make host-test``, a CI step of its own. The figures below are from the
-tool at commit 8d80b6d of its branch and the responder at the commit of this record, on the
-shared 15-core machine.
+tool at commit 8d80b6d and at commit 2665c61 (after its drain walks the record headers
+alone), each with the responder of this record, on the shared 15-core machine.
 
 Protocol tests
 --------------
@@ -94,7 +94,8 @@ what an SDRAM reset threw away unread. The guide offers no hook between the file
 the commit, so the kill is made by the responder when the commit's ``SPY_READ`` write
 arrives, which the guide orders after the flush and the commit file.
 
-Five runs of the whole suite gave ``59 passed, 2 xfailed`` each, in 30.6 to 36.4 s. An
+Five runs of the two files with the tool at 8d80b6d gave ``59 passed, 2 xfailed`` each, in
+30.6 to 36.4 s, and one run with the tool at 2665c61 ``60 passed, 1 xfailed`` in 34.2 s. An
 impaired bring-up executed 531 requests, with 78 requests and 68 replies lost, 11 of each
 duplicated, 37 and 41 held back, 98 replayed from the cache and 23 late copies refused with
 status 2.
@@ -126,37 +127,54 @@ times 1,432 bytes over the rate.
 .. list-table::
    :header-rows: 1
 
-   * - Sessions
+   * - Tool
+     - Sessions
      - Runs
      - Rate (MB/s)
      - Round trip of a session (us)
-     - Responder per request (us)
-   * - 1
+   * - 8d80b6d
+     - 1
      - 5
      - 4.79 to 7.35
      - 195 to 299
-     - 17 to 22
-   * - 2
-     - 5
-     - 4.54 to 6.37
-     - 450 to 631
-     - 19 to 28
-   * - 3
+   * - 8d80b6d
+     - 3
      - 15
      - 4.29 to 6.19
      - 694 to 1,001
-     - 23 to 35
+   * - 2665c61
+     - 1
+     - 8
+     - 5.78 to 7.40
+     - 194 to 248
+   * - 2665c61
+     - 2
+     - 8
+     - 6.53 to 8.95
+     - 320 to 439
+   * - 2665c61
+     - 3
+     - 24
+     - 6.81 to 9.15
+     - 470 to 631
 
-The host's share of the budget is therefore about 180 to 280 us of processing for each
-reply, and it does not overlap between sessions. At the mean spy rate of 6.4 MB/s a reply
-must be taken every 224 us, and at 12.8 MB/s every 112 us, before the network and the tile
-are counted. The host alone misses both. Three sessions carry no more than one because the
-tool handles every session in one Python process, and a profile of a one-session drain
-gave 0.29 s of 0.97 s to the decoding of the records, which runs after the reads of each
-pass and before the next. ``test_drain_carries_mean_spy_rate`` and
-``test_drain_carries_twice_mean_spy_rate`` are expected failures until the tool is faster.
-The first is not strict, because the rate moves with the machine's load and came within
-4 % of 6.4 MB/s.
+The responder took 17 to 35 us of each request. At the mean spy rate of 6.4 MB/s three
+sessions must complete a round trip within 671 us, and at 12.8 MB/s within 336 us, with
+the network and the tile included. The first form of the drain missed both on the host
+alone: it built an object for every record after the reads of each pass, and a profile of
+a one-session drain gave 0.29 s of 0.97 s to that decoding. With the header walk, three
+sessions reach the mean rate on the host alone with 6 % to spare in the slowest run, which
+leaves about 40 to 200 us of the 671 us for the network and the tile, less than the tile's
+336 us for three requests. Twice the mean rate is missed by a factor of 1.4 to 1.9.
+``test_drain_carries_mean_spy_rate`` asserts the mean rate with three sessions and passes
+with the tool at 2665c61, and ``test_drain_carries_twice_mean_spy_rate`` is a strict
+expected failure. The processor time of the tool (136 to 186 ms per MB with three
+sessions) is printed but not judged, because the session threads spend part of it on
+other cores inside socket calls.
+
+Note that the drained rate depends on the load of the machine. The mean-rate test can
+fail when CI runs it beside synthesis and the testbenches, and such a failure is a real
+miss of the host's share on that machine.
 
 Not checked
 -----------

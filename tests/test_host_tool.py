@@ -1,5 +1,6 @@
 import os
 import random
+import resource
 import signal
 import socket
 import struct
@@ -523,7 +524,7 @@ MEAN_SPY_RATE = 6.4e6
 
 
 def drain_rate(tmp_path, sessions):
-    """The drain's own rate, from its last report line, and the figures of the run."""
+    """The drain's own rate, from its last report line, and its rate per second of processor time."""
     records = spy_records(8, 150000)
     tile = Tile()
     with Responder(tile, seed=19) as responder:
@@ -531,35 +532,41 @@ def drain_rate(tmp_path, sessions):
             tile.spy.append(records)
             tile.spy.run()
         output = tmp_path / "rate.spy"
+        before = resource.getrusage(resource.RUSAGE_CHILDREN)
         result = richctl(responder, "drain", str(output), "--new", "--until-empty", "--sessions", str(sessions),
                          "--report", "100", check=0)
+        after = resource.getrusage(resource.RUSAGE_CHILDREN)
         with responder.lock:
             requests = responder.stats["executed"]
             service = responder.service_seconds
             expected = tile.spy.expected()
     assert drain_file(output) == expected
+    size = 4 * len(expected)
     rate = float(result.stdout.split("drained")[-1].split()[0]) * 1e6
+    processor = after.ru_utime + after.ru_stime - before.ru_utime - before.ru_stime
     # one request in flight per session, so a session's round trip carries 1,432 bytes
     round_trip = sessions * 1432 / rate
-    print(f"\ndrain rate, {sessions} session(s): {4 * len(expected) / 1e6:.2f} MB at {rate / 1e6:.2f} MB/s, "
-          f"{requests} requests, responder {service / requests * 1e6:.0f} us per request, "
-          f"round trip {round_trip * 1e6:.0f} us")
-    return rate
+    print(f"\ndrain rate, {sessions} session(s): {size / 1e6:.2f} MB at {rate / 1e6:.2f} MB/s, "
+          f"round trip {round_trip * 1e6:.0f} us, tool {processor / size * 1e9:.0f} ms of processor time per MB "
+          f"({size / processor / 1e6:.2f} MB/s), {requests} requests, "
+          f"responder {service / requests * 1e6:.0f} us per request")
+    return rate, size / processor
 
 
 @pytest.mark.parametrize("sessions", [1, 2, 3])
 def test_drain_rate_on_loopback(tmp_path, sessions):
-    assert drain_rate(tmp_path, sessions) > 0
+    rate, _ = drain_rate(tmp_path, sessions)
+    assert rate > 0
 
 
-# The drain is bound by the tool's own processing in one process, near 6 MB/s on loopback
-# whatever the number of sessions. The mean rate is missed by a few percent, so that test is
-# not strict, because a quiet machine can reach it.
-@pytest.mark.xfail(strict=False, reason="the host alone carries about 5.9 MB/s with three sessions")
+# The processor time is printed only: the threads of the sessions spend part of it on other
+# cores inside socket calls, so it can exceed the time of the drain.
 def test_drain_carries_mean_spy_rate(tmp_path):
-    assert drain_rate(tmp_path, 3) >= MEAN_SPY_RATE
+    rate, _ = drain_rate(tmp_path, 3)
+    assert rate >= MEAN_SPY_RATE
 
 
-@pytest.mark.xfail(strict=True, reason="the host alone carries about 5.9 MB/s with three sessions")
+@pytest.mark.xfail(strict=True, reason="the drain carries about 7 to 8 MB/s with three sessions")
 def test_drain_carries_twice_mean_spy_rate(tmp_path):
-    assert drain_rate(tmp_path, 3) >= 2 * MEAN_SPY_RATE
+    rate, _ = drain_rate(tmp_path, 3)
+    assert rate >= 2 * MEAN_SPY_RATE

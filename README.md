@@ -114,4 +114,4 @@ records and documents.
 | MDIO tests | the PHY model's setup and hold checks see zero-delay simulation, so they can fail only on a station that the testbench drives; under Verilator contention on `phy_mdio` is seen only through the master's drive signal, which the netlist smoke test lacks; a command accepted while an Ethernet reset waits, which lengthens the wait, is not tested (`runs/mdio-tests.rst`) |
 | First cycle after a core reset | the host reaches the registers only through the UDP bridge, whose operations are 16 `clk_eth` cycles apart, so `ring_registers` lands its accesses 14 cycles before and 2 cycles after the end of a core reset, not in its first cycle; the test prints the offsets and fails if they stop spanning the end |
 | Folding proof | the check assumes equal flip-flop states and proves equal next states, so initial values are not compared (the folding does not change them); it rests on yosys's own ECP5 cell models, and block RAMs, multipliers, distributed RAMs, clock and I/O cells and the SDRAM tri-state buffers are compared by name, type, parameters and inputs only (`runs/fold-equivalence.rst`) |
-| Host drain rate | the drain of `richctl` carries 4.3 to 6.2 MB/s with three sessions against the protocol responder on loopback, below the mean spy rate of 6.4 MB/s and half the 12.8 MB/s that drains a backlog. The tool processes every reply in one Python process, about 250 us per 1,432-byte reply, so more sessions do not help (`runs/host-tool.rst`; `test_drain_carries_mean_spy_rate` and `test_drain_carries_twice_mean_spy_rate` are expected failures) |
+| Host drain rate | the drain of `richctl` carries 6.8 to 9.2 MB/s with three sessions against the protocol responder on loopback, above the mean spy rate of 6.4 MB/s with little to spare for the network and the tile (three round trips must fit in 671 us), and below the 12.8 MB/s that drains a backlog (`runs/host-tool.rst`; `test_drain_carries_twice_mean_spy_rate` is an expected failure). The rate depends on the load of the host |
