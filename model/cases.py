@@ -677,10 +677,56 @@ alone changes some of them. Every output word is compared.
     return case
 
 
+def case_host_tables(settings):
+    rng = np.random.default_rng(1919)
+    radii = tuple(range(9, 17))
+    patterns.check_radii(radii)
+    case = Case("host_tables", """
+Radii 9 to 16 in the eight planes, with their radius and vote-cycle registers and every
+pattern entry, and a channel map that differs from the default: in each of four events of
+two clean rings one channel that carries a ring hit is marked invalid, and in the first
+event a second one is moved to another cell. The host loads the map and the patterns as
+whole tables. Every output word is compared.
+""", settings=settings)
+    parameters = generator.FROZEN
+    channel_map = patterns.default_map()
+    config = []
+    for plane, radius in enumerate(radii):
+        config.append((REG_RADIUS + plane, radius))
+        config.append((REG_VOTE_CYCLES + plane, patterns.vote_cycles(radius)))
+    for index, entry in enumerate(patterns.default_patterns(radii)):
+        config.append((REG_PATTERN + index, entry))
+    events = []
+    for i in range(4):
+        rings = []
+        while len(rings) < 2:
+            x, y = rng.uniform(18, 46, 2)
+            radius = rng.uniform(8.5, 16.5)
+            if all(np.hypot(x - r.x, y - r.y) > 12 for r in rings):
+                rings.append(generator.make_ring(rng, parameters, x, y, radius, photons=int(1.3 * radius)))
+        events.append(generator.assemble(rng, parameters, 0.0, rings, []))
+    for i, event in enumerate(events):
+        address = patterns.map_address(*patterns.cell_to_channel(*event.hits[2 * i]))
+        channel_map[address] = 0
+        config.append((REG_MAP + address, 0))
+    moved = patterns.map_address(*patterns.cell_to_channel(*events[0].hits[1]))
+    channel_map[moved] = 0x1000 | (5 << 6) | 58
+    config.append((REG_MAP + moved, channel_map[moved]))
+    t = 0.0
+    for i, event in enumerate(events):
+        case.events.append(plain_event(0x0B00 + i, us(t), event.hits, event.times))
+        t += 9.0
+    case.settings = settings.with_(radii=radii)
+    case.config = config
+    case.channel_map = channel_map
+    case.options = ["expect_late 0"]
+    return case
+
+
 BUILDERS = [case_basic, case_overlap_edge, case_ghost_o1, case_empty_events, case_truncation,
             case_link_errors, case_silent_link, case_back_to_back, case_back_to_back_running,
             case_map_window, case_event_gap, case_radii_9_16, case_long_run, case_link_drops,
-            case_rate_misses, case_rate_lost_rings, case_rate_hang, case_ring_rule]
+            case_rate_misses, case_rate_lost_rings, case_rate_hang, case_ring_rule, case_host_tables]
 
 
 def build_cases(settings=None):

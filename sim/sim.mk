@@ -26,6 +26,8 @@ CASES := basic back_to_back back_to_back_running empty_events event_gap ghost_o1
   silent_link truncation radii_9_16 long_run link_drops rate_misses rate_lost_rings rate_hang
 # the ring rule at RANK_BAND 24, SHARE_BAND 15 and REPORT_THRESHOLD 10
 CASES += ring_rule
+# radii 9 to 16 and a changed channel map, the tables of the host runs
+CASES += host_tables
 $(foreach c,$(CASES),$(eval ARGS_$(c) := +test=plain +case=$(c)))
 
 # directed tests
