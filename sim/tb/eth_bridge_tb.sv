@@ -583,6 +583,7 @@ module eth_bridge_tb;
     repeat (2000) @(posedge clock_eth);
     host_rx_lengths.delete();
     host_rx_bytes.delete();
+    host_rx_ends.delete();
     fork
       host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
                                host_request(HOST_OPEN, 0, 0, '{}), 0));

@@ -33,6 +33,10 @@ localparam logic [7:0] HOST_BLOCK = 8'd3;
 byte unsigned host_rx_bytes[$];
 int host_rx_lengths[$];
 int host_bad_frames = 0;
+// end of each frame on the transmit pins, and of the last frame sent on the receive pins
+longint host_rx_ends[$];
+longint host_frame_end = 0;
+longint host_send_end = 0;
 
 // last reply
 logic [7:0]  reply_command;
@@ -166,6 +170,7 @@ task automatic host_send(host_bytes_t frame, bit bad_fcs = 0);
   #(HOST_QUARTER);
   host_rx_ctl = 1'b0;
   host_rxd = 4'h0;
+  host_send_end = $time;
   repeat (12) @(posedge host_rxc);
 endtask
 
@@ -200,6 +205,7 @@ task automatic host_receive_loop();
             foreach (body[i])
               host_rx_bytes.push_back(body[i]);
             host_rx_lengths.push_back(body.size());
+            host_rx_ends.push_back($time);
           end
         end
       end
@@ -214,6 +220,7 @@ task automatic host_next_frame(output host_bytes_t frame, output bit found, inpu
     #100ns;
   if (host_rx_lengths.size() != 0) begin
     int length = host_rx_lengths.pop_front();
+    host_frame_end = host_rx_ends.pop_front();
     for (int i = 0; i < length; i++)
       frame.push_back(host_rx_bytes.pop_front());
     found = 1;

@@ -102,6 +102,9 @@ module tile_tb;
   `include "tile_tb_rate.svh"
   `include "tile_tb_ring.svh"
   `include "tile_tb_mdio.svh"
+`ifdef UDP_BRIDGE
+  `include "udp_bridge.svh"
+`endif
   `include "tile_tb_tests.svh"
 
 endmodule

@@ -972,6 +972,15 @@ initial begin
     "spy": Tests::test_spy();
     "ring_registers": RingRule::test_registers();
     "ring_reset_eth": RingRule::test_reset_eth();
+`ifdef UDP_BRIDGE
+    "host": begin
+      fork
+        bridge_run();
+        bridge_sender();
+      join_none
+      Bridge::test_host();
+    end
+`endif
     default: Checks::check_fail({"unknown test ", test_name});
   endcase
   Tests::finish_test();

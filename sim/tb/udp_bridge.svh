@@ -1,0 +1,490 @@
+// datagrams of host tools on the loopback address, carried to the tile's RGMII pins and back
+
+typedef class Tests;
+
+import "DPI-C" function int udp_bridge_open(input int port);
+import "DPI-C" function void udp_bridge_seed(input longint seed);
+import "DPI-C" function void udp_bridge_impair(input int direction, input int drop, input int duplicate, input int delay,
+                                               input longint delay_max);
+import "DPI-C" function int udp_bridge_receive(input longint now, output int client);
+import "DPI-C" function int udp_bridge_byte(input int index);
+import "DPI-C" function void udp_bridge_put(input int index, input int value);
+import "DPI-C" function void udp_bridge_send(input longint now, input int client, input int length);
+import "DPI-C" function void udp_bridge_flush(input longint now);
+import "DPI-C" function longint udp_bridge_count(input int direction, input int which);
+import "DPI-C" function string udp_bridge_client_name(input int client);
+import "DPI-C" function void udp_bridge_close();
+
+// clients of the testbench itself: the start probe and the clients that replace a session
+localparam int BRIDGE_INTERNAL = 1000;
+localparam logic [31:0] BRIDGE_SPY_END = REG_SPY + 32'h0080_0000;
+
+int bridge_poll_ns = 2000;
+string bridge_stop_text = "stop";
+bit bridge_streams = 1'b1;
+bit bridge_lose_mdio = 1'b0;
+int bridge_replace_clients = 4;
+int bridge_service_bar_ns = 0;
+
+bit bridge_ready = 1'b0;
+bit bridge_stopped = 1'b0;
+bit bridge_replaced = 1'b0;
+int bridge_lost_replies = 0;
+int bridge_datagrams_in = 0;
+int bridge_datagrams_out = 0;
+int bridge_arp_sent [int];
+int bridge_arp_answered [int];
+bit bridge_known [int];
+int bridge_writes_seen [logic [63:0]];
+int bridge_taps [LINK_COUNT];
+longint bridge_core_ready = -1;
+
+// one transact request of a tool, as numbered by its session
+class BridgeRequest;
+  int client;
+  logic [31:0] session;
+  logic [31:0] number;
+  byte unsigned body[$];
+  logic [63:0] writes[$];
+  int copies = 0;
+  int replies = 0;
+  bit executed = 1'b0;
+  bit drain = 1'b0;
+  bit mdio = 1'b0;
+  longint sent = -1;
+  longint service = -1;
+endclass
+
+class BridgeFrame;
+  host_bytes_t bytes;
+  string key;
+endclass
+
+BridgeRequest bridge_requests [string];
+string bridge_keys[$];
+BridgeFrame bridge_outbox[$];
+
+function automatic host_client_t bridge_client(int index);
+  host_client_t client;
+  client.mac = 48'h02_00_00_01_00_00 | 48'(index);
+  client.ip = 32'hC0_A8_0B_01 + 32'(index);
+  client.port = 16'(41000 + index);
+  return client;
+endfunction
+
+function automatic logic [31:0] bridge_word(host_bytes_t data, int offset);
+  return {data[offset], data[offset + 1], data[offset + 2], data[offset + 3]};
+endfunction
+
+function automatic void bridge_queue(host_bytes_t frame, string key);
+  BridgeFrame item;
+  item = new;
+  item.bytes = frame;
+  item.key = key;
+  bridge_outbox.push_back(item);
+endfunction
+
+function automatic void bridge_arp(int index);
+  bridge_queue(host_arp_request(bridge_client(index), HOST_TILE_IP), "");
+  if (!bridge_arp_sent.exists(index)) bridge_arp_sent[index] = 0;
+  bridge_arp_sent[index]++;
+endfunction
+
+// requests of the simulated clients that take the entries of the tile
+function automatic void bridge_replace();
+  host_ops_t none;
+  for (int k = 1; k <= bridge_replace_clients; k++)
+    bridge_queue(host_udp_frame(bridge_client(BRIDGE_INTERNAL + k), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                                host_request(HOST_OPEN, 0, 0, none), 0), "");
+  $display("%t tile_tb: udp bridge: %0d simulated clients open sessions", $time, bridge_replace_clients);
+endfunction
+
+function automatic void bridge_request(int client, host_bytes_t payload, output string key);
+  BridgeRequest request;
+  logic [31:0] session, number;
+  int count;
+  key = "";
+  if (payload.size() < 16 || payload[0] != 8'h52 || payload[1] != 8'h54 || payload[3] != HOST_TRANSACT) return;
+  session = bridge_word(payload, 4);
+  number = bridge_word(payload, 8);
+  count = {payload[12], payload[13]};
+  key = $sformatf("%0d/%08h/%08h", client, session, number);
+  if (bridge_requests.exists(key)) begin
+    request = bridge_requests[key];
+    if (request.body.size() != payload.size() - 16)
+      Checks::check_fail($sformatf("udp bridge: %s sent sequence %0d of session %08h again with other operations",
+                                   udp_bridge_client_name(client), number, session));
+    else
+      foreach (request.body[i])
+        if (request.body[i] != payload[16 + i]) begin
+          Checks::check_fail($sformatf("udp bridge: %s sent sequence %0d of session %08h again with other operations",
+                                       udp_bridge_client_name(client), number, session));
+          break;
+        end
+    request.copies++;
+    return;
+  end
+  request = new;
+  request.client = client;
+  request.session = session;
+  request.number = number;
+  request.copies = 1;
+  for (int i = 16; i < payload.size(); i++)
+    request.body.push_back(payload[i]);
+  for (int op = 0; op < count && 16 + 12 * op + 12 <= payload.size(); op++) begin
+    int at = 16 + 12 * op;
+    logic [31:0] address, data;
+    int words;
+    words = {payload[at + 2], payload[at + 3]};
+    address = bridge_word(payload, at + 4);
+    data = bridge_word(payload, at + 8);
+    if (payload[at] == HOST_WRITE) begin
+      request.writes.push_back({address, data});
+      if (address == REG_MDIO_COMMAND) request.mdio = 1'b1;
+    end
+  end
+  // a drain request: a block read of 256 and one of 102 words of the spy window
+  if (count == 2 && payload.size() == 40 && payload[16] == HOST_BLOCK && payload[28] == HOST_BLOCK
+      && {payload[18], payload[19]} == 16'd256 && {payload[30], payload[31]} == 16'd102
+      && bridge_word(payload, 20) >= REG_SPY && bridge_word(payload, 20) < BRIDGE_SPY_END
+      && bridge_word(payload, 32) >= REG_SPY && bridge_word(payload, 32) < BRIDGE_SPY_END)
+    request.drain = 1'b1;
+  bridge_requests[key] = request;
+  bridge_keys.push_back(key);
+endfunction
+
+task automatic bridge_datagram(int client, int length);
+  host_bytes_t payload;
+  string text;
+  string key;
+  for (int i = 0; i < length; i++)
+    payload.push_back(8'(udp_bridge_byte(i)));
+  if (length == bridge_stop_text.len()) begin
+    text = "";
+    foreach (payload[i])
+      text = $sformatf("%s%c", text, payload[i]);
+    if (text == bridge_stop_text) begin
+      $display("%t tile_tb: udp bridge: stop from %s", $time, udp_bridge_client_name(client));
+      bridge_stopped = 1'b1;
+      return;
+    end
+  end
+  bridge_datagrams_in++;
+  if (!bridge_known.exists(client)) begin
+    bridge_known[client] = 1'b1;
+    $display("%t tile_tb: udp bridge: %s is client %0d (%h, port %0d)", $time, udp_bridge_client_name(client), client,
+             bridge_client(client).ip, bridge_client(client).port);
+    bridge_arp(client);
+  end
+  bridge_request(client, payload, key);
+  bridge_queue(host_udp_frame(bridge_client(client), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT, payload, 0), key);
+endtask
+
+function automatic void bridge_tile_frame(host_bytes_t frame, longint ended);
+  logic [15:0] ethertype;
+  logic [47:0] destination;
+  int index;
+  int udp_length;
+  host_bytes_t payload;
+  bit lose;
+  if (frame.size() < 42) begin
+    Checks::check_fail($sformatf("udp bridge: frame of %0d bytes from the tile", frame.size()));
+    return;
+  end
+  ethertype = {frame[12], frame[13]};
+  destination = {frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]};
+  index = int'(destination[15:0]);
+  if (destination[47:16] != 32'h0200_0001 || {frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} != HOST_TILE_MAC) begin
+    Checks::check_fail($sformatf("udp bridge: frame from the tile to %h", destination));
+    return;
+  end
+
+  if (ethertype == 16'h0806) begin
+    if ({frame[20], frame[21]} != 16'h0002 || {frame[22], frame[23], frame[24], frame[25], frame[26], frame[27]} != HOST_TILE_MAC
+        || bridge_word(frame, 28) != HOST_TILE_IP
+        || {frame[32], frame[33], frame[34], frame[35], frame[36], frame[37]} != destination
+        || bridge_word(frame, 38) != bridge_client(index).ip)
+      Checks::check_fail($sformatf("udp bridge: ARP reply fields to client %0d", index));
+    if (!bridge_arp_answered.exists(index)) bridge_arp_answered[index] = 0;
+    bridge_arp_answered[index]++;
+    return;
+  end
+
+  udp_length = {frame[38], frame[39]};
+  if (ethertype != 16'h0800 || frame[23] != 8'h11 || host_sum(frame, 14, 20, 0) != 16'hFFFF
+      || bridge_word(frame, 26) != HOST_TILE_IP || bridge_word(frame, 30) != bridge_client(index).ip
+      || {frame[34], frame[35]} != HOST_TILE_PORT || {frame[36], frame[37]} != bridge_client(index).port
+      || udp_length < 8 || frame.size() < 34 + udp_length) begin
+    Checks::check_fail($sformatf("udp bridge: frame from the tile to client %0d is not a UDP datagram of the tile", index));
+    return;
+  end
+  for (int i = 42; i < 34 + udp_length; i++)
+    payload.push_back(frame[i]);
+
+  lose = 1'b0;
+  if (payload.size() >= 16 && payload[3] == (HOST_TRANSACT | 8'h80)) begin
+    string key;
+    key = $sformatf("%0d/%08h/%08h", index, bridge_word(payload, 4), bridge_word(payload, 8));
+    if (bridge_requests.exists(key) && payload[14] == 8'd0) begin
+      BridgeRequest request;
+      request = bridge_requests[key];
+      request.executed = 1'b1;
+      request.replies++;
+      if (request.service < 0 && request.sent >= 0) request.service = ended - request.sent;
+      lose = bridge_lose_mdio && request.mdio;
+    end
+  end
+  if (lose) begin
+    bridge_lost_replies++;
+    $display("%t tile_tb: udp bridge: reply to the MDIO_COMMAND write of client %0d lost", $time, index);
+    if (!bridge_replaced) begin
+      bridge_replaced = 1'b1;
+      bridge_replace();
+    end
+    return;
+  end
+
+  if (index >= BRIDGE_INTERNAL) return;
+  if (!bridge_known.exists(index)) begin
+    Checks::check_fail($sformatf("udp bridge: datagram from the tile to client %0d, which sent none", index));
+    return;
+  end
+  foreach (payload[i])
+    udp_bridge_put(i, int'(payload[i]));
+  udp_bridge_send($time, index, payload.size());
+  bridge_datagrams_out++;
+endfunction
+
+task automatic bridge_from_tile();
+  host_bytes_t frame;
+  bit found;
+  forever begin
+    host_next_frame(frame, found, 0);
+    if (!found) break;
+    bridge_tile_frame(frame, host_frame_end);
+  end
+endtask
+
+// the only process that drives the receive pins in a host run
+task automatic bridge_sender();
+  forever begin
+    BridgeFrame item;
+    while (bridge_outbox.size() == 0) #10ns;
+    item = bridge_outbox.pop_front();
+    host_send(item.bytes);
+    if (item.key != "" && bridge_requests.exists(item.key) && bridge_requests[item.key].sent < 0)
+      bridge_requests[item.key].sent = host_send_end;
+  end
+endtask
+
+task automatic bridge_run();
+  int port = 0;
+  int handle;
+  string file;
+  int value;
+  int drop, duplicate, delay, delay_us;
+  longint seed = 1;
+  void'($value$plusargs("udp_port=%d", port));
+  port = udp_bridge_open(port);
+  if (port < 0) begin
+    Checks::check_fail("udp bridge: no socket on the loopback address");
+    bridge_stopped = 1'b1;
+    return;
+  end
+  if ($value$plusargs("udp_seed=%d", value)) seed = value;
+  drop = 0;
+  duplicate = 0;
+  delay = 0;
+  delay_us = 0;
+  void'($value$plusargs("udp_drop=%d", drop));
+  void'($value$plusargs("udp_duplicate=%d", duplicate));
+  void'($value$plusargs("udp_delay=%d", delay));
+  void'($value$plusargs("udp_delay_us=%d", delay_us));
+  udp_bridge_seed(seed);
+  for (int direction = 0; direction < 2; direction++)
+    udp_bridge_impair(direction, drop, duplicate, delay, longint'(delay_us) * 1000000);
+  $display("tile_tb: udp bridge on 127.0.0.1:%0d, seed %0d, per mille dropped %0d, duplicated %0d, delayed %0d by up to %0d us",
+           port, seed, drop, duplicate, delay, delay_us);
+  if ($value$plusargs("udp_port_file=%s", file)) begin
+    handle = $fopen(file, "w");
+    if (handle == 0) Checks::check_fail({"udp bridge: cannot write ", file});
+    else begin
+      $fdisplay(handle, "%0d", port);
+      $fclose(handle);
+    end
+  end
+  $fflush;
+
+  // the tile answers ARP once PLL B locks
+  for (int attempt = 0; attempt < 200 && !bridge_arp_answered.exists(BRIDGE_INTERNAL); attempt++) begin
+    bridge_arp(BRIDGE_INTERNAL);
+    #10us;
+    bridge_from_tile();
+  end
+  if (!bridge_arp_answered.exists(BRIDGE_INTERNAL)) begin
+    Checks::check_fail("udp bridge: no ARP reply within 2 ms");
+    bridge_stopped = 1'b1;
+    return;
+  end
+  bridge_ready = 1'b1;
+  $display("%t tile_tb: udp bridge ready", $time);
+  $fflush;
+
+  while (!bridge_stopped) begin
+    int client;
+    bridge_from_tile();
+    for (int length = udp_bridge_receive($time, client); length >= 0 && !bridge_stopped;
+         length = udp_bridge_receive($time, client))
+      bridge_datagram(client, length);
+    udp_bridge_flush($time);
+    #(longint'(bridge_poll_ns) * 1000);
+  end
+  udp_bridge_close();
+endtask
+
+always @(posedge dut.bridge.registers.clock)
+  if (dut.bridge.registers.access_request && dut.bridge.registers.access_write) begin
+    logic [63:0] write;
+    write = {dut.bridge.registers.access_address, dut.bridge.registers.access_write_data};
+    if (!bridge_writes_seen.exists(write)) bridge_writes_seen[write] = 0;
+    bridge_writes_seen[write]++;
+  end
+
+always @(posedge dut.core_ready)
+  bridge_core_ready = $time;
+
+for (genvar i = 0; i < LINK_COUNT; i++) begin : bridge_tap_watch
+  always @(dut.trigger.receiver[i].receiver.deserializer.delay_line.tap)
+    bridge_taps[i] = dut.trigger.receiver[i].receiver.deserializer.delay_line.tap;
+end
+
+class Bridge;
+
+  // Figures of the case for the tool's counters, the taps that the receivers stepped to,
+  // and the falls of each link after it was first up. Times are in ns.
+  static function void expectations();
+    string causes [5] = '{"", "code", "crc", "length", "overflow"};
+    int late = 0;
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      string text;
+      int falls = 0;
+      foreach (link_down_begin[link][i])
+        if (eye_first_up[link] >= 0 && link_down_begin[link][i] > eye_first_up[link]) falls++;
+      text = $sformatf("tile_tb: expected link %0d good %0d marked %0d", link, CaseFiles::case_good_frames(link),
+                       CaseFiles::case_marked_frames(link));
+      for (int k = 1; k < 5; k++)
+        text = $sformatf("%s %s %0d", text, causes[k], CaseFiles::case_dropped(link, causes[k]));
+      $display("%s tap %0d up_at %0d falls %0d", text, bridge_taps[link], eye_first_up[link] / 1000, falls);
+    end
+    $display("tile_tb: expected core_ready_at %0d", bridge_core_ready / 1000);
+    foreach (received_frames[i])
+      if (received_frames[i].words[0][43]) late++;
+    $display("tile_tb: expected EVENTS_OUT %0d LATE_COUNT %0d", received_frames.size(), late);
+  endfunction
+
+  static function void report();
+    int expected [logic [63:0]];
+    int executed = 0;
+    int repeated = 0;
+    int drains = 0;
+    int mismatches = 0;
+    longint longest = 0;
+    longint shortest = -1;
+    longint total = 0;
+    int writes = 0;
+
+    foreach (bridge_arp_sent[index])
+      if (!bridge_arp_answered.exists(index))
+        Checks::check_fail($sformatf("udp bridge: client %0d got no ARP reply", index));
+    $display("tile_tb: udp bridge: %0d datagrams to the tile, %0d back", bridge_datagrams_in, bridge_datagrams_out);
+    for (int direction = 0; direction < 2; direction++)
+      $display("tile_tb: udp bridge: %s: %0d passed, %0d dropped, %0d duplicated, %0d delayed, %0d still held",
+               direction == 0 ? "requests" : "replies", udp_bridge_count(direction, 0), udp_bridge_count(direction, 1),
+               udp_bridge_count(direction, 2), udp_bridge_count(direction, 3), udp_bridge_count(direction, 4));
+
+    // every write of a request that the tile executed reaches the register file exactly once
+    foreach (bridge_keys[i]) begin
+      BridgeRequest request;
+      request = bridge_requests[bridge_keys[i]];
+      if (!request.executed) continue;
+      executed++;
+      if (request.copies > 1) repeated++;
+      foreach (request.writes[w]) begin
+        if (!expected.exists(request.writes[w])) expected[request.writes[w]] = 0;
+        expected[request.writes[w]]++;
+        writes++;
+      end
+      if (request.drain && request.service >= 0) begin
+        drains++;
+        total += request.service;
+        if (request.service > longest) longest = request.service;
+        if (shortest < 0 || request.service < shortest) shortest = request.service;
+      end
+    end
+    foreach (expected[write])
+      if (!bridge_writes_seen.exists(write) || bridge_writes_seen[write] != expected[write]) begin
+        mismatches++;
+        Checks::check_fail($sformatf("udp bridge: write of %08h = %08h executed %0d times, requested %0d times",
+                                     write[63:32], write[31:0], bridge_writes_seen.exists(write) ? bridge_writes_seen[write] : 0,
+                                     expected[write]));
+      end
+    foreach (bridge_writes_seen[write])
+      if (!expected.exists(write)) begin
+        mismatches++;
+        Checks::check_fail($sformatf("udp bridge: write of %08h = %08h executed %0d times, in no executed request",
+                                     write[63:32], write[31:0], bridge_writes_seen[write]));
+      end
+    $display("tile_tb: udp bridge: %0d requests executed, %0d of them sent more than once, %0d writes, %0s",
+             executed, repeated, writes, mismatches == 0 ? "each executed once" : "executions differ");
+
+    if (drains > 0)
+      $display("tile_tb: service of %0d drain requests of 256 + 102 spy words: shortest %0d ns, mean %0d ns, longest %0d ns (bar %0d ns)",
+               drains, shortest / 1000, total / drains / 1000, longest / 1000, 111900);
+    if (bridge_service_bar_ns > 0) begin
+      if (drains == 0)
+        Checks::check_fail("udp bridge: no drain request of 256 + 102 spy words was measured");
+      else if (longest > longint'(bridge_service_bar_ns) * 1000)
+        Checks::check_fail($sformatf("drain request served in %0d ns, more than %0d ns", longest / 1000,
+                                     bridge_service_bar_ns));
+    end
+    if (bridge_lose_mdio && bridge_lost_replies == 0)
+      Checks::check_fail("udp bridge: no MDIO_COMMAND reply to lose");
+
+    for (int f = 0; f < phy.frames; f++)
+      $display("tile_tb: phy frame %0d: operation %0d phy %0d register %0d data %04h answered %0d", f,
+               phy.log_operation[f], phy.log_phy[f], phy.log_register[f], phy.log_data[f], phy.log_answered[f]);
+    $display("tile_tb: phy frames %0d", phy.frames);
+  endfunction
+
+  // The tool loads the tables and settings and sets the run bit, which releases the
+  // links. Its counters, drain and PHY accesses follow the end of the streams.
+  static task test_host();
+    void'($value$plusargs("udp_poll_ns=%d", bridge_poll_ns));
+    void'($value$plusargs("udp_stop=%s", bridge_stop_text));
+    void'($value$plusargs("replace_clients=%d", bridge_replace_clients));
+    void'($value$plusargs("service_bar_ns=%d", bridge_service_bar_ns));
+    bridge_lose_mdio = $test$plusargs("lose_mdio_reply");
+    if ($test$plusargs("no_streams")) bridge_streams = 1'b0;
+
+    if (bridge_streams) begin
+      while (!dut.bridge.registers.run && !bridge_stopped) #1us;
+      if (bridge_stopped) begin
+        Checks::check_fail("the run bit was never set");
+      end else begin
+        $display("%t tile_tb: run bit set", $time);
+        Links::link_release();
+        occupancy_end = Links::link_end_time();
+        $display("tile_tb: streams start at %0t ns, end at %0t ns", link_release_time / 1000, Links::link_end_time() / 1000);
+        Tests::wait_streams_end();
+        Checks::check_common(1, 0);
+        Checks::check_exact();
+        Bridge::expectations();
+        $display("%t tile_tb: streams checked", $time);
+      end
+      $fflush;
+    end
+    while (!bridge_stopped) #10us;
+    Bridge::report();
+  endtask
+
+endclass
