@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+"""The host tool against the simulated tile, one named run."""
+import argparse
+import os
+import re
+import socket
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+# The tool's time-outs are wall seconds. They are set to this much simulated time at the
+# speed that the simulation showed up to the bridge's first ARP reply, twice the longest
+# request (121 map reads of about 0.5 us each, plus the frames) with room for a slower
+# simulation later in the run.
+TIMEOUT_US = 250
+MDIO_WAIT_US = 400
+RETRIES = 8
+STOP = b"stop"
+# tool steps that outlast this many seconds of wall time fail the run
+STEP_LIMIT = 900
+READY_LIMIT = 120
+
+
+class Run:
+    def __init__(self, name, testbench, out):
+        self.name = name
+        self.testbench = testbench
+        self.out = out
+        self.passed = 0
+        self.failures = []
+        self.process = None
+        self.port = None
+        self.speed = None
+        self.started = time.time()
+        self.log_path = out / "tile_tb.log"
+
+    def check(self, condition, text):
+        if condition:
+            self.passed += 1
+            print(f"PASS {text}", flush=True)
+        else:
+            self.failures.append(text)
+            print(f"FAIL {text}", flush=True)
+        return condition
+
+    def log_text(self):
+        return self.log_path.read_text(errors="replace") if self.log_path.exists() else ""
+
+    # testbench
+
+    def start(self, case, plusargs):
+        port_file = self.out / "port"
+        if port_file.exists():
+            port_file.unlink()
+        command = [str(self.testbench), "+test=host", f"+case={case}", f"+cases={CASES}",
+                   f"+udp_port_file={port_file}", "+timeout_us=200000", *plusargs]
+        print("$ " + " ".join(command), flush=True)
+        self.log = open(self.log_path, "w")
+        self.started = time.time()
+        self.process = subprocess.Popen(command, stdout=self.log, stderr=subprocess.STDOUT, cwd=ROOT)
+        match = self.wait_line(r"^\s*(\d+) tile_tb: udp bridge ready", READY_LIMIT)
+        if not self.check(match is not None and port_file.exists(), "udp bridge ready"):
+            return False
+        self.port = int(port_file.read_text().split()[0])
+        simulated_us = int(match.group(1)) / 1e6
+        self.speed = simulated_us / (time.time() - self.started)
+        self.timeout = max(1.0, TIMEOUT_US / self.speed)
+        self.mdio_wait = max(1.0, MDIO_WAIT_US / self.speed)
+        print(f"bridge on port {self.port}, {self.speed:.1f} us simulated per second, tool time-out "
+              f"{self.timeout:.2f} s ({TIMEOUT_US} us simulated), {RETRIES} retransmissions", flush=True)
+        return True
+
+    def wait_line(self, pattern, limit):
+        expression = re.compile(pattern, re.M)
+        deadline = time.time() + limit
+        while time.time() < deadline:
+            match = expression.search(self.log_text())
+            if match:
+                return match
+            if self.process.poll() is not None:
+                return expression.search(self.log_text())
+            time.sleep(0.2)
+        return None
+
+    def stop(self):
+        if self.process is None:
+            return None
+        if self.process.poll() is None:
+            with socket.socket(socket.AF_INET, socket.SOCK_DGRAM) as sock:
+                sock.sendto(STOP, ("127.0.0.1", self.port))
+        try:
+            code = self.process.wait(timeout=STEP_LIMIT)
+        except subprocess.TimeoutExpired:
+            self.process.kill()
+            code = self.process.wait()
+            self.check(False, "testbench ended after the stop datagram")
+        self.log.close()
+        text = self.log_text()
+        print("--- testbench summary", flush=True)
+        for line in text.splitlines():
+            if re.search(r"udp bridge:|service of|phy frame|tile_tb: FAIL|tile_tb: test |passed, \d+ failed|%Error", line):
+                print("    " + line.strip())
+        self.check(code == 0 and re.search(r"^1 passed, 0 failed$", text, re.M) is not None,
+                   f"testbench passes (exit {code})")
+        return text
+
+    # tool
+
+    def tool(self, *arguments, options=()):
+        command = [sys.executable, "-m", "richctl", "--host", "127.0.0.1", "--port", str(self.port),
+                   "--timeout", f"{self.timeout:.2f}", "--retries", str(RETRIES), "--verbose", *arguments, *options]
+        environment = dict(os.environ, PYTHONPATH=str(ROOT / "host"))
+        start = time.time()
+        print("$ richctl " + " ".join(arguments + tuple(options)), flush=True)
+        try:
+            result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True,
+                                    timeout=STEP_LIMIT)
+            code, output, errors = result.returncode, result.stdout, result.stderr
+        except subprocess.TimeoutExpired as expired:
+            code, output, errors = -1, expired.stdout or "", f"killed after {STEP_LIMIT} s"
+            if isinstance(output, bytes):
+                output = output.decode(errors="replace")
+        for line in output.splitlines():
+            print("    " + line)
+        retransmitted = sum(1 for line in errors.splitlines() if "retrans" in line.lower() or "again" in line.lower())
+        for line in errors.splitlines()[:40]:
+            print("    stderr: " + line)
+        print(f"    exit {code} after {time.time() - start:.1f} s, {retransmitted} retransmission lines", flush=True)
+        return code, output
+
+    def wait_ready(self):
+        deadline = time.time() + READY_LIMIT
+        while time.time() < deadline:
+            code, output = self.tool("status")
+            if code == 0 and re.search(r"^core ready\s+yes", output, re.M):
+                return True
+            time.sleep(1.0)
+        return False
+
+
+# checks against the case
+
+def expected_figures(text):
+    links = {}
+    for match in re.finditer(r"tile_tb: expected link (\d+) (.*)", text):
+        fields = match.group(2).split()
+        links[int(match.group(1))] = {fields[i]: int(fields[i + 1]) for i in range(0, len(fields), 2)}
+    totals = {}
+    for match in re.finditer(r"tile_tb: expected ((?:\w+ -?\d+ ?)+)", text):
+        fields = match.group(1).split()
+        if fields[0] == "link":
+            continue
+        totals.update({fields[i]: int(fields[i + 1]) for i in range(0, len(fields), 2)})
+    return links, totals
+
+
+def parse_counters(output):
+    lines = output.splitlines()
+    header = next((line.split() for line in lines if line.split()[:2] == ["link", "up"]), None)
+    rows = {}
+    totals = {}
+    if header is None:
+        return rows, totals
+    for line in lines:
+        fields = line.split()
+        if len(fields) == len(header) and fields[0].isdigit():
+            row = dict(zip(header, fields))
+            rows[int(fields[0])] = {key: (value if key == "eye" else int(value)) for key, value in row.items()}
+        elif len(fields) == 2 and fields[0] in ("EVENTS_OUT", "LATE_COUNT", "SPY_GAPS"):
+            totals[fields[0]] = int(fields[1])
+    return rows, totals
+
+
+def check_counters(run, output, text):
+    links, totals = expected_figures(text)
+    rows, counted = parse_counters(output)
+    if not run.check(len(links) == 8 and len(rows) == 8, "counters: eight links in the table and in the case"):
+        return
+    core_ready = totals.get("core_ready_at", -1)
+    for link in range(8):
+        row, expected = rows[link], links[link]
+        figures = (row["released"], row["code"], row["crc"], row["length"], row["overflow"],
+                   row["taken"] + row["old"], row["dropped"])
+        wanted = (expected["good"], expected["code"], expected["crc"], expected["length"], expected["overflow"],
+                  expected["good"], expected["marked"])
+        run.check(figures == wanted, f"link {link}: released, code, crc, length, overflow, taken + old, dropped "
+                  f"{figures}, the case gives {wanted}")
+        chosen = row["first"] + (row["last"] - row["first"]) // 2
+        run.check(row["up"] == 1 and row["eye"] == "up" and row["good"] > 0 and row["chosen"] == chosen
+                  and row["chosen"] == expected["tap"],
+                  f"link {link}: eye up, {row['good']} good taps, widest run {row['first']} to {row['last']}, "
+                  f"chosen {row['chosen']}, the receiver's delay line at tap {expected['tap']}")
+        # a scan that ended while the core was still in reset is not counted
+        least = 1 if expected["up_at"] > core_ready + 10 else 0
+        run.check(row["scans"] >= least and row["drops"] == expected["falls"],
+                  f"link {link}: {row['scans']} scans (at least {least}, up at {expected['up_at']} ns, core ready "
+                  f"at {core_ready} ns), {row['drops']} drops, the link fell {expected['falls']} times")
+    for name in ("EVENTS_OUT", "LATE_COUNT"):
+        run.check(counted.get(name) == totals.get(name), f"{name} {counted.get(name)}, the testbench received "
+                  f"{totals.get(name)}")
+    run.check(counted.get("SPY_GAPS") == 0, f"SPY_GAPS {counted.get('SPY_GAPS')}, no frame skipped")
+
+
+def drain_records(path):
+    data = path.read_bytes()
+    words = [int.from_bytes(data[i:i + 4], "big") for i in range(0, len(data) - len(data) % 4, 4)]
+    records = []
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word >> 28 == 0xA and not word >> 27 & 1:
+            count = word & 0xFF
+            records.append(words[index:index + 1 + count])
+            index += 1 + count
+        elif word >> 16 == 0xB000:
+            records.append([word])
+            index += 1
+        else:
+            raise ValueError(f"word {index} ({word:08x}) starts no record")
+    if index != len(words) or len(data) % 4:
+        raise ValueError("the file ends inside a record")
+    return records
+
+
+def model_records(case):
+    result = subprocess.run([sys.executable, "-m", "model.spy", case], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(result.stderr.strip())
+    return [[int(word, 16) for word in line.split()] for line in result.stdout.splitlines() if line.strip()]
+
+
+def by_event(records):
+    """Records grouped by event in stream order, each group in link order."""
+    groups = []
+    for record in records:
+        event = record[0] >> 8 & 0xFFFF
+        if not groups or groups[-1][0] != event:
+            groups.append((event, []))
+        groups[-1][1].append(record)
+    return [(event, sorted(group, key=lambda record: record[0] >> 24 & 7)) for event, group in groups]
+
+
+def check_spy(run, path, case):
+    try:
+        drained = drain_records(path)
+    except (OSError, ValueError) as error:
+        run.check(False, f"drain file decodes: {error}")
+        return
+    markers = [record[0] for record in drained if record[0] >> 28 == 0xB]
+    frames = [record for record in drained if record[0] >> 28 == 0xA]
+    expected = model_records(case)
+    run.check(not markers, f"drain file holds no gap marker ({len(markers)}: "
+              + " ".join(f"{word:08x}" for word in markers[:4]) + ")")
+    same = by_event(frames) == by_event(expected)
+    run.check(same, f"drain file: {len(frames)} records, {sum(len(r) for r in frames)} words; the model gives "
+              f"{len(expected)} records, {sum(len(r) for r in expected)} words for case {case}")
+    if not same:
+        for (event, group), (model_event, model_group) in zip(by_event(frames), by_event(expected)):
+            if (event, group) != (model_event, model_group):
+                print(f"    first difference at event {event:04x} (model {model_event:04x}): "
+                      f"{[f'{r[0]:08x}' for r in group]} against {[f'{r[0]:08x}' for r in model_group]}")
+                break
+
+
+def phy_frames(text):
+    return [tuple(int(value, 16) if key == "data" else int(value) for key, value in
+                  zip(("operation", "phy", "register", "data", "answered"), match.groups()))
+            for match in re.finditer(r"tile_tb: phy frame \d+: operation (\d+) phy (\d+) register (\d+) data "
+                                     r"([0-9a-f]+) answered (\d+)", text)]
+
+
+def settings(case):
+    """Configuration registers of the case below the radius registers."""
+    entries = []
+    for line in (CASES / case / "config.txt").read_text().splitlines():
+        fields = line.split("#")[0].split()
+        if len(fields) == 2 and int(fields[0], 16) < 0x20:
+            entries.append((int(fields[0], 16), int(fields[1], 16)))
+    return entries
+
+
+# runs
+
+def bring_up(run, case, tables):
+    code, output = run.tool("id")
+    run.check(code == 0 and "0x52494348" in output and "0x00020200" in output, "id: ID 0x52494348, VERSION 0x00020200")
+    run.check(run.wait_ready(), "status: core ready")
+    if tables:
+        map_file, pattern_file = run.out / "map.txt", run.out / "patterns.txt"
+        result = subprocess.run([sys.executable, "-m", "model.tables", "--case", case, "--map", str(map_file),
+                                 "--patterns", str(pattern_file)], cwd=ROOT, capture_output=True, text=True)
+        if not run.check(result.returncode == 0, f"model.tables writes the tables of {case}: {result.stderr.strip()}"):
+            return False
+        code, output = run.tool("load", str(map_file), str(pattern_file))
+        run.check(code == 0 and len(re.findall(r"entries written, \d+ read back, 0 differ", output)) == 2,
+                  "load: channel map and patterns written and read back, none differs")
+    for address, value in settings(case) + [(0x18, 1)]:
+        code, _ = run.tool("write", f"0x{address:04x}", f"0x{value:x}")
+        code_read, output = run.tool("read", f"0x{address:04x}")
+        run.check(code == 0 and code_read == 0 and output.split()[-1:] == [f"0x{value:08x}"],
+                  f"setting 0x{address:04x} written as 0x{value:x} and read back")
+    code, _ = run.tool("start")
+    run.check(code == 0, "start")
+    code, output = run.tool("status")
+    return run.check(code == 0 and re.search(r"^run\s+on", output, re.M) is not None, "status: run on")
+
+
+def after_streams(run, case, phy_read=True):
+    if not run.check(run.wait_line(r"tile_tb: streams checked", STEP_LIMIT) is not None,
+                     "testbench: streams ended and checked"):
+        return None
+    code, counters = run.tool("counters")
+    run.check(code == 0, "counters")
+    value = None
+    if phy_read:
+        code, output = run.tool("phy", "read", "1", "2", options=("--mdio-wait", f"{run.mdio_wait:.1f}"))
+        match = re.search(r"phy 1 register 2\s+0x([0-9a-f]{4})", output)
+        run.check(code == 0 and match is not None, "phy read 1 2")
+        value = int(match.group(1), 16) if match else None
+    return counters, value
+
+
+def drain(run, case, sessions=3):
+    spy = run.out / "spy.bin"
+    code, _ = run.tool("drain", str(spy), "--new", "--until-empty", "--sessions", str(sessions),
+                       "--interval", f"{run.timeout / 10:.2f}", "--report", "60")
+    run.check(code == 0, f"drain with {sessions} sessions until the ring is empty")
+    code, output = run.tool("decode", str(spy), "--summary")
+    run.check(code == 0, "decode --summary")
+    check_spy(run, spy, case)
+
+
+def run_bringup(run, plusargs):
+    case = "host_tables"
+    if not run.start(case, plusargs):
+        return
+    figures = None
+    if bring_up(run, case, tables=True):
+        figures = after_streams(run, case)
+        if figures is not None:
+            drain(run, case)
+    text = run.stop()
+    if text is None:
+        return
+    if figures is not None:
+        counters, value = figures
+        check_counters(run, counters, text)
+        frames = phy_frames(text)
+        run.check(len(frames) == 1 and frames[0][:3] == (2, 1, 2) and frames[0][3] == value and frames[0][4] == 1,
+                  f"PHY model saw one frame, a read of register 2 of PHY 1 giving 0x{value or 0:04x}: {frames}")
+    match = re.search(r"udp bridge: (\d+) requests executed, (\d+) of them sent more than once, (\d+) writes, "
+                      r"each executed once", text)
+    run.check(match is not None, "every write of an executed request reached the register file once"
+              + (f" ({match.group(3)} writes in {match.group(1)} requests, {match.group(2)} sent again)"
+                 if match else ""))
+
+
+def run_mdio_replace(run):
+    if not run.start("basic", ["+no_streams", "+lose_mdio_reply", "+replace_clients=4"]):
+        return
+    code, _ = run.tool("id")
+    run.check(code == 0, "id")
+    code, output = run.tool("phy", "write", "1", "4", "0x01e1", options=("--mdio-wait", f"{run.mdio_wait:.1f}"))
+    run.check(code in (0, 5), f"phy write 1 4 0x01e1 resolved (exit 0) or reported unknown (exit 5): exit {code}")
+    outcome = code
+    text = run.stop()
+    if text is None:
+        return
+    frames = phy_frames(text)
+    run.check(len(frames) == 1 and frames[0][:4] == (1, 1, 4, 0x01E1),
+              f"PHY model saw exactly one frame, the write of 0x01e1 to register 4 of PHY 1: {frames}")
+    run.check(re.search(r"reply to the MDIO_COMMAND write of client \d+ lost", text) is not None
+              and "simulated clients open sessions" in text, "reply lost and the session taken by a fifth client")
+    run.check(outcome == 0, "the tool resolved the outcome from MDIO_COUNT and the tag (the frame ran)")
+
+
+def run_service(run):
+    case = "long_run"
+    if not run.start(case, ["+service_bar_ns=111900"]):
+        return
+    if bring_up(run, case, tables=False):
+        if run.wait_line(r"tile_tb: streams checked", STEP_LIMIT) is not None:
+            drain(run, case, sessions=1)
+    text = run.stop()
+    if text is not None:
+        match = re.search(r"service of (\d+) drain requests .*shortest (\d+) ns, mean (\d+) ns, longest (\d+) ns", text)
+        run.check(match is not None and int(match.group(4)) <= 111900,
+                  "drain requests served within 111.9 us" + (f": {match.group(1)} requests, shortest "
+                  f"{int(match.group(2)) / 1000:.2f} us, mean {int(match.group(3)) / 1000:.2f} us, longest "
+                  f"{int(match.group(4)) / 1000:.2f} us" if match else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--testbench", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service"))
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    if not args.testbench.exists():
+        print(f"{args.name}: FAIL, no testbench at {args.testbench}")
+        return 1
+    run = Run(args.name, args.testbench.resolve(), args.out.resolve())
+    start = time.time()
+    try:
+        if args.name == "host_bringup":
+            run_bringup(run, [])
+        elif args.name == "host_impaired":
+            run_bringup(run, ["+udp_seed=22", "+udp_drop=100", "+udp_duplicate=20", "+udp_delay=20",
+                              "+udp_delay_us=100"])
+        elif args.name == "host_mdio_replace":
+            run_mdio_replace(run)
+        else:
+            run_service(run)
+    finally:
+        if run.process is not None and run.process.poll() is None:
+            run.process.kill()
+            run.process.wait()
+            run.check(False, "testbench still running at the end, killed")
+    seconds = time.time() - start
+    verdict = "PASS" if not run.failures and run.passed else "FAIL"
+    print(f"{args.name}: {verdict}, {run.passed} checks passed, {len(run.failures)} failed, {seconds:.0f} s")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
