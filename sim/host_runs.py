@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import signal
 import socket
 import subprocess
 import sys
@@ -86,7 +87,7 @@ class Run:
             time.sleep(0.2)
         return None
 
-    def stop(self):
+    def stop(self, expect_pass=True):
         if self.process is None:
             return None
         if self.process.poll() is None:
@@ -104,8 +105,12 @@ class Run:
         for line in text.splitlines():
             if re.search(r"udp bridge:|service of|phy frame|tile_tb: FAIL|tile_tb: test |passed, \d+ failed|%Error", line):
                 print("    " + line.strip())
-        self.check(code == 0 and re.search(r"^1 passed, 0 failed$", text, re.M) is not None,
-                   f"testbench passes (exit {code})")
+        if expect_pass:
+            self.check(code == 0 and re.search(r"^1 passed, 0 failed$", text, re.M) is not None,
+                       f"testbench passes (exit {code})")
+        else:
+            self.check(code != 0 and re.search(r"^0 passed, 1 failed$", text, re.M) is not None,
+                       f"testbench fails (exit {code})")
         return text
 
     # tool
@@ -131,6 +136,28 @@ class Run:
             print("    stderr: " + line)
         print(f"    exit {code} after {time.time() - start:.1f} s, {retransmitted} retransmission lines", flush=True)
         return code, output
+
+    def tool_background(self, *arguments):
+        command = [sys.executable, "-m", "richctl", "--host", "127.0.0.1", "--port", str(self.port),
+                   "--timeout", f"{self.timeout:.2f}", "--retries", str(RETRIES), "--verbose", *arguments]
+        environment = dict(os.environ, PYTHONPATH=str(ROOT / "host"))
+        print("$ richctl " + " ".join(arguments) + " &", flush=True)
+        return subprocess.Popen(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                                text=True)
+
+    def interrupt(self, process):
+        process.send_signal(signal.SIGINT)
+        try:
+            output, errors = process.communicate(timeout=STEP_LIMIT)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            output, errors = process.communicate()
+        for line in output.splitlines():
+            print("    " + line)
+        for line in errors.splitlines()[:40]:
+            print("    stderr: " + line)
+        print(f"    exit {process.returncode} after the interrupt", flush=True)
+        return process.returncode
 
     def wait_ready(self):
         deadline = time.time() + READY_LIMIT
@@ -378,27 +405,55 @@ def run_mdio_replace(run):
     run.check(outcome == 0, "the tool resolved the outcome from MDIO_COUNT and the tag (the frame ran)")
 
 
+def run_plant_replay(run):
+    if not run.start("basic", ["+no_streams", "+plant_replay"]):
+        return
+    code, _ = run.tool("write", "PEAK_THRESHOLD", "7")
+    run.check(code == 0, "write PEAK_THRESHOLD 7")
+    time.sleep(2 * run.timeout)
+    text = run.stop(expect_pass=False)
+    if text is not None:
+        run.check(re.search(r"tile_tb: FAIL udp bridge: write of 00000010 = 00000007 executed 2 times, requested 1 times",
+                            text) is not None, "the bridge finds the write that the tile ran twice")
+
+
 def run_service(run):
-    case = "long_run"
+    # events of the 40 kHz rate run at their arrival times, 8.0 MB/s of spy records
+    case = "rate_hang"
     if not run.start(case, ["+service_bar_ns=111900"]):
         return
     if bring_up(run, case, tables=False):
-        if run.wait_line(r"tile_tb: streams checked", STEP_LIMIT) is not None:
-            drain(run, case, sessions=1)
+        # The drain starts with a backlog of two full requests, so that they meet the spy
+        # writer of the streams' last events.
+        run.check(run.wait_line(r"tile_tb: streams \d+ % through", STEP_LIMIT) is not None, "streams 60 % through")
+        spy = run.out / "spy.bin"
+        code, _ = run.tool("drain", str(spy), "--new", "--until-empty", "--sessions", "1", "--interval",
+                           f"{run.timeout / 10:.2f}", "--report", "60")
+        run.check(code == 0, "drain with one session until the ring is empty")
+        run.check(run.wait_line(r"tile_tb: streams checked", STEP_LIMIT) is not None, "streams ended and checked")
+        code, _ = run.tool("drain", str(spy), "--until-empty", "--sessions", "1", "--interval",
+                           f"{run.timeout / 10:.2f}", "--report", "60")
+        run.check(code == 0, "the same drain continued after the streams until the ring is empty")
+        check_spy(run, spy, case)
     text = run.stop()
     if text is not None:
-        match = re.search(r"service of (\d+) drain requests .*shortest (\d+) ns, mean (\d+) ns, longest (\d+) ns", text)
-        run.check(match is not None and int(match.group(4)) <= 111900,
-                  "drain requests served within 111.9 us" + (f": {match.group(1)} requests, shortest "
-                  f"{int(match.group(2)) / 1000:.2f} us, mean {int(match.group(3)) / 1000:.2f} us, longest "
-                  f"{int(match.group(4)) / 1000:.2f} us" if match else ""))
+        for during in ("beside the streams", "after the streams"):
+            match = re.search(rf"service of (\d+) drain requests {during}.*shortest (\d+) ns, mean (\d+) ns, "
+                              rf"longest (\d+) ns", text)
+            if match is None and during == "after the streams":
+                continue
+            run.check(match is not None and int(match.group(4)) <= 111900,
+                      f"drain requests {during} served within 111.9 us" + (f": {match.group(1)} requests, shortest "
+                      f"{int(match.group(2)) / 1000:.2f} us, mean {int(match.group(3)) / 1000:.2f} us, longest "
+                      f"{int(match.group(4)) / 1000:.2f} us" if match else ""))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--testbench", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service"))
+    parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service",
+                                         "host_plant_replay"))
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     if not args.testbench.exists():
@@ -414,6 +469,8 @@ def main():
                               "+udp_delay_us=100"])
         elif args.name == "host_mdio_replace":
             run_mdio_replace(run)
+        elif args.name == "host_plant_replay":
+            run_plant_replay(run)
         else:
             run_service(run)
     finally:

@@ -17,6 +17,7 @@ import "DPI-C" function void udp_bridge_close();
 
 // clients of the testbench itself: the start probe and the clients that replace a session
 localparam int BRIDGE_INTERNAL = 1000;
+localparam int BRIDGE_PLANT = BRIDGE_INTERNAL + 100;
 localparam logic [31:0] BRIDGE_SPY_END = REG_SPY + 32'h0080_0000;
 
 int bridge_poll_ns = 2000;
@@ -25,6 +26,11 @@ bit bridge_streams = 1'b1;
 bit bridge_lose_mdio = 1'b0;
 int bridge_replace_clients = 4;
 int bridge_service_bar_ns = 0;
+int bridge_mark_percent = 60;
+// a must-fail run: a simulated client sends the operations of the first executed write
+// request of a tool again, so that the tile runs those writes twice
+bit bridge_plant_replay = 1'b0;
+byte unsigned bridge_plant_body[$];
 
 bit bridge_ready = 1'b0;
 bit bridge_stopped = 1'b0;
@@ -232,7 +238,25 @@ function automatic void bridge_tile_frame(host_bytes_t frame, longint ended);
       request.replies++;
       if (request.service < 0 && request.sent >= 0) request.service = ended - request.sent;
       lose = bridge_lose_mdio && request.mdio;
+      if (bridge_plant_replay && bridge_plant_body.size() == 0 && request.writes.size() != 0) begin
+        host_ops_t none;
+        bridge_plant_body = request.body;
+        bridge_queue(host_udp_frame(bridge_client(BRIDGE_PLANT), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                                    host_request(HOST_OPEN, 0, 0, none), 0), "");
+      end
     end
+  end
+  if (payload.size() >= 16 && payload[3] == (HOST_OPEN | 8'h80) && index == BRIDGE_PLANT && payload[14] == 8'd0) begin
+    host_bytes_t replay;
+    host_put(replay, 64'h5254_0102, 4);
+    host_put(replay, bridge_word(payload, 4), 4);
+    host_put(replay, 32'd1, 4);
+    host_put(replay, 16'(bridge_plant_body.size() / 12), 2);
+    host_put(replay, 16'h0, 2);
+    foreach (bridge_plant_body[i])
+      replay.push_back(bridge_plant_body[i]);
+    bridge_queue(host_udp_frame(bridge_client(BRIDGE_PLANT), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT, replay, 0), "");
+    $display("%t tile_tb: udp bridge: plant: a simulated client sends a tool's executed writes again", $time);
   end
   if (lose) begin
     bridge_lost_replies++;
@@ -386,11 +410,13 @@ class Bridge;
     int expected [logic [63:0]];
     int executed = 0;
     int repeated = 0;
-    int drains = 0;
+    int drains [2] = '{0, 0};
     int mismatches = 0;
-    longint longest = 0;
-    longint shortest = -1;
-    longint total = 0;
+    longint longest [2] = '{0, 0};
+    longint shortest [2] = '{-1, -1};
+    longint total [2] = '{0, 0};
+    string during [2] = '{"beside the streams", "after the streams"};
+    longint slowest = 0;
     int writes = 0;
 
     foreach (bridge_arp_sent[index])
@@ -414,11 +440,14 @@ class Bridge;
         expected[request.writes[w]]++;
         writes++;
       end
+      if (request.service > slowest) slowest = request.service;
       if (request.drain && request.service >= 0) begin
-        drains++;
-        total += request.service;
-        if (request.service > longest) longest = request.service;
-        if (shortest < 0 || request.service < shortest) shortest = request.service;
+        int after;
+        after = (occupancy_end < 0 || request.sent + request.service > occupancy_end) ? 1 : 0;
+        drains[after]++;
+        total[after] += request.service;
+        if (request.service > longest[after]) longest[after] = request.service;
+        if (shortest[after] < 0 || request.service < shortest[after]) shortest[after] = request.service;
       end
     end
     foreach (expected[write])
@@ -436,16 +465,21 @@ class Bridge;
       end
     $display("tile_tb: udp bridge: %0d requests executed, %0d of them sent more than once, %0d writes, %0s",
              executed, repeated, writes, mismatches == 0 ? "each executed once" : "executions differ");
+    $display("tile_tb: udp bridge: longest request from its last bit at the pins to its reply's last bit %0d ns",
+             slowest / 1000);
 
-    if (drains > 0)
-      $display("tile_tb: service of %0d drain requests of 256 + 102 spy words: shortest %0d ns, mean %0d ns, longest %0d ns (bar %0d ns)",
-               drains, shortest / 1000, total / drains / 1000, longest / 1000, 111900);
-    if (bridge_service_bar_ns > 0) begin
-      if (drains == 0)
-        Checks::check_fail("udp bridge: no drain request of 256 + 102 spy words was measured");
-      else if (longest > longint'(bridge_service_bar_ns) * 1000)
-        Checks::check_fail($sformatf("drain request served in %0d ns, more than %0d ns", longest / 1000,
-                                     bridge_service_bar_ns));
+    for (int after = 0; after < 2; after++) begin
+      if (drains[after] > 0)
+        $display("tile_tb: service of %0d drain requests %s, 256 + 102 spy words: shortest %0d ns, mean %0d ns, longest %0d ns",
+                 drains[after], during[after], shortest[after] / 1000, total[after] / drains[after] / 1000,
+                 longest[after] / 1000);
+      if (bridge_service_bar_ns > 0) begin
+        if (drains[after] == 0 && after == 0)
+          Checks::check_fail($sformatf("udp bridge: no drain request of 256 + 102 spy words %s was measured", during[after]));
+        else if (longest[after] > longint'(bridge_service_bar_ns) * 1000)
+          Checks::check_fail($sformatf("drain request %s served in %0d ns, more than %0d ns", during[after],
+                                       longest[after] / 1000, bridge_service_bar_ns));
+      end
     end
     if (bridge_lose_mdio && bridge_lost_replies == 0)
       Checks::check_fail("udp bridge: no MDIO_COMMAND reply to lose");
@@ -463,7 +497,9 @@ class Bridge;
     void'($value$plusargs("udp_stop=%s", bridge_stop_text));
     void'($value$plusargs("replace_clients=%d", bridge_replace_clients));
     void'($value$plusargs("service_bar_ns=%d", bridge_service_bar_ns));
+    void'($value$plusargs("mark_percent=%d", bridge_mark_percent));
     bridge_lose_mdio = $test$plusargs("lose_mdio_reply");
+    bridge_plant_replay = $test$plusargs("plant_replay");
     if ($test$plusargs("no_streams")) bridge_streams = 1'b0;
 
     if (bridge_streams) begin
@@ -472,9 +508,20 @@ class Bridge;
         Checks::check_fail("the run bit was never set");
       end else begin
         $display("%t tile_tb: run bit set", $time);
+        // the streams start once every link is up, as after the testbench's own bring-up
+        while ((dut.link_up != '1 || !dut.core_ready) && !bridge_stopped) #1us;
+        $display("%t tile_tb: links up", $time);
         Links::link_release();
         occupancy_end = Links::link_end_time();
         $display("tile_tb: streams start at %0t ns, end at %0t ns", link_release_time / 1000, Links::link_end_time() / 1000);
+        $fflush;
+        fork
+          begin
+            Tests::wait_until(link_release_time + (Links::link_end_time() - link_release_time) * bridge_mark_percent / 100);
+            $display("%t tile_tb: streams %0d %% through", $time, bridge_mark_percent);
+            $fflush;
+          end
+        join_none
         Tests::wait_streams_end();
         Checks::check_common(1, 0);
         Checks::check_exact();
