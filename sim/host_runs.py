@@ -286,10 +286,11 @@ def check_spy(run, path, case):
     run.check(same, f"drain file: {len(frames)} records, {sum(len(r) for r in frames)} words; the model gives "
               f"{len(expected)} records, {sum(len(r) for r in expected)} words for case {case}")
     if not same:
-        for (event, group), (model_event, model_group) in zip(by_event(frames), by_event(expected)):
-            if (event, group) != (model_event, model_group):
-                print(f"    first difference at event {event:04x} (model {model_event:04x}): "
-                      f"{[f'{r[0]:08x}' for r in group]} against {[f'{r[0]:08x}' for r in model_group]}")
+        pairs = [pair for groups in zip(by_event(frames), by_event(expected)) for pair in zip(groups[0][1], groups[1][1])]
+        for record, model_record in pairs:
+            if record != model_record:
+                print("    first record that differs: " + " ".join(f"{word:08x}" for word in record))
+                print("    the model's record:        " + " ".join(f"{word:08x}" for word in model_record))
                 break
 
 
