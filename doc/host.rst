@@ -72,7 +72,7 @@ columns list link 0 first.
 
    $ python3 -m richctl status
    STATUS       0x0000ff7b
-   run          on
+   run          off
    core ready   yes
    clock good   yes
    substitute   no
@@ -107,7 +107,7 @@ Channel map and patterns
 ``load FILE ...`` writes every entry of one or more table files (section File formats),
 in file order, and then reads every entry back and compares. ``verify FILE ...`` only
 reads back and compares. Both print one line per file with the number of entries, and
-every mismatch as address, name, expected and read values. Maps and patterns are refused
+every mismatch as name, address, expected and read values. Maps and patterns are refused
 by the tile while the run bit is on, so ``load`` checks ``CONTROL`` bit 0 first and stops
 with exit code 1 when it is set. ``verify`` of patterns is refused during a run as well.
 
@@ -224,7 +224,8 @@ the limits below), and keeps the committed pointer in ``FILE.commit``. Options:
 
 A pass reads ``SPY_WRITE`` and ``SPY_READ``, reads the unread words from ``SPY_READ`` on in
 ring order, appends the whole records to the file, flushes it to disk, and only then
-writes ``SPY_READ`` at the end of the last whole record. A record cut by the end of the
+writes ``SPY_READ`` at the end of the last whole record. The request of that write also
+reads both pointers again for the next pass. A record cut by the end of the
 pass is read again by the next pass. Each fill report is one line on stdout, and the last
 line gives the mean rate of the whole run:
 
@@ -289,7 +290,7 @@ Drain file
 ~~~~~~~~~~
 
 A drain file holds the spy words as read from the ring, each as four bytes, most
-significant byte first. It begins and ends on a record boundary. A frame record is its
+significant byte first. It begins and ends on a record boundary. A frame record is a
 header word ``{4'hA, 1'b0, link[2:0], event[15:0], count[7:0]}`` followed by ``count``
 hit words in the link format (board in bits 31:29, channel in 28:20, time in 15:0). A gap
 marker is ``{4'hB, 12'b0, skipped[15:0]}``, and ``skipped`` 0 marks a core or SDRAM
@@ -350,8 +351,9 @@ Exit codes
    * - 2
      - usage error, unknown register name, unreadable or malformed input file
    * - 3
-     - no reply after every retransmission, or a reply that breaks the protocol
-       (status 2 on every transmission, status 3)
+     - no reply after every retransmission, a reply that breaks the protocol (status 2 on
+       every transmission, status 3), a command known not to have run after ``--retries``
+       attempts, or a core not ready within ``--ready-wait``
    * - 4
      - check failed: a verify mismatch, a wrong ``ID`` or ``VERSION``, a malformed drain file
    * - 5
@@ -392,8 +394,8 @@ Lost replies
 A write of ``MDIO_COMMAND`` and a ``CONTROL`` write with a reset bit are not idempotent.
 The tool reads the count that such a command advances (``MDIO_COUNT`` or
 ``RESET_COUNT[d]``) in one request, then sends the command in a request whose first
-operation reads that count again. When the reply is lost for good (no reply, or status 1
-after a retransmission), the tool opens a new session and reads the count and
+operation reads that count again. When the reply is lost for good (no reply after every
+retransmission, or status 1), the tool opens a new session and reads the count and
 ``MDIO_STATUS``, waiting until ``busy`` is clear:
 
 .. list-table::
@@ -411,8 +413,9 @@ after a retransmission), the tool opens a new session and reads the count and
    * - two or more
      - unknown outcome, exit code 5, with both counts printed
 
-A command is never sent again without this decision, and at most ``--retries`` attempts
-are made. When the count cannot be read at all, the outcome is unknown as well. A second
+A reset of several domains is one write, so it has run only when every named count has
+advanced by one, and not run when any of them is unchanged. A command is never sent again
+without this decision, and at most ``--retries`` attempts are made. When the count cannot be read at all, the outcome is unknown as well. A second
 client that sends a command with the same tag between the reads makes the outcome look
 as if this one ran, which leaves the PHY in the same state. When the tag of a completed
 read is overwritten by another client's frame before the tool reads it, the read is run
@@ -441,7 +444,8 @@ or repeated and the file ends on a record boundary.
 Throughput
 ----------
 
-At 40 kHz the spy tap writes 6.4 MB/s (specification, section Budgets). A drain request
+At 40 kHz the spy tap writes 6.4 MB/s (specification, section Budgets, Link and output
+bandwidth). A drain request
 carries a block read of 256 words and one of 102 words of the ``SPY`` window, whose reply
 is 16 + 12 + 1,024 + 12 + 408 = 1,472 bytes, the largest allowed, with 1,432 bytes of spy
 data. A session keeps one request in flight, because a retransmission relies on the one
@@ -463,17 +467,17 @@ The tile serves such a request within 111.9 us (1,432 B at 12.8 MB/s), so three
 requests in a row take 336 us of tile time. The round trips above are an assumption on
 the host and the network, which the tool cannot check. It measures the drained rate and
 reports the fill, whose growth shows when the assumption fails. A pass also costs one
-round trip for its commit, which is also the pointer read of the next pass, or about 0.5 %
-at the default pass of 65,536 words.
+round trip for its commit, which is also the pointer read of the next pass. The default
+pass of 65,536 words takes 184 requests, or 62 round trips of three sessions, so the
+commit adds 1.6 %.
 
 The host's own share was measured against the protocol responder of the tests on the
-loopback address, with a full ring and passes of 65,536 words. The drain used 99 ms of
-processor time per MB with one session and 112 ms with three (user and system time of the
-tool's process, Python 3.11), so one core carries about 9 MB/s of spy data. That covers
-the mean rate of 6.4 MB/s but not the 12.8 MB/s of a backlog drain, which this tool
-reaches only on a faster host. The responder, a Python process on the same machine,
-limited the drained rate in these runs to 1.8 MB/s with one session and 2.8 MB/s with
-three, so they show nothing about the tile's rate.
+loopback address, with a full ring and passes of 65,536 words. The drain used 127 to
+143 ms of processor time per MB with three sessions and 81 to 90 ms with one (user and
+system time of the tool's process, Python 3.11), so one core carries 7 to 8 MB/s of spy
+data with three sessions. That covers the mean rate of 6.4 MB/s but not the 12.8 MB/s of
+a backlog drain, which this tool reaches only on a faster host. The responder is not a
+model of the tile's timing, so these runs show nothing about the tile's rate.
 
 Library
 -------
@@ -489,9 +493,11 @@ Every exception of the package derives from ``richctl.client.RichctlError``.
 
    * - Name
      - Description
-   * - ``Client(host="192.168.10.20", port=50200, *, timeout=0.2, retries=5, local=("", 0))``
-     - one session from one UDP socket, bound to ``local``; a context manager that opens on
-       entry and closes on exit
+   * - ``Client(host="192.168.10.20", port=50200, *, timeout=0.2, retries=5, local=("", 0),
+       log=None)``
+     - one session from one UDP socket, bound to ``local``; ``log`` receives notes on
+       retransmissions, renewed sessions and ignored datagrams; a context manager that opens
+       on entry and closes on exit
    * - ``Client.open() -> int``
      - opens a session (replacing the client's own, if any) and returns its number
    * - ``Client.close()``
@@ -507,6 +513,8 @@ Every exception of the package derives from ``richctl.client.RichctlError``.
        ``Client.read_block(address, count) -> list[int]``
      - one access (a block read of any length is split); raises ``OperationRefused`` on
        a status other than 0
+   * - ``Client.check(result) -> Result``
+     - returns the result, or raises ``OperationRefused`` on a status other than 0
    * - ``Client.session``, ``Client.sequence``
      - the open session number (``None`` when none) and the last sequence number sent
    * - ``Client.counts``
@@ -617,6 +625,10 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
      - ``("core", "left", "right", "sdram", "ethernet")``, index d of ``RESET_COUNT``
    * - ``read_table(path) -> list[tuple[int, int]]``
      - parse a table file; raises ``ValueError`` naming the line
+   * - ``register_address(register) -> int``
+     - address of a name with indices, a number in text, or an integer
+   * - ``mdio_command(operation, phy, register, data=0) -> int``
+     - the ``MDIO_COMMAND`` word of a frame (operation 1 write, 2 read)
 
 ``richctl.drain``
 ~~~~~~~~~~~~~~~~~
