@@ -110,6 +110,11 @@ faults:
 model:
 	$(MAKE) -C formal BUILD=$(abspath $(BUILD))/formal
 
+# the host tool against the simulated tile
+.PHONY: host
+host:
+	$(MAKE) -f sim/host.mk BUILD=$(BUILD) host
+
 # full-length simulation at 40 kHz, outside CI
 rate:
 	$(MAKE) -f sim/rate.mk BUILD=$(BUILD) rate

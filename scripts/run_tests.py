@@ -50,8 +50,9 @@ def plan():
     tests = listing("make -s -f sim/sim.mk list")
     units = listing("make -s -f sim/units.mk list")
     faults = listing("python3 scripts/faults.py list")
-    if not tests or not units or len(faults) < 3:
-        sys.exit("run_tests: no top-level test, no unit testbench or fewer than three planted faults")
+    host_runs = listing("make -s -f sim/host.mk host_list")
+    if not tests or not units or len(faults) < 3 or not host_runs:
+        sys.exit("run_tests: no top-level test, no unit testbench, no host run or fewer than three planted faults")
 
     # The longest step goes first. Lint and synthesis share the generated black boxes,
     # so those are written once before either starts.
@@ -61,6 +62,14 @@ def plan():
         Step("top-level testbench build",
              "rm -f build/sim/results/*.exit && make -s -f sim/sim.mk BUILD=build build", counted=False),
     ]
+    # the host tool against the testbench built with the UDP bridge; the runs take up to
+    # five minutes, so they start early
+    steps += [Step("host testbench build", "make -s -f sim/host.mk BUILD=build host_build", counted=False)]
+    steps += [Step(f"host run {run}", f"make -s -f sim/host.mk BUILD=build build/sim/host/{run}.exit",
+                   needs=["host testbench build"], counted=False) for run in host_runs]
+    steps += [Step("host tool against the simulated tile", "make -s -f sim/host.mk BUILD=build host_report",
+                   needs=["host testbench build"] + [f"host run {run}" for run in host_runs],
+                   after_failure=True, show=True)]
     steps += [Step(f"unit {unit}", f"make -s -f sim/units.mk BUILD=build {unit}") for unit in units]
     steps += [Step(f"planted fault {fault}",
                    f"python3 scripts/faults.py run --build build/faults --only {fault}", show=True)

@@ -31,10 +31,11 @@ The test command, which CI runs through `.ci/run`, is
 It checks the pins, the clock constraints and the device arguments, lints the RTL with
 Verilator and read_slang, runs the model's tests under pytest, runs the unit testbenches
 and the top-level testbench, synthesizes the whole design with `synth_ecp5`, runs the
-nextpnr pack step and the planted-fault check, and ends with a line `N passed, N failed`
-counting those steps. A step that passes while its own summary counts a listed failure (the
-top-level testbench with `reset_right`, the model tests with their expected failure) is
-counted apart, as in `20 passed, 0 failed, 2 known failures`, and named above that line.
+nextpnr pack step, the planted-fault check and the host runs (`make host`, below), and
+ends with a line `N passed, N failed` counting those steps. A step that passes while its
+own summary counts a listed failure (the top-level testbench with `reset_right`, the model
+tests with their expected failure) is counted apart, as in `20 passed, 0 failed, 2 known
+failures`, and named above that line.
 
 Outside CI:
 
@@ -44,6 +45,19 @@ Outside CI:
 | `make rate` | 20,000 events of the generator at 40 kHz through the tile in Verilator, ten parts on ten cores, with the figures against the bars (about 40 minutes) |
 | `make full` | every release step side by side (`scripts/run_full.py`): synthesis, the CI steps, the Murphi models, place and route on four seeds with the hold check, the bitstream of the committed seed, the formal check of the control-set folding on the full netlist, the long top-level runs, the release checks (netlist smoke test, four-state run, line coverage) and the rate runs, each reported, ending with `N passed, N failed` and the known failures counted apart as in `make test` |
 | `python3 -m model.stats`, `python3 -m model.queue` | the ring-finding statistics and the queue estimate |
+
+The host runs (`sim/host.mk`, `sim/host_runs.py`) start the top-level testbench built
+with its UDP bridge (`sim/tb/udp_bridge.cpp`) and run `richctl` unchanged against it on
+127.0.0.1, with the tool's time-outs set to 250 us of simulated time. `host_bringup` brings
+the tile up from power-on with the tables of the case `host_tables`, runs its events with
+every output word compared, and checks the counters, link eyes, a PHY register and the
+drained spy records against the case, the PHY model and the model's records.
+`host_impaired` does the same with 10 % of the datagrams dropped, 2 % duplicated and 2 %
+delayed by up to 100 us. `host_mdio_replace` loses the reply to a PHY write while four
+other clients take the entries, `host_service` times drain requests beside the spy writer
+of the case `rate_hang` against 111.9 us, and `host_plant_replay` must fail because a
+write runs twice. The bridge counts every write that reaches the register file against the
+requests that the tile executed, so a write run twice fails the run.
 
 `build/` holds every output. Each stage is redone when the content of its inputs changes,
 not their dates.
