@@ -388,22 +388,28 @@ def run_bringup(run, plusargs):
 
 
 def run_mdio_replace(run):
-    if not run.start("basic", ["+no_streams", "+lose_mdio_reply", "+replace_clients=4"]):
+    if not run.start("basic", ["+no_streams", "+lose_mdio_reply", "+replace_clients=4", "+rival_mdio"]):
         return
     code, _ = run.tool("id")
     run.check(code == 0, "id")
-    code, output = run.tool("phy", "write", "1", "4", "0x01e1", options=("--mdio-wait", f"{run.mdio_wait:.1f}"))
-    run.check(code in (0, 5), f"phy write 1 4 0x01e1 resolved (exit 0) or reported unknown (exit 5): exit {code}")
-    outcome = code
+    mdio_wait = ("--mdio-wait", f"{run.mdio_wait:.1f}")
+
+    # the first loss: the counts show the frame ran
+    code, _ = run.tool("phy", "write", "1", "4", "0x01e1", options=mdio_wait)
+    run.check(code == 0, f"phy write 1 4 0x01e1 after its reply was lost and its session replaced: resolved (exit {code})")
+
+    # the second loss: a rival client's frame runs as well, so MDIO_COUNT is two ahead
+    code, output = run.tool("phy", "write", "1", "9", "0x0300", options=mdio_wait)
+    run.check(code == 5, f"phy write 1 9 0x0300 with a rival client's frame after it: outcome unknown (exit {code})")
     text = run.stop()
     if text is None:
         return
     frames = phy_frames(text)
-    run.check(len(frames) == 1 and frames[0][:4] == (1, 1, 4, 0x01E1),
-              f"PHY model saw exactly one frame, the write of 0x01e1 to register 4 of PHY 1: {frames}")
-    run.check(re.search(r"reply to the MDIO_COMMAND write of client \d+ lost", text) is not None
-              and "simulated clients open sessions" in text, "reply lost and the session taken by a fifth client")
-    run.check(outcome == 0, "the tool resolved the outcome from MDIO_COUNT and the tag (the frame ran)")
+    run.check([frame[:4] for frame in frames] == [(1, 1, 4, 0x01E1), (1, 1, 9, 0x0300), (2, 1, 3, 0xC3E1)],
+              f"PHY model saw each write once and the rival's read after them: {frames}")
+    run.check(len(re.findall(r"reply to the MDIO_COMMAND write of client \d+ lost", text)) == 2
+              and text.count("simulated clients open sessions") == 2, "both replies lost, both sessions taken")
+    run.check("rival client's MDIO_COMMAND 08230000 accepted" in text, "the rival client's frame accepted")
 
 
 def run_plant_replay(run):

@@ -34,7 +34,18 @@ byte unsigned bridge_plant_body[$];
 
 bit bridge_ready = 1'b0;
 bit bridge_stopped = 1'b0;
-bit bridge_replaced = 1'b0;
+int bridge_replacements = 0;
+bit bridge_lost_keys [string];
+// A rival client, the first of the second replacement, writes MDIO_COMMAND (a read of PHY 1
+// register 3) until its frame is accepted, so that the counts of the lost write are ambiguous.
+bit bridge_rival = 1'b0;
+int bridge_rival_state = 0;
+logic [31:0] bridge_rival_session;
+logic [31:0] bridge_rival_sequence;
+longint bridge_rival_due = -1;
+bit bridge_rival_next = 1'b1;
+int bridge_rival_writes = 0;
+localparam logic [31:0] BRIDGE_RIVAL_COMMAND = 32'h0823_0000;
 int bridge_lost_replies = 0;
 int bridge_datagrams_in = 0;
 int bridge_datagrams_out = 0;
@@ -97,8 +108,21 @@ function automatic void bridge_arp(int index);
 endfunction
 
 // requests of the simulated clients that take the entries of the tile
+// The tile drops a datagram that arrives while it holds a request, so the rival sends its
+// request again after 50 us without a reply, and a new one 5 us after a refusal.
+function automatic void bridge_rival_command();
+  if (bridge_rival_next) bridge_rival_sequence++;
+  bridge_queue(host_udp_frame(bridge_client(BRIDGE_INTERNAL + 1), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                              host_request(HOST_TRANSACT, bridge_rival_session, bridge_rival_sequence,
+                                           '{op_write(REG_MDIO_COMMAND, BRIDGE_RIVAL_COMMAND)}), 0), "");
+  bridge_rival_next = 1'b0;
+  bridge_rival_due = $time + 50000000;
+endfunction
+
 function automatic void bridge_replace();
   host_ops_t none;
+  bridge_replacements++;
+  if (bridge_rival && bridge_replacements == 2) bridge_rival_state = 1;
   for (int k = 1; k <= bridge_replace_clients; k++)
     bridge_queue(host_udp_frame(bridge_client(BRIDGE_INTERNAL + k), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
                                 host_request(HOST_OPEN, 0, 0, none), 0), "");
@@ -259,13 +283,35 @@ function automatic void bridge_tile_frame(host_bytes_t frame, longint ended);
     $display("%t tile_tb: udp bridge: plant: a simulated client sends a tool's executed writes again", $time);
   end
   if (lose) begin
+    string key;
+    key = $sformatf("%0d/%08h/%08h", index, bridge_word(payload, 4), bridge_word(payload, 8));
     bridge_lost_replies++;
     $display("%t tile_tb: udp bridge: reply to the MDIO_COMMAND write of client %0d lost", $time, index);
-    if (!bridge_replaced) begin
-      bridge_replaced = 1'b1;
+    if (!bridge_lost_keys.exists(key)) begin
+      bridge_lost_keys[key] = 1'b1;
       bridge_replace();
     end
     return;
+  end
+
+  // the rival client's session and its command until the tile accepts it
+  if (index == BRIDGE_INTERNAL + 1 && payload.size() >= 16 && payload[14] == 8'd0) begin
+    if (bridge_rival_state == 1 && payload[3] == (HOST_OPEN | 8'h80)) begin
+      bridge_rival_session = bridge_word(payload, 4);
+      bridge_rival_sequence = 0;
+      bridge_rival_next = 1'b1;
+      bridge_rival_state = 2;
+      bridge_rival_command();
+    end else if (bridge_rival_state == 2 && payload[3] == (HOST_TRANSACT | 8'h80) && payload.size() >= 28) begin
+      bridge_rival_writes++;
+      if (payload[17] == 8'd0) begin
+        bridge_rival_state = 3;
+        $display("%t tile_tb: udp bridge: rival client's MDIO_COMMAND %08h accepted", $time, BRIDGE_RIVAL_COMMAND);
+      end else begin
+        bridge_rival_next = 1'b1;
+        bridge_rival_due = $time + 5000000;
+      end
+    end
   end
 
   if (index >= BRIDGE_INTERNAL) return;
@@ -361,6 +407,7 @@ task automatic bridge_run();
          length = udp_bridge_receive($time, client))
       bridge_datagram(client, length);
     udp_bridge_flush($time);
+    if (bridge_rival_state == 2 && bridge_rival_due >= 0 && $time >= bridge_rival_due) bridge_rival_command();
     #(longint'(bridge_poll_ns) * 1000);
   end
   udp_bridge_close();
@@ -422,7 +469,10 @@ class Bridge;
     foreach (bridge_arp_sent[index])
       if (!bridge_arp_answered.exists(index))
         Checks::check_fail($sformatf("udp bridge: client %0d got no ARP reply", index));
-    $display("tile_tb: udp bridge: %0d datagrams to the tile, %0d back", bridge_datagrams_in, bridge_datagrams_out);
+    // the tile drops a datagram that arrives while it holds a request
+    $display("tile_tb: udp bridge: %0d datagrams to the tile, %0d back, %0d replies lost on purpose, %0d not answered",
+             bridge_datagrams_in, bridge_datagrams_out, bridge_lost_replies,
+             bridge_datagrams_in - bridge_datagrams_out - bridge_lost_replies);
     for (int direction = 0; direction < 2; direction++)
       $display("tile_tb: udp bridge: %s: %0d passed, %0d dropped, %0d duplicated, %0d delayed, %0d still held",
                direction == 0 ? "requests" : "replies", udp_bridge_count(direction, 0), udp_bridge_count(direction, 1),
@@ -449,6 +499,11 @@ class Bridge;
         if (request.service > longest[after]) longest[after] = request.service;
         if (shortest[after] < 0 || request.service < shortest[after]) shortest[after] = request.service;
       end
+    end
+    // the rival's writes, refused ones included, reach the register file as well
+    if (bridge_rival_writes > 0) begin
+      if (!expected.exists({REG_MDIO_COMMAND, BRIDGE_RIVAL_COMMAND})) expected[{REG_MDIO_COMMAND, BRIDGE_RIVAL_COMMAND}] = 0;
+      expected[{REG_MDIO_COMMAND, BRIDGE_RIVAL_COMMAND}] += bridge_rival_writes;
     end
     foreach (expected[write])
       if (!bridge_writes_seen.exists(write) || bridge_writes_seen[write] != expected[write]) begin
@@ -483,6 +538,8 @@ class Bridge;
     end
     if (bridge_lose_mdio && bridge_lost_replies == 0)
       Checks::check_fail("udp bridge: no MDIO_COMMAND reply to lose");
+    if (bridge_rival && bridge_rival_state != 3)
+      Checks::check_fail("udp bridge: the rival client's MDIO_COMMAND was never accepted");
 
     for (int f = 0; f < phy.frames; f++)
       $display("tile_tb: phy frame %0d: operation %0d phy %0d register %0d data %04h answered %0d", f,
@@ -500,6 +557,7 @@ class Bridge;
     void'($value$plusargs("mark_percent=%d", bridge_mark_percent));
     bridge_lose_mdio = $test$plusargs("lose_mdio_reply");
     bridge_plant_replay = $test$plusargs("plant_replay");
+    bridge_rival = $test$plusargs("rival_mdio");
     if ($test$plusargs("no_streams")) bridge_streams = 1'b0;
 
     if (bridge_streams) begin
