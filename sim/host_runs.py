@@ -14,10 +14,11 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 # The tool's time-outs are wall seconds. They are set to this much simulated time at the
-# speed that the simulation showed up to the bridge's first ARP reply, twice the longest
-# request (121 map reads of about 0.5 us each, plus the frames) with room for a slower
-# simulation later in the run.
-TIMEOUT_US = 250
+# speed that the simulation showed up to the bridge's first ARP reply, 1.7 times the longest
+# request (121 map reads, 89.7 us from the request's last bit to the reply's last bit). A
+# time-out that a slower simulation makes too short costs only a retransmission, which the
+# tile answers from its cached reply or drops while it still holds the request.
+TIMEOUT_US = 150
 MDIO_WAIT_US = 400
 RETRIES = 8
 STOP = b"stop"

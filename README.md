@@ -48,7 +48,7 @@ Outside CI:
 
 The host runs (`sim/host.mk`, `sim/host_runs.py`) start the top-level testbench built
 with its UDP bridge (`sim/tb/udp_bridge.cpp`) and run `richctl` unchanged against it on
-127.0.0.1, with the tool's time-outs set to 250 us of simulated time. `host_bringup` brings
+127.0.0.1, with the tool's time-outs set to 150 us of simulated time. `host_bringup` brings
 the tile up from power-on with the tables of the case `host_tables`, runs its events with
 every output word compared, and checks the counters, link eyes, a PHY register and the
 drained spy records against the case, the PHY model and the model's records.
