@@ -673,3 +673,62 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
    * - ``SpyReset``
      - raised inside a pass for a refused spy access; ``run_pass`` turns it into a
        discarded pass
+
+Simulated tile
+--------------
+
+The top-level Verilator testbench built with its UDP bridge (``make -f sim/host.mk
+host_build``) serves the tool on the loopback address in place of a tile. The bridge
+wraps each datagram into an Ethernet, IPv4 and UDP frame on the RGMII receive pins and
+returns the tile's replies from the transmit pins. Each socket of the tool becomes a
+simulated client of its own, with the MAC address 02:00:00:01:00:``n``, the IPv4 address
+192.168.11.1 + ``n`` and the UDP port 41000 + ``n`` for the ``n``-th socket seen, and
+its first datagram follows an ARP request of that client. The tool is run with
+``--host 127.0.0.1 --port PORT`` and a ``--timeout`` of about 150 us of simulated time,
+because the simulation runs at about 40 us per second.
+
+::
+
+   $ build/sim/tile_host/obj/Vtile_tb +test=host +case=host_tables +cases=tests/cases \
+       +udp_port_file=port +timeout_us=200000 &
+   $ PYTHONPATH=host python3 -m richctl --host 127.0.0.1 --port $(cat port) --timeout 4 id
+
+The testbench releases the case's links once the tool has set the run bit and every link
+is up, and compares every output frame with the model's. The datagram ``stop`` ends the
+simulation, after which the testbench prints what the bridge saw and its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+udp_port=N``, ``+udp_port_file=FILE``
+     - UDP port of the bridge (0, the default, takes a free one) and a file to write it to
+   * - ``+udp_seed=N``
+     - seed of the impairments
+   * - ``+udp_drop=N``, ``+udp_duplicate=N``
+     - datagrams dropped and duplicated, in per mille, in each direction
+   * - ``+udp_delay=N``, ``+udp_delay_us=T``
+     - datagrams delayed, in per mille, each by up to ``T`` us of simulated time
+   * - ``+udp_poll_ns=N``
+     - time between two polls of the socket (2,000 ns)
+   * - ``+udp_stop=TEXT``
+     - the datagram that ends the simulation (``stop``)
+   * - ``+no_streams``
+     - the links send idles only, and the testbench waits for the stop datagram
+   * - ``+lose_mdio_reply``, ``+replace_clients=N``, ``+rival_mdio``
+     - lose the tile's reply to every request that writes ``MDIO_COMMAND``, after which
+       ``N`` simulated clients (4) open sessions; at the second loss the first of them also
+       writes ``MDIO_COMMAND`` until the tile accepts it
+   * - ``+service_bar_ns=N``
+     - fail when a drain request of 256 + 102 ``SPY`` words takes longer than ``N`` ns
+       from its last bit at the receive pins to the last bit of its reply
+   * - ``+plant_replay``
+     - a simulated client sends the operations of the tool's first executed write request
+       again, which the bridge's count of executions must find
+
+The bridge counts every write that reaches the register file and compares the counts
+with the writes of the requests that the tile executed, so a request run twice fails the
+run. It also prints the datagrams that the tile left unanswered, because the tile drops a
+datagram that arrives while it holds a request, from the request's end until its reply
+starts. The runs of ``make host`` are described in the README.

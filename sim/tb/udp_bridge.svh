@@ -107,7 +107,6 @@ function automatic void bridge_arp(int index);
   bridge_arp_sent[index]++;
 endfunction
 
-// requests of the simulated clients that take the entries of the tile
 // The tile drops a datagram that arrives while it holds a request, so the rival sends its
 // request again after 50 us without a reply, and a new one 5 us after a refusal.
 function automatic void bridge_rival_command();
@@ -119,6 +118,7 @@ function automatic void bridge_rival_command();
   bridge_rival_due = $time + 50000000;
 endfunction
 
+// sessions of the simulated clients that take the entries of the tile
 function automatic void bridge_replace();
   host_ops_t none;
   bridge_replacements++;
@@ -164,8 +164,6 @@ function automatic void bridge_request(int client, host_bytes_t payload, output 
   for (int op = 0; op < count && 16 + 12 * op + 12 <= payload.size(); op++) begin
     int at = 16 + 12 * op;
     logic [31:0] address, data;
-    int words;
-    words = {payload[at + 2], payload[at + 3]};
     address = bridge_word(payload, at + 4);
     data = bridge_word(payload, at + 8);
     if (payload[at] == HOST_WRITE) begin
