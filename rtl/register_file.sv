@@ -159,11 +159,12 @@ module register_file
                           && ((address[5:4] == 2'b01 && address[3:0] <= 4'hB) || address[5:4] == 2'b10);
   assign decode_counter = low_page && (address[9:5] == 5'b01000
                           || (address[9:2] == 8'b01001000 && address[1:0] != 2'b11)
-                          || (address[9:6] == 4'b0101 && address[5:0] < 6'd40));
+                          || address[9:6] == 4'b0101);
   assign decode_core = decode_counter || core_map_page || core_pattern_page;
   assign decode_read_only = low_page && (address[9:0] == REG_ID[9:0] || address[9:0] == REG_VERSION[9:0]
                             || address[9:0] == REG_STATUS[9:0] || address[9:0] == REG_SPY_WRITE[9:0]
-                            || address[9:0] == REG_MDIO_STATUS[9:0]);
+                            || address[9:0] == REG_MDIO_STATUS[9:0] || address[9:0] == REG_MDIO_COUNT[9:0]
+                            || (address[9:3] == REG_RESET_COUNT[9:3] && address[2:0] <= 3'd4));
 
 
   // read data, chosen by the two low address bits in DECODE and by the next two in GATHER, from
@@ -190,6 +191,20 @@ module register_file
     if (state == IDLE)
       mdio_select <= {access_address[4], access_address[0]};
 
+  // The counts reach the reply through a pick of their own, in two registered steps from
+  // selects of their own: a four-way choice of the first reset counts beside a two-way one
+  // of the fifth and the frame count, then one of the two.
+  logic [2:0] count_select;
+  logic count_fifth;
+  logic [31:0] mdio_count;
+  logic [31:0] reset_count [5];
+
+  (* keep *) always_ff @(posedge clock)
+    if (state == IDLE) begin
+      count_select <= {access_address[3], access_address[1:0]};
+      count_fifth <= !access_address[3] || access_address[2];
+    end
+
   logic [31:0] system_data, spy_data;
   logic [15:0] setting_low;
   logic [31:0] setting_high;
@@ -199,7 +214,8 @@ module register_file
   logic [15:0] setting_low_r;
   logic [7:0]  setting_ring_r;
   logic [4:0]  plane_quad_r [4];
-  logic [31:0] plane_data_r, mdio_data_r;
+  logic [31:0] plane_data_r, mdio_data_r, count_data_r, count_quad_r, count_fifth_r;
+  logic count_fifth_r_pick;
 
   always_comb begin
     case (system_select)
@@ -387,7 +403,7 @@ module register_file
         if (vote_take[p]) vote_cycles[p] <= plane_data[p];
       end
       if (spy_reset_sync[1])
-        spy_read_pointer <= '0;
+        spy_read_pointer <= spy_write_seen;
     end
   end
 
@@ -437,6 +453,10 @@ module register_file
     endcase
     mdio_data_r <= mdio_select[0] ? mdio_status : {4'h0, mdio_command};
     plane_data_r <= mdio_select[1] ? mdio_data_r : {27'h0, plane_quad_r[plane_select[3:2]]};
+    count_quad_r <= reset_count[{1'b0, count_select[1:0]}];
+    count_fifth_r <= count_select[2] ? reset_count[4] : mdio_count;
+    count_fifth_r_pick <= count_fifth;
+    count_data_r <= count_fifth_r_pick ? count_fifth_r : count_quad_r;
     read_inside <= !read_borrow[24];
     spy_inside <= spy_borrow[24];
   end
@@ -445,13 +465,17 @@ module register_file
   // each an always_ff of its own so that synthesis keeps them apart (one select register for
   // all 32 bits reached them over a 5.5 ns route on seed 2 of the nineteenth full run). The
   // reply of a spy read comes later or is zero, that of a core access comes from the core.
-  logic [3:0] pick_write, pick_spy, pick_plane, pick_setting, pick_system;
+  logic [3:0] pick_write, pick_spy, pick_plane, pick_setting, pick_system, pick_count;
+  logic count_address;
+
+  assign count_address = address[4] && (address[3] || address[1]);
 
   for (genvar b = 0; b < 4; b++) begin : pick_copy
     (* keep *) always_ff @(posedge clock) begin
       pick_write[b] <= write;
       pick_spy[b] <= !write && !(is_spy && !is_core) && address[9];
-      pick_plane[b] <= !write && !(is_spy && !is_core) && !address[9] && address[5];
+      pick_plane[b] <= !write && !(is_spy && !is_core) && !address[9] && address[5] && !count_address;
+      pick_count[b] <= !write && !(is_spy && !is_core) && !address[9] && address[5] && count_address;
       pick_setting[b] <= !write && !(is_spy && !is_core) && !address[9] && !address[5] && address[4];
       pick_system[b] <= !write && !(is_spy && !is_core) && !address[9] && !address[5] && !address[4];
     end
@@ -467,7 +491,8 @@ module register_file
                              | (pick_spy[b] ? spy_data_r[8*b +: 8] : 8'h0)
                              | (pick_plane[b] ? plane_reply[8*b +: 8] : 8'h0)
                              | (pick_setting[b] ? setting_data_r[8*b +: 8] : 8'h0)
-                             | (pick_system[b] ? system_data_r[8*b +: 8] : 8'h0);
+                             | (pick_system[b] ? system_data_r[8*b +: 8] : 8'h0)
+                             | (pick_count[b] ? count_data_r[8*b +: 8] : 8'h0);
 
   // a copy of the low write data for the read pointer, apart from the wide fan-out of write_data
   (* keep *) always_ff @(posedge clock)
@@ -500,6 +525,11 @@ module register_file
     end
   end
 
+  // The spy address follows the access address from IDLE on, four cycles and more ahead of
+  // the request, so the crossing compares it with its buffer before the request arrives.
+  always_ff @(posedge clock)
+    spy_read_address <= {address[22:0], 1'b0};
+
   // the spy crossing's valid pulse is registered here, because the crossing sits by the
   // SDRAM controller (a 4.5 ns route into the state decode on seed 1 of the fifteenth full
   // run); its data holds until the next read, and it waits for the request to drop
@@ -521,6 +551,24 @@ module register_file
   always_ff @(posedge clock) begin
     mdio_idle_seen <= !mdio_status[31] && !mdio_start;
     mdio_operation_bad <= mdio_write_data[27] == mdio_write_data[26];
+  end
+
+  // Frame and reset counts, cleared by the power-up reset only. They advance in EXECUTE, at
+  // the edge that ends the access, so a later operation of the same request reads the new
+  // value. Their enables come from the registered decisions of COMPARE.
+
+  always_ff @(posedge clock) begin
+    if (reset_settings) begin
+      mdio_count <= '0;
+      for (int d = 0; d < 5; d++)
+        reset_count[d] <= '0;
+    end else begin
+      if (mdio_start)
+        mdio_count <= mdio_count + 32'd1;
+      for (int d = 0; d < 5; d++)
+        if (control_write && write_data[d + 1])
+          reset_count[d] <= reset_count[d] + 32'd1;
+    end
   end
 
   // access sequencer
@@ -545,7 +593,6 @@ module register_file
       serving_core <= 1'b0;
       serving_spy <= 1'b0;
       spy_read_request <= 1'b0;
-      spy_read_address <= '0;
       timeout <= '0;
       timeout_end <= 1'b0;
       reset_request <= '0;
@@ -659,7 +706,6 @@ module register_file
 
         SPY: begin
           spy_read_request <= 1'b1;
-          spy_read_address <= {address[22:0], 1'b0};
           timeout <= timeout + 12'd1;
           timeout_end <= timeout == 12'(SPY_TIMEOUT_CYCLES - 2);
           if ((spy_read_request && spy_valid_near) || timeout_end) begin

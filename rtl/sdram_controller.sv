@@ -6,8 +6,10 @@ module sdram_controller #(
 ) (
   input  logic clock,
   input  logic reset,
+  input  logic reset_power,
 
   // spy words, first-word fall-through
+  input  logic spy_held,
   input  logic spy_valid,
   output logic spy_read,
   input  logic [31:0] spy_word,
@@ -16,10 +18,13 @@ module sdram_controller #(
   output logic [22:0] write_pointer,
   input  logic [22:0] read_pointer,
 
-  // host reads
+  // host reads: the words from read_address to the end of its group of eight, each given
+  // with its place in the group, then done
   input  logic read_request,
   input  logic [22:0] read_address,
   output logic read_done,
+  output logic read_word_valid,
+  output logic [2:0] read_word_index,
   output logic [31:0] read_data,
 
   output logic ready,
@@ -59,7 +64,7 @@ module sdram_controller #(
 
   typedef enum logic [3:0] {
     INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH_1, INIT_REFRESH_2, INIT_MODE,
-    IDLE, ACTIVATE, WRITE_FIRST, WRITE_SECOND, READ_COMMAND, READ_WAIT, RECOVER
+    IDLE, ACTIVATE, WRITE_FIRST, WRITE_SECOND, READ_COMMAND, READ_PAUSE, READ_NEXT, READ_WAIT, RECOVER
   } state_t;
 
   state_t state;
@@ -80,15 +85,52 @@ module sdram_controller #(
   logic writing;
   logic [22:0] address;
   logic [31:0] write_word;
-  logic [3:0] capture_count;
+  logic [2:0] reads_left;
+  logic read_issue, read_issue_last;
+  logic read_done_next;
   logic [15:0] dq_capture;
+
+  // The ring pointers survive an SDRAM reset and are cleared by the power-up reset alone,
+  // which comes from clk_eth and is synchronized here. It lasts far longer than the two
+  // stages, and configuration starts them set.
+  (* async_reg = "true" *) logic [1:0] power_sync = 2'b11;
+  logic reset_pointers;
+
+  always_ff @(posedge clock) power_sync <= {power_sync[0], reset_power};
+
+  assign reset_pointers = power_sync[1];
+
+  // Records. The write pointer is published only at the end of a whole record or gap
+  // marker, so it always lies on a record boundary; write_next runs ahead of it inside a
+  // record. After every hold of the spy crossing, the first word written is a gap marker
+  // with frames skipped 0, placed at the published pointer, which drops a record that the
+  // hold cut. The power-up reset holds the crossing too, and writes no marker.
+  localparam logic [31:0] RESET_MARKER = {4'hB, 28'h0};
+
+  logic [22:0] write_next;
+  logic [7:0] record_left;
+  logic record_end;
+  logic marker_due, marker_write, held_before;
+
+  always_ff @(posedge clock) begin
+    if (reset_pointers) begin
+      held_before <= 1'b1;
+      marker_due <= 1'b0;
+    end else begin
+      held_before <= spy_held || reset;
+      if (state == ACTIVATE && marker_write)
+        marker_due <= 1'b0;
+      if ((spy_held || reset) && !held_before)
+        marker_due <= 1'b1;
+    end
+  end
 
   // ring space: one word is kept free so that full and empty differ; the compare is
   // registered, which is safe because a write is followed by at least five cycles of
   // recovery before the next decision
   logic ring_room;
 
-  always_ff @(posedge clock) ring_room <= !reset && (read_pointer - write_pointer - 23'd1) != 23'd0;
+  always_ff @(posedge clock) ring_room <= !reset && (read_pointer - write_next - 23'd1) != 23'd0;
 
   // address map: column 9 bits, bank 2 bits, row 13 bits of the 16-bit word address
   logic [23:0] half_address;
@@ -129,9 +171,10 @@ module sdram_controller #(
       dq_out <= '0;
       dq_enable <= 1'b0;
       writing <= 1'b0;
+      marker_write <= 1'b0;
+      record_end <= 1'b0;
       address <= '0;
       write_word <= '0;
-      write_pointer <= '0;
       spy_read <= 1'b0;
       ready <= 1'b0;
     end else begin
@@ -192,10 +235,23 @@ module sdram_controller #(
           end else if (read_request && !read_done) begin
             writing <= 1'b0;
             address <= read_address;
+            reads_left <= 3'd7 - read_address[2:0];
             state <= ACTIVATE;
+          end else if (marker_due) begin
+            if (ring_room) begin
+              writing <= 1'b1;
+              marker_write <= 1'b1;
+              record_end <= 1'b1;
+              address <= write_pointer;
+              write_word <= RESET_MARKER;
+              state <= ACTIVATE;
+            end
           end else if (spy_valid && ring_room) begin
             writing <= 1'b1;
-            address <= write_pointer;
+            marker_write <= 1'b0;
+            record_end <= record_left == 8'd0 ? spy_word[31:28] != 4'hA || spy_word[7:0] == 8'd0
+                                              : record_left == 8'd1;
+            address <= write_next;
             write_word <= spy_word;
             spy_read <= 1'b1;
             state <= ACTIVATE;
@@ -226,17 +282,35 @@ module sdram_controller #(
         WRITE_SECOND: begin
           dq_out <= write_word[15:0];
           dq_enable <= 1'b1;
-          write_pointer <= write_pointer + 23'd1;
           state <= RECOVER;
         end
 
+        // The words of a group lie in one row. Their reads follow each other every two cycles,
+        // the burst length, so the data beats are back to back, and the last read closes the
+        // row by auto-precharge.
         READ_COMMAND: if (wait_column) begin
           command <= COMMAND_READ;
-          sdram_a <= {2'b00, 1'b1, 1'b0, half_address[8:0]};
+          sdram_a <= {2'b00, reads_left == 3'd0, 1'b0, half_address[8:0]};
           sdram_dqm <= 2'b00;
-          state <= READ_WAIT;
+          if (reads_left == 3'd0)
+            state <= READ_WAIT;
+          else
+            state <= READ_PAUSE;
         end
-        READ_WAIT: if (capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY + 1)) begin
+        READ_PAUSE: begin
+          address <= address + 23'd1;
+          reads_left <= reads_left - 3'd1;
+          state <= READ_NEXT;
+        end
+        READ_NEXT: begin
+          command <= COMMAND_READ;
+          sdram_a <= {2'b00, reads_left == 3'd0, 1'b0, half_address[8:0]};
+          if (reads_left == 3'd0)
+            state <= READ_WAIT;
+          else
+            state <= READ_PAUSE;
+        end
+        READ_WAIT: if (read_done_next) begin
           state <= RECOVER;
         end
 
@@ -247,25 +321,74 @@ module sdram_controller #(
     end
   end
 
+  // ring pointers and the record count; a reset cuts a write before WRITE_SECOND, so the
+  // word is not counted
+  always_ff @(posedge clock) begin
+    if (reset_pointers) begin
+      write_pointer <= '0;
+      write_next <= '0;
+      record_left <= '0;
+    end else if (reset) begin
+      write_next <= write_pointer;
+      record_left <= '0;
+    end else if (state == WRITE_SECOND) begin
+      write_next <= address + 23'd1;
+      if (record_end)
+        write_pointer <= address + 23'd1;
+      if (marker_write)
+        record_left <= '0;
+      else if (record_left == 8'd0)
+        record_left <= write_word[31:28] == 4'hA ? write_word[7:0] : 8'd0;
+      else
+        record_left <= record_left - 8'd1;
+    end
+  end
+
   // read capture on clock: the first beat is taken CAS_LATENCY + CAPTURE_DELAY cycles after READ
   always_ff @(posedge clock) begin
     dq_capture <= dq_in;
   end
 
+  // Each read's beats are taken CAS_LATENCY + CAPTURE_DELAY and one more cycle after its
+  // command, by a delay line of the read pulses. Done rises with the write of the last word
+  // into the crossing's buffer, so the buffer is stable before the far side sees done.
+  localparam int CAPTURE = CAS_LATENCY + CAPTURE_DELAY;
+
+  logic [CAPTURE:0] read_delay, last_delay;
+  logic command_read_next, last_written;
+
+  assign command_read_next = (state == READ_COMMAND && wait_column) || state == READ_NEXT;
+
+  assign read_done_next = last_delay[CAPTURE];
+
+  always_ff @(posedge clock) begin
+    read_issue <= !reset && command_read_next;
+    read_issue_last <= !reset && command_read_next && reads_left == 3'd0;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      capture_count <= '0;
+      read_delay <= '0;
+      last_delay <= '0;
       read_done <= 1'b0;
+      last_written <= 1'b0;
+      read_word_valid <= 1'b0;
+      read_word_index <= '0;
       read_data <= '0;
     end else begin
+      read_delay <= {read_delay[CAPTURE-1:0], read_issue};
+      last_delay <= {last_delay[CAPTURE-1:0], read_issue_last};
+      read_word_valid <= 1'b0;
       if (!read_request) read_done <= 1'b0;
-      if (state == READ_WAIT) capture_count <= capture_count + 4'd1;
-      else capture_count <= '0;
-      if (state == READ_WAIT && capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY)) read_data[31:16] <= dq_capture;
-      if (state == READ_WAIT && capture_count == 4'(CAS_LATENCY + CAPTURE_DELAY + 1)) begin
+      if (state == ACTIVATE) read_word_index <= address[2:0] - 3'd1;
+      if (read_delay[CAPTURE-1]) read_data[31:16] <= dq_capture;
+      if (read_delay[CAPTURE]) begin
         read_data[15:0] <= dq_capture;
-        read_done <= 1'b1;
+        read_word_valid <= 1'b1;
+        read_word_index <= read_word_index + 3'd1;
       end
+      last_written <= read_done_next;
+      if (last_written) read_done <= 1'b1;
     end
   end
 
