@@ -104,6 +104,9 @@ module tile_tb;
   `include "tile_tb_mdio.svh"
   `include "tile_tb_diag.svh"
   `include "tile_tb_service.svh"
+`ifdef UDP_BRIDGE
+  `include "udp_bridge.svh"
+`endif
   `include "tile_tb_tests.svh"
 
 endmodule

@@ -983,6 +983,15 @@ initial begin
     "spy_sdram_reset": Diag::test_spy_sdram_reset();
     "spy_core_reset": Diag::test_spy_core_reset();
     "core_first_cycle": Diag::test_core_first_cycle();
+`ifdef UDP_BRIDGE
+    "host": begin
+      fork
+        bridge_run();
+        bridge_sender();
+      join_none
+      Bridge::test_host();
+    end
+`endif
     default: Checks::check_fail({"unknown test ", test_name});
   endcase
   Tests::finish_test();
