@@ -245,7 +245,7 @@ clear sweep. A write to any of them is answered with status 3.
      - ``first + (last - first) / 2`` rounded down, the tap the receiver stepped to
 
 With outcome 2 bits 28:0 are 0. A scan ends at the end of the tap sweep when no tap is
-good, and at the end of the comma check otherwise, so a scan takes 386 to 437 us. A link
+good, and at the end of the comma check otherwise, so a scan takes 384 to 437 us. A link
 that does not come up scans again at once, and its ``LINK_SCANS`` grows by about 2,300 to
 2,600 each second while ``LINK_EYE`` shows the last of these scans. ``LINK_DROPS`` counts
 a loss of the link (4 code errors within 256 characters or 4096 characters without a
