@@ -508,3 +508,83 @@ the new registers, the core copy's handshake or the folding check.
      - ``ring_arbiter_tb`` vector ``report_1`` (an emptied ring is not reported), top-level
        ``ring_registers`` (0 and 129 refused)
      - passes: the emptied ring is not reported and 0 is refused, in the CI steps and long runs of release 2.1
+
+Release 2.2
+-----------
+
+The section of the plan on the host tool and the link diagnostics was read against the
+requirements and the specification of release 2.1, by concrete cases and arithmetic.
+None of these rows has a release run yet; their status names the runs made on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - One 256-word block read per request carries 6.4 MB/s with three sessions only
+       while the round trip stays under 480 us; at 600 us the 32 MB ring fills in about
+       26 s, and a tile target equal to the mean spy rate never recovers a backlog.
+     - serious
+     - A request carries a 256-word and a 102-word block read (1,432 bytes of data), the
+       tile serves them at 12.8 MB/s or more, the round-trip bounds are stated, and the
+       tool warns while the unread fill grows. The controller reads groups of eight words
+       in one open row.
+     - top-level ``spy_service``, host run ``host_service``, ``tests/test_host_tool.py``
+       drain rates
+     - tile met in simulation: 64.90 us against 111.9 us (22.07 MB/s), 118.65 us before the
+       group reads (``runs/spy-service.rst``); host share not met at twice the mean rate
+       (README, known issues)
+   * - H2
+     - A link that never comes up kept its reset or an old eye in ``LINK_EYE``, because
+       the core copied the eye only when the link came up.
+     - serious
+     - The receiver holds the result of every scan with its outcome, crossed by a
+       four-phase handshake, and the bank counts scans and drops.
+     - ``link_receiver_tb`` eye trials, top-level ``link_eye`` (dead line and a line
+       without commas)
+     - passes on main (commit 8982cc7's tests, before any release run)
+   * - H3
+     - ``SPY_READ`` committed inside a record made a restarted drain decode wrong counts
+       from a cut record, and a crash before the commit repeated the tail in the file.
+     - serious
+     - The tool commits at the end of the last whole record and truncates the file to the
+       commit on restart. The ring holds only whole records and markers, and a record cut
+       by a core reset is replaced by the reset marker.
+     - top-level ``spy_core_reset``, ``tests/test_host_tool.py`` (drain killed between its
+       file write and its commit)
+     - passes on main
+   * - H4
+     - An SDRAM reset zeroed both pointers, so a drain in progress spliced new records
+       into old ones and its stale ``SPY_READ`` write freed the reset's gap marker.
+     - serious
+     - The pointers are cleared only by the power-up reset, an SDRAM reset moves the read
+       pointer to the write pointer and the writer resumes with a marker, so the stale
+       write is refused and the tool discards the pass.
+     - top-level ``spy_sdram_reset`` and ``reset_sdram``, ``tests/test_host_tool.py``
+       (SDRAM reset during a pass)
+     - passes on main; a write during the 130 ns reset is not tested through the host
+   * - H5
+     - After a lost reply and a replaced session a client could not tell whether its
+       PHY write or reset pulse ran, so it repeated it or gave it up.
+     - serious
+     - ``MDIO_COUNT`` and ``RESET_COUNT[d]``, cleared only at power-up, read in the same
+       request before the command; an unknown outcome is reported when the counts are
+       ambiguous.
+     - top-level ``reset_counts``, host run ``host_mdio_replace``, outcome tests in
+       ``tests/test_host_outcomes.py``
+     - passes on main: the PHY model sees each write once, one outcome resolved and one
+       reported unknown
+   * - H6
+     - With 88 words the bank's first round after a core reset ends after the bound of
+       80 cycles.
+     - minor
+     - The bound is derived again: ready 91 cycles after the reset, within 96, 165 cycles
+       inside the planes' clear sweep.
+     - ``counter_bank_tb``
+     - passes on main: ready after 91 cycles

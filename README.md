@@ -67,7 +67,23 @@ not their dates.
 ## Status
 
 The figures below come from the commits and runs named with them. `runs/` holds the
-records. Release 2.1 is commit 81c82bf, run with `make full` from a clean clone with an
+records. Release 2.1 (commit 81c82bf) is the last closed release. Main holds the work of
+format version 0x00020200, which is not released: the link eye readout (`LINK_EYE`,
+`LINK_SCANS`, `LINK_DROPS`), the reset and frame counts (`RESET_COUNT`, `MDIO_COUNT`), the
+spy pointers kept through an SDRAM reset with a marker for every reset, spy reads in groups
+of eight (a 256 + 102 word drain request served in 64.90 us against 111.9 us,
+`runs/spy-service.rst`), the host tool `richctl` (`doc/host.rst`) with its register table
+generated from the specification, the protocol responder, and the host runs of the tool
+against the simulated tile. Its two closure attempts did not close: the netlist of commit
+9c8bd5f met every clock and hold on seed 1 only (`runs/full-run-26.rst`), and a change of
+the two peak finder paths that missed met them on seed 2 only (`runs/full-run-27.rst`),
+so it was not taken. No release run of main was made. `make test` on commit 3a2c43a (main
+before the last merge of the RTL tests) gave `38 passed, 3 failed, 2 known failures` in
+10.0 minutes on 15 cores beside two place-and-route runs; two of the failures were planted
+faults F24 and F26, since shown equivalent and listed, and one the host drain rate test
+(known issues). The host runs passed there: `host_bringup` 49 checks, `host_impaired` 49,
+`host_mdio_replace` 8, `host_service` 17 and `host_plant_replay` failing as it must.
+The rows below give release 2.1 unless they name another run. Release 2.1 is commit 81c82bf, run with `make full` from a clean clone with an
 empty HOME (`runs/release-2.1.rst`): `7 passed, 0 failed, 2 known failures` in 61.7
 minutes; every clock and hold met on all four seeds, 1 (committed), 2, 3 and 4. Release 2.1
 adds to release 2.0 the ring-rule settings as registers (`RANK_BAND`, `SHARE_BAND`,
@@ -127,6 +143,10 @@ records and documents.
 | Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32) in release 1.3, one multiplier more with the quality word, peak finder 12,151 (6,400) with 36 DP16KD (0); the partitioned peak finder out of context 11,723 logic cells and 13,497 flip-flops, 6,441 flip-flops more than before, most of them in the window chains and their alignment (`runs/peak-partition-ooc.rst`); the estimates were not targets |
 | MDIO pin timing | the management pins leave and enter fabric flip-flops, which nextpnr does not time to the pins. On the committed seed of release 2.1 the routes were 3.42, 4.84 and 2.94 ns, inside the 10 ns that the budget assumes; other seeds are not measured, and the PHY's figures, the buffers and the board are assumed (`doc/io_budget.rst`) |
 | MDIO tests | the PHY model's setup and hold checks see zero-delay simulation, so they can fail only on a station that the testbench drives; under Verilator contention on `phy_mdio` is seen only through the master's drive signal, which the netlist smoke test lacks; a command accepted while an Ethernet reset waits, which lengthens the wait, is not tested (`runs/mdio-tests.rst`) |
-| First cycle after a core reset | the host reaches the registers only through the UDP bridge, whose operations are 16 `clk_eth` cycles apart, so `ring_registers` lands its accesses 14 cycles before and 2 cycles after the end of a core reset, not in its first cycle; the test prints the offsets and fails if they stop spanning the end |
+| Release 2.2 closure | open after two attempts: the netlist of commit 9c8bd5f met every clock and hold on the committed seed 1 (clk_core 76.99, clk_eth 126.31 MHz), missed clk_core on seeds 3 and 4 by 0.093 and 0.020 ns in the peak finder (routes of 5.9 and 3.9 ns) and diverged on seed 2 (`runs/full-run-26.rst`); the peak finder change of the twenty-seventh run met every clock and hold on seed 2 (clk_core 81.00, clk_eth 143.80 MHz) and diverged on seeds 1, 3 and 4 (`runs/full-run-27.rst`), so it was not taken. The release rule needs seed 1 and one other. A third attempt was not made |
+| Host drain rate in CI | `test_drain_carries_mean_spy_rate` failed in `make test` on commit 3a2c43a at 5.76 MB/s against the mean spy rate of 6.4 MB/s, with two place-and-route runs beside it; the figure is the tool and the Python responder on one machine, so it falls with the load. Twice the mean rate (12.8 MB/s) is not reached by the tool on this machine (an expected failure) |
+| Core access in the first cycle after a core reset | `core_first_cycle` reaches the core 0 cycles after a core reset ends only with a 2-cycle core reset forced by the testbench on `reset_core`; a reset through `CONTROL` lasts 16 `clk_eth` cycles and the bridge refuses core accesses until the core is ready, so through `CONTROL` the access cannot land in the first cycle |
+| Eye readout limits | nothing stops a result changing while it crosses to `clk_core`; a scan lasts at least 384 us against 0.3 us for the crossing, and the link domains are in reset during a clock loss. `LINK_SCANS` can be one short after a core reset. `link_eye` runs with the link wander at zero |
+| Release 2.2 tests | the new top-level tests probe internal nets and do not run on the netlist; the SDRAM reset lasts about 130 ns, so a `SPY_READ` write during it is not tested through the host; the receiver out of context runs as a top level with `--lpf-allow-unconstrained --allow-fabric-eclk` because its DELAYF sits on a pad |
 | Folding proof | the check assumes equal flip-flop states and proves equal next states, so initial values are not compared (the folding does not change them); it rests on yosys's own ECP5 cell models, and block RAMs, multipliers, distributed RAMs, clock and I/O cells and the SDRAM tri-state buffers are compared by name, type, parameters and inputs only (`runs/fold-equivalence.rst`) |
 | Host drain rate | the drain of `richctl` carries 6.8 to 9.2 MB/s with three sessions against the protocol responder on loopback, above the mean spy rate of 6.4 MB/s with little to spare for the network and the tile (three round trips must fit in 671 us), and below the 12.8 MB/s that drains a backlog (`runs/host-tool.rst`; `test_drain_carries_twice_mean_spy_rate` is an expected failure). The rate depends on the load of the host |
