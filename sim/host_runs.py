@@ -425,7 +425,7 @@ def run_plant_replay(run):
                             text) is not None, "the bridge finds the write that the tile ran twice")
 
 
-def run_service(run):
+def run_service(run, sessions):
     # events of the 40 kHz rate run at their arrival times, 8.0 MB/s of spy records
     case = "rate_hang"
     if not run.start(case, ["+service_bar_ns=111900"]):
@@ -435,9 +435,9 @@ def run_service(run):
         # writer of the streams' last events.
         run.check(run.wait_line(r"tile_tb: streams \d+ % through", STEP_LIMIT) is not None, "streams 60 % through")
         spy = run.out / "spy.bin"
-        code, _ = run.tool("drain", str(spy), "--new", "--until-empty", "--sessions", "1", "--interval",
+        code, _ = run.tool("drain", str(spy), "--new", "--until-empty", "--sessions", str(sessions), "--interval",
                            f"{run.timeout / 10:.2f}", "--report", "60")
-        run.check(code == 0, "drain with one session until the ring is empty")
+        run.check(code == 0, f"drain with {sessions} sessions until the ring is empty")
         run.check(run.wait_line(r"tile_tb: streams checked", STEP_LIMIT) is not None, "streams ended and checked")
         code, _ = run.tool("drain", str(spy), "--until-empty", "--sessions", "1", "--interval",
                            f"{run.timeout / 10:.2f}", "--report", "60")
@@ -462,6 +462,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service",
                                          "host_plant_replay"))
+    parser.add_argument("--sessions", type=int, default=1, help="drain sessions of host_service")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     if not args.testbench.exists():
@@ -480,7 +481,7 @@ def main():
         elif args.name == "host_plant_replay":
             run_plant_replay(run)
         else:
-            run_service(run)
+            run_service(run, args.sessions)
     finally:
         if run.process is not None and run.process.poll() is None:
             run.process.kill()

@@ -1,0 +1,98 @@
+Host tool against the simulated tile
+====================================
+
+The host runs start the top-level testbench built with its UDP bridge and run ``richctl``
+unchanged against it on 127.0.0.1 (README, Building and testing). They were run with
+``make -f sim/host.mk BUILD=build host HOST_JOBS=3`` on commit 15d36f6, which holds the
+eye readout, the counts and spy rules of release 2.2 and the tool, on 3 of the 15 cores
+beside other work. The simulation ran at 40 to 50 us of simulated time per second, so the
+tool's time-out of 150 us of simulated time was 3.0 to 3.8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Wall time
+     - Figures
+   * - ``host_bringup``
+     - 49 passed
+     - 141 s
+     - 6,167 writes in 103 executed requests, each executed once; map and pattern load
+       (4,096 and 2,064 entries with read-back) 119 s; longest request 89.7 us
+   * - ``host_impaired``
+     - 49 passed
+     - 240 s
+     - requests 14 dropped, 2 duplicated, 3 delayed; replies 14 dropped, 1 duplicated,
+       6 delayed; 11 requests sent more than once, 6,167 writes each executed once
+   * - ``host_mdio_replace``
+     - 8 passed
+     - 9 s
+     - first write resolved from ``MDIO_COUNT`` and the tag, second reported unknown
+       (``MDIO_COUNT`` from 1 to 3); the PHY model saw each write once
+   * - ``host_service``
+     - 17 passed
+     - 31 s
+     - 2 drain requests beside the spy writer of ``rate_hang``: 64.43 and 64.59 us
+   * - ``host_plant_replay``
+     - 4 passed
+     - 7 s
+     - fails in the testbench as it must:
+       ``write of 00000010 = 00000007 executed 2 times, requested 1 times``
+
+The five runs took 4.0 minutes of wall time after a build of 2.5 minutes, so they are
+steps of ``make test``.
+
+Service time
+------------
+
+``host_service`` times each drain request of 256 + 102 ``SPY`` words from the request's
+last bit at the receive pins to the reply's last bit at the transmit pins, against 111.9 us.
+On the spy read path of commit f05b9ae, one word read per access, the run failed, and the
+reads in groups of eight (commit 6f5e51f) brought it inside the bar:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spy read path
+     - Beside the writer of ``rate_hang``
+     - Writer idle
+   * - single words (f05b9ae)
+     - 112.66 to 116.40 us, FAIL
+     - 109.50 us
+   * - groups of eight (6f5e51f)
+     - 64.43 to 64.59 us
+     - 64.28 us
+
+Datagrams dropped while a request is held
+-----------------------------------------
+
+The protocol engine drops a datagram that arrives between the end of a request and the
+start of its reply (``rtl/eth_protocol.sv``, ``pending``). Neither the specification nor
+the interface states it. The drain of ``host_service`` with three sessions
+(``python3 sim/host_runs.py --testbench build/sim/tile_host/obj/Vtile_tb --out
+build/sim/host/service3 host_service --sessions 3``) lost 2 of its 3 opens and 1 drain
+request without any impairment, each costing a time-out, and took 10.0 s against 5.7 s
+with one session:
+
+.. code-block:: text
+
+   richctl: no reply to command 1 session 0x00000000 sequence 0, sent again
+   richctl: no reply to command 1 session 0x00000000 sequence 0, sent again
+   richctl: no reply to command 2 session 0x00000015 sequence 1, sent again
+   tile_tb: udp bridge: 60 datagrams to the tile, 57 back, 0 replies lost on purpose, 3 not answered
+
+Three sessions therefore do not keep three requests at the tile. A second request that
+reaches the tile while a drain request is served (64.5 us) is lost and waits for the
+tool's time-out. One session carries 1,432 bytes per round trip, so the mean spy rate of
+6.4 MB/s needs a round trip of at most 224 us, host and network 159 us beside the tile's
+64.5 us, and twice the rate needs 112 us, 47 us beside the tile. The throughput budget of
+the drain does not hold on this engine.
+
+Not run
+-------
+
+The runs were not made under the full load of ``make test`` on all cores, where the
+simulation is slower while the time-outs are set from its speed at the start. The tool's
+drain rate against the tile was not measured, because the simulation is about 25,000 times
+slower than the tile.
