@@ -29,10 +29,11 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It checks the pins, the clock constraints and the device arguments, lints the RTL with
-Verilator and read_slang, runs the model's tests under pytest, runs the unit testbenches
-and the top-level testbench, synthesizes the whole design with `synth_ecp5`, runs the
-nextpnr pack step, the planted-fault check and the host runs (`make host`, below), and
-ends with a line `N passed, N failed` counting those steps. A step that passes while its
+Verilator and read_slang, runs the model's tests under pytest, runs the host tool's tests
+against the protocol responder (`tests/responder`, `make host-test`), runs the unit
+testbenches and the top-level testbench, synthesizes the whole design with `synth_ecp5`,
+runs the nextpnr pack step, the planted-fault check and the host runs (`make host`, below),
+and ends with a line `N passed, N failed` counting those steps. A step that passes while its
 own summary counts a listed failure (the top-level testbench with `reset_right`, the model
 tests with their expected failure) is counted apart, as in `20 passed, 0 failed, 2 known
 failures`, and named above that line.
@@ -59,7 +60,8 @@ of the case `rate_hang` against 111.9 us, and `host_plant_replay` must fail beca
 write runs twice. The bridge counts every write that reaches the register file against the
 requests that the tile executed, so a write run twice fails the run.
 
-`build/` holds every output. Each stage is redone when the content of its inputs changes,
+`build/` holds every output, or the folder given to make as `BUILD=<folder>`, also for
+`make test`. Each stage is redone when the content of its inputs changes,
 not their dates.
 
 ## Status
@@ -127,4 +129,4 @@ records and documents.
 | MDIO tests | the PHY model's setup and hold checks see zero-delay simulation, so they can fail only on a station that the testbench drives; under Verilator contention on `phy_mdio` is seen only through the master's drive signal, which the netlist smoke test lacks; a command accepted while an Ethernet reset waits, which lengthens the wait, is not tested (`runs/mdio-tests.rst`) |
 | First cycle after a core reset | the host reaches the registers only through the UDP bridge, whose operations are 16 `clk_eth` cycles apart, so `ring_registers` lands its accesses 14 cycles before and 2 cycles after the end of a core reset, not in its first cycle; the test prints the offsets and fails if they stop spanning the end |
 | Folding proof | the check assumes equal flip-flop states and proves equal next states, so initial values are not compared (the folding does not change them); it rests on yosys's own ECP5 cell models, and block RAMs, multipliers, distributed RAMs, clock and I/O cells and the SDRAM tri-state buffers are compared by name, type, parameters and inputs only (`runs/fold-equivalence.rst`) |
-| Build folder of `make test` | `scripts/run_tests.py` names `build/` in its targets, so `make test BUILD=<folder>` fails; `build/` can be a link to another folder |
+| Host drain rate | the drain of `richctl` carries 6.8 to 9.2 MB/s with three sessions against the protocol responder on loopback, above the mean spy rate of 6.4 MB/s with little to spare for the network and the tile (three round trips must fit in 671 us), and below the 12.8 MB/s that drains a backlog (`runs/host-tool.rst`; `test_drain_carries_twice_mean_spy_rate` is an expected failure). The rate depends on the load of the host |
