@@ -176,6 +176,17 @@ Note that the drained rate depends on the load of the machine. The mean-rate tes
 fail when CI runs it beside synthesis and the testbenches, and such a failure is a real
 miss of the host's share on that machine.
 
+CI run
+------
+
+``make test`` was given its build folder for the first time in this run
+(``CI_JOBS=3 make test BUILD=<folder>``), on a merge of this branch with main at 2665c61,
+which holds the tool. It printed ``31 passed, 0 failed, 3 known failures`` in 27.7 minutes
+on 3 cores, the host tool step ``153 passed, 1 xfailed in 33.10s`` with three sessions
+draining at 8.44 to 8.69 MB/s beside the other steps, and nothing was written to
+``build/``. Before the step list took the folder from make, ``tests/test_build_folder.py``
+failed on it at ``make -s build/synth/ecp5_blackbox.sv``.
+
 Not checked
 -----------
 
