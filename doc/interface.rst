@@ -357,6 +357,13 @@ Where requests meet
    * - requests of two clients interleaved
      - each client's sequence is checked against its own entry, the order between
        clients is free
+   * - a request that arrives while another is executed
+     - waits in the request queue and is executed after it, in arrival order
+   * - a datagram that finds the request queue full
+     - dropped whole without a reply, the waiting requests are kept; the queue holds any
+       three requests of up to 1,353 bytes (specification, section Request queue)
+   * - a request of more than 1,472 bytes
+     - dropped without a reply, because it cannot reach the tile unfragmented
    * - a restarted client that opens a new session on the same address and port
      - gets a new session number, the old session's cached reply is never sent to it
    * - a fifth client opening a session while four entries are in use

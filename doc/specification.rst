@@ -1665,8 +1665,11 @@ big-endian. A request is a 16-byte header followed by operations of 12 bytes eac
      - write data, or 0
      - read data, or the write data; a block read is followed by its words
 
-Operations are carried out in order. A request or reply that would exceed 1472 bytes is
-malformed and is not executed.
+Operations are carried out in order. A request whose reply would exceed 1,472 bytes is
+malformed and is not executed. A request itself cannot exceed 1,472 bytes at the tile: a
+longer UDP payload does not fit an unfragmented IPv4 packet of 1,500 bytes, and the tile
+takes neither IPv4 fragments nor UDP lengths above 1,480, so such a datagram is dropped
+without a reply.
 
 The bridge keeps four client entries. An entry holds the client's IPv4 address and UDP
 port, a session number, the last sequence number ``S``, the CRC-32 of the last request's
@@ -1694,6 +1697,46 @@ entry of its address and port:
 A client whose entry was replaced therefore gets status 1 and must open a new session.
 It cannot have a request executed twice, and it does not learn whether its last request
 was executed, so it reads back the state it needs. A close request frees the entry.
+
+Request queue
+~~~~~~~~~~~~~
+
+Datagrams for the protocol port pass a queue of 4,096 bytes on their way to the engine,
+so that a request that arrives while another is executed waits instead of being lost. The
+engine executes one request at a time and takes the next datagram from the queue once it
+holds no request, which is from the cycle in which the last reply starts to leave. The
+queue keeps the arrival order, so the engine sees what it would see from a network that
+delays datagrams.
+
+A datagram takes its length plus 12 bytes of the queue, the 12 bytes holding the sender's
+MAC address, IPv4 address and UDP port. It is written as it arrives and is kept only if
+its frame passes every check of the MAC and the UDP receiver and every byte found room.
+Otherwise the queue is left as it was, and the datagram is lost like one dropped by the
+network. Four clients with one request each leave at most three requests waiting beside
+the one executed, and the queue holds any three of up to 1,353 bytes, so the three drain
+sessions and a control client lose no request at the tile. Two waiting requests of the
+full 1,472 bytes leave room for a third of up to 1,116 bytes.
+
+.. list-table:: Request queue
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - size
+     - 4,096 bytes, two DP16KD of 2,048 x 9
+   * - space of a datagram
+     - its length + 12 bytes
+   * - order
+     - arrival order, one request executed at a time
+   * - delay of an idle queue
+     - the datagram is replayed once its frame has been checked, one byte per
+       ``clk_eth`` cycle, which adds its length + 16 cycles (0.45 us for a drain request
+       of 40 bytes)
+   * - full
+     - the datagram that finds no room is dropped whole, the waiting ones are kept
+   * - Ethernet reset requested through ``CONTROL``
+     - no further datagram is taken from the queue, and the reset empties it once the
+       reply of the request that asked for it has left
 
 Service rate
 ~~~~~~~~~~~~

@@ -170,9 +170,25 @@ module eth_bridge
       cycle_count <= cycle_count + 32'd1;
   end
 
+  // request queue
+  logic request_ready, request_valid, request_end, request_good, ethernet_reset_waiting;
+  logic [7:0] request_data;
+  logic [47:0] request_mac;
+  logic [31:0] request_ip;
+  logic [15:0] request_port;
+
+  eth_request_queue queue (
+    .clock(clock_eth), .reset(reset_protocol), .hold(ethernet_reset_waiting),
+    .payload_valid, .payload_data, .payload_end, .payload_good, .source_mac, .source_ip, .source_port,
+    .request_ready, .request_valid, .request_data, .request_end, .request_good,
+    .request_mac, .request_ip, .request_port
+  );
+
   eth_protocol protocol (
     .clock(clock_eth), .reset(reset_protocol), .session_seed(cycle_count),
-    .payload_valid, .payload_data, .payload_end, .payload_good, .source_mac, .source_ip, .source_port,
+    .payload_valid(request_valid), .payload_data(request_data), .payload_end(request_end),
+    .payload_good(request_good), .source_mac(request_mac), .source_ip(request_ip), .source_port(request_port),
+    .request_ready,
     .send_start, .send_mac, .send_ip, .send_port, .send_length, .send_done,
     .stream_valid, .stream_ready, .stream_data, .stream_last,
     .access_request, .access_write, .access_address, .access_write_data,
@@ -183,7 +199,7 @@ module eth_bridge
     .clock(clock_eth), .reset_power, .reset(reset_eth), .reset_core,
     .access_request, .access_write, .access_address, .access_write_data,
     .access_done, .access_status, .access_good, .access_read_data,
-    .bridge_idle(protocol_idle && mac_idle && grant == NONE),
+    .bridge_idle(protocol_idle && mac_idle && grant == NONE), .ethernet_reset_waiting,
     .reset_request, .clock_status, .link_up, .link_active, .core_ready,
     .run, .configuration, .config_request, .config_acknowledge,
     .core_request, .core_write, .core_address, .core_write_data,

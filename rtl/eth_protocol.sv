@@ -11,6 +11,7 @@ module eth_protocol (
   input  logic [47:0] source_mac,
   input  logic [31:0] source_ip,
   input  logic [15:0] source_port,
+  output logic        request_ready,
 
   // replies to eth_udp
   output logic        send_start,
@@ -292,6 +293,9 @@ module eth_protocol (
   initial open_take = 1'b0;
 
   (* keep *) always_ff @(posedge clock) open_take <= open_next;
+
+  // the request queue starts the next datagram only while no request is held
+  always_ff @(posedge clock) request_ready <= !reset_engine && !receiving_next && !pending_next;
 
   assign take = in_valid && open_take;
 

@@ -24,6 +24,7 @@ module register_file
   output logic        access_good,
   output logic [31:0] access_read_data,
   input  logic        bridge_idle,
+  output logic        ethernet_reset_waiting,
 
   // clock and reset unit
   output logic [4:0]  reset_request,
@@ -288,6 +289,8 @@ module register_file
   logic timeout_end;
   logic config_busy, setting_go;
   logic ethernet_reset_pending;
+
+  assign ethernet_reset_waiting = ethernet_reset_pending;
 
   // settings do not change while the core copies them
   assign config_busy = config_acknowledge || request_sync[1];

@@ -1,7 +1,7 @@
 BUILD ?= build
 ETH_BRIDGE_DIR := $(BUILD)/eth/sim
 ETH_BRIDGE_RTL := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv rtl/eth_crc32.sv rtl/eth_rgmii.sv rtl/eth_mac_rx.sv \
-  rtl/eth_mac_tx.sv rtl/eth_arp.sv rtl/eth_udp.sv rtl/eth_protocol.sv rtl/register_file.sv rtl/mdio_master.sv rtl/eth_bridge.sv \
+  rtl/eth_mac_tx.sv rtl/eth_arp.sv rtl/eth_udp.sv rtl/eth_request_queue.sv rtl/eth_protocol.sv rtl/register_file.sv rtl/mdio_master.sv rtl/eth_bridge.sv \
   rtl/core_registers.sv
 ETH_BRIDGE_MODELS := sim/models/DP16KD.sv sim/models/IDDRX1F.sv sim/models/ODDRX1F.sv
 

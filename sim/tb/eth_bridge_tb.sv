@@ -436,7 +436,7 @@ module eth_bridge_tb;
     check(ok && reply_status == 0 && reply_body.size() == 1472 - 16, "reply of 1472 bytes");
     check(reply_word(12 + 4 * 100) == 100 && reply_word(12 + 4 * 256 + 12 + 4 * 101) == 256 + 101, "block read data");
 
-    // a request that arrives while another is executed is dropped, the first is answered
+    // a request that arrives while another is executed waits in the queue, both are answered in order
     host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
                              host_request(HOST_TRANSACT, client_session[0], client_sequence[0] + 1,
                                           '{op_block(REG_SPY, 64)}), 0));
@@ -448,10 +448,11 @@ module eth_bridge_tb;
           "first request answered");
     if (ok)
       client_sequence[0]++;
-    host_next_frame(frame, ok, 50);
-    check(!ok && map_memory[30] != 13'h0333, "request during execution dropped");
-    transact(2, '{op_write(REG_MAP + 30, 32'h0333)}, ok);
-    check(ok && reply_status == 0 && map_memory[30] == 13'h0333, "dropped request retried");
+    host_reply(client[2], ok);
+    check(ok && reply_status == 0 && reply_sequence == client_sequence[2] + 1 && map_memory[30] == 13'h0333,
+          "request during execution answered after it");
+    if (ok)
+      client_sequence[2]++;
 
     // bad checksums and fcs are dropped
     host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,

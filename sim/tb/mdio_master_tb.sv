@@ -76,7 +76,7 @@ module mdio_master_tb;
     .clock(clock), .reset_power(reset_power), .reset(reset_eth), .reset_core(1'b0),
     .access_request(access_request), .access_write(access_write), .access_address(access_address),
     .access_write_data(access_write_data), .access_done(access_done), .access_status(access_status),
-    .access_read_data(access_read_data), .bridge_idle(!access_request),
+    .access_read_data(access_read_data), .bridge_idle(!access_request), .ethernet_reset_waiting(),
     .reset_request(reset_request), .clock_status(6'h3F), .link_up(8'h00), .link_active(8'h00), .core_ready(1'b0),
     .run(run), .configuration(configuration), .config_request(1'b0), .config_acknowledge(config_acknowledge),
     .core_request(core_request), .core_write(core_write), .core_address(core_address),
