@@ -1730,8 +1730,8 @@ full 1,472 bytes leave room for a third of up to 1,116 bytes.
      - arrival order, one request executed at a time
    * - delay of an idle queue
      - the datagram is replayed once its frame has been checked, one byte per
-       ``clk_eth`` cycle, which adds its length + 16 cycles (0.45 us for a drain request
-       of 40 bytes)
+       ``clk_eth`` cycle, so its end reaches the engine its length + 29 cycles later than
+       without the queue (0.55 us for a drain request of 40 bytes)
    * - full
      - the datagram that finds no room is dropped whole, the waiting ones are kept
    * - Ethernet reset requested through ``CONTROL``
@@ -1768,8 +1768,9 @@ refreshes.
 
    * - Step
      - Time (us)
-   * - request's last bit to the first access (MAC, UDP, session lookup, first operation)
-     - 0.31
+   * - request's last bit to the first access (MAC, UDP, request queue, session lookup,
+       first operation)
+     - 0.86
    * - 312 reads from the buffer, 13 cycles each
      - 32.45
    * - 46 fills, 53 cycles each
@@ -1785,11 +1786,12 @@ refreshes.
    * - reply of 1,526 bytes with preamble and FCS, 8 ns each
      - 12.21
    * - total
-     - 70.11
+     - 70.66
 
-The bound is 70.1 us (20.4 MB/s), 41.8 us inside the limit. The top-level test
+The bound is 70.7 us (20.3 MB/s), 41.2 us inside the limit. The top-level test
 ``spy_service`` times four requests beside a spy stream of the 40 kHz rate generator and
-measures 64.49 to 64.90 us (22.1 to 22.2 MB/s). The first two rows and the last two are
+measures 64.90 to 65.71 us (21.8 to 22.1 MB/s) with the request queue (64.49 to 64.90 us
+before it). The first two rows and the last two are
 measured there, the rest follow from the RTL. The engine's own cycles (the 13 of a
 buffered read) are now the largest share. Without the buffer, when every word was a
 single read of its own row, a word took about 270 ns and a request 112.5 to 118.7 us,
