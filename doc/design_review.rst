@@ -588,3 +588,15 @@ None of these rows has a release run yet; their status names the runs made on ma
        inside the planes' clear sweep.
      - ``counter_bank_tb``
      - passes on main: ready after 91 cycles
+   * - H7
+     - The protocol engine dropped a datagram that arrived while it held a request, so
+       the three drain sessions of H1 kept one request at the tile, not three. A drain
+       with three sessions against the simulated tile lost 2 of 3 opens and a request
+       and took 10.0 s against 5.7 s with one session.
+     - serious
+     - A request queue of 2,048 bytes in front of the engine keeps the waiting requests
+       of three drain sessions and a control client in arrival order, and the engine
+       takes the next as its reply starts. An Ethernet reset requested through ``CONTROL`` holds the queue.
+     - ``eth_request_queue_tb``, ``eth_bridge_tb`` (requests during execution, full
+       queue, Ethernet reset with requests waiting), host run ``host_service3``
+     - open: see the status rows of the README

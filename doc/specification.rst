@@ -1701,7 +1701,7 @@ was executed, so it reads back the state it needs. A close request frees the ent
 Request queue
 ~~~~~~~~~~~~~
 
-Datagrams for the protocol port pass a queue of 4,096 bytes on their way to the engine,
+Datagrams for the protocol port pass a queue of 2,048 bytes on their way to the engine,
 so that a request that arrives while another is executed waits instead of being lost. The
 engine executes one request at a time and takes the next datagram from the queue once it
 holds no request, which is from the cycle in which the last reply starts to leave. The
@@ -1713,9 +1713,11 @@ MAC address, IPv4 address and UDP port. It is written as it arrives and is kept 
 its frame passes every check of the MAC and the UDP receiver and every byte found room.
 Otherwise the queue is left as it was, and the datagram is lost like one dropped by the
 network. Four clients with one request each leave at most three requests waiting beside
-the one executed, and the queue holds any three of up to 1,353 bytes, so the three drain
-sessions and a control client lose no request at the tile. Two waiting requests of the
-full 1,472 bytes leave room for a third of up to 1,116 bytes.
+the one executed. The queue holds any waiting requests that take 2,047 bytes or less in
+all, for example three of up to 670 bytes, or one of the full 1,472 bytes beside two of
+up to 269 bytes. The three drain sessions (40-byte requests) and a control client
+therefore lose no request at the tile, while a second waiting request of full size is
+dropped.
 
 .. list-table:: Request queue
    :header-rows: 1
@@ -1723,7 +1725,7 @@ full 1,472 bytes leave room for a third of up to 1,116 bytes.
    * - Item
      - Value
    * - size
-     - 4,096 bytes, two DP16KD of 2,048 x 9
+     - 2,048 bytes, one DP16KD of 2,048 x 9
    * - space of a datagram
      - its length + 12 bytes
    * - order

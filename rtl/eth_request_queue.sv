@@ -23,75 +23,69 @@ module eth_request_queue (
   output logic [15:0] request_port
 );
   localparam int TRAILER = 12;
-  localparam logic [12:0] LAST_ROOM = 13'd4093;
+  localparam logic [11:0] LAST_ROOM = 12'd2045;
 
-  // two block rams of 2048 x 9, bit 8 marks the sender's trailer bytes
+  // one block ram of 2048 x 9, bit 8 marks the sender's trailer bytes
   logic        memory_write;
-  logic [11:0] memory_write_address;
+  logic [10:0] memory_write_address;
   logic [8:0]  memory_write_data;
   logic [10:0] memory_read_address;
-  logic [1:0][8:0] memory_read_lane;
+  logic [8:0]  read_byte;
 
-  for (genvar half = 0; half < 2; half++) begin : queue_memory
-    logic write_half;
-
-    assign write_half = memory_write && memory_write_address[11] == half[0];
-
-    // verilator lint_off PINCONNECTEMPTY
-    DP16KD #(
-      .DATA_WIDTH_A(9),
-      .DATA_WIDTH_B(9),
-      .REGMODE_A("NOREG"),
-      .REGMODE_B("OUTREG"),
-      .WRITEMODE_A("NORMAL"),
-      .WRITEMODE_B("NORMAL"),
-      .CSDECODE_A("0b000"),
-      .CSDECODE_B("0b000"),
-      .GSR("DISABLED")
-    ) memory (
-      .CLKA(clock), .CEA(1'b1), .OCEA(1'b1), .WEA(write_half), .RSTA(1'b0),
-      .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
-      .ADA0(1'b0), .ADA1(1'b0), .ADA2(1'b0),
-      .ADA3(memory_write_address[0]), .ADA4(memory_write_address[1]), .ADA5(memory_write_address[2]),
-      .ADA6(memory_write_address[3]), .ADA7(memory_write_address[4]), .ADA8(memory_write_address[5]),
-      .ADA9(memory_write_address[6]), .ADA10(memory_write_address[7]), .ADA11(memory_write_address[8]),
-      .ADA12(memory_write_address[9]), .ADA13(memory_write_address[10]),
-      .DIA0(memory_write_data[0]), .DIA1(memory_write_data[1]), .DIA2(memory_write_data[2]),
-      .DIA3(memory_write_data[3]), .DIA4(memory_write_data[4]), .DIA5(memory_write_data[5]),
-      .DIA6(memory_write_data[6]), .DIA7(memory_write_data[7]), .DIA8(memory_write_data[8]),
-      .DIA9(1'b0), .DIA10(1'b0), .DIA11(1'b0), .DIA12(1'b0), .DIA13(1'b0), .DIA14(1'b0),
-      .DIA15(1'b0), .DIA16(1'b0), .DIA17(1'b0),
-      .DOA0(), .DOA1(), .DOA2(), .DOA3(),
-      .DOA4(), .DOA5(), .DOA6(), .DOA7(),
-      .DOA8(), .DOA9(), .DOA10(), .DOA11(),
-      .DOA12(), .DOA13(), .DOA14(),
-      .DOA15(), .DOA16(), .DOA17(),
-      .CLKB(clock), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
-      .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
-      .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0),
-      .ADB3(memory_read_address[0]), .ADB4(memory_read_address[1]), .ADB5(memory_read_address[2]),
-      .ADB6(memory_read_address[3]), .ADB7(memory_read_address[4]), .ADB8(memory_read_address[5]),
-      .ADB9(memory_read_address[6]), .ADB10(memory_read_address[7]), .ADB11(memory_read_address[8]),
-      .ADB12(memory_read_address[9]), .ADB13(memory_read_address[10]),
-      .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0),
-      .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0),
-      .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
-      .DOB0(memory_read_lane[half][0]), .DOB1(memory_read_lane[half][1]), .DOB2(memory_read_lane[half][2]),
-      .DOB3(memory_read_lane[half][3]), .DOB4(memory_read_lane[half][4]), .DOB5(memory_read_lane[half][5]),
-      .DOB6(memory_read_lane[half][6]), .DOB7(memory_read_lane[half][7]), .DOB8(memory_read_lane[half][8]),
-      .DOB9(), .DOB10(), .DOB11(),
-      .DOB12(), .DOB13(), .DOB14(),
-      .DOB15(), .DOB16(), .DOB17()
-    );
-    // verilator lint_on PINCONNECTEMPTY
-  end
+  // verilator lint_off PINCONNECTEMPTY
+  DP16KD #(
+    .DATA_WIDTH_A(9),
+    .DATA_WIDTH_B(9),
+    .REGMODE_A("NOREG"),
+    .REGMODE_B("OUTREG"),
+    .WRITEMODE_A("NORMAL"),
+    .WRITEMODE_B("NORMAL"),
+    .CSDECODE_A("0b000"),
+    .CSDECODE_B("0b000"),
+    .GSR("DISABLED")
+  ) memory (
+    .CLKA(clock), .CEA(1'b1), .OCEA(1'b1), .WEA(memory_write), .RSTA(1'b0),
+    .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+    .ADA0(1'b0), .ADA1(1'b0), .ADA2(1'b0),
+    .ADA3(memory_write_address[0]), .ADA4(memory_write_address[1]), .ADA5(memory_write_address[2]),
+    .ADA6(memory_write_address[3]), .ADA7(memory_write_address[4]), .ADA8(memory_write_address[5]),
+    .ADA9(memory_write_address[6]), .ADA10(memory_write_address[7]), .ADA11(memory_write_address[8]),
+    .ADA12(memory_write_address[9]), .ADA13(memory_write_address[10]),
+    .DIA0(memory_write_data[0]), .DIA1(memory_write_data[1]), .DIA2(memory_write_data[2]),
+    .DIA3(memory_write_data[3]), .DIA4(memory_write_data[4]), .DIA5(memory_write_data[5]),
+    .DIA6(memory_write_data[6]), .DIA7(memory_write_data[7]), .DIA8(memory_write_data[8]),
+    .DIA9(1'b0), .DIA10(1'b0), .DIA11(1'b0), .DIA12(1'b0), .DIA13(1'b0), .DIA14(1'b0),
+    .DIA15(1'b0), .DIA16(1'b0), .DIA17(1'b0),
+    .DOA0(), .DOA1(), .DOA2(), .DOA3(),
+    .DOA4(), .DOA5(), .DOA6(), .DOA7(),
+    .DOA8(), .DOA9(), .DOA10(), .DOA11(),
+    .DOA12(), .DOA13(), .DOA14(),
+    .DOA15(), .DOA16(), .DOA17(),
+    .CLKB(clock), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+    .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+    .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0),
+    .ADB3(memory_read_address[0]), .ADB4(memory_read_address[1]), .ADB5(memory_read_address[2]),
+    .ADB6(memory_read_address[3]), .ADB7(memory_read_address[4]), .ADB8(memory_read_address[5]),
+    .ADB9(memory_read_address[6]), .ADB10(memory_read_address[7]), .ADB11(memory_read_address[8]),
+    .ADB12(memory_read_address[9]), .ADB13(memory_read_address[10]),
+    .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0),
+    .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0),
+    .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
+    .DOB0(read_byte[0]), .DOB1(read_byte[1]), .DOB2(read_byte[2]),
+    .DOB3(read_byte[3]), .DOB4(read_byte[4]), .DOB5(read_byte[5]),
+    .DOB6(read_byte[6]), .DOB7(read_byte[7]), .DOB8(read_byte[8]),
+    .DOB9(), .DOB10(), .DOB11(),
+    .DOB12(), .DOB13(), .DOB14(),
+    .DOB15(), .DOB16(), .DOB17()
+  );
+  // verilator lint_on PINCONNECTEMPTY
 
   // pointers carry a wrap bit; free is the first byte not yet replayed
-  logic [12:0] write_at, commit_at, free_at, used;
+  logic [11:0] write_at, commit_at, free_at, used;
   logic        room;
 
   // The fill lags two cycles, and the writer adds at most one byte per cycle, so a fill of
-  // 4,093 or less leaves room for the byte of this cycle.
+  // 2,045 or less leaves room for the byte of this cycle.
   always_ff @(posedge clock) begin
     used <= write_at - free_at;
     room <= used <= LAST_ROOM;
@@ -103,14 +97,14 @@ module eth_request_queue (
   logic [95:0] trailer;
   logic        write_byte, write_trailer;
   logic        commit_next;
-  logic [12:0] commit_after;
+  logic [11:0] commit_after;
 
   assign write_byte = payload_valid && !overflow && room;
   assign write_trailer = trailer_at != '0 && room;
 
   always_ff @(posedge clock) begin
     memory_write <= write_byte || write_trailer;
-    memory_write_address <= write_at[11:0];
+    memory_write_address <= write_at[10:0];
     memory_write_data <= trailer_at != '0 ? {1'b1, trailer[95:88]} : {1'b0, payload_data};
   end
 
@@ -128,7 +122,7 @@ module eth_request_queue (
       if (payload_valid) begin
         writing <= 1'b1;
         if (write_byte)
-          write_at <= write_at + 13'd1;
+          write_at <= write_at + 12'd1;
         else
           overflow <= 1'b1;
       end
@@ -148,14 +142,14 @@ module eth_request_queue (
           trailer_at <= '0;
           write_at <= commit_at;
         end else begin
-          write_at <= write_at + 13'd1;
+          write_at <= write_at + 12'd1;
         end
       end
 
       // the last trailer byte reaches the block ram a cycle after its address, so its
       // commit waits a cycle more to keep the reader from reading it in that edge
       commit_next <= trailer_at[TRAILER-1] && room;
-      commit_after <= write_at + 13'd1;
+      commit_after <= write_at + 12'd1;
       if (commit_next)
         commit_at <= commit_after;
     end
@@ -170,18 +164,16 @@ module eth_request_queue (
 
   // reader, two cycles from address to byte
   logic        reading, issue;
-  logic [12:0] read_at;
-  logic [1:0]  in_flight, half_flight;
-  logic [1:0][12:0] flight_address;
+  logic [11:0] read_at;
+  logic [1:0]  in_flight;
+  logic [1:0][11:0] flight_address;
   logic [3:0]  trailer_count;
   logic [2:0]  settle;
-  logic [8:0]  read_byte;
   logic        last_trailer;
   logic [95:0] sender;
 
   assign issue = reading && read_at != commit_at;
   assign memory_read_address = read_at[10:0];
-  assign read_byte = memory_read_lane[half_flight[1]];
   assign last_trailer = in_flight[1] && read_byte[8] && trailer_count == 4'(TRAILER - 1);
 
   // After an end the engine needs three cycles to show that it holds the request, so a
@@ -206,7 +198,7 @@ module eth_request_queue (
       if (!reading && settle == '0 && request_ready && !hold && read_at != commit_at)
         reading <= 1'b1;
       if (issue)
-        read_at <= read_at + 13'd1;
+        read_at <= read_at + 12'd1;
 
       if (in_flight[1]) begin
         request_valid <= !read_byte[8];
@@ -221,14 +213,13 @@ module eth_request_queue (
         trailer_count <= '0;
         settle <= 3'd4;
         request_end <= 1'b1;
-        read_at <= flight_address[1] + 13'd1;
-        free_at <= flight_address[1] + 13'd1;
+        read_at <= flight_address[1] + 12'd1;
+        free_at <= flight_address[1] + 12'd1;
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    half_flight <= {half_flight[0], read_at[11]};
     flight_address <= {flight_address[0], read_at};
     request_data <= read_byte[7:0];
     if (in_flight[1] && read_byte[8])
