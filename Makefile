@@ -173,7 +173,7 @@ bit: $(BUILD)/bit/$(TOP).bit
 # every full-size step, side by side; seeds run in parallel because nextpnr places and
 # routes on one core
 full:
-	$(PYTHON) scripts/run_full.py
+	BUILD=$(BUILD) $(PYTHON) scripts/run_full.py
 
 clean:
 	rm -rf $(BUILD)/*

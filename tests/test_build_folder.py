@@ -42,3 +42,28 @@ def test_default_folder_is_build(monkeypatch):
     assert run_tests.logs_folder() == Path("build") / "ci"
     synthesis = [step for step in run_tests.plan() if step.name == "synthesis of the whole design"][0]
     assert "BUILD=build" in synthesis.command
+
+
+def test_full_steps_use_the_given_build_folder(tmp_path, monkeypatch):
+    import run_full
+
+    folder = tmp_path / "release_build"
+    monkeypatch.setenv("BUILD", str(folder))
+    steps = run_full.plan()
+    assert steps
+    for step in steps:
+        command = step.command
+        assert not DEFAULT.search(command), f"{step.name}: {command}"
+        for call in re.split(r"&&|;|\|", command):
+            words = call.split()
+            if "make" in words:
+                assert f"BUILD={folder}" in call, f"{step.name}: {call}"
+            if "run_tests.py" in call:
+                assert f"BUILD={folder}" in call, f"{step.name}: {call}"
+
+
+def test_make_full_passes_its_build_folder(tmp_path):
+    folder = tmp_path / "elsewhere"
+    result = subprocess.run(["make", "-n", "full", f"BUILD={folder}"], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert f"BUILD={folder}" in result.stdout
