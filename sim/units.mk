@@ -9,7 +9,7 @@ TB_PACKAGES := $(sort $(wildcard sim/tb/*_pkg.sv))
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Isim/tb
 
 VERILATOR_UNITS := sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb \
-  radius_plane_tb peak_scan_tb ring_arbiter_tb eth_bridge_tb counter_bank_tb decode_table_tb
+  radius_plane_tb peak_scan_tb ring_arbiter_tb eth_bridge_tb counter_bank_tb decode_table_tb eth_request_queue_tb
 
 .PHONY: all list clock_reset_tb mdio_master_tb $(VERILATOR_UNITS)
 
@@ -31,7 +31,7 @@ define run_unit
 	    echo "$(1): FAILED (exit $$status)"; exit 1; fi; echo "$(1): passed"
 endef
 
-sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb counter_bank_tb: %: $(UNIT)/%/tb
+sdram_controller_tb output_link_tb link_receiver_tb event_builder_tb counter_bank_tb eth_request_queue_tb: %: $(UNIT)/%/tb
 	$(call run_unit,$*,)
 
 # peak finder vectors come from the model

@@ -1,0 +1,775 @@
+`timescale 1ps/1ps
+module eth_request_queue_tb;
+
+  // specification, section Request queue: its size, and what it holds in all
+  localparam int QUEUE_BYTES = 2048;
+  localparam int HELD = 2047;
+  localparam int SENDER_BYTES = 12;
+  localparam int LONGEST = 1472;
+  // the end of a datagram and the next first byte are 59 cycles apart at the least in
+  // eth_bridge_tb (interframe gap, preamble and headers), the last byte and its end 8
+  localparam int SPACING = 59;
+  localparam int TAIL = 8;
+  // specification, section Request queue: delay of an idle queue
+  localparam int IDLE_DELAY = 29;
+  localparam int QUIET_LIMIT = 200000;
+  // the register file lowers hold as it requests the Ethernet reset, which reaches the queue
+  // three edges later through the clock and reset unit and the bridge's reset register
+  localparam int HOLD_TO_RESET = 3;
+
+  logic clock = 1'b0;
+  logic reset = 1'b1;
+  logic hold = 1'b0;
+  logic payload_valid = 1'b0, payload_end = 1'b0, payload_good = 1'b0;
+  logic [7:0] payload_data = '0;
+  logic [47:0] source_mac = '0;
+  logic [31:0] source_ip = '0;
+  logic [15:0] source_port = '0;
+  logic request_ready;
+  logic request_valid, request_end, request_good;
+  logic [7:0] request_data;
+  logic [47:0] request_mac;
+  logic [31:0] request_ip;
+  logic [15:0] request_port;
+
+  eth_request_queue dut (
+    .clock, .reset, .hold,
+    .payload_valid, .payload_data, .payload_end, .payload_good, .source_mac, .source_ip, .source_port,
+    .request_ready, .request_valid, .request_data, .request_end, .request_good,
+    .request_mac, .request_ip, .request_port
+  );
+
+  initial forever #4000 clock = ~clock;
+
+  int cycle = 0;
+  int errors = 0;
+  int checks = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) $display("%t FAIL cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    checks++;
+    if (!condition) fail(message);
+  endfunction
+
+  class Datagram;
+    int id;
+    int epoch;
+    byte unsigned bytes[$];
+    logic [95:0] sender;
+    bit good;
+    int first_at = -1;
+    int end_at = -1;
+    int spacing;
+    int tail;
+    // fate: 0 open, 1 replayed, 2 dropped, 3 lost to a reset
+    int fate = 0;
+    int replay_first_at = -1;
+    int replay_end_at = -1;
+    bit idle_at_arrival;
+    // earlier datagrams not yet replayed whole at the first byte, and not yet started after the end
+    Datagram before_first[$];
+    Datagram before_end[$];
+    bit end_noted;
+    int noted_at = -1;
+
+    function int space();
+      return bytes.size() + SENDER_BYTES;
+    endfunction
+  endclass
+
+  // engine model: two register stages on entry, a request held from its end until its reply
+  // leaves, and request_ready registered from the next values, as in the protocol engine
+  logic engine_reset = 1'b1;
+  logic stage_valid = 1'b0, stage_end = 1'b0, engine_valid = 1'b0, engine_end = 1'b0;
+  logic receiving = 1'b0, pending = 1'b0;
+  int execute_left = 0;
+  int accept_percent = 85;
+  int execute_min = 1, execute_max = 20000;
+  bit execute_manual = 1'b0;
+  bit engine_release = 1'b0;
+  int engine_taken = 0, engine_rejected = 0, engine_overruns = 0;
+  initial request_ready = 1'b0;
+
+  function automatic int execute_time();
+    case ($urandom_range(9))
+      0, 1, 2, 3: return $urandom_range(100 < execute_max ? 100 : execute_max, execute_min);
+      4, 5, 6, 7: return $urandom_range(3000 < execute_max ? 3000 : execute_max, execute_min);
+      default: return $urandom_range(execute_max, execute_min);
+    endcase
+  endfunction
+
+  always @(posedge clock) begin
+    bit receiving_next, pending_next, accept;
+    accept = 1'b0;
+    receiving_next = receiving;
+    if (engine_valid) receiving_next = 1'b1;
+    if (engine_end || engine_reset) receiving_next = 1'b0;
+    pending_next = pending;
+    if (engine_end && !pending && !engine_reset) begin
+      accept = $urandom_range(99) < accept_percent;
+      if (accept) begin
+        pending_next = 1'b1;
+        engine_taken++;
+      end else begin
+        engine_rejected++;
+      end
+    end
+    if (pending && (execute_manual ? engine_release : execute_left == 0)) pending_next = 1'b0;
+    if (engine_reset) pending_next = 1'b0;
+
+    // a first byte while a request is held is what the engine would drop
+    if (engine_valid && !receiving && pending && !engine_reset) begin
+      engine_overruns++;
+      fail("a datagram reached the engine while it held a request");
+    end
+
+    if (accept) execute_left <= execute_time();
+    else if (pending && execute_left > 0) execute_left <= execute_left - 1;
+    receiving <= receiving_next;
+    pending <= pending_next;
+    request_ready <= !engine_reset && !receiving_next && !pending_next;
+    engine_reset <= reset;
+    if (engine_reset) begin
+      stage_valid <= 1'b0;
+      stage_end <= 1'b0;
+      engine_valid <= 1'b0;
+      engine_end <= 1'b0;
+    end else begin
+      stage_valid <= request_valid;
+      stage_end <= request_end;
+      engine_valid <= stage_valid;
+      engine_end <= stage_end;
+    end
+  end
+
+  // datagrams
+  Datagram outbox[$];
+  Datagram open_list[$];
+  Datagram by_sender[logic [95:0]];
+  Datagram sending;
+  Datagram in_flight[$];
+  int next_id = 0;
+  int epoch = 0;
+  int byte_index = 0;
+  int tail_left = 0;
+  int quiet = 1 << 20;
+  bit reset_request = 1'b1;
+  bit reset_before = 1'b1;
+  bit hold_request = 1'b0;
+  bit hold_window = 1'b0;
+
+  // replay in progress
+  byte unsigned replay_bytes[$];
+  bit replaying = 1'b0;
+  int replay_first = -1;
+  int last_byte_at = -1;
+  bit ready_before = 1'b0;
+  bit hold_before = 1'b0;
+  int ready_rise = -1;
+  int sender_hold_left = 0;
+  logic [95:0] sender_held;
+
+  // figures
+  int sent_good = 0, sent_bad = 0, replayed = 0, dropped_full = 0, dropped_unpromised = 0, kept_unpromised = 0;
+  int lost_reset = 0, abandoned = 0, resets = 0, first_cycle_sends = 0;
+  int waiting_peak = 0, bytes_peak = 0, spacing_closest = 1 << 30, longest_kept = 0;
+  int idle_delay_low = 1 << 30, idle_delay_high = -(1 << 30), idle_delays = 0;
+  int ready_to_byte_low = 1 << 30, ready_to_byte_high = 0;
+  int hold_cycles = 0;
+
+  function automatic Datagram send(input int length, input bit good = 1'b1, input int spacing = SPACING);
+    Datagram d = new();
+    d.id = next_id++;
+    for (int i = 0; i < length; i++) d.bytes.push_back(8'($urandom));
+    do d.sender = {$urandom, $urandom, $urandom}; while (by_sender.exists(d.sender));
+    d.good = good;
+    d.spacing = spacing;
+    // frames shorter than 60 bytes are padded, so short payloads end later
+    d.tail = TAIL + (length < 18 ? 18 - length : 0) + ($urandom_range(3) == 0 ? $urandom_range(4) : 0);
+    outbox.push_back(d);
+    return d;
+  endfunction
+
+  function automatic int waiting_space(input Datagram list[$]);
+    int total = 0;
+    foreach (list[i]) if (list[i].fate == 1) total += list[i].space();
+    return total;
+  endfunction
+
+  // A datagram must be kept if the datagrams that could still hold space when its first byte
+  // came leave it room within the 2,047 bytes promised, and dropped if those that had not
+  // started their replay when it ended leave it none within the 2,048 bytes of the queue.
+  // Between the two the outcome depends on when a replay frees its space and on the last
+  // byte, which the specification leaves open.
+  function automatic void judge(input Datagram d);
+    int most, least, waiting;
+    bit skipped;
+    most = waiting_space(d.before_first);
+    least = 0;
+    waiting = 0;
+    skipped = 1'b0;
+    foreach (d.before_end[i]) begin
+      if (d.before_end[i].fate != 1) continue;
+      if (d.before_end[i].replay_first_at >= 0 && d.before_end[i].replay_first_at <= d.noted_at && !skipped) begin
+        skipped = 1'b1;
+        continue;
+      end
+      least += d.before_end[i].space();
+      waiting++;
+    end
+    if (d.fate == 1) begin
+      if (least + d.space() > bytes_peak) bytes_peak = least + d.space();
+      if (waiting + 1 > waiting_peak) waiting_peak = waiting + 1;
+      check(least + d.space() <= QUEUE_BYTES,
+            $sformatf("datagram %0d of %0d bytes kept, but %0d bytes were waiting at its end", d.id, d.bytes.size(), least));
+      if (most + d.space() > HELD) kept_unpromised++;
+      if (d.bytes.size() > longest_kept) longest_kept = d.bytes.size();
+    end else if (d.fate == 2) begin
+      check(most + d.space() > HELD,
+            $sformatf("datagram %0d of %0d bytes dropped, but at most %0d bytes were waiting at its first byte",
+                      d.id, d.bytes.size(), most));
+      if (least + d.space() <= QUEUE_BYTES) dropped_unpromised++;
+      else dropped_full++;
+    end
+  endfunction
+
+  // outputs of the queue after the last edge
+  task automatic check_outputs;
+    if (reset_before) begin
+      if (request_valid !== 1'b0 || request_end !== 1'b0)
+        fail("replay in the cycle after a reset edge");
+      replaying = 1'b0;
+      replay_bytes.delete();
+      sender_hold_left = 0;
+      return;
+    end
+
+    if (request_valid === 1'b1 && request_end === 1'b1)
+      fail("byte and end in one cycle");
+    if (hold === 1'b1 && (request_valid === 1'b1 || request_end === 1'b1))
+      fail("replay while hold is high");
+    if (hold_window && request_valid === 1'b1)
+      fail("byte replayed between the fall of hold and the reset");
+    if (sender_hold_left > 0) begin
+      if ({request_mac, request_ip, request_port} !== sender_held)
+        fail("sender changed within three cycles of the end");
+      sender_hold_left--;
+    end
+
+    if (request_valid === 1'b1) begin
+      if (!replaying) begin
+        replaying = 1'b1;
+        replay_first = cycle;
+        if (!ready_before)
+          fail("replay started while request_ready was low");
+        if (hold_before)
+          fail("replay started while hold was high");
+      end else if (last_byte_at != cycle - 1) begin
+        fail("gap between the bytes of a replay");
+      end
+      last_byte_at = cycle;
+      replay_bytes.push_back(request_data);
+    end
+
+    if (request_end === 1'b1) begin
+      if (!replaying)
+        fail("end without a replayed byte");
+      else
+        replay_done();
+      replaying = 1'b0;
+      replay_bytes.delete();
+    end
+
+    if (request_ready === 1'b1 && hold === 1'b0 && !(ready_before && !hold_before)) ready_rise = cycle;
+    ready_before = request_ready === 1'b1;
+    hold_before = hold === 1'b1;
+  endtask
+
+  task automatic replay_done;
+    logic [95:0] sender;
+    Datagram d;
+    sender = {request_mac, request_ip, request_port};
+    sender_held = sender;
+    sender_hold_left = 3;
+    if (request_good !== 1'b1)
+      fail("replayed end without good");
+    if (!by_sender.exists(sender)) begin
+      fail($sformatf("replay of %0d bytes from sender %h matches no datagram", replay_bytes.size(), sender));
+      return;
+    end
+    d = by_sender[sender];
+    if (d.epoch != epoch) begin
+      fail($sformatf("datagram %0d from before a reset replayed after it", d.id));
+      return;
+    end
+    if (!d.good) begin
+      fail($sformatf("datagram %0d with good = 0 replayed", d.id));
+      return;
+    end
+    if (d.fate == 1) begin
+      fail($sformatf("datagram %0d replayed twice", d.id));
+      return;
+    end
+    if (d.fate != 0) begin
+      fail($sformatf("datagram %0d replayed out of order", d.id));
+      return;
+    end
+    if (replay_bytes != d.bytes)
+      fail($sformatf("datagram %0d of %0d bytes replayed as %0d bytes that differ", d.id, d.bytes.size(),
+                     replay_bytes.size()));
+    else
+      checks++;
+
+    // earlier open datagrams were dropped
+    while (open_list.size() > 0 && open_list[0] != d) begin
+      open_list[0].fate = 2;
+      judge(open_list[0]);
+      void'(open_list.pop_front());
+    end
+    if (open_list.size() == 0) begin
+      fail($sformatf("datagram %0d replayed before it was sent", d.id));
+      return;
+    end
+    void'(open_list.pop_front());
+    d.fate = 1;
+    d.replay_first_at = replay_first;
+    d.replay_end_at = cycle;
+    begin
+      int latency;
+      latency = d.replay_first_at - (ready_rise > d.end_at ? ready_rise : d.end_at);
+      if (latency < ready_to_byte_low) ready_to_byte_low = latency;
+      if (latency > ready_to_byte_high) ready_to_byte_high = latency;
+    end
+    judge(d);
+    replayed++;
+    if (d.first_at >= 0 && d.idle_at_arrival) begin
+      int delay = d.replay_end_at - d.end_at - d.bytes.size();
+      if (delay < idle_delay_low) idle_delay_low = delay;
+      if (delay > idle_delay_high) idle_delay_high = delay;
+      idle_delays++;
+    end
+  endtask
+
+  // inputs for the next edge
+  task automatic drive_inputs;
+    bit first_cycle;
+    int spacing;
+    first_cycle = reset_before && !reset_request;
+    reset = reset_request;
+    hold = hold_request;
+    payload_valid = 1'b0;
+    payload_end = 1'b0;
+    payload_good = 1'b0;
+
+    if (reset_request) begin
+      if (!reset_before) begin
+        resets++;
+        epoch++;
+        foreach (open_list[i]) begin
+          open_list[i].fate = 3;
+          lost_reset++;
+        end
+        open_list.delete();
+      end
+      if (sending != null) begin
+        abandoned++;
+        sending = null;
+      end
+      quiet = 0;
+      reset_before = 1'b1;
+      return;
+    end
+
+    // a spacing below the line rate's only at the first cycle after a reset
+    spacing = outbox.size() == 0 ? 0 : outbox[0].spacing < SPACING ? SPACING : outbox[0].spacing;
+    if (sending == null && outbox.size() > 0 && (quiet >= spacing || first_cycle)) begin
+      sending = outbox.pop_front();
+      sending.epoch = epoch;
+      sending.first_at = cycle;
+      if (first_cycle) first_cycle_sends++;
+      if (quiet < spacing_closest && !first_cycle) spacing_closest = quiet;
+      {source_mac, source_ip, source_port} = sending.sender;
+      by_sender[sending.sender] = sending;
+      foreach (open_list[i]) sending.before_first.push_back(open_list[i]);
+      sending.idle_at_arrival = open_list.size() == 0 && !replaying && request_ready === 1'b1 && !hold_request;
+      byte_index = 0;
+    end
+
+    if (sending != null) begin
+      if (byte_index < sending.bytes.size()) begin
+        payload_valid = 1'b1;
+        payload_data = sending.bytes[byte_index];
+        byte_index++;
+        tail_left = sending.tail;
+      end else if (tail_left > 1) begin
+        tail_left--;
+        payload_data = 8'($urandom);
+      end else begin
+        payload_end = 1'b1;
+        payload_good = sending.good;
+        sending.end_at = cycle;
+        if (sending.good) begin
+          sent_good++;
+          open_list.push_back(sending);
+          in_flight.push_back(sending);
+        end else begin
+          sent_bad++;
+        end
+        sending = null;
+        quiet = 0;
+      end
+    end else begin
+      quiet++;
+      payload_data = 8'($urandom);
+      // the sender fields change in the next frame's header, well after the end
+      if (quiet == 20) {source_mac, source_ip, source_port} = {$urandom, $urandom, $urandom};
+      if (outbox.size() > 0 && quiet == spacing - 8) {source_mac, source_ip, source_port} = outbox[0].sender;
+    end
+
+    // waiting datagrams once the sender bytes are written
+    while (in_flight.size() > 0 && (cycle - in_flight[0].end_at >= SENDER_BYTES + 2 || sending != null)) begin
+      Datagram d = in_flight.pop_front();
+      if (d.epoch == epoch) begin
+        foreach (open_list[i]) if (open_list[i] != d && open_list[i].id < d.id) d.before_end.push_back(open_list[i]);
+        d.end_noted = 1'b1;
+        d.noted_at = cycle;
+      end
+    end
+    reset_before = 1'b0;
+  endtask
+
+  always @(negedge clock) begin
+    check_outputs();
+    drive_inputs();
+    if (hold) hold_cycles++;
+    cycle++;
+  end
+
+  task automatic run(input int cycles);
+    repeat (cycles) @(posedge clock);
+  endtask
+
+  // every datagram sent and the queue quiet, then the open ones count as dropped
+  task automatic settle;
+    int calm;
+    int start;
+    calm = 0;
+    start = cycle;
+    while (calm < 400) begin
+      @(posedge clock);
+      if (outbox.size() == 0 && sending == null && !replaying && !pending && request_ready === 1'b1
+          && !request_valid && in_flight.size() == 0)
+        calm++;
+      else
+        calm = 0;
+      if (cycle - start > QUIET_LIMIT) begin
+        fail("queue not quiet");
+        break;
+      end
+    end
+    while (open_list.size() > 0) begin
+      open_list[0].fate = 2;
+      judge(open_list[0]);
+      void'(open_list.pop_front());
+    end
+  endtask
+
+  task automatic wait_sent;
+    while (outbox.size() > 0 || sending != null) @(posedge clock);
+    run(SENDER_BYTES + 4);
+  endtask
+
+  task automatic wait_pending;
+    int start;
+    start = cycle;
+    while (!pending && cycle - start < 10000) @(posedge clock);
+    if (!pending) fail("engine never took a request");
+  endtask
+
+  // datagrams not yet begun are never sent
+  task automatic apply_reset(input int cycles);
+    reset_request = 1'b1;
+    run(cycles);
+    outbox.delete();
+    reset_request = 1'b0;
+  endtask
+
+  function automatic string fate_name(input Datagram d);
+    return d.fate == 1 ? "replayed" : d.fate == 2 ? "dropped" : d.fate == 3 ? "lost to a reset" : "open";
+  endfunction
+
+  // fate -1 is left open
+  task automatic expect_fates(input string name, input Datagram list[$], input int fates[$]);
+    bit same;
+    string text;
+    same = list.size() == fates.size();
+    text = "";
+    foreach (list[i]) begin
+      string kind;
+      kind = list[i].good ? "" : " bad";
+      if (i < fates.size() && fates[i] >= 0 && list[i].fate != fates[i]) same = 1'b0;
+      text = {text, $sformatf(" %0d%s %s", list[i].bytes.size(), kind, fate_name(list[i]))};
+    end
+    check(same, {name, ":", text});
+    $display("%s:%s", name, text);
+  endtask
+
+  // an engine that holds the first datagram until released
+  task automatic busy_engine;
+    accept_percent = 100;
+    execute_manual = 1'b1;
+    engine_release = 1'b0;
+  endtask
+
+  task automatic release_engine;
+    engine_release = 1'b1;
+    run(2);
+    execute_manual = 1'b0;
+    engine_release = 1'b0;
+    execute_min = 1;
+    execute_max = 40;
+  endtask
+
+  // the first datagram is held by the engine until the others have arrived
+  task automatic busy_case(input string name, input int lengths[$], input int fates[$]);
+    Datagram list[$];
+    busy_engine();
+    list = {send(lengths[0])};
+    wait_sent();
+    wait_pending();
+    for (int i = 1; i < lengths.size(); i++)
+      list.push_back(send(lengths[i] < 0 ? -lengths[i] : lengths[i], lengths[i] > 0,
+                          SPACING + ($urandom_range(1) ? 0 : $urandom_range(400))));
+    wait_sent();
+    run($urandom_range(2000, 10));
+    release_engine();
+    settle();
+    expect_fates(name, list, fates);
+  endtask
+
+  task automatic phase_done(input string name);
+    $display("%s: %0d errors, cycle %0d", name, errors, cycle);
+  endtask
+
+  int length_table[$] = '{1, 2, 17, 18, 40, 41, 100, 511, 1000, 1353, 1471, 1472};
+
+  initial begin
+    int seed;
+    int datagrams;
+    Datagram list[$];
+    int fates[$];
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("datagrams=%d", datagrams)) datagrams = 20000;
+    void'($urandom(seed));
+
+    run(8);
+    reset_request = 1'b0;
+    run(20);
+
+    // idle queue, engine answering at once
+    accept_percent = 100;
+    execute_min = 1;
+    execute_max = 1;
+    foreach (length_table[i]) begin
+      Datagram d;
+      d = send(length_table[i], 1'b1, 2000);
+      wait_sent();
+      settle();
+      $display("idle delay: length %0d, end %0d cycles after the input end (length + %0d), first byte %0d cycles after it",
+               d.bytes.size(), d.replay_end_at - d.end_at, d.replay_end_at - d.end_at - d.bytes.size(),
+               d.replay_first_at - d.end_at);
+      check(d.fate == 1 && d.replay_end_at - d.end_at == d.bytes.size() + IDLE_DELAY,
+            $sformatf("idle delay of a datagram of %0d bytes is length + %0d, the specification gives length + %0d",
+                      d.bytes.size(), d.replay_end_at - d.end_at - d.bytes.size(), IDLE_DELAY));
+    end
+    phase_done("idle delay");
+
+    // back to back at the line rate into an engine that answers at once
+    execute_min = 1;
+    execute_max = 20;
+    for (int i = 0; i < 200; i++) void'(send($urandom_range(i % 2 ? 60 : LONGEST, 1)));
+    wait_sent();
+    settle();
+    phase_done("back to back, quick engine");
+
+    // examples of the specification beside a request executed; a negative length is a bad datagram
+    busy_case("three of 670 bytes, then 1 byte", '{40, 670, 670, 670, 1}, '{1, 1, 1, 1, 2});
+    busy_case("670, 670 and 671 bytes fill 2,047, then 1 byte", '{40, 670, 670, 671, 1}, '{1, 1, 1, 1, 2});
+    busy_case("three of 671 bytes", '{40, 671, 671, 671}, '{1, 1, 1, 2});
+    busy_case("1,472 and two of 269 bytes, a bad one, then 1 byte", '{1472, 1472, 269, -300, 269, 1},
+              '{1, 1, 1, 0, 1, 2});
+    busy_case("1,472 bytes twice, then two of 269 bytes", '{40, 1472, 1472, 269, 269}, '{1, 1, 2, 1, 1});
+    busy_case("1,472 bytes, 553 bytes over the size, a bad one, then 551 bytes to the brim and 1 byte",
+              '{40, 1472, 553, -1472, 551, 1}, '{1, 1, 2, 0, 1, 2});
+    busy_case("two drain requests and a control request of 1,472 bytes beside a drain request",
+              '{40, 40, 40, 1472}, '{1, 1, 1, 1});
+    busy_case("three drain requests beside a control request of 1,472 bytes", '{1472, 40, 40, 40}, '{1, 1, 1, 1});
+    // 2,048 bytes in all is the size, but beyond the 2,047 bytes that the specification promises
+    busy_case("1,472 and two of 270 bytes, 2,048 in all", '{40, 1472, 270, 270}, '{1, 1, 1, -1});
+    phase_done("capacity of the specification");
+
+    // random waiting datagrams of at most 2,047 bytes, then one over, one to the brim and one more
+    for (int round = 0; round < 80; round++) begin
+      int lengths[$];
+      int used, over, brim, more;
+      lengths = '{$urandom_range(LONGEST, 1)};
+      fates = '{1};
+      used = 0;
+      for (int i = 0; i < 3; i++) begin
+        int length;
+        length = round % 4 == 0 ? 670 : round % 4 == 1 && i == 0 ? $urandom_range(LONGEST, 1000)
+               : $urandom_range(670, round % 4 == 2 ? 1 : 400);
+        if (used + length + SENDER_BYTES > HELD) length = HELD - used - SENDER_BYTES;
+        if (length < 1) break;
+        lengths.push_back(length);
+        fates.push_back(1);
+        used += length + SENDER_BYTES;
+      end
+      over = QUEUE_BYTES - used - SENDER_BYTES + 1;
+      if (over < 1) over = 1;
+      if (over <= LONGEST) begin
+        lengths.push_back(round % 3 == 0 ? -over : over);
+        fates.push_back(round % 3 == 0 ? 0 : 2);
+      end
+      brim = HELD - used - SENDER_BYTES;
+      if (brim > LONGEST) brim = LONGEST;
+      if (brim >= 1) begin
+        lengths.push_back(brim);
+        fates.push_back(1);
+        used += brim + SENDER_BYTES;
+      end
+      more = used + 1 + SENDER_BYTES == QUEUE_BYTES ? 2 : 1;
+      lengths.push_back(more);
+      fates.push_back(used + more + SENDER_BYTES <= HELD ? 1 : 2);
+      busy_case($sformatf("round %0d", round), lengths, fates);
+    end
+    phase_done("waiting datagrams up to 2,047 bytes");
+
+    // hold while a request is executed: nothing more leaves, and the reset empties the queue
+    for (int round = 0; round < 6; round++) begin
+      busy_engine();
+      list = {send(40)};
+      wait_sent();
+      wait_pending();
+      list = {list, send($urandom_range(670, 1)), send($urandom_range(670, 1))};
+      if (round % 2) begin
+        run($urandom_range(200));
+        hold_request = 1'b1;
+      end
+      wait_sent();
+      hold_request = 1'b1;
+      run(round == 0 ? 20000 : $urandom_range(3000));
+      release_engine();
+      run(round == 0 ? 20000 : $urandom_range(3000, 10));
+      check(list[1].fate == 0 && list[2].fate == 0, "waiting datagrams not replayed while hold is high");
+      list.push_back(send($urandom_range(200, 1)));
+      wait_sent();
+      check(list[3].fate == 0, "datagram that arrives while hold is high not replayed");
+      // a datagram cut by the reset in some rounds
+      if (round % 3 == 0) begin
+        list.push_back(send(LONGEST));
+        while (sending == null || byte_index < 100 * round + 50) @(posedge clock);
+      end
+
+      // hold falls as the reset is requested, and the reset follows
+      hold_request = 1'b0;
+      hold_window = 1'b1;
+      run(HOLD_TO_RESET);
+      reset_request = 1'b1;
+      run(1);
+      hold_window = 1'b0;
+      run($urandom_range(16, 1) - 1);
+      reset_request = 1'b0;
+      list.push_back(send($urandom_range(300, 1), 1'b1, 0));
+      list.push_back(send($urandom_range(LONGEST, 1)));
+      wait_sent();
+      settle();
+      fates = '{1, 3, 3, 3};
+      if (round % 3 == 0) fates.push_back(0);
+      fates.push_back(1);
+      fates.push_back(1);
+      expect_fates($sformatf("hold round %0d: executed, two waiting, one during hold, reset, two after", round),
+                   list, fates);
+    end
+    phase_done("hold and reset");
+
+    // resets at every stage of a datagram: bytes, sender, replay, execution
+    for (int round = 0; round < 400; round++) begin
+      int at;
+      accept_percent = 85;
+      execute_min = 1;
+      execute_max = round % 2 ? 200 : 4000;
+      for (int i = 0; i < 6; i++) void'(send($urandom_range(i % 3 ? 80 : LONGEST, 1), $urandom_range(9) != 0,
+                                                SPACING + $urandom_range(i % 2 ? 0 : 200)));
+      at = $urandom_range(round % 4 == 0 ? 200 : 9000, 1);
+      run(at);
+      apply_reset(round % 5 == 0 ? 1 : $urandom_range(12, 1));
+      if (round % 2) void'(send($urandom_range(LONGEST, 1), 1'b1, 0));
+      wait_sent();
+      settle();
+    end
+    phase_done("resets in mid-traffic");
+
+    // random traffic
+    accept_percent = 85;
+    execute_min = 1;
+    execute_max = 20000;
+    for (int i = 0; i < datagrams; i++) begin
+      int length, spacing;
+      case ($urandom_range(9))
+        0, 1, 2: length = $urandom_range(64, 1);
+        3, 4: length = LONGEST;
+        5: length = $urandom_range(LONGEST, 1300);
+        default: length = $urandom_range(LONGEST, 1);
+      endcase
+      case ($urandom_range(9))
+        0, 1, 2: spacing = SPACING;
+        3, 4, 5, 6: spacing = SPACING + $urandom_range(500);
+        default: spacing = SPACING + $urandom_range(5000);
+      endcase
+      void'(send(length, $urandom_range(9) != 0, spacing));
+      if (i % 1000 == 999) begin
+        wait_sent();
+        if (i % 3000 == 2999) begin
+          run($urandom_range(3000));
+          apply_reset($urandom_range(6, 1));
+        end
+        execute_max = i % 2000 == 999 ? 400 : 20000;
+      end
+      while (outbox.size() > 4) @(posedge clock);
+    end
+    wait_sent();
+    settle();
+    phase_done("random traffic");
+
+    $display("datagrams: %0d good, %0d bad, %0d replayed, %0d dropped for room; outcome left open: %0d kept, %0d dropped; %0d lost to %0d resets, %0d cut by a reset",
+             sent_good, sent_bad, replayed, dropped_full, kept_unpromised, dropped_unpromised, lost_reset, resets, abandoned);
+    $display("queue: at most %0d datagrams waiting in %0d bytes, longest kept %0d bytes, %0d first bytes in the first cycle after a reset, closest spacing %0d cycles",
+             waiting_peak, bytes_peak, longest_kept, first_cycle_sends, spacing_closest);
+    $display("engine: %0d requests taken, %0d rejected, %0d datagrams while a request was held; first byte %0d to %0d cycles after the later of the end and request_ready high with hold low; hold high %0d cycles",
+             engine_taken, engine_rejected, engine_overruns, ready_to_byte_low, ready_to_byte_high, hold_cycles);
+    if (idle_delays > 0)
+      $display("idle queue: end delayed by length + %0d to %0d cycles over %0d datagrams", idle_delay_low, idle_delay_high,
+               idle_delays);
+    check(idle_delays > 0 && idle_delay_low == IDLE_DELAY && idle_delay_high == IDLE_DELAY,
+          $sformatf("every idle delay is length + %0d", IDLE_DELAY));
+
+    if (sent_good < datagrams || dropped_full == 0 || lost_reset == 0 || abandoned == 0 || first_cycle_sends < 100
+        || bytes_peak != QUEUE_BYTES || spacing_closest != SPACING || longest_kept != LONGEST || engine_rejected == 0)
+      fail("stimulus missed a case it should cover");
+    if (errors == 0) $display("PASS eth_request_queue_tb: %0d checks, %0d cycles", checks, cycle);
+    else $display("FAIL eth_request_queue_tb: %0d errors, %0d checks, %0d cycles", errors, checks, cycle);
+    $finish;
+  end
+
+  initial begin
+    #2s;
+    $display("FAIL eth_request_queue_tb: time-out at cycle %0d", cycle);
+    $finish;
+  end
+
+endmodule
