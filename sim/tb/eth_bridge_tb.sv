@@ -255,6 +255,33 @@ module eth_bridge_tb;
       end
     end
 
+  // spacing of datagrams at the request queue, from an end to the next first byte, and from
+  // a last byte to its end; the queue's own testbench drives its input with these gaps
+  longint datagram_cycle = 0, datagram_end_at = -1, datagram_byte_at = -1;
+  int closest_datagrams = 1 << 30, closest_tail = 1 << 30;
+  bit datagram_open = 0;
+
+  always @(posedge clock_eth) begin
+    datagram_cycle++;
+    if (bridge.reset_protocol) begin
+      datagram_end_at = -1;
+      datagram_open = 0;
+    end else begin
+      if (bridge.payload_valid) begin
+        if (!datagram_open && datagram_end_at >= 0 && datagram_cycle - datagram_end_at < closest_datagrams)
+          closest_datagrams = int'(datagram_cycle - datagram_end_at);
+        datagram_open = 1;
+        datagram_byte_at = datagram_cycle;
+      end
+      if (bridge.payload_end) begin
+        if (datagram_open && datagram_cycle - datagram_byte_at < closest_tail)
+          closest_tail = int'(datagram_cycle - datagram_byte_at);
+        datagram_open = 0;
+        datagram_end_at = datagram_cycle;
+      end
+    end
+  end
+
   function automatic logic [31:0] op_word(int op, int word);
     return reply_word(12 * op + 4 * word);
   endfunction
@@ -274,6 +301,26 @@ module eth_bridge_tb;
       client_sequence[c] = number;
   endtask
 
+  // a transact request with the next sequence number, sent without waiting for its reply
+  task automatic send_request(int c, host_ops_t ops, bit bad_fcs = 0, bit bad_udp_checksum = 0);
+    host_send(host_udp_frame(client[c], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
+                             host_request(HOST_TRANSACT, client_session[c], client_sequence[c] + 1, ops),
+                             bad_udp_checksum), bad_fcs);
+  endtask
+
+  // the next reply must be client c's, done, with the next sequence number
+  task automatic next_reply(int c, output bit ok);
+    host_reply(client[c], ok);
+    ok = ok && reply_status == 0 && reply_sequence == client_sequence[c] + 1;
+    if (ok)
+      client_sequence[c]++;
+  endtask
+
+  // no reply has started, so the first request of a case is still executed
+  function automatic bit none_sent();
+    return host_rx_lengths.size() == 0 && !host_tx_ctl;
+  endfunction
+
   task automatic open_session(int c, output bit ok);
     host_ops_t none;
     host_send(host_udp_frame(client[c], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
@@ -289,8 +336,13 @@ module eth_bridge_tb;
     bit ok;
     host_bytes_t frame, first_reply;
     host_ops_t ops;
+    host_ops_t long_read;
+    host_ops_t full [4];
     logic [31:0] old_session;
     int writes_before;
+    int resets_before;
+    longint long_start;
+    bit same;
 
     // arp
     host_send(host_arp_request(client[0], HOST_TILE_IP));
@@ -453,6 +505,83 @@ module eth_bridge_tb;
           "request during execution answered after it");
     if (ok)
       client_sequence[2]++;
+
+    // three clients send while a long request is executed; each request reads the word that the
+    // one before it wrote, so the replies show the order of execution
+    long_read = '{op_block(REG_MAP, 256), op_block(REG_MAP + 256, 102)};
+    open_session(1, ok);
+    writes_before = map_writes;
+    send_request(0, long_read);
+    long_start = host_send_end;
+    send_request(1, '{op_write(REG_MAP + 40, 32'h0101), op_read(REG_MAP + 40)});
+    send_request(2, '{op_read(REG_MAP + 40), op_write(REG_MAP + 41, 32'h0202)});
+    send_request(3, '{op_read(REG_MAP + 41), op_write(REG_MAP + 42, 32'h0303)});
+    check(none_sent(), "three requests arrived while a long request was executed");
+    next_reply(0, ok);
+    check(ok && reply_body.size() == 1472 - 16 && reply_word(12 + 4 * 200) == 200, "long request answered first");
+    $display("eth_bridge_tb: long request of 358 map reads answered %0d us after its last bit",
+             (host_frame_end - long_start) / 1000);
+    next_reply(1, ok);
+    check(ok && op_word(1, 2) == 32'h0101, "first waiting request answered second");
+    next_reply(2, ok);
+    check(ok && op_word(0, 2) == 32'h0101, "second waiting request answered third, after the first one's write");
+    next_reply(3, ok);
+    check(ok && op_word(0, 2) == 32'h0202, "third waiting request answered last, after the second one's write");
+    host_next_frame(frame, ok, 100);
+    check(!ok && map_writes == writes_before + 3 && map_memory[40] == 13'h0101 && map_memory[41] == 13'h0202
+          && map_memory[42] == 13'h0303, "no other reply, each waiting request executed once");
+
+    // three requests of 121 writes (1,468 bytes) while a long request is executed: the first
+    // waits, the others find the queue full and are dropped whole; each is executed once when
+    // its client sends it again
+    for (int c = 1; c < 4; c++)
+      for (int i = 0; i < 121; i++)
+        full[c].push_back(op_write(REG_MAP + 1000 + 200 * c + i, 32'h1000 + 200 * c + i));
+    writes_before = map_writes;
+    send_request(0, long_read);
+    send_request(1, full[1]);
+    send_request(2, full[2]);
+    send_request(3, full[3]);
+    check(none_sent(), "three requests of 1,468 bytes arrived while a long request was executed");
+    next_reply(0, ok);
+    check(ok && reply_body.size() == 1472 - 16, "long request answered");
+    next_reply(1, ok);
+    same = 1;
+    for (int i = 0; i < 121; i++)
+      if (map_memory[1200 + i] != 13'(32'h1000 + 200 + i) || op_word(i, 0) != 32'h0200_0001) same = 0;
+    check(ok && reply_op_count == 121 && same, "first request of 1,468 bytes waited and was executed");
+    host_next_frame(frame, ok, 300);
+    check(!ok && map_writes == writes_before + 121 && map_memory[1400] == 13'd1400 && map_memory[1600] == 13'd1600,
+          "the two that found the queue full got no reply and were not executed");
+    for (int c = 2; c < 4; c++) begin
+      send_request(c, full[c]);
+      next_reply(c, ok);
+      same = 1;
+      for (int i = 0; i < 121; i++)
+        if (map_memory[1000 + 200 * c + i] != 13'(32'h1000 + 200 * c + i)) same = 0;
+      check(ok && reply_op_count == 121 && same, $sformatf("dropped request of client %0d executed when sent again", c));
+    end
+    check(map_writes == writes_before + 3 * 121, "each request of 1,468 bytes executed once");
+
+    // a bad fcs and a bad udp checksum between waiting requests change nothing
+    writes_before = map_writes;
+    send_request(0, long_read);
+    send_request(1, '{op_write(REG_MAP + 43, 32'h0111)});
+    send_request(2, '{op_write(REG_MAP + 44, 32'h0222)}, 1);
+    send_request(2, '{op_write(REG_MAP + 44, 32'h0222)}, 0, 1);
+    send_request(3, '{op_read(REG_MAP + 43), op_read(REG_MAP + 44)});
+    check(none_sent(), "requests and bad frames arrived while a long request was executed");
+    next_reply(0, ok);
+    check(ok, "long request answered");
+    next_reply(1, ok);
+    check(ok && op_word(0, 0) == 32'h0200_0001, "request before the bad frames answered");
+    next_reply(3, ok);
+    check(ok && op_word(0, 2) == 32'h0111 && op_word(1, 2) == 44, "request after the bad frames answered next, nothing of them written");
+    host_next_frame(frame, ok, 100);
+    check(!ok && map_writes == writes_before + 1 && map_memory[44] == 13'd44, "bad frames neither answered nor executed");
+    transact(2, '{op_write(REG_MAP + 44, 32'h0222)}, ok);
+    check(ok && reply_status == 0 && reply_sequence == client_sequence[2] && map_memory[44] == 13'h0222,
+          "request sent again after its bad frames executed");
 
     // bad checksums and fcs are dropped
     host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
@@ -622,6 +751,31 @@ module eth_bridge_tb;
 
     transact(0, '{op_write(REG_CONTROL, 0)}, ok);
     check(ok && reply_status == 0, "run stopped");
+
+    // an ethernet reset requested while requests wait: the reply of the request that asked for
+    // it leaves, the waiting requests get none and are not executed, the old sessions are refused
+    open_session(1, ok);
+    open_session(2, ok);
+    writes_before = map_writes;
+    resets_before = ethernet_resets;
+    send_request(0, '{op_write(REG_CONTROL, 32'h20), op_block(REG_MAP, 256), op_block(REG_MAP + 256, 99)});
+    send_request(1, '{op_write(REG_MAP + 45, 32'h0155)});
+    send_request(2, '{op_write(REG_MAP + 46, 32'h0166)});
+    check(none_sent(), "two requests wait while the one that requests the ethernet reset is executed");
+    next_reply(0, ok);
+    check(ok && op_word(0, 0) == 32'h0200_0001 && reply_body.size() == 1472 - 16,
+          "reply of the request that asked for the ethernet reset");
+    host_next_frame(frame, ok, 300);
+    check(!ok && map_writes == writes_before && map_memory[45] == 13'd45 && map_memory[46] == 13'd46,
+          "waiting requests neither answered nor executed");
+    check(ethernet_resets == resets_before + 1, "ethernet reset after the reply");
+    for (int c = 0; c < 3; c++) begin
+      transact(c, '{op_write(REG_MAP + 47, 32'h0177)}, ok);
+      check(ok && reply_status == 1 && map_memory[47] == 13'd47, $sformatf("old session of client %0d refused after the reset", c));
+    end
+    open_session(1, ok);
+    transact(1, '{op_write(REG_MAP + 45, 32'h0155), op_read(REG_MAP + 46)}, ok);
+    check(ok && reply_status == 0 && map_memory[45] == 13'h0155 && op_word(1, 2) == 46, "new session after the reset");
   endtask
 
   initial begin
@@ -643,6 +797,11 @@ module eth_bridge_tb;
     run_tests();
     check(stream_read_mismatches == 0, $sformatf("stream read, word enable, take, client choice, access word, settings data or ARP copies differed in %0d cycles", stream_read_mismatches));
     check(zone_mismatches == 0, $sformatf("header zone outside collecting in %0d cycles", zone_mismatches));
+    check(closest_datagrams >= 59 && closest_tail >= 7,
+          $sformatf("datagrams at the request queue at least 59 cycles apart and ends at least 7 cycles after the last byte, as its testbench drives them (%0d, %0d)",
+                    closest_datagrams, closest_tail));
+    $display("eth_bridge_tb: closest datagrams at the request queue %0d cycles from an end to the next first byte, %0d from a last byte to its end",
+             closest_datagrams, closest_tail);
     $display("eth_bridge_tb: %0d checks, %0d errors, %0d bad frames", checks, errors, host_bad_frames);
     if (errors == 0 && host_bad_frames == 0)
       $display("eth_bridge_tb: PASS");

@@ -7,9 +7,9 @@ module eth_request_queue_tb;
   localparam int SENDER_BYTES = 12;
   localparam int LONGEST = 1472;
   // the end of a datagram and the next first byte are 59 cycles apart at the least in
-  // eth_bridge_tb (interframe gap, preamble and headers), the last byte and its end 8
+  // eth_bridge_tb (interframe gap, preamble and headers), the last byte and its end 7
   localparam int SPACING = 59;
-  localparam int TAIL = 8;
+  localparam int TAIL = 7;
   // specification, section Request queue: delay of an idle queue
   localparam int IDLE_DELAY = 29;
   localparam int QUIET_LIMIT = 200000;
