@@ -1732,8 +1732,8 @@ dropped.
      - arrival order, one request executed at a time
    * - delay of an idle queue
      - the datagram is replayed once its frame has been checked, one byte per
-       ``clk_eth`` cycle, so its end reaches the engine its length + 29 cycles later than
-       without the queue (0.55 us for a drain request of 40 bytes)
+       ``clk_eth`` cycle, so its end reaches the engine its length + 30 cycles later than
+       without the queue (0.56 us for a drain request of 40 bytes)
    * - full
      - the datagram that finds no room is dropped whole, the waiting ones are kept
    * - Ethernet reset requested through ``CONTROL``

@@ -162,11 +162,12 @@ module eth_request_queue (
       trailer <= trailer << 8;
   end
 
-  // reader, two cycles from address to byte
+  // reader, three cycles from address to byte, the last in a register of the fabric
   logic        reading, issue;
   logic [11:0] read_at;
-  logic [1:0]  in_flight;
-  logic [1:0][11:0] flight_address;
+  logic [2:0]  in_flight;
+  logic [2:0][11:0] flight_address;
+  logic [8:0]  held_byte;
   logic [3:0]  trailer_count;
   logic [2:0]  settle;
   logic        last_trailer;
@@ -174,7 +175,7 @@ module eth_request_queue (
 
   assign issue = reading && read_at != commit_at;
   assign memory_read_address = read_at[10:0];
-  assign last_trailer = in_flight[1] && read_byte[8] && trailer_count == 4'(TRAILER - 1);
+  assign last_trailer = in_flight[2] && held_byte[8] && trailer_count == 4'(TRAILER - 1);
 
   // After an end the engine needs three cycles to show that it holds the request, so a
   // new replay waits for settle to run out before it reads request_ready.
@@ -191,7 +192,7 @@ module eth_request_queue (
     end else begin
       request_valid <= 1'b0;
       request_end <= 1'b0;
-      in_flight <= {in_flight[0], issue};
+      in_flight <= {in_flight[1:0], issue};
       if (settle != '0)
         settle <= settle - 3'd1;
 
@@ -200,9 +201,9 @@ module eth_request_queue (
       if (issue)
         read_at <= read_at + 12'd1;
 
-      if (in_flight[1]) begin
-        request_valid <= !read_byte[8];
-        if (read_byte[8])
+      if (in_flight[2]) begin
+        request_valid <= !held_byte[8];
+        if (held_byte[8])
           trailer_count <= trailer_count + 4'd1;
       end
 
@@ -213,17 +214,18 @@ module eth_request_queue (
         trailer_count <= '0;
         settle <= 3'd4;
         request_end <= 1'b1;
-        read_at <= flight_address[1] + 12'd1;
-        free_at <= flight_address[1] + 12'd1;
+        read_at <= flight_address[2] + 12'd1;
+        free_at <= flight_address[2] + 12'd1;
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    flight_address <= {flight_address[0], read_at};
-    request_data <= read_byte[7:0];
-    if (in_flight[1] && read_byte[8])
-      sender <= {sender[87:0], read_byte[7:0]};
+    flight_address <= {flight_address[1:0], read_at};
+    held_byte <= read_byte;
+    request_data <= held_byte[7:0];
+    if (in_flight[2] && held_byte[8])
+      sender <= {sender[87:0], held_byte[7:0]};
   end
 
   assign request_good = 1'b1;
