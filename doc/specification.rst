@@ -1772,7 +1772,7 @@ refreshes.
      - Time (us)
    * - request's last bit to the first access (MAC, UDP, request queue, session lookup,
        first operation)
-     - 0.86
+     - 0.87
    * - 312 reads from the buffer, 13 cycles each
      - 32.45
    * - 46 fills, 53 cycles each
@@ -1788,7 +1788,7 @@ refreshes.
    * - reply of 1,526 bytes with preamble and FCS, 8 ns each
      - 12.21
    * - total
-     - 70.66
+     - 70.67
 
 The bound is 70.7 us (20.3 MB/s), 41.2 us inside the limit. The top-level test
 ``spy_service`` times four requests beside a spy stream of the 40 kHz rate generator and
