@@ -92,7 +92,7 @@ module eth_request_queue (
   end
 
   // writer
-  logic        writing, overflow;
+  logic        writing, overflow, trailer_busy;
   logic [TRAILER-1:0] trailer_at;
   logic [95:0] trailer;
   logic        write_byte, write_trailer;
@@ -100,12 +100,12 @@ module eth_request_queue (
   logic [11:0] commit_after;
 
   assign write_byte = payload_valid && !overflow && room;
-  assign write_trailer = trailer_at != '0 && room;
+  assign write_trailer = trailer_busy && room;
 
   always_ff @(posedge clock) begin
     memory_write <= write_byte || write_trailer;
     memory_write_address <= write_at[10:0];
-    memory_write_data <= trailer_at != '0 ? {1'b1, trailer[95:88]} : {1'b0, payload_data};
+    memory_write_data <= trailer_busy ? {1'b1, trailer[95:88]} : {1'b0, payload_data};
   end
 
   // The trailer follows the end by at least 60 cycles before the next frame's payload (FCS,
@@ -117,6 +117,7 @@ module eth_request_queue (
       writing <= 1'b0;
       overflow <= 1'b0;
       trailer_at <= '0;
+      trailer_busy <= 1'b0;
       commit_next <= 1'b0;
     end else begin
       if (payload_valid) begin
@@ -130,16 +131,19 @@ module eth_request_queue (
       if (payload_end) begin
         writing <= 1'b0;
         overflow <= 1'b0;
-        if (writing && payload_good && !overflow)
+        if (writing && payload_good && !overflow) begin
           trailer_at <= TRAILER'(1);
-        else
+          trailer_busy <= 1'b1;
+        end else
           write_at <= commit_at;
       end
 
-      if (trailer_at != '0) begin
+      if (trailer_busy) begin
         trailer_at <= trailer_at << 1;
+        trailer_busy <= !trailer_at[TRAILER-1];
         if (!room) begin
           trailer_at <= '0;
+          trailer_busy <= 1'b0;
           write_at <= commit_at;
         end else begin
           write_at <= write_at + 12'd1;
@@ -148,7 +152,7 @@ module eth_request_queue (
 
       // the last trailer byte reaches the block ram a cycle after its address, so its
       // commit waits a cycle more to keep the reader from reading it in that edge
-      commit_next <= trailer_at[TRAILER-1] && room;
+      commit_next <= trailer_busy && trailer_at[TRAILER-1] && room;
       commit_after <= write_at + 12'd1;
       if (commit_next)
         commit_at <= commit_after;
@@ -158,12 +162,12 @@ module eth_request_queue (
   always_ff @(posedge clock) begin
     if (payload_end)
       trailer <= {source_mac, source_ip, source_port};
-    else if (trailer_at != '0)
+    else
       trailer <= trailer << 8;
   end
 
   // reader, three cycles from address to byte, the last in a register of the fabric
-  logic        reading, issue;
+  logic        reading, issue, queued;
   logic [11:0] read_at;
   logic [2:0]  in_flight;
   logic [2:0][11:0] flight_address;
@@ -173,7 +177,9 @@ module eth_request_queue (
   logic        last_trailer;
   logic [95:0] sender;
 
-  assign issue = reading && read_at != commit_at;
+  // A replay reads on up to its last trailer byte, which lies before commit_at, and the
+  // reads issued past it are dropped, so the issue needs no compare with commit_at.
+  assign issue = reading;
   assign memory_read_address = read_at[10:0];
   assign last_trailer = in_flight[2] && held_byte[8] && trailer_count == 4'(TRAILER - 1);
 
@@ -196,7 +202,7 @@ module eth_request_queue (
       if (settle != '0)
         settle <= settle - 3'd1;
 
-      if (!reading && settle == '0 && request_ready && !hold && read_at != commit_at)
+      if (!reading && settle == '0 && request_ready && !hold && queued)
         reading <= 1'b1;
       if (issue)
         read_at <= read_at + 12'd1;
@@ -223,6 +229,7 @@ module eth_request_queue (
   always_ff @(posedge clock) begin
     flight_address <= {flight_address[1:0], read_at};
     held_byte <= read_byte;
+    queued <= read_at != commit_at;
     request_data <= held_byte[7:0];
     if (in_flight[2] && held_byte[8])
       sender <= {sender[87:0], held_byte[7:0]};
