@@ -250,3 +250,54 @@ These runs do not cover the RGMII pin timing, the crossings to ``clk_core`` and
 the core registers, which only a full-size run shows. The ports of an out-of-context
 design are not timed, so ``reset_eth`` and ``reset_power``, which the register file takes
 directly, are not timed here. The full-size run with this RTL has not been made.
+
+Release 2.2, request queue
+--------------------------
+
+The request queue in front of the protocol engine (``rtl/eth_request_queue.sv``) was timed
+with the bridge as in the release 2.1 section above, full-flow method (``--tmg-ripup``, the
+folding and ``flow/carry_outputs.py``), four seeds side by side, against the bridge of
+commit 73deabd exported the same way. ``clock_eth`` after routing, target 167 MHz:
+
+.. list-table:: Maximum frequency of clock_eth after routing, target 167 MHz (MHz)
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - commit 73deabd, without the queue
+     - 172.68
+     - 176.34
+     - 168.07
+     - 183.28
+   * - commit eeeca3b, queue with a registered RAM byte
+     - 169.52
+     - 164.58
+     - 165.70
+     - 176.93
+   * - commit ba7c5a5, registered start flag, no compare in the issue
+     - 173.16
+     - 162.26
+     - 174.70
+     - 174.89
+
+The first form of the queue kept 4,096 bytes in two DP16KD that shared every input.
+nextpnr's static placer left both at one site and stopped spreading at 16.7 % RAM overlap
+on every seed (5,900 iterations before the runs were stopped), so the queue was cut to one
+DP16KD of 2,048 x 9. On commit eeeca3b the worst path of seeds 1, 3 and 4 was in the
+queue's reader: the 12-bit compare of the read pointer with the commit pointer in the
+read enable, and the trailer's enable of 96 flip-flops. Commit ba7c5a5 starts a replay from
+a registered flag and issues reads without a compare, and the trailer shifts in every
+cycle. After it no seed's worst path lies in the queue. Seed 2 misses by 0.15 ns in the
+protocol engine's reply decision, which the queue does not change:
+
+.. code-block:: text
+
+   ERROR: Max frequency for clock 'clock_eth': 162.26 MHz (FAIL at 167.00 MHz)   seed 2
+   protocol.header_bad_r -> protocol.outcome (reset), 1.86 ns logic, 4.31 ns routing
+
+The bridge grows from 4,559 to 4,836 LUT4, from 4,685 to 5,055 flip-flops and from 4 to 5
+DP16KD (seed 1 after packing). As before, these runs do not time the pins or the
+crossings.
