@@ -299,7 +299,7 @@ def test_refused_requests_do_not_touch_entry(responder, wires):
 
 
 # sizes
-def test_request_over_limit_malformed(responder, wires):
+def test_request_over_limit_dropped(responder, wires):
     wire = wires()
     wire.open()
     datagram = request(TRANSACT, wire.session, 1, [write(MAP + i, i) for i in range(121)])
@@ -309,8 +309,8 @@ def test_request_over_limit_malformed(responder, wires):
     assert reply.status == 3
     over = request(TRANSACT, wire.session, 1, [write(MAP + i, i) for i in range(122)])
     assert len(over) == 1480
-    reply = wire.exchange(over)
-    assert reply.status == 3 and reply.count == 0 and len(reply.raw) == 16
+    wire.send(over)
+    assert wire.receive() is None
     assert sum(responder.tile.writes.values()) == 0
     reply = wire.exchange(datagram)
     assert reply.status == 0 and reply.count == 121

@@ -233,7 +233,11 @@ class Responder:
             return None
         fields = HEADER.unpack(datagram[:HEADER.size].ljust(HEADER.size, b"\0"))
         _, version, command, session, sequence, count, _, _ = fields
-        if len(datagram) < HEADER.size or len(datagram) > LIMIT or version != VERSION or command not in (1, 2, 3):
+        # a longer datagram cannot reach the tile unfragmented, and the tile takes no fragments
+        if len(datagram) > LIMIT:
+            self.stats["ignored"] += 1
+            return None
+        if len(datagram) < HEADER.size or version != VERSION or command not in (1, 2, 3):
             self.stats["malformed"] += 1
             return header(command & 0x7F, session, sequence, status=MALFORMED)
 
