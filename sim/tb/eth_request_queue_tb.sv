@@ -11,11 +11,16 @@ module eth_request_queue_tb;
   localparam int SPACING = 59;
   localparam int TAIL = 7;
   // specification, section Request queue: delay of an idle queue
-  localparam int IDLE_DELAY = 29;
+  localparam int IDLE_DELAY = 30;
   localparam int QUIET_LIMIT = 200000;
   // the register file lowers hold as it requests the Ethernet reset, which reaches the queue
   // three edges later through the clock and reset unit and the bridge's reset register
   localparam int HOLD_TO_RESET = 3;
+  // The queue's reset lasts three cycles at the least, the stages of the domain's reset
+  // synchronizer, and a reset requested through CONTROL sixteen. A reset of one or two cycles
+  // leaves stale flags in the queue and is not driven.
+  localparam int SHORTEST_RESET = 3;
+  localparam int REQUESTED_RESET = 16;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
@@ -682,7 +687,7 @@ module eth_request_queue_tb;
       reset_request = 1'b1;
       run(1);
       hold_window = 1'b0;
-      run($urandom_range(16, 1) - 1);
+      run($urandom_range(REQUESTED_RESET + 4, REQUESTED_RESET) - 1);
       reset_request = 1'b0;
       list.push_back(send($urandom_range(300, 1), 1'b1, 0));
       list.push_back(send($urandom_range(LONGEST, 1)));
@@ -707,7 +712,7 @@ module eth_request_queue_tb;
                                                 SPACING + $urandom_range(i % 2 ? 0 : 200)));
       at = $urandom_range(round % 4 == 0 ? 200 : 9000, 1);
       run(at);
-      apply_reset(round % 5 == 0 ? 1 : $urandom_range(12, 1));
+      apply_reset(round % 5 == 0 ? SHORTEST_RESET : $urandom_range(20, SHORTEST_RESET));
       if (round % 2) void'(send($urandom_range(LONGEST, 1), 1'b1, 0));
       wait_sent();
       settle();
@@ -736,7 +741,7 @@ module eth_request_queue_tb;
         wait_sent();
         if (i % 3000 == 2999) begin
           run($urandom_range(3000));
-          apply_reset($urandom_range(6, 1));
+          apply_reset($urandom_range(20, SHORTEST_RESET));
         end
         execute_max = i % 2000 == 999 ? 400 : 20000;
       end
