@@ -5,7 +5,7 @@ HOST := $(SIM)/host
 HOST_TB := $(SIM)/tile_host/obj/Vtile_tb
 HOST_JOBS ?= 3
 # host_plant_replay must fail in the testbench: a write that the tile runs twice
-HOST_RUNS := host_bringup host_impaired host_mdio_replace host_service host_plant_replay
+HOST_RUNS := host_bringup host_impaired host_mdio_replace host_service host_service3 host_plant_replay
 
 .PHONY: host host_build host_list host_report
 

@@ -28,8 +28,10 @@ READY_LIMIT = 120
 
 
 class Run:
-    def __init__(self, name, testbench, out):
+    def __init__(self, name, testbench, out, timeout_us=TIMEOUT_US):
         self.name = name
+        self.timeout_us = timeout_us
+        self.sent_again = []
         self.testbench = testbench
         self.out = out
         self.passed = 0
@@ -70,10 +72,10 @@ class Run:
         self.port = int(port_file.read_text().split()[0])
         simulated_us = int(match.group(1)) / 1e6
         self.speed = simulated_us / (time.time() - self.started)
-        self.timeout = max(1.0, TIMEOUT_US / self.speed)
+        self.timeout = max(1.0, self.timeout_us / self.speed)
         self.mdio_wait = max(1.0, MDIO_WAIT_US / self.speed)
         print(f"bridge on port {self.port}, {self.speed:.1f} us simulated per second, tool time-out "
-              f"{self.timeout:.2f} s ({TIMEOUT_US} us simulated), {RETRIES} retransmissions", flush=True)
+              f"{self.timeout:.2f} s ({self.timeout_us} us simulated), {RETRIES} retransmissions", flush=True)
         return True
 
     def wait_line(self, pattern, limit):
@@ -133,6 +135,7 @@ class Run:
         for line in output.splitlines():
             print("    " + line)
         retransmitted = sum(1 for line in errors.splitlines() if "retrans" in line.lower() or "again" in line.lower())
+        self.sent_again += [line for line in errors.splitlines() if "sent again" in line]
         for line in errors.splitlines()[:40]:
             print("    stderr: " + line)
         print(f"    exit {code} after {time.time() - start:.1f} s, {retransmitted} retransmission lines", flush=True)
@@ -425,7 +428,7 @@ def run_plant_replay(run):
                             text) is not None, "the bridge finds the write that the tile ran twice")
 
 
-def run_service(run, sessions):
+def run_service(run, sessions, lossless=False):
     # events of the 40 kHz rate run at their arrival times, 8.0 MB/s of spy records
     case = "rate_hang"
     if not run.start(case, ["+service_bar_ns=111900"]):
@@ -439,8 +442,8 @@ def run_service(run, sessions):
                            f"{run.timeout / 10:.2f}", "--report", "60")
         run.check(code == 0, f"drain with {sessions} sessions until the ring is empty")
         run.check(run.wait_line(r"tile_tb: streams checked", STEP_LIMIT) is not None, "streams ended and checked")
-        code, _ = run.tool("drain", str(spy), "--until-empty", "--sessions", "1", "--interval",
-                           f"{run.timeout / 10:.2f}", "--report", "60")
+        code, _ = run.tool("drain", str(spy), "--until-empty", "--sessions", str(sessions if lossless else 1),
+                           "--interval", f"{run.timeout / 10:.2f}", "--report", "60")
         run.check(code == 0, "the same drain continued after the streams until the ring is empty")
         check_spy(run, spy, case)
     text = run.stop()
@@ -454,6 +457,13 @@ def run_service(run, sessions):
                       f"drain requests {during} served within 111.9 us" + (f": {match.group(1)} requests, shortest "
                       f"{int(match.group(2)) / 1000:.2f} us, mean {int(match.group(3)) / 1000:.2f} us, longest "
                       f"{int(match.group(4)) / 1000:.2f} us" if match else ""))
+        if lossless:
+            match = re.search(r"tile_tb: udp bridge: (\d+) datagrams to the tile, (\d+) back, (\d+) replies lost on "
+                              r"purpose, (-?\d+) not answered", text)
+            run.check(match is not None and match.group(3) == "0" and match.group(4) == "0",
+                      "every datagram answered at the tile: " + (match.group(0) if match else "no udp bridge line"))
+            run.check(not run.sent_again, f"no request sent again by the tool ({len(run.sent_again)} lines"
+                      + "".join(f"; {line.strip()}" for line in run.sent_again[:3]) + ")")
 
 
 def main():
@@ -461,14 +471,17 @@ def main():
     parser.add_argument("--testbench", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service",
-                                         "host_plant_replay"))
+                                         "host_service3", "host_plant_replay"))
     parser.add_argument("--sessions", type=int, default=1, help="drain sessions of host_service")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     if not args.testbench.exists():
         print(f"{args.name}: FAIL, no testbench at {args.testbench}")
         return 1
-    run = Run(args.name, args.testbench.resolve(), args.out.resolve())
+    # Three drain sessions keep up to three requests at the tile, so a request can wait for
+    # two others to be served before its own service starts, and the time-out covers all three.
+    timeout_us = 3 * TIMEOUT_US if args.name == "host_service3" else TIMEOUT_US
+    run = Run(args.name, args.testbench.resolve(), args.out.resolve(), timeout_us)
     start = time.time()
     try:
         if args.name == "host_bringup":
@@ -480,6 +493,8 @@ def main():
             run_mdio_replace(run)
         elif args.name == "host_plant_replay":
             run_plant_replay(run)
+        elif args.name == "host_service3":
+            run_service(run, 3, lossless=True)
         else:
             run_service(run, args.sessions)
     finally:

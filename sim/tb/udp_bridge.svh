@@ -467,7 +467,7 @@ class Bridge;
     foreach (bridge_arp_sent[index])
       if (!bridge_arp_answered.exists(index))
         Checks::check_fail($sformatf("udp bridge: client %0d got no ARP reply", index));
-    // the tile drops a datagram that arrives while it holds a request
+    // requests that got no reply, apart from replies the bridge dropped on purpose
     $display("tile_tb: udp bridge: %0d datagrams to the tile, %0d back, %0d replies lost on purpose, %0d not answered",
              bridge_datagrams_in, bridge_datagrams_out, bridge_lost_replies,
              bridge_datagrams_in - bridge_datagrams_out - bridge_lost_replies);
