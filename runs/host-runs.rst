@@ -89,6 +89,78 @@ tool's time-out. One session carries 1,432 bytes per round trip, so the mean spy
 64.5 us, and twice the rate needs 112 us, 47 us beside the tile. The throughput budget of
 the drain does not hold on this engine.
 
+Three drain sessions with the request queue
+-------------------------------------------
+
+The request queue (specification, section Request queue) keeps a datagram that arrives
+while the engine holds a request. The run ``host_service3`` drains as ``host_service``
+does, with three sessions before and after the end of the streams, and also fails unless
+the UDP bridge counts no datagram without a reply and the tool logs no request sent again.
+Its time-out is 450 us of simulated time, three times that of the other runs, because a
+request of one session can wait for those of the other two. A try with 150 us passed as
+well, on the queue of commit a895462.
+
+The testbench built from commit 73deabd, before the queue, fails the run as the drain above
+did:
+
+.. code-block:: text
+
+   FAIL every datagram answered at the tile: tile_tb: udp bridge: 60 datagrams to the tile, 57 back, 0 replies lost on purpose, 3 not answered
+   FAIL no request sent again by the tool (3 lines; richctl: no reply to command 1 session 0x00000000 sequence 0, sent again; richctl: no reply to command 1 session 0x00000000 sequence 0, sent again; richctl: no reply to command 2 session 0x00000015 sequence 1, sent again)
+   host_service3: FAIL, 18 checks passed, 2 failed, 49 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Datagrams to the tile, back, not answered
+     - Sent again
+     - First drain
+     - Run
+   * - 73deabd, no queue
+     - 60, 57, 3
+     - 3
+     - 25.3 s
+     - FAIL, 49 s
+   * - ba7c5a5, queue of 2,048 bytes
+     - 60, 60, 0
+     - 0
+     - 7.4 s
+     - PASS, 19 checks, 37 s
+
+All six runs were made again with ``make -s -f sim/host.mk BUILD=<folder> host
+HOST_JOBS=3`` on the RTL of ba7c5a5, in 6.3 minutes with the build of the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Wall time
+   * - ``host_bringup``
+     - 49 passed
+     - 172 s
+   * - ``host_impaired``
+     - 49 passed
+     - 249 s
+   * - ``host_mdio_replace``
+     - 8 passed
+     - 11 s
+   * - ``host_service``
+     - 17 passed, drain requests 64.98 to 65.14 us
+     - 38 s
+   * - ``host_service3``
+     - 19 passed, drain requests 65.07 to 65.23 us
+     - 37 s
+   * - ``host_plant_replay``
+     - 4 passed, fails in the testbench as it must
+     - 11 s
+
+``host_impaired`` counted one datagram not answered at the tile (146 to the tile, 145
+back), which that run does not check. Its duplicated and delayed requests include writes
+of 1,468 bytes, and a copy of such a request that arrives while the first still waits does
+not fit the queue beside it. That cause was not traced.
+
 Not run
 -------
 

@@ -1,0 +1,183 @@
+Request queue tests
+===================
+
+The request queue in front of the protocol engine is checked by its own unit testbench,
+``eth_request_queue_tb``, and at the pins by ``eth_bridge_tb`` and the host run
+``host_service3``. The expected behaviour is that of the specification (section Request
+queue) and of the interface (section Where requests meet). The figures below were taken
+on the RTL of commit ba7c5a5, with ``make -s -f sim/units.mk BUILD=<folder>`` for the unit
+testbenches.
+
+Unit testbench
+--------------
+
+The testbench drives the queue's input as ``eth_udp`` does: payload bytes one per cycle,
+an end pulse at least 7 cycles after the last byte (more for padded short frames), and the
+sender's addresses stable from before the first byte until 20 cycles after the end. The
+next first byte follows an end by at least 59 cycles. Both figures are the closest that
+``eth_bridge_tb`` sees at the queue's input, and it fails if they shrink. An engine model
+takes the replayed datagram through the engine's two input registers, holds an accepted
+request for a random time (1 cycle to 20,000 cycles) and drives ``request_ready`` from its
+next state as the engine does, so the signal falls in the third cycle after a replayed end.
+A replayed byte that reaches the model while it holds a request is an error, as is a
+replay that starts while ``request_ready`` is low or ``hold`` is high.
+
+Datagrams are told apart by their senders. Each replay must match a datagram sent since
+the last reset, byte for byte, in arrival order and once, and a datagram sent with good
+= 0 must never appear. A datagram that is not replayed counts as dropped, and the
+capacity rule is checked on every datagram:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Error when
+   * - dropped
+     - the datagrams still waiting or being replayed at its first byte leave room for it
+       within the 2,047 bytes that the specification promises
+   * - kept
+     - the datagrams that had not started their replay when it ended leave it no room
+       within the 2,048 bytes of the queue
+
+Between the two bounds the outcome is left open, because the specification does not say
+when a replayed datagram frees its space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Content
+   * - idle delay
+     - 12 datagrams of 1 to 1,472 bytes into an idle queue, the cycles from the input end
+       to the replayed end compared with length + 30
+   * - back to back
+     - 200 datagrams at the closest spacing into an engine that answers within 20 cycles
+   * - capacity
+     - the examples of the specification beside a request held by the engine: three of
+       670 bytes, 670 + 670 + 671 bytes (2,047), three of 671, 1,472 + 269 + 269, a second
+       1,472 dropped, one over the size dropped whole and the next one to the brim kept,
+       three drain requests beside a control request of 1,472 bytes; bad datagrams between
+       them
+   * - random waiting sets
+     - 80 rounds of up to three waiting datagrams within 2,047 bytes, one over the size,
+       one to the brim and one more
+   * - hold
+     - 6 rounds: ``hold`` rises while a request is held, waiting datagrams and one that
+       arrives meanwhile stay in the queue, ``hold`` falls 3 cycles before a reset of 16
+       to 20 cycles (as the register file and the clock and reset unit give it), and only
+       datagrams sent after the reset are replayed
+   * - resets
+     - 400 rounds of random traffic cut by a reset of 3 to 20 cycles at any point of a
+       datagram, its sender bytes, its replay or the engine's hold; in half of them a
+       datagram starts in the first cycle after the reset
+   * - random traffic
+     - 20,000 datagrams of 1 to 1,472 bytes, one in ten bad, at spacings of 59 to 5,059
+       cycles, with resets every 3,000
+   * - every phase
+     - the sender held for three cycles after each replayed end, no byte or end in the
+       cycle after a reset edge, no gap inside a replay
+
+Results on ba7c5a5, in 32 s of simulation after a build of about 30 s:
+
+.. code-block:: text
+
+   datagrams: 20228 good, 2270 bad, 14812 replayed, 2943 dropped for room; outcome left open: 941 kept, 2213 dropped; 260 lost to 412 resets, 162 cut by a reset
+   queue: at most 20 datagrams waiting in 2048 bytes, longest kept 1472 bytes, 212 first bytes in the first cycle after a reset, closest spacing 59 cycles
+   engine: 12662 requests taken, 2149 rejected, 0 datagrams while a request was held; first byte 5 to 20 cycles after the later of the end and request_ready high with hold low; hold high 55659 cycles
+   idle queue: end delayed by length + 31 to 31 cycles over 3682 datagrams
+   FAIL eth_request_queue_tb: 13 errors, 34900 checks, 35850841 cycles
+
+Every check passes except the idle delay, which is length + 31 cycles against the
+specification's length + 30. The delay was length + 29 on commit 4ec6aa8 (the
+specification then gave length + 16, and the check failed there too), length + 30 on
+eeeca3b, which added the register after the block RAM, and length + 31 since ba7c5a5,
+whose registered ``queued`` flag costs one more cycle before a replay starts. The
+specification was raised for eeeca3b only, so one of the two must change again.
+
+Planted faults
+--------------
+
+Each fault below was planted in a copy of the queue and run for 3,000 random datagrams
+with the idle delay set to the RTL's length + 31, so that only the fault could fail it.
+The unplanted copy passed with 8,576 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First errors
+   * - port B chip select 1 (F30)
+     - queue not quiet, datagrams dropped into an empty queue
+   * - read address decremented (F32)
+     - replays that match no sender
+   * - trailer never started (F33)
+     - datagrams dropped into an empty queue
+   * - room limit 2,040
+     - datagrams dropped with 1,981 bytes waiting, the 670-byte example dropped
+   * - ``hold`` ignored
+     - replay while ``hold`` is high
+   * - port and address swapped in the trailer
+     - replays that match no sender
+   * - bad datagrams kept
+     - datagrams with good = 0 replayed
+   * - read address kept through reset
+     - datagrams from before a reset replayed after it
+
+A tenth fault, ``settle`` of 0 after an end, passed. The engine's ``request_ready`` stays
+low while it receives a datagram and two cycles after its end, so the queue cannot start
+the next replay before the engine shows that it holds the request, and the wait is
+redundant with this engine.
+
+Resets shorter than three cycles
+--------------------------------
+
+The queue's ``room`` and ``queued`` flags are registered from the pointers without a reset.
+A reset of 1 cycle left ``queued`` stale, and in 3,000 rounds 383 datagrams from before the
+reset were replayed after it. A reset of 2 cycles left ``room`` stale, and a datagram that
+started in the first cycle after it found no room in an empty queue (6 in 3,000 rounds).
+Resets of 3 and 4 cycles passed. The queue's reset comes from the Ethernet domain's
+synchronizer of three stages and a register, so it lasts at least three cycles, and a reset
+requested through ``CONTROL`` lasts sixteen. The testbench therefore drives resets of 3
+cycles and more, and the shorter ones are not reachable in the tile.
+
+Bridge testbench
+----------------
+
+``eth_bridge_tb`` gained four cases at its pins, 168 checks in all, all passing on
+ba7c5a5. The long request is a block read of 256 and one of 102 map words, answered 120 us
+after its last bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checked
+   * - three clients send while the long request is executed
+     - no reply has started when the third request has arrived; four replies in arrival
+       order; each request reads the map word that the one before wrote; three map writes
+       in all
+   * - three requests of 121 writes (1,468 bytes) while the long request is executed
+     - the first waits and is executed, the other two get no reply and write nothing; each
+       is executed once when sent again; 363 map writes in all
+   * - a bad FCS and a bad UDP checksum between waiting requests
+     - the requests before and after them answered in order, the bad frames neither
+       answered nor executed, the request executed when sent again
+   * - an Ethernet reset requested through ``CONTROL`` while two requests wait
+     - the reply of the request that asked for it leaves whole, the waiting ones get no
+       reply and write nothing, one reset pulse, the old sessions of three clients refused
+       with status 1, a new session works
+
+Against the RTL of commit 73deabd, before the queue, the first three cases and the
+earlier case of a request during execution failed (11 errors), and the reset case passed,
+since that engine dropped the waiting requests anyway. With ``hold`` ignored in the queue,
+only the reset case failed (6 errors): the waiting requests were answered and executed
+before the reset.
+
+Not checked
+-----------
+
+The unit testbench does not check when the space of a datagram under replay is freed, so
+2,213 drops and 941 keeps of the random traffic lie between its two bounds. The queue kept
+1,472 + 270 + 270 bytes (2,048 in all), one byte more than the specification promises,
+which the testbench prints and does not count. No test sends a request that is not a whole
+number of operations, so the largest request at the pins is 1,468 bytes.
