@@ -1,3 +1,4 @@
+import selectors
 import socket
 import struct
 import sys
@@ -107,6 +108,7 @@ class Result:
     address: int
     data: int
     words: list = field(default_factory=list)
+    raw: bytes = b""
 
 
 @dataclass
@@ -124,7 +126,7 @@ def encode_request(command, session, sequence, operations):
     return b"".join(parts)
 
 
-def decode_reply(datagram):
+def decode_reply(datagram, unpack=True):
     if len(datagram) < HEADER.size:
         raise ProtocolError(f"reply of {len(datagram)} bytes")
     magic, version, command, session, sequence, count, status, _ = HEADER.unpack_from(datagram)
@@ -137,14 +139,16 @@ def decode_reply(datagram):
             raise ProtocolError("reply ends inside an operation")
         kind, op_status, words, address, data = OPERATION.unpack_from(datagram, offset)
         offset += OPERATION.size
-        block = []
         if kind == BLOCK_READ:
             end = offset + 4 * words
             if end > len(datagram):
                 raise ProtocolError("reply ends inside a block read")
-            block = list(struct.unpack_from(f">{words}I", datagram, offset))
+            raw = datagram[offset:end]
+            block = list(struct.unpack(f">{words}I", raw)) if unpack else []
+            results.append(Result(kind, op_status, words, address, data, block, raw))
             offset = end
-        results.append(Result(kind, op_status, words, address, data, block))
+        else:
+            results.append(Result(kind, op_status, words, address, data))
     if offset != len(datagram):
         raise ProtocolError(f"{len(datagram) - offset} bytes after the last operation")
     return Reply(command & 0x7F, session, sequence, status, results)
@@ -172,6 +176,23 @@ def status_text(status):
     return f"status {status} ({STATUS_NAMES.get(status, 'unknown')})"
 
 
+class Exchange:
+    __slots__ = ("command", "session", "sequence", "operations", "unpack", "datagram", "attempt",
+                 "wrong_sequence", "renewals", "deadline")
+
+    def __init__(self, command, session, sequence, operations=(), unpack=True, renewals=0):
+        self.command = command
+        self.session = session
+        self.sequence = sequence
+        self.operations = operations
+        self.unpack = unpack
+        self.datagram = encode_request(command, session, sequence, operations)
+        self.attempt = 0
+        self.wrong_sequence = 0
+        self.renewals = renewals
+        self.deadline = 0.0
+
+
 class Client:
     def __init__(self, host=HOST, port=PORT, *, timeout=0.2, retries=5, local=("", 0), log=None):
         self.host = host
@@ -181,10 +202,14 @@ class Client:
         self.log = log
         self.session = None
         self.sequence = 0
+        self.pending = None
         self.counts = {"requests": 0, "retransmissions": 0, "ignored": 0, "sessions": 0}
         self.address = (socket.gethostbyname(host), port)
         self.socket = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
         self.socket.bind(local)
+        self.socket.setblocking(False)
+        self.selector = selectors.DefaultSelector()
+        self.selector.register(self.socket, selectors.EVENT_READ)
 
     def __enter__(self):
         self.open()
@@ -197,58 +222,73 @@ class Client:
         if self.log:
             self.log(f"richctl: {text}")
 
-    def _exchange(self, datagram, command, session, sequence):
-        wrong_sequence = 0
-        for attempt in range(self.retries + 1):
-            if attempt:
-                self.counts["retransmissions"] += 1
-                self._note(f"no reply to command {command} session 0x{session:08x} sequence {sequence}, sent again")
-            self.socket.sendto(datagram, self.address)
-            deadline = time.monotonic() + self.timeout
-            while True:
-                left = deadline - time.monotonic()
-                if left <= 0:
-                    break
-                self.socket.settimeout(left)
-                try:
-                    data, source = self.socket.recvfrom(65536)
-                except socket.timeout:
-                    break
-                except ConnectionRefusedError:
-                    continue
-                reply = self._match(data, source, command, session, sequence)
-                if reply is None:
-                    continue
-                if reply.status == 2:
-                    wrong_sequence += 1
-                    self.counts["ignored"] += 1
-                    self._note(f"status 2 to session 0x{session:08x} sequence {sequence} ignored")
-                    continue
-                return reply
-        if wrong_sequence and wrong_sequence >= self.retries + 1:
-            raise ProtocolError(f"every transmission of sequence {sequence} answered with status 2 (wrong sequence)")
-        raise NoReply(f"no reply from {self.address[0]}:{self.address[1]} after "
-                      f"{self.retries + 1} transmissions of {self.timeout} s")
+    # one request in flight
+    def _send(self, exchange):
+        self.socket.sendto(exchange.datagram, self.address)
+        exchange.deadline = time.monotonic() + self.timeout
 
-    def _match(self, data, source, command, session, sequence):
+    def _resend(self, exchange):
+        if exchange.attempt >= self.retries:
+            if exchange.wrong_sequence and exchange.wrong_sequence >= self.retries + 1:
+                raise ProtocolError(f"every transmission of sequence {exchange.sequence} answered with "
+                                    "status 2 (wrong sequence)")
+            raise NoReply(f"no reply from {self.address[0]}:{self.address[1]} after "
+                          f"{self.retries + 1} transmissions of {self.timeout} s")
+        exchange.attempt += 1
+        self.counts["retransmissions"] += 1
+        self._note(f"no reply to command {exchange.command} session 0x{exchange.session:08x} "
+                   f"sequence {exchange.sequence}, sent again")
+        self._send(exchange)
+
+    def _receive(self, exchange):
+        while True:
+            try:
+                data, source = self.socket.recvfrom(65536)
+            except BlockingIOError:
+                return None
+            except ConnectionRefusedError:
+                continue
+            reply = self._match(data, source, exchange)
+            if reply is None:
+                continue
+            if reply.status == 2:
+                exchange.wrong_sequence += 1
+                self.counts["ignored"] += 1
+                self._note(f"status 2 to session 0x{exchange.session:08x} sequence {exchange.sequence} ignored")
+                continue
+            return reply
+
+    def _exchange(self, exchange):
+        self._send(exchange)
+        while True:
+            reply = self._receive(exchange)
+            if reply is not None:
+                return reply
+            left = exchange.deadline - time.monotonic()
+            if left <= 0:
+                self._resend(exchange)
+            else:
+                self.selector.select(left)
+
+    def _match(self, data, source, exchange):
         if source != self.address:
             self.counts["ignored"] += 1
             self._note(f"datagram from {source[0]}:{source[1]} ignored")
             return None
         try:
-            reply = decode_reply(data)
+            reply = decode_reply(data, exchange.unpack)
         except ProtocolError as error:
             self.counts["ignored"] += 1
             self._note(f"malformed datagram ignored: {error}")
             return None
-        if reply.command != command:
+        if reply.command != exchange.command:
             matched = False
-        elif command == OPEN:
+        elif exchange.command == OPEN:
             matched = True
         elif reply.status == 2:
-            matched = reply.session == session
+            matched = reply.session == exchange.session
         else:
-            matched = reply.session == session and reply.sequence == sequence
+            matched = reply.session == exchange.session and reply.sequence == exchange.sequence
         if not matched:
             self.counts["ignored"] += 1
             self._note(f"stray reply command {reply.command} session 0x{reply.session:08x} "
@@ -257,22 +297,20 @@ class Client:
         return reply
 
     def _discard_pending(self):
-        self.socket.setblocking(False)
         try:
             while True:
                 self.socket.recvfrom(65536)
                 self.counts["ignored"] += 1
         except (BlockingIOError, ConnectionRefusedError):
             pass
-        finally:
-            self.socket.setblocking(True)
 
     def open(self):
         # a late reply to an earlier open would name a session that the tile has replaced
         self._discard_pending()
         self.session = None
+        self.pending = None
         self.counts["requests"] += 1
-        reply = self._exchange(encode_request(OPEN, 0, 0, []), OPEN, 0, 0)
+        reply = self._exchange(Exchange(OPEN, 0, 0))
         if reply.status != 0:
             raise ProtocolError(f"open answered with reply status {reply.status}")
         self.session = reply.session
@@ -286,44 +324,72 @@ class Client:
             if self.session is not None:
                 sequence = (self.sequence + 1) & 0xFFFFFFFF
                 self.counts["requests"] += 1
-                self._exchange(encode_request(CLOSE, self.session, sequence, []), CLOSE, self.session, sequence)
+                self._exchange(Exchange(CLOSE, self.session, sequence))
         except RichctlError:
             pass
         finally:
             self.session = None
+            self.pending = None
+            self.selector.close()
             self.socket.close()
 
     def transact(self, operations):
+        self.submit(operations)
+        while True:
+            results = self.poll()
+            if results is not None:
+                return results
+            self.selector.select(max(0.0, self.pending.deadline - time.monotonic()))
+
+    def submit(self, operations, *, unpack=True):
         operations = list(operations)
         if len(pack(operations)) > 1:
             raise ValueError(f"{len(operations)} operations exceed one request of {LIMIT} bytes")
-        renewals = 0
-        while True:
-            if self.session is None:
-                self.open()
-            self.sequence = (self.sequence + 1) & 0xFFFFFFFF
-            session = self.session
-            datagram = encode_request(TRANSACT, session, self.sequence, operations)
-            self.counts["requests"] += 1
-            try:
-                reply = self._exchange(datagram, TRANSACT, session, self.sequence)
-            except NoReply:
-                self.session = None
-                raise
-            if reply.status == 0:
-                return self._results(reply, operations)
-            if reply.status == 3:
-                raise ProtocolError(f"request of {len(operations)} operations answered as malformed")
-
-            self._note(f"session 0x{session:08x} refused (status 1), opening a new one")
-            self.session = None
+        if self.pending is not None:
+            raise RuntimeError(f"session 0x{self.session:08x} already has a request in flight")
+        if self.session is None:
             self.open()
-            if not all(op.idempotent for op in operations):
-                raise SessionRenewed(f"session 0x{session:08x} replaced before the reply to a command "
-                                     "that is not idempotent", operations)
-            renewals += 1
-            if renewals > self.retries:
-                raise ProtocolError(f"{renewals} new sessions refused in turn")
+        self._post(operations, unpack, 0)
+
+    def _post(self, operations, unpack, renewals):
+        self.sequence = (self.sequence + 1) & 0xFFFFFFFF
+        self.pending = Exchange(TRANSACT, self.session, self.sequence, operations, unpack, renewals)
+        self.counts["requests"] += 1
+        self._send(self.pending)
+
+    def poll(self):
+        exchange = self.pending
+        try:
+            reply = self._receive(exchange)
+            if reply is None:
+                if time.monotonic() >= exchange.deadline:
+                    self._resend(exchange)
+                return None
+        except NoReply:
+            self.pending = None
+            self.session = None
+            raise
+        except RichctlError:
+            self.pending = None
+            raise
+
+        self.pending = None
+        if reply.status == 0:
+            return self._results(reply, exchange.operations)
+        if reply.status == 3:
+            raise ProtocolError(f"request of {len(exchange.operations)} operations answered as malformed")
+
+        self._note(f"session 0x{exchange.session:08x} refused (status 1), opening a new one")
+        self.session = None
+        self.open()
+        if not all(op.idempotent for op in exchange.operations):
+            raise SessionRenewed(f"session 0x{exchange.session:08x} replaced before the reply to a command "
+                                 "that is not idempotent", exchange.operations)
+        renewals = exchange.renewals + 1
+        if renewals > self.retries:
+            raise ProtocolError(f"{renewals} new sessions refused in turn")
+        self._post(exchange.operations, exchange.unpack, renewals)
+        return None
 
     def _results(self, reply, operations):
         if len(reply.results) != len(operations):

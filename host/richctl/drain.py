@@ -1,9 +1,11 @@
 import os
+import selectors
 import signal
 import struct
 import sys
 import threading
 import time
+from array import array
 from dataclasses import dataclass
 
 from . import registers
@@ -16,6 +18,7 @@ SPY_BASE = registers.SPY_BASE
 SPY_WORDS = registers.SPY_WORDS
 POINTER_MASK = 2 * SPY_WORDS - 1
 RING_BYTES = 4 * SPY_WORDS
+WORD_TYPE = "I" if array("I").itemsize == 4 else "L"
 
 
 class DrainFormatError(RichctlError):
@@ -91,6 +94,14 @@ def scan(words):
         else:
             raise DrainFormatError(f"word {position}: 0x{word:08x} starts no record")
     return position, frames, markers
+
+
+def words_of(data):
+    """The 32-bit words of big-endian bytes, as an array that scan and decode can index."""
+    words = array(WORD_TYPE, data)
+    if sys.byteorder == "little":
+        words.byteswap()
+    return words
 
 
 def read_drain(path):
@@ -267,48 +278,70 @@ class Drain:
         self.pointers = self._read_pointers()
 
     def _fetch(self, requests):
-        results = [None] * len(requests)
-        errors = []
-        lock = threading.Lock()
-        queue = iter(range(len(requests)))
-
-        def worker(client):
-            while True:
-                with lock:
-                    if errors:
-                        return
-                    index = next(queue, None)
-                if index is None:
-                    return
-                try:
-                    results[index] = client.transact(requests[index])
-                except Exception as error:
-                    with lock:
-                        errors.append(error)
-                    return
-
-        workers = self.clients[:max(1, min(len(self.clients), len(requests)))]
-        if len(workers) == 1:
-            worker(workers[0])
+        replies = [None] * len(requests)
+        clients = self.clients[:max(1, min(len(self.clients), len(requests)))]
+        if all(isinstance(client, Client) for client in clients):
+            self._fetch_side_by_side(requests, replies, clients)
         else:
-            threads = [threading.Thread(target=worker, args=(client,)) for client in workers]
-            for thread in threads:
-                thread.start()
-            for thread in threads:
-                thread.join()
-        if errors:
-            raise errors[0]
+            # stand-ins for the tile offer transact alone
+            for index, request in enumerate(requests):
+                replies[index] = clients[0].transact(request)
 
-        words = []
-        for reply in results:
+        blocks = []
+        for reply in replies:
             for result in reply:
                 if result.status == 4:
                     raise SpyReset(f"spy read of word 0x{result.address - SPY_BASE:06x} refused "
                                    f"({status_text(4)})")
                 if result.status != 0:
                     raise OperationRefused(f"spy read: {status_text(result.status)}", result)
-                words += result.words
-        return words
+                blocks.append(result.raw or struct.pack(f">{result.count}I", *result.words))
+        return b"".join(blocks)
+
+    def _fetch_side_by_side(self, requests, replies, clients):
+        queue = iter(range(len(requests)))
+        flight = {}
+        errors = []
+
+        def post(client):
+            index = next(queue, None)
+            if index is None or errors:
+                return
+            try:
+                client.submit(requests[index], unpack=False)
+            except Exception as error:
+                errors.append(error)
+                return
+            flight[client] = index
+
+        def step(client):
+            try:
+                results = client.poll()
+            except Exception as error:
+                del flight[client]
+                errors.append(error)
+                return
+            if results is not None:
+                replies[flight.pop(client)] = results
+                post(client)
+
+        # one thread for every session, so that no reply waits for the interpreter lock
+        with selectors.DefaultSelector() as selector:
+            for client in clients:
+                selector.register(client.socket, selectors.EVENT_READ, client)
+            for client in clients:
+                post(client)
+            while flight:
+                deadline = min(client.pending.deadline for client in flight)
+                for key, _ in selector.select(max(0.0, deadline - time.monotonic())):
+                    if key.data in flight:
+                        step(key.data)
+                now = time.monotonic()
+                if now >= deadline:
+                    for client in [client for client in flight if client.pending.deadline <= now]:
+                        step(client)
+        if errors:
+            raise errors[0]
 
     def run_pass(self):
         if self.restarted or self.commit is None:
@@ -330,7 +363,7 @@ class Drain:
             return report
 
         try:
-            words = self._fetch(spy_requests(ring_segments(read_pointer, words_wanted)))
+            data = self._fetch(spy_requests(ring_segments(read_pointer, words_wanted)))
         except SpyReset as error:
             self.totals.resets += 1
             self.log(f"drain: {error}; the pass is discarded, the ring was reset")
@@ -338,13 +371,13 @@ class Drain:
             self._adopt_after_reset()
             return report
 
-        used, report.records, report.gaps = scan(words)
+        used, report.records, report.gaps = scan(words_of(data))
         if not used:
             report.records = report.gaps = 0
             return report
         report.words = used
 
-        self.file.write(struct.pack(f">{used}I", *words[:used]))
+        self.file.write(memoryview(data)[:4 * used])
         self.file.flush()
         os.fsync(self.file.fileno())
         length = self.commit.length + 4 * used
