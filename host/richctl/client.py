@@ -343,7 +343,8 @@ class Client:
 
     def submit(self, operations, *, unpack=True):
         operations = list(operations)
-        if len(pack(operations)) > 1:
+        if (HEADER.size + OPERATION.size * len(operations) > LIMIT
+                or HEADER.size + sum(op.reply_bytes for op in operations) > LIMIT):
             raise ValueError(f"{len(operations)} operations exceed one request of {LIMIT} bytes")
         if self.pending is not None:
             raise RuntimeError(f"session 0x{self.session:08x} already has a request in flight")

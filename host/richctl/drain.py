@@ -76,9 +76,10 @@ def decode(words, offset=0):
     return records, position
 
 
-def scan(words):
-    """Words taken by the whole records at the start of words, with their frame and marker counts."""
-    position = frames = markers = 0
+def scan(words, start=0):
+    """Words taken by the whole records from start, with their frame and marker counts."""
+    position = start
+    frames = markers = 0
     end = len(words)
     while position < end:
         word = words[position]
@@ -141,6 +142,55 @@ def spy_requests(segments):
     if current:
         requests.append(current)
     return requests
+
+
+class PassData:
+    """Replies of a pass, joined and scanned in ring order as they come in."""
+
+    def __init__(self, count):
+        self.replies = [None] * count
+        self.taken = 0
+        self.blocks = []
+        self.words = array(WORD_TYPE)
+        self.used = self.frames = self.markers = 0
+        self.refused = None
+        self.malformed = None
+
+    def take(self):
+        first = len(self.blocks)
+        while self.taken < len(self.replies) and self.replies[self.taken] is not None:
+            for result in self.replies[self.taken]:
+                if result.status and self.refused is None:
+                    if result.status == 4:
+                        self.refused = SpyReset(f"spy read of word 0x{result.address - SPY_BASE:06x} refused "
+                                                f"({status_text(4)})")
+                    else:
+                        self.refused = OperationRefused(f"spy read: {status_text(result.status)}", result)
+                if self.refused is None:
+                    # results of a stand-in for the tile carry words alone
+                    self.blocks.append(result.raw or struct.pack(f">{result.count}I", *result.words))
+            self.replies[self.taken] = None
+            self.taken += 1
+        if len(self.blocks) == first or self.refused is not None or self.malformed is not None:
+            return
+
+        self.words += words_of(b"".join(self.blocks[first:]))
+        try:
+            used, frames, markers = scan(self.words, self.used)
+        except DrainFormatError as error:
+            self.malformed = error
+            return
+        self.used = used
+        self.frames += frames
+        self.markers += markers
+
+    def finish(self):
+        """The pass's bytes, the words of its whole records and their frame and marker counts."""
+        if self.refused is not None:
+            raise self.refused
+        if self.malformed is not None:
+            raise self.malformed
+        return b"".join(self.blocks), self.used, self.frames, self.markers
 
 
 @dataclass
@@ -278,27 +328,18 @@ class Drain:
         self.pointers = self._read_pointers()
 
     def _fetch(self, requests):
-        replies = [None] * len(requests)
+        fetched = PassData(len(requests))
         clients = self.clients[:max(1, min(len(self.clients), len(requests)))]
         if all(isinstance(client, Client) for client in clients):
-            self._fetch_side_by_side(requests, replies, clients)
+            self._fetch_side_by_side(requests, fetched, clients)
         else:
             # stand-ins for the tile offer transact alone
             for index, request in enumerate(requests):
-                replies[index] = clients[0].transact(request)
+                fetched.replies[index] = clients[0].transact(request)
+        fetched.take()
+        return fetched.finish()
 
-        blocks = []
-        for reply in replies:
-            for result in reply:
-                if result.status == 4:
-                    raise SpyReset(f"spy read of word 0x{result.address - SPY_BASE:06x} refused "
-                                   f"({status_text(4)})")
-                if result.status != 0:
-                    raise OperationRefused(f"spy read: {status_text(result.status)}", result)
-                blocks.append(result.raw or struct.pack(f">{result.count}I", *result.words))
-        return b"".join(blocks)
-
-    def _fetch_side_by_side(self, requests, replies, clients):
+    def _fetch_side_by_side(self, requests, fetched, clients):
         queue = iter(range(len(requests)))
         flight = {}
         errors = []
@@ -322,7 +363,7 @@ class Drain:
                 errors.append(error)
                 return
             if results is not None:
-                replies[flight.pop(client)] = results
+                fetched.replies[flight.pop(client)] = results
                 post(client)
 
         # one thread for every session, so that no reply waits for the interpreter lock
@@ -340,6 +381,9 @@ class Drain:
                 if now >= deadline:
                     for client in [client for client in flight if client.pending.deadline <= now]:
                         step(client)
+
+                # scan while the next replies are on their way
+                fetched.take()
         if errors:
             raise errors[0]
 
@@ -363,7 +407,8 @@ class Drain:
             return report
 
         try:
-            data = self._fetch(spy_requests(ring_segments(read_pointer, words_wanted)))
+            data, used, report.records, report.gaps = self._fetch(spy_requests(ring_segments(read_pointer,
+                                                                                             words_wanted)))
         except SpyReset as error:
             self.totals.resets += 1
             self.log(f"drain: {error}; the pass is discarded, the ring was reset")
@@ -371,7 +416,6 @@ class Drain:
             self._adopt_after_reset()
             return report
 
-        used, report.records, report.gaps = scan(words_of(data))
         if not used:
             report.records = report.gaps = 0
             return report
