@@ -226,7 +226,7 @@ def parser():
     drain = commands.add_parser("drain", help="drain the spy ring into a file")
     drain.add_argument("file")
     drain.add_argument("--sessions", type=int, default=3, choices=(1, 2, 3))
-    drain.add_argument("--pass-words", type=number, default=65536)
+    drain.add_argument("--pass-words", type=number, default=262144)
     drain.add_argument("--interval", type=float, default=0.05)
     drain.add_argument("--report", type=float, default=1.0)
     drain.add_argument("--duration", type=float)

@@ -224,7 +224,7 @@ class Totals:
 
 
 class Drain:
-    def __init__(self, path, *, host, port, sessions=3, timeout=0.2, retries=5, pass_words=65536,
+    def __init__(self, path, *, host, port, sessions=3, timeout=0.2, retries=5, pass_words=262144,
                  new=False, log=None, client_log=None):
         if not 1 <= sessions <= 3:
             raise ValueError("sessions must be 1 to 3")
