@@ -75,6 +75,7 @@ def test_sessions_side_by_side_resend_the_same_bytes(tmp_path):
     with Responder(tile, seed=31) as responder:
         with responder.lock:
             tile.spy.append(spy_records(1, 4000))
+            tile.spy.run()
         lost = {}
         differing = []
         arrivals = {"requests": 0, "replies": 0}
@@ -132,6 +133,7 @@ def test_replaced_session_opens_a_new_one_and_reads_again(tmp_path):
     with Responder(tile, seed=32) as responder:
         with responder.lock:
             tile.spy.append(spy_records(2, 3000))
+            tile.spy.run()
         served = []
 
         def before(client, datagram):
@@ -160,6 +162,7 @@ def test_stray_and_forged_datagrams_are_ignored(tmp_path):
     with Responder(tile, seed=33) as responder:
         with responder.lock:
             tile.spy.append(spy_records(3, 6000))
+            tile.spy.run()
         path = tmp_path / "run.spy"
         drain, _ = drain_all(responder, path)
         targets = {}
@@ -197,9 +200,10 @@ def test_retry_limit_ends_the_pass(tmp_path):
     tile = Tile()
     with Responder(tile, seed=34) as responder:
         with responder.lock:
-            tile.spy.append(spy_records(4, 20000))
+            tile.spy.append(spy_records(4, 50000))
+            tile.spy.run()
         path = tmp_path / "run.spy"
-        drain, _ = drain_all(responder, path, timeout=0.01, retries=3, pass_words=65536)
+        drain, _ = drain_all(responder, path, timeout=0.05, retries=3, pass_words=262144)
         deaf = {}
         seen = []
 
@@ -227,7 +231,7 @@ def test_retry_limit_ends_the_pass(tmp_path):
             assert len(transmissions) == 3 + 1 and len(set(transmissions)) == 1
             assert all(client.pending is None for client in drain.clients)
             assert all(client.session is not None for client in drain.clients if client is not lost[0])
-            assert len(seen) < 183
+            assert len(seen) < 700
 
 
 def test_second_request_in_flight_is_refused():

@@ -18,7 +18,6 @@ SPY_BASE = registers.SPY_BASE
 SPY_WORDS = registers.SPY_WORDS
 POINTER_MASK = 2 * SPY_WORDS - 1
 RING_BYTES = 4 * SPY_WORDS
-WORD_TYPE = "I" if array("I").itemsize == 4 else "L"
 
 
 class DrainFormatError(RichctlError):
@@ -99,7 +98,7 @@ def scan(words, start=0):
 
 def words_of(data):
     """The 32-bit words of big-endian bytes, as an array that scan and decode can index."""
-    words = array(WORD_TYPE, data)
+    words = array("I", data)
     if sys.byteorder == "little":
         words.byteswap()
     return words
@@ -151,7 +150,7 @@ class PassData:
         self.replies = [None] * count
         self.taken = 0
         self.blocks = []
-        self.words = array(WORD_TYPE)
+        self.words = array("I")
         self.used = self.frames = self.markers = 0
         self.refused = None
         self.malformed = None
@@ -343,17 +342,19 @@ class Drain:
         queue = iter(range(len(requests)))
         flight = {}
         errors = []
+        selector = selectors.DefaultSelector()
 
         def post(client):
-            index = next(queue, None)
-            if index is None or errors:
-                return
-            try:
-                client.submit(requests[index], unpack=False)
-            except Exception as error:
-                errors.append(error)
-                return
-            flight[client] = index
+            index = None if errors else next(queue, None)
+            if index is not None:
+                try:
+                    client.submit(requests[index], unpack=False)
+                    flight[client] = index
+                    return
+                except Exception as error:
+                    errors.append(error)
+            # a late duplicate on the socket of an idle session would otherwise wake every select
+            selector.unregister(client.socket)
 
         def step(client):
             try:
@@ -361,22 +362,22 @@ class Drain:
             except Exception as error:
                 del flight[client]
                 errors.append(error)
+                selector.unregister(client.socket)
                 return
             if results is not None:
                 fetched.replies[flight.pop(client)] = results
                 post(client)
 
-        # one thread for every session, so that no reply waits for the interpreter lock
-        with selectors.DefaultSelector() as selector:
+        # The sessions share this thread. With a thread each, most of the drain's time went
+        # into passing the interpreter lock between them.
+        with selector:
             for client in clients:
                 selector.register(client.socket, selectors.EVENT_READ, client)
-            for client in clients:
                 post(client)
             while flight:
                 deadline = min(client.pending.deadline for client in flight)
                 for key, _ in selector.select(max(0.0, deadline - time.monotonic())):
-                    if key.data in flight:
-                        step(key.data)
+                    step(key.data)
                 now = time.monotonic()
                 if now >= deadline:
                     for client in [client for client in flight if client.pending.deadline <= now]:
@@ -406,9 +407,9 @@ class Drain:
         if not words_wanted:
             return report
 
+        requests = spy_requests(ring_segments(read_pointer, words_wanted))
         try:
-            data, used, report.records, report.gaps = self._fetch(spy_requests(ring_segments(read_pointer,
-                                                                                             words_wanted)))
+            data, used, report.records, report.gaps = self._fetch(requests)
         except SpyReset as error:
             self.totals.resets += 1
             self.log(f"drain: {error}; the pass is discarded, the ring was reset")
