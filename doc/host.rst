@@ -204,7 +204,7 @@ the limits below), and keeps the committed pointer in ``FILE.commit``. Options:
      - 3
      - sessions side by side, 1 to 3, each with one request in flight
    * - ``--pass-words N``
-     - 65536
+     - 262144
      - most 32-bit words read in one pass
    * - ``--interval SECONDS``
      - 0.05
@@ -466,18 +466,46 @@ carry 3 x 1,432 = 4,296 bytes per ``T``:
 The tile serves such a request within 111.9 us (1,432 B at 12.8 MB/s), so three
 requests in a row take 336 us of tile time. The round trips above are an assumption on
 the host and the network, which the tool cannot check. It measures the drained rate and
-reports the fill, whose growth shows when the assumption fails. A pass also costs one
-round trip for its commit, which is also the pointer read of the next pass. The default
-pass of 65,536 words takes 184 requests, or 62 round trips of three sessions, so the
-commit adds 1.6 %.
+reports the fill, whose growth shows when the assumption fails. A pass also ends with one
+round trip for its commit, which is also the pointer read of the next pass, and with two
+flushes to disk (the file and the commit file). No spy read is in flight meanwhile. The
+default pass of 262,144 words takes 733 requests, or 245 round trips of three sessions,
+so the commit round trip adds 0.4 %. With passes of 65,536 words the ends of the passes
+took a fifth of the drain's time under load, so the default pass is four times longer.
 
-The host's own share was measured against the protocol responder of the tests on the
-loopback address, with a full ring and passes of 65,536 words. The drain used 127 to
-143 ms of processor time per MB with three sessions and 81 to 90 ms with one (user and
-system time of the tool's process, Python 3.11), so one core carries 7 to 8 MB/s of spy
-data with three sessions. That covers the mean rate of 6.4 MB/s but not the 12.8 MB/s of
-a backlog drain, which this tool reaches only on a faster host. The responder is not a
-model of the tile's timing, so these runs show nothing about the tile's rate.
+The drain keeps its sessions in one thread. Their sockets are non-blocking and a selector
+waits on all of them, a session sends its next request as soon as its reply is in, and
+the pass is scanned for whole records while the later replies are on their way. The data
+of the block reads stays in the bytes of the replies, which are already the big-endian
+words of the drain file.
+
+The host's own share was measured with the rate tests of ``tests/test_host_tool.py``
+against the protocol responder on the loopback address (a full ring of 3.90 MB, default
+passes), nine runs of three sessions in each row, on the shared 15-core machine with
+Python 3.11 (``runs/host-drain-share.rst``, section One thread for the sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Machine
+     - Drained rate
+     - Round trip of three sessions
+     - Processor time per MB
+   * - other jobs at a load of about 3.5
+     - 11.4 to 20.5 MB/s
+     - 209 to 376 us
+     - 73 to 99 ms
+   * - 14 more busy processes (load 8 to 16)
+     - 7.7 to 11.3 MB/s
+     - 379 to 555 us
+     - 66 to 84 ms
+
+The processor time is that of the whole tool process, of which about 110 ms (28 ms per
+MB of these runs) is the start of Python and the package. Under load the drain carries
+the mean rate of 6.4 MB/s with a fifth to spare. On a quiet machine it reached the
+12.8 MB/s of a backlog drain in eight of the nine runs. The responder is a Python process
+on the same machine and not a model of the tile's timing, so these runs show nothing
+about the tile's rate.
 
 Library
 -------
@@ -507,6 +535,18 @@ Every exception of the package derives from ``richctl.client.RichctlError``.
      - sends one request (opening a session first if there is none) and returns one
        ``Result`` per operation, whatever its status; raises ``ValueError`` when the
        request or its reply would exceed 1,472 bytes
+   * - ``Client.submit(operations, *, unpack=True)``, ``Client.poll() -> list[Result] | None``
+     - the two halves of ``transact`` for a caller that waits on several clients at once:
+       ``submit`` sends one request and leaves it in flight (``RuntimeError`` when one
+       already is), and ``poll`` reads what waits on the socket without blocking and returns
+       the results once the matching reply is in, else ``None``. ``poll`` sends the request
+       again when its time-out has passed and opens a new session on status 1, with the
+       rules and exceptions of ``transact``. With ``unpack=False`` the ``words`` of block
+       reads stay empty and ``raw`` holds their data
+   * - ``Client.pending``, ``Client.socket``
+     - the request in flight (``None`` when there is none), whose ``deadline`` is the
+       ``time.monotonic()`` time of its next retransmission, and the client's non-blocking
+       UDP socket, to be watched for reading
    * - ``Client.execute(operations) -> list[Result]``
      - as ``transact`` for any number of operations, split into requests by ``pack``
    * - ``Client.read(address) -> int``, ``Client.write(address, value)``,
@@ -526,16 +566,18 @@ Every exception of the package derives from ``richctl.client.RichctlError``.
        ``reply_bytes`` (12, plus 4 per word of a block read) and ``idempotent`` (false for
        a write of ``MDIO_COMMAND`` and a ``CONTROL`` write with any of bits 1 to 5 set)
    * - ``Result``
-     - ``kind``, ``status``, ``count``, ``address``, ``data`` (read data, or the write data)
-       and ``words`` (the words of a block read, else empty)
+     - ``kind``, ``status``, ``count``, ``address``, ``data`` (read data, or the write data),
+       ``words`` (the words of a block read, else empty) and ``raw`` (the bytes of a block
+       read as received, big-endian words, else empty)
    * - ``Reply``
      - ``command``, ``session``, ``sequence``, ``status`` and ``results`` of a decoded reply
    * - ``pack(operations) -> list[list[Operation]]``
      - splits operations in order into requests whose request and reply both fit 1,472
        bytes
    * - ``encode_request(command, session, sequence, operations) -> bytes``,
-       ``decode_reply(datagram) -> Reply``
+       ``decode_reply(datagram, unpack=True) -> Reply``
      - the wire format; ``decode_reply`` raises ``ProtocolError`` on a malformed datagram
+       and leaves ``words`` empty with ``unpack=False``
    * - ``READ``, ``WRITE``, ``BLOCK_READ``; ``OPEN``, ``TRANSACT``, ``CLOSE``; ``PORT``,
        ``HOST``, ``LIMIT`` (1,472)
      - constants
@@ -646,15 +688,18 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
      - the whole records at the start of ``words`` and the number of words they take; a
        record cut at the end is left out; raises ``DrainFormatError`` on a word that starts
        no record
-   * - ``scan(words) -> tuple[int, int, int]``
-     - as ``decode``, without building records: the words taken, the frame records and the
-       gap markers
+   * - ``scan(words, start=0) -> tuple[int, int, int]``
+     - as ``decode`` from word ``start`` on, without building records: the word after the
+       last whole record, and the frame records and gap markers from ``start``
+   * - ``words_of(data) -> array``
+     - the 32-bit words of big-endian bytes (a drain file, the ``raw`` of a block read) as
+       an ``array`` of type ``I``, which ``decode`` and ``scan`` take
    * - ``read_drain(path) -> list``
      - every record of a drain file; raises ``DrainFormatError`` on a malformed or cut file
    * - ``ring_segments(read_pointer, words) -> list[tuple[int, int]]``
      - ``(window word, count)`` pieces of ``words`` 32-bit words from ``read_pointer`` in
        ring order, split at the wrap
-   * - ``Drain(path, *, host, port, sessions=3, timeout=0.2, retries=5, pass_words=65536,
+   * - ``Drain(path, *, host, port, sessions=3, timeout=0.2, retries=5, pass_words=262144,
        new=False, log=None, client_log=None)``
      - the drain of section Spy drain, with its sessions open from the first pass; ``log``
        receives warnings and resets (stderr when ``None``), ``client_log`` the clients'
