@@ -58,9 +58,9 @@ because the writer and the server share one interpreter there.
 One thread for the sessions
 ---------------------------
 
-In ``make test`` the rate test of three sessions (``test_drain_carries_mean_spy_rate``)
-measured 5.34 MB/s beside Verilator builds and a synthesis, below the mean spy rate of
-6.4 MB/s. The drain was therefore profiled (``cProfile`` and wall-clock timers around its
+In ``make test`` on commit 3a2c43a the rate test of three sessions
+(``test_drain_carries_mean_spy_rate``) measured 5.76 MB/s beside two place-and-route
+runs, below the mean spy rate of 6.4 MB/s. The drain was therefore profiled (``cProfile`` and wall-clock timers around its
 steps) and timed in a process of its own against the responder, which leaves out the
 start of Python. The ring held 3.90 MB, the tool was that of commit 73deabd, and other
 jobs kept the machine at a load of about 3.5.
@@ -143,7 +143,7 @@ The drain in a process of its own, three runs per row:
 The rate tests (``python3 -m pytest -q -s tests/test_host_tool.py -k rate``) were run
 three times with each tool in turn, the tool of 73deabd through ``RICHCTL_HOST``, first
 at the load of about 3.5 and then with 14 more processes that only spin
-(``python3 -c 'while 1: pass'``), which raised the load average from 8 to 16. Each run
+(``python3 -c 'while 1: pass'``), with the load average at 8 to 16 during the runs. Each run
 has one test each of one and two sessions and three of three sessions. The processor
 time includes the start of the tool, about 110 ms or 28 ms per MB.
 
@@ -220,9 +220,9 @@ Lines of the loaded runs, 73deabd and then 3f19f10::
    drain rate, 3 session(s): 3.90 MB at 7.74 MB/s, round trip 555 us, tool 84 ms of processor time per MB (11.93 MB/s), 2733 requests, responder 24 us per request
 
 Under load the slowest of the nine runs now carries the mean rate with a fifth to spare.
-Instrumented runs under the same load show where the rest goes: a ``sendto`` took 40 to
-49 us of wall time against about 13 us of processor time, because the responder's thread
-that it wakes takes the processor, and the drain then waits for the replies in the
+In instrumented runs under the same load a ``sendto`` took 40 to 49 us of wall time
+against about 13 us of processor time, because the responder's thread that it wakes takes
+the processor, and most of the remaining time was spent waiting for replies in the
 selector. ``tests/test_host_sessions.py`` checks the sessions side by side against the
 responder. Each of its checks was seen failing on a changed copy of the tool: a
 retransmission with a new sequence number, no check of the reply's source or sequence,
