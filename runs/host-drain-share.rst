@@ -222,8 +222,7 @@ Lines of the loaded runs, 73deabd and then 3f19f10::
 Under load the slowest of the nine runs now carries the mean rate with a fifth to spare.
 In instrumented runs under the same load a ``sendto`` took 40 to 49 us of wall time
 against about 13 us of processor time, because the responder's thread that it wakes takes
-the processor, and most of the remaining time was spent waiting for replies in the
-selector. ``tests/test_host_sessions.py`` checks the sessions side by side against the
+the processor, and the drain waited 70 and 89 ms of its 421 and 405 ms in the selector. ``tests/test_host_sessions.py`` checks the sessions side by side against the
 responder. Each of its checks was seen failing on a changed copy of the tool: a
 retransmission with a new sequence number, no check of the reply's source or sequence,
 one session only, status 1 answered in the old session, a malformed word reported before
