@@ -60,9 +60,9 @@ One thread for the sessions
 
 In ``make test`` on commit 3a2c43a the rate test of three sessions
 (``test_drain_carries_mean_spy_rate``) measured 5.76 MB/s beside two place-and-route
-runs, below the mean spy rate of 6.4 MB/s. The drain was therefore profiled (``cProfile`` and wall-clock timers around its
-steps) and timed in a process of its own against the responder, which leaves out the
-start of Python. The ring held 3.90 MB, the tool was that of commit 73deabd, and other
+runs, below the mean spy rate of 6.4 MB/s. The drain was therefore profiled
+(``cProfile`` and wall-clock timers around its steps) and timed in a process of its own
+against the responder, which leaves out the start of Python. The ring held 3.90 MB, the tool was that of commit 73deabd, and other
 jobs kept the machine at a load of about 3.5.
 
 Cause
