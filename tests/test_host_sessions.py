@@ -1,4 +1,5 @@
 import random
+import select
 import socket
 import struct
 import sys
@@ -243,7 +244,7 @@ def test_second_request_in_flight_is_refused():
                 client.submit([Operation.read(0x0001)])
             results = None
             while results is None:
-                client.selector.select(0.05)
+                select.select([client.socket], [], [], 0.05)
                 results = client.poll()
             assert results[0].data == 0x00020200 and client.pending is None
             assert client.read(0x0000) == 0x52494348

@@ -368,8 +368,8 @@ class Drain:
                 fetched.replies[flight.pop(client)] = results
                 post(client)
 
-        # The sessions share this thread. With a thread each, most of the drain's time went
-        # into passing the interpreter lock between them.
+        # The sessions share this thread. With a thread each, every reply had to win the
+        # interpreter lock from the other threads, and three sessions were hardly faster than one.
         with selector:
             for client in clients:
                 selector.register(client.socket, selectors.EVENT_READ, client)
