@@ -236,8 +236,11 @@ Not checked
 
 ``test_drain_carries_twice_mean_spy_rate`` is a strict expected failure, and it passed in
 eight of the nine quiet runs, so the host tests fail on its unexpected pass on a quiet
-machine and pass under load. The tool was not run against the simulated tile
-(``make host``), so the non-blocking client has not met the UDP bridge. The load was
-made on a machine shared with other jobs, so it is not repeatable run for run. No other
+machine and pass under load. Against the simulated tile the five host runs passed with
+this tool (``make -f sim/host.mk host HOST_JOBS=3`` on commit 50d49ab, 6.5 minutes with
+the build), but ``host_service`` drains there with one session, because the tile of
+that commit drops a request that arrives while it executes another, so three sessions
+side by side have not met the tile. The load was made on a machine shared with other
+jobs, so it is not repeatable run for run. No other
 host, operating system or Python version was tried, and the responder on the same machine
 says nothing about the round trip of the tile or of a network.
