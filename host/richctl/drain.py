@@ -1,9 +1,11 @@
 import os
+import selectors
 import signal
 import struct
 import sys
 import threading
 import time
+from array import array
 from dataclasses import dataclass
 
 from . import registers
@@ -73,9 +75,10 @@ def decode(words, offset=0):
     return records, position
 
 
-def scan(words):
-    """Words taken by the whole records at the start of words, with their frame and marker counts."""
-    position = frames = markers = 0
+def scan(words, start=0):
+    """Words taken by the whole records from start, with their frame and marker counts."""
+    position = start
+    frames = markers = 0
     end = len(words)
     while position < end:
         word = words[position]
@@ -91,6 +94,14 @@ def scan(words):
         else:
             raise DrainFormatError(f"word {position}: 0x{word:08x} starts no record")
     return position, frames, markers
+
+
+def words_of(data):
+    """The 32-bit words of big-endian bytes, as an array that scan and decode can index."""
+    words = array("I", data)
+    if sys.byteorder == "little":
+        words.byteswap()
+    return words
 
 
 def read_drain(path):
@@ -132,6 +143,55 @@ def spy_requests(segments):
     return requests
 
 
+class PassData:
+    """Replies of a pass, joined and scanned in ring order as they come in."""
+
+    def __init__(self, count):
+        self.replies = [None] * count
+        self.taken = 0
+        self.blocks = []
+        self.words = array("I")
+        self.used = self.frames = self.markers = 0
+        self.refused = None
+        self.malformed = None
+
+    def take(self):
+        first = len(self.blocks)
+        while self.taken < len(self.replies) and self.replies[self.taken] is not None:
+            for result in self.replies[self.taken]:
+                if result.status and self.refused is None:
+                    if result.status == 4:
+                        self.refused = SpyReset(f"spy read of word 0x{result.address - SPY_BASE:06x} refused "
+                                                f"({status_text(4)})")
+                    else:
+                        self.refused = OperationRefused(f"spy read: {status_text(result.status)}", result)
+                if self.refused is None:
+                    # results of a stand-in for the tile carry words alone
+                    self.blocks.append(result.raw or struct.pack(f">{result.count}I", *result.words))
+            self.replies[self.taken] = None
+            self.taken += 1
+        if len(self.blocks) == first or self.refused is not None or self.malformed is not None:
+            return
+
+        self.words += words_of(b"".join(self.blocks[first:]))
+        try:
+            used, frames, markers = scan(self.words, self.used)
+        except DrainFormatError as error:
+            self.malformed = error
+            return
+        self.used = used
+        self.frames += frames
+        self.markers += markers
+
+    def finish(self):
+        """The pass's bytes, the words of its whole records and their frame and marker counts."""
+        if self.refused is not None:
+            raise self.refused
+        if self.malformed is not None:
+            raise self.malformed
+        return b"".join(self.blocks), self.used, self.frames, self.markers
+
+
 @dataclass
 class Commit:
     pointer: int
@@ -163,7 +223,7 @@ class Totals:
 
 
 class Drain:
-    def __init__(self, path, *, host, port, sessions=3, timeout=0.2, retries=5, pass_words=65536,
+    def __init__(self, path, *, host, port, sessions=3, timeout=0.2, retries=5, pass_words=262144,
                  new=False, log=None, client_log=None):
         if not 1 <= sessions <= 3:
             raise ValueError("sessions must be 1 to 3")
@@ -267,48 +327,66 @@ class Drain:
         self.pointers = self._read_pointers()
 
     def _fetch(self, requests):
-        results = [None] * len(requests)
-        errors = []
-        lock = threading.Lock()
-        queue = iter(range(len(requests)))
-
-        def worker(client):
-            while True:
-                with lock:
-                    if errors:
-                        return
-                    index = next(queue, None)
-                if index is None:
-                    return
-                try:
-                    results[index] = client.transact(requests[index])
-                except Exception as error:
-                    with lock:
-                        errors.append(error)
-                    return
-
-        workers = self.clients[:max(1, min(len(self.clients), len(requests)))]
-        if len(workers) == 1:
-            worker(workers[0])
+        fetched = PassData(len(requests))
+        clients = self.clients[:max(1, min(len(self.clients), len(requests)))]
+        if all(isinstance(client, Client) for client in clients):
+            self._fetch_side_by_side(requests, fetched, clients)
         else:
-            threads = [threading.Thread(target=worker, args=(client,)) for client in workers]
-            for thread in threads:
-                thread.start()
-            for thread in threads:
-                thread.join()
+            # stand-ins for the tile offer transact alone
+            for index, request in enumerate(requests):
+                fetched.replies[index] = clients[0].transact(request)
+        fetched.take()
+        return fetched.finish()
+
+    def _fetch_side_by_side(self, requests, fetched, clients):
+        queue = iter(range(len(requests)))
+        flight = {}
+        errors = []
+        selector = selectors.DefaultSelector()
+
+        def post(client):
+            index = None if errors else next(queue, None)
+            if index is not None:
+                try:
+                    client.submit(requests[index], unpack=False)
+                    flight[client] = index
+                    return
+                except Exception as error:
+                    errors.append(error)
+            # a late duplicate on the socket of an idle session would otherwise wake every select
+            selector.unregister(client.socket)
+
+        def step(client):
+            try:
+                results = client.poll()
+            except Exception as error:
+                del flight[client]
+                errors.append(error)
+                selector.unregister(client.socket)
+                return
+            if results is not None:
+                fetched.replies[flight.pop(client)] = results
+                post(client)
+
+        # The sessions share this thread. With a thread each, every reply had to win the
+        # interpreter lock from the other threads, and three sessions were hardly faster than one.
+        with selector:
+            for client in clients:
+                selector.register(client.socket, selectors.EVENT_READ, client)
+                post(client)
+            while flight:
+                deadline = min(client.pending.deadline for client in flight)
+                for key, _ in selector.select(max(0.0, deadline - time.monotonic())):
+                    step(key.data)
+                now = time.monotonic()
+                if now >= deadline:
+                    for client in [client for client in flight if client.pending.deadline <= now]:
+                        step(client)
+
+                # scan while the next replies are on their way
+                fetched.take()
         if errors:
             raise errors[0]
-
-        words = []
-        for reply in results:
-            for result in reply:
-                if result.status == 4:
-                    raise SpyReset(f"spy read of word 0x{result.address - SPY_BASE:06x} refused "
-                                   f"({status_text(4)})")
-                if result.status != 0:
-                    raise OperationRefused(f"spy read: {status_text(result.status)}", result)
-                words += result.words
-        return words
 
     def run_pass(self):
         if self.restarted or self.commit is None:
@@ -329,8 +407,9 @@ class Drain:
         if not words_wanted:
             return report
 
+        requests = spy_requests(ring_segments(read_pointer, words_wanted))
         try:
-            words = self._fetch(spy_requests(ring_segments(read_pointer, words_wanted)))
+            data, used, report.records, report.gaps = self._fetch(requests)
         except SpyReset as error:
             self.totals.resets += 1
             self.log(f"drain: {error}; the pass is discarded, the ring was reset")
@@ -338,13 +417,12 @@ class Drain:
             self._adopt_after_reset()
             return report
 
-        used, report.records, report.gaps = scan(words)
         if not used:
             report.records = report.gaps = 0
             return report
         report.words = used
 
-        self.file.write(struct.pack(f">{used}I", *words[:used]))
+        self.file.write(memoryview(data)[:4 * used])
         self.file.flush()
         os.fsync(self.file.fileno())
         length = self.commit.length + 4 * used
