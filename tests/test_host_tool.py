@@ -566,7 +566,10 @@ def test_drain_carries_mean_spy_rate(tmp_path):
     assert rate >= MEAN_SPY_RATE
 
 
-@pytest.mark.xfail(strict=True, reason="the drain carries about 7 to 8 MB/s with three sessions")
+# Listed miss: the rate reaches 12.8 MB/s on a quiet machine but not under the load of a
+# full test run, so the outcome is not strict.
+@pytest.mark.xfail(strict=False, reason="three sessions carry 11 to 21 MB/s on a quiet machine and 8 to 11 MB/s "
+                   "under load, below 12.8 MB/s")
 def test_drain_carries_twice_mean_spy_rate(tmp_path):
     rate, _ = drain_rate(tmp_path, 3)
     assert rate >= 2 * MEAN_SPY_RATE
