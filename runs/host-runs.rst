@@ -122,14 +122,16 @@ did:
      - 3
      - 25.3 s
      - FAIL, 49 s
-   * - ba7c5a5, queue of 2,048 bytes
+   * - 47859bd, queue of 2,048 bytes
      - 60, 60, 0
      - 0
-     - 7.4 s
-     - PASS, 19 checks, 37 s
+     - 5.6 s
+     - PASS, 19 checks, 35 s
 
 All six runs were made again with ``make -s -f sim/host.mk BUILD=<folder> host
-HOST_JOBS=3`` on the RTL of ba7c5a5, in 6.3 minutes with the build of the testbench:
+HOST_JOBS=3`` on commit 47859bd (the RTL of ba7c5a5 and the drain's sessions in one
+thread), in 4.4 minutes on a testbench already built. A run on the tool before that change
+gave the same checks and times within 17 s, with 7.4 s for the first drain.
 
 .. list-table::
    :header-rows: 1
@@ -139,22 +141,22 @@ HOST_JOBS=3`` on the RTL of ba7c5a5, in 6.3 minutes with the build of the testbe
      - Wall time
    * - ``host_bringup``
      - 49 passed
-     - 172 s
+     - 159 s
    * - ``host_impaired``
      - 49 passed
-     - 249 s
+     - 266 s
    * - ``host_mdio_replace``
      - 8 passed
      - 11 s
    * - ``host_service``
      - 17 passed, drain requests 64.98 to 65.14 us
-     - 38 s
+     - 33 s
    * - ``host_service3``
-     - 19 passed, drain requests 65.07 to 65.23 us
-     - 37 s
+     - 19 passed, drain requests 65.05 to 65.06 us
+     - 35 s
    * - ``host_plant_replay``
      - 4 passed, fails in the testbench as it must
-     - 11 s
+     - 9 s
 
 ``host_impaired`` counted one datagram not answered at the tile (146 to the tile, 145
 back), which that run does not check. Its duplicated and delayed requests include writes
