@@ -77,7 +77,7 @@ when a replayed datagram frees its space.
      - the sender held for three cycles after each replayed end, no byte or end in the
        cycle after a reset edge, no gap inside a replay
 
-Results on ba7c5a5, in 32 s of simulation after a build of about 30 s:
+Results on ba7c5a5, in 25 to 32 s of simulation after a build of about 30 s:
 
 .. code-block:: text
 
