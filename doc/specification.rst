@@ -1732,8 +1732,8 @@ dropped.
      - arrival order, one request executed at a time
    * - delay of an idle queue
      - the datagram is replayed once its frame has been checked, one byte per
-       ``clk_eth`` cycle, so its end reaches the engine its length + 30 cycles later than
-       without the queue (0.56 us for a drain request of 40 bytes)
+       ``clk_eth`` cycle, so its end reaches the engine its length + 31 cycles later than
+       without the queue (0.57 us for a drain request of 40 bytes)
    * - full
      - the datagram that finds no room is dropped whole, the waiting ones are kept
    * - Ethernet reset requested through ``CONTROL``
@@ -1772,7 +1772,7 @@ refreshes.
      - Time (us)
    * - request's last bit to the first access (MAC, UDP, request queue, session lookup,
        first operation)
-     - 0.87
+     - 0.88
    * - 312 reads from the buffer, 13 cycles each
      - 32.45
    * - 46 fills, 53 cycles each
@@ -1788,7 +1788,7 @@ refreshes.
    * - reply of 1,526 bytes with preamble and FCS, 8 ns each
      - 12.21
    * - total
-     - 70.67
+     - 70.68
 
 The bound is 70.7 us (20.3 MB/s), 41.2 us inside the limit. The top-level test
 ``spy_service`` times four requests beside a spy stream of the 40 kHz rate generator and

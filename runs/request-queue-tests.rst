@@ -92,7 +92,10 @@ specification's length + 30. The delay was length + 29 on commit 4ec6aa8 (the
 specification then gave length + 16, and the check failed there too), length + 30 on
 eeeca3b, which added the register after the block RAM, and length + 31 since ba7c5a5,
 whose registered ``queued`` flag costs one more cycle before a replay starts. The
-specification was raised for eeeca3b only, so one of the two must change again.
+specification was raised for eeeca3b only, so one of the two must change again. The
+specification now gives length + 31 (0.57 us for a 40-byte request), the RTL stays as it
+is, and the testbench expects length + 31 and passes on the merge of these tests into
+main.
 
 Planted faults
 --------------

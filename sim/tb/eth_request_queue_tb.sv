@@ -11,7 +11,7 @@ module eth_request_queue_tb;
   localparam int SPACING = 59;
   localparam int TAIL = 7;
   // specification, section Request queue: delay of an idle queue
-  localparam int IDLE_DELAY = 30;
+  localparam int IDLE_DELAY = 31;
   localparam int QUIET_LIMIT = 200000;
   // the register file lowers hold as it requests the Ethernet reset, which reaches the queue
   // three edges later through the clock and reset unit and the bridge's reset register
