@@ -144,12 +144,9 @@ records and documents.
 | MDIO pin timing | the management pins leave and enter fabric flip-flops, which nextpnr does not time to the pins. On the committed seed of release 2.1 the routes were 3.42, 4.84 and 2.94 ns, inside the 10 ns that the budget assumes; other seeds are not measured, and the PHY's figures, the buffers and the board are assumed (`doc/io_budget.rst`) |
 | MDIO tests | the PHY model's setup and hold checks see zero-delay simulation, so they can fail only on a station that the testbench drives; under Verilator contention on `phy_mdio` is seen only through the master's drive signal, which the netlist smoke test lacks; a command accepted while an Ethernet reset waits, which lengthens the wait, is not tested (`runs/mdio-tests.rst`) |
 | Release 2.2 closure | open after two attempts: the netlist of commit 9c8bd5f met every clock and hold on the committed seed 1 (clk_core 76.99, clk_eth 126.31 MHz), missed clk_core on seeds 3 and 4 by 0.093 and 0.020 ns in the peak finder (routes of 5.9 and 3.9 ns) and diverged on seed 2 (`runs/full-run-26.rst`); the peak finder change of the twenty-seventh run met every clock and hold on seed 2 (clk_core 81.00, clk_eth 143.80 MHz) and diverged on seeds 1, 3 and 4 (`runs/full-run-27.rst`), so it was not taken. The release rule needs seed 1 and one other. A third attempt was not made |
-| Requests of several sessions against the tile | the protocol engine drops a datagram that arrives while it holds a request, from the end of the request until its reply starts, which neither the specification nor the interface document states. Against the simulated tile a drain with three sessions lost 2 of 3 opens and one drain request with no impairment and took 10.0 s against 5.7 s with one session (`runs/host-runs.rst`), so the three-session round-trip bounds of the host guide do not hold against the tile; with one session the mean spy rate needs a round trip under 224 us. The figures of 6.8 to 9.2 MB/s with three sessions come from the responder, which has no such limit |
-| Oversized requests | the specification answers a request over 1,472 bytes with reply status 3 (malformed), but the tile's UDP receiver drops such a datagram without a reply; the responder follows the specification, and no test of the tile covers it |
-| Build folder of `make full` | `make test BUILD=<folder>` works (`tests/test_build_folder.py`), but `scripts/run_full.py` still names `build/`, so `make full` uses `build/` |
-| Host drain rate in CI | `test_drain_carries_mean_spy_rate` failed in `make test` on commit 3a2c43a at 5.76 MB/s against the mean spy rate of 6.4 MB/s, with two place-and-route runs beside it; the figure is the tool and the Python responder on one machine, so it falls with the load. Twice the mean rate (12.8 MB/s) is not reached by the tool on this machine (an expected failure) |
+| Host drain rate in CI | `test_drain_carries_mean_spy_rate` failed in `make test` on commit 3a2c43a at 5.76 MB/s against the mean spy rate of 6.4 MB/s, with place and route beside it, when the drain's sessions ran as threads. The sessions now share one thread and spy data stays as bytes: three sessions carry 7.74 to 11.33 MB/s against the responder with 14 busy processes beside it (nine runs) and 11.42 to 20.51 MB/s at a load of 3.5 (`runs/host-drain-share.rst`). The figure is the tool and the Python responder on one machine, so it still falls with the load |
 | Core access in the first cycle after a core reset | `core_first_cycle` reaches the core 0 cycles after a core reset ends only with a 2-cycle core reset forced by the testbench on `reset_core`; a reset through `CONTROL` lasts 16 `clk_eth` cycles and the bridge refuses core accesses until the core is ready, so through `CONTROL` the access cannot land in the first cycle |
 | Eye readout limits | nothing stops a result changing while it crosses to `clk_core`; a scan lasts at least 384 us against 0.3 us for the crossing, and the link domains are in reset during a clock loss. `LINK_SCANS` can be one short after a core reset. `link_eye` runs with the link wander at zero |
 | Release 2.2 tests | the new top-level tests probe internal nets and do not run on the netlist; the SDRAM reset lasts about 130 ns, so a `SPY_READ` write during it is not tested through the host; the receiver out of context runs as a top level with `--lpf-allow-unconstrained --allow-fabric-eclk` because its DELAYF sits on a pad |
 | Folding proof | the check assumes equal flip-flop states and proves equal next states, so initial values are not compared (the folding does not change them); it rests on yosys's own ECP5 cell models, and block RAMs, multipliers, distributed RAMs, clock and I/O cells and the SDRAM tri-state buffers are compared by name, type, parameters and inputs only (`runs/fold-equivalence.rst`) |
-| Host drain rate | the drain of `richctl` carries 6.8 to 9.2 MB/s with three sessions against the protocol responder on loopback, above the mean spy rate of 6.4 MB/s with little to spare for the network and the tile (three round trips must fit in 671 us), and below the 12.8 MB/s that drains a backlog (`runs/host-tool.rst`; `test_drain_carries_twice_mean_spy_rate` is an expected failure). The rate depends on the load of the host |
+| Host drain rate | the drain of `richctl` reaches twice the mean spy rate (12.8 MB/s) against the responder on loopback in 8 of 9 runs at a load of 3.5 and in none of 9 runs with 14 busy processes beside it, so `test_drain_carries_twice_mean_spy_rate` is listed as an expected failure that may pass (`runs/host-drain-share.rst`). Against the tile, three sessions keep three requests at the tile since the request queue (`host_service3`); the network round trip is an assumption (`doc/host.rst`) |
