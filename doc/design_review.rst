@@ -538,8 +538,9 @@ None of these rows has a release run yet; their status names the runs made on ma
      - top-level ``spy_service``, host run ``host_service``, ``tests/test_host_tool.py``
        drain rates
      - tile met in simulation: 64.90 us against 111.9 us (22.07 MB/s), 118.65 us before the
-       group reads (``runs/spy-service.rst``); host share not met at twice the mean rate
-       (README, known issues)
+       group reads (``runs/spy-service.rst``), 64.90 to 65.71 us with the request queue;
+       the tool's drain on loopback carries the mean rate under load and twice it only on a
+       quiet machine (``runs/host-drain-share.rst``, README known issues)
    * - H2
      - A link that never comes up kept its reset or an old eye in ``LINK_EYE``, because
        the core copied the eye only when the link came up.
@@ -599,4 +600,7 @@ None of these rows has a release run yet; their status names the runs made on ma
        takes the next as its reply starts. An Ethernet reset requested through ``CONTROL`` holds the queue.
      - ``eth_request_queue_tb``, ``eth_bridge_tb`` (requests during execution, full
        queue, Ethernet reset with requests waiting), host run ``host_service3``
-     - open: see the status rows of the README
+     - passes on main: ``eth_request_queue_tb`` 34,900 checks, ``eth_bridge_tb`` 168, and
+       ``host_service3`` answers all 60 datagrams with no retransmission, where the engine
+       without the queue left 3 of 60 unanswered (``runs/request-queue-tests.rst``,
+       ``runs/host-runs.rst``)
