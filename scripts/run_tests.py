@@ -95,7 +95,9 @@ def plan():
         Step("pins, clocks and device arguments", f"{make} check"),
         Step("lint", f"{make} lint", needs=["black boxes"]),
         Step("model tests", f"{make} pytest"),
-        Step("host tool tests", f"{make} host-test"),
+        # the drain rate tests time the tool and the responder, two busy processes, so the
+        # step holds cores for both and some spare
+        Step("host tool tests", f"{make} host-test", cores=4),
     ]
     steps += [Step(f"top-level test {test}", f"{sim} {results}/{test}.exit",
                    needs=["top-level testbench build"], counted=False) for test in tests]
