@@ -20,8 +20,16 @@ module eth_mac_rx (
 
   always_ff @(posedge clock_rx) eth_reset_at_rx <= {eth_reset_at_rx[0], reset_eth};
   always_ff @(posedge clock_eth) rx_reset_at_eth <= {rx_reset_at_eth[0], reset_rx};
-  assign hold_rx = reset_rx | eth_reset_at_rx[1];
-  assign hold_eth = reset_eth | rx_reset_at_eth[1];
+
+  // The holds are registered, so the route from each reset and the fan-out of the hold get
+  // a cycle each; the receive hold reached the fcs state through 7.5 ns of routing on seed
+  // 1 of the twenty-eighth run.
+  initial begin
+    hold_rx = 1'b1;
+    hold_eth = 1'b1;
+  end
+  (* keep *) always_ff @(posedge clock_rx) hold_rx <= reset_rx | eth_reset_at_rx[1];
+  (* keep *) always_ff @(posedge clock_eth) hold_eth <= reset_eth | rx_reset_at_eth[1];
 
   // frame fifo entries are {end, good, data}
   logic [9:0] entries [16];
