@@ -108,8 +108,8 @@ module eth_request_queue (
     memory_write_data <= trailer_busy ? {1'b1, trailer[95:88]} : {1'b0, payload_data};
   end
 
-  // The trailer follows the end by at least 60 cycles before the next frame's payload (FCS,
-  // gap, preamble and headers), so the writer never meets a payload byte during it.
+  // The next frame's payload starts at least 59 cycles after an end (FCS, gap, preamble and
+  // headers), so the 12 trailer writes never meet a payload byte.
   always_ff @(posedge clock) begin
     if (reset) begin
       write_at <= '0;
