@@ -56,12 +56,13 @@ drained spy records against the case, the PHY model and the model's records.
 `host_impaired` does the same with 10 % of the datagrams dropped, 2 % duplicated and 2 %
 delayed by up to 100 us. `host_mdio_replace` loses the reply to a PHY write while four
 other clients take the entries, `host_service` times drain requests beside the spy writer
-of the case `rate_hang` against 111.9 us, and `host_plant_replay` must fail because a
-write runs twice. The bridge counts every write that reaches the register file against the
+of the case `rate_hang` against 111.9 us, `host_service3` drains the same case with three
+sessions and requires every datagram to be answered without a retransmission, and
+`host_plant_replay` must fail because a write runs twice. The bridge counts every write that reaches the register file against the
 requests that the tile executed, so a write run twice fails the run.
 
 `build/` holds every output, or the folder given to make as `BUILD=<folder>`, also for
-`make test`. Each stage is redone when the content of its inputs changes,
+`make test` and `make full`. Each stage is redone when the content of its inputs changes,
 not their dates.
 
 ## Status
