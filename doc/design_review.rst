@@ -514,7 +514,9 @@ Release 2.2
 
 The section of the plan on the host tool and the link diagnostics was read against the
 requirements and the specification of release 2.1, by concrete cases and arithmetic.
-None of these rows has a release run yet; their status names the runs made on main.
+The status of each row names its test or run in release 2.2 (``runs/release-2.2.rst``),
+whose CI steps, long runs and host runs passed in a clean clone of commit 0f75d36. H7 was
+found by the host runs against the simulated tile, after the plan was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +540,8 @@ None of these rows has a release run yet; their status names the runs made on ma
      - top-level ``spy_service``, host run ``host_service``, ``tests/test_host_tool.py``
        drain rates
      - tile met in simulation: 64.90 us against 111.9 us (22.07 MB/s), 118.65 us before the
-       group reads (``runs/spy-service.rst``), 64.90 to 65.71 us with the request queue;
+       group reads (``runs/spy-service.rst``), 64.90 to 65.71 us with the request queue,
+       ``host_service`` and ``host_service3`` pass in release 2.2;
        the tool's drain on loopback carries the mean rate under load and twice it only on a
        quiet machine (``runs/host-drain-share.rst``, README known issues)
    * - H2
@@ -549,7 +552,7 @@ None of these rows has a release run yet; their status names the runs made on ma
        four-phase handshake, and the bank counts scans and drops.
      - ``link_receiver_tb`` eye trials, top-level ``link_eye`` (dead line and a line
        without commas)
-     - passes on main (commit 8982cc7's tests, before any release run)
+     - passes in release 2.2
    * - H3
      - ``SPY_READ`` committed inside a record made a restarted drain decode wrong counts
        from a cut record, and a crash before the commit repeated the tail in the file.
@@ -559,7 +562,7 @@ None of these rows has a release run yet; their status names the runs made on ma
        by a core reset is replaced by the reset marker.
      - top-level ``spy_core_reset``, ``tests/test_host_tool.py`` (drain killed between its
        file write and its commit)
-     - passes on main
+     - passes in release 2.2
    * - H4
      - An SDRAM reset zeroed both pointers, so a drain in progress spliced new records
        into old ones and its stale ``SPY_READ`` write freed the reset's gap marker.
@@ -569,7 +572,8 @@ None of these rows has a release run yet; their status names the runs made on ma
        write is refused and the tool discards the pass.
      - top-level ``spy_sdram_reset`` and ``reset_sdram``, ``tests/test_host_tool.py``
        (SDRAM reset during a pass)
-     - passes on main; a write during the 130 ns reset is not tested through the host
+     - passes in release 2.2; a write during the 130 ns reset is not tested through the
+       host
    * - H5
      - After a lost reply and a replaced session a client could not tell whether its
        PHY write or reset pulse ran, so it repeated it or gave it up.
@@ -579,7 +583,7 @@ None of these rows has a release run yet; their status names the runs made on ma
        ambiguous.
      - top-level ``reset_counts``, host run ``host_mdio_replace``, outcome tests in
        ``tests/test_host_outcomes.py``
-     - passes on main: the PHY model sees each write once, one outcome resolved and one
+     - passes in release 2.2: the PHY model sees each write once, one outcome resolved and one
        reported unknown
    * - H6
      - With 88 words the bank's first round after a core reset ends after the bound of
@@ -588,7 +592,7 @@ None of these rows has a release run yet; their status names the runs made on ma
      - The bound is derived again: ready 91 cycles after the reset, within 96, 165 cycles
        inside the planes' clear sweep.
      - ``counter_bank_tb``
-     - passes on main: ready after 91 cycles
+     - passes in release 2.2: ready after 91 cycles
    * - H7
      - The protocol engine dropped a datagram that arrived while it held a request, so
        the three drain sessions of H1 kept one request at the tile, not three. A drain
@@ -600,7 +604,7 @@ None of these rows has a release run yet; their status names the runs made on ma
        takes the next as its reply starts. An Ethernet reset requested through ``CONTROL`` holds the queue.
      - ``eth_request_queue_tb``, ``eth_bridge_tb`` (requests during execution, full
        queue, Ethernet reset with requests waiting), host run ``host_service3``
-     - passes on main: ``eth_request_queue_tb`` 34,900 checks, ``eth_bridge_tb`` 168, and
+     - passes in release 2.2: ``eth_request_queue_tb`` 34,900 checks, ``eth_bridge_tb`` 168, and
        ``host_service3`` answers all 60 datagrams with no retransmission, where the engine
        without the queue left 3 of 60 unanswered (``runs/request-queue-tests.rst``,
        ``runs/host-runs.rst``)

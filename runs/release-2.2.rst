@@ -116,8 +116,8 @@ Rate runs
 20,000 events at 40 kHz at the reset values of the ring-rule registers: none missing,
 late or dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us,
 busiest plane 35.2 %, and the four back-to-back events after 60.17, 70.59, 80.97 and
-91.22 us. These are the figures of release 2.1, as the release asks, because none of its
-changes touches the trigger path and every output word is the same.
+91.22 us. These are the figures of release 2.1, because none of the changes touches the
+trigger path and every output word is the same.
 
 Before and after
 ----------------
