@@ -68,64 +68,51 @@ not their dates.
 ## Status
 
 The figures below come from the commits and runs named with them. `runs/` holds the
-records. Release 2.1 (commit 81c82bf) is the last closed release. Main holds the work of
-format version 0x00020200, which is not released: the link eye readout (`LINK_EYE`,
-`LINK_SCANS`, `LINK_DROPS`), the reset and frame counts (`RESET_COUNT`, `MDIO_COUNT`), the
-spy pointers kept through an SDRAM reset with a marker for every reset, spy reads in groups
-of eight (a 256 + 102 word drain request served in 64.90 us against 111.9 us,
-`runs/spy-service.rst`), the host tool `richctl` (`doc/host.rst`) with its register table
-generated from the specification, the protocol responder, and the host runs of the tool
-against the simulated tile. Its two closure attempts did not close: the netlist of commit
-9c8bd5f met every clock and hold on seed 1 only (`runs/full-run-26.rst`), and a change of
-the two peak finder paths that missed met them on seed 2 only (`runs/full-run-27.rst`),
-so it was not taken. No release run of main was made. `make test` on commit 3a2c43a (main
-before the last merge of the RTL tests) gave `38 passed, 3 failed, 2 known failures` in
-10.0 minutes on 15 cores beside two place-and-route runs; two of the failures were planted
-faults F24 and F26, since shown equivalent and listed, and one the host drain rate test
-(known issues). The host runs passed there: `host_bringup` 49 checks, `host_impaired` 49,
-`host_mdio_replace` 8, `host_service` 17 and `host_plant_replay` failing as it must.
-The rows below give release 2.1 unless they name another run. Release 2.1 is commit 81c82bf, run with `make full` from a clean clone with an
-empty HOME (`runs/release-2.1.rst`): `7 passed, 0 failed, 2 known failures` in 61.7
-minutes; every clock and hold met on all four seeds, 1 (committed), 2, 3 and 4. Release 2.1
-adds to release 2.0 the ring-rule settings as registers (`RANK_BAND`, `SHARE_BAND`,
-`REPORT_THRESHOLD`), a clause 22 MDIO master with `MDIO_COMMAND` and `MDIO_STATUS`,
-VERSION 0x00020100, and a formal check that the control-set folding keeps the next state
-of every flip-flop. Its closure took two attempts (`runs/full-run-23.rst`,
-`runs/full-run-24.rst`). The `LOCATE` lines of `constraints/pins.lpf` and all of
-`constraints/clocks.lpf` are those of release 2.0 (and of release 1.3), and the `IOBUF`
-line of `phy_mdio` gained a drive setting for the bidirectional pin. The rows below give
-release 2.1 unless they name another run; release 2.0 (commit 20196ed,
-`runs/release-2.0.rst`) is named where it is compared. Later commits on main change only
+records. Release 2.2 is commit 0f75d36, run with `make full` from a clean clone with an
+empty HOME (`runs/release-2.2.rst`): `7 passed, 0 failed, 2 known failures` in 58.8
+minutes, every clock and hold met on all four seeds, 1 (committed), 2, 3 and 4, and the
+host tool's runs against the simulated tile among its CI steps. Release 2.2 adds to
+release 2.1 the link eye readout (`LINK_EYE`, `LINK_SCANS`, `LINK_DROPS`), the management
+frame count and the reset counts of the five domains (`MDIO_COUNT`, `RESET_COUNT`), the spy
+pointers kept through an SDRAM reset with a marker after every reset, spy reads in groups
+of eight, a request queue in front of the protocol engine so that requests of several
+sessions wait instead of being dropped, VERSION 0x00020200, the host tool `richctl`
+(`doc/host.rst`) with its register table generated from the specification, the protocol
+responder and the host runs. Its closure took four attempts (`runs/full-run-26.rst` to
+`runs/full-run-28.rst` and the release run). The `LOCATE` lines of `constraints/pins.lpf`,
+all of `constraints/clocks.lpf` and the flow settings are those of release 2.1. The rows
+below give release 2.2 unless they name another run; release 2.1 (commit 81c82bf,
+`runs/release-2.1.rst`) is named where it is compared. Later commits on main change only
 records and documents.
 
 | Target | Status | Figure and source |
 |---|---|---|
-| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; synthesis gives 45,002 LUT4, 5,856 CCU2C, 1,309 DPR16X4, 47,763 flip-flops, 193 DP16KD and 37 MULT18X18D, the control-set folding adds 473 LUT4, and nextpnr packs 67,782 of 83,640 logic cells (81 %); release 2.0 packed 67,617 (80 %) |
-| Every clock met, hold too | met on all four seeds | seed 1 (committed): clk_core 80.18, clk_eth 134.50, clk_sdram 118.96, sclk_link_l 69.28, sclk_link_r 83.58, rgmii_rxc 199.96 MHz; seed 2: 75.82, 143.64, 130.75, 62.70, 72.01, 142.73 MHz; seed 3: 80.55, 133.23, 134.88, 68.26, 80.26, 155.06 MHz; seed 4: 84.45, 132.68, 119.63, 64.62, 72.42, 132.78 MHz; clk_eth slack 0.565, 1.038, 0.494 and 0.463 ns; hold met on all four (worst 0.228 ns) (`runs/release-2.1.rst`); release 2.0 met on seeds 1, 2 and 3 |
-| Bitstream packs | met | `make bit` packed seed 1 (1,786,930 bytes) |
+| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; synthesis gives 46,249 LUT4, 6,096 CCU2C, 1,317 DPR16X4, 49,288 flip-flops, 194 DP16KD and 37 MULT18X18D, the control-set folding adds 515 LUT4, and nextpnr packs 69,685 of 83,640 logic cells (83 %); release 2.1 packed 67,782 (81 %) |
+| Every clock met, hold too | met on all four seeds | seed 1 (committed): clk_core 87.28, clk_eth 125.16, clk_sdram 124.73, sclk_link_l 80.60, sclk_link_r 74.97, rgmii_rxc 150.85 MHz; seed 2: 75.92, 143.43, 141.18, 66.31, 77.53, 175.59 MHz; seed 3: 82.06, 130.19, 120.53, 76.49, 84.63, 180.60 MHz; seed 4: 82.16, 129.20, 111.41, 75.76, 79.88, 170.24 MHz; clk_eth slack 0.010, 1.028, 0.319 and 0.260 ns, clk_core slack 1.876, 0.162, 1.147 and 1.162 ns; hold met on all four (worst 0.228 ns) (`runs/release-2.2.rst`); release 2.1 met on all four |
+| Bitstream packs | met | `make bit` packed seed 1 (1,814,163 bytes) |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
-| Top-level testbench against the model | 57 of 58 pass, 1 listed | long runs: `57 passed, 0 failed, 1 known failure`, `reset_right` listed. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
+| Top-level testbench against the model | 65 of 66 pass, 1 listed | long runs: `65 passed, 0 failed, 1 known failure`, `reset_right` listed. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us, the figures of release 2.0; queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
-| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 2.1: 60.17, 70.59, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us, the figures of releases 2.0 and 2.1; queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
+| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 2.2 (and 2.1): 60.17, 70.59, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
 | Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must |
 | Per-ring quality word | met | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
 | Ring-rule settings as registers | met | `RANK_BAND` (1 to 63, reset 16), `SHARE_BAND` (1 to 15, reset 12) and `REPORT_THRESHOLD` (1 to 128, reset 8), refused with status 4 outside their range and with status 2 during a run (specification, Registers); at the reset values every committed expected word and the statistics are unchanged (commit 6c13ca7); `ring_rule` runs 12 events at 24, 15 and 10 with every word equal to the model's, `ring_registers` and `ring_reset_eth` check values, refusals and resets, and `ring_arbiter_tb` runs the range ends and the largest sharing event, 960 cycles over band 12 against the bound of 960 (`tests/cases/ring_bands`); the arbiter grows by 30 logic cells out of context, 91.8 to 101.5 MHz on eight seeds against 91.3 to 105.2 (`runs/arbiter-ooc.rst`), the register file alone reaches 189 to 205 MHz at a 167 MHz target (`runs/register-file-ooc.rst`) |
 | PHY management | met in simulation | clause 22 MDIO master on clk_eth, MDC at 1.95 MHz (specification, PHY management); `mdio_master_tb` with a PHY model that checks the frame and the MDC and MDIO timing, `mdio_access` (a PHY register written and read during a run, two clients matched by `MDIO_STATUS`) and `mdio_reset_eth` (an Ethernet reset in a write frame waits for it) pass (`runs/mdio-tests.rst`); the bridge with the master out of context at 167 MHz: 166.22 to 174.83 MHz with the full flow's synthesis, one seed 0.03 ns short (`runs/eth-ooc.rst`); routed MDIO pin delays of seed 1 inside the budget (`doc/io_budget.rst`) |
-| Control-set folding proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 47,763 flip-flops of release 2.1 matched by name before and after `flow/control_sets.py` and their next state proved in yosys, 267,869 `$equiv` cells, 0 unproven, 410 s; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`) |
+| Control-set folding proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 49,288 flip-flops of release 2.2 matched by name before and after `flow/control_sets.py` and their next state proved in yosys, 275,225 `$equiv` cells, 0 unproven, 404 s; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`) |
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
-| Murphi models of the builder protocol and the vote pipeline | pass | `make model`: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
-| Planted faults caught in CI | met | F02, F03, F04, F05 and F08 caught, F09, F10 and F11 in the quality word's divider, F12, F14, F15 and F16 in the ring-rule settings and F17, F18 and F19 in the MDIO master; F01, F06 and F13 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`, `runs/quality-tests.rst`, `runs/mdio-tests.rst`) |
-| CI within 20 minutes | met | CI steps of release 2.1: `31 passed, 0 failed, 2 known failures` in 6.6 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit 4f78495 (release 2.1's RTL, flow and tests) with an empty HOME on 15 cores: `31 passed, 0 failed, 2 known failures` in 7.0 minutes, and 12.8 minutes on commit 12128a5 beside place and route; release 2.0: 8.8 minutes |
-| Line coverage at least 90 % | met | 96.6 % (4,664 of 4,828 lines) on the passing top-level tests; release 2.0: 96.5 % |
-| Four-state run from reset | met | no unknown on the ports of its report (`phy_mdc` and `phy_mdio` included), on the MDIO drive or on 1,110 handshake signals after reset; it failed on commit ae30999, whose register file loaded an access address without reset (`runs/full-run-16.rst`), fixed in c2863c9 (`runs/signoff-checks.rst`) |
+| Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 2.2: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
+| Planted faults caught in CI | met | in the CI steps of release 2.2: F02, F03, F04, F05 and F08 caught, F09, F10 and F11 in the quality word's divider, F12, F14, F15 and F16 in the ring-rule settings, F17, F18 and F19 in the MDIO master, F20 to F23, F25 and F27 to F29 in the eye readout, the counts and the spy ring, and F30, F32 and F33 in the request queue; F01, F06, F13, F24, F26 and F31 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`, `runs/quality-tests.rst`, `runs/mdio-tests.rst`, `runs/request-queue-tests.rst`) |
+| CI within 20 minutes | met | CI steps of release 2.2: `45 passed, 0 failed, 2 known failures` in 13.0 minutes on 8 cores beside the other release steps; release 2.1: 6.6 minutes, and `make test` in a clean clone of commit 4f78495 (release 2.1) on 15 cores 7.0 minutes |
+| Line coverage at least 90 % | met | 96.8 % (4,923 of 5,086 lines) on the passing top-level tests; release 2.1: 96.6 % |
+| Four-state run from reset | met | no unknown on the ports of its report (`phy_mdc` and `phy_mdio` included), on the MDIO drive or on 1,155 handshake signals after reset in release 2.2, with 15 data fields listed with their reasons; it failed on commit ae30999, whose register file loaded an access address without reset (`runs/full-run-16.rst`), fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Netlist smoke test | met | `basic` on the synthesized and folded netlist equals the model, quality field included; the cell check compares the narrow, wide and folded netlists of a small design with its RTL; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Timing margins and seeds | release 2.1 meets every clock and hold on all four seeds (`runs/release-2.1.rst`), but some margins are thin: clk_core is met by 0.143 ns on seed 2 (the peak finder's candidate lists) and clk_eth by 0.463 to 1.038 ns. The first design of release 2.1 routed on one seed, which missed clk_eth by 0.03 ns on a route of 6.2 ns to the access word's set-reset (`runs/full-run-23.rst`); the fix of that path gave the netlist that routed on all four (`runs/full-run-24.rst`). The runs between release 1.3 and release 2.0 (`runs/full-run-17.rst` to `runs/full-run-22.rst`) met every clock and hold on one or two seeds each; their misses were mostly a single route of 4 to 9 ns between registers of one unit, in the Ethernet bridge above all. The flow re-routes long routes with `--tmg-ripup`, which on the same placements turned two clk_eth misses of the twenty-fourth run into passes, and folds flip-flops of single-member control sets (`doc/floorplan.rst`). Any change of the netlist moves the placement of every seed, so a later netlist can miss on other seeds |
+| Timing margins and seeds | release 2.2 meets every clock and hold on all four seeds (`runs/release-2.2.rst`), but some margins are thin: clk_eth is met by 0.010 ns on the committed seed 1 (a settings read register of the register file) and clk_core by 0.162 ns on seed 2 (the arbiter's state). Its closure took four attempts: the first three netlists met on one seed each, with misses of 0.02 to 1.31 ns on single long routes in the peak finder and the MAC's receive hold and divergence on the others (`runs/full-run-26.rst` to `runs/full-run-28.rst`). Release 2.1 met on all four seeds with clk_core 0.143 ns on seed 2 and clk_eth 0.463 to 1.038 ns. The flow re-routes long routes with `--tmg-ripup` and folds flip-flops of single-member control sets (`doc/floorplan.rst`). Any change of the netlist moves the placement of every seed, so a later netlist can miss on other seeds |
 | Timing-driven rip-up on placement misses | when a seed's failing arcs come from the placement, router2 with `--tmg-ripup` keeps ripping them up until `make pnr`'s time-out, and the seed is reported as not routed, with its overused wires and failing arcs at the stop but without timing figures (seed 1 of the twenty-first run's netlist, `runs/control-set-trials.rst`; seed 4 of the twenty-third run at iteration 343; seed 1 of the twenty-eighth run, which had a legal route at iteration 91 and was still ripping up 21 to 55 failing arcs at iteration 1,246, `runs/full-run-28.rst`). The rip-up also lengthens a seed that converges late: seed 1 of release 2.1 took 376 router2 iterations with it and 95 without. The time-out was raised from 45 to 60 minutes for that reason. nextpnr-ecp5 0.11 has no option that bounds those iterations |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, on seeds 2, 3 and 4 of the twenty-second, on seeds 1, 2 and 3 of release 2.0, on seed 2 of the twenty-third, on all four of the twenty-fourth and of release 2.1 (the same netlist), on seeds 1, 3 and 4 of the twenty-sixth, on seed 2 of the twenty-seventh, on seeds 1 and 2 of the twenty-eighth (seed 1 with a legal route that the rip-up kept reworking) and on all four of release 2.2's netlist, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). The seeds that diverge do so on the planes and the peak finder's slices, plane counts and candidate lists (seed 1 of the twenty-second run, seed 4 of release 2.0, seeds 1, 3 and 4 of the twenty-third run, where the arbiter's recount lanes were among the most overused groups for the first time). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
@@ -144,8 +131,8 @@ records and documents.
 | Resources against the estimates | receivers about 1,020 logic cells each with one DP16KD decode table (estimate 550 and one EBR), arbiter 5,940 logic cells (2,800) and 34 multipliers (32) in release 1.3, one multiplier more with the quality word, peak finder 12,151 (6,400) with 36 DP16KD (0); the partitioned peak finder out of context 11,723 logic cells and 13,497 flip-flops, 6,441 flip-flops more than before, most of them in the window chains and their alignment (`runs/peak-partition-ooc.rst`); the estimates were not targets |
 | MDIO pin timing | the management pins leave and enter fabric flip-flops, which nextpnr does not time to the pins. On the committed seed of release 2.1 the routes were 3.42, 4.84 and 2.94 ns, inside the 10 ns that the budget assumes; other seeds are not measured, and the PHY's figures, the buffers and the board are assumed (`doc/io_budget.rst`) |
 | MDIO tests | the PHY model's setup and hold checks see zero-delay simulation, so they can fail only on a station that the testbench drives; under Verilator contention on `phy_mdio` is seen only through the master's drive signal, which the netlist smoke test lacks; a command accepted while an Ethernet reset waits, which lengthens the wait, is not tested (`runs/mdio-tests.rst`) |
-| Release 2.2 closure | open after two attempts: the netlist of commit 9c8bd5f met every clock and hold on the committed seed 1 (clk_core 76.99, clk_eth 126.31 MHz), missed clk_core on seeds 3 and 4 by 0.093 and 0.020 ns in the peak finder (routes of 5.9 and 3.9 ns) and diverged on seed 2 (`runs/full-run-26.rst`); the peak finder change of the twenty-seventh run met every clock and hold on seed 2 (clk_core 81.00, clk_eth 143.80 MHz) and diverged on seeds 1, 3 and 4 (`runs/full-run-27.rst`), so it was not taken. The release rule needs seed 1 and one other. A third attempt was not made |
 | Host drain rate in CI | `test_drain_carries_mean_spy_rate` failed in `make test` on commit 3a2c43a at 5.76 MB/s against the mean spy rate of 6.4 MB/s, with place and route beside it, when the drain's sessions ran as threads. The sessions now share one thread and spy data stays as bytes: three sessions carry 7.74 to 11.33 MB/s against the responder with 14 busy processes beside it (nine runs) and 11.42 to 20.51 MB/s at a load of 3.5 (`runs/host-drain-share.rst`). The figure is the tool and the Python responder on one machine, so it still falls with the load |
+| Request queue limits | the queue holds 2,047 bytes of waiting requests, so a second full-size request that waits beside another is dropped and sent again after the client's time-out (`eth_bridge_tb`); the specification does not state when a replayed datagram frees its space, so the unit testbench judges neither outcome for 2,213 drops and 941 keeps of its random traffic; the queue's fill and start flags have no reset of their own and need a reset of three cycles or more, which every reset of the tile is; `host_impaired` leaves one datagram unanswered at the tile, which that run does not check and which was not traced, probably a duplicated 1,468-byte request that found the queue full (`runs/request-queue-tests.rst`) |
 | Core access in the first cycle after a core reset | `core_first_cycle` reaches the core 0 cycles after a core reset ends only with a 2-cycle core reset forced by the testbench on `reset_core`; a reset through `CONTROL` lasts 16 `clk_eth` cycles and the bridge refuses core accesses until the core is ready, so through `CONTROL` the access cannot land in the first cycle |
 | Eye readout limits | nothing stops a result changing while it crosses to `clk_core`; a scan lasts at least 384 us against 0.3 us for the crossing, and the link domains are in reset during a clock loss. `LINK_SCANS` can be one short after a core reset. `link_eye` runs with the link wander at zero |
 | Release 2.2 tests | the new top-level tests probe internal nets and do not run on the netlist; the SDRAM reset lasts about 130 ns, so a `SPY_READ` write during it is not tested through the host; the receiver out of context runs as a top level with `--lpf-allow-unconstrained --allow-fabric-eclk` because its DELAYF sits on a pad |
