@@ -99,6 +99,9 @@ records and documents.
 | Per-ring quality word | met | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
 | Ring-rule settings as registers | met | `RANK_BAND` (1 to 63, reset 16), `SHARE_BAND` (1 to 15, reset 12) and `REPORT_THRESHOLD` (1 to 128, reset 8), refused with status 4 outside their range and with status 2 during a run (specification, Registers); at the reset values every committed expected word and the statistics are unchanged (commit 6c13ca7); `ring_rule` runs 12 events at 24, 15 and 10 with every word equal to the model's, `ring_registers` and `ring_reset_eth` check values, refusals and resets, and `ring_arbiter_tb` runs the range ends and the largest sharing event, 960 cycles over band 12 against the bound of 960 (`tests/cases/ring_bands`); the arbiter grows by 30 logic cells out of context, 91.8 to 101.5 MHz on eight seeds against 91.3 to 105.2 (`runs/arbiter-ooc.rst`), the register file alone reaches 189 to 205 MHz at a 167 MHz target (`runs/register-file-ooc.rst`) |
 | PHY management | met in simulation | clause 22 MDIO master on clk_eth, MDC at 1.95 MHz (specification, PHY management); `mdio_master_tb` with a PHY model that checks the frame and the MDC and MDIO timing, `mdio_access` (a PHY register written and read during a run, two clients matched by `MDIO_STATUS`) and `mdio_reset_eth` (an Ethernet reset in a write frame waits for it) pass (`runs/mdio-tests.rst`); the bridge with the master out of context at 167 MHz: 166.22 to 174.83 MHz with the full flow's synthesis, one seed 0.03 ns short (`runs/eth-ooc.rst`); routed MDIO pin delays of seed 1 inside the budget (`doc/io_budget.rst`) |
+| Host tool brings up, runs and drains the tile | met in simulation | `richctl` unchanged against the top-level testbench over its UDP bridge, in the CI steps of release 2.2: `host_bringup` 49 checks (identity, tables loaded and verified, settings, run, every output word of the case equal to the model's, counters, link eyes, a PHY read and the drained spy records equal to the model's), `host_impaired` 49 with 10 % of datagrams dropped and 2 % duplicated, `host_mdio_replace` 8 (one PHY frame for a write whose reply was lost), `host_service` 17, `host_service3` 19 (three drain sessions, every datagram answered) and `host_plant_replay` failing as it must; the tool's tests against the responder 165 passed (`runs/host-runs.rst`, `runs/host-tool.rst`) |
+| Spy drain served at 12.8 MB/s or more | met in simulation | `spy_service` serves a 1,472-byte drain reply in 64.90 to 65.71 us against 111.9 us (21.8 to 22.1 MB/s) beside the 40 kHz spy stream, with the request queue; bound 70.68 us (specification, Service rate); the tool alone drains 20.26 and 20.57 MB/s on loopback in the CI steps of release 2.2, and the network round trip is an assumption (`doc/host.rst`) |
+| Link eye, scan and drop counts, reset and frame counts, spy ring across resets | met in simulation | `link_receiver_tb` eye trials, `link_eye`, `reset_counts`, `spy_sdram_reset`, `spy_core_reset` and `counter_bank_tb` (ready after 91 cycles against 96) pass in release 2.2 (design review rows H2 to H6) |
 | Control-set folding proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 49,288 flip-flops of release 2.2 matched by name before and after `flow/control_sets.py` and their next state proved in yosys, 275,225 `$equiv` cells, 0 unproven, 404 s; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`) |
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 2.2: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
