@@ -106,7 +106,7 @@ records and documents.
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 2.2: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
 | Planted faults caught in CI | met | in the CI steps of release 2.2: F02, F03, F04, F05 and F08 caught, F09, F10 and F11 in the quality word's divider, F12, F14, F15 and F16 in the ring-rule settings, F17, F18 and F19 in the MDIO master, F20 to F23, F25 and F27 to F29 in the eye readout, the counts and the spy ring, and F30, F32 and F33 in the request queue; F01, F06, F13, F24, F26 and F31 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`, `runs/quality-tests.rst`, `runs/mdio-tests.rst`, `runs/request-queue-tests.rst`) |
-| CI within 20 minutes | met | CI steps of release 2.2: `45 passed, 0 failed, 2 known failures` in 13.0 minutes on 8 cores beside the other release steps; release 2.1: 6.6 minutes, and `make test` in a clean clone of commit 4f78495 (release 2.1) on 15 cores 7.0 minutes |
+| CI within 20 minutes | met | CI steps of release 2.2: `45 passed, 0 failed, 2 known failures` in 13.0 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit bc97b31 (release 2.2 with later records) with an empty HOME on 15 cores: `45 passed, 0 failed, 2 known failures` in 8.0 minutes, three drain sessions at 19.30 to 26.45 MB/s; release 2.1: 6.6 minutes, and `make test` in a clean clone of commit 4f78495 (release 2.1) on 15 cores 7.0 minutes |
 | Line coverage at least 90 % | met | 96.8 % (4,923 of 5,086 lines) on the passing top-level tests; release 2.1: 96.6 % |
 | Four-state run from reset | met | no unknown on the ports of its report (`phy_mdc` and `phy_mdio` included), on the MDIO drive or on 1,155 handshake signals after reset in release 2.2, with 15 data fields listed with their reasons; it failed on commit ae30999, whose register file loaded an access address without reset (`runs/full-run-16.rst`), fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Netlist smoke test | met | `basic` on the synthesized and folded netlist equals the model, quality field included; the cell check compares the narrow, wide and folded netlists of a small design with its RTL; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
