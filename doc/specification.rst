@@ -1716,8 +1716,9 @@ network. Four clients with one request each leave at most three requests waiting
 the one executed. The queue holds any waiting requests that take 2,047 bytes or less in
 all, for example three of up to 670 bytes, or one of the full 1,472 bytes beside two of
 up to 269 bytes. The three drain sessions (40-byte requests) and a control client
-therefore lose no request at the tile, while a second waiting request of full size is
-dropped.
+therefore lose no request at the tile, while a second full-size request that waits
+beside another is dropped. The space of a datagram is freed when the engine has taken
+its last byte and its sender.
 
 .. list-table:: Request queue
    :header-rows: 1
