@@ -268,6 +268,66 @@ free, and the fields always come from one scan. Bit 31 follows the up level on i
 so for up to 0.1 us after a link comes up it can show up beside the previous result. A
 scan or a drop is counted by a read whose core access starts 1.5 us after it or later.
 
+Link test
+---------
+
+A link test measures the error rate of an input link or an output lane with the PRBS-7
+pattern of the specification (section Link test mode). A host stops the run, waits until
+``STATUS`` bit 24 is clear, and writes ``LINK_TEST`` with a bit for each input link
+(bits 7:0) and output lane (bits 11:8) to test. The write starts a new test of every
+link or lane whose bit it sets, and the counts of those links start from zero. A write
+during a run or while the tile holds an event is refused with status 2. While a bit of
+``LINK_TEST`` is set, or bits 27:16 of its read still show a bit, a write of ``CONTROL``
+that sets the run bit is refused with status 2. A test runs on through core, link and
+Ethernet resets and through a clock loss, and only the power-up reset ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Clearing
+   * - 0x0034
+     - LINK_TEST
+     - 11:0 test bits as written, 27:16 as seen in the link domains
+     - power-up reset only
+   * - 0x0180 + 8 i
+     - TEST_COUNT[i][0]
+     - 31:0 characters checked, bits 31:0; the read takes the snapshot of link i
+     - configuration and the start of a test of link i
+   * - 0x0181 + 8 i
+     - TEST_COUNT[i][1]
+     - 7:0 characters checked, bits 39:32
+     - as above
+   * - 0x0182 + 8 i
+     - TEST_COUNT[i][2]
+     - 31:0 bit errors, saturating
+     - as above
+   * - 0x0183 + 8 i
+     - TEST_COUNT[i][3]
+     - 15:0 losses of lock, saturating
+     - as above
+   * - 0x0184 + 8 i
+     - TEST_COUNT[i][4]
+     - 15:0 drops of the link during the test, saturating
+     - as above
+   * - 0x0185 + 8 i
+     - TEST_COUNT[i][5]
+     - bit 0 locked, bit 1 test bit seen by the link
+     - follows the checker
+
+The counts are core registers, answered with status 1 while the core is in reset or in
+its clear sweep. A host reads words 0 to 5 of a link in one request, word 0 first, so
+that every word comes from one snapshot. The snapshot holds every character checked 10 us
+or more before the read and none after its reply, and a read 10 us or more after the
+reply to the starting write shows only the new test. The error rate is
+``bit errors / (8 x characters)``, counted on decoded bits, and with no error seen its
+upper limit at 95 % confidence is ``3 / (8 x characters)``. The characters count wraps at
+2^40, 12.7 hours at 24 Mcharacters/s, so a host reads it at least that often and adds
+2^40 for each wrap. An output lane is checked by the input link that it is looped into,
+on this tile or another.
+
 Where requests meet
 -------------------
 

@@ -1287,6 +1287,130 @@ flips a toggle on the link side, and its synchronized edge gives one ``late_even
 on ``clk_core`` for ``LATE_COUNT``. A late frame that a link reset then cuts has already
 been counted.
 
+Link test mode
+--------------
+
+A host measures the bit error rate of an input link or an output lane by putting it into
+test mode, in which the sender replaces frames and idles by a pseudo-random pattern and
+the receiver counts the characters that it checks and the bits that differ. The commas
+of the pattern keep the receiver's alignment, comma check and comma watchdog working
+unchanged, so a link in test mode scans, comes up and goes down by the rules of section
+Link receiver.
+
+Test pattern
+~~~~~~~~~~~~
+
+The pattern is PRBS-7 (x^7 + x^6 + 1). A sequence state ``s`` of 7 bits gives the bit
+``s[6] ^ s[5]`` and then becomes ``{s[5:0], s[6] ^ s[5]}``. A data character carries the
+next eight sequence bits, the first in bit 7 of the byte, and the sequence advances on
+data characters only. The stream is sent in blocks of 32 characters, each a K28.5
+followed by 31 data characters, 8b/10b coded as in section Link frame. The state after a
+data character is the character's bits 6:0, so one character seeds a receiver.
+
+A front-end board, each output lane of the tile and the testbench's link model send the
+same stream. An output lane starts its test with a K28.5 and from the state
+``0x7F - 16 k`` for lane ``k``, and it starts again from that state at the start of every
+test and when the right link domain leaves reset.
+
+Checker
+~~~~~~~
+
+Each receiver checks the decoded characters in its ``sclk_link`` domain while its test
+bit is set and the link is up. A block position runs from 0 at the comma slot to 31 and
+advances on every character. Positions 1 to 31 are data positions.
+
+While unlocked, the checker sets the position to 0 at every K28.5 and advances its
+sequence on every data character. A data character that differs from the sequence seeds
+the sequence from itself, and a character with a code or disparity error, or a K-code
+other than K28.5, starts the run of matches again. The checker locks once it has seen
+16 consecutive matching data characters and a K28.5 since it last unlocked, and a K28.5
+neither breaks nor extends the run. This locks it on a link that comes up in test mode
+and on one that was already up when its sender switched to the pattern.
+
+While locked, the checker keeps its own block position and compares the character of
+every data position with the sequence, whatever it is. The bit errors of a position are
+the bits in which the decoded K flag and byte differ from a data character carrying the
+expected byte, so a K28.5 in a data position counts at least one, and a character with a
+code or disparity error counts 8. A position with at least one bit error is a mismatch.
+The comma slot is neither compared nor counted. Mismatches are counted in consecutive
+windows of 64 data positions from the lock, and the eighth mismatch of a window unlocks
+the checker and counts one loss of lock. The checker also unlocks when the link goes
+down or its test bit clears, without counting a loss.
+
+.. list-table:: Counts of a link test
+   :header-rows: 1
+
+   * - Count
+     - Width
+     - Advances
+   * - characters
+     - 40 bits, wraps (12.7 hours at 24 Mcharacters/s)
+     - by one for every data position compared while locked, the mismatch that unlocks
+       the checker included
+   * - bit errors
+     - 32 bits, saturates at 2^32 - 1
+     - by the bit errors of every data position compared while locked
+   * - losses of lock
+     - 16 bits, saturates
+     - by one when the checker unlocks on its eighth mismatch in a window
+   * - drops
+     - 16 bits, saturates
+     - by one for every fall of the link's up level while its test bit is set
+
+The measure is decoded-bit errors per data bit, ``bit errors / (8 x characters)``. One
+line error can cost several decoded bits, so the measure is larger than the line's bit
+error rate by up to the 8b/10b error multiplication. When no error has been seen, the
+upper limit of the rate at 95 % confidence is ``3 / (8 x characters)``. A host reads the
+counts at least once in every wrap period of the characters count and adds 2^40 for each
+wrap that it finds between two reads.
+
+The counts are cleared at configuration and at the start of a test of their link, and
+by nothing else. They are kept when the test ends, so a host reads them after it clears
+the bit. While a link's test bit is set, its frame parser starts no frame. A frame in
+progress when the bit arrives ends by the rules of section Link receiver, so the parser
+leaves no partial frame, its FIFO stays empty and its frame counters do not move.
+
+Test bits
+~~~~~~~~~
+
+``LINK_TEST`` lives on ``clk_eth`` and has one bit for each input link (bits 7:0) and
+each output lane (bits 11:8). A write is accepted only while the run bit is off and the
+tile holds no event, which is while ``STATUS`` bit 24 is clear (the builder, the planes,
+the peak finder, the arbiter and the output link's result crossing are empty); any other
+write is refused with status 2 and changes nothing. A write that is accepted with a bit
+set starts a new test of that link or lane, also when the bit was set already, by
+flipping a start toggle of the bit. Only the power-up reset clears ``LINK_TEST`` and the
+toggles.
+
+Each bit and its toggle reach the link or lane's clock domain through two-flop
+synchronizers without reset, and the domain's view of the bit comes back to ``clk_eth``
+the same way. A core, link or Ethernet reset therefore neither stops a test nor restarts
+it. A read of ``LINK_TEST`` returns the bits written in bits 11:0 and the bits as the
+link domains see them in bits 27:16. A write of ``CONTROL`` that sets the run bit is
+refused with status 2 while a bit of ``LINK_TEST`` is set or a link domain still sees
+its bit set, so a run never starts with a lane or a parser in test mode.
+
+The output link takes a lane's bit only between frames, when it sends idles. A lane in
+test mode sends the pattern in place of its idles, and a lane whose bit clears returns
+to idles at its next character. Because a write of ``LINK_TEST`` is accepted only once
+the tile holds no event, every result of a stopped run has left whole before any lane
+switches. Lanes in test mode and lanes with results never meet.
+
+Reading the counts
+~~~~~~~~~~~~~~~~~~
+
+The counts are read-only core registers ``TEST_COUNT[i][k]``. A read of word 0 (the
+characters' bits 31:0) takes a snapshot of all counts and flags of link ``i``, and words
+1 to 5 of link ``i`` are read from the snapshot. A read of words 1 to 5 of a link whose
+snapshot is not the last one taken takes a new snapshot first. A host reads word 0 first
+and the other words in the same request, because another client's read can replace the
+snapshot between two requests.
+
+A snapshot is consistent: its counts cover the same characters. It includes every
+character checked 10 us or more before the core access of the read began, and none
+checked after its reply. A read that begins 10 us or more after the reply to the write
+of ``LINK_TEST`` that started a test shows counts of that test only.
+
 Registers
 ---------
 
@@ -1321,9 +1445,14 @@ reads the old one. A refused write does not count, and resets from other sources
 loss, loss of PLL lock) are not counted. Both wrap at 2^32. A write to them is answered
 with status 3, and so is a read of 0x003D to 0x003F.
 
-``LINK_EYE``, ``LINK_SCANS`` and ``LINK_DROPS`` (0x0168 to 0x017F) are read-only core
-accesses like the counters below them, and a write to any of them is answered with
-status 3. Reads and writes of 0x0180 to 0x01FF are answered with status 3.
+``LINK_EYE``, ``LINK_SCANS`` and ``LINK_DROPS`` (0x0168 to 0x017F) and ``TEST_COUNT``
+(0x0180 to 0x01BF) are read-only core accesses like the counters below them, and a write
+to any of them is answered with status 3, as is a read of words 6 and 7 of
+``TEST_COUNT``. Reads and writes of 0x01C0 to 0x01FF are answered with status 3.
+
+``REQUEST_DROPS`` counts the datagrams that the request queue dropped because they found
+no room (section Request queue). It lives on ``clk_eth``, wraps at 2^32 and is cleared
+only by the power-up reset. A write to it is answered with status 3.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -1341,8 +1470,9 @@ status 3. Reads and writes of 0x0180 to 0x01FF are answered with status 3.
    * - 0x0001
      - VERSION
      - R
-     - 0x00020200
-     - format version; 0x00020200 adds ``MDIO_COUNT``, ``RESET_COUNT``, ``LINK_EYE``,
+     - 0x00020300
+     - format version; 0x00020300 adds ``REQUEST_DROPS``, ``LINK_TEST`` and
+       ``TEST_COUNT`` (section Link test mode); 0x00020200 adds ``MDIO_COUNT``, ``RESET_COUNT``, ``LINK_EYE``,
        ``LINK_SCANS`` and ``LINK_DROPS`` and keeps the spy pointers through an SDRAM
        reset; 0x00020100 adds ``RANK_BAND``, ``SHARE_BAND``,
        ``REPORT_THRESHOLD`` and the MDIO registers to the frame format of 0x00020000, which
@@ -1359,7 +1489,8 @@ status 3. Reads and writes of 0x0180 to 0x01FF are answered with status 3.
      - R
      -
      - bit 0 core ready, bit 1 experiment clock good, bit 2 substitute reference in
-       use, bits 3 to 6 PLL A to D lock, bits 15:8 link up, bits 23:16 link active
+       use, bits 3 to 6 PLL A to D lock, bits 15:8 link up, bits 23:16 link active,
+       bit 24 the tile holds an event
    * - 0x0010
      - PEAK_THRESHOLD
      - RW
@@ -1449,6 +1580,20 @@ status 3. Reads and writes of 0x0180 to 0x01FF are answered with status 3.
      - R
      - 0
      - management frames accepted, modulo 2^32; cleared only by the power-up reset
+   * - 0x0033
+     - REQUEST_DROPS
+     - R
+     - 0
+     - datagrams dropped because the request queue was full, modulo 2^32; cleared only
+       by the power-up reset
+   * - 0x0034
+     - LINK_TEST
+     - RW
+     - 0
+     - test mode (section Link test mode): bits 7:0 input link i, bits 11:8 output lane
+       k; a read gives the link domains' view of the bits in 27:16; a write is refused
+       with status 2 during a run or while the tile holds an event; cleared only by the
+       power-up reset
    * - 0x0038 + d
      - RESET_COUNT[d]
      - R
@@ -1501,6 +1646,14 @@ status 3. Reads and writes of 0x0180 to 0x01FF are answered with status 3.
      - R (core)
      - 0
      - times link i went down, modulo 2^32; cleared by a core reset
+   * - 0x0180 + 8 i + k
+     - TEST_COUNT[i][k]
+     - R (core)
+     - 0
+     - link test of link i: k = 0 characters bits 31:0 (the read takes the snapshot),
+       1 characters bits 39:32 in bits 7:0, 2 bit errors, 3 losses of lock in bits
+       15:0, 4 drops in bits 15:0, 5 flags (bit 0 locked, bit 1 test bit seen by the
+       link); cleared at configuration and at the start of the link's test
    * - 0x0200
      - SPY_WRITE
      - R
@@ -2035,9 +2188,11 @@ writes while either of its sides is in reset.
    * - receive (``clk_rx``)
      - the frame being received is dropped
 
-The configuration registers, ``MDIO_COUNT``, ``RESET_COUNT``, ``SPY_WRITE`` and ``SPY_READ``
-(apart from the move of an SDRAM reset) keep their values through every reset but the
-power-up reset, which clears them.
+The configuration registers, ``MDIO_COUNT``, ``RESET_COUNT``, ``REQUEST_DROPS``,
+``LINK_TEST``, ``SPY_WRITE`` and ``SPY_READ`` (apart from the move of an SDRAM reset) keep
+their values through every reset but the power-up reset, which clears them. A link test
+goes on through every other reset and through a clock loss. Its counts are kept, and a
+link reset or a clock loss takes the link down, which the test counts as a drop.
 
 Clock loss and recovery
 -----------------------
