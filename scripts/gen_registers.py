@@ -189,9 +189,10 @@ def build(specification_text, package_text):
             size = enumerated(letter, content)
             if position > 0:
                 ratio = strides[letters[position - 1]] // strides[letter]
-                if size is not None and size != ratio:
+                # an inner index may leave words unused at the end of each step (TEST_COUNT)
+                if size is not None and size > ratio:
                     raise TableError(f"{name_text}: {letter} lists {size} values and steps {ratio}")
-                size = ratio
+                size = size or ratio
             elif size is None and letter in outer:
                 size = outer[letter]
             elif size is None and number + 1 < len(rows):
@@ -216,6 +217,16 @@ def render(registers, ring_words):
     lines.append(f"SPY_BASE = 0x{spy[1] if spy else 0:08x}")
     lines.append(f"SPY_WORDS = {ring_words}")
     return "\n".join(lines) + "\n" + FUNCTIONS
+
+
+def overlaps(registers):
+    problems = []
+    spans = sorted((base, base + sum((size - 1) * stride for size, stride in zip(shape, strides)) + 1, name)
+                   for name, base, _, _, shape, strides in registers)
+    for (_, end, name), (base, _, following) in zip(spans, spans[1:]):
+        if end > base:
+            problems.append(f"{name} reaches 0x{end - 1:08x}, past the start of {following} at 0x{base:08x}")
+    return problems
 
 
 def compare_package(registers, package_text):
@@ -247,7 +258,7 @@ def main(argv=None):
     try:
         package_text = args.package.read_text()
         registers, ring_words = build(args.specification.read_text(), package_text)
-        problems = compare_package(registers, package_text)
+        problems = overlaps(registers) + compare_package(registers, package_text)
     except (OSError, TableError, ValueError) as error:
         print(f"gen_registers: {error}", file=sys.stderr)
         return 1

@@ -65,6 +65,35 @@ def test_edited_generated_file_fails(tmp_path):
     assert "differs from a fresh generation" in result.stderr
 
 
+def test_inner_index_wider_than_its_step_fails(tmp_path):
+    text = SPECIFICATION.read_text()
+    assert "   * - 0x0180 + 8 i + k\n" in text
+    changed = tmp_path / "specification.rst"
+    changed.write_text(text.replace("   * - 0x0180 + 8 i + k\n", "   * - 0x0180 + 4 i + k\n"))
+    result = check("--specification", changed)
+    assert result.returncode == 1
+    assert "TEST_COUNT[i][k]: k lists 6 values and steps 4" in result.stderr
+
+
+def test_overlapping_registers_fail(tmp_path):
+    text = SPECIFICATION.read_text()
+    changed = tmp_path / "specification.rst"
+    changed.write_text(text.replace("   * - 0x0170 + i\n", "   * - 0x0170 + 2 i\n"))
+    result = check("--specification", changed)
+    assert result.returncode == 1
+    assert "LINK_SCANS reaches 0x0000017e, past the start of LINK_DROPS at 0x00000178" in result.stderr
+
+
+def test_table_with_other_test_count_shape_fails(tmp_path):
+    edited = tmp_path / "registers.py"
+    text = OUTPUT.read_text()
+    assert "'R (core)', '0', (8, 6), (8, 1))" in text
+    edited.write_text(text.replace("'R (core)', '0', (8, 6), (8, 1))", "'R (core)', '0', (8, 8), (8, 1))"))
+    result = check("--output", edited)
+    assert result.returncode == 1
+    assert "differs from a fresh generation" in result.stderr
+
+
 def test_unparsed_row_fails(tmp_path):
     text = SPECIFICATION.read_text()
     changed = tmp_path / "specification.rst"
@@ -78,6 +107,8 @@ def test_unparsed_row_fails(tmp_path):
     ("ID", 0x0000), ("CONTROL", 0x0002), ("RADIUS[3]", 0x0023), ("MDIO_COUNT", 0x0032),
     ("RESET_COUNT[4]", 0x003C), ("LINK_COUNT[7][3]", 0x011F), ("RECEIVER_COUNT[7][4]", 0x0167),
     ("LINK_EYE[0]", 0x0168), ("LINK_SCANS[7]", 0x0177), ("LINK_DROPS[7]", 0x017F),
+    ("REQUEST_DROPS", 0x0033), ("LINK_TEST", 0x0034), ("TEST_COUNT[0][0]", 0x0180),
+    ("TEST_COUNT[1][5]", 0x018D), ("TEST_COUNT[7][5]", 0x01BD),
     ("MAP[4095]", 0x1FFF), ("PATTERN[1][2][3]", 0x2123), ("SPY[0]", 0x01000000),
 ])
 def test_names_and_addresses(name, address):
@@ -85,7 +116,8 @@ def test_names_and_addresses(name, address):
     assert registers.name_of(address) == name
 
 
-@pytest.mark.parametrize("address", [0x0004, 0x003D, 0x003F, 0x0180, 0x01FF, 0x2800, 0x01800000])
+@pytest.mark.parametrize("address", [0x0004, 0x0035, 0x003D, 0x003F, 0x0186, 0x0187, 0x01BF, 0x01C0, 0x01FF,
+                                     0x2800, 0x01800000])
 def test_unnamed_addresses(address):
     assert registers.name_of(address) == f"0x{address:08x}"
 
@@ -95,6 +127,10 @@ def test_index_range():
         registers.address("RESET_COUNT[5]")
     with pytest.raises(IndexError):
         registers.address("LINK_COUNT[0]")
+    with pytest.raises(IndexError):
+        registers.address("TEST_COUNT[0][6]")
+    with pytest.raises(IndexError):
+        registers.address("TEST_COUNT[8][0]")
     with pytest.raises(KeyError):
         registers.address("NO_SUCH")
     assert registers.SPY_WORDS == 1 << 23

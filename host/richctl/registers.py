@@ -6,7 +6,7 @@ Register = namedtuple("Register", "name base access reset shape strides")
 
 REGISTERS = {
     'ID': Register('ID', 0x00000000, 'R', '0x52494348', (), ()),
-    'VERSION': Register('VERSION', 0x00000001, 'R', '0x00020200', (), ()),
+    'VERSION': Register('VERSION', 0x00000001, 'R', '0x00020300', (), ()),
     'CONTROL': Register('CONTROL', 0x00000002, 'RW', '0', (), ()),
     'STATUS': Register('STATUS', 0x00000003, 'R', '', (), ()),
     'PEAK_THRESHOLD': Register('PEAK_THRESHOLD', 0x00000010, 'RW', 'see settings', (), ()),
@@ -26,6 +26,8 @@ REGISTERS = {
     'MDIO_COMMAND': Register('MDIO_COMMAND', 0x00000030, 'RW', '0', (), ()),
     'MDIO_STATUS': Register('MDIO_STATUS', 0x00000031, 'R', '0', (), ()),
     'MDIO_COUNT': Register('MDIO_COUNT', 0x00000032, 'R', '0', (), ()),
+    'REQUEST_DROPS': Register('REQUEST_DROPS', 0x00000033, 'R', '0', (), ()),
+    'LINK_TEST': Register('LINK_TEST', 0x00000034, 'RW', '0', (), ()),
     'RESET_COUNT': Register('RESET_COUNT', 0x00000038, 'R', '0', (5,), (1,)),
     'LINK_COUNT': Register('LINK_COUNT', 0x00000100, 'R (core)', '0', (8, 4), (4, 1)),
     'EVENTS_OUT': Register('EVENTS_OUT', 0x00000120, 'R (core)', '0', (), ()),
@@ -35,6 +37,7 @@ REGISTERS = {
     'LINK_EYE': Register('LINK_EYE', 0x00000168, 'R (core)', '0', (8,), (1,)),
     'LINK_SCANS': Register('LINK_SCANS', 0x00000170, 'R (core)', '0', (8,), (1,)),
     'LINK_DROPS': Register('LINK_DROPS', 0x00000178, 'R (core)', '0', (8,), (1,)),
+    'TEST_COUNT': Register('TEST_COUNT', 0x00000180, 'R (core)', '0', (8, 6), (8, 1)),
     'SPY_WRITE': Register('SPY_WRITE', 0x00000200, 'R', '0', (), ()),
     'SPY_READ': Register('SPY_READ', 0x00000201, 'RW', '0', (), ()),
     'MAP': Register('MAP', 0x00001000, 'RW (core)', 'default map', (4096,), (1,)),
