@@ -23,11 +23,14 @@ REPORT_THRESHOLD = 0x001B
 MDIO_COMMAND = 0x0030
 MDIO_STATUS = 0x0031
 MDIO_COUNT = 0x0032
+REQUEST_DROPS = 0x0033
+LINK_TEST = 0x0034
 RESET_COUNT = 0x0038
 LINK_COUNT = 0x0100
 LINK_EYE = 0x0168
 LINK_SCANS = 0x0170
 LINK_DROPS = 0x0178
+TEST_COUNT = 0x0180
 SPY_WRITE = 0x0200
 SPY_READ = 0x0201
 MAP = 0x1000
@@ -369,8 +372,9 @@ def test_identity_and_status(responder, wires):
     wire = wires()
     wire.open()
     reply = wire.transact([read(ID), read(0x0001), read(STATUS), read(CONTROL)])
-    assert reply.data(0) == 0x52494348 and reply.data(1) == 0x00020200
+    assert reply.data(0) == 0x52494348 and reply.data(1) == 0x00020300
     assert reply.data(2) & 1 and reply.data(2) >> 8 & 0xFF == 0xFF and reply.data(3) == 0
+    assert not reply.data(2) >> 24 & 1
 
 
 def test_settings_ranges_and_run(responder, wires):
@@ -393,9 +397,11 @@ def test_read_only_and_missing_addresses(responder, wires):
     wire.open()
     reply = wire.transact([write(ID, 1), write(MDIO_STATUS, 1), write(MDIO_COUNT, 1), write(RESET_COUNT, 1),
                            write(LINK_EYE, 1), write(LINK_SCANS + 7, 1), write(LINK_DROPS, 1),
-                           write(LINK_COUNT, 1), write(SPY_WRITE, 0), read(0x003D), read(0x0033),
-                           read(0x0180), read(0x01FF), read(LINK_DROPS + 7)])
-    assert [r[1] for r in reply.results] == [3] * 13 + [0]
+                           write(LINK_COUNT, 1), write(SPY_WRITE, 0), write(REQUEST_DROPS, 0),
+                           write(TEST_COUNT, 0), write(TEST_COUNT + 61, 0), read(0x003D), read(0x0035),
+                           read(TEST_COUNT + 6), read(TEST_COUNT + 7), read(TEST_COUNT + 63), read(0x01C0),
+                           read(0x01FF), read(LINK_DROPS + 7), read(REQUEST_DROPS), read(TEST_COUNT + 61)])
+    assert [r[1] for r in reply.results] == [3] * 19 + [0] * 3
 
 
 def test_reset_pulses_counted_in_same_request(responder, wires):
@@ -473,6 +479,147 @@ def test_ethernet_reset_after_reply(responder, wires):
     assert reply.status == 0 and reply.data(1) == 1
     assert first.exchange(request(TRANSACT, first.session, 2, [read(ID)])).status == 1
     assert second.exchange(request(TRANSACT, second.session, 1, [read(ID)])).status == 1
+
+
+# link test
+def test_link_test_accepted_only_with_run_off_and_no_event(wires):
+    with Responder(Tile(drain_seconds=0.05)) as responder:
+        wire = Wire(responder)
+        wire.open()
+        reply = wire.transact([write(CONTROL, 1), write(LINK_TEST, 0x101), read(LINK_TEST), write(CONTROL, 0),
+                               read(STATUS), write(LINK_TEST, 0x101), read(LINK_TEST)])
+        assert [reply.op_status(i) for i in range(7)] == [0, 2, 0, 0, 0, 2, 0]
+        assert reply.data(2) == 0 and reply.data(4) >> 24 & 1 and reply.data(6) == 0
+        time.sleep(0.06)
+        reply = wire.transact([read(STATUS), write(LINK_TEST, 0xFFFF_F101), read(LINK_TEST)])
+        assert not reply.data(0) >> 24 & 1 and reply.op_status(1) == 0 and reply.data(2) == 0x0101_0101
+        with responder.lock:
+            responder.tile.held = True
+        reply = wire.transact([read(STATUS), write(LINK_TEST, 0), read(LINK_TEST)])
+        assert reply.data(0) >> 24 & 1 and reply.op_status(1) == 2 and reply.data(2) == 0x0101_0101
+        wire.close()
+
+
+def test_run_start_refused_while_a_test_bit_is_set_or_seen(wires):
+    with Responder(Tile(seen_seconds=0.05)) as responder:
+        wire = Wire(responder)
+        wire.open()
+        reply = wire.transact([write(LINK_TEST, 0x800), read(LINK_TEST), write(CONTROL, 1), read(CONTROL)])
+        assert reply.data(1) == 0x800 and reply.op_status(2) == 2 and reply.data(3) == 0
+        time.sleep(0.06)
+        reply = wire.transact([read(LINK_TEST), write(LINK_TEST, 0), read(LINK_TEST), write(CONTROL, 0x09),
+                               read(CONTROL), read(RESET_COUNT + 2)])
+        assert reply.data(0) == 0x0800_0800 and reply.data(2) == 0x0800_0000
+        # the refused write starts no reset either
+        assert reply.op_status(3) == 2 and reply.data(4) == 0 and reply.data(5) == 0
+        time.sleep(0.06)
+        reply = wire.transact([read(LINK_TEST), write(CONTROL, 1), read(CONTROL)])
+        assert reply.data(0) == 0 and reply.op_status(1) == 0 and reply.data(2) == 1
+        wire.close()
+
+
+def test_counts_advance_and_start_again_at_a_setting_write(responder, wires):
+    wire = wires()
+    wire.open()
+    with responder.lock:
+        responder.tile.checkers[2].rate = 1e6
+    wire.transact([write(LINK_TEST, 1 << 2)])
+    time.sleep(0.05)
+    with responder.lock:
+        responder.tile.checkers[2].inject(bit_errors=7, losses=1)
+    time.sleep(0.05)
+    first = wire.transact([block(TEST_COUNT + 16, 6), block(TEST_COUNT, 6)]).results
+    assert 50_000 <= first[0][5][0] <= 1_000_000 and first[0][5][1:] == [0, 7, 1, 0, 3]
+    # an unused link neither locks nor sees its bit
+    assert first[1][5] == [0] * 6
+    time.sleep(0.05)
+    second = wire.transact([block(TEST_COUNT + 16, 6)]).results[0][5]
+    assert second[0] >= first[0][5][0] + 40_000
+    reply = wire.transact([write(LINK_TEST, 1 << 2), block(TEST_COUNT + 16, 6)])
+    assert reply.results[1][5][0] < 10_000 and reply.results[1][5][2:] == [0, 0, 0, 3]
+
+
+def test_counts_kept_after_the_bit_clears_and_through_a_core_reset(wires):
+    with Responder(Tile(core_reset_seconds=0.02)) as responder:
+        wire = Wire(responder)
+        wire.open()
+        wire.transact([write(LINK_TEST, 0x10)])
+        time.sleep(0.03)
+        with responder.lock:
+            responder.tile.checkers[4].inject(bit_errors=2)
+        stopped = wire.transact([write(LINK_TEST, 0), block(TEST_COUNT + 32, 6)]).results[1][5]
+        assert stopped[0] > 0 and stopped[2] == 2 and stopped[5] == 0
+        time.sleep(0.03)
+        assert wire.transact([block(TEST_COUNT + 32, 6)]).results[0][5] == stopped
+        reply = wire.transact([write(CONTROL, 0x02), read(TEST_COUNT + 32)])
+        assert reply.op_status(1) == 1
+        time.sleep(0.03)
+        assert wire.transact([block(TEST_COUNT + 32, 6)]).results[0][5] == stopped
+        wire.close()
+
+
+def test_snapshot_taken_by_word_zero_or_by_another_link(responder, wires):
+    wire = wires()
+    wire.open()
+    wire.transact([write(LINK_TEST, 0x03)])
+    time.sleep(0.02)
+    reply = wire.transact([read(TEST_COUNT), read(TEST_COUNT + 2)])
+    with responder.lock:
+        responder.tile.checkers[0].inject(bit_errors=5)
+        responder.tile.checkers[1].inject(bit_errors=9)
+    # words 1 to 5 of the same link come from the snapshot, those of another link take a new one
+    reply = wire.transact([read(TEST_COUNT + 2), read(TEST_COUNT + 8 + 2), read(TEST_COUNT + 2), read(TEST_COUNT),
+                           read(TEST_COUNT + 2)])
+    assert [reply.data(i) for i in range(5)][:3] == [0, 9, 5] and reply.data(4) == 5
+
+
+def test_characters_wrap_at_forty_bits(responder, wires):
+    wire = wires()
+    wire.open()
+    with responder.lock:
+        responder.tile.checkers[0].start_characters = (1 << 40) - 1000
+        responder.tile.checkers[0].rate = 1e6
+    wire.transact([write(LINK_TEST, 0x01)])
+    words = wire.transact([block(TEST_COUNT, 2)]).results[0][5]
+    assert words[1] == 0xFF and words[0] >= 0xFFFFFFFF - 1000
+    time.sleep(0.02)
+    words = wire.transact([block(TEST_COUNT, 2)]).results[0][5]
+    assert words[1] == 0 and 10_000 < words[0] < 100_000
+    assert responder.tile.checkers[0].characters >= 1 << 40
+
+
+def test_lane_looped_into_a_link_and_link_drops(responder, wires):
+    wire = wires()
+    wire.open()
+    with responder.lock:
+        responder.tile.loops = {1: 5}
+    wire.transact([write(LINK_TEST, 1 << 5)])
+    time.sleep(0.02)
+    assert wire.transact([block(TEST_COUNT + 40, 6)]).results[0][5] == [0, 0, 0, 0, 0, 2]
+    wire.transact([write(LINK_TEST, 1 << 5 | 1 << 9)])
+    time.sleep(0.02)
+    words = wire.transact([write(CONTROL, 0x08), block(TEST_COUNT + 40, 6)]).results[1][5]
+    assert words[0] > 0 and words[4] == 1 and words[5] == 3
+
+
+def test_request_drops_read_only(responder, wires):
+    wire = wires()
+    wire.open()
+    with responder.lock:
+        responder.tile.request_drops = 12
+    reply = wire.transact([read(REQUEST_DROPS), write(REQUEST_DROPS, 0), read(REQUEST_DROPS)])
+    assert [reply.op_status(i) for i in range(3)] == [0, 3, 0] and reply.data(2) == 12
+
+
+def test_older_version_has_no_link_test():
+    with Responder(Tile(version=0x00020200, drain_seconds=1.0)) as responder:
+        wire = Wire(responder)
+        wire.open()
+        reply = wire.transact([read(0x0001), write(CONTROL, 1), write(CONTROL, 0), read(STATUS),
+                               read(REQUEST_DROPS), read(LINK_TEST), write(LINK_TEST, 1), read(TEST_COUNT)])
+        assert reply.data(0) == 0x00020200 and not reply.data(3) >> 24 & 1
+        assert [reply.op_status(i) for i in range(4, 8)] == [3, 3, 3, 3]
+        wire.close()
 
 
 # spy ring

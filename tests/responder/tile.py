@@ -2,10 +2,13 @@ import struct
 import time
 from collections import Counter
 
+from .checker import Checker
 from .spy import SpyRing
 
 TILE_ID = 0x52494348
-TILE_VERSION = 0x00020200
+TILE_VERSION = 0x00020300
+# the version that added REQUEST_DROPS, LINK_TEST, TEST_COUNT and STATUS bit 24
+LINK_TEST_VERSION = 0x00020300
 
 READ = 1
 WRITE = 2
@@ -23,6 +26,8 @@ STATUS = 0x0003
 MDIO_COMMAND = 0x0030
 MDIO_STATUS = 0x0031
 MDIO_COUNT = 0x0032
+REQUEST_DROPS = 0x0033
+LINK_TEST = 0x0034
 RESET_COUNT = 0x0038
 LINK_COUNT = 0x0100
 EVENTS_OUT = 0x0120
@@ -31,6 +36,7 @@ RECEIVER_COUNT = 0x0140
 LINK_EYE = 0x0168
 LINK_SCANS = 0x0170
 LINK_DROPS = 0x0178
+TEST_COUNT = 0x0180
 SPY_WRITE = 0x0200
 SPY_READ = 0x0201
 MAP = 0x1000
@@ -38,6 +44,8 @@ PATTERN = 0x2000
 SPY = 0x01000000
 
 LINKS = 8
+LANES = 4
+TEST_WORDS = 6
 
 # address, name, reset, field mask, legal range of the whole write data
 SETTINGS = [
@@ -86,9 +94,14 @@ class Tile:
     """Registers and memories of the tile as the host protocol sees them."""
 
     def __init__(self, ring_bits=24, mdio_frame_seconds=32.8e-6, core_reset_seconds=0.0, phys=(1,),
-                 eyes=None):
+                 eyes=None, version=TILE_VERSION, seen_seconds=0.0, drain_seconds=0.0):
+        self.version = version
         self.mdio_frame_seconds = mdio_frame_seconds
         self.core_reset_seconds = core_reset_seconds
+        # time until a link domain sees a change of its LINK_TEST bit, and until the tile
+        # holds no event after the run bit clears
+        self.seen_seconds = seen_seconds
+        self.drain_seconds = drain_seconds
         self.spy = SpyRing(ring_bits)
 
         # power-up state
@@ -111,6 +124,17 @@ class Tile:
         self.core_ready_at = 0.0
         self.core_held = False
         self.ethernet_reset_due = False
+        self.request_drops = 0
+        self.link_test = 0
+        self.test_history = [(float("-inf"), 0)]
+        self.frozen = {}
+        self.checkers = [Checker() for _ in range(LINKS)]
+        # lane -> input link that it is looped into
+        self.loops = {}
+        self.tested_at = time.monotonic()
+        self.snapshot = None
+        self.held = False
+        self.drained_at = 0.0
 
         # execution records
         self.log = []
@@ -124,10 +148,52 @@ class Tile:
     def core_ready(self):
         return not self.core_held and time.monotonic() >= self.core_ready_at
 
+    def link_tests(self):
+        return self.version >= LINK_TEST_VERSION
+
+    def event_held(self):
+        return self.held or time.monotonic() < self.drained_at
+
     def status_word(self):
         up = sum(1 << link for link in range(LINKS) if self.link_up(link))
         active = up if self.run else 0
-        return int(self.core_ready()) | 1 << 1 | 0xF << 3 | up << 8 | active << 16
+        held = int(self.event_held() and self.link_tests())
+        return int(self.core_ready()) | 1 << 1 | 0xF << 3 | up << 8 | active << 16 | held << 24
+
+    # link test
+    def seen_bits(self, now=None):
+        """LINK_TEST as the link and lane domains see it."""
+        now = time.monotonic() if now is None else now
+        seen = 0
+        for moment, value in self.test_history:
+            if moment <= now - self.seen_seconds:
+                seen = value
+        for bit, value in self.frozen.items():
+            seen = seen & ~(1 << bit) | value << bit
+        return seen
+
+    def stop_domain(self, bit):
+        """A link or lane domain without its clock keeps its view of the bit."""
+        self.frozen[bit] = self.seen_bits() >> bit & 1
+
+    def start_domain(self, bit):
+        self.frozen.pop(bit, None)
+
+    def test_update(self, now=None):
+        now = time.monotonic() if now is None else now
+        changes = sorted({moment + self.seen_seconds for moment, _ in self.test_history
+                          if self.tested_at < moment + self.seen_seconds <= now})
+        for moment in changes + [now]:
+            seen = self.seen_bits(moment)
+            for link, checker in enumerate(self.checkers):
+                lanes = [lane for lane, target in self.loops.items() if target == link]
+                pattern = any(seen >> (8 + lane) & 1 for lane in lanes) if lanes else checker.pattern
+                checker.update(bool(seen >> link & 1) and self.link_up(link) and pattern, moment)
+        self.tested_at = now
+
+    def test_words(self, link):
+        self.test_update()
+        return self.checkers[link].words(self.seen_bits() >> link & 1)
 
     # management frames
     def mdio_update(self):
@@ -180,9 +246,12 @@ class Tile:
             self.core_held = True
             self.spy.core_reset()
         elif domain in (1, 2):
+            self.test_update()
             for link in range(4 * (domain - 1), 4 * domain):
                 if self.link_up(link):
                     self.counters[LINK_DROPS + link] += 1
+                    if self.checkers[link].locked:
+                        self.checkers[link].inject(drops=1)
                 self.counters[LINK_SCANS + link] += 1
         elif domain == 3:
             self.spy.sdram_reset()
@@ -235,7 +304,7 @@ class Tile:
         if address == 0x0000:
             return DONE, TILE_ID
         if address == 0x0001:
-            return DONE, TILE_VERSION
+            return DONE, self.version
         if address == CONTROL:
             return DONE, int(self.run)
         if address == STATUS:
@@ -259,6 +328,21 @@ class Tile:
             return DONE, self.spy.write
         if address == SPY_READ:
             return DONE, self.spy.read
+        if self.link_tests() and address == REQUEST_DROPS:
+            return DONE, self.request_drops
+        if self.link_tests() and address == LINK_TEST:
+            return DONE, self.link_test | self.seen_bits() << 16
+        if self.link_tests() and TEST_COUNT <= address < TEST_COUNT + 8 * LINKS:
+            link, word = divmod(address - TEST_COUNT, 8)
+            if word >= TEST_WORDS:
+                return NO_REGISTER, 0
+            status = self.core_access()
+            if status != DONE:
+                return status, 0
+            # one snapshot store for all links, replaced by a read of word 0 or of another link
+            if word == 0 or self.snapshot is None or self.snapshot[0] != link:
+                self.snapshot = (link, self.test_words(link))
+            return DONE, self.snapshot[1][word]
         if MAP <= address < MAP + 4096:
             return self.core_access(), self.map[address - MAP]
         if PATTERN <= address < PATTERN + 2048:
@@ -280,6 +364,10 @@ class Tile:
 
     def write(self, address, data):
         if address == CONTROL:
+            if data & 1 and self.link_tests() and (self.link_test or self.seen_bits()):
+                return REFUSED
+            if self.run and not data & 1:
+                self.drained_at = time.monotonic() + self.drain_seconds
             self.run = bool(data & 1)
             for domain in range(5):
                 if data >> (domain + 1) & 1:
@@ -306,6 +394,21 @@ class Tile:
             return DONE
         if address == SPY_READ:
             return DONE if self.spy.set_read(data) else OUT_OF_RANGE
+        if self.link_tests() and address == LINK_TEST:
+            if self.run or self.event_held():
+                return REFUSED
+            now = time.monotonic()
+            self.test_update(now)
+            self.link_test = data & 0xFFF
+            cutoff = now - self.seen_seconds
+            self.test_history = ([entry for entry in self.test_history if entry[0] <= cutoff][-1:]
+                                 + [entry for entry in self.test_history if entry[0] > cutoff]
+                                 + [(now, self.link_test)])
+            for link in range(LINKS):
+                if self.link_test >> link & 1:
+                    self.checkers[link].clear(now)
+            self.test_update(now)
+            return DONE
         if MAP <= address < MAP + 4096 or PATTERN <= address < PATTERN + 2048:
             status = self.core_access()
             if status != DONE:
