@@ -246,7 +246,7 @@ def test_second_request_in_flight_is_refused():
             while results is None:
                 select.select([client.socket], [], [], 0.05)
                 results = client.poll()
-            assert results[0].data == 0x00020200 and client.pending is None
+            assert results[0].data == 0x00020300 and client.pending is None
             assert client.read(0x0000) == 0x52494348
 
 

@@ -126,7 +126,7 @@ def test_bring_up_under_impairments(tmp_path):
                 connection.write(address, value)
             renewed = connection.counts["sessions"]
         richctl(responder, "reset", "ethernet", check=0)
-        assert "0x00020200" in richctl(responder, "id", check=0).stdout
+        assert "0x00020300" in richctl(responder, "id", check=0).stdout
 
         with responder.lock:
             stats = dict(responder.stats)

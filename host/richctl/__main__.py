@@ -1,11 +1,14 @@
 import argparse
 import os
 import sys
+import time
 
 from . import registers
 from .client import (HOST, PORT, Client, NoReply, Operation, OperationRefused, OutcomeUnknown,
                      ProtocolError, RichctlError, stderr_log)
 from .drain import Drain, DrainFormatError, FrameRecord, read_drain
+from .linktest import (ERRORS_LIMIT, LONGEST_INTERVAL, LinkTest, LinkTestCheck, error_rate, link_list,
+                       loop_map)
 from .tile import DOMAINS, ID_VALUE, OLDEST_VERSION, Tile, read_table, register_address
 
 DONE, REFUSED, USAGE, NO_REPLY, CHECK_FAILED, UNKNOWN_OUTCOME, RING_RESET = range(7)
@@ -35,17 +38,24 @@ def command_id(tile, args):
         raise CheckFailed(f"VERSION 0x{version:08x} is older than 0x{OLDEST_VERSION:08x}")
 
 
+def yes(value):
+    return "yes" if value else "no"
+
+
 def command_status(tile, args):
     status = tile.status()
-    print(f"STATUS       0x{status.value:08x}")
-    print(f"run          {'on' if status.run else 'off'}")
-    print(f"core ready   {'yes' if status.core_ready else 'no'}")
-    print(f"clock good   {'yes' if status.clock_good else 'no'}")
-    print(f"substitute   {'yes' if status.substitute else 'no'}")
     locked = [name for name, lock in zip("ABCD", status.pll_lock) if lock]
-    print(f"PLL lock     {' '.join(locked) if locked else 'none'}")
-    print(f"link up      {bits(status.link_up)}")
-    print(f"link active  {bits(status.link_active)}")
+    if status.request_drops is None:
+        drops = f"not kept by VERSION 0x{status.version:08x}"
+    else:
+        drops = str(status.request_drops)
+    lines = [("STATUS", f"0x{status.value:08x}"), ("run", "on" if status.run else "off"),
+             ("core ready", yes(status.core_ready)), ("clock good", yes(status.clock_good)),
+             ("substitute", yes(status.substitute)), ("PLL lock", " ".join(locked) if locked else "none"),
+             ("link up", bits(status.link_up)), ("link active", bits(status.link_active)),
+             ("event held", yes(status.event_held)), ("request drops", drops)]
+    for name, value in lines:
+        print(f"{name:<14} {value}")
 
 
 def command_read(tile, args):
@@ -143,6 +153,74 @@ def command_phy(tile, args):
         tile.phy_write(args.phy, args.register, args.value)
 
 
+def format_rate(bit_errors, characters):
+    rate, limit = error_rate(bit_errors, characters)
+    if rate is None:
+        return "-"
+    mark = "<" if limit else ">" if bit_errors >= ERRORS_LIMIT else " "
+    return f"{mark} {rate:.2e}"
+
+
+def command_linktest(tile, args):
+    if not 0 < args.interval < LONGEST_INTERVAL:
+        raise ValueError(f"--interval must lie between 0 and {LONGEST_INTERVAL:.0f} s, the shortest wrap period "
+                         "of the characters count")
+    if args.duration is not None and args.duration <= 0:
+        raise ValueError("--duration must be positive")
+    loops = loop_map(args.loop)
+    links = link_list(args.links, 8, "link") if args.links else []
+    lanes = link_list(args.lanes, 4, "lane") if args.lanes else []
+    test = LinkTest(tile, links, lanes, loops, hold_wait=args.hold_wait)
+    test.prepare(stop_run=args.stop_run)
+    test.start()
+
+    try:
+        deadline = None if args.duration is None else test.started + args.duration
+        reads = 0
+        while True:
+            reads += 1
+            due = test.started + reads * args.interval
+            if deadline is not None and due > deadline - 1e-6:
+                due = deadline
+            time.sleep(max(0.0, due - time.monotonic()))
+            if test.links and test.read() is None:
+                print(f"test {due - test.started:.1f} s  core not ready, read skipped", flush=True)
+            elif test.links:
+                characters, bit_errors, locked = test.totals()
+                print(f"test {due - test.started:.1f} s  locked {locked} of {len(test.links)}  "
+                      f"characters {characters}  bit errors {bit_errors}", flush=True)
+            if deadline is not None and due >= deadline:
+                break
+    except KeyboardInterrupt:
+        pass
+    except BaseException:
+        test.abandon()
+        raise
+    still_seen = test.stop()
+
+    rows = test.results()
+    columns = ["link", "source", "characters", "errors", "losses", "drops", "state", "rate"]
+    table = [[row.link, row.source, row.characters, row.bit_errors, row.losses, row.drops, row.state,
+              format_rate(row.bit_errors, row.characters)] for row in rows]
+    widths = [max(len(str(value)) for value in [name] + [line[n] for line in table])
+              for n, name in enumerate(columns)]
+    left = (1, 6)
+    if table:
+        print(" ".join(name.ljust(width) if n in left else name.rjust(width)
+                       for n, (name, width) in enumerate(zip(columns, widths))))
+        for line in table:
+            print(" ".join(str(value).ljust(width) if n in left else str(value).rjust(width)
+                           for n, (value, width) in enumerate(zip(line, widths))))
+        print("rate: decoded-bit errors per data bit, errors / (8 x characters); '<' marks the upper limit at "
+              "95 % confidence, 3 / (8 x characters), where no error was seen")
+    unchecked = [lane for lane in test.lanes if lane not in loops]
+    if unchecked:
+        print(f"lanes {' '.join(map(str, unchecked))} sent the pattern, to be checked at the far end")
+    if still_seen:
+        raise RichctlError(f"LINK_TEST bits 0x{still_seen:03x} still seen by their domains {args.hold_wait} s "
+                           "after the test ended, so the tile refuses a run start")
+
+
 def command_drain(args):
     client_log = stderr_log if args.verbose else None
     with Drain(args.file, host=args.host, port=args.port, sessions=args.sessions, timeout=args.timeout,
@@ -215,6 +293,18 @@ def parser():
 
     commands.add_parser("counters", help="counters and link eyes").set_defaults(run=command_counters)
 
+    linktest = commands.add_parser("linktest", help="bit error rate test of links and lanes")
+    linktest.add_argument("--links", help="input links to check, such as 0,2-4 or all")
+    linktest.add_argument("--lanes", help="output lanes that send the pattern")
+    linktest.add_argument("--loop", action="append", default=[], metavar="LANE:LINK",
+                          help="an output lane looped into an input link, which checks it")
+    linktest.add_argument("--interval", type=float, default=1.0, help="seconds between reads of the counts")
+    linktest.add_argument("--duration", type=float, help="seconds of the test; until an interrupt without it")
+    linktest.add_argument("--stop-run", action="store_true", help="clear the run bit first")
+    linktest.add_argument("--hold-wait", type=float, default=1.0,
+                          help="seconds to wait for the tile to hold no event, and for the bits to clear")
+    linktest.set_defaults(run=command_linktest)
+
     phy = commands.add_parser("phy", help="PHY register access")
     phy.add_argument("operation", choices=("read", "write"))
     phy.add_argument("phy", type=number)
@@ -260,7 +350,7 @@ def main(argv=None):
     except OutcomeUnknown as error:
         print(f"richctl: unknown outcome: {error}", file=sys.stderr)
         return UNKNOWN_OUTCOME
-    except (CheckFailed, DrainFormatError) as error:
+    except (CheckFailed, DrainFormatError, LinkTestCheck) as error:
         print(f"richctl: {error}", file=sys.stderr)
         return CHECK_FAILED
     except (NoReply, ProtocolError, RichctlError) as error:

@@ -7,7 +7,10 @@ from .client import (BLOCK_READ, NoReply, Operation, OperationRefused, OutcomeUn
                      SessionRenewed, status_text)
 
 ID_VALUE = 0x52494348
+# the reset and frame counts that the tool relies on came with 0x00020200; the link test and
+# REQUEST_DROPS need 0x00020300
 OLDEST_VERSION = 0x00020200
+CURRENT_VERSION = 0x00020300
 DOMAINS = ("core", "left", "right", "sdram", "ethernet")
 OUTCOMES = ("none", "up", "no-tap", "comma")
 
@@ -18,6 +21,7 @@ REG_STATUS = registers.address("STATUS")
 REG_MDIO_COMMAND = registers.address("MDIO_COMMAND")
 REG_MDIO_STATUS = registers.address("MDIO_STATUS")
 REG_MDIO_COUNT = registers.address("MDIO_COUNT")
+REG_REQUEST_DROPS = registers.address("REQUEST_DROPS")
 
 MDIO_WRITE, MDIO_READ = 1, 2
 MDIO_BUSY = 1 << 31
@@ -35,13 +39,17 @@ class Status:
     pll_lock: tuple
     link_up: tuple
     link_active: tuple
+    event_held: bool = False
+    version: int = None
+    request_drops: int = None
 
 
 def decode_status(value, control=0):
     return Status(value, bool(control & 1), bool(value & 1), bool(value >> 1 & 1), bool(value >> 2 & 1),
                   tuple(bool(value >> (3 + n) & 1) for n in range(4)),
                   tuple(bool(value >> (8 + i) & 1) for i in range(8)),
-                  tuple(bool(value >> (16 + i) & 1) for i in range(8)))
+                  tuple(bool(value >> (16 + i) & 1) for i in range(8)),
+                  bool(value >> 24 & 1))
 
 
 @dataclass
@@ -125,8 +133,17 @@ class Tile:
         return tuple(self._reads([REG_ID, REG_VERSION]))
 
     def status(self):
-        value, control = self._reads([REG_STATUS, REG_CONTROL])
-        return decode_status(value, control)
+        """STATUS and CONTROL decoded, with VERSION and, from 0x00020300 on, REQUEST_DROPS."""
+        results = self.client.transact([Operation.read(a) for a in (REG_STATUS, REG_CONTROL, REG_VERSION,
+                                                                    REG_REQUEST_DROPS)])
+        value, control, version = (self.client.check(result).data for result in results[:3])
+        status = decode_status(value, control)
+        status.version = version
+        if version >= CURRENT_VERSION:
+            status.request_drops = self.client.check(results[3]).data
+        else:
+            status.event_held = False
+        return status
 
     def read(self, register):
         return self.client.read(register_address(register))
