@@ -183,6 +183,20 @@ def test_lanes_looped_into_links_and_lanes_without_a_loop():
     assert "lanes 3 sent the pattern" in result.stdout
 
 
+def test_lanes_alone_are_read_by_nobody():
+    tile = Tile()
+    with Responder(tile, seed=46) as responder:
+        reads = []
+        responder.request_hook = lambda client, datagram: reads.extend(
+            address for kind, _, _, address, _ in operations_of(datagram) if TEST_COUNT <= address < 0x01C0)
+        result = richctl(responder, "linktest", "--lanes", "1", "--duration", "0.3", "--interval", "0.1")
+        with responder.lock:
+            writes = link_test_writes(tile)
+    assert result.returncode == 0, result.stderr
+    assert writes == [1 << 9, 0] and reads == []
+    assert result.stdout == "lanes 1 sent the pattern, to be checked at the far end\n"
+
+
 def test_linktest_stops_the_run_and_waits_for_the_events_to_leave():
     tile = Tile(drain_seconds=0.3, seen_seconds=0.05)
     with Responder(tile, seed=35) as responder:

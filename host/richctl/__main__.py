@@ -7,8 +7,8 @@ from . import registers
 from .client import (HOST, PORT, Client, NoReply, Operation, OperationRefused, OutcomeUnknown,
                      ProtocolError, RichctlError, stderr_log)
 from .drain import Drain, DrainFormatError, FrameRecord, read_drain
-from .linktest import (ERRORS_LIMIT, LONGEST_INTERVAL, LinkTest, LinkTestCheck, error_rate, link_list,
-                       loop_map)
+from .linktest import (ERRORS_LIMIT, LONGEST_INTERVAL, SNAPSHOT_AGE, LinkTest, LinkTestCheck, error_rate,
+                       link_list, loop_map)
 from .tile import DOMAINS, ID_VALUE, OLDEST_VERSION, Tile, read_table, register_address
 
 DONE, REFUSED, USAGE, NO_REPLY, CHECK_FAILED, UNKNOWN_OUTCOME, RING_RESET = range(7)
@@ -179,7 +179,7 @@ def command_linktest(tile, args):
         reads = 0
         while True:
             reads += 1
-            due = test.started + reads * args.interval
+            due = test.started + max(reads * args.interval, SNAPSHOT_AGE)
             if deadline is not None and due > deadline - 1e-6:
                 due = deadline
             time.sleep(max(0.0, due - time.monotonic()))

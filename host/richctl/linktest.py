@@ -100,7 +100,7 @@ class CharacterCount:
         """Take the register value of a read sent and answered at these monotonic times."""
         if self.last is not None:
             last_value, last_sent = self.last
-            span = received - last_sent
+            span = received - last_sent + SNAPSHOT_AGE
             if self.rate * span >= CHARACTERS_WRAP:
                 raise LinkTestCheck(f"link {self.link}: reads {span:.0f} s apart, longer than the "
                                     f"{CHARACTERS_WRAP / self.rate:.0f} s in which the characters count can wrap")
