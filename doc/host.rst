@@ -1,10 +1,11 @@
 Host tool
 =========
 
-``richctl`` brings a tile up and drains its spy buffer over the host protocol
-(specification, sections "Registers", "Host protocol", "PHY management" and "Spy
-buffer"). It is a Python package in ``host/richctl`` that uses only the standard library
-of Python 3.11, so nothing is installed beyond Python itself. It is run from a checkout as
+``richctl`` brings a tile up, tests its links and drains its spy buffer over the host
+protocol (specification, sections "Registers", "Host protocol", "PHY management", "Spy
+buffer" and "Link test mode"). It is a Python package in ``host/richctl`` that uses only
+the standard library of Python 3.11, so nothing is installed beyond Python itself. It is
+run from a checkout as
 
 ::
 
@@ -63,22 +64,31 @@ that the tool relies on came with that version.
 
    $ python3 -m richctl id
    ID       0x52494348
-   VERSION  0x00020200
+   VERSION  0x00020300
 
-``status`` reads ``STATUS`` and ``CONTROL`` in one request and decodes them. The link
-columns list link 0 first.
+A tile of version 0x00020200 passes ``id`` and serves every command but ``linktest``,
+which needs 0x00020300 and fails on it with exit code 4. Its ``status`` prints no count
+of request drops and shows ``event held`` as ``no``, because that version has neither
+``REQUEST_DROPS`` nor ``STATUS`` bit 24.
+
+``status`` reads ``STATUS``, ``CONTROL``, ``VERSION`` and ``REQUEST_DROPS`` in one
+request and decodes them. The link columns list link 0 first. ``event held`` is
+``STATUS`` bit 24, and ``request drops`` counts the datagrams that the tile dropped
+because its request queue was full.
 
 ::
 
    $ python3 -m richctl status
-   STATUS       0x0000ff7b
-   run          off
-   core ready   yes
-   clock good   yes
-   substitute   no
-   PLL lock     A B C D
-   link up      1 1 1 1 1 1 1 1
-   link active  0 0 0 0 0 0 0 0
+   STATUS         0x0000ff7b
+   run            off
+   core ready     yes
+   clock good     yes
+   substitute     no
+   PLL lock       A B C D
+   link up        1 1 1 1 1 1 1 1
+   link active    0 0 0 0 0 0 0 0
+   event held     no
+   request drops  3
 
 Registers
 ~~~~~~~~~
@@ -171,6 +181,112 @@ and the command then fails with exit code 1.
    EVENTS_OUT 0
    LATE_COUNT 0
    SPY_GAPS   0
+
+Link test
+~~~~~~~~~
+
+``linktest`` measures the bit error rate of input links and output lanes with the test
+pattern of the specification (section Link test mode). An input link is checked by its
+own receiver. An output lane is checked by the input link that it is looped into, on the
+bench or on another tile, so a lane looped back into this tile is named with its link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Meaning
+   * - ``--links LIST``
+     -
+     - input links to check, as ``0,2-4`` or ``all``
+   * - ``--lanes LIST``
+     -
+     - output lanes that send the pattern without a link of this tile to check them
+   * - ``--loop LANE:LINK``
+     -
+     - lane ``LANE`` is looped into link ``LINK``; both are put into test mode and the
+       link's row names the lane (repeatable)
+   * - ``--interval SECONDS``
+     - 1.0
+     - time between two reads of the counts
+   * - ``--duration SECONDS``
+     -
+     - length of the test; without it the test runs until an interrupt
+   * - ``--stop-run``
+     -
+     - clear the run bit first instead of refusing
+   * - ``--hold-wait SECONDS``
+     - 1.0
+     - longest wait for ``STATUS`` bit 24 to clear before the start, and for the link
+       domains to see their bits clear after the end
+
+The tool first checks that ``VERSION`` is 0x00020300 or later and that ``LINK_TEST``
+reads 0 in its written and its seen bits, so it never takes over another client's test.
+With the run bit on it stops with exit code 1, or with ``--stop-run`` it clears the run
+bit. It then waits until ``STATUS`` bit 24 is clear, because the tile refuses
+``LINK_TEST`` with status 2 while it holds an event, and writes ``LINK_TEST`` once with
+every bit of the test. That write clears the counts of the links.
+
+At every interval one request reads words 0 to 5 of ``TEST_COUNT`` for every link
+tested, word 0 first, so each link's words come from one snapshot, and then
+``LINK_TEST``. A line on stdout gives the time since the start, the links locked, and the
+sums of the characters and bit errors. A read that the core answers with status 1 (core
+reset) is skipped and reported, and the counts go on through the reset. At the end of the
+duration, or at an interrupt, the tool writes ``LINK_TEST`` as 0, waits until bits 27:16
+show the link domains' bits clear, reads the counts once more, and prints one row per
+link:
+
+::
+
+   $ python3 -m richctl linktest --links 0-3 --loop 0:4 --duration 3 --stop-run
+   test 1.0 s  locked 5 of 5  characters 116352532  bit errors 0
+   test 2.0 s  locked 5 of 5  characters 232744970  bit errors 5
+   test 3.0 s  locked 5 of 5  characters 349040205  bit errors 5
+   link source characters errors losses drops state        rate
+      0 link     69827063      0      0     0 locked < 5.37e-09
+      1 link     69827063      0      0     0 locked < 5.37e-09
+      2 link     69827063      5      0     0 locked   8.95e-09
+      3 link     69827063      0      0     0 locked < 5.37e-09
+      4 lane 0   69827063      0      0     0 locked < 5.37e-09
+   rate: decoded-bit errors per data bit, errors / (8 x characters)
+   '<': no error seen, upper limit at 95 % confidence, 3 / (8 x characters)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``characters``
+     - data characters checked while locked, extended past the wrap of the 40-bit count
+   * - ``errors``
+     - bit errors, as the decoded bits that differ (8 for a code or disparity error)
+   * - ``losses``
+     - losses of lock after 8 mismatches in a window of 64
+   * - ``drops``
+     - times the link went down during the test
+   * - ``state``
+     - the checker at the last read before the end: ``locked``, ``unlocked``, or
+       ``no-bit`` when the link domain did not see its test bit (no link clock)
+   * - ``rate``
+     - ``errors / (8 x characters)``, or with no error ``3 / (8 x characters)`` marked
+       ``<``, and ``>`` when the bit errors have saturated
+
+The rate counts decoded-bit errors per data bit, which is larger than the line's bit
+error rate by up to the error multiplication of 8b/10b. The state is taken before the
+end because the checker unlocks when its bit clears, while the counts are kept and read
+after it. A lane given with ``--lanes`` alone gets the line ``lanes 3 sent the pattern,
+to be checked at the far end``.
+
+The characters count wraps at 2^40. Between two reads the tool adds 2^40 when a count is
+smaller than at the read before. A link checks at most 23.25e6 data characters per
+second (31 of 32 characters at 24 Mcharacters/s), and the tool takes 25e6 as the bound,
+so an interval must be shorter than 2^40 / 25e6 = 43,980 s. A count that has advanced
+since the previous read by more than the bound allows has been restarted by another
+client's write of ``LINK_TEST``, and the command fails with exit code 4. So does a read of
+``LINK_TEST`` whose written bits are no longer those of the test. The tool then clears
+``LINK_TEST`` and stops. When a link domain still sees its bit after ``--hold-wait``
+(its link clock is missing), the rows are printed and the command fails with exit code 3,
+because the tile refuses a run start until every bit is seen clear.
 
 PHY registers
 ~~~~~~~~~~~~~
@@ -346,22 +462,26 @@ Exit codes
    * - 0
      - done
    * - 1
-     - the tile refused an operation (its status is printed), the run bit blocked a load,
-       or a PHY gave no response
+     - the tile refused an operation (its status is printed), the run bit blocked a load
+       or a link test, another test holds ``LINK_TEST``, or a PHY gave no response
    * - 2
      - usage error, unknown register name, unreadable or malformed input file
    * - 3
      - no reply after every retransmission, a reply that breaks the protocol (status 2 on
        every transmission, status 3), a command known not to have run after ``--retries``
-       attempts, or a core not ready within ``--ready-wait``
+       attempts, a core not ready within ``--ready-wait``, or an event held or a test bit
+       still seen after ``--hold-wait``
    * - 4
-     - check failed: a verify mismatch, a wrong ``ID`` or ``VERSION``, a malformed drain file
+     - check failed: a verify mismatch, a wrong ``ID`` or ``VERSION``, a tile without the
+       link test, link test counts restarted or a test changed by another client, a
+       malformed drain file
    * - 5
      - unknown outcome of a reset pulse or a management frame (section Lost replies)
    * - 6
      - the drain saw a ring reset or a refused spy access; the file stays decodable
 
-An interrupt (Ctrl-C) stops the drain at the end of its pass with exit code 0.
+An interrupt (Ctrl-C) stops the drain at the end of its pass with exit code 0, and ends a
+link test with its last read and its rows, with exit code 0.
 
 Failures
 --------
@@ -510,7 +630,7 @@ about the tile's rate.
 Library
 -------
 
-The command line is built on four modules, which tests and scripts can use directly.
+The command line is built on five modules, which tests and scripts can use directly.
 Every exception of the package derives from ``richctl.client.RichctlError``.
 
 ``richctl.client``
@@ -633,7 +753,8 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
    * - ``identity() -> tuple[int, int]``
      - ``ID`` and ``VERSION``
    * - ``status() -> Status``
-     - ``STATUS`` and ``CONTROL`` decoded
+     - ``STATUS`` and ``CONTROL`` decoded, with ``VERSION`` and, from 0x00020300 on,
+       ``REQUEST_DROPS``
    * - ``read(register) -> int``, ``write(register, value)``
      - by name or address; ``write`` raises ``ValueError`` for ``MDIO_COMMAND`` and reset
        bits of ``CONTROL``
@@ -655,8 +776,9 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
        ``OperationRefused``
    * - ``Status``
      - ``value``, ``run``, ``core_ready``, ``clock_good``, ``substitute``, ``pll_lock`` (4
-       booleans), ``link_up`` and ``link_active`` (8 booleans each); ``decode_status(value,
-       control=0)``
+       booleans), ``link_up`` and ``link_active`` (8 booleans each), ``event_held``,
+       ``version`` and ``request_drops`` (``None`` before 0x00020300);
+       ``decode_status(value, control=0)``
    * - ``Eye``
      - ``up``, ``outcome`` (0 to 3), ``good_taps``, ``first``, ``last``, ``chosen``;
        ``decode_eye(value)``
@@ -665,12 +787,49 @@ Generated from the specification's register map by ``scripts/gen_registers.py``.
        ``spy_gaps``, ``eyes[i]`` (``Eye``), ``link_scans[i]``, ``link_drops[i]``
    * - ``DOMAINS``
      - ``("core", "left", "right", "sdram", "ethernet")``, index d of ``RESET_COUNT``
+   * - ``OLDEST_VERSION``, ``CURRENT_VERSION``
+     - 0x00020200, the oldest ``VERSION`` that ``id`` accepts, and 0x00020300
    * - ``read_table(path) -> list[tuple[int, int]]``
      - parse a table file; raises ``ValueError`` naming the line
    * - ``register_address(register) -> int``
      - address of a name with indices, a number in text, or an integer
    * - ``mdio_command(operation, phy, register, data=0) -> int``
      - the ``MDIO_COMMAND`` word of a frame (operation 1 write, 2 read)
+
+``richctl.linktest``
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Description
+   * - ``LinkTest(tile, links=(), lanes=(), loops=None, *, hold_wait=1.0, rate=25e6)``
+     - the test of section Link test on a ``Tile``; ``loops`` maps a lane to the link it
+       is looped into, and ``rate`` bounds the data characters per second of one link
+   * - ``LinkTest.prepare(stop_run=False)``, ``LinkTest.start()``
+     - the checks, the stop of the run and the wait for no event; the ``LINK_TEST`` write
+   * - ``LinkTest.read(running=True) -> dict | None``
+     - one read of every link's counts, ``LinkCounts`` by link, or ``None`` when the core
+       was not ready
+   * - ``LinkTest.stop() -> int``
+     - clears ``LINK_TEST``, waits for the seen bits, reads the counts once more and
+       returns the bits still seen
+   * - ``LinkTest.results() -> list[LinkResult]``
+     - one row per link: ``link``, ``source``, ``characters`` (extended), ``bit_errors``,
+       ``losses``, ``drops``, ``state``
+   * - ``LinkCounts``, ``decode_counts(words)``
+     - ``characters`` (40 bits), ``bit_errors``, ``losses``, ``drops``, ``locked`` and
+       ``seen`` of words 0 to 5 of ``TEST_COUNT[i]``
+   * - ``CharacterCount(link, rate=25e6)``, ``CharacterCount.add(value, sent, received) -> int``
+     - the characters of one link extended across wraps, from reads sent and answered at
+       ``time.monotonic()`` times; raises ``LinkTestCheck`` on a restarted count
+   * - ``error_rate(bit_errors, characters) -> tuple[float | None, bool]``
+     - the rate and whether it is the upper limit at 95 % confidence
+   * - ``link_list(text, size, what)``, ``loop_map(pairs)``
+     - parse ``0,2-4`` or ``all``, and ``LANE:LINK`` pairs; raise ``ValueError``
+   * - ``LinkTestCheck``
+     - a tile without the link test, or counts that contradict the test
 
 ``richctl.drain``
 ~~~~~~~~~~~~~~~~~

@@ -211,8 +211,8 @@ def command_linktest(tile, args):
         for line in table:
             print(" ".join(str(value).ljust(width) if n in left else str(value).rjust(width)
                            for n, (value, width) in enumerate(zip(line, widths))))
-        print("rate: decoded-bit errors per data bit, errors / (8 x characters); '<' marks the upper limit at "
-              "95 % confidence, 3 / (8 x characters), where no error was seen")
+        print("rate: decoded-bit errors per data bit, errors / (8 x characters)")
+        print("'<': no error seen, upper limit at 95 % confidence, 3 / (8 x characters)")
     unchecked = [lane for lane in test.lanes if lane not in loops]
     if unchecked:
         print(f"lanes {' '.join(map(str, unchecked))} sent the pattern, to be checked at the far end")
