@@ -1,5 +1,6 @@
 import os
 import re
+import signal
 import subprocess
 import sys
 import threading
@@ -181,6 +182,36 @@ def test_lanes_looped_into_links_and_lanes_without_a_loop():
     # lane 2 runs into link 7 on the bench, and link 6 sees no pattern
     assert table[6][:6] == ("lane 2", "0", "0", "0", "0", "unlocked")
     assert "lanes 3 sent the pattern" in result.stdout
+
+
+@pytest.mark.parametrize("moment", ["between reads", "during a read"])
+def test_interrupt_ends_the_test_with_its_rows(moment):
+    tile = Tile()
+    with Responder(tile, seed=47) as responder:
+        begun = time.monotonic()
+        interrupted = threading.Event()
+
+        def before(client, datagram):
+            # reads are lost from 0.9 s until the interrupt, which so meets one in flight
+            blocks = [address for kind, _, _, address, _ in operations_of(datagram) if kind == 3]
+            lost = moment == "during a read" and time.monotonic() - begun > 0.9 and not interrupted.is_set()
+            return not (blocks and lost)
+
+        responder.request_hook = before
+        command = [sys.executable, "-m", "richctl", "--host", "127.0.0.1", "--port", str(responder.port),
+                   "--timeout", "0.05", "linktest", "--links", "0,1", "--interval", "0.05"]
+        tool = subprocess.Popen(command, cwd=ROOT, env=dict(os.environ, PYTHONPATH=str(HOST)),
+                                stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True)
+        time.sleep(1.05)
+        tool.send_signal(signal.SIGINT)
+        interrupted.set()
+        output, errors = tool.communicate(timeout=30)
+        with responder.lock:
+            writes = link_test_writes(tile)
+            characters = [checker.characters for checker in tile.checkers[:2]]
+    assert tool.returncode == 0, output + errors
+    assert writes == [0x003, 0]
+    assert [int(row[1]) for _, row in sorted(rows(output).items())] == characters
 
 
 def test_lanes_alone_are_read_by_nobody():

@@ -192,7 +192,7 @@ def command_linktest(tile, args):
             if deadline is not None and due >= deadline:
                 break
     except KeyboardInterrupt:
-        pass
+        test.settle()
     except BaseException:
         test.abandon()
         raise

@@ -147,7 +147,7 @@ class LinkTest:
 
     # start
     def prepare(self, stop_run=False):
-        version, control, status = self.tile._reads([REG_VERSION, REG_CONTROL, REG_STATUS])
+        version, control = self.tile._reads([REG_VERSION, REG_CONTROL])
         if version < LINK_TEST_VERSION:
             raise LinkTestCheck(f"VERSION 0x{version:08x} has no link test, which came with "
                                 f"0x{LINK_TEST_VERSION:08x}")
@@ -228,6 +228,13 @@ class LinkTest:
                 raise RichctlError("the core was not ready for the last read of the counts")
             time.sleep(0.01)
         return seen
+
+    def settle(self):
+        """Drop a read that an interrupt cut short, so that the stop can follow."""
+        if self.client.pending is not None:
+            # the new session makes the tile drop the cached reply of the lost read
+            self.client.pending = None
+            self.client.session = None
 
     def abandon(self):
         """Clear the test bits after a failure, without waiting for the outcome."""
