@@ -138,7 +138,9 @@ Run control
 ~~~~~~~~~~~
 
 ``start`` and ``stop`` set and clear the run bit (``CONTROL`` bit 0) and read it back.
-The reset bits are written as 0, so neither command starts a reset.
+The reset bits are written as 0, so neither command starts a reset. The tile refuses a
+start with status 2 while a bit of ``LINK_TEST`` is set or a link domain still sees one,
+and ``start`` then fails with exit code 1.
 
 Domain resets
 ~~~~~~~~~~~~~

@@ -323,10 +323,15 @@ def test_linktest_reports_bits_still_seen_and_the_run_stays_refused():
         result = richctl(responder, "linktest", "--links", "2,3", "--duration", "0.4", "--interval", "0.2",
                          "--hold-wait", "0.2")
         timer.join()
+        refused = richctl(responder, "start")
+        with responder.lock:
+            tile.start_domain(3)
         started = richctl(responder, "start")
     assert result.returncode == 3 and "0x008 still seen" in result.stderr
-    assert sorted(rows(result.stdout)) == [2, 3]
-    assert started.returncode == 1
+    table = rows(result.stdout)
+    assert table[2][5] == "locked" and table[3][5] == "unlocked"
+    assert refused.returncode == 1 and "LINK_TEST" in refused.stderr
+    assert started.returncode == 0
 
 
 def test_linktest_through_a_core_reset_and_impairments():

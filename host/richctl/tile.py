@@ -193,6 +193,9 @@ class Tile:
 
     def _set_run(self, run):
         results = self.client.transact([Operation.write(REG_CONTROL, int(run)), Operation.read(REG_CONTROL)])
+        if run and results[0].status == 2:
+            raise OperationRefused("run start refused with status 2, because a bit of LINK_TEST is set or a link "
+                                   "domain still sees one", results[0])
         for result in results:
             self.client.check(result)
         if results[1].data & 1 != int(run):

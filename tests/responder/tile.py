@@ -44,7 +44,6 @@ PATTERN = 0x2000
 SPY = 0x01000000
 
 LINKS = 8
-LANES = 4
 TEST_WORDS = 6
 
 # address, name, reset, field mask, legal range of the whole write data
@@ -188,7 +187,8 @@ class Tile:
             for link, checker in enumerate(self.checkers):
                 lanes = [lane for lane, target in self.loops.items() if target == link]
                 pattern = any(seen >> (8 + lane) & 1 for lane in lanes) if lanes else checker.pattern
-                checker.update(bool(seen >> link & 1) and self.link_up(link) and pattern, moment)
+                clocked = link not in self.frozen
+                checker.update(bool(seen >> link & 1) and self.link_up(link) and pattern and clocked, moment)
         self.tested_at = now
 
     def test_words(self, link):
