@@ -85,10 +85,16 @@ module eth_request_queue (
   logic        room;
 
   // The fill lags two cycles, and the writer adds at most one byte per cycle, so a fill of
-  // 2,045 or less leaves room for the byte of this cycle.
+  // 2,045 or less leaves room for the byte of this cycle. Both registers take the reset, so
+  // the lag never carries a fill from before it.
   always_ff @(posedge clock) begin
-    used <= write_at - free_at;
-    room <= used <= LAST_ROOM;
+    if (reset) begin
+      used <= '0;
+      room <= 1'b1;
+    end else begin
+      used <= write_at - free_at;
+      room <= used <= LAST_ROOM;
+    end
   end
 
   // writer
@@ -229,7 +235,7 @@ module eth_request_queue (
   always_ff @(posedge clock) begin
     flight_address <= {flight_address[1:0], read_at};
     held_byte <= read_byte;
-    queued <= read_at != commit_at;
+    queued <= !reset && read_at != commit_at;
     request_data <= held_byte[7:0];
     if (in_flight[2] && held_byte[8])
       sender <= {sender[87:0], held_byte[7:0]};
