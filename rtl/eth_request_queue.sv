@@ -213,7 +213,9 @@ module eth_request_queue (
       if (issue)
         read_at <= read_at + 12'd1;
 
+      // each byte frees its place as it leaves
       if (in_flight[2]) begin
+        free_at <= flight_address[2] + 12'd1;
         request_valid <= !held_byte[8];
         if (held_byte[8])
           trailer_count <= trailer_count + 4'd1;
@@ -227,7 +229,6 @@ module eth_request_queue (
         settle <= 3'd4;
         request_end <= 1'b1;
         read_at <= flight_address[2] + 12'd1;
-        free_at <= flight_address[2] + 12'd1;
       end
     end
   end
