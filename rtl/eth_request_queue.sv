@@ -20,7 +20,9 @@ module eth_request_queue (
   output logic        request_good,
   output logic [47:0] request_mac,
   output logic [31:0] request_ip,
-  output logic [15:0] request_port
+  output logic [15:0] request_port,
+
+  output logic        drop_full
 );
   localparam int TRAILER = 12;
   localparam logic [11:0] LAST_ROOM = 12'd2045;
@@ -164,6 +166,10 @@ module eth_request_queue (
         commit_at <= commit_after;
     end
   end
+
+  // full drops, a datagram that was good apart from its room
+  always_ff @(posedge clock)
+    drop_full <= !reset && ((payload_end && writing && payload_good && overflow) || (trailer_busy && !room));
 
   always_ff @(posedge clock) begin
     if (payload_end)
