@@ -1865,13 +1865,38 @@ A datagram takes its length plus 12 bytes of the queue, the 12 bytes holding the
 MAC address, IPv4 address and UDP port. It is written as it arrives and is kept only if
 its frame passes every check of the MAC and the UDP receiver and every byte found room.
 Otherwise the queue is left as it was, and the datagram is lost like one dropped by the
-network. Four clients with one request each leave at most three requests waiting beside
-the one executed. The queue holds any waiting requests that take 2,047 bytes or less in
-all, for example three of up to 670 bytes, or one of the full 1,472 bytes beside two of
-up to 269 bytes. The three drain sessions (40-byte requests) and a control client
-therefore lose no request at the tile, while a second full-size request that waits
-beside another is dropped. The space of a datagram is freed when the engine has taken
-its last byte and its sender.
+network. A kept datagram is replayed to the engine one byte per ``clk_eth`` cycle, and
+every byte frees its place as it leaves, the sender's 12 bytes included.
+
+Four clients with one request each leave at most three requests waiting beside the one
+executed. The queue holds any waiting datagrams that take 2,048 bytes or less in all, for
+example three requests of up to 670 bytes, or one of the full 1,472 bytes beside two of up
+to 270 bytes. The three drain sessions (40-byte requests) and a control client therefore
+lose no request at the tile, while a second full-size request that waits beside another is
+dropped. Each datagram whose frame passed every check but which found no room is counted
+in ``REQUEST_DROPS``. Bad frames, requests over 1,472 bytes (which fail the UDP length
+check) and datagrams cut by a reset are not counted.
+
+A request that arrives while the one before it is replayed finds the space that the replay
+frees. The replay of a datagram of length L into an idle queue presents payload byte i to
+the engine ``20 + i`` cycles after the datagram's end at the queue's input (the replayed
+end comes ``L + 31`` cycles after it), and the next datagram's byte i arrives
+``59 + i`` cycles after that end at the earliest. The fill therefore never exceeds 1,484
+bytes, the space of one full-size datagram, and a full-size request that follows another,
+or a duplicate of a request that arrives during its replay, is kept whenever nothing else
+waits. A duplicate whose request still waits when the duplicate's last byte arrives,
+because the engine is executing another request, needs the space of both, and
+``2 (L + 12) <= 2,048`` gives ``L <= 1,012`` bytes. The duplicate of a waiting request
+over 1,012 bytes is therefore dropped and counted in ``REQUEST_DROPS``, and the first copy
+is executed and answered.
+
+The outcome of every datagram follows from the cycles at the queue's input and output and
+the rules below. The fill ``F(t)`` is the number of bytes written in the cycles before
+cycle t, less the bytes of datagrams dropped in the cycles before t, less the bytes freed
+in the cycles up to and including t, counting only the cycles after the latest reset, so
+that F is 0 in every cycle up to the end of a reset. Because the fill that a byte is
+checked against leaves out the two bytes before it, a datagram that arrives while nothing
+is freed is kept exactly when the fill before it plus its length plus 12 is 2,048 or less.
 
 .. list-table:: Request queue
    :header-rows: 1
@@ -1884,12 +1909,33 @@ its last byte and its sender.
      - its length + 12 bytes
    * - order
      - arrival order, one request executed at a time
+   * - writes
+     - a payload byte in the cycle in which it is valid at the input, the 12 sender
+       bytes in the 12 cycles after the datagram's end
+   * - room
+     - a byte written in cycle t finds room when ``F(t - 2) <= 2,045``; after a byte of
+       a datagram has found no room, no later byte of it is written
+   * - freed
+     - a payload byte in the cycle in which it is presented to the engine
+       (``request_valid``), the sender bytes in the 12 cycles after the last payload
+       byte, the last of them in the cycle of ``request_end``
+   * - dropped
+     - at its end, a datagram that is bad, has no payload byte or has a payload byte that
+       found no room; in the cycle of a sender byte that found no room, the datagram of
+       that byte. Its bytes leave the fill in the next cycle, and the waiting datagrams
+       are kept
+   * - counted as full
+     - a datagram dropped for a byte that found no room, when its frame passed every
+       check: one pulse of ``drop_full`` in the cycle after its end or after its sender
+       byte that found no room, and ``REQUEST_DROPS`` advances by one
    * - delay of an idle queue
      - the datagram is replayed once its frame has been checked, one byte per
        ``clk_eth`` cycle, so its end reaches the engine its length + 31 cycles later than
        without the queue (0.57 us for a drain request of 40 bytes)
-   * - full
-     - the datagram that finds no room is dropped whole, the waiting ones are kept
+   * - reset
+     - a reset of one cycle or more empties the queue. A datagram cut by it is lost, none
+       written before it is replayed after it, and a datagram whose first byte comes in
+       the first cycle after it is written into the empty queue
    * - Ethernet reset requested through ``CONTROL``
      - no further datagram is taken from the queue, and the reset empties it once the
        reply of the request that asked for it has left
