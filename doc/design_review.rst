@@ -515,8 +515,8 @@ Release 2.2
 The section of the plan on the host tool and the link diagnostics was read against the
 requirements and the specification of release 2.1, by concrete cases and arithmetic.
 The status of each row names its test or run in release 2.2 (``runs/release-2.2.rst``),
-whose CI steps, long runs and host runs passed in a clean clone of commit 0f75d36. H7 was
-found by the host runs against the simulated tile, after the plan was fixed.
+whose CI steps, long runs and host runs passed in a clean clone of commit 0f75d36. H7 and
+H8 were found by the host runs against the simulated tile, after the plan was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -608,3 +608,22 @@ found by the host runs against the simulated tile, after the plan was fixed.
        ``host_service3`` answers all 60 datagrams with no retransmission, where the engine
        without the queue left 3 of 60 unanswered (``runs/request-queue-tests.rst``,
        ``runs/host-runs.rst``)
+   * - H8
+     - A queued datagram kept all its space until its replay ended. In ``host_impaired``
+       the tool sent a 1,468-byte map load (sequence 58) again after its time-out, and
+       the next one (sequence 59) reached the queue 59 cycles behind that copy, 43
+       cycles after its replay began. Its 569th byte found 2,046 bytes held (the copy's
+       1,480 and 566 of its own) against the limit of 2,045, so it was dropped, went
+       unanswered at the tile and cost the tool a second time-out. In an idle queue the
+       duplicate of any request of 1,032 bytes or more, following it at the closest
+       spacing, was dropped the same way.
+     - minor
+     - Every replayed byte frees its place as it leaves, so a request that arrives during
+       the replay of another finds room unless other requests wait. The fill rule is
+       given by cycle, full drops are counted in ``REQUEST_DROPS``, and the fill and start
+       flags take the reset.
+     - host run ``host_impaired``, ``eth_request_queue_tb`` (freed space, short resets,
+       drop count)
+     - ``host_impaired`` answers every datagram in the runs after the fix
+       (``runs/request-queue-trace.rst``); the testbench cases of the freed space, the
+       short resets and the drop count are not yet written
