@@ -219,7 +219,8 @@ module eth_request_queue (
       if (issue)
         read_at <= read_at + 12'd1;
 
-      // each byte frees its place as it leaves
+      // Each byte frees its place once it is in held_byte. The reads in flight that are
+      // kept lie between free_at and commit_at, where the writer never writes.
       if (in_flight[2]) begin
         free_at <= flight_address[2] + 12'd1;
         request_valid <= !held_byte[8];
