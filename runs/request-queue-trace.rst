@@ -183,3 +183,103 @@ The testbench's bounds still hold, because freeing space earlier only turns drop
 keeps within them, and more outcomes now fall between the bounds (3,871 keeps), which
 only the new model of the freed space can judge. The testbench does not connect
 ``drop_full``.
+
+``make -s -f sim/units.mk BUILD=<folder> eth_bridge_tb`` passes with 168 checks on both
+commits. Its case of three 1,468-byte requests sent while a long request is executed
+still drops the second and third, because the first waits instead of being replayed:
+
+.. code-block:: text
+
+   eth_bridge_tb: closest datagrams at the request queue 59 cycles from an end to the next first byte, 7 from a last byte to its end
+   eth_bridge_tb: 168 checks, 0 errors, 0 bad frames
+   eth_bridge_tb: PASS
+
+With ``-Wall``, Verilator reports the unconnected ``drop_full`` of the queue in
+``eth_bridge`` (PINMISSING), so the lint of the whole design fails on this branch alone
+until the bridge wires the pulse to the register file.
+
+Out of context
+--------------
+
+The queue alone and the bridge were synthesized and placed and routed out of context at
+167 MHz by the method of the release 2.2 section of ``runs/eth-ooc.rst`` (``read_slang``
+with the DP16KD model as a black box, ``synth_ecp5 -nowidelut``, ``flow/control_sets.py``,
+``flow/carry_outputs.py``, nextpnr-ecp5 with ``--placer static --router router2
+--tmg-ripup``), three seeds side by side and then the fourth. For the queue alone the
+clock is ``clock``. Before is commit 5c9e29a, after is commit ea2df5e.
+
+.. list-table:: ``eth_request_queue`` alone, ``clock`` after routing, target 167 MHz (MHz)
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - LUT4, flip-flops
+   * - 5c9e29a
+     - 201.29
+     - 200.24
+     - 196.85
+     - 203.67
+     - 281, 369
+   * - ea2df5e
+     - 209.56
+     - 216.03
+     - 207.00
+     - 223.11
+     - 278, 370
+
+.. list-table:: ``eth_bridge``, ``clock_eth`` after routing, target 167 MHz (MHz)
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - LUT4, flip-flops
+   * - 5c9e29a
+     - 167.70
+     - 169.29
+     - 164.04
+     - 164.96
+     - 4,820, 5,057
+   * - ea2df5e
+     - 170.47
+     - 166.67
+     - 172.41
+     - 169.87
+     - 4,828, 5,057
+
+``clock_rx`` reached 210.08 to 231.96 MHz before and 213.72 to 225.33 MHz after. The
+queue's worst path after the change runs from the write pointer through its increment
+back into ``write_at`` (4.77 ns on seed 1). In the bridge the missing seeds lie outside the
+queue, before in the MAC's transmit handshake and the register file's synchronized core
+ready, after on seed 2 in the transmit handshake into the engine's output valid
+(``transmit.data_ready`` to ``protocol.out_valid``, 6.00 ns, 0.01 ns short). After the
+change one seed has its worst path in the queue, seed 3 at 172.41 MHz, from
+``in_flight[2]`` through the last sender byte's decode to the reset of ``settle``, logic
+that the change did not touch:
+
+.. code-block:: text
+
+   Source queue.in_flight_TRELLIS_FF_Q.Q -> queue.settle_TRELLIS_FF_Q_2.LSR
+   1.44 ns logic, 4.36 ns routing
+   Info: Max frequency for clock 'clock_eth': 172.41 MHz (PASS at 167.00 MHz)
+
+In this branch ``eth_bridge`` leaves ``drop_full`` unconnected, so synthesis removes its
+register from the bridge, which is why the bridge has no more flip-flops than before. The
+register and its path to ``REQUEST_DROPS`` are timed only once the register file counts
+the pulses. These runs do not time the pins or the crossings.
+
+Not checked
+-----------
+
+The unanswered datagram was reproduced in one run of four, and the sequence that caused
+it recurred in one of three runs after the fix. Other causes of an unanswered datagram
+that did not occur in these seven runs are not excluded. The fill rule was compared with
+the RTL only in the scratch copy of the unit testbench, and ``eth_request_queue_tb`` as
+committed neither models the freed space nor drives resets of one or two cycles nor reads
+``drop_full``. ``REQUEST_DROPS`` itself is not built in this branch. The full-size image
+was not built and placed with these changes.
