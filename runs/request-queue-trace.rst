@@ -95,7 +95,7 @@ empties the queue, and add ``drop_full``, one ``clk_eth`` pulse for each datagra
 frame passed every check but which found no room, for ``REQUEST_DROPS`` in the register
 file.
 
-After the fix the same sequence occurred in one of three runs: a resent 1,468-byte request
+After the fix the same sequence occurred in one of the three runs with probes: a resent 1,468-byte request
 57 and the next request 58 right behind it, 43 cycles after the replay began. Request 58
 found 1,441 bytes held instead of 1,480 and was kept and answered:
 
@@ -123,14 +123,17 @@ found 1,441 bytes held instead of 1,480 and was kept and answered:
      - 181.34 in the run with the drop, 91.69 to 91.70 in the others
      - 49 passed in each, 274 to 304 s
    * - commit ea2df5e, after
-     - 3
-     - 149, 149, 0 in two; 146, 146, 0 in one
-     - 98, 12 or 13
+     - 4
+     - 149, 149, 0 in two; 146, 146, 0 in two
+     - 98 or 99, 10 to 13
      - 91.70 to 93.57
-     - 49 passed in each, 275 to 285 s
+     - 49 passed in each, 263 to 285 s
 
 The longest request of the run with the drop is request 59, timed from its first copy to
-its reply, so it includes the tool's time-out.
+its reply, so it includes the tool's time-out. The fourth run after the fix was part of
+all six host runs (``make -s -f sim/host.mk BUILD=<folder> host HOST_JOBS=3``, 6.8 minutes
+with the build), which passed with every datagram answered in each, and drain requests of
+64.98 to 65.14 us in ``host_service`` and ``host_service3``.
 
 Checks of the rule and of the resets
 ------------------------------------
@@ -277,8 +280,8 @@ Not checked
 -----------
 
 The unanswered datagram was reproduced in one run of four, and the sequence that caused
-it recurred in one of three runs after the fix. Other causes of an unanswered datagram
-that did not occur in these seven runs are not excluded. The fill rule was compared with
+it recurred in one of the three runs with probes after the fix. Other causes of an
+unanswered datagram that did not occur in these eight runs are not excluded. The fill rule was compared with
 the RTL only in the scratch copy of the unit testbench, and ``eth_request_queue_tb`` as
 committed neither models the freed space nor drives resets of one or two cycles nor reads
 ``drop_full``. ``REQUEST_DROPS`` itself is not built in this branch. The full-size image
