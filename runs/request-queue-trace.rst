@@ -197,6 +197,10 @@ still drops the second and third, because the first waits instead of being repla
    eth_bridge_tb: 168 checks, 0 errors, 0 bad frames
    eth_bridge_tb: PASS
 
+The top-level tests ``basic``, ``reset_eth``, ``mdio_reset_eth``, ``ring_reset_eth``,
+``spy`` and ``mdio_access`` pass on the changed queue (``make -s -f sim/sim.mk
+BUILD=<folder>`` with each result file as target), the rest of ``make test`` was not run.
+
 With ``-Wall``, Verilator reports the unconnected ``drop_full`` of the queue in
 ``eth_bridge`` (PINMISSING), so the lint of the whole design fails on this branch alone
 until the bridge wires the pulse to the register file.
