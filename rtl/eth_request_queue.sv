@@ -20,7 +20,9 @@ module eth_request_queue (
   output logic        request_good,
   output logic [47:0] request_mac,
   output logic [31:0] request_ip,
-  output logic [15:0] request_port
+  output logic [15:0] request_port,
+
+  output logic        drop_full
 );
   localparam int TRAILER = 12;
   localparam logic [11:0] LAST_ROOM = 12'd2045;
@@ -85,10 +87,16 @@ module eth_request_queue (
   logic        room;
 
   // The fill lags two cycles, and the writer adds at most one byte per cycle, so a fill of
-  // 2,045 or less leaves room for the byte of this cycle.
+  // 2,045 or less leaves room for the byte of this cycle. Both registers take the reset, so
+  // the lag never carries a fill from before it.
   always_ff @(posedge clock) begin
-    used <= write_at - free_at;
-    room <= used <= LAST_ROOM;
+    if (reset) begin
+      used <= '0;
+      room <= 1'b1;
+    end else begin
+      used <= write_at - free_at;
+      room <= used <= LAST_ROOM;
+    end
   end
 
   // writer
@@ -159,6 +167,10 @@ module eth_request_queue (
     end
   end
 
+  // full drops, a datagram that was good apart from its room
+  always_ff @(posedge clock)
+    drop_full <= !reset && ((payload_end && writing && payload_good && overflow) || (trailer_busy && !room));
+
   always_ff @(posedge clock) begin
     if (payload_end)
       trailer <= {source_mac, source_ip, source_port};
@@ -207,7 +219,10 @@ module eth_request_queue (
       if (issue)
         read_at <= read_at + 12'd1;
 
+      // Each byte frees its place once it is in held_byte. The reads in flight that are
+      // kept lie between free_at and commit_at, where the writer never writes.
       if (in_flight[2]) begin
+        free_at <= flight_address[2] + 12'd1;
         request_valid <= !held_byte[8];
         if (held_byte[8])
           trailer_count <= trailer_count + 4'd1;
@@ -221,7 +236,6 @@ module eth_request_queue (
         settle <= 3'd4;
         request_end <= 1'b1;
         read_at <= flight_address[2] + 12'd1;
-        free_at <= flight_address[2] + 12'd1;
       end
     end
   end
@@ -229,7 +243,7 @@ module eth_request_queue (
   always_ff @(posedge clock) begin
     flight_address <= {flight_address[1:0], read_at};
     held_byte <= read_byte;
-    queued <= read_at != commit_at;
+    queued <= !reset && read_at != commit_at;
     request_data <= held_byte[7:0];
     if (in_flight[2] && held_byte[8])
       sender <= {sender[87:0], held_byte[7:0]};
