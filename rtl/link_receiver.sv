@@ -16,7 +16,12 @@ module link_receiver #(
   output logic [4:0] frame_events,           // clk_core: overflow, length, crc, code, released
   output logic [30:0] eye,                   // sclk_link, steady while eye_load is high
   output logic eye_load,
-  output logic link_drop
+  output logic link_drop,
+  input  logic link_test,
+  input  logic link_test_start,
+  output logic test_seen,                    // sclk_link
+  input  logic test_take,
+  output logic [20:0] test_offer
 );
   /* verilator lint_on UNUSEDPARAM */
 
@@ -42,6 +47,29 @@ module link_receiver #(
     .serial_in(serial_in), .clock_link(clock_link), .clock_edge(clock_edge), .reset_link(reset_link),
     .symbol_valid(symbol_valid), .symbol_data(symbol_data), .symbol_k(symbol_k),
     .symbol_error(symbol_error), .link_up(up), .tap(tap), .scan_end(scan_end), .eye(eye)
+  );
+
+  // Test bit and start toggle. Their synchronizers and the checker carry no reset, so a
+  // link or core reset neither ends a test nor restarts it.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] test_sync = '0;
+  (* async_reg = "true" *) logic [1:0] start_sync = '0;
+  logic start_last = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  initial test_seen = 1'b0;
+
+  always_ff @(posedge clock_link) begin
+    test_sync <= {test_sync[0], link_test};
+    start_sync <= {start_sync[0], link_test_start};
+    start_last <= start_sync[1];
+    test_seen <= test_sync[1];
+  end
+
+  link_checker pattern_checker (
+    .clock(clock_link), .symbol_valid(symbol_valid), .symbol_data(symbol_data), .symbol_k(symbol_k),
+    .symbol_error(symbol_error), .up(up), .test(test_seen), .start(start_sync[1] != start_last),
+    .take(test_take), .offer(test_offer)
   );
 
   // frame parser
@@ -82,14 +110,14 @@ module link_receiver #(
     frame_drop = 1'b0;
     event_pulse = '0;
     if (state == IDLE) begin
-      frame_begin = start_symbol;
+      frame_begin = start_symbol && !test_seen;
     end else if (!up || (symbol_valid && symbol_error)) begin
       frame_drop = 1'b1;
       event_pulse[CODE] = 1'b1;
     end else if (symbol_valid && symbol_k) begin
       if (!(state == HITS && symbol_data == K29_7 && byte_index == 0)) begin
         frame_drop = 1'b1;
-        frame_begin = symbol_data == K27_7;
+        frame_begin = symbol_data == K27_7 && !test_seen;
         if (symbol_data == K27_7 || symbol_data == K28_5 || (state == HITS && symbol_data == K29_7))
           event_pulse[LENGTH] = 1'b1;
         else
