@@ -39,7 +39,12 @@ module core_registers
   input  logic [LINKS*32-1:0] link_eye,
   input  logic         frame_sent,
   input  logic         late_event,
-  input  logic [31:0]  spy_gaps
+  input  logic [31:0]  spy_gaps,
+  output logic         test_snapshot,
+  output logic [2:0]   test_link,
+  output logic [3:0]   test_word,
+  input  logic         test_done,
+  input  logic [16:0]  test_data
 );
   // synchronizers
   logic [1:0] eth_reset_sync, run_sync, request_sync, acknowledge_sync;
@@ -133,11 +138,11 @@ module core_registers
     end
   end
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ACCESS_IDLE, ACCESS_WAIT, ACCESS_WAIT_MORE, ACCESS_COUNT, ACCESS_SETTLE, ACCESS_TAKE,
-    ACCESS_HOLD
+    ACCESS_HOLD, TEST_CHECK, TEST_RELEASE, TEST_REQUEST, TEST_READ
   } access_state_t;
-  access_state_t access_state;
+  (* fsm_encoding = "none" *) access_state_t access_state;
   logic [1:0] region;
   logic [2:0] plane;
   logic [6:0] counter;
@@ -169,6 +174,44 @@ module core_registers
 
   always_ff @(posedge clock) eye_word <= link_eye[32*counter[2:0] +: 32];
 
+  // TEST_COUNT
+  // The store of the link's side writes a snapshot of the link on request, with the low
+  // and high half of word k at 2 k and 2 k + 1, and a read takes both halves from it. They
+  // come back TEST_LATENCY cycles after their address, through registers of the trigger
+  // core.
+  localparam int TEST_LATENCY = 7;
+
+  logic snapshot_valid;
+  logic [2:0] snapshot_link;
+  logic [8:0] test_wait;
+  logic test_saturated;
+
+  // Every read loads counter_read before it is used, so it has no reset. Saturated bit
+  // errors read as all ones; the flag comes with the high half, which is read first.
+  logic high_taken, low_taken;
+
+  assign high_taken = access_state == TEST_READ && test_wait == 9'(TEST_LATENCY);
+  assign low_taken = access_state == TEST_READ && test_wait == 9'(TEST_LATENCY + 1);
+
+  always_ff @(posedge clock) begin
+    if (high_taken && test_data[16])
+      counter_read[31:16] <= '1;
+    else if (high_taken)
+      counter_read[31:16] <= test_data[15:0];
+    else if (access_state == ACCESS_WAIT_MORE)
+      counter_read[31:16] <= counter_value[31:16];
+    else if (access_state == ACCESS_COUNT && counter_valid && (eye_address || counter[6] || !counter[5]))
+      counter_read[31:16] <= eye_address ? eye_word[31:16] : counter_data[31:16];
+    if (low_taken && test_saturated)
+      counter_read[15:0] <= '1;
+    else if (low_taken)
+      counter_read[15:0] <= test_data[15:0];
+    else if (access_state == ACCESS_WAIT_MORE)
+      counter_read[15:0] <= counter_value[15:0];
+    else if (access_state == ACCESS_COUNT && counter_valid && (eye_address || counter[6] || !counter[5]))
+      counter_read[15:0] <= eye_address ? eye_word[15:0] : counter_data[15:0];
+  end
+
   always_ff @(posedge clock) begin
     if (handshake_reset) begin
       access_state <= ACCESS_IDLE;
@@ -179,13 +222,19 @@ module core_registers
       plane <= '0;
       counter <= '0;
       settle <= '0;
-      counter_read <= '0;
       counter_request <= 1'b0;
       counter_index <= '0;
       map_write <= 1'b0;
       map_address <= '0;
       map_write_data <= '0;
       pattern_write <= '0;
+      test_saturated <= 1'b0;
+      test_snapshot <= 1'b0;
+      test_link <= '0;
+      test_word <= '0;
+      test_wait <= '0;
+      snapshot_valid <= 1'b0;
+      snapshot_link <= '0;
     end else begin
       map_write <= 1'b0;
       pattern_write <= '0;
@@ -210,10 +259,63 @@ module core_registers
                 pattern_write[p] <= core_address[13:11] == 3'b100 && core_address[10:8] == 3'(p);
               core_acknowledge <= 1'b1;
               access_state <= ACCESS_HOLD;
+            end else if (core_address[13:12] == 2'b00 && core_address[8:7] == 2'b11) begin
+              access_state <= TEST_CHECK;
             end else begin
               access_state <= ACCESS_WAIT;
             end
           end
+
+        // a read of word 0, or of another link than the last snapshot, takes a new one
+        TEST_CHECK: begin
+          test_wait <= '0;
+          if (counter[2:0] == 3'd0 || !snapshot_valid || snapshot_link != counter[5:3]) begin
+            snapshot_valid <= 1'b0;
+            access_state <= TEST_RELEASE;
+          end else begin
+            access_state <= TEST_READ;
+          end
+        end
+
+        // the store must have seen the last request fall before the next rises
+        TEST_RELEASE: begin
+          test_wait <= test_wait + 9'd1;
+          if (!test_done) begin
+            test_link <= counter[5:3];
+            test_snapshot <= 1'b1;
+            test_wait <= '0;
+            access_state <= TEST_REQUEST;
+          end else if (test_wait == 9'h1FF) begin
+            core_status <= 1'b1;
+            core_acknowledge <= 1'b1;
+            access_state <= ACCESS_HOLD;
+          end
+        end
+
+        TEST_REQUEST: begin
+          test_wait <= test_wait + 9'd1;
+          if (test_done) begin
+            test_snapshot <= 1'b0;
+            snapshot_valid <= 1'b1;
+            snapshot_link <= test_link;
+            test_wait <= '0;
+            access_state <= TEST_READ;
+          end else if (test_wait == 9'h1FF) begin
+            test_snapshot <= 1'b0;
+            core_status <= 1'b1;
+            core_acknowledge <= 1'b1;
+            access_state <= ACCESS_HOLD;
+          end
+        end
+
+        TEST_READ: begin
+          test_wait <= test_wait + 9'd1;
+          test_word <= {counter[2:0], test_wait == 9'd0};
+          if (test_wait == 9'(TEST_LATENCY))
+            test_saturated <= test_data[16];
+          if (test_wait == 9'(TEST_LATENCY + 1))
+            access_state <= ACCESS_TAKE;
+        end
 
         ACCESS_WAIT: begin
           counter_request <= 1'b1;
@@ -226,20 +328,14 @@ module core_registers
           access_state <= ACCESS_WAIT_MORE;
         end
 
-        ACCESS_WAIT_MORE: begin
-          counter_read <= counter_value;
+        ACCESS_WAIT_MORE:
           access_state <= ACCESS_COUNT;
-        end
 
         // every core read also reads the counter bank, which answers three cycles later;
         // LINK_COUNT and RECEIVER_COUNT are its words 4 i + k and 32 + 5 i + k, LINK_SCANS
         // and LINK_DROPS its words 72 + i and 80 + i
         ACCESS_COUNT:
           if (counter_valid) begin
-            if (eye_address)
-              counter_read <= eye_word;
-            else if (counter[6] || !counter[5])
-              counter_read <= counter_data;
             access_state <= ACCESS_SETTLE;
             settle <= 2'd2;
           end

@@ -26,7 +26,8 @@ module event_builder (
   input  logic [9:0] spy_free,
   output logic [7:0] link_active,
   output logic [8*4-1:0] link_events,
-  output logic [31:0] spy_gaps
+  output logic [31:0] spy_gaps,
+  output logic holding
 );
 
   localparam int LINKS = 8;
@@ -689,5 +690,9 @@ module event_builder (
   end
 
   assign link_active = active;
+
+  // an event is open, being taken, being mapped or waiting for the arbiter
+  always_ff @(posedge clock)
+    holding <= !reset && (took || take_busy || lookup_valid || mapped_valid || hit_valid || event_valid);
 
 endmodule

@@ -88,6 +88,15 @@ module rich_tile
   logic spy_read_request, spy_read_valid;
   logic [31:0] spy_read_data;
   logic phy_mdio_low;
+  logic [11:0] link_test, link_test_start, link_test_seen;
+  logic events_held;
+
+  // the register file does not yet drive the link tests
+  logic [12:0] unused_tests;
+
+  assign link_test = '0;
+  assign link_test_start = '0;
+  assign unused_tests = {link_test_seen, events_held};
 
   eth_bridge bridge (
     .clock_eth(clk_eth),
@@ -146,6 +155,10 @@ module rich_tile
   logic [31:0] counter_data;
   logic frame_sent, late_event;
   logic [31:0] spy_gaps;
+  logic test_snapshot, test_done;
+  logic [2:0] test_link;
+  logic [3:0] test_word;
+  logic [16:0] test_data;
 
   core_registers registers (
     .clock(clk_core),
@@ -182,7 +195,12 @@ module rich_tile
     .link_eye(link_eye),
     .frame_sent(frame_sent),
     .late_event(late_event),
-    .spy_gaps(spy_gaps)
+    .spy_gaps(spy_gaps),
+    .test_snapshot(test_snapshot),
+    .test_link(test_link),
+    .test_word(test_word),
+    .test_done(test_done),
+    .test_data(test_data)
   );
 
   // trigger path
@@ -226,7 +244,16 @@ module rich_tile
     .late_event(late_event),
     .spy_write(spy_write),
     .spy_data(spy_data),
-    .spy_free(spy_free)
+    .spy_free(spy_free),
+    .link_test(link_test),
+    .link_test_start(link_test_start),
+    .link_test_seen(link_test_seen),
+    .events_held(events_held),
+    .test_snapshot(test_snapshot),
+    .test_link(test_link),
+    .test_word(test_word),
+    .test_done(test_done),
+    .test_data(test_data)
   );
 
   // spy buffer

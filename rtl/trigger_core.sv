@@ -41,7 +41,17 @@ module trigger_core
 
   output logic spy_write,
   output logic [31:0] spy_data,
-  input  logic [9:0] spy_free
+  input  logic [9:0] spy_free,
+
+  input  logic [11:0] link_test,
+  input  logic [11:0] link_test_start,
+  output logic [11:0] link_test_seen,
+  output logic events_held,
+  input  logic test_snapshot,
+  input  logic [2:0] test_link,
+  input  logic [3:0] test_word,
+  output logic test_done,
+  output logic [16:0] test_data
 );
 
   // Core reset tree. The synchronized reset drives one register per unit, so the route
@@ -83,6 +93,8 @@ module trigger_core
   logic [LINKS*36-1:0] frame_word;
   logic [LINKS-1:0] scan_ended;
   logic [LINKS-1:0] link_drops;
+  logic [LINKS-1:0] test_take;
+  logic [LINKS*21-1:0] test_offer;
 
   for (genvar link = 0; link < LINKS; link++) begin : receiver
     localparam bit RIGHT = link >= LINKS / 2;
@@ -117,7 +129,12 @@ module trigger_core
       .frame_events(frame_events[5*link +: 5]),
       .eye(eye),
       .eye_load(scan_ended[link]),
-      .link_drop(link_drops[link])
+      .link_drop(link_drops[link]),
+      .link_test(link_test[link]),
+      .link_test_start(link_test_start[link]),
+      .test_seen(link_test_seen[link]),
+      .test_take(test_take[link]),
+      .test_offer(test_offer[21*link +: 21])
     );
 
     // last eye result, kept through every reset
@@ -129,6 +146,44 @@ module trigger_core
       if (scan_ended[link]) eye_copy <= eye;
 
     assign link_eye[32*link +: 32] = {link_up[link], eye_copy};
+  end
+
+  // link test counts, one store per side
+  // The stores sit beside the receivers, so the requests reach them, and their words come
+  // back, through two registers each way; the TEST_COUNT reader allows for them.
+  logic test_snapshot_middle;
+  logic [2:0] test_link_middle, test_link_far;
+  logic [3:0] test_word_middle, test_word_far;
+  logic [1:0] test_snapshot_far, test_done_far, test_done_middle;
+  logic [16:0] test_data_far [2];
+  logic [16:0] test_data_middle [2];
+
+  always_ff @(posedge clock_core) begin
+    test_snapshot_middle <= test_snapshot;
+    test_link_middle <= test_link;
+    test_word_middle <= test_word;
+    test_snapshot_far <= {test_snapshot_middle && test_link_middle[2], test_snapshot_middle && !test_link_middle[2]};
+    test_link_far <= test_link_middle;
+    test_word_far <= test_word_middle;
+    for (int side = 0; side < 2; side++)
+      test_data_middle[side] <= test_data_far[side];
+    test_done_middle <= test_done_far;
+    test_data <= test_data_middle[test_link_far[2]];
+    test_done <= test_done_middle[test_link_far[2]];
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : test_store
+    test_count_store store (
+      .clock_link(side == 1 ? clock_link_right : clock_link_left),
+      .offers(test_offer[84*side +: 84]),
+      .take(test_take[4*side +: 4]),
+      .clock_core(clock_core),
+      .snapshot(test_snapshot_far[side]),
+      .snapshot_link(test_link_far[1:0]),
+      .snapshot_done(test_done_far[side]),
+      .read_word(test_word_far),
+      .read_data(test_data_far[side])
+    );
   end
 
   // The receivers sit at the pins on both sides, so their frames reach the builder through
@@ -195,6 +250,7 @@ module trigger_core
   logic event_ready;
   logic [EVENT_WIDTH-1:0] event_data;
   logic [LINKS*4-1:0] link_events;
+  logic builder_holding;
 
   event_builder builder (
     .clock(clock_core),
@@ -224,7 +280,8 @@ module trigger_core
     .spy_free(spy_free),
     .link_active(link_active),
     .link_events(link_events),
-    .spy_gaps(spy_gaps)
+    .spy_gaps(spy_gaps),
+    .holding(builder_holding)
   );
 
   // hit broadcast to the planes and the arbiter
@@ -441,6 +498,28 @@ module trigger_core
     .time_now(time_now_right),
     .lane_out(lane_out)
   );
+
+  // events held
+  // Every descriptor that the arbiter takes leaves as one output frame, whose last word
+  // ends it here, so the count covers the planes, the peak finder and the arbiter.
+  logic [3:0] events_inside;
+  logic results_empty;
+
+  // the output link's lane tests and result crossing state are not yet connected
+  logic [7:0] unused_lanes;
+
+  assign unused_lanes = {link_test[11:8], link_test_start[11:8]};
+  assign results_empty = 1'b1;
+  assign link_test_seen[11:8] = '0;
+
+  always_ff @(posedge clock_core) begin
+    if (reset_arbiter)
+      events_inside <= '0;
+    else
+      events_inside <= events_inside + 4'(event_valid && event_ready)
+                       - 4'(result_valid && result_ready && result_last);
+    events_held <= builder_holding || events_inside != 0 || !results_empty;
+  end
 
   // statistics counters: LINK_COUNT[i][k] at 4 i + k, RECEIVER_COUNT[i][k] at 32 + 5 i + k,
   // LINK_SCANS[i] at 72 + i and LINK_DROPS[i] at 80 + i
