@@ -52,6 +52,12 @@ module eth_bridge
   input  logic [31:0]  spy_read_data,
   input  logic         spy_read_valid,
 
+  // link test
+  output logic [11:0]  link_test,
+  output logic [11:0]  link_test_start,
+  input  logic [11:0]  link_test_seen,
+  input  logic         events_held,
+
   // phy management pins
   output logic         phy_mdc,
   output logic         phy_mdio_low,
@@ -176,6 +182,9 @@ module eth_bridge
   logic [47:0] request_mac;
   logic [31:0] request_ip;
   logic [15:0] request_port;
+  logic request_dropped;
+
+  assign request_dropped = 1'b0;
 
   eth_request_queue queue (
     .clock(clock_eth), .reset(reset_protocol), .hold(ethernet_reset_waiting),
@@ -206,7 +215,8 @@ module eth_bridge
     .core_acknowledge, .core_read_data, .core_status,
     .spy_write_pointer, .spy_read_pointer, .spy_reset,
     .spy_read_request, .spy_read_address, .spy_read_data, .spy_read_valid,
-    .mdio_start, .mdio_write_data, .mdio_command, .mdio_status
+    .mdio_start, .mdio_write_data, .mdio_command, .mdio_status,
+    .link_test, .link_test_start, .link_test_seen, .events_held, .request_dropped
   );
 
   // phy management, reset by the power-up reset alone so that no frame is ever cut

@@ -61,7 +61,16 @@ module register_file
   output logic        mdio_start,
   output logic [27:0] mdio_write_data,
   input  logic [27:0] mdio_command,
-  input  logic [31:0] mdio_status
+  input  logic [31:0] mdio_status,
+
+  // link test
+  output logic [11:0] link_test,
+  output logic [11:0] link_test_start,
+  input  logic [11:0] link_test_seen,
+  input  logic        events_held,
+
+  // request queue
+  input  logic        request_dropped
 );
   localparam logic [2:0] DONE = 3'd0;
   localparam logic [2:0] NOT_READY = 3'd1;
@@ -76,6 +85,8 @@ module register_file
   // synchronizers
   logic [1:0] core_reset_sync, core_ready_sync, request_sync, acknowledge_sync, spy_reset_sync;
   logic [21:0] status_sync [2];
+  logic [11:0] seen_sync [2];
+  logic [1:0] held_sync;
 
   always_ff @(posedge clock) begin
     core_reset_sync <= {core_reset_sync[0], reset_core};
@@ -85,6 +96,9 @@ module register_file
     spy_reset_sync <= {spy_reset_sync[0], spy_reset};
     status_sync[0] <= {link_active, link_up, clock_status};
     status_sync[1] <= status_sync[0];
+    seen_sync[0] <= link_test_seen;
+    seen_sync[1] <= seen_sync[0];
+    held_sync <= {held_sync[0], events_held};
   end
 
   // the write pointer comes from the spy crossing at the far side of the device and is taken
@@ -154,28 +168,30 @@ module register_file
   logic decode_setting, decode_counter, decode_core, decode_read_only;
   logic is_setting, is_counter, is_core, is_core_compare, is_pattern, is_spy, spy_in_range, spy_inside, is_read_only, is_control, is_spy_read;
   logic valid;
-  logic is_mdio_command, is_mdio_write;
+  logic is_mdio_command, is_mdio_write, is_link_test;
 
   assign decode_setting = low_page && address[9:6] == 4'h0
                           && ((address[5:4] == 2'b01 && address[3:0] <= 4'hB) || address[5:4] == 2'b10);
   assign decode_counter = low_page && (address[9:5] == 5'b01000
                           || (address[9:2] == 8'b01001000 && address[1:0] != 2'b11)
-                          || address[9:6] == 4'b0101);
+                          || address[9:6] == 4'b0101
+                          || (address[9:6] == 4'b0110 && address[2:1] != 2'b11));
   assign decode_core = decode_counter || core_map_page || core_pattern_page;
   assign decode_read_only = low_page && (address[9:0] == REG_ID[9:0] || address[9:0] == REG_VERSION[9:0]
                             || address[9:0] == REG_STATUS[9:0] || address[9:0] == REG_SPY_WRITE[9:0]
                             || address[9:0] == REG_MDIO_STATUS[9:0] || address[9:0] == REG_MDIO_COUNT[9:0]
+                            || address[9:0] == REG_REQUEST_DROPS[9:0]
                             || (address[9:3] == REG_RESET_COUNT[9:3] && address[2:0] <= 3'd4));
 
 
   // read data, chosen by the two low address bits in DECODE and by the next two in GATHER, from
   // copies of the low address bits that serve the read multiplexers alone, one per group
-  logic [3:0] read_select, plane_select;
-  logic [1:0] system_select;
+  logic [3:0] plane_select;
+  logic [1:0] system_select, group_select;
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE)
-      read_select <= access_address[3:0];
+      group_select <= access_address[3:2];
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE)
@@ -185,28 +201,51 @@ module register_file
     if (state == IDLE)
       system_select <= access_address[1:0];
 
-  // the MDIO registers reach the reply through the plane path, bit 4 set
-  logic [1:0] mdio_select;
+  // The settings are picked by one-hot selects, a set of its own for each group of four, so
+  // a select enters only the first LUT of each bit. One binary select for all three groups
+  // reached the settings over a 5.0 ns route and then passed three LUTs in a chain, the
+  // thinnest clk_eth margin of release 2.2 (setting_high_r, 0.010 ns on seed 1).
+  logic [3:0] low_pick, high_pick, ring_pick;
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE)
-      mdio_select <= {access_address[4], access_address[0]};
+      low_pick <= 4'b0001 << access_address[1:0];
+
+  (* keep *) always_ff @(posedge clock)
+    if (state == IDLE)
+      high_pick <= 4'b0001 << access_address[1:0];
+
+  (* keep *) always_ff @(posedge clock)
+    if (state == IDLE)
+      ring_pick <= 4'b0001 << access_address[1:0];
+
+  // the MDIO registers and LINK_TEST reach the reply through the plane path, bit 4 set
+  logic mdio_select;
+  logic [2:0] mdio_pick;
+
+  (* keep *) always_ff @(posedge clock)
+    if (state == IDLE) begin
+      mdio_select <= access_address[4];
+      mdio_pick <= {access_address[2], !access_address[2] && access_address[0], !access_address[2] && !access_address[0]};
+    end
 
   // The counts reach the reply through a pick of their own, in two registered steps from
-  // selects of their own: a four-way choice of the first reset counts beside a two-way one
-  // of the fifth and the frame count, then one of the two.
-  logic [2:0] count_select;
+  // one-hot selects of their own: a choice of the first four reset counts beside one of the
+  // fifth, the frame count and REQUEST_DROPS, then one of the two.
+  logic [3:0] quad_pick;
+  logic [2:0] fifth_pick;
   logic count_fifth;
-  logic [31:0] mdio_count;
+  logic [31:0] mdio_count, request_drops;
   logic [31:0] reset_count [5];
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE) begin
-      count_select <= {access_address[3], access_address[1:0]};
+      quad_pick <= 4'b0001 << access_address[1:0];
+      fifth_pick <= {access_address[3], !access_address[3] && access_address[0], !access_address[3] && !access_address[0]};
       count_fifth <= !access_address[3] || access_address[2];
     end
 
-  logic [31:0] system_data, spy_data;
+  logic [31:0] system_data, spy_data, test_data;
   logic [15:0] setting_low;
   logic [31:0] setting_high;
   logic [4:0]  plane_quad [4];
@@ -223,29 +262,24 @@ module register_file
       2'd0: system_data = TILE_ID;
       2'd1: system_data = TILE_VERSION;
       2'd2: system_data = {31'h0, run};
-      default: system_data = {8'h0, status_sync[1][21:6], 1'b0, status_sync[1][5:0], core_ready_sync[1]};
+      default: system_data = {7'h0, held_sync[1], status_sync[1][21:6], 1'b0, status_sync[1][5:0], core_ready_sync[1]};
     endcase
-    case (read_select[1:0])
-      2'd0: setting_low = {8'h0, peak_threshold};
-      2'd1: setting_low = {8'h0, ring_threshold};
-      2'd2: setting_low = {10'h0, strip_width};
-      default: setting_low = event_timeout;
-    endcase
-    case (read_select[1:0])
-      2'd0: setting_high = {28'h0, loss_limit};
-      2'd1: setting_high = {16'h0, late_limit};
-      2'd2: setting_high = {window_high, window_low};
-      default: setting_high = {24'h0, stall_test};
-    endcase
-    case (read_select[1:0])
-      2'd0: setting_ring = {7'h0, spy_enable};
-      2'd1: setting_ring = {2'h0, rank_band};
-      2'd2: setting_ring = {4'h0, share_band};
-      default: setting_ring = report_threshold;
-    endcase
+    setting_low = ({16{low_pick[0]}} & {8'h0, peak_threshold})
+                  | ({16{low_pick[1]}} & {8'h0, ring_threshold})
+                  | ({16{low_pick[2]}} & {10'h0, strip_width})
+                  | ({16{low_pick[3]}} & event_timeout);
+    setting_high = ({32{high_pick[0]}} & {28'h0, loss_limit})
+                   | ({32{high_pick[1]}} & {16'h0, late_limit})
+                   | ({32{high_pick[2]}} & {window_high, window_low})
+                   | ({32{high_pick[3]}} & {24'h0, stall_test});
+    setting_ring = ({8{ring_pick[0]}} & {7'h0, spy_enable})
+                   | ({8{ring_pick[1]}} & {2'h0, rank_band})
+                   | ({8{ring_pick[2]}} & {4'h0, share_band})
+                   | ({8{ring_pick[3]}} & report_threshold);
     for (int q = 0; q < 4; q++)
       plane_quad[q] = q < 2 ? radius[4 * (q % 2) + int'(plane_select[1:0])] : vote_cycles[4 * (q % 2) + int'(plane_select[1:0])];
     spy_data = {8'h0, system_select[0] ? spy_read_pointer : spy_write_seen};
+    test_data = {4'h0, seen_sync[1], 4'h0, link_test};
   end
 
   logic write;
@@ -278,7 +312,8 @@ module register_file
   // the outcome of EXECUTE by class, taken in COMPARE, where only the core, the settings copy and
   // the ready synchronizer can still change it
   logic no_register, core_access, core_refused, spy_out, spy_read, setting_refused, setting_write;
-  logic read_pointer_refused, read_pointer_write, control_write;
+  logic read_pointer_refused, read_pointer_write, control_write, control_refused;
+  logic test_write, test_refused, test_busy;
   logic setting_outside, threshold_refused;
   logic plain_write, reply_window, serving_core, serving_spy;
   logic [31:0] reply_data;
@@ -384,9 +419,15 @@ module register_file
         vote_cycles[p] <= default_patterns_pkg::default_vote_cycles(p);
       end
       spy_read_pointer <= '0;
+      link_test <= '0;
+      link_test_start <= '0;
     end else begin
       if (control_write)
         run <= write_data[0];
+      if (test_write) begin
+        link_test <= setting_data[11:0];
+        link_test_start <= link_test_start ^ setting_data[11:0];
+      end
       if (read_pointer_write)
         spy_read_pointer <= pointer_value;
       if (setting_take[0]) peak_threshold <= setting_data[7:0];
@@ -412,6 +453,10 @@ module register_file
 
   assign plain_write = !is_core_compare && !is_spy && valid && write && !is_read_only;
 
+  // a run start waits until every link domain has seen its test bit clear
+  always_ff @(posedge clock)
+    test_busy <= link_test != '0 || seen_sync[1] != '0;
+
   // the decisions of COMPARE take their own copy of the core decode, because the one register
   // that also feeds the read data select reached them over a 6.7 ns route
   (* keep *) always_ff @(posedge clock)
@@ -432,7 +477,8 @@ module register_file
     is_spy_read <= low_page && address[9:0] == REG_SPY_READ[9:0];
     is_mdio_command <= low_page && address[9:0] == REG_MDIO_COMMAND[9:0];
     is_mdio_write <= is_mdio_command && write;
-    valid <= is_setting || is_read_only || is_control || is_spy_read || is_mdio_command;
+    is_link_test <= low_page && address[9:0] == REG_LINK_TEST[9:0];
+    valid <= is_setting || is_read_only || is_control || is_spy_read || is_mdio_command || is_link_test;
     system_data_r <= system_data;
     spy_data_r <= spy_data;
     setting_low_r <= setting_low;
@@ -449,15 +495,22 @@ module register_file
     read_advance <= pointer_value - spy_read_pointer;
     spy_advance <= {address[22:0], 1'b0} - spy_read_pointer;
 
-    case (read_select[3:2])
+    case (group_select)
       2'd0: setting_data_r <= {16'h0, setting_low_r};
       2'd1: setting_data_r <= setting_high_r;
       default: setting_data_r <= {24'h0, setting_ring_r};
     endcase
-    mdio_data_r <= mdio_select[0] ? mdio_status : {4'h0, mdio_command};
-    plane_data_r <= mdio_select[1] ? mdio_data_r : {27'h0, plane_quad_r[plane_select[3:2]]};
-    count_quad_r <= reset_count[{1'b0, count_select[1:0]}];
-    count_fifth_r <= count_select[2] ? reset_count[4] : mdio_count;
+    mdio_data_r <= ({32{mdio_pick[0]}} & {4'h0, mdio_command})
+                   | ({32{mdio_pick[1]}} & mdio_status)
+                   | ({32{mdio_pick[2]}} & test_data);
+    plane_data_r <= mdio_select ? mdio_data_r : {27'h0, plane_quad_r[plane_select[3:2]]};
+    count_quad_r <= ({32{quad_pick[0]}} & reset_count[0])
+                    | ({32{quad_pick[1]}} & reset_count[1])
+                    | ({32{quad_pick[2]}} & reset_count[2])
+                    | ({32{quad_pick[3]}} & reset_count[3]);
+    count_fifth_r <= ({32{fifth_pick[0]}} & mdio_count)
+                     | ({32{fifth_pick[1]}} & request_drops)
+                     | ({32{fifth_pick[2]}} & reset_count[4]);
     count_fifth_r_pick <= count_fifth;
     count_data_r <= count_fifth_r_pick ? count_fifth_r : count_quad_r;
     read_inside <= !read_borrow[24];
@@ -563,11 +616,14 @@ module register_file
   always_ff @(posedge clock) begin
     if (reset_settings) begin
       mdio_count <= '0;
+      request_drops <= '0;
       for (int d = 0; d < 5; d++)
         reset_count[d] <= '0;
     end else begin
       if (mdio_start)
         mdio_count <= mdio_count + 32'd1;
+      if (request_dropped)
+        request_drops <= request_drops + 32'd1;
       for (int d = 0; d < 5; d++)
         if (control_write && write_data[d + 1])
           reset_count[d] <= reset_count[d] + 32'd1;
@@ -589,6 +645,9 @@ module register_file
       read_pointer_refused <= 1'b0;
       read_pointer_write <= 1'b0;
       control_write <= 1'b0;
+      control_refused <= 1'b0;
+      test_write <= 1'b0;
+      test_refused <= 1'b0;
       reply_data <= '0;
       reply_from_core <= 1'b0;
       access_done <= 1'b0;
@@ -638,7 +697,10 @@ module register_file
           threshold_refused <= plain_write && is_setting && !run && setting_outside;
           read_pointer_refused <= plain_write && !is_setting && is_spy_read && !read_inside;
           read_pointer_write <= plain_write && !is_setting && is_spy_read && read_inside;
-          control_write <= plain_write && !is_setting && !is_spy_read && is_control;
+          control_write <= plain_write && !is_setting && !is_spy_read && is_control && !(write_data[0] && test_busy);
+          control_refused <= plain_write && !is_setting && !is_spy_read && is_control && write_data[0] && test_busy;
+          test_write <= plain_write && !is_setting && is_link_test && !run && !held_sync[1];
+          test_refused <= plain_write && !is_setting && is_link_test && (run || held_sync[1]);
           mdio_refused <= is_mdio_write && !mdio_idle_seen;
           mdio_operation_refused <= is_mdio_write && mdio_idle_seen && mdio_operation_bad;
           mdio_start <= is_mdio_write && mdio_idle_seen && !mdio_operation_bad;
@@ -662,6 +724,9 @@ module register_file
           read_pointer_refused <= 1'b0;
           read_pointer_write <= 1'b0;
           control_write <= 1'b0;
+          control_refused <= 1'b0;
+          test_write <= 1'b0;
+          test_refused <= 1'b0;
           mdio_start <= 1'b0;
           mdio_refused <= 1'b0;
           mdio_operation_refused <= 1'b0;
@@ -738,7 +803,7 @@ module register_file
       execute_status = !core_ready_sync[1] ? NOT_READY : REFUSED;
     if (spy_out || read_pointer_refused || threshold_refused)
       execute_status = OUT_OF_RANGE;
-    if (setting_refused)
+    if (setting_refused || control_refused || test_refused)
       execute_status = REFUSED;
     if (mdio_operation_refused)
       execute_status = OUT_OF_RANGE;

@@ -91,6 +91,6 @@ package tile_pkg;
   localparam logic [31:0] REG_SPY = 32'h0100_0000;
 
   localparam logic [31:0] TILE_ID = 32'h5249_4348;
-  localparam logic [31:0] TILE_VERSION = 32'h0002_0200;
+  localparam logic [31:0] TILE_VERSION = 32'h0002_0300;
 
 endpackage

@@ -48,7 +48,7 @@ def main():
     failed = command != 0x81 or status != 0
     _, _, sequence, status, results = exchange(sock, request(2, session, 1, [(1, 1, 0, 0), (1, 1, 1, 0)]), args.timeout)
     print(f"transact: sequence {sequence} status {status} " + " ".join(f"{a:#06x}={d:#010x}/{s}" for _, s, a, d in results))
-    failed = failed or status != 0 or [d for _, _, _, d in results] != [0x52494348, 0x00020200]
+    failed = failed or status != 0 or [d for _, _, _, d in results] != [0x52494348, 0x00020300]
     _, _, _, status, _ = exchange(sock, request(3, session, 2, []), args.timeout)
     print(f"close: status {status}")
     if args.stop:

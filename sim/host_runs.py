@@ -319,7 +319,7 @@ def settings(case):
 
 def bring_up(run, case, tables):
     code, output = run.tool("id")
-    run.check(code == 0 and "0x52494348" in output and "0x00020200" in output, "id: ID 0x52494348, VERSION 0x00020200")
+    run.check(code == 0 and "0x52494348" in output and "0x00020300" in output, "id: ID 0x52494348, VERSION 0x00020300")
     run.check(run.wait_ready(), "status: core ready")
     if tables:
         map_file, pattern_file = run.out / "map.txt", run.out / "patterns.txt"

@@ -1,6 +1,6 @@
 typedef class Tests;
 
-localparam logic [31:0] RING_VERSION = 32'h0002_0200;
+localparam logic [31:0] RING_VERSION = 32'h0002_0300;
 localparam logic [31:0] RING_ADDRESS [3] = '{32'h0000_0019, 32'h0000_001A, 32'h0000_001B};
 localparam logic [31:0] RING_RESET [3] = '{16, 12, 8};
 localparam logic [31:0] RING_LOWEST [3] = '{1, 1, 1};

@@ -107,7 +107,7 @@ class Tests;
     Host::reg_read_checked(REG_ID, data);
     if (data != 32'h5249_4348) Checks::check_fail($sformatf("ID reads %08h", data));
     Host::reg_read_checked(REG_VERSION, data);
-    if (data != 32'h0002_0200) Checks::check_fail($sformatf("VERSION reads %08h", data));
+    if (data != 32'h0002_0300) Checks::check_fail($sformatf("VERSION reads %08h", data));
   endtask
 
   static task wait_ready(input int limit_us, output longint when);
