@@ -10,6 +10,7 @@ module async_fifo #(
   output logic read_held,
   input  logic write_valid,
   output logic write_ready,
+  output logic write_empty,
   input  logic [WIDTH-1:0] write_data,
   input  logic write_commit,                 // tie high unless entries are released in groups
   output logic read_valid,
@@ -49,6 +50,7 @@ module async_fifo #(
 
   assign read_seen = from_gray(read_gray_seen);
   assign write_ready = !write_held && (write_pointer - read_seen) != FULL_DISTANCE;
+  assign write_empty = write_pointer == read_seen;
   assign write = write_valid && write_ready;
 
   always_ff @(posedge clock_write) begin

@@ -12,7 +12,11 @@ module output_link (
   input  logic clock_edge,
   input  logic reset_link,
   input  logic [23:0] time_now,
-  output logic [3:0] lane_out
+  output logic [3:0] lane_out,
+  input  logic [3:0] lane_test,
+  input  logic [3:0] lane_test_start,
+  output logic [3:0] lane_test_seen,
+  output logic results_empty
 );
 
   localparam logic [7:0] K27_7 = 8'hFB;
@@ -24,6 +28,7 @@ module output_link (
   logic write_held;
   logic read_held;
   logic fifo_ready;
+  logic fifo_empty;
   logic in_frame;
   logic discard;
   logic accept;
@@ -41,7 +46,9 @@ module output_link (
       in_frame <= 1'b0;
       discard <= 1'b0;
       frame_sent <= 1'b0;
+      results_empty <= 1'b1;
     end else begin
+      results_empty <= fifo_empty && !in_frame && !accept;
       frame_sent <= accept && result_last && !discard;
       if (write_held && in_frame) discard <= 1'b1;
       if (accept) begin
@@ -55,7 +62,7 @@ module output_link (
   async_fifo #(.WIDTH(81), .ADDRESS_BITS(4)) results (
     .clock_write(clock_core), .reset_write(reset_core), .clock_read(clock_link), .reset_read(reset_link),
     .write_held(write_held), .read_held(read_held),
-    .write_valid(result_valid && !discard), .write_ready(fifo_ready),
+    .write_valid(result_valid && !discard), .write_ready(fifo_ready), .write_empty(fifo_empty),
     .write_data({late_limit, result_last, result_data}), .write_commit(result_last),
     .read_valid(head_valid), .read_ready(head_read), .read_data(head)
   );
@@ -87,6 +94,41 @@ module output_link (
       for (int k = 0; k < 4; k++) buffer[k] <= combined[k] << 4;
     end
   end
+
+  // lane test bits and start toggles, synchronized without reset so that no reset of either
+  // side stops or restarts a test
+  (* async_reg = "true" *) logic [3:0] test_meta, start_meta;
+  (* async_reg = "true" *) logic [3:0] test_synced, start_synced;
+  logic [3:0] start_taken = '0;
+
+  always_ff @(posedge clock_link) begin
+    test_meta <= lane_test;
+    test_synced <= test_meta;
+    start_meta <= lane_test_start;
+    start_synced <= start_meta;
+    start_taken <= start_synced;
+  end
+
+  assign lane_test_seen = test_synced;
+
+  // PRBS-7 generators
+  function automatic logic [7:0] prbs_character(input logic [6:0] state);
+    logic [6:0] shifted = state;
+    for (int i = 7; i >= 0; i--) begin
+      prbs_character[i] = shifted[6] ^ shifted[5];
+      shifted = {shifted[5:0], shifted[6] ^ shifted[5]};
+    end
+  endfunction
+
+  logic [3:0] lane_testing;
+  logic [4:0] block_position [4];
+  logic [6:0] sequence_state [4];
+  logic [7:0] pattern_data [4];
+  logic pattern_slot;
+
+  always_comb
+    for (int k = 0; k < 4; k++)
+      pattern_data[k] = block_position[k] == '0 ? K28_5 : prbs_character(sequence_state[k]);
 
   // framing
   typedef enum logic [2:0] {IDLE, START, HIGH, LOW, FINISH} frame_state_t;
@@ -175,6 +217,41 @@ module output_link (
           state <= IDLE;
         end
       endcase
+    end
+
+    // a lane in test sends the pattern in place of its idles, also while a core reset holds
+    // the framing
+    if (pattern_slot)
+      for (int k = 0; k < 4; k++)
+        if (lane_testing[k]) begin
+          symbol_k[k] <= block_position[k] == '0;
+          symbol_data[8*k +: 8] <= pattern_data[k];
+        end
+  end
+
+  // A lane takes its test bit only in an idle slot, so it never leaves or joins a frame part
+  // way. It starts every test with a K28.5 from its own state, and again after a link reset.
+  assign pattern_slot = slot && (read_held || state == IDLE);
+
+  always_ff @(posedge clock_link) begin
+    if (reset_link) begin
+      lane_testing <= '0;
+      for (int k = 0; k < 4; k++) begin
+        block_position[k] <= '0;
+        sequence_state[k] <= 7'(7'h7F - 16 * k);
+      end
+    end else begin
+      if (pattern_slot)
+        lane_testing <= test_synced;
+      for (int k = 0; k < 4; k++)
+        if (!lane_testing[k] || start_synced[k] != start_taken[k]) begin
+          block_position[k] <= '0;
+          sequence_state[k] <= 7'(7'h7F - 16 * k);
+        end else if (pattern_slot) begin
+          block_position[k] <= 5'(block_position[k] + 1);
+          if (block_position[k] != '0)
+            sequence_state[k] <= pattern_data[k][6:0];
+        end
     end
   end
 
