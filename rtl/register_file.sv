@@ -164,7 +164,7 @@ module register_file
 
   // address decode
   logic [23:0] address;
-  logic low_page, core_map_page, core_pattern_page, spy_page;
+  logic low_page, core_map_page, core_pattern_page, spy_page, test_count_page;
   logic decode_setting, decode_counter, decode_core, decode_read_only;
   logic is_setting, is_counter, is_core, is_core_compare, is_pattern, is_spy, spy_in_range, spy_inside, is_read_only, is_control, is_spy_read;
   logic valid;
@@ -175,7 +175,7 @@ module register_file
   assign decode_counter = low_page && (address[9:5] == 5'b01000
                           || (address[9:2] == 8'b01001000 && address[1:0] != 2'b11)
                           || address[9:6] == 4'b0101
-                          || (address[9:6] == 4'b0110 && address[2:1] != 2'b11));
+                          || (test_count_page && address[2:1] != 2'b11));
   assign decode_core = decode_counter || core_map_page || core_pattern_page;
   assign decode_read_only = low_page && (address[9:0] == REG_ID[9:0] || address[9:0] == REG_VERSION[9:0]
                             || address[9:0] == REG_STATUS[9:0] || address[9:0] == REG_SPY_WRITE[9:0]
@@ -565,6 +565,7 @@ module register_file
       low_page <= 1'b0;
       core_map_page <= 1'b0;
       core_pattern_page <= 1'b0;
+      test_count_page <= 1'b0;
       spy_page <= 1'b0;
       write <= 1'b0;
       write_data <= '0;
@@ -575,6 +576,7 @@ module register_file
       // it is one LUT level deep
       core_map_page <= access_address[31:12] == 20'h00001;
       core_pattern_page <= access_address[31:11] == 21'h000004;
+      test_count_page <= access_address[31:6] == REG_TEST_COUNT[31:6];
       spy_page <= access_address[31:24] == REG_SPY[31:24];
       write <= access_write;
       write_data <= access_write_data;
