@@ -50,7 +50,8 @@ module async_fifo #(
 
   assign read_seen = from_gray(read_gray_seen);
   assign write_ready = !write_held && (write_pointer - read_seen) != FULL_DISTANCE;
-  assign write_empty = write_pointer == read_seen;
+  // compared in Gray code, apart from the binary conversion in front of write_ready
+  assign write_empty = to_gray(write_pointer) == read_gray_seen;
   assign write = write_valid && write_ready;
 
   always_ff @(posedge clock_write) begin

@@ -48,7 +48,7 @@ module output_link (
       frame_sent <= 1'b0;
       results_empty <= 1'b1;
     end else begin
-      results_empty <= fifo_empty && !in_frame && !accept;
+      results_empty <= fifo_empty && !in_frame && !result_valid;
       frame_sent <= accept && result_last && !discard;
       if (write_held && in_frame) discard <= 1'b1;
       if (accept) begin
