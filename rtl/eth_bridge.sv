@@ -184,13 +184,11 @@ module eth_bridge
   logic [15:0] request_port;
   logic request_dropped;
 
-  assign request_dropped = 1'b0;
-
   eth_request_queue queue (
     .clock(clock_eth), .reset(reset_protocol), .hold(ethernet_reset_waiting),
     .payload_valid, .payload_data, .payload_end, .payload_good, .source_mac, .source_ip, .source_port,
     .request_ready, .request_valid, .request_data, .request_end, .request_good,
-    .request_mac, .request_ip, .request_port
+    .request_mac, .request_ip, .request_port, .drop_full(request_dropped)
   );
 
   eth_protocol protocol (
