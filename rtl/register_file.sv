@@ -87,6 +87,8 @@ module register_file
   logic [21:0] status_sync [2];
   logic [11:0] seen_sync [2];
   logic [1:0] held_sync;
+  logic [4:0] stop_wait;
+  logic held;
 
   always_ff @(posedge clock) begin
     core_reset_sync <= {core_reset_sync[0], reset_core};
@@ -262,7 +264,7 @@ module register_file
       2'd0: system_data = TILE_ID;
       2'd1: system_data = TILE_VERSION;
       2'd2: system_data = {31'h0, run};
-      default: system_data = {7'h0, held_sync[1], status_sync[1][21:6], 1'b0, status_sync[1][5:0], core_ready_sync[1]};
+      default: system_data = {7'h0, held, status_sync[1][21:6], 1'b0, status_sync[1][5:0], core_ready_sync[1]};
     endcase
     setting_low = ({16{low_pick[0]}} & {8'h0, peak_threshold})
                   | ({16{low_pick[1]}} & {8'h0, ring_threshold})
@@ -456,6 +458,18 @@ module register_file
   // a run start waits until every link domain has seen its test bit clear
   always_ff @(posedge clock)
     test_busy <= link_test != '0 || seen_sync[1] != '0;
+
+  // The builder sees the run bit clear about ten clk_eth cycles late and can take an event
+  // until then, whose events_held comes back some cycles later still. The tile therefore
+  // counts as holding an event for 32 cycles after the run bit clears, so a LINK_TEST write
+  // cannot pass between the stop and that event.
+  always_ff @(posedge clock) begin
+    if (reset_settings || run)
+      stop_wait <= reset_settings ? 5'd0 : 5'd31;
+    else if (stop_wait != '0)
+      stop_wait <= stop_wait - 5'd1;
+    held <= held_sync[1] || stop_wait != '0;
+  end
 
   // the decisions of COMPARE take their own copy of the core decode, because the one register
   // that also feeds the read data select reached them over a 6.7 ns route
@@ -701,8 +715,8 @@ module register_file
           read_pointer_write <= plain_write && !is_setting && is_spy_read && read_inside;
           control_write <= plain_write && !is_setting && !is_spy_read && is_control && !(write_data[0] && test_busy);
           control_refused <= plain_write && !is_setting && !is_spy_read && is_control && write_data[0] && test_busy;
-          test_write <= plain_write && !is_setting && is_link_test && !run && !held_sync[1];
-          test_refused <= plain_write && !is_setting && is_link_test && (run || held_sync[1]);
+          test_write <= plain_write && !is_setting && is_link_test && !run && !held;
+          test_refused <= plain_write && !is_setting && is_link_test && (run || held);
           mdio_refused <= is_mdio_write && !mdio_idle_seen;
           mdio_operation_refused <= is_mdio_write && mdio_idle_seen && mdio_operation_bad;
           mdio_start <= is_mdio_write && mdio_idle_seen && !mdio_operation_bad;
