@@ -333,6 +333,20 @@ up level are single bits and need only the synchronizer. None of these registers
 reset, so a reset on either side cannot start or cut a transfer. The routed delays of
 these rows come from the next full run.
 
+The bits of ``LINK_TEST`` and their start toggles are levels that change only when a write
+of the register is accepted. Each bit is synchronized on its own by two flip-flops without
+reset, so no reset of either side starts, stops or restarts a test. A lane bit and its
+toggle change in the same ``clk_eth`` cycle and can arrive one ``sclk_link_r`` cycle
+apart. The lane holds its generator at the start of a block until it takes its bit and
+restarts it on the toggle, so either order begins the pattern with a comma and the lane's
+starting state, at most one comma late. Their bound is one ``sclk_link_r`` period,
+16.7 ns. The bits as the link and lane domains see them and ``events_held`` come back to
+``clk_eth`` through the same kind of synchronizer. The register file compares them only as
+levels, so their bound is one ``clk_eth`` period, 8 ns. The run bit reaches the builder
+about ten ``clk_eth`` cycles after it clears, and an event that the builder takes until
+then shows in the synchronized ``events_held`` about seven cycles later, so the register
+file counts the tile as holding an event for 32 cycles after a stop.
+
 .. list-table:: Clock crossings
    :header-rows: 1
    :name: clock-crossings
@@ -416,6 +430,24 @@ these rows come from the next full run.
      - two-flop level sync
      - register bridge
      - 2.63
+   * - ``clk_core``
+     - ``clk_eth``
+     - ``events_held`` (``STATUS`` bit 24)
+     - two-flop level sync, no reset
+     - register bridge
+     - not yet routed; bound 8 ns (above)
+   * - ``clk_eth``
+     - ``sclk_link_r``
+     - ``LINK_TEST`` bits 11:8 and their start toggles
+     - two-flop level sync per bit, no reset
+     - ``output_link``
+     - not yet routed; bound 16.7 ns (above)
+   * - ``sclk_link_l``, ``sclk_link_r``
+     - ``clk_eth``
+     - test bits as the link and lane domains see them (``LINK_TEST`` bits 27:16)
+     - two-flop level sync per bit, no reset
+     - register bridge
+     - not yet routed; bound 8 ns (above)
    * - ``clk_eth``
      - ``clk_core``
      - ``reset_eth``, holding the core end of the handshakes

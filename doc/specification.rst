@@ -1377,7 +1377,9 @@ Test bits
 each output lane (bits 11:8). A write is accepted only while the run bit is off and the
 tile holds no event, which is while ``STATUS`` bit 24 is clear (the builder, the planes,
 the peak finder, the arbiter and the output link's result crossing are empty); any other
-write is refused with status 2 and changes nothing. A write that is accepted with a bit
+write is refused with status 2 and changes nothing. Bit 24 also reads as set for 32
+``clk_eth`` cycles (256 ns) after the run bit clears, because the builder sees the stop
+some cycles late and can take an event in between that the bit would not yet show. A write that is accepted with a bit
 set starts a new test of that link or lane, also when the bit was set already, by
 flipping a start toggle of the bit. Only the power-up reset clears ``LINK_TEST`` and the
 toggles.
