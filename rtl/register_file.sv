@@ -166,7 +166,7 @@ module register_file
 
   // address decode
   logic [23:0] address;
-  logic low_page, core_map_page, core_pattern_page, spy_page, test_count_page;
+  logic low_page, first_page, spy_write_address, core_map_page, core_pattern_page, spy_page, test_count_page;
   logic decode_setting, decode_counter, decode_core, decode_read_only;
   logic is_setting, is_counter, is_core, is_core_compare, is_pattern, is_spy, spy_in_range, spy_inside, is_read_only, is_control, is_spy_read;
   logic valid;
@@ -179,11 +179,11 @@ module register_file
                           || address[9:6] == 4'b0101
                           || (test_count_page && address[2:1] != 2'b11));
   assign decode_core = decode_counter || core_map_page || core_pattern_page;
-  assign decode_read_only = low_page && (address[9:0] == REG_ID[9:0] || address[9:0] == REG_VERSION[9:0]
-                            || address[9:0] == REG_STATUS[9:0] || address[9:0] == REG_SPY_WRITE[9:0]
-                            || address[9:0] == REG_MDIO_STATUS[9:0] || address[9:0] == REG_MDIO_COUNT[9:0]
-                            || address[9:0] == REG_REQUEST_DROPS[9:0]
-                            || (address[9:3] == REG_RESET_COUNT[9:3] && address[2:0] <= 3'd4));
+  assign decode_read_only = spy_write_address
+                            || (first_page && (address[5:0] == REG_ID[5:0] || address[5:0] == REG_VERSION[5:0]
+                                || address[5:0] == REG_STATUS[5:0] || address[5:0] == REG_MDIO_STATUS[5:0]
+                                || address[5:0] == REG_MDIO_COUNT[5:0] || address[5:0] == REG_REQUEST_DROPS[5:0]
+                                || (address[5:3] == REG_RESET_COUNT[5:3] && address[2:0] <= 3'd4)));
 
 
   // read data, chosen by the two low address bits in DECODE and by the next two in GATHER, from
@@ -577,6 +577,8 @@ module register_file
     if (reset_local) begin
       address <= '0;
       low_page <= 1'b0;
+      first_page <= 1'b0;
+      spy_write_address <= 1'b0;
       core_map_page <= 1'b0;
       core_pattern_page <= 1'b0;
       test_count_page <= 1'b0;
@@ -586,6 +588,8 @@ module register_file
     end else if (state == IDLE) begin
       address <= access_address[23:0];
       low_page <= access_address[31:10] == 22'h0;
+      first_page <= access_address[31:6] == 26'h0;
+      spy_write_address <= access_address == REG_SPY_WRITE;
       // the wide page compares are made with the address load, so the decode after
       // it is one LUT level deep
       core_map_page <= access_address[31:12] == 20'h00001;
