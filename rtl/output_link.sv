@@ -120,15 +120,18 @@ module output_link (
     end
   endfunction
 
-  logic [3:0] lane_testing;
-  logic [4:0] block_position [4];
+  logic [3:0] lane_testing, lane_running;
+  logic [4:0] block_position;
+  logic block_start;
   logic [6:0] sequence_state [4];
   logic [7:0] pattern_data [4];
   logic pattern_slot;
 
+  assign block_start = block_position == '0;
+
   always_comb
     for (int k = 0; k < 4; k++)
-      pattern_data[k] = block_position[k] == '0 ? K28_5 : prbs_character(sequence_state[k]);
+      pattern_data[k] = prbs_character(sequence_state[k]);
 
   // framing
   typedef enum logic [2:0] {IDLE, START, HIGH, LOW, FINISH} frame_state_t;
@@ -219,37 +222,41 @@ module output_link (
       endcase
     end
 
-    // a lane in test sends the pattern in place of its idles, also while a core reset holds
-    // the framing
-    if (pattern_slot)
+    // a lane in test sends the data characters of the pattern in place of its idles, also
+    // while a core reset holds the framing; its commas are the idles themselves
+    if (pattern_slot && !block_start)
       for (int k = 0; k < 4; k++)
-        if (lane_testing[k]) begin
-          symbol_k[k] <= block_position[k] == '0;
+        if (lane_running[k]) begin
+          symbol_k[k] <= 1'b0;
           symbol_data[8*k +: 8] <= pattern_data[k];
         end
   end
 
   // A lane takes its test bit only in an idle slot, so it never leaves or joins a frame part
-  // way. It starts every test with a K28.5 from its own state, and again after a link reset.
+  // way. The lanes share one block position, and a lane starts at the next block with the
+  // comma and its own state, also after a new start toggle and a link reset.
   assign pattern_slot = slot && (read_held || state == IDLE);
 
   always_ff @(posedge clock_link) begin
     if (reset_link) begin
       lane_testing <= '0;
-      for (int k = 0; k < 4; k++) begin
-        block_position[k] <= '0;
+      lane_running <= '0;
+      block_position <= '0;
+      for (int k = 0; k < 4; k++)
         sequence_state[k] <= 7'(7'h7F - 16 * k);
-      end
     end else begin
-      if (pattern_slot)
+      if (pattern_slot) begin
         lane_testing <= test_synced;
+        block_position <= block_position + 5'd1;
+      end
       for (int k = 0; k < 4; k++)
         if (!lane_testing[k] || start_synced[k] != start_taken[k]) begin
-          block_position[k] <= '0;
+          lane_running[k] <= 1'b0;
           sequence_state[k] <= 7'(7'h7F - 16 * k);
         end else if (pattern_slot) begin
-          block_position[k] <= 5'(block_position[k] + 1);
-          if (block_position[k] != '0)
+          if (block_start)
+            lane_running[k] <= 1'b1;
+          else if (lane_running[k])
             sequence_state[k] <= pattern_data[k][6:0];
         end
     end
