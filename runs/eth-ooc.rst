@@ -301,3 +301,120 @@ protocol engine's reply decision, which the queue does not change:
 The bridge grows from 4,559 to 4,836 LUT4, from 4,685 to 5,055 flip-flops and from 4 to 5
 DP16KD (seed 1 after packing). As before, these runs do not time the pins or the
 crossings.
+
+Release 2.3, link test registers
+--------------------------------
+
+Release 2.2 closed ``clk_eth`` by 0.010 ns on its committed seed, at a settings read register
+of the register file. The critical path report of that seed reads:
+
+.. code-block:: text
+
+   Source bridge.registers.read_select_TRELLIS_FF_Q.Q                    0.46
+   Net bridge.registers.read_select[0] (91,24) -> (101,38)               5.04 routing
+   setting_high_LUT4_Z_2_D_LUT4_Z_D_LUT4_Z -> setting_high_LUT4_Z_2_D_LUT4_Z
+       -> setting_high_LUT4_Z_2                                          3 LUTs, 1.87 routing
+   Sink bridge.registers.setting_high_r_TRELLIS_FF_Q_3.DI                7.99
+   1.08 ns logic, 6.91 ns routing
+
+One select register chose among the four settings of each of three groups, so it reached
+56 multiplexer bits that lie beside the settings, which the placer pulls towards the core's
+copy. Synthesis mapped each 4-to-1 choice as a chain of three LUTs with the select on all
+three. The same chain appears out of context: on the bridge of commit 7bd1be6 every seed
+traces ``setting_high_r`` or ``setting_low_r`` back to ``read_select`` through two or three
+LUTs, with arrivals up to 5.53 ns of the 5.99 ns period. Commit 9f3c939 picks the settings
+by one-hot selects, a set of four flip-flops of its own for each group, loaded from the
+access address like the other selects. A select then enters only the first LUT of each bit
+and drives at most 32 of them.
+
+The release also adds ``REQUEST_DROPS`` to the counts' pick, ``LINK_TEST`` to the MDIO
+pick (both as one-hot choices of registers), ``STATUS`` bit 24 in a constant field, the
+``TEST_COUNT`` decode and the refusals of ``LINK_TEST`` and of a run start. Two decodes were
+made shallower on the way. The ``TEST_COUNT`` page is compared with the address load
+(commit 4801144), because the wider core decode was the worst path of seed 3
+(``registers.address`` to ``is_core_compare``, 6.14 ns). The read-only decode takes the
+first page and the ``SPY_WRITE`` address from the address load as well (commit 5589a59),
+since it ran through five LUTs to ``is_read_only`` (6.06 ns on seed 1 before the change,
+5.99 ns with ``REQUEST_DROPS`` added).
+
+The bridge was run as in the release 2.1 section, full-flow method, four seeds side by side,
+with ``--sdf``. The arrivals at the register file's endpoints were taken from each seed's
+SDF by propagating its delays from every flip-flop with ideal clocks. The queue's
+``drop_full`` is connected in both netlists.
+
+.. list-table:: Maximum frequency of clock_eth after routing, target 167 MHz (MHz)
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - commit 5c9e29a (release 2.2 queue)
+     - 169.15
+     - 165.18
+     - 162.73
+     - 170.27
+   * - commit 7bd1be6 (queue of release 2.3), before
+     - 164.96
+     - 167.67
+     - 173.04
+     - 167.67
+   * - commit 5589a59, after
+     - 159.62
+     - 167.42
+     - 177.05
+     - 166.09
+
+.. list-table:: Latest arrival in the register file (ns, period 5.99 ns)
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - settings read, commit 7bd1be6
+     - 4.58
+     - 5.00
+     - 4.71
+     - 5.53
+   * - settings read, commit 5589a59
+     - 3.74
+     - 3.91
+     - 4.01
+     - 3.29
+   * - any endpoint, commit 7bd1be6
+     - 6.06 (``is_read_only``)
+     - 5.00 (``setting_high_r``)
+     - 5.62 (``setting_select``)
+     - 5.57 (``ethernet_reset_pending``)
+   * - any endpoint, commit 5589a59
+     - 5.81 (``reply_window``)
+     - 5.59 (``spy_write_address``)
+     - 5.11 (``test_count_page``)
+     - 5.57 (``reply_data``)
+
+After the change no seed's worst path lies in the register file. Seeds 1 and 4 miss 167 MHz
+in the protocol engine's outcome decision, and before the change seed 1 missed in the
+register file itself:
+
+.. code-block:: text
+
+   ERROR: Max frequency for clock 'clock_eth': 159.62 MHz (FAIL at 167.00 MHz)   seed 1, after
+   protocol.state -> protocol.outcome (reset), 1.86 ns logic, 4.41 ns routing
+   ERROR: Max frequency for clock 'clock_eth': 164.96 MHz (FAIL at 167.00 MHz)   seed 1, before
+   registers.address -> registers.is_read_only, 1.50 ns logic, 4.56 ns routing
+
+``clock_rx`` reached 204.50, 201.21, 193.20 and 204.29 MHz before and 171.00, 203.13,
+193.65 and 188.54 MHz after. The bridge grows from 4,913 to 5,084 packed logic cells
+(TRELLIS_COMB, seed 2) and from 5,056 to 5,170 flip-flops, and synthesis gives 3,734 LUT4
+and 547 CCU2C against 3,605 and 528. The 171 cells are mostly the 32-bit ``REQUEST_DROPS``
+counter and its place in the counts' pick, ``LINK_TEST`` in the MDIO pick, the start
+toggles and the address-load compares. The output link adds 115 cells (a separate record,
+Output lanes with the test pattern), so the two units take 286 of the release's 1,400.
+
+These runs do not time the crossings of the new bits, which the clock and reset plan
+bounds, nor the route from the settings to the core's copy, which only a full-size run
+shows. Whether the one-hot picks remove the 0.010 ns margin of the full device has not
+been checked, because the full-size run with this RTL has not been made.
