@@ -1394,7 +1394,9 @@ its bit set, so a run never starts with a lane or a parser in test mode.
 
 The output link takes a lane's bit only between frames, when it sends idles. A lane in
 test mode sends the pattern in place of its idles, and a lane whose bit clears returns
-to idles at its next character. Because a write of ``LINK_TEST`` is accepted only once
+to idles at its next character. The four lanes keep one block position, so a lane that
+takes its bit, sees its start toggle flip or leaves a link reset sends idles until the
+next block begins, at most 32 characters, and starts that block from its own state. Because a write of ``LINK_TEST`` is accepted only once
 the tile holds no event, every result of a stopped run has left whole before any lane
 switches. Lanes in test mode and lanes with results never meet.
 
