@@ -339,8 +339,9 @@ since it ran through five LUTs to ``is_read_only`` (6.06 ns on seed 1 before the
 
 The bridge was run as in the release 2.1 section, full-flow method, four seeds side by side,
 with ``--sdf``. The arrivals at the register file's endpoints were taken from each seed's
-SDF by propagating its delays from every flip-flop with ideal clocks. The queue's
-``drop_full`` is connected in both netlists.
+SDF by propagating its delays from every flip-flop with ideal clocks. Before the change the
+queue's ``drop_full`` has no reader, so synthesis removes its logic, and those cells count
+in the change.
 
 .. list-table:: Maximum frequency of clock_eth after routing, target 167 MHz (MHz)
    :header-rows: 1
