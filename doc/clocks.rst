@@ -347,6 +347,19 @@ about ten ``clk_eth`` cycles after it clears, and an event that the builder take
 then shows in the synchronized ``events_held`` about seven cycles later, so the register
 file counts the tile as holding an event for 32 cycles after a stop.
 
+The test bits and start toggles of the eight links reach ``sclk_link_l`` and
+``sclk_link_r`` in the same way, through synchronizers in their receivers. Two accepted
+writes of ``LINK_TEST`` are at least one 12-byte operation (96 ns) apart, more than the
+two ``sclk_link`` periods (33.3 ns) in which a receiver sees a flip of a toggle, so no
+start is lost. The counts of a link test cross through the block RAM of each side's count
+store. The store writes a snapshot of one link into words of its own on request and raises
+done, and the core reads those words only while done is high, when the link side does not
+write them, so the read data need no bound. The link number of a request passes the same
+two registers as the request and is steady from before the request rises until done has
+fallen, so the link side takes it only after the request has left its synchronizer. The
+request and done are synchronized by two flip-flops without reset, so no reset can cut
+the handshake. The routed delays of these rows come from the next full run.
+
 .. list-table:: Clock crossings
    :header-rows: 1
    :name: clock-crossings
@@ -387,6 +400,37 @@ file counts the tile as holding an event for 32 cycles after a stop.
      - two-flop level sync, no reset
      - ``link_receiver``
      - not yet routed
+   * - ``clk_eth``
+     - ``sclk_link_l``, ``sclk_link_r``
+     - ``LINK_TEST`` bits 7:0, the test bit of each link
+     - two-flop level sync, no reset
+     - ``link_receiver``
+     - not yet routed; bound 16.7 ns (above)
+   * - ``clk_eth``
+     - ``sclk_link_l``, ``sclk_link_r``
+     - start toggles of ``LINK_TEST`` bits 7:0
+     - toggle, two-flop sync, no reset
+     - ``link_receiver``
+     - not yet routed; bound 16.7 ns, flips at least 96 ns apart (above)
+   * - ``clk_core``
+     - ``sclk_link_l``, ``sclk_link_r``
+     - snapshot request of ``TEST_COUNT``, with the link number steady
+     - two-flop level sync, no reset
+     - ``test_count_store``
+     - not yet routed; the link number as a held bus (above)
+   * - ``sclk_link_l``, ``sclk_link_r``
+     - ``clk_core``
+     - snapshot done
+     - two-flop level sync, no reset
+     - ``test_count_store``
+     - not yet routed
+   * - ``sclk_link_l``, ``sclk_link_r``
+     - ``clk_core``
+     - snapshot words of ``TEST_COUNT``
+     - block RAM, written on the link port and read on the core port only while done is
+       high
+     - ``test_count_store``
+     - no bound needed (above)
    * - ``clk_core``
      - ``sclk_link_r``
      - result words with ``LATE_LIMIT``

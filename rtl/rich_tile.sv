@@ -91,13 +91,6 @@ module rich_tile
   logic [11:0] link_test, link_test_start, link_test_seen;
   logic events_held;
 
-  // the register file does not yet drive the link tests
-  logic [12:0] unused_tests;
-
-  assign link_test = '0;
-  assign link_test_start = '0;
-  assign unused_tests = {link_test_seen, events_held};
-
   eth_bridge bridge (
     .clock_eth(clk_eth),
     .clock_eth90(clk_eth90),
@@ -134,6 +127,10 @@ module rich_tile
     .spy_read_address(spy_read_address),
     .spy_read_data(spy_read_data),
     .spy_read_valid(spy_read_valid),
+    .link_test(link_test),
+    .link_test_start(link_test_start),
+    .link_test_seen(link_test_seen),
+    .events_held(events_held),
     .phy_mdc(phy_mdc),
     .phy_mdio_low(phy_mdio_low),
     .phy_mdio_in(phy_mdio)

@@ -482,6 +482,8 @@ module trigger_core
   );
 
   // trigger output link
+  logic results_empty;
+
   output_link output_lanes (
     .clock_core(clock_core),
     .reset_core(reset_output),
@@ -496,21 +498,18 @@ module trigger_core
     .clock_edge(clock_edge_right),
     .reset_link(reset_link_right),
     .time_now(time_now_right),
-    .lane_out(lane_out)
+    .lane_out(lane_out),
+    .lane_test(link_test[11:8]),
+    .lane_test_start(link_test_start[11:8]),
+    .lane_test_seen(link_test_seen[11:8]),
+    .results_empty(results_empty)
   );
 
   // events held
   // Every descriptor that the arbiter takes leaves as one output frame, whose last word
   // ends it here, so the count covers the planes, the peak finder and the arbiter.
   logic [3:0] events_inside;
-  logic results_empty;
 
-  // the output link's lane tests and result crossing state are not yet connected
-  logic [7:0] unused_lanes;
-
-  assign unused_lanes = {link_test[11:8], link_test_start[11:8]};
-  assign results_empty = 1'b1;
-  assign link_test_seen[11:8] = '0;
 
   always_ff @(posedge clock_core) begin
     if (reset_arbiter)
