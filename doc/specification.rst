@@ -1415,6 +1415,58 @@ character checked 10 us or more before the core access of the read began, and no
 checked after its reply. A read that begins 10 us or more after the reply to the write
 of ``LINK_TEST`` that started a test shows counts of that test only.
 
+The counts of the four links of a side are kept in one block RAM in that side's
+``sclk_link`` domain (``test_count_store``). Each checker holds small pending counts,
+and the store takes them and adds them into the block RAM in a round that visits each of
+its links for 27 ``sclk_link`` cycles, so every link is visited every 108 cycles
+(1.8 us). The pending counts of a link are all taken in one cycle, which makes every
+visit consistent. A snapshot request of the core makes the next whole visit of the link
+write its new counts also into snapshot words of the same block RAM, and the reads of
+the words then come from there. The snapshot therefore holds every character checked up
+to a take that lies after the core access began, which meets the bound of 10 us with
+margin. The checker's locked flag and the test bit in word 5 are those of the same take.
+
+The start toggle reaches the link domain through two flip-flops, at most three
+``sclk_link`` cycles (50 ns) after the accepting write. The checker then drops its
+pending counts and marks the link, and the next take of the link carries the mark, so
+that its visit adds from zero. A snapshot whose take follows the toggle shows the new
+test only. Because the request of a later read passes the core's synchronizers and the
+store's own before its take, already the read in the operation after the write shows
+counts of the new test only.
+
+.. list-table:: Time of a ``TEST_COUNT`` read in the core
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - request to the store, through the core registers, two registers and a two-flop
+       synchronizer
+     - 5 ``clk_core`` and 3 ``sclk_link`` cycles
+   * - wait for the next visit of the link to begin
+     - at most 108 ``sclk_link`` cycles
+   * - the visit that writes the snapshot
+     - 27 ``sclk_link`` cycles
+   * - done back to the core registers, two-flop synchronizer and two registers
+     - 6 ``clk_core`` cycles
+   * - high and low half of the word, read in turn
+     - 10 ``clk_core`` cycles
+   * - word 0, total
+     - at most 2.6 us
+   * - words 1 to 5 from the last snapshot
+     - 11 ``clk_core`` cycles (0.15 us)
+
+The core registers wait at most 511 ``clk_core`` cycles (6.8 us) for the store to end the
+last request and as long again for the snapshot, and answer with status 1 when a wait
+runs out, which happens only while a link clock has stopped. Nothing in the checkers and
+the stores has a reset. A link reset takes the link down, which unlocks the checker and
+counts a drop, and the round goes on. A core or Ethernet reset drops the request of the
+core registers, and the store ends a snapshot visit in progress and drops its done once
+it sees the request fall. The core registers then hold no snapshot, so the next read of
+any word takes a new one. During a clock loss the core is held in reset, so a read in
+flight is answered with status 1. A stopped link clock only stops the round and the
+checker, which go on where they stopped when the clock returns through the glitch-free
+reference select, and the counts lose nothing.
+
 Registers
 ---------
 
