@@ -31,6 +31,7 @@ module event_builder_tb;
   logic [8*4-1:0] link_events;
   logic [8*4*32-1:0] link_counts;
   logic [31:0] spy_gaps;
+  logic holding;
 
   event_builder dut (.*);
 
