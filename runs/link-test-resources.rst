@@ -1,0 +1,251 @@
+Link test mode, receiver side: resources and timing
+===================================================
+
+Release 2.2 packs 69,685 logic cells (nextpnr's ``TRELLIS_COMB``, which counts each LUT4,
+two cells per CCU2C and the distributed RAM), and release 2.3 may add at most 1,400. The
+receiver side (eight checkers, their count storage, the ``TEST_COUNT`` reader and
+``events_held``) was given 1,000 of them.
+
+Every unit below was synthesized alone with the steps of the full flow and placed and
+routed out of context, with ``sclk_link`` at 80 MHz and ``clk_core`` at 100 MHz, a third
+above the 60 and 75 MHz at which they run. Seeds 1 to 3 ran side by side:
+
+.. code-block:: text
+
+   yosys -p 'read_slang --top UNIT ecp5_blackbox.sv rtl/tile_pkg.sv rtl/default_patterns_pkg.sv
+       rtl/*.sv; hierarchy -check -top UNIT; script flow/compare_map.ys;
+       synth_ecp5 -top UNIT -nowidelut -json UNIT.mapped.json'
+   python3 flow/control_sets.py UNIT.mapped.json UNIT.folded.json --top UNIT
+   python3 flow/carry_outputs.py UNIT.folded.json UNIT.json --top UNIT
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json UNIT.json --out-of-context
+       --pre-pack clocks.py --seed N --placer static --router router2 --tmg-ripup
+
+``clocks.py`` adds ``clock`` or ``clock_link`` at 80 MHz and ``clock_core`` at 100 MHz,
+and ``clock`` at 100 MHz for the core units. ``link_receiver`` cannot run out of context
+because its DELAYF must sit on a pad, so it ran as a top level with ``serial_in`` on U26
+and the two clocks as ``FREQUENCY PORT`` constraints, with ``--lpf-allow-unconstrained``
+and ``--allow-fabric-eclk`` as in the earlier receiver runs. "Before" is the RTL of
+commit 5c9e29a, "after" that of commit 6fca394.
+
+Sizing before the design was fixed
+----------------------------------
+
+The first checker kept its pending counts in 8, 11, 3 and 2 bits and used binary counters
+for the block position and the runs. Synthesized alone it gave 75 LUT4, 19 CCU2C and 54
+flip-flops (148 cells in the yosys count), 113 logic cells. The first count store kept the
+four links' counts in one DP16KD per side and took the pending counts through a 4:1
+multiplexer, with a freeze of the link for a snapshot: 108 LUT4, 16 CCU2C, 80 flip-flops
+(205 cells), 140 logic cells.
+
+.. list-table:: First versions, multiplied out
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - Flip-flops
+     - Logic cells
+     - DP16KD
+   * - checker x 8
+     - 600
+     - 152
+     - 432
+     - 904
+     - 0
+   * - count store x 2 (one per side)
+     - 216
+     - 32
+     - 160
+     - 280
+     - 2
+
+That is 1,184 cells before the reader in the core, over the share of 1,000, and the whole
+tile with the first reader packed 71,096 cells (+1,411). A store per link would have cost
+eight adders and eight DP16KD. The counts therefore stay in one block RAM per side, and
+these changes cut the logic:
+
+* The checkers hand their pending counts over through an output register that is zero
+  except in the cycle after a take, so the store ORs the four offers instead of
+  multiplexing them. A take clears the pending counts by a synchronous reset.
+* The store visits every link once in 108 cycles, which bounds the pending counts to 6, 9,
+  2 and 1 bits (at most 54 characters, 486 bit errors, 3 losses of lock and 1 drop between
+  takes).
+* The run of matches and the window share one 7-bit LFSR, and the block position is a
+  16-bit Johnson counter, which removes two carry chains per checker.
+* The snapshot is written by the store into spare words of its own block RAM during the
+  next visit of the link, with the two halves of each ``TEST_COUNT`` word at adjacent
+  addresses, so the reader in the core needs neither a freeze nor a 107-bit copy with a
+  six-way multiplexer. The first reader added 204 cells to ``core_registers``, the final
+  one 78.
+
+Results
+-------
+
+.. list-table:: Final units
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - Flip-flops
+     - TRELLIS_COMB
+     - DP16KD
+   * - ``link_checker``
+     - 83
+     - 8
+     - 76
+     - 108
+     - 0
+   * - ``test_count_store``
+     - 81
+     - 9
+     - 75
+     - 104
+     - 1
+   * - ``core_registers`` before
+     - 512
+     - 32
+     - 603
+     - 589
+     - 0
+   * - ``core_registers`` after
+     - 574
+     - 37
+     - 622
+     - 667
+     - 0
+   * - ``link_receiver`` before
+     - 610
+     - 90
+     - 430
+     - 849
+     - 2
+   * - ``link_receiver`` after
+     - 687
+     - 98
+     - 512
+     - 949
+     - 2
+   * - ``event_builder`` before
+     - 1,849
+     - 466
+     - 1,247
+     - 3,014
+     - 4
+   * - ``event_builder`` after
+     - 1,848
+     - 466
+     - 1,248
+     - 3,013
+     - 4
+
+.. list-table:: Maximum frequency after routing (MHz)
+   :header-rows: 1
+
+   * - Unit and clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``link_checker`` ``clock`` (80)
+     - 120.26
+     - 118.96
+     - 121.60
+   * - ``test_count_store`` ``clock_link`` (80)
+     - 135.24
+     - 133.17
+     - 128.98
+   * - ``test_count_store`` ``clock_core`` (100)
+     - 516.80
+     - 563.06
+     - 586.85
+   * - ``core_registers`` before (100)
+     - 190.84
+     - 184.88
+     - 162.42
+   * - ``core_registers`` after (100)
+     - 149.88
+     - 161.86
+     - 153.37
+   * - ``link_receiver`` before, ``clock_link`` (80)
+     - 100.58
+     - 99.64
+     - 96.70
+   * - ``link_receiver`` after, ``clock_link`` (80)
+     - 96.97
+     - 95.12
+     - 93.31
+   * - ``link_receiver`` before, ``clock_core`` (100)
+     - 121.82
+     - 129.65
+     - 113.78
+   * - ``link_receiver`` after, ``clock_core`` (100)
+     - 128.73
+     - 122.84
+     - 120.26
+   * - ``event_builder`` before (100)
+     - 110.01
+     - 127.24
+     - 116.32
+   * - ``event_builder`` after (100)
+     - 115.94
+     - 125.57
+     - 115.81
+
+Every unit meets its clock on every seed. The worst checker path runs from the sequence
+state through the compare and the bit count into the pending bit errors (8.3 ns), the
+store's from the slot count through the 16-bit add into the saturation of the written
+word (7.4 ns), and the reader's from the access state through the half-word strobe into
+``counter_read`` (6.7 ns). The receiver's worst ``sclk_link`` path is still in the frame
+parser (``hits`` to the enable of ``word``, 10.3 ns), as before the change.
+
+Whole tile
+----------
+
+``make pack`` of this branch ties ``LINK_TEST`` to zero until the register file drives it,
+so synthesis removes most of the checkers and its count says little. The figures below
+come from a copy of the RTL in which ``rich_tile`` loads the twelve test bits and toggles
+from two configuration registers and ORs ``link_test_seen`` and ``events_held`` into a
+light, so that nothing is removed. Those additions are 24 flip-flops and a few LUTs.
+
+.. list-table:: Packed logic cells of the whole tile
+   :header-rows: 1
+
+   * - RTL
+     - TRELLIS_COMB
+     - Added
+     - DP16KD
+   * - release 2.2 (commit 5c9e29a)
+     - 69,685
+     - 0
+     - 194
+   * - offers, store with a freeze, reader with a 107-bit copy
+     - 71,096
+     - 1,411
+     - 196
+   * - snapshot written by the store, first half-word reader
+     - 70,883
+     - 1,198
+     - 196
+   * - LFSR and Johnson counters, leaner reader (commit 6fca394)
+     - 70,794
+     - 1,109
+     - 196
+
+The receiver side adds 1,109 cells, 109 (11 %) more than its share of 1,000, and uses 79 %
+of the release's 1,400 (71,085 in all). The eight checkers account for 800 to 860 of them
+(108 cells each out of context, 100 inside the receiver), the two stores for about 210
+and the reader for 78. The per-unit figures add up to the whole-tile figure to within a
+few dozen cells, so the excess is not a side effect of the merge into the tile. The share
+is not met. The largest remaining items per checker are the bit error count (the 9-bit
+pending adder with its bit count, 26 cells), the sequence with its compare and the
+reseeding multiplexer (25 cells) and the lock and window control. A checker shared by two
+links of a side in alternate cycles might save about 300 cells (an estimate, not
+synthesized) and was not attempted.
+
+What was not checked
+--------------------
+
+Hold times, the IDDRX2F capture and the clock crossings were not analysed in these runs.
+The counts of the whole tile come from ``nextpnr-ecp5 --pack-only``, without placement.
+The stores sit beside the receivers in these runs only as far as the placer put them;
+their routes to the core registers are seen first in the next full run.
