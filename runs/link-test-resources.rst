@@ -201,11 +201,11 @@ parser (``hits`` to the enable of ``word``, 10.3 ns), as before the change.
 Whole tile
 ----------
 
-``make pack`` of this branch ties ``LINK_TEST`` to zero until the register file drives it,
-so synthesis removes most of the checkers and its count says little. The figures below
-come from a copy of the RTL in which ``rich_tile`` loads the twelve test bits and toggles
-from two configuration registers and ORs ``link_test_seen`` and ``events_held`` into a
-light, so that nothing is removed. Those additions are 24 flip-flops and a few LUTs.
+Until the register file drove ``LINK_TEST``, this branch tied it to zero, so synthesis
+removed most of the checkers. The figures of this side alone therefore come from a copy
+of the RTL in which ``rich_tile`` loads the twelve test bits and toggles from two
+configuration registers and ORs ``link_test_seen`` and ``events_held`` into a light, so
+that nothing is removed. Those additions are 24 flip-flops and a few LUTs.
 
 .. list-table:: Packed logic cells of the whole tile
    :header-rows: 1
@@ -241,6 +241,11 @@ pending adder with its bit count, 26 cells), the sequence with its compare and t
 reseeding multiplexer (25 cells) and the lock and window control. A checker shared by two
 links of a side in alternate cycles might save about 300 cells (an estimate, not
 synthesized) and was not attempted.
+
+``make pack`` of this branch after the merge of the register file and output link
+(commit 54ed7de, which also carries the request queue's drop count) packs 71,136 cells
+(85.1 %), 51 over the release's ceiling of 71,085, with 196 DP16KD and 50,365 flip-flops.
+By difference with the copy above, those other changes add about 340 cells.
 
 What was not checked
 --------------------
