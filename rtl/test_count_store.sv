@@ -67,12 +67,16 @@ module test_count_store (
   end
 
   // pending counts of the next link, from the one offer that is not zero
-  logic taken;
   logic [20:0] offer;
-  logic [5:0] take_characters;
-  logic [8:0] take_errors;
-  logic [1:0] take_losses, take_flags;
-  logic take_drops, take_clear;
+  /* verilator lint_off PROCASSINIT */
+  logic taken = 1'b0;
+  logic [5:0] take_characters = '0;
+  logic [8:0] take_errors = '0;
+  logic [1:0] take_losses = '0;
+  logic [1:0] take_flags = '0;
+  logic take_drops = 1'b0;
+  logic take_clear = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign offer = offers[20:0] | offers[41:21] | offers[62:42] | offers[83:63];
 
@@ -84,12 +88,17 @@ module test_count_store (
 
   // read, add, write
   logic [5:0] address;
-  logic [16:0] memory_out, stored, write_data;
+  logic [16:0] memory_out;
   logic [16:0] sum;
   logic [15:0] addend;
   logic [2:0] word;
   logic [3:0] half;
-  logic carry, write;
+  logic write;
+  /* verilator lint_off PROCASSINIT */
+  logic [16:0] stored = '0;
+  logic [16:0] write_data = '0;
+  logic carry = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_comb begin
     case (word)
