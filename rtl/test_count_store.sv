@@ -93,12 +93,8 @@ module test_count_store (
   logic [15:0] addend;
   logic [2:0] word;
   logic [3:0] half;
-  logic write;
-  /* verilator lint_off PROCASSINIT */
-  logic [16:0] stored = '0;
-  logic [16:0] write_data = '0;
-  logic carry = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic [16:0] stored, write_data;
+  logic carry, write;
 
   always_comb begin
     case (word)
