@@ -251,6 +251,9 @@ What was not checked
 --------------------
 
 Hold times, the IDDRX2F capture and the clock crossings were not analysed in these runs.
+``trigger_core`` and ``rich_tile`` were not placed alone, because each is most of the
+tile; their changes are the stores' register stages, the count of events inside the core
+and wiring.
 The counts of the whole tile come from ``nextpnr-ecp5 --pack-only``, without placement.
 The stores sit beside the receivers in these runs only as far as the placer put them;
 their routes to the core registers are seen first in the next full run.
