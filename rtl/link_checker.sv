@@ -44,8 +44,9 @@ module link_checker (
     for (int i = 0; i < 9; i++) ones = ones + 4'(bits[i]);
   endfunction
 
-  // The checker and its pending counts carry no reset: a link reset takes the link down,
-  // which unlocks the checker, and the counts must outlive it.
+  // The checker and its pending counts have no reset, because a link reset takes the link
+  // down, which unlocks the checker, and the counts must outlive it. The pending counts
+  // hold what 54 characters can bring, the most between two takes of the store.
   /* verilator lint_off PROCASSINIT */
   logic [6:0] state = '0;
   logic [15:0] position = '0;
