@@ -319,7 +319,7 @@ Ethernet resets and through a clock loss, and only the power-up reset ends it.
 
 The counts are core registers, answered with status 1 while the core is in reset or in
 its clear sweep, and when a link clock has stopped for longer than the read waits for it
-(6.8 us). A host reads words 0 to 5 of a link in one request, word 0 first, so
+(3.4 us). A host reads words 0 to 5 of a link in one request, word 0 first, so
 that every word comes from one snapshot. The snapshot holds every character checked 10 us
 or more before the read and none after its reply, and a read 10 us or more after the
 reply to the starting write shows only the new test. The error rate is

@@ -1455,7 +1455,7 @@ counts of the new test only.
    * - words 1 to 5 from the last snapshot
      - 11 ``clk_core`` cycles (0.15 us)
 
-The core registers wait at most 511 ``clk_core`` cycles (6.8 us) for the store to end the
+The core registers wait at most 255 ``clk_core`` cycles (3.4 us) for the store to end the
 last request and as long again for the snapshot, and answer with status 1 when a wait
 runs out, which happens only while a link clock has stopped. Nothing in the checkers and
 the stores has a reset. A link reset takes the link down, which unlocks the checker and

@@ -183,15 +183,15 @@ module core_registers
 
   logic snapshot_valid;
   logic [2:0] snapshot_link;
-  logic [8:0] test_wait;
+  logic [7:0] test_wait;
   logic test_saturated;
 
   // Every read loads counter_read before it is used, so it has no reset. Saturated bit
   // errors read as all ones; the flag comes with the high half, which is read first.
   logic high_taken, low_taken;
 
-  assign high_taken = access_state == TEST_READ && test_wait == 9'(TEST_LATENCY);
-  assign low_taken = access_state == TEST_READ && test_wait == 9'(TEST_LATENCY + 1);
+  assign high_taken = access_state == TEST_READ && test_wait == 8'(TEST_LATENCY);
+  assign low_taken = access_state == TEST_READ && test_wait == 8'(TEST_LATENCY + 1);
 
   always_ff @(posedge clock) begin
     if (high_taken && test_data[16])
@@ -279,13 +279,13 @@ module core_registers
 
         // the store must have seen the last request fall before the next rises
         TEST_RELEASE: begin
-          test_wait <= test_wait + 9'd1;
+          test_wait <= test_wait + 8'd1;
           if (!test_done) begin
             test_link <= counter[5:3];
             test_snapshot <= 1'b1;
             test_wait <= '0;
             access_state <= TEST_REQUEST;
-          end else if (test_wait == 9'h1FF) begin
+          end else if (test_wait == 8'hFF) begin
             core_status <= 1'b1;
             core_acknowledge <= 1'b1;
             access_state <= ACCESS_HOLD;
@@ -293,14 +293,14 @@ module core_registers
         end
 
         TEST_REQUEST: begin
-          test_wait <= test_wait + 9'd1;
+          test_wait <= test_wait + 8'd1;
           if (test_done) begin
             test_snapshot <= 1'b0;
             snapshot_valid <= 1'b1;
             snapshot_link <= test_link;
             test_wait <= '0;
             access_state <= TEST_READ;
-          end else if (test_wait == 9'h1FF) begin
+          end else if (test_wait == 8'hFF) begin
             test_snapshot <= 1'b0;
             core_status <= 1'b1;
             core_acknowledge <= 1'b1;
@@ -309,11 +309,11 @@ module core_registers
         end
 
         TEST_READ: begin
-          test_wait <= test_wait + 9'd1;
-          test_word <= {counter[2:0], test_wait == 9'd0};
-          if (test_wait == 9'(TEST_LATENCY))
+          test_wait <= test_wait + 8'd1;
+          test_word <= {counter[2:0], test_wait == 8'd0};
+          if (test_wait == 8'(TEST_LATENCY))
             test_saturated <= test_data[16];
-          if (test_wait == 9'(TEST_LATENCY + 1))
+          if (test_wait == 8'(TEST_LATENCY + 1))
             access_state <= ACCESS_TAKE;
         end
 

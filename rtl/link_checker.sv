@@ -8,7 +8,7 @@ module link_checker (
   input  logic test,
   input  logic start,
   input  logic take,
-  output logic [20:0] offer
+  output logic [19:0] offer
 );
 
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -46,7 +46,9 @@ module link_checker (
 
   // The checker and its pending counts have no reset, because a link reset takes the link
   // down, which unlocks the checker, and the counts must outlive it. The pending counts
-  // hold what 54 characters can bring, the most between two takes of the store.
+  // hold what 54 characters can bring, the most between two takes of the store: at most
+  // 23 of them mismatch while locked (two windows before a loss of lock, a relock of 17
+  // characters and eight more), so at most 207 bit errors and two losses.
   /* verilator lint_off PROCASSINIT */
   logic [6:0] state = '0;
   logic [15:0] position = '0;
@@ -56,7 +58,7 @@ module link_checker (
   logic [2:0] mismatches = '0;
   logic up_last = 1'b0;
   logic [5:0] character_count = '0;
-  logic [8:0] error_count = '0;
+  logic [7:0] error_count = '0;
   logic [1:0] loss_count = '0;
   logic drop_count = 1'b0;
   logic clear = 1'b0;
@@ -129,7 +131,7 @@ module link_checker (
   // cycle, so the store can OR the offers of its links.
   logic drop;
   logic [5:0] characters;
-  logic [8:0] errors;
+  logic [7:0] errors;
   logic [1:0] losses;
   logic drops;
 
@@ -137,7 +139,7 @@ module link_checker (
 
   assign drop = up_last && !up && test;
   assign characters = character_count + 6'(compared);
-  assign errors = error_count + (compared ? 9'(bit_errors) : 9'd0);
+  assign errors = error_count + 8'(bit_errors & {4{compared}});
   assign losses = loss_count + 2'(lost);
   assign drops = drop_count | drop;
 

@@ -21,7 +21,7 @@ module link_receiver #(
   input  logic link_test_start,
   output logic test_seen,                    // sclk_link
   input  logic test_take,
-  output logic [20:0] test_offer
+  output logic [19:0] test_offer
 );
   /* verilator lint_on UNUSEDPARAM */
 

@@ -1,6 +1,6 @@
 module test_count_store (
   input  logic clock_link,
-  input  logic [83:0] offers,
+  input  logic [79:0] offers,
   output logic [3:0] take,
 
   input  logic clock_core,
@@ -67,18 +67,18 @@ module test_count_store (
   end
 
   // pending counts of the next link, from the one offer that is not zero
-  logic [20:0] offer;
+  logic [19:0] offer;
   /* verilator lint_off PROCASSINIT */
   logic taken = 1'b0;
   logic [5:0] take_characters = '0;
-  logic [8:0] take_errors = '0;
+  logic [7:0] take_errors = '0;
   logic [1:0] take_losses = '0;
   logic [1:0] take_flags = '0;
   logic take_drops = 1'b0;
   logic take_clear = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  assign offer = offers[20:0] | offers[41:21] | offers[62:42] | offers[83:63];
+  assign offer = offers[19:0] | offers[39:20] | offers[59:40] | offers[79:60];
 
   always_ff @(posedge clock_link) begin
     taken <= take != 0;

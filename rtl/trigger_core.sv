@@ -94,7 +94,7 @@ module trigger_core
   logic [LINKS-1:0] scan_ended;
   logic [LINKS-1:0] link_drops;
   logic [LINKS-1:0] test_take;
-  logic [LINKS*21-1:0] test_offer;
+  logic [LINKS*20-1:0] test_offer;
 
   for (genvar link = 0; link < LINKS; link++) begin : receiver
     localparam bit RIGHT = link >= LINKS / 2;
@@ -134,7 +134,7 @@ module trigger_core
       .link_test_start(link_test_start[link]),
       .test_seen(link_test_seen[link]),
       .test_take(test_take[link]),
-      .test_offer(test_offer[21*link +: 21])
+      .test_offer(test_offer[20*link +: 20])
     );
 
     // last eye result, kept through every reset
@@ -175,7 +175,7 @@ module trigger_core
   for (genvar side = 0; side < 2; side++) begin : test_store
     test_count_store store (
       .clock_link(side == 1 ? clock_link_right : clock_link_left),
-      .offers(test_offer[84*side +: 84]),
+      .offers(test_offer[80*side +: 80]),
       .take(test_take[4*side +: 4]),
       .clock_core(clock_core),
       .snapshot(test_snapshot_far[side]),
