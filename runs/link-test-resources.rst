@@ -25,7 +25,8 @@ and ``clock`` at 100 MHz for the core units. ``link_receiver`` cannot run out of
 because its DELAYF must sit on a pad, so it ran as a top level with ``serial_in`` on U26
 and the two clocks as ``FREQUENCY PORT`` constraints, with ``--lpf-allow-unconstrained``
 and ``--allow-fabric-eclk`` as in the earlier receiver runs. "Before" is the RTL of
-commit 5c9e29a, "after" that of commit 6fca394.
+commit 5c9e29a, "after" that of commit 6102ca5 (for the event builder that of commit
+6fca394, unchanged since).
 
 Sizing before the design was fixed
 ----------------------------------
@@ -59,24 +60,27 @@ multiplexer, with a freeze of the link for a snapshot: 108 LUT4, 16 CCU2C, 80 fl
      - 280
      - 2
 
-That is 1,184 cells before the reader in the core, over the share of 1,000, and the whole
-tile with the first reader packed 71,096 cells (+1,411). A store per link would have cost
+That is 1,184 cells before the reader in the core, over the share of 1,000. The first
+complete design, which already had the offers below and the first reader, packed 71,096
+cells in the whole tile (+1,411). A store per link would have cost
 eight adders and eight DP16KD. The counts therefore stay in one block RAM per side, and
 these changes cut the logic:
 
 * The checkers hand their pending counts over through an output register that is zero
   except in the cycle after a take, so the store ORs the four offers instead of
   multiplexing them. A take clears the pending counts by a synchronous reset.
-* The store visits every link once in 108 cycles, which bounds the pending counts to 6, 9,
-  2 and 1 bits (at most 54 characters, 486 bit errors, 3 losses of lock and 1 drop between
-  takes).
+* The store visits every link once in 108 cycles, which bounds the pending counts to 6, 8,
+  2 and 1 bits. Between two takes there are at most 54 characters, of which at most 23
+  mismatch while locked (up to 15 in a locked period across two windows, a relock of at
+  least 17 characters, then up to 8 more), so at most 207 bit errors, 2 losses of lock and
+  1 drop.
 * The run of matches and the window share one 7-bit LFSR, and the block position is a
   16-bit Johnson counter, which removes two carry chains per checker.
 * The snapshot is written by the store into spare words of its own block RAM during the
   next visit of the link, with the two halves of each ``TEST_COUNT`` word at adjacent
   addresses, so the reader in the core needs neither a freeze nor a 107-bit copy with a
   six-way multiplexer. The first reader added 204 cells to ``core_registers``, the final
-  one 78.
+  one 69.
 
 Results
 -------
@@ -92,15 +96,15 @@ Results
      - DP16KD
    * - ``link_checker``
      - 83
-     - 8
-     - 76
-     - 108
+     - 7
+     - 74
+     - 106
      - 0
    * - ``test_count_store``
-     - 81
+     - 78
      - 9
-     - 75
-     - 104
+     - 74
+     - 101
      - 1
    * - ``core_registers`` before
      - 512
@@ -109,10 +113,10 @@ Results
      - 589
      - 0
    * - ``core_registers`` after
-     - 574
-     - 37
-     - 622
-     - 667
+     - 567
+     - 36
+     - 621
+     - 658
      - 0
    * - ``link_receiver`` before
      - 610
@@ -121,10 +125,10 @@ Results
      - 849
      - 2
    * - ``link_receiver`` after
-     - 687
-     - 98
-     - 512
-     - 949
+     - 688
+     - 97
+     - 510
+     - 948
      - 2
    * - ``event_builder`` before
      - 1,849
@@ -147,41 +151,41 @@ Results
      - Seed 2
      - Seed 3
    * - ``link_checker`` ``clock`` (80)
-     - 120.26
-     - 118.96
-     - 121.60
+     - 126.52
+     - 126.07
+     - 111.10
    * - ``test_count_store`` ``clock_link`` (80)
-     - 135.24
-     - 133.17
-     - 128.98
+     - 146.35
+     - 141.26
+     - 138.14
    * - ``test_count_store`` ``clock_core`` (100)
-     - 516.80
-     - 563.06
-     - 586.85
+     - 580.72
+     - 589.62
+     - 597.73
    * - ``core_registers`` before (100)
      - 190.84
      - 184.88
      - 162.42
    * - ``core_registers`` after (100)
-     - 149.88
-     - 161.86
-     - 153.37
+     - 153.87
+     - 167.42
+     - 162.97
    * - ``link_receiver`` before, ``clock_link`` (80)
      - 100.58
      - 99.64
      - 96.70
    * - ``link_receiver`` after, ``clock_link`` (80)
-     - 96.97
-     - 95.12
-     - 93.31
+     - 95.56
+     - 92.06
+     - 93.40
    * - ``link_receiver`` before, ``clock_core`` (100)
      - 121.82
      - 129.65
      - 113.78
    * - ``link_receiver`` after, ``clock_core`` (100)
-     - 128.73
-     - 122.84
-     - 120.26
+     - 137.27
+     - 137.68
+     - 113.03
    * - ``event_builder`` before (100)
      - 110.01
      - 127.24
@@ -191,12 +195,13 @@ Results
      - 125.57
      - 115.81
 
-Every unit meets its clock on every seed. The worst checker path runs from the sequence
-state through the compare and the bit count into the pending bit errors (8.3 ns), the
-store's from the slot count through the 16-bit add into the saturation of the written
-word (7.4 ns), and the reader's from the access state through the half-word strobe into
-``counter_read`` (6.7 ns). The receiver's worst ``sclk_link`` path is still in the frame
-parser (``hits`` to the enable of ``word``, 10.3 ns), as before the change.
+Every unit meets its clock on every seed. The worst checker path (seed 3) runs from the
+sequence state through the compare and the lock decision into the enable of the run
+register, 9.0 ns of which 6.9 ns is routing. The store's runs from the slot count through
+the 16-bit add into the saturation of the written word (7.2 ns), and the reader's worst
+path (seed 1) ends in ``snapshot_valid`` (6.5 ns). The receiver's worst ``sclk_link``
+paths are in the deserializer (the state into the decode table's address, 10.9 ns on seed
+2) and the frame parser, as before the change, and none of them passes the checker.
 
 Whole tile
 ----------
@@ -230,22 +235,44 @@ that nothing is removed. Those additions are 24 flip-flops and a few LUTs.
      - 70,794
      - 1,109
      - 196
+   * - 8-bit pending bit errors and waits (commit 6102ca5)
+     - 70,868
+     - 1,183
+     - 196
 
-The receiver side adds 1,109 cells, 109 (11 %) more than its share of 1,000, and uses 79 %
-of the release's 1,400 (71,085 in all). The eight checkers account for 800 to 860 of them
-(108 cells each out of context, 100 inside the receiver), the two stores for about 210
-and the reader for 78. The per-unit figures add up to the whole-tile figure to within a
-few dozen cells, so the excess is not a side effect of the merge into the tile. The share
-is not met. The largest remaining items per checker are the bit error count (the 9-bit
-pending adder with its bit count, 26 cells), the sequence with its compare and the
-reseeding multiplexer (25 cells) and the lock and window control. A checker shared by two
-links of a side in alternate cycles might save about 300 cells (an estimate, not
-synthesized) and was not attempted.
+The last two rows differ by little in the RTL (the units lost 31 cells out of context) but
+by 74 cells in the tile, so the synthesis of the whole tile varies by several tens of
+cells from one netlist to the next. Either way the receiver side adds more than its share
+of 1,000, by 109 to 183 cells. The eight checkers account for 800 to 850 of them (106
+cells each out of context, 99 inside the receiver), the two stores for about 200 and the
+reader for 69. The share is not met. The largest remaining items per checker are the bit
+error count (the pending adder with its bit count, about 24 cells), the sequence with its
+compare and the reseeding multiplexer (25 cells) and the lock and window control. A
+checker shared by two links of a side in alternate cycles might save about 300 cells (an
+estimate, not synthesized) and was not attempted.
 
-``make pack`` of this branch after the merge of the register file and output link
-(commit 54ed7de, which also carries the request queue's drop count) packs 71,136 cells
-(85.1 %), 51 over the release's ceiling of 71,085, with 196 DP16KD and 50,365 flip-flops.
-By difference with the copy above, those other changes add about 340 cells.
+``make pack`` of this branch after the merge of the register file and output link, which
+also carries the request queue's drop count, gives the figure that counts for the release:
+
+.. list-table:: make pack of the branch
+   :header-rows: 1
+
+   * - Commit
+     - TRELLIS_COMB
+     - Against 71,085
+   * - 54ed7de
+     - 71,136
+     - 51 over
+   * - a977c5a (initial values of the store)
+     - 71,114
+     - 29 over
+   * - 6102ca5
+     - 71,043 (84.9 %)
+     - 42 under
+
+Release 2.3 so far thus adds 1,358 of its 1,400 cells, with 196 DP16KD and 50,365
+flip-flops. The register file and the output link report about 290 cells of their own
+(``runs/eth-ooc.rst``, ``runs/output-lanes-ooc.rst``), which puts this side near 1,070.
 
 What was not checked
 --------------------
