@@ -14,7 +14,7 @@ module test_count_store (
   // Words 0 to 7 of link i are at 8 i: the characters in 16-bit parts (word 2 bits 39:32),
   // the bit errors (word 4 bit 16 is set once they saturate), the losses of lock, the
   // drops and the flags. The snapshot from 32 on holds the low half of TEST_COUNT word k
-  // at 32 + 2 k and the high half at 33 + 2 k; the high halves that are always zero are
+  // at 32 + 2 k and the high half at 33 + 2 k. The high halves that are always zero are
   // never written. Everything is cleared at configuration only.
   (* ram_style = "block" *) logic [16:0] memory [48];
 
