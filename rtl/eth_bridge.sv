@@ -52,6 +52,12 @@ module eth_bridge
   input  logic [31:0]  spy_read_data,
   input  logic         spy_read_valid,
 
+  // link test
+  output logic [11:0]  link_test,
+  output logic [11:0]  link_test_start,
+  input  logic [11:0]  link_test_seen,
+  input  logic         events_held,
+
   // phy management pins
   output logic         phy_mdc,
   output logic         phy_mdio_low,
@@ -176,12 +182,13 @@ module eth_bridge
   logic [47:0] request_mac;
   logic [31:0] request_ip;
   logic [15:0] request_port;
+  logic request_dropped;
 
   eth_request_queue queue (
     .clock(clock_eth), .reset(reset_protocol), .hold(ethernet_reset_waiting),
     .payload_valid, .payload_data, .payload_end, .payload_good, .source_mac, .source_ip, .source_port,
     .request_ready, .request_valid, .request_data, .request_end, .request_good,
-    .request_mac, .request_ip, .request_port
+    .request_mac, .request_ip, .request_port, .drop_full(request_dropped)
   );
 
   eth_protocol protocol (
@@ -206,7 +213,8 @@ module eth_bridge
     .core_acknowledge, .core_read_data, .core_status,
     .spy_write_pointer, .spy_read_pointer, .spy_reset,
     .spy_read_request, .spy_read_address, .spy_read_data, .spy_read_valid,
-    .mdio_start, .mdio_write_data, .mdio_command, .mdio_status
+    .mdio_start, .mdio_write_data, .mdio_command, .mdio_status,
+    .link_test, .link_test_start, .link_test_seen, .events_held, .request_dropped
   );
 
   // phy management, reset by the power-up reset alone so that no frame is ever cut
