@@ -16,11 +16,11 @@ module eth_request_queue_tb;
   // the register file lowers hold as it requests the Ethernet reset, which reaches the queue
   // three edges later through the clock and reset unit and the bridge's reset register
   localparam int HOLD_TO_RESET = 3;
-  // The queue's reset lasts three cycles at the least, the stages of the domain's reset
-  // synchronizer, and a reset requested through CONTROL sixteen. A reset of one or two cycles
-  // leaves stale flags in the queue and is not driven.
-  localparam int SHORTEST_RESET = 3;
   localparam int REQUESTED_RESET = 16;
+  // specification, section Request queue: a byte is written while the bytes held three
+  // edges before are 2,045 or fewer, and a replay frees its space at the edge of its end
+  localparam int ROOM_LAG = 3;
+  localparam int ROOM_LIMIT = 2045;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
@@ -80,6 +80,10 @@ module eth_request_queue_tb;
     Datagram before_end[$];
     bit end_noted;
     int noted_at = -1;
+    // verdict of the reference model: 0 none, 1 kept, 2 dropped for room
+    int verdict = 0;
+    int verdict_at = -1;
+    int written = 0;
 
     function int space();
       return bytes.size() + SENDER_BYTES;
@@ -156,6 +160,8 @@ module eth_request_queue_tb;
   Datagram open_list[$];
   Datagram by_sender[logic [95:0]];
   Datagram sending;
+  Datagram driven;
+  Datagram replayed_now;
   Datagram in_flight[$];
   int next_id = 0;
   int epoch = 0;
@@ -185,6 +191,99 @@ module eth_request_queue_tb;
   int idle_delay_low = 1 << 30, idle_delay_high = -(1 << 30), idle_delays = 0;
   int ready_to_byte_low = 1 << 30, ready_to_byte_high = 0;
   int hold_cycles = 0;
+  int judged_kept = 0, judged_dropped = 0, unjudged = 0, trailer_drops = 0, model_differs = 0;
+  int short_resets = 0;
+
+  // reference model of the fill, one step per clock edge
+  int model_fill = 0;
+  int fill_history[ROOM_LAG];
+  Datagram model_writing;
+  bit model_overflow = 1'b0;
+  Datagram model_trailer;
+  int trailer_left = 0;
+  Datagram model_kept[$];
+
+  function automatic void model_verdict(input Datagram d, input int verdict);
+    d.verdict = verdict;
+    d.verdict_at = cycle;
+    if (verdict == 1) model_kept.push_back(d);
+  endfunction
+
+  // inputs as the edge took them, and the replayed end that the edge raised
+  task automatic model_step;
+    bit room;
+    if (reset) begin
+      model_fill = 0;
+      foreach (fill_history[i]) fill_history[i] = 0;
+      model_writing = null;
+      model_overflow = 1'b0;
+      model_trailer = null;
+      trailer_left = 0;
+      model_kept.delete();
+      replayed_now = null;
+      return;
+    end
+    room = fill_history[ROOM_LAG - 1] <= ROOM_LIMIT;
+
+    // sender bytes after the end
+    if (model_trailer != null) begin
+      if (room) begin
+        model_fill++;
+        model_trailer.written++;
+        if (--trailer_left == 0) begin
+          model_verdict(model_trailer, 1);
+          model_trailer = null;
+        end
+      end else begin
+        model_fill -= model_trailer.written;
+        model_verdict(model_trailer, 2);
+        trailer_drops++;
+        model_trailer = null;
+        trailer_left = 0;
+      end
+    end
+
+    // payload bytes
+    if (payload_valid && driven != null) begin
+      if (model_writing != driven) begin
+        model_writing = driven;
+        model_overflow = 1'b0;
+      end
+      if (!model_overflow && room) begin
+        model_fill++;
+        driven.written++;
+      end else begin
+        model_overflow = 1'b1;
+      end
+    end
+    if (payload_end && driven != null) begin
+      if (model_writing == driven && payload_good && !model_overflow) begin
+        model_trailer = driven;
+        trailer_left = SENDER_BYTES;
+      end else begin
+        if (model_writing == driven) model_fill -= driven.written;
+        if (payload_good) model_verdict(driven, 2);
+      end
+      model_writing = null;
+      model_overflow = 1'b0;
+    end
+
+    // a replay frees its space, and a kept datagram that it passes was not kept by the queue
+    if (replayed_now != null) begin
+      while (model_kept.size() > 0 && model_kept[0] != replayed_now) begin
+        model_fill -= model_kept[0].space();
+        void'(model_kept.pop_front());
+      end
+      if (model_kept.size() > 0) begin
+        model_fill -= replayed_now.space();
+        void'(model_kept.pop_front());
+      end
+      replayed_now = null;
+    end
+
+    for (int i = ROOM_LAG - 1; i > 0; i--) fill_history[i] = fill_history[i - 1];
+    fill_history[0] = model_fill;
+  endtask
 
   function automatic Datagram send(input int length, input bit good = 1'b1, input int spacing = SPACING);
     Datagram d = new();
@@ -225,6 +324,19 @@ module eth_request_queue_tb;
       end
       least += d.before_end[i].space();
       waiting++;
+    end
+    if (d.verdict == 0) begin
+      unjudged++;
+      fail($sformatf("datagram %0d of %0d bytes %s, the model has no verdict", d.id, d.bytes.size(),
+                     d.fate == 1 ? "kept" : "dropped"));
+    end else begin
+      check(d.verdict == d.fate,
+            $sformatf("datagram %0d of %0d bytes %s, the model %s it (%0d bytes written, cycle %0d)", d.id, d.bytes.size(),
+                      d.fate == 1 ? "kept" : "dropped", d.verdict == 1 ? "keeps" : "drops for room", d.written,
+                      d.verdict_at));
+      if (d.verdict != d.fate) model_differs++;
+      else if (d.fate == 1) judged_kept++;
+      else judged_dropped++;
     end
     if (d.fate == 1) begin
       if (least + d.space() > bytes_peak) bytes_peak = least + d.space();
@@ -340,6 +452,7 @@ module eth_request_queue_tb;
       return;
     end
     void'(open_list.pop_front());
+    replayed_now = d;
     d.fate = 1;
     d.replay_first_at = replay_first;
     d.replay_end_at = cycle;
@@ -364,6 +477,7 @@ module eth_request_queue_tb;
     bit first_cycle;
     int spacing;
     first_cycle = reset_before && !reset_request;
+    driven = null;
     reset = reset_request;
     hold = hold_request;
     payload_valid = 1'b0;
@@ -407,6 +521,7 @@ module eth_request_queue_tb;
     if (sending != null) begin
       if (byte_index < sending.bytes.size()) begin
         payload_valid = 1'b1;
+        driven = sending;
         payload_data = sending.bytes[byte_index];
         byte_index++;
         tail_left = sending.tail;
@@ -415,6 +530,7 @@ module eth_request_queue_tb;
         payload_data = 8'($urandom);
       end else begin
         payload_end = 1'b1;
+        driven = sending;
         payload_good = sending.good;
         sending.end_at = cycle;
         if (sending.good) begin
@@ -449,6 +565,7 @@ module eth_request_queue_tb;
 
   always @(negedge clock) begin
     check_outputs();
+    model_step();
     drive_inputs();
     if (hold) hold_cycles++;
     cycle++;
@@ -561,6 +678,7 @@ module eth_request_queue_tb;
   endtask
 
   int length_table[$] = '{1, 2, 17, 18, 40, 41, 100, 511, 1000, 1353, 1471, 1472};
+  int shortest_reset;
 
   initial begin
     int seed;
@@ -569,6 +687,7 @@ module eth_request_queue_tb;
     int fates[$];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("datagrams=%d", datagrams)) datagrams = 20000;
+    if (!$value$plusargs("shortest_reset=%d", shortest_reset)) shortest_reset = 1;
     void'($urandom(seed));
 
     run(8);
@@ -712,12 +831,49 @@ module eth_request_queue_tb;
                                                 SPACING + $urandom_range(i % 2 ? 0 : 200)));
       at = $urandom_range(round % 4 == 0 ? 200 : 9000, 1);
       run(at);
-      apply_reset(round % 5 == 0 ? SHORTEST_RESET : $urandom_range(20, SHORTEST_RESET));
+      apply_reset(round % 5 == 0 ? shortest_reset + round / 5 % 2 : $urandom_range(20, shortest_reset));
       if (round % 2) void'(send($urandom_range(LONGEST, 1), 1'b1, 0));
       wait_sent();
       settle();
     end
     phase_done("resets in mid-traffic");
+
+    // Resets of one and two cycles while the queue holds nearly its size, its start flag is
+    // set or a replay runs; the datagrams sent from the first cycle after the reset must find
+    // an empty queue and be replayed whole.
+    for (int round = 0; round < 200 && shortest_reset < 3; round++) begin
+      int cycles, first_length;
+      cycles = shortest_reset + round % 2;
+      busy_engine();
+      list = {send($urandom_range(200, 1))};
+      wait_sent();
+      wait_pending();
+      list.push_back(send(LONGEST));
+      list.push_back(send($urandom_range(HELD - LONGEST - 2 * SENDER_BYTES, 300)));
+      wait_sent();
+      run($urandom_range(200, 1));
+      if (round % 4 >= 2) begin
+        release_engine();
+        run($urandom_range(round % 4 == 2 ? 60 : 1600, 1));
+      end
+      apply_reset(cycles);
+      short_resets++;
+      first_length = round % 3 == 0 ? LONGEST : $urandom_range(LONGEST, 1);
+      list.push_back(send(first_length, 1'b1, 0));
+      list.push_back(send($urandom_range(LONGEST - first_length > 40 ? LONGEST - first_length : 40, 1)));
+      accept_percent = 100;
+      execute_manual = 1'b0;
+      execute_min = 1;
+      execute_max = 40;
+      wait_sent();
+      settle();
+      check(list[3].fate == 1 && list[4].fate == 1,
+            $sformatf("datagrams of %0d and %0d bytes sent from the first cycle after a reset of %0d cycles replayed whole (%s, %s)",
+                      list[3].bytes.size(), list[4].bytes.size(), cycles, fate_name(list[3]), fate_name(list[4])));
+      expect_fates($sformatf("reset of %0d cycles, round %0d", cycles, round), list,
+                   '{1, round % 4 >= 2 ? -1 : 3, round % 4 >= 2 ? -1 : 3, 1, 1});
+    end
+    phase_done("resets of one and two cycles");
 
     // random traffic
     accept_percent = 85;
@@ -741,7 +897,7 @@ module eth_request_queue_tb;
         wait_sent();
         if (i % 3000 == 2999) begin
           run($urandom_range(3000));
-          apply_reset($urandom_range(20, SHORTEST_RESET));
+          apply_reset($urandom_range(20, shortest_reset));
         end
         execute_max = i % 2000 == 999 ? 400 : 20000;
       end
@@ -751,8 +907,11 @@ module eth_request_queue_tb;
     settle();
     phase_done("random traffic");
 
-    $display("datagrams: %0d good, %0d bad, %0d replayed, %0d dropped for room; outcome left open: %0d kept, %0d dropped; %0d lost to %0d resets, %0d cut by a reset",
-             sent_good, sent_bad, replayed, dropped_full, kept_unpromised, dropped_unpromised, lost_reset, resets, abandoned);
+    $display("datagrams: %0d good, %0d bad, %0d replayed, %0d dropped for room; beyond the 2,047 bytes promised: %0d kept, %0d dropped; %0d lost to %0d resets (%0d of 1 or 2 cycles in their own phase), %0d cut by a reset",
+             sent_good, sent_bad, replayed, dropped_full, kept_unpromised, dropped_unpromised, lost_reset, resets,
+             short_resets, abandoned);
+    $display("model: %0d kept and %0d dropped for room as judged, %0d differ, %0d unjudged; %0d dropped at their sender bytes",
+             judged_kept, judged_dropped, model_differs, unjudged, trailer_drops);
     $display("queue: at most %0d datagrams waiting in %0d bytes, longest kept %0d bytes, %0d first bytes in the first cycle after a reset, closest spacing %0d cycles",
              waiting_peak, bytes_peak, longest_kept, first_cycle_sends, spacing_closest);
     $display("engine: %0d requests taken, %0d rejected, %0d datagrams while a request was held; first byte %0d to %0d cycles after the later of the end and request_ready high with hold low; hold high %0d cycles",
@@ -763,6 +922,7 @@ module eth_request_queue_tb;
     check(idle_delays > 0 && idle_delay_low == IDLE_DELAY && idle_delay_high == IDLE_DELAY,
           $sformatf("every idle delay is length + %0d", IDLE_DELAY));
 
+    check(unjudged == 0, $sformatf("%0d outcomes unjudged", unjudged));
     if (sent_good < datagrams || dropped_full == 0 || lost_reset == 0 || abandoned == 0 || first_cycle_sends < 100
         || bytes_peak < HELD || spacing_closest != SPACING || longest_kept != LONGEST || engine_rejected == 0)
       fail("stimulus missed a case it should cover");
