@@ -90,7 +90,7 @@ class Run:
             time.sleep(0.2)
         return None
 
-    def stop(self, expect_pass=True):
+    def stop(self, expect_pass=True, unaccounted=0):
         if self.process is None:
             return None
         if self.process.poll() is None:
@@ -114,7 +114,19 @@ class Run:
         else:
             self.check(code != 0 and re.search(r"^0 passed, 1 failed$", text, re.M) is not None,
                        f"testbench fails (exit {code})")
+        self.check_accounting(text, unaccounted)
         return text
+
+    def check_accounting(self, text, unaccounted):
+        match = re.search(r"tile_tb: udp bridge: (\d+) datagrams to the tile accounted: (\d+) answered, (\d+) dropped by a "
+                          r"full request queue, (\d+) dropped by other rules, (\d+) unaccounted", text)
+        named = re.findall(r"tile_tb: FAIL udp bridge: (datagram \d+ .*)", text)
+        summary = match.group(0).split("udp bridge: ", 1)[1] if match else "no accounting line from the bridge"
+        self.check(match is not None and int(match.group(1)) > 0 and int(match.group(5)) == unaccounted
+                   and len(named) == unaccounted,
+                   f"every datagram to the tile answered or dropped by a rule of the specification, "
+                   f"{unaccounted} planted: {summary}" + "".join(f"; {line}" for line in named[:4]))
+        return named
 
     # tool
 
@@ -428,6 +440,19 @@ def run_plant_replay(run):
                             text) is not None, "the bridge finds the write that the tile ran twice")
 
 
+def run_plant_loss(run):
+    if not run.start("basic", ["+no_streams", "+plant_lost_reply=3"]):
+        return
+    for address in ("0x0000", "0x0001", "0x0002", "0x0003"):
+        code, _ = run.tool("read", address)
+        run.check(code == 0, f"read {address}")
+    text = run.stop(expect_pass=False, unaccounted=1)
+    if text is not None:
+        run.check(re.search(r"tile_tb: FAIL udp bridge: datagram \d+ from 127\.0\.0\.1:\d+, \w+ session \w+ sequence "
+                            r"\d+, \d+ bytes, sent at \d+ ns: answered by the engine, but no reply left the tile", text)
+                  is not None, "the bridge names the datagram whose reply was removed")
+
+
 def run_service(run, sessions, lossless=False):
     # events of the 40 kHz rate run at their arrival times, 8.0 MB/s of spy records
     case = "rate_hang"
@@ -471,7 +496,7 @@ def main():
     parser.add_argument("--testbench", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service",
-                                         "host_service3", "host_plant_replay"))
+                                         "host_service3", "host_plant_replay", "host_plant_loss"))
     parser.add_argument("--sessions", type=int, default=1, help="drain sessions of host_service")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -493,6 +518,8 @@ def main():
             run_mdio_replace(run)
         elif args.name == "host_plant_replay":
             run_plant_replay(run)
+        elif args.name == "host_plant_loss":
+            run_plant_loss(run)
         elif args.name == "host_service3":
             run_service(run, 3, lossless=True)
         else:

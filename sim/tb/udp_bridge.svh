@@ -56,6 +56,268 @@ int bridge_writes_seen [logic [63:0]];
 int bridge_taps [LINK_COUNT];
 longint bridge_core_ready = -1;
 
+// Each datagram sent to the tile's protocol port is followed from the receive pins through
+// the request queue and the engine to its reply at the transmit pins. One that gets no
+// reply must have been dropped by a rule of the specification: over 1,472 bytes, a bad
+// frame that the bridge made, no room in the queue, or an Ethernet reset.
+localparam int ACCOUNT_HELD = 2047;
+localparam int ACCOUNT_SENDER_BYTES = 12;
+localparam int ACCOUNT_LONGEST = 1472;
+// from the engine's start of a reply to the end of its frame at the pins, 1,526 bytes at most
+localparam longint ACCOUNT_REPLY_WINDOW = 40_000_000;
+localparam longint ACCOUNT_SETTLE = 2_000_000_000;
+
+class BridgeDatagram;
+  int number;
+  int client;
+  host_bytes_t payload;
+  bit bad_frame = 1'b0;
+  longint sent = -1;
+  // 0 on the pins, 1 waiting in the queue, 2 replayed, 3 reply started, 4 settled
+  int stage = 0;
+  string outcome = "";
+  bit allowed = 1'b0;
+  bit full_drop = 1'b0;
+  int arrival = -1;
+  int waiting_bytes = -1;
+  longint first_at = -1;
+  longint end_at = -1;
+  longint replay_at = -1;
+  longint reply_at = -1;
+  BridgeDatagram ahead[$];
+
+  function int space();
+    return payload.size() + ACCOUNT_SENDER_BYTES;
+  endfunction
+
+  function string name();
+    string who, what, command;
+    if (client >= BRIDGE_INTERNAL) who = $sformatf("simulated client %0d", client);
+    else who = udp_bridge_client_name(client);
+    command = $sformatf("command %0d", payload.size() > 3 ? payload[3] : 0);
+    if (payload.size() > 3 && payload[3] == HOST_OPEN) command = "open";
+    if (payload.size() > 3 && payload[3] == HOST_TRANSACT) command = "transact";
+    if (payload.size() > 3 && payload[3] == HOST_CLOSE) command = "close";
+    if (payload.size() < 16 || payload[0] != 8'h52 || payload[1] != 8'h54)
+      what = "not a protocol request";
+    else
+      what = $sformatf("%s session %08h sequence %0d", command, {payload[4], payload[5], payload[6], payload[7]},
+                       {payload[8], payload[9], payload[10], payload[11]});
+    return $sformatf("datagram %0d from %s, %s, %0d bytes, sent at %0d ns", number, who, what, payload.size(),
+                     sent / 1000);
+  endfunction
+endclass
+
+BridgeDatagram account_all[$];
+BridgeDatagram account_pins[$];
+BridgeDatagram account_waiting[$];
+BridgeDatagram account_engine[$];
+BridgeDatagram account_replying[$];
+int account_arrivals = 0;
+host_bytes_t account_in_bytes;
+host_bytes_t account_out_bytes;
+bit account_in_open = 1'b0;
+longint account_in_first = -1;
+BridgeDatagram account_in_ahead[$];
+// reads of REQUEST_DROPS: the datagram that executed each, and the value
+BridgeDatagram account_drop_readers[$];
+logic [31:0] account_drop_values[$];
+// a must-fail run: the reply frame of this number is removed before it is accounted
+int bridge_plant_lost_reply = 0;
+int bridge_tool_replies = 0;
+longint account_last_event = 0;
+
+function automatic void account_settle(BridgeDatagram d, string outcome, bit allowed);
+  d.stage = 4;
+  d.outcome = outcome;
+  d.allowed = allowed;
+endfunction
+
+function automatic bit account_from(BridgeDatagram d, logic [31:0] ip, logic [15:0] port);
+  return bridge_client(d.client).ip == ip && bridge_client(d.client).port == port;
+endfunction
+
+function automatic void account_sent(int client, host_bytes_t payload, bit bad_frame, longint sent);
+  BridgeDatagram d;
+  d = new;
+  d.number = account_all.size();
+  d.client = client;
+  d.payload = payload;
+  d.bad_frame = bad_frame;
+  d.sent = sent;
+  account_all.push_back(d);
+  account_pins.push_back(d);
+endfunction
+
+// a datagram that never reached the queue's input
+function automatic void account_missing(BridgeDatagram d);
+  if (d.payload.size() > ACCOUNT_LONGEST)
+    account_settle(d, "dropped by the UDP receiver, over 1,472 bytes", 1'b1);
+  else if (d.bad_frame)
+    account_settle(d, "dropped as the bad frame that the bridge sent", 1'b1);
+  else
+    account_settle(d, "never reached the request queue", 1'b0);
+endfunction
+
+// Kept datagrams ahead of it whose replay had not ended at its first byte held their space
+// then; the specification keeps every datagram that fits within 2,047 bytes with them.
+function automatic void account_dropped(BridgeDatagram d);
+  int waiting;
+  string which;
+  waiting = 0;
+  which = "";
+  foreach (d.ahead[i])
+    if (d.ahead[i].replay_at >= d.first_at || (d.ahead[i].replay_at < 0 && !d.ahead[i].full_drop && d.ahead[i].stage < 4)) begin
+      waiting = waiting + d.ahead[i].space();
+      which = {which, which == "" ? "" : ", ", $sformatf("%0d", d.ahead[i].number)};
+    end
+  d.waiting_bytes = waiting;
+  if (waiting + d.space() > ACCOUNT_HELD) begin
+    d.full_drop = 1'b1;
+    account_settle(d, $sformatf("dropped by the request queue, full (%0d bytes of datagrams %s waiting at its first byte, %0d more needed)",
+                                waiting, which, d.space()), 1'b1);
+  end else begin
+    account_settle(d, $sformatf("dropped by the request queue with room (%0d bytes waiting at its first byte, %0d more needed)",
+                                waiting, d.space()), 1'b0);
+  end
+endfunction
+
+function automatic void account_arrive(bit good, logic [31:0] ip, logic [15:0] port);
+  BridgeDatagram d;
+  while (account_pins.size() > 0
+         && !(account_from(account_pins[0], ip, port) && (!good || account_in_bytes == account_pins[0].payload)))
+    account_missing(account_pins.pop_front());
+  if (account_pins.size() == 0) begin
+    Checks::check_fail($sformatf("udp bridge: a datagram of %0d bytes from %h port %0d reached the request queue, the bridge sent none",
+                                 account_in_bytes.size(), ip, port));
+    return;
+  end
+  d = account_pins.pop_front();
+  d.first_at = account_in_first;
+  d.end_at = $time;
+  d.ahead = account_in_ahead;
+  d.arrival = account_arrivals++;
+  if (!good) begin
+    if (d.payload.size() > ACCOUNT_LONGEST)
+      account_settle(d, "dropped by the UDP receiver, over 1,472 bytes", 1'b1);
+    else if (d.bad_frame)
+      account_settle(d, "dropped as the bad frame that the bridge sent", 1'b1);
+    else
+      account_settle(d, "refused by the MAC or the UDP receiver as a bad frame", 1'b0);
+    return;
+  end
+  d.stage = 1;
+  account_waiting.push_back(d);
+endfunction
+
+function automatic void account_replayed(logic [31:0] ip, logic [15:0] port);
+  BridgeDatagram d;
+  while (account_waiting.size() > 0
+         && !(account_from(account_waiting[0], ip, port) && account_out_bytes == account_waiting[0].payload))
+    account_dropped(account_waiting.pop_front());
+  if (account_waiting.size() == 0) begin
+    Checks::check_fail($sformatf("udp bridge: the request queue replayed %0d bytes from %h port %0d, which match no waiting datagram",
+                                 account_out_bytes.size(), ip, port));
+    return;
+  end
+  d = account_waiting.pop_front();
+  d.stage = 2;
+  d.replay_at = $time;
+  account_engine.push_back(d);
+endfunction
+
+function automatic void account_reply_started(logic [31:0] ip, logic [15:0] port);
+  BridgeDatagram d;
+  while (account_engine.size() > 0 && !account_from(account_engine[0], ip, port))
+    account_settle(account_engine.pop_front(), "replayed to the engine, which started no reply", 1'b0);
+  if (account_engine.size() == 0) begin
+    Checks::check_fail($sformatf("udp bridge: the engine started a reply to %h port %0d for no replayed datagram", ip, port));
+    return;
+  end
+  d = account_engine.pop_front();
+  d.stage = 3;
+  d.reply_at = $time;
+  account_replying.push_back(d);
+endfunction
+
+// an Ethernet reset empties the queue and the engine, and the MAC drops the frame it receives
+function automatic void account_reset();
+  while (account_pins.size() > 0 && account_pins[0].sent <= $time)
+    account_settle(account_pins.pop_front(), "lost to an Ethernet reset on its way to the queue", 1'b1);
+  foreach (account_waiting[i]) account_settle(account_waiting[i], "lost to an Ethernet reset in the queue", 1'b1);
+  foreach (account_engine[i]) account_settle(account_engine[i], "lost to an Ethernet reset in the engine", 1'b1);
+  foreach (account_replying[i])
+    account_settle(account_replying[i], "lost to an Ethernet reset while its reply was sent", 1'b1);
+  account_waiting.delete();
+  account_engine.delete();
+  account_replying.delete();
+  account_in_open = 1'b0;
+  account_in_bytes.delete();
+  account_out_bytes.delete();
+endfunction
+
+always @(posedge dut.bridge.clock_eth) begin
+  if (dut.bridge.payload_valid || dut.bridge.request_valid || dut.bridge.send_start || dut.bridge.reset_protocol)
+    account_last_event = $time;
+  if (dut.bridge.reset_protocol) begin
+    if (account_all.size() > 0) account_reset();
+  end else begin
+    if (dut.bridge.payload_valid) begin
+      if (!account_in_open) begin
+        account_in_open = 1'b1;
+        account_in_first = $time;
+        account_in_ahead = account_waiting;
+        account_in_bytes.delete();
+      end
+      account_in_bytes.push_back(dut.bridge.payload_data);
+    end
+    // eth_udp ends every frame, also those that carry no payload for the queue
+    if (dut.bridge.payload_end && account_in_open) begin
+      account_arrive(dut.bridge.payload_good, dut.bridge.source_ip, dut.bridge.source_port);
+      account_in_open = 1'b0;
+      account_in_bytes.delete();
+    end
+    if (dut.bridge.request_valid)
+      account_out_bytes.push_back(dut.bridge.request_data);
+    if (dut.bridge.request_end) begin
+      account_replayed(dut.bridge.request_ip, dut.bridge.request_port);
+      account_out_bytes.delete();
+    end
+    if (dut.bridge.send_start)
+      account_reply_started(dut.bridge.send_ip, dut.bridge.send_port);
+  end
+end
+
+// the reply frame at the pins settles the oldest started reply of its client and command
+function automatic void account_reply_left(int index, host_bytes_t payload, longint ended, bit first_reply);
+  BridgeDatagram d;
+  while (account_replying.size() > 0
+         && !(account_replying[0].client == index && payload.size() >= 16 && account_replying[0].payload.size() >= 4
+              && payload[3] == (account_replying[0].payload[3] | 8'h80)
+              && ended - account_replying[0].reply_at <= ACCOUNT_REPLY_WINDOW))
+    account_settle(account_replying.pop_front(), "answered by the engine, but no reply left the tile", 1'b0);
+  if (account_replying.size() == 0) begin
+    Checks::check_fail($sformatf("udp bridge: a reply to client %0d left the tile for no datagram", index));
+    return;
+  end
+  d = account_replying.pop_front();
+  account_settle(d, "answered", 1'b1);
+
+  // reads of REQUEST_DROPS in an executed request
+  if (first_reply && payload.size() >= 16 && payload[3] == (HOST_TRANSACT | 8'h80) && payload[14] == 8'd0) begin
+    int at = 16;
+    for (int op = 0; op < {payload[12], payload[13]} && at + 12 <= payload.size(); op++) begin
+      int words;
+      words = payload[at] == HOST_BLOCK ? {payload[at + 2], payload[at + 3]} : 0;
+      if (payload[at] == HOST_READ && payload[at + 1] == 8'd0 && bridge_word(payload, at + 4) == REG_REQUEST_DROPS) begin
+        account_drop_readers.push_back(d);
+        account_drop_values.push_back(bridge_word(payload, at + 8));
+      end
+      at += 12 + 4 * words;
+    end
+  end
+endfunction
+
 // one transact request of a tool, as numbered by its session
 class BridgeRequest;
   int client;
@@ -249,6 +511,14 @@ function automatic void bridge_tile_frame(host_bytes_t frame, longint ended);
   for (int i = 42; i < 34 + udp_length; i++)
     payload.push_back(frame[i]);
 
+  begin
+    string key;
+    bit first_reply;
+    key = payload.size() >= 16 ? $sformatf("%0d/%08h/%08h", index, bridge_word(payload, 4), bridge_word(payload, 8)) : "";
+    first_reply = payload.size() >= 16 && bridge_requests.exists(key) && bridge_requests[key].replies == 0;
+    account_reply_left(index, payload, ended, first_reply);
+  end
+
   lose = 1'b0;
   if (payload.size() >= 16 && payload[3] == (HOST_TRANSACT | 8'h80)) begin
     string key;
@@ -317,10 +587,11 @@ function automatic void bridge_tile_frame(host_bytes_t frame, longint ended);
     Checks::check_fail($sformatf("udp bridge: datagram from the tile to client %0d, which sent none", index));
     return;
   end
+  bridge_datagrams_out++;
+  if (bridge_stopped) return;
   foreach (payload[i])
     udp_bridge_put(i, int'(payload[i]));
   udp_bridge_send($time, index, payload.size());
-  bridge_datagrams_out++;
 endfunction
 
 task automatic bridge_from_tile();
@@ -329,6 +600,14 @@ task automatic bridge_from_tile();
   forever begin
     host_next_frame(frame, found, 0);
     if (!found) break;
+    if (frame.size() >= 42 && {frame[12], frame[13]} == 16'h0800 && int'({frame[4], frame[5]}) < BRIDGE_INTERNAL) begin
+      bridge_tool_replies++;
+      if (bridge_tool_replies == bridge_plant_lost_reply) begin
+        $display("%t tile_tb: udp bridge: plant: reply frame %0d of the tile to a tool removed before it is accounted", $time,
+                 bridge_tool_replies);
+        continue;
+      end
+    end
     bridge_tile_frame(frame, host_frame_end);
   end
 endtask
@@ -339,6 +618,13 @@ task automatic bridge_sender();
     BridgeFrame item;
     while (bridge_outbox.size() == 0) #10ns;
     item = bridge_outbox.pop_front();
+    if (item.bytes.size() >= 42 && {item.bytes[12], item.bytes[13]} == 16'h0800 && item.bytes[23] == 8'h11
+        && {item.bytes[36], item.bytes[37]} == HOST_TILE_PORT) begin
+      host_bytes_t payload;
+      for (int i = 42; i < 34 + {item.bytes[38], item.bytes[39]} && i < item.bytes.size(); i++)
+        payload.push_back(item.bytes[i]);
+      account_sent(int'({item.bytes[10], item.bytes[11]}), payload, 1'b0, $time);
+    end
     host_send(item.bytes);
     if (item.key != "" && bridge_requests.exists(item.key) && bridge_requests[item.key].sent < 0)
       bridge_requests[item.key].sent = host_send_end;
@@ -451,6 +737,80 @@ class Bridge;
     $display("tile_tb: expected EVENTS_OUT %0d LATE_COUNT %0d", received_frames.size(), late);
   endfunction
 
+  // After the stop the datagrams still on their way are followed to their end. Those left
+  // waiting once the engine has been idle for 20 us were dropped by the queue.
+  static task settle_account();
+    longint start;
+    start = $time;
+    while ($time - start < ACCOUNT_SETTLE
+           && (bridge_outbox.size() > 0 || account_pins.size() > 0 || account_engine.size() > 0
+               || account_replying.size() > 0 || !dut.bridge.protocol_idle || $time - account_last_event < 20_000_000)) begin
+      bridge_from_tile();
+      #1us;
+    end
+    bridge_from_tile();
+    while (account_waiting.size() > 0)
+      account_dropped(account_waiting.pop_front());
+  endtask
+
+  static function void account_report();
+    string stages [4] = '{"still on its way to the request queue at the end", "still waiting in the request queue at the end",
+                          "replayed, still at the engine at the end", "reply started, not at the pins at the end"};
+    int answered, full, other, unaccounted;
+    answered = 0;
+    full = 0;
+    other = 0;
+    unaccounted = 0;
+    foreach (account_all[i]) begin
+      BridgeDatagram d;
+      d = account_all[i];
+      if (d.stage < 4) account_settle(d, stages[d.stage], 1'b0);
+      if (!d.allowed) begin
+        Checks::check_fail($sformatf("udp bridge: %s: %s", d.name(), d.outcome));
+      end else if (d.outcome == "answered") begin
+        answered = answered + 1;
+      end else begin
+        $display("tile_tb: udp bridge: %s: %s", d.name(), d.outcome);
+      end
+      if (d.outcome != "answered") begin
+        string copies;
+        copies = "";
+        for (int k = 0; k < i; k++)
+          if (account_all[k].client == d.client && account_all[k].payload == d.payload)
+            copies = {copies, $sformatf(" %0d (%s)", account_all[k].number, account_all[k].outcome)};
+        if (copies != "")
+          $display("tile_tb: udp bridge: earlier copies of datagram %0d:%s", d.number, copies);
+      end
+    end
+    foreach (account_all[i])
+      if (account_all[i].allowed && account_all[i].full_drop) full = full + 1;
+    foreach (account_all[i])
+      if (!account_all[i].allowed) unaccounted = unaccounted + 1;
+    other = account_all.size() - answered - full - unaccounted;
+    $display("tile_tb: udp bridge: %0d datagrams to the tile accounted: %0d answered, %0d dropped by a full request queue, %0d dropped by other rules, %0d unaccounted",
+             account_all.size(), answered, full, other, unaccounted);
+
+    // each read of REQUEST_DROPS against the full-queue drops before its execution
+    foreach (account_drop_readers[i]) begin
+      BridgeDatagram reader;
+      int lower, upper;
+      reader = account_drop_readers[i];
+      lower = 0;
+      upper = 0;
+      foreach (account_all[k])
+        if (account_all[k].full_drop) begin
+          if (account_all[k].arrival < reader.arrival) lower++;
+          else if (account_all[k].end_at <= reader.reply_at) upper++;
+        end
+      upper += lower;
+      $display("tile_tb: udp bridge: REQUEST_DROPS read as %0d by datagram %0d, %0d to %0d datagrams dropped by a full queue before it",
+               account_drop_values[i], reader.number, lower, upper);
+      if (account_drop_values[i] < lower || account_drop_values[i] > upper)
+        Checks::check_fail($sformatf("udp bridge: REQUEST_DROPS read as %0d by datagram %0d, but %0d to %0d datagrams were dropped by a full queue before it",
+                                     account_drop_values[i], reader.number, lower, upper));
+    end
+  endfunction
+
   static function void report();
     int expected [logic [63:0]];
     int executed = 0;
@@ -556,6 +916,7 @@ class Bridge;
     bridge_lose_mdio = $test$plusargs("lose_mdio_reply");
     bridge_plant_replay = $test$plusargs("plant_replay");
     bridge_rival = $test$plusargs("rival_mdio");
+    void'($value$plusargs("plant_lost_reply=%d", bridge_plant_lost_reply));
     if ($test$plusargs("no_streams")) bridge_streams = 1'b0;
 
     if (bridge_streams) begin
@@ -587,6 +948,8 @@ class Bridge;
       $fflush;
     end
     while (!bridge_stopped) #10us;
+    Bridge::settle_account();
+    Bridge::account_report();
     Bridge::report();
   endtask
 
