@@ -18,9 +18,11 @@ module eth_request_queue_tb;
   localparam int HOLD_TO_RESET = 3;
   localparam int REQUESTED_RESET = 16;
   // specification, section Request queue: a byte is written while the bytes held three
-  // edges before are 2,045 or fewer, and a replay frees its space at the edge of its end
+  // edges before are 2,045 or fewer, and each replayed byte frees its place as it leaves
   localparam int ROOM_LAG = 3;
   localparam int ROOM_LIMIT = 2045;
+  // drop_full follows the edge that drops a datagram for room by this many edges at most
+  localparam int DROP_LAG = 2;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
@@ -36,12 +38,13 @@ module eth_request_queue_tb;
   logic [47:0] request_mac;
   logic [31:0] request_ip;
   logic [15:0] request_port;
+  logic drop_full;
 
   eth_request_queue dut (
     .clock, .reset, .hold,
     .payload_valid, .payload_data, .payload_end, .payload_good, .source_mac, .source_ip, .source_port,
     .request_ready, .request_valid, .request_data, .request_end, .request_good,
-    .request_mac, .request_ip, .request_port
+    .request_mac, .request_ip, .request_port, .drop_full
   );
 
   initial forever #4000 clock = ~clock;
@@ -84,6 +87,7 @@ module eth_request_queue_tb;
     int verdict = 0;
     int verdict_at = -1;
     int written = 0;
+    int freed = 0;
 
     function int space();
       return bytes.size() + SENDER_BYTES;
@@ -193,6 +197,7 @@ module eth_request_queue_tb;
   int hold_cycles = 0;
   int judged_kept = 0, judged_dropped = 0, unjudged = 0, trailer_drops = 0, model_differs = 0;
   int short_resets = 0;
+  int drop_pulses = 0;
 
   // reference model of the fill, one step per clock edge
   int model_fill = 0;
@@ -202,17 +207,38 @@ module eth_request_queue_tb;
   Datagram model_trailer;
   int trailer_left = 0;
   Datagram model_kept[$];
+  int drop_due[$];
 
   function automatic void model_verdict(input Datagram d, input int verdict);
     d.verdict = verdict;
     d.verdict_at = cycle;
     if (verdict == 1) model_kept.push_back(d);
+    if (verdict == 2) drop_due.push_back(cycle);
+  endfunction
+
+  // one drop_full pulse for every datagram that the model drops for room, and no other
+  function automatic void check_drop_full;
+    if (drop_full === 1'b1) begin
+      drop_pulses++;
+      if (drop_due.size() > 0 && cycle - drop_due[0] <= DROP_LAG) begin
+        checks++;
+        void'(drop_due.pop_front());
+      end else begin
+        fail("drop_full with no datagram dropped for room");
+      end
+    end
+    while (drop_due.size() > 0 && cycle - drop_due[0] > DROP_LAG) begin
+      fail($sformatf("datagram dropped for room at cycle %0d without drop_full", drop_due[0]));
+      void'(drop_due.pop_front());
+    end
   endfunction
 
   // inputs as the edge took them, and the replayed end that the edge raised
   task automatic model_step;
     bit room;
     if (reset) begin
+      if (drop_full === 1'b1) fail("drop_full in a reset");
+      drop_due.delete();
       model_fill = 0;
       foreach (fill_history[i]) fill_history[i] = 0;
       model_writing = null;
@@ -268,14 +294,24 @@ module eth_request_queue_tb;
       model_overflow = 1'b0;
     end
 
-    // a replay frees its space, and a kept datagram that it passes was not kept by the queue
+    // Every edge of a replay frees one place, a payload byte as it leaves and then the
+    // twelve sender bytes, the last in the edge of the end.
+    if ((request_valid === 1'b1 || request_end === 1'b1 || replaying) && model_kept.size() > 0) begin
+      model_fill--;
+      model_kept[0].freed++;
+    end
+
+    // a kept datagram that the replay passes was not kept by the queue
     if (replayed_now != null) begin
       while (model_kept.size() > 0 && model_kept[0] != replayed_now) begin
-        model_fill -= model_kept[0].space();
+        model_fill -= model_kept[0].space() - model_kept[0].freed;
         void'(model_kept.pop_front());
       end
       if (model_kept.size() > 0) begin
-        model_fill -= replayed_now.space();
+        if (replayed_now.freed != replayed_now.space())
+          fail($sformatf("datagram %0d of %0d bytes replayed in %0d edges", replayed_now.id, replayed_now.space(),
+                         replayed_now.freed));
+        model_fill -= replayed_now.space() - replayed_now.freed;
         void'(model_kept.pop_front());
       end
       replayed_now = null;
@@ -283,6 +319,7 @@ module eth_request_queue_tb;
 
     for (int i = ROOM_LAG - 1; i > 0; i--) fill_history[i] = fill_history[i - 1];
     fill_history[0] = model_fill;
+    check_drop_full();
   endtask
 
   function automatic Datagram send(input int length, input bit good = 1'b1, input int spacing = SPACING);
@@ -910,8 +947,8 @@ module eth_request_queue_tb;
     $display("datagrams: %0d good, %0d bad, %0d replayed, %0d dropped for room; beyond the 2,047 bytes promised: %0d kept, %0d dropped; %0d lost to %0d resets (%0d of 1 or 2 cycles in their own phase), %0d cut by a reset",
              sent_good, sent_bad, replayed, dropped_full, kept_unpromised, dropped_unpromised, lost_reset, resets,
              short_resets, abandoned);
-    $display("model: %0d kept and %0d dropped for room as judged, %0d differ, %0d unjudged; %0d dropped at their sender bytes",
-             judged_kept, judged_dropped, model_differs, unjudged, trailer_drops);
+    $display("model: %0d kept and %0d dropped for room as judged, %0d differ, %0d unjudged; %0d dropped at their sender bytes; %0d drop_full pulses",
+             judged_kept, judged_dropped, model_differs, unjudged, trailer_drops, drop_pulses);
     $display("queue: at most %0d datagrams waiting in %0d bytes, longest kept %0d bytes, %0d first bytes in the first cycle after a reset, closest spacing %0d cycles",
              waiting_peak, bytes_peak, longest_kept, first_cycle_sends, spacing_closest);
     $display("engine: %0d requests taken, %0d rejected, %0d datagrams while a request was held; first byte %0d to %0d cycles after the later of the end and request_ready high with hold low; hold high %0d cycles",
