@@ -341,14 +341,14 @@ module eth_request_queue_tb;
     return total;
   endfunction
 
-  // A datagram must be kept if the datagrams that could still hold space when its first byte
-  // came leave it room within the 2,047 bytes promised, and dropped if those that had not
-  // started their replay when it ended leave it none within the 2,048 bytes of the queue.
-  // Between the two the outcome depends on when a replay frees its space and on the last
-  // byte, which the specification leaves open.
+  // The model's verdict decides every outcome. Apart from it, a datagram must be kept if the
+  // datagrams that could still hold space when its first byte came leave it room within the
+  // 2,047 bytes promised, and dropped if those that had not started their replay when it
+  // ended leave it none within the 2,048 bytes of the queue.
   function automatic void judge(input Datagram d);
     int most, least, waiting;
     bit skipped;
+    string outcome;
     most = waiting_space(d.before_first);
     least = 0;
     waiting = 0;
@@ -362,15 +362,18 @@ module eth_request_queue_tb;
       least += d.before_end[i].space();
       waiting++;
     end
+    outcome = "dropped";
+    if (d.fate == 1) outcome = "kept";
     if (d.verdict == 0) begin
       unjudged++;
-      fail($sformatf("datagram %0d of %0d bytes %s, the model has no verdict", d.id, d.bytes.size(),
-                     d.fate == 1 ? "kept" : "dropped"));
+      fail($sformatf("datagram %0d of %0d bytes %s, the model has no verdict", d.id, d.bytes.size(), outcome));
     end else begin
+      string verdict;
+      verdict = "drops it for room";
+      if (d.verdict == 1) verdict = "keeps it";
       check(d.verdict == d.fate,
-            $sformatf("datagram %0d of %0d bytes %s, the model %s it (%0d bytes written, cycle %0d)", d.id, d.bytes.size(),
-                      d.fate == 1 ? "kept" : "dropped", d.verdict == 1 ? "keeps" : "drops for room", d.written,
-                      d.verdict_at));
+            $sformatf("datagram %0d of %0d bytes %s, the model %s (%0d bytes written, cycle %0d)", d.id, d.bytes.size(),
+                      outcome, verdict, d.written, d.verdict_at));
       if (d.verdict != d.fate) model_differs++;
       else if (d.fate == 1) judged_kept++;
       else judged_dropped++;
