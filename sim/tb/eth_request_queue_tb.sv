@@ -3,7 +3,7 @@ module eth_request_queue_tb;
 
   // specification, section Request queue: its size, and what it holds in all
   localparam int QUEUE_BYTES = 2048;
-  localparam int HELD = 2047;
+  localparam int HELD = 2048;
   localparam int SENDER_BYTES = 12;
   localparam int LONGEST = 1472;
   // the end of a datagram and the next first byte are 59 cycles apart at the least in
@@ -21,8 +21,8 @@ module eth_request_queue_tb;
   // edges before are 2,045 or fewer, and each replayed byte frees its place as it leaves
   localparam int ROOM_LAG = 3;
   localparam int ROOM_LIMIT = 2045;
-  // drop_full follows the edge that drops a datagram for room by this many edges at most
-  localparam int DROP_LAG = 2;
+  // drop_full is high in the cycle after the edge that drops a datagram for room
+  localparam int DROP_LAG = 0;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
@@ -343,7 +343,7 @@ module eth_request_queue_tb;
 
   // The model's verdict decides every outcome. Apart from it, a datagram must be kept if the
   // datagrams that could still hold space when its first byte came leave it room within the
-  // 2,047 bytes promised, and dropped if those that had not started their replay when it
+  // 2,048 bytes promised, and dropped if those that had not started their replay when it
   // ended leave it none within the 2,048 bytes of the queue.
   function automatic void judge(input Datagram d);
     int most, least, waiting;
@@ -763,20 +763,23 @@ module eth_request_queue_tb;
     // examples of the specification beside a request executed; a negative length is a bad datagram
     busy_case("three of 670 bytes, then 1 byte", '{40, 670, 670, 670, 1}, '{1, 1, 1, 1, 2});
     busy_case("670, 670 and 671 bytes fill 2,047, then 1 byte", '{40, 670, 670, 671, 1}, '{1, 1, 1, 1, 2});
+    busy_case("670, 670 and 672 bytes fill 2,048, then 1 byte", '{40, 670, 670, 672, 1}, '{1, 1, 1, 1, 2});
     busy_case("three of 671 bytes", '{40, 671, 671, 671}, '{1, 1, 1, 2});
     busy_case("1,472 and two of 269 bytes, a bad one, then 1 byte", '{1472, 1472, 269, -300, 269, 1},
               '{1, 1, 1, 0, 1, 2});
     busy_case("1,472 bytes twice, then two of 269 bytes", '{40, 1472, 1472, 269, 269}, '{1, 1, 2, 1, 1});
-    busy_case("1,472 bytes, 553 bytes over the size, a bad one, then 551 bytes to the brim and 1 byte",
-              '{40, 1472, 553, -1472, 551, 1}, '{1, 1, 2, 0, 1, 2});
+    busy_case("1,472 bytes, 553 bytes over the size, a bad one, then 552 bytes to the brim and 1 byte",
+              '{40, 1472, 553, -1472, 552, 1}, '{1, 1, 2, 0, 1, 2});
     busy_case("two drain requests and a control request of 1,472 bytes beside a drain request",
               '{40, 40, 40, 1472}, '{1, 1, 1, 1});
     busy_case("three drain requests beside a control request of 1,472 bytes", '{1472, 40, 40, 40}, '{1, 1, 1, 1});
-    // 2,048 bytes in all is the size, but beyond the 2,047 bytes that the specification promises
-    busy_case("1,472 and two of 270 bytes, 2,048 in all", '{40, 1472, 270, 270}, '{1, 1, 1, -1});
+    busy_case("1,472 and two of 270 bytes, 2,048 in all", '{40, 1472, 270, 270}, '{1, 1, 1, 1});
+    busy_case("1,472, 270 and 271 bytes, 2,049 in all", '{40, 1472, 270, 271}, '{1, 1, 1, 2});
+    busy_case("a request of 1,012 bytes and its duplicate", '{40, 1012, 1012}, '{1, 1, 1});
+    busy_case("a request of 1,013 bytes and its duplicate", '{40, 1013, 1013}, '{1, 1, 2});
     phase_done("capacity of the specification");
 
-    // random waiting datagrams of at most 2,047 bytes, then one over, one to the brim and one more
+    // random waiting datagrams of at most 2,048 bytes, then one over, one to the brim and one more
     for (int round = 0; round < 80; round++) begin
       int lengths[$];
       int used, over, brim, more;
@@ -806,12 +809,12 @@ module eth_request_queue_tb;
         fates.push_back(1);
         used += brim + SENDER_BYTES;
       end
-      more = used + 1 + SENDER_BYTES == QUEUE_BYTES ? 2 : 1;
+      more = 1;
       lengths.push_back(more);
       fates.push_back(used + more + SENDER_BYTES <= HELD ? 1 : 2);
       busy_case($sformatf("round %0d", round), lengths, fates);
     end
-    phase_done("waiting datagrams up to 2,047 bytes");
+    phase_done("waiting datagrams up to 2,048 bytes");
 
     // hold while a request is executed: nothing more leaves, and the reset empties the queue
     for (int round = 0; round < 6; round++) begin
@@ -947,7 +950,7 @@ module eth_request_queue_tb;
     settle();
     phase_done("random traffic");
 
-    $display("datagrams: %0d good, %0d bad, %0d replayed, %0d dropped for room; beyond the 2,047 bytes promised: %0d kept, %0d dropped; %0d lost to %0d resets (%0d of 1 or 2 cycles in their own phase), %0d cut by a reset",
+    $display("datagrams: %0d good, %0d bad, %0d replayed, %0d dropped for room; beyond the 2,048 bytes promised: %0d kept, %0d dropped; %0d lost to %0d resets (%0d of 1 or 2 cycles in their own phase), %0d cut by a reset",
              sent_good, sent_bad, replayed, dropped_full, kept_unpromised, dropped_unpromised, lost_reset, resets,
              short_resets, abandoned);
     $display("model: %0d kept and %0d dropped for room as judged, %0d differ, %0d unjudged; %0d dropped at their sender bytes; %0d drop_full pulses",
