@@ -453,6 +453,33 @@ def run_plant_loss(run):
                   is not None, "the bridge names the datagram whose reply was removed")
 
 
+def run_queue_full(run):
+    # Every request over 1,012 bytes reaches the tile three times, so while the first copy is
+    # executed the second waits and the third finds the queue full (specification, Request queue).
+    if not run.start("basic", ["+no_streams", "+udp_copies_over=1012"]):
+        return
+    run.check(run.wait_ready(), "status: core ready")
+    table = run.out / "map.txt"
+    table.write_text("".join(f"0x{0x1000 + i:08x} 0x{i * 7 % 8192:04x}\n" for i in range(484)))
+    code, output = run.tool("load", str(table))
+    run.check(code == 0 and "484 entries written, 484 read back, 0 differ" in output,
+              "load of 484 map entries in four requests of 121 writes, each sent three times")
+    code, output = run.tool("read", "0x0033")
+    fields = output.split()
+    value = int(fields[-1], 16) if code == 0 and fields and fields[-1].startswith("0x") else None
+    run.check(value is not None, f"read REQUEST_DROPS (exit {code}): {value}")
+    text = run.stop()
+    if text is None:
+        return
+    match = re.search(r"udp bridge: \d+ datagrams to the tile accounted: \d+ answered, (\d+) dropped by a full request queue",
+                      text)
+    full = int(match.group(1)) if match else None
+    run.check(full is not None and full >= 4 and value == full,
+              f"REQUEST_DROPS {value} equals the {full} datagrams dropped by a full queue, at least one per request")
+    reads = re.findall(r"udp bridge: REQUEST_DROPS read as (\d+) by datagram (\d+), (\d+) to (\d+) datagrams", text)
+    run.check(len(reads) == 1, f"the bridge checked the read against its own count: {reads}")
+
+
 def run_service(run, sessions, lossless=False):
     # events of the 40 kHz rate run at their arrival times, 8.0 MB/s of spy records
     case = "rate_hang"
@@ -496,7 +523,8 @@ def main():
     parser.add_argument("--testbench", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service",
-                                         "host_service3", "host_plant_replay", "host_plant_loss"))
+                                         "host_service3", "host_plant_replay", "host_plant_loss",
+                                         "host_queue_full"))
     parser.add_argument("--sessions", type=int, default=1, help="drain sessions of host_service")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -520,6 +548,8 @@ def main():
             run_plant_replay(run)
         elif args.name == "host_plant_loss":
             run_plant_loss(run)
+        elif args.name == "host_queue_full":
+            run_queue_full(run)
         elif args.name == "host_service3":
             run_service(run, 3, lossless=True)
         else:

@@ -60,7 +60,8 @@ longint bridge_core_ready = -1;
 // the request queue and the engine to its reply at the transmit pins. One that gets no
 // reply must have been dropped by a rule of the specification: over 1,472 bytes, a bad
 // frame that the bridge made, no room in the queue, or an Ethernet reset.
-localparam int ACCOUNT_HELD = 2047;
+localparam int ACCOUNT_HELD = 2048;
+localparam longint ACCOUNT_CYCLE = 8000;
 localparam int ACCOUNT_SENDER_BYTES = 12;
 localparam int ACCOUNT_LONGEST = 1472;
 // from the engine's start of a reply to the end of its frame at the pins, 1,526 bytes at most
@@ -82,6 +83,7 @@ class BridgeDatagram;
   int waiting_bytes = -1;
   longint first_at = -1;
   longint end_at = -1;
+  longint replay_start = -1;
   longint replay_at = -1;
   longint reply_at = -1;
   BridgeDatagram ahead[$];
@@ -118,12 +120,16 @@ host_bytes_t account_in_bytes;
 host_bytes_t account_out_bytes;
 bit account_in_open = 1'b0;
 longint account_in_first = -1;
+longint account_out_first = -1;
 BridgeDatagram account_in_ahead[$];
 // reads of REQUEST_DROPS: the datagram that executed each, and the value
 BridgeDatagram account_drop_readers[$];
 logic [31:0] account_drop_values[$];
 // a must-fail run: the reply frame of this number is removed before it is accounted
 int bridge_plant_lost_reply = 0;
+// requests over this many bytes are sent three times back to back, so that the third copy
+// finds the queue full while the second waits for the first
+int bridge_copies_over = 0;
 int bridge_tool_replies = 0;
 longint account_last_event = 0;
 
@@ -160,7 +166,8 @@ function automatic void account_missing(BridgeDatagram d);
 endfunction
 
 // Kept datagrams ahead of it whose replay had not ended at its first byte held their space
-// then; the specification keeps every datagram that fits within 2,047 bytes with them.
+// then, less a place for every cycle of their replay (three cycles are given away for the
+// queue's lag). The specification keeps every datagram that fits within 2,048 bytes with them.
 function automatic void account_dropped(BridgeDatagram d);
   int waiting;
   string which;
@@ -168,16 +175,23 @@ function automatic void account_dropped(BridgeDatagram d);
   which = "";
   foreach (d.ahead[i])
     if (d.ahead[i].replay_at >= d.first_at || (d.ahead[i].replay_at < 0 && !d.ahead[i].full_drop && d.ahead[i].stage < 4)) begin
-      waiting = waiting + d.ahead[i].space();
-      which = {which, which == "" ? "" : ", ", $sformatf("%0d", d.ahead[i].number)};
+      int held;
+      held = d.ahead[i].space();
+      if (d.ahead[i].replay_start >= 0 && d.ahead[i].replay_start < d.first_at
+          && (d.first_at - d.ahead[i].replay_start) / ACCOUNT_CYCLE > 3)
+        held = held - int'((d.first_at - d.ahead[i].replay_start) / ACCOUNT_CYCLE - 3);
+      if (held > 0) begin
+        waiting = waiting + held;
+        which = {which, which == "" ? "" : ", ", $sformatf("%0d", d.ahead[i].number)};
+      end
     end
   d.waiting_bytes = waiting;
   if (waiting + d.space() > ACCOUNT_HELD) begin
     d.full_drop = 1'b1;
-    account_settle(d, $sformatf("dropped by the request queue, full (%0d bytes of datagrams %s waiting at its first byte, %0d more needed)",
+    account_settle(d, $sformatf("dropped by the request queue, full (%0d bytes of datagrams %s held at its first byte, %0d more needed)",
                                 waiting, which, d.space()), 1'b1);
   end else begin
-    account_settle(d, $sformatf("dropped by the request queue with room (%0d bytes waiting at its first byte, %0d more needed)",
+    account_settle(d, $sformatf("dropped by the request queue with room (%0d bytes held at its first byte, %0d more needed)",
                                 waiting, d.space()), 1'b0);
   end
 endfunction
@@ -222,6 +236,7 @@ function automatic void account_replayed(logic [31:0] ip, logic [15:0] port);
   end
   d = account_waiting.pop_front();
   d.stage = 2;
+  d.replay_start = account_out_first;
   d.replay_at = $time;
   account_engine.push_back(d);
 endfunction
@@ -277,8 +292,10 @@ always @(posedge dut.bridge.clock_eth) begin
       account_in_open = 1'b0;
       account_in_bytes.delete();
     end
-    if (dut.bridge.request_valid)
+    if (dut.bridge.request_valid) begin
+      if (account_out_bytes.size() == 0) account_out_first = $time;
       account_out_bytes.push_back(dut.bridge.request_data);
+    end
     if (dut.bridge.request_end) begin
       account_replayed(dut.bridge.request_ip, dut.bridge.request_port);
       account_out_bytes.delete();
@@ -467,6 +484,11 @@ task automatic bridge_datagram(int client, int length);
     bridge_arp(client);
   end
   bridge_request(client, payload, key);
+  if (bridge_copies_over > 0 && payload.size() > bridge_copies_over) begin
+    bridge_datagrams_in += 2;
+    repeat (2)
+      bridge_queue(host_udp_frame(bridge_client(client), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT, payload, 0), key);
+  end
   bridge_queue(host_udp_frame(bridge_client(client), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT, payload, 0), key);
 endtask
 
@@ -917,6 +939,8 @@ class Bridge;
     bridge_plant_replay = $test$plusargs("plant_replay");
     bridge_rival = $test$plusargs("rival_mdio");
     void'($value$plusargs("plant_lost_reply=%d", bridge_plant_lost_reply));
+    if ($value$plusargs("udp_copies_over=%d", bridge_copies_over))
+      $display("tile_tb: udp bridge: requests over %0d bytes sent three times", bridge_copies_over);
     if ($test$plusargs("no_streams")) bridge_streams = 1'b0;
 
     if (bridge_streams) begin
