@@ -184,3 +184,166 @@ The unit testbench does not check when the space of a datagram under replay is f
 1,472 + 270 + 270 bytes (2,048 in all), one byte more than the specification promises,
 which the testbench prints and does not count. No test sends a request that is not a whole
 number of operations, so the largest request at the pins is 1,468 bytes.
+
+Release 2.3: every datagram accounted
+=====================================
+
+The queue of release 2.2 freed a datagram's space at its replayed end, left its fill and
+start flags without reset and counted no drop. The merged queue of release 2.3 frees every
+place as its byte is replayed, takes the reset in all its flags and pulses ``drop_full``
+for each datagram dropped for room (specification, section Request queue). The tests
+below were written from that section and run first on the queue of release 2.2 (commit
+5c9e29a) and then on the merged queue.
+
+Host runs
+---------
+
+The UDP bridge of the host runs follows every datagram that it sends to the protocol port
+through four points: the receive pins, the queue's input (``payload_end`` with the bytes
+and sender compared), the queue's replay (``request_end``, bytes and sender compared) and
+the engine's ``send_start``, up to the reply frame at the transmit pins. A datagram must
+end in one of these outcomes, or the run fails and the bridge names it by number, client,
+command, session, sequence, length and time at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Accepted when
+   * - answered
+     - a reply frame to its client with its command leaves the tile within 40 us of the
+       engine's start of the reply
+   * - dropped, over 1,472 bytes
+     - the datagram is longer than 1,472 bytes
+   * - dropped, bad frame
+     - the bridge sent the frame bad on purpose (no run does so yet)
+   * - dropped, queue full
+     - the kept datagrams ahead of it held more than 2,048 bytes less its own space at
+       its first byte, counting the places that their replay had freed by then and giving
+       three cycles to the queue's lag
+   * - lost to an Ethernet reset
+     - ``reset_protocol`` was asserted while it was on its way or in the tile
+
+After the stop datagram the bridge waits until nothing is on its way and the engine has
+been idle for 20 us, so that late copies are accounted too. Each read of ``REQUEST_DROPS``
+that a request executes is compared with the full-queue drops of the datagrams that
+reached the queue before it (and at most those that arrived before its reply). Two runs
+were added. ``host_queue_full`` makes the bridge send every request over 1,012 bytes three
+times back to back, so that the third copy of each map write request finds the queue
+full, and then reads ``REQUEST_DROPS``. ``host_plant_loss`` removes the third reply frame
+of the tile before the bridge accounts it and must fail on that datagram.
+
+The first run of the accounting on the queue of release 2.2 traced the datagram that
+``host_impaired`` had left unanswered. It was the third copy of a map write request, which
+the queue dropped while the second copy waited beside the one that was executed:
+
+.. code-block:: text
+
+   tile_tb: udp bridge: datagram 73 from 127.0.0.1:43372, transact session 00000008 sequence 59, 1468 bytes, sent at 6286004 ns: dropped by the request queue, full (1480 bytes waiting at its first byte, 1480 more needed)
+
+The drop is a rule of the specification, so the run passed its accounting. The summary line
+of that build counted the drop as unaccounted, because a counter in a class function was
+not advanced under Verilator 5.046; the counts are now taken in loops of their own, and
+``host_queue_full`` shows the full-queue count. The run is not repeatable, since the tool's
+time-outs are wall seconds, and a second run of the same build answered all 146
+datagrams.
+
+.. list-table:: Host runs, ``make -s -f sim/host.mk BUILD=build host HOST_JOBS=3``
+   :header-rows: 1
+
+   * - Run
+     - Queue of 5c9e29a (commit e1296d8)
+     - Merged queue (commit ff455a7)
+   * - ``host_bringup``
+     - PASS, 140 datagrams answered
+     - PASS, 137 answered
+   * - ``host_impaired``
+     - PASS, 146 answered (an earlier run: 145 and datagram 73 full)
+     - PASS, 146 answered
+   * - ``host_mdio_replace``
+     - PASS, 30 answered
+     - PASS, 30 answered
+   * - ``host_service``
+     - PASS, 55 answered
+     - PASS, 55 answered
+   * - ``host_service3``
+     - PASS, 59 answered
+     - PASS, 62 answered
+   * - ``host_plant_replay``
+     - fails as it must, 5 answered
+     - fails as it must, 5 answered
+   * - ``host_plant_loss``
+     - fails as it must, 12 answered, 1 named
+     - fails as it must, 12 answered, 1 named
+
+The planted loss fails the run on the datagram whose reply was removed:
+
+.. code-block:: text
+
+   tile_tb: udp bridge: plant: reply frame 3 of the tile to a tool removed before it is accounted
+   tile_tb: FAIL udp bridge: datagram 2 from 127.0.0.1:52736, close session 00000006 sequence 2, 16 bytes, sent at 66008 ns: answered by the engine, but no reply left the tile
+   tile_tb: udp bridge: 13 datagrams to the tile accounted: 12 answered, 0 dropped by a full request queue, 0 dropped by other rules, 1 unaccounted
+
+Unit testbench
+--------------
+
+``eth_request_queue_tb`` now holds a reference model of the fill, stepped once per clock
+edge from the inputs that the edge took and the replay that it raised. A byte is written
+when the fill three edges earlier (``F(t - 2)`` of the specification) is 2,045 or less, a
+datagram that loses a byte or a sender byte is dropped and leaves the fill, and each edge
+of a replay frees one place, the last in the edge of ``request_end``. The model gives every
+datagram a verdict, kept or dropped for room, and the testbench compares it with the
+queue's outcome. The count of outcomes without a verdict is printed and must be 0.
+``drop_full`` must be high in exactly the cycle after each drop for room and in no other.
+The capacity checks of the promise (now 2,048 bytes) stay beside the model, with cases at
+2,048 and 2,049 bytes and the duplicate of a waiting request of 1,012 bytes (kept) and
+1,013 bytes (dropped).
+
+Resets of 1 and 2 cycles are driven in every fifth round of the reset phase and in random
+traffic, and a phase of 200 rounds of their own cuts a queue that holds nearly its size,
+has its start flag set or is replaying. A datagram of up to 1,472 bytes follows in the
+first cycle after the reset and another after it. Both must be replayed whole, and nothing
+from before the reset may be replayed. ``+shortest_reset=3`` leaves out resets under three
+cycles, so that the model can be judged on the queue of release 2.2 alone.
+
+.. list-table:: ``eth_request_queue_tb``, seed 1
+   :header-rows: 1
+
+   * - Queue
+     - Testbench
+     - Result
+   * - 5c9e29a, resets of 3 cycles or more
+     - 04443ad, space freed at the replayed end
+     - PASS, 14,812 kept and 5,156 dropped as judged, 0 differ, 0 unjudged
+   * - 5c9e29a
+     - 04443ad
+     - FAIL, 2,342 errors: datagrams from before a reset replayed after it, replays of
+       stale bytes after resets of 1 cycle
+   * - 5c9e29a with the room limit at 2,046 (planted)
+     - 04443ad, resets of 3 cycles or more
+     - FAIL, 307 outcomes differ from the model
+   * - merged (ff455a7)
+     - ff455a7
+     - PASS, 62,448 checks in 37,142,051 cycles: 17,059 kept and 3,578 dropped as
+       judged, 0 differ, 0 unjudged, 3,590 ``drop_full`` pulses
+   * - 5c9e29a, ``drop_full`` tied low
+     - ff455a7
+     - FAIL, 9,494 errors: 3,470 outcomes differ (space freed at the end, not per byte),
+       errors in the short resets, every drop without ``drop_full``
+   * - merged, room limit at 2,046 (planted)
+     - ff455a7
+     - FAIL, 15,785 errors: 374 outcomes differ, replays that match no datagram
+   * - merged, ``drop_full`` also for bad frames (planted)
+     - ff455a7
+     - FAIL, 367 errors: ``drop_full`` with no datagram dropped for room
+
+The merged run prints:
+
+.. code-block:: text
+
+   model: 17059 kept and 3578 dropped for room as judged, 0 differ, 0 unjudged; 81 dropped at their sender bytes; 3590 drop_full pulses
+   PASS eth_request_queue_tb: 62448 checks, 37142051 cycles
+
+There are 12 more pulses than judged drops, because a drop just before a reset is paired
+with its pulse but its datagram counts as lost to the reset. The planted faults
+F30, F32 and F33 of ``tests/faults.tsv`` name this testbench as their check.

@@ -387,9 +387,14 @@ def run_bringup(run, plusargs):
         figures = after_streams(run, case)
         if figures is not None:
             drain(run, case)
+        code, _ = run.tool("read", "0x0033")
+        run.check(code == 0, "read REQUEST_DROPS")
     text = run.stop()
     if text is None:
         return
+    reads = re.findall(r"udp bridge: REQUEST_DROPS read as (\d+) by datagram \d+, (\d+) to (\d+) datagrams", text)
+    run.check(len(reads) == 1 and "FAIL udp bridge: REQUEST_DROPS" not in text,
+              f"REQUEST_DROPS read as the bridge's count of full-queue drops (value, least, most): {reads}")
     if figures is not None:
         counters, value = figures
         check_counters(run, counters, text)
