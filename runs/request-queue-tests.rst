@@ -233,9 +233,11 @@ times back to back, so that the third copy of each map write request finds the q
 full, and then reads ``REQUEST_DROPS``. ``host_plant_loss`` removes the third reply frame
 of the tile before the bridge accounts it and must fail on that datagram.
 
-The first run of the accounting on the queue of release 2.2 traced the datagram that
-``host_impaired`` had left unanswered. It was the third copy of a map write request, which
-the queue dropped while the second copy waited beside the one that was executed:
+The first run of the accounting on the queue of release 2.2 named the datagram that
+``host_impaired`` had left unanswered. It was a copy of sequence 59 of a map load (121
+writes, 1,468 bytes), which the queue dropped while one datagram of the same space (1,480
+bytes) waited. That build did not yet print which datagram waited, so that it was another
+copy of the same request was not shown here:
 
 .. code-block:: text
 
