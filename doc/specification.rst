@@ -1377,7 +1377,9 @@ Test bits
 each output lane (bits 11:8). A write is accepted only while the run bit is off and the
 tile holds no event, which is while ``STATUS`` bit 24 is clear (the builder, the planes,
 the peak finder, the arbiter and the output link's result crossing are empty); any other
-write is refused with status 2 and changes nothing. A write that is accepted with a bit
+write is refused with status 2 and changes nothing. Bit 24 also reads as set for 32
+``clk_eth`` cycles (256 ns) after the run bit clears, because the builder sees the stop
+some cycles late and can take an event in between that the bit would not yet show. A write that is accepted with a bit
 set starts a new test of that link or lane, also when the bit was set already, by
 flipping a start toggle of the bit. Only the power-up reset clears ``LINK_TEST`` and the
 toggles.
@@ -1392,7 +1394,9 @@ its bit set, so a run never starts with a lane or a parser in test mode.
 
 The output link takes a lane's bit only between frames, when it sends idles. A lane in
 test mode sends the pattern in place of its idles, and a lane whose bit clears returns
-to idles at its next character. Because a write of ``LINK_TEST`` is accepted only once
+to idles at its next character. The four lanes keep one block position, so a lane that
+takes its bit, sees its start toggle flip or leaves a link reset sends idles until the
+next block begins, at most 32 characters, and starts that block from its own state. Because a write of ``LINK_TEST`` is accepted only once
 the tile holds no event, every result of a stopped run has left whole before any lane
 switches. Lanes in test mode and lanes with results never meet.
 
