@@ -41,7 +41,8 @@ module eth_bridge_tb;
     .core_request, .core_write, .core_address, .core_write_data, .core_acknowledge, .core_read_data,
     .core_status,
     .spy_write_pointer, .spy_read_pointer, .spy_reset, .spy_read_request, .spy_read_address,
-    .spy_read_data, .spy_read_valid
+    .spy_read_data, .spy_read_valid,
+    .link_test(), .link_test_start(), .link_test_seen(12'h000), .events_held(1'b0)
   );
 
   // core side
@@ -321,6 +322,12 @@ module eth_bridge_tb;
     return host_rx_lengths.size() == 0 && !host_tx_ctl;
   endfunction
 
+  task automatic read_drops(int c, output logic [31:0] value, output bit ok);
+    transact(c, '{op_read(REG_REQUEST_DROPS)}, ok);
+    ok = ok && reply_status == 0 && op_word(0, 0) == 32'h0100_0001;
+    value = op_word(0, 2);
+  endtask
+
   task automatic open_session(int c, output bit ok);
     host_ops_t none;
     host_send(host_udp_frame(client[c], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
@@ -343,6 +350,7 @@ module eth_bridge_tb;
     int resets_before;
     longint long_start;
     bit same;
+    logic [31:0] drops;
 
     // arp
     host_send(host_arp_request(client[0], HOST_TILE_IP));
@@ -487,6 +495,8 @@ module eth_bridge_tb;
     transact(0, '{op_block(REG_MAP, 256), op_block(REG_MAP + 256, 102)}, ok);
     check(ok && reply_status == 0 && reply_body.size() == 1472 - 16, "reply of 1472 bytes");
     check(reply_word(12 + 4 * 100) == 100 && reply_word(12 + 4 * 256 + 12 + 4 * 101) == 256 + 101, "block read data");
+    read_drops(0, drops, ok);
+    check(ok && drops == 0, $sformatf("REQUEST_DROPS 0 after the power-up reset (%0d)", drops));
 
     // a request that arrives while another is executed waits in the queue, both are answered in order
     host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
@@ -562,6 +572,8 @@ module eth_bridge_tb;
       check(ok && reply_op_count == 121 && same, $sformatf("dropped request of client %0d executed when sent again", c));
     end
     check(map_writes == writes_before + 3 * 121, "each request of 1,468 bytes executed once");
+    read_drops(0, drops, ok);
+    check(ok && drops == 2, $sformatf("REQUEST_DROPS counts the two requests that found the queue full (%0d)", drops));
 
     // a bad fcs and a bad udp checksum between waiting requests change nothing
     writes_before = map_writes;
@@ -582,6 +594,19 @@ module eth_bridge_tb;
     transact(2, '{op_write(REG_MAP + 44, 32'h0222)}, ok);
     check(ok && reply_status == 0 && reply_sequence == client_sequence[2] && map_memory[44] == 13'h0222,
           "request sent again after its bad frames executed");
+
+    // 122 writes make 1,480 bytes, which the UDP receiver drops before the queue
+    ops = {};
+    for (int i = 0; i < 122; i++)
+      ops.push_back(op_write(REG_MAP + 2000 + i, 32'h0555));
+    writes_before = map_writes;
+    send_request(1, ops);
+    host_next_frame(frame, ok, 100);
+    check(!ok && map_writes == writes_before, "request of 1,480 bytes neither answered nor executed");
+    read_drops(0, drops, ok);
+    check(ok && drops == 2, $sformatf("REQUEST_DROPS counts neither bad frames nor a request over 1,472 bytes (%0d)", drops));
+    transact(0, '{op_write(REG_REQUEST_DROPS, 32'h7), op_read(REG_REQUEST_DROPS)}, ok);
+    check(ok && op_word(0, 0) == 32'h0203_0001 && op_word(1, 2) == 2, "write to REQUEST_DROPS refused with status 3");
 
     // bad checksums and fcs are dropped
     host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
@@ -693,6 +718,8 @@ module eth_bridge_tb;
     open_session(0, ok);
     transact(0, '{op_read(REG_CONTROL), op_read(REG_PEAK_THRESHOLD), op_read(REG_STRIP_WIDTH)}, ok);
     check(ok && op_word(0, 2) == 1 && op_word(1, 2) == 12 && op_word(2, 2) == 5, "settings and run kept");
+    read_drops(0, drops, ok);
+    check(ok && drops == 2, $sformatf("REQUEST_DROPS kept through core and Ethernet resets (%0d)", drops));
     check(run_core, "core run kept through the ethernet reset");
 
     // ethernet reset alone in mid-traffic
