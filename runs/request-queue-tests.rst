@@ -250,33 +250,48 @@ not advanced under Verilator 5.046; the counts are now taken in loops of their o
 time-outs are wall seconds, and a second run of the same build answered all 146
 datagrams.
 
-.. list-table:: Host runs, ``make -s -f sim/host.mk BUILD=build host HOST_JOBS=3``
+.. list-table:: Host runs, ``make -s -f sim/host.mk BUILD=build host HOST_JOBS=3``, datagrams answered
    :header-rows: 1
 
    * - Run
-     - Queue of 5c9e29a (commit e1296d8)
-     - Merged queue (commit ff455a7)
+     - Queue of 5c9e29a (e1296d8)
+     - Merged queue (ff455a7)
+     - Queue and register file merged (7eb4ee8)
    * - ``host_bringup``
-     - PASS, 140 datagrams answered
-     - PASS, 137 answered
+     - PASS, 140
+     - PASS, 137
+     - PASS, 143, ``REQUEST_DROPS`` 0
    * - ``host_impaired``
-     - PASS, 146 answered (an earlier run: 145 and datagram 73 full)
-     - PASS, 146 answered
+     - PASS, 146 (an earlier run 145 and datagram 73 full)
+     - PASS, 146
+     - PASS, 149, ``REQUEST_DROPS`` 0
    * - ``host_mdio_replace``
-     - PASS, 30 answered
-     - PASS, 30 answered
+     - PASS, 30
+     - PASS, 30
+     - PASS, 30
    * - ``host_service``
-     - PASS, 55 answered
-     - PASS, 55 answered
+     - PASS, 55
+     - PASS, 55
+     - PASS, 55
    * - ``host_service3``
-     - PASS, 59 answered
-     - PASS, 62 answered
+     - PASS, 59
+     - PASS, 62
+     - PASS, 57
+   * - ``host_queue_full``
+     - not run
+     - 25 answered, 4 full, no ``REQUEST_DROPS`` to read
+     - PASS, 25 answered, 4 full, ``REQUEST_DROPS`` 4
    * - ``host_plant_replay``
-     - fails as it must, 5 answered
-     - fails as it must, 5 answered
+     - fails as it must, 5
+     - fails as it must, 5
+     - fails as it must, 5
    * - ``host_plant_loss``
-     - fails as it must, 12 answered, 1 named
-     - fails as it must, 12 answered, 1 named
+     - fails as it must, 12 of 13
+     - fails as it must, 12 of 13
+     - fails as it must, 12 of 13
+
+The eight runs took 4.4 minutes on three cores after a build of 2.5 minutes. The figures
+differ from run to run because the tool's time-outs and drain intervals are wall seconds.
 
 The planted loss fails the run on the datagram whose reply was removed:
 
@@ -349,3 +364,66 @@ The merged run prints:
 There are 12 more pulses than judged drops, because a drop just before a reset is paired
 with its pulse but its datagram counts as lost to the reset. The planted faults
 F30, F32 and F33 of ``tests/faults.tsv`` name this testbench as their check.
+
+Drop count
+----------
+
+``REQUEST_DROPS`` is checked at three levels. The unit testbench pairs every ``drop_full``
+pulse with a drop for room of its model, as above. ``eth_bridge_tb`` reads the register
+through the protocol:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of the test
+     - ``REQUEST_DROPS``
+   * - after the power-up reset
+     - 0
+   * - after three requests of 1,468 bytes beside a long request (two find the queue full)
+     - 2
+   * - after bad FCS and UDP checksum frames between waiting requests, and a request of
+       1,480 bytes, which the UDP receiver drops
+     - 2
+   * - a write to it (status 3) and a read in the same request
+     - 2
+   * - after core resets and an Ethernet reset requested through ``CONTROL``
+     - 2
+
+It passes with 174 checks on commit 7eb4ee8. On the merged queue alone (ff455a7), whose
+register file answers 0x0033 with status 3, the five checks of the register fail. In the
+host runs the bridge compares every read of the register with its own count of full-queue
+drops. ``host_queue_full`` reads 4 after four full drops, ``host_bringup`` and
+``host_impaired`` read 0. With the count planted to stay at 0 (an increment only while bit 0
+of the count is set), ``host_queue_full`` failed:
+
+.. code-block:: text
+
+   tile_tb: FAIL udp bridge: REQUEST_DROPS read as 0 by datagram 27, but 4 to 4 datagrams were dropped by a full queue before it
+   FAIL REQUEST_DROPS 0 equals the 4 datagrams dropped by a full queue, at least one per request
+
+Planted faults
+--------------
+
+The rows of ``tests/faults.tsv`` on the queue (F30, F32 and F33, all checked by
+``eth_request_queue_tb``) were run with ``python3 scripts/faults.py run --only
+F30,F32,F33 --jobs 2`` on the merged queue and this testbench, and each was caught (173,
+157 and 76 s). No row was drawn for the new lines of the queue, the bridge or the register
+file.
+
+Not checked
+-----------
+
+The host runs judge a full-queue drop against the 2,048 bytes that the specification
+promises, with the places freed by a replay estimated from its first byte and three
+cycles given away, so a drop within a few bytes of the limit is accepted there and judged
+exactly only by the unit testbench. No host run sends a bad frame or a datagram over 1,472
+bytes, so those two outcomes of the accounting were not seen in a host run, and no host run
+has an Ethernet reset after the bridge is ready. A reply is matched by its client and
+command within 40 us of the engine's start of it, so of two identical replies to copies of
+one request the bridge can name the wrong copy. The accounting relies on internal signals
+of ``eth_bridge`` (``payload_*``, ``request_*``, ``send_start``), so it does not run on the
+netlist. ``host_impaired`` was not repeated with its original order of datagrams, so the
+drop of its datagram 73 was not shown to go away on the merged queue. The unit testbench
+runs one seed. Resets of one and two cycles fail on the queue of release 2.2 and pass on
+the merged queue only in simulation; the reset synchronizer of the tile still gives three
+cycles or more.
