@@ -255,7 +255,7 @@ datagrams.
 
    * - Run
      - Queue of 5c9e29a (e1296d8)
-     - Merged queue (ff455a7)
+     - Merged queue (491ba83)
      - Queue and register file merged (7eb4ee8)
    * - ``host_bringup``
      - PASS, 140
@@ -290,7 +290,9 @@ datagrams.
      - fails as it must, 12 of 13
      - fails as it must, 12 of 13
 
-The eight runs took 4.4 minutes on three cores after a build of 2.5 minutes. The figures
+The middle column ran with the bridge of commit e1296d8, ``host_queue_full`` with that of
+87929b2. The eight runs on 7eb4ee8 took 4.4 minutes on three cores after a build of 2.5
+minutes. The figures
 differ from run to run because the tool's time-outs and drain intervals are wall seconds.
 
 The planted loss fails the run on the datagram whose reply was removed:
