@@ -215,14 +215,15 @@ command, session, sequence, length and time at the pins:
        engine's start of the reply
    * - dropped, over 1,472 bytes
      - the datagram is longer than 1,472 bytes
-   * - dropped, bad frame
-     - the bridge sent the frame bad on purpose (no run does so yet)
    * - dropped, queue full
      - the kept datagrams ahead of it held more than 2,048 bytes less its own space at
        its first byte, counting the places that their replay had freed by then and giving
        three cycles to the queue's lag
    * - lost to an Ethernet reset
      - ``reset_protocol`` was asserted while it was on its way or in the tile
+
+The bridge sends no bad frame, so a datagram that the MAC or the UDP receiver refuses is
+unaccounted.
 
 After the stop datagram the bridge waits until nothing is on its way and the engine has
 been idle for 20 us, so that late copies are accounted too. Each read of ``REQUEST_DROPS``
@@ -419,8 +420,8 @@ The host runs judge a full-queue drop against the 2,048 bytes that the specifica
 promises, with the places freed by a replay estimated from its first byte and three
 cycles given away, so a drop within a few bytes of the limit is accepted there and judged
 exactly only by the unit testbench. No host run sends a bad frame or a datagram over 1,472
-bytes, so those two outcomes of the accounting were not seen in a host run, and no host run
-has an Ethernet reset after the bridge is ready. A reply is matched by its client and
+bytes, so neither the refusal of a bad frame nor the drop of a long datagram was seen by the
+accounting, and no host run has an Ethernet reset after the bridge is ready. A reply is matched by its client and
 command within 40 us of the engine's start of it, so of two identical replies to copies of
 one request the bridge can name the wrong copy. The accounting relies on internal signals
 of ``eth_bridge`` (``payload_*``, ``request_*``, ``send_start``), so it does not run on the

@@ -58,8 +58,8 @@ longint bridge_core_ready = -1;
 
 // Each datagram sent to the tile's protocol port is followed from the receive pins through
 // the request queue and the engine to its reply at the transmit pins. One that gets no
-// reply must have been dropped by a rule of the specification: over 1,472 bytes, a bad
-// frame that the bridge made, no room in the queue, or an Ethernet reset.
+// reply must have been dropped by a rule of the specification: over 1,472 bytes, no room in
+// the queue, or an Ethernet reset. The bridge sends no bad frame, so none may be refused.
 localparam int ACCOUNT_HELD = 2048;
 localparam longint ACCOUNT_CYCLE = 8000;
 localparam int ACCOUNT_SENDER_BYTES = 12;
@@ -72,7 +72,6 @@ class BridgeDatagram;
   int number;
   int client;
   host_bytes_t payload;
-  bit bad_frame = 1'b0;
   longint sent = -1;
   // 0 on the pins, 1 waiting in the queue, 2 replayed, 3 reply started, 4 settled
   int stage = 0;
@@ -80,7 +79,6 @@ class BridgeDatagram;
   bit allowed = 1'b0;
   bit full_drop = 1'b0;
   int arrival = -1;
-  int waiting_bytes = -1;
   longint first_at = -1;
   longint end_at = -1;
   longint replay_start = -1;
@@ -143,13 +141,12 @@ function automatic bit account_from(BridgeDatagram d, logic [31:0] ip, logic [15
   return bridge_client(d.client).ip == ip && bridge_client(d.client).port == port;
 endfunction
 
-function automatic void account_sent(int client, host_bytes_t payload, bit bad_frame, longint sent);
+function automatic void account_sent(int client, host_bytes_t payload, longint sent);
   BridgeDatagram d;
   d = new;
   d.number = account_all.size();
   d.client = client;
   d.payload = payload;
-  d.bad_frame = bad_frame;
   d.sent = sent;
   account_all.push_back(d);
   account_pins.push_back(d);
@@ -159,8 +156,6 @@ endfunction
 function automatic void account_missing(BridgeDatagram d);
   if (d.payload.size() > ACCOUNT_LONGEST)
     account_settle(d, "dropped by the UDP receiver, over 1,472 bytes", 1'b1);
-  else if (d.bad_frame)
-    account_settle(d, "dropped as the bad frame that the bridge sent", 1'b1);
   else
     account_settle(d, "never reached the request queue", 1'b0);
 endfunction
@@ -182,10 +177,10 @@ function automatic void account_dropped(BridgeDatagram d);
         held = held - int'((d.first_at - d.ahead[i].replay_start) / ACCOUNT_CYCLE - 3);
       if (held > 0) begin
         waiting = waiting + held;
-        which = {which, which == "" ? "" : ", ", $sformatf("%0d", d.ahead[i].number)};
+        if (which != "") which = {which, ", "};
+        which = {which, $sformatf("%0d", d.ahead[i].number)};
       end
     end
-  d.waiting_bytes = waiting;
   if (waiting + d.space() > ACCOUNT_HELD) begin
     d.full_drop = 1'b1;
     account_settle(d, $sformatf("dropped by the request queue, full (%0d bytes of datagrams %s held at its first byte, %0d more needed)",
@@ -214,8 +209,6 @@ function automatic void account_arrive(bit good, logic [31:0] ip, logic [15:0] p
   if (!good) begin
     if (d.payload.size() > ACCOUNT_LONGEST)
       account_settle(d, "dropped by the UDP receiver, over 1,472 bytes", 1'b1);
-    else if (d.bad_frame)
-      account_settle(d, "dropped as the bad frame that the bridge sent", 1'b1);
     else
       account_settle(d, "refused by the MAC or the UDP receiver as a bad frame", 1'b0);
     return;
@@ -645,7 +638,7 @@ task automatic bridge_sender();
       host_bytes_t payload;
       for (int i = 42; i < 34 + {item.bytes[38], item.bytes[39]} && i < item.bytes.size(); i++)
         payload.push_back(item.bytes[i]);
-      account_sent(int'({item.bytes[10], item.bytes[11]}), payload, 1'b0, $time);
+      account_sent(int'({item.bytes[10], item.bytes[11]}), payload, $time);
     end
     host_send(item.bytes);
     if (item.key != "" && bridge_requests.exists(item.key) && bridge_requests[item.key].sent < 0)
