@@ -468,7 +468,7 @@ module register_file
       stop_wait <= reset_settings ? 5'd0 : 5'd31;
     else if (stop_wait != '0)
       stop_wait <= stop_wait - 5'd1;
-    held <= held_sync[1] || stop_wait != '0;
+    held <= held_sync[1] || (!run && stop_wait != '0);
   end
 
   // the decisions of COMPARE take their own copy of the core decode, because the one register
