@@ -235,10 +235,11 @@ full, and then reads ``REQUEST_DROPS``. ``host_plant_loss`` removes the third re
 of the tile before the bridge accounts it and must fail on that datagram.
 
 The first run of the accounting on the queue of release 2.2 named the datagram that
-``host_impaired`` had left unanswered. It was a copy of sequence 59 of a map load (121
-writes, 1,468 bytes), which the queue dropped while one datagram of the same space (1,480
-bytes) waited. That build did not yet print which datagram waited, so that it was another
-copy of the same request was not shown here:
+``host_impaired`` had left unanswered. It was sequence 59 of a map load (121 writes, 1,468
+bytes), which the queue dropped while a datagram of 1,480 bytes held its space. That build
+did not yet print which datagram it was. The record "Request queue: the unanswered
+datagram of host_impaired" (section The datagram) shows it to be the resent copy of
+request 58, whose replay had begun:
 
 .. code-block:: text
 
