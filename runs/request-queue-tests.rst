@@ -294,7 +294,10 @@ datagrams.
 
 The middle column ran with the bridge of commit e1296d8, ``host_queue_full`` with that of
 87929b2. The eight runs on 7eb4ee8 took 4.4 minutes on three cores after a build of 2.5
-minutes. The figures
+minutes. On commit 0b2ba0a, with the later changes of both branches (a comment in the queue,
+the held flag of the register file), the eight runs passed again with 140, 149, 30, 58, 62
+and 25 datagrams answered, ``host_queue_full`` with 4 full drops and ``REQUEST_DROPS`` 4,
+and ``eth_request_queue_tb`` and ``eth_bridge_tb`` gave the figures below. The figures
 differ from run to run because the tool's time-outs and drain intervals are wall seconds.
 
 The planted loss fails the run on the datagram whose reply was removed:
