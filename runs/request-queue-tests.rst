@@ -236,7 +236,7 @@ of the tile before the bridge accounts it and must fail on that datagram.
 
 The first run of the accounting on the queue of release 2.2 named the datagram that
 ``host_impaired`` had left unanswered. It was sequence 59 of a map load (121 writes, 1,468
-bytes), which the queue dropped while a datagram of 1,480 bytes held its space. That build
+bytes), which the queue dropped while another of 1,468 bytes held 1,480 bytes. That build
 did not yet print which datagram it was. The record "Request queue: the unanswered
 datagram of host_impaired" (section The datagram) shows it to be the resent copy of
 request 58, whose replay had begun:
@@ -245,10 +245,11 @@ request 58, whose replay had begun:
 
    tile_tb: udp bridge: datagram 73 from 127.0.0.1:43372, transact session 00000008 sequence 59, 1468 bytes, sent at 6286004 ns: dropped by the request queue, full (1480 bytes waiting at its first byte, 1480 more needed)
 
-The drop is a rule of the specification, so the run passed its accounting. The summary line
-of that build counted the drop as unaccounted, because a counter in a class function was
-not advanced under Verilator 5.046; the counts are now taken in loops of their own, and
-``host_queue_full`` shows the full-queue count. The run is not repeatable, since the tool's
+The bridge accepted the drop as a rule of the specification, but the summary line of that
+build counted it as unaccounted and the run failed. The counters of that line, advanced in
+one loop of a class function, came out wrong under Verilator 5.046 for a reason that was not
+found. They are now taken in loops of their own, and ``host_queue_full`` shows the
+full-queue count. The run is not repeatable, since the tool's
 time-outs are wall seconds, and a second run of the same build answered all 146
 datagrams.
 
@@ -368,8 +369,9 @@ The merged run prints:
    model: 17059 kept and 3578 dropped for room as judged, 0 differ, 0 unjudged; 81 dropped at their sender bytes; 3590 drop_full pulses
    PASS eth_request_queue_tb: 62448 checks, 37142051 cycles
 
-There are 12 more pulses than judged drops, because a drop just before a reset is paired
-with its pulse but its datagram counts as lost to the reset. The planted faults
+Every pulse was paired with a drop of the model. There are 12 more pulses than judged
+drops, because the testbench keeps a dropped datagram open until a later replay, and a reset
+before that replay counts it as lost to the reset instead. The planted faults
 F30, F32 and F33 of ``tests/faults.tsv`` name this testbench as their check.
 
 Drop count
@@ -397,7 +399,8 @@ through the protocol:
      - 2
 
 It passes with 174 checks on commit 7eb4ee8. On the merged queue alone (ff455a7), whose
-register file answers 0x0033 with status 3, the five checks of the register fail. In the
+register file answers 0x0033 with status 3, five of the six new checks fail (the request
+of 1,480 bytes is dropped there too). In the
 host runs the bridge compares every read of the register with its own count of full-queue
 drops. ``host_queue_full`` reads 4 after four full drops, ``host_bringup`` and
 ``host_impaired`` read 0. With the count planted to stay at 0 (an increment only while bit 0
@@ -424,10 +427,10 @@ The host runs judge a full-queue drop against the 2,048 bytes that the specifica
 promises, with the places freed by a replay estimated from its first byte and three
 cycles given away, so a drop within a few bytes of the limit is accepted there and judged
 exactly only by the unit testbench. No host run sends a bad frame or a datagram over 1,472
-bytes, so neither the refusal of a bad frame nor the drop of a long datagram was seen by the
-accounting, and no host run has an Ethernet reset after the bridge is ready. A reply is matched by its client and
-command within 40 us of the engine's start of it, so of two identical replies to copies of
-one request the bridge can name the wrong copy. The accounting relies on internal signals
+bytes, so neither the refusal of a bad frame nor the drop of a long datagram was seen by
+the accounting, and no host run has an Ethernet reset after the bridge is ready. A reply is
+matched by its client and command within 40 us of the engine's start of it, so of two
+identical replies to copies of one request the bridge can name the wrong copy. The accounting relies on internal signals
 of ``eth_bridge`` (``payload_*``, ``request_*``, ``send_start``), so it does not run on the
 netlist. ``host_impaired`` was not repeated with its original order of datagrams, so the
 drop of its datagram 73 was not shown to go away on the merged queue. The unit testbench
