@@ -966,7 +966,8 @@ module eth_request_queue_tb;
           $sformatf("every idle delay is length + %0d", IDLE_DELAY));
 
     check(unjudged == 0, $sformatf("%0d outcomes unjudged", unjudged));
-    if (sent_good < datagrams || dropped_full == 0 || lost_reset == 0 || abandoned == 0 || first_cycle_sends < 100
+    if (sent_good < datagrams || dropped_full == 0 || drop_pulses == 0 || (shortest_reset < 3 && short_resets == 0)
+        || trailer_drops == 0 || lost_reset == 0 || abandoned == 0 || first_cycle_sends < 100
         || bytes_peak < HELD || spacing_closest != SPACING || longest_kept != LONGEST || engine_rejected == 0)
       fail("stimulus missed a case it should cover");
     if (errors == 0) $display("PASS eth_request_queue_tb: %0d checks, %0d cycles", checks, cycle);
