@@ -215,6 +215,8 @@ command, session, sequence, length and time at the pins:
        engine's start of the reply
    * - dropped, over 1,472 bytes
      - the datagram is longer than 1,472 bytes
+   * - dropped, bad frame
+     - the bridge sent the frame with a bad FCS on purpose
    * - dropped, queue full
      - the kept datagrams ahead of it held more than 2,048 bytes less its own space at
        its first byte, counting the places that their replay had freed by then and giving
@@ -222,7 +224,7 @@ command, session, sequence, length and time at the pins:
    * - lost to an Ethernet reset
      - ``reset_protocol`` was asserted while it was on its way or in the tile
 
-The bridge sends no bad frame, so a datagram that the MAC or the UDP receiver refuses is
+A frame that the MAC or the UDP receiver refuses without the bridge having made it bad is
 unaccounted.
 
 After the stop datagram the bridge waits until nothing is on its way and the engine has
@@ -231,7 +233,8 @@ that a request executes is compared with the full-queue drops of the datagrams t
 reached the queue before it (and at most those that arrived before its reply). Two runs
 were added. ``host_queue_full`` makes the bridge send every request over 1,012 bytes three
 times back to back, so that the third copy of each map write request finds the queue
-full, and then reads ``REQUEST_DROPS``. ``host_plant_loss`` removes the third reply frame
+full, and then reads ``REQUEST_DROPS``. The first of those requests is also sent once with
+a bad FCS and once padded to 1,480 bytes, so that the other two rules are seen. ``host_plant_loss`` removes the third reply frame
 of the tile before the bridge accounts it and must fail on that datagram.
 
 The first run of the accounting on the queue of release 2.2 named the datagram that
@@ -426,9 +429,9 @@ Not checked
 The host runs judge a full-queue drop against the 2,048 bytes that the specification
 promises, with the places freed by a replay estimated from its first byte and three
 cycles given away, so a drop within a few bytes of the limit is accepted there and judged
-exactly only by the unit testbench. No host run sends a bad frame or a datagram over 1,472
-bytes, so neither the refusal of a bad frame nor the drop of a long datagram was seen by
-the accounting, and no host run has an Ethernet reset after the bridge is ready. A reply is
+exactly only by the unit testbench. Only ``host_queue_full`` sends a bad frame and a
+datagram over 1,472 bytes, one each, and no host run has an Ethernet reset after the bridge
+is ready, so the outcome of a reset was not seen by the accounting. A reply is
 matched by its client and command within 40 us of the engine's start of it, so of two
 identical replies to copies of one request the bridge can name the wrong copy. The accounting relies on internal signals
 of ``eth_bridge`` (``payload_*``, ``request_*``, ``send_start``), so it does not run on the

@@ -461,6 +461,7 @@ def run_plant_loss(run):
 def run_queue_full(run):
     # Every request over 1,012 bytes reaches the tile three times, so while the first copy is
     # executed the second waits and the third finds the queue full (specification, Request queue).
+    # The first one also comes with a bad FCS and padded to 1,480 bytes.
     if not run.start("basic", ["+no_streams", "+udp_copies_over=1012"]):
         return
     run.check(run.wait_ready(), "status: core ready")
@@ -476,9 +477,14 @@ def run_queue_full(run):
     text = run.stop()
     if text is None:
         return
-    match = re.search(r"udp bridge: \d+ datagrams to the tile accounted: \d+ answered, (\d+) dropped by a full request queue",
-                      text)
+    match = re.search(r"udp bridge: \d+ datagrams to the tile accounted: \d+ answered, (\d+) dropped by a full request queue, "
+                      r"(\d+) dropped by other rules", text)
     full = int(match.group(1)) if match else None
+    others = re.findall(r"udp bridge: datagram \d+ .*: (dropped as the bad frame that the bridge sent|dropped by the UDP "
+                        r"receiver, over 1,472 bytes)", text)
+    run.check(match is not None and match.group(2) == "2" and sorted(others) == sorted(
+              ["dropped as the bad frame that the bridge sent", "dropped by the UDP receiver, over 1,472 bytes"]),
+              f"a bad frame and a request of 1,480 bytes from the bridge dropped by their rules: {others}")
     run.check(full is not None and full >= 4 and value == full,
               f"REQUEST_DROPS {value} equals the {full} datagrams dropped by a full queue, at least one per request")
     reads = re.findall(r"udp bridge: REQUEST_DROPS read as (\d+) by datagram (\d+), (\d+) to (\d+) datagrams", text)

@@ -58,8 +58,8 @@ longint bridge_core_ready = -1;
 
 // Each datagram sent to the tile's protocol port is followed from the receive pins through
 // the request queue and the engine to its reply at the transmit pins. One that gets no
-// reply must have been dropped by a rule of the specification: over 1,472 bytes, no room in
-// the queue, or an Ethernet reset. The bridge sends no bad frame, so none may be refused.
+// reply must have been dropped by a rule of the specification: over 1,472 bytes, a bad
+// frame that the bridge sent on purpose, no room in the queue, or an Ethernet reset.
 localparam int ACCOUNT_HELD = 2048;
 localparam longint ACCOUNT_CYCLE = 8000;
 localparam int ACCOUNT_SENDER_BYTES = 12;
@@ -72,6 +72,7 @@ class BridgeDatagram;
   int number;
   int client;
   host_bytes_t payload;
+  bit bad_frame = 1'b0;
   longint sent = -1;
   // 0 on the pins, 1 waiting in the queue, 2 replayed, 3 reply started, 4 settled
   int stage = 0;
@@ -128,6 +129,7 @@ int bridge_plant_lost_reply = 0;
 // requests over this many bytes are sent three times back to back, so that the third copy
 // finds the queue full while the second waits for the first
 int bridge_copies_over = 0;
+bit bridge_rules_shown = 1'b0;
 int bridge_tool_replies = 0;
 longint account_last_event = 0;
 
@@ -141,12 +143,13 @@ function automatic bit account_from(BridgeDatagram d, logic [31:0] ip, logic [15
   return bridge_client(d.client).ip == ip && bridge_client(d.client).port == port;
 endfunction
 
-function automatic void account_sent(int client, host_bytes_t payload, longint sent);
+function automatic void account_sent(int client, host_bytes_t payload, bit bad_frame, longint sent);
   BridgeDatagram d;
   d = new;
   d.number = account_all.size();
   d.client = client;
   d.payload = payload;
+  d.bad_frame = bad_frame;
   d.sent = sent;
   account_all.push_back(d);
   account_pins.push_back(d);
@@ -156,6 +159,8 @@ endfunction
 function automatic void account_missing(BridgeDatagram d);
   if (d.payload.size() > ACCOUNT_LONGEST)
     account_settle(d, "dropped by the UDP receiver, over 1,472 bytes", 1'b1);
+  else if (d.bad_frame)
+    account_settle(d, "dropped as the bad frame that the bridge sent", 1'b1);
   else
     account_settle(d, "never reached the request queue", 1'b0);
 endfunction
@@ -209,6 +214,8 @@ function automatic void account_arrive(bit good, logic [31:0] ip, logic [15:0] p
   if (!good) begin
     if (d.payload.size() > ACCOUNT_LONGEST)
       account_settle(d, "dropped by the UDP receiver, over 1,472 bytes", 1'b1);
+    else if (d.bad_frame)
+      account_settle(d, "dropped as the bad frame that the bridge sent", 1'b1);
     else
       account_settle(d, "refused by the MAC or the UDP receiver as a bad frame", 1'b0);
     return;
@@ -347,6 +354,7 @@ endclass
 class BridgeFrame;
   host_bytes_t bytes;
   string key;
+  bit bad_fcs;
 endclass
 
 BridgeRequest bridge_requests [string];
@@ -365,11 +373,12 @@ function automatic logic [31:0] bridge_word(host_bytes_t data, int offset);
   return {data[offset], data[offset + 1], data[offset + 2], data[offset + 3]};
 endfunction
 
-function automatic void bridge_queue(host_bytes_t frame, string key);
+function automatic void bridge_queue(host_bytes_t frame, string key, bit bad_fcs = 1'b0);
   BridgeFrame item;
   item = new;
   item.bytes = frame;
   item.key = key;
+  item.bad_fcs = bad_fcs;
   bridge_outbox.push_back(item);
 endfunction
 
@@ -483,6 +492,17 @@ task automatic bridge_datagram(int client, int length);
       bridge_queue(host_udp_frame(bridge_client(client), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT, payload, 0), key);
   end
   bridge_queue(host_udp_frame(bridge_client(client), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT, payload, 0), key);
+
+  // the first long request comes once more with a bad FCS and once padded to 1,480 bytes
+  if (bridge_copies_over > 0 && payload.size() > bridge_copies_over && !bridge_rules_shown) begin
+    host_bytes_t long_payload;
+    bridge_rules_shown = 1'b1;
+    bridge_datagrams_in += 2;
+    long_payload = payload;
+    while (long_payload.size() < ACCOUNT_LONGEST + 8) long_payload.push_back(8'h00);
+    bridge_queue(host_udp_frame(bridge_client(client), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT, payload, 0), "", 1'b1);
+    bridge_queue(host_udp_frame(bridge_client(client), HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT, long_payload, 0), "");
+  end
 endtask
 
 function automatic void bridge_tile_frame(host_bytes_t frame, longint ended);
@@ -638,9 +658,9 @@ task automatic bridge_sender();
       host_bytes_t payload;
       for (int i = 42; i < 34 + {item.bytes[38], item.bytes[39]} && i < item.bytes.size(); i++)
         payload.push_back(item.bytes[i]);
-      account_sent(int'({item.bytes[10], item.bytes[11]}), payload, $time);
+      account_sent(int'({item.bytes[10], item.bytes[11]}), payload, item.bad_fcs, $time);
     end
-    host_send(item.bytes);
+    host_send(item.bytes, item.bad_fcs);
     if (item.key != "" && bridge_requests.exists(item.key) && bridge_requests[item.key].sent < 0)
       bridge_requests[item.key].sent = host_send_end;
   end
