@@ -303,7 +303,7 @@ the held flag of the register file), the eight runs passed again with 140, 149, 
 and 25 datagrams answered, ``host_queue_full`` with 4 full drops and ``REQUEST_DROPS`` 4,
 and ``eth_request_queue_tb`` and ``eth_bridge_tb`` gave the figures below. On commit
 4d444ac, where ``host_queue_full`` also sends the bad frame and the padded request, the
-eight runs passed in 4.9 minutes with 146, 149, 30, 58 and 62 datagrams answered, and
+eight runs passed with 146, 149, 30, 58 and 62 datagrams answered, and
 ``host_queue_full`` accounted 31 datagrams: 25 answered, 4 full drops, the bad frame and
 the request of 1,480 bytes dropped by their rules, ``REQUEST_DROPS`` 4. The figures
 differ from run to run because the tool's time-outs and drain intervals are wall seconds.
