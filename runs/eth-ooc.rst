@@ -325,7 +325,8 @@ traces ``setting_high_r`` or ``setting_low_r`` back to ``read_select`` through t
 LUTs, with arrivals up to 5.53 ns of the 5.99 ns period. Commit 9f3c939 picks the settings
 by one-hot selects, a set of four flip-flops of its own for each group, loaded from the
 access address like the other selects. A select then enters only the first LUT of each bit
-and drives at most 32 of them.
+and drives at most 32 of them, and out of context every settings path passes one or two
+LUTs.
 
 The release also adds ``REQUEST_DROPS`` to the counts' pick, ``LINK_TEST`` to the MDIO
 pick (both as one-hot choices of registers), ``STATUS`` bit 24 in a constant field, the
