@@ -90,7 +90,7 @@ class Run:
             time.sleep(0.2)
         return None
 
-    def stop(self, expect_pass=True):
+    def stop(self, expect_pass=True, unaccounted=0):
         if self.process is None:
             return None
         if self.process.poll() is None:
@@ -114,7 +114,19 @@ class Run:
         else:
             self.check(code != 0 and re.search(r"^0 passed, 1 failed$", text, re.M) is not None,
                        f"testbench fails (exit {code})")
+        self.check_accounting(text, unaccounted)
         return text
+
+    def check_accounting(self, text, unaccounted):
+        match = re.search(r"tile_tb: udp bridge: (\d+) datagrams to the tile accounted: (\d+) answered, (\d+) dropped by a "
+                          r"full request queue, (\d+) dropped by other rules, (\d+) unaccounted", text)
+        named = re.findall(r"tile_tb: FAIL udp bridge: (datagram \d+ .*)", text)
+        summary = match.group(0).split("udp bridge: ", 1)[1] if match else "no accounting line from the bridge"
+        self.check(match is not None and int(match.group(1)) > 0 and int(match.group(5)) == unaccounted
+                   and len(named) == unaccounted,
+                   f"every datagram to the tile answered or dropped by a rule of the specification, "
+                   f"{unaccounted} planted: {summary}" + "".join(f"; {line}" for line in named[:4]))
+        return named
 
     # tool
 
@@ -375,9 +387,14 @@ def run_bringup(run, plusargs):
         figures = after_streams(run, case)
         if figures is not None:
             drain(run, case)
+        code, _ = run.tool("read", "0x0033")
+        run.check(code == 0, "read REQUEST_DROPS")
     text = run.stop()
     if text is None:
         return
+    reads = re.findall(r"udp bridge: REQUEST_DROPS read as (\d+) by datagram \d+, (\d+) to (\d+) datagrams", text)
+    run.check(len(reads) == 1 and "FAIL udp bridge: REQUEST_DROPS" not in text,
+              f"REQUEST_DROPS read as the bridge's count of full-queue drops (value, least, most): {reads}")
     if figures is not None:
         counters, value = figures
         check_counters(run, counters, text)
@@ -428,6 +445,52 @@ def run_plant_replay(run):
                             text) is not None, "the bridge finds the write that the tile ran twice")
 
 
+def run_plant_loss(run):
+    if not run.start("basic", ["+no_streams", "+plant_lost_reply=3"]):
+        return
+    for address in ("0x0000", "0x0001", "0x0002", "0x0003"):
+        code, _ = run.tool("read", address)
+        run.check(code == 0, f"read {address}")
+    text = run.stop(expect_pass=False, unaccounted=1)
+    if text is not None:
+        run.check(re.search(r"tile_tb: FAIL udp bridge: datagram \d+ from 127\.0\.0\.1:\d+, \w+ session \w+ sequence "
+                            r"\d+, \d+ bytes, sent at \d+ ns: answered by the engine, but no reply left the tile", text)
+                  is not None, "the bridge names the datagram whose reply was removed")
+
+
+def run_queue_full(run):
+    # Every request over 1,012 bytes reaches the tile three times, so while the first copy is
+    # executed the second waits and the third finds the queue full (specification, Request queue).
+    # The first one also comes with a bad FCS and padded to 1,480 bytes.
+    if not run.start("basic", ["+no_streams", "+udp_copies_over=1012"]):
+        return
+    run.check(run.wait_ready(), "status: core ready")
+    table = run.out / "map.txt"
+    table.write_text("".join(f"0x{0x1000 + i:08x} 0x{i * 7 % 8192:04x}\n" for i in range(484)))
+    code, output = run.tool("load", str(table))
+    run.check(code == 0 and "484 entries written, 484 read back, 0 differ" in output,
+              "load of 484 map entries in four requests of 121 writes, each sent three times")
+    code, output = run.tool("read", "0x0033")
+    fields = output.split()
+    value = int(fields[-1], 16) if code == 0 and fields and fields[-1].startswith("0x") else None
+    run.check(value is not None, f"read REQUEST_DROPS (exit {code}): {value}")
+    text = run.stop()
+    if text is None:
+        return
+    match = re.search(r"udp bridge: \d+ datagrams to the tile accounted: \d+ answered, (\d+) dropped by a full request queue, "
+                      r"(\d+) dropped by other rules", text)
+    full = int(match.group(1)) if match else None
+    others = re.findall(r"udp bridge: datagram \d+ .*: (dropped as the bad frame that the bridge sent|dropped by the UDP "
+                        r"receiver, over 1,472 bytes)", text)
+    run.check(match is not None and match.group(2) == "2" and sorted(others) == sorted(
+              ["dropped as the bad frame that the bridge sent", "dropped by the UDP receiver, over 1,472 bytes"]),
+              f"a bad frame and a request of 1,480 bytes from the bridge dropped by their rules: {others}")
+    run.check(full is not None and full >= 4 and value == full,
+              f"REQUEST_DROPS {value} equals the {full} datagrams dropped by a full queue, at least one per request")
+    reads = re.findall(r"udp bridge: REQUEST_DROPS read as (\d+) by datagram (\d+), (\d+) to (\d+) datagrams", text)
+    run.check(len(reads) == 1, f"the bridge checked the read against its own count: {reads}")
+
+
 def run_service(run, sessions, lossless=False):
     # events of the 40 kHz rate run at their arrival times, 8.0 MB/s of spy records
     case = "rate_hang"
@@ -471,7 +534,8 @@ def main():
     parser.add_argument("--testbench", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service",
-                                         "host_service3", "host_plant_replay"))
+                                         "host_service3", "host_plant_replay", "host_plant_loss",
+                                         "host_queue_full"))
     parser.add_argument("--sessions", type=int, default=1, help="drain sessions of host_service")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -493,6 +557,10 @@ def main():
             run_mdio_replace(run)
         elif args.name == "host_plant_replay":
             run_plant_replay(run)
+        elif args.name == "host_plant_loss":
+            run_plant_loss(run)
+        elif args.name == "host_queue_full":
+            run_queue_full(run)
         elif args.name == "host_service3":
             run_service(run, 3, lossless=True)
         else:
