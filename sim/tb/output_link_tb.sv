@@ -20,12 +20,18 @@ module output_link_tb;
   logic late_event;
   logic [23:0] time_now = 24'hFFFF00;
   logic [3:0] lane_out;
+  logic [3:0] lane_test = '0;
+  logic [3:0] lane_test_start = '0;
+  logic [3:0] lane_test_seen;
+  logic results_empty;
 
   output_link dut (
     .clock_core(clock_core), .reset_core(reset_core), .result_valid(result_valid),
     .result_ready(result_ready), .result_data(result_data), .result_last(result_last),
     .frame_sent(frame_sent), .late_limit(late_limit), .late_event(late_event), .clock_link(clock_link),
-    .clock_edge(clock_edge), .reset_link(reset_link), .time_now(time_now), .lane_out(lane_out)
+    .clock_edge(clock_edge), .reset_link(reset_link), .time_now(time_now), .lane_out(lane_out),
+    .lane_test(lane_test), .lane_test_start(lane_test_start), .lane_test_seen(lane_test_seen),
+    .results_empty(results_empty)
   );
 
   initial forever begin
@@ -249,6 +255,104 @@ module output_link_tb;
   slot_t slots[$];
   bit lanes_disagree = 1'b0;
 
+
+  // Test pattern of each lane, compared group by group with the specification's stream
+  // from the lane's starting state, 0x7F - 16 k, under the running disparity of the line.
+  // A lane that may be in test mode is followed from the first data character after a
+  // K28.5, which must be the first of its stream. A restart from the starting state is
+  // accepted while one is expected, and a return to idles once the bit has been cleared.
+  bit pattern_phase = 1'b0;
+  bit pattern_expected [4] = '{default: 1'b0};
+  bit pattern_running [4] = '{default: 1'b0};
+  bit pattern_restart [4] = '{default: 1'b0};
+  bit pattern_stop [4] = '{default: 1'b0};
+  bit pattern_after_comma [4] = '{default: 1'b0};
+  logic [6:0] pattern_state [4];
+  int pattern_position [4];
+  int pattern_checked [4] = '{default: 0};
+  int pattern_starts [4] = '{default: 0};
+  int pattern_stops [4] = '{default: 0};
+  realtime pattern_first [4];
+  realtime pattern_last [4];
+
+  function automatic logic [6:0] lane_seed(input int k);
+    return 7'(8'h7F - 8'(16 * k));
+  endfunction
+
+  function automatic bit group_is(input logic [9:0] group, input bit positive, input bit k, input logic [7:0] data);
+    bit copy;
+    copy = positive;
+    return encode(data, k, copy) == group;
+  endfunction
+
+  task automatic pattern_begin(input int k, input logic [9:0] group, input bit positive);
+    logic [6:0] state;
+    state = lane_seed(k);
+    if (group_is(group, positive, 1'b0, prbs_byte(state))) begin
+      pattern_running[k] = 1'b1;
+      pattern_restart[k] = 1'b0;
+      pattern_state[k] = state;
+      pattern_position[k] = 1;
+      pattern_checked[k]++;
+      pattern_starts[k]++;
+      pattern_first[k] = $realtime;
+      pattern_last[k] = $realtime;
+    end else begin
+      fail($sformatf("lane %0d: first character %b after a comma is not the first of its pattern", k, group));
+    end
+  endtask
+
+  task automatic pattern_group(input int k, input logic [9:0] group, input bit positive);
+    bit comma;
+    bit valid;
+    bit copy;
+    logic [7:0] value;
+    bit is_k;
+    if (!pattern_expected[k]) return;
+    comma = group_is(group, positive, 1'b1, K28_5);
+    copy = positive;
+    valid = decode(group, copy, value, is_k);
+    if (!pattern_running[k]) begin
+      if (comma) pattern_after_comma[k] = 1'b1;
+      else if (pattern_after_comma[k] && valid && !is_k) pattern_begin(k, group, positive);
+      else pattern_after_comma[k] = 1'b0;
+      return;
+    end
+    if (!valid && pattern_restart[k]) begin
+      pattern_running[k] = 1'b0;
+      pattern_after_comma[k] = 1'b0;
+      return;
+    end
+    pattern_position[k] = (pattern_position[k] + 1) % PATTERN_BLOCK;
+    if (pattern_position[k] == 0) begin
+      if (!comma) fail($sformatf("lane %0d: %b in the comma slot of the pattern", k, group));
+      pattern_after_comma[k] = 1'b1;
+      return;
+    end
+    begin
+      logic [6:0] state;
+      state = pattern_state[k];
+      if (group_is(group, positive, 1'b0, prbs_byte(state))) begin
+        pattern_state[k] = state;
+        pattern_checked[k]++;
+        pattern_last[k] = $realtime;
+        pattern_after_comma[k] = 1'b0;
+      end else if (comma && (pattern_restart[k] || pattern_stop[k])) begin
+        // a restart or the return to idles, told apart by the next character
+        pattern_running[k] = 1'b0;
+        pattern_after_comma[k] = 1'b1;
+        if (pattern_stop[k]) pattern_stops[k]++;
+      end else if (pattern_after_comma[k] && pattern_restart[k]) begin
+        pattern_running[k] = 1'b0;
+        pattern_begin(k, group, positive);
+      end else begin
+        fail($sformatf("lane %0d: %b at pattern position %0d, character %0d of the test", k, group,
+                       pattern_position[k], pattern_checked[k]));
+        pattern_running[k] = 1'b0;
+      end
+    end
+  endtask
+
   task automatic sample_lanes();
     logic [3:0] emitted;
     slot_t s;
@@ -265,6 +369,7 @@ module output_link_tb;
         bit is_k;
         lane_count[k] = 0;
         emitted[k] = 1'b1;
+        pattern_group(k, lane_bits[k], lane_positive[k]);
         if (decode(lane_bits[k], lane_positive[k], value, is_k)) begin
           s.k[k] = is_k;
           s.data[8*k +: 8] = value;
@@ -298,6 +403,7 @@ module output_link_tb;
 
   // frame parser on the slot stream
   frame_t received[$];
+  realtime last_frame_end = 0.0;
   int cut_frames = 0;
   int bad_slots = 0;
   int previous_epoch = -1;
@@ -342,11 +448,14 @@ module output_link_tb;
           f.words = words;
           f.epoch = start_epoch;
           f.end_time = s.time_sampled + 2083.0;
+          last_frame_end = f.end_time;
           received.push_back(f);
         end else begin
           fail("end marker out of place");
         end
         in_frame = 1'b0;
+        idles = 0;
+      end else if (pattern_phase && !in_frame) begin
         idles = 0;
       end else if (s.k == 4'h0 && in_frame) begin
         for (int k = 0; k < 4; k++) word[16*k + (high ? 8 : 0) +: 8] = s.data[8*k +: 8];
@@ -452,6 +561,76 @@ module output_link_tb;
       fail($sformatf("%s: %0d late loads, %0d late headers received", phase_name, late_loads - loads_before, want));
   endtask
 
+
+  // test bits as the register file drives them: a level per lane, and a start toggle that
+  // flips on every write that sets the bit
+  task automatic set_test(input logic [3:0] bits, input logic [3:0] starts = bits);
+    for (int k = 0; k < 4; k++) begin
+      if (starts[k]) begin
+        pattern_restart[k] = pattern_running[k];
+        pattern_stop[k] = 1'b0;
+        pattern_expected[k] = 1'b1;
+      end else if (lane_test[k] && !bits[k]) begin
+        pattern_stop[k] = 1'b1;
+      end
+    end
+    lane_test <= bits;
+    lane_test_start <= lane_test_start ^ starts;
+  endtask
+
+  task automatic wait_seen(input logic [3:0] bits);
+    int cycles = 0;
+    while (lane_test_seen !== bits && cycles < 20) begin
+      @(posedge clock_link);
+      cycles++;
+    end
+    if (lane_test_seen !== bits) fail($sformatf("lane_test_seen %b 20 link cycles after the bits became %b", lane_test_seen, bits));
+  endtask
+
+  // characters of every lane's pattern checked since the counts given
+  task automatic wait_checked(input int count, input string phase_name);
+    int earlier [4];
+    realtime deadline;
+    earlier = pattern_checked;
+    deadline = $realtime + 100.0e6 + 50.0e3 * count;
+    for (int k = 0; k < 4; k++)
+      while (pattern_checked[k] - earlier[k] < count && $realtime < deadline) @(posedge clock_link);
+    for (int k = 0; k < 4; k++)
+      if (pattern_checked[k] - earlier[k] < count)
+        fail($sformatf("%s: lane %0d checked %0d pattern characters, expected %0d", phase_name, k,
+                       pattern_checked[k] - earlier[k], count));
+  endtask
+
+  // every lane back to idles with its bit cleared, and the checks of the pattern reset
+  task automatic end_test(input string phase_name);
+    int stops [4];
+    stops = pattern_stops;
+    set_test(4'h0);
+    wait_seen(4'h0);
+    repeat (200) @(posedge clock_link);
+    for (int k = 0; k < 4; k++) begin
+      if (pattern_running[k] || pattern_stops[k] != stops[k] + 1)
+        fail($sformatf("%s: lane %0d did not return to idles after its bit cleared", phase_name, k));
+      pattern_expected[k] = 1'b0;
+      pattern_stop[k] = 1'b0;
+      pattern_after_comma[k] = 1'b0;
+    end
+  endtask
+
+  // results_empty, a clk_core register, may lag the crossing by a cycle, so it is judged on
+  // two cycles in a row: high while a frame is being written or a word waits on the read
+  // side is a fault
+  int empty_faults = 0;
+  bit empty_watch = 1'b0;
+  bit busy_before = 1'b0;
+
+  always @(posedge clock_core) begin
+    bit busy;
+    busy = building.size() > 0 || dut.head_valid;
+    if (empty_watch && !reset_core && results_empty && busy && busy_before) empty_faults++;
+    busy_before = busy;
+  end
+
   task automatic drain();
     while (pending.size() > 0 || current.size() > 0) @(posedge clock_core);
     repeat (600) @(posedge clock_core);
@@ -542,6 +721,81 @@ module output_link_tb;
     check_frames(1'b0, "final");
     check_count(1'b0, "final");
     if (sent.size() != 0) fail($sformatf("final: %0d frames not received", sent.size()));
+
+
+    // test pattern on every lane from its starting state, checked group by group
+    pattern_phase = 1'b1;
+    if (results_empty !== 1'b1) fail("results_empty low with the crossing empty");
+    set_test(4'hF);
+    wait_seen(4'hF);
+    wait_checked(3000, "pattern");
+    for (int k = 0; k < 4; k++) if (pattern_starts[k] != 1) fail($sformatf("lane %0d: %0d starts of its pattern", k, pattern_starts[k]));
+
+    // a new test of lanes 1 and 2 restarts them from their starting states
+    begin
+      int starts [4];
+      starts = pattern_starts;
+      set_test(4'hF, 4'h6);
+      wait_checked(200, "new test");
+      for (int k = 0; k < 4; k++)
+        if (pattern_starts[k] != starts[k] + ((k == 1 || k == 2) ? 1 : 0))
+          fail($sformatf("new test of lanes 1 and 2: lane %0d started %0d times", k, pattern_starts[k] - starts[k]));
+    end
+
+    // a link reset restarts every lane from its starting state
+    begin
+      int starts [4];
+      starts = pattern_starts;
+      for (int k = 0; k < 4; k++) pattern_restart[k] = 1'b1;
+      @(posedge clock_link) reset_link <= 1'b1;
+      repeat (4) @(posedge clock_link);
+      reset_link <= 1'b0;
+      wait_checked(200, "link reset");
+      for (int k = 0; k < 4; k++)
+        if (pattern_starts[k] != starts[k] + 1)
+          fail($sformatf("link reset in test mode: lane %0d started %0d times", k, pattern_starts[k] - starts[k]));
+    end
+    end_test("pattern");
+    $display("pattern: %0d, %0d, %0d and %0d characters checked on lanes 0 to 3", pattern_checked[0], pattern_checked[1],
+             pattern_checked[2], pattern_checked[3]);
+
+    // The bits are set at points spread over a frame of eight rings. The frame leaves whole
+    // and every lane's pattern begins after its end marker. A frame queued after the bits
+    // have cleared goes out whole behind at least two idles.
+    empty_watch = 1'b1;
+    for (int trial = 0; trial < 12; trial++) begin
+      int offset;
+      int starts [4];
+      starts = pattern_starts;
+      valid_percent = 100;
+      queue_frame(8);
+      offset = 3 + 23 * trial;
+      while (dut.state == dut.IDLE) @(posedge clock_link);
+      if (results_empty !== 1'b0) fail($sformatf("between frames %0d: results_empty high with a frame in the crossing", trial));
+      repeat (offset) @(posedge clock_link);
+      set_test(4'hF);
+      drain();
+      check_frames(1'b0, $sformatf("test bits set %0d link cycles into a frame", offset));
+      if (sent.size() != 0) fail($sformatf("between frames %0d: frame not received", trial));
+      wait_checked(100, $sformatf("between frames %0d", trial));
+      foreach (pattern_first[k])
+        if (pattern_first[k] < last_frame_end || pattern_starts[k] != starts[k] + 1)
+          fail($sformatf("between frames %0d: lane %0d began its pattern at %0t ps, the frame ended at %0t ps, %0d starts",
+                         trial, k, pattern_first[k], last_frame_end, pattern_starts[k]));
+      end_test($sformatf("between frames %0d", trial));
+      if (results_empty !== 1'b1) fail($sformatf("between frames %0d: results_empty low with the crossing empty", trial));
+    end
+    empty_watch = 1'b0;
+    if (empty_faults != 0) fail($sformatf("results_empty high in %0d core cycles with a word in the crossing", empty_faults));
+    pattern_phase = 1'b0;
+    short_gaps = 0;
+    start_count();
+    for (int i = 0; i < 6; i++) queue_frame(i % 9);
+    drain();
+    check_frames(1'b0, "after the tests");
+    check_count(1'b0, "after the tests");
+    if (short_gaps != 0) fail("fewer than two idles between frames after the tests");
+    if (sent.size() != 0) fail($sformatf("after the tests: %0d frames not received", sent.size()));
 
     $display("%0d frames checked, %0d flagged late, %0d late pulses", checked_frames, late_headers, late_pulses);
     $display("ages one and two ticks under the limit: %0d in time, %0d late", late_boundary[0], late_boundary[1]);
