@@ -12,7 +12,7 @@ CASES_DIR := tests/cases
 PACKAGES := rtl/tile_pkg.sv rtl/default_patterns_pkg.sv
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 MODELS := $(sort $(wildcard sim/models/*.sv))
-TB := sim/tb/tile_tb.sv
+TB := sim/tb/links_tb_pkg.sv sim/tb/tile_tb.sv
 TB_INCLUDES := sim/tb/host_model.svh $(sort $(wildcard sim/tb/tile_tb_*.svh))
 
 # Modules are not inlined and the model is compiled as one unit at -O1: the flattened
@@ -72,6 +72,15 @@ DIRECTED += link_eye reset_counts spy_sdram_reset spy_core_reset core_first_cycl
 SERVICE_CASES := $(SIM)/cases
 ARGS_spy_service := +test=spy_service +case=spy_service +cases=$(SERVICE_CASES)
 DIRECTED += spy_service
+# link test mode: the lanes looped into links with faults on a loop and from the link
+# model, a test through every reset and a clock loss, the refusals of LINK_TEST and of the
+# run start, and the snapshot rules
+ARGS_link_test_loop := +test=link_test_loop +case=basic
+ARGS_link_test_resets := +test=link_test_resets +case=basic
+ARGS_link_test_refused := +test=link_test_refused +case=back_to_back
+ARGS_link_test_run_refused := +test=link_test_run_refused +case=basic
+ARGS_link_test_snapshot := +test=link_test_snapshot +case=basic
+DIRECTED += link_test_loop link_test_resets link_test_refused link_test_run_refused link_test_snapshot
 
 # runs that must fail with the message given (dots for spaces): a frame made late in the
 # testbench receiver without its flag, and a frame given the flag far below the limit

@@ -136,6 +136,7 @@ package links_tb_pkg;
     // line side: running disparity, the last group sent and one group of look-ahead
     bit positive;
     logic [9:0] last_group;
+    pattern_character_t last_sent;
     pattern_character_t ahead[$];
 
     function new(input logic [6:0] start, input bit disparity = 1'b0);
@@ -208,6 +209,7 @@ package links_tb_pkg;
       pattern_character_t c;
       logic [9:0] group;
       c = next_character();
+      last_sent = c;
       if (c.code_error) begin
         bit following_positive;
         logic [9:0] following;

@@ -104,6 +104,7 @@ module tile_tb;
   `include "tile_tb_mdio.svh"
   `include "tile_tb_diag.svh"
   `include "tile_tb_service.svh"
+  `include "tile_tb_linktest.svh"
 `ifdef UDP_BRIDGE
   `include "udp_bridge.svh"
 `endif

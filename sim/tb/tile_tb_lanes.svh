@@ -33,6 +33,20 @@ bit trace_lanes = 1'b0;
 int plant_late = 0;
 int plant_flag = 0;
 
+// Lanes in test mode, checked against the pattern from the lane's starting state. A lane
+// may send the pattern while its test is expected, may restart from the starting state
+// while a restart is expected, and may return to idles once its bit is cleared.
+bit lane_test_expected [LANE_COUNT];
+bit lane_test_restart [LANE_COUNT];
+bit lane_test_stop [LANE_COUNT];
+bit lane_pattern_running [LANE_COUNT];
+bit lane_pattern_comma [LANE_COUNT];
+logic [6:0] lane_pattern_state [LANE_COUNT];
+int lane_pattern_position [LANE_COUNT];
+longint lane_pattern_checked [LANE_COUNT];
+int lane_pattern_starts [LANE_COUNT];
+longint lane_pattern_first [LANE_COUNT];
+
 // faults on the lanes, each with its time, judged by the test against its reset windows
 longint lane_fault_times[$];
 string lane_fault_texts[$];
@@ -58,8 +72,76 @@ class Lanes;
     end
   endfunction
 
+  static function logic [6:0] lane_seed(int lane);
+    return 7'(8'h7F - 8'(16 * lane));
+  endfunction
+
+  static function void lane_pattern_begin(int lane, logic [7:0] data);
+    logic [6:0] state;
+    state = Lanes::lane_seed(lane);
+    if (data != links_tb_pkg::prbs_byte(state)) begin
+      Lanes::lane_fault(lane, $sformatf("pattern begins with %02h", data));
+      return;
+    end
+    lane_pattern_running[lane] = 1'b1;
+    lane_test_restart[lane] = 1'b0;
+    lane_pattern_state[lane] = state;
+    lane_pattern_position[lane] = 1;
+    lane_pattern_checked[lane]++;
+    lane_pattern_starts[lane]++;
+    lane_pattern_first[lane] = $time;
+  endfunction
+
+  // a character of a lane whose test is expected; false when it belongs to a frame
+  static function bit lane_pattern(int lane, character_t c);
+    bit comma;
+    if (!lane_test_expected[lane] || lane_current[lane] != null || c.code_error || c.disparity_error) return 1'b0;
+    comma = Code::code_is(c, CODE_K28_5);
+    if (!lane_pattern_running[lane]) begin
+      if (comma) begin
+        lane_pattern_comma[lane] = 1'b1;
+        return 1'b0;
+      end
+      if (c.k || !lane_pattern_comma[lane]) return 1'b0;
+      Lanes::lane_pattern_begin(lane, c.data);
+      return 1'b1;
+    end
+    lane_pattern_position[lane] = (lane_pattern_position[lane] + 1) % links_tb_pkg::PATTERN_BLOCK;
+    if (lane_pattern_position[lane] == 0) begin
+      if (!comma) Lanes::lane_fault(lane, $sformatf("%s %02h in the comma slot of the pattern", c.k ? "K" : "D", c.data));
+      lane_pattern_comma[lane] = 1'b1;
+      return comma;
+    end
+    if (!c.k) begin
+      logic [6:0] state;
+      state = lane_pattern_state[lane];
+      if (c.data == links_tb_pkg::prbs_byte(state)) begin
+        lane_pattern_state[lane] = state;
+        lane_pattern_checked[lane]++;
+        lane_pattern_comma[lane] = 1'b0;
+        return 1'b1;
+      end
+      if (lane_pattern_comma[lane] && lane_test_restart[lane]) begin
+        Lanes::lane_pattern_begin(lane, c.data);
+        return 1'b1;
+      end
+    end
+    // a restart or the return to idles after a comma out of its slot
+    if (comma && (lane_test_restart[lane] || lane_test_stop[lane])) begin
+      lane_pattern_running[lane] = 1'b0;
+      lane_pattern_comma[lane] = 1'b1;
+      return 1'b0;
+    end
+    Lanes::lane_fault(lane, $sformatf("%s %02h at position %0d of the pattern, character %0d of the test", c.k ? "K" : "D",
+                                      c.data, lane_pattern_position[lane], lane_pattern_checked[lane]));
+    lane_pattern_running[lane] = 1'b0;
+    lane_pattern_comma[lane] = 1'b0;
+    return 1'b0;
+  endfunction
+
   // `ended` is the time at which the last bit of the character has left the pin
   static function void lane_character(int lane, character_t c, longint ended);
+    if (Lanes::lane_pattern(lane, c)) return;
     if (c.code_error || c.disparity_error) begin
       Lanes::lane_fault(lane, c.code_error ? "code error" : "disparity error");
       Lanes::lane_cut(lane, "a code error");
@@ -67,6 +149,9 @@ class Lanes;
       Lanes::lane_cut(lane, "an idle");
       lane_idles[lane]++;
     end else if (Code::code_is(c, CODE_K27_7)) begin
+      if (lane_pattern_running[lane]) Lanes::lane_fault(lane, "frame start while the lane sends its pattern");
+      lane_pattern_running[lane] = 1'b0;
+      lane_pattern_comma[lane] = 1'b0;
       Lanes::lane_cut(lane, "a start");
       if (lane_framed_once[lane] && lane_idles[lane] < 2)
         Lanes::lane_fault(lane, $sformatf("%0d idles between frames", lane_idles[lane]));
@@ -114,6 +199,7 @@ class Lanes;
       if (trace_lanes)
         $display("%t tile_tb: lane %0d code %03h", $time, lane, lane_shift[lane]);
       decoded = Code::code_decode(lane_shift[lane], lane_positive[lane]);
+      LinkTests::loop_character(lane, lane_shift[lane], lane_positive[lane], decoded, ended);
       lane_positive[lane] = decoded.positive;
       Lanes::lane_character(lane, decoded, ended);
     end
@@ -127,6 +213,8 @@ class Lanes;
       if (lane_phase[lane] >= 0)
         Lanes::lane_fault(lane, $sformatf("no edge for %0d bit times", bits));
       Lanes::lane_cut(lane, "a stopped lane");
+      lane_pattern_running[lane] = 1'b0;
+      lane_pattern_comma[lane] = 1'b0;
       lane_phase[lane] = -1;
       bits = 12;
     end
@@ -209,6 +297,14 @@ endclass
 
 initial begin
   for (int k = 0; k < LANE_COUNT; k++) begin
+    lane_test_expected[k] = 1'b0;
+    lane_test_restart[k] = 1'b0;
+    lane_test_stop[k] = 1'b0;
+    lane_pattern_running[k] = 1'b0;
+    lane_pattern_comma[k] = 1'b0;
+    lane_pattern_checked[k] = 0;
+    lane_pattern_starts[k] = 0;
+    lane_pattern_first[k] = -1;
     lane_phase[k] = -1;
     lane_last_edge[k] = 0;
     lane_level[k] = 1'b0;

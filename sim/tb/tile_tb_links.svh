@@ -1,3 +1,5 @@
+typedef class LinkTests;
+
 // front-end link transmitters: one code group per slot of CHAR_TIME on a common slot grid,
 // each link with its own phase, a slow triangular wander and the case's drift
 
@@ -17,6 +19,12 @@ longint link_edges [LINK_COUNT];
 bit link_no_comma [LINK_COUNT];
 // every link without wander, so that its eye stands still through a scan
 bit links_still = 1'b0;
+// links in test mode send the pattern of their sender in place of the case streams; the
+// running disparity of every line is kept for the switch, and a sender asked to stop
+// sends until the disparity suits the next idle of the slot grid
+links_tb_pkg::PatternSender link_sender [LINK_COUNT];
+bit link_sender_stop [LINK_COUNT];
+bit link_positive [LINK_COUNT];
 
 class Links;
 
@@ -109,8 +117,17 @@ task automatic link_transmit(int link);
   forever begin
     logic [9:0] code;
     longint base;
-    code = link_no_comma[link] ? 10'b1010101010 : Links::link_code_at(link, slot);
     base = Links::link_slot_time(slot) + link_phase[link] + Links::link_offset(link, Links::link_slot_time(slot));
+    if (link_sender[link] != null && link_sender_stop[link] && link_positive[link] == slot[0])
+      link_sender[link] = null;
+    if (link_sender[link] != null) begin
+      code = link_sender[link].next_group();
+      link_positive[link] = link_sender[link].positive;
+      LinkTests::pattern_sent(link, link_sender[link].last_sent, base + CHAR_TIME);
+    end else begin
+      code = link_no_comma[link] ? 10'b1010101010 : Links::link_code_at(link, slot);
+      if ($countones(code) != 5) link_positive[link] = $countones(code) > 5;
+    end
     if (link_silent[link]) begin
       if (base + CHAR_TIME > $time) #(base + CHAR_TIME - $time);
     end else begin

@@ -983,6 +983,11 @@ initial begin
     "spy_sdram_reset": Diag::test_spy_sdram_reset();
     "spy_core_reset": Diag::test_spy_core_reset();
     "core_first_cycle": Diag::test_core_first_cycle();
+    "link_test_loop": LinkTests::test_loop();
+    "link_test_resets": LinkTests::test_resets();
+    "link_test_refused": LinkTests::test_refused();
+    "link_test_run_refused": LinkTests::test_run_refused();
+    "link_test_snapshot": LinkTests::test_snapshot();
 `ifdef UDP_BRIDGE
     "host": begin
       fork
