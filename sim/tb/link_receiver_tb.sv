@@ -27,14 +27,35 @@ module link_receiver_tb;
   logic [30:0] eye;
   logic eye_load;
   logic link_drop;
+  logic link_test = 1'b0;
+  logic link_test_start = 1'b0;
+  logic test_seen;
+  logic test_take;
+  logic [20:0] test_offer;
 
   link_receiver #(.LINK(3)) dut (
     .serial_in(serial), .clock_link(clock_link), .clock_edge(clock_edge), .reset_link(reset_link),
     .time_now(time_now),
     .clock_core(clock_core), .reset_core(reset_core), .frame_valid(frame_valid),
     .frame_read(frame_read), .frame_word(frame_word), .link_up(link_up), .frame_events(frame_events),
-    .eye(eye), .eye_load(eye_load), .link_drop(link_drop)
+    .eye(eye), .eye_load(eye_load), .link_drop(link_drop),
+    .link_test(link_test), .link_test_start(link_test_start), .test_seen(test_seen),
+    .test_take(test_take), .test_offer(test_offer)
   );
+
+  // the count store of the receiver's side, with this receiver as its first link
+  logic [3:0] store_take;
+  logic store_freeze = 1'b0;
+  logic store_frozen;
+  logic [2:0] store_word = '0;
+  logic [17:0] store_data;
+
+  test_count_store store (
+    .clock_link(clock_link), .offers({63'd0, test_offer}), .take(store_take), .clock_core(clock_core),
+    .freeze(store_freeze), .freeze_link(2'd0), .frozen(store_frozen), .read_word(store_word), .read_data(store_data)
+  );
+
+  assign test_take = store_take[0];
 
   // the counts that the counter bank keeps, cleared by a core reset
   always @(posedge clock_core)
@@ -117,7 +138,7 @@ module link_receiver_tb;
   // serial transmitter: phase offset, slow drift of 1 ps every 400 bits, 60 ps jitter; the
   // eye trials turn drift and jitter off, shift the phase, hold the line at zero or send
   // D21.5 instead of idle commas
-  typedef enum int {LINE_COMMAS, LINE_DEAD, LINE_NO_COMMAS} line_t;
+  typedef enum int {LINE_COMMAS, LINE_DEAD, LINE_NO_COMMAS, LINE_PATTERN} line_t;
   line_t line = LINE_COMMAS;
   int jitter_ps = 60;
   bit drift = 1'b1;
@@ -133,6 +154,17 @@ module link_receiver_tb;
 
   character_t transmit[$];
   event start_sent;
+
+  // The pattern of the link test, and a model of the checker that takes every character
+  // sent while stream_on is set, so that faults put into the pattern give their counts
+  // independently of the receiver
+  links_tb_pkg::PatternSender sender;
+  links_tb_pkg::PatternChecker stream_model = new;
+  bit stream_on = 1'b0;
+
+  function automatic void stream_take(input bit k, input logic [7:0] data, input bit error);
+    if (stream_on) stream_model.take(k, data, error);
+  endfunction
   bit transmit_positive = 1'b0;
   longint start_time[int];
   logic [23:0] stamp_pin[int];
@@ -160,8 +192,15 @@ module link_receiver_tb;
         else c = '{k: 1'b1, data: K28_5, corrupt: 1'b0, event_number: -1, stamp_event: -1};
         next_edge += phase_shift;
         phase_shift = 0;
-        code = encode(c.data, c.k, transmit_positive);
-        if (c.corrupt) code = 10'b1111111111;
+        if (transmit.size() == 0 && line == LINE_PATTERN && sender != null) begin
+          code = sender.next_group();
+          transmit_positive = sender.positive;
+          stream_take(sender.last_sent.k, sender.last_sent.data, sender.last_sent.code_error);
+        end else begin
+          code = encode(c.data, c.k, transmit_positive);
+          if (c.corrupt) code = 10'b1111111111;
+          stream_take(c.k, c.data, c.corrupt);
+        end
         if (c.event_number >= 0) begin
           start_time[c.event_number] = next_edge;
           -> start_sent;
@@ -195,6 +234,9 @@ module link_receiver_tb;
   bit dropped_since = 1'b0;
   int expected_counts[5] = '{0, 0, 0, 0, 0};
   int hit_seed = 1;
+
+  // frames sent while the parser is held are not expected at the FIFO or in the counts
+  bit frames_expected = 1'b1;
 
   task automatic send_frame(input int hits, input int event_number, input fault_t fault = GOOD,
                             input bit overflow = 1'b0, input int idles = 2);
@@ -244,6 +286,7 @@ module link_receiver_tb;
     put(1'b0, crc[7:0]);
     for (int i = 0; i < idles; i++) put(1'b1, K28_5);
 
+    if (!frames_expected) return;
     case (fault)
       GOOD: begin
         if (overflow) begin
@@ -704,6 +747,361 @@ module link_receiver_tb;
     $display("%t results taken across a link reset and during a core reset: %s", $time, eye_text(core_eye));
   endtask
 
+
+  // Link test mode. The checker's counts are compared with two models: one fed with the
+  // decoded characters, the link's up level and the synchronized test bit inside the
+  // receiver, which gives the exact counts, and one fed with the characters sent, which
+  // gives the bit errors and losses of the faults put into the pattern.
+  typedef struct packed {
+    logic [39:0] characters;
+    logic [31:0] bit_errors;
+    logic [15:0] losses;
+    logic [15:0] drops;
+    bit locked;
+    bit seen;
+  } test_counts_t;
+
+  // the model's counts of every link cycle, and the times of the last read's snapshot
+  test_counts_t model_history[$];
+  longint read_begin;
+  longint read_frozen;
+
+  links_tb_pkg::PatternChecker receiver_model = new;
+  bit seen_last = 1'b0;
+  longint model_times[$];
+  bit parser_watch = 1'b0;
+
+  always @(posedge clock_core)
+    if (parser_watch && frame_valid) fail("frame word at the FIFO while the parser is held");
+  bit model_up_last = 1'b0;
+
+  always @(posedge clock_link) begin
+    if (test_start_pulse()) receiver_model.clear();
+    if (seen_last && !test_seen) receiver_model.unlock();
+    if (test_seen && model_up_last && !dut.up) receiver_model.link_fall();
+    else if (!dut.up) receiver_model.unlock();
+    if (test_seen && dut.up && dut.symbol_valid)
+      receiver_model.take(dut.symbol_k, dut.symbol_data, dut.symbol_error);
+    seen_last = test_seen;
+    model_up_last = dut.up;
+    model_history.push_back('{characters: receiver_model.characters_count(), bit_errors: receiver_model.bit_errors_count(),
+                              losses: receiver_model.losses_count(), drops: receiver_model.drops_count(),
+                              locked: receiver_model.locked, seen: test_seen});
+    model_times.push_back($time);
+    if (model_history.size() > 20000) begin
+      void'(model_history.pop_front());
+      void'(model_times.pop_front());
+    end
+  end
+
+  // a new test starts on the toggle as the receiver's synchronizer sees it
+  function automatic bit test_start_pulse();
+    return dut.start_sync[1] != dut.start_last;
+  endfunction
+
+  // A snapshot read as the core's register reader makes it: the link is frozen, its seven
+  // store words are read one a cycle, and the freeze is dropped.
+  task automatic read_counts(output test_counts_t c);
+    logic [17:0] words [7];
+    int cycles = 0;
+    @(posedge clock_core);
+    read_begin = $time;
+    store_freeze <= 1'b1;
+    while (!store_frozen && cycles < 1000) begin
+      @(posedge clock_core);
+      cycles++;
+    end
+    if (!store_frozen) fail("the count store did not freeze within 1000 core cycles");
+    read_frozen = $time;
+    // a word comes back two edges after its number is set
+    for (int w = 0; w < 8; w++) begin
+      store_word <= 3'(w);
+      @(posedge clock_core);
+      #1;
+      if (w >= 1) words[w - 1] = store_data;
+    end
+    store_freeze <= 1'b0;
+    while (store_frozen) @(posedge clock_core);
+    c.characters = {words[2][3:0], words[1], words[0]};
+    c.bit_errors = words[4][17:14] != 0 ? 32'hFFFF_FFFF : {words[4][13:0], words[3]};
+    c.losses = words[5][15:0];
+    c.drops = words[6][15:0];
+    c.locked = words[6][16];
+    c.seen = words[6][17];
+  endtask
+
+  function automatic string counts_text(input test_counts_t c);
+    return $sformatf("%0d characters, %0d bit errors, %0d losses, %0d drops, locked %0d, seen %0d", c.characters,
+                     c.bit_errors, c.losses, c.drops, c.locked, c.seen);
+  endfunction
+
+  // The counts against the receiver's model. A snapshot must equal the model's counts of
+  // one link cycle between 2 us before the read began and the freeze, all fields together.
+  int snapshot_age_worst = 0;
+
+  task automatic check_model(input string phase_name);
+    test_counts_t c;
+    int found = -1;
+    repeat (200) @(posedge clock_link);
+    read_counts(c);
+    for (int i = model_history.size() - 1; i >= 0 && found < 0; i--)
+      if (model_times[i] <= read_frozen && model_times[i] >= read_begin - 2000000 && model_history[i] == c) found = i;
+    if (found < 0) begin
+      test_counts_t last;
+      last = model_history[model_history.size() - 1];
+      fail($sformatf("%s: %s, the model had %s when the read began", phase_name, counts_text(c), counts_text(last)));
+    end else begin
+      if (int'(read_frozen - model_times[found]) > snapshot_age_worst) snapshot_age_worst = int'(read_frozen - model_times[found]);
+      $display("%t link test %s: %s, the model's counts %0d ns before the freeze", $time, phase_name, counts_text(c),
+               (read_frozen - model_times[found]) / 1000);
+    end
+  endtask
+
+  task automatic set_test(input bit value, input bit start);
+    @(posedge clock_core);
+    link_test <= value;
+    if (start) link_test_start <= !link_test_start;
+    repeat (4) @(posedge clock_link);
+    if (test_seen !== value) fail($sformatf("test_seen %b four link cycles after the test bit became %b", test_seen, value));
+  endtask
+
+  task automatic start_pattern(input logic [6:0] seed);
+    sender = new(seed, transmit_positive);
+    stream_model = new;
+    stream_on = 1'b1;
+    line = LINE_PATTERN;
+  endtask
+
+  // waits until the sender has sent `count` more data characters
+  task automatic wait_pattern(input longint count);
+    longint target;
+    target = sender.data_count + count;
+    while (sender.data_count < target) @(posedge clock_link);
+    repeat (100) @(posedge clock_link);
+  endtask
+
+
+  // Counts near their limits, where a run would take hours: the store's words of the link
+  // (store.memory, words 0 to 6 of link 0) are deposited while the line sends idles, so
+  // that no count is pending, and the model starts from the same values. The characters
+  // then wrap, and the bit errors, losses and drops saturate.
+  task automatic limit_trials();
+    test_counts_t c;
+    longint characters_start = 64'h00FF_FFFF_FE00;
+    longint errors_start = 64'hFFFF_FFE8;
+    set_test(1'b1, 1'b1);
+    repeat (200) @(posedge clock_link);
+    while (store.link != 2'd2) @(posedge clock_link);
+    store.memory[0] = characters_start[17:0];
+    store.memory[1] = characters_start[35:18];
+    store.memory[2] = 18'(characters_start[39:36]);
+    store.memory[3] = errors_start[17:0];
+    store.memory[4] = 18'(errors_start[31:18]);
+    store.memory[5] = 18'hFFFE;
+    store.memory[6] = {store.memory[6][17:16], 16'hFFFE};
+    receiver_model.characters = characters_start;
+    receiver_model.bit_errors = errors_start;
+    receiver_model.losses = 16'hFFFE;
+    receiver_model.drops = 16'hFFFE;
+    check_model("counts near their limits");
+    read_counts(c);
+    if (c.characters != characters_start || c.bit_errors != errors_start || c.losses != 16'hFFFE || c.drops != 16'hFFFE)
+      fail($sformatf("counts deposited near their limits read %s", counts_text(c)));
+
+    // 512 characters wrap the count; three bytes of eight flipped bits saturate the bit
+    // errors; two slips the losses; two falls of the link the drops
+    start_pattern(7'h21);
+    wait_pattern(800);
+    for (int i = 0; i < 3; i++) sender.flip(sender.data_count + 100 + 100 * i, 8'hFF);
+    wait_pattern(500);
+    check_model("bit errors saturated");
+    for (int i = 0; i < 2; i++) begin
+      sender.slip(sender.data_count + 50);
+      wait_pattern(800);
+    end
+    check_model("losses saturated");
+    for (int i = 0; i < 2; i++) begin
+      longint first;
+      first = sender.data_count + 40;
+      for (int j = 0; j < 4; j++) sender.code_error(first + 20 * j);
+      while (link_up) @(posedge clock_core);
+      wait_up(64'd600_000_000);
+      wait_pattern(300);
+    end
+    check_model("drops saturated");
+    read_counts(c);
+    if (c.characters >= characters_start || c.bit_errors != 32'hFFFF_FFFF || c.losses != 16'hFFFF || c.drops != 16'hFFFF)
+      fail($sformatf("counts past their limits: %s, expected the characters wrapped and the others saturated", counts_text(c)));
+    set_test(1'b0, 1'b0);
+    line = LINE_COMMAS;
+    stream_on = 1'b0;
+  endtask
+
+  task automatic link_test_phases();
+    test_counts_t c;
+    longint first;
+    int falls;
+    logic [7:0] masks [7] = '{8'h01, 8'h80, 8'h18, 8'hFF, 8'h5A, 8'h24, 8'h81};
+    longint masked = 0;
+
+    // the frame checks start again from the counts as they are, every frame read compared
+    foreach (expected_counts[k]) expected_counts[k] = int'(frame_counts[32*k +: 32]);
+    expected_headers.delete();
+    expected_hits.delete();
+    strict = 1'b1;
+    read_enable = 1'b1;
+    read_percent = 70;
+
+    // nothing counted at configuration; the sender switches to the pattern on a link that
+    // is already up with its test bit set
+    read_counts(c);
+    if (c.characters != 0 || c.bit_errors != 0 || c.losses != 0 || c.drops != 0 || c.locked || c.seen)
+      fail($sformatf("link test counts at configuration: %s", counts_text(c)));
+    set_test(1'b1, 1'b1);
+    check_model("test bit set on idles");
+    start_pattern(7'h13);
+    wait_pattern(2000);
+    check_model("2000 characters after the switch to the pattern");
+    read_counts(c);
+    if (!c.locked || c.bit_errors != 0 || c.characters < 1900)
+      fail($sformatf("after the switch to the pattern: %s", counts_text(c)));
+
+    // bits at known characters, a code error and a comma in a data position
+    first = sender.data_count + 100;
+    foreach (masks[i]) begin
+      sender.flip(first + 100 * i, masks[i]);
+      masked += $countones(masks[i]);
+    end
+    sender.code_error(first + 800);
+    sender.comma(first + 900);
+    wait_pattern(1200);
+    check_model("seven bytes with bits flipped, a code error and a comma");
+    read_counts(c);
+    begin
+      logic [6:0] state;
+      logic [7:0] replaced;
+      longint comma_bits;
+      // the comma costs its K flag and the bits in which K28.5's byte differs from the data
+      state = 7'h13;
+      for (longint n = 0; n <= first + 900; n++) replaced = links_tb_pkg::prbs_byte(state);
+      comma_bits = 1 + $countones(replaced ^ K28_5);
+      if (sender.flipped_bits != masked || stream_model.bit_errors != masked + 8 + comma_bits || stream_model.mismatches != 9
+          || c.bit_errors != masked + 8 + comma_bits || c.losses != 0)
+        fail($sformatf("%0d flipped bits, a code error and a comma of %0d bits: %s, the sent stream gives %0d bit errors in %0d mismatches",
+                       masked, comma_bits, counts_text(c), stream_model.bit_errors, stream_model.mismatches));
+    end
+
+    // a slip of one character loses the lock once, and the checker locks again
+    sender.slip(sender.data_count + 50);
+    wait_pattern(1000);
+    check_model("a slip of one character");
+    read_counts(c);
+    if (c.losses != 1 || !c.locked || stream_model.losses != 1 || c.bit_errors != stream_model.bit_errors)
+      fail($sformatf("slip: %s, the sent stream gives %0d losses and %0d bit errors", counts_text(c), stream_model.losses,
+                     stream_model.bit_errors));
+
+    // Four code errors within 256 characters take the link down, which counts a drop. The
+    // link comes up in test mode and the checker locks again. From here the counts are
+    // compared with the receiver's model only, because the stream goes on while the link
+    // is down.
+    stream_on = 1'b0;
+    falls = up_falls;
+    first = sender.data_count + 40;
+    for (int i = 0; i < 4; i++) sender.code_error(first + 20 * i);
+    while (link_up) @(posedge clock_core);
+    check_model("link down after four code errors");
+    wait_up(64'd600_000_000);
+    wait_pattern(500);
+    check_model("link up again in test mode");
+    read_counts(c);
+    if (c.drops != 1 || !c.locked || c.losses != 1)
+      fail($sformatf("link down and up in test mode: %s, expected one drop and one loss", counts_text(c)));
+
+    // a link reset takes the link down once more
+    @(posedge clock_link) reset_link <= 1'b1;
+    repeat (10) @(posedge clock_link);
+    reset_link <= 1'b0;
+    wait_up(64'd600_000_000);
+    wait_pattern(500);
+    check_model("link reset in test mode");
+    read_counts(c);
+    if (c.drops != 2 || !c.locked) fail($sformatf("link reset in test mode: %s, expected two drops", counts_text(c)));
+
+    // a core reset changes nothing but the frame counts
+    @(posedge clock_core) reset_core <= 1'b1;
+    repeat (20) @(posedge clock_core);
+    reset_core <= 1'b0;
+    expected_counts = '{default: 0};
+    wait_pattern(500);
+    check_model("core reset in test mode");
+
+    // The frame parser is held: frames sent with the test bit set are not counted and
+    // nothing reaches the FIFO. The checker loses its lock on them.
+    line = LINE_COMMAS;
+    begin
+      int frames_before;
+      frames_before = frames_read;
+      frames_expected = 1'b0;
+      parser_watch = 1'b1;
+      for (int i = 0; i < 6; i++) send_frame(3 + 9 * i, 200 + i);
+      wait_transmitted();
+      repeat (200) @(posedge clock_core);
+      parser_watch = 1'b0;
+      frames_expected = 1'b1;
+      check_counts("frames sent in test mode");
+      if (frames_read != frames_before) fail("a frame left the FIFO in test mode");
+      check_model("frames sent in test mode");
+    end
+
+    // A frame in progress when the bit arrives ends by the rules and leaves; the next
+    // frame is not taken
+    set_test(1'b0, 1'b0);
+    repeat (100) @(posedge clock_link);
+    send_frame(200, 300);
+    @(start_sent);
+    repeat (200) @(posedge clock_link);
+    set_test(1'b1, 1'b0);
+    frames_expected = 1'b0;
+    send_frame(4, 301);
+    frames_expected = 1'b1;
+    wait_transmitted();
+    repeat (500) @(posedge clock_core);
+    check_counts("a frame in progress when the test bit arrives");
+    if (expected_headers.size() != 0) fail("the frame in progress when the test bit arrived did not leave");
+    set_test(1'b0, 1'b0);
+    send_frame(5, 302);
+    wait_transmitted();
+    repeat (500) @(posedge clock_core);
+    check_counts("a frame after the test bit cleared");
+    if (expected_headers.size() != 0) fail("the frame after the test bit cleared did not leave");
+
+    // a new test clears the counts, which are then counted afresh
+    check_model("before a new test");
+    set_test(1'b1, 1'b1);
+    check_model("a new test on idles");
+    read_counts(c);
+    if (c.characters != 0 || c.bit_errors != 0 || c.losses != 0 || c.drops != 0)
+      fail($sformatf("a new test: %s", counts_text(c)));
+    start_pattern(7'h6A);
+    wait_pattern(800);
+    check_model("a new test on the pattern");
+
+    // the bit clears and the counts stay
+    set_test(1'b0, 1'b0);
+    check_model("test bit cleared");
+    read_counts(c);
+    wait_pattern(500);
+    begin
+      test_counts_t later;
+      read_counts(later);
+      if (later != c || later.locked) fail($sformatf("counts after the test: %s, then %s", counts_text(c), counts_text(later)));
+    end
+    line = LINE_COMMAS;
+    repeat (200) @(posedge clock_link);
+    limit_trials();
+    $display("link test: snapshots at most %0d ns older than their freeze", snapshot_age_worst / 1000);
+  endtask
+
   // stimulus
   initial begin
     repeat (20) @(posedge clock_core);
@@ -833,6 +1231,8 @@ module link_receiver_tb;
       drift = 1'b1;
       wait_up(64'd600_000_000);
     end
+
+    link_test_phases();
 
     $display("link up %0d times; longest realign %0d ns; least eye margin %0d ps", rises_checked,
              realign_worst / 1000, margin_least);

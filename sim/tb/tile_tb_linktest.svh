@@ -333,6 +333,7 @@ class LinkTests;
     LinkTests::write_test(32'h0, status);
     if (status != STATUS_DONE) Checks::check_fail($sformatf("LINK_TEST write of 0: status %0d", status));
     LinkTests::wait_seen(12'h000);
+    #15us;
     LinkTests::read_counts(words, sent, replied);
     #20us;
     begin
@@ -624,11 +625,13 @@ class LinkTests;
         end
       #(1us + 1700ns * i);
     end
-    first_errors = words[0][2];
-    if (first_errors != 9) Checks::check_fail($sformatf("link 0: %0d bit errors after nine flipped bits", first_errors));
+    if (words[0][2] != 9) Checks::check_fail($sformatf("link 0: %0d bit errors after nine flipped bits", words[0][2]));
 
-    // more bit errors on link 0; word 2 read alone gives the last snapshot until another
-    // link's snapshot is taken
+    // Word 0 of link 0 alone takes its snapshot. More bit errors follow, and word 2 read
+    // alone still gives the snapshot's. A snapshot of link 2 comes between, and word 2 of
+    // link 0 then takes a new snapshot.
+    Host::reg_read_checked(REG_TEST_COUNT, data);
+    first_errors = test_model[0].bit_errors;
     for (int i = 0; i < 4; i++) link_sender[0].flip(link_sender[0].data_count + 50 + 70 * i, 8'h03);
     #40us;
     Host::reg_read_checked(REG_TEST_COUNT + 2, data);
@@ -636,7 +639,7 @@ class LinkTests;
       Checks::check_fail($sformatf("word 2 of link 0 read alone: %0d bit errors, its snapshot holds %0d", data, first_errors));
     Host::reg_read_checked(REG_TEST_COUNT + 8 * 2, data);
     Host::reg_read_checked(REG_TEST_COUNT + 2, data);
-    if (data != test_model[0].bit_errors)
+    if (data != test_model[0].bit_errors || data != first_errors + 8)
       Checks::check_fail($sformatf("word 2 of link 0 after a snapshot of link 2: %0d bit errors, expected a new snapshot with %0d",
                                    data, test_model[0].bit_errors));
 
