@@ -27,16 +27,37 @@ int loop_replaced [LANE_COUNT] = '{default: 0};
 longint loop_flip_times [LANE_COUNT][$];
 logic [9:0] loop_flip_codes [LANE_COUNT][$];
 
+// releases of the right link domain's reset, each of which starts the lanes' patterns again
+int right_releases = 0;
+
+always @(negedge dut.reset_link_r) right_releases++;
+
 // the checker of every link as the specification gives it, fed with the characters that
 // reach the link's pin while its test is on, and the pin time of each character counted
 links_tb_pkg::PatternChecker test_model [LINK_COUNT];
 bit test_model_on [LINK_COUNT];
 longint test_model_times [LINK_COUNT][$];
 
-// The loop is a transport delay of the lane and an exclusive or with the flips, which
-// change on the bit boundaries of the delayed lane.
+// The loop is a transport delay of the lane, kept as a queue of edges, and an exclusive
+// or with the flips, which change on the bit boundaries of the delayed lane.
+longint loop_edge_times [LANE_COUNT][$];
+bit loop_edge_levels [LANE_COUNT][$];
+event loop_edge [LANE_COUNT];
+
 for (genvar k = 0; k < LANE_COUNT; k++) begin : lane_loop
-  always @(trig_tx[k]) loop_delayed[k] <= #(LOOP_DELAY) trig_tx[k];
+  always @(trig_tx[k]) begin
+    loop_edge_times[k].push_back($time + LOOP_DELAY);
+    loop_edge_levels[k].push_back(trig_tx[k]);
+    -> loop_edge[k];
+  end
+
+  initial forever begin
+    longint when;
+    while (loop_edge_times[k].size() == 0) @(loop_edge[k]);
+    when = loop_edge_times[k].pop_front();
+    if (when > $time) #(when - $time);
+    loop_delayed[k] = loop_edge_levels[k].pop_front();
+  end
 
   always @(loop_delayed[k] or loop_flip[k])
     if (loop_on) link_rx[LOOP_LINK[k]] = loop_delayed[k] ^ loop_flip[k];
@@ -233,9 +254,23 @@ class LinkTests;
   static function void expect_lanes(bit on);
     for (int k = 0; k < LANE_COUNT; k++) begin
       lane_test_expected[k] = on;
-      lane_test_stop[k] = !on;
+      lane_test_stop[k] = 1'b0;
     end
   endfunction
+
+  // the lanes may return to idles from the write that clears their bits, and must have
+  // done so once the bits are seen clear
+  static function void stop_lanes();
+    for (int k = 0; k < LANE_COUNT; k++) lane_test_stop[k] = 1'b1;
+  endfunction
+
+  static task lanes_stopped();
+    #2us;
+    for (int k = 0; k < LANE_COUNT; k++)
+      if (lane_pattern_running[k])
+        Checks::check_fail($sformatf("lane %0d still sends its pattern 2 us after its bit is seen clear", k));
+    LinkTests::expect_lanes(1'b0);
+  endtask
 
   // Every lane looped into a link and four links fed by the link model, all in test mode:
   // no error in at least 9,000 characters per link, then byte masks on the loop of lane 2
@@ -327,12 +362,14 @@ class LinkTests;
     $display("tile_tb: 7 bits, a code error and a comma from the sender of link 2 (%0d bit errors): %s", link_errors[2],
              LinkTests::count_text(words[2]));
 
-    // the test ends, the counts stay
-    LinkTests::expect_lanes(1'b0);
-    for (int link = 0; link < LINK_COUNT; link++) link_sender_stop[link] = 1'b1;
+    // The test ends and the counts stay. The link model returns to idles once its links
+    // see their bits clear.
+    LinkTests::stop_lanes();
     LinkTests::write_test(32'h0, status);
     if (status != STATUS_DONE) Checks::check_fail($sformatf("LINK_TEST write of 0: status %0d", status));
     LinkTests::wait_seen(12'h000);
+    LinkTests::lanes_stopped();
+    for (int link = 0; link < LINK_COUNT; link++) link_sender_stop[link] = 1'b1;
     #15us;
     LinkTests::read_counts(words, sent, replied);
     #20us;
@@ -366,6 +403,7 @@ class LinkTests;
     int drops [LINK_COUNT];
     longint injected [LINK_COUNT];
     int resets_before;
+    int releases;
     bit ok;
     string steps [5] = '{"before the resets", "after the core reset", "after the left link reset",
                          "after the Ethernet reset", "after the clock loss"};
@@ -422,6 +460,7 @@ class LinkTests;
         end
         4: begin
           for (int k = 0; k < LANE_COUNT; k++) lane_test_restart[k] = 1'b1;
+          releases = right_releases;
           loss_begin = $time;
           exp_stopped = 1'b1;
           #40us;
@@ -446,11 +485,14 @@ class LinkTests;
       end
       previous = words;
     end
-    // the clock loss stops the lanes, which start again from their starting states
+    // The clock loss holds the right link domain in reset when the clock goes and again
+    // when the reference switches back, and the lanes start from their starting states
+    // after each release.
+    $display("tile_tb: %0d releases of the right link domain in the clock loss", right_releases - releases);
     for (int k = 0; k < LANE_COUNT; k++)
-      if (lane_pattern_starts[k] != 2)
-        Checks::check_fail($sformatf("lane %0d: %0d starts of its pattern, expected one at the test and one after the clock loss",
-                                     k, lane_pattern_starts[k]));
+      if (lane_pattern_starts[k] != 1 + right_releases - releases || right_releases == releases)
+        Checks::check_fail($sformatf("lane %0d: %0d starts of its pattern, expected one at the test and one after each of %0d releases",
+                                     k, lane_pattern_starts[k], right_releases - releases));
     LinkTests::check_lane_faults(loss_begin, loss_end);
   endtask
 
@@ -526,8 +568,11 @@ class LinkTests;
         Checks::check_fail($sformatf("lane %0d sent its pattern at %0t ns, before the last frame ended at %0t ns", k,
                                      lane_pattern_first[k] / 1000, last_end / 1000));
     end
-    LinkTests::expect_lanes(1'b0);
+    LinkTests::stop_lanes();
     Host::reg_write_checked(REG_LINK_TEST, 32'h0);
+    LinkTests::wait_seen(12'h000);
+    LinkTests::lanes_stopped();
+    LinkTests::check_lane_faults(1, 0);
   endtask
 
   // A run start is refused while a bit of LINK_TEST is set, and while a domain still sees
@@ -670,9 +715,10 @@ class LinkTests;
         Checks::check_fail($sformatf("link 0: %0d characters 10 us into the new test, at most %0d were sent since its write",
                                      LinkTests::characters(fresh), limit));
     end
+    Host::reg_write_checked(REG_LINK_TEST, 32'h0);
+    LinkTests::wait_seen(12'h000);
     link_sender_stop[0] = 1'b1;
     link_sender_stop[2] = 1'b1;
-    Host::reg_write_checked(REG_LINK_TEST, 32'h0);
   endtask
 
 endclass
