@@ -614,7 +614,7 @@ class LinkTests;
       Host::reg_write_checked(REG_CONTROL, 32'h0);
     end
 
-`ifndef LINK_TEST_STUB
+`ifndef TILE_NETLIST
     // Lane 0 still sees its bit: its seen bit is forced at the output link. The run start
     // is refused until the force is released.
     force dut.trigger.output_lanes.lane_test_seen = 4'b0001;
