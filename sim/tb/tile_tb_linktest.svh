@@ -27,6 +27,10 @@ int loop_replaced [LANE_COUNT] = '{default: 0};
 longint loop_flip_times [LANE_COUNT][$];
 logic [9:0] loop_flip_codes [LANE_COUNT][$];
 
+// snapshots checked against the models, and the oldest of them as seen from its request
+int snapshot_checks = 0;
+longint snapshot_age_worst = -64'd1_000_000_000;
+
 // releases of the right link domain's reset, each of which starts the lanes' patterns again
 int right_releases = 0;
 
@@ -239,10 +243,11 @@ class LinkTests;
     if (count < low || count > high)
       Checks::check_fail($sformatf("link %0d %s: %0d characters, the checker model counted %0d 10 us before the request and %0d at its reply",
                                    link, when, count, low, high));
-    reached = count > 0 && count <= test_model_times[link].size() ? test_model_times[link][count - 1] : -1;
-    if (verbose && reached >= 0)
-      $display("tile_tb: link %0d %s: %0d characters, counted by the model %0t ns before the reply", link, when, count,
-               (replied - reached) / 1000);
+    // the character after the snapshot's last one reached the pin this long before the
+    // request left
+    reached = count < test_model_times[link].size() ? test_model_times[link][count] : -1;
+    if (reached >= 0 && sent - reached > snapshot_age_worst) snapshot_age_worst = sent - reached;
+    snapshot_checks++;
   endfunction
 
   static function void check_lane_faults(longint from, longint to);
@@ -390,6 +395,8 @@ class LinkTests;
                                      lane_pattern_checked[k]));
     end
     LinkTests::check_lane_faults(1, 0);
+    $display("tile_tb: %0d snapshots within their bounds, the oldest missing characters that reached the pin %0d ns before its request", snapshot_checks,
+             snapshot_age_worst / 1000);
   endtask
 
   // A core reset, a left link reset, an Ethernet reset and a clock loss in one test. The
@@ -507,11 +514,23 @@ class LinkTests;
     longint accept_time;
     longint last_end = 0;
     int last_code = 0;
+    int good = 0;
+    int taken = 0;
     Tests::start_tile(none);
-    // the run stops 3 us after the last frame of the case has left the link model
-    foreach (link_frames[i])
+    // The run stops once the builder has taken every frame of the case, which LINK_COUNT
+    // shows, so that every event is in the tile and none is discarded by the stop.
+    foreach (link_frames[i]) begin
       if (link_frames[i].last > last_code) last_code = link_frames[i].last;
-    Tests::wait_until(Links::link_index_time(last_code + 1) + 64'd3_000_000);
+      if (link_frames[i].good) good++;
+    end
+    Tests::wait_until(Links::link_index_time(last_code + 1));
+    for (int attempt = 0; attempt < 100 && taken < good; attempt++) begin
+      Host::host_transact('{op_block(REG_LINK_COUNT, 4 * LINK_COUNT)}, replies, reply);
+      taken = 0;
+      if (reply == 0 && replies.size() == 1 && replies[0].status == STATUS_DONE)
+        for (int link = 0; link < LINK_COUNT; link++) taken += replies[0].words[4 * link];
+    end
+    if (taken < good) Checks::check_fail($sformatf("%0d of the case's %0d frames taken before the stop", taken, good));
     LinkTests::expect_lanes(1'b1);
     Host::host_transact('{op_write(REG_CONTROL, 32'h0), op_read(REG_STATUS), op_write(REG_LINK_TEST, 32'h100),
                           op_read(REG_STATUS), op_read(REG_LINK_TEST)}, replies, reply);
@@ -719,6 +738,8 @@ class LinkTests;
     LinkTests::wait_seen(12'h000);
     link_sender_stop[0] = 1'b1;
     link_sender_stop[2] = 1'b1;
+    $display("tile_tb: %0d snapshots within their bounds, the oldest missing characters that reached the pin %0d ns before its request", snapshot_checks,
+             snapshot_age_worst / 1000);
   endtask
 
 endclass
