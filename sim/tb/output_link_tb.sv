@@ -759,17 +759,18 @@ module output_link_tb;
     $display("pattern: %0d, %0d, %0d and %0d characters checked on lanes 0 to 3", pattern_checked[0], pattern_checked[1],
              pattern_checked[2], pattern_checked[3]);
 
-    // The bits are set at points spread over a frame of eight rings. The frame leaves whole
-    // and every lane's pattern begins after its end marker. A frame queued after the bits
-    // have cleared goes out whole behind at least two idles.
+    // The bits are set at points spread over a frame of eight rings, 22 slots or about 55
+    // link cycles. The frame leaves whole and every lane's pattern begins after its end
+    // marker. A frame queued after the bits have cleared goes out whole behind at least
+    // two idles.
     empty_watch = 1'b1;
-    for (int trial = 0; trial < 12; trial++) begin
+    for (int trial = 0; trial < 14; trial++) begin
       int offset;
       int starts [4];
       starts = pattern_starts;
       valid_percent = 100;
       queue_frame(8);
-      offset = 3 + 23 * trial;
+      offset = 2 + 4 * trial;
       while (dut.state == dut.IDLE) @(posedge clock_link);
       if (results_empty !== 1'b0) fail($sformatf("between frames %0d: results_empty high with a frame in the crossing", trial));
       repeat (offset) @(posedge clock_link);
