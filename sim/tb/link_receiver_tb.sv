@@ -45,14 +45,15 @@ module link_receiver_tb;
 
   // the count store of the receiver's side, with this receiver as its first link
   logic [3:0] store_take;
-  logic store_freeze = 1'b0;
-  logic store_frozen;
-  logic [2:0] store_word = '0;
-  logic [17:0] store_data;
+  logic store_snapshot = 1'b0;
+  logic store_done;
+  logic [3:0] store_word = '0;
+  logic [16:0] store_data;
 
   test_count_store store (
     .clock_link(clock_link), .offers({63'd0, test_offer}), .take(store_take), .clock_core(clock_core),
-    .freeze(store_freeze), .freeze_link(2'd0), .frozen(store_frozen), .read_word(store_word), .read_data(store_data)
+    .snapshot(store_snapshot), .snapshot_link(2'd0), .snapshot_done(store_done), .read_word(store_word),
+    .read_data(store_data)
   );
 
   assign test_take = store_take[0];
@@ -799,35 +800,39 @@ module link_receiver_tb;
     return dut.start_sync[1] != dut.start_last;
   endfunction
 
-  // A snapshot read as the core's register reader makes it: the link is frozen, its seven
-  // store words are read one a cycle, and the freeze is dropped.
+  // A snapshot read as the core's register reader makes it: a request for the link's
+  // snapshot until the store has written it, then the halves of the six words from the
+  // snapshot (the low half of word k at 2 k, the high half at 2 k + 1).
   task automatic read_counts(output test_counts_t c);
-    logic [17:0] words [7];
+    logic [16:0] halves [12];
     int cycles = 0;
     @(posedge clock_core);
+    while (store_done) @(posedge clock_core);
     read_begin = $time;
-    store_freeze <= 1'b1;
-    while (!store_frozen && cycles < 1000) begin
+    store_snapshot <= 1'b1;
+    while (!store_done && cycles < 1000) begin
       @(posedge clock_core);
       cycles++;
     end
-    if (!store_frozen) fail("the count store did not freeze within 1000 core cycles");
+    if (!store_done) fail("no snapshot from the count store within 1000 core cycles");
     read_frozen = $time;
-    // a word comes back two edges after its number is set
-    for (int w = 0; w < 8; w++) begin
-      store_word <= 3'(w);
+    store_snapshot <= 1'b0;
+    // a half comes back two edges after its number is set
+    for (int h = 0; h < 13; h++) begin
+      store_word <= 4'(h);
       @(posedge clock_core);
       #1;
-      if (w >= 1) words[w - 1] = store_data;
+      if (h >= 1) halves[h - 1] = store_data;
     end
-    store_freeze <= 1'b0;
-    while (store_frozen) @(posedge clock_core);
-    c.characters = {words[2][3:0], words[1], words[0]};
-    c.bit_errors = words[4][17:14] != 0 ? 32'hFFFF_FFFF : {words[4][13:0], words[3]};
-    c.losses = words[5][15:0];
-    c.drops = words[6][15:0];
-    c.locked = words[6][16];
-    c.seen = words[6][17];
+    c.characters = {halves[2][7:0], halves[1][15:0], halves[0][15:0]};
+    c.bit_errors = halves[5][16] ? 32'hFFFF_FFFF : {halves[5][15:0], halves[4][15:0]};
+    c.losses = halves[6][15:0];
+    c.drops = halves[8][15:0];
+    c.locked = halves[10][0];
+    c.seen = halves[10][1];
+    if (halves[3][15:0] != 0 || halves[7][15:0] != 0 || halves[9][15:0] != 0 || halves[11][15:0] != 0 || halves[2][15:8] != 0
+        || halves[10][15:2] != 0)
+      fail($sformatf("unused bits set in the snapshot: %p", halves));
   endtask
 
   function automatic string counts_text(input test_counts_t c);
@@ -883,8 +888,9 @@ module link_receiver_tb;
 
   // Counts near their limits, where a run would take hours: the store's words of the link
   // (store.memory, words 0 to 6 of link 0) are deposited while the line sends idles, so
-  // that no count is pending, and the model starts from the same values. The characters
-  // then wrap, and the bit errors, losses and drops saturate.
+  // that no count is pending, and while the store visits another link. The model starts
+  // from the same values. The characters then wrap, and the bit errors, losses and drops
+  // saturate.
   task automatic limit_trials();
     test_counts_t c;
     longint characters_start = 64'h00FF_FFFF_FE00;
@@ -892,13 +898,13 @@ module link_receiver_tb;
     set_test(1'b1, 1'b1);
     repeat (200) @(posedge clock_link);
     while (store.link != 2'd2) @(posedge clock_link);
-    store.memory[0] = characters_start[17:0];
-    store.memory[1] = characters_start[35:18];
-    store.memory[2] = 18'(characters_start[39:36]);
-    store.memory[3] = errors_start[17:0];
-    store.memory[4] = 18'(errors_start[31:18]);
-    store.memory[5] = 18'hFFFE;
-    store.memory[6] = {store.memory[6][17:16], 16'hFFFE};
+    store.memory[0] = 17'(characters_start[15:0]);
+    store.memory[1] = 17'(characters_start[31:16]);
+    store.memory[2] = 17'(characters_start[39:32]);
+    store.memory[3] = 17'(errors_start[15:0]);
+    store.memory[4] = 17'(errors_start[31:16]);
+    store.memory[5] = 17'hFFFE;
+    store.memory[6] = 17'hFFFE;
     receiver_model.characters = characters_start;
     receiver_model.bit_errors = errors_start;
     receiver_model.losses = 16'hFFFE;
