@@ -715,10 +715,22 @@ class LinkTests;
     Host::reg_write(REG_TEST_COUNT, 32'h0, status);
     if (status != STATUS_NO_REGISTER) Checks::check_fail($sformatf("write of TEST_COUNT[0][0]: status %0d", status));
 
-    // a new test of links 0 and 2, read 10 us after its reply
+    // A new test of links 0 and 2 with a read of link 0 in the same request, which the
+    // specification has show the new test only, and a read 10 us after the reply, which
+    // the register table requires to.
     started = $time;
-    LinkTests::write_test(32'h005, status);
-    if (status != STATUS_DONE) Checks::check_fail($sformatf("LINK_TEST write that starts a new test: status %0d", status));
+    Host::host_transact('{op_write(REG_LINK_TEST, 32'h005), op_block(REG_TEST_COUNT, 6)}, replies, reply);
+    if (reply != 0 || replies.size() != 2 || replies[0].status != STATUS_DONE || replies[1].status != STATUS_DONE
+        || replies[1].words.size() != 6) begin
+      Checks::check_fail($sformatf("new test with a read in the same request: reply %0d", reply));
+    end else begin
+      logic [31:0] fresh [6];
+      foreach (fresh[k]) fresh[k] = replies[1].words[k];
+      $display("tile_tb: link 0 in the request that started a new test: %s", LinkTests::count_text(fresh));
+      if (fresh[2] != 0 || fresh[3] != 0 || fresh[4] != 0
+          || LinkTests::characters(fresh) > LinkTests::model_characters(0, $time) - LinkTests::model_characters(0, started))
+        Checks::check_fail($sformatf("link 0 in the request that started a new test: %s", LinkTests::count_text(fresh)));
+    end
     #10us;
     Host::host_transact('{op_block(REG_TEST_COUNT, 6)}, replies, reply);
     if (reply != 0 || replies.size() != 1 || replies[0].status != STATUS_DONE || replies[0].words.size() != 6) begin
