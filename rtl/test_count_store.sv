@@ -1,6 +1,6 @@
 module test_count_store (
   input  logic clock_link,
-  input  logic [83:0] offers,
+  input  logic [79:0] offers,
   output logic [3:0] take,
 
   input  logic clock_core,
@@ -14,7 +14,7 @@ module test_count_store (
   // Words 0 to 7 of link i are at 8 i: the characters in 16-bit parts (word 2 bits 39:32),
   // the bit errors (word 4 bit 16 is set once they saturate), the losses of lock, the
   // drops and the flags. The snapshot from 32 on holds the low half of TEST_COUNT word k
-  // at 32 + 2 k and the high half at 33 + 2 k; the high halves that are always zero are
+  // at 32 + 2 k and the high half at 33 + 2 k. The high halves that are always zero are
   // never written. Everything is cleared at configuration only.
   (* ram_style = "block" *) logic [16:0] memory [48];
 
@@ -67,18 +67,18 @@ module test_count_store (
   end
 
   // pending counts of the next link, from the one offer that is not zero
-  logic [20:0] offer;
+  logic [19:0] offer;
   /* verilator lint_off PROCASSINIT */
   logic taken = 1'b0;
   logic [5:0] take_characters = '0;
-  logic [8:0] take_errors = '0;
+  logic [7:0] take_errors = '0;
   logic [1:0] take_losses = '0;
   logic [1:0] take_flags = '0;
   logic take_drops = 1'b0;
   logic take_clear = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  assign offer = offers[20:0] | offers[41:21] | offers[62:42] | offers[83:63];
+  assign offer = offers[19:0] | offers[39:20] | offers[59:40] | offers[79:60];
 
   always_ff @(posedge clock_link) begin
     taken <= take != 0;
@@ -93,12 +93,8 @@ module test_count_store (
   logic [15:0] addend;
   logic [2:0] word;
   logic [3:0] half;
-  logic write;
-  /* verilator lint_off PROCASSINIT */
-  logic [16:0] stored = '0;
-  logic [16:0] write_data = '0;
-  logic carry = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic [16:0] stored, write_data;
+  logic carry, write;
 
   always_comb begin
     case (word)
