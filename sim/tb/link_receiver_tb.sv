@@ -31,7 +31,7 @@ module link_receiver_tb;
   logic link_test_start = 1'b0;
   logic test_seen;
   logic test_take;
-  logic [20:0] test_offer;
+  logic [19:0] test_offer;
 
   link_receiver #(.LINK(3)) dut (
     .serial_in(serial), .clock_link(clock_link), .clock_edge(clock_edge), .reset_link(reset_link),
@@ -51,7 +51,7 @@ module link_receiver_tb;
   logic [16:0] store_data;
 
   test_count_store store (
-    .clock_link(clock_link), .offers({63'd0, test_offer}), .take(store_take), .clock_core(clock_core),
+    .clock_link(clock_link), .offers({60'd0, test_offer}), .take(store_take), .clock_core(clock_core),
     .snapshot(store_snapshot), .snapshot_link(2'd0), .snapshot_done(store_done), .read_word(store_word),
     .read_data(store_data)
   );
