@@ -4,7 +4,7 @@ Link test mode tests
 The link test mode is checked against the specification (section Link test mode and the
 register rows of ``LINK_TEST``, ``TEST_COUNT``, ``STATUS`` bit 24 and ``CONTROL``) by two
 unit testbenches and five directed tests of the top-level testbench. The figures below
-were taken on commit 9a80e4f, which holds the RTL of the link checkers, the count stores
+were taken on commit 7289b83, which holds the RTL of the link checkers, the count stores
 and the register file, with ``make -s -f sim/units.mk BUILD=<folder>`` for the unit
 testbenches and ``make -s -f sim/sim.mk BUILD=<folder> all SIM_JOBS=3`` for the top level.
 
@@ -63,7 +63,7 @@ independently of the receiver.
      - characters wrap from 2^40 - 512, bit errors saturate at 2^32 - 1, losses and drops
        at 65,535
 
-The snapshots lay at most 489 ns behind the store's done. The run takes 13.3 s after a
+The snapshots lay at most 489 ns behind the store's done. The run takes 16 s after a
 build of about 4.5 minutes. ``link_up`` rose 25 times, and the longest time from a link
 reset or a fall of up to up is now 409.4 us, where the specification's section Link
 receiver quotes 393 us: a link that comes up on the pattern waits for 16 commas that
@@ -130,15 +130,16 @@ characters that reach its pin, and each snapshot must lie between the model's co
        request left; 9 bit errors, then 9 from the old snapshot and 17 from a new one;
        status 3; 8 and 385 characters of the new test with no error
 
-The five tests take 18 to 56 s each. With them the top-level testbench gave
-``50 passed, 0 failed, 1 known failure`` (``reset_right``, listed before) in 9.9 minutes
+The five tests take 14 to 46 s each. With them the top-level testbench gave
+``50 passed, 0 failed, 1 known failure`` (``reset_right``, listed before) in 8.6 minutes
 on three jobs, every committed ``expected.txt`` unchanged.
 
 Faults planted
 --------------
 
-Each check was seen failing once on a copy of the RTL with one change, built and run
-outside the repository:
+Each check was seen failing once on a copy of the RTL of commit 9a80e4f with one change,
+built and run outside the repository (the RTL changed afterwards only in the widths of
+the pending bit errors and the reader's waits):
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +200,7 @@ events only as the planes take their hits, so frames still in the FIFOs would ha
 discarded by the stop; the run now stops when ``LINK_COUNT`` shows every frame taken. On
 the RTL before its hand-over, ``STATUS`` bit 24 was clear with four events in the tile,
 the write was accepted and the lanes sent their pattern in place of the results, which the
-test reported; the RTL of commit 9a80e4f passes.
+test reported; the RTL handed over passes.
 
 Not checked
 -----------
