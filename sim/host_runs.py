@@ -393,7 +393,8 @@ def run_bringup(run, plusargs):
     if text is None:
         return
     reads = re.findall(r"udp bridge: REQUEST_DROPS read as (\d+) by datagram \d+, (\d+) to (\d+) datagrams", text)
-    run.check(len(reads) == 1 and "FAIL udp bridge: REQUEST_DROPS" not in text,
+    # the tool's status command reads the count as well, so every read is judged by the bridge
+    run.check(len(reads) >= 1 and "FAIL udp bridge: REQUEST_DROPS" not in text,
               f"REQUEST_DROPS read as the bridge's count of full-queue drops (value, least, most): {reads}")
     if figures is not None:
         counters, value = figures
@@ -488,7 +489,8 @@ def run_queue_full(run):
     run.check(full is not None and full >= 4 and value == full,
               f"REQUEST_DROPS {value} equals the {full} datagrams dropped by a full queue, at least one per request")
     reads = re.findall(r"udp bridge: REQUEST_DROPS read as (\d+) by datagram (\d+), (\d+) to (\d+) datagrams", text)
-    run.check(len(reads) == 1, f"the bridge checked the read against its own count: {reads}")
+    run.check(len(reads) >= 1 and reads[-1][0] == str(value) and "FAIL udp bridge: REQUEST_DROPS" not in text,
+              f"the bridge checked every read against its own count, the last one the tool's: {reads}")
 
 
 def run_service(run, sessions, lossless=False):
