@@ -215,7 +215,7 @@ module ring_arbiter (
   assign {share_low, share_high, share_square} = shares[share_index];
 
   // sharing of the hits among the taken rings
-  logic ring_push, compete_busy, event_begin;
+  logic ring_push, compete_busy, event_begin, compete_clear;
   logic [2:0] report_index;
   logic [7:0] owned;
   logic [21:0] owned_sum;
@@ -223,7 +223,7 @@ module ring_arbiter (
   arbiter_compete compete (
     .clock(clock),
     .reset(reset),
-    .clear(event_begin),
+    .clear(compete_clear),
     .load_write(load_write),
     .load_index(hit_index[6:0]),
     .ring_push(ring_push),
@@ -298,11 +298,24 @@ module ring_arbiter (
       event_report_threshold <= report_threshold;
     end
 
+  // The sharing unit's counts and sums are cleared a cycle after the event begins, so the
+  // event start does not also fan out to their resets. Nothing writes them before COMPETE.
+  always_ff @(posedge clock)
+    if (reset)
+      compete_clear <= 1'b0;
+    else
+      compete_clear <= event_begin;
+
   assign fetch = state == LOAD;
   assign load_write = beat_valid && !beat_data[12] && !hit_index[7];
 
   assign emit_free = emit_state == EMIT_IDLE || emit_state == EMIT_DRAIN;
-  assign event_begin = state == WAIT && event_full && descriptor_count != 5'd0 && clear_done;
+
+  // The strip unit's clear_done also falls with its clear pulse, which is emit_start and
+  // comes only in FINISH. The FINISH term takes the emitter out of the event start's logic
+  // without changing its value in WAIT.
+  assign event_begin = state == WAIT && event_full && descriptor_count != 5'd0
+                       && (clear_done || state == FINISH);
   assign begin_pass = (state == PREPARE && prepared == total)
                       || (state == STRIP && strip_row == last_row);
   assign setup_issue = prepare_issue || (state == SETUP && setup_count != 2'd3);
@@ -401,11 +414,12 @@ module ring_arbiter (
       ring_started <= 1'b0;
       rings <= '0;
     end else begin
+      // The move to PASS sits in PREPARE and STRIP, so the extracted state machine has no
+      // transition to PASS from the other states.
       if (begin_pass) begin
         cursor_slot <= '0;
         cursor_row <= '0;
         cursor_running <= 1'b1;
-        state <= PASS;
       end
 
       case (state)
@@ -448,6 +462,8 @@ module ring_arbiter (
           end
           if (circle_write)
             prepared <= prepared + 6'd1;
+          if (prepared == total)
+            state <= PASS;
         end
 
         PASS: begin
@@ -507,8 +523,11 @@ module ring_arbiter (
           end
         end
 
-        STRIP:
+        STRIP: begin
           strip_row <= strip_row + 3'd1;
+          if (strip_row == last_row)
+            state <= PASS;
+        end
 
         COMPETE:
           if (row_issue) begin
