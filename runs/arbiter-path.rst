@@ -102,8 +102,8 @@ Out of context
 
 The arbiter of main at 5c9e29a (the RTL of release 2.2) and of this change were each
 synthesized alone with the whole design's steps, the comparison map, the control-set
-folding and the carry outputs, and placed and routed at 100 MHz on seeds 1 to 4, two at a
-time (yosys 0.69, nextpnr-0.11.1)::
+folding and the carry outputs, and placed and routed at 100 MHz on seeds 1 to 4, one or
+two at a time (yosys 0.69, nextpnr-0.11.1)::
 
     yosys -p 'read_slang --top ring_arbiter --blackboxed-module DP16KD --blackboxed-module MULT18X18D
               sim/models/DP16KD.sv sim/models/MULT18X18D.sv rtl/tile_pkg.sv rtl/arbiter_ram.sv
@@ -188,9 +188,8 @@ LUTs, and the emitter reaches ``state`` through at most 5 LUTs (``COMPETE_DRAIN`
 ``settled_index`` through ``slot_settled``, ``ring_room`` and ``row_issue`` into the
 ``COMPETE`` bit, a path of 7 LUTs in release 2.2.
 
-The netlist of the change was placed and routed with ``make pnr`` settings on seed 2
-alone (``make BUILD=build build/pnr/seed2/report.json``, 1,413 s, 84 router2
-iterations). Every clock and hold are met. clk_core reaches 81.44 MHz, and the state
+The netlist of the change was placed and routed with the Makefile's settings on seed 2
+(``make BUILD=build build/pnr/seed2/report.json``, 1,413 s, 84 router2 iterations). Every clock and hold are met. clk_core reaches 81.44 MHz, and the state
 register keeps 3.803 ns of slack (``scripts/setup_report.py`` on the routed SDF, every
 endpoint listed), where release 2.2 had 0.162 ns. The worst clk_core endpoint is now the
 link eye word of ``core_registers``, and the worst of the arbiter is 1.696 ns, at a reset
@@ -216,8 +215,23 @@ of the result register.
    Info: 1.29 ns logic, 10.99 ns routing
 
 The other clocks moved with the new placement, clk_eth by 0.75 ns of slack, as any change
-of the netlist can move them (``runs/release-2.2.rst``, Closure). One seed does not show
-how the change fares on the others.
+of the netlist can move them (``runs/release-2.2.rst``, Closure).
+
+Seed 1, the committed seed, did not route. Router2 was stopped by the 3,600 s time-out of
+the Makefile at iteration 56 with 11,285 overused wires and 2,012 failing arcs, a number
+that had grown since its low of 1,256 wires at iteration 23. After placement nextpnr
+estimated clk_core at 57.90 MHz, against 76.08 MHz for seed 1 of release 2.2, which
+converged in 120 iterations. A placement of seed 1 alone (``--no-route``, the Makefile's
+placer settings) gives the same 57.90 MHz but no critical path, so the path behind the
+estimate, and whether it lies in the arbiter, is not known.
+
+Seed 3 placed with a clk_core estimate of 79.48 MHz (82.27 MHz in release 2.2), but
+router2 went the same way, from a low of 1,198 overused wires at iteration 23 to 5,465
+wires and 410 failing arcs at iteration 42, where the run was stopped by hand after 28
+minutes to finish this record. Release 2.2 routed seed 3 in 78 iterations. Two of three
+seeds of this netlist therefore did not route, and the change cannot go into a release
+on the figures here. Whether the change itself or the ordinary spread between netlists
+(``runs/release-2.2.rst``, Closure) moves router2 was not found out. Seed 4 was not run.
 
 Tests
 -----
@@ -235,7 +249,10 @@ The top-level plain cases and the ring cases pass with the testbench of
 ``sim/sim.mk``: the 19 cases of ``CASES`` (``ring_rule`` and ``host_tables`` among them),
 ``ring_registers`` and ``ring_reset_eth``, ``21 passed, 0 failed``, with the longest
 latencies of the README (91,217 ns in ``back_to_back``, 67,090 ns in
-``back_to_back_running``).
+``back_to_back_running``). The other 25 tests of ``make -f sim/sim.mk all`` give
+``24 passed, 0 failed, 1 known failure``, the listed ``reset_right``, and the long runs
+of ``make -f sim/sim.mk full`` that are not in ``all`` (every case with random link
+phases, and ``stall_heavy``) give ``20 passed, 0 failed``.
 
 Two copies of the change, not committed, were run with the same testbench. With the clear
 of ``arbiter_compete`` held low, the model run fails at the third event (``event 2 word
@@ -251,7 +268,6 @@ Not checked
 
 The out-of-context seeds ran two or one at a time, not four side by side, because the run
 had two cores. Out of context, hold and the ports were not timed. The whole design was
-placed and routed on seed 2 only, not through ``make full``, so seeds 1, 3 and 4, the
-bitstream, the release checks, the host runs, the rate runs, the netlist smoke test and
-the four-state run were not repeated. The other top-level tests (the directed
-tests of ``sim/sim.mk`` other than the ring cases, and the long runs) were not run.
+placed and routed on seeds 1, 2 and 3 only (1 and 3 not routed), not through ``make
+full``, so seed 4, the bitstream, the release checks, the host runs, the rate runs, the netlist smoke test and
+the four-state run were not repeated.
