@@ -421,9 +421,10 @@ Where requests meet
    * - a request that arrives while another is executed
      - waits in the request queue and is executed after it, in arrival order
    * - a datagram that finds the request queue full
-     - dropped whole without a reply, the waiting requests are kept; the queue holds
-       waiting requests of 2,047 bytes in all, each counted with 12 bytes more than its
-       length (specification, section Request queue)
+     - dropped whole without a reply and counted in ``REQUEST_DROPS``, the waiting
+       requests are kept; the queue holds waiting requests of 2,048 bytes in all, each
+       counted with 12 bytes more than its length, and a request being replayed frees
+       its bytes as they leave (specification, section Request queue)
    * - a request of more than 1,472 bytes
      - dropped without a reply, because it cannot reach the tile unfragmented
    * - a restarted client that opens a new session on the same address and port

@@ -394,7 +394,9 @@ clock domain that the core reads through a two-flop synchronizer.
      - 437.3
      -
 
-``link_receiver_tb`` measures at most 393 us from the end of a link reset to link up. After
+``link_receiver_tb`` measures at most 409.4 us from the end of a link reset to link up,
+on a link that comes up on the link test pattern, whose commas come every 32 characters
+(393 us on idles). After
 a clock loss the link domains are released within 231.6 us of the clock's return (clock
 and reset plan, section "Clock loss and recovery"), so the links are up again within
 669 us, inside the 1 ms of the requirements. The comma check needs 16 idle characters
@@ -1322,7 +1324,7 @@ advances on every character. Positions 1 to 31 are data positions.
 While unlocked, the checker sets the position to 0 at every K28.5 and advances its
 sequence on every data character. A data character that differs from the sequence seeds
 the sequence from itself, and a character with a code or disparity error, or a K-code
-other than K28.5, starts the run of matches again. The checker locks once it has seen
+other than K28.5, starts the run of matches again without advancing the sequence. The checker locks once it has seen
 16 consecutive matching data characters and a K28.5 since it last unlocked, and a K28.5
 neither breaks nor extends the run. This locks it on a link that comes up in test mode
 and on one that was already up when its sender switched to the pattern.
@@ -1334,8 +1336,10 @@ expected byte, so a K28.5 in a data position counts at least one, and a characte
 code or disparity error counts 8. A position with at least one bit error is a mismatch.
 The comma slot is neither compared nor counted. Mismatches are counted in consecutive
 windows of 64 data positions from the lock, and the eighth mismatch of a window unlocks
-the checker and counts one loss of lock. The checker also unlocks when the link goes
-down or its test bit clears, without counting a loss.
+the checker and counts one loss of lock. That mismatch does not seed the sequence, so
+the next mismatching data character does. The checker also unlocks when the link goes
+down or its test bit clears, without counting a loss. The start of a new test clears the
+counts and leaves a locked checker locked.
 
 .. list-table:: Counts of a link test
    :header-rows: 1
