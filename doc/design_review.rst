@@ -625,5 +625,75 @@ H8 were found by the host runs against the simulated tile, after the plan was fi
      - host run ``host_impaired``, ``eth_request_queue_tb`` (freed space, short resets,
        drop count)
      - ``host_impaired`` answers every datagram in the runs after the fix
-       (``runs/request-queue-trace.rst``); the testbench cases of the freed space, the
-       short resets and the drop count are not yet written
+       (``runs/request-queue-trace.rst``); ``eth_request_queue_tb`` judges every keep and
+       drop with 0 unjudged, passes resets of 1 and 2 cycles and checks every
+       ``drop_full`` pulse, and the host runs account for every datagram
+       (``runs/request-queue-tests.rst``)
+
+Release 2.3
+-----------
+
+The section of the plan on the link test mode and the request queue was read against the
+requirements, the plan and the specification of release 2.2, by cases in ordinary
+operation, at resets and mode changes, and against the budgets. The status of each row
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - One request writes ``CONTROL`` with the run off and then ``LINK_TEST`` with a lane
+       bit. The write was accepted at once, while four back-to-back events taken before
+       the stop still left 60 to 91 us later. The lane sent the pattern in place of part
+       of a frame, the far end saw CRC errors, and the framing counted those events as
+       sent, so none was marked lost.
+     - serious
+     - ``LINK_TEST`` is accepted only while the run is off and the tile holds no event
+       (``STATUS`` bit 24, held for 32 cycles after a stop), the output link takes a
+       lane's bit only between frames, and a run start is refused until every link
+       domain has seen its bit clear.
+     - top-level ``link_test_refused`` and ``link_test_run_refused``, ``output_link_tb``
+       (the bit set at 14 points inside a frame)
+     - passes on commit 7289b83 (``runs/link-test-tests.rst``)
+   * - L2
+     - The checker seeded only when the link came up. A sender switched to the pattern
+       on a link that stays up left a stale seed, so the checker never saw 16 matches
+       and every count stayed 0. A lane looped into a link on the bench failed the same
+       way.
+     - serious
+     - An unlocked checker seeds again from every mismatching data character, and the
+       locked flag is readable in ``TEST_COUNT[i][5]``.
+     - ``link_receiver_tb`` (the sender switches on a link that is up), top-level
+       ``link_test_loop``
+     - passes on commit 7289b83 (``runs/link-test-tests.rst``)
+   * - L3
+     - ``LINK_TEST`` was a setting, whose core copy a core reset clears and reloads, so
+       the link domain saw the bit set again and cleared the counts; a 1 ms clock loss
+       in a long test with 7 errors showed a clean link, and ``LINK_DROPS`` lost the drop
+       to the core reset.
+     - serious
+     - ``LINK_TEST`` lives on ``clk_eth`` and only the power-up reset clears it; its bits
+       and start toggles reach the link domains through synchronizers without reset, the
+       counts clear only on a start toggle or at configuration, and the checker counts
+       its own link's drops during the test.
+     - top-level ``link_test_resets`` (core, left link and Ethernet resets and a clock
+       loss in one test)
+     - passes on commit 7289b83: counts kept, 2 drops on links 0 to 3 and 1 on links 4 to
+       7 (``runs/link-test-tests.rst``)
+   * - L4
+     - The plan's checkers, held snapshots and core copy came to about 2,480 packed cells
+       (86.3 %), past the fill of 85 % at which router2 converged on one seed of four.
+     - serious
+     - At most 1,400 added cells (71,085 in all); one checker was synthesized alone before
+       the design was fixed, the counts live in one DP16KD per side with small pending
+       counts, and a snapshot is written into spare words of the same block RAM.
+     - ``runs/link-test-resources.rst``, the packed cells of the release run
+     - the receiver side adds about 1,100 cells, over its share of 1,000; whole-tile pack of
+       commit 6fca394 71,043 cells (``runs/link-test-resources.rst``)
