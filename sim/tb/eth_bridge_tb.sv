@@ -607,6 +607,9 @@ module eth_bridge_tb;
     check(ok && drops == 2, $sformatf("REQUEST_DROPS counts neither bad frames nor a request over 1,472 bytes (%0d)", drops));
     transact(0, '{op_write(REG_REQUEST_DROPS, 32'h7), op_read(REG_REQUEST_DROPS)}, ok);
     check(ok && op_word(0, 0) == 32'h0203_0001 && op_word(1, 2) == 2, "write to REQUEST_DROPS refused with status 3");
+    // the drop count shares its read pick with MDIO_COUNT, which no command here has moved
+    transact(0, '{op_read(REG_MDIO_COUNT)}, ok);
+    check(ok && op_word(0, 2) == 0, $sformatf("MDIO_COUNT reads 0 beside a REQUEST_DROPS of 2 (%0d)", op_word(0, 2)));
 
     // bad checksums and fcs are dropped
     host_send(host_udp_frame(client[0], HOST_TILE_MAC, HOST_TILE_IP, HOST_TILE_PORT,
