@@ -748,6 +748,27 @@ class LinkTests;
     end
     Host::reg_write_checked(REG_LINK_TEST, 32'h0);
     LinkTests::wait_seen(12'h000);
+
+    // a store that never drops its done, as one whose link clock stopped mid-handshake,
+    // answers a word-0 read with core not ready after the core's wait of 255 cycles
+    begin
+      logic [31:0] data;
+      int status;
+      longint asked, waited;
+      force dut.test_done = 1'b1;
+      asked = $time;
+      Host::reg_read(REG_TEST_COUNT, data, status);
+      waited = ($time - asked) / 1000;
+      release dut.test_done;
+      $display("tile_tb: TEST_COUNT[0][0] with the store's done held high: status %0d after %0d ns", status, waited);
+      if (status != STATUS_NOT_READY || waited < 3400)
+        Checks::check_fail($sformatf("TEST_COUNT[0][0] with the store's done held high: status %0d after %0d ns, expected core not ready after the wait of 3.4 us",
+                                     status, waited));
+      Host::reg_read(REG_TEST_COUNT, data, status);
+      if (status != STATUS_DONE)
+        Checks::check_fail($sformatf("TEST_COUNT[0][0] after the store's done was released: status %0d", status));
+    end
+
     link_sender_stop[0] = 1'b1;
     link_sender_stop[2] = 1'b1;
     $display("tile_tb: %0d snapshots within their bounds, the oldest missing characters that reached the pin %0d ns before its request", snapshot_checks,
