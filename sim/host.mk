@@ -5,9 +5,10 @@ HOST := $(SIM)/host
 HOST_TB := $(SIM)/tile_host/obj/Vtile_tb
 HOST_JOBS ?= 3
 # host_plant_replay must fail in the testbench: a write that the tile runs twice; host_plant_loss
-# must fail on a reply that the bridge removes before it is accounted
-HOST_RUNS := host_bringup host_impaired host_mdio_replace host_service host_service3 host_queue_full host_plant_replay \
-  host_plant_loss
+# must fail on a reply that the bridge removes before it is accounted; host_plant_linktest must
+# find one bit error more in the tool's rows than the run put on the loop
+HOST_RUNS := host_bringup host_impaired host_mdio_replace host_service host_service3 host_queue_full host_linktest \
+  host_plant_replay host_plant_loss host_plant_linktest
 
 .PHONY: host host_build host_list host_report
 

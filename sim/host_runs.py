@@ -184,6 +184,15 @@ class Run:
             time.sleep(1.0)
         return False
 
+    def wait_links_up(self):
+        deadline = time.time() + READY_LIMIT
+        while time.time() < deadline:
+            code, output = self.tool("status")
+            if code == 0 and re.search(r"^link up\s+1 1 1 1 1 1 1 1$", output, re.M):
+                return True
+            time.sleep(1.0)
+        return False
+
 
 # checks against the case
 
@@ -493,6 +502,126 @@ def run_queue_full(run):
               f"the bridge checked every read against its own count, the last one the tool's: {reads}")
 
 
+# the testbench's loops (LOOP_LINK) and the masks put on the loop of one lane
+LOOPS = {0: 1, 1: 3, 2: 5, 3: 7}
+MASKED_LANE = 2
+LOOP_MASKS = (0x01, 0x80, 0x18, 0xFF, 0x5A, 0x24, 0x81, 0x03, 0xC0, 0x7E, 0x10, 0x99)
+LINK_TEST_US = 250
+LEAST_CHARACTERS = 2000
+# A checker counts none of the 16 characters of its lock, nor up to 31 before its first
+# comma, and the last read may miss the 233 characters of the 10 us that a snapshot can lag.
+CHARACTER_MARGIN = 300
+
+
+def linktest_rows(output):
+    """Rows of the linktest table by link: source, counts, state, rate mark and value."""
+    rows = {}
+    for line in output.splitlines():
+        fields = line.split()
+        if len(fields) < 8 or not fields[0].isdigit():
+            continue
+        source = fields[1] + (" " + fields.pop(2) if fields[1] == "lane" else "")
+        counts = fields[2:6]
+        rate = fields[7:]
+        if not all(value.isdigit() for value in counts) or len(rate) not in (1, 2):
+            continue
+        mark, value = (rate[0], rate[1]) if len(rate) == 2 else (" ", rate[0])
+        characters, errors, losses, drops = map(int, counts)
+        rows[int(fields[0])] = {"source": source, "characters": characters, "errors": errors, "losses": losses,
+                                "drops": drops, "state": fields[6], "mark": mark, "rate": value}
+    return rows
+
+
+def rate_agrees(row):
+    """The rate column against errors / (8 x characters), or 3 / (8 x characters) marked '<'."""
+    if row["characters"] == 0:
+        return row["rate"] == "-"
+    expected = (row["errors"] or 3) / (8 * row["characters"])
+    try:
+        printed = float(row["rate"])
+    except ValueError:
+        return False
+    return row["mark"] == ("<" if row["errors"] == 0 else " ") and abs(printed - expected) <= 0.005 * expected
+
+
+def run_linktest(run, plant=False, plusargs=()):
+    injected = sum(bin(mask).count("1") for mask in LOOP_MASKS)
+    masks = ",".join(f"{mask:02x}" for mask in LOOP_MASKS)
+    plusargs = ["+no_streams", "+loop_lanes", f"+loop_masks={MASKED_LANE}:{masks}", *plusargs]
+    if plant:
+        plusargs.append("+plant_loop_error")
+    if not run.start("basic", plusargs):
+        return
+    code, output = run.tool("id")
+    run.check(code == 0 and "0x00020300" in output, "id: VERSION 0x00020300")
+    run.check(run.wait_ready(), "status: core ready")
+    run.check(run.wait_links_up(), "status: every link up, the looped ones on the lanes' idles")
+    code, _ = run.tool("start")
+    code_status, output = run.tool("status")
+    run.check(code == 0 and code_status == 0 and re.search(r"^run\s+on", output, re.M) is not None, "start: run on")
+
+    # the test lasts LINK_TEST_US of simulated time at the speed seen at the start
+    interval = round(LINK_TEST_US / run.speed / 5, 2)
+    duration = 5 * interval
+    loops = [option for lane, link in LOOPS.items() for option in ("--loop", f"{lane}:{link}")]
+    code, output = run.tool("linktest", *loops, "--stop-run", "--interval", f"{interval:.2f}", "--duration",
+                            f"{duration:.2f}", "--hold-wait", f"{run.timeout:.2f}")
+    run.check(code == 0, f"linktest on lanes 0 to 3 looped into links 1, 3, 5 and 7 with the run on, "
+              f"{duration:.1f} s (exit {code})")
+    reads = [tuple(int(value) for value in match.groups()) for match in
+             re.finditer(r"^test [\d.]+ s  locked (\d+) of (\d+)  characters (\d+)  bit errors (\d+)$", output, re.M)]
+    run.check(len(reads) >= 3 and reads[-1][:2] == (4, 4)
+              and all(later[2] > earlier[2] for earlier, later in zip(reads, reads[1:])),
+              f"{len(reads)} reads at the interval, characters growing, 4 of 4 locked at the last: {reads}")
+    code_status, status = run.tool("status")
+    run.check(code_status == 0 and re.search(r"^run\s+off", status, re.M) is not None
+              and re.search(r"^event held\s+no", status, re.M) is not None, "status after the test: run off, no event held")
+    rows = linktest_rows(output)
+    run.check(sorted(rows) == sorted(LOOPS.values())
+              and all(rows[link]["source"] == f"lane {lane}" for lane, link in LOOPS.items()),
+              f"one row for each looped link, named with its lane: {sorted(rows)}")
+    for lane, link in LOOPS.items():
+        row = rows.get(link)
+        if row is None:
+            continue
+        run.check(row["state"] == "locked" and row["losses"] == 0 and row["drops"] == 0
+                  and row["characters"] >= LEAST_CHARACTERS,
+                  f"link {link} from lane {lane}: {row['characters']} characters (at least {LEAST_CHARACTERS}), "
+                  f"{row['state']}, {row['losses']} losses, {row['drops']} drops")
+        if lane != MASKED_LANE:
+            run.check(row["errors"] == 0, f"link {link} from lane {lane}: {row['errors']} bit errors, none injected")
+        elif plant:
+            run.check(row["errors"] == injected + 1, f"link {link} from lane {lane}: the tool's {row['errors']} bit "
+                      f"errors differ from the {injected} that the run injected, by the one planted")
+        else:
+            run.check(row["errors"] == injected, f"link {link} from lane {lane}: {row['errors']} bit errors, the "
+                      f"{injected} decoded bits of {len(LOOP_MASKS)} masks on the loop")
+        run.check(rate_agrees(row), f"link {link}: rate '{row['mark']} {row['rate']}' from {row['errors']} errors "
+                  f"in {row['characters']} characters")
+
+    # the test has ended in every domain, so the tile takes a run start
+    code, output = run.tool("read", "LINK_TEST")
+    run.check(code == 0 and output.split()[-1:] == ["0x00000000"], "LINK_TEST reads 0 after the test")
+    code, _ = run.tool("start")
+    code_status, output = run.tool("status")
+    run.check(code == 0 and code_status == 0 and re.search(r"^run\s+on", output, re.M) is not None,
+              "start after the test: run on")
+    text = run.stop()
+    if text is None:
+        return
+    sent = {int(match.group(1)): (int(match.group(2)), int(match.group(3)), int(match.group(4))) for match in
+            re.finditer(r"tile_tb: lane (\d) into link \d: (\d+) pattern characters, (\d+) starts, (\d+) bits flipped",
+                        text)}
+    run.check(sorted(sent) == sorted(LOOPS) and all(sent[lane][1] == 1 for lane in sent),
+              f"each lane started its pattern once: {sent}")
+    for lane, link in LOOPS.items():
+        if lane in sent and link in rows:
+            characters = rows[link]["characters"]
+            run.check(sent[lane][0] - CHARACTER_MARGIN <= characters <= sent[lane][0],
+                      f"link {link}: {characters} characters checked, lane {lane} sent {sent[lane][0]} "
+                      f"(at most {CHARACTER_MARGIN} not checked)")
+
+
 def run_service(run, sessions, lossless=False):
     # events of the 40 kHz rate run at their arrival times, 8.0 MB/s of spy records
     case = "rate_hang"
@@ -537,8 +666,9 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("name", choices=("host_bringup", "host_impaired", "host_mdio_replace", "host_service",
                                          "host_service3", "host_plant_replay", "host_plant_loss",
-                                         "host_queue_full"))
+                                         "host_queue_full", "host_linktest", "host_plant_linktest"))
     parser.add_argument("--sessions", type=int, default=1, help="drain sessions of host_service")
+    parser.add_argument("--plusarg", action="append", default=[], help="further plusarg of host_linktest")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     if not args.testbench.exists():
@@ -563,6 +693,10 @@ def main():
             run_plant_loss(run)
         elif args.name == "host_queue_full":
             run_queue_full(run)
+        elif args.name == "host_linktest":
+            run_linktest(run, plusargs=args.plusarg)
+        elif args.name == "host_plant_linktest":
+            run_linktest(run, plant=True)
         elif args.name == "host_service3":
             run_service(run, 3, lossless=True)
         else:

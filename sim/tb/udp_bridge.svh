@@ -55,6 +55,11 @@ bit bridge_known [int];
 int bridge_writes_seen [logic [63:0]];
 int bridge_taps [LINK_COUNT];
 longint bridge_core_ready = -1;
+// The output lanes are looped into links 1, 3, 5 and 7 for the tool's link test, and one
+// loop can take byte masks. A must-fail run adds a mask of one bit that the run does not
+// expect.
+bit bridge_loops = 1'b0;
+int bridge_mask_lane = -1;
 
 // Each datagram sent to the tile's protocol port is followed from the receive pins through
 // the request queue and the engine to its reply at the transmit pins. One that gets no
@@ -940,9 +945,39 @@ class Bridge;
     $display("tile_tb: phy frames %0d", phy.frames);
   endfunction
 
+  // masks of one loop as LANE:MASK,MASK,... in hexadecimal
+  static function void loop_masks_from(string text);
+    int start;
+    int value;
+    if (text.len() < 3 || text.getc(1) != ":" || text.getc(0) < "0" || text.getc(0) > "3") begin
+      Checks::check_fail({"udp bridge: loop masks ", text, " are not LANE:MASK,MASK,..."});
+      return;
+    end
+    bridge_mask_lane = text.substr(0, 0).atoi();
+    start = 2;
+    for (int i = 2; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == ",") begin
+        value = text.substr(start, i - 1).atohex();
+        if (value < 1 || value > 255) Checks::check_fail({"udp bridge: loop mask ", text.substr(start, i - 1), " is not 01 to ff"});
+        else loop_masks[bridge_mask_lane].push_back(8'(value));
+        start = i + 1;
+      end
+  endfunction
+
+  static function void loop_report();
+    for (int k = 0; k < LANE_COUNT; k++) begin
+      $display("tile_tb: lane %0d into link %0d: %0d pattern characters, %0d starts, %0d bits flipped in %0d characters",
+               k, LOOP_LINK[k], lane_pattern_checked[k], lane_pattern_starts[k], loop_bits_flipped[k], loop_replaced[k]);
+      if (loop_masks[k].size() != 0)
+        Checks::check_fail($sformatf("udp bridge: %0d masks not put on the loop of lane %0d", loop_masks[k].size(), k));
+    end
+    LinkTests::check_lane_faults(1, 0);
+  endfunction
+
   // The tool loads the tables and settings and sets the run bit, which releases the
   // links. Its counters, drain and PHY accesses follow the end of the streams.
   static task test_host();
+    string text;
     void'($value$plusargs("udp_poll_ns=%d", bridge_poll_ns));
     void'($value$plusargs("udp_stop=%s", bridge_stop_text));
     void'($value$plusargs("replace_clients=%d", bridge_replace_clients));
@@ -955,6 +990,15 @@ class Bridge;
     if ($value$plusargs("udp_copies_over=%d", bridge_copies_over))
       $display("tile_tb: udp bridge: requests over %0d bytes sent three times", bridge_copies_over);
     if ($test$plusargs("no_streams")) bridge_streams = 1'b0;
+    // the lanes may send their pattern and return to idles at any time
+    if ($test$plusargs("loop_lanes")) begin
+      LinkTests::loop_setup();
+      LinkTests::expect_lanes(1'b1);
+      LinkTests::stop_lanes();
+      bridge_loops = 1'b1;
+    end
+    if ($value$plusargs("loop_masks=%s", text)) Bridge::loop_masks_from(text);
+    if ($test$plusargs("plant_loop_error") && bridge_mask_lane >= 0) loop_masks[bridge_mask_lane].push_back(8'h01);
 
     if (bridge_streams) begin
       while (!dut.bridge.registers.run && !bridge_stopped) #1us;
@@ -988,6 +1032,7 @@ class Bridge;
     Bridge::settle_account();
     Bridge::account_report();
     Bridge::report();
+    if (bridge_loops) Bridge::loop_report();
   endtask
 
 endclass
