@@ -163,6 +163,113 @@ back), which that run does not check. Its duplicated and delayed requests includ
 of 1,468 bytes, and a copy of such a request that arrives while the first still waits does
 not fit the queue beside it. That cause was not traced.
 
+Link test through the tool
+--------------------------
+
+``host_linktest`` runs ``richctl linktest`` against the testbench with every output lane
+looped into an input link, as in the top-level link tests. Lanes 0 to 3 drive links 1, 3,
+5 and 7 through a transport delay of 40.5 bit times, and the link model leaves those links
+silent (plusarg ``+loop_lanes``). The tool waits until ``status`` shows the core ready and
+every link up on the lanes' idles, starts the run, and then runs
+
+::
+
+   richctl linktest --loop 0:1 --loop 1:3 --loop 2:5 --loop 3:7 --stop-run
+                    --interval I --duration 5I --hold-wait T
+
+where ``I`` is 50 us of simulated time at the speed seen when the bridge came up and ``T``
+is the tool's time-out. The tool stops the run itself. Twelve byte masks (01 80 18 FF 5A
+24 81 03 C0 7E 10 99, 35 bits) are put on the loop of lane 2
+(``+loop_masks=2:01,80,...``), each on a data character of the pattern at least 80
+characters after the one before, and only where the changed byte leaves the running
+disparity as it was. Link 5 therefore sees exactly the masked decoded bits as errors, which
+is what the specification counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound
+   * - reads printed at the interval
+     - at least 3, characters growing, 4 of 4 locked at the last
+   * - after the tool ends
+     - run off, no event held, ``LINK_TEST`` reads 0, a run start is accepted
+   * - every looped link's row
+     - named with its lane, locked, no loss of lock, no drop, at least 2,000 characters
+   * - bit errors of links 1, 3 and 7
+     - 0
+   * - bit errors of link 5
+     - 35, the bits masked on the loop
+   * - rate column
+     - ``errors / (8 x characters)``, or ``3 / (8 x characters)`` marked ``<`` with no
+       error, within the rounding of three digits
+   * - characters of each link
+     - at most the data characters of the pattern that the testbench received from its
+       lane, and at most 300 fewer (the 16 of the lock, up to 31 before the first comma,
+       and the 233 of the 10 us that a snapshot may lag)
+   * - testbench
+     - every mask put on the loop, each lane's pattern started once and free of faults,
+       every datagram answered
+
+``host_plant_linktest`` runs the same with ``+plant_loop_error``, which puts one mask of
+one bit more on the loop than the run expects, and passes only if the tool prints 36 bit
+errors on link 5 where the run put 35. The run itself fails on that plusarg
+(``python3 sim/host_runs.py --testbench build/sim/tile_host/obj/Vtile_tb --out
+build/sim/host/planted host_linktest --plusarg +plant_loop_error``, commit 10269ea):
+
+.. code-block:: text
+
+       5 lane 2       5710     36      0     0 locked   7.88e-04
+   FAIL link 5 from lane 2: 36 bit errors, the 35 decoded bits of 12 masks on the loop
+   host_linktest: FAIL, 29 checks passed, 1 failed, 23 s
+
+The rate check was seen failing on rows of that output with a changed value, a wrong mark
+and an error count without its rate. The first version of the run started the test before
+the links were up (``link up 0 0 0 0 0 0 0 0``), and the tool printed 0 characters and
+``unlocked`` on every row with exit code 0. The run failed on the reads, the characters
+and the 35 bit errors, and the testbench showed the masks spent on the lane while link 5
+was down. The run now waits for the links.
+
+All ten host runs were made with ``make -s -f sim/host.mk BUILD=build host HOST_JOBS=3``
+on commit 10269ea, in 6.8 minutes with the build of the testbench, at 33 to 50 us of
+simulated time per second. The two new runs add under a minute on three jobs, so they are
+steps of ``make test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Wall time
+     - Figures
+   * - ``host_linktest``
+     - 30 passed
+     - 28 s
+     - interval 1.50 s, duration 7.50 s; links 1, 3, 5 and 7 checked 7,802 characters
+       each of the 7,828 that each lane sent; link 5 35 bit errors, rate 5.61e-04; the
+       others 0, limit 4.81e-05
+   * - ``host_plant_linktest``
+     - 30 passed
+     - 23 s
+     - link 5 36 bit errors in 5,307 characters, rate 8.48e-04, as planted
+   * - the other eight runs
+     - 5 to 52 passed each
+     - 8 to 271 s
+     -
+
+On every run the links counted 25 or 26 characters fewer than their lane sent, the lock
+and the characters still on the loop when the checker saw its bit clear. The tool waits
+1 ms of host time after the bits are seen clear before its last read, for the 10 us that
+a snapshot may lag. Against the simulated tile that is 0.03 to 0.05 us, so the last read
+came sooner than the specification guarantees a complete snapshot, and its counts still
+came within 26 characters of the lane's.
+
+Only the looped links were tested. The links of the link model in test mode, a test
+through resets and a clock loss, an interrupt of the tool, the wrap of the characters
+count, code errors, commas and slips on the loop (so no loss of lock) and the ``no-bit``
+state were not run through the tool. The tool exits with 0 when no link locked and no
+character was checked, so only its rows show such a test.
+
 Not run
 -------
 
