@@ -264,11 +264,20 @@ a snapshot may lag. Against the simulated tile that is 0.03 to 0.05 us, so the l
 came sooner than the specification guarantees a complete snapshot, and its counts still
 came within 26 characters of the lane's.
 
+An interrupt of the tool was tried by hand, outside the runs, on the same testbench with
+the loops of lanes 0 and 2. Four tests without ``--duration`` were interrupted 1.1 to 3.3 s
+after the tool started, one of them with the run on and ``--stop-run``. Each printed its
+rows and exited with 0, and ``LINK_TEST`` read 0 after it. Two interrupts came while a read
+was in flight, and the tool opened a new session for the stop and ignored the late reply of
+that read. In two tests no read had completed before the interrupt, and their rows show the
+state as ``-``, which the state column of the tool's manual does not list. With masks of 12 bits on lane 2 the first test printed
+12 bit errors in 843 characters.
+
 Only the looped links were tested. The links of the link model in test mode, a test
-through resets and a clock loss, an interrupt of the tool, the wrap of the characters
-count, code errors, commas and slips on the loop (so no loss of lock) and the ``no-bit``
-state were not run through the tool. The tool exits with 0 when no link locked and no
-character was checked, so only its rows show such a test.
+through resets and a clock loss, the wrap of the characters count, code errors, commas and
+slips on the loop (so no loss of lock) and the ``no-bit`` state were not run through the
+tool. The tool exits with 0 when no link locked and no character was checked, so only its
+rows show such a test.
 
 Not run
 -------
