@@ -224,7 +224,10 @@ build/sim/host/planted host_linktest --plusarg +plant_loop_error``, commit 10269
    host_linktest: FAIL, 29 checks passed, 1 failed, 23 s
 
 The rate check was seen failing on rows of that output with a changed value, a wrong mark
-and an error count without its rate. The first version of the run started the test before
+and an error count without its rate. The bounds on the characters failed on every link
+with the least set to 100,000 and the margin to 20 (5,477 checked of 5,504 sent). The
+testbench failed with masks that no test used (``2 masks not put on the loop of lane 2``)
+and with a mask of ``100`` (``loop mask 100 is not 01 to ff``). The first version of the run started the test before
 the links were up (``link up 0 0 0 0 0 0 0 0``), and the tool printed 0 characters and
 ``unlocked`` on every row with exit code 0. The run failed on the reads, the characters
 and the 35 bit errors, and the testbench showed the masks spent on the lane while link 5
@@ -257,12 +260,12 @@ steps of ``make test``.
      - 8 to 271 s
      -
 
-On every run the links counted 25 or 26 characters fewer than their lane sent, the lock
+On every run the links counted 25 to 27 characters fewer than their lane sent, the lock
 and the characters still on the loop when the checker saw its bit clear. The tool waits
 1 ms of host time after the bits are seen clear before its last read, for the 10 us that
 a snapshot may lag. Against the simulated tile that is 0.03 to 0.05 us, so the last read
 came sooner than the specification guarantees a complete snapshot, and its counts still
-came within 26 characters of the lane's.
+came within 27 characters of the lane's.
 
 An interrupt of the tool was tried by hand, outside the runs, on the same testbench with
 the loops of lanes 0 and 2. Four tests without ``--duration`` were interrupted 1.1 to 3.3 s
