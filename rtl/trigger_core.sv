@@ -165,26 +165,36 @@ module trigger_core
     test_snapshot_far <= {test_snapshot_middle && test_link_middle[2], test_snapshot_middle && !test_link_middle[2]};
     test_link_far <= test_link_middle;
     test_word_far <= test_word_middle;
-    for (int side = 0; side < 2; side++)
-      test_data_middle[side] <= test_data_far[side];
+    for (int half = 0; half < 2; half++)
+      test_data_middle[half] <= test_data_far[half];
     test_done_middle <= test_done_far;
     test_data <= test_data_middle[test_link_far[2]];
     test_done <= test_done_middle[test_link_far[2]];
   end
 
-  for (genvar side = 0; side < 2; side++) begin : test_store
-    test_count_store store (
-      .clock_link(side == 1 ? clock_link_right : clock_link_left),
-      .offers(test_offer[80*side +: 80]),
-      .take(test_take[4*side +: 4]),
-      .clock_core(clock_core),
-      .snapshot(test_snapshot_far[side]),
-      .snapshot_link(test_link_far[1:0]),
-      .snapshot_done(test_done_far[side]),
-      .read_word(test_word_far),
-      .read_data(test_data_far[side])
-    );
-  end
+  test_count_store left_store (
+    .clock_link(clock_link_left),
+    .offers(test_offer[79:0]),
+    .take(test_take[3:0]),
+    .clock_core(clock_core),
+    .snapshot(test_snapshot_far[0]),
+    .snapshot_link(test_link_far[1:0]),
+    .snapshot_done(test_done_far[0]),
+    .read_word(test_word_far),
+    .read_data(test_data_far[0])
+  );
+
+  test_count_store right_store (
+    .clock_link(clock_link_right),
+    .offers(test_offer[159:80]),
+    .take(test_take[7:4]),
+    .clock_core(clock_core),
+    .snapshot(test_snapshot_far[1]),
+    .snapshot_link(test_link_far[1:0]),
+    .snapshot_done(test_done_far[1]),
+    .read_word(test_word_far),
+    .read_data(test_data_far[1])
+  );
 
   // The receivers sit at the pins on both sides, so their frames reach the builder through
   // two register stages. Both stages are two-entry buffers whose in_ready is a register,
