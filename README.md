@@ -68,30 +68,30 @@ not their dates.
 ## Status
 
 The figures below come from the commits and runs named with them. `runs/` holds the
-records. Release 2.2 is commit 0f75d36, run with `make full` from a clean clone with an
-empty HOME (`runs/release-2.2.rst`): `7 passed, 0 failed, 2 known failures` in 58.8
-minutes, every clock and hold met on all four seeds, 1 (committed), 2, 3 and 4, and the
-host tool's runs against the simulated tile among its CI steps. Release 2.2 adds to
-release 2.1 the link eye readout (`LINK_EYE`, `LINK_SCANS`, `LINK_DROPS`), the management
-frame count and the reset counts of the five domains (`MDIO_COUNT`, `RESET_COUNT`), the spy
-pointers kept through an SDRAM reset with a marker after every reset, spy reads in groups
-of eight, a request queue in front of the protocol engine so that requests of several
-sessions wait instead of being dropped, VERSION 0x00020200, the host tool `richctl`
-(`doc/host.rst`) with its register table generated from the specification, the protocol
-responder and the host runs. Its closure took four attempts (`runs/full-run-26.rst` to
-`runs/full-run-28.rst` and the release run). The `LOCATE` lines of `constraints/pins.lpf`,
-all of `constraints/clocks.lpf` and the flow settings are those of release 2.1. The rows
-below give release 2.2 unless they name another run; release 2.1 (commit 81c82bf,
-`runs/release-2.1.rst`) is named where it is compared. Later commits on main change only
-records and documents.
+records. Release 2.2 (commit 0f75d36, `runs/release-2.2.rst`) is the last closed release:
+`make full` from a clean clone with an empty HOME gave `7 passed, 0 failed, 2 known
+failures` in 58.8 minutes, with every clock and hold met on all four seeds. Main now holds
+the RTL of release 2.3, which adds the link test mode (PRBS-7 on the eight input links and
+the four output lanes, `LINK_TEST`, `TEST_COUNT`, `STATUS` bit 24, `richctl linktest`),
+a request queue that frees each replayed byte and counts its full drops in
+`REQUEST_DROPS`, the register file's one-hot settings selects, the arbiter's event start
+without the emitter, and VERSION 0x00020300. Release 2.3 is **not closed**: its first
+full run, `make full` of commit acfc7cc from a clean clone (`runs/full-run-30.rst`),
+passed its synthesis, folding proof, CI steps (`53 passed, 0 failed, 2 known failures`)
+and long runs (`70 passed, 0 failed, 1 known failure`), but only seed 2 met every clock
+and hold; seeds 1 (committed), 3 and 4 diverged in router2 at 71,061 packed logic cells
+(85.0 %). Its four-state run did not build under Icarus, which commit 09c7c0b fixed. The
+rows below give release 2.2 unless they name run 30 or another run. The `LOCATE` lines of
+`constraints/pins.lpf`, all of `constraints/clocks.lpf` and the flow settings are those of
+release 2.1.
 
 | Target | Status | Figure and source |
 |---|---|---|
-| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls; synthesis gives 46,249 LUT4, 6,096 CCU2C, 1,317 DPR16X4, 49,288 flip-flops, 194 DP16KD and 37 MULT18X18D, the control-set folding adds 515 LUT4, and nextpnr packs 69,685 of 83,640 logic cells (83 %); release 2.1 packed 67,782 (81 %) |
-| Every clock met, hold too | met on all four seeds | seed 1 (committed): clk_core 87.28, clk_eth 125.16, clk_sdram 124.73, sclk_link_l 80.60, sclk_link_r 74.97, rgmii_rxc 150.85 MHz; seed 2: 75.92, 143.43, 141.18, 66.31, 77.53, 175.59 MHz; seed 3: 82.06, 130.19, 120.53, 76.49, 84.63, 180.60 MHz; seed 4: 82.16, 129.20, 111.41, 75.76, 79.88, 170.24 MHz; clk_eth slack 0.010, 1.028, 0.319 and 0.260 ns, clk_core slack 1.876, 0.162, 1.147 and 1.162 ns; hold met on all four (worst 0.228 ns) (`runs/release-2.2.rst`); release 2.1 met on all four |
+| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls. Run 30 (commit acfc7cc): synthesis gives 47,339 LUT4, 6,200 CCU2C, 1,317 DPR16X4, 50,347 flip-flops, 196 DP16KD and 37 MULT18X18D, and nextpnr packs 71,061 of 83,640 logic cells (85.0 %), 1,376 more than release 2.2's 69,685 and 24 under the 71,085 allowed for release 2.3 (`runs/full-run-30.rst`) |
+| Every clock met, hold too | **not met for release 2.3**; met on all four seeds in release 2.2 | run 30: seed 2 meets every clock and hold (clk_core 81.61, clk_eth 128.55, clk_sdram 135.83, sclk_link_l 73.38, sclk_link_r 79.31, rgmii_rxc 168.07 MHz; clk_eth slack 0.221 ns, clk_core 1.079 ns, hold 0.228 ns), seeds 1 (committed), 3 and 4 were stopped by the 60-minute time-out with 12,141 to 24,523 overused wires (`runs/full-run-30.rst`). Release 2.2, seeds 1 to 4: clk_core 87.28, 75.92, 82.06, 82.16 and clk_eth 125.16, 143.43, 130.19, 129.20 MHz, clk_eth slack 0.010 to 1.028 ns, clk_core slack 0.162 to 1.876 ns, hold met on all four (`runs/release-2.2.rst`). The paths of release 2.2's two thinnest margins were changed by design: the settings read now has more than 2.6 ns of slack in a full-size trial (`runs/eth-ooc.rst`), and the arbiter's state path gained 3.6 ns on seed 2 of release 2.2's netlist (`runs/arbiter-path.rst`) |
 | Bitstream packs | met | `make bit` packed seed 1 (1,814,163 bytes) |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
-| Top-level testbench against the model | 65 of 66 pass, 1 listed | long runs: `65 passed, 0 failed, 1 known failure`, `reset_right` listed. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
+| Top-level testbench against the model | 70 of 71 pass, 1 listed | long runs of run 30: `70 passed, 0 failed, 1 known failure`, `reset_right` listed; the five link test tests (`link_test_loop`, `link_test_resets`, `link_test_refused`, `link_test_run_refused`, `link_test_snapshot`) among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
 | 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us, the figures of releases 2.0 and 2.1; queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
 | Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 2.2 (and 2.1): 60.17, 70.59, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
@@ -102,13 +102,13 @@ records and documents.
 | Host tool brings up, runs and drains the tile | met in simulation | `richctl` unchanged against the top-level testbench over its UDP bridge, in the CI steps of release 2.2: `host_bringup` 49 checks (identity, tables loaded and verified, settings, run, every output word of the case equal to the model's, counters, link eyes, a PHY read and the drained spy records equal to the model's), `host_impaired` 49 with 10 % of datagrams dropped and 2 % duplicated, `host_mdio_replace` 8 (one PHY frame for a write whose reply was lost), `host_service` 17, `host_service3` 19 (three drain sessions, every datagram answered) and `host_plant_replay` failing as it must; the tool's tests against the responder 165 passed (`runs/host-runs.rst`, `runs/host-tool.rst`) |
 | Spy drain served at 12.8 MB/s or more | met in simulation | `spy_service` serves a 1,472-byte drain reply in 64.90 to 65.71 us against 111.9 us (21.8 to 22.1 MB/s) beside the 40 kHz spy stream, with the request queue; bound 70.68 us (specification, Service rate); the tool alone drains 20.26 and 20.57 MB/s on loopback in the CI steps of release 2.2, and the network round trip is an assumption (`doc/host.rst`) |
 | Link eye, scan and drop counts, reset and frame counts, spy ring across resets | met in simulation | `link_receiver_tb` eye trials, `link_eye`, `reset_counts`, `spy_sdram_reset`, `spy_core_reset` and `counter_bank_tb` (ready after 91 cycles against 96) pass in release 2.2 (design review rows H2 to H6) |
-| Control-set folding proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 49,288 flip-flops of release 2.2 matched by name before and after `flow/control_sets.py` and their next state proved in yosys, 275,225 `$equiv` cells, 0 unproven, 404 s; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`) |
+| Control-set folding proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 50,347 flip-flops of run 30 matched by name before and after `flow/control_sets.py` and their next state proved in yosys, 280,396 `$equiv` cells, 0 unproven, 445 s; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`) |
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 2.2: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
-| Planted faults caught in CI | met | in the CI steps of release 2.2: F02, F03, F04, F05 and F08 caught, F09, F10 and F11 in the quality word's divider, F12, F14, F15 and F16 in the ring-rule settings, F17, F18 and F19 in the MDIO master, F20 to F23, F25 and F27 to F29 in the eye readout, the counts and the spy ring, and F30, F32 and F33 in the request queue; F01, F06, F13, F24, F26 and F31 equivalent, F07 retired with its deleted logic (`tests/faults.tsv`, `runs/quality-tests.rst`, `runs/mdio-tests.rst`, `runs/request-queue-tests.rst`) |
-| CI within 20 minutes | met | CI steps of release 2.2: `45 passed, 0 failed, 2 known failures` in 13.0 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit bc97b31 (release 2.2 with later records) with an empty HOME on 15 cores: `45 passed, 0 failed, 2 known failures` in 8.0 minutes, three drain sessions at 19.30 to 26.45 MB/s; release 2.1: 6.6 minutes, and `make test` in a clean clone of commit 4f78495 (release 2.1) on 15 cores 7.0 minutes |
-| Line coverage at least 90 % | met | 96.8 % (4,923 of 5,086 lines) on the passing top-level tests; release 2.1: 96.6 % |
-| Four-state run from reset | met | no unknown on the ports of its report (`phy_mdc` and `phy_mdio` included), on the MDIO drive or on 1,155 handshake signals after reset in release 2.2, with 15 data fields listed with their reasons; it failed on commit ae30999, whose register file loaded an access address without reset (`runs/full-run-16.rst`), fixed in c2863c9 (`runs/signoff-checks.rst`) |
+| Planted faults caught in CI | met | in the CI steps of run 30: every row of release 2.2 caught as before (F23 follows its rewritten line), and F34 and F35 in the request queue, F36 to F38 in the link checker and count store, F42 in the output lanes, F43 in the `TEST_COUNT` reader and F44 in the register file caught; F39, F40 and F41 shown equivalent and listed with their reasons; F40, F41 and F44 were missed by the check named at their draw, and F44 takes `eth_bridge_tb`, which now reads `MDIO_COUNT` beside a non-zero `REQUEST_DROPS` (`tests/faults.tsv`) |
+| CI within 20 minutes | open for release 2.3 | CI steps of run 30: `53 passed, 0 failed, 2 known failures` in 20.9 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit e0ad1b4 on 15 cores beside other work took 12.6 minutes with two failed steps, the host runs' count of `REQUEST_DROPS` reads and F23's moved line, both fixed in bc7c031 before run 30; release 2.2: 13.0 minutes beside the release steps and 8.0 minutes alone |
+| Line coverage at least 90 % | met | 96.7 % (5,235 of 5,412 lines) on the passing top-level tests of run 30; release 2.2: 96.8 % |
+| Four-state run from reset | met on commit 09c7c0b | run 30's four-state run did not build, because Icarus rejected the count stores' generate loop; with the stores as named instances, no unknown on the 18 ports of its report or on 1,169 handshake signals after reset, with 15 data fields listed with their reasons (`runs/full-run-30.rst`); it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Netlist smoke test | met | `basic` on the synthesized and folded netlist equals the model, quality field included; the cell check compares the narrow, wide and folded netlists of a small design with its RTL; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
