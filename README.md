@@ -99,8 +99,10 @@ release 2.1.
 | Per-ring quality word | met | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
 | Ring-rule settings as registers | met | `RANK_BAND` (1 to 63, reset 16), `SHARE_BAND` (1 to 15, reset 12) and `REPORT_THRESHOLD` (1 to 128, reset 8), refused with status 4 outside their range and with status 2 during a run (specification, Registers); at the reset values every committed expected word and the statistics are unchanged (commit 6c13ca7); `ring_rule` runs 12 events at 24, 15 and 10 with every word equal to the model's, `ring_registers` and `ring_reset_eth` check values, refusals and resets, and `ring_arbiter_tb` runs the range ends and the largest sharing event, 960 cycles over band 12 against the bound of 960 (`tests/cases/ring_bands`); the arbiter grows by 30 logic cells out of context, 91.8 to 101.5 MHz on eight seeds against 91.3 to 105.2 (`runs/arbiter-ooc.rst`), the register file alone reaches 189 to 205 MHz at a 167 MHz target (`runs/register-file-ooc.rst`) |
 | PHY management | met in simulation | clause 22 MDIO master on clk_eth, MDC at 1.95 MHz (specification, PHY management); `mdio_master_tb` with a PHY model that checks the frame and the MDC and MDIO timing, `mdio_access` (a PHY register written and read during a run, two clients matched by `MDIO_STATUS`) and `mdio_reset_eth` (an Ethernet reset in a write frame waits for it) pass (`runs/mdio-tests.rst`); the bridge with the master out of context at 167 MHz: 166.22 to 174.83 MHz with the full flow's synthesis, one seed 0.03 ns short (`runs/eth-ooc.rst`); routed MDIO pin delays of seed 1 inside the budget (`doc/io_budget.rst`) |
-| Host tool brings up, runs and drains the tile | met in simulation | `richctl` unchanged against the top-level testbench over its UDP bridge, in the CI steps of release 2.2: `host_bringup` 49 checks (identity, tables loaded and verified, settings, run, every output word of the case equal to the model's, counters, link eyes, a PHY read and the drained spy records equal to the model's), `host_impaired` 49 with 10 % of datagrams dropped and 2 % duplicated, `host_mdio_replace` 8 (one PHY frame for a write whose reply was lost), `host_service` 17, `host_service3` 19 (three drain sessions, every datagram answered) and `host_plant_replay` failing as it must; the tool's tests against the responder 165 passed (`runs/host-runs.rst`, `runs/host-tool.rst`) |
+| Host tool brings up, runs and drains the tile | met in simulation | `richctl` unchanged against the top-level testbench over its UDP bridge, in the CI steps of release 2.2: `host_bringup` 49 checks (identity, tables loaded and verified, settings, run, every output word of the case equal to the model's, counters, link eyes, a PHY read and the drained spy records equal to the model's), `host_impaired` 49 with 10 % of datagrams dropped and 2 % duplicated, `host_mdio_replace` 8 (one PHY frame for a write whose reply was lost), `host_service` 17, `host_service3` 19 (three drain sessions, every datagram answered) and `host_plant_replay` failing as it must; the tool's tests against the responder 165 passed (`runs/host-runs.rst`, `runs/host-tool.rst`); in the CI steps of run 30 the ten host runs pass, `host_bringup` 52 checks, `host_impaired` 52, `host_mdio_replace` 9, `host_service` 18, `host_service3` 20, `host_queue_full` 9, `host_linktest` 30, and `host_plant_replay`, `host_plant_loss` and `host_plant_linktest` each failing as it must, and the tool's tests against the responder give 215 passed |
 | Spy drain served at 12.8 MB/s or more | met in simulation | `spy_service` serves a 1,472-byte drain reply in 64.90 to 65.71 us against 111.9 us (21.8 to 22.1 MB/s) beside the 40 kHz spy stream, with the request queue; bound 70.68 us (specification, Service rate); the tool alone drains 20.26 and 20.57 MB/s on loopback in the CI steps of release 2.2, and the network round trip is an assumption (`doc/host.rst`) |
+| Link test mode | met in simulation | PRBS-7 on every input link and output lane (specification, Link test mode). `link_receiver_tb` checks lock after the sender switches on a link that is up (review row L2), exact counts for flipped bits, a code error, a comma in a data position and a slip that loses and regains the lock, drops, the parser held, and the wrap and saturations by near-limit values in the count store; `output_link_tb` compares every code group of each lane with the pattern (about 3,400 characters per lane) and sets the bits at 14 points inside a frame; the top-level `link_test_loop`, `link_test_resets` (L3), `link_test_refused` (L1), `link_test_run_refused` and `link_test_snapshot` pass in run 30 (`runs/link-test-tests.rst`). Through the tool, `host_linktest` counts the 35 bit errors injected on one looped lane exactly and 0 on the other three, 7,802 of the 7,828 characters sent per link, and `host_plant_linktest` fails as it must (`runs/host-runs.rst`) |
+| Request queue accounts for every datagram | met in simulation | the host runs account for every datagram at the bridge as answered or dropped by a rule, and `host_plant_loss` fails on a removed reply; `eth_request_queue_tb` judges 17,059 keeps and 3,578 drops with 0 unjudged, passes resets of 1 and 2 cycles and checks 3,590 `drop_full` pulses; `host_queue_full` reads `REQUEST_DROPS` 4 after its 4 full drops; the unanswered datagram of release 2.2 is traced (review row H8, `runs/request-queue-trace.rst`, `runs/request-queue-tests.rst`) |
 | Link eye, scan and drop counts, reset and frame counts, spy ring across resets | met in simulation | `link_receiver_tb` eye trials, `link_eye`, `reset_counts`, `spy_sdram_reset`, `spy_core_reset` and `counter_bank_tb` (ready after 91 cycles against 96) pass in release 2.2 (design review rows H2 to H6) |
 | Control-set folding proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 50,347 flip-flops of run 30 matched by name before and after `flow/control_sets.py` and their next state proved in yosys, 280,396 `$equiv` cells, 0 unproven, 445 s; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`) |
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
