@@ -661,7 +661,8 @@ names the test or run that covers it.
        domain has seen its bit clear.
      - top-level ``link_test_refused`` and ``link_test_run_refused``, ``output_link_tb``
        (the bit set at 14 points inside a frame)
-     - passes on commit 7289b83 (``runs/link-test-tests.rst``)
+     - passes in the CI steps of full run 30, commit acfc7cc (``runs/link-test-tests.rst``,
+       ``runs/full-run-30.rst``)
    * - L2
      - The checker seeded only when the link came up. A sender switched to the pattern
        on a link that stays up left a stale seed, so the checker never saw 16 matches
@@ -672,7 +673,8 @@ names the test or run that covers it.
        locked flag is readable in ``TEST_COUNT[i][5]``.
      - ``link_receiver_tb`` (the sender switches on a link that is up), top-level
        ``link_test_loop``
-     - passes on commit 7289b83 (``runs/link-test-tests.rst``)
+     - passes in the CI steps of full run 30, commit acfc7cc (``runs/link-test-tests.rst``,
+       ``runs/full-run-30.rst``)
    * - L3
      - ``LINK_TEST`` was a setting, whose core copy a core reset clears and reloads, so
        the link domain saw the bit set again and cleared the counts; a 1 ms clock loss
@@ -685,8 +687,8 @@ names the test or run that covers it.
        its own link's drops during the test.
      - top-level ``link_test_resets`` (core, left link and Ethernet resets and a clock
        loss in one test)
-     - passes on commit 7289b83: counts kept, 2 drops on links 0 to 3 and 1 on links 4 to
-       7 (``runs/link-test-tests.rst``)
+     - passes in the CI steps of full run 30: counts kept, 2 drops on links 0 to 3 and 1 on
+       links 4 to 7 (``runs/link-test-tests.rst``)
    * - L4
      - The plan's checkers, held snapshots and core copy came to about 2,480 packed cells
        (86.3 %), past the fill of 85 % at which router2 converged on one seed of four.
@@ -695,5 +697,6 @@ names the test or run that covers it.
        the design was fixed, the counts live in one DP16KD per side with small pending
        counts, and a snapshot is written into spare words of the same block RAM.
      - ``runs/link-test-resources.rst``, the packed cells of the release run
-     - the receiver side adds about 1,100 cells, over its share of 1,000; whole-tile pack of
-       commit 6fca394 71,043 cells (``runs/link-test-resources.rst``)
+     - **open**: full run 30 packs 71,061 cells, 24 under the ceiling, and router2 converged
+       on one seed of four; the receiver side adds about 1,100 cells against its share of
+       1,000 (``runs/full-run-30.rst``, ``runs/link-test-resources.rst``)
