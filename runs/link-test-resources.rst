@@ -249,7 +249,8 @@ reader for 69. The share is not met. The largest remaining items per checker are
 error count (the pending adder with its bit count, about 24 cells), the sequence with its
 compare and the reseeding multiplexer (25 cells) and the lock and window control. A
 checker shared by two links of a side in alternate cycles might save about 300 cells (an
-estimate, not synthesized) and was not attempted.
+estimate, not synthesized). Built later, it saved 3 cells per pair (section Sharing a
+checker between two links).
 
 ``make pack`` of this branch after the merge of the register file and output link, which
 also carries the request queue's drop count, gives the figure that counts for the release:
@@ -273,6 +274,97 @@ also carries the request queue's drop count, gives the figure that counts for th
 Release 2.3 so far thus adds 1,358 of its 1,400 cells, with 196 DP16KD and 50,365
 flip-flops. The register file and the output link report about 290 cells of their own
 (``runs/eth-ooc.rst``, ``runs/output-lanes-ooc.rst``), which puts this side near 1,070.
+
+Sharing a checker between two links
+-----------------------------------
+
+Two links of a side can share one checker because each link brings at most two
+characters in five ``sclk_link`` cycles. In the shared checker the links take turns, one
+per cycle. The state of the link whose turn it is sits in a front register, is checked
+there together with the link's waiting character, and goes to a back register, while the
+other link's state moves from back to front. A character waits one or two cycles for its
+link's turn. A fall of the link's active level or a start toggle that comes before the
+character is applied ahead of it, and one that comes with or after it is applied behind
+it. Each link keeps its own block position, drop flag and clear flag. A take must fall in
+the link's own turn, because the offer is formed from the checked state. That holds with
+a turn toggle that runs from configuration like the store's round, because a visit lasts
+27 cycles and the store takes links 0 and 2 in odd cycles and links 1 and 3 in even ones.
+
+Three versions were synthesized alone with the flow's steps above. The first is the
+design just described. The second keeps each link's state in registers of its own and
+reads the link of the turn through a multiplexer. The third shares only the pending
+counts, with their bit count and adders, and leaves the lock, the window and the
+sequence of each link on its live characters.
+
+.. list-table:: Two links, synthesized alone
+   :header-rows: 1
+
+   * - Checkers
+     - LUT4
+     - CCU2C
+     - Flip-flops
+     - TRELLIS_COMB
+   * - two ``link_checker`` (2 x 106)
+     - 172
+     - 14
+     - 148
+     - 212
+   * - one shared, state in turns
+     - 189
+     - 7
+     - 178
+     - 209
+   * - one shared, own registers and a multiplexer
+     - 232
+     - 7
+     - 178
+     - 252
+   * - shared pending counts only
+     - 209
+     - 7
+     - 176
+     - 229
+
+.. list-table:: Maximum frequency of ``clock`` after routing, out of context (MHz, target 80)
+   :header-rows: 1
+
+   * - Checkers
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - one ``link_checker``
+     - 126.52
+     - 126.07
+     - 111.10
+   * - one shared, state in turns
+     - 103.05
+     - 95.69
+     - 104.23
+
+Sharing saves the seven CCU2C of one checker and nothing else. The checker's logic is
+shallow, about one LUT4 per state bit besides the bit count, so the multiplexer that
+brings the link of the turn to the shared logic costs about as much as the logic it
+shares. State that takes turns must be held by a LUT in every turn without a character
+(three turns in five), where a checker of its own uses the flip-flops' enable. The best
+version saves 3 cells per pair, about 12 in the tile, far from the 300 that were
+estimated. The shared checker meets 80 MHz on all three seeds, and its worst path (seed
+2, 10.45 ns of which 7.54 ns is routing) runs from a waiting character through the
+compare, the bit count and the bit error adder into the back register.
+
+The version with the state in turns was compared with two copies of ``link_checker`` in
+a testbench of its own that is not kept, over 400,000 cycles for each of seeds 1 to 3,
+with random characters, errors, link falls, test bits and takes in each link's turn. The
+totals of the offers were equal for both links on every seed while no test was started.
+With a start every 3,000 cycles on average they were not (seeds 1 to 5). A character that
+arrives in the cycle of a take is offered by ``link_checker`` at once, but by the shared
+checker at the next take, so a start before that take discards it. The shared checker
+counted 27 to 38 characters fewer per link, and a few bit errors and losses fewer.
+
+The RTL was therefore left unchanged, and the receiver side still adds more than its
+share of 1,000 cells. ``make pack`` of commit 9b39e87, which has the same RTL, gives
+71,061 ``TRELLIS_COMB`` (85.0 %), 50,347 flip-flops and 196 DP16KD. The shared versions were not run in ``link_receiver_tb`` or the
+top-level testbench, and the store was not given the turn toggle. The second and third
+versions were not simulated.
 
 What was not checked
 --------------------
