@@ -76,6 +76,9 @@ Cause and next attempt
 The release adds 1,376 logic cells, and the fill of 85.0 % is the one at which router2
 converged on one seed of four before (``doc/floorplan.rst``). The receiver side of the
 link test mode is about 100 cells over its share (``runs/link-test-resources.rst``), and
-its checkers are 800 to 860 of its cells. The next attempt cuts the checkers' logic, for
-example by sharing one checker's combinational part between two links of a side, and
-runs again from a clean clone.
+its checkers are 800 to 860 of its cells. A checker shared by two links of a side was
+then synthesized in three versions and saves at most 3 cells per pair, because the
+multiplexing of each link's state costs what the sharing saves
+(``runs/link-test-resources.rst``), so it was not adopted. A reduction of the release's
+cells elsewhere, or the routing of the planes and the peak finder, remains for the next
+attempt.

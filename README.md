@@ -139,7 +139,7 @@ release 2.1.
 | Host drain rate in CI | `test_drain_carries_mean_spy_rate` failed in `make test` on commit 3a2c43a at 5.76 MB/s against the mean spy rate of 6.4 MB/s, when the drain's sessions ran as threads, and again at 6.04 MB/s on commit cc20e02 with the one-thread drain, in a `make test` beside eight place-and-route runs of other trials. The sessions now share one thread and the CI step holds four cores; in the CI steps of release 2.2 three sessions carried 20.26 and 20.57 MB/s and the twice-mean test passed as well. The figure is the tool and the Python responder on one machine, so it still falls with the load of the machine (`runs/host-drain-share.rst`) |
 | Request queue limits | the queue holds waiting requests of 2,048 bytes in all and frees each replayed byte as it leaves, so a second full-size request that waits beside another (2 x 1,484 bytes) is still dropped, counted in `REQUEST_DROPS` and sent again after the client's time-out, and so is the duplicate of a waiting request of more than 1,012 bytes. `eth_request_queue_tb` judges every keep and drop with 0 unjudged on one seed; the host runs judge a full-queue drop with three cycles given away for the queue's lag, match replies to requests by client and command within 40 us, and read internal signals of the bridge, so their accounting does not run on the netlist. The unanswered datagram of release 2.2's `host_impaired` was a new request behind a resent copy of a 1,468-byte request (review row H8); the original order of that run cannot be replayed, because the tool's time-outs are in wall-clock seconds (`runs/request-queue-trace.rst`, `runs/request-queue-tests.rst`) |
 | Link test resources | the receiver side of the link test mode (eight checkers, two count stores, the reader in the core registers and `events_held`) adds about 1,100 logic cells against a share of 1,000 of the 1,400 that release 2.3 may add; the register file, the bridge and the lane generators add 286 of their 300 (`runs/link-test-resources.rst`, `runs/eth-ooc.rst`, `runs/output-lanes-ooc.rst`). A checker shared by two links in alternate cycles, synthesized alone, saves only 3 cells per pair (212 against 209), so it was not adopted |
-| Link test limits | the pending counts are sized for at most one character in two `sclk_link` cycles and the count store's fixed round of 108 cycles, and no assertion checks either; the core registers wait 3.4 us for a snapshot against a worst case of 2.5 us; `events_held` takes one last result word per event that the arbiter accepted; the spacing of two start toggles (at least one 12-byte operation, 96 ns) is taken from the protocol, not measured. A clock loss resets the right link domain twice, so a lane restarts twice. The top-level tests check the characters count against the snapshot's bounds, not exactly, and the wrap and the saturations only in `link_receiver_tb`, by writing near-limit values into the store; the far end's loss of lock after a lane restarts is not tested (`runs/link-test-tests.rst`) |
+| Link test limits | the pending counts are sized for at most one character in two `sclk_link` cycles and the count store's fixed round of 108 cycles, and no assertion checks either; the core registers wait 3.4 us for a snapshot against a worst case of 2.5 us; `events_held` takes one last result word per event that the arbiter accepted; the spacing of two start toggles (at least one 12-byte operation, 96 ns) is taken from the protocol, not measured. A clock loss resets the right link domain twice, so a lane restarts twice. A character checked in the cycle of a start toggle is dropped by the checker, while the testbench's model clears first and counts it; the specification does not say which test it belongs to, and no run has shown the difference. The top-level tests check the characters count against the snapshot's bounds, not exactly, and the wrap and the saturations only in `link_receiver_tb`, by writing near-limit values into the store; the far end's loss of lock after a lane restarts is not tested (`runs/link-test-tests.rst`) |
 | Link test through the tool | `host_linktest` runs `richctl linktest` on the four lanes looped into links 1, 3, 5 and 7 only, since the link model sends no pattern in host mode, without resets, a wrap, code errors or slips; the tool exits 0 when no link locked, detects a restarted test only when a count falls, and takes 25 Mcharacters/s as the most a link can check (`runs/host-runs.rst`, `doc/host.rst`) |
 | Core access in the first cycle after a core reset | `core_first_cycle` reaches the core 0 cycles after a core reset ends only with a 2-cycle core reset forced by the testbench on `reset_core`; a reset through `CONTROL` lasts 16 `clk_eth` cycles and the bridge refuses core accesses until the core is ready, so through `CONTROL` the access cannot land in the first cycle |
 | Eye readout limits | nothing stops a result changing while it crosses to `clk_core`; a scan lasts at least 384 us against 0.3 us for the crossing, and the link domains are in reset during a clock loss. `LINK_SCANS` can be one short after a core reset. `link_eye` runs with the link wander at zero |
