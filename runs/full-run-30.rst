@@ -21,8 +21,12 @@ did not route.
    place and route on four seeds   FAILED   3604 s   seed 2 meets every clock and hold, 1, 3 and 4 not routed
    bitstream of the committed seed FAILED      0 s   seed 1 not routed
    release checks                  FAILED   1647 s   cells, netlist smoke test and coverage pass, the four-state run did not build
+   rate runs at 40 kHz             passed   2015 s   rate bars met, the figures of release 2.2
 
-The known failures are those of the README (``reset_right``, and
+The run ended with ``4 passed, 3 failed, 2 known failures`` after 90.8 minutes. The rate
+runs gave the figures of release 2.2 at the reset values: 20,000 frames, mean latency 19.12
+us, 99.9th percentile 78.47 us, longest 97.34 us, none late, busiest plane 35.2 %. The
+known failures are those of the README (``reset_right``, and
 ``test_chosen_rule_takes_the_real_rings`` among the model's tests). The CI steps include
 the planted faults F34 to F44 of the new lines (F39, F40 and F41 shown equivalent) and the
 ten host runs.

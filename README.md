@@ -93,7 +93,7 @@ release 2.1.
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
 | Top-level testbench against the model | 70 of 71 pass, 1 listed | long runs of run 30: `70 passed, 0 failed, 1 known failure`, `reset_right` listed; the five link test tests (`link_test_loop`, `link_test_resets`, `link_test_refused`, `link_test_run_refused`, `link_test_snapshot`) among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us, the figures of releases 2.0 and 2.1; queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us, the figures of releases 2.0, 2.1 and 2.2 and of run 30 (release 2.3's RTL with `LINK_TEST` at 0); queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
 | Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 2.2 (and 2.1): 60.17, 70.59, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
 | Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must |
 | Per-ring quality word | met | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
