@@ -80,7 +80,7 @@ full run, `make full` of commit acfc7cc from a clean clone (`runs/full-run-30.rs
 passed its synthesis, folding proof, CI steps (`53 passed, 0 failed, 2 known failures`)
 and long runs (`70 passed, 0 failed, 1 known failure`), but only seed 2 met every clock
 and hold; seeds 1 (committed), 3 and 4 diverged in router2 at 71,061 packed logic cells
-(85.0 %). Its four-state run did not build under Icarus, which commit 09c7c0b fixed. The
+(85.0 %). Its four-state run did not build under Icarus, which commit 09c7c0b fixed. A second `make full`, of commit 73cb2b8 with that fix and the same logic (`runs/full-run-31.rst`), met every clock and hold on the committed seed 1, but seed 4 missed rgmii_rxc by about 0.06 ns (124.07 MHz) and seeds 2 and 3 diverged, so the rule of the committed seed and one other is still not met. The
 rows below give release 2.2 unless they name run 30 or another run. The `LOCATE` lines of
 `constraints/pins.lpf`, all of `constraints/clocks.lpf` and the flow settings are those of
 release 2.1.
@@ -88,7 +88,7 @@ release 2.1.
 | Target | Status | Figure and source |
 |---|---|---|
 | Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls. Run 30 (commit acfc7cc): synthesis gives 47,339 LUT4, 6,200 CCU2C, 1,317 DPR16X4, 50,347 flip-flops, 196 DP16KD and 37 MULT18X18D, and nextpnr packs 71,061 of 83,640 logic cells (85.0 %), 1,376 more than release 2.2's 69,685 and 24 under the 71,085 allowed for release 2.3 (`runs/full-run-30.rst`) |
-| Every clock met, hold too | **not met for release 2.3**; met on all four seeds in release 2.2 | run 30: seed 2 meets every clock and hold (clk_core 81.61, clk_eth 128.55, clk_sdram 135.83, sclk_link_l 73.38, sclk_link_r 79.31, rgmii_rxc 168.07 MHz; clk_eth slack 0.221 ns, clk_core 1.079 ns, hold 0.228 ns), seeds 1 (committed), 3 and 4 were stopped by the 60-minute time-out with 12,141 to 24,523 overused wires (`runs/full-run-30.rst`). Release 2.2, seeds 1 to 4: clk_core 87.28, 75.92, 82.06, 82.16 and clk_eth 125.16, 143.43, 130.19, 129.20 MHz, clk_eth slack 0.010 to 1.028 ns, clk_core slack 0.162 to 1.876 ns, hold met on all four (`runs/release-2.2.rst`). The paths of release 2.2's two thinnest margins were changed by design: the settings read now has more than 2.6 ns of slack in a full-size trial (`runs/eth-ooc.rst`), and the arbiter's state path gained 3.6 ns on seed 2 of release 2.2's netlist (`runs/arbiter-path.rst`) |
+| Every clock met, hold too | **not met for release 2.3**; met on all four seeds in release 2.2 | run 31 (commit 73cb2b8): seed 1 (committed) meets every clock and hold (clk_core 79.88, clk_eth 127.16, clk_sdram 122.71, sclk_link_l 65.21, sclk_link_r 82.41, rgmii_rxc 178.60 MHz; clk_eth slack 0.136 ns), seed 4 misses rgmii_rxc at 124.07 MHz, seeds 2 and 3 diverged (`runs/full-run-31.rst`). Run 30: seed 2 meets every clock and hold (clk_core 81.61, clk_eth 128.55, clk_sdram 135.83, sclk_link_l 73.38, sclk_link_r 79.31, rgmii_rxc 168.07 MHz; clk_eth slack 0.221 ns, clk_core 1.079 ns, hold 0.228 ns), seeds 1 (committed), 3 and 4 were stopped by the 60-minute time-out with 12,141 to 24,523 overused wires (`runs/full-run-30.rst`). Release 2.2, seeds 1 to 4: clk_core 87.28, 75.92, 82.06, 82.16 and clk_eth 125.16, 143.43, 130.19, 129.20 MHz, clk_eth slack 0.010 to 1.028 ns, clk_core slack 0.162 to 1.876 ns, hold met on all four (`runs/release-2.2.rst`). The paths of release 2.2's two thinnest margins were changed by design: the settings read now has more than 2.6 ns of slack in a full-size trial (`runs/eth-ooc.rst`), and the arbiter's state path gained 3.6 ns on seed 2 of release 2.2's netlist (`runs/arbiter-path.rst`) |
 | Bitstream packs | met | `make bit` packed seed 1 (1,814,163 bytes) |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
 | Top-level testbench against the model | 70 of 71 pass, 1 listed | long runs of run 30: `70 passed, 0 failed, 1 known failure`, `reset_right` listed; the five link test tests (`link_test_loop`, `link_test_resets`, `link_test_refused`, `link_test_run_refused`, `link_test_snapshot`) among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
@@ -117,7 +117,7 @@ release 2.1.
 
 | Item | Reason |
 |---|---|
-| Timing margins and seeds | release 2.2 meets every clock and hold on all four seeds (`runs/release-2.2.rst`), but some margins are thin: clk_eth is met by 0.010 ns on the committed seed 1 (a settings read register of the register file) and clk_core by 0.162 ns on seed 2 (the arbiter's state). Its closure took four attempts: the first three netlists met on one seed each, with misses of 0.02 to 1.31 ns on single long routes in the peak finder and the MAC's receive hold and divergence on the others (`runs/full-run-26.rst` to `runs/full-run-28.rst`). Release 2.1 met on all four seeds with clk_core 0.143 ns on seed 2 and clk_eth 0.463 to 1.038 ns. The flow re-routes long routes with `--tmg-ripup` and folds flip-flops of single-member control sets (`doc/floorplan.rst`). Any change of the netlist moves the placement of every seed, so a later netlist can miss on other seeds |
+| Timing margins and seeds | release 2.3 is not closed. Run 30 (commit acfc7cc) met every clock on seed 2 only, and run 31 (commit 73cb2b8, the same logic) on the committed seed 1, with seed 4 short on rgmii_rxc by about 0.06 ns in the MAC's receive decode and seeds 2 and 3 diverged; at 71,061 packed cells (85.0 %) router2 converged on one or two seeds of four. The thinnest met margin of both runs is clk_eth at the clock enables of the settings registers, fed from `reset_settings` (0.221 and 0.136 ns). Release 2.2 met all four seeds, with clk_eth at 0.010 ns on seed 1 and clk_core at 0.162 ns on seed 2; both of those paths were changed by design (`runs/full-run-30.rst`, `runs/full-run-31.rst`, `runs/release-2.2.rst`, `runs/arbiter-path.rst`, `runs/eth-ooc.rst`) |
 | Timing-driven rip-up on placement misses | when a seed's failing arcs come from the placement, router2 with `--tmg-ripup` keeps ripping them up until `make pnr`'s time-out, and the seed is reported as not routed, with its overused wires and failing arcs at the stop but without timing figures (seed 1 of the twenty-first run's netlist, `runs/control-set-trials.rst`; seed 4 of the twenty-third run at iteration 343; seed 1 of the twenty-eighth run, which had a legal route at iteration 91 and was still ripping up 21 to 55 failing arcs at iteration 1,246, `runs/full-run-28.rst`). The rip-up also lengthens a seed that converges late: seed 1 of release 2.1 took 376 router2 iterations with it and 95 without. The time-out was raised from 45 to 60 minutes for that reason. nextpnr-ecp5 0.11 has no option that bounds those iterations |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, on seeds 2, 3 and 4 of the twenty-second, on seeds 1, 2 and 3 of release 2.0, on seed 2 of the twenty-third, on all four of the twenty-fourth and of release 2.1 (the same netlist), on seeds 1, 3 and 4 of the twenty-sixth, on seed 2 of the twenty-seventh, on seeds 1 and 2 of the twenty-eighth (seed 1 with a legal route that the rip-up kept reworking) and on all four of release 2.2's netlist, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). The seeds that diverge do so on the planes and the peak finder's slices, plane counts and candidate lists (seed 1 of the twenty-second run, seed 4 of release 2.0, seeds 1, 3 and 4 of the twenty-third run, where the arbiter's recount lanes were among the most overused groups for the first time). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
