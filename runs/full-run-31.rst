@@ -33,7 +33,8 @@ clk_sdram by 1.851 ns. Seed 4 routed but misses rgmii_rxc (124.07 MHz, about 0.0
 on the MAC's receive path from ``bridge.rgmii.rx_data`` through the receive FIFO's full
 decode and ``rx_error`` into ``bridge.receive.bad``, five LUTs and their routes in the
 ``rgmii_rxc`` domain. Seeds 2 and 3 diverged (8,673 and 10,943 overused wires at iterations 55
-and 39, still rising 40 minutes into place and route). Release 2.3's closure rule, the
+and 39, 18,695 and 18,662 when the time-out of ``make pnr`` stopped them at iterations 60
+and 47). Release 2.3's closure rule, the
 committed seed and at least one other, is therefore not met by 0.06 ns on seed 4.
 
 nextpnr packed the same 71,061 logic cells as run 30.
@@ -46,8 +47,10 @@ Other steps
 -----------
 
 Synthesis, the folding proof, the CI steps (``53 passed, 0 failed, 2 known failures``) and
-the long runs (``70 passed, 0 failed, 1 known failure``) passed. The release checks and the
-rate runs had not ended when this record was written.
+the long runs (``70 passed, 0 failed, 1 known failure``) passed. The release checks passed:
+the cell check, the netlist smoke test, line coverage of 96.7 % (5,235 of 5,412 lines) and
+the four-state run (0 failures on 18 ports and 1,169 handshake signals). The bitstream of
+seed 1 packed (1,844,049 bytes). The rate runs had not ended when this record was written.
 
 Cause and next attempt
 ----------------------

@@ -89,7 +89,7 @@ release 2.1.
 |---|---|---|
 | Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls. Run 30 (commit acfc7cc): synthesis gives 47,339 LUT4, 6,200 CCU2C, 1,317 DPR16X4, 50,347 flip-flops, 196 DP16KD and 37 MULT18X18D, and nextpnr packs 71,061 of 83,640 logic cells (85.0 %), 1,376 more than release 2.2's 69,685 and 24 under the 71,085 allowed for release 2.3 (`runs/full-run-30.rst`) |
 | Every clock met, hold too | **not met for release 2.3**; met on all four seeds in release 2.2 | run 31 (commit 73cb2b8): seed 1 (committed) meets every clock and hold (clk_core 79.88, clk_eth 127.16, clk_sdram 122.71, sclk_link_l 65.21, sclk_link_r 82.41, rgmii_rxc 178.60 MHz; clk_eth slack 0.136 ns), seed 4 misses rgmii_rxc at 124.07 MHz, seeds 2 and 3 diverged (`runs/full-run-31.rst`). Run 30: seed 2 meets every clock and hold (clk_core 81.61, clk_eth 128.55, clk_sdram 135.83, sclk_link_l 73.38, sclk_link_r 79.31, rgmii_rxc 168.07 MHz; clk_eth slack 0.221 ns, clk_core 1.079 ns, hold 0.228 ns), seeds 1 (committed), 3 and 4 were stopped by the 60-minute time-out with 12,141 to 24,523 overused wires (`runs/full-run-30.rst`). Release 2.2, seeds 1 to 4: clk_core 87.28, 75.92, 82.06, 82.16 and clk_eth 125.16, 143.43, 130.19, 129.20 MHz, clk_eth slack 0.010 to 1.028 ns, clk_core slack 0.162 to 1.876 ns, hold met on all four (`runs/release-2.2.rst`). The paths of release 2.2's two thinnest margins were changed by design: the settings read now has more than 2.6 ns of slack in a full-size trial (`runs/eth-ooc.rst`), and the arbiter's state path gained 3.6 ns on seed 2 of release 2.2's netlist (`runs/arbiter-path.rst`) |
-| Bitstream packs | met | `make bit` packed seed 1 (1,814,163 bytes) |
+| Bitstream packs | met | run 31 packed seed 1 (1,844,049 bytes); release 2.2 1,814,163 bytes |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
 | Top-level testbench against the model | 70 of 71 pass, 1 listed | long runs of run 30: `70 passed, 0 failed, 1 known failure`, `reset_right` listed; the five link test tests (`link_test_loop`, `link_test_resets`, `link_test_refused`, `link_test_run_refused`, `link_test_snapshot`) among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
@@ -110,7 +110,7 @@ release 2.1.
 | Planted faults caught in CI | met | in the CI steps of run 30: every row of release 2.2 caught as before (F23 follows its rewritten line), and F34 and F35 in the request queue, F36 to F38 in the link checker and count store, F42 in the output lanes, F43 in the `TEST_COUNT` reader and F44 in the register file caught; F39, F40 and F41 shown equivalent and listed with their reasons; F40, F41 and F44 were missed by the check named at their draw, and F44 takes `eth_bridge_tb`, which now reads `MDIO_COUNT` beside a non-zero `REQUEST_DROPS` (`tests/faults.tsv`) |
 | CI within 20 minutes | open for release 2.3 | CI steps of run 30: `53 passed, 0 failed, 2 known failures` in 20.9 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit e0ad1b4 on 15 cores beside other work took 12.6 minutes with two failed steps, the host runs' count of `REQUEST_DROPS` reads and F23's moved line, both fixed in bc7c031 before run 30; release 2.2: 13.0 minutes beside the release steps and 8.0 minutes alone |
 | Line coverage at least 90 % | met | 96.7 % (5,235 of 5,412 lines) on the passing top-level tests of run 30; release 2.2: 96.8 % |
-| Four-state run from reset | met on commit 09c7c0b | run 30's four-state run did not build, because Icarus rejected the count stores' generate loop; with the stores as named instances, no unknown on the 18 ports of its report or on 1,169 handshake signals after reset, with 15 data fields listed with their reasons (`runs/full-run-30.rst`); it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
+| Four-state run from reset | met | run 31 (commit 73cb2b8): 0 failures on 18 ports and 1,169 handshake signals; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop; with the stores as named instances, no unknown on the 18 ports of its report or on 1,169 handshake signals after reset, with 15 data fields listed with their reasons (`runs/full-run-30.rst`); it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Netlist smoke test | met | `basic` on the synthesized and folded netlist equals the model, quality field included; the cell check compares the narrow, wide and folded netlists of a small design with its RTL; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
