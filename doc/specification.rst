@@ -547,10 +547,13 @@ link is marked missing.
 
 The stamp of a frame is the time base value at which its receiver decoded the frame's last
 hit word, or its end-of-event word when the frame has no hit. Of the frames taken into an
-event the builder keeps the latest stamp, where stamp ``a`` is later than stamp ``b`` when
-``(a - b)`` modulo 2^24, taken as a signed 24-bit number, is positive. The stamps of one
-event lie far less than 2^23 us apart, so the order in which frames are taken does not
-change the result. An event whose taken frames were all cut before their stamp word keeps
+event the builder keeps the latest stamp of the frames that carry hits, and the latest
+stamp of the frames without hits only while no frame taken into the event carries a hit.
+The hit count of the frame's header tells the two apart. Stamp ``a`` is later than stamp
+``b`` when ``(a - b)`` modulo 2^24, taken as a signed 24-bit number, is positive. The
+stamps of one event lie far less than 2^23 us apart, so the order in which frames are
+taken does not change the result. An empty frame that ends after the hits of the other
+links therefore never moves the event's stamp. An event whose taken frames were all cut before their stamp word keeps
 the latest stamp of the previous event, which can only make the result look older.
 
 Each hit of a taken frame is mapped through the channel map at address
@@ -629,8 +632,10 @@ lost or taken twice at any of these timings (``event_builder_tb``, test
 ``builder_rejoin_at_close``).
 
 The spy tap copies each taken frame, mapped or not, to the spy FIFO when the FIFO has room
-for all of it, and otherwise writes one gap marker and counts the frame. The tap never
-holds the builder. The copy is the tap's header word and the hit words; the stamp word is
+for all of it, and otherwise writes one gap marker and counts the frame. A gap marker
+counts the frames skipped since the tap's previous word, so between resets the markers
+add up to the frames that ``SPY_GAPS`` counts. A frame skipped while the FIFO has no room even for a
+marker is counted in the next marker. The tap never holds the builder. The copy is the tap's header word and the hit words; the stamp word is
 not copied.
 
 Grid, banks and patterns
@@ -1270,7 +1275,8 @@ Late flag
 Each result must leave within 100 us of its event's last hit, or carry the late flag.
 The receivers stamp every frame with their time base when they decode the last character
 of its last hit word (of its end-of-event word when the frame has no hits), and the event
-keeps the latest stamp of its frames. The output link decides the flag when it loads the
+keeps the latest stamp of its frames that carry hits, or of its frames without hits when
+none carries a hit (section Event builder). The output link decides the flag when it loads the
 header word for sending, from the time base of ``sclk_link_r``. The frame is late when
 
 ``(now - stamp) mod 2^24 >= LATE_LIMIT - 2``

@@ -508,17 +508,23 @@ module event_builder (
     .host_read_data(map_read_data)
   );
 
-  // latest stamp of the frames taken into the event, compared modulo 2^24
+  // latest stamp of the frames taken into the event, compared modulo 2^24. An empty
+  // frame is stamped at its end-of-event word, which can come long after the hits of
+  // other links, so it counts only while no frame of the event has carried a hit.
   logic [23:0] stamp;
   logic stamp_new;
+  logic stamp_hits;
   logic [23:0] latest;
   logic [23:0] stamp_ahead;
   logic stamped;
+  logic stamped_hits;
 
   always_ff @(posedge clock) begin
     stamp_new <= !reset && stamp_read;
-    if (stamp_read)
+    if (stamp_read) begin
       stamp <= take_word[23:0];
+      stamp_hits <= take_count != 8'd0;
+    end
   end
 
   assign stamp_ahead = stamp - latest;
@@ -527,11 +533,16 @@ module event_builder (
     if (reset) begin
       latest <= '0;
       stamped <= 1'b0;
+      stamped_hits <= 1'b0;
     end else if (close) begin
       stamped <= 1'b0;
+      stamped_hits <= 1'b0;
     end else if (stamp_new) begin
       stamped <= 1'b1;
-      if (!stamped || (!stamp_ahead[23] && stamp_ahead != 24'd0))
+      stamped_hits <= stamped_hits || stamp_hits;
+      if (stamp_hits && !stamped_hits)
+        latest <= stamp;
+      else if (stamp_hits == stamped_hits && (!stamped || (!stamp_ahead[23] && stamp_ahead != 24'd0)))
         latest <= stamp;
     end
   end
@@ -664,8 +675,9 @@ module event_builder (
           spy_data <= {4'hA, 1'b0, take_link, take_number, take_count};
           skipped <= '0;
         end else if (spy_enable) begin
+          // a marker counts the frames skipped since the tap's previous word
           spy_gaps <= spy_gaps + 1'b1;
-          skipped <= skipped + 1'b1;
+          skipped <= spy_free_near != 0 ? 16'd0 : skipped + 1'b1;
           spy_write <= spy_free_near != 0;
           spy_data <= {4'hB, 12'd0, skipped + 1'b1};
         end
