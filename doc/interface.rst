@@ -77,9 +77,9 @@ hits that the ring holds after the sharing, as the specification defines it (sec
 arbiter", Quality word), which also gives its range. A tile whose ``VERSION`` reads
 0x00010000 sends zero in this field.
 
-A frame that arrives on a link while the run bit is off is discarded and counted. A link
-frame that fails its checks is dropped whole and never contributes a hit. The event it
-belonged to is marked with that link missing.
+A frame that arrives on link ``i`` while the run bit is off is discarded and counted in
+``LINK_COUNT[i][2]``. A link frame that fails its checks is dropped whole and never
+contributes a hit. The event it belonged to is marked with that link missing.
 
 Ring-rule settings
 ------------------
@@ -393,7 +393,7 @@ Where requests meet
    * - writes of ``CONTROL`` or ``MDIO_COMMAND`` by two clients
      - each accepted write advances its count by one, in the order in which the writes
        are carried out
-   * - a write of ``PEAK_THRESHOLD`` below 5 while the run bit is off
+   * - a write of ``PEAK_THRESHOLD`` whose bits 7:0 are below 5 while the run bit is off
      - refused with operation status 4, nothing is written
    * - a write of ``RANK_BAND``, ``SHARE_BAND`` or ``REPORT_THRESHOLD`` outside its range
        while the run bit is off

@@ -593,7 +593,8 @@ all nine consumers are ready.
    * - 39
      - truncation
    * - 38
-     - overflow (a link dropped a frame for lack of room since the previous event)
+     - overflow (a link dropped a frame since the previous event, for lack of room or
+       because it failed its checks)
    * - 37
      - resync
    * - 36:32
@@ -648,10 +649,11 @@ lower 8 hold the count.
 
 The pattern of radius ``R`` is the set of offsets ``(dx, dy)`` with
 ``(R - 1/2)^2 <= dx^2 + dy^2 < (R + 1/2)^2``, which for integers is
-``R^2 - R + 1 <= dx^2 + dy^2 <= R^2 + R``. A cell ``(cx, cy)`` receives a vote from a hit
-``(hx, hy)`` exactly when ``(hx - cx, hy - cy)`` is in the pattern, so the count of a
-cell is the number of kept hits that satisfy the pattern rule about it. Offsets that land
-outside the grid are dropped.
+``R^2 - R + 1 <= dx^2 + dy^2 <= R^2 + R``. A hit ``(hx, hy)`` votes for the cell
+``(hx + dx, hy + dy)`` of every entry ``(dx, dy)`` of its plane's pattern, and votes for
+cells outside the grid are dropped. The patterns of the rule are symmetric, so with them
+the count of a cell is the number of kept hits that satisfy the rule about it. A loaded
+pattern that is not symmetric is used as it stands.
 
 A pattern is split into sixteen lane lists by ``lane = 4 (dy mod 4) + (dx mod 4)``, each
 list in ascending order of ``(dy, dx)``. For a hit at ``(hx, hy)`` every vote of lane
@@ -1228,7 +1230,7 @@ byte first, so one word takes two character slots.
    * - 42
      - truncation
    * - 41
-     - overflow
+     - overflow, bit 38 of the event descriptor (section Event builder)
    * - 40
      - resync
    * - 39:32
@@ -1491,13 +1493,14 @@ Accesses to the channel map, the patterns and core counters are core accesses: t
 carried out by a four-phase handshake with the core and answered with the status
 ``core not ready`` while the core is in reset or in its clear sweep.
 
-A write to ``PEAK_THRESHOLD``, ``RANK_BAND``, ``SHARE_BAND`` or ``REPORT_THRESHOLD`` whose
-value lies outside the register's range is refused with status 4 and changes nothing. For
-the three ring-rule registers the whole 32-bit write data is compared with the range, so a
-value such as 65 for ``RANK_BAND`` is refused and not taken modulo the field. The
-refusal during a run (status 2) comes before the range check. The MDIO registers are
-neither configuration registers nor core accesses, and they are accepted during a run and
-while the core is in reset.
+Bits outside a register's fields are ignored on a write and read as 0. The exception is
+the three ring-rule registers (``RANK_BAND``, ``SHARE_BAND`` and ``REPORT_THRESHOLD``),
+which compare the whole 32-bit write data with their range, so a value such as 65 for
+``RANK_BAND`` is refused and not taken modulo the field. ``PEAK_THRESHOLD`` takes bits 7:0
+and refuses a write whose bits 7:0 are below 5. A write refused for its value is answered
+with status 4 and changes nothing, and the refusal during a run (status 2) comes before
+the value check. The MDIO registers are neither configuration registers nor core
+accesses, and they are accepted during a run and while the core is in reset.
 
 ``MDIO_COUNT`` and ``RESET_COUNT[d]`` count the writes that a client must not repeat
 blindly, so that it can tell after a lost reply whether its write was carried out. They
@@ -1508,17 +1511,14 @@ the reset waits (an Ethernet reset waits until the bridge and the MDIO master ar
 A count advances at the clock edge that ends the write's access, so a later operation of
 the same request reads the new value, and the read of the same request before the write
 reads the old one. A refused write does not count, and resets from other sources (clock
-loss, loss of PLL lock) are not counted. Both wrap at 2^32. A write to them is answered
-with status 3, and so is a read of 0x003D to 0x003F.
+loss, loss of PLL lock) are not counted. Both wrap at 2^32.
 
 ``LINK_EYE``, ``LINK_SCANS`` and ``LINK_DROPS`` (0x0168 to 0x017F) and ``TEST_COUNT``
-(0x0180 to 0x01BF) are read-only core accesses like the counters below them, and a write
-to any of them is answered with status 3, as is a read of words 6 and 7 of
-``TEST_COUNT``. Reads and writes of 0x01C0 to 0x01FF are answered with status 3.
+(0x0180 to 0x01BF) are read-only core accesses like the counters below them.
 
 ``REQUEST_DROPS`` counts the datagrams that the request queue dropped because they found
 no room (section Request queue). It lives on ``clk_eth``, wraps at 2^32 and is cleared
-only by the power-up reset. A write to it is answered with status 3.
+only by the power-up reset.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -1561,7 +1561,7 @@ only by the power-up reset. A write to it is answered with status 3.
      - PEAK_THRESHOLD
      - RW
      - see settings
-     - bits 7:0, 5 to 255; a write below 5 is refused with status 4
+     - bits 7:0, 5 to 255
    * - 0x0011
      - RING_THRESHOLD
      - RW
@@ -1671,8 +1671,11 @@ only by the power-up reset. A write to it is answered with status 3.
      - R (core)
      - 0
      - link i counters: k = 0 frames taken, 1 frames taken or discarded with the dropped
-       bit (one for each run of dropped frames that a frame follows), 2 old frames
-       discarded, 3 events missed
+       bit (one for each run of dropped frames that a frame follows), 2 frames discarded
+       (old frames, and frames at the head while the run bit is off, the core is not
+       ready or the link is down), 3 events whose missing-link mask marks link i,
+       inactive links included, and events that closed without taking any frame, which
+       send no descriptor
    * - 0x0120
      - EVENTS_OUT
      - R (core)
@@ -1747,6 +1750,11 @@ only by the power-up reset. A write to it is answered with status 3.
      - R
      -
      - 32-bit spy word w, read from the SDRAM
+
+Every address that the register map does not list, and every write to a read-only
+register, is answered with status 3. Reads of 0x01800000 to 0x01FFFFFF, past the 2^23
+words of the ring, are answered like a ``SPY`` word outside the unread range, with status
+4 and read data 0.
 
 Statistics counters
 -------------------
@@ -1884,11 +1892,10 @@ big-endian. A request is a 16-byte header followed by operations of 12 bytes eac
      - write data, or 0
      - read data, or the write data; a block read is followed by its words
 
-Operations are carried out in order. A request whose reply would exceed 1,472 bytes is
-malformed and is not executed. A request itself cannot exceed 1,472 bytes at the tile: a
-longer UDP payload does not fit an unfragmented IPv4 packet of 1,500 bytes, and the tile
-takes neither IPv4 fragments nor UDP lengths above 1,480, so such a datagram is dropped
-without a reply.
+Operations are carried out in order. A request itself cannot exceed 1,472 bytes at the
+tile: a longer UDP payload does not fit an unfragmented IPv4 packet of 1,500 bytes, and
+the tile takes neither IPv4 fragments nor UDP lengths above 1,480, so such a datagram is
+dropped without a reply.
 
 The bridge keeps four client entries. An entry holds the client's IPv4 address and UDP
 port, a session number, the last sequence number ``S``, the CRC-32 of the last request's
@@ -1912,6 +1919,16 @@ entry of its address and port:
      - the cached reply is sent again, not executed
    * - any other sequence, or ``S`` with another CRC-32
      - refused with status 2, the reply carries ``S + 1`` in its sequence field
+   * - malformed
+     - reply status 3, not executed, ``S`` and the cached reply are unchanged
+
+A request is malformed when its version is not 1, its command is not 1 to 3 or it is
+shorter than the 16-byte header. This is checked before the entry is looked up, for every
+command, and it takes precedence over the rows above. A transact of sequence ``S + 1`` is
+also malformed when an operation has an unknown type or a word count outside its range,
+the last operation is cut short, the number of operations differs from the operation
+count, or the reply would exceed 1,472 bytes. The operations of any other request are not
+checked. A datagram without the magic number is dropped without a reply.
 
 A client whose entry was replaced therefore gets status 1 and must open a new session.
 It cannot have a request executed twice, and it does not learn whether its last request
