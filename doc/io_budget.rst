@@ -73,8 +73,50 @@ the second edge after the command edge plus tAC to the third edge plus tOH, and 
 the input register 1.46 to 1.56 ns later, which gives a window of 35.75 to 42.42 ns after
 the command edge. The input register takes it at 40 ns, four cycles after the command,
 which is the controller's ``CAS_LATENCY + CAPTURE_DELAY`` with ``CAPTURE_DELAY`` 4
-including the I/O register stages. The SDRAM model of the testbenches applies these
-figures and checks tRCD, tRP, tRC, tRAS, tWR, tRFC and the refresh interval.
+including the I/O register stages.
+
+The controller waits 200 us (20,000 cycles) after configuration with ``sdram_cs_n`` high,
+then precharges all banks, gives two refreshes and loads the mode register (bursts of two,
+CAS latency 3). A later SDRAM reset repeats these four commands without the wait. Every
+access opens one row and closes it by auto-precharge. The intervals at the pins are at
+least those below, so the part must need no more (assumed).
+
+.. list-table:: SDRAM command intervals (cycles of 10 ns, minimum)
+   :header-rows: 1
+
+   * - Figure
+     - Interval
+     - Cycles
+   * - tRCD
+     - ACTIVE to READ or WRITE
+     - 2
+   * - tRAS
+     - ACTIVE to the start of a READ's auto-precharge, two cycles after the READ
+     - 4
+   * - tRC
+     - ACTIVE to the next ACTIVE, and ACTIVE to REFRESH
+     - 10 and 9
+   * - tRP
+     - PRECHARGE at initialisation to REFRESH
+     - 3
+   * - tRP
+     - start of a READ's auto-precharge to the next ACTIVE or REFRESH
+     - 9
+   * - tWR and tRP
+     - last write beat to the next ACTIVE or REFRESH
+     - 6
+   * - tRFC
+     - REFRESH to the next command
+     - 8
+   * - tMRD
+     - LOAD MODE REGISTER to the next command
+     - 4
+
+A refresh falls due every 750 cycles (7.5 us) and waits for the access in progress, at
+most 27 cycles for a read of eight words, so two refreshes are at most 777 cycles
+(7.77 us) apart. The SDRAM model of the testbenches drives read data with the tAC and tOH
+above and checks tRCD and tRP of 15 ns, tRAS of 37 ns, tRC of 60 ns, tWR of 14 ns, tRFC
+of 66 ns and the refresh interval, the figures of the assumed part.
 
 RGMII
 -----
