@@ -18,6 +18,7 @@ REG_RING_THRESHOLD = 0x11
 REG_STRIP_WIDTH = 0x12
 REG_EVENT_TIMEOUT = 0x13
 REG_LOSS_LIMIT = 0x14
+REG_LATE_LIMIT = 0x15
 REG_HIT_WINDOW = 0x16
 REG_RANK_BAND = 0x19
 REG_SHARE_BAND = 0x1A
@@ -723,10 +724,77 @@ whole tables. Every output word is compared.
     return case
 
 
+def edge_ring_event(rng, rows=16, least=18, most=22):
+    """A ring clipped at the grid edge whose hits all lie in rows 0 to rows - 1."""
+    parameters = generator.FROZEN
+    while True:
+        x = rng.uniform(16, 48)
+        radius = rng.uniform(12.0, 15.0)
+        ring = generator.make_ring(rng, parameters, x, rng.uniform(0.0, 2.0), radius, photons=int(2.6 * radius))
+        ring.hits = [cell for cell in ring.hits if cell[1] < rows]
+        event = generator.assemble(rng, parameters, 0.0, [ring], [])
+        if least <= len(event.hits) <= most:
+            return event
+
+
+def case_late_reference(settings):
+    rng = np.random.default_rng(3601)
+    case = Case("late_reference", """
+LATE_LIMIT 25 us. One event of two clean rings opens the run. In each of the three
+events that follow, 40 us apart, boards 0 and 1 send the hits of a ring clipped at the
+grid edge (rows 0 to 15), and boards 2 to 7 send empty frames 19 to 22 us later, inside
+the event time-out. The late flag is judged from the last hit word, so these results
+leave late and must carry the flag. Every output word is compared, the late bit aside.
+""", settings=settings)
+    lead = clean_event(rng, 2)
+    case.events.append(plain_event(0x2400, 0, lead.hits, lead.times))
+    for i in range(3):
+        event = edge_ring_event(rng)
+        case_event = plain_event(0x2401 + i, us(40.0 * (i + 1)), event.hits, event.times)
+        for link in range(LINKS):
+            frame = case_event.links[link]
+            if link < 2:
+                assert frame.hit_words, "the clipped ring leaves a board without hits"
+            else:
+                assert not frame.hit_words
+                frame.offset = us(19.0 + 0.5 * (link - 2) + rng.uniform(0.0, 0.5))
+        case.events.append(case_event)
+    case.config = [(REG_LATE_LIMIT, 25)]
+    case.options = ["expect_late 1"]
+    return case
+
+
+def case_spy_full(settings):
+    rng = np.random.default_rng(3602)
+    window = (0x3000, 0x5000)
+    case = Case("spy_full", """
+Four events 20 us apart in which every board sends a frame of 60 to 255 hits, 255 on
+every board in the second event, so that the spy FIFO stays full across several frames in
+a row. Each event holds two clean rings. The other hits carry times outside the narrowed
+hit window, so the builder drops them and no event is truncated, while the spy tap copies
+every hit word. Every output word is compared.
+""", settings=settings.with_(window_low=window[0], window_high=window[1]))
+    for i in range(4):
+        event = clean_event(rng, 2)
+        boards = board_words(event.hits, event.times)
+        for board in range(LINKS):
+            length = 255 if i == 1 else int(rng.integers(60, 256))
+            used = {(word >> 20) & 0x1FF for word in boards[board]}
+            channels = [int(c) for c in rng.permutation(512) if int(c) not in used]
+            words = boards[board] + [linkcode.hit_word(board, channel, int(rng.integers(window[1] + 0x100, 0x10000)))
+                                     for channel in channels[:length - len(boards[board])]]
+            boards[board] = [words[k] for k in rng.permutation(len(words))]
+        case.events.append(CaseEvent(0x2500 + i, us(20.0 * i), [LinkFrame(words) for words in boards]))
+    case.config = [(REG_HIT_WINDOW, window[1] << 16 | window[0])]
+    case.options = ["expect_late 0"]
+    return case
+
+
 BUILDERS = [case_basic, case_overlap_edge, case_ghost_o1, case_empty_events, case_truncation,
             case_link_errors, case_silent_link, case_back_to_back, case_back_to_back_running,
             case_map_window, case_event_gap, case_radii_9_16, case_long_run, case_link_drops,
-            case_rate_misses, case_rate_lost_rings, case_rate_hang, case_ring_rule, case_host_tables]
+            case_rate_misses, case_rate_lost_rings, case_rate_hang, case_ring_rule, case_host_tables,
+            case_late_reference, case_spy_full]
 
 
 def build_cases(settings=None):
