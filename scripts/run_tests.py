@@ -59,6 +59,7 @@ def log_name(name):
 
 def plan():
     tests = listing("make -s -f sim/sim.mk list")
+    random_start = listing("make -s -f sim/sim.mk list_random")
     units = listing("make -s -f sim/units.mk list")
     faults = listing("python3 scripts/faults.py list")
     host_runs = listing("make -s -f sim/host.mk host_list")
@@ -99,11 +100,16 @@ def plan():
         # step holds cores for both and some spare
         Step("host tool tests", f"{make} host-test", cores=4),
     ]
+    # the random-start build runs the power-up tests only
+    steps += [Step("random-start testbench build", f"{sim} build_random", counted=False)]
     steps += [Step(f"top-level test {test}", f"{sim} {results}/{test}.exit",
-                   needs=["top-level testbench build"], counted=False) for test in tests]
+                   needs=["top-level testbench build"]
+                   + (["random-start testbench build"] if test in random_start else []), counted=False)
+              for test in tests]
     steps += [
         Step("top-level testbench", f"{sim} report",
-             needs=["top-level testbench build"] + [f"top-level test {test}" for test in tests],
+             needs=["top-level testbench build", "random-start testbench build"]
+             + [f"top-level test {test}" for test in tests],
              after_failure=True, show=True),
         Step("nextpnr pack step", f"{make} pack", needs=["synthesis of the whole design"]),
     ]

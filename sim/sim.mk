@@ -26,6 +26,8 @@ CASES := basic back_to_back back_to_back_running empty_events event_gap ghost_o1
   silent_link truncation radii_9_16 long_run link_drops rate_misses rate_lost_rings rate_hang
 # the ring rule at RANK_BAND 24, SHARE_BAND 15 and REPORT_THRESHOLD 10
 CASES += ring_rule
+# LATE_LIMIT 25, with empty frames 19 to 22 us after the hits of the event
+CASES += late_reference
 # radii 9 to 16 and a changed channel map, the tables of the host runs
 CASES += host_tables
 $(foreach c,$(CASES),$(eval ARGS_$(c) := +test=plain +case=$(c)))
@@ -81,6 +83,15 @@ ARGS_link_test_refused := +test=link_test_refused +case=back_to_back
 ARGS_link_test_run_refused := +test=link_test_run_refused +case=basic
 ARGS_link_test_snapshot := +test=link_test_snapshot +case=basic
 DIRECTED += link_test_loop link_test_resets link_test_refused link_test_run_refused link_test_snapshot
+# gap markers of a spy FIFO kept full for several frames in a row
+ARGS_spy_gaps := +test=spy_gaps +case=spy_full
+DIRECTED += spy_gaps
+# power-up from a random state of every register without a configuration value, on the
+# random-start build, three fixed seeds
+RANDOM_SEEDS := 1 2 3
+RANDOM_START := $(addprefix powerup_,$(RANDOM_SEEDS))
+$(foreach n,$(RANDOM_SEEDS),$(eval ARGS_powerup_$(n) := +test=powerup +case=basic +verilator+rand+reset+2 +verilator+seed+$(n)))
+DIRECTED += $(RANDOM_START)
 
 # runs that must fail with the message given (dots for spaces): a frame made late in the
 # testbench receiver without its flag, and a frame given the flag far below the limit
@@ -101,7 +112,7 @@ FULL_TESTS := $(ALL_TESTS) $(addsuffix _phases,$(CASES)) stall_heavy
 # unit testbenches, as make targets that fail on a failing test
 UNIT_TARGETS :=
 
-.PHONY: all smoke unit full build list report FORCE
+.PHONY: all smoke unit full build build_random list list_random report FORCE
 
 build: $(TILE_TB)
 
@@ -115,6 +126,23 @@ $(TILE_TB): $(RTL) $(MODELS) $(TB) $(TB_INCLUDES) sim/sim.mk
 	  >> $(SIM)/tile_tb/build.log 2>&1 || { grep -m 20 'error' $(SIM)/tile_tb/build.log; \
 	  echo "tile_tb: compile failed, see $(SIM)/tile_tb/build.log"; exit 1; }
 
+# The same testbench with every variable that has no initial value started at random, as
+# +verilator+rand+reset+2 +verilator+seed+N gives, for the values seen after configuration.
+# The testbench's own 2-state variables still start at zero.
+TILE_TB_RANDOM := $(SIM)/tile_tb_random/obj/Vtile_tb
+
+build_random: $(TILE_TB_RANDOM)
+
+$(TILE_TB_RANDOM): $(RTL) $(MODELS) $(TB) $(TB_INCLUDES) sim/sim.mk
+	@mkdir -p $(SIM)/tile_tb_random
+	@rm -rf $(SIM)/tile_tb_random/obj
+	verilator $(VERILATOR_FLAGS) --x-initial unique -Mdir $(SIM)/tile_tb_random/obj -o Vtile_tb $(RTL) $(MODELS) $(TB) \
+	  > $(SIM)/tile_tb_random/build.log 2>&1 || { grep -m 20 '%Error' $(SIM)/tile_tb_random/build.log; \
+	  echo "tile_tb_random: verilator failed, see $(SIM)/tile_tb_random/build.log"; exit 1; }
+	$(MAKE) -s -C $(SIM)/tile_tb_random/obj -f Vtile_tb.mk VM_PARALLEL_BUILDS=0 OPT_FAST=-O1 OPT_SLOW=-O1 \
+	  >> $(SIM)/tile_tb_random/build.log 2>&1 || { grep -m 20 'error' $(SIM)/tile_tb_random/build.log; \
+	  echo "tile_tb_random: compile failed, see $(SIM)/tile_tb_random/build.log"; exit 1; }
+
 $(SERVICE_CASES)/spy_service/expected.txt: scripts/rate_case.py
 	@mkdir -p $(SERVICE_CASES)
 	python3 scripts/rate_case.py --out $(SERVICE_CASES) --name spy_service --events 60 --seed 40040 > /dev/null
@@ -122,6 +150,13 @@ $(SERVICE_CASES)/spy_service/expected.txt: scripts/rate_case.py
 $(SIM)/results/spy_service.exit: $(SERVICE_CASES)/spy_service/expected.txt
 
 # one run per test; a run records its exit code and never stops the others
+$(addprefix $(SIM)/results/,$(addsuffix .exit,$(RANDOM_START))): $(SIM)/results/%.exit: $(TILE_TB_RANDOM) FORCE
+	@mkdir -p $(@D)
+	@start=$$(date +%s.%N); \
+	$(TILE_TB_RANDOM) $(ARGS_$*) $(SIM_ARGS) +cases=$(CASES_DIR) > $(SIM)/results/$*.log 2>&1; code=$$?; \
+	echo "$$start $$(date +%s.%N)" > $(SIM)/results/$*.time; \
+	echo $$code > $@
+
 $(SIM)/results/%.exit: $(TILE_TB) FORCE
 	@mkdir -p $(@D)
 	@test -n "$(ARGS_$*)" || { echo "tile_tb: no test named $*"; echo 2 > $@; exit 0; }
@@ -181,6 +216,9 @@ all: $(TILE_TB)
 # for the CI runner, which runs every test as a job of its own
 list:
 	@echo $(ALL_TESTS)
+
+list_random:
+	@echo $(RANDOM_START)
 
 report:
 	$(call summary,$(ALL_TESTS))

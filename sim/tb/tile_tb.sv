@@ -105,6 +105,7 @@ module tile_tb;
   `include "tile_tb_diag.svh"
   `include "tile_tb_service.svh"
   `include "tile_tb_linktest.svh"
+  `include "tile_tb_startup.svh"
 `ifdef UDP_BRIDGE
   `include "udp_bridge.svh"
 `endif

@@ -3,10 +3,11 @@
 int check_errors = 0;
 longint worst_latency = 0;
 int check_reported = 0;
-localparam longint LATE_BOUND = 64'd100_000_000;
-// results flagged late must have a latency of at least this: the flag's worst error,
-// LATE_LIMIT - 3 us at the default limit
-int late_floor_us = 97;
+// LATE_LIMIT as the case writes it, 100 us after power-up
+int late_limit_us = 100;
+// results flagged late must have a latency of at least this, LATE_LIMIT - 3 us unless a
+// run sets it: the flag's worst error
+int late_floor_us = -1;
 int frame_latency_file = 0;
 int over_limit = 0;
 // set for runs whose stalls may delay a result past the limit
@@ -130,9 +131,10 @@ class Checks;
       if (frame.words[0][43]) late++;
     end
     Checks::check_latency();
-    // a flag between the bound and 100 us is allowed, so the case's expectation is on the latency
-    if (!case_expect_late && !late_allowed && worst_latency > LATE_BOUND)
-      Checks::check_fail($sformatf("%0d frames later than 100 us, the case expects none", over_limit));
+    // a flag between the floor and the limit is allowed, so the case's expectation is on the latency
+    if (!case_expect_late && !late_allowed && worst_latency > Checks::late_bound())
+      Checks::check_fail($sformatf("%0d frames later than the %0d us limit, the case expects none", over_limit,
+                                   late_limit_us));
     if (case_expect_late && late == 0)
       Checks::check_fail("no frame flagged late, the case expects late frames");
     foreach (lane_fault_times[i])
@@ -145,30 +147,47 @@ class Checks;
 
   // End of the event's last hit at the pins: the last bit of the latest hit word over the
   // good frames of all links, or of the latest end-of-event word when the event has no hit.
+  // The two are searched in separate loops, because Verilator 5.046 lost the hit word's
+  // end when one loop kept both and returned the latest end-of-event word instead.
   static function longint event_last_hit(logic [15:0] number);
     longint hit_end = -1;
     longint word_end = -1;
     foreach (link_frames[i]) begin
       LinkFrame frame;
       frame = link_frames[i];
+      if (frame.number != number || !frame.good || frame.hit_count == 0) continue;
+      hit_end = Checks::later(hit_end, Links::link_pin_end(frame.link, frame.first + 4 * frame.hit_count));
+    end
+    if (hit_end >= 0) return hit_end;
+    foreach (link_frames[i]) begin
+      LinkFrame frame;
+      frame = link_frames[i];
       if (frame.number != number || !frame.good) continue;
-      if (frame.hit_count > 0)
-        hit_end = Checks::later(hit_end, Links::link_pin_end(frame.link, frame.first + 4 * frame.hit_count));
       word_end = Checks::later(word_end, Links::link_pin_end(frame.link, frame.first + 4 * frame.hit_count + 5));
     end
-    return (hit_end >= 0) ? hit_end : word_end;
+    return word_end;
   endfunction
 
   static function longint later(longint a, longint b);
     return (a > b) ? a : b;
   endfunction
 
-  // A result leaves within 100 us of its event's last hit, or is flagged late. A result
-  // flagged late must be later than the flag's worst error allows.
+  // the last LATE_LIMIT write of the case
+  static function longint late_bound();
+    foreach (case_config[i])
+      if (case_config[i].address == REG_LATE_LIMIT) late_limit_us = int'(case_config[i].data[15:0]);
+    if (late_floor_us < 0) late_floor_us = late_limit_us - 3;
+    return longint'(late_limit_us) * 1000000;
+  endfunction
+
+  // A result leaves within LATE_LIMIT of its event's last hit, or is flagged late. A
+  // result flagged late must be later than the flag's worst error allows.
   static function void check_latency();
     longint unflagged = -1;
     longint earliest_flagged = -1;
     int measured = 0;
+    longint bound;
+    bound = Checks::late_bound();
     foreach (received_frames[i]) begin
       OutFrame frame;
       longint last_hit;
@@ -181,10 +200,10 @@ class Checks;
       if (frame_latency_file != 0)
         $fdisplay(frame_latency_file, "%04h %0d %0d", frame.words[0][63:48], frame.words[0][43], latency);
       if (latency > worst_latency) worst_latency = latency;
-      if (latency > LATE_BOUND) over_limit++;
+      if (latency > bound) over_limit++;
       if (!frame.words[0][43]) begin
         unflagged = Checks::later(unflagged, latency);
-        if (latency > LATE_BOUND)
+        if (latency > bound)
           Checks::check_fail($sformatf("frame %04h left %0t ns after its last hit, without the late flag",
                                        frame.words[0][63:48], latency / 1000));
       end else begin
@@ -194,8 +213,8 @@ class Checks;
                                        frame.words[0][63:48], latency / 1000, late_floor_us));
       end
     end
-    $display("tile_tb: latency from the last hit to the trailer end, %0d frames: worst %0t ns, worst unflagged %0t ns, earliest flagged %0t ns",
-             measured, worst_latency / 1000, unflagged / 1000, earliest_flagged / 1000);
+    $display("tile_tb: latency from the last hit to the trailer end, %0d frames: worst %0t ns, worst unflagged %0t ns, earliest flagged %0t ns, LATE_LIMIT %0d us",
+             measured, worst_latency / 1000, unflagged / 1000, earliest_flagged / 1000, late_limit_us);
   endfunction
 
   // every frame in order, word for word

@@ -988,6 +988,8 @@ initial begin
     "link_test_refused": LinkTests::test_refused();
     "link_test_run_refused": LinkTests::test_run_refused();
     "link_test_snapshot": LinkTests::test_snapshot();
+    "powerup": Startup::test_powerup();
+    "spy_gaps": Startup::test_spy_gaps();
 `ifdef UDP_BRIDGE
     "host": begin
       fork
