@@ -31,7 +31,7 @@ The test command, which CI runs through `.ci/run`, is
 It checks the pins, the clock constraints and the device arguments, lints the RTL with
 Verilator and read_slang, runs the model's tests under pytest, runs the host tool's tests
 against the protocol responder (`tests/responder`, `make host-test`), runs the unit
-testbenches and the top-level testbench, synthesizes the whole design with `synth_ecp5`,
+testbenches and the top-level testbench (its power-up runs on a second build whose registers without an initial value start at random), synthesizes the whole design with `synth_ecp5`,
 runs the nextpnr pack step, the planted-fault check and the host runs (`make host`, below),
 and ends with a line `N passed, N failed` counting those steps. A step that passes while its
 own summary counts a listed failure (the top-level testbench with `reset_right`, the model
