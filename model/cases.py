@@ -770,15 +770,18 @@ def case_spy_full(settings):
     case = Case("spy_full", """
 Four events 20 us apart in which every board sends a frame of 60 to 255 hits, 255 on
 every board in the second event, so that the spy FIFO stays full across several frames in
-a row. Each event holds two clean rings. The other hits carry times outside the narrowed
-hit window, so the builder drops them and no event is truncated, while the spy tap copies
-every hit word. Every output word is compared.
+a row. The frames of one event differ by at most 16 hits between boards, so that the
+frames queued on the links end close together and no event waits out its time-out. Each
+event holds two clean rings. The other hits carry times outside the narrowed hit window,
+so the builder drops them and no event is truncated, while the spy tap copies every hit
+word. Every output word is compared.
 """, settings=settings.with_(window_low=window[0], window_high=window[1]))
     for i in range(4):
         event = clean_event(rng, 2)
         boards = board_words(event.hits, event.times)
+        base = 239 if i == 1 else int(rng.integers(60, 240))
         for board in range(LINKS):
-            length = 255 if i == 1 else int(rng.integers(60, 256))
+            length = 255 if i == 1 else base + int(rng.integers(0, 17))
             used = {(word >> 20) & 0x1FF for word in boards[board]}
             channels = [int(c) for c in rng.permutation(512) if int(c) not in used]
             words = boards[board] + [linkcode.hit_word(board, channel, int(rng.integers(window[1] + 0x100, 0x10000)))
