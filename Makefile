@@ -147,8 +147,9 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/pnr.s
 	test -s $(@D)/report.tmp.json || { echo "seed $*: no timing report, see $(@D)/pnr.log"; tail -5 $(@D)/pnr.log; exit 1; }
 	$(PYTHON) scripts/hold_check.py $(@D)/$(TOP).sdf > $(@D)/hold.txt 2>&1 || true
 	$(PYTHON) scripts/setup_report.py $(@D)/$(TOP).sdf $(SETUP_CLOCKS) --paths 10 > $(@D)/setup.txt
-	$(PYTHON) scripts/setup_report.py $(@D)/$(TOP).sdf $(SETUP_CLOCKS) --crossings > $(@D)/crossings.txt
 	$(PYTHON) scripts/io_timing.py $(@D)/$(TOP).sdf > $(@D)/io.txt
+	$(PYTHON) scripts/crossing_check.py $(@D)/$(TOP).sdf > $(@D)/crossings.txt 2>&1 \
+	  || { echo "seed $*: clock crossings fail, see $(@D)/crossings.txt"; tail -1 $(@D)/crossings.txt; exit 1; }
 	mv $(@D)/report.tmp.json $@
 
 # Every seed runs to its end or to the time-out even when another does not route, and the

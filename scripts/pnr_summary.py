@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Summarize the place-and-route seeds: clocks, hold, utilization and run time.
+"""Summarize the place-and-route seeds: clocks, hold, crossings, utilization and run time.
 
 Every clock of the clock table must appear in every seed's final timing report and every
-seed must have a hold report; a missing figure fails the summary.
+seed must have a hold report and a crossing report; a missing figure fails the summary.
 """
 import argparse
 import re
@@ -78,8 +78,11 @@ def main():
         log = log_path.read_text(errors="replace")
         exit_code = (folder / "exit_code").read_text().strip() if (folder / "exit_code").exists() else "?"
         run_time = (folder / "time.txt").read_text().strip() if (folder / "time.txt").exists() else "?"
-        # an unrouted seed has only the placer's estimates in its log, which are not figures
-        if not (folder / "report.json").exists() or "Routing complete" not in log:
+        # an unrouted seed has only the placer's estimates in its log, which are not figures;
+        # a seed whose crossings fail keeps its report under the temporary name
+        report_path = folder / "report.json"
+        routed = report_path.exists() or (folder / "report.tmp.json").exists()
+        if not routed or "Routing complete" not in log:
             lines.append(f"seed {seed}{' (committed)' if seed == args.committed else ''}: "
                          f"not routed, exit {exit_code}, {run_time}")
             # the last router2 iteration tells congestion (overused wires) from a timing-driven
@@ -149,19 +152,34 @@ def main():
         if "Hold/min time violation" in log:
             lines.append("  nextpnr reports hold violations")
             all_met = False
+        crossings_path = folder / "crossings.txt"
+        crossings = crossings_path.read_text().splitlines() if crossings_path.exists() else []
+        if not crossings:
+            lines.append("  crossings: no report")
+            problems.append(f"seed {seed}: no crossing report")
+            all_met = False
+        elif not crossings[-1].startswith("crossing_check: PASS"):
+            lines.append("  crossings: " + crossings[-1].removeprefix("crossing_check: "))
+            lines.extend("    " + line.strip() for line in crossings if re.search(r"\s(OVER|MISSING)\s", line))
+            all_met = False
+        else:
+            lines.append("  crossings: " + crossings[-1].removeprefix("crossing_check: "))
+        if not report_path.exists() and crossings and crossings[-1].startswith("crossing_check: PASS"):
+            problems.append(f"seed {seed}: routed, but its recipe stopped before the end")
+            all_met = False
         if all_met and exit_code == "0":
             met_seeds.append(seed)
         usage = utilization(log)
         if usage:
             lines.append("  " + ", ".join(f"{k} {usage[k][0]}/{usage[k][1]}" for k in RESOURCES if k in usage))
     print("\n".join(lines))
-    print(f"seeds meeting every clock and hold: {' '.join(met_seeds) or 'none'}")
+    print(f"seeds meeting every clock, hold and crossing bound: {' '.join(met_seeds) or 'none'}")
     for problem in problems:
         print(f"problem: {problem}")
     if problems:
         sys.exit(1)
     if args.committed not in met_seeds or len(met_seeds) < 2:
-        sys.exit("pnr_summary: timing is not met on the committed seed and one other")
+        sys.exit("pnr_summary: timing or a crossing bound is not met on the committed seed and one other")
 
 
 if __name__ == "__main__":

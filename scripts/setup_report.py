@@ -29,6 +29,45 @@ def setup_checks(path):
     return result
 
 
+def arrivals(edges, launches, clocks, sources=()):
+    """Latest arrival at every pin per launching clock source, and the pin before it.
+
+    Registers launch at their latest clock arrival. Each extra source (pin, name) starts at
+    zero and is counted apart from any clock of the same pin.
+    """
+    graph = collections.defaultdict(list)
+    for source, sink, _, high in edges:
+        graph[source].append((sink, high))
+    latest = {}
+    previous = {}
+    heap = []
+    starts = [(output, clocks[clock_pin][0], clocks[clock_pin][2] + high) for clock_pin, output, _, high in launches]
+    starts += [(pin, name, 0.0) for pin, name in sources]
+    for output, root, value in starts:
+        key = (output, root)
+        if value > latest.get(key, -1.0):
+            latest[key] = value
+            heapq.heappush(heap, (-value, output, root))
+    visits = 0
+    while heap:
+        negative, pin, root = heapq.heappop(heap)
+        if -negative < latest.get((pin, root), -1.0):
+            continue
+        visits += 1
+        if visits > 20_000_000:
+            sys.exit("setup_report: propagation did not settle (combinational loop?)")
+        for sink, high in graph[pin]:
+            if sink in clocks:
+                continue
+            key = (sink, root)
+            value = -negative + high
+            if value > latest.get(key, -1.0):
+                latest[key] = value
+                previous[key] = pin
+                heapq.heappush(heap, (-value, sink, root))
+    return latest, previous
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdf")
@@ -50,39 +89,7 @@ def main():
     clock_pins = {c[1] for c in checks} | {launch[0] for launch in launches}
     clocks = hold_check.clock_arrivals(edges, clock_pins)
 
-    graph = collections.defaultdict(list)
-    for source, sink, _, high in edges:
-        graph[source].append((sink, high))
-    order_in = collections.Counter()
-    for source, sink, _, _ in edges:
-        order_in[sink] += 0
-    latest = {}
-    previous = {}
-    heap = []
-    for clock_pin, output, _, high in launches:
-        root, _, late = clocks[clock_pin]
-        key = (output, root)
-        value = late + high
-        if value > latest.get(key, -1.0):
-            latest[key] = value
-            heapq.heappush(heap, (-value, output, root))
-    visits = 0
-    while heap:
-        negative, pin, root = heapq.heappop(heap)
-        if -negative < latest.get((pin, root), -1.0):
-            continue
-        visits += 1
-        if visits > 20_000_000:
-            sys.exit("setup_report: propagation did not settle (combinational loop?)")
-        for sink, high in graph[pin]:
-            if sink in clocks:
-                continue
-            key = (sink, root)
-            value = -negative + high
-            if value > latest.get(key, -1.0):
-                latest[key] = value
-                previous[key] = pin
-                heapq.heappush(heap, (-value, sink, root))
+    latest, previous = arrivals(edges, launches, clocks)
 
     if args.crossings:
         by_pin = collections.defaultdict(dict)

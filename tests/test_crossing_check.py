@@ -1,0 +1,111 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests/cases/crossings"
+ROWS = (CASES / "rows.csv").read_text()
+SDF = (CASES / "tile.sdf").read_text()
+REQUEST_ROUTE = "bridge.config_request_TRELLIS_FF_Q/Q core.request_sync[0]_TRELLIS_FF_Q/M (2000:2200:2400)"
+
+
+def crossing_check(tmp_path, rows=ROWS, sdf=SDF):
+    (tmp_path / "rows.csv").write_text(rows)
+    (tmp_path / "tile.sdf").write_text(sdf)
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/crossing_check.py"), str(tmp_path / "tile.sdf"),
+                             "--rows", str(tmp_path / "rows.csv"), "--table", str(tmp_path / "crossings.txt")],
+                            capture_output=True, text=True, timeout=60)
+    table = (tmp_path / "crossings.txt").read_text() if (tmp_path / "crossings.txt").exists() else ""
+    return result.returncode, table, result.stdout + result.stderr
+
+
+def row_line(table, name):
+    lines = [line for line in table.splitlines() if f" {name} " in line]
+    assert len(lines) == 1, table
+    return lines[0].partition(f" {name} ")[2].split()
+
+
+def test_all_rows_met(tmp_path):
+    code, table, output = crossing_check(tmp_path)
+    assert code == 0, output
+    assert table.splitlines()[-1] == "crossing_check: PASS, 7 rows"
+    # launch clock arrival, clock to output and route
+    assert row_line(table, "configuration request")[:4] == ["8.00", "4.56", "3.44", "ok"]
+    assert row_line(table, "MDIO input")[:4] == ["8.00", "2.90", "5.10", "ok"]
+    assert row_line(table, "PLL lock")[:4] == ["8.00", "3.90", "4.10", "ok"]
+
+
+# a row without a bound reports its figure and does not fail
+def test_unbounded_row_reports_its_figure(tmp_path):
+    _, table, _ = crossing_check(tmp_path)
+    assert row_line(table, "experiment clock")[:4] == ["none", "9.00", "no", "bound"]
+    assert "inside" in row_line(table, "snapshot words")
+
+
+def test_over_bound_fails(tmp_path):
+    sdf = SDF.replace(REQUEST_ROUTE, REQUEST_ROUTE.replace("(2000:2200:2400)", "(6400:6700:7000)"))
+    assert sdf != SDF
+    code, table, _ = crossing_check(tmp_path, sdf=sdf)
+    assert code == 1
+    assert row_line(table, "configuration request")[:4] == ["8.00", "9.16", "-1.16", "OVER"]
+    assert table.splitlines()[-1] == "crossing_check: FAIL, 1 over their bound"
+
+
+def test_row_without_path_fails(tmp_path):
+    rows = ROWS + "eye result,sclk_link_l,clk_core,four-phase handshake,core.eye_copy*,2 sclk_link_l + clk_core,46.7,held bus,\n"
+    code, table, _ = crossing_check(tmp_path, rows=rows)
+    assert code == 1
+    assert "MISSING" in row_line(table, "eye result")
+    assert table.splitlines()[-1] == "crossing_check: FAIL, 1 without a measured delay"
+
+
+# a row without a bound still needs its path
+def test_unbounded_row_without_path_fails(tmp_path):
+    rows = ROWS.replace("clocks.monitor.exp_sync*", "clocks.monitor.exp_seen*")
+    code, table, _ = crossing_check(tmp_path, rows=rows)
+    assert code == 1
+    assert "MISSING" in row_line(table, "experiment clock")
+    assert "clk_exp -> clk_eth  clocks.monitor.exp_sync[]" in table
+
+
+def test_unlisted_crossing_fails(tmp_path):
+    rows = "".join(line for line in ROWS.splitlines(keepends=True) if not line.startswith("core ready"))
+    code, table, _ = crossing_check(tmp_path, rows=rows)
+    assert code == 1
+    assert "  clk_core -> clk_eth  bridge.status_sync[]  3.86 ns at bridge.status_sync[0]_TRELLIS_FF_Q/M" in table
+    assert table.splitlines()[-1] == "crossing_check: FAIL, 1 unlisted"
+
+
+# the pattern names the capturing register, so a path of the right clocks into another register is unlisted
+def test_other_endpoint_is_unlisted(tmp_path):
+    rows = ROWS.replace("core.copy*", "core.copy_held*")
+    code, table, _ = crossing_check(tmp_path, rows=rows)
+    assert code == 1
+    assert "clk_eth -> clk_core  core.copy" in table
+    assert "MISSING" in row_line(table, "configuration copy")
+
+
+def test_bound_other_than_its_periods_fails(tmp_path):
+    rows = ROWS.replace("clk_eth + clk_core,21.3", "clk_eth + clk_core,16.0")
+    code, _, output = crossing_check(tmp_path, rows=rows)
+    assert code == 1
+    assert "clk_eth + clk_core is 21.33 ns, not '16.0'" in output
+
+
+def test_unknown_clock_fails(tmp_path):
+    rows = ROWS.replace("sclk_link_r,clk_core,block RAM", "sclk_link_x,clk_core,block RAM")
+    code, _, output = crossing_check(tmp_path, rows=rows)
+    assert code == 1
+    assert "'sclk_link_x' is no clock or source of the list" in output
+
+
+def test_unnamed_clock_source_fails(tmp_path):
+    code, _, output = crossing_check(tmp_path, sdf=SDF.replace("clocks.pll_a/CLKOS", "clocks.pll_x/CLKOS"))
+    assert code == 1
+    assert "clock source clocks.pll_x/CLKOS is not in the source list" in output
+
+
+def test_not_an_sdf_fails(tmp_path):
+    code, _, output = crossing_check(tmp_path, sdf="routed\n")
+    assert code == 1
+    assert "is not an SDF file" in output
