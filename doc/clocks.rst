@@ -301,28 +301,48 @@ itself keeps its combinational hold outputs for the other FIFOs.
 Clock crossings
 ---------------
 
-Every crossing of the design is listed below. The delay column gives the routed delay of
-the crossing path, from the launching clock's source to the capturing register (for a
-FIFO, the slowest bit of its pointer buses), in the routed SDF of seed 1 of release 2.1
-(``runs/release-2.1.rst``), which ``make pnr`` writes with
-``scripts/setup_report.py --crossings`` to ``crossings.txt`` beside the seed's log. Rows
-that this report does not list, because their source is a pad or a PLL output and not a
-register, take the figure of nextpnr's critical path report in the log of the seeds named
-in the row (the pad) or are not timed (the PLL outputs). nextpnr reports only the longest
-pad path into ``clk_eth``, which is the experiment clock's, so the MDIO input takes the
-route from its pad to the first flip-flop in the same SDF. Every figure is below the
-period of the faster clock of its pair, so a Gray pointer or a held bus is never two values
-apart at the capture, except the sampled experiment clock: the monitor counts the edges
-of a free-running waveform, and a fixed delay from the pad only shifts those edges, so it
-has no bound.
+Every crossing of the design is a row of the table below, which is the file
+``doc/crossings.csv``. A row gives the launching and capturing clocks, the synchronizer,
+the capturing registers as patterns of instance names in the routed netlist (``*`` stands
+for any text), and the bound of the routed delay as a sum of periods of the clock table
+in the specification (section Clocks) and in ns. A row whose source has no clock names the
+pad (``phy_mdio``) or the PLL lock output (``lock_a`` to ``lock_d``) instead.
+
+The routed delay of a crossing is the latest arrival at one of its capturing registers,
+counted from the launching clock's source (the PLL output or the clock pad), so it includes
+the insertion delay of the launching clock. From a pad or a lock output it is counted from
+that pin. ``make pnr`` runs ``scripts/crossing_check.py`` on each seed's routed SDF, and it
+writes every row's bound, routed delay, margin and longest path to ``crossings.txt`` beside
+the seed's log. The seed fails when a routed delay exceeds its bound, when a listed row has
+no measured delay, or when a path between two clock sources matches no row, and
+``scripts/pnr_summary.py`` does not count it as meeting timing. A path that matches several
+rows belongs to the row of the longest pattern. The routed delays of the table are filled
+in from the next full run.
+
+``clk_eth`` and ``clk_eth90`` come from one PLL with a fixed phase, and so do
+``clk_sdram`` and ``clk_sdram_ph``. Paths between them are timed as related clocks and are
+not crossings. The same holds for each edge clock and its divided clock inside the IDDRX2F
+and ODDRX2F. ``clk_core`` and ``sclk_link_l`` share the VCO of PLL A but have no common
+period short enough to time, so the FIFO between them is treated as asynchronous.
+
+Bounds
+~~~~~~
+
+A Gray pointer, a toggle and the input of a two-flop synchronizer are bounded by one
+period of the faster clock of their pair, so a pointer or a held bus is never two values
+apart at the capture. A lock output and the ``phy_mdio`` pad have no clock of their own and
+take the period of the fastest clock that captures them. The FIFO resets share one row
+with the period of ``clk_eth``, the fastest clock of any FIFO. A held bus whose derivation
+below gives no longer bound takes the period of the faster clock as well.
 
 The address and data of a four-phase handshake need less. The register file loads them at
 least one ``clk_eth`` cycle before it raises the request, and the core registers take them
 only when the request has passed its two-flop synchronizer, so their bound is one
-``clk_eth`` period and one ``clk_core`` period, 21.3 ns. The core registers keep a copy of
-the pattern address and data for every plane, which the placer puts towards its plane. The
-routed delay of that bus is 6.01 ns on seed 1 of release 2.1, inside that bound and below
-the 8 ns of ``clk_eth`` as well.
+``clk_eth`` period and one ``clk_core`` period, 21.3 ns. The configuration copy is held the
+same way, because the register file acknowledges only in a cycle after one without a
+setting write and accepts no setting while the request or the acknowledge is high. The core
+registers keep a copy of the pattern address and data for every plane, which the placer
+puts towards its plane.
 
 The eye result of each link crosses the same way. The receiver loads the 31 bits at the
 end of a scan and raises the request two ``sclk_link`` cycles later, and the core takes
@@ -330,8 +350,7 @@ them one ``clk_core`` cycle after the request has left its two-flop synchronizer
 their bound is two ``sclk_link`` periods and one ``clk_core`` period, 46.7 ns. The result
 then holds for at least 384 us, the length of a scan. The request, the acknowledge and the
 up level are single bits and need only the synchronizer. None of these registers has a
-reset, so a reset on either side cannot start or cut a transfer. The routed delays of
-these rows come from the next full run.
+reset, so a reset on either side cannot start or cut a transfer.
 
 The bits of ``LINK_TEST`` and their start toggles are levels that change only when a write
 of the register is accepted. Each bit is synchronized on its own by two flip-flops without
@@ -354,267 +373,25 @@ two ``sclk_link`` periods (33.3 ns) in which a receiver sees a flip of a toggle,
 start is lost. The counts of a link test cross through the block RAM of each side's count
 store. The store writes a snapshot of one link into words of its own on request and raises
 done, and the core reads those words only while done is high, when the link side does not
-write them, so the read data need no bound. The link number of a request passes the same
-two registers as the request and is steady from before the request rises until done has
-fallen, so the link side takes it only after the request has left its synchronizer. The
-request and done are synchronized by two flip-flops without reset, so no reset can cut
-the handshake. The routed delays of these rows come from the next full run.
+write them. The read data therefore need no bound, and the RAM has no routed path between
+its ports. The check accepts that row when it finds a RAM of the pattern with one port on
+each of the row's clocks. The request and done are synchronized by two flip-flops without
+reset, so no reset can cut the handshake.
 
-.. list-table:: Clock crossings
+The link number of a snapshot request passes the same two registers as the request. It
+changes at the latest in the ``clk_core`` cycle in which the request rises and stays until
+done has fallen. The link side compares it only when the request has left its
+synchronizer, at least two ``sclk_link`` edges after the first edge that can take the
+request, so its bound is two ``sclk_link`` periods, 33.3 ns.
+
+The sampled experiment clock has no bound. The monitor counts the edges of a free-running
+waveform, and a fixed delay from the pad only shifts those edges. Its routed delay is
+measured and reported all the same.
+
+.. csv-table:: Clock crossings
+   :file: crossings.csv
    :header-rows: 1
    :name: clock-crossings
-
-   * - From
-     - To
-     - Signal
-     - Type
-     - Unit
-     - Routed delay (ns)
-   * - ``sclk_link_l``
-     - ``clk_core``
-     - frames of links 0 to 3
-     - async FIFO with Gray pointers
-     - ``link_receiver``
-     - 4.06 (write pointer, frame events, ``link_up``), 1.73 (read pointer back)
-   * - ``sclk_link_r``
-     - ``clk_core``
-     - frames of links 4 to 7
-     - async FIFO with Gray pointers
-     - ``link_receiver``
-     - 1.73 (write pointer, frame events, ``link_up``), 1.68 (read pointer back)
-   * - ``sclk_link_l``, ``sclk_link_r``
-     - ``clk_core``
-     - ``link_up``
-     - two-flop level sync
-     - ``link_receiver``
-     - 4.06 (left), 1.73 (right), with the frames
-   * - ``sclk_link_l``, ``sclk_link_r``
-     - ``clk_core``
-     - eye result of the last scan (31 bits held, request), acknowledge back
-     - four-phase handshake, two-flop sync each way, no reset
-     - ``link_receiver``, copy in ``trigger_core``
-     - not yet routed; bound 46.7 ns for the result (below)
-   * - ``sclk_link_l``, ``sclk_link_r``
-     - ``clk_core``
-     - up level for ``LINK_DROPS``
-     - two-flop level sync, no reset
-     - ``link_receiver``
-     - not yet routed
-   * - ``clk_eth``
-     - ``sclk_link_l``, ``sclk_link_r``
-     - ``LINK_TEST`` bits 7:0, the test bit of each link
-     - two-flop level sync, no reset
-     - ``link_receiver``
-     - not yet routed; bound 16.7 ns (above)
-   * - ``clk_eth``
-     - ``sclk_link_l``, ``sclk_link_r``
-     - start toggles of ``LINK_TEST`` bits 7:0
-     - toggle, two-flop sync, no reset
-     - ``link_receiver``
-     - not yet routed; bound 16.7 ns, flips at least 96 ns apart (above)
-   * - ``clk_core``
-     - ``sclk_link_l``, ``sclk_link_r``
-     - snapshot request of ``TEST_COUNT``, with the link number steady
-     - two-flop level sync, no reset
-     - ``test_count_store``
-     - not yet routed; the link number as a held bus (above)
-   * - ``sclk_link_l``, ``sclk_link_r``
-     - ``clk_core``
-     - snapshot done
-     - two-flop level sync, no reset
-     - ``test_count_store``
-     - not yet routed
-   * - ``sclk_link_l``, ``sclk_link_r``
-     - ``clk_core``
-     - snapshot words of ``TEST_COUNT``
-     - block RAM, written on the link port and read on the core port only while done is
-       high
-     - ``test_count_store``
-     - no bound needed (above)
-   * - ``clk_core``
-     - ``sclk_link_r``
-     - result words with ``LATE_LIMIT``
-     - async FIFO with Gray pointers
-     - ``output_link``
-     - 1.44 (results), 1.45 (read pointer back)
-   * - ``sclk_link_r``
-     - ``clk_core``
-     - late frame (``late_event``)
-     - toggle, two-flop sync
-     - ``output_link``
-     - 1.04
-   * - ``clk_sub``
-     - ``sclk_link_l``, ``sclk_link_r``
-     - time base ``time_gray``
-     - Gray code, two-flop sync per bit
-     - ``time_base_sync``
-     - 1.71 (``sclk_link_l``), 1.71 (``sclk_link_r``)
-   * - ``clk_eth``
-     - ``clk_core``
-     - configuration copy
-     - four-phase handshake
-     - register bridge
-     - 4.58
-   * - ``clk_eth``
-     - ``clk_core``
-     - map, pattern and counter accesses
-     - four-phase handshake
-     - register bridge
-     - 6.01 (request, address, data and strobes), 3.28 (read data, ``access_status`` and
-       ``access_good`` back)
-   * - ``clk_eth``
-     - ``clk_core``
-     - run bit
-     - two-flop level sync
-     - register bridge
-     - 1.68
-   * - ``clk_core``
-     - ``clk_eth``
-     - core ready, link up and link active status
-     - two-flop level sync
-     - register bridge
-     - 2.63
-   * - ``clk_core``
-     - ``clk_eth``
-     - ``events_held`` (``STATUS`` bit 24)
-     - two-flop level sync, no reset
-     - register bridge
-     - not yet routed; bound 8 ns (above)
-   * - ``clk_eth``
-     - ``sclk_link_r``
-     - ``LINK_TEST`` bits 11:8 and their start toggles
-     - two-flop level sync per bit, no reset
-     - ``output_link``
-     - not yet routed; bound 16.7 ns (above)
-   * - ``sclk_link_l``, ``sclk_link_r``
-     - ``clk_eth``
-     - test bits as the link and lane domains see them (``LINK_TEST`` bits 27:16)
-     - two-flop level sync per bit, no reset
-     - register bridge
-     - not yet routed; bound 8 ns (above)
-   * - ``clk_eth``
-     - ``clk_core``
-     - ``reset_eth``, holding the core end of the handshakes
-     - two-flop level sync
-     - register bridge
-     - 2.76
-   * - ``clk_core``
-     - ``clk_eth``
-     - ``reset_core``, holding the Ethernet end of the handshakes
-     - two-flop level sync
-     - register bridge
-     - 2.25
-   * - ``clk_core``
-     - ``clk_sdram``
-     - spy words
-     - async FIFO with Gray pointers
-     - ``sdram_controller``
-     - 1.44 (reset), 1.95 (pointers), 2.02 (read pointer back)
-   * - ``clk_eth``
-     - ``clk_sdram``
-     - spy reads and ``SPY_READ``
-     - four-phase handshake; the words of a read group are written into the crossing's
-       eight-word buffer on ``clk_sdram`` before done rises and read on ``clk_eth`` after
-       it is synchronized
-     - ``sdram_controller``
-     - 2.99 (to clk_eth), 2.28 (to clk_sdram) in release 2.1; the buffer not yet routed
-   * - ``clk_sdram``
-     - ``clk_eth``
-     - ``SPY_WRITE``
-     - two-phase handshake of a held value, running without a reset
-     - ``sdram_controller``
-     - not yet routed
-   * - ``clk_sdram``
-     - ``clk_eth``
-     - ``reset_sdram``, moving ``SPY_READ`` to ``SPY_WRITE``
-     - two-flop level sync
-     - register bridge
-     - 1.74
-   * - ``clk_eth``
-     - ``clk_sdram``
-     - ``reset_power``, clearing the ring pointers
-     - two-flop level sync
-     - ``sdram_controller``
-     - not yet routed
-   * - ``clk_rx``
-     - ``clk_eth``
-     - received bytes
-     - async FIFO with Gray pointers
-     - ``eth_bridge``
-     - 1.61 (to clk_eth), 1.67 (back)
-   * - either side of each FIFO above and of the spy reads
-     - the other side
-     - FIFO reset
-     - two-flop level sync
-     - ``reset_crossing``, ``eth_bridge`` (received bytes)
-     - at most 1.96
-   * - ``clk_exp``
-     - ``clk_eth``
-     - sampled experiment clock
-     - two-flop level sync
-     - ``clock_monitor``
-     - 8.30 (seed 1) and 9.37 (seed 2), pad to first flip-flop
-   * - ``clk_core``
-     - ``clk_eth``
-     - divided core clock
-     - two-flop level sync
-     - ``clock_monitor``
-     - 1.24
-   * - PLL A to D
-     - ``clk_eth``
-     - LOCK
-     - two-flop level sync
-     - ``clock_monitor``
-     - not timed (PLL output)
-   * - ``clk_eth``
-     - ``clk_exp``, ``clk_sub``
-     - reference select
-     - two-flop level sync
-     - ``reference_select``
-     - 1.73 (``clk_exp``), 1.60 (``clk_sub``)
-   * - ``clk_exp``
-     - ``clk_sub``
-     - enables of the select
-     - two-flop level sync
-     - ``reference_select``
-     - 3.46 and 1.62 back
-   * - ``clk_eth``
-     - ``clk_core``
-     - ``reset_core``
-     - two-flop level sync (reset)
-     - ``clock_reset``
-     - 3.34
-   * - ``clk_eth``
-     - ``sclk_link_l``, ``sclk_link_r``
-     - ``reset_link_l``, ``reset_link_r``
-     - two-flop level sync (reset)
-     - ``clock_reset``
-     - 1.54, 1.91
-   * - ``clk_eth``
-     - ``clk_sdram``
-     - ``reset_sdram``
-     - two-flop level sync (reset)
-     - ``clock_reset``
-     - 2.83
-   * - ``clk_eth``
-     - ``clk_rx``
-     - ``reset_rx``
-     - two-flop level sync (reset)
-     - ``clock_reset``
-     - 2.07
-   * - ``phy_mdio`` pad (the PHY, clocked by MDC)
-     - ``clk_eth``
-     - read data and turnaround of a management frame
-     - two-flop sync (``mdio_sync``), sampled 188 ns after the latest change and 24 ns
-       before the earliest
-     - ``mdio_master``
-     - 2.94, pad to first flip-flop
-
-``clk_eth`` and ``clk_eth90`` come from one PLL with a fixed phase, and so do
-``clk_sdram`` and ``clk_sdram_ph``. Paths between them are timed as related clocks and are
-not crossings. The same holds for each edge clock and its divided clock inside the IDDRX2F
-and ODDRX2F. ``clk_core`` and ``sclk_link_l`` share the VCO of PLL A but have no common
-period short enough to time, so the FIFO between them is treated as asynchronous.
 
 Clock loss and recovery
 -----------------------

@@ -114,7 +114,7 @@ def read_rows(path, clock_periods):
                 "name": row["Crossing"].strip(),
                 "from": {CLOCK_ALIASES.get(n, n) for n in names["From"]},
                 "to": {CLOCK_ALIASES.get(n, n) for n in names["To"]},
-                "patterns": [pattern(p) for p in endpoints],
+                "patterns": [(pattern(p), len(p.replace("*", ""))) for p in endpoints],
                 "bound": bound,
             })
     if not rows:
@@ -140,6 +140,20 @@ def name_of(pin, compiled):
     if len(names) > 1:
         fail(f"source {pin} matches several names: {', '.join(names)}")
     return names[0] if names else None
+
+
+def best_row(rows, launch, capture, instance):
+    """The row of the longest pattern that matches, so a unit's synchronizer can have its own row."""
+    found = []
+    for row in rows:
+        if launch in row["from"] and capture in row["to"]:
+            lengths = [length for regex, length in row["patterns"] if regex.fullmatch(instance)]
+            if lengths:
+                found.append((max(lengths), row["number"], row))
+    found.sort(key=lambda item: -item[0])
+    if len(found) > 1 and found[0][0] == found[1][0]:
+        fail(f"{launch} -> {capture} at {instance} matches rows {found[0][1]} and {found[1][1]} alike")
+    return found[0][2] if found else None
 
 
 def measure(sdf, rows):
@@ -181,8 +195,7 @@ def measure(sdf, rows):
         for launch, value in by_pin.get(data, {}).items():
             if launch == capture or launch not in SOURCES:
                 continue
-            row = next((r for r in rows if launch in r["from"] and capture in r["to"]
-                        and any(p.fullmatch(instance) for p in r["patterns"])), None)
+            row = best_row(rows, launch, capture, instance)
             if row is None:
                 group = re.sub(r"\[\d+\]", "[]", re.sub(r"_TRELLIS_\w*|\$\S*", "", instance))
                 key = (launch, capture, group)
@@ -199,7 +212,7 @@ def measure(sdf, rows):
         for row in rows:
             if row["number"] in measured or row["bound"] is not None:
                 continue
-            if names & row["from"] and names & row["to"] and any(p.fullmatch(instance) for p in row["patterns"]):
+            if names & row["from"] and names & row["to"] and any(r.fullmatch(instance) for r, _ in row["patterns"]):
                 inside[row["number"]] = instance
     return measured, inside, dict(unlisted)
 

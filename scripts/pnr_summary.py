@@ -153,7 +153,7 @@ def main():
             lines.append("  nextpnr reports hold violations")
             all_met = False
         crossings_path = folder / "crossings.txt"
-        crossings = crossings_path.read_text().splitlines() if crossings_path.exists() else []
+        crossings = [line for line in crossings_path.read_text().splitlines() if line.strip()] if crossings_path.exists() else []
         if not crossings:
             lines.append("  crossings: no report")
             problems.append(f"seed {seed}: no crossing report")

@@ -109,3 +109,65 @@ def test_not_an_sdf_fails(tmp_path):
     code, _, output = crossing_check(tmp_path, sdf="routed\n")
     assert code == 1
     assert "is not an SDF file" in output
+
+
+# the longest matching pattern takes the path, so a synchronizer can have its own row inside a unit
+def test_longest_pattern_takes_the_path(tmp_path):
+    rows = ROWS + "core unit,clk_eth,clk_core,held,core.*,clk_eth,8.0,unit,\n"
+    code, table, output = crossing_check(tmp_path, rows=rows)
+    assert code == 1, output
+    assert row_line(table, "configuration request")[:4] == ["8.00", "4.56", "3.44", "ok"]
+    assert "MISSING" in row_line(table, "core unit")
+
+
+def test_two_rows_alike_fail(tmp_path):
+    rows = ROWS + "request again,clk_eth,clk_core,two-flop level sync,core.request_sync[0]*,clk_eth,8.0,synchronizer input,\n"
+    code, _, output = crossing_check(tmp_path, rows=rows)
+    assert code == 1
+    assert "matches rows 1 and 8 alike" in output
+
+
+# the place-and-route summary counts a seed whose crossings fail as not met
+def seed_folder(folder, crossings_line, report="report.json"):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import pnr_summary
+    folder.mkdir(parents=True)
+    log = "".join(f"Info: Max frequency for clock '{net}': {target + 5:.2f} MHz (PASS at {target:.2f} MHz)\n"
+                  for net, target in pnr_summary.clock_table().items())
+    (folder / "pnr.log").write_text(log + "Info: Routing complete.\n")
+    (folder / "exit_code").write_text("0\n")
+    (folder / "hold.txt").write_text("hold_check: PASS\n")
+    (folder / "crossings.txt").write_text(crossings_line + "\n")
+    (folder / report).write_text("{}\n")
+
+
+def summary(folder):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/pnr_summary.py"), str(folder), "1", "2", "--committed", "1"],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_summary_counts_crossings(tmp_path):
+    seed_folder(tmp_path / "seed1", "crossing_check: PASS, 46 rows")
+    seed_folder(tmp_path / "seed2", "crossing_check: FAIL, 1 over their bound", report="report.tmp.json")
+    code, output = summary(tmp_path)
+    assert code == 1
+    assert "  crossings: FAIL, 1 over their bound" in output
+    assert "seeds meeting every clock, hold and crossing bound: 1\n" in output
+
+
+def test_summary_passes_with_crossings_met(tmp_path):
+    seed_folder(tmp_path / "seed1", "crossing_check: PASS, 46 rows")
+    seed_folder(tmp_path / "seed2", "crossing_check: PASS, 46 rows")
+    code, output = summary(tmp_path)
+    assert code == 0, output
+    assert "seeds meeting every clock, hold and crossing bound: 1 2\n" in output
+
+
+def test_summary_fails_without_crossing_report(tmp_path):
+    seed_folder(tmp_path / "seed1", "crossing_check: PASS, 46 rows")
+    seed_folder(tmp_path / "seed2", "")
+    (tmp_path / "seed2/crossings.txt").unlink()
+    code, output = summary(tmp_path)
+    assert code == 1
+    assert "problem: seed 2: no crossing report" in output
