@@ -374,9 +374,11 @@ start is lost. The counts of a link test cross through the block RAM of each sid
 store. The store writes a snapshot of one link into words of its own on request and raises
 done, and the core reads those words only while done is high, when the link side does not
 write them. The read data therefore need no bound, and the RAM has no routed path between
-its ports. The check accepts that row when it finds a RAM of the pattern with one port on
-each of the row's clocks. The request and done are synchronized by two flip-flops without
-reset, so no reset can cut the handshake.
+its ports. The spy read buffer is a LUT RAM that is read in the same way, on ``clk_eth``
+after done has passed its synchronizer. The check accepts such a row when it finds a RAM
+of the pattern that is written on one of the row's clocks and read on another. The request
+and done are synchronized by two flip-flops without reset, so no reset can cut the
+handshake.
 
 The link number of a snapshot request passes the same two registers as the request. It
 changes at the latest in the ``clk_core`` cycle in which the request rises and stays until

@@ -122,19 +122,6 @@ def read_rows(path, clock_periods):
     return rows
 
 
-def cell_clocks(sdf_text):
-    """Clock pins of every cell, so that a crossing inside a block RAM can be told."""
-    result = collections.defaultdict(set)
-    cell_pattern = re.compile(r"\(CELL\s*\(CELLTYPE\s+\"[^\"]*\"\)\s*\(INSTANCE\s*([^)]*)\)(.*?)(?=\(CELL\s*\(CELLTYPE|\Z)", re.S)
-    for match in cell_pattern.finditer(sdf_text):
-        instance = hold_check.unescape(match.group(1).strip())
-        for clock in re.findall(r"\((?:SETUPHOLD|SETUP|HOLD|IOPATH)\s+(?:\((?:posedge|negedge)\s+\S+\)|\S+)\s+\((?:posedge|negedge)\s+(\S+)\)", match.group(2)):
-            result[instance].add(instance + "/" + hold_check.unescape(clock))
-        for clock in re.findall(r"\(IOPATH\s+\((?:posedge|negedge)\s+(\S+)\)", match.group(2)):
-            result[instance].add(instance + "/" + hold_check.unescape(clock))
-    return result
-
-
 def name_of(pin, compiled):
     names = [name for name, regex in compiled.items() if regex.fullmatch(pin)]
     if len(names) > 1:
@@ -205,15 +192,21 @@ def measure(sdf, rows):
             if value > measured.get(row["number"], (-1.0,))[0]:
                 measured[row["number"]] = (value, launch, data)
 
-    # a crossing inside a dual-clock cell has no routed path
+    # A memory crossing has no routed path: a block RAM has a clock on each port, and a LUT
+    # RAM is written on its own clock and read through the addresses of the other one.
+    clocks_at = collections.defaultdict(set)
+    for pin, names in by_pin.items():
+        clocks_at[pin.rpartition("/")[0]].update(names)
+    for clock_pin in clock_pins:
+        clocks_at[clock_pin.rpartition("/")[0]].add(clock_names[clocks[clock_pin][0]])
     inside = {}
-    for instance, pins in cell_clocks(Path(sdf).read_text()).items():
-        names = {clock_names[clocks[p][0]] for p in pins if p in clocks}
-        for row in rows:
-            if row["number"] in measured or row["bound"] is not None:
-                continue
+    for row in rows:
+        if row["number"] in measured or row["bound"] is not None:
+            continue
+        for instance, names in clocks_at.items():
             if names & row["from"] and names & row["to"] and any(r.fullmatch(instance) for r, _ in row["patterns"]):
                 inside[row["number"]] = instance
+                break
     return measured, inside, dict(unlisted)
 
 
@@ -247,8 +240,8 @@ def main():
             lines.append(f"{number:3d}  {row['name'][:48]:48s} {bound:>10s} {value:13.2f} {margin:>11s}  {verdict:7s}  "
                          f"{launch} -> {data}")
         elif number in inside:
-            lines.append(f"{number:3d}  {row['name'][:48]:48s} {bound:>10s} {'':>13s} {'':>11s}  {'inside':7s}  "
-                         f"no routed path, both clocks on {inside[number]}")
+            lines.append(f"{number:3d}  {row['name'][:48]:48s} {bound:>10s} {'':>13s} {'':>11s}  {'memory':7s}  "
+                         f"no routed path, both clocks at {inside[number]}")
         else:
             missing += 1
             lines.append(f"{number:3d}  {row['name'][:48]:48s} {bound:>10s} {'':>13s} {'':>11s}  MISSING  "

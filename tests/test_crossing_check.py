@@ -28,7 +28,7 @@ def row_line(table, name):
 def test_all_rows_met(tmp_path):
     code, table, output = crossing_check(tmp_path)
     assert code == 0, output
-    assert table.splitlines()[-1] == "crossing_check: PASS, 7 rows"
+    assert table.splitlines()[-1] == "crossing_check: PASS, 8 rows"
     # launch clock arrival, clock to output and route
     assert row_line(table, "configuration request")[:4] == ["8.00", "4.56", "3.44", "ok"]
     assert row_line(table, "MDIO input")[:4] == ["8.00", "2.90", "5.10", "ok"]
@@ -39,7 +39,16 @@ def test_all_rows_met(tmp_path):
 def test_unbounded_row_reports_its_figure(tmp_path):
     _, table, _ = crossing_check(tmp_path)
     assert row_line(table, "experiment clock")[:4] == ["none", "9.00", "no", "bound"]
-    assert "inside" in row_line(table, "snapshot words")
+    assert "memory" in row_line(table, "snapshot words")
+    assert "memory" in row_line(table, "spy read buffer")
+
+
+# a memory row needs a RAM with a port on each of its clocks
+def test_memory_row_on_other_clocks_fails(tmp_path):
+    rows = ROWS.replace("spy read buffer,clk_sdram,clk_eth", "spy read buffer,clk_sdram,clk_core")
+    code, table, _ = crossing_check(tmp_path, rows=rows)
+    assert code == 1
+    assert "MISSING" in row_line(table, "spy read buffer")
 
 
 def test_over_bound_fails(tmp_path):
@@ -124,7 +133,7 @@ def test_two_rows_alike_fail(tmp_path):
     rows = ROWS + "request again,clk_eth,clk_core,two-flop level sync,core.request_sync[0]*,clk_eth,8.0,synchronizer input,\n"
     code, _, output = crossing_check(tmp_path, rows=rows)
     assert code == 1
-    assert "matches rows 1 and 8 alike" in output
+    assert "matches rows 1 and 9 alike" in output
 
 
 # the place-and-route summary counts a seed whose crossings fail as not met

@@ -27,6 +27,9 @@
         (INTERCONNECT clk_exp$tr_io/O clocks.monitor.exp_sync[0]_TRELLIS_FF_Q/M (8000:8500:9000) (8000:8500:9000))
         (INTERCONNECT clocks.pll_a/CLKOS store.memory/CLKB (1200:1300:1400) (1200:1300:1400))
         (INTERCONNECT clocks.pll_c/CLKOP clocks.edge_sync_r/ECLKI (100:100:100) (100:100:100))
+        (INTERCONNECT clocks.pll_b/CLKOS2 spy.buffer.0\$DPRAM_COMB0/WCK (1300:1400:1500) (1300:1400:1500))
+        (INTERCONNECT bridge.config_request_TRELLIS_FF_Q/Q spy.buffer.0\$DPRAM_COMB0/A (900:1000:1100) (900:1000:1100))
+        (INTERCONNECT spy.buffer.0\$DPRAM_COMB0/F bridge.status_sync[0]_TRELLIS_FF_Q/CE (300:350:400) (300:350:400))
         (INTERCONNECT clocks.edge_sync_r/ECLKO clocks.divider_r/CLKI (100:100:100) (100:100:100))
         (INTERCONNECT clocks.divider_r/CDIVX store.memory/CLKA (900:1000:1100) (900:1000:1100))
       )
@@ -165,6 +168,19 @@
     (TIMINGCHECK
       (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (215:241:268))
       (SETUPHOLD (posedge CE) (posedge CLK) (0:0:0) (215:241:268))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE spy.buffer.0\$DPRAM_COMB0)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (176:192:208) (176:192:208))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge WD) (posedge WCK) (0:0:0) (185:222:260))
+      (SETUPHOLD (negedge WD) (posedge WCK) (0:0:0) (185:222:260))
     )
   )
 )
