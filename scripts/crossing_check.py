@@ -21,8 +21,8 @@ import hold_check  # noqa: E402
 import setup_report  # noqa: E402
 
 # SDF pins of the clock sources and of the sources without a clock, by the names that the
-# rows use. The edge clocks and their divided clocks share a name, because the SDF gives
-# the dividers a delay and their registers then start at the PLL output.
+# rows use. An edge clock is related to its divided clock and takes its name, wherever the
+# walk back from a register's clock pin ends (PLL output, edge clock buffer or divider).
 SOURCES = {
     "clk_exp": r"clk_exp\$tr_io/O",
     "rgmii_rxc": r"rgmii_rxc\$tr_io/O",
@@ -159,7 +159,8 @@ def measure(sdf, rows):
         if name is None:
             fail(f"clock source {root} is not in the source list")
         clock_names[root] = RELATED.get(name, name)
-    pins = {p for edge in edges for p in edge[:2]}
+    any_source = re.compile("|".join(f"(?:{regex})" for regex in SOURCES.values()))
+    pins = {p for edge in edges for p in edge[:2] if any_source.fullmatch(p)}
     starts = []
     for pin in sorted(pins):
         name = name_of(pin, compiled)
@@ -172,15 +173,16 @@ def measure(sdf, rows):
     by_pin = collections.defaultdict(dict)
     for (pin, source), value in latest.items():
         name = clock_names.get(source, source)
-        by_pin[pin][name] = max(value, by_pin[pin].get(name, -1.0))
+        if value > by_pin[pin].get(name, (-1.0,))[0]:
+            by_pin[pin][name] = (value, source)
 
     measured = {}
     unlisted = collections.defaultdict(lambda: (-1.0, ""))
     for data, clock_pin, _, _ in checks:
         capture = clock_names[clocks[clock_pin][0]]
         instance = data.rpartition("/")[0]
-        for launch, value in by_pin.get(data, {}).items():
-            if launch == capture or launch not in SOURCES:
+        for launch, (value, source) in by_pin.get(data, {}).items():
+            if launch == capture:
                 continue
             row = best_row(rows, launch, capture, instance)
             if row is None:
@@ -190,7 +192,10 @@ def measure(sdf, rows):
                     unlisted[key] = (value, data)
                 continue
             if value > measured.get(row["number"], (-1.0,))[0]:
-                measured[row["number"]] = (value, launch, data)
+                trace = [data]
+                while (trace[-1], source) in previous:
+                    trace.append(previous[(trace[-1], source)])
+                measured[row["number"]] = (value, launch, data, [(pin, latest[(pin, source)]) for pin in reversed(trace)])
 
     # A memory crossing has no routed path: a block RAM has a clock on each port, and a LUT
     # RAM is written on its own clock and read through the addresses of the other one.
@@ -225,18 +230,21 @@ def main():
 
     lines = [f"{'row':>3s}  {'crossing':48s} {'bound (ns)':>10s} {'measured (ns)':>13s} {'margin (ns)':>11s}  verdict  worst path"]
     over = missing = 0
+    traces = []
     for row in rows:
         number = row["number"]
         bound = "none" if row["bound"] is None else f"{row['bound']:.2f}"
         if number in measured:
-            value, launch, data = measured[number]
+            value, launch, data, trace = measured[number]
             value /= 1000
             if row["bound"] is None:
                 margin, verdict = "", "no bound"
             else:
                 margin = f"{row['bound'] - value:.2f}"
                 verdict = "ok" if value <= row["bound"] else "OVER"
-                over += verdict == "OVER"
+                if verdict == "OVER":
+                    over += 1
+                    traces.append((number, trace))
             lines.append(f"{number:3d}  {row['name'][:48]:48s} {bound:>10s} {value:13.2f} {margin:>11s}  {verdict:7s}  "
                          f"{launch} -> {data}")
         elif number in inside:
@@ -246,6 +254,10 @@ def main():
             missing += 1
             lines.append(f"{number:3d}  {row['name'][:48]:48s} {bound:>10s} {'':>13s} {'':>11s}  MISSING  "
                          "no routed path matches the row")
+    for number, trace in traces:
+        lines.append("")
+        lines.append(f"row {number}, path over its bound:")
+        lines.extend(f"  {value / 1000:8.3f}  {pin}" for pin, value in trace)
     if unlisted:
         lines.append("")
         lines.append("crossings that match no row:")

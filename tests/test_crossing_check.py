@@ -57,6 +57,7 @@ def test_over_bound_fails(tmp_path):
     code, table, _ = crossing_check(tmp_path, sdf=sdf)
     assert code == 1
     assert row_line(table, "configuration request")[:4] == ["8.00", "9.16", "-1.16", "OVER"]
+    assert "row 1, path over its bound:\n     2.160  bridge.config_request_TRELLIS_FF_Q/Q\n     9.160  core.request_sync[0]" in table
     assert table.splitlines()[-1] == "crossing_check: FAIL, 1 over their bound"
 
 
