@@ -339,10 +339,10 @@ The address and data of a four-phase handshake need less. The register file load
 least one ``clk_eth`` cycle before it raises the request, and the core registers take them
 only when the request has passed its two-flop synchronizer, so their bound is one
 ``clk_eth`` period and one ``clk_core`` period, 21.3 ns. The configuration copy is held the
-same way, because the register file acknowledges only in a cycle after one without a
-setting write and accepts no setting while the request or the acknowledge is high. The core
-registers keep a copy of the pattern address and data for every plane, which the placer
-puts towards its plane.
+same way, because the register file raises its acknowledge at least one ``clk_eth`` cycle
+after the last setting write and takes no setting while the request or the acknowledge is
+high. The core registers keep a copy of the pattern address and data for every plane, which
+the placer puts towards its plane.
 
 The eye result of each link crosses the same way. The receiver loads the 31 bits at the
 end of a scan and raises the request two ``sclk_link`` cycles later, and the core takes
@@ -374,11 +374,11 @@ start is lost. The counts of a link test cross through the block RAM of each sid
 store. The store writes a snapshot of one link into words of its own on request and raises
 done, and the core reads those words only while done is high, when the link side does not
 write them. The read data therefore need no bound, and the RAM has no routed path between
-its ports. The spy read buffer is a LUT RAM that is read in the same way, on ``clk_eth``
-after done has passed its synchronizer. The check accepts such a row when it finds a RAM
-of the pattern that is written on one of the row's clocks and read on another. The request
-and done are synchronized by two flip-flops without reset, so no reset can cut the
-handshake.
+its ports. The request and done are synchronized by two flip-flops without reset, so no
+reset can cut the handshake. The spy read buffer is a LUT RAM that is read in the same way,
+on ``clk_eth`` after the done of a spy read has passed its synchronizer. The check accepts
+such a row when it finds a RAM of the pattern that is written on one of the row's clocks
+and read on another.
 
 The link number of a snapshot request passes the same two registers as the request. It
 changes at the latest in the ``clk_core`` cycle in which the request rises and stays until
