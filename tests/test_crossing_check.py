@@ -2,6 +2,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests/cases/crossings"
 ROWS = (CASES / "rows.csv").read_text()
@@ -181,3 +183,12 @@ def test_summary_fails_without_crossing_report(tmp_path):
     code, output = summary(tmp_path)
     assert code == 1
     assert "problem: seed 2: no crossing report" in output
+
+
+# the project's own rows, with every bound equal to its clock periods
+def test_project_rows_read():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import crossing_check
+    rows = crossing_check.read_rows(ROOT / "doc/crossings.csv", crossing_check.periods(ROOT / "doc/specification.rst"))
+    assert len(rows) >= 40
+    assert [row["bound"] for row in rows if row["name"].startswith("eye result")] == [pytest.approx(46.667, abs=0.001)]
