@@ -331,9 +331,14 @@ Bounds
 A Gray pointer, a toggle and the input of a two-flop synchronizer are bounded by one
 period of the faster clock of their pair, so a pointer or a held bus is never two values
 apart at the capture. A lock output and the ``phy_mdio`` pad have no clock of their own and
-take the period of the fastest clock that captures them. The FIFO resets share one row
-with the period of ``clk_eth``, the fastest clock of any FIFO. A held bus whose derivation
-below gives no longer bound takes the period of the faster clock as well.
+take the period of the clock that captures them, so the lock of PLL B has a row for each
+domain reset that it sets. The FIFO resets share one row with the period of ``clk_eth``,
+the fastest clock of any FIFO. A held bus whose derivation below gives no longer bound
+takes the period of the faster clock as well.
+
+The last flip-flop of a ``reset_sync`` is named after the reset net that it drives, which
+synthesis takes from one of the ports that the net reaches (``bridge.registers.reset_core``
+for ``reset_core``). The reset rows therefore name it by that net.
 
 The address and data of a four-phase handshake need less. The register file loads them at
 least one ``clk_eth`` cycle before it raises the request, and the core registers take them
