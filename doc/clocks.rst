@@ -332,7 +332,11 @@ A Gray pointer, a toggle and the input of a two-flop synchronizer are bounded by
 period of the faster clock of their pair, so a pointer or a held bus is never two values
 apart at the capture. A lock output and the ``phy_mdio`` pad have no clock of their own and
 take the period of the clock that captures them, so the lock of PLL B has a row for each
-domain reset that it sets. The FIFO resets share one row with the period of ``clk_eth``,
+domain reset that it sets. The clock monitor is the exception. It acts on the locks only
+as levels that must hold for a whole window of 4096 ``clk_eth`` cycles, and the recovery
+budget below already counts the window in progress when lock is reported, so the bound of
+the locks into the monitor is one window (32.8 us). Their route from a PLL in a corner of
+the device can take more than one ``clk_eth`` period. The FIFO resets share one row with the period of ``clk_eth``,
 the fastest clock of any FIFO. A held bus whose derivation below gives no longer bound
 takes the period of the faster clock as well.
 
