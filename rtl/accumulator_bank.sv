@@ -5,8 +5,8 @@ module accumulator_bank #(
   input  logic reset,
   input  logic vote_valid,
   input  logic [7:0] vote_address,
-  output logic room,
-  output logic busy,
+  output logic room = 1'b0,
+  output logic busy = 1'b0,
   input  logic sweep,
   input  logic [7:0] sweep_address,
   input  logic stall,
@@ -42,9 +42,9 @@ module accumulator_bank #(
     room <= !reset && skid_count_next < 5'(ROOM_LIMIT);
 
   // read stage
-  logic read_valid;
-  logic read_vote;
-  logic [7:0] read_address;
+  logic read_valid = 1'b0;
+  logic read_vote = 1'b0;
+  logic [7:0] read_address = '0;
 
   // Clears are told from votes by the bank's own pop, because a flag taken from
   // scan_read or the sweep would be merged across the banks by synthesis and drive every
@@ -56,9 +56,9 @@ module accumulator_bank #(
   end
 
   // output stage
-  logic output_valid;
-  logic output_vote;
-  logic [7:0] output_address;
+  logic output_valid = 1'b0;
+  logic output_vote = 1'b0;
+  logic [7:0] output_address = '0;
 
   always_ff @(posedge clock) begin
     output_valid <= !reset && read_valid;
@@ -67,16 +67,16 @@ module accumulator_bank #(
   end
 
   // write stage and forwarding
-  logic write_valid;
-  logic [7:0] write_address;
-  logic last_valid;
-  logic [7:0] last_address;
-  logic [7:0] last_count;
-  logic [7:0] older_count;
-  logic select_clear;
-  logic select_last;
-  logic select_older;
-  logic select_memory;
+  logic write_valid = 1'b0;
+  logic [7:0] write_address = '0;
+  logic last_valid = 1'b0;
+  logic [7:0] last_address = '0;
+  logic [7:0] last_count = '0;
+  logic [7:0] older_count = '0;
+  logic select_clear = 1'b0;
+  logic select_last = 1'b0;
+  logic select_older = 1'b0;
+  logic select_memory = 1'b0;
   logic [7:0] memory_count;
   logic [7:0] memory_part;
   logic [7:0] forward_part;

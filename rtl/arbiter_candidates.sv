@@ -14,20 +14,21 @@ module arbiter_candidates (
   input  logic release_event
 );
 
-  logic collect_buffer, work_buffer;
-  logic [1:0] full;
+  logic collect_buffer = 1'b0, work_buffer = 1'b0;
+  logic [1:0] full = '0;
   logic [5:0] kept [2];
-  logic [5:0] size;
-  logic [22:0] weakest_key;
-  logic [4:0] weakest_slot;
-  logic [1:0] write_phase;
-  logic [4:0] target_slot;
-  logic [29:0] refined;
-  logic closing, finish;
+  initial foreach (kept[i]) kept[i] = '0;
+  logic [5:0] size = '0;
+  logic [22:0] weakest_key = '0;
+  logic [4:0] weakest_slot = '0;
+  logic [1:0] write_phase = '0;
+  logic [4:0] target_slot = '0;
+  logic [29:0] refined = '0;
+  logic closing = 1'b0, finish;
 
-  logic scanning;
-  logic [4:0] scan_slot, scan_weakest_slot;
-  logic [22:0] scan_weakest_key, scan_key;
+  logic scanning = 1'b0;
+  logic [4:0] scan_slot = '0, scan_weakest_slot = '0;
+  logic [22:0] scan_weakest_key = '0, scan_key;
 
   logic [22:0] keys [32];
 

@@ -22,8 +22,8 @@ module arbiter_compete (
 
   // rings in the order they were taken
   logic [44:0] rings [8];
-  logic [2:0] ring_in, ring_out;
-  logic [3:0] ring_count;
+  logic [2:0] ring_in = '0, ring_out = '0;
+  logic [3:0] ring_count = '0;
   logic [44:0] head;
   logic pop;
 
@@ -49,15 +49,15 @@ module arbiter_compete (
   end
 
   // error |d^2 - r^2| of each member about its ring, in sixteenths squared
-  logic valid_1, valid_2, valid_3;
-  logic end_1, end_2, end_3;
-  logic [6:0] index_1, index_2, index_3;
-  logic [2:0] owner_1, owner_2, owner_3;
-  logic [21:0] square_1, square_2;
-  logic signed [11:0] dx_1, dy_1;
-  logic [21:0] dx_2, dy_2;
+  logic valid_1 = 1'b0, valid_2 = 1'b0, valid_3 = 1'b0;
+  logic end_1 = 1'b0, end_2 = 1'b0, end_3 = 1'b0;
+  logic [6:0] index_1 = '0, index_2 = '0, index_3 = '0;
+  logic [2:0] owner_1 = '0, owner_2 = '0, owner_3 = '0;
+  logic [21:0] square_1 = '0, square_2 = '0;
+  logic signed [11:0] dx_1 = '0, dy_1 = '0;
+  logic [21:0] dx_2 = '0, dy_2 = '0;
   logic signed [22:0] difference;
-  logic [14:0] error_3;
+  logic [14:0] error_3 = '0;
 
   assign difference = $signed({1'b0, dx_2 + dy_2}) - $signed({1'b0, square_2});
 
@@ -99,13 +99,14 @@ module arbiter_compete (
   // members never share a hit, because a new row always costs the serializer a cycle.
   (* ram_style = "distributed" *)
   logic [18:0] best [128];
-  logic valid_4, write_5, end_4, end_5;
-  logic [6:0] index_4, index_5;
-  logic [2:0] owner_4;
-  logic [14:0] error_4;
-  logic [18:0] entry, update_5, previous_5;
+  logic valid_4 = 1'b0, write_5 = 1'b0, end_4 = 1'b0, end_5 = 1'b0;
+  logic [6:0] index_4 = '0, index_5 = '0;
+  logic [2:0] owner_4 = '0;
+  logic [14:0] error_4 = '0;
+  logic [18:0] entry = '0, update_5 = 19'h40000, previous_5 = '0;
   logic better;
   logic [7:0] counts [8];
+  initial foreach (counts[i]) counts[i] = '0;
 
   assign better = !entry[18] || error_4 < entry[14:0];
 
@@ -158,10 +159,10 @@ module arbiter_compete (
   // end beat, which never meets a subtraction because rows are a cycle apart.
   (* ram_style = "distributed" *)
   logic [21:0] sums [8];
-  logic [21:0] gain, gain_next, kept_sum;
-  logic store_6, moved;
-  logic [2:0] store_owner_6, sum_address;
-  logic [21:0] store_sum_6;
+  logic [21:0] gain = '0, gain_next, kept_sum;
+  logic store_6 = 1'b0, moved;
+  logic [2:0] store_owner_6 = '0, sum_address;
+  logic [21:0] store_sum_6 = '0;
 
   assign moved = write_5 && previous_5[18];
   assign gain_next = gain + (write_5 ? {7'd0, update_5[14:0]} : 22'd0);

@@ -6,15 +6,15 @@ module arbiter_divide (
   input  logic [16:0] product,
   input  logic take,
   output logic free,
-  output logic valid,
+  output logic valid = 1'b0,
   output logic [15:0] quality
 );
 
   // quotient of 16 sum / product, one bit a cycle
-  logic running, zero;
-  logic [3:0] step;
-  logic [16:0] remainder, divisor;
-  logic [11:0] shift;
+  logic running = 1'b0, zero = 1'b0;
+  logic [3:0] step = '0;
+  logic [16:0] remainder = '0, divisor = '0;
+  logic [11:0] shift = '0;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [18:0] trial;
   /* verilator lint_on UNUSEDSIGNAL */

@@ -9,9 +9,9 @@ module arbiter_hit_store (
   output logic [13:0] beat_data
 );
 
-  logic [8:0] write_pointer, read_pointer;
-  logic [9:0] stored;
-  logic [1:0] in_flight;
+  logic [8:0] write_pointer = '0, read_pointer = '0;
+  logic [9:0] stored = '0;
+  logic [1:0] in_flight = '0;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0] read_word;
   /* verilator lint_on UNUSEDSIGNAL */

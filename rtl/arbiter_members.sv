@@ -10,11 +10,11 @@ module arbiter_members (
   input  logic [15:0] band,
   input  logic row_last,
   output logic row_taken,
-  output logic beat_valid,
-  output logic beat_member,
-  output logic beat_end,
-  output logic [6:0] beat_index,
-  output logic [11:0] beat_hit
+  output logic beat_valid = 1'b0,
+  output logic beat_member = 1'b0,
+  output logic beat_end = 1'b0,
+  output logic [6:0] beat_index = '0,
+  output logic [11:0] beat_hit = '0
 );
 
   // hit copy for the member reads
@@ -27,8 +27,8 @@ module arbiter_members (
 
   // row queue; the issuing side keeps at most 16 rows between its issue and this queue
   logic [19:0] queue [16];
-  logic [3:0] queue_in, queue_out;
-  logic [4:0] queue_count;
+  logic [3:0] queue_in = '0, queue_out = '0;
+  logic [4:0] queue_count = '0;
   logic [15:0] kept;
   logic push, pop;
 
@@ -61,11 +61,11 @@ module arbiter_members (
 
   // one member a cycle, lowest lane first; its hit is read a cycle later from the
   // registered index
-  logic pick_valid, pick_member, pick_end;
-  logic [6:0] pick_index;
-  logic have, last;
-  logic [2:0] current_row;
-  logic [15:0] mask, rest;
+  logic pick_valid = 1'b0, pick_member = 1'b0, pick_end = 1'b0;
+  logic [6:0] pick_index = '0;
+  logic have = 1'b0, last = 1'b0;
+  logic [2:0] current_row = '0;
+  logic [15:0] mask = '0, rest;
   logic [3:0] lane;
 
   always_comb begin

@@ -27,11 +27,15 @@ module arbiter_recount #(
 
   localparam int STAGES = 5;
 
-  logic [STAGES:1] valid, setup;
+  logic [STAGES:1] valid = '0, setup = '0;
   logic [2:0] row [STAGES:1];
+  initial foreach (row[i]) row[i] = '0;
   logic [TAG_WIDTH-1:0] tag [STAGES:1];
+  initial foreach (tag[i]) tag[i] = '0;
   logic [21:0] low [4:1];
+  initial foreach (low[i]) low[i] = '0;
   logic [21:0] high [4:1];
+  initial foreach (high[i]) high[i] = '0;
 
   logic [21:0] square_x [16];
   logic [21:0] square_y [16];
@@ -61,9 +65,9 @@ module arbiter_recount #(
     logic [11:0] hits [8];
     logic [11:0] hit;
     logic [11:0] difference_x, difference_y;
-    logic [11:0] operand_x, operand_y;
-    logic [21:0] distance;
-    logic in_band;
+    logic [11:0] operand_x = '0, operand_y = '0;
+    logic [21:0] distance = '0;
+    logic in_band = 1'b0;
 
     always_ff @(posedge clock)
       if (load_write && load_index[3:0] == lane)

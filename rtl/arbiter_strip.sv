@@ -12,19 +12,19 @@ module arbiter_strip #(
   input  logic [2:0] band_row,
   input  logic [15:0] band,
   input  logic [TAG_WIDTH-1:0] band_tag,
-  output logic count_valid,
-  output logic [4:0] live_count,
-  output logic [TAG_WIDTH-1:0] count_tag
+  output logic count_valid = 1'b0,
+  output logic [4:0] live_count = '0,
+  output logic [TAG_WIDTH-1:0] count_tag = '0
 );
 
   logic [15:0] stripped [8];
   logic [15:0] stripped_row, kept, live;
-  logic clearing;
-  logic [2:0] clear_row;
+  logic clearing = 1'b1;
+  logic [2:0] clear_row = '0;
 
-  logic counted_valid;
-  logic [15:0] counted;
-  logic [TAG_WIDTH-1:0] counted_tag;
+  logic counted_valid = 1'b0;
+  logic [15:0] counted = '0;
+  logic [TAG_WIDTH-1:0] counted_tag = '0;
 
   // hits 16 row + lane below hit_count were loaded for the event
   always_comb begin

@@ -40,10 +40,10 @@ module async_fifo #(
   logic [WIDTH-1:0] memory [1 << ADDRESS_BITS];
 
   // write side; the read side sees entries up to the last committed one
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] committed;
-  logic [POINTER_BITS-1:0] committed_gray;
-  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] write_pointer = '0;
+  logic [POINTER_BITS-1:0] committed = '0;
+  logic [POINTER_BITS-1:0] committed_gray = '0;
+  logic [POINTER_BITS-1:0] read_gray = '0;
   logic [POINTER_BITS-1:0] read_gray_seen;
   logic [POINTER_BITS-1:0] read_seen;
   logic write;
@@ -77,7 +77,7 @@ module async_fifo #(
   );
 
   // read side, first-word fall-through from the asynchronous read port
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer = '0;
   logic [POINTER_BITS-1:0] write_gray_seen;
   logic [POINTER_BITS-1:0] write_seen;
   logic read;

@@ -21,7 +21,7 @@ module builder_map (
     return bits;
   endfunction
 
-  logic [1:0] lookup_block, host_block;
+  logic [1:0] lookup_block = '0, host_block = '0;
   logic [17:0] data_a [4];
   logic [17:0] data_b [4];
 

@@ -14,8 +14,8 @@ module clock_monitor #(
   output logic       select_sub,
   output logic       force_sub,
   output logic       hold,
-  output logic       exp_good,
-  output logic [3:0] lock_synced
+  output logic       exp_good = 1'b0,
+  output logic [3:0] lock_synced = '0
 );
 
   localparam int WINDOW_BITS = $clog2(WINDOW);
@@ -30,11 +30,11 @@ module clock_monitor #(
   } state_t;
 
   // sampled clocks and lock levels
-  (* async_reg = "true" *) logic [1:0] exp_sync;
-  (* async_reg = "true" *) logic [1:0] core_sync;
-  (* async_reg = "true" *) logic [3:0] lock_stage;
-  logic exp_previous;
-  logic core_previous;
+  (* async_reg = "true" *) logic [1:0] exp_sync = '0;
+  (* async_reg = "true" *) logic [1:0] core_sync = '0;
+  (* async_reg = "true" *) logic [3:0] lock_stage = '0;
+  logic exp_previous = 1'b0;
+  logic core_previous = 1'b0;
   logic exp_edge;
   logic core_edge;
 
@@ -51,9 +51,9 @@ module clock_monitor #(
   assign core_edge = core_sync[1] && !core_previous;
 
   // window counters
-  logic [WINDOW_BITS-1:0] window_count;
-  logic [COUNT_BITS-1:0] exp_count;
-  logic [COUNT_BITS-1:0] core_count;
+  logic [WINDOW_BITS-1:0] window_count = '0;
+  logic [COUNT_BITS-1:0] exp_count = '0;
+  logic [COUNT_BITS-1:0] core_count = '0;
   logic [COUNT_BITS-1:0] exp_total;
   logic [COUNT_BITS-1:0] core_total;
   logic window_end;
@@ -77,7 +77,7 @@ module clock_monitor #(
   // the window count alone would take up to two windows to notice a stopped clock
   logic [DEAD_BITS-1:0] since_edge;
   logic exp_dead;
-  logic dead_seen;
+  logic dead_seen = 1'b0;
 
   initial since_edge = DEAD_BITS'(DEAD_CYCLES);
 
@@ -96,7 +96,7 @@ module clock_monitor #(
 
   // lock must hold for the whole window that releases the domains
   logic locks_now;
-  logic locks_steady;
+  logic locks_steady = 1'b0;
 
   assign locks_now = lock_synced[0] && lock_synced[2] && (lock_synced[3] || !select_sub);
 
@@ -106,9 +106,9 @@ module clock_monitor #(
   end
 
   // window results are registered and acted on one cycle after the window ends
-  logic window_done;
-  logic exp_window_good;
-  logic core_window_good;
+  logic window_done = 1'b0;
+  logic exp_window_good = 1'b0;
+  logic core_window_good = 1'b0;
   logic exp_fail;
 
   always_ff @(posedge clock) begin
@@ -128,7 +128,7 @@ module clock_monitor #(
 
   // reference and hold sequence
   state_t state;
-  logic armed;
+  logic armed = 1'b0;
 
   initial state = HOLD_SUB;
 

@@ -143,10 +143,10 @@ module clock_reset #(
   (* keep *) always_ff @(posedge clk_eth) sources_reset <= monitor_reset;
 
   // soft reset pulses, stretched to 16 clk_eth cycles
-  logic [4:0] soft_reset;
+  logic [4:0] soft_reset = '0;
 
   for (genvar i = 0; i < 5; i++) begin : stretch
-    logic [3:0] count;
+    logic [3:0] count = '0;
 
     always_ff @(posedge clk_eth) begin
       if (sources_reset) count <= '0;

@@ -8,46 +8,46 @@ module core_registers
   // crossing from the register file
   input  logic         run_eth,
   input  core_config_t configuration_eth,
-  output logic         config_request,
+  output logic         config_request = 1'b0,
   input  logic         config_acknowledge,
   input  logic         core_request,
   input  logic         core_write,
   input  logic [13:0]  core_address,
   input  logic [31:0]  core_write_data,
-  output logic         core_acknowledge,
-  output logic [31:0]  core_read_data,
-  output logic         core_status,
+  output logic         core_acknowledge = 1'b0,
+  output logic [31:0]  core_read_data = '0,
+  output logic         core_status = 1'b0,
 
   // core units
-  output core_config_t configuration,
-  output logic         run,
-  output logic         core_ready,
+  output core_config_t configuration = '0,
+  output logic         run = 1'b0,
+  output logic         core_ready = 1'b0,
   input  logic         sweep_done,
-  output logic         map_write,
-  output logic [11:0]  map_address,
-  output logic [12:0]  map_write_data,
+  output logic         map_write = 1'b0,
+  output logic [11:0]  map_address = '0,
+  output logic [12:0]  map_write_data = '0,
   input  logic [12:0]  map_read_data,
-  output logic [PLANES-1:0] pattern_write,
-  output logic [PLANES*8-1:0] pattern_address,
-  output logic [PLANES*13-1:0] pattern_write_data,
+  output logic [PLANES-1:0] pattern_write = '0,
+  output logic [PLANES*8-1:0] pattern_address = '0,
+  output logic [PLANES*13-1:0] pattern_write_data = '0,
   input  logic [PLANES*13-1:0] pattern_read_data,
   input  logic         counters_ready,
-  output logic         counter_request,
-  output logic [6:0]   counter_index,
+  output logic         counter_request = 1'b0,
+  output logic [6:0]   counter_index = '0,
   input  logic         counter_valid,
   input  logic [31:0]  counter_data,
   input  logic [LINKS*32-1:0] link_eye,
   input  logic         frame_sent,
   input  logic         late_event,
   input  logic [31:0]  spy_gaps,
-  output logic         test_snapshot,
-  output logic [2:0]   test_link,
-  output logic [3:0]   test_word,
+  output logic         test_snapshot = 1'b0,
+  output logic [2:0]   test_link = '0,
+  output logic [3:0]   test_word = '0,
   input  logic         test_done,
   input  logic [16:0]  test_data
 );
   // synchronizers
-  logic [1:0] eth_reset_sync, run_sync, request_sync, acknowledge_sync;
+  logic [1:0] eth_reset_sync = '0, run_sync = '0, request_sync = '0, acknowledge_sync = '0;
 
   always_ff @(posedge clock) begin
     eth_reset_sync <= {eth_reset_sync[0], reset_eth};
@@ -62,8 +62,8 @@ module core_registers
 
   // configuration copy, reloaded while the run is off and once after every core reset
   typedef enum logic [1:0] {LOAD_IDLE, LOAD_REQUEST, LOAD_RELEASE} load_state_t;
-  load_state_t load_state;
-  logic loaded, fresh, load_in_run, load_done;
+  (* fsm_encoding = "auto" *) load_state_t load_state = LOAD_IDLE;
+  logic loaded = 1'b0, fresh = 1'b0, load_in_run = 1'b0, load_done = 1'b0;
 
   always_ff @(posedge clock) begin
     if (handshake_reset) begin
@@ -124,7 +124,7 @@ module core_registers
   end
 
   // host accesses to maps, patterns and counters
-  logic [31:0] events_out, late_count;
+  logic [31:0] events_out = '0, late_count = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -142,12 +142,12 @@ module core_registers
     ACCESS_IDLE, ACCESS_WAIT, ACCESS_WAIT_MORE, ACCESS_COUNT, ACCESS_SETTLE, ACCESS_TAKE,
     ACCESS_HOLD, TEST_CHECK, TEST_RELEASE, TEST_REQUEST, TEST_READ
   } access_state_t;
-  (* fsm_encoding = "none" *) access_state_t access_state;
-  logic [1:0] region;
-  logic [2:0] plane;
-  logic [6:0] counter;
-  logic [1:0] settle;
-  logic [31:0] counter_value, counter_read;
+  (* fsm_encoding = "none" *) access_state_t access_state = ACCESS_IDLE;
+  logic [1:0] region = '0;
+  logic [2:0] plane = '0;
+  logic [6:0] counter = '0;
+  logic [1:0] settle = '0;
+  logic [31:0] counter_value, counter_read = '1;
 
   always_comb begin
     case (counter[1:0])
@@ -159,7 +159,7 @@ module core_registers
 
   // The map and the lane lists answer from the builder and the planes, so their words are
   // registered here every cycle and taken in ACCESS_TAKE, nine cycles after the address.
-  logic [12:0] map_data_near, pattern_data_near;
+  logic [12:0] map_data_near = '0, pattern_data_near = '0;
 
   always_ff @(posedge clock) begin
     map_data_near <= map_read_data;
@@ -167,7 +167,7 @@ module core_registers
   end
 
   // LINK_EYE sits at counter addresses 0x68 to 0x6F
-  logic [31:0] eye_word;
+  logic [31:0] eye_word = '0;
   logic eye_address;
 
   assign eye_address = counter[6:3] == 4'b1101;
@@ -181,10 +181,10 @@ module core_registers
   // core.
   localparam int TEST_LATENCY = 7;
 
-  logic snapshot_valid;
-  logic [2:0] snapshot_link;
-  logic [7:0] test_wait;
-  logic test_saturated;
+  logic snapshot_valid = 1'b0;
+  logic [2:0] snapshot_link = '0;
+  logic [7:0] test_wait = '0;
+  logic test_saturated = 1'b0;
 
   // Every read loads counter_read before it is used, so it has no reset. Saturated bit
   // errors read as all ones; the flag comes with the high half, which is read first.

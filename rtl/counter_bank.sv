@@ -4,11 +4,11 @@ module counter_bank #(
   input  logic clock,
   input  logic reset,
   input  logic [COUNTERS-1:0] increment,
-  output logic ready,
+  output logic ready = 1'b0,
   input  logic read,
   input  logic [6:0] read_index,
-  output logic read_valid,
-  output logic [31:0] read_data
+  output logic read_valid = 1'b0,
+  output logic [31:0] read_data = '0
 );
 
   // A round shorter than four slots would read a word before its last write lands.
@@ -17,8 +17,8 @@ module counter_bank #(
   localparam int PENDING_BITS = 5;
 
   // round position
-  logic [6:0] slot;
-  logic clearing;
+  logic [6:0] slot = '0;
+  logic clearing = 1'b1;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -33,12 +33,13 @@ module counter_bank #(
   end
 
   // The pulses come from both sides of the device, so they are registered on arrival.
-  logic [COUNTERS-1:0] arrived;
+  logic [COUNTERS-1:0] arrived = '0;
 
   always_ff @(posedge clock) arrived <= reset ? '0 : increment;
 
   // pending pulses, taken and restarted when the round visits the counter
   logic [PENDING_BITS-1:0] pending [COUNTERS];
+  initial foreach (pending[i]) pending[i] = '0;
   logic [7:0] member_select;
   logic [GROUPS-1:0] group_select;
 
@@ -63,8 +64,9 @@ module counter_bank #(
 
   // take the pending count of the visited counter, in two mux steps
   logic [PENDING_BITS-1:0] group_pending [GROUPS];
-  logic [6:0] take_address;
-  logic take_valid, take_clearing;
+  initial foreach (group_pending[i]) group_pending[i] = '0;
+  logic [6:0] take_address = '0;
+  logic take_valid = 1'b0, take_clearing = 1'b0;
 
   always_ff @(posedge clock) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -81,10 +83,10 @@ module counter_bank #(
   // the round never reads a word in the cycle it is written and the host read bypasses
   // such a write
   (* no_rw_check *) logic [31:0] count_memory [ROUND];
-  logic [31:0] stored;
-  logic [PENDING_BITS-1:0] amount;
-  logic [6:0] add_address;
-  logic add_valid, add_clearing;
+  logic [31:0] stored = '0;
+  logic [PENDING_BITS-1:0] amount = '0;
+  logic [6:0] add_address = '0;
+  logic add_valid = 1'b0, add_clearing = 1'b0;
 
   always_ff @(posedge clock) begin
     stored <= count_memory[take_address];
@@ -95,9 +97,9 @@ module counter_bank #(
   end
 
   // add; the clearing round writes the pending count alone
-  logic [31:0] sum;
-  logic [6:0] write_address;
-  logic write;
+  logic [31:0] sum = '0;
+  logic [6:0] write_address = '0;
+  logic write = 1'b0;
 
   always_ff @(posedge clock) begin
     sum <= (add_clearing ? 32'd0 : stored) + 32'(amount);
@@ -120,10 +122,10 @@ module counter_bank #(
     ready <= !reset && !clearing && !take_clearing && !add_clearing;
 
   // host read
-  logic request_address, request_data;
-  logic [6:0] index;
-  logic [31:0] host_word, bypass_word;
-  logic collide, in_range;
+  logic request_address = 1'b0, request_data = 1'b0;
+  logic [6:0] index = '0;
+  logic [31:0] host_word = '0, bypass_word = '0;
+  logic collide = 1'b0, in_range = 1'b0;
 
   always_ff @(posedge clock) begin
     request_address <= read;

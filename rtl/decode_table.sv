@@ -161,7 +161,7 @@ module decode_table (
     for (int c = 0; c < 1024; c++)
       rom[c] = entry(10'(c));
 
-  logic [14:0] word;
+  logic [14:0] word = '0;
 
   always_ff @(posedge clock)
     word <= rom[code];

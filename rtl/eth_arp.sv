@@ -18,8 +18,8 @@ module eth_arp #(
   localparam int FRAME_BYTES = 42;
 
   // frames are registered on entry, so the fan-out of the bytes starts here
-  logic in_valid, in_end, in_good;
-  logic [7:0] in_data;
+  logic in_valid = 1'b0, in_end = 1'b0, in_good = 1'b0;
+  logic [7:0] in_data = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -35,19 +35,19 @@ module eth_arp #(
 
   always_ff @(posedge clock) in_data <= frame_data;
 
-  logic [FRAME_BYTES-1:0] at;
-  logic match, broadcast, unicast, first;
-  logic [1:0] closing;
-  logic compare_late, address_late, differs, all_ones, ours;
-  logic [47:0] sender_mac;
-  logic [31:0] sender_ip;
-  logic [7:0] expected, compare_data, compare_expected, address_expected, address_expected_r;
-  logic check, compare, address_compare;
-  logic address_zone, mac_zone, ip_zone, long_enough;
-  logic [2:0] address_byte;
+  logic [FRAME_BYTES-1:0] at = 42'h00000000001;
+  logic match = 1'b1, broadcast = 1'b1, unicast = 1'b1, first = 1'b1;
+  logic [1:0] closing = '0;
+  logic compare_late = 1'b0, address_late = 1'b0, differs = 1'b0, all_ones = 1'b0, ours = 1'b0;
+  logic [47:0] sender_mac = '0;
+  logic [31:0] sender_ip = '0;
+  logic [7:0] expected, compare_data = '0, compare_expected = 8'h14, address_expected, address_expected_r = 8'h43;
+  logic check, compare = 1'b0, address_compare = 1'b0;
+  logic address_zone = 1'b1, mac_zone = 1'b0, ip_zone = 1'b0, long_enough = 1'b0;
+  logic [2:0] address_byte = '0;
 
   // one reply is kept, a request that finds it busy is dropped
-  logic pending, listening;
+  logic pending = 1'b0, listening = 1'b0;
 
   // fixed bytes of an ipv4 arp request, by one-hot position
   localparam logic [8*10-1:0] REQUEST_FIELDS = 80'h0806_0001_0800_0604_0001;
@@ -160,11 +160,11 @@ module eth_arp #(
 
   // reply bytes in groups of eight, shifted out from the top of a register
   logic [63:0] group [6];
-  logic [63:0] reply_shift, next_group, group_choice;
-  logic [5:0] following;
-  logic [7:0] group_byte;
-  logic [5:0] reply_count;
-  logic accept;
+  logic [63:0] reply_shift = 64'h0000000000000200, next_group = '0, group_choice;
+  logic [5:0] following = '0;
+  logic [7:0] group_byte = '0;
+  logic [5:0] reply_count = '0;
+  logic accept = 1'b0;
 
   assign group[0] = {sender_mac, MAC_ADDRESS[47:32]};
   assign group[1] = {MAC_ADDRESS[31:0], 16'h0806, 16'h0001};
@@ -197,10 +197,10 @@ module eth_arp #(
   // their own always_ff blocks stop synthesis from merging them. The bridge testbench checks
   // in every cycle that the copies agree, that no byte is produced into a full pair and that a
   // started reply never finds the pair empty.
-  logic sending, produce, produce_last;
-  logic produce_out, produce_wide;
-  logic out_valid, spare_valid, out_last, spare_last;
-  logic [7:0] out_byte, spare_byte;
+  logic sending = 1'b0, produce = 1'b0, produce_last = 1'b0;
+  logic produce_out = 1'b0, produce_wide = 1'b0;
+  logic out_valid = 1'b0, spare_valid = 1'b0, out_last = 1'b0, spare_last = 1'b0;
+  logic [7:0] out_byte = '0, spare_byte = '0;
   logic decide;
 
   always_comb begin

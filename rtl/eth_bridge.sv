@@ -136,7 +136,7 @@ module eth_bridge
 
   // transmit arbiter, a frame keeps the mac until its last byte
   typedef enum logic [1:0] {NONE, ARP, UDP} grant_t;
-  grant_t grant;
+  grant_t grant = NONE;
 
   always_ff @(posedge clock_eth) begin
     if (reset_mac)
@@ -159,7 +159,7 @@ module eth_bridge
   assign udp_ready = grant == UDP && mac_ready;
 
   // host protocol
-  logic [31:0] cycle_count;
+  logic [31:0] cycle_count = '0;
   logic access_request, access_write, access_done, protocol_idle;
   logic [31:0] access_address, access_write_data, access_read_data;
   logic [2:0] access_status;

@@ -7,15 +7,15 @@ module eth_mac_rx (
 
   input  logic       clock_eth,
   input  logic       reset_eth,
-  output logic       frame_valid,
-  output logic [7:0] frame_data,
-  output logic       frame_end,
-  output logic       frame_good
+  output logic       frame_valid = 1'b0,
+  output logic [7:0] frame_data = '0,
+  output logic       frame_end = 1'b0,
+  output logic       frame_good = 1'b0
 );
   localparam logic [31:0] RESIDUE = 32'hDEBB_20E3;
 
   // both ends of the crossing are held in reset while either domain is
-  logic [1:0] eth_reset_at_rx, rx_reset_at_eth;
+  logic [1:0] eth_reset_at_rx = '0, rx_reset_at_eth = '0;
   logic hold_rx, hold_eth;
 
   always_ff @(posedge clock_rx) eth_reset_at_rx <= {eth_reset_at_rx[0], reset_eth};
@@ -33,11 +33,13 @@ module eth_mac_rx (
 
   // frame fifo entries are {end, good, data}
   logic [9:0] entries [16];
-  logic [4:0] write_pointer, read_pointer;
-  logic [4:0] write_gray, read_gray;
+  logic [4:0] write_pointer = '0, read_pointer = '0;
+  logic [4:0] write_gray = '0, read_gray = '0;
   logic [4:0] read_gray_at_rx [2];
+  initial foreach (read_gray_at_rx[i]) read_gray_at_rx[i] = '0;
   logic [4:0] write_gray_at_eth [2];
-  logic full, empty;
+  initial foreach (write_gray_at_eth[i]) write_gray_at_eth[i] = '0;
+  logic full = 1'b1, empty;
   logic write_enable;
   logic [9:0] write_entry;
 
@@ -60,7 +62,7 @@ module eth_mac_rx (
 
   // Full is registered and taken as full already one entry ahead, from a read pointer one cycle
   // old, so it is never late; the fifo then holds fifteen entries.
-  logic [4:0] write_gray_ahead, full_gray;
+  logic [4:0] write_gray_ahead = 5'h01, full_gray;
   logic [4:0] write_pointer_ahead;
 
   assign full_gray = {~read_gray_at_rx[1][4:3], read_gray_at_rx[1][2:0]};
@@ -104,13 +106,13 @@ module eth_mac_rx (
 
   // preamble, data and fcs on clk_rx
   typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, DISCARD} state_t;
-  state_t state;
-  logic [31:0] crc, crc_shifted, byte_part, byte_part_next;
-  logic [31:0] delay;
-  logic [2:0] delay_count;
-  logic bad, end_pending, end_good;
-  logic crc_step, residue_ok;
-  logic [1:0] closing;
+  (* fsm_encoding = "auto" *) state_t state = IDLE;
+  logic [31:0] crc = '1, crc_shifted, byte_part = '0, byte_part_next;
+  logic [31:0] delay = '0;
+  logic [2:0] delay_count = '0;
+  logic bad = 1'b0, end_pending = 1'b0, end_good = 1'b0;
+  logic crc_step = 1'b0, residue_ok = 1'b0;
+  logic [1:0] closing = '0;
 
   // The fcs is linear in its state and its data, so the part of each byte is registered with
   // the byte and the state part alone remains in the loop. The fcs is therefore final one cycle

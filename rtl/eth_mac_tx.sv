@@ -2,24 +2,24 @@ module eth_mac_tx (
   input  logic       clock,
   input  logic       reset,
   input  logic       data_valid,
-  output logic       data_ready,
+  output logic       data_ready = 1'b0,
   input  logic [7:0] data,
   input  logic       data_last,
-  output logic [7:0] tx_data,
-  output logic       tx_enable,
+  output logic [7:0] tx_data = '0,
+  output logic       tx_enable = 1'b0,
   output logic       idle
 );
   localparam int MINIMUM_BYTES = 60;
   localparam int GAP_BYTES = 12;
 
   typedef enum logic [2:0] {IDLE, PREAMBLE, PAYLOAD, PAD, FCS, GAP} state_t;
-  state_t state;
-  logic [5:0] count;
-  logic [31:0] crc, crc_next;
-  logic [7:0] held;
-  logic held_last;
+  (* fsm_encoding = "auto" *) state_t state = IDLE;
+  logic [5:0] count = '0;
+  logic [31:0] crc = '1, crc_next;
+  logic [7:0] held = '0;
+  logic held_last = 1'b0;
   // set once the byte in PAYLOAD is the sixtieth or a later one
-  logic long_enough;
+  logic long_enough = 1'b0;
 
   // Each byte is taken one cycle before it is sent, so the fcs sees only registers. The source
   // must present a byte in every cycle from the start frame delimiter to the last byte.

@@ -11,10 +11,10 @@ module eth_protocol (
   input  logic [47:0] source_mac,
   input  logic [31:0] source_ip,
   input  logic [15:0] source_port,
-  output logic        request_ready,
+  output logic        request_ready = 1'b0,
 
   // replies to eth_udp
-  output logic        send_start,
+  output logic        send_start = 1'b0,
   output logic [47:0] send_mac,
   output logic [31:0] send_ip,
   output logic [15:0] send_port,
@@ -26,7 +26,7 @@ module eth_protocol (
   output logic        stream_last,
 
   // register file
-  output logic        access_request,
+  output logic        access_request = 1'b0,
   output logic        access_write,
   output logic [31:0] access_address,
   output logic [31:0] access_write_data,
@@ -130,7 +130,7 @@ module eth_protocol (
     IDLE, LOOKUP, CHOOSE, SELECT, FETCH, CHECK, COMPARE, RESOLVE, DECIDE, READ_TYPE, READ_WAIT, READ_ADDRESS, READ_DATA, READ_LAST,
     ACCESS, ACCESS_WAIT, FILL, WRITE_TYPE, WRITE_ADDRESS, WRITE_DATA, HEADER, STORE, SEND, SENDING
   } state_t;
-  state_t state;
+  (* fsm_encoding = "auto" *) state_t state = IDLE;
 
   // the reset is registered again for each part, so each fan-out stays local; the parts leave
   // reset together, two cycles after the domain reset ends
@@ -156,8 +156,8 @@ module eth_protocol (
   // engine (a 6.7 ns route into the byte compares on seed 1 of the fifteenth full run), so
   // they pass a register stage of their own first; every input of the datagram is delayed
   // alike, and the addresses of the sender hold long after the end.
-  logic        datagram_valid, datagram_end, datagram_good;
-  logic [7:0]  datagram_data;
+  logic        datagram_valid = 1'b0, datagram_end = 1'b0, datagram_good = 1'b0;
+  logic [7:0]  datagram_data = '0;
 
   always_ff @(posedge clock) begin
     if (reset_capture) begin
@@ -174,10 +174,10 @@ module eth_protocol (
 
   // datagrams are registered on entry, the addresses of the sender hold long after the end;
   // the compares that the checks need are made on the way in and registered with the byte
-  logic        in_valid, in_end, in_good;
-  logic [7:0]  in_data;
-  logic        byte_zero, byte_one, byte_version, byte_open, byte_close, byte_above_close;
-  logic        byte_read, byte_write, byte_block, byte_magic_high, byte_magic_low;
+  logic        in_valid = 1'b0, in_end = 1'b0, in_good = 1'b0;
+  logic [7:0]  in_data = '0;
+  logic        byte_zero = 1'b0, byte_one = 1'b0, byte_version = 1'b0, byte_open = 1'b0, byte_close = 1'b0, byte_above_close = 1'b0;
+  logic        byte_read = 1'b0, byte_write = 1'b0, byte_block = 1'b0, byte_magic_high = 1'b0, byte_magic_low = 1'b0;
 
   always_ff @(posedge clock) begin
     if (reset_capture) begin
@@ -209,42 +209,42 @@ module eth_protocol (
   // request capture
   // Header bytes and operation bytes are placed by one-hot positions, and each field that the
   // checks need is compared as it passes, so the checks later read single flags.
-  logic        pending;
-  logic        receiving, capturing, operations, in_operations, take;
+  logic        pending = 1'b0;
+  logic        receiving = 1'b0, capturing = 1'b0, operations = 1'b0, in_operations = 1'b0, take;
   // collecting drives no logic; the bridge testbench checks that the header zones imply it
   /* verilator lint_off UNUSEDSIGNAL */
   logic        collecting;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        command_at, session_zone, sequence_zone, count_zone;
-  logic        take_operation, take_word;
-  logic [15:0] header_at;
-  logic [11:0] op_at;
-  logic [3:0]  lane;
-  logic [23:0] shift;
-  logic [8:0]  word_index;
-  logic        words_full, words_last;
-  logic        type_single, type_block;
-  logic        count_high_zero, count_high_one, count_high_bit;
-  logic        capture_single, capture_block;
-  logic [10:0] capture_bytes;
-  logic [15:0] ops_seen;
-  logic        op_bad;
-  logic [17:0] reply_bytes;
-  logic [31:0] crc, crc_next;
+  logic        command_at = 1'b0, session_zone = 1'b0, sequence_zone = 1'b0, count_zone = 1'b0;
+  logic        take_operation = 1'b0, take_word = 1'b0;
+  logic [15:0] header_at = 16'h0001;
+  logic [11:0] op_at = '0;
+  logic [3:0]  lane = '0;
+  logic [23:0] shift = '0;
+  logic [8:0]  word_index = '0;
+  logic        words_full = 1'b0, words_last = 1'b0;
+  logic        type_single = 1'b0, type_block = 1'b0;
+  logic        count_high_zero = 1'b0, count_high_one = 1'b0, count_high_bit = 1'b0;
+  logic        capture_single = 1'b0, capture_block = 1'b0;
+  logic [10:0] capture_bytes = '0;
+  logic [15:0] ops_seen = '0;
+  logic        op_bad = 1'b0;
+  logic [17:0] reply_bytes = '0;
+  logic [31:0] crc = '0, crc_next;
 
-  logic        magic_high_ok, magic_ok, version_ok, command_open, command_close, command_bad;
-  logic [6:0]  request_command;
-  logic [31:0] request_session, request_sequence;
-  logic [15:0] request_op_count;
-  logic [47:0] request_mac;
-  logic [31:0] request_ip;
-  logic [15:0] request_port;
+  logic        magic_high_ok = 1'b0, magic_ok = 1'b0, version_ok = 1'b0, command_open = 1'b0, command_close = 1'b0, command_bad = 1'b0;
+  logic [6:0]  request_command = '0;
+  logic [31:0] request_session = '0, request_sequence = '0;
+  logic [15:0] request_op_count = '0;
+  logic [47:0] request_mac = '0;
+  logic [31:0] request_ip = '0;
+  logic [15:0] request_port = '0;
 
-  logic [31:0] capture_data;
+  logic [31:0] capture_data = '0;
 
   // The crc is linear in its state and its data, so the part of each byte is taken with the
   // byte and the state part alone remains in the loop.
-  logic [31:0] crc_shifted, byte_part, byte_part_next;
+  logic [31:0] crc_shifted, byte_part = '0, byte_part_next;
 
   eth_crc32 operations_crc (.crc_in(crc), .data(8'h00), .crc_out(crc_shifted));
   eth_crc32 byte_crc (.crc_in(32'h0), .data(datagram_data), .crc_out(byte_part_next));
@@ -309,12 +309,12 @@ module eth_protocol (
   (* keep *) always_ff @(posedge clock) take_word <= !reset_capture && operation_next;
 
   // the end of a captured datagram, a cycle ahead, to take the sender's addresses
-  logic sender_end;
+  logic sender_end = 1'b0;
 
   always_ff @(posedge clock) sender_end <= !reset_capture && datagram_end && capturing;
 
   // one pulse between the fifteenth and the sixteenth header byte
-  logic ops_begin;
+  logic ops_begin = 1'b0;
 
   always_ff @(posedge clock) ops_begin <= !reset_capture && take && header_at[14];
 
@@ -467,9 +467,9 @@ module eth_protocol (
   end
 
   // request checks, free running on registers that hold while the request is pending
-  logic [1:0] op_count_equal;
-  logic       reply_too_long, malformed_body, header_bad, no_operations, one_operation;
-  logic [1:0] reply_above;
+  logic [1:0] op_count_equal = '0;
+  logic       reply_too_long = 1'b0, malformed_body = 1'b0, header_bad = 1'b0, no_operations = 1'b0, one_operation = 1'b0;
+  logic [1:0] reply_above = '0;
 
   always_ff @(posedge clock) begin
     op_count_equal <= {ops_seen[15:8] == request_op_count[15:8], ops_seen[7:0] == request_op_count[7:0]};
@@ -482,16 +482,20 @@ module eth_protocol (
   end
 
   // client table
-  logic [CLIENTS-1:0] entry_valid;
+  logic [CLIENTS-1:0] entry_valid = '0;
   logic [31:0] entry_ip [CLIENTS];
+  initial foreach (entry_ip[i]) entry_ip[i] = '0;
   logic [15:0] entry_port [CLIENTS];
+  initial foreach (entry_port[i]) entry_port[i] = '0;
   logic [1:0] entry_age [CLIENTS];
-  logic [31:0] session_counter;
+  initial foreach (entry_age[i]) entry_age[i] = 2'(i);
+  logic [31:0] session_counter = '0;
 
   // the address and port compares are split by byte and registered, and the choice of the entry
   // is registered too; a request waits in LOOKUP and CHOOSE for them
   logic [5:0] entry_equal [CLIENTS];
-  logic [CLIENTS-1:0] hit;
+  initial foreach (entry_equal[i]) entry_equal[i] = '0;
+  logic [CLIENTS-1:0] hit = '0;
 
   always_ff @(posedge clock)
     for (int i = 0; i < CLIENTS; i++) begin
@@ -503,31 +507,31 @@ module eth_protocol (
     end
 
   // session words of the selected client: session, last sequence, crc of its operations, cached reply length
-  logic [31:0] entry_session, entry_sequence, entry_crc, expected_sequence;
-  logic entry_cached, entry_dirty;
-  logic [10:0] entry_length;
+  logic [31:0] entry_session = '0, entry_sequence = '0, entry_crc = '0, expected_sequence = '0;
+  logic entry_cached = 1'b1, entry_dirty = 1'b0;
+  logic [10:0] entry_length = '0;
 
   // each multi-cycle step has its own one-hot phase, which runs out by itself, so a phase bit
   // alone enables the registers of that step
-  logic [5:0] fetch_phase;
-  logic [3:0] header_phase, store_phase;
-  logic header_commit;
+  logic [5:0] fetch_phase = '0;
+  logic [3:0] header_phase = '0, store_phase = '0;
+  logic header_commit = 1'b0;
 
   logic found, free_found;
-  logic [1:0] found_index, free_index, oldest_index, client, next_client, chosen, client_age;
-  logic [CLIENTS-1:0] chosen_select;
-  logic [CLIENTS-1:0] client_select;
-  logic [3:0] session_equal, sequence_equal, expected_equal, crc_equal;
-  logic found_r, same_session_r, replay_r, next_in_order_r, malformed_r, header_bad_r;
-  logic command_open_r, command_close_r, touching;
+  logic [1:0] found_index, free_index, oldest_index, client = '0, next_client, chosen = '0, client_age = '0;
+  logic [CLIENTS-1:0] chosen_select = '0;
+  logic [CLIENTS-1:0] client_select = '0;
+  logic [3:0] session_equal = '0, sequence_equal = '0, expected_equal = '0, crc_equal = '0;
+  logic found_r = 1'b0, same_session_r = 1'b0, replay_r = 1'b0, next_in_order_r = 1'b0, malformed_r = 1'b0, header_bad_r = 1'b0;
+  logic command_open_r = 1'b0, command_close_r = 1'b0, touching = 1'b0;
 
   // outcome bits are high in DECIDE only
   typedef enum int {
     MALFORMED_HEADER, OPENED, NO_SESSION, CLOSED, REPLAYED, OUT_OF_ORDER, MALFORMED_BODY, EXECUTED
   } outcome_t;
-  logic [7:0] outcome, verdict;
-  logic [CLIENTS-1:0] entry_open;
-  logic opening;
+  logic [7:0] outcome = '0, verdict;
+  logic [CLIENTS-1:0] entry_open = '0;
+  logic opening = 1'b0;
 
   always_comb begin
     found = 1'b0;
@@ -557,7 +561,7 @@ module eth_protocol (
   // only the hit is decided in the cycle itself (the ages reached the chosen entry through six
   // LUT levels and a 3.4 ns route on seed 2 of the twenty-second full run). The bridge
   // testbench checks in every CHOOSE that the register equals the choice on present values.
-  logic [1:0] spare_choice, spare_choice_now;
+  logic [1:0] spare_choice = '0, spare_choice_now;
 
   assign spare_choice_now = free_found ? free_index : oldest_index;
 
@@ -613,36 +617,36 @@ module eth_protocol (
   localparam int FROM_STORE = 8;
   localparam int SOURCES = 12;
 
-  logic        write_go, write_step;
-  logic [10:0] write_address, step_address, engine_read_address;
-  logic [31:0] engine_write_data, write_word, write_word_low, step_word, step_word_low;
-  logic [SOURCES-1:0] write_from;
-  logic [10:0] reply_pointer, data_pointer, header_base, client_slot;
-  logic [10:0] reply_next, reply_after, reply_data_start;
-  logic [15:0] ops_left;
-  logic        last_op;
-  logic [8:0]  words_left;
-  logic        last_word;
-  logic [7:0]  op_type;
-  logic        op_read, op_write, op_block;
-  logic [15:0] op_count;
-  logic [31:0] op_address, data_field;
-  logic [7:0]  op_status;
-  logic [31:0] header_session, header_sequence;
-  logic [15:0] header_op_count;
-  logic [7:0]  header_status;
-  logic        header_execute;
-  logic [10:0] stream_base, stream_length;
-  logic        stream_start;
-  logic        touch;
-  logic [CLIENTS-1:0] touch_select;
-  logic [1:0]  touch_age;
+  logic        write_go = 1'b0, write_step = 1'b0;
+  logic [10:0] write_address = '0, step_address = '0, engine_read_address;
+  logic [31:0] engine_write_data = '0, write_word, write_word_low, step_word = '0, step_word_low = '0;
+  logic [SOURCES-1:0] write_from = '0;
+  logic [10:0] reply_pointer = '0, data_pointer = '0, header_base = '0, client_slot = '0;
+  logic [10:0] reply_next = '0, reply_after = '0, reply_data_start = '0;
+  logic [15:0] ops_left = '0;
+  logic        last_op = 1'b0;
+  logic [8:0]  words_left = '0;
+  logic        last_word = 1'b0;
+  logic [7:0]  op_type = '0;
+  logic        op_read = 1'b0, op_write = 1'b0, op_block = 1'b0;
+  logic [15:0] op_count = '0;
+  logic [31:0] op_address = '0, data_field = '0;
+  logic [7:0]  op_status = '0;
+  logic [31:0] header_session = '0, header_sequence = '0;
+  logic [15:0] header_op_count = '0;
+  logic [7:0]  header_status = '0;
+  logic        header_execute = 1'b0;
+  logic [10:0] stream_base = '0, stream_length = '0;
+  logic        stream_start = 1'b0;
+  logic        touch = 1'b0;
+  logic [CLIENTS-1:0] touch_select = '0;
+  logic [1:0]  touch_age = '0;
 
   // The register file's done pulse is registered here first and the engine acts on the copy,
   // a cycle later. The register file holds the status and the read data from its done pulse
   // to the next request, so the copy sees them unchanged. On seed 1 of the eighteenth full
   // run the pulse reached the 32 enables of the access address over a 9.2 ns route.
-  logic access_done_near;
+  logic access_done_near = 1'b0;
 
   (* keep *) always_ff @(posedge clock) access_done_near <= !reset_engine && access_done;
 
@@ -952,7 +956,7 @@ module eth_protocol (
   // The data field loads from registered state flags. The state decode drove its 32 inputs
   // over one long route, which limited clk_eth to 107 MHz on one seed. request_data is high
   // exactly in READ_LAST and read_waiting exactly in ACCESS_WAIT of a read operation.
-  logic request_data, read_waiting;
+  logic request_data = 1'b0, read_waiting = 1'b0;
 
   always_ff @(posedge clock) begin
     request_data <= !reset_engine && state == READ_DATA;
@@ -965,7 +969,7 @@ module eth_protocol (
   // file holds its read data and status from its done pulse until the next request, so
   // access_word equals the checked word when access_done_near loads it; the bridge testbench
   // checks that in every load.
-  logic [31:0] access_word;
+  logic [31:0] access_word = '0;
 
   always_ff @(posedge clock)
     access_word <= access_good ? access_read_data : 32'h0;
@@ -1112,17 +1116,17 @@ module eth_protocol (
   assign idle = state == IDLE && !pending && !receiving;
 
   // reply stream, one word read ahead, bytes shifted out from the top of the current word
-  logic        streaming, current_valid, next_valid;
-  logic [1:0]  read_pending;
-  logic [31:0] current_word, next_word;
-  logic [1:0]  byte_select;
-  logic [10:0] stream_address, bytes_left;
-  logic        bytes_one, bytes_two;
-  logic [9:0]  stream_words;
-  logic        words_remain;
+  logic        streaming = 1'b0, current_valid = 1'b0, next_valid = 1'b0;
+  logic [1:0]  read_pending = '0;
+  logic [31:0] current_word = '0, next_word = '0;
+  logic [1:0]  byte_select = '0;
+  logic [10:0] stream_address, bytes_left = '0;
+  logic        bytes_one = 1'b0, bytes_two = 1'b0;
+  logic [9:0]  stream_words = '0;
+  logic        words_remain = 1'b0;
   logic        stream_read;
-  logic        produce, word_finished, finishing;
-  logic        length_one, length_two, length_zero;
+  logic        produce, word_finished, finishing = 1'b0;
+  logic        length_one = 1'b0, length_two = 1'b0, length_zero = 1'b0;
 
   // the length is set at least a cycle before the stream starts
   always_ff @(posedge clock) begin
@@ -1137,17 +1141,17 @@ module eth_protocol (
   // the output register takes the entry, so every path between the two sides starts and ends
   // at a register. The credit loop is four cycles, so eight entries keep a byte per cycle.
   localparam int QUEUE = 8;
-  logic       has_credit, credit_return;
-  logic [3:0] credits, credits_next;
-  logic       send_valid, send_last;
-  logic [7:0] send_byte;
-  logic       out_valid, out_last;
-  logic [7:0] out_byte;
+  logic       has_credit = 1'b1, credit_return = 1'b0;
+  logic [3:0] credits = 4'h8, credits_next;
+  logic       send_valid = 1'b0, send_last = 1'b0;
+  logic [7:0] send_byte = '0;
+  logic       out_valid = 1'b0, out_last = 1'b0;
+  logic [7:0] out_byte = '0;
 
   // The read decision takes its own copy of next_valid, so the original stays with the word
   // registers that it enables and the copy with the read counters (on seed 1 of the
   // fifteenth full run next_valid reached both over routes of 3.8 and 4.8 ns).
-  logic next_valid_read;
+  logic next_valid_read = 1'b0;
 
   // The read decision is a register, loaded with the same test on the next values of its
   // inputs, so the enables of the read counters and of the memory ports' address copies start
@@ -1325,7 +1329,7 @@ module eth_protocol (
   // byte has left, so the queue is empty and every credit home when the next one starts.
   logic       reset_output;
   logic [8:0] queue [QUEUE];
-  logic [3:0] queue_write, queue_read;
+  logic [3:0] queue_write = '0, queue_read = '0;
   logic       queue_take;
 
   initial reset_output = 1'b1;
@@ -1361,8 +1365,8 @@ module eth_protocol (
   // Per-lane copies of the registers that drive the memory ports, each updated exactly as its
   // original above; keep stops synthesis from merging them back into one.
   for (genvar byte_lane = 0; byte_lane < 4; byte_lane++) begin : port_copy
-    logic        engine_write_c, capture_write_c, streaming_c;
-    logic [10:0] engine_write_address_c, capture_address_c, stream_address_c, engine_read_address_c;
+    logic        engine_write_c = 1'b0, capture_write_c = 1'b0, streaming_c = 1'b0;
+    logic [10:0] engine_write_address_c = '0, capture_address_c = 11'h600, stream_address_c = '0, engine_read_address_c = 11'h7e0;
 
     (* keep *) always_ff @(posedge clock) begin
       engine_write_c <= reset_engine ? 1'b0 : write_step;

@@ -14,23 +14,23 @@ module eth_request_queue (
 
   // datagrams to eth_protocol, replayed one at a time
   input  logic        request_ready,
-  output logic        request_valid,
-  output logic [7:0]  request_data,
-  output logic        request_end,
+  output logic        request_valid = 1'b0,
+  output logic [7:0]  request_data = '0,
+  output logic        request_end = 1'b0,
   output logic        request_good,
   output logic [47:0] request_mac,
   output logic [31:0] request_ip,
   output logic [15:0] request_port,
 
-  output logic        drop_full
+  output logic        drop_full = 1'b0
 );
   localparam int TRAILER = 12;
   localparam logic [11:0] LAST_ROOM = 12'd2045;
 
   // one block ram of 2048 x 9, bit 8 marks the sender's trailer bytes
-  logic        memory_write;
-  logic [10:0] memory_write_address;
-  logic [8:0]  memory_write_data;
+  logic        memory_write = 1'b0;
+  logic [10:0] memory_write_address = '0;
+  logic [8:0]  memory_write_data = '0;
   logic [10:0] memory_read_address;
   logic [8:0]  read_byte;
 
@@ -83,8 +83,8 @@ module eth_request_queue (
   // verilator lint_on PINCONNECTEMPTY
 
   // pointers carry a wrap bit; free is the first byte not yet replayed
-  logic [11:0] write_at, commit_at, free_at, used;
-  logic        room;
+  logic [11:0] write_at = '0, commit_at = '0, free_at = '0, used = '0;
+  logic        room = 1'b1;
 
   // The fill lags two cycles, and the writer adds at most one byte per cycle, so a fill of
   // 2,045 or less leaves room for the byte of this cycle. Both registers take the reset, so
@@ -100,12 +100,12 @@ module eth_request_queue (
   end
 
   // writer
-  logic        writing, overflow, trailer_busy;
-  logic [TRAILER-1:0] trailer_at;
-  logic [95:0] trailer;
+  logic        writing = 1'b0, overflow = 1'b0, trailer_busy = 1'b0;
+  logic [TRAILER-1:0] trailer_at = '0;
+  logic [95:0] trailer = '0;
   logic        write_byte, write_trailer;
-  logic        commit_next;
-  logic [11:0] commit_after;
+  logic        commit_next = 1'b0;
+  logic [11:0] commit_after = '0;
 
   assign write_byte = payload_valid && !overflow && room;
   assign write_trailer = trailer_busy && room;
@@ -179,15 +179,15 @@ module eth_request_queue (
   end
 
   // reader, three cycles from address to byte, the last in a register of the fabric
-  logic        reading, issue, queued;
-  logic [11:0] read_at;
-  logic [2:0]  in_flight;
-  logic [2:0][11:0] flight_address;
-  logic [8:0]  held_byte;
-  logic [3:0]  trailer_count;
-  logic [2:0]  settle;
+  logic        reading = 1'b0, issue, queued = 1'b0;
+  logic [11:0] read_at = '0;
+  logic [2:0]  in_flight = '0;
+  logic [2:0][11:0] flight_address = '0;
+  logic [8:0]  held_byte = '0;
+  logic [3:0]  trailer_count = '0;
+  logic [2:0]  settle = '0;
   logic        last_trailer;
-  logic [95:0] sender;
+  logic [95:0] sender = '0;
 
   // A replay reads on up to its last trailer byte, which lies before commit_at, and the
   // reads issued past it are dropped, so the issue needs no compare with commit_at.

@@ -2,9 +2,9 @@ module eth_rgmii (
   input  logic       clock_rx,
   input  logic [3:0] rgmii_rxd,
   input  logic       rgmii_rx_ctl,
-  output logic [7:0] rx_data,
-  output logic       rx_valid,
-  output logic       rx_error,
+  output logic [7:0] rx_data = '0,
+  output logic       rx_valid = 1'b0,
+  output logic       rx_error = 1'b0,
 
   input  logic       clock_eth,
   input  logic       clock_eth90,

@@ -13,10 +13,10 @@ module eth_udp #(
   input  logic        frame_good,
 
   // datagrams to the protocol
-  output logic        payload_valid,
-  output logic [7:0]  payload_data,
-  output logic        payload_end,
-  output logic        payload_good,
+  output logic        payload_valid = 1'b0,
+  output logic [7:0]  payload_data = '0,
+  output logic        payload_end = 1'b0,
+  output logic        payload_good = 1'b0,
   output logic [47:0] source_mac,
   output logic [31:0] source_ip,
   output logic [15:0] source_port,
@@ -27,7 +27,7 @@ module eth_udp #(
   input  logic [31:0] send_ip,
   input  logic [15:0] send_port,
   input  logic [10:0] send_length,
-  output logic        send_done,
+  output logic        send_done = 1'b0,
   input  logic        stream_valid,
   output logic        stream_ready,
   input  logic [7:0]  stream_data,
@@ -42,8 +42,8 @@ module eth_udp #(
   localparam int HEADER_BYTES = 42;
 
   // frames are registered on entry, so the fan-out of the bytes starts here
-  logic in_valid, in_end, in_good, in_zero;
-  logic [7:0] in_data;
+  logic in_valid = 1'b0, in_end = 1'b0, in_good = 1'b0, in_zero = 1'b0;
+  logic [7:0] in_data = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -65,26 +65,26 @@ module eth_udp #(
   // receive
   // Every header decision is taken from a one-hot position register and from flags that are
   // set and cleared at fixed positions, so no byte count is decoded on the way to an enable.
-  logic [HEADER_BYTES-1:0] at;
-  logic odd;
-  logic match;
-  logic [7:0] previous;
-  logic previous_zero;
-  logic [15:0] ip_length, ip_payload_length, udp_length;
-  logic [19:0] ip_sum;
-  logic [26:0] udp_sum;
-  logic [11:0] payload_left;
-  logic header_done, no_checksum;
-  logic length_low_ok, length_high_ok, length_match, lengths_ok;
-  logic mac_zone, ip_zone, ip_capture_zone, udp_zone;
+  logic [HEADER_BYTES-1:0] at = 42'h00000000001;
+  logic odd = 1'b0;
+  logic match = 1'b1;
+  logic [7:0] previous = '0;
+  logic previous_zero = 1'b0;
+  logic [15:0] ip_length = '0, ip_payload_length = '0, udp_length = '0;
+  logic [19:0] ip_sum = '0;
+  logic [26:0] udp_sum = 27'h0000011;
+  logic [11:0] payload_left = '0;
+  logic header_done = 1'b0, no_checksum = 1'b0;
+  logic length_low_ok = 1'b0, length_high_ok = 1'b0, length_match = 1'b0, lengths_ok = 1'b0;
+  logic mac_zone = 1'b0, ip_zone = 1'b0, ip_capture_zone = 1'b0, udp_zone = 1'b0;
   logic in_payload, check;
-  logic [7:0] expected, compare_data, compare_expected;
-  logic compare, compare_late, differs;
-  logic ip_add, udp_add, clear_sums;
-  logic [16:0] add_word;
-  logic [47:0] mac_capture;
-  logic [31:0] ip_capture;
-  logic [15:0] port_capture;
+  logic [7:0] expected, compare_data = '0, compare_expected = 8'h18;
+  logic compare = 1'b0, compare_late = 1'b0, differs = 1'b0;
+  logic ip_add = 1'b0, udp_add = 1'b0, clear_sums = 1'b0;
+  logic [16:0] add_word = '0;
+  logic [47:0] mac_capture = '0;
+  logic [31:0] ip_capture = '0;
+  logic [15:0] port_capture = '0;
 
   // fixed header bytes by position
   always_comb begin
@@ -237,10 +237,10 @@ module eth_udp #(
   assign source_port = port_capture;
 
   // end of frame checks, pipelined
-  logic [3:0] closing;
-  logic frame_ok, ip_ok, udp_ok;
-  logic [16:0] udp_fold, ip_fold;
-  logic [15:0] udp_final, ip_final;
+  logic [3:0] closing = '0;
+  logic frame_ok = 1'b0, ip_ok = 1'b0, udp_ok = 1'b0;
+  logic [16:0] udp_fold = '0, ip_fold = '0;
+  logic [15:0] udp_final = '0, ip_final = '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -275,24 +275,24 @@ module eth_udp #(
   localparam logic [19:0] FIXED_SUM = 20'h4500 + 20'h4000 + 20'h4011 + {4'h0, IP_ADDRESS[31:16]} + {4'h0, IP_ADDRESS[15:0]};
 
   typedef enum logic [1:0] {IDLE, SUM, HEADER, PAYLOAD} send_state_t;
-  send_state_t send_state;
-  logic idle;
-  logic [3:0] sum_phase;
-  logic [19:0] sum_address, sum_length, sum_total;
-  logic [16:0] sum_fold;
-  logic [15:0] checksum;
-  logic [47:0] peer_mac;
-  logic [31:0] peer_ip;
-  logic [15:0] peer_port;
-  logic [15:0] ip_total, udp_total_length;
-  logic [5:0] header_count;
-  logic header_last;
+  (* fsm_encoding = "auto" *) send_state_t send_state = IDLE;
+  logic idle = 1'b1;
+  logic [3:0] sum_phase = '0;
+  logic [19:0] sum_address = '0, sum_length = '0, sum_total = '0;
+  logic [16:0] sum_fold = '0;
+  logic [15:0] checksum = '0;
+  logic [47:0] peer_mac = '0;
+  logic [31:0] peer_ip = '0;
+  logic [15:0] peer_port = '0;
+  logic [15:0] ip_total = '0, udp_total_length = '0;
+  logic [5:0] header_count = '0;
+  logic header_last = 1'b0;
 
   // header bytes in groups of eight, shifted out from the top of a register
   logic [63:0] group [6];
-  logic [63:0] header_shift, next_group, group_choice;
-  logic [5:0] following;
-  logic [7:0] group_byte;
+  logic [63:0] header_shift = 64'h0000000000000200, next_group = '0, group_choice;
+  logic [5:0] following = '0;
+  logic [7:0] group_byte = '0;
 
   assign group[0] = {peer_mac, MAC_ADDRESS[47:32]};
   assign group[1] = {MAC_ADDRESS[31:0], 16'h0800, 16'h4500};

@@ -18,16 +18,16 @@ module event_builder (
   output logic hit_valid,
   input  logic hit_ready,
   output logic [13:0] hit_data,
-  output logic event_valid,
+  output logic event_valid = 1'b0,
   input  logic event_ready,
-  output logic [63:0] event_data,
-  output logic spy_write,
-  output logic [31:0] spy_data,
+  output logic [63:0] event_data = '0,
+  output logic spy_write = 1'b0,
+  output logic [31:0] spy_data = '0,
   input  logic [9:0] spy_free,
   output logic [7:0] link_active,
   output logic [8*4-1:0] link_events,
-  output logic [31:0] spy_gaps,
-  output logic holding
+  output logic [31:0] spy_gaps = '0,
+  output logic holding = 1'b0
 );
 
   localparam int LINKS = 8;
@@ -41,50 +41,52 @@ module event_builder (
     ADOPT_WINDOW
   } phase_t;
 
-  phase_t phase;
-  logic [15:0] current;
-  logic [15:0] first;
-  logic [LINKS-1:0] active, waited, delivered;
+  (* fsm_encoding = "auto" *) phase_t phase = ADOPT_WAIT;
+  logic [15:0] current = '0;
+  logic [15:0] first = '0;
+  logic [LINKS-1:0] active = '0, waited = '0, delivered = '0;
   logic [3:0] misses [LINKS];
-  logic timer_running;
-  logic [15:0] timer_count;
-  logic timer_expired;
-  logic resync, truncated, overflow;
-  logic took;
-  logic [7:0] kept;
+  initial foreach (misses[i]) misses[i] = '0;
+  logic timer_running = 1'b0;
+  logic [15:0] timer_count = '0;
+  logic timer_expired = 1'b0;
+  logic resync = 1'b0, truncated = 1'b0, overflow = 1'b0;
+  logic took = 1'b0;
+  logic [7:0] kept = '0;
 
   // run gate, registered here because run and core_ready come from across the device
-  logic running;
+  logic running = 1'b0;
 
   always_ff @(posedge clock)
     running <= !reset && run;
 
   // take engine and map stage
-  logic take_pending;
-  logic setup;
-  logic taking;
-  logic at_stamp;
+  logic take_pending = 1'b0;
+  logic setup = 1'b0;
+  logic taking = 1'b0;
+  logic at_stamp = 1'b0;
   logic take_busy;
-  logic [LINKS-1:0] take_select;
-  logic [2:0] take_link;
-  logic [8:0] take_remaining;
+  logic [LINKS-1:0] take_select = '0;
+  logic [2:0] take_link = '0;
+  logic [8:0] take_remaining = '0;
   logic [LINKS-1:0] body_read;
   logic word_read, hit_read, stamp_read;
-  logic room;
-  logic copying;
-  logic lookup_valid;
-  logic [15:0] lookup_time;
-  logic mapped_valid, mapped_in_window;
-  logic [12:0] mapped_entry;
+  logic room = 1'b0;
+  logic copying = 1'b0;
+  logic lookup_valid = 1'b0;
+  logic [15:0] lookup_time = '0;
+  logic mapped_valid = 1'b0, mapped_in_window = 1'b0;
+  logic [12:0] mapped_entry = '0;
   logic [12:0] lookup_data;
   logic [11:0] lookup_address;
 
   // output beats
-  logic held_valid;
-  logic [11:0] held_cell;
+  logic held_valid = 1'b0;
+  logic [11:0] held_cell = '0;
   logic [13:0] out_beat [OUT_DEPTH];
-  logic [2:0] out_write, out_read;
-  logic [3:0] out_count;
+  initial foreach (out_beat[i]) out_beat[i] = '0;
+  logic [2:0] out_write = '0, out_read = '0;
+  logic [3:0] out_count = '0;
   logic out_push;
   logic [13:0] out_push_data;
 
@@ -92,7 +94,8 @@ module event_builder (
   logic [35:0] word [LINKS];
   logic [15:0] head_number [LINKS];
   logic [8:0] draining [LINKS];
-  logic [LINKS-1:0] drain_busy, discard_pending, stray_pending, engaged;
+  initial foreach (draining[i]) draining[i] = '0;
+  logic [LINKS-1:0] drain_busy = '0, discard_pending = '0, stray_pending = '0, engaged;
   logic [LINKS-1:0] usable, head, stray;
 
   assign take_busy = take_pending || setup || taking;
@@ -109,11 +112,13 @@ module event_builder (
 
   // Header numbers are compared one cycle after they appear, so a head counts only when
   // it was already there in the previous cycle and no number moved since.
-  logic renumber, renumbered;
-  logic [LINKS-1:0] head_seen;
+  logic renumber, renumbered = 1'b0;
+  logic [LINKS-1:0] head_seen = '0;
   logic [15:0] distance [LINKS];
+  initial foreach (distance[i]) distance[i] = '0;
   logic [15:0] from_first [LINKS];
-  logic [LINKS-1:0] head_same;
+  initial foreach (from_first[i]) from_first[i] = '0;
+  logic [LINKS-1:0] head_same = '0;
 
   always_ff @(posedge clock) begin
     for (int i = 0; i < LINKS; i++) begin
@@ -128,12 +133,12 @@ module event_builder (
 
   // requests of this cycle, from registers only
   logic any_active;
-  logic processing;
-  logic armed, close_armed, adopt_armed;
+  logic processing = 1'b0;
+  logic armed, close_armed = 1'b0, adopt_armed = 1'b0;
   logic [LINKS-1:0] waiting_head, present, discard, take_request, take_grant;
   logic [LINKS-1:0] head_old, head_newer, newer_at_head, reactivate;
   logic [LINKS-1:0] lost, survivors, satisfied;
-  logic [LINKS-1:0] last_chance;
+  logic [LINKS-1:0] last_chance = '0;
 
   assign any_active = |active;
 
@@ -180,9 +185,9 @@ module event_builder (
 
   // close and adoption pipeline: per-link flags, then their reductions and the compare
   // trees, then the armed cycle, then the close
-  logic [LINKS-1:0] satisfied_flags, survivor_flags, newer_flags, present_flags;
-  logic [LINKS-1:0] satisfied_before, survivors_before, newer_before, present_before;
-  logic all_in, all_newer, no_survivors;
+  logic [LINKS-1:0] satisfied_flags = '0, survivor_flags = '0, newer_flags = '0, present_flags = '0;
+  logic [LINKS-1:0] satisfied_before = '0, survivors_before = '0, newer_before = '0, present_before = '0;
+  logic all_in = 1'b0, all_newer = 1'b0, no_survivors = 1'b0;
   logic flags_moved;
 
   always_ff @(posedge clock) begin
@@ -205,11 +210,15 @@ module event_builder (
   // compare trees, one level per cycle; adoption offsets are compared with the sign bit
   // flipped, which orders them as signed numbers
   logic [14:0] step_level1 [4];
+  initial foreach (step_level1[i]) step_level1[i] = '0;
   logic [14:0] step_level2 [2];
-  logic [14:0] smallest_step;
+  initial foreach (step_level2[i]) step_level2[i] = '0;
+  logic [14:0] smallest_step = '0;
   logic [15:0] offset_level1 [4];
+  initial foreach (offset_level1[i]) offset_level1[i] = '0;
   logic [15:0] offset_level2 [2];
-  logic [15:0] least_offset;
+  initial foreach (offset_level2[i]) offset_level2[i] = '0;
+  logic [15:0] least_offset = '0;
   logic [15:0] smallest_from_first;
 
   function automatic logic [14:0] smaller_step(input logic [14:0] a, input logic [14:0] b);
@@ -243,7 +252,7 @@ module event_builder (
   // before, and it acts in the armed cycle, which admits no take and no reactivation. The
   // registered flags therefore still describe the links when it acts.
   logic disturbed;
-  logic [2:0] quiet;
+  logic [2:0] quiet = '0;
   logic close_ready, adopt_ready;
   logic close, adopt, give_up, first_seen, emit;
 
@@ -274,7 +283,7 @@ module event_builder (
     renumbered <= reset || renumber;
 
   // the time-out starts a cycle after a frame of the event or a newer one reaches a head
-  logic frame_due;
+  logic frame_due = 1'b0;
 
   always_ff @(posedge clock)
     frame_due <= (present & ~head_old) != '0;
@@ -448,8 +457,8 @@ module event_builder (
                                    | (taking && room ? take_select & link_up : '0);
 
   logic [31:0] take_word;
-  logic [15:0] take_number;
-  logic [7:0] take_count;
+  logic [15:0] take_number = '0;
+  logic [7:0] take_count = '0;
 
   assign take_word = word[take_link][31:0];
   assign lookup_address = take_word[31:20];
@@ -511,13 +520,13 @@ module event_builder (
   // latest stamp of the frames taken into the event, compared modulo 2^24. An empty
   // frame is stamped at its end-of-event word, which can come long after the hits of
   // other links, so it counts only while no frame of the event has carried a hit.
-  logic [23:0] stamp;
-  logic stamp_new;
-  logic stamp_hits;
-  logic [23:0] latest;
+  logic [23:0] stamp = '0;
+  logic stamp_new = 1'b0;
+  logic stamp_hits = 1'b0;
+  logic [23:0] latest = '0;
   logic [23:0] stamp_ahead;
-  logic stamped;
-  logic stamped_hits;
+  logic stamped = 1'b0;
+  logic stamped_hits = 1'b0;
 
   always_ff @(posedge clock) begin
     stamp_new <= !reset && stamp_read;
@@ -645,13 +654,13 @@ module event_builder (
   end
 
   // spy tap; a frame is copied only when all of it fits, so the tap never waits
-  logic [15:0] skipped;
+  logic [15:0] skipped = '0;
   logic spy_fits;
 
   // The free count comes from the spy FIFO beside the SDRAM controller and is registered
   // here, so it misses the words written in this cycle and the one before. The tap writes
   // nothing in the two cycles before a setup, so at a setup the count is exact.
-  logic [9:0] spy_free_near;
+  logic [9:0] spy_free_near = '0;
 
   always_ff @(posedge clock)
     spy_free_near <= spy_free;
@@ -688,7 +697,7 @@ module event_builder (
 
   // counter events: frames taken, frames dropped, frames discarded, events missed; each
   // is a registered copy of its strobe
-  logic [LINKS-1:0] taken_strobe, dropped_strobe, discard_strobe, missed_strobe;
+  logic [LINKS-1:0] taken_strobe = '0, dropped_strobe = '0, discard_strobe = '0, missed_strobe = '0;
 
   always_ff @(posedge clock) begin
     taken_strobe <= !reset && take_pending ? take_select : '0;

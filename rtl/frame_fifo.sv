@@ -12,11 +12,11 @@ module frame_fifo (
   input  logic frame_commit,
   input  logic [31:0] header_data,
   input  logic frame_drop,
-  output logic frame_overflow,
+  output logic frame_overflow = 1'b0,
   output logic read_held,
   output logic frame_valid,
   input  logic frame_read,
-  output logic [35:0] frame_word
+  output logic [35:0] frame_word = '0
 );
 
   localparam int ADDRESS_BITS = 9;
@@ -43,13 +43,13 @@ module frame_fifo (
 
   // write side: the header and stamp slots are reserved at frame start and written at
   // the end, and the read side sees a frame only when committed is moved past it
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] committed;
-  logic [POINTER_BITS-1:0] committed_gray;
+  logic [POINTER_BITS-1:0] write_pointer = '0;
+  logic [POINTER_BITS-1:0] committed = '0;
+  logic [POINTER_BITS-1:0] committed_gray = '0;
   logic [POINTER_BITS-1:0] read_gray_seen;
-  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] read_gray = '0;
   logic [POINTER_BITS-1:0] read_seen;
-  logic dropped;
+  logic dropped = 1'b0;
   logic full;
   logic slots_fit;
   logic memory_write;
@@ -114,7 +114,7 @@ module frame_fifo (
 
   // read side, first-word fall-through; the read address runs one ahead on a pop so
   // that the registered RAM output always holds the word at read_pointer
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer = '0;
   logic [POINTER_BITS-1:0] write_gray_seen;
   logic [POINTER_BITS-1:0] write_seen;
   logic pop;

@@ -8,7 +8,7 @@ module link_checker (
   input  logic test,
   input  logic start,
   input  logic take,
-  output logic [19:0] offer
+  output logic [19:0] offer = '0
 );
 
   localparam logic [7:0] K28_5 = 8'hBC;

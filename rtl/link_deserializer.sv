@@ -7,13 +7,13 @@ module link_deserializer #(
   input  logic clock_link,
   input  logic clock_edge,
   input  logic reset_link,
-  output logic symbol_valid,
-  output logic [7:0] symbol_data,
-  output logic symbol_k,
-  output logic symbol_error,
-  output logic link_up,
-  output logic [6:0] tap,
-  output logic scan_end,
+  output logic symbol_valid = 1'b0,
+  output logic [7:0] symbol_data = '0,
+  output logic symbol_k = 1'b0,
+  output logic symbol_error = 1'b0,
+  output logic link_up = 1'b0,
+  output logic [6:0] tap = '0,
+  output logic scan_end = 1'b0,
   output logic [30:0] eye
 );
 
@@ -25,12 +25,12 @@ module link_deserializer #(
     CHECK, UP, SCAN_LOAD, SCAN_SETTLE, SCAN_DWELL, SCAN_RECORD, SCAN_FINISH, CENTER
   } state_t;
 
-  state_t state;
+  (* fsm_encoding = "auto" *) state_t state = SCAN_LOAD;
 
   // delay line and input register
   logic delayed;
-  logic load_n;
-  logic move;
+  logic load_n = 1'b1;
+  logic move = 1'b0;
   logic delay_limit;
   logic [3:0] bits;
 
@@ -44,20 +44,20 @@ module link_deserializer #(
   );
 
   // 4-to-10 gearbox with comma alignment, newest bit at position 0
-  logic [8:0] window;
-  logic [3:0] pending;
+  logic [8:0] window = '0;
+  logic [3:0] pending = '0;
   logic [12:0] window_next;
   logic [4:0] filled;
   logic [3:0] comma_at;
-  logic [12:0] stream;
-  logic [3:0] stream_comma;
+  logic [12:0] stream = '0;
+  logic [3:0] stream_comma = '0;
   logic align_enable;
   logic emit;
   logic realign;
   logic [1:0] emit_offset;
   logic [3:0] pending_next;
-  logic character_valid;
-  logic character_realigned;
+  logic character_valid = 1'b0;
+  logic character_realigned = 1'b0;
   logic [9:0] character_next;
 
   assign window_next = {window[8:0], bits[0], bits[1], bits[2], bits[3]};
@@ -136,13 +136,13 @@ module link_deserializer #(
     .code_error(code_error), .disparity_error(disparity_error), .disparity_out(disparity_next)
   );
 
-  logic decode_valid;
-  logic decode_realigned;
-  logic [7:0] decode_data;
-  logic decode_k;
-  logic decode_comma;
-  logic [1:0] decode_bad;
-  logic [1:0] decode_disparity;
+  logic decode_valid = 1'b0;
+  logic decode_realigned = 1'b0;
+  logic [7:0] decode_data = '0;
+  logic decode_k = 1'b0;
+  logic decode_comma = 1'b0;
+  logic [1:0] decode_bad = '0;
+  logic [1:0] decode_disparity = '0;
 
   always_ff @(posedge clock_link) begin
     if (reset_link) begin
@@ -166,9 +166,9 @@ module link_deserializer #(
     end
   end
 
-  logic disparity;
-  logic symbol_comma;
-  logic symbol_realigned;
+  logic disparity = 1'b0;
+  logic symbol_comma = 1'b0;
+  logic symbol_realigned = 1'b0;
 
   always_ff @(posedge clock_link) begin
     if (reset_link) begin
@@ -195,7 +195,7 @@ module link_deserializer #(
   // tap stepping, one MOVE pulse of two cycles high and two low per tap
   logic step_start;
   logic load_start;
-  logic [1:0] pulse_count;
+  logic [1:0] pulse_count = '0;
   logic step_busy;
 
   assign step_busy = pulse_count != 0;
@@ -230,18 +230,19 @@ module link_deserializer #(
   end
 
   // alignment, eye scan and link monitor
-  logic [11:0] count;
-  logic [4:0] comma_count;
-  logic [1:0] error_count;
-  logic aligned;
-  logic tap_error;
-  logic [7:0] run_length;
-  logic [6:0] run_start;
-  logic [7:0] best_length;
-  logic [6:0] best_start;
-  logic [6:0] target;
-  logic [7:0] good_taps;
+  logic [11:0] count = '0;
+  logic [4:0] comma_count = '0;
+  logic [1:0] error_count = '0;
+  logic aligned = 1'b0;
+  logic tap_error = 1'b0;
+  logic [7:0] run_length = '0;
+  logic [6:0] run_start = '0;
+  logic [7:0] best_length = '0;
+  logic [6:0] best_start = '0;
+  logic [6:0] target = '0;
+  logic [7:0] good_taps = '0;
   logic [7:0] error_age [3];
+  initial foreach (error_age[i]) error_age[i] = 8'hFF;
   logic check_passed, check_failed, sweep_failed;
 
   // ends of a scan

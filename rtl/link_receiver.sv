@@ -75,7 +75,7 @@ module link_receiver #(
   // frame parser
   typedef enum logic [1:0] {IDLE, HITS, TRAILER_WORD, CHECKSUM} parse_state_t;
 
-  parse_state_t state;
+  parse_state_t state = IDLE;
   logic write_held;
   logic read_held;
   logic frame_begin;
@@ -84,17 +84,17 @@ module link_receiver #(
   logic frame_drop;
   logic frame_overflow;
   logic [4:0] event_pulse;
-  logic [1:0] byte_index;
-  logic [31:0] word;
-  logic [8:0] hits;
-  logic length_bad;
-  logic [15:0] crc;
+  logic [1:0] byte_index = '0;
+  logic [31:0] word = '0;
+  logic [8:0] hits = '0;
+  logic length_bad = 1'b0;
+  logic [15:0] crc = '1;
   logic [15:0] crc_next;
-  logic [7:0] crc_high;
+  logic [7:0] crc_high = '0;
   logic symbol;
   logic start_symbol;
   logic stamp_write;
-  logic [23:0] stamp;
+  logic [23:0] stamp = '0;
   logic [23:0] stamp_data;
 
   crc16 #(.WIDTH(8)) checksum (.crc_in(crc), .data(symbol_data), .crc_out(crc_next));

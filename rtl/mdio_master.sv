@@ -5,17 +5,17 @@ module mdio_master (
   // register file
   input  logic        start,
   input  logic [27:0] start_command,
-  output logic [27:0] command,
+  output logic [27:0] command = '0,
   output logic [31:0] status,
 
   // pins
-  output logic        mdc,
-  output logic        mdio_low,
+  output logic        mdc = 1'b0,
+  output logic        mdio_low = 1'b0,
   input  logic        mdio_in
 );
   // mdc timing
-  logic [5:0] phase;
-  logic clock_next, step, sample;
+  logic [5:0] phase = '0;
+  logic clock_next = 1'b0, step = 1'b0, sample = 1'b0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -34,7 +34,7 @@ module mdio_master (
   // drive is set at the step and mdc follows clock_next, both a cycle ahead of the pins,
   // so MDIO changes at the edge at which MDC falls. The pin registers are plain copies,
   // so a long route to the pins costs no logic level.
-  logic drive;
+  logic drive = 1'b0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -51,8 +51,8 @@ module mdio_master (
   // ahead of the rising edge of MDC, which is the pin's value three cycles before that
   // edge. It shifts in every MDC period, so at the end of a frame it holds the second
   // turnaround bit and the sixteen data bits.
-  logic [1:0] mdio_sync;
-  logic [16:0] received;
+  logic [1:0] mdio_sync = '0;
+  logic [16:0] received = '0;
 
   always_ff @(posedge clock) begin
     mdio_sync <= {mdio_sync[0], mdio_in};
@@ -62,14 +62,14 @@ module mdio_master (
 
   // count is the number of bits begun, 0 again after the 64th; the bits after the preamble
   // leave from the top of a shift register, a one being a release
-  logic busy, active, finish;
-  logic [5:0] count;
-  logic [31:0] frame;
-  logic [30:0] result;
+  logic busy = 1'b0, active = 1'b0, finish = 1'b0;
+  logic [5:0] count = '0;
+  logic [31:0] frame = 32'h40020000;
+  logic [30:0] result = '0;
 
   // the frame state holds for many cycles before a step, so its load and shift are decided
   // a cycle ahead
-  logic read, load, shift;
+  logic read = 1'b0, load = 1'b0, shift = 1'b0;
 
   always_ff @(posedge clock) begin
     load <= phase == 6'd31 && !active;

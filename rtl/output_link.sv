@@ -5,9 +5,9 @@ module output_link (
   output logic result_ready,
   input  logic [63:0] result_data,
   input  logic result_last,
-  output logic frame_sent,
+  output logic frame_sent = 1'b0,
   input  logic [15:0] late_limit,
-  output logic late_event,
+  output logic late_event = 1'b0,
   input  logic clock_link,
   input  logic clock_edge,
   input  logic reset_link,
@@ -16,7 +16,7 @@ module output_link (
   input  logic [3:0] lane_test,
   input  logic [3:0] lane_test_start,
   output logic [3:0] lane_test_seen,
-  output logic results_empty
+  output logic results_empty = 1'b1
 );
 
   localparam logic [7:0] K27_7 = 8'hFB;
@@ -29,8 +29,8 @@ module output_link (
   logic read_held;
   logic fifo_ready;
   logic fifo_empty;
-  logic in_frame;
-  logic discard;
+  logic in_frame = 1'b0;
+  logic discard = 1'b0;
   logic accept;
   logic head_valid;
   logic head_read;
@@ -68,14 +68,17 @@ module output_link (
   );
 
   // character slots, two in every five link cycles on all four lanes together
-  logic [3:0] count;
+  logic [3:0] count = '0;
   logic slot;
-  logic encode_pending;
+  logic encode_pending = 1'b0;
   logic [12:0] buffer [4];
+  initial foreach (buffer[i]) buffer[i] = '0;
   logic [12:0] combined [4];
   logic [9:0] lane_code [4];
+  initial foreach (lane_code[i]) lane_code[i] = K28_5_NEGATIVE;
   logic [9:0] next_code [4];
   logic disparity [4];
+  initial foreach (disparity[i]) disparity[i] = 1'b1;
   logic next_disparity [4];
 
   assign slot = count < 4'd4;
@@ -97,8 +100,8 @@ module output_link (
 
   // lane test bits and start toggles, synchronized without reset so that no reset of either
   // side stops or restarts a test
-  (* async_reg = "true" *) logic [3:0] test_meta, start_meta;
-  (* async_reg = "true" *) logic [3:0] test_synced, start_synced;
+  (* async_reg = "true" *) logic [3:0] test_meta = '0, start_meta = '0;
+  (* async_reg = "true" *) logic [3:0] test_synced = '0, start_synced = '0;
   logic [3:0] start_taken = '0;
 
   always_ff @(posedge clock_link) begin
@@ -120,10 +123,11 @@ module output_link (
     end
   endfunction
 
-  logic [3:0] lane_testing, lane_running;
-  logic [4:0] block_position;
+  logic [3:0] lane_testing = '0, lane_running = '0;
+  logic [4:0] block_position = '0;
   logic block_start;
   logic [6:0] sequence_state [4];
+  initial foreach (sequence_state[i]) sequence_state[i] = 7'(7'h7F - 16 * i);
   logic [7:0] pattern_data [4];
   logic pattern_slot;
 
@@ -136,17 +140,17 @@ module output_link (
   // framing
   typedef enum logic [2:0] {IDLE, START, HIGH, LOW, FINISH} frame_state_t;
 
-  frame_state_t state;
-  logic idle_seen;
-  logic [3:0] symbol_k;
-  logic [31:0] symbol_data;
-  logic [63:0] word;
-  logic last;
-  logic trailer;
-  logic [15:0] crc;
+  (* fsm_encoding = "auto" *) frame_state_t state = IDLE;
+  logic idle_seen = 1'b0;
+  logic [3:0] symbol_k = '0;
+  logic [31:0] symbol_data = '0;
+  logic [63:0] word = '0;
+  logic last = 1'b0;
+  logic trailer = 1'b0;
+  logic [15:0] crc = '1;
   logic [15:0] crc_next;
   logic [15:0] previous = '0;
-  logic [15:0] number;
+  logic [15:0] number = '0;
   logic have_previous = 1'b0;
   logic [15:0] lost;
   logic [23:0] age;
@@ -269,9 +273,9 @@ module output_link (
   // cycles after the slot that loads it. A link reset in between cuts the end character, so
   // the number of the frame before is put back and the next frame counts this one as lost.
   // A core reset holds the framing only, and the encoder still sends the loaded character.
-  logic [3:0] finish_wait;
-  logic [15:0] previous_before;
-  logic have_before;
+  logic [3:0] finish_wait = '0;
+  logic [15:0] previous_before = '0;
+  logic have_before = 1'b0;
 
   always_ff @(posedge clock_link) begin
     if (reset_link) begin

@@ -24,25 +24,25 @@ module peak_scan (
   localparam int FLAG_DELAY = 6;
 
   typedef enum logic [1:0] {IDLE, OWN, SCAN} state_t;
-  state_t state;
-  logic [8:0] step;
-  logic [63:0] thresholds;
+  state_t state = IDLE;
+  logic [8:0] step = '0;
+  logic [63:0] thresholds = '0;
   logic [39:0] radii [2];
-  logic scan_half;
-  logic [1:0] halves_held;
-  logic [1:0] events_waiting;
+  logic scan_half = 1'b0;
+  logic [1:0] halves_held = '0;
+  logic [1:0] events_waiting = '0;
   logic scan_start, scan_end;
-  logic [FLAG_DELAY+2:0] scan_closing;
+  logic [FLAG_DELAY+2:0] scan_closing = '0;
   logic walk_start, walk_release;
-  logic writing;
-  logic [FLAG_DELAY:0] flag_valid;
+  logic writing = 1'b0;
+  logic [FLAG_DELAY:0] flag_valid = '0;
 
   // The snapshot has two halves. A scan may start while the other half is walked, and
   // waits only when both halves still hold an event that is not fully read. The planes'
   // vote_done flags lie across the device and are ANDed into a register first. A plane
   // clears its flag only once it sees the scan own the memories, never in IDLE, so the
   // registered flag is never stale there.
-  logic all_voted;
+  logic all_voted = 1'b0;
 
   always_ff @(posedge clock)
     all_voted <= !reset && &vote_done;
@@ -130,8 +130,8 @@ module peak_scan (
   // at a register that the placer can put between them. With one step register for all
   // planes the scan address reached plane 4 over a 13.5 ns route on seed 1 of the
   // seventeenth full run. keep stops synthesis from merging the copies.
-  logic [7:0][1:0] plane_state;
-  logic [7:0][8:0] plane_step;
+  logic [7:0][1:0] plane_state = '0;
+  logic [7:0][8:0] plane_step = '0;
 
   // One always_ff and packed arrays for all eight copies: as unpacked arrays written in one
   // always_ff per generate iteration, synthesis merged the eight copies into one (netlist
@@ -152,12 +152,12 @@ module peak_scan (
   // walk and send of the oldest scanned event; an event is ready for its walk once the
   // hot-tile masks of its last tile row are written
   typedef enum logic [1:0] {REST, WALK, SEND} phase_t;
-  phase_t phase;
-  logic walk_half;
+  (* fsm_encoding = "auto" *) phase_t phase = REST;
+  logic walk_half = 1'b0;
   logic walk_done;
   logic sent;
-  logic [39:0] walk_radii;
-  logic advance;
+  logic [39:0] walk_radii = '0;
+  logic advance = 1'b0;
 
   assign walk_start = phase == REST && events_waiting != '0;
 
@@ -196,8 +196,9 @@ module peak_scan (
   end
 
   // tile of the counts, followed until its walk flags arrive
-  logic [FLAG_DELAY:0] flag_half;
+  logic [FLAG_DELAY:0] flag_half = '0;
   logic [7:0] flag_tile [FLAG_DELAY + 1];
+  initial foreach (flag_tile[i]) flag_tile[i] = '0;
   logic [127:0] walk_flags;
 
   always_ff @(posedge clock) begin
@@ -212,13 +213,14 @@ module peak_scan (
   // tiles with a flag, one 16-bit mask per tile row and half, and one bit per row; they
   // are complete three cycles after the last flags
   logic [15:0] hot_rows [32];
-  logic [31:0] rows_hot;
-  logic [14:0] row_bits;
-  logic [7:0] plane_hot;
-  logic tile_hot;
-  logic [2:0] tile_valid;
+  logic [31:0] rows_hot = '0;
+  logic [14:0] row_bits = '0;
+  logic [7:0] plane_hot = '0;
+  logic tile_hot = 1'b0;
+  logic [2:0] tile_valid = '0;
   logic [7:0] tile_number [3];
-  logic [2:0] tile_half;
+  initial foreach (tile_number[i]) tile_number[i] = '0;
+  logic [2:0] tile_half = '0;
 
   always_ff @(posedge clock) begin
     tile_valid <= reset ? '0 : {tile_valid[1:0], flag_valid[FLAG_DELAY]};
@@ -243,7 +245,7 @@ module peak_scan (
   // chains that move one slice per cycle, planes 0 to 3 upwards and 7 to 4 downwards, so
   // that each plane talks only to its neighbours and the centre only to slices 3 and 4.
   logic [28:0] command;
-  logic [7:0] gates;
+  logic [7:0] gates = '0;
   logic [127:0] plane_counts [8];
   logic [15:0] upper_wins [8];
   logic [63:0] flag_chain [8];
@@ -436,25 +438,26 @@ module peak_scan (
   // the walk takes. The four places from the capture to the head
   // are shared out when a read is issued, so a read always finds the capture free.
   typedef enum logic [1:0] {S_ROW, S_MASK, S_TILE, S_END} select_t;
-  select_t select;
-  logic [15:0] rows_left;
-  logic [3:0] select_row;
-  logic [15:0] select_mask;
+  (* fsm_encoding = "auto" *) select_t select = S_ROW;
+  logic [15:0] rows_left = '0;
+  logic [3:0] select_row = '0;
+  logic [15:0] select_mask = '0;
   logic [3:0] select_x;
   logic issue;
-  logic [2:0] pending;
+  logic [2:0] pending = '0;
   logic [7:0] pending_tile [3];
+  initial foreach (pending_tile[i]) pending_tile[i] = '0;
   logic [2:0] load;
-  logic flags_enable, flags_write;
-  logic [8:0] flags_address;
+  logic flags_enable = 1'b1, flags_write = 1'b0;
+  logic [8:0] flags_address = '0;
   logic [127:0] flags;
 
-  logic capture_valid, found_valid, spare_valid, head_valid;
-  logic [127:0] capture_planes, found_planes, spare_planes, head_planes;
-  logic [15:0] capture_any, found_first, found_second, found_rest, spare_rest, head_rest;
-  logic [7:0] capture_tile, found_tile, spare_tile, head_tile;
-  next_t spare_first, spare_after, head_first, head_after;
-  logic [26:0] head_address;
+  logic capture_valid = 1'b0, found_valid = 1'b0, spare_valid = 1'b0, head_valid = 1'b0;
+  logic [127:0] capture_planes = '0, found_planes = '0, spare_planes = '0, head_planes = '0;
+  logic [15:0] capture_any = '0, found_first = '0, found_second = '0, found_rest = '0, spare_rest = '0, head_rest = '0;
+  logic [7:0] capture_tile = '0, found_tile = '0, spare_tile = '0, head_tile = '0;
+  next_t spare_first = '0, spare_after = '0, head_first = '0, head_after = '0;
+  logic [26:0] head_address = '0;
   logic head_free, spare_move, spare_free, found_move, found_free, capture_move;
   logic take;
 
@@ -590,19 +593,19 @@ module peak_scan (
   // and the flagged cells after it are registers, so an issue only finds the first of
   // those cells and moves it up.
   typedef enum logic [1:0] {W_WAIT, W_PLANE, W_END} walk_t;
-  walk_t walk;
-  logic [3:0] row;
-  logic [3:0] tile_x;
-  logic [127:0] cell_planes;
-  logic [15:0] cell_rest;
-  logic [7:0] plane_mask;
-  logic [5:0] cell_x, cell_y;
-  logic waiting, closing;
+  (* fsm_encoding = "auto" *) walk_t walk = W_WAIT;
+  logic [3:0] row = '0;
+  logic [3:0] tile_x = '0;
+  logic [127:0] cell_planes = '0;
+  logic [15:0] cell_rest = '0;
+  logic [7:0] plane_mask = '0;
+  logic [5:0] cell_x = '0, cell_y = '0;
+  logic waiting = 1'b1, closing = 1'b0;
   logic cell_issue;
   logic tile_end;
   logic fetch_over;
   /* verilator lint_off UNUSEDSIGNAL */
-  next_t following, source, coming;
+  next_t following = '0, source, coming;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign coming = find(cell_planes, cell_rest, tile_x, row);
@@ -627,17 +630,20 @@ module peak_scan (
   // more in the band registers.
   localparam int WINDOW_DELAY = 9;
 
-  logic ram_enable;
-  logic ram_write;
-  logic [26:0] ram_address;
-  logic token_valid;
-  logic [2:0] token_plane;
-  logic [5:0] token_x, token_y;
-  logic [WINDOW_DELAY:1] slot_valid;
+  logic ram_enable = 1'b0;
+  logic ram_write = 1'b0;
+  logic [26:0] ram_address = 27'h0200000;
+  logic token_valid = 1'b0;
+  logic [2:0] token_plane = '0;
+  logic [5:0] token_x = '0, token_y = '0;
+  logic [WINDOW_DELAY:1] slot_valid = '0;
   logic [2:0] slot_plane [1:WINDOW_DELAY];
+  initial foreach (slot_plane[i]) slot_plane[i] = '0;
   logic [5:0] slot_x [1:WINDOW_DELAY-1];
+  initial foreach (slot_x[i]) slot_x[i] = '0;
   logic [5:0] slot_y [1:WINDOW_DELAY-1];
-  logic [1:0] band_turn;
+  initial foreach (slot_y[i]) slot_y[i] = '0;
+  logic [1:0] band_turn = '0;
   logic band_valid;
   logic [2:0] band_plane;
   logic [5:0] bus_x, bus_y;
@@ -785,7 +791,7 @@ module peak_scan (
   );
 
   // tokens between the walk and the decision
-  logic [4:0] outstanding;
+  logic [4:0] outstanding = '0;
 
   always_ff @(posedge clock)
     if (reset || phase == REST)

@@ -5,9 +5,9 @@ module plane_dispatch (
   input  logic [15:0][7:0] lane_address,
   input  logic [1:0] shift_x,
   input  logic [1:0] shift_y,
-  output logic [15:0] bank_valid,
-  output logic [15:0][7:0] bank_address,
-  output logic busy
+  output logic [15:0] bank_valid = '0,
+  output logic [15:0][7:0] bank_address = '0,
+  output logic busy = 1'b0
 );
 
   // Each rotation is two levels of 2:1 multiplexers, by one and by two places, which
@@ -15,10 +15,10 @@ module plane_dispatch (
   logic [15:0][8:0] lane_beat;
   logic [15:0][8:0] half_x;
   logic [15:0][8:0] full_x;
-  logic [15:0][8:0] row_beat;
+  logic [15:0][8:0] row_beat = '0;
   logic [15:0][8:0] half_y;
   logic [15:0][8:0] full_y;
-  logic [1:0] row_shift_y;
+  logic [1:0] row_shift_y = '0;
 
   for (genvar l = 0; l < 16; l++) begin : beat
     assign lane_beat[l] = {lane_valid[l], lane_address[l]};

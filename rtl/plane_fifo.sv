@@ -8,15 +8,15 @@ module plane_fifo #(
   input  logic [WIDTH-1:0] write_data,
   input  logic read,
   output logic [WIDTH-1:0] read_data,
-  output logic not_empty,
+  output logic not_empty = 1'b0,
   output logic [DEPTH_BITS:0] count_next
 );
 
-  logic [DEPTH_BITS:0] count;
+  logic [DEPTH_BITS:0] count = '0;
 
   logic [WIDTH-1:0] memory [2**DEPTH_BITS];
-  logic [DEPTH_BITS-1:0] write_pointer;
-  logic [DEPTH_BITS-1:0] read_pointer;
+  logic [DEPTH_BITS-1:0] write_pointer = '0;
+  logic [DEPTH_BITS-1:0] read_pointer = '0;
 
   always_ff @(posedge clock)
     if (write)

@@ -11,12 +11,12 @@ module plane_lanes #(
   input  logic pattern_write,
   input  logic [7:0] pattern_address,
   input  logic [12:0] pattern_write_data,
-  output logic [12:0] pattern_read_data,
-  output logic [15:0] vote_valid,
-  output logic [15:0][7:0] vote_address,
-  output logic [1:0] shift_x,
-  output logic [1:0] shift_y,
-  output logic busy
+  output logic [12:0] pattern_read_data = '0,
+  output logic [15:0] vote_valid = '0,
+  output logic [15:0][7:0] vote_address = '0,
+  output logic [1:0] shift_x = '0,
+  output logic [1:0] shift_y = '0,
+  output logic busy = 1'b0
 );
 
   import default_patterns_pkg::*;
@@ -26,7 +26,7 @@ module plane_lanes #(
   // own, beside its list, and the word comes back from the fetch registers below, so the
   // host address and the lane select reach the lists and the output over whole cycles:
   // pattern_read_data follows pattern_address three cycles later.
-  logic [3:0] lane_select, read_select;
+  logic [3:0] lane_select = '0, read_select = '0;
 
   always_ff @(posedge clock) begin
     lane_select <= pattern_address[7:4];
@@ -38,7 +38,7 @@ module plane_lanes #(
 
   for (genvar l = 0; l < 16; l++) begin : lane
     logic [12:0] list [16];
-    logic [3:0] host_index, read_index;
+    logic [3:0] host_index = '0, read_index;
 
     initial
       for (int e = 0; e < 16; e++)
@@ -59,10 +59,10 @@ module plane_lanes #(
   end
 
   // entry fetch
-  logic fetched;
-  logic [15:0][12:0] fetched_entry;
-  logic [5:0] fetched_x;
-  logic [5:0] fetched_y;
+  logic fetched = 1'b0;
+  logic [15:0][12:0] fetched_entry = '0;
+  logic [5:0] fetched_x = '0;
+  logic [5:0] fetched_y = '0;
 
   always_ff @(posedge clock) begin
     fetched <= reset ? 1'b0 : fire;

@@ -12,8 +12,8 @@ module radius_plane #(
   input  logic [7:0] pattern_address,
   input  logic [12:0] pattern_write_data,
   output logic [12:0] pattern_read_data,
-  output logic sweep_done,
-  output logic vote_done,
+  output logic sweep_done = 1'b0,
+  output logic vote_done = 1'b0,
   input  logic scan_own,
   input  logic scan_read,
   input  logic [7:0] scan_address,
@@ -22,7 +22,7 @@ module radius_plane #(
 
   // hit fifo
   logic hit_accept;
-  logic hit_space;
+  logic hit_space = 1'b0;
   logic take;
   logic hit_pending;
   logic [13:0] hit_head;
@@ -46,8 +46,8 @@ module radius_plane #(
     hit_space <= reset || hit_count_next != 7'd64;
 
   // clear sweep
-  logic sweeping;
-  logic [7:0] sweep_address;
+  logic sweeping = 1'b1;
+  logic [7:0] sweep_address = '0;
 
   (* keep *) always_ff @(posedge clock)
     if (reset) begin
@@ -61,20 +61,20 @@ module radius_plane #(
 
   // vote control
   typedef enum logic [2:0] {SWEEP, VOTE, DRAIN, DONE, SCAN} state_t;
-  state_t state;
-  logic last_taken;
-  logic [1:0] settle;
-  logic plane_busy;
+  (* fsm_encoding = "auto" *) state_t state = SWEEP;
+  logic last_taken = 1'b0;
+  logic [1:0] settle = '0;
+  logic plane_busy = 1'b0;
 
-  logic issue;
+  logic issue = 1'b0;
   logic fire;
-  logic hold;
-  logic [3:0] entry_index;
-  logic [3:0] last_index;
-  logic last_entry;
-  logic cycles_zero;
-  logic [5:0] hit_x;
-  logic [5:0] hit_y;
+  logic hold = 1'b0;
+  logic [3:0] entry_index = '0;
+  logic [3:0] last_index = '1;
+  logic last_entry = 1'b0;
+  logic cycles_zero = 1'b0;
+  logic [5:0] hit_x = '0;
+  logic [5:0] hit_y = '0;
 
   always_ff @(posedge clock) begin
     cycles_zero <= vote_cycles == 5'd0;
@@ -150,9 +150,9 @@ module radius_plane #(
 
   // host access registered at the plane, so the route from the core registers does not
   // reach into the lane read port that the vote shares
-  logic host_write;
-  logic [7:0] host_address;
-  logic [12:0] host_write_data;
+  logic host_write = 1'b0;
+  logic [7:0] host_address = '0;
+  logic [12:0] host_write_data = '0;
 
   // keep: the eight planes' copies are identical, and merged they would form one
   // chip-wide register again
@@ -202,8 +202,8 @@ module radius_plane #(
   // and the counts leave three cycles after scan_read. Each group of four banks has its own
   // copy, because one register for all sixteen block RAMs of the plane reached the farthest
   // over a 10.2 ns route on seed 4 of the thirteenth full run.
-  logic [3:0] scan_read_near;
-  logic [3:0][7:0] scan_address_near;
+  logic [3:0] scan_read_near = '0;
+  logic [3:0][7:0] scan_address_near = '0;
 
   // Each group's copy is an always_ff of its own: written as one loop over the groups,
   // synthesis merged the four one-bit scan_read copies into one register (netlist of commit
@@ -219,9 +219,9 @@ module radius_plane #(
   // Bank stall test. One sequence per plane is compared with the setting, and bank b
   // takes the outcome b cycles later, so every bank stalls with the set probability
   // from a single comparator.
-  logic [7:0] stall_near;
-  logic [15:0] stall_lfsr;
-  logic [15:0] stall_line;
+  logic [7:0] stall_near = '0;
+  logic [15:0] stall_lfsr = 16'hACE1 ^ 16'(40503 * (PLANE + 1));
+  logic [15:0] stall_line = '0;
 
   always_ff @(posedge clock) begin
     stall_near <= stall_test;

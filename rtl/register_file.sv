@@ -19,53 +19,53 @@ module register_file
   input  logic        access_write,
   input  logic [31:0] access_address,
   input  logic [31:0] access_write_data,
-  output logic        access_done,
-  output logic [2:0]  access_status,
-  output logic        access_good,
-  output logic [31:0] access_read_data,
+  output logic        access_done = 1'b0,
+  output logic [2:0]  access_status = '0,
+  output logic        access_good = 1'b1,
+  output logic [31:0] access_read_data = '0,
   input  logic        bridge_idle,
   output logic        ethernet_reset_waiting,
 
   // clock and reset unit
-  output logic [4:0]  reset_request,
+  output logic [4:0]  reset_request = '0,
   input  logic [5:0]  clock_status,
   input  logic [7:0]  link_up,
   input  logic [7:0]  link_active,
   input  logic        core_ready,
 
   // configuration crossing
-  output logic        run,
+  output logic        run = 1'b0,
   output core_config_t configuration,
   input  logic        config_request,
-  output logic        config_acknowledge,
+  output logic        config_acknowledge = 1'b0,
 
   // core access crossing
-  output logic        core_request,
-  output logic        core_write,
-  output logic [13:0] core_address,
-  output logic [31:0] core_write_data,
+  output logic        core_request = 1'b0,
+  output logic        core_write = 1'b0,
+  output logic [13:0] core_address = '0,
+  output logic [31:0] core_write_data = '0,
   input  logic        core_acknowledge,
   input  logic [31:0] core_read_data,
   input  logic        core_status,
 
   // spy buffer
   input  logic [23:0] spy_write_pointer,
-  output logic [23:0] spy_read_pointer,
+  output logic [23:0] spy_read_pointer = '0,
   input  logic        spy_reset,
-  output logic        spy_read_request,
-  output logic [23:0] spy_read_address,
+  output logic        spy_read_request = 1'b0,
+  output logic [23:0] spy_read_address = '0,
   input  logic [31:0] spy_read_data,
   input  logic        spy_read_valid,
 
   // mdio master
-  output logic        mdio_start,
-  output logic [27:0] mdio_write_data,
+  output logic        mdio_start = 1'b0,
+  output logic [27:0] mdio_write_data = '0,
   input  logic [27:0] mdio_command,
   input  logic [31:0] mdio_status,
 
   // link test
-  output logic [11:0] link_test,
-  output logic [11:0] link_test_start,
+  output logic [11:0] link_test = '0,
+  output logic [11:0] link_test_start = '0,
   input  logic [11:0] link_test_seen,
   input  logic        events_held,
 
@@ -83,12 +83,14 @@ module register_file
   localparam logic [7:0] PEAK_THRESHOLD_FLOOR = 8'd5;
 
   // synchronizers
-  logic [1:0] core_reset_sync, core_ready_sync, request_sync, acknowledge_sync, spy_reset_sync;
+  logic [1:0] core_reset_sync = '0, core_ready_sync = '0, request_sync = '0, acknowledge_sync = '0, spy_reset_sync = '0;
   logic [21:0] status_sync [2];
+  initial foreach (status_sync[i]) status_sync[i] = '0;
   logic [11:0] seen_sync [2];
-  logic [1:0] held_sync;
-  logic [4:0] stop_wait;
-  logic held;
+  initial foreach (seen_sync[i]) seen_sync[i] = '0;
+  logic [1:0] held_sync = '0;
+  logic [4:0] stop_wait = '0;
+  logic held = 1'b0;
 
   always_ff @(posedge clock) begin
     core_reset_sync <= {core_reset_sync[0], reset_core};
@@ -105,7 +107,7 @@ module register_file
 
   // the write pointer comes from the spy crossing at the far side of the device and is taken
   // into a register first; a pointer one cycle old only narrows the readable range
-  logic [23:0] spy_write_seen;
+  logic [23:0] spy_write_seen = '0;
 
   always_ff @(posedge clock) spy_write_seen <= spy_write_pointer;
 
@@ -128,14 +130,16 @@ module register_file
   end
 
   // settings, cleared by the power-up reset only
-  logic [7:0]  peak_threshold, ring_threshold, stall_test, report_threshold;
-  logic [5:0]  strip_width, rank_band;
-  logic [3:0]  share_band;
-  logic [15:0] event_timeout, late_limit, window_low, window_high;
-  logic [3:0]  loss_limit;
-  logic        spy_enable;
+  logic [7:0]  peak_threshold = 8'h06, ring_threshold = 8'h06, stall_test = '0, report_threshold = 8'h08;
+  logic [5:0]  strip_width = 6'h10, rank_band = 6'h10;
+  logic [3:0]  share_band = 4'hc;
+  logic [15:0] event_timeout = 16'h0753, late_limit = 16'h0064, window_low = '0, window_high = '1;
+  logic [3:0]  loss_limit = 4'h4;
+  logic        spy_enable = 1'b0;
   logic [4:0]  radius [PLANES];
+  initial foreach (radius[i]) radius[i] = 5'(8 + i);
   logic [4:0]  vote_cycles [PLANES];
+  initial foreach (vote_cycles[i]) vote_cycles[i] = default_patterns_pkg::default_vote_cycles(i);
   logic [5*PLANES-1:0] radius_bits, vote_cycles_bits;
 
   for (genvar p = 0; p < PLANES; p++) begin : plane_bits
@@ -162,15 +166,15 @@ module register_file
   end
 
   typedef enum logic [2:0] {IDLE, DECODE, GATHER, COMPARE, EXECUTE, CORE, CORE_RELEASE, SPY} state_t;
-  state_t state;
+  (* fsm_encoding = "auto" *) state_t state = IDLE;
 
   // address decode
-  logic [23:0] address;
-  logic low_page, first_page, spy_write_address, core_map_page, core_pattern_page, spy_page, test_count_page;
+  logic [23:0] address = '0;
+  logic low_page = 1'b0, first_page = 1'b0, spy_write_address = 1'b0, core_map_page = 1'b0, core_pattern_page = 1'b0, spy_page = 1'b0, test_count_page = 1'b0;
   logic decode_setting, decode_counter, decode_core, decode_read_only;
-  logic is_setting, is_counter, is_core, is_core_compare, is_pattern, is_spy, spy_in_range, spy_inside, is_read_only, is_control, is_spy_read;
-  logic valid;
-  logic is_mdio_command, is_mdio_write, is_link_test;
+  logic is_setting = 1'b0, is_counter = 1'b0, is_core = 1'b0, is_core_compare = 1'b0, is_pattern = 1'b0, is_spy = 1'b0, spy_in_range = 1'b0, spy_inside = 1'b0, is_read_only = 1'b0, is_control = 1'b0, is_spy_read = 1'b0;
+  logic valid = 1'b0;
+  logic is_mdio_command = 1'b0, is_mdio_write = 1'b0, is_link_test = 1'b0;
 
   assign decode_setting = low_page && address[9:6] == 4'h0
                           && ((address[5:4] == 2'b01 && address[3:0] <= 4'hB) || address[5:4] == 2'b10);
@@ -188,8 +192,8 @@ module register_file
 
   // read data, chosen by the two low address bits in DECODE and by the next two in GATHER, from
   // copies of the low address bits that serve the read multiplexers alone, one per group
-  logic [3:0] plane_select;
-  logic [1:0] system_select, group_select;
+  logic [3:0] plane_select = '0;
+  logic [1:0] system_select = '0, group_select = '0;
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE)
@@ -207,7 +211,7 @@ module register_file
   // a select enters only the first LUT of each bit. One binary select for all three groups
   // reached the settings over a 5.0 ns route and then passed three LUTs in a chain, the
   // thinnest clk_eth margin of release 2.2 (setting_high_r, 0.010 ns on seed 1).
-  logic [3:0] low_pick, high_pick, ring_pick;
+  logic [3:0] low_pick = '0, high_pick = '0, ring_pick = '0;
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE)
@@ -222,8 +226,8 @@ module register_file
       ring_pick <= 4'b0001 << access_address[1:0];
 
   // the MDIO registers and LINK_TEST reach the reply through the plane path, bit 4 set
-  logic mdio_select;
-  logic [2:0] mdio_pick;
+  logic mdio_select = 1'b0;
+  logic [2:0] mdio_pick = '0;
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE) begin
@@ -234,11 +238,12 @@ module register_file
   // The counts reach the reply through a pick of their own, in two registered steps from
   // one-hot selects of their own: a choice of the first four reset counts beside one of the
   // fifth, the frame count and REQUEST_DROPS, then one of the two.
-  logic [3:0] quad_pick;
-  logic [2:0] fifth_pick;
-  logic count_fifth;
-  logic [31:0] mdio_count, request_drops;
+  logic [3:0] quad_pick = '0;
+  logic [2:0] fifth_pick = '0;
+  logic count_fifth = 1'b0;
+  logic [31:0] mdio_count = '0, request_drops = '0;
   logic [31:0] reset_count [5];
+  initial foreach (reset_count[i]) reset_count[i] = '0;
 
   (* keep *) always_ff @(posedge clock)
     if (state == IDLE) begin
@@ -252,12 +257,13 @@ module register_file
   logic [31:0] setting_high;
   logic [4:0]  plane_quad [4];
   logic [7:0]  setting_ring;
-  logic [31:0] system_data_r, spy_data_r, setting_high_r, setting_data_r;
-  logic [15:0] setting_low_r;
-  logic [7:0]  setting_ring_r;
+  logic [31:0] system_data_r = '0, spy_data_r = '0, setting_high_r = '0, setting_data_r = '0;
+  logic [15:0] setting_low_r = '0;
+  logic [7:0]  setting_ring_r = '0;
   logic [4:0]  plane_quad_r [4];
-  logic [31:0] plane_data_r, mdio_data_r, count_data_r, count_quad_r, count_fifth_r;
-  logic count_fifth_r_pick;
+  initial foreach (plane_quad_r[i]) plane_quad_r[i] = '0;
+  logic [31:0] plane_data_r = '0, mdio_data_r = '0, count_data_r = '0, count_quad_r = '0, count_fifth_r = '0;
+  logic count_fifth_r_pick = 1'b0;
 
   always_comb begin
     case (system_select)
@@ -284,19 +290,19 @@ module register_file
     test_data = {4'h0, seen_sync[1], 4'h0, link_test};
   end
 
-  logic write;
-  logic [31:0] write_data;
+  logic write = 1'b0;
+  logic [31:0] write_data = '0;
 
   // the reader may free space only up to the write pointer; the range checks are subtractions
   // whose borrow is the result, so they map onto the carry chain
-  logic [23:0] read_advance, spy_advance, unread;
+  logic [23:0] read_advance = '0, spy_advance = '0, unread = '0;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0] read_borrow, spy_borrow;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic read_inside;
+  logic read_inside = 1'b0;
 
   // a second copy of the unread count for the second subtraction
-  logic [23:0] unread_spy;
+  logic [23:0] unread_spy = '0;
 
   // Both copies are kept: on seed 3 of the seventeenth full run, with keep on the second
   // only, the read range check took its operand from that register over a 5.8 ns route,
@@ -308,24 +314,24 @@ module register_file
   assign spy_borrow = {1'b0, spy_advance} - {1'b0, unread_spy};
 
   // one-hot targets of a settings write, decoded in DECODE
-  logic [11:0] setting_select;
-  logic [PLANES-1:0] radius_select, vote_select;
+  logic [11:0] setting_select = '0;
+  logic [PLANES-1:0] radius_select = '0, vote_select = '0;
 
   // the outcome of EXECUTE by class, taken in COMPARE, where only the core, the settings copy and
   // the ready synchronizer can still change it
-  logic no_register, core_access, core_refused, spy_out, spy_read, setting_refused, setting_write;
-  logic read_pointer_refused, read_pointer_write, control_write, control_refused;
-  logic test_write, test_refused, test_busy;
-  logic setting_outside, threshold_refused;
-  logic plain_write, reply_window, serving_core, serving_spy;
-  logic [31:0] reply_data;
-  logic [23:0] pointer_value;
-  logic reply_from_core;
+  logic no_register = 1'b0, core_access = 1'b0, core_refused = 1'b0, spy_out = 1'b0, spy_read = 1'b0, setting_refused = 1'b0, setting_write = 1'b0;
+  logic read_pointer_refused = 1'b0, read_pointer_write = 1'b0, control_write = 1'b0, control_refused = 1'b0;
+  logic test_write = 1'b0, test_refused = 1'b0, test_busy = 1'b0;
+  logic setting_outside = 1'b0, threshold_refused = 1'b0;
+  logic plain_write, reply_window = 1'b0, serving_core = 1'b0, serving_spy = 1'b0;
+  logic [31:0] reply_data = '0;
+  logic [23:0] pointer_value = '0;
+  logic reply_from_core = 1'b0;
 
-  logic [11:0] timeout;
-  logic timeout_end;
+  logic [11:0] timeout = '0;
+  logic timeout_end = 1'b0;
   logic config_busy, setting_go;
-  logic ethernet_reset_pending;
+  logic ethernet_reset_pending = 1'b0;
 
   assign ethernet_reset_waiting = ethernet_reset_pending;
 
@@ -336,7 +342,7 @@ module register_file
   // Range checks. The write data holds from IDLE, so its compares are registered in DECODE
   // and joined with the target in GATHER, and COMPARE takes one register. The ring-rule
   // settings compare the whole 32-bit word, not their field.
-  logic peak_low, upper_clear, rank_outside, share_outside, report_outside;
+  logic peak_low = 1'b0, upper_clear = 1'b0, rank_outside = 1'b0, share_outside = 1'b0, report_outside = 1'b0;
 
   always_ff @(posedge clock) begin
     peak_low <= write_data[7:0] < PEAK_THRESHOLD_FLOOR;
@@ -352,7 +358,7 @@ module register_file
 
   // The write itself lands one cycle after the check, and the acknowledge of a copy that is
   // requested in that cycle waits one cycle more, so a copy never meets a changing setting.
-  logic setting_strobe;
+  logic setting_strobe = 1'b0;
 
   always_ff @(posedge clock)
     setting_strobe <= !reset && !reset_power && setting_go;
@@ -361,8 +367,8 @@ module register_file
   // straight from a register and not from a gate behind one register for all of them (a
   // radius register's enable reached it over a 5.2 ns route behind that gate on seed 2 of
   // the thirteenth full run).
-  logic [11:0] setting_take;
-  logic [PLANES-1:0] radius_take, vote_take;
+  logic [11:0] setting_take = '0;
+  logic [PLANES-1:0] radius_take = '0, vote_take = '0;
 
   // They carry no reset term: the settings themselves are cleared by reset_power with
   // priority, and an Ethernet reset without it comes only from CONTROL, which waits until
@@ -382,8 +388,8 @@ module register_file
   // on seed 3 of the twenty-first full run). write_data holds from IDLE to the end of the
   // access and the takes come two cycles after it at the earliest, so a copy equals
   // write_data whenever it is taken; the bridge testbench checks that in every take.
-  logic [31:0] setting_data;
-  logic [PLANES-1:0][4:0] plane_data;
+  logic [31:0] setting_data = '0;
+  logic [PLANES-1:0][4:0] plane_data = '0;
 
   (* keep *) always_ff @(posedge clock) setting_data <= write_data;
 
@@ -535,7 +541,7 @@ module register_file
   // each an always_ff of its own so that synthesis keeps them apart (one select register for
   // all 32 bits reached them over a 5.5 ns route on seed 2 of the nineteenth full run). The
   // reply of a spy read comes later or is zero, that of a core access comes from the core.
-  logic [3:0] pick_write, pick_spy, pick_plane, pick_setting, pick_system, pick_count;
+  logic [3:0] pick_write = '0, pick_spy = '0, pick_plane = '0, pick_setting = '0, pick_system = '0, pick_count = '0;
   logic count_address;
 
   assign count_address = address[4] && (address[3] || address[1]);
@@ -609,7 +615,7 @@ module register_file
   // the spy crossing's valid pulse is registered here, because the crossing sits by the
   // SDRAM controller (a 4.5 ns route into the state decode on seed 1 of the fifteenth full
   // run); its data holds until the next read, and it waits for the request to drop
-  logic spy_valid_near;
+  logic spy_valid_near = 1'b0;
 
   always_ff @(posedge clock)
     spy_valid_near <= !reset_local && spy_read_valid;
@@ -619,8 +625,8 @@ module register_file
   // register that also counts the start pulse as busy, so neither the check in COMPARE nor
   // the Ethernet reset sees the master idle while a frame starts. The flag clears a cycle
   // after the master's, which only delays them.
-  logic mdio_idle_seen, mdio_operation_bad;
-  logic mdio_refused, mdio_operation_refused;
+  logic mdio_idle_seen = 1'b0, mdio_operation_bad = 1'b0;
+  logic mdio_refused = 1'b0, mdio_operation_refused = 1'b0;
 
   (* keep *) always_ff @(posedge clock) mdio_write_data <= write_data[27:0];
 

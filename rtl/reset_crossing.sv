@@ -15,10 +15,10 @@ module reset_crossing #(
   // clock to exceed three cycles of the slower one.
   localparam int COUNT_BITS = $clog2(STRETCH + 1);
 
-  logic [COUNT_BITS-1:0] count_a;
-  logic [COUNT_BITS-1:0] count_b;
-  logic counting_a;
-  logic counting_b;
+  logic [COUNT_BITS-1:0] count_a = 5'h10;
+  logic [COUNT_BITS-1:0] count_b = 5'h10;
+  logic counting_a = 1'b1;
+  logic counting_b = 1'b1;
   logic stretched_a;
   logic stretched_b;
   logic from_b;

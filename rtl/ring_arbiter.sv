@@ -22,8 +22,8 @@ module ring_arbiter (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic result_valid,
   input  logic result_ready,
-  output logic [63:0] result_data,
-  output logic result_last
+  output logic [63:0] result_data = '0,
+  output logic result_last = 1'b0
 );
 
   import tile_pkg::MAX_RINGS;
@@ -38,13 +38,13 @@ module ring_arbiter (
     EMIT_IDLE, EMIT_HEADER, EMIT_RINGS, EMIT_DRAIN
   } emit_state_t;
 
-  state_t state;
-  emit_state_t emit_state;
+  (* fsm_encoding = "auto" *) state_t state = LOAD;
+  (* fsm_encoding = "auto" *) emit_state_t emit_state = EMIT_IDLE;
 
   // event descriptors, {number, missing, truncation, overflow, resync, last-hit stamp}
   logic [50:0] descriptors [16];
-  logic [3:0] descriptor_in, descriptor_out;
-  logic [4:0] descriptor_count;
+  logic [3:0] descriptor_in = '0, descriptor_out = '0;
+  logic [4:0] descriptor_count = '0;
   logic [50:0] descriptor_head;
   logic descriptor_push, descriptor_pop;
 
@@ -106,12 +106,12 @@ module ring_arbiter (
 
   // band test datapath
   logic load_write;
-  logic issue_valid, issue_setup;
-  logic [2:0] issue_row;
-  logic [9:0] center_x, center_y;
-  logic [21:0] bound_low, bound_high;
-  logic [10:0] root_low, root_high;
-  logic [TAG_WIDTH-1:0] issue_tag;
+  logic issue_valid = 1'b0, issue_setup = 1'b0;
+  logic [2:0] issue_row = '0;
+  logic [9:0] center_x = '0, center_y = '0;
+  logic [21:0] bound_low = '0, bound_high = '0;
+  logic [10:0] root_low = '0, root_high = '0;
+  logic [TAG_WIDTH-1:0] issue_tag = '0;
   logic band_valid;
   logic [2:0] band_row;
   logic [15:0] band;
@@ -123,7 +123,7 @@ module ring_arbiter (
   logic [4:0] live_count;
   logic [TAG_WIDTH-3:0] count_tag;
 
-  logic [7:0] hit_index, hit_count;
+  logic [7:0] hit_index = '0, hit_count = '0;
 
   arbiter_recount #(.TAG_WIDTH(TAG_WIDTH)) recount (
     .clock(clock),
@@ -210,13 +210,13 @@ module ring_arbiter (
   // sharing band and squared radius of every taken ring
   logic [65:0] shares [8];
   logic [2:0] share_index;
-  logic [21:0] share_low, share_high, share_square, share_held_low, share_held_high;
+  logic [21:0] share_low, share_high, share_square, share_held_low = '0, share_held_high = '0;
 
   assign {share_low, share_high, share_square} = shares[share_index];
 
   // sharing of the hits among the taken rings
-  logic ring_push, compete_busy, event_begin, compete_clear;
-  logic [2:0] report_index;
+  logic ring_push, compete_busy, event_begin, compete_clear = 1'b0;
+  logic [2:0] report_index = '0;
   logic [7:0] owned;
   logic [21:0] owned_sum;
 
@@ -243,51 +243,53 @@ module ring_arbiter (
   );
 
   // event and pass state
-  logic [2:0] last_row;
-  logic [5:0] total, untaken, evaluated, prepared;
-  logic [31:0] taken;
+  logic [2:0] last_row = '0;
+  logic [5:0] total = '0, untaken = '0, evaluated = '0, prepared = '0;
+  logic [31:0] taken = '0;
   logic [4:0] taken_slots [8];
-  logic [3:0] rings, taken_count;
-  logic [5:0] cursor_slot;
-  logic [2:0] cursor_row, strip_row, ring_row;
-  logic cursor_running, ring_started, last_ring, slot_settled;
-  logic [4:0] ring_slot;
-  logic [2:0] settled_index;
-  logic [4:0] fetch_slot;
-  logic [1:0] fetch_word;
-  logic fetch_running;
-  logic [14:0] fetch_key;
-  logic [17:0] fetch_circle;
+  logic [3:0] rings = '0, taken_count = '0;
+  logic [5:0] cursor_slot = '0;
+  logic [2:0] cursor_row = '0, strip_row = '0, ring_row = '0;
+  logic cursor_running = 1'b0, ring_started = 1'b0, last_ring, slot_settled;
+  logic [4:0] ring_slot = '0;
+  logic [2:0] settled_index = '0;
+  logic [4:0] fetch_slot = '0;
+  logic [1:0] fetch_word = '0;
+  logic fetch_running = 1'b0;
+  logic [14:0] fetch_key = '0;
+  logic [17:0] fetch_circle = '0;
   logic [4:0] word_slot [2];
+  initial foreach (word_slot[i]) word_slot[i] = '0;
   logic [1:0] word_kind [2];
-  logic [1:0] setup_count, square_count;
-  logic [4:0] rows_out;
-  logic [9:0] ring_x16, ring_y16, ring_r16;
-  logic [21:0] strip_low, strip_high;
+  initial word_kind = '{2'd3, 2'd0};
+  logic [1:0] setup_count = '0, square_count = '0;
+  logic [4:0] rows_out = '0;
+  logic [9:0] ring_x16 = '0, ring_y16 = '0, ring_r16 = '0;
+  logic [21:0] strip_low = '0, strip_high = '0;
   logic begin_pass, setup_issue, prepare_issue, emit_start, emit_free, ring_room, row_issue;
   logic report_begin, report_write;
 
   // slots of the rank band squares in flight, in issue order
   logic [44:0] pending [4];
   logic [4:0] pending_slot [4];
-  logic [1:0] pending_in, pending_out;
+  logic [1:0] pending_in = '0, pending_out = '0;
 
-  logic [7:0] accumulated, strength;
-  logic done_valid;
-  logic [7:0] done_strength;
-  logic [4:0] done_slot;
-  logic [14:0] done_key;
-  logic best_valid;
-  logic [7:0] best_strength;
-  logic [4:0] best_slot;
-  logic [14:0] best_key;
+  logic [7:0] accumulated = '0, strength;
+  logic done_valid = 1'b0;
+  logic [7:0] done_strength = '0;
+  logic [4:0] done_slot = '0;
+  logic [14:0] done_key = '0;
+  logic best_valid = 1'b0;
+  logic [7:0] best_strength = '0;
+  logic [4:0] best_slot = '0;
+  logic [14:0] best_key = '0;
 
   logic [40:0] ring_buffer [8];
 
   // ring-rule settings of the event, taken in the cycle that begins it
-  logic [7:0] event_ring_threshold, event_report_threshold;
-  logic [5:0] event_strip_width, event_rank_band;
-  logic [3:0] event_share_band;
+  logic [7:0] event_ring_threshold = '0, event_report_threshold = '0;
+  logic [5:0] event_strip_width = '0, event_rank_band = '0;
+  logic [3:0] event_share_band = '0;
 
   always_ff @(posedge clock)
     if (state == WAIT) begin
@@ -336,7 +338,7 @@ module ring_arbiter (
   // The slot of the ring being shared or reported is registered, so a new ring index
   // waits a cycle for it. The report decision is registered in that cycle as well, because
   // the counts no longer change once the sharing has drained.
-  logic report_pass;
+  logic report_pass = 1'b0;
 
   always_ff @(posedge clock) begin
     ring_slot <= taken_slots[report_index];
@@ -584,12 +586,12 @@ module ring_arbiter (
       ring_buffer[rings[2:0]] <= {circle_x16, circle_y16, circle_r16, owned, circle_key[14:12]};
 
   // quality of the reported rings, r16 n from the multiplier two cycles after the report
-  logic operand_write_1, operand_write_2, divide_start, divide_free, quality_valid, quality_take;
-  logic [2:0] operand_slot_1, operand_slot_2;
-  logic [21:0] operand_sum_1, operand_sum_2;
+  logic operand_write_1 = 1'b0, operand_write_2 = 1'b0, divide_start, divide_free, quality_valid, quality_take;
+  logic [2:0] operand_slot_1 = '0, operand_slot_2 = '0;
+  logic [21:0] operand_sum_1 = '0, operand_sum_2 = '0;
   logic [16:0] ring_product;
   logic [38:0] operands [8];
-  logic [3:0] operand_count, divide_index;
+  logic [3:0] operand_count = '0, divide_index = '0;
   logic [21:0] divide_sum;
   logic [16:0] divide_product;
   logic [15:0] quality;
@@ -738,10 +740,10 @@ module ring_arbiter (
   end
 
   // result frame
-  logic [50:0] emit_descriptor;
-  logic [3:0] emit_rings;
-  logic [2:0] emit_index;
-  logic result_loaded, advance;
+  logic [50:0] emit_descriptor = '0;
+  logic [3:0] emit_rings = '0;
+  logic [2:0] emit_index = '0;
+  logic result_loaded = 1'b0, advance;
 
   // no beat is offered while in reset
   assign result_valid = result_loaded && !reset;

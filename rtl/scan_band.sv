@@ -3,17 +3,17 @@ module scan_band (
   input  logic [383:0] lower_chain,
   input  logic [383:0] upper_chain,
   input  logic [1:0] turn,
-  output logic [127:0] low,
-  output logic [127:0] own,
-  output logic [127:0] high
+  output logic [127:0] low = '0,
+  output logic [127:0] own = '0,
+  output logic [127:0] high = '0
 );
 
   // Planes p - 1, p and p + 1 differ modulo 3, so the slices put each chosen plane on the
   // lane of its residue p mod 3 (turn) and the lanes are turned into place here. This
   // costs about half of three separate plane multiplexers. The two chains arrive from
   // either side and are merged in a register first.
-  logic [383:0] lanes;
-  logic [1:0] turn_late, below_late, above_late;
+  logic [383:0] lanes = '0;
+  logic [1:0] turn_late = '0, below_late = 2'h2, above_late = '0;
 
   always_ff @(posedge clock) begin
     lanes <= lower_chain | upper_chain;

@@ -11,9 +11,9 @@ module scan_evaluate (
   input  logic [7:0] low_center,
   input  logic [7:0] high_top,
   input  logic [7:0] high_center,
-  output logic record_valid,
-  output logic record_pass,
-  output logic [72:0] record
+  output logic record_valid = 1'b0,
+  output logic record_pass = 1'b0,
+  output logic [72:0] record = '0
 );
 
   // own plane test: cells of a lower key (y, x) must be smaller, cells of a higher key may
@@ -40,13 +40,13 @@ module scan_evaluate (
     bottom = 10'(window[55:48]) + 10'(window[63:56]) + 10'(window[71:64]);
   end
 
-  logic sum_valid;
-  logic sum_pass;
-  logic [2:0] sum_plane;
-  logic [5:0] sum_x, sum_y;
-  logic [7:0] sum_center;
-  logic [29:0] sum_column;
-  logic [9:0] sum_top, sum_bottom;
+  logic sum_valid = 1'b0;
+  logic sum_pass = 1'b0;
+  logic [2:0] sum_plane = '0;
+  logic [5:0] sum_x = '0, sum_y = '0;
+  logic [7:0] sum_center = '0;
+  logic [29:0] sum_column = '0;
+  logic [9:0] sum_top = '0, sum_bottom = '0;
 
   always_ff @(posedge clock) begin
     sum_valid <= !reset && window_valid;
@@ -61,13 +61,13 @@ module scan_evaluate (
   end
 
   // window maximum, sums
-  logic plane_valid;
-  logic plane_pass;
-  logic [2:0] plane;
-  logic [5:0] plane_x, plane_y;
-  logic [7:0] plane_center;
-  logic [11:0] plane_total;
-  logic signed [10:0] plane_dx, plane_dy;
+  logic plane_valid = 1'b0;
+  logic plane_pass = 1'b0;
+  logic [2:0] plane = '0;
+  logic [5:0] plane_x = '0, plane_y = '0;
+  logic [7:0] plane_center = '0;
+  logic [11:0] plane_total = '0;
+  logic signed [10:0] plane_dx = '0, plane_dy = '0;
 
   always_ff @(posedge clock) begin
     plane_valid <= !reset && sum_valid;

@@ -6,10 +6,10 @@ module scan_lists (
   input  logic [52:0] entry,
   output logic busy,
   input  logic send,
-  output logic sent,
-  output logic candidate_valid,
+  output logic sent = 1'b0,
+  output logic candidate_valid = 1'b0,
   input  logic candidate_ready,
-  output logic [56:0] candidate_data
+  output logic [56:0] candidate_data = '0
 );
 
   // Stage k holds the k-th strongest entry of every plane (count, y, x, x16, y16, r16).
@@ -21,19 +21,19 @@ module scan_lists (
   endfunction
 
   typedef enum logic [1:0] {WAIT, COUNT, SEND, LAST} state_t;
-  state_t state;
-  logic [2:0] plane, plane_next;
-  logic [3:0] index;
+  (* fsm_encoding = "auto" *) state_t state = WAIT;
+  logic [2:0] plane = '0, plane_next;
+  logic [3:0] index = '0;
 
-  logic [7:0] moving_valid;
-  logic [23:0] moving_plane;
-  logic [399:0] moving;
-  logic [63:0] filled;
-  logic [23:3] read_plane;
-  logic sending;
-  logic [399:0] stored, read;
-  logic [7:0] present, stronger, write;
-  logic [7:1] follows;
+  logic [7:0] moving_valid = '0;
+  logic [23:0] moving_plane = '0;
+  logic [399:0] moving = '0;
+  logic [63:0] filled = '0;
+  logic [23:3] read_plane = '0;
+  logic sending = 1'b0;
+  logic [399:0] stored = '0, read;
+  logic [7:0] present = '0, stronger = '0, write;
+  logic [7:1] follows = '0;
 
   // Each stage reads the place of the entry that arrives in the next cycle. The entry that
   // leaves the stage writes the place it reads when both are of one plane, and then it is
@@ -125,7 +125,8 @@ module scan_lists (
 
   // places taken per plane, one cycle behind the places
   logic [3:0] size [8];
-  logic [3:0] plane_size;
+  initial foreach (size[i]) size[i] = '0;
+  logic [3:0] plane_size = '0;
   logic [6:0] total;
 
   always_ff @(posedge clock)
@@ -145,7 +146,7 @@ module scan_lists (
 
   // output, plane by plane; the sizes are complete in COUNT, one cycle after the last
   // entry has found its place
-  logic [6:0] remaining;
+  logic [6:0] remaining = '0;
   logic [49:0] head;
   logic advance;
 

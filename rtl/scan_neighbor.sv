@@ -3,8 +3,8 @@ module scan_neighbor (
   input  logic [127:0] band,
   input  logic [5:0] early_x,
   input  logic [5:0] early_y,
-  output logic [7:0] top,
-  output logic [7:0] center
+  output logic [7:0] top = '0,
+  output logic [7:0] center = '0
 );
 
   // The band holds rows 2k to 2k + 3 of the four column groups, row r of group g at
@@ -26,8 +26,8 @@ module scan_neighbor (
     center_row = early_y[0] ? 2'd1 : 2'd2;
   end
 
-  logic [15:0] kept;
-  logic [3:0] center_cell;
+  logic [15:0] kept = '0;
+  logic [3:0] center_cell = '0;
 
   always_ff @(posedge clock) begin
     for (int r = 0; r < 4; r++)
@@ -42,9 +42,9 @@ module scan_neighbor (
 
   // One comparison per stage in the first two: the larger of each pair of masked cells,
   // then the top of each row; the last stage takes the top of the four rows.
-  logic [63:0] pair_top;
-  logic [31:0] row_top;
-  logic [7:0] center_1, center_2;
+  logic [63:0] pair_top = '0;
+  logic [31:0] row_top = '0;
+  logic [7:0] center_1 = '0, center_2 = '0;
 
   always_ff @(posedge clock) begin
     for (int r = 0; r < 4; r++)

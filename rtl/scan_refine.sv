@@ -4,8 +4,8 @@ module scan_refine (
   input  logic [39:0] radius,
   input  logic record_valid,
   input  logic [72:0] record,
-  output logic entry_valid,
-  output logic [52:0] entry,
+  output logic entry_valid = 1'b0,
+  output logic [52:0] entry = '0,
   output logic busy
 );
 
@@ -30,8 +30,9 @@ module scan_refine (
       radius_of[p] = radius[5*p +: 5];
 
   // plane, cell and count carried to the end
-  logic [LAST:1] valid;
+  logic [LAST:1] valid = '0;
   logic [22:0] carried [1:LAST];
+  initial foreach (carried[i]) carried[i] = '0;
 
   always_ff @(posedge clock) begin
     valid <= reset ? '0 : {valid[LAST-1:1], record_valid};
@@ -41,11 +42,11 @@ module scan_refine (
   end
 
   // radius shift and weight
-  logic [7:0] low_1, high_1;
-  logic signed [5:0] step_low, step_high;
-  logic [9:0] weight_1, weight_2, weight_3;
-  logic signed [14:0] product_low, product_high;
-  logic signed [15:0] shift;
+  logic [7:0] low_1 = '0, high_1 = '0;
+  logic signed [5:0] step_low = '0, step_high = '0;
+  logic [9:0] weight_1 = '0, weight_2 = '0, weight_3 = '0;
+  logic signed [14:0] product_low = '0, product_high = '0;
+  logic signed [15:0] shift = '0;
 
   always_ff @(posedge clock) begin
     low_1 <= low;
@@ -66,6 +67,7 @@ module scan_refine (
   logic signed [5:0] offset_x, offset_y;
   logic signed [9:0] offset_r;
   logic [11:0] offsets [LAST - 6];
+  initial foreach (offsets[i]) offsets[i] = '0;
 
   scan_round #(.A_WIDTH(11), .B_WIDTH(12), .STEPS(5)) round_x (
     .clock, .a(sum_dx), .b(total), .offset(offset_x)

@@ -15,9 +15,12 @@ module scan_round #(
   localparam int WIDTH = (A_WIDTH + 5 > B_WIDTH + STEPS ? A_WIDTH + 5 : B_WIDTH + STEPS) + 1;
 
   logic [WIDTH-1:0] remainder [STEPS + 1];
+  initial foreach (remainder[i]) remainder[i] = '0;
   logic [B_WIDTH-1:0] divisor [STEPS + 1];
+  initial foreach (divisor[i]) divisor[i] = '0;
   logic [STEPS-1:0] quotient [STEPS + 1];
-  logic [STEPS:0] negative, zero;
+  initial foreach (quotient[i]) quotient[i] = '0;
+  logic [STEPS:0] negative = '0, zero = '0;
   logic [A_WIDTH-1:0] magnitude;
 
   assign magnitude = a < 0 ? A_WIDTH'(-a) : A_WIDTH'(a);

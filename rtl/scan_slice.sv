@@ -4,7 +4,7 @@ module scan_slice #(
   input  logic clock,
   input  logic [127:0] scan_counts,
   input  logic [7:0] threshold,
-  output logic [127:0] counts,
+  output logic [127:0] counts = '0,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] upper_counts,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -13,11 +13,11 @@ module scan_slice #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] flags_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [63:0] flags_out,
+  output logic [63:0] flags_out = '0,
   input  logic [28:0] command,
   input  logic chosen,
   input  logic [383:0] window_in,
-  output logic [383:0] window_out
+  output logic [383:0] window_out = '0
 );
 
   // Slices 0 to 3 pass their chains up towards the centre and slices 4 to 7 down. A slice
@@ -28,7 +28,7 @@ module scan_slice #(
   localparam int SLOT = PLANE % 4;
 
   // scan counts, then a cycle later for the snapshot and the compares
-  logic [127:0] counts_late;
+  logic [127:0] counts_late = '0;
 
   always_ff @(posedge clock)
     counts <= scan_counts;
@@ -37,7 +37,7 @@ module scan_slice #(
   // are kept apart. So are the threshold and the command, which every slice registers
   // from the same source.
   logic [127:0] upper_late;
-  logic [7:0] threshold_near;
+  logic [7:0] threshold_near = '0;
 
   (* keep *) always_ff @(posedge clock)
     counts_late <= counts;
@@ -45,12 +45,14 @@ module scan_slice #(
   // The snapshot takes a copy of its own, so that the compares can be placed apart from the
   // memories. With one register for both, its outputs were the most overused nets of the
   // full-size runs around each snapshot.
-  logic [127:0] counts_memory;
+  logic [127:0] counts_memory = '0;
 
   (* keep *) always_ff @(posedge clock)
     counts_memory <= counts;
 
   if (PLANE < 7) begin : link
+    initial upper_late = '0;
+
     (* keep *) always_ff @(posedge clock)
       upper_late <= upper_counts;
   end else begin : top
@@ -61,7 +63,7 @@ module scan_slice #(
     threshold_near <= threshold;
 
   // tile flags of the plane, completed with the pair compares made in the slice below
-  logic [15:0] flags_early, wins;
+  logic [15:0] flags_early, wins = '0;
   logic [15:0] flags;
 
   scan_suppress suppress (
@@ -79,8 +81,8 @@ module scan_slice #(
   assign flags = flags_early & wins;
 
   // memory commands and the plane gate, two registers from the centre
-  logic [28:0] command_near, command_memory;
-  logic chosen_near, gate;
+  logic [28:0] command_near = '0, command_memory = '0;
+  logic chosen_near = 1'b0, gate = 1'b0;
 
   (* keep *) always_ff @(posedge clock)
     command_near <= command;
@@ -118,7 +120,9 @@ module scan_slice #(
     assign window_aligned = gated;
   end else begin : wait_chain
     logic [15:0] flags_wait [HOPS];
+    initial foreach (flags_wait[i]) flags_wait[i] = '0;
     logic [127:0] window_wait [HOPS];
+    initial foreach (window_wait[i]) window_wait[i] = '0;
 
     always_ff @(posedge clock) begin
       flags_wait[0] <= flags;

@@ -3,7 +3,7 @@ module scan_suppress (
   input  logic [127:0] counts,
   input  logic [127:0] upper_counts,
   input  logic [7:0] threshold,
-  output logic [15:0] flags,
+  output logic [15:0] flags = '0,
   output logic [15:0] upper_wins
 );
 
@@ -29,8 +29,8 @@ module scan_suppress (
   // The compares are registered before the flags are formed from them, because in one
   // cycle with the routes between the memories and the compares they took up to nine
   // LUT levels.
-  logic [15:0] hot, wins;
-  logic [11:0] right_larger, lower_larger;
+  logic [15:0] hot = '0, wins = '0;
+  logic [11:0] right_larger = '0, lower_larger = '0;
 
   always_ff @(posedge clock)
     for (int c = 0; c < 16; c++) begin

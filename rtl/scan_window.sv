@@ -6,21 +6,21 @@ module scan_window (
   input  logic [2:0] slot_plane,
   input  logic [5:0] early_x,
   input  logic [5:0] early_y,
-  output logic window_valid,
-  output logic [2:0] window_plane,
-  output logic [5:0] window_x,
-  output logic [5:0] window_y,
-  output logic [71:0] window,
-  output logic [8:0] window_present
+  output logic window_valid = 1'b0,
+  output logic [2:0] window_plane = '0,
+  output logic [5:0] window_x = '0,
+  output logic [5:0] window_y = '0,
+  output logic [71:0] window = '0,
+  output logic [8:0] window_present = '0
 );
 
   // The band holds rows 2k to 2k + 3 of the read, row r of column group g at 32 r + 8 g.
   // Window cell 3 e + d is column x - 1 + d and row y - 1 + e. The cell arrives a cycle
   // ahead of its band, so that the selects and the grid edges leave registers.
-  logic [5:0] slot_x, slot_y;
-  logic [8:0] present, early_present;
-  logic first_row;
-  logic [5:0] groups;
+  logic [5:0] slot_x = '0, slot_y = '0;
+  logic [8:0] present = 9'h010, early_present;
+  logic first_row = 1'b0;
+  logic [5:0] groups = '0;
   logic [71:0] value;
 
   always_comb

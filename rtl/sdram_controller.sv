@@ -11,23 +11,23 @@ module sdram_controller #(
   // spy words, first-word fall-through
   input  logic spy_held,
   input  logic spy_valid,
-  output logic spy_read,
+  output logic spy_read = 1'b0,
   input  logic [31:0] spy_word,
 
   // ring pointers in 32-bit words
-  output logic [22:0] write_pointer,
+  output logic [22:0] write_pointer = '0,
   input  logic [22:0] read_pointer,
 
   // host reads: the words from read_address to the end of its group of eight, each given
   // with its place in the group, then done
   input  logic read_request,
   input  logic [22:0] read_address,
-  output logic read_done,
-  output logic read_word_valid,
-  output logic [2:0] read_word_index,
-  output logic [31:0] read_data,
+  output logic read_done = 1'b0,
+  output logic read_word_valid = 1'b0,
+  output logic [2:0] read_word_index = '0,
+  output logic [31:0] read_data = '0,
 
-  output logic ready,
+  output logic ready = 1'b0,
 
   // pins
   output logic sdram_cke,
@@ -35,11 +35,11 @@ module sdram_controller #(
   output logic sdram_ras_n,
   output logic sdram_cas_n,
   output logic sdram_we_n,
-  output logic [1:0] sdram_ba,
-  output logic [12:0] sdram_a,
-  output logic [1:0] sdram_dqm,
-  output logic [15:0] dq_out,
-  output logic dq_enable,
+  output logic [1:0] sdram_ba = '0,
+  output logic [12:0] sdram_a = '0,
+  output logic [1:0] sdram_dqm = '1,
+  output logic [15:0] dq_out = '0,
+  output logic dq_enable = 1'b0,
   input  logic [15:0] dq_in
 );
 
@@ -67,28 +67,28 @@ module sdram_controller #(
     IDLE, ACTIVATE, WRITE_FIRST, WRITE_SECOND, READ_COMMAND, READ_PAUSE, READ_NEXT, READ_WAIT, RECOVER
   } state_t;
 
-  state_t state;
+  (* fsm_encoding = "auto" *) state_t state = INIT_WAIT;
 
   // the power-up wait is needed once; a later reset repeats only the short sequence, so
   // refresh does not stop for 200 us
   logic powered_up = 1'b0;
-  logic [14:0] wait_count;
+  logic [14:0] wait_count = '0;
   // wait_count == 0 and wait_count == T_ROW_CYCLE - T_RCD as registers, set with every load
   // and decrement of the counter, so the sequencer's decisions start at a flip-flop and not
   // at a 15-bit compare (seed 1 of the seventeenth full run missed clk_sdram on that path)
-  logic wait_zero, wait_column;
-  logic [9:0] refresh_count;
-  logic refresh_due;
+  logic wait_zero = 1'b0, wait_column = 1'b0;
+  logic [9:0] refresh_count = '0;
+  logic refresh_due = 1'b0;
   // deselected and idle from configuration on, before the first clock of the reset
   logic [2:0] command = COMMAND_NOP;
   logic select_n = 1'b1;
-  logic writing;
-  logic [22:0] address;
-  logic [31:0] write_word;
-  logic [2:0] reads_left;
-  logic read_issue, read_issue_last;
+  logic writing = 1'b0;
+  logic [22:0] address = '0;
+  logic [31:0] write_word = '0;
+  logic [2:0] reads_left = '0;
+  logic read_issue = 1'b0, read_issue_last = 1'b0;
   logic read_done_next;
-  logic [15:0] dq_capture;
+  logic [15:0] dq_capture = '0;
 
   // The ring pointers survive an SDRAM reset and are cleared by the power-up reset alone,
   // which comes from clk_eth and is synchronized here. It lasts far longer than the two
@@ -107,10 +107,10 @@ module sdram_controller #(
   // hold cut. The power-up reset holds the crossing too, and writes no marker.
   localparam logic [31:0] RESET_MARKER = {4'hB, 28'h0};
 
-  logic [22:0] write_next;
-  logic [7:0] record_left;
-  logic record_end;
-  logic marker_due, marker_write, held_before;
+  logic [22:0] write_next = '0;
+  logic [7:0] record_left = '0;
+  logic record_end = 1'b0;
+  logic marker_due = 1'b0, marker_write = 1'b0, held_before = 1'b1;
 
   always_ff @(posedge clock) begin
     if (reset_pointers) begin
@@ -128,7 +128,7 @@ module sdram_controller #(
   // ring space: one word is kept free so that full and empty differ; the compare is
   // registered, which is safe because a write is followed by at least five cycles of
   // recovery before the next decision
-  logic ring_room;
+  logic ring_room = 1'b0;
 
   always_ff @(posedge clock) ring_room <= !reset && (read_pointer - write_next - 23'd1) != 23'd0;
 
@@ -354,8 +354,8 @@ module sdram_controller #(
   // into the crossing's buffer, so the buffer is stable before the far side sees done.
   localparam int CAPTURE = CAS_LATENCY + CAPTURE_DELAY;
 
-  logic [CAPTURE:0] read_delay, last_delay;
-  logic command_read_next, last_written;
+  logic [CAPTURE:0] read_delay = '0, last_delay = '0;
+  logic command_read_next, last_written = 1'b0;
 
   assign command_read_next = (state == READ_COMMAND && wait_column) || state == READ_NEXT;
 

@@ -48,7 +48,7 @@ module sdram_io (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] falling;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic enable_pins;
+  logic enable_pins = 1'b0;
 
   always_ff @(posedge clock) enable_pins <= dq_enable;
 

@@ -11,8 +11,8 @@ module spy_crossing (
   input  logic spy_read_request,
   input  logic [23:0] spy_read_address,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [31:0] spy_read_data,
-  output logic spy_read_valid,
+  output logic [31:0] spy_read_data = '0,
+  output logic spy_read_valid = 1'b0,
 
   // controller side, 32-bit word addresses
   input  logic [22:0] write_pointer,
@@ -43,8 +43,8 @@ module spy_crossing (
   (* keep *) always_ff @(posedge clock_eth) hold_handshake <= held_eth;
 
   // the requests of the register file come from the far side of the device and are registered first
-  logic [22:0] read_pointer_seen, read_address_seen;
-  logic read_request_seen;
+  logic [22:0] read_pointer_seen = '0, read_address_seen = '0;
+  logic read_request_seen = 1'b0;
 
   always_ff @(posedge clock_eth) begin
     read_pointer_seen <= spy_read_pointer[23:1];
@@ -90,11 +90,11 @@ module spy_crossing (
   end
 
   // read pointer: four-phase transfer of the host's value, which may jump
-  logic pointer_request;
-  logic pointer_acknowledge;
-  logic [1:0] pointer_request_sync;
-  logic [1:0] pointer_acknowledge_sync;
-  logic [22:0] pointer_held;
+  logic pointer_request = 1'b0;
+  logic pointer_acknowledge = 1'b0;
+  logic [1:0] pointer_request_sync = '0;
+  logic [1:0] pointer_acknowledge_sync = '0;
+  logic [22:0] pointer_held = '0;
 
   always_ff @(posedge clock_eth) begin
     if (hold_handshake) begin
@@ -147,13 +147,13 @@ module spy_crossing (
 
   // The register file gives the address from the start of an access, at least four cycles
   // ahead of its request, so the compares with the buffer's group are registered in time.
-  logic [19:0] buffer_group;
-  logic [2:0] buffer_low;
-  logic [3:0] buffer_high, fill_high, fill_high_held;
-  logic buffer_valid, fill_stale;
-  logic group_equal, inside_group;
-  logic [22:0] write_room, read_pointer_last;
-  logic pointer_moved;
+  logic [19:0] buffer_group = '0;
+  logic [2:0] buffer_low = '0;
+  logic [3:0] buffer_high = '0, fill_high = '0, fill_high_held = '0;
+  logic buffer_valid = 1'b0, fill_stale = 1'b0;
+  logic group_equal = 1'b0, inside_group = 1'b0;
+  logic [22:0] write_room = '0, read_pointer_last = '0;
+  logic pointer_moved = 1'b0;
 
   always_ff @(posedge clock_eth) begin
     group_equal <= read_address_seen[22:3] == buffer_group;
@@ -165,11 +165,11 @@ module spy_crossing (
   end
 
   typedef enum logic [2:0] {READ_IDLE, READ_WAIT_DONE, READ_WAIT_RELEASE, READ_WAIT_CLEAR, READ_HIT_RELEASE} read_state_t;
-  read_state_t read_state;
-  logic read_request_eth;
-  logic [1:0] read_done_sync;
-  logic [1:0] read_request_sync;
-  logic [22:0] read_address_held;
+  (* fsm_encoding = "auto" *) read_state_t read_state = READ_IDLE;
+  logic read_request_eth = 1'b0;
+  logic [1:0] read_done_sync = '0;
+  logic [1:0] read_request_sync = '0;
+  logic [22:0] read_address_held = '0;
 
   always_ff @(posedge clock_eth) begin
     if (hold_handshake) begin

@@ -8,9 +8,9 @@ module spy_fifo (
   input  logic [31:0] write_data,
   output logic [9:0] free,
 
-  output logic read_valid,
+  output logic read_valid = 1'b0,
   input  logic read,
-  output logic [31:0] read_data,
+  output logic [31:0] read_data = '0,
   output logic read_held
 );
 
@@ -29,9 +29,9 @@ module spy_fifo (
   endfunction
 
   logic held_core_any;
-  logic held_core;
+  logic held_core = 1'b0;
   logic held_sdram_any;
-  logic held_sdram;
+  logic held_sdram = 1'b0;
 
   reset_crossing resets (
     .clock_a(clock_core), .reset_a(reset_core), .clock_b(clock_sdram), .reset_b(reset_sdram),
@@ -56,12 +56,12 @@ module spy_fifo (
   logic [31:0] memory [1 << ADDRESS_BITS];
 
   // write side; the tap writes only when free says the words fit
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] write_gray;
-  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] write_pointer = '0;
+  logic [POINTER_BITS-1:0] write_gray = '0;
+  logic [POINTER_BITS-1:0] read_gray = '0;
   logic [POINTER_BITS-1:0] read_gray_seen;
   logic [POINTER_BITS-1:0] used;
-  logic [POINTER_BITS-1:0] read_seen;
+  logic [POINTER_BITS-1:0] read_seen = '0;
 
   // the read pointer is decoded into a register, a cycle late, which only makes free smaller
   always_ff @(posedge clock_core) begin
@@ -80,8 +80,8 @@ module spy_fifo (
   // cause (an SDRAM reset), and the hold empties the FIFO, so the rest of that record is
   // dropped here and the stream after a hold starts on a record boundary. Every word of
   // the tap is counted, taken or not.
-  logic [7:0] record_left;
-  logic record_kept;
+  logic [7:0] record_left = '0;
+  logic record_kept = 1'b0;
   logic record_start;
 
   assign record_start = record_left == 8'd0;
@@ -125,18 +125,18 @@ module spy_fifo (
   );
 
   // read side: one word is fetched from the block RAM ahead of the reader
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer = '0;
   logic [POINTER_BITS-1:0] write_gray_seen;
   logic fetch;
-  logic fetched;
-  logic [31:0] fetched_word;
+  logic fetched = 1'b0;
+  logic [31:0] fetched_word = '0;
 
   sync_bits #(.WIDTH(POINTER_BITS)) write_to_read (
     .clock(clock_sdram), .reset(held_sdram), .data_in(write_gray), .data_out(write_gray_seen)
   );
 
   // the write pointer is decoded into a register, a cycle late, which only makes a word wait
-  logic [POINTER_BITS-1:0] write_seen;
+  logic [POINTER_BITS-1:0] write_seen = '0;
 
   always_ff @(posedge clock_sdram) begin
     if (held_sdram) write_seen <= '0;

@@ -8,15 +8,15 @@ module stream_register #(
   output logic in_ready,
   input  logic [WIDTH-1:0] in_data,
 
-  output logic out_valid,
+  output logic out_valid = 1'b0,
   input  logic out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data = '0
 );
 
   // two entries, so both handshake directions are registered and a continuous stream
   // passes one word per cycle
-  logic spare_valid;
-  logic [WIDTH-1:0] spare_data;
+  logic spare_valid = 1'b0;
+  logic [WIDTH-1:0] spare_data = '0;
 
   assign in_ready = !spare_valid;
 

@@ -9,8 +9,8 @@ module sync_bits #(
 );
 
   // each bit is synchronized on its own, so a bus must change one bit at a time
-  (* async_reg = "true" *) logic [WIDTH-1:0] stage_1;
-  (* async_reg = "true" *) logic [WIDTH-1:0] stage_2;
+  (* async_reg = "true" *) logic [WIDTH-1:0] stage_1 = RESET_VALUE;
+  (* async_reg = "true" *) logic [WIDTH-1:0] stage_2 = RESET_VALUE;
 
   always_ff @(posedge clock) begin
     if (reset) begin

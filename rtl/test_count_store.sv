@@ -8,7 +8,7 @@ module test_count_store (
   input  logic [1:0] snapshot_link,
   output logic snapshot_done,
   input  logic [3:0] read_word,
-  output logic [16:0] read_data
+  output logic [16:0] read_data = '0
 );
 
   // Words 0 to 7 of link i are at 8 i: the characters in 16-bit parts (word 2 bits 39:32),
@@ -88,13 +88,13 @@ module test_count_store (
 
   // read, add, write
   logic [5:0] address;
-  logic [16:0] memory_out;
+  logic [16:0] memory_out = '0;
   logic [16:0] sum;
   logic [15:0] addend;
   logic [2:0] word;
   logic [3:0] half;
-  logic [16:0] stored, write_data;
-  logic carry, write;
+  logic [16:0] stored = '0, write_data = 17'h0ffff;
+  logic carry = 1'b0, write;
 
   always_comb begin
     case (word)
@@ -156,8 +156,8 @@ module test_count_store (
   end
 
   // core side
-  (* async_reg = "true" *) logic [1:0] done_seen;
-  logic [5:0] read_address;
+  (* async_reg = "true" *) logic [1:0] done_seen = '0;
+  logic [5:0] read_address = 6'h20;
 
   always_ff @(posedge clock_core) begin
     done_seen <= {done_seen[0], copied};

@@ -46,12 +46,12 @@ module trigger_core
   input  logic [11:0] link_test,
   input  logic [11:0] link_test_start,
   output logic [11:0] link_test_seen,
-  output logic events_held,
+  output logic events_held = 1'b0,
   input  logic test_snapshot,
   input  logic [2:0] test_link,
   input  logic [3:0] test_word,
-  output logic test_done,
-  output logic [16:0] test_data
+  output logic test_done = 1'b0,
+  output logic [16:0] test_data = '0
 );
 
   // Core reset tree. The synchronized reset drives one register per unit, so the route
@@ -59,9 +59,9 @@ module trigger_core
   // behind it. Every unit leaves reset in the same cycle. Each copy is a one-bit register
   // of its own block with the keep attribute, because synthesis merges equal bits of one
   // register vector whatever its attributes.
-  logic [LINKS-1:0] reset_receiver;
-  logic [PLANES-1:0] reset_plane;
-  logic reset_builder, reset_peaks, reset_arbiter, reset_output, reset_counters;
+  logic [LINKS-1:0] reset_receiver = '0;
+  logic [PLANES-1:0] reset_plane = '0;
+  logic reset_builder = 1'b0, reset_peaks = 1'b0, reset_arbiter = 1'b0, reset_output = 1'b0, reset_counters = 1'b0;
 
   for (genvar link = 0; link < LINKS; link++) begin : receiver_reset
     (* keep *) always_ff @(posedge clock_core) reset_receiver[link] <= reset_core;
@@ -151,12 +151,13 @@ module trigger_core
   // link test counts, one store per side
   // The stores sit beside the receivers, so the requests reach them, and their words come
   // back, through two registers each way; the TEST_COUNT reader allows for them.
-  logic test_snapshot_middle;
-  logic [2:0] test_link_middle, test_link_far;
-  logic [3:0] test_word_middle, test_word_far;
-  logic [1:0] test_snapshot_far, test_done_far, test_done_middle;
+  logic test_snapshot_middle = 1'b0;
+  logic [2:0] test_link_middle = '0, test_link_far = '0;
+  logic [3:0] test_word_middle = '0, test_word_far = '0;
+  logic [1:0] test_snapshot_far = '0, test_done_far, test_done_middle = '0;
   logic [16:0] test_data_far [2];
   logic [16:0] test_data_middle [2];
+  initial foreach (test_data_middle[i]) test_data_middle[i] = '0;
 
   always_ff @(posedge clock_core) begin
     test_snapshot_middle <= test_snapshot;
@@ -202,7 +203,7 @@ module trigger_core
   logic [LINKS-1:0] frame_valid_near;
   logic [LINKS-1:0] frame_ready_near;
   logic [LINKS*36-1:0] frame_word_near;
-  logic [LINKS-1:0] link_up_near;
+  logic [LINKS-1:0] link_up_near = '0;
 
   for (genvar link = 0; link < LINKS; link++) begin : frame_stage
     logic middle_valid;
@@ -237,11 +238,11 @@ module trigger_core
 
   // Run and the settings are quasi-static, but they fan out across the device. Every unit
   // gets its own registered copy, kept apart from the others' by the keep attribute.
-  logic builder_run;
-  logic [15:0] builder_timeout;
-  logic [3:0] builder_loss_limit;
-  logic [15:0] builder_window_low, builder_window_high;
-  logic builder_spy_enable;
+  logic builder_run = 1'b0;
+  logic [15:0] builder_timeout = '0;
+  logic [3:0] builder_loss_limit = '0;
+  logic [15:0] builder_window_low = '0, builder_window_high = '0;
+  logic builder_spy_enable = 1'b0;
 
   (* keep *) always_ff @(posedge clock_core) begin
     builder_run <= run;
@@ -333,8 +334,8 @@ module trigger_core
   logic [PLANES-1:0][HIT_WIDTH-1:0] plane_hit_data;
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : plane_slot
-    logic [4:0] plane_vote_cycles;
-    logic [7:0] plane_stall_test;
+    logic [4:0] plane_vote_cycles = '0;
+    logic [7:0] plane_stall_test = '0;
 
     (* keep *) always_ff @(posedge clock_core) begin
       plane_vote_cycles <= config_copy.vote_cycles[5*plane +: 5];
@@ -346,9 +347,9 @@ module trigger_core
     // distance. With the four cycles of the plane's own read, a pattern word reaches the core
     // registers eight cycles after the address, one ahead of their read. The write and its data take a third register,
     // because the core registers hold address and data for the whole access.
-    logic port_write, middle_write, plane_pattern_write;
-    logic [7:0] port_address, plane_pattern_address;
-    logic [12:0] port_data, middle_data, plane_pattern_data;
+    logic port_write = 1'b0, middle_write = 1'b0, plane_pattern_write = 1'b0;
+    logic [7:0] port_address = '0, plane_pattern_address = '0;
+    logic [12:0] port_data = '0, middle_data = '0, plane_pattern_data = '0;
 
     (* keep *) always_ff @(posedge clock_core) begin
       port_write <= pattern_write[plane] && !reset_plane[plane];
@@ -396,8 +397,8 @@ module trigger_core
   assign sweep_done = &plane_sweep_done;
 
   // peak finder
-  logic [7:0] peak_threshold;
-  logic [PLANES*5-1:0] peak_radius;
+  logic [7:0] peak_threshold = '0;
+  logic [PLANES*5-1:0] peak_radius = '0;
 
   (* keep *) always_ff @(posedge clock_core) begin
     peak_threshold <= config_copy.peak_threshold;
@@ -446,12 +447,12 @@ module trigger_core
   );
 
   // ring arbiter
-  logic [7:0] arbiter_ring_threshold;
-  logic [5:0] arbiter_strip_width;
-  logic [5:0] arbiter_rank_band;
-  logic [3:0] arbiter_share_band;
-  logic [7:0] arbiter_report_threshold;
-  logic [PLANES*5-1:0] arbiter_radius;
+  logic [7:0] arbiter_ring_threshold = '0;
+  logic [5:0] arbiter_strip_width = '0;
+  logic [5:0] arbiter_rank_band = '0;
+  logic [3:0] arbiter_share_band = '0;
+  logic [7:0] arbiter_report_threshold = '0;
+  logic [PLANES*5-1:0] arbiter_radius = '0;
 
   (* keep *) always_ff @(posedge clock_core) begin
     arbiter_ring_threshold <= config_copy.ring_threshold;
@@ -518,7 +519,7 @@ module trigger_core
   // events held
   // Every descriptor that the arbiter takes leaves as one output frame, whose last word
   // ends it here, so the count covers the planes, the peak finder and the arbiter.
-  logic [3:0] events_inside;
+  logic [3:0] events_inside = '0;
 
 
   always_ff @(posedge clock_core) begin
