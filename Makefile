@@ -41,7 +41,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 TOOLS_SYNTH := --tool "yosys -V"
 TOOLS_PNR := --tool "nextpnr-ecp5 --version 2>&1"
 
-.PHONY: test lint check pytest host-test sim synth pack faults model rate full pnr bit clean FORCE
+.PHONY: test lint init-check check pytest host-test sim synth pack faults model rate full pnr bit clean FORCE
 
 test:
 	BUILD=$(BUILD) $(PYTHON) scripts/run_tests.py
@@ -63,6 +63,11 @@ lint: $(BUILD)/synth/ecp5_blackbox.sv
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) flow/lint.vlt \
 	  $(BUILD)/synth/ecp5_blackbox.sv $(RTL)
 	yosys -q -l $(BUILD)/synth/lint.log -p 'read_slang --top $(TOP) $(BUILD)/synth/ecp5_blackbox.sv $(RTL)'
+
+# configuration values of the flip-flops and of the arrays that synthesis maps to flip-flops
+init-check: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/init_check.py --top $(TOP) --synth-log $(BUILD)/synth/synth.log --out $(BUILD)/init_check \
+	  $(BUILD)/synth/ecp5_blackbox.sv $(RTL)
 
 # model
 pytest:

@@ -94,6 +94,7 @@ def plan():
     steps += [
         Step("pins, clocks and device arguments", f"{make} check"),
         Step("lint", f"{make} lint", needs=["black boxes"]),
+        Step("configuration values", f"{make} init-check", needs=["synthesis of the whole design"]),
         Step("model tests", f"{make} pytest"),
         # the drain rate tests time the tool and the responder, two busy processes, so the
         # step holds cores for both and some spare
