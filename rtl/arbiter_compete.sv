@@ -103,7 +103,7 @@ module arbiter_compete (
   logic [6:0] index_4 = '0, index_5 = '0;
   logic [2:0] owner_4 = '0;
   logic [14:0] error_4 = '0;
-  logic [18:0] entry = '0, update_5 = 19'h40000, previous_5 = '0;
+  logic [18:0] entry = 19'h40000, update_5 = 19'h40000, previous_5 = '0;
   logic better;
   logic [7:0] counts [8];
   initial foreach (counts[i]) counts[i] = '0;

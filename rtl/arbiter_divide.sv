@@ -12,7 +12,7 @@ module arbiter_divide (
 
   // quotient of 16 sum / product, one bit a cycle
   logic running = 1'b0, zero = 1'b0;
-  logic [3:0] step = '0;
+  logic [3:0] step = 4'hb;
   logic [16:0] remainder = '0, divisor = '0;
   logic [11:0] shift = '0;
   /* verilator lint_off UNUSEDSIGNAL */

@@ -61,7 +61,7 @@ module arbiter_members (
 
   // one member a cycle, lowest lane first; its hit is read a cycle later from the
   // registered index
-  logic pick_valid = 1'b0, pick_member = 1'b0, pick_end = 1'b0;
+  logic pick_valid = 1'b0, pick_member = 1'b0, pick_end = 1'b1;
   logic [6:0] pick_index = '0;
   logic have = 1'b0, last = 1'b0;
   logic [2:0] current_row = '0;

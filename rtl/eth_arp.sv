@@ -41,7 +41,7 @@ module eth_arp #(
   logic compare_late = 1'b0, address_late = 1'b0, differs = 1'b0, all_ones = 1'b0, ours = 1'b0;
   logic [47:0] sender_mac = '0;
   logic [31:0] sender_ip = '0;
-  logic [7:0] expected, compare_data = '0, compare_expected = 8'h14, address_expected, address_expected_r = 8'h43;
+  logic [7:0] expected, compare_data = '0, compare_expected = 8'hbf, address_expected, address_expected_r = 8'h43;
   logic check, compare = 1'b0, address_compare = 1'b0;
   logic address_zone = 1'b1, mac_zone = 1'b0, ip_zone = 1'b0, long_enough = 1'b0;
   logic [2:0] address_byte = '0;

@@ -218,19 +218,19 @@ module eth_protocol (
   logic        command_at = 1'b0, session_zone = 1'b0, sequence_zone = 1'b0, count_zone = 1'b0;
   logic        take_operation = 1'b0, take_word = 1'b0;
   logic [15:0] header_at = 16'h0001;
-  logic [11:0] op_at = '0;
-  logic [3:0]  lane = '0;
+  logic [11:0] op_at = 12'h001;
+  logic [3:0]  lane = 4'h1;
   logic [23:0] shift = '0;
   logic [8:0]  word_index = '0;
   logic        words_full = 1'b0, words_last = 1'b0;
   logic        type_single = 1'b0, type_block = 1'b0;
   logic        count_high_zero = 1'b0, count_high_one = 1'b0, count_high_bit = 1'b0;
   logic        capture_single = 1'b0, capture_block = 1'b0;
-  logic [10:0] capture_bytes = '0;
+  logic [10:0] capture_bytes = 11'h00c;
   logic [15:0] ops_seen = '0;
   logic        op_bad = 1'b0;
   logic [17:0] reply_bytes = '0;
-  logic [31:0] crc = '0, crc_next;
+  logic [31:0] crc = '1, crc_next;
 
   logic        magic_high_ok = 1'b0, magic_ok = 1'b0, version_ok = 1'b0, command_open = 1'b0, command_close = 1'b0, command_bad = 1'b0;
   logic [6:0]  request_command = '0;
@@ -621,7 +621,7 @@ module eth_protocol (
   logic [10:0] write_address = '0, step_address = '0, engine_read_address;
   logic [31:0] engine_write_data = '0, write_word, write_word_low, step_word = '0, step_word_low = '0;
   logic [SOURCES-1:0] write_from = '0;
-  logic [10:0] reply_pointer = '0, data_pointer = '0, header_base = '0, client_slot = '0;
+  logic [10:0] reply_pointer = '0, data_pointer = '0, header_base = 11'h704, client_slot = '0;
   logic [10:0] reply_next = '0, reply_after = '0, reply_data_start = '0;
   logic [15:0] ops_left = '0;
   logic        last_op = 1'b0;
@@ -634,7 +634,7 @@ module eth_protocol (
   logic [7:0]  op_status = '0;
   logic [31:0] header_session = '0, header_sequence = '0;
   logic [15:0] header_op_count = '0;
-  logic [7:0]  header_status = '0;
+  logic [7:0]  header_status = 8'h02;
   logic        header_execute = 1'b0;
   logic [10:0] stream_base = '0, stream_length = '0;
   logic        stream_start = 1'b0;

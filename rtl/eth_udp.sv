@@ -78,7 +78,7 @@ module eth_udp #(
   logic length_low_ok = 1'b0, length_high_ok = 1'b0, length_match = 1'b0, lengths_ok = 1'b0;
   logic mac_zone = 1'b0, ip_zone = 1'b0, ip_capture_zone = 1'b0, udp_zone = 1'b0;
   logic in_payload, check;
-  logic [7:0] expected, compare_data = '0, compare_expected = 8'h18;
+  logic [7:0] expected, compare_data = '0, compare_expected = '1;
   logic compare = 1'b0, compare_late = 1'b0, differs = 1'b0;
   logic ip_add = 1'b0, udp_add = 1'b0, clear_sums = 1'b0;
   logic [16:0] add_word = '0;
@@ -290,7 +290,7 @@ module eth_udp #(
 
   // header bytes in groups of eight, shifted out from the top of a register
   logic [63:0] group [6];
-  logic [63:0] header_shift = 64'h0000000000000200, next_group = '0, group_choice;
+  logic [63:0] header_shift = 64'h0000000000000200, next_group = 64'h0000401800000000, group_choice;
   logic [5:0] following = '0;
   logic [7:0] group_byte = '0;
 

@@ -242,7 +242,7 @@ module link_deserializer #(
   logic [6:0] target = '0;
   logic [7:0] good_taps = '0;
   logic [7:0] error_age [3];
-  initial foreach (error_age[i]) error_age[i] = 8'hFF;
+  initial foreach (error_age[i]) error_age[i] = '0;
   logic check_passed, check_failed, sweep_failed;
 
   // ends of a scan

@@ -9,7 +9,7 @@ module scan_lists (
   output logic sent = 1'b0,
   output logic candidate_valid = 1'b0,
   input  logic candidate_ready,
-  output logic [56:0] candidate_data = '0
+  output logic [56:0] candidate_data = 57'h180000000000000
 );
 
   // Stage k holds the k-th strongest entry of every plane (count, y, x, x16, y16, r16).
