@@ -2306,10 +2306,11 @@ their values through every reset but the power-up reset, which clears them. A li
 goes on through every other reset and through a clock loss. Its counts are kept, and a
 link reset or a clock loss takes the link down, which the test counts as a drop.
 
-Every register takes its value at configuration, before any clock edge or reset. The value
-is given where the register is declared and is that of its set or reset, or 0 where it has
-none, apart from the reset registers that start asserted. ``scripts/init_check.py`` checks
-this for every flip-flop and every array that synthesis maps to flip-flops.
+Every register has a defined value at configuration, before its first clock edge or reset.
+The value is given in the RTL where the register is declared. It is the value of the
+register's set or reset, or 0 for a register without one, except for reset registers that
+start asserted. ``scripts/init_check.py`` checks every flip-flop and every array that
+synthesis maps to flip-flops.
 
 Clock loss and recovery
 -----------------------
