@@ -157,10 +157,11 @@ module event_builder_tb;
   endfunction
 
   // Stamps run from just below the wrap of the time base, so that the compare modulo
-  // 2^24 is exercised. The latest stamp sent for each event number is expected in its
-  // descriptor.
+  // 2^24 is exercised. The latest stamp of the frames with hits sent for each event number
+  // is expected in its descriptor, or the latest of its empty frames when none has hits.
   logic [23:0] stamp_clock = 24'hffff00;
   logic [23:0] latest_stamp [logic [15:0]];
+  bit stamp_has_hits [logic [15:0]];
 
   function automatic bit later(input logic [23:0] a, input logic [23:0] b);
     logic [23:0] difference;
@@ -168,11 +169,12 @@ module event_builder_tb;
     return !difference[23] && difference != 0;
   endfunction
 
-  task automatic note_stamp(input logic [15:0] number, input logic [23:0] stamp);
-    if (!latest_stamp.exists(number))
+  task automatic note_stamp(input logic [15:0] number, input logic [23:0] stamp, input bit hits = 1'b1);
+    if (!latest_stamp.exists(number) || (hits && !stamp_has_hits[number]))
       latest_stamp[number] = stamp;
-    else if (later(stamp, latest_stamp[number]))
+    else if (hits == stamp_has_hits[number] && later(stamp, latest_stamp[number]))
       latest_stamp[number] = stamp;
+    stamp_has_hits[number] = stamp_has_hits[number] || hits;
   endtask
 
   function automatic logic [35:0] stamp_word(input logic [23:0] stamp);
@@ -188,7 +190,7 @@ module event_builder_tb;
       value = stamp_clock;
     end else
       value = 24'(stamp);
-    note_stamp(number, value);
+    note_stamp(number, value, count != 0);
     staged.push_back({2'b01, dropped, 1'b0, number, 8'h00, 8'(count)});
     staged_link.push_back(link);
     staged.push_back(stamp_word(value));
@@ -317,6 +319,7 @@ module event_builder_tb;
         fail($sformatf("event %04h stamp %06h, expected %06h", number, descriptor[23:0],
                        latest_stamp[number]));
       latest_stamp.delete(number);
+      stamp_has_hits.delete(number);
     end
 
     if (partial) begin
