@@ -700,3 +700,65 @@ names the test or run that covers it.
      - **open**: full run 30 packs 71,061 cells, 24 under the ceiling, and router2 converged
        on one seed of four; the receiver side adds about 1,100 cells against its share of
        1,000 (``runs/full-run-30.rst``, ``runs/link-test-resources.rst``)
+
+Findings at the ports
+---------------------
+
+The rows below were found by driving the tile at its ports and judging what came out
+against the requirements, the specification and the interface document, after release
+2.3's RTL was built. Their fixes change the RTL and the flow, so they were laid out
+together in the release run of release 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - At ``LATE_LIMIT`` 25, boards 0 and 1 send about 20 hits and boards 2 to 7 send
+       empty frames 19 to 22 us later. The results left 28 to 30 us after their last hit
+       word without the late flag, because the builder kept the stamp of the latest
+       frame, and an empty frame is stamped at its end-of-event word.
+     - serious
+     - The builder keeps the latest stamp of the frames with hits, and that of the empty
+       frames only while no frame of the event carries a hit (specification, Event
+       builder and Late flag).
+     - top-level ``late_reference``, ``event_builder_tb`` (``builder_stamp`` and the
+       empty frames of event 0x0005)
+     - pending
+   * - D2
+     - From a random initial state (Verilator ``--x-initial unique``) the first output
+       frame reported up to 42,161 lost events, 3 to 12 map and pattern words differed
+       from their defaults, links counted two scans and a drop after the first alignment,
+       and ``LINK_TEST`` read non-zero with nothing written, because registers without a
+       reset started at arbitrary values.
+     - serious
+     - Every register takes its reset value, or 0 where it has none, at configuration.
+       ``scripts/init_check.py`` fails on a flip-flop without its configuration value.
+     - top-level ``powerup_1`` to ``powerup_3`` on the random-start build, ``make
+       init-check``
+     - pending
+   * - D3
+     - With the spy FIFO full for several frames in a row the gap markers read 1, 2, 3,
+       4 and added up to 53 while ``SPY_GAPS`` read 21, because the count of a marker ran
+       from the last frame record.
+     - minor
+     - A marker counts the frames skipped since the tap's previous word (specification,
+       Event builder).
+     - top-level ``spy_gaps`` on the case ``spy_full``
+     - pending
+   * - D4
+     - The routed delays of the clock crossings were printed but never compared with
+       bounds, and several rows of the clock plan had no routed figure.
+     - serious
+     - The bounds are data (``doc/crossings.csv``), and ``make pnr`` fails a seed on
+       which a delay exceeds its bound, a listed crossing has no path or a path between
+       two clock sources matches no row (``scripts/crossing_check.py``).
+     - ``tests/test_crossing_check.py``, the crossing check of every seed of the release
+       run
+     - pending
