@@ -31,6 +31,26 @@ module eth_mac_rx (
   (* keep *) always_ff @(posedge clock_rx) hold_rx <= reset_rx | eth_reset_at_rx[1];
   (* keep *) always_ff @(posedge clock_eth) hold_eth <= reset_eth | rx_reset_at_eth[1];
 
+  // The frame logic takes each byte from an input stage, with the compare that the preamble
+  // and the start byte share (they differ in bit 7 alone), so no path from the RGMII input
+  // registers passes more than two LUTs. Without the stage the full and error decode lay
+  // between those registers and bad, five LUTs that missed rgmii_rxc by 0.06 ns on seed 4 of
+  // the thirty-first full run. The valid is held low through the receive hold, so the frame
+  // logic sees the stream one cycle later and otherwise as before.
+  logic [7:0] data_in;
+  logic valid_in, error_in, pattern_in;
+  logic preamble_byte, start_byte;
+
+  always_ff @(posedge clock_rx) begin
+    data_in <= rx_data;
+    valid_in <= rx_valid && !hold_rx;
+    error_in <= rx_error;
+    pattern_in <= rx_data[6:0] == 7'h55;
+  end
+
+  assign preamble_byte = pattern_in && !data_in[7];
+  assign start_byte = pattern_in && data_in[7];
+
   // frame fifo entries are {end, good, data}
   logic [9:0] entries [16];
   logic [4:0] write_pointer, read_pointer;
@@ -116,7 +136,7 @@ module eth_mac_rx (
   // the byte and the state part alone remains in the loop. The fcs is therefore final one cycle
   // after the last byte, and its check takes one more.
   eth_crc32 fcs (.crc_in(crc), .data(8'h00), .crc_out(crc_shifted));
-  eth_crc32 fcs_byte (.crc_in(32'h0), .data(rx_data), .crc_out(byte_part_next));
+  eth_crc32 fcs_byte (.crc_in(32'h0), .data(data_in), .crc_out(byte_part_next));
 
   always_ff @(posedge clock_rx) byte_part <= byte_part_next;
 
@@ -126,7 +146,7 @@ module eth_mac_rx (
     if (end_pending) begin
       write_enable = 1'b1;
       write_entry = {1'b1, end_good, 8'h00};
-    end else if (state == DATA && rx_valid && delay_count[2]) begin
+    end else if (state == DATA && valid_in && delay_count[2]) begin
       write_enable = 1'b1;
     end
   end
@@ -148,7 +168,7 @@ module eth_mac_rx (
         end_pending <= 1'b0;
 
       // the fcs starts in every cycle of the preamble, so its start needs no byte compare
-      crc_step <= state == DATA && rx_valid;
+      crc_step <= state == DATA && valid_in;
       if (state == PREAMBLE)
         crc <= '1;
       else if (crc_step)
@@ -163,30 +183,30 @@ module eth_mac_rx (
 
       case (state)
         IDLE:
-          if (rx_valid && rx_data == 8'h55)
+          if (valid_in && preamble_byte)
             state <= PREAMBLE;
-          else if (rx_valid)
+          else if (valid_in)
             state <= DISCARD;
 
         PREAMBLE:
-          if (!rx_valid)
+          if (!valid_in)
             state <= IDLE;
-          else if (rx_data == 8'hD5) begin
+          else if (start_byte) begin
             state <= DATA;
             delay_count <= '0;
             bad <= end_pending;
-          end else if (rx_data != 8'h55)
+          end else if (!preamble_byte)
             state <= DISCARD;
 
         DATA:
-          if (rx_valid) begin
-            delay <= {delay[23:0], rx_data};
+          if (valid_in) begin
+            delay <= {delay[23:0], data_in};
             // delay_count stops at four
             if (!delay_count[2])
               delay_count <= delay_count + 3'd1;
             else if (full || end_pending)
               bad <= 1'b1;
-            if (rx_error)
+            if (error_in)
               bad <= 1'b1;
           end else begin
             // the last four bytes are the fcs and never leave the mac
@@ -195,7 +215,7 @@ module eth_mac_rx (
           end
 
         DISCARD:
-          if (!rx_valid)
+          if (!valid_in)
             state <= IDLE;
       endcase
     end
