@@ -134,8 +134,12 @@ module register_file
   logic [15:0] event_timeout, late_limit, window_low, window_high;
   logic [3:0]  loss_limit;
   logic        spy_enable;
-  logic [4:0]  radius [PLANES];
-  logic [4:0]  vote_cycles [PLANES];
+  // Packed, so that each plane's radius and vote cycles are flip-flops with their take as
+  // enable and reset_settings as set-reset. As unpacked arrays they became a memory whose
+  // reset and take write ports synthesis ORed into every enable, the thinnest clk_eth
+  // margin of the thirtieth and thirty-first full runs.
+  logic [PLANES-1:0][4:0] radius;
+  logic [PLANES-1:0][4:0] vote_cycles;
   logic [5*PLANES-1:0] radius_bits, vote_cycles_bits;
 
   for (genvar p = 0; p < PLANES; p++) begin : plane_bits
