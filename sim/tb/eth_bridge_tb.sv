@@ -256,6 +256,61 @@ module eth_bridge_tb;
       end
     end
 
+  // every setting with its reset value (specification, Register map) and another legal value
+  logic [31:0] setting_address [$], setting_reset [$], setting_other [$];
+  core_config_t settings_reset;
+
+  initial begin
+    setting_address = '{REG_PEAK_THRESHOLD, REG_RING_THRESHOLD, REG_STRIP_WIDTH, REG_EVENT_TIMEOUT, REG_LOSS_LIMIT,
+                        REG_LATE_LIMIT, REG_HIT_WINDOW, REG_STALL_TEST, REG_SPY_CONTROL, REG_RANK_BAND,
+                        REG_SHARE_BAND, REG_REPORT_THRESHOLD};
+    setting_reset = '{6, 6, 16, 1875, 4, 100, 32'hFFFF_0000, 0, 0, 16, 12, 8};
+    setting_other = '{9, 7, 20, 2000, 5, 150, 32'h00F0_0010, 3, 1, 20, 10, 9};
+    for (int p = 0; p < PLANES; p++) begin
+      setting_address.push_back(REG_RADIUS + p);
+      setting_reset.push_back(8 + p);
+      setting_other.push_back(20 + p);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      setting_address.push_back(REG_VOTE_CYCLES + p);
+      setting_reset.push_back(32'(default_patterns_pkg::default_vote_cycles(p)));
+      setting_other.push_back(16 + p);
+    end
+    settings_reset = '0;
+    settings_reset.peak_threshold = 8'd6;
+    settings_reset.ring_threshold = 8'd6;
+    settings_reset.strip_width = 6'd16;
+    settings_reset.event_timeout = 16'd1875;
+    settings_reset.loss_limit = 4'd4;
+    settings_reset.late_limit = 16'd100;
+    settings_reset.window_high = 16'hFFFF;
+    settings_reset.rank_band = 6'd16;
+    settings_reset.share_band = 4'd12;
+    settings_reset.report_threshold = 8'd8;
+    for (int p = 0; p < PLANES; p++) begin
+      settings_reset.radius[5*p +: 5] = 5'(8 + p);
+      settings_reset.vote_cycles[5*p +: 5] = default_patterns_pkg::default_vote_cycles(p);
+    end
+  end
+
+  // every setting holds its reset value at the configuration port in each cycle after a
+  // cycle of the register file's power-up reset
+  int settings_reset_cycles = 0, settings_reset_mismatches = 0;
+  logic settings_reset_before = 1'b0;
+
+  always @(posedge clock_eth) begin
+    if (settings_reset_before) begin
+      settings_reset_cycles++;
+      if (configuration_eth !== settings_reset) begin
+        if (settings_reset_mismatches < 5)
+          $display("%t FAIL settings %h after a power-up reset cycle, reset values %h", $time, configuration_eth,
+                   settings_reset);
+        settings_reset_mismatches++;
+      end
+    end
+    settings_reset_before <= bridge.registers.reset_settings;
+  end
+
   // spacing of datagrams at the request queue, from an end to the next first byte, and from
   // a last byte to its end; the queue's own testbench drives its input with these gaps
   longint datagram_cycle = 0, datagram_end_at = -1, datagram_byte_at = -1;
@@ -806,6 +861,37 @@ module eth_bridge_tb;
     open_session(1, ok);
     transact(1, '{op_write(REG_MAP + 45, 32'h0155), op_read(REG_MAP + 46)}, ok);
     check(ok && reply_status == 0 && map_memory[45] == 13'h0155 && op_word(1, 2) == 46, "new session after the reset");
+
+    // every setting changed, then a power-up reset alone brings back every reset value
+    ops = {};
+    foreach (setting_address[i]) ops.push_back(op_write(setting_address[i], setting_other[i]));
+    transact(1, ops, ok);
+    check(ok && reply_status == 0 && reply_op_count == 16'(setting_address.size()), "every setting written");
+    ops = {};
+    foreach (setting_address[i]) ops.push_back(op_read(setting_address[i]));
+    transact(1, ops, ok);
+    same = ok && reply_status == 0;
+    foreach (setting_address[i]) same &= op_word(i, 2) == setting_other[i];
+    check(same && configuration_eth.radius[4:0] == 5'd20, "every setting changed before the power-up reset");
+    resets_before = settings_reset_cycles;
+    @(posedge clock_eth);
+    reset_power <= 1;
+    repeat (20) @(posedge clock_eth);
+    reset_power <= 0;
+    repeat (100) @(posedge clock_eth);
+    check(settings_reset_cycles - resets_before == 20, $sformatf("settings reset for 20 cycles (%0d)",
+                                                                settings_reset_cycles - resets_before));
+    open_session(1, ok);
+    check(ok && reply_status == 0, "open after the power-up reset");
+    transact(1, ops, ok);
+    same = ok && reply_status == 0;
+    foreach (setting_address[i])
+      if (op_word(i, 2) != setting_reset[i]) begin
+        same = 0;
+        $display("%t FAIL register %04h reads %0d after the power-up reset, reset value %0d", $time,
+                 setting_address[i], op_word(i, 2), setting_reset[i]);
+      end
+    check(same, "every setting reads its reset value after a power-up reset");
   endtask
 
   initial begin
@@ -827,6 +913,9 @@ module eth_bridge_tb;
     run_tests();
     check(stream_read_mismatches == 0, $sformatf("stream read, word enable, take, client choice, access word, settings data or ARP copies differed in %0d cycles", stream_read_mismatches));
     check(zone_mismatches == 0, $sformatf("header zone outside collecting in %0d cycles", zone_mismatches));
+    check(settings_reset_mismatches == 0 && settings_reset_cycles >= 40,
+          $sformatf("settings at their reset values after each of %0d power-up reset cycles (%0d differed)",
+                    settings_reset_cycles, settings_reset_mismatches));
     check(closest_datagrams >= 59 && closest_tail >= 7,
           $sformatf("datagrams at the request queue at least 59 cycles apart and ends at least 7 cycles after the last byte, as its testbench drives them (%0d, %0d)",
                     closest_datagrams, closest_tail));
