@@ -420,3 +420,212 @@ These runs do not time the crossings of the new bits, which the clock and reset 
 bounds, nor the route from the settings to the core's copy, which only a full-size run
 shows. Whether the one-hot picks remove the 0.010 ns margin of the full device has not
 been checked, because the full-size run with this RTL has not been made.
+
+Release 2.3, receive stage and settings enables
+-----------------------------------------------
+
+Two single paths of the bridge set margins of full runs 30 and 31. Seed 4 of run 31 missed
+rgmii_rxc by about 0.06 ns from ``bridge.rgmii.rx_data`` through the valid, the frame FIFO's
+full decode and the error into ``bridge.receive.bad``, five LUTs. The thinnest met margin of
+both runs (clk_eth, 0.221 and 0.136 ns) was the enable of the settings registers
+``bridge.registers.radius[4]`` and ``radius[0]``, fed from ``reset_settings``. Out of context
+the same cones appear on commit 6071a39. On every seed the worst clock_rx path starts at an
+RGMII input register (``rgmii.rx_data`` to ``receive.bad`` through five LUTs on seeds 1 and
+4, to the enable of ``delay_count`` on seeds 2 and 3), and the enable of every radius and
+vote cycles register is a LUT of ``reset_settings`` and the register's take.
+
+The enable comes from synthesis. The radius and vote cycles settings were unpacked arrays,
+which yosys took as memories with a write port for the reset and one for the take of each
+element, and the mapping of those memories to flip-flops ORed the two ports into every
+enable. The scalar settings of the same block were already flip-flops with their take on the
+enable and ``reset_settings`` on the set-reset. Commit 0f03830 declares the two arrays
+packed, so all settings now map that way, with no LUT between a register and the enable or
+set-reset of any setting. The statements are unchanged, and so is the behaviour at the
+registers and ports. A first attempt, not committed, set every take during the power-up
+reset and chose the reset value under the take. Yosys maps the ECP5 flip-flop's synchronous
+set-reset as overriding its enable, so that form moved the gate onto the set-reset (an AND of
+the take and ``reset_settings``) and put a multiplexer in front of each scalar setting,
+41 LUT4 more than commit 6071a39.
+
+Commit c9edf3f gives the MAC's frame logic an input stage: the byte, the valid (held low
+during the receive hold), the error and the compare of the low seven bits with 0x55, which
+the preamble and the start byte share. The deepest path from the RGMII input registers is
+now that compare, two LUTs, and every other path from them ends at the stage. The frame
+FIFO's write enable is two LUTs behind the stage, and ``bad`` four. The frame logic works
+one clk_rx cycle (8 ns) later.
+
+Runs
+~~~~
+
+The bridge was synthesized and folded as in the full flow and placed and routed out of
+context at 167 MHz on four seeds side by side, on commit 6071a39 and on the two commits
+above:
+
+.. code-block:: text
+
+   yosys -p 'read_slang --top eth_bridge --blackboxed-module DP16KD sim/models/DP16KD.sv
+       sim/models/IDDRX1F.sv sim/models/ODDRX1F.sv rtl/tile_pkg.sv rtl/default_patterns_pkg.sv
+       rtl/eth_crc32.sv rtl/eth_rgmii.sv rtl/eth_mac_rx.sv rtl/eth_mac_tx.sv rtl/eth_arp.sv
+       rtl/eth_udp.sv rtl/eth_request_queue.sv rtl/eth_protocol.sv rtl/register_file.sv
+       rtl/mdio_master.sv rtl/eth_bridge.sv; hierarchy -check -top eth_bridge;
+       script flow/compare_map.ys; synth_ecp5 -nowidelut -top eth_bridge -json eth_bridge.mapped.json'
+   python3 flow/control_sets.py eth_bridge.mapped.json eth_bridge.folded.json --top eth_bridge
+   python3 flow/carry_outputs.py eth_bridge.folded.json eth_bridge.json --top eth_bridge
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json eth_bridge.json --out-of-context
+       --pre-pack clocks.py --placer static --router router2 --tmg-ripup --seed N --sdf eth_bridge.sdf
+
+nextpnr reports no path on ``clock_eth90``, which drives only the transmit clock's DDR
+register.
+The arrivals below come from each seed's SDF, propagated from every flip-flop with ideal
+clocks, against the period of 5.99 ns.
+
+.. list-table:: Maximum frequency after routing, target 167 MHz (MHz)
+   :header-rows: 1
+
+   * - Clock and RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - clock_eth, commit 6071a39
+     - 171.32
+     - 167.22
+     - 166.31
+     - 167.90
+   * - clock_eth, commit 0f03830
+     - 178.79
+     - 166.92
+     - 169.66
+     - 171.64
+   * - clock_rx, commit 6071a39
+     - 204.42
+     - 227.89
+     - 199.68
+     - 228.21
+   * - clock_rx, commit 0f03830
+     - 240.62
+     - 225.58
+     - 232.83
+     - 233.05
+
+.. list-table:: Latest arrival with setup at the endpoints of the two paths (ns)
+   :header-rows: 1
+
+   * - Endpoints and RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - settings enables, commit 6071a39
+     - 4.76
+     - 5.01
+     - 3.12
+     - 4.00
+   * - settings, any input, commit 0f03830
+     - 3.08
+     - 3.40
+     - 3.90
+     - 3.30
+   * - ``receive.bad``, commit 6071a39
+     - 4.89
+     - 4.27
+     - 4.76
+     - 4.38
+   * - ``receive.bad``, commit 0f03830
+     - 2.86
+     - 3.80
+     - 3.97
+     - 4.29
+   * - input stage, commit 0f03830
+     - 3.08
+     - 2.40
+     - 2.78
+     - 3.09
+
+After the change the settings' latest inputs are the set-resets from ``reset_settings``
+(fan-out 468) and an enable arrives at most 3.10 ns after its take. No seed's worst clock_rx
+path starts at an RGMII register:
+
+.. code-block:: text
+
+   Info: Max frequency for clock  'clock_rx': 240.62 MHz (PASS at 167.00 MHz)   seed 1
+   receive.data_in -> receive.byte_part, 4 LUTs, 1.29 ns logic, 2.86 ns routing
+   Info: Max frequency for clock  'clock_rx': 225.58 MHz (PASS at 167.00 MHz)   seed 2
+   receive.read_gray_at_rx[0] -> receive.full, 4 LUTs, 1.29 ns logic, 3.14 ns routing
+   Info: Max frequency for clock  'clock_rx': 232.83 MHz (PASS at 167.00 MHz)   seed 3
+   receive.data_in -> receive.byte_part, 4 LUTs, 1.29 ns logic, 3.00 ns routing
+   Info: Max frequency for clock  'clock_rx': 233.05 MHz (PASS at 167.00 MHz)   seed 4
+   receive.hold_rx -> receive.crc (set-reset), 1 LUT, 1.02 ns logic, 3.27 ns routing
+
+The worst clock_eth paths lie in logic that neither change touches: the register file's
+``SPY_WRITE`` decode from ``protocol.access_address`` (seed 1, 5.59 ns), the grant into
+``protocol.out_valid`` (seed 2, 5.99 ns, 0.08 MHz short of 167 MHz), ``udp.payload_end``
+into ``queue.write_at`` (seed 3, 5.89 ns) and the transmit CRC (seed 4, 5.83 ns). On commit
+6071a39 seed 3 missed 167 MHz by 0.69 MHz in ``protocol.out_valid`` as well.
+
+.. list-table:: Cells after packing (TRELLIS_COMB, TRELLIS_FF)
+   :header-rows: 1
+
+   * - RTL
+     - Logic cells
+     - Flip-flops
+   * - commit 6071a39
+     - 5,087
+     - 5,170
+   * - input stage alone
+     - 5,086
+     - 5,181
+   * - packed settings alone
+     - 5,063
+     - 5,168
+   * - commit 0f03830, both
+     - 5,052
+     - 5,179
+
+The input stage costs 11 flip-flops and no logic cell, and the packed settings save 24 logic
+cells, the 16 enable ORs among them, so the bridge takes 35 logic cells fewer.
+
+Tests
+~~~~~
+
+On commit 2fe498b ``eth_bridge_tb`` passes with 181 checks (175 before its two new checks).
+They compare the configuration port with the reset values of the register map after every
+cycle of ``reset_settings`` (40 cycles in the run), and they write all 28 settings, apply a
+power-up reset alone for 20 cycles and read every setting back through the host. The old
+testbench passes on a copy of the register file without the vote cycles' reset, and the new
+one fails on it (40 cycles of 40 differ, 8 registers read wrongly). It also fails on a copy
+that loads the radii only under their take, where the testbench's earlier read of one radius
+fails as well. ``eth_request_queue_tb`` passes. The CI list of ``sim/sim.mk`` (``make -f
+sim/sim.mk all``) gives ``49 passed, 1 failed, 1 known failure``, with ``reset_eth``,
+``ring_registers``, ``ring_reset_eth``, ``mdio_access``, ``mdio_reset_eth``,
+``host_tables``, ``reset_counts``, ``core_first_cycle`` and ``spy_service`` among the
+passes. ``link_drops`` fails with ``frame 0c05 flagged late 74841 ns after its last hit,
+below the 97 us bound``, exactly so on commit 6071a39 as well. ``spy_service`` serves its
+four drain requests in 64.90, 65.42, 65.71 and 65.08 us on both commits, so the cycle of
+the input stage leaves the figures of the specification's Service rate section as they
+are. The specification and the interface give no receive latency in clk_rx cycles.
+
+The MAC of commit 6071a39 and the new one were also run side by side in a throwaway
+testbench on the same receive stream (3,000 frames per seed with varied preambles, missing
+start bytes, short frames, wrong FCS, byte errors and idle gaps of one cycle and more), with
+clk_eth slightly faster than clk_rx. On five seeds the words that both give to clk_eth
+(bytes, ends and good flags) are the same, 2,175 to 2,241 frame ends each; a copy that
+ignores the error flag differs. With clk_eth slower than clk_rx, so that the FIFO overflows,
+or with random receive and Ethernet resets, the outputs differ in the frames that meet an
+overflow or a reset (46 to 69 of about 2,200 frames with 90 to 105 resets), because those
+outcomes depend on the cycle at which the other domain acts, which moves by one clk_rx
+cycle against the stream.
+
+What stays thin and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the receive domain the longest paths are now four LUTs: the byte part of the FCS behind
+the input stage, which synthesis chains through four LUTs although each bit is an XOR of at
+most eight inputs, ``bad`` behind the stage, and the full decode behind the read pointer's
+synchronizer. ``reset_settings`` still reaches 468 set-resets directly and the enables of
+the five reset counts and ``stop_wait`` through LUTs, since ``reset_count`` is an unpacked
+array as well. These runs do not place the pins, so the route from the RGMII input
+registers, whose DDR captures sit at the top edge, and the route from the settings to the
+core's copy are set only in a full-size run, which has not been made with this RTL. Hold was
+checked only by nextpnr's own report out of context. The four-state run, the netlist smoke
+test and the host runs of ``sim/host.mk`` were not run on these commits.
