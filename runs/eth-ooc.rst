@@ -583,7 +583,12 @@ into ``queue.write_at`` (seed 3, 5.89 ns) and the transmit CRC (seed 4, 5.83 ns)
      - 5,179
 
 The input stage costs 11 flip-flops and no logic cell, and the packed settings save 24 logic
-cells, the 16 enable ORs among them, so the bridge takes 35 logic cells fewer.
+cells, the 16 enable ORs among them, so the bridge takes 35 logic cells fewer. In the full
+flow (``make synth`` and the pack step) the whole design gives 71,111 packed logic cells and
+50,358 flip-flops against 71,114 and 50,349 for commit 6071a39. The rest of the saving is
+lost to synthesis changes elsewhere (6,200 CCU2C against 6,195). Commit 6071a39 itself packs
+53 logic cells more than runs 30 and 31 (71,061), so both lie above the ceiling of 71,085 of
+release 2.3.
 
 Tests
 ~~~~~
@@ -616,6 +621,20 @@ overflow or a reset (46 to 69 of about 2,200 frames with 90 to 105 resets), beca
 outcomes depend on the cycle at which the other domain acts, which moves by one clk_rx
 cycle against the stream.
 
+Full-size trial
+~~~~~~~~~~~~~~~
+
+``make synth`` and ``make -j4 pnr`` were run on commit 2fe498b in the working tree, not from
+a clean clone, beside other work on the build machine. No seed routed within the time-out of
+60 minutes. Router2 stopped at iterations 45, 55, 28 and 38 of seeds 1 to 4 with 16,787,
+9,578, 16,538 and 16,040 overused wires, rising since about iteration 30. The most overused
+groups are those of the earlier divergences (``trigger.plane_slot[].plane_unit``,
+``trigger.peaks.plane[]``, ``trigger.arbiter.recount``), and no group of the bridge is among
+the first ten. The run therefore gives no routed figure for rgmii_rxc or clk_eth, only the
+placer's estimates (rgmii_rxc 143.1, 189.8, 256.2 and 143.0 MHz). The pack of 71,111 logic
+cells lies 50 above those of runs 30 and 31, at which router2 converged on one or two seeds
+of four.
+
 What stays thin and what was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -626,6 +645,7 @@ synchronizer. ``reset_settings`` still reaches 468 set-resets directly and the e
 the five reset counts and ``stop_wait`` through LUTs, since ``reset_count`` is an unpacked
 array as well. These runs do not place the pins, so the route from the RGMII input
 registers, whose DDR captures sit at the top edge, and the route from the settings to the
-core's copy are set only in a full-size run, which has not been made with this RTL. Hold was
-checked only by nextpnr's own report out of context. The four-state run, the netlist smoke
-test and the host runs of ``sim/host.mk`` were not run on these commits.
+core's copy are set only in a full-size run that routes. Hold was checked only by nextpnr's
+own report out of context. The four-state run (``make -f sim/signoff.mk fourstate``) passes with 0
+failures on 18 ports and 1,170 handshake signals. The netlist smoke test and the host runs
+of ``sim/host.mk`` were not run on these commits.
