@@ -136,10 +136,17 @@ module register_file
   logic [15:0] event_timeout = 16'h0753, late_limit = 16'h0064, window_low = '0, window_high = '1;
   logic [3:0]  loss_limit = 4'h4;
   logic        spy_enable = 1'b0;
-  logic [4:0]  radius [PLANES];
-  initial foreach (radius[i]) radius[i] = 5'(8 + i);
-  logic [4:0]  vote_cycles [PLANES];
-  initial foreach (vote_cycles[i]) vote_cycles[i] = default_patterns_pkg::default_vote_cycles(i);
+  // Packed, so that each setting's take is its enable and reset_settings its set-reset.
+  // Unpacked arrays become a memory whose reset and take ports synthesis ORs into every
+  // enable.
+  logic [PLANES-1:0][4:0] radius;
+  logic [PLANES-1:0][4:0] vote_cycles;
+
+  initial
+    for (int i = 0; i < PLANES; i++) begin
+      radius[i] = 5'(8 + i);
+      vote_cycles[i] = default_patterns_pkg::default_vote_cycles(i);
+    end
   logic [5*PLANES-1:0] radius_bits, vote_cycles_bits;
 
   for (genvar p = 0; p < PLANES; p++) begin : plane_bits
