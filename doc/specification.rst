@@ -2324,10 +2324,12 @@ goes on through every other reset and through a clock loss. Its counts are kept,
 link reset or a clock loss takes the link down, which the test counts as a drop.
 
 Every register has a defined value at configuration, before its first clock edge or reset.
-The value is given in the RTL where the register is declared. It is the value of the
-register's set or reset, or 0 for a register without one, except for reset registers that
-start asserted. ``scripts/init_check.py`` checks every flip-flop and every array that
-synthesis maps to flip-flops.
+The value is given in the RTL where the register is declared, and it is the value that
+the device gives the flip-flop: that of its set or reset, or 0 for a register without
+one. A register without a reset whose load is a constant on some bits takes that constant
+there, because synthesis maps such a load onto the flip-flop's set or reset, and the
+reset synchronizers start asserted. ``scripts/init_check.py`` checks every flip-flop and
+every array that synthesis maps to flip-flops.
 
 Clock loss and recovery
 -----------------------
