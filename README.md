@@ -146,3 +146,11 @@ release 2.1.
 | Release 2.2 tests | the new top-level tests probe internal nets and do not run on the netlist; the SDRAM reset lasts about 130 ns, so a `SPY_READ` write during it is not tested through the host; the receiver out of context runs as a top level with `--lpf-allow-unconstrained --allow-fabric-eclk` because its DELAYF sits on a pad |
 | Folding proof | the check assumes equal flip-flop states and proves equal next states, so initial values are not compared (the folding does not change them); it rests on yosys's own ECP5 cell models, and block RAMs, multipliers, distributed RAMs, clock and I/O cells and the SDRAM tri-state buffers are compared by name, type, parameters and inputs only (`runs/fold-equivalence.rst`) |
 | Host drain rate | the drain of `richctl` reaches twice the mean spy rate (12.8 MB/s) against the responder on loopback in 8 of 9 runs at a load of 3.5 and in none of 9 runs with 14 busy processes beside it, so `test_drain_carries_twice_mean_spy_rate` is listed as an expected failure that may pass (`runs/host-drain-share.rst`). Against the tile, three sessions keep three requests at the tile since the request queue (`host_service3`); the network round trip is an assumption (`doc/host.rst`) |
+| Configuration values | `scripts/init_check.py` takes each register's reset value from yosys's reading of the RTL (`opt_dff`), which can differ from what full synthesis maps, and does not compare an array's initial values with its reset; 24 flip-flops of the link receivers (`position`, `eye_outcome`, `eye_pending`) are listed exceptions because a constant load of theirs maps onto the set. The random-start runs `powerup_1` to `powerup_3` cover three seeds of one bring-up and the case `basic`. Initial values on the read-address registers of the distributed RAMs keep yosys from merging them into the read port, which changes the skid memories of the accumulator banks: the radius plane out of context reaches 165.0, 156.0 and 157.7 MHz on three seeds against 155.8, 161.7 and 155.0 before, at 100 MHz |
+| Late reference and gap marker tests | `late_reference` runs at `LATE_LIMIT` 25 only; `spy_gaps` sees markers of one frame each, so the rule that a frame skipped while the FIFO has no room even for a marker is counted in the next marker is not exercised |
+| Crossing check limits | the routed delay of a crossing includes the launching clock's insertion delay, takes the SDF maximum and does not subtract the capturing clock's insertion; the last flip-flop of each reset synchronizer is found by the name of the reset net it drives, so a renamed net is reported as an unlisted crossing; the two memory rows are checked by structure, not by a delay; the check does not verify that a row's registers form a two-flop synchronizer. The PLL locks into the clock monitor are bounded by one monitor window (32.8 us), which the recovery budget counts, and not by a clock period, after the lock of PLL A reached the monitor in 8.36 ns on a layout of commit 68ba1ae (`doc/clocks.rst`) |
+| Model vote direction | the model votes at (hx - dx, hy - dy) and the tile at (hx + dx, hy + dy) (specification, Grid, banks and patterns); they agree for the symmetric patterns of the rule, so the model cannot check a loaded pattern that is not symmetric |
+| Odd `SPY_READ` writes | the specification gives `SPY_READ` as always even, but a write of an odd value inside the unread range is accepted and kept, and the spy crossing drops its bit 0 |
+| Tool label of `LINK_COUNT[i][2]` | `richctl` and `doc/host.rst` label the count "old", while it also counts frames discarded while the run bit is off, the core is not ready or the link is down |
+| SDRAM tRAS | the controller gives 40 ns from an activate to the auto-precharge of a one-word read; the assumed part needs 37 ns, and a part that needs more than 40 ns would fail (`doc/io_budget.rst`) |
+| Receive clock paths | after the MAC's input stage, clk_rx still has paths of four LUTs (the FCS byte part, `bad` behind the stage and the receive FIFO's full decode); `reset_settings` drives 468 set-resets directly and reaches the enables of the reset counts and `stop_wait` through LUTs (`runs/eth-ooc.rst`) |
