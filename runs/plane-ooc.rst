@@ -183,3 +183,33 @@ registers. In the tile these paths run to the peak finder and the event builder 
 must be checked on the first routed top level. There, synthesis will also merge the
 identical control registers of the eight planes (sweep counter, scan controls), which
 makes them chip-wide nets.
+
+Configuration values
+--------------------
+
+Once every register carries its configuration value, yosys no longer merges the
+read-address register of a distributed RAM into its read port ("address FF has
+fully-defined init value, not supported"). The skid memories of the accumulator banks
+then keep their address registers in front of the DPR16X4 instead of a data register
+behind it, and the whole design synthesizes to 512 fewer flip-flops and 512 fewer LUT4 in
+those memories. ``flow/ooc_plane.sh static`` was run on commit 6071a39 and on the
+configuration values (commit bb5b5d6), three seeds each side by side:
+
+.. list-table:: Radius plane out of context at 100 MHz, static placer (MHz)
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - commit 6071a39
+     - 155.76
+     - 161.73
+     - 155.04
+   * - configuration values, commit bb5b5d6
+     - 164.99
+     - 155.96
+     - 157.65
+
+The spread of the two sets overlaps, so the change was taken without a change to the
+banks. The plane flow does not fold control sets, and hold was not checked.
