@@ -697,9 +697,11 @@ names the test or run that covers it.
        the design was fixed, the counts live in one DP16KD per side with small pending
        counts, and a snapshot is written into spare words of the same block RAM.
      - ``runs/link-test-resources.rst``, the packed cells of the release run
-     - **open**: full run 30 packs 71,061 cells, 24 under the ceiling, and router2 converged
-       on one seed of four; the receiver side adds about 1,100 cells against its share of
-       1,000 (``runs/full-run-30.rst``, ``runs/link-test-resources.rst``)
+     - **open**: full run 32 packs 70,454 cells, 631 under the ceiling, after the
+       configuration values took 512 flip-flops and 512 LUT4 out of the accumulator banks,
+       but router2 still converged on one seed of four; the receiver side adds about 1,100
+       cells against its share of 1,000 (``runs/full-run-32.rst``,
+       ``runs/link-test-resources.rst``)
 
 Findings at the ports
 ---------------------
@@ -728,9 +730,10 @@ together in the release run of release 2.3.
      - The builder keeps the latest stamp of the frames with hits, and that of the empty
        frames only while no frame of the event carries a hit (specification, Event
        builder and Late flag).
-     - top-level ``late_reference``, ``event_builder_tb`` (``builder_stamp`` and the
-       empty frames of event 0x0005)
-     - pending
+     - top-level ``late_reference``, ``event_builder_tb`` (the empty frames of events
+       0x0002, 0x0003 and 0x0005)
+     - passes in the CI steps and long runs of full run 32; both tests fail on the RTL
+       before the fix (``runs/port-findings-tests.rst``)
    * - D2
      - From a random initial state (Verilator ``--x-initial unique``) the first output
        frame reported up to 42,161 lost events, 3 to 12 map and pattern words differed
@@ -742,7 +745,8 @@ together in the release run of release 2.3.
        ``scripts/init_check.py`` fails on a flip-flop without its configuration value.
      - top-level ``powerup_1`` to ``powerup_3`` on the random-start build, ``make
        init-check``
-     - pending
+     - passes in the CI steps of full run 32 (0 of 6,836 registers without their value);
+       all three runs fail on the RTL before the fix (``runs/port-findings-tests.rst``)
    * - D3
      - With the spy FIFO full for several frames in a row the gap markers read 1, 2, 3,
        4 and added up to 53 while ``SPY_GAPS`` read 21, because the count of a marker ran
@@ -751,7 +755,8 @@ together in the release run of release 2.3.
      - A marker counts the frames skipped since the tap's previous word (specification,
        Event builder).
      - top-level ``spy_gaps`` on the case ``spy_full``
-     - pending
+     - passes in the CI steps of full run 32; fails on the RTL before the fix, 95 in the
+       markers against 25 in ``SPY_GAPS`` (``runs/port-findings-tests.rst``)
    * - D4
      - The routed delays of the clock crossings were printed but never compared with
        bounds, and several rows of the clock plan had no routed figure.
@@ -761,4 +766,5 @@ together in the release run of release 2.3.
        two clock sources matches no row (``scripts/crossing_check.py``).
      - ``tests/test_crossing_check.py``, the crossing check of every seed of the release
        run
-     - pending
+     - met on seed 4 of full run 32, the seed that routed (50 rows); the committed seed
+       did not route, so it has no crossing figures (``runs/full-run-32.rst``)
