@@ -70,32 +70,39 @@ not their dates.
 The figures below come from the commits and runs named with them. `runs/` holds the
 records. Release 2.2 (commit 0f75d36, `runs/release-2.2.rst`) is the last closed release:
 `make full` from a clean clone with an empty HOME gave `7 passed, 0 failed, 2 known
-failures` in 58.8 minutes, with every clock and hold met on all four seeds. Main now holds
-the RTL of release 2.3, which adds the link test mode (PRBS-7 on the eight input links and
-the four output lanes, `LINK_TEST`, `TEST_COUNT`, `STATUS` bit 24, `richctl linktest`),
-a request queue that frees each replayed byte and counts its full drops in
+failures` in 58.8 minutes, with every clock and hold met on all four seeds. Main holds the
+RTL of release 2.3, which adds the link test mode (PRBS-7 on the eight input links and the
+four output lanes, `LINK_TEST`, `TEST_COUNT`, `STATUS` bit 24, `richctl linktest`), a
+request queue that frees each replayed byte and counts its full drops in
 `REQUEST_DROPS`, the register file's one-hot settings selects, the arbiter's event start
-without the emitter, and VERSION 0x00020300. Release 2.3 is **not closed**: its first
-full run, `make full` of commit acfc7cc from a clean clone (`runs/full-run-30.rst`),
-passed its synthesis, folding proof, CI steps (`53 passed, 0 failed, 2 known failures`)
-and long runs (`70 passed, 0 failed, 1 known failure`), but only seed 2 met every clock
-and hold; seeds 1 (committed), 3 and 4 diverged in router2 at 71,061 packed logic cells
-(85.0 %). Its four-state run did not build under Icarus, which commit 09c7c0b fixed. A second `make full`, of commit 73cb2b8 with that fix and the same logic (`runs/full-run-31.rst`), met every clock and hold on the committed seed 1, but seed 4 missed rgmii_rxc by about 0.06 ns (124.07 MHz) and seeds 2 and 3 diverged, so the rule of the committed seed and one other is still not met. The
-rows below give release 2.2 unless they name run 30 or another run. The `LOCATE` lines of
-`constraints/pins.lpf`, all of `constraints/clocks.lpf` and the flow settings are those of
-release 2.1.
+without the emitter, and VERSION 0x00020300. Since run 31 it also carries the fixes of the
+findings at the ports (design review rows D1 to D4): the late reference of an event with
+empty frames, the configuration value of every register, the gap marker counts and the
+check of every clock crossing against its bound, and two timing fixes of the Ethernet
+bridge (the MAC's receive input stage and packed settings).
+
+Release 2.3 is **not closed**. Two well-founded attempts have missed its closure rule, the
+committed seed and at least one other meeting every clock and hold. Run 30 (`make full`
+of commit acfc7cc, `runs/full-run-30.rst`) met every clock on seed 2 alone, and run 32
+(`make full` of commit 3c2eb28 from a clean clone with an empty HOME,
+`runs/full-run-32.rst`) met every clock, hold and crossing bound on seed 4 alone, while
+the committed seed 1 and seeds 2 and 3 did not route within the time-out. Run 31 (commit
+73cb2b8, run 30's logic with the four-state fix) met the committed seed and was short on
+seed 4 by 0.06 ns on rgmii_rxc, which run 32's input stage removed. The rows below give
+run 32 unless they name another run. The `LOCATE` lines of `constraints/pins.lpf`, all of
+`constraints/clocks.lpf` and the flow settings are those of release 2.1.
 
 | Target | Status | Figure and source |
 |---|---|---|
-| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls. Run 30 (commit acfc7cc): synthesis gives 47,339 LUT4, 6,200 CCU2C, 1,317 DPR16X4, 50,347 flip-flops, 196 DP16KD and 37 MULT18X18D, and nextpnr packs 71,061 of 83,640 logic cells (85.0 %), 1,376 more than release 2.2's 69,685 and 24 under the 71,085 allowed for release 2.3 (`runs/full-run-30.rst`) |
-| Every clock met, hold too | **not met for release 2.3**; met on all four seeds in release 2.2 | run 31 (commit 73cb2b8): seed 1 (committed) meets every clock and hold (clk_core 79.88, clk_eth 127.16, clk_sdram 122.71, sclk_link_l 65.21, sclk_link_r 82.41, rgmii_rxc 178.60 MHz; clk_eth slack 0.136 ns), seed 4 misses rgmii_rxc at 124.07 MHz, seeds 2 and 3 diverged (`runs/full-run-31.rst`). Run 30: seed 2 meets every clock and hold (clk_core 81.61, clk_eth 128.55, clk_sdram 135.83, sclk_link_l 73.38, sclk_link_r 79.31, rgmii_rxc 168.07 MHz; clk_eth slack 0.221 ns, clk_core 1.079 ns, hold 0.228 ns), seeds 1 (committed), 3 and 4 were stopped by the 60-minute time-out with 12,141 to 24,523 overused wires (`runs/full-run-30.rst`). Release 2.2, seeds 1 to 4: clk_core 87.28, 75.92, 82.06, 82.16 and clk_eth 125.16, 143.43, 130.19, 129.20 MHz, clk_eth slack 0.010 to 1.028 ns, clk_core slack 0.162 to 1.876 ns, hold met on all four (`runs/release-2.2.rst`). The paths of release 2.2's two thinnest margins were changed by design: the settings read now has more than 2.6 ns of slack in a full-size trial (`runs/eth-ooc.rst`), and the arbiter's state path gained 3.6 ns on seed 2 of release 2.2's netlist (`runs/arbiter-path.rst`) |
-| Bitstream packs | met | run 31 packed seed 1 (1,844,049 bytes); release 2.2 1,814,163 bytes |
+| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls. Run 32 (commit 3c2eb28): synthesis gives 46,736 LUT4, 6,195 CCU2C, 1,319 DPR16X4, 49,740 flip-flops, 196 DP16KD and 37 MULT18X18D, and nextpnr packs 70,454 of 83,640 logic cells (84.2 %), 769 more than release 2.2's 69,685 and 631 under the 71,085 allowed for release 2.3; run 30 packed 71,061 (`runs/full-run-32.rst`, `runs/full-run-30.rst`) |
+| Every clock met, hold too | **not met for release 2.3**; met on all four seeds in release 2.2 | run 32 (commit 3c2eb28): seed 4 meets every clock and hold (clk_core 80.47, clk_eth 128.87, clk_sdram 123.20, sclk_link_l 72.97, sclk_link_r 82.09, rgmii_rxc 198.85 MHz; clk_eth slack 0.240 ns, clk_core 0.906 ns, hold 0.228 ns); seeds 1 (committed), 2 and 3 were stopped by the 60-minute time-out with 12,637, 17,461 and 7,274 overused wires, seed 1 in the arbiter's recount, the planes and the peak finder's lists (`runs/full-run-32.rst`). Run 31 (commit 73cb2b8): seed 1 meets every clock and hold (clk_eth 127.16 MHz, slack 0.136 ns), seed 4 misses rgmii_rxc at 124.07 MHz (`runs/full-run-31.rst`). Run 30: seed 2 alone meets every clock and hold (`runs/full-run-30.rst`). Release 2.2, seeds 1 to 4: clk_core 87.28, 75.92, 82.06, 82.16 and clk_eth 125.16, 143.43, 130.19, 129.20 MHz, hold met on all four (`runs/release-2.2.rst`) |
+| Bitstream packs | met for run 31, not packed in run 32 | run 32 packed no bitstream, because its committed seed did not route; run 31 packed seed 1 (1,844,049 bytes); release 2.2 1,814,163 bytes |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
-| Top-level testbench against the model | 70 of 71 pass, 1 listed | long runs of run 30: `70 passed, 0 failed, 1 known failure`, `reset_right` listed; the five link test tests (`link_test_loop`, `link_test_resets`, `link_test_refused`, `link_test_run_refused`, `link_test_snapshot`) among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
+| Top-level testbench against the model | 76 of 77 pass, 1 listed | long runs of run 32: `76 passed, 0 failed, 1 known failure`, `reset_right` listed; the CI steps of run 32: `55 passed, 0 failed, 1 known failure`, with `late_reference`, `spy_gaps` and `powerup_1` to `powerup_3` among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
 | 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us, the figures of releases 2.0, 2.1 and 2.2 and of run 30 (release 2.3's RTL with `LINK_TEST` at 0); queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
 | Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 2.2 (and 2.1): 60.17, 70.59, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
-| Late flag from the last hit | met in simulation | every top-level test checks every frame; `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must |
+| Late flag from the last hit | met in simulation | every top-level test checks every frame against `LATE_LIMIT` from the last hit word at the pins; `late_reference` flags every result of events whose empty frames end 19 to 22 us after their hits at `LATE_LIMIT` 25 and fails on the RTL before the fix (review row D1, `runs/port-findings-tests.rst`); `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must |
 | Per-ring quality word | met | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
 | Ring-rule settings as registers | met | `RANK_BAND` (1 to 63, reset 16), `SHARE_BAND` (1 to 15, reset 12) and `REPORT_THRESHOLD` (1 to 128, reset 8), refused with status 4 outside their range and with status 2 during a run (specification, Registers); at the reset values every committed expected word and the statistics are unchanged (commit 6c13ca7); `ring_rule` runs 12 events at 24, 15 and 10 with every word equal to the model's, `ring_registers` and `ring_reset_eth` check values, refusals and resets, and `ring_arbiter_tb` runs the range ends and the largest sharing event, 960 cycles over band 12 against the bound of 960 (`tests/cases/ring_bands`); the arbiter grows by 30 logic cells out of context, 91.8 to 101.5 MHz on eight seeds against 91.3 to 105.2 (`runs/arbiter-ooc.rst`), the register file alone reaches 189 to 205 MHz at a 167 MHz target (`runs/register-file-ooc.rst`) |
 | PHY management | met in simulation | clause 22 MDIO master on clk_eth, MDC at 1.95 MHz (specification, PHY management); `mdio_master_tb` with a PHY model that checks the frame and the MDC and MDIO timing, `mdio_access` (a PHY register written and read during a run, two clients matched by `MDIO_STATUS`) and `mdio_reset_eth` (an Ethernet reset in a write frame waits for it) pass (`runs/mdio-tests.rst`); the bridge with the master out of context at 167 MHz: 166.22 to 174.83 MHz with the full flow's synthesis, one seed 0.03 ns short (`runs/eth-ooc.rst`); routed MDIO pin delays of seed 1 inside the budget (`doc/io_budget.rst`) |
@@ -104,20 +111,23 @@ release 2.1.
 | Link test mode | met in simulation | PRBS-7 on every input link and output lane (specification, Link test mode). `link_receiver_tb` checks lock after the sender switches on a link that is up (review row L2), exact counts for flipped bits, a code error, a comma in a data position and a slip that loses and regains the lock, drops, the parser held, and the wrap and saturations by near-limit values in the count store; `output_link_tb` compares every code group of each lane with the pattern (about 3,400 characters per lane) and sets the bits at 14 points inside a frame; the top-level `link_test_loop`, `link_test_resets` (L3), `link_test_refused` (L1), `link_test_run_refused` and `link_test_snapshot` pass in run 30 (`runs/link-test-tests.rst`). Through the tool, `host_linktest` counts the 35 bit errors injected on one looped lane exactly and 0 on the other three, 7,802 of the 7,828 characters sent per link, and `host_plant_linktest` fails as it must (`runs/host-runs.rst`) |
 | Request queue accounts for every datagram | met in simulation | the host runs account for every datagram at the bridge as answered or dropped by a rule, and `host_plant_loss` fails on a removed reply; `eth_request_queue_tb` judges 17,059 keeps and 3,578 drops with 0 unjudged, passes resets of 1 and 2 cycles and checks 3,590 `drop_full` pulses; `host_queue_full` reads `REQUEST_DROPS` 4 after its 4 full drops; the unanswered datagram of release 2.2 is traced (review row H8, `runs/request-queue-trace.rst`, `runs/request-queue-tests.rst`) |
 | Link eye, scan and drop counts, reset and frame counts, spy ring across resets | met in simulation | `link_receiver_tb` eye trials, `link_eye`, `reset_counts`, `spy_sdram_reset`, `spy_core_reset` and `counter_bank_tb` (ready after 91 cycles against 96) pass in release 2.2 (design review rows H2 to H6) |
-| Control-set folding proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 50,347 flip-flops of run 30 matched by name before and after `flow/control_sets.py` and their next state proved in yosys, 280,396 `$equiv` cells, 0 unproven, 445 s; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`) |
+| Control-set folding proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 49,740 flip-flops of run 32 matched by name before and after `flow/control_sets.py` and their next state proved in yosys, 278,329 `$equiv` cells, 0 unproven, 519 s; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`) |
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 2.2: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
-| Planted faults caught in CI | met | in the CI steps of run 30: every row of release 2.2 caught as before (F23 follows its rewritten line), and F34 and F35 in the request queue, F36 to F38 in the link checker and count store, F42 in the output lanes, F43 in the `TEST_COUNT` reader and F44 in the register file caught; F39, F40 and F41 shown equivalent and listed with their reasons; F40, F41 and F44 were missed by the check named at their draw, and F44 takes `eth_bridge_tb`, which now reads `MDIO_COUNT` beside a non-zero `REQUEST_DROPS` (`tests/faults.tsv`) |
-| CI within 20 minutes | open for release 2.3 | CI steps of run 30: `53 passed, 0 failed, 2 known failures` in 20.9 minutes on 8 cores beside the other release steps; `make test` in a clean clone of commit e0ad1b4 on 15 cores beside other work took 12.6 minutes with two failed steps, the host runs' count of `REQUEST_DROPS` reads and F23's moved line, both fixed in bc7c031 before run 30; release 2.2: 13.0 minutes beside the release steps and 8.0 minutes alone |
-| Line coverage at least 90 % | met | 96.7 % (5,235 of 5,412 lines) on the passing top-level tests of run 30; release 2.2: 96.8 % |
-| Four-state run from reset | met | run 31 (commit 73cb2b8): 0 failures on 18 ports and 1,169 handshake signals; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop; with the stores as named instances, no unknown on the 18 ports of its report or on 1,169 handshake signals after reset, with 15 data fields listed with their reasons (`runs/full-run-30.rst`); it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
+| Planted faults caught in CI | met | in the CI steps of run 32 every row is caught as in run 30 (F23 follows its rewritten line); F34 and F35 in the request queue, F36 to F38 in the link checker and count store, F42 in the output lanes, F43 in the `TEST_COUNT` reader and F44 in the register file caught since run 30; F39, F40 and F41 shown equivalent and listed with their reasons; F40, F41 and F44 were missed by the check named at their draw, and F44 takes `eth_bridge_tb`, which now reads `MDIO_COUNT` beside a non-zero `REQUEST_DROPS` (`tests/faults.tsv`) |
+| CI within 20 minutes | met alone, not beside the release steps | `make test` of commit 3c2eb28 in the working checkout on 15 cores, with nothing else running and a build folder holding a part of an interrupted run: `53 passed, 0 failed, 3 known failures` in 17.8 minutes; the CI steps of run 32: `54 passed, 0 failed, 2 known failures` in 30.2 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); release 2.2: 8.0 minutes alone |
+| Line coverage at least 90 % | met | 97.3 % (6,261 of 6,438 lines) on the passing top-level tests of run 32; run 30: 96.7 %; release 2.2: 96.8 % |
+| Four-state run from reset | met | run 32 (commit 3c2eb28): 0 failures on 18 ports and 1,170 handshake signals, with 15 data fields listed with their reasons; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop, fixed in 09c7c0b; it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | **not met for release 2.3** | the 50 rows of `doc/crossings.csv` with their bounds, checked by `make pnr` on every seed (`scripts/crossing_check.py`, review row D4): every row within its bound on seed 4 of run 32, the seed that routed; the committed seed did not route, so it has no figures (`runs/full-run-32.rst`); releases up to 2.2 printed the routed delays without checking them against bounds |
+| Configuration value of every register | met in simulation | `make init-check` finds 0 of 6,836 registers without their value in the CI steps of run 32; `powerup_1` to `powerup_3` bring the tile up from a random initial state with every output word equal to the model's, the map and patterns at their defaults, one scan and no drop on every link and `LINK_TEST` 0, and fail on the RTL before the fix (review row D2, `runs/port-findings-tests.rst`) |
+| Gap markers add up to `SPY_GAPS` | met in simulation | `spy_gaps` drains the ring after four events that keep the spy FIFO full and finds 25 markers adding up to `SPY_GAPS` 25; it fails on the RTL before the fix with 95 (review row D3, `runs/port-findings-tests.rst`) |
 | Netlist smoke test | met | `basic` on the synthesized and folded netlist equals the model, quality field included; the cell check compares the narrow, wide and folded netlists of a small design with its RTL; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Timing margins and seeds | release 2.3 is not closed. Run 30 (commit acfc7cc) met every clock on seed 2 only, and run 31 (commit 73cb2b8, the same logic) on the committed seed 1, with seed 4 short on rgmii_rxc by about 0.06 ns in the MAC's receive decode and seeds 2 and 3 diverged; at 71,061 packed cells (85.0 %) router2 converged on one or two seeds of four. The thinnest met margin of both runs is clk_eth at the clock enables of the settings registers, fed from `reset_settings` (0.221 and 0.136 ns). Release 2.2 met all four seeds, with clk_eth at 0.010 ns on seed 1 and clk_core at 0.162 ns on seed 2; both of those paths were changed by design (`runs/full-run-30.rst`, `runs/full-run-31.rst`, `runs/release-2.2.rst`, `runs/arbiter-path.rst`, `runs/eth-ooc.rst`) |
+| Timing margins and seeds | release 2.3 is not closed after two well-founded attempts. Run 30 (commit acfc7cc) met every clock on seed 2 alone, and run 32 (commit 3c2eb28, with the receive input stage and the packed settings) on seed 4 alone, with clk_eth at 0.240 ns and clk_core at 0.906 ns; the committed seed 1 of run 32 did not route. Run 31 met the committed seed and missed seed 4 by 0.06 ns on rgmii_rxc, which the input stage removed (198.85 MHz on seed 4 of run 32). At 70,454 packed cells (84.2 %) router2 converged on one seed of four: on seed 1 the overused wires fell to about 270 by iteration 40 and then rose again in the arbiter's recount, the planes and the peak finder's lists, with or without `--tmg-ripup`, and seeds 2 and 3 missed clk_eth (and seed 3 clk_core) already in the placer's estimate. Release 2.2 met all four seeds (`runs/full-run-30.rst`, `runs/full-run-31.rst`, `runs/full-run-32.rst`, `runs/release-2.2.rst`) |
 | Timing-driven rip-up on placement misses | when a seed's failing arcs come from the placement, router2 with `--tmg-ripup` keeps ripping them up until `make pnr`'s time-out, and the seed is reported as not routed, with its overused wires and failing arcs at the stop but without timing figures (seed 1 of the twenty-first run's netlist, `runs/control-set-trials.rst`; seed 4 of the twenty-third run at iteration 343; seed 1 of the twenty-eighth run, which had a legal route at iteration 91 and was still ripping up 21 to 55 failing arcs at iteration 1,246, `runs/full-run-28.rst`). The rip-up also lengthens a seed that converges late: seed 1 of release 2.1 took 376 router2 iterations with it and 95 without. The time-out was raised from 45 to 60 minutes for that reason. nextpnr-ecp5 0.11 has no option that bounds those iterations |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, on seeds 2, 3 and 4 of the twenty-second, on seeds 1, 2 and 3 of release 2.0, on seed 2 of the twenty-third, on all four of the twenty-fourth and of release 2.1 (the same netlist), on seeds 1, 3 and 4 of the twenty-sixth, on seed 2 of the twenty-seventh, on seeds 1 and 2 of the twenty-eighth (seed 1 with a legal route that the rip-up kept reworking) and on all four of release 2.2's netlist, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). The seeds that diverge do so on the planes and the peak finder's slices, plane counts and candidate lists (seed 1 of the twenty-second run, seed 4 of release 2.0, seeds 1, 3 and 4 of the twenty-third run, where the arbiter's recount lanes were among the most overused groups for the first time). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
