@@ -87,7 +87,28 @@ listed exceptions, 75 arrays), ``late_reference``, ``spy_gaps`` and ``powerup_1`
 ``late_reference_phases``. No bitstream was packed, because the committed seed did not
 route.
 
-RELEASE_AND_RATE
+The release checks passed: the cell check, the netlist smoke test (``basic`` on the
+synthesized and folded netlist), the four-state run (0 failures on 18 ports and 1,170
+handshake signals) and line coverage of 97.3 % (6,261 of 6,438 lines). The rate runs
+passed their bars:
+
+.. code-block:: text
+
+   events 20000, frames 20000, missing 0, reported lost 0, streams 505.3 ms
+   latency from the last hit to the trailer end, 20000 frames: mean 19.33 us, 99.9th percentile 78.68 us, max 97.51 us
+   flagged late 0 (0.000 %), later than 100 us 0 (0.000 %), of them unflagged 0
+   bank occupancy by plane (vote, scan, clear): ... busiest 35.2 %
+   four back-to-back events: 0800 60.38 us, 0801 70.80 us, 0802 81.17 us, 0803 91.43 us
+   rate bars met
+
+Every latency is about 0.21 us longer than in release 2.2 and run 30 (mean 19.12 us,
+burst 60.17 to 91.22 us). The testbench now measures from the last hit word at the pins,
+where it took the latest end-of-event word before (``runs/port-findings-tests.rst``), and
+no change of this run moves an output frame, so the shift is taken to be the
+measurement's. The rate runs were not repeated with the old testbench to show it.
+
+``make full`` ended with ``5 passed, 2 failed, 2 known failures`` in 106.0 minutes, the
+two failures being place and route and the bitstream.
 
 Before and after
 ----------------
@@ -120,7 +141,28 @@ Before and after
      - none
      - 50 rows met on seed 4
 
-EXPERIMENT
+Route without the timing-driven rip-up
+--------------------------------------
+
+To tell congestion from the rip-up, seeds 1 to 3 were placed and routed again on run 32's
+netlist without ``--tmg-ripup``, with the flow's other arguments, beside the run's later
+steps. The placements are the same, and the overused wires followed the same course:
+
+.. code-block:: text
+
+   seed   fewest overused wires           at the stop
+          with rip-up    without          without rip-up
+   1      250 (iter 40)  243 (iter 54)    4,660 at iteration 86
+   2      4,653 (iter 14) 4,653 (iter 14) 9,760 at iteration 25
+   3      1,754 (iter 22) 1,700 (iter 24) 2,609 at iteration 31
+
+These runs were stopped by hand after about 36 minutes, with their overuse rising. On
+seed 1 router2 brings the overuse down to about 250 wires and cannot clear that last
+hot spot with or without the rip-up, so the divergence comes from congestion in the
+arbiter's recount, the planes and the peak finder's lists, and not from the rip-up alone.
+Among the most congested nets of seed 1 at its stop were the recount's band limits, one
+22-bit pair fanned out to the comparators of all sixteen lanes, the arbiter's beat data
+and the peak finder's list index and heads.
 
 Not checked
 -----------

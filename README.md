@@ -100,8 +100,8 @@ run 32 unless they name another run. The `LOCATE` lines of `constraints/pins.lpf
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
 | Top-level testbench against the model | 76 of 77 pass, 1 listed | long runs of run 32: `76 passed, 0 failed, 1 known failure`, `reset_right` listed; the CI steps of run 32: `55 passed, 0 failed, 1 known failure`, with `late_reference`, `spy_gaps` and `powerup_1` to `powerup_3` among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.12 us, 99.9th percentile 78.47 us, longest 97.34 us, the figures of releases 2.0, 2.1 and 2.2 and of run 30 (release 2.3's RTL with `LINK_TEST` at 0); queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
-| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of release 2.2 (and 2.1): 60.17, 70.59, 80.97 and 91.22 us from the last hit at the pins to the trailer end, with the burst opening the run; the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` of run 32 at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.33 us, 99.9th percentile 78.68 us, longest 97.51 us; each about 0.21 us above releases 2.0 to 2.2 and run 30 (19.12, 78.47 and 97.34 us), since the testbench now measures from the last hit word (`runs/full-run-32.rst`); queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
+| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of run 32: 60.38, 70.80, 81.17 and 91.43 us from the last hit word at the pins to the trailer end, with the burst opening the run (release 2.2: 60.17 to 91.22 us, measured from the latest end-of-event word); the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
 | Late flag from the last hit | met in simulation | every top-level test checks every frame against `LATE_LIMIT` from the last hit word at the pins; `late_reference` flags every result of events whose empty frames end 19 to 22 us after their hits at `LATE_LIMIT` 25 and fails on the RTL before the fix (review row D1, `runs/port-findings-tests.rst`); `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must |
 | Per-ring quality word | met | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
 | Ring-rule settings as registers | met | `RANK_BAND` (1 to 63, reset 16), `SHARE_BAND` (1 to 15, reset 12) and `REPORT_THRESHOLD` (1 to 128, reset 8), refused with status 4 outside their range and with status 2 during a run (specification, Registers); at the reset values every committed expected word and the statistics are unchanged (commit 6c13ca7); `ring_rule` runs 12 events at 24, 15 and 10 with every word equal to the model's, `ring_registers` and `ring_reset_eth` check values, refusals and resets, and `ring_arbiter_tb` runs the range ends and the largest sharing event, 960 cycles over band 12 against the bound of 960 (`tests/cases/ring_bands`); the arbiter grows by 30 logic cells out of context, 91.8 to 101.5 MHz on eight seeds against 91.3 to 105.2 (`runs/arbiter-ooc.rst`), the register file alone reaches 189 to 205 MHz at a 167 MHz target (`runs/register-file-ooc.rst`) |
