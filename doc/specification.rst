@@ -2146,8 +2146,7 @@ is 1 or 2, and it sets ``busy`` (``MDIO_STATUS`` bit 31) and advances ``MDIO_COU
 at the edge at which the register file ends the access, so any later read sees both. A write while ``busy`` is set is refused
 with status 5, whatever its operation. A write whose operation is 0 or 3 is refused with
 status 4 when no frame is in progress. A refused write changes nothing, and bits 31:28 of
-an accepted write are ignored and read back as 0. ``MDIO_STATUS`` is read-only, and a write
-to it is answered with status 3. At the falling edge of MDC that ends a frame, the master
+an accepted write are ignored and read back as 0. ``MDIO_STATUS`` is read-only. At the falling edge of MDC that ends a frame, the master
 clears ``busy`` and loads the other fields of ``MDIO_STATUS`` together: the frame's
 operation and addresses, its data (the write data, or the 16 bits read) and, for a read,
 bit 30 when the second turnaround bit was sampled as 1, which means that no PHY answered.
