@@ -32,9 +32,9 @@ module arbiter_recount #(
   initial foreach (row[i]) row[i] = '0;
   logic [TAG_WIDTH-1:0] tag [STAGES:1];
   initial foreach (tag[i]) tag[i] = '0;
-  logic [21:0] low [4:1];
+  logic [21:0] low [3:1];
   initial foreach (low[i]) low[i] = '0;
-  logic [21:0] high [4:1];
+  logic [21:0] high [3:1];
   initial foreach (high[i]) high[i] = '0;
 
   logic [21:0] square_x [16];
@@ -55,9 +55,21 @@ module arbiter_recount #(
       row[s] <= row[s-1];
       tag[s] <= tag[s-1];
     end
-    for (int s = 2; s <= 4; s++) begin
+    for (int s = 2; s <= 3; s++) begin
       low[s] <= low[s-1];
       high[s] <= high[s-1];
+    end
+  end
+
+  // Each group of four lanes compares with a copy of the band limits of its own, because
+  // one copy fanned out to all sixteen lanes was the most congested net group of the
+  // arbiter. The keep stops synthesis from merging the copies.
+  for (genvar group = 0; group < 4; group++) begin : limits
+    logic [21:0] low_copy = '0, high_copy = '0;
+
+    (* keep *) always_ff @(posedge clock) begin
+      low_copy <= low[3];
+      high_copy <= high[3];
     end
   end
 
@@ -95,7 +107,7 @@ module arbiter_recount #(
 
     always_ff @(posedge clock) begin
       distance <= square_x[lane] + square_y[lane];
-      in_band <= distance >= low[4] && distance <= high[4];
+      in_band <= distance >= limits[lane / 4].low_copy && distance <= limits[lane / 4].high_copy;
     end
 
     assign band[lane] = in_band;
