@@ -88,8 +88,13 @@ of commit acfc7cc, `runs/full-run-30.rst`) met every clock on seed 2 alone, and 
 `runs/full-run-32.rst`) met every clock, hold and crossing bound on seed 4 alone, while
 the committed seed 1 and seeds 2 and 3 did not route within the time-out. Run 31 (commit
 73cb2b8, run 30's logic with the four-state fix) met the committed seed and was short on
-seed 4 by 0.06 ns on rgmii_rxc, which run 32's input stage removed. The rows below give
-run 32 unless they name another run. The `LOCATE` lines of `constraints/pins.lpf`, all of
+seed 4 by 0.06 ns on rgmii_rxc, which run 32's input stage removed. After run 32, main
+also gives each group of four lanes of the arbiter's recount its own copy of the band
+limits (commit 50d4bb6), the most congested nets of run 32's committed seed. A full-size
+trial of that change alone lowered seed 1's floor of overused wires from 250 to 132, but
+router2 still diverged on all four seeds (`runs/recount-trial.rst`), and no release run
+has laid it out. The rows below give run 32 (commit 3c2eb28) unless they name another
+run. The `LOCATE` lines of `constraints/pins.lpf`, all of
 `constraints/clocks.lpf` and the flow settings are those of release 2.1.
 
 | Target | Status | Figure and source |
@@ -127,7 +132,7 @@ run 32 unless they name another run. The `LOCATE` lines of `constraints/pins.lpf
 
 | Item | Reason |
 |---|---|
-| Timing margins and seeds | release 2.3 is not closed after two well-founded attempts. Run 30 (commit acfc7cc) met every clock on seed 2 alone, and run 32 (commit 3c2eb28, with the receive input stage and the packed settings) on seed 4 alone, with clk_eth at 0.240 ns and clk_core at 0.906 ns; the committed seed 1 of run 32 did not route. Run 31 met the committed seed and missed seed 4 by 0.06 ns on rgmii_rxc, which the input stage removed (198.85 MHz on seed 4 of run 32). At 70,454 packed cells (84.2 %) router2 converged on one seed of four: on seed 1 the overused wires fell to about 270 by iteration 40 and then rose again in the arbiter's recount, the planes and the peak finder's lists, with or without `--tmg-ripup`, and seeds 2 and 3 missed clk_eth (and seed 3 clk_core) already in the placer's estimate. Release 2.2 met all four seeds (`runs/full-run-30.rst`, `runs/full-run-31.rst`, `runs/full-run-32.rst`, `runs/release-2.2.rst`) |
+| Timing margins and seeds | release 2.3 is not closed after two well-founded attempts. Run 30 (commit acfc7cc) met every clock on seed 2 alone, and run 32 (commit 3c2eb28, with the receive input stage and the packed settings) on seed 4 alone, with clk_eth at 0.240 ns and clk_core at 0.906 ns; the committed seed 1 of run 32 did not route. Run 31 met the committed seed and missed seed 4 by 0.06 ns on rgmii_rxc, which the input stage removed (198.85 MHz on seed 4 of run 32). At 70,454 packed cells (84.2 %) router2 converged on one seed of four: on seed 1 the overused wires fell to about 270 by iteration 40 and then rose again in the arbiter's recount, the planes and the peak finder's lists, with or without `--tmg-ripup`, and seeds 2 and 3 missed clk_eth (and seed 3 clk_core) already in the placer's estimate. Copies of the recount's band limits for each group of four lanes (commit 50d4bb6) took the recount out of seed 1's congestion and lowered its floor to 132 wires, but router2 still diverged on all four seeds, now in the peak finder's slices and windows and the planes (`runs/recount-trial.rst`); the next attempt has to relieve those. Release 2.2 met all four seeds (`runs/full-run-30.rst`, `runs/full-run-31.rst`, `runs/full-run-32.rst`, `runs/release-2.2.rst`) |
 | Timing-driven rip-up on placement misses | when a seed's failing arcs come from the placement, router2 with `--tmg-ripup` keeps ripping them up until `make pnr`'s time-out, and the seed is reported as not routed, with its overused wires and failing arcs at the stop but without timing figures (seed 1 of the twenty-first run's netlist, `runs/control-set-trials.rst`; seed 4 of the twenty-third run at iteration 343; seed 1 of the twenty-eighth run, which had a legal route at iteration 91 and was still ripping up 21 to 55 failing arcs at iteration 1,246, `runs/full-run-28.rst`). The rip-up also lengthens a seed that converges late: seed 1 of release 2.1 took 376 router2 iterations with it and 95 without. The time-out was raised from 45 to 60 minutes for that reason. nextpnr-ecp5 0.11 has no option that bounds those iterations |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, on seeds 2, 3 and 4 of the twenty-second, on seeds 1, 2 and 3 of release 2.0, on seed 2 of the twenty-third, on all four of the twenty-fourth and of release 2.1 (the same netlist), on seeds 1, 3 and 4 of the twenty-sixth, on seed 2 of the twenty-seventh, on seeds 1 and 2 of the twenty-eighth (seed 1 with a legal route that the rip-up kept reworking) and on all four of release 2.2's netlist, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). The seeds that diverge do so on the planes and the peak finder's slices, plane counts and candidate lists (seed 1 of the twenty-second run, seed 4 of release 2.0, seeds 1, 3 and 4 of the twenty-third run, where the arbiter's recount lanes were among the most overused groups for the first time). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
