@@ -31,8 +31,10 @@ The test command, which CI runs through `.ci/run`, is
 It checks the pins, the clock constraints and the device arguments, lints the RTL with
 Verilator and read_slang, runs the model's tests under pytest, runs the host tool's tests
 against the protocol responder (`tests/responder`, `make host-test`), runs the unit
-testbenches and the top-level testbench (its power-up runs on a second build whose registers without an initial value start at random), synthesizes the whole design with `synth_ecp5`,
-runs the nextpnr pack step, the planted-fault check and the host runs (`make host`, below),
+testbenches and the top-level testbench (its power-up runs on a second build whose registers
+without an initial value start at random), synthesizes the whole design with `synth_ecp5`,
+checks that every register has its configuration value (`make init-check`), runs the
+nextpnr pack step, the planted-fault check and the host runs (`make host`, below),
 and ends with a line `N passed, N failed` counting those steps. A step that passes while its
 own summary counts a listed failure (the top-level testbench with `reset_right`, the model
 tests with their expected failure) is counted apart, as in `20 passed, 0 failed, 2 known
@@ -44,7 +46,7 @@ Outside CI:
 |---|---|
 | `make model` | the Murphi models of the builder protocol and the vote pipeline (rumur, about 5 minutes) |
 | `make rate` | 20,000 events of the generator at 40 kHz through the tile in Verilator, ten parts on ten cores, with the figures against the bars (about 40 minutes) |
-| `make full` | every release step side by side (`scripts/run_full.py`): synthesis, the CI steps, the Murphi models, place and route on four seeds with the hold check, the bitstream of the committed seed, the formal check of the control-set folding on the full netlist, the long top-level runs, the release checks (netlist smoke test, four-state run, line coverage) and the rate runs, each reported, ending with `N passed, N failed` and the known failures counted apart as in `make test` |
+| `make full` | every release step side by side (`scripts/run_full.py`): synthesis, the CI steps, the Murphi models, place and route on four seeds with the hold and crossing checks, the bitstream of the committed seed, the formal check of the control-set folding on the full netlist, the long top-level runs, the release checks (netlist smoke test, four-state run, line coverage) and the rate runs, each reported, ending with `N passed, N failed` and the known failures counted apart as in `make test` |
 | `python3 -m model.stats`, `python3 -m model.queue` | the ring-finding statistics and the queue estimate |
 
 The host runs (`sim/host.mk`, `sim/host_runs.py`) start the top-level testbench built
