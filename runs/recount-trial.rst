@@ -29,12 +29,12 @@ peak finder's plane counts (23), and at iteration 86 in the same three groups (1
 1,633 and 1,026), with the peak finder's windows next. The placer's estimate of seed 1
 gives clk_core 79.97 MHz and clk_eth 154.32 MHz.
 
-Seed 1 reached its fewest overused wires, 132, at iteration 52 and had 10,464 at iteration
-93. Seeds 2, 3 and 4 went the same way: their fewest were 1,495 (iteration 22), 524
-(iteration 31) and 3,978 (iteration 14), and they had 4,513, 2,638 and 4,157 at
-iterations 38, 48 and 16, with the overuse rising, when this record was written. No seed
-had reached the time-out of ``make pnr`` then, so none has final timing figures, and the
-crossing and hold checks did not run.
+Seed 1 reached its fewest overused wires, 132, at iteration 52 and was stopped by the
+60-minute time-out at iteration 96 with 16,203. Seeds 2, 3 and 4 went the same way: their
+fewest were 1,495 (iteration 22), 524 (iteration 31) and 3,978 (iteration 14), and they
+had 13,021, 9,574 and 7,445 at iterations 49, 57 and 26, with the overuse rising, when
+they were stopped by hand about 50 minutes in, a few minutes before their time-out. No
+seed has timing figures after routing, and the crossing and hold checks did not run.
 
 The change removes the recount from the congestion but does not by itself let router2
 converge on seed 1. It is kept for the next attempt, whose remaining hot spot is the peak
