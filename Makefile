@@ -87,15 +87,17 @@ sim:
 # synthesis of the whole design
 $(BUILD)/stamps/synth.sha: FORCE
 	@$(STAMP) $@ $(TOOLS_SYNTH) $(RTL) scripts/gen_blackbox.py flow/synth.tcl flow/compare_map.ys flow/compare_order.v \
-	  flow/carry_outputs.py flow/control_sets.py
+	  flow/carry_outputs.py flow/control_sets.py flow/carry_inputs.py
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/stamps/synth.sha $(BUILD)/synth/ecp5_blackbox.sv
 	@mkdir -p $(@D)
 	SYNTH_BUILD=$(BUILD)/synth yosys -l $(BUILD)/synth/synth.log -c flow/synth.tcl > /dev/null
 	$(PYTHON) scripts/check_log.py synth $(BUILD)/synth/synth.log
-	$(PYTHON) flow/control_sets.py $(BUILD)/synth/$(TOP).mapped.json $(BUILD)/synth/$(TOP).folded.json --top $(TOP) \
+	set -o pipefail; $(PYTHON) flow/control_sets.py $(BUILD)/synth/$(TOP).mapped.json $(BUILD)/synth/$(TOP).folded.json --top $(TOP) \
 	  | tee $(BUILD)/synth/control_sets.txt
-	$(PYTHON) flow/carry_outputs.py $(BUILD)/synth/$(TOP).folded.json $@ --top $(TOP) | tee $(BUILD)/synth/carry_outputs.txt
+	set -o pipefail; $(PYTHON) flow/carry_inputs.py $(BUILD)/synth/$(TOP).folded.json $(BUILD)/synth/$(TOP).carried.json --top $(TOP) \
+	  | tee $(BUILD)/synth/carry_inputs.txt
+	set -o pipefail; $(PYTHON) flow/carry_outputs.py $(BUILD)/synth/$(TOP).carried.json $@ --top $(TOP) | tee $(BUILD)/synth/carry_outputs.txt
 
 synth: $(BUILD)/synth/$(TOP).json
 

@@ -267,9 +267,38 @@ design is kept well below that (``runs/full-run-4.rst``). Two properties of
 nextpnr-ecp5's packer count here. It puts a feed-out CCU2C after every carry chain whose
 last ``COUT`` port is connected, even to a net without a reader, so
 ``flow/carry_outputs.py`` leaves such ports unconnected after synthesis. It also puts a
-feed-in CCU2C in front of every chain whose carry input is a constant, which costs two
-logic cells per chain and is left as it is. Comparisons with a constant are mapped to LUTs
-(``flow/compare_map.ys``) for the same reason.
+feed-in CCU2C in front of every chain whose ``CIN`` port is on a net, a constant net
+included, which costs two logic cells per chain. Comparisons with a constant are mapped to
+LUTs (``flow/compare_map.ys``) for that reason.
+
+Synthesis ties the carry input of most chains to a constant: 1,271 of the 6,195 CCU2C
+of the netlist of commit 50d4bb6 head such a chain, and their feed-ins took 2,542 logic
+cells. ``flow/carry_inputs.py`` therefore starts each of these chains with a carry
+generator of its own and leaves its ``CIN`` unconnected, so that the packer adds no
+feed-in. The generator is one half of a CCU2C whose LUT4 is 0 wherever it is read, so the
+half never passes the carry of the slice before it, and whose two-input generate term
+(``INIT[3:0]`` of A and B) gives the carry that the chain needs; nextpnr's own feed-in
+rests on the same property of the half. Where the chain's top half is unused (neither its
+sum nor the carry out has a reader) and no carry between its cells has another reader,
+the halves move up by one and the bottom half becomes a generator of the constant. In the
+other chains the bottom half's C and D are constants, so the carry that it passes on
+depends on A and B alone; the bottom half becomes a generator of that carry, and its sum,
+where it has a reader, moves to a LUT4 of its own. On that netlist 651 chains were moved
+and 620 had their bottom half replaced, with 285 sums moved to a LUT4, and nextpnr packed
+68,219 logic cells against 70,476 (``runs/carry-inputs.rst``).
+
+The Makefile runs the script after ``flow/control_sets.py`` and before
+``flow/carry_outputs.py`` and writes its counts to ``carry_inputs.txt``. The netlist smoke
+test runs on its output. The formal check of the folding (``make -f sim/signoff.mk
+equivalence``, below) proves the netlist of synthesis equal to the folded netlist with the
+generators, whose carry inputs are there tied to one net without a driver instead of being
+left unconnected, so the proof holds for any carry that the slice before a chain passes
+on. The nets between the cells of a moved chain carry other bits than before, so the
+script hides their names, and the proof matches them with nothing. ``make -f sim/signoff.mk
+carry-plant`` lets the first generator pass the carry of the slice before it where its
+LUT4 reads bit 15 and must leave that carry unproven; the cell check runs the small cell
+mix through the script as well (three chains, of each kind), and ``tests/test_carry_inputs.py``
+proves the cell mix, fails the planted generator and refuses malformed netlists.
 
 Control sets
 ------------
@@ -292,8 +321,9 @@ that check failing on a folding that swaps the enable.
 
 The folding is also proved formally on the full netlist. ``make -f sim/signoff.mk
 equivalence`` runs ``flow/fold_check.tcl`` in yosys on the netlist of synthesis
-(``rich_tile.mapped.json``) and the folded one (``rich_tile.folded.json``), and ``make
-full`` runs it as a step of its own once synthesis has ended. Both netlists are flattened
+(``rich_tile.mapped.json``) and the folded one with the carry generators of
+``flow/carry_inputs.py`` (Logic cells, above), and ``make full`` runs it as a step of its
+own once synthesis has ended. Both netlists are flattened
 through the ECP5 cell models of the installed yosys (``ecp5/cells_sim.v`` in its share
 folder), so that every LUT4, CCU2C, PFUMX, L6MUX21 and TRELLIS_FF becomes logic and each
 flip-flop is named after its cell. ``equiv_make`` then merges the flip-flops, block RAMs,

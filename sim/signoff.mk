@@ -17,7 +17,7 @@ CELL_MODELS := $(addprefix sim/models/,LUT4.sv TRELLIS_FF.sv CCU2C.sv PFUMX.sv L
 PRIMITIVE_MODELS := $(filter-out $(CELL_MODELS),$(MODELS))
 NETLIST_SUPPORT := sim/signoff/tbuf.sv
 
-.PHONY: signoff cells cells-plant ram-plant compare-plant fold-plant netlist netlist-plant equivalence equivalence-plant \
+.PHONY: signoff cells cells-plant ram-plant compare-plant fold-plant netlist netlist-plant equivalence equivalence-plant carry-plant \
   fourstate fourstate-plant coverage coverage-plant
 
 signoff:
@@ -45,10 +45,12 @@ $(CELL_CHECK)/cell_mix_%.v: sim/signoff/cell_mix.sv $(COMPARE_MAP)
 	  -p 'rename cell_mix cell_mix_netlist' -p 'write_verilog -noattr $@' > /dev/null
 
 # the narrow netlist with every flip-flop that flow/control_sets.py can fold folded, whatever
-# the size of its control set
+# the size of its control set, and every carry chain with a constant carry input started by
+# a carry generator (flow/carry_inputs.py)
 CONTROL_SETS ?= flow/control_sets.py
+CARRY_INPUTS ?= flow/carry_inputs.py
 
-$(CELL_CHECK)/cell_mix_folded.v: sim/signoff/cell_mix.sv $(COMPARE_MAP) $(CONTROL_SETS)
+$(CELL_CHECK)/cell_mix_folded.v: sim/signoff/cell_mix.sv $(COMPARE_MAP) $(CONTROL_SETS) $(CARRY_INPUTS)
 	@mkdir -p $(@D)
 	yosys -q -l $(CELL_CHECK)/synth_folded.log -p 'read_slang --top cell_mix $<' -p '$(CELL_CHECK_MAP)' \
 	  -p 'synth_ecp5 -top cell_mix $(CELL_CHECK_SYNTH) -nowidelut' -p 'rename cell_mix cell_mix_netlist' \
@@ -56,7 +58,10 @@ $(CELL_CHECK)/cell_mix_folded.v: sim/signoff/cell_mix.sv $(COMPARE_MAP) $(CONTRO
 	$(PYTHON) $(CONTROL_SETS) $(CELL_CHECK)/cell_mix_folded.mapped.json $(CELL_CHECK)/cell_mix_folded.json \
 	  --top cell_mix_netlist --largest 1000000 | tee $(CELL_CHECK)/control_sets.txt
 	grep -q ': [1-9][0-9]* flip-flops folded' $(CELL_CHECK)/control_sets.txt
-	yosys -q -p 'read_json $(CELL_CHECK)/cell_mix_folded.json' -p 'write_verilog -noattr $@' > /dev/null
+	$(PYTHON) $(CARRY_INPUTS) $(CELL_CHECK)/cell_mix_folded.json $(CELL_CHECK)/cell_mix_carried.json \
+	  --top cell_mix_netlist | tee $(CELL_CHECK)/carry_inputs.txt
+	grep -q ': [1-9][0-9]* of [0-9]* chains' $(CELL_CHECK)/carry_inputs.txt
+	yosys -q -p 'read_json $(CELL_CHECK)/cell_mix_carried.json' -p 'write_verilog -noattr $@' > /dev/null
 
 $(CELL_CHECK)/%/Vcell_mix_tb: $(CELL_CHECK)/cell_mix_%.v sim/signoff/cell_mix_tb.sv sim/signoff/cell_mix.sv $(CELL_CHECK_MODELS)
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module cell_mix_tb \
@@ -148,10 +153,11 @@ compare-plant:
 # smoke test of the top-level testbench on the synthesized netlist
 NETLIST ?= $(OUT)/netlist
 # The netlist as synthesis wrote it, with the flip-flops of single-member control sets
-# folded (flow/control_sets.py). The place-and-route copy differs only in carry outputs
-# without a reader, which it leaves unconnected (flow/carry_outputs.py) and which Verilator
-# refuses as outputs tied to a constant.
-SYNTH_JSON := $(BUILD)/synth/$(TOP).folded.json
+# folded (flow/control_sets.py) and the carry chains with a constant carry input started by
+# a carry generator (flow/carry_inputs.py). The place-and-route copy differs only in carry
+# outputs without a reader, which it leaves unconnected (flow/carry_outputs.py) and which
+# Verilator refuses as outputs tied to a constant.
+SYNTH_JSON := $(BUILD)/synth/$(TOP).carried.json
 NETLIST_MODELS ?= $(MODELS)
 
 # The cells are inlined and the C++ is not optimized. Kept apart, the 4,000 or so
@@ -209,11 +215,18 @@ netlist-plant:
 	grep -q '^FAIL' $(OUT)/netlist-plant/smoke.txt.tmp
 	@echo "netlist-plant: the smoke test failed on the broken flip-flop model"
 
-# formal equivalence of the synthesized netlist before and after the control-set folding,
-# flip-flops matched by name
+# formal equivalence of the synthesized netlist before and after the control-set folding
+# and the carry generators, flip-flops matched by name; the carry input of every chain that
+# starts with a generator is a free input port of the netlist that is proved, so the proof
+# holds whatever carry the slice before the chain passes on
 EQUIVALENCE ?= $(OUT)/equivalence
 EQUIVALENCE_BEFORE ?= $(BUILD)/synth/$(TOP).mapped.json
-EQUIVALENCE_AFTER ?= $(SYNTH_JSON)
+EQUIVALENCE_AFTER ?= $(OUT)/probe/$(TOP).json
+CARRY_PLANT ?=
+
+$(OUT)/probe/$(TOP).json: $(BUILD)/synth/$(TOP).folded.json flow/carry_inputs.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/carry_inputs.py $< $@ --top $(TOP) --probe carry_probe $(CARRY_PLANT) > $(@D)/carry_inputs.txt
 EQUIVALENCE_TOP ?= $(TOP)
 # the full-size netlists of release 2.0 took 366 s and 5.8 GB alone
 EQUIVALENCE_TIMEOUT := 1800
@@ -240,7 +253,7 @@ equivalence:
 EQUIVALENCE_PLANT := $(OUT)/equivalence-plant
 FOLDED_LUT := "attributes": {"src": "flow\/control_sets.py"}, "port_directions": {[^}]*}, "connections": {"A": \[[0-9]
 
-equivalence-plant:
+equivalence-plant: $(EQUIVALENCE_AFTER)
 	@mkdir -p $(EQUIVALENCE_PLANT)
 	sed 's/\("INIT": "[01]\{14\}\)0\([01]"}, $(FOLDED_LUT)\)/\11\2/' $(EQUIVALENCE_AFTER) \
 	  > $(EQUIVALENCE_PLANT)/$(TOP).folded.json
@@ -253,6 +266,20 @@ equivalence-plant:
 	grep -q '^\$$equiv cells: [0-9]*, unproven 1$$' $(EQUIVALENCE_PLANT)/check/summary.txt
 	grep -q '^flip-flops proved: [0-9]*, unproven: 1$$' $(EQUIVALENCE_PLANT)/check/summary.txt
 	@echo "equivalence-plant: the check failed on the broken folding"
+
+# The first chain that starts with a carry generator passes the probe's carry where its
+# generator's LUT4 reads bit 15, so the proof must leave its carry unproven.
+CARRY_PLANT_OUT := $(OUT)/carry-plant
+
+carry-plant:
+	@mkdir -p $(CARRY_PLANT_OUT)
+	if $(MAKE) -f sim/signoff.mk BUILD=$(BUILD) OUT=$(CARRY_PLANT_OUT) CARRY_PLANT=--plant \
+	  EQUIVALENCE=$(CARRY_PLANT_OUT)/check $(CARRY_PLANT_OUT)/check/passed \
+	  > $(CARRY_PLANT_OUT)/make.log 2>&1; then echo "carry-plant: the broken carry generator passed"; exit 1; fi
+	cat $(CARRY_PLANT_OUT)/check/summary.txt
+	grep -q '^cells without a partner: 0$$' $(CARRY_PLANT_OUT)/check/summary.txt
+	grep -q '^\$$equiv cells: [0-9]*, unproven [1-9][0-9]*$$' $(CARRY_PLANT_OUT)/check/summary.txt
+	@echo "carry-plant: the check failed on the broken carry generator"
 
 # four-state run of the top level from reset under Icarus
 FOURSTATE ?= $(OUT)/fourstate
