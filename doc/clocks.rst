@@ -332,9 +332,22 @@ Bounds
 
 A Gray pointer, a toggle and the input of a two-flop synchronizer are bounded by one
 period of the faster clock of their pair, so a pointer or a held bus is never two values
-apart at the capture. A lock output and the ``phy_mdio`` pad have no clock of their own and
-take the period of the clock that captures them, so the lock of PLL B has a row for each
-domain reset that it sets. The clock monitor is the exception. It acts on the locks only
+apart at the capture. The ``phy_mdio`` pad has no clock of its own and takes the period of
+the clock that captures it.
+
+The lock of PLL B sets the synchronizers of the power reset, of the monitor's reset and of
+every domain reset asynchronously, so its routed delay puts no two values apart at a
+capture and only moves the releases. When the lock returns, each domain's synchronizer is
+still held by its reset source, and the sources release two ``clk_eth`` registers after
+the monitor's reset (``sources_reset``, then the source itself). A routed delay of at most
+two ``clk_eth`` periods (16 ns) from the lock to every one of these synchronizers
+therefore keeps the power reset and the monitor's reset released no later than any domain
+reset, whatever the skew between the routes, and each of the lock's rows has that bound.
+Up to a trial layout of commit 9c56f57 these rows took one period of the capturing clock,
+which that layout exceeded by 1.45 ns on the route to the monitor's synchronizer, 100
+columns from PLL B (``runs/carry-inputs.rst``).
+
+The clock monitor is the exception. It acts on the locks only
 as levels that must hold for a whole window of 4096 ``clk_eth`` cycles, and the recovery
 budget below already counts the window in progress when lock is reported, so the bound of
 the locks into the monitor is one window (32.8 us). Their route from a PLL in a corner of

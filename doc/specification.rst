@@ -564,7 +564,8 @@ Frames are taken in the order they become available, so which hits a truncated e
 keeps is not defined, and only its header is compared in verification.
 
 The builder sends the kept hits to the eight planes and the arbiter as one broadcast
-stream, and an event descriptor to the arbiter at the close. A hit beat moves only when
+stream, and an event descriptor to the arbiter at the close. The stream leaves through a
+two-entry register stage beside the builder, and a hit beat moves on from it only when
 all nine consumers are ready.
 
 .. list-table:: Hit beat (``hit_data``, 14 bits)
@@ -687,8 +688,8 @@ Radius plane
 A plane votes the hits of one event, then gives its bank ports to the scan.
 
 The plane reads its hit FIFO (64 hits) one hit per ``VOTE_CYCLES`` cycles. The broadcast
-reaches each plane through a two-entry register stage of its own, so the ready that the
-builder sees is a register in every plane. In cycle
+reaches each plane through a two-entry register stage of its own, so each ready that the
+broadcast stage combines is a register in its plane. In cycle
 ``k`` of a hit, lane ``l`` issues entry ``k`` of its list when that entry is valid and
 its target cell is on the grid. The two-stage rotation by ``hx mod 4`` and ``hy mod 4``
 routes the sixteen lane outputs to the sixteen banks. Each bank has a skid buffer in

@@ -158,14 +158,24 @@ module peak_scan (
   logic sent;
   logic [39:0] walk_radii = '0;
   logic advance = 1'b0;
+  logic walk_advance = 1'b0;
 
   assign walk_start = phase == REST && events_waiting != '0;
 
   // the walk steps in the cycles of WALK that the scan leaves free; advance is decided a
   // cycle ahead from the next phase and the scan writes, because it enables the whole walk
-  always_ff @(posedge clock) begin
+  always_ff @(posedge clock)
     advance <= !reset && !writing_next && !writing && !flag_valid[FLAG_DELAY - 1]
                && (phase == REST ? walk_start : phase == WALK && !walk_done);
+
+  // The cell registers of the walk take their enable from a copy of their own. From the
+  // one register that also feeds the tile selection, the take reached cell_planes over
+  // 12.5 ns of routes on a full-size layout.
+  (* keep *) always_ff @(posedge clock)
+    walk_advance <= !reset && !writing_next && !writing && !flag_valid[FLAG_DELAY - 1]
+                    && (phase == REST ? walk_start : phase == WALK && !walk_done);
+
+  always_ff @(posedge clock) begin
     scan_closing <= reset ? '0 : {scan_closing[FLAG_DELAY+1:0], scan_end};
     if (reset) begin
       phase <= REST;
@@ -616,9 +626,9 @@ module peak_scan (
   // The walk state is also kept as two flags, waiting (W_WAIT) and closing (W_PLANE at
   // the last flagged plane of the cell), so that the issue and the take are decided one
   // LUT level from registers.
-  assign tile_end = advance && closing && !following.valid;
-  assign cell_issue = advance && closing && following.valid;
-  assign take = advance && head_valid && (waiting || tile_end);
+  assign tile_end = walk_advance && closing && !following.valid;
+  assign cell_issue = walk_advance && closing && following.valid;
+  assign take = walk_advance && head_valid && (waiting || tile_end);
 
   // window address of the next cell, for the head tile ahead of time
   logic [26:0] follow_address;
@@ -671,7 +681,7 @@ module peak_scan (
       walk <= W_WAIT;
       waiting <= 1'b1;
       closing <= 1'b0;
-    end else if (advance) begin
+    end else if (walk_advance) begin
       case (walk)
         W_WAIT:
           if (!take && fetch_over) begin
@@ -823,7 +833,7 @@ module peak_scan (
   // The last token is issued in the cycle the walk ends and counted one cycle later, so
   // walk_done waits for it. Otherwise a walk whose other tokens are all decided is sent
   // without it, and its record lands in the next walk.
-  assign walk_release = advance && fetch_over && !take && (waiting || tile_end);
+  assign walk_release = walk_advance && fetch_over && !take && (waiting || tile_end);
   assign walk_done = walk == W_END && !token_valid && outstanding == '0 && !refine_busy && !lists_busy;
 
 endmodule

@@ -300,20 +300,39 @@ module trigger_core
   logic [PLANES-1:0] plane_stage_ready;
   logic arbiter_hit_ready;
 
+  // The broadcast leaves from a register stage beside the builder, so the word that
+  // crosses the device to the planes starts at a register. Taken straight from the
+  // builder's output buffer, it reached the hit stage of plane 1 over 12.3 ns of routes on
+  // a full-size layout.
+  logic broadcast_valid;
+  logic broadcast_ready;
+  logic [HIT_WIDTH-1:0] broadcast_data;
+
+  stream_register #(.WIDTH(HIT_WIDTH)) broadcast_stage (
+    .clock(clock_core),
+    .reset(reset_builder),
+    .in_valid(hit_valid),
+    .in_ready(hit_ready),
+    .in_data(hit_data),
+    .out_valid(broadcast_valid),
+    .out_ready(broadcast_ready),
+    .out_data(broadcast_data)
+  );
+
   // the arbiter takes the broadcast through a register stage as the planes do, so every
-  // ready that the builder combines is a register
+  // ready that the broadcast combines is a register
   logic arbiter_stage_ready;
   logic arbiter_hit_valid;
   logic [HIT_WIDTH-1:0] arbiter_hit_data;
 
-  assign hit_ready = &plane_stage_ready && arbiter_stage_ready;
+  assign broadcast_ready = &plane_stage_ready && arbiter_stage_ready;
 
   stream_register #(.WIDTH(HIT_WIDTH)) arbiter_hit_stage (
     .clock(clock_core),
     .reset(reset_arbiter),
-    .in_valid(hit_valid && hit_ready),
+    .in_valid(broadcast_valid && broadcast_ready),
     .in_ready(arbiter_stage_ready),
-    .in_data(hit_data),
+    .in_data(broadcast_data),
     .out_valid(arbiter_hit_valid),
     .out_ready(arbiter_hit_ready),
     .out_data(arbiter_hit_data)
@@ -365,9 +384,9 @@ module trigger_core
     stream_register #(.WIDTH(HIT_WIDTH)) hit_stage (
       .clock(clock_core),
       .reset(reset_plane[plane]),
-      .in_valid(hit_valid && hit_ready),
+      .in_valid(broadcast_valid && broadcast_ready),
       .in_ready(plane_stage_ready[plane]),
-      .in_data(hit_data),
+      .in_data(broadcast_data),
       .out_valid(plane_hit_valid[plane]),
       .out_ready(plane_hit_ready[plane]),
       .out_data(plane_hit_data[plane])
@@ -528,7 +547,7 @@ module trigger_core
     else
       events_inside <= events_inside + 4'(event_valid && event_ready)
                        - 4'(result_valid && result_ready && result_last);
-    events_held <= builder_holding || events_inside != 0 || !results_empty;
+    events_held <= builder_holding || broadcast_valid || events_inside != 0 || !results_empty;
   end
 
   // statistics counters: LINK_COUNT[i][k] at 4 i + k, RECEIVER_COUNT[i][k] at 32 + 5 i + k,

@@ -138,7 +138,7 @@ run. The `LOCATE` lines of `constraints/pins.lpf`, all of
 | Timing-driven rip-up on placement misses | when a seed's failing arcs come from the placement, router2 with `--tmg-ripup` keeps ripping them up until `make pnr`'s time-out, and the seed is reported as not routed, with its overused wires and failing arcs at the stop but without timing figures (seed 1 of the twenty-first run's netlist, `runs/control-set-trials.rst`; seed 4 of the twenty-third run at iteration 343; seed 1 of the twenty-eighth run, which had a legal route at iteration 91 and was still ripping up 21 to 55 failing arcs at iteration 1,246, `runs/full-run-28.rst`). The rip-up also lengthens a seed that converges late: seed 1 of release 2.1 took 376 router2 iterations with it and 95 without. The time-out was raised from 45 to 60 minutes for that reason. nextpnr-ecp5 0.11 has no option that bounds those iterations |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
 | Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, on seeds 2, 3 and 4 of the twenty-second, on seeds 1, 2 and 3 of release 2.0, on seed 2 of the twenty-third, on all four of the twenty-fourth and of release 2.1 (the same netlist), on seeds 1, 3 and 4 of the twenty-sixth, on seed 2 of the twenty-seventh, on seeds 1 and 2 of the twenty-eighth (seed 1 with a legal route that the rip-up kept reworking) and on all four of release 2.2's netlist, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). The seeds that diverge do so on the planes and the peak finder's slices, plane counts and candidate lists (seed 1 of the twenty-second run, seed 4 of release 2.0, seeds 1, 3 and 4 of the twenty-third run, where the arbiter's recount lanes were among the most overused groups for the first time). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
-| Packer's feed-in cells | nextpnr-ecp5 adds a CCU2C in front of every carry chain with a constant carry input, about 3,500 logic cells in all; removing them would rest on an unchecked carry-in of the chain head (`doc/floorplan.rst`) |
+| Carry generators | `flow/carry_inputs.py` starts every carry chain with a constant carry input with a half of its own whose LUT4 is 0 and whose generate term gives the carry, so nextpnr adds no feed-in (`doc/floorplan.rst`, Logic cells). The proof on the full netlist rests on yosys's CCU2C model, and that a half whose LUT4 is 0 passes no carry from the slice before it is taken from that model and from nextpnr's own feed-in, which rests on the same property; no device has run it. nextpnr still adds a feed-out CCU2C to the 155 chains whose carry out is read (`runs/carry-inputs.rst`) |
 | Block RAM sites off | the site map of `flow/ram_sites.py` (two planes per block RAM row in radius order, snapshots at the centre gap, the units at the pins beside their banks) and a second map with the snapshots in the middle of each half row routed on none of the seeds of five attempts, two on the finder before the partition and three on the partitioned finder, each with its figures in `doc/floorplan.rst` (Trials of the sites). The map gathered the slices, the chains, the finder's centre and the arbiter in the column at the gap. `make pnr` therefore leaves the block RAMs to the placer (`RAM_SITES=0`), which on seed 4 of the thirteenth run put receiver 7's memories in the middle of the device and on seed 4 of the sixteenth spread receiver 6 far enough to miss sclk_link_r. A map that fixes only the memories of the units at the pins was not tried |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
 | Ring-finding statistics | the built rule (band about the refined circle, hits shared among the taken rings, report threshold 8) gives 92.7 % efficiency and 0.077 fakes per event on the confirming sample against 95 % and 0.02; seventeen attempts are recorded in `runs/model-stats.rst`. A circle fit of every candidate reaches 95.0 % and 0.043 but needs about 900 arbiter cycles per event and nearly three times the logic, which the latency and resource budgets do not allow. What limits the built rule is the refined circle, which can lie two cells off a ring of ten hits that crosses another |
