@@ -697,11 +697,11 @@ names the test or run that covers it.
        the design was fixed, the counts live in one DP16KD per side with small pending
        counts, and a snapshot is written into spare words of the same block RAM.
      - ``runs/link-test-resources.rst``, the packed cells of the release run
-     - **open**: full run 32 packs 70,454 cells, 631 under the ceiling, after the
-       configuration values took 512 flip-flops and 512 LUT4 out of the accumulator banks,
-       but router2 still converged on one seed of four; the receiver side adds about 1,100
-       cells against its share of 1,000 (``runs/full-run-32.rst``,
-       ``runs/link-test-resources.rst``)
+     - met: full run 33 packs 68,243 cells (81.6 %), 2,842 under the ceiling, after the
+       carry generators removed the packer's 1,271 feed-ins, and meets every clock on the
+       committed seed and seed 4; router2 did not converge on seeds 2 and 3, whose
+       placements missed clk_eth; the receiver side adds about 1,100 cells against its
+       share of 1,000 (``runs/full-run-33.rst``, ``runs/link-test-resources.rst``)
 
 Findings at the ports
 ---------------------
@@ -766,5 +766,7 @@ together in the release run of release 2.3.
        two clock sources matches no row (``scripts/crossing_check.py``).
      - ``tests/test_crossing_check.py``, the crossing check of every seed of the release
        run
-     - met on seed 4 of full run 32, the seed that routed (50 rows); the committed seed
-       did not route, so it has no crossing figures (``runs/full-run-32.rst``)
+     - met on the committed seed 1 and on seed 4 of full run 33 (50 rows); the rows of
+       PLL B's lock into the domain resets take two ``clk_eth`` periods, derived from the
+       release order, since the carry trial (``runs/full-run-33.rst``,
+       ``runs/carry-inputs.rst``)
