@@ -637,7 +637,9 @@ The spy tap copies each taken frame, mapped or not, to the spy FIFO when the FIF
 for all of it, and otherwise writes one gap marker and counts the frame. A gap marker
 counts the frames skipped since the tap's previous word, so between resets the markers
 add up to the frames that ``SPY_GAPS`` counts. A frame skipped while the FIFO has no room even for a
-marker is counted in the next marker. The tap never holds the builder. The copy is the tap's header word and the hit words; the stamp word is
+marker is counted in the next marker. While such frames wait for their marker, no frame is
+copied, so the next taken frame is skipped even when it fits, and its marker counts it
+with them. The tap never holds the builder. The copy is the tap's header word and the hit words; the stamp word is
 not copied.
 
 Grid, banks and patterns

@@ -653,9 +653,11 @@ module event_builder (
     end
   end
 
-  // spy tap; a frame is copied only when all of it fits, so the tap never waits
+  // spy tap; a frame is copied only when all of it fits, so the tap never waits. Frames
+  // skipped while the FIFO had no room even for a marker wait in skipped, and the next
+  // frame is not copied while they wait: it is skipped too, and its marker counts them all.
   logic [15:0] skipped = '0;
-  logic spy_fits;
+  logic spy_fits, spy_copy;
 
   // The free count comes from the spy FIFO beside the SDRAM controller and is registered
   // here, so it misses the words written in this cycle and the one before. The tap writes
@@ -666,6 +668,7 @@ module event_builder (
     spy_free_near <= spy_free;
 
   assign spy_fits = spy_free_near > {2'd0, take_count};
+  assign spy_copy = spy_enable && spy_fits && skipped == 0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -678,8 +681,8 @@ module event_builder (
       spy_write <= 1'b0;
       spy_data <= take_word[31:0];
       if (setup) begin
-        copying <= spy_enable && spy_fits;
-        if (spy_enable && spy_fits) begin
+        copying <= spy_copy;
+        if (spy_copy) begin
           spy_write <= 1'b1;
           spy_data <= {4'hA, 1'b0, take_link, take_number, take_count};
           skipped <= '0;
