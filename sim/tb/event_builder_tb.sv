@@ -400,6 +400,72 @@ module event_builder_tb;
                      count_of(link, k) - baseline[link][k], increase));
   endtask
 
+  // The taken counter rises in the cycle after the frame's setup, so a spy_free set after
+  // this returns applies only to frames sent later.
+  task automatic wait_taken(input int link, input int increase);
+    int waited;
+    waited = 0;
+    while (count_of(link, 0) - baseline[link][0] != 32'(increase) && waited < WAIT_LIMIT) begin
+      @(posedge clock); #1;
+      waited++;
+    end
+    if (count_of(link, 0) - baseline[link][0] != 32'(increase))
+      fail($sformatf("link %0d took %0d frames, expected %0d", link,
+                     count_of(link, 0) - baseline[link][0], increase));
+  endtask
+
+  // spy words
+  task automatic add_record(inout logic [31:0] want [$], input int link,
+                            input logic [15:0] number, input int count);
+    want.push_back({4'hA, 1'b0, 3'(link), number, 8'(count)});
+    for (int k = 0; k < count; k++)
+      want.push_back(hit_word(link, int'(channel_of(number, k)), 1000));
+  endtask
+
+  // a lost or extra word shifts the rest, so only the first few differences are shown
+  task automatic check_spy_words(input logic [31:0] want [$]);
+    int differ;
+    differ = 0;
+    if (spy_words.size() != want.size())
+      fail($sformatf("%0d spy words, expected %0d", spy_words.size(), want.size()));
+    for (int k = 0; k < spy_words.size() && k < want.size(); k++)
+      if (spy_words[k] != want[k]) begin
+        differ++;
+        if (differ <= 4)
+          fail($sformatf("spy word %0d is %08h, expected %08h", k, spy_words[k], want[k]));
+      end
+    if (differ > 4)
+      fail($sformatf("%0d more spy words differ", differ - 4));
+  endtask
+
+  // Every taken frame must be in exactly one record or counted by exactly one marker, and
+  // the markers must add up to the frames that spy_gaps counted.
+  task automatic check_spy_tally(input int frames, input int gaps);
+    int records, counted, k;
+    records = 0;
+    counted = 0;
+    k = 0;
+    while (k < spy_words.size()) begin
+      if (spy_words[k][31:27] == 5'b10100) begin
+        records++;
+        k += 1 + int'(spy_words[k][7:0]);
+      end else if (spy_words[k][31:16] == 16'hB000) begin
+        counted += int'(spy_words[k][15:0]);
+        k++;
+      end else begin
+        fail($sformatf("spy word %0d (%08h) is neither a header nor a marker", k, spy_words[k]));
+        return;
+      end
+    end
+    if (k != spy_words.size())
+      fail("last spy record is cut short");
+    if (counted != gaps)
+      fail($sformatf("markers count %0d frames, spy_gaps %0d", counted, gaps));
+    if (records + counted != frames)
+      fail($sformatf("%0d frames recorded and %0d counted by markers, %0d taken", records,
+                     counted, frames));
+  endtask
+
   // The builder closes and adopts from flags registered up to four cycles earlier. Every
   // close and adoption is checked here against the rules evaluated on the state of the
   // cycle in which it acts.
@@ -864,25 +930,21 @@ module event_builder_tb;
     for (int i = 4; i < 7; i++)
       add_cells(cells, i, 16'h0005, 3);
     expect_event(16'h0005, 8'h00, 0, 0, 0, cells);
-    if (spy_gaps != 2)
-      fail($sformatf("spy_gaps %0d, expected 2", spy_gaps));
+    if (spy_gaps != 3)
+      fail($sformatf("spy_gaps %0d, expected 3", spy_gaps));
     begin
       logic [31:0] want [$];
-      want.push_back({4'hA, 1'b0, 3'd4, 16'h0005, 8'd3});
-      for (int k = 0; k < 3; k++)
-        want.push_back(hit_word(4, int'(channel_of(16'h0005, k)), 1000));
+      add_record(want, 4, 16'h0005, 3);
       want.push_back({4'hB, 12'd0, 16'd1});
-      for (int i = 0; i < 8; i++)
+      // Links 0 to 3 and 7 are taken in index order after link 6. The frame of link 0 fits,
+      // but the one of link 6 is still uncounted, so link 0 gets the marker for both.
+      want.push_back({4'hB, 12'd0, 16'd2});
+      for (int i = 1; i < 8; i++)
         if (i < 4 || i == 7)
-          want.push_back({4'hA, 1'b0, 3'(i), 16'h0005, 8'd0});
-      // links 0 to 3 and 7 are taken in index order after link 6
-      if (spy_words.size() != want.size())
-        fail($sformatf("%0d spy words, expected %0d", spy_words.size(), want.size()));
-      else
-        for (int k = 0; k < 5; k++)
-          if (spy_words[k] != want[k])
-            fail($sformatf("spy word %0d is %08h, expected %08h", k, spy_words[k], want[k]));
+          add_record(want, i, 16'h0005, 0);
+      check_spy_words(want);
     end
+    check_spy_tally(8, int'(spy_gaps));
     spy_enable = 1'b0;
 
     start_test("builder_run_off");
@@ -1108,6 +1170,84 @@ module event_builder_tb;
       if (close_delay < 0 || close_delay + 30 > TIMEOUT)
         fail($sformatf("close %0d cycles after the sends, against a time-out of %0d",
                        close_delay, TIMEOUT));
+
+      start_test("builder_spy_no_room");
+      begin
+        logic [31:0] want [$];
+        logic [31:0] gaps_before;
+        snapshot_counts();
+        gaps_before = spy_gaps;
+        spy_enable = 1'b1;
+        spy_words.delete();
+
+        // Three frames find no room even for a marker. The fourth fits, but the three are
+        // still uncounted, so it is skipped as well and its marker counts all four.
+        spy_free = 10'd0;
+        send(0, number, 2);
+        send(1, number, 0);
+        send(2, number, 3);
+        for (int i = 0; i < 3; i++)
+          wait_taken(i, 1);
+        spy_free = 10'd64;
+        send(3, number, 2);
+        wait_taken(3, 1);
+        want.push_back({4'hB, 12'd0, 16'd4});
+
+        // copied again
+        send(4, number, 1);
+        send(5, number, 2);
+        wait_taken(4, 1);
+        wait_taken(5, 1);
+        add_record(want, 4, number, 1);
+        add_record(want, 5, number, 2);
+
+        // room for a marker only after a frame with none
+        spy_free = 10'd0;
+        send(6, number, 2);
+        wait_taken(6, 1);
+        spy_free = 10'd2;
+        send(7, number, 4);
+        want.push_back({4'hB, 12'd0, 16'd2});
+
+        cells.delete();
+        add_cells(cells, 0, number, 2);
+        add_cells(cells, 2, number, 3);
+        add_cells(cells, 3, number, 2);
+        add_cells(cells, 4, number, 1);
+        add_cells(cells, 5, number, 2);
+        add_cells(cells, 6, number, 2);
+        add_cells(cells, 7, number, 4);
+        expect_event(number, 8'h00, 0, 0, 0, cells);
+        number++;
+
+        // after the marker, frames that need every free word are copied
+        spy_free = 10'd3;
+        send(0, number, 2);
+        wait_taken(0, 2);
+        add_record(want, 0, number, 2);
+        spy_free = 10'd1;
+        send(1, number, 0);
+        wait_taken(1, 2);
+        add_record(want, 1, number, 0);
+        spy_free = 10'd64;
+        cells.delete();
+        add_cells(cells, 0, number, 2);
+        for (int i = 2; i < 8; i++) begin
+          send(i, number, 1);
+          add_cells(cells, i, number, 1);
+          add_record(want, i, number, 1);
+        end
+        expect_event(number, 8'h00, 0, 0, 0, cells);
+        number++;
+
+        check_spy_words(want);
+        if (spy_gaps - gaps_before != 6)
+          fail($sformatf("spy_gaps rose by %0d, expected 6", spy_gaps - gaps_before));
+        for (int i = 0; i < 8; i++)
+          check_count(i, 0, 2);
+        check_spy_tally(16, int'(spy_gaps - gaps_before));
+        spy_enable = 1'b0;
+      end
     end
     if (close_checks == 0 || adopt_checks == 0)
       fail($sformatf("%0d closes and %0d adoptions checked", close_checks, adopt_checks));
