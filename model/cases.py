@@ -793,11 +793,45 @@ word. Every output word is compared.
     return case
 
 
+def case_spy_no_room(settings):
+    rng = np.random.default_rng(3603)
+    window = (0x0000, 0x00FF)
+    case = Case("spy_no_room", """
+Four rounds 80 us apart. In each round every board sends one frame of 180 to 255 hits
+and, right behind it on its link, the frames of ten more events with 0, 1, 2, 4, 6 or 8
+hits. Every hit carries a time of 0x4000 to 0x400f, outside the hit window of 0x0000 to
+0x00ff, so the builder keeps no hit while the spy tap copies every frame. The large frames
+fill the spy FIFO, and the small frames behind them are set up a few cycles apart while
+it is full to its last word, so some find no room even for a gap marker and a later one
+fits. One more event of empty frames follows 60 us after the last round, once the spy FIFO
+has drained. Every output word is compared.
+""", settings=settings.with_(window_low=window[0], window_high=window[1]))
+
+    def frame(board, count):
+        channels = rng.permutation(512)[:count]
+        return LinkFrame([linkcode.hit_word(board, int(c), 0x4000 + int(rng.integers(0, 16))) for c in channels])
+
+    number = 0x2600
+    for round_index in range(4):
+        slot = us(80.0 * round_index)
+        case.events.append(CaseEvent(number, slot, [frame(b, int(rng.integers(180, 256))) for b in range(LINKS)]))
+        number += 1
+        for _ in range(10):
+            case.events.append(CaseEvent(number, slot, [frame(b, int(rng.choice([0, 1, 2, 4, 6, 8])))
+                                                         for b in range(LINKS)]))
+            number += 1
+    round_end = max(len(s) for s in link_streams(case)) - TAIL_IDLES - LEAD_IDLES
+    case.events.append(CaseEvent(number, round_end + us(60.0), [LinkFrame([]) for _ in range(LINKS)]))
+    case.config = [(REG_HIT_WINDOW, window[1] << 16 | window[0])]
+    case.options = ["expect_late 0"]
+    return case
+
+
 BUILDERS = [case_basic, case_overlap_edge, case_ghost_o1, case_empty_events, case_truncation,
             case_link_errors, case_silent_link, case_back_to_back, case_back_to_back_running,
             case_map_window, case_event_gap, case_radii_9_16, case_long_run, case_link_drops,
             case_rate_misses, case_rate_lost_rings, case_rate_hang, case_ring_rule, case_host_tables,
-            case_late_reference, case_spy_full]
+            case_late_reference, case_spy_full, case_spy_no_room]
 
 
 def build_cases(settings=None):

@@ -86,6 +86,10 @@ DIRECTED += link_test_loop link_test_resets link_test_refused link_test_run_refu
 # gap markers of a spy FIFO kept full for several frames in a row
 ARGS_spy_gaps := +test=spy_gaps +case=spy_full
 DIRECTED += spy_gaps
+# small frames set up while the spy FIFO is full to its last word, some skipped without a
+# marker of their own and then one that fits
+ARGS_spy_gaps_no_room := +test=spy_no_room +case=spy_no_room
+DIRECTED += spy_gaps_no_room
 # power-up from a random state of every register without a configuration value, on the
 # random-start build, three fixed seeds
 RANDOM_SEEDS := 1 2 3

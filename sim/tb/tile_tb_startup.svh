@@ -5,6 +5,16 @@ int powerup_pin_faults = 0;
 string powerup_pin_first = "";
 bit powerup_released = 1'b0;
 
+// builder setups of a frame that fits while frames skipped with no room for a marker wait
+int spy_fit_waiting = 0;
+
+`ifndef TILE_NETLIST
+always @(posedge dut.trigger.builder.clock)
+  if (!dut.trigger.builder.reset && dut.trigger.builder.setup && dut.trigger.builder.spy_enable &&
+      dut.trigger.builder.spy_fits && dut.trigger.builder.skipped != 0)
+    spy_fit_waiting++;
+`endif
+
 class Startup;
 
   static function void check_pins();
@@ -192,7 +202,9 @@ class Startup;
 
   // The spy FIFO stays full across several frames, so the tap writes gap markers in a row.
   // Every frame has a record or is counted in a marker, and the markers add up to SPY_GAPS.
-  static task test_spy_gaps();
+  // With no_room the FIFO is left full to its last word, so some frames are skipped without
+  // a marker of their own and a frame that fits is set up while they wait.
+  static task test_spy_gaps(bit no_room = 1'b0);
     config_write_t extra[$];
     config_write_t spy_on;
     logic [31:0] pointer;
@@ -233,9 +245,19 @@ class Startup;
              words.size(), records, markers, longest, counts, gaps);
     if (gaps != skipped)
       Checks::check_fail($sformatf("SPY_GAPS %0d, the gap markers add up to %0d", gaps, skipped));
-    if (longest < 2)
+    if (no_room) begin
+      $display("tile_tb: %0d frames skipped without a marker of their own, %0d setups of a frame that fits while such frames wait",
+               int'(gaps) - markers, spy_fit_waiting);
+      if (int'(gaps) <= markers)
+        Checks::check_fail("no frame was skipped without a marker, the case must fill the spy FIFO to its last word");
+`ifndef TILE_NETLIST
+      if (spy_fit_waiting == 0)
+        Checks::check_fail("no frame that fits was set up while skipped frames waited for a marker");
+`endif
+    end else if (longest < 2) begin
       Checks::check_fail($sformatf("longest run of gap markers %0d, the case must keep the spy FIFO full for two frames",
                                    longest));
+    end
     Tests::check_status_end();
   endtask
 

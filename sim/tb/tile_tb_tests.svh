@@ -990,6 +990,7 @@ initial begin
     "link_test_snapshot": LinkTests::test_snapshot();
     "powerup": Startup::test_powerup();
     "spy_gaps": Startup::test_spy_gaps();
+    "spy_no_room": Startup::test_spy_gaps(1'b1);
 `ifdef UDP_BRIDGE
     "host": begin
       fork
