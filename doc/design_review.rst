@@ -770,3 +770,15 @@ together in the release run of release 2.3.
        PLL B's lock into the domain resets take two ``clk_eth`` periods, derived from the
        release order, since the carry trial (``runs/full-run-33.rst``,
        ``runs/carry-inputs.rst``)
+   * - D5
+     - With the spy FIFO full to its last word between small frames, ``SPY_GAPS`` read
+       147 while the gap markers added up to 138, because a frame that fitted was copied
+       and cleared the count of frames skipped with no room for a marker.
+     - minor
+     - No frame is copied while such a count waits. The next frame is skipped too, and
+       its marker counts it with them (specification, Event builder).
+     - ``event_builder_tb`` tests ``builder_spy`` and ``builder_spy_no_room``, top-level
+       ``spy_gaps_no_room`` on the case ``spy_no_room``
+     - passes in the CI steps of full run 34 (markers adding up to ``SPY_GAPS`` 127); all
+       three tests fail on the tap before the mend, ``spy_gaps_no_room`` with 122 in the
+       markers against 124 in ``SPY_GAPS`` (``runs/spy-gap-count.rst``)
