@@ -49,6 +49,19 @@ def link_test_writes(tile):
     return [entry[3] for entry in tile.log if entry[1:3] == (WRITE, LINK_TEST)]
 
 
+# A delay counted from the tool's launch raced its start-up on a loaded machine, so the
+# action waits for the tool's first LINK_TEST write and counts from there.
+def after_start(tile, seconds, action):
+    def run():
+        deadline = time.monotonic() + 30
+        while time.monotonic() < deadline and not link_test_writes(tile):
+            time.sleep(0.005)
+        time.sleep(seconds)
+        action()
+
+    return later(0, run)
+
+
 def operations_of(datagram):
     count = HEADER.unpack_from(datagram)[5] if len(datagram) >= HEADER.size else 0
     return [OPERATION.unpack_from(datagram, HEADER.size + n * OPERATION.size) for n in range(count)
@@ -109,8 +122,8 @@ def test_linktest_counts_rates_and_states():
     with Responder(tile, seed=31) as responder:
         with responder.lock:
             tile.checkers[3].pattern = False
-        timer = later(0.45, lambda: [tile.checkers[1].inject(bit_errors=6, losses=2),
-                                     tile.checkers[2].inject(bit_errors=1)])
+        timer = after_start(tile, 0.3, lambda: [tile.checkers[1].inject(bit_errors=6, losses=2),
+                                                tile.checkers[2].inject(bit_errors=1)])
         result = richctl(responder, "linktest", "--links", "0-3", "--duration", "1.0", "--interval", "0.2")
         timer.join()
         with responder.lock:
@@ -306,7 +319,7 @@ def test_linktest_fails_when_another_client_restarts_or_ends_the_test(other):
             with responder.lock:
                 tile.access(WRITE, LINK_TEST, other, "other")
 
-        timer = later(0.5, restart)
+        timer = after_start(tile, 0.3, restart)
         result = richctl(responder, "linktest", "--links", "0", "--duration", "1.0", "--interval", "0.2")
         timer.join()
         with responder.lock:
@@ -319,7 +332,18 @@ def test_linktest_fails_when_another_client_restarts_or_ends_the_test(other):
 def test_linktest_reports_bits_still_seen_and_the_run_stays_refused():
     tile = Tile()
     with Responder(tile, seed=41) as responder:
-        timer = later(0.2, lambda: tile.stop_domain(3))
+        # link 3 loses its clock once its domain has seen the test, since a domain stopped
+        # before it saw the bit keeps nothing to report
+        def stop_when_seen():
+            deadline = time.monotonic() + 30
+            while time.monotonic() < deadline:
+                with responder.lock:
+                    if tile.seen_bits() >> 3 & 1:
+                        tile.stop_domain(3)
+                        return
+                time.sleep(0.005)
+
+        timer = later(0, stop_when_seen)
         result = richctl(responder, "linktest", "--links", "2,3", "--duration", "0.4", "--interval", "0.2",
                          "--hold-wait", "0.2")
         timer.join()
@@ -342,7 +366,7 @@ def test_linktest_through_a_core_reset_and_impairments():
                 tile.pulse(0)
                 tile.end_request()
 
-        timer = later(0.35, core_reset)
+        timer = after_start(tile, 0.2, core_reset)
         result = richctl(responder, "linktest", "--links", "all", "--duration", "1.2", "--interval", "0.1")
         timer.join()
         with responder.lock:
