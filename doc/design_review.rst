@@ -697,19 +697,21 @@ names the test or run that covers it.
        the design was fixed, the counts live in one DP16KD per side with small pending
        counts, and a snapshot is written into spare words of the same block RAM.
      - ``runs/link-test-resources.rst``, the packed cells of the release run
-     - met: full run 33 packs 68,243 cells (81.6 %), 2,842 under the ceiling, after the
+     - met: full run 35 packs 68,256 cells (81.6 %), 2,829 under the ceiling, after the
        carry generators removed the packer's 1,271 feed-ins, and meets every clock on the
-       committed seed and seed 4; router2 did not converge on seeds 2 and 3, whose
-       placements missed clk_eth; the receiver side adds about 1,100 cells against its
-       share of 1,000 (``runs/full-run-33.rst``, ``runs/link-test-resources.rst``)
+       committed seed and seed 2; router2 did not converge on seeds 3 and 4 within the
+       time-out; the receiver side adds about 1,100 cells against its share of 1,000
+       (``runs/full-run-35.rst``, ``runs/full-run-33.rst``,
+       ``runs/link-test-resources.rst``)
 
 Findings at the ports
 ---------------------
 
 The rows below were found by driving the tile at its ports and judging what came out
 against the requirements, the specification and the interface document, after release
-2.3's RTL was built. Their fixes change the RTL and the flow, so they were laid out
-together in the release run of release 2.3.
+2.3's RTL was built. The fixes of D1 to D4 change the RTL and the flow, so they were
+laid out together in the release run of release 2.3. D5 was found after that run, and
+its fix was laid out in full run 35.
 
 .. list-table::
    :header-rows: 1
@@ -766,9 +768,9 @@ together in the release run of release 2.3.
        two clock sources matches no row (``scripts/crossing_check.py``).
      - ``tests/test_crossing_check.py``, the crossing check of every seed of the release
        run
-     - met on the committed seed 1 and on seed 4 of full run 33 (50 rows); the rows of
+     - met on the committed seed 1 and on seed 2 of full run 35 (50 rows); the rows of
        PLL B's lock into the domain resets take two ``clk_eth`` periods, derived from the
-       release order, since the carry trial (``runs/full-run-33.rst``,
+       release order, since the carry trial (``runs/full-run-35.rst``,
        ``runs/carry-inputs.rst``)
    * - D5
      - With the spy FIFO full to its last word between small frames, ``SPY_GAPS`` read
@@ -779,6 +781,6 @@ together in the release run of release 2.3.
        its marker counts it with them (specification, Event builder).
      - ``event_builder_tb`` tests ``builder_spy`` and ``builder_spy_no_room``, top-level
        ``spy_gaps_no_room`` on the case ``spy_no_room``
-     - passes in the CI steps of full run 34 (markers adding up to ``SPY_GAPS`` 127); all
-       three tests fail on the tap before the mend, ``spy_gaps_no_room`` with 122 in the
-       markers against 124 in ``SPY_GAPS`` (``runs/spy-gap-count.rst``)
+     - passes in the CI steps of full runs 34 and 35 (markers adding up to ``SPY_GAPS``
+       127); all three tests fail on the tap before the mend, ``spy_gaps_no_room`` with
+       122 in the markers against 124 in ``SPY_GAPS`` (``runs/spy-gap-count.rst``)
