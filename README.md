@@ -129,7 +129,7 @@ exists in the tree, so none is kept for an earlier layout.
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 2.2: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
 | Planted faults caught in CI | met | in the CI steps of run 35 every row is caught as in runs 30, 32 and 33 (F23 follows its rewritten line); F34 and F35 in the request queue, F36 to F38 in the link checker and count store, F42 in the output lanes, F43 in the `TEST_COUNT` reader and F44 in the register file caught since run 30; F39, F40 and F41 shown equivalent and listed with their reasons; F40, F41 and F44 were missed by the check named at their draw, and F44 takes `eth_bridge_tb`, which now reads `MDIO_COUNT` beside a non-zero `REQUEST_DROPS` (`tests/faults.tsv`) |
-| CI within 20 minutes | met alone, not beside the release steps | `make test` of commit 3c2eb28 in the working checkout on 15 cores, with nothing else running and a build folder holding a part of an interrupted run: `53 passed, 0 failed, 3 known failures` in 17.8 minutes; `make test` of commit 33ca593 in the working checkout beside synthesis and four place-and-route runs of a trial: `53 passed, 0 failed, 3 known failures` in 21.8 minutes; the CI steps of run 33: `54 passed, 0 failed, 2 known failures` in 32.6 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); release 2.2: 8.0 minutes alone |
+| CI within 20 minutes | met alone, not beside the release steps | `make test` of commit b23a3f8 in a clean clone with an empty HOME and an empty build folder on 15 cores, with nothing else running: `53 passed, 0 failed, 3 known failures` in 19.7 minutes, 0.3 minutes inside the aim, with the top-level `spy_gaps_no_room` (about 1 minute) among its tests; the CI steps of run 35: `53 passed, 0 failed, 3 known failures` in 33.0 minutes on 8 cores beside the other release steps; `make test` of commit 3c2eb28 in the working checkout on 15 cores, with a build folder holding a part of an interrupted run: `53 passed, 0 failed, 3 known failures` in 17.8 minutes; `make test` of commit 33ca593 in the working checkout beside synthesis and four place-and-route runs of a trial: `53 passed, 0 failed, 3 known failures` in 21.8 minutes; the CI steps of run 33: `54 passed, 0 failed, 2 known failures` in 32.6 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); release 2.2: 8.0 minutes alone |
 | Line coverage at least 90 % | met | 97.3 % (6,270 of 6,447 lines) on the passing top-level tests of run 35; run 33: 97.3 %; release 2.2: 96.8 % |
 | Four-state run from reset | met | run 35 (commit b23a3f8): 0 failures on 18 ports and 1,177 handshake signals, with 15 data fields listed with their reasons; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop, fixed in 09c7c0b; it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met for release 2.3 | the 50 rows of `doc/crossings.csv` with their bounds, checked by `make pnr` on every seed (`scripts/crossing_check.py`, review row D4): every row within its bound on seeds 1 and 2 of run 35, the table's routed delays from seed 1; the rows of PLL B's lock into the domain resets are bounded by two `clk_eth` periods since commit 33ca593, derived from the release order, and seed 2's 11.38 ns into the Ethernet resets of run 35 and seed 4's 8.41 ns of run 33 would have missed their former bound of 8 ns (`runs/full-run-35.rst`, `runs/full-run-33.rst`, `doc/clocks.rst`); releases up to 2.2 printed the routed delays without checking them against bounds |
