@@ -634,13 +634,20 @@ lost or taken twice at any of these timings (``event_builder_tb``, test
 ``builder_rejoin_at_close``).
 
 The spy tap copies each taken frame, mapped or not, to the spy FIFO when the FIFO has room
-for all of it, and otherwise writes one gap marker and counts the frame. A gap marker
-counts the frames skipped since the tap's previous word, so between resets the markers
-add up to the frames that ``SPY_GAPS`` counts. A frame skipped while the FIFO has no room even for a
-marker is counted in the next marker. While such frames wait for their marker, no frame is
+for all of it and no skipped frame waits to be counted. Otherwise it skips the frame,
+counts it in ``SPY_GAPS``, and, when the FIFO has room for one word, writes one gap
+marker. The marker counts this frame and the frames skipped before it that no marker has
+counted, at most 65,535. Frames beyond 65,535, and frames skipped while the FIFO has no
+room even for a marker, wait for a later marker. While any frame waits, no frame is
 copied, so the next taken frame is skipped even when it fits, and its marker counts it
-with them. The tap never holds the builder. The copy is the tap's header word and the hit words; the stamp word is
-not copied.
+with those waiting. A stretch of more than 65,535 frames is therefore counted by the
+markers of the frames that follow it: each carries 65,535 frames until fewer wait, and the
+last carries the rest. The tap's count of waiting frames is 32 bits wide and wraps with
+``SPY_GAPS``, so between resets the markers add up to the frames that ``SPY_GAPS`` counts,
+modulo 2^32, once no frame waits. A marker of the tap never counts 0 frames
+(``event_builder_tb``, test ``builder_spy_long_stretch``). The tap never holds the
+builder. The copy is the tap's header word and the hit words; the stamp word is not
+copied.
 
 Grid, banks and patterns
 ------------------------
@@ -2177,7 +2184,9 @@ and the host reads it through the ``SPY`` window. ``SPY_WRITE`` and ``SPY_READ``
 16-bit word addresses and always even, so ``SPY[w]`` is the word at ``SPY_READ`` when ``w``
 is ``SPY_READ / 2``, and the ring wraps from 0x7FFFFF to 0 in ``w``. A frame record is a
 header word ``{4'hA, 1'b0, link[2:0], event number[15:0], hit count[7:0]}`` followed by
-the frame's hit words. A gap marker is ``{4'hB, 12'b0, frames skipped[15:0]}``. The words
+the frame's hit words. A gap marker is ``{4'hB, 12'b0, frames skipped[15:0]}``; a marker
+of the tap counts 1 to 65,535 frames, and a longer stretch is counted in several markers
+(section Event builder). The words
 from ``SPY_READ`` up to ``SPY_WRITE`` are the unread range. The writer stops before its
 write address would reach the read pointer, and the tap then writes gap markers, whose
 count of frames skipped is 1 or more.

@@ -654,10 +654,12 @@ module event_builder (
   end
 
   // spy tap; a frame is copied only when all of it fits, so the tap never waits. Frames
-  // skipped while the FIFO had no room even for a marker wait in skipped, and the next
-  // frame is not copied while they wait: it is skipped too, and its marker counts them all.
-  logic [15:0] skipped = '0;
-  logic spy_fits, spy_copy;
+  // skipped and not yet counted in a marker wait in skipped: those that found no room even
+  // for a marker, and those beyond the 65,535 that one marker carries. No frame is copied
+  // while any wait; the next frame is skipped too, and its marker counts them. skipped is
+  // as wide as spy_gaps and wraps with it, so the markers add up to spy_gaps modulo 2^32.
+  logic [31:0] skipped = '0;
+  logic spy_fits, spy_copy, skipped_full;
 
   // The free count comes from the spy FIFO beside the SDRAM controller and is registered
   // here, so it misses the words written in this cycle and the one before. The tap writes
@@ -669,6 +671,8 @@ module event_builder (
 
   assign spy_fits = spy_free_near > {2'd0, take_count};
   assign spy_copy = spy_enable && spy_fits && skipped == 0;
+  // with this frame, 65,535 or more frames wait: the marker carries 65,535 of them
+  assign skipped_full = skipped[31:16] != 0 || skipped[15:0] == 16'hFFFF;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -685,13 +689,15 @@ module event_builder (
         if (spy_copy) begin
           spy_write <= 1'b1;
           spy_data <= {4'hA, 1'b0, take_link, take_number, take_count};
-          skipped <= '0;
         end else if (spy_enable) begin
-          // a marker counts the frames skipped since the tap's previous word
+          // a marker counts this frame and those waiting, at most 65,535, and never 0
           spy_gaps <= spy_gaps + 1'b1;
-          skipped <= spy_free_near != 0 ? 16'd0 : skipped + 1'b1;
           spy_write <= spy_free_near != 0;
-          spy_data <= {4'hB, 12'd0, skipped + 1'b1};
+          spy_data <= {4'hB, 12'd0, skipped_full ? 16'hFFFF : skipped[15:0] + 1'b1};
+          if (spy_free_near == 0)
+            skipped <= skipped + 1'b1;
+          else
+            skipped <= skipped_full ? skipped - 32'd65534 : 32'd0;
         end
       end else if (hit_read && copying)
         spy_write <= 1'b1;

@@ -1248,6 +1248,81 @@ module event_builder_tb;
         check_spy_tally(16, int'(spy_gaps - gaps_before));
         spy_enable = 1'b0;
       end
+
+      // A full ring leaves the FIFO with no room for longer than one marker can count.
+      // Stretches of 65,535 and 65,536 frames with no room, each followed by frames with
+      // room: every frame must reach a marker, and no marker of the tap may read 0.
+      for (int stretch = 65535; stretch <= 65536; stretch++) begin
+        start_test($sformatf("builder_spy_long_stretch %0d", stretch));
+        begin
+          logic [31:0] want [$];
+          logic [31:0] gaps_before;
+          int whole, rest, sent;
+          // earlier tests sent frames of numbers that this one reaches and left no event
+          latest_stamp.delete();
+          stamp_has_hits.delete();
+          want.delete();
+          snapshot_counts();
+          gaps_before = spy_gaps;
+          spy_enable = 1'b1;
+          spy_words.delete();
+          spy_free = 10'd0;
+          whole = stretch / 8;
+          rest = stretch % 8;
+          for (int e = 0; e < whole; e++) begin
+            for (int i = 0; i < 8; i++)
+              send(i, number, 0);
+            expect_event(number, 8'h00, 0, 0, 0, none);
+            number++;
+          end
+          // the rest of the stretch opens the next event
+          for (int i = 0; i < rest; i++)
+            send(i, number, 0);
+          for (int i = 0; i < rest; i++)
+            wait_taken(i, whole + 1);
+          if (spy_words.size() != 0)
+            fail($sformatf("%0d spy words written with no room", spy_words.size()));
+          if (spy_gaps - gaps_before != 32'(stretch))
+            fail($sformatf("spy_gaps rose by %0d over the stretch, expected %0d",
+                           spy_gaps - gaps_before, stretch));
+
+          // room again: the rest of this event, if any, and one more event
+          spy_free = 10'd64;
+          if (rest != 0) begin
+            for (int i = rest; i < 8; i++)
+              send(i, number, 0);
+            expect_event(number, 8'h00, 0, 0, 0, none);
+            number++;
+          end
+          for (int i = 0; i < 8; i++)
+            send(i, number, 0);
+          expect_event(number, 8'h00, 0, 0, 0, none);
+          cycles(10);
+          sent = stretch + (rest != 0 ? 8 - rest : 0) + 8;
+
+          // The first frame with room carries 65,535 of the waiting frames and itself; the
+          // rest wait and are counted in the marker of the next frame.
+          if (stretch == 65535) begin
+            // link 7 closes the stretch's event, then one event of eight frames
+            want.push_back({4'hB, 12'd0, 16'hFFFF});
+            want.push_back({4'hB, 12'd0, 16'd2});
+            for (int i = 1; i < 8; i++)
+              add_record(want, i, number, 0);
+          end else begin
+            want.push_back({4'hB, 12'd0, 16'hFFFF});
+            want.push_back({4'hB, 12'd0, 16'd3});
+            for (int i = 2; i < 8; i++)
+              add_record(want, i, number, 0);
+          end
+          number++;
+          check_spy_words(want);
+          check_spy_tally(sent, int'(spy_gaps - gaps_before));
+          foreach (spy_words[k])
+            if (spy_words[k] == 32'hB0000000)
+              fail($sformatf("spy word %0d is a marker of 0 frames from the tap", k));
+          spy_enable = 1'b0;
+        end
+      end
     end
     if (close_checks == 0 || adopt_checks == 0)
       fail($sformatf("%0d closes and %0d adoptions checked", close_checks, adopt_checks));
