@@ -711,7 +711,8 @@ The rows below were found by driving the tile at its ports and judging what came
 against the requirements, the specification and the interface document, after release
 2.3's RTL was built. The fixes of D1 to D4 change the RTL and the flow, so they were
 laid out together in the release run of release 2.3. D5 was found after that run, and
-its fix was laid out in full run 35.
+its fix was laid out in full run 35. D6 was found after run 35, and its fix was laid out
+in full run 36.
 
 .. list-table::
    :header-rows: 1
@@ -784,3 +785,17 @@ its fix was laid out in full run 35.
      - passes in the CI steps of full runs 34 and 35 (markers adding up to ``SPY_GAPS``
        127); all three tests fail on the tap before the mend, ``spy_gaps_no_room`` with
        122 in the markers against 124 in ``SPY_GAPS`` (``runs/spy-gap-count.rst``)
+   * - D6
+     - With the spy FIFO kept without room for 65,535 frames, the next frame's marker
+       counted 65,536 in a 16-bit field and read as the reset marker ``0xB0000000``;
+       after 65,536 frames the count had wrapped to 0, the next frame was copied, and the
+       stretch was in ``SPY_GAPS`` and in no marker.
+     - minor
+     - The waiting count is 32 bits wide, as ``SPY_GAPS``, and a marker carries at most
+       65,535 frames; the rest wait for the markers of the next frames (specification,
+       Event builder and Spy buffer).
+     - ``event_builder_tb`` test ``builder_spy_long_stretch``, stretches of 65,535 and
+       65,536 frames
+     - passes in ``make -f sim/units.mk event_builder_tb`` of commit 06e718d: markers of
+       65,535 and 2, and of 65,535 and 3; fails on the tap before the mend with a marker
+       of 0 and with no marker (``runs/spy-gap-long-stretch.rst``)

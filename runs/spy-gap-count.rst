@@ -62,4 +62,5 @@ passed, 0 failed and 1 known failure, ``spy_gaps_no_room`` among them (57 s).
 
 Not run: a stretch of more than 65,535 frames with no room for a marker. The tap's count
 is 16 bits wide, as is the marker's field, so such a stretch wraps the count (a known
-issue).
+issue). The stretch was run later, with the count's mend, in
+``runs/spy-gap-long-stretch.rst``.

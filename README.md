@@ -134,7 +134,7 @@ exists in the tree, so none is kept for an earlier layout.
 | Four-state run from reset | met | run 35 (commit b23a3f8): 0 failures on 18 ports and 1,177 handshake signals, with 15 data fields listed with their reasons; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop, fixed in 09c7c0b; it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met for release 2.3 | the 50 rows of `doc/crossings.csv` with their bounds, checked by `make pnr` on every seed (`scripts/crossing_check.py`, review row D4): every row within its bound on seeds 1 and 2 of run 35, the table's routed delays from seed 1; the rows of PLL B's lock into the domain resets are bounded by two `clk_eth` periods since commit 33ca593, derived from the release order, and seed 2's 11.38 ns into the Ethernet resets of run 35 and seed 4's 8.41 ns of run 33 would have missed their former bound of 8 ns (`runs/full-run-35.rst`, `runs/full-run-33.rst`, `doc/clocks.rst`); releases up to 2.2 printed the routed delays without checking them against bounds |
 | Configuration value of every register | met in simulation | `make init-check` finds 0 of 6,849 registers without their value in the CI steps of run 35; `powerup_1` to `powerup_3` bring the tile up from a random initial state with every output word equal to the model's, the map and patterns at their defaults, one scan and no drop on every link and `LINK_TEST` 0, and fail on the RTL before the fix (review row D2, `runs/port-findings-tests.rst`) |
-| Gap markers add up to `SPY_GAPS` | met in simulation | `spy_gaps` drains the ring after four events that keep the spy FIFO full and finds 25 markers adding up to `SPY_GAPS` 25; it fails on the RTL before the fix with 95 (review row D3, `runs/port-findings-tests.rst`). `spy_gaps_no_room` leaves the FIFO full to its last word between small frames, so 8 frames find no room even for a marker and are counted in the marker of a later frame: 233 records and 119 markers adding up to `SPY_GAPS` 127 for 360 frames; it fails on the tap before the mend with 122 against 124, as do `builder_spy` and `builder_spy_no_room` of `event_builder_tb` (review row D5, `runs/spy-gap-count.rst`); all three pass in the CI steps of full runs 34 and 35 |
+| Gap markers add up to `SPY_GAPS` | met in simulation | `spy_gaps` drains the ring after four events that keep the spy FIFO full and finds 25 markers adding up to `SPY_GAPS` 25; it fails on the RTL before the fix with 95 (review row D3, `runs/port-findings-tests.rst`). `spy_gaps_no_room` leaves the FIFO full to its last word between small frames, so 8 frames find no room even for a marker and are counted in the marker of a later frame: 233 records and 119 markers adding up to `SPY_GAPS` 127 for 360 frames; it fails on the tap before the mend with 122 against 124, as do `builder_spy` and `builder_spy_no_room` of `event_builder_tb` (review row D5, `runs/spy-gap-count.rst`); all three pass in the CI steps of full runs 34 and 35. `builder_spy_long_stretch` of `event_builder_tb` keeps the FIFO without room for stretches of 65,535 and 65,536 frames and then gives it room: markers of 65,535 and 2, and of 65,535 and 3, add up to `spy_gaps`; it fails on the tap before the mend with a marker of 0 and with no marker (review row D6, `runs/spy-gap-long-stretch.rst`) |
 | Netlist smoke test | met | `basic` on the synthesized and folded netlist with the carry generators equals the model, quality field included (run 35, 409 s; run 33, 419 s); the cell check compares the narrow, wide and folded netlists of a small design with its RTL, the folded one with its three carry chains started by generators; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
@@ -173,7 +173,6 @@ exists in the tree, so none is kept for an earlier layout.
 | Configuration values | `scripts/init_check.py` takes each register's reset value from yosys's reading of the RTL (`opt_dff`), which can differ from what full synthesis maps, and does not compare an array's initial values with its reset; 24 flip-flops of the link receivers (`position`, `eye_outcome`, `eye_pending`) are listed exceptions because a constant load of theirs maps onto the set. The random-start runs `powerup_1` to `powerup_3` cover three seeds of one bring-up and the case `basic`. Initial values on the read-address registers of the distributed RAMs keep yosys from merging them into the read port, which changes the skid memories of the accumulator banks: the radius plane out of context reaches 165.0, 156.0 and 157.7 MHz on three seeds against 155.8, 161.7 and 155.0 before, at 100 MHz |
 | Late reference test | `late_reference` runs at `LATE_LIMIT` 25 only |
 | Gap marker tests | `spy_gaps_no_room` reaches frames skipped with no room for a marker in 8 frames and a frame that fits while they wait in 2 setups, all of them empty frames; a change of the builder's or the SDRAM's timing can stop the case reaching them, which fails the test rather than passing it. The count of those setups reads the builder's internal signals and does not run on the netlist (`runs/spy-gap-count.rst`) |
-| Gap marker count width | the tap's count of frames skipped with no room for a marker and the marker's field are 16 bits wide, so more than 65,535 frames in a row with no room (about 0.2 s at 40 kHz on eight links while the ring is full) wrap the count. The markers then add up to less than `SPY_GAPS`, and a count that wraps to 0 writes a marker that reads as a reset marker. Found by reading the RTL, no test runs it |
 | Crossing check limits | the routed delay of a crossing includes the launching clock's insertion delay, takes the SDF maximum and does not subtract the capturing clock's insertion; the last flip-flop of each reset synchronizer is found by the name of the reset net it drives, so a renamed net is reported as an unlisted crossing; the two memory rows are checked by structure, not by a delay; the check does not verify that a row's registers form a two-flop synchronizer. The PLL locks into the clock monitor are bounded by one monitor window (32.8 us), which the recovery budget counts, and not by a clock period, after the lock of PLL A reached the monitor in 8.36 ns on a layout of commit 68ba1ae. The lock of PLL B into the domain resets is bounded by two `clk_eth` periods, derived from the release order, after the carry trial routed it to the monitor's synchronizer in 9.45 ns against the one period that those rows took before; PLL B sits beside the oscillator pin in the upper left corner, and on run 33's seed 4 the route into the Ethernet resets took 8.41 ns (`doc/clocks.rst`) |
 | Model vote direction | the model votes at (hx - dx, hy - dy) and the tile at (hx + dx, hy + dy) (specification, Grid, banks and patterns); they agree for the symmetric patterns of the rule, so the model cannot check a loaded pattern that is not symmetric |
 | Odd `SPY_READ` writes | the specification gives `SPY_READ` as always even, but a write of an odd value inside the unread range is accepted and kept, and the spy crossing drops its bit 0 |
