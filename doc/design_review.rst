@@ -796,6 +796,6 @@ in full run 36.
        Event builder and Spy buffer).
      - ``event_builder_tb`` test ``builder_spy_long_stretch``, stretches of 65,535 and
        65,536 frames
-     - passes in ``make -f sim/units.mk event_builder_tb`` of commit 06e718d: markers of
-       65,535 and 2, and of 65,535 and 3; fails on the tap before the mend with a marker
-       of 0 and with no marker (``runs/spy-gap-long-stretch.rst``)
+     - passes in the CI steps of full run 36 (commit 06e718d): markers of 65,535 and 2,
+       and of 65,535 and 3; fails on the tap before the mend with a marker of 0 and with
+       no marker (``runs/spy-gap-long-stretch.rst``, ``runs/full-run-36.rst``)

@@ -134,7 +134,7 @@ exists in the tree, so none is kept for an earlier layout.
 | Four-state run from reset | met | run 35 (commit b23a3f8): 0 failures on 18 ports and 1,177 handshake signals, with 15 data fields listed with their reasons; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop, fixed in 09c7c0b; it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met for release 2.3 | the 50 rows of `doc/crossings.csv` with their bounds, checked by `make pnr` on every seed (`scripts/crossing_check.py`, review row D4): every row within its bound on seeds 1 and 2 of run 35, the table's routed delays from seed 1; the rows of PLL B's lock into the domain resets are bounded by two `clk_eth` periods since commit 33ca593, derived from the release order, and seed 2's 11.38 ns into the Ethernet resets of run 35 and seed 4's 8.41 ns of run 33 would have missed their former bound of 8 ns (`runs/full-run-35.rst`, `runs/full-run-33.rst`, `doc/clocks.rst`); releases up to 2.2 printed the routed delays without checking them against bounds |
 | Configuration value of every register | met in simulation | `make init-check` finds 0 of 6,849 registers without their value in the CI steps of run 35; `powerup_1` to `powerup_3` bring the tile up from a random initial state with every output word equal to the model's, the map and patterns at their defaults, one scan and no drop on every link and `LINK_TEST` 0, and fail on the RTL before the fix (review row D2, `runs/port-findings-tests.rst`) |
-| Gap markers add up to `SPY_GAPS` | met in simulation | `spy_gaps` drains the ring after four events that keep the spy FIFO full and finds 25 markers adding up to `SPY_GAPS` 25; it fails on the RTL before the fix with 95 (review row D3, `runs/port-findings-tests.rst`). `spy_gaps_no_room` leaves the FIFO full to its last word between small frames, so 8 frames find no room even for a marker and are counted in the marker of a later frame: 233 records and 119 markers adding up to `SPY_GAPS` 127 for 360 frames; it fails on the tap before the mend with 122 against 124, as do `builder_spy` and `builder_spy_no_room` of `event_builder_tb` (review row D5, `runs/spy-gap-count.rst`); all three pass in the CI steps of full runs 34 and 35. `builder_spy_long_stretch` of `event_builder_tb` keeps the FIFO without room for stretches of 65,535 and 65,536 frames and then gives it room: markers of 65,535 and 2, and of 65,535 and 3, add up to `spy_gaps`; it fails on the tap before the mend with a marker of 0 and with no marker (review row D6, `runs/spy-gap-long-stretch.rst`) |
+| Gap markers add up to `SPY_GAPS` | met in simulation | `spy_gaps` drains the ring after four events that keep the spy FIFO full and finds 25 markers adding up to `SPY_GAPS` 25; it fails on the RTL before the fix with 95 (review row D3, `runs/port-findings-tests.rst`). `spy_gaps_no_room` leaves the FIFO full to its last word between small frames, so 8 frames find no room even for a marker and are counted in the marker of a later frame: 233 records and 119 markers adding up to `SPY_GAPS` 127 for 360 frames; it fails on the tap before the mend with 122 against 124, as do `builder_spy` and `builder_spy_no_room` of `event_builder_tb` (review row D5, `runs/spy-gap-count.rst`); all three pass in the CI steps of full runs 34 and 35. `builder_spy_long_stretch` of `event_builder_tb` keeps the FIFO without room for stretches of 65,535 and 65,536 frames and then gives it room: markers of 65,535 and 2, and of 65,535 and 3, add up to `spy_gaps`; it fails on the tap before the mend with a marker of 0 and with no marker, and passes in the CI steps of full run 36 (review row D6, `runs/spy-gap-long-stretch.rst`) |
 | Netlist smoke test | met | `basic` on the synthesized and folded netlist with the carry generators equals the model, quality field included (run 35, 409 s; run 33, 419 s); the cell check compares the narrow, wide and folded netlists of a small design with its RTL, the folded one with its three carry chains started by generators; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
