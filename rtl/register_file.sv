@@ -382,10 +382,35 @@ module register_file
   // the bridge is idle, so it never meets a settings write (reset_power reached these
   // registers through two gates as a set-reset over a 3.6 ns route on seed 3 of the
   // sixteenth full run).
+  //
+  // The takes load from setting_go_early, a register equal to setting_go in every cycle
+  // (eth_bridge_tb checks it), so the gate of setting_go does not sit in front of their
+  // spread reset inputs: the gate's output reached them over a 5.8 ns route and missed
+  // clk_eth on seed 3 of full run 36. It is loaded from the next values of
+  // setting_write (the sequencer below) and of config_busy (request_sync and the
+  // acknowledge of the handshake at the end of this module).
+  logic setting_go_early = 1'b0;
+  logic setting_write_next, config_busy_next;
+
+  always_comb begin
+    setting_write_next = setting_write;
+    if (state == COMPARE)
+      setting_write_next = plain_write && is_setting && !run && !setting_outside;
+    else if (state == EXECUTE)
+      setting_write_next = setting_write && config_busy;
+    if (reset_local)
+      setting_write_next = 1'b0;
+  end
+
+  assign config_busy_next = (!handshake_reset && request_sync[1] && !setting_strobe) || request_sync[0];
+
+  always_ff @(posedge clock)
+    setting_go_early <= setting_write_next && !config_busy_next;
+
   always_ff @(posedge clock) begin
-    setting_take <= setting_go ? setting_select : '0;
-    radius_take <= setting_go ? radius_select : '0;
-    vote_take <= setting_go ? vote_select : '0;
+    setting_take <= setting_go_early ? setting_select : '0;
+    radius_take <= setting_go_early ? radius_select : '0;
+    vote_take <= setting_go_early ? vote_select : '0;
   end
 
   // The settings take their data from registers of their own, loaded in every cycle from

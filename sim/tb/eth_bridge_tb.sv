@@ -229,6 +229,13 @@ module eth_bridge_tb;
                    bridge.registers.access_status);
         stream_read_mismatches++;
       end
+      // the takes' go register equals the settings write's go in every cycle
+      if (bridge.registers.setting_go_early !== bridge.registers.setting_go) begin
+        if (stream_read_mismatches < 5)
+          $display("%t FAIL setting_go_early %b, setting_go %b", $time, bridge.registers.setting_go_early,
+                   bridge.registers.setting_go);
+        stream_read_mismatches++;
+      end
       // a settings write takes its data from the register file's copies of write_data
       if ((bridge.registers.setting_take != 0 && bridge.registers.setting_data !== bridge.registers.write_data)
           || ((bridge.registers.radius_take | bridge.registers.vote_take) != 0
