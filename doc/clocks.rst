@@ -317,7 +317,7 @@ the seed's log. The seed fails when a routed delay exceeds its bound, when a lis
 no measured delay, or when a path between two clock sources matches no row, and
 ``scripts/pnr_summary.py`` does not count it as meeting timing. A path that matches several
 rows belongs to the row of the longest pattern. The routed delays of the table are those
-of the committed seed 1 of the thirty-fifth full run (``runs/full-run-35.rst``). They are a
+of the committed seed 1 of full run 37 (``runs/full-run-37.rst``). They are a
 record of that layout, and the check reads only the bounds.
 
 ``clk_eth`` and ``clk_eth90`` come from one PLL with a fixed phase, and so do

@@ -697,11 +697,11 @@ names the test or run that covers it.
        the design was fixed, the counts live in one DP16KD per side with small pending
        counts, and a snapshot is written into spare words of the same block RAM.
      - ``runs/link-test-resources.rst``, the packed cells of the release run
-     - met: full run 35 packs 68,256 cells (81.6 %), 2,829 under the ceiling, after the
+     - met: full run 37 packs 68,398 cells (81.8 %), 2,687 under the ceiling, after the
        carry generators removed the packer's 1,271 feed-ins, and meets every clock on the
-       committed seed and seed 2; router2 did not converge on seeds 3 and 4 within the
-       time-out; the receiver side adds about 1,100 cells against its share of 1,000
-       (``runs/full-run-35.rst``, ``runs/full-run-33.rst``,
+       committed seed and seed 2; seed 3 missed clk_core by 0.108 ns and router2 did not
+       converge on seed 4 within the time-out; the receiver side adds about 1,100 cells
+       against its share of 1,000 (``runs/full-run-37.rst``, ``runs/full-run-33.rst``,
        ``runs/link-test-resources.rst``)
 
 Findings at the ports
@@ -712,7 +712,7 @@ against the requirements, the specification and the interface document, after re
 2.3's RTL was built. The fixes of D1 to D4 change the RTL and the flow, so they were
 laid out together in the release run of release 2.3. D5 was found after that run, and
 its fix was laid out in full run 35. D6 was found after run 35, and its fix was laid out
-in full run 36.
+in full runs 36 and 37.
 
 .. list-table::
    :header-rows: 1
@@ -769,9 +769,9 @@ in full run 36.
        two clock sources matches no row (``scripts/crossing_check.py``).
      - ``tests/test_crossing_check.py``, the crossing check of every seed of the release
        run
-     - met on the committed seed 1 and on seed 2 of full run 35 (50 rows); the rows of
+     - met on the committed seed 1 and on seed 2 of full run 37 (50 rows); the rows of
        PLL B's lock into the domain resets take two ``clk_eth`` periods, derived from the
-       release order, since the carry trial (``runs/full-run-35.rst``,
+       release order, since the carry trial (``runs/full-run-37.rst``,
        ``runs/carry-inputs.rst``)
    * - D5
      - With the spy FIFO full to its last word between small frames, ``SPY_GAPS`` read
@@ -796,6 +796,6 @@ in full run 36.
        Event builder and Spy buffer).
      - ``event_builder_tb`` test ``builder_spy_long_stretch``, stretches of 65,535 and
        65,536 frames
-     - passes in the CI steps of full run 36 (commit 06e718d): markers of 65,535 and 2,
+     - passes in the CI steps of full runs 36 and 37: markers of 65,535 and 2,
        and of 65,535 and 3; fails on the tap before the mend with a marker of 0 and with
        no marker (``runs/spy-gap-long-stretch.rst``, ``runs/full-run-36.rst``)

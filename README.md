@@ -70,22 +70,26 @@ not their dates.
 ## Status
 
 The figures below come from the commits and runs named with them. `runs/` holds the
-records. The current layout is run 35 (`make full` of commit b23a3f8 from a clean clone
-with an empty HOME, `runs/full-run-35.rst`): `7 passed, 0 failed, 2 known failures` in
-110.6 minutes, with every clock, hold and crossing bound met on the committed seed 1 and
-on seed 2. It is release 2.3 with the spy tap's gap marker mend (design review row D5,
-commit eb3299e): a frame is no longer copied while frames skipped with no room for a
-marker wait for one. Run 34 (commit fab016f) gave the same netlist, routes and clock
-figures and was stopped after a host tool test raced the tool's start-up, which commit
-b23a3f8 removes (`runs/full-run-34.rst`). Release 2.3 was closed by run 33 (commit
+records. The current layout is run 37 (`make full` of commit fc98821 from a clean clone
+with an empty HOME, `runs/full-run-37.rst`): `7 passed, 0 failed, 2 known failures` in 114.6
+minutes, with every clock, hold and crossing bound met on the committed seed 1 and on
+seed 2. It is release 2.3 with the spy tap's two gap marker mends (design review rows D5
+and D6): a frame is not copied while frames skipped with no room for a marker wait for
+one (commit eb3299e), and the count of waiting frames is 32 bits wide with at most 65,535
+frames in a marker (commit 06e718d). Run 36 (commit 06e718d) met every clock only on the
+committed seed; seed 3 missed clk_eth by 0.047 ns at the register file's settings takes,
+which commit fc98821 loads from a register (`runs/full-run-36.rst`). Run 35 (commit
+b23a3f8) laid out the first mend, and run 34 (commit fab016f) gave the same netlist and was
+stopped after a host tool test raced the tool's start-up (`runs/full-run-35.rst`,
+`runs/full-run-34.rst`). Release 2.3 was closed by run 33 (commit
 8d095cf, `runs/full-run-33.rst`), with every clock met on seeds 1 and 4, and release 2.2
 (commit 0f75d36, `runs/release-2.2.rst`) is the closed release before it. Release 2.3
 adds the link test mode (PRBS-7 on the eight input links and the four output lanes,
 `LINK_TEST`, `TEST_COUNT`, `STATUS` bit 24, `richctl linktest`), a request queue that
 frees each replayed byte and counts its full drops in `REQUEST_DROPS`, the register
 file's one-hot settings selects, the arbiter's event start without the emitter, and
-VERSION 0x00020300, which the mend leaves unchanged. It also carries the fixes of the
-findings at the ports (design review rows D1 to D5): the late reference of an event with
+VERSION 0x00020300, which the mends leave unchanged. It also carries the fixes of the
+findings at the ports (design review rows D1 to D6): the late reference of an event with
 empty frames, the configuration value of every register, the gap marker counts and the
 check of every clock crossing against its bound, and two timing fixes of the Ethernet
 bridge (the MAC's receive input stage and packed settings).
@@ -101,21 +105,21 @@ builder (commit 33ca593). The same commit bounds the rows of PLL B's lock into t
 resets by the release order, two `clk_eth` periods, where one period of the capturing
 clock stood before; seed 4 of run 33 and seed 2 of run 35 would have failed the former
 bound of the Ethernet resets' row, by 0.41 and 3.38 ns (`doc/clocks.rst`, Clock
-crossings). The rows below give run 35 (commit b23a3f8) unless they name another run. The
+crossings). The rows below give run 37 (commit fc98821) unless they name another run. The
 `LOCATE` lines of `constraints/pins.lpf`, all of `constraints/clocks.lpf` and the
 place-and-route settings are those of release 2.1. No ECO or metal-change script or patch
-exists in the tree, so none is kept for an earlier layout.
+exists in the tree, so none is kept for an earlier layout; run 37 needed none.
 
 | Target | Status | Figure and source |
 |---|---|---|
-| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls. Run 35 (commit b23a3f8): synthesis gives 46,793 LUT4, 6,195 CCU2C, 1,319 DPR16X4, 49,902 flip-flops, 196 DP16KD and 37 MULT18X18D, and nextpnr packs 68,256 of 83,640 logic cells (81.6 %), 2,829 under the 71,085 allowed for release 2.3; run 33 packed 68,243, run 32 70,454 and release 2.2 69,685 with the packer's feed-ins (`runs/full-run-35.rst`, `runs/full-run-33.rst`, `runs/full-run-32.rst`) |
-| Every clock met, hold too | met on seeds 1 (committed) and 2, with thin clk_eth margins | run 35 (commit b23a3f8): seed 1 clk_core 81.46, clk_eth 125.58, clk_sdram 135.61, sclk_link_l 65.89, sclk_link_r 83.39, rgmii_rxc 194.02 MHz, hold 0.228 ns; seed 2 clk_core 78.11, clk_eth 128.53, clk_sdram 139.00, sclk_link_l 70.12, sclk_link_r 78.43, rgmii_rxc 232.34 MHz, hold 0.228 ns; thinnest margins clk_eth 0.037 ns on seed 1 and 0.220 ns on seed 2; seeds 3 and 4 were stopped by the 60-minute time-out, seed 4 after a placer estimate of 99.00 MHz for clk_eth (`runs/full-run-35.rst`). Run 33 (commit 8d095cf), release 2.3 without the mend: seed 1 clk_core 84.94, clk_eth 142.55 MHz, seed 4 87.31 and 141.04 MHz, seeds 2 and 3 not routed (`runs/full-run-33.rst`). Release 2.2, seeds 1 to 4: clk_core 87.28, 75.92, 82.06, 82.16 and clk_eth 125.16, 143.43, 130.19, 129.20 MHz (`runs/release-2.2.rst`) |
-| Bitstream packs | met | run 35 packs seed 1 (1,813,775 bytes); run 33 1,815,777 bytes; run 32 packed none, because its committed seed did not route; release 2.2 1,814,163 bytes |
+| Full size on the LFE5U-85F, real I/O | built | all units at full width, 70 port bits on their planned balls. Run 37 (commit fc98821): synthesis gives 46,885 LUT4, 6,220 CCU2C, 1,319 DPR16X4, 49,919 flip-flops, 196 DP16KD and 37 MULT18X18D, and nextpnr packs 68,398 of 83,640 logic cells (81.8 %), 2,687 under the 71,085 allowed for release 2.3; run 36 packed 68,280, run 35 68,256, run 33 68,243, run 32 70,454 and release 2.2 69,685 with the packer's feed-ins (`runs/full-run-37.rst`, `runs/full-run-36.rst`, `runs/full-run-35.rst`, `runs/full-run-33.rst`, `runs/full-run-32.rst`) |
+| Every clock met, hold too | met on seeds 1 (committed) and 2 | run 37 (commit fc98821): seed 1 clk_core 83.27, clk_eth 135.65, clk_sdram 119.29, sclk_link_l 78.31, sclk_link_r 79.90, rgmii_rxc 231.00 MHz, hold 0.228 ns; seed 2 clk_core 77.79, clk_eth 148.35, clk_sdram 132.49, sclk_link_l 65.37, sclk_link_r 77.45, rgmii_rxc 195.39 MHz, hold 0.228 ns; thinnest margins clk_core 0.478 ns and clk_eth 1.259 ns on seed 2, clk_eth 0.628 ns on seed 1; seed 3 routed and missed clk_core by 0.108 ns, seed 4 was stopped by the 60-minute time-out (`runs/full-run-37.rst`). Run 36 (commit 06e718d): only the committed seed 1 met (clk_core 83.18, clk_eth 141.76 MHz); seed 3 missed clk_eth by 0.047 ns and sclk_link_l by a few picoseconds, seeds 2 and 4 were stopped by the time-out (`runs/full-run-36.rst`). Run 35 (commit b23a3f8): seeds 1 and 2, clk_eth 125.58 and 128.53 MHz (`runs/full-run-35.rst`). Release 2.2, seeds 1 to 4: clk_core 87.28, 75.92, 82.06, 82.16 and clk_eth 125.16, 143.43, 130.19, 129.20 MHz (`runs/release-2.2.rst`) |
+| Bitstream packs | met | run 37 packs seed 1 (1,822,814 bytes); run 36 1,815,552 bytes; run 35 1,813,775 bytes; run 32 packed none, because its committed seed did not route; release 2.2 1,814,163 bytes |
 | Pins and banks | met | `make check`: 70 port bits on the planned balls, bank, pair and clock-pin checks pass |
-| Top-level testbench against the model | 77 of 78 pass, 1 listed | long runs of run 35: `77 passed, 0 failed, 1 known failure`, `reset_right` listed; the CI steps of run 35: `56 passed, 0 failed, 1 known failure`, with `late_reference`, `spy_gaps`, `spy_gaps_no_room` and `powerup_1` to `powerup_3` among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
+| Top-level testbench against the model | 77 of 78 pass, 1 listed | long runs of run 37: `77 passed, 0 failed, 1 known failure`, `reset_right` listed; the CI steps of run 37: `56 passed, 0 failed, 1 known failure`, with `late_reference`, `spy_gaps`, `spy_gaps_no_room` and `powerup_1` to `powerup_3` among them. Every test compares every output word, the quality field included, and checks the late rule from the last hit at the pins |
 | Ring finding at least 95 % efficiency, under 0.02 fakes per event | **not met** | 92.7 % and 0.077 fakes per event with the built rule on the confirming sample (seed 5000), 93.0 % and 0.073 on the tuning sample (`python3 -m model.stats`, commit 754851c, `runs/model-stats.rst`) |
-| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` of run 35 at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.35 us, 99.9th percentile 78.68 us, longest 97.55 us, as in run 33; run 32: 19.33, 78.68 and 97.51 us, about 0.21 us above releases 2.0 to 2.2 and run 30 since the testbench measures from the last hit word; the broadcast stage of run 33 adds one `clk_core` cycle per hit beat (`runs/full-run-33.rst`, `runs/full-run-32.rst`); queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
-| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of run 35: 60.42, 70.84, 81.17 and 91.43 us, as in run 33, from the last hit word at the pins to the trailer end, with the burst opening the run (run 32: 60.38 to 91.43 us; release 2.2: 60.17 to 91.22 us, measured from the latest end-of-event word); the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
+| 40 kHz, bank occupancy at most 40 %, under 0.1 % late, no drop | met in simulation | `make rate` of run 37 at the reset values of the ring-rule registers: 20,000 events at 40 kHz Poisson in Verilator, every output word equal to the model's, busiest plane 35.2 %, none late, none dropped, mean latency 19.35 us, 99.9th percentile 78.68 us, longest 97.55 us, as in runs 33, 35 and 36; run 32: 19.33, 78.68 and 97.51 us, about 0.21 us above releases 2.0 to 2.2 and run 30 since the testbench measures from the last hit word; the broadcast stage of run 33 adds one `clk_core` cycle per hit beat (`runs/full-run-33.rst`, `runs/full-run-32.rst`); queue estimate with the slices and the quality word 36.4 % and 50 in 10^6 late, all flagged (`runs/model-queue.rst`, commit d6f5a1b) |
+| Four back-to-back 64-hit events inside 100 us | met in simulation | burst of the rate runs of run 37: 60.42, 70.84, 81.17 and 91.43 us, as in runs 33, 35 and 36, from the last hit word at the pins to the trailer end, with the burst opening the run (run 32: 60.38 to 91.43 us; release 2.2: 60.17 to 91.22 us, measured from the latest end-of-event word); the same events after an earlier one (`back_to_back_running`, commit d6f5a1b) end at 67.1 us; release 1.3: 59.42 to 90.43 us (`doc/spec/budgets.rst`) |
 | Late flag from the last hit | met in simulation | every top-level test checks every frame against `LATE_LIMIT` from the last hit word at the pins; `late_reference` flags every result of events whose empty frames end 19 to 22 us after their hits at `LATE_LIMIT` 25 and fails on the RTL before the fix (review row D1, `runs/port-findings-tests.rst`); `stall_heavy` flags its results past 100 us; `plant_late` and `plant_flag` fail as they must |
 | Per-ring quality word | met | bits 15:0 of the ring word (specification, Quality word); the model's tests, 97 quality runs of `ring_arbiter_tb` and every top-level test and rate run compare it; the arbiter grows by 341 of 5,850 logic cells out of context (5.8 %) and one MULT18X18D (`runs/arbiter-ooc.rst`); median and 90th percentile of matched rings 72 and 93, of fake rings 80 and 106 in 1/256 cell on the confirming sample (`runs/model-stats.rst`) |
 | Ring-rule settings as registers | met | `RANK_BAND` (1 to 63, reset 16), `SHARE_BAND` (1 to 15, reset 12) and `REPORT_THRESHOLD` (1 to 128, reset 8), refused with status 4 outside their range and with status 2 during a run (specification, Registers); at the reset values every committed expected word and the statistics are unchanged (commit 6c13ca7); `ring_rule` runs 12 events at 24, 15 and 10 with every word equal to the model's, `ring_registers` and `ring_reset_eth` check values, refusals and resets, and `ring_arbiter_tb` runs the range ends and the largest sharing event, 960 cycles over band 12 against the bound of 960 (`tests/cases/ring_bands`); the arbiter grows by 30 logic cells out of context, 91.8 to 101.5 MHz on eight seeds against 91.3 to 105.2 (`runs/arbiter-ooc.rst`), the register file alone reaches 189 to 205 MHz at a 167 MHz target (`runs/register-file-ooc.rst`) |
@@ -125,26 +129,26 @@ exists in the tree, so none is kept for an earlier layout.
 | Link test mode | met in simulation | PRBS-7 on every input link and output lane (specification, Link test mode). `link_receiver_tb` checks lock after the sender switches on a link that is up (review row L2), exact counts for flipped bits, a code error, a comma in a data position and a slip that loses and regains the lock, drops, the parser held, and the wrap and saturations by near-limit values in the count store; `output_link_tb` compares every code group of each lane with the pattern (about 3,400 characters per lane) and sets the bits at 14 points inside a frame; the top-level `link_test_loop`, `link_test_resets` (L3), `link_test_refused` (L1), `link_test_run_refused` and `link_test_snapshot` pass in run 30 (`runs/link-test-tests.rst`). Through the tool, `host_linktest` counts the 35 bit errors injected on one looped lane exactly and 0 on the other three, 7,802 of the 7,828 characters sent per link, and `host_plant_linktest` fails as it must (`runs/host-runs.rst`) |
 | Request queue accounts for every datagram | met in simulation | the host runs account for every datagram at the bridge as answered or dropped by a rule, and `host_plant_loss` fails on a removed reply; `eth_request_queue_tb` judges 17,059 keeps and 3,578 drops with 0 unjudged, passes resets of 1 and 2 cycles and checks 3,590 `drop_full` pulses; `host_queue_full` reads `REQUEST_DROPS` 4 after its 4 full drops; the unanswered datagram of release 2.2 is traced (review row H8, `runs/request-queue-trace.rst`, `runs/request-queue-tests.rst`) |
 | Link eye, scan and drop counts, reset and frame counts, spy ring across resets | met in simulation | `link_receiver_tb` eye trials, `link_eye`, `reset_counts`, `spy_sdram_reset`, `spy_core_reset` and `counter_bank_tb` (ready after 91 cycles against 96) pass in release 2.2 (design review rows H2 to H6) |
-| Control-set folding and carry generators proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 49,902 flip-flops of run 35 matched by name between the netlist of synthesis and the folded netlist with the carry generators, whose carry inputs lie on one net without a driver, and their next state proved in yosys, 277,091 `$equiv` cells, 0 unproven, 733 s beside the other steps; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`), and `carry-plant` leaves a planted generator that passes the carry before it unproven (2 cells, `runs/carry-inputs.rst`) |
+| Control-set folding and carry generators proved | met | `make -f sim/signoff.mk equivalence`, a step of `make full`: all 49,919 flip-flops of run 37 matched by name between the netlist of synthesis and the folded netlist with the carry generators, whose carry inputs lie on one net without a driver, and their next state proved in yosys, 277,199 `$equiv` cells, 0 unproven, 651 s beside the other steps; `equivalence-plant` leaves exactly the flip-flop of a flipped LUT row unproven (`runs/fold-equivalence.rst`), and `carry-plant` leaves a planted generator that passes the carry before it unproven (2 cells, `runs/carry-inputs.rst`) |
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 2.2: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
-| Planted faults caught in CI | met | in the CI steps of run 35 every row is caught as in runs 30, 32 and 33 (F23 follows its rewritten line); F34 and F35 in the request queue, F36 to F38 in the link checker and count store, F42 in the output lanes, F43 in the `TEST_COUNT` reader and F44 in the register file caught since run 30; F39, F40 and F41 shown equivalent and listed with their reasons; F40, F41 and F44 were missed by the check named at their draw, and F44 takes `eth_bridge_tb`, which now reads `MDIO_COUNT` beside a non-zero `REQUEST_DROPS` (`tests/faults.tsv`) |
-| CI within 20 minutes | met alone, not beside the release steps | `make test` of commit b23a3f8 in a clean clone with an empty HOME and an empty build folder on 15 cores, with nothing else running: `53 passed, 0 failed, 3 known failures` in 19.7 minutes, 0.3 minutes inside the aim, with the top-level `spy_gaps_no_room` (about 1 minute) among its tests; the CI steps of run 35: `53 passed, 0 failed, 3 known failures` in 33.0 minutes on 8 cores beside the other release steps; `make test` of commit 3c2eb28 in the working checkout on 15 cores, with a build folder holding a part of an interrupted run: `53 passed, 0 failed, 3 known failures` in 17.8 minutes; `make test` of commit 33ca593 in the working checkout beside synthesis and four place-and-route runs of a trial: `53 passed, 0 failed, 3 known failures` in 21.8 minutes; the CI steps of run 33: `54 passed, 0 failed, 2 known failures` in 32.6 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); release 2.2: 8.0 minutes alone |
-| Line coverage at least 90 % | met | 97.3 % (6,270 of 6,447 lines) on the passing top-level tests of run 35; run 33: 97.3 %; release 2.2: 96.8 % |
-| Four-state run from reset | met | run 35 (commit b23a3f8): 0 failures on 18 ports and 1,177 handshake signals, with 15 data fields listed with their reasons; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop, fixed in 09c7c0b; it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met for release 2.3 | the 50 rows of `doc/crossings.csv` with their bounds, checked by `make pnr` on every seed (`scripts/crossing_check.py`, review row D4): every row within its bound on seeds 1 and 2 of run 35, the table's routed delays from seed 1; the rows of PLL B's lock into the domain resets are bounded by two `clk_eth` periods since commit 33ca593, derived from the release order, and seed 2's 11.38 ns into the Ethernet resets of run 35 and seed 4's 8.41 ns of run 33 would have missed their former bound of 8 ns (`runs/full-run-35.rst`, `runs/full-run-33.rst`, `doc/clocks.rst`); releases up to 2.2 printed the routed delays without checking them against bounds |
-| Configuration value of every register | met in simulation | `make init-check` finds 0 of 6,849 registers without their value in the CI steps of run 35; `powerup_1` to `powerup_3` bring the tile up from a random initial state with every output word equal to the model's, the map and patterns at their defaults, one scan and no drop on every link and `LINK_TEST` 0, and fail on the RTL before the fix (review row D2, `runs/port-findings-tests.rst`) |
-| Gap markers add up to `SPY_GAPS` | met in simulation | `spy_gaps` drains the ring after four events that keep the spy FIFO full and finds 25 markers adding up to `SPY_GAPS` 25; it fails on the RTL before the fix with 95 (review row D3, `runs/port-findings-tests.rst`). `spy_gaps_no_room` leaves the FIFO full to its last word between small frames, so 8 frames find no room even for a marker and are counted in the marker of a later frame: 233 records and 119 markers adding up to `SPY_GAPS` 127 for 360 frames; it fails on the tap before the mend with 122 against 124, as do `builder_spy` and `builder_spy_no_room` of `event_builder_tb` (review row D5, `runs/spy-gap-count.rst`); all three pass in the CI steps of full runs 34 and 35. `builder_spy_long_stretch` of `event_builder_tb` keeps the FIFO without room for stretches of 65,535 and 65,536 frames and then gives it room: markers of 65,535 and 2, and of 65,535 and 3, add up to `spy_gaps`; it fails on the tap before the mend with a marker of 0 and with no marker, and passes in the CI steps of full run 36 (review row D6, `runs/spy-gap-long-stretch.rst`) |
-| Netlist smoke test | met | `basic` on the synthesized and folded netlist with the carry generators equals the model, quality field included (run 35, 409 s; run 33, 419 s); the cell check compares the narrow, wide and folded netlists of a small design with its RTL, the folded one with its three carry chains started by generators; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
+| Planted faults caught in CI | met | in the CI steps of run 37 every row is caught as in runs 30, 32, 33, 35 and 36 (F23 follows its rewritten line); F34 and F35 in the request queue, F36 to F38 in the link checker and count store, F42 in the output lanes, F43 in the `TEST_COUNT` reader and F44 in the register file caught since run 30; F39, F40 and F41 shown equivalent and listed with their reasons; F40, F41 and F44 were missed by the check named at their draw, and F44 takes `eth_bridge_tb`, which now reads `MDIO_COUNT` beside a non-zero `REQUEST_DROPS` (`tests/faults.tsv`) |
+| CI within 20 minutes | met alone, not beside the release steps | `make test` of commit b23a3f8 in a clean clone with an empty HOME and an empty build folder on 15 cores, with nothing else running: `53 passed, 0 failed, 3 known failures` in 19.7 minutes, 0.3 minutes inside the aim, with the top-level `spy_gaps_no_room` (about 1 minute) among its tests; the CI steps of run 37: `54 passed, 0 failed, 2 known failures` in 30.4 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); the CI steps of run 35: `53 passed, 0 failed, 3 known failures` in 33.0 minutes on 8 cores beside the other release steps; `make test` of commit 3c2eb28 in the working checkout on 15 cores, with a build folder holding a part of an interrupted run: `53 passed, 0 failed, 3 known failures` in 17.8 minutes; `make test` of commit 33ca593 in the working checkout beside synthesis and four place-and-route runs of a trial: `53 passed, 0 failed, 3 known failures` in 21.8 minutes; the CI steps of run 33: `54 passed, 0 failed, 2 known failures` in 32.6 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); release 2.2: 8.0 minutes alone |
+| Line coverage at least 90 % | met | 97.3 % (6,282 of 6,459 lines) on the passing top-level tests of run 37; run 35: 97.3 %; run 33: 97.3 %; release 2.2: 96.8 % |
+| Four-state run from reset | met | run 37 (commit fc98821): 0 failures on 18 ports and 1,177 handshake signals, with 15 data fields listed with their reasons; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop, fixed in 09c7c0b; it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met for release 2.3 | the 50 rows of `doc/crossings.csv` with their bounds, checked by `make pnr` on every seed (`scripts/crossing_check.py`, review row D4): every row within its bound on seeds 1 and 2 of run 37, with margins of at least 3.37 and 3.65 ns, the table's routed delays from seed 1; the rows of PLL B's lock into the domain resets are bounded by two `clk_eth` periods since commit 33ca593, derived from the release order, and seed 2's 10.21 ns into the Ethernet resets of run 37, seed 2's 11.38 ns of run 35 and seed 4's 8.41 ns of run 33 would have missed their former bound of 8 ns (`runs/full-run-37.rst`, `runs/full-run-35.rst`, `runs/full-run-33.rst`, `doc/clocks.rst`); releases up to 2.2 printed the routed delays without checking them against bounds |
+| Configuration value of every register | met in simulation | `make init-check` finds 0 of 6,850 registers without their value in the CI steps of run 37; `powerup_1` to `powerup_3` bring the tile up from a random initial state with every output word equal to the model's, the map and patterns at their defaults, one scan and no drop on every link and `LINK_TEST` 0, and fail on the RTL before the fix (review row D2, `runs/port-findings-tests.rst`) |
+| Gap markers add up to `SPY_GAPS` | met in simulation | `spy_gaps` drains the ring after four events that keep the spy FIFO full and finds 25 markers adding up to `SPY_GAPS` 25; it fails on the RTL before the fix with 95 (review row D3, `runs/port-findings-tests.rst`). `spy_gaps_no_room` leaves the FIFO full to its last word between small frames, so 8 frames find no room even for a marker and are counted in the marker of a later frame: 233 records and 119 markers adding up to `SPY_GAPS` 127 for 360 frames; it fails on the tap before the mend with 122 against 124, as do `builder_spy` and `builder_spy_no_room` of `event_builder_tb` (review row D5, `runs/spy-gap-count.rst`); all three pass in the CI steps of full runs 34 and 35. `builder_spy_long_stretch` of `event_builder_tb` keeps the FIFO without room for stretches of 65,535 and 65,536 frames and then gives it room: markers of 65,535 and 2, and of 65,535 and 3, add up to `spy_gaps`; it fails on the tap before the mend with a marker of 0 and with no marker, and passes in the CI steps of full runs 36 and 37 (review row D6, `runs/spy-gap-long-stretch.rst`) |
+| Netlist smoke test | met | `basic` on the synthesized and folded netlist with the carry generators equals the model, quality field included (run 37, 323 s; run 35, 409 s; run 33, 419 s); the cell check compares the narrow, wide and folded netlists of a small design with its RTL, the folded one with its three carry chains started by generators; the smoke test failed in release 1.1 on the comparison map of `synth_ecp5 -cmp2softlogic`, which the flow no longer uses (`runs/netlist-smoke.rst`) |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Timing margins and seeds | run 35 (commit b23a3f8, the spy tap mend) met every clock, hold and crossing bound on the committed seed 1 and on seed 2 only, with clk_eth at 0.037 and 0.220 ns; seeds 3 and 4 did not route within the time-out, seed 4 after a placer estimate of 99.00 MHz for clk_eth. Of eight seeds of that netlist (1 to 4 in runs 34 and 35, 5 to 8 in a trial), four routed and met every clock, and clk_eth was the thinnest clock on three of them. The clk_eth paths that limit differ by seed (the register file's `spy_advance`, the protocol's port copies, the request queue's write address) and spend most of their delay in routes across the bridge, which the placer spreads along the upper edge from about column 20 to 110; no change for them was tried (`runs/full-run-35.rst`, `runs/full-run-34.rst`). Run 33, release 2.3 without the mend, met on seeds 1 and 4 with clk_eth at 0.985 and 0.910 ns. Run 30 (commit acfc7cc) met every clock on seed 2 alone and run 32 (commit 3c2eb28) on seed 4 alone. In the carry trial, whose netlist lacked run 33's closure fixes, seeds 1 and 2 routed and missed clk_core by 0.017 and 0.018 ns after router2 had reported no failing arc, so a seed can still end a few picoseconds short (`runs/full-run-33.rst`, `runs/carry-inputs.rst`, `runs/full-run-32.rst`) |
+| Timing margins and seeds | run 37 (commit fc98821) met every clock, hold and crossing bound on the committed seed 1 and on seed 2, with clk_eth at 0.628 and 1.259 ns and clk_core at 1.324 and 0.478 ns; seed 3 routed and missed clk_core by 0.108 ns on a path from the arbiter's state into its multiplier, and seed 4 did not route within the time-out (`runs/full-run-37.rst`). The run before, run 36 (commit 06e718d), met on the committed seed alone: seed 3 missed clk_eth by 0.047 ns at the register file's settings takes, which run 37 loads from a register, and sclk_link_l by a few picoseconds on a path of eight LUT levels inside receiver 0 (`runs/full-run-36.rst`). A netlist change of a few cells moves every seed's placement, so which seeds meet changes from run to run: run 35 met on seeds 1 and 2 with clk_eth at 0.037 and 0.220 ns, and of eight seeds of its netlist four met every clock. The clk_eth paths that limit differ by seed (the register file's `spy_advance` and settings takes, the protocol's port copies, the request queue's write address) and spend most of their delay in routes across the bridge, which the placer spreads along the upper edge; only the settings takes were changed (`runs/full-run-35.rst`, `runs/full-run-34.rst`). Run 33, release 2.3 without the mends, met on seeds 1 and 4 with clk_eth at 0.985 and 0.910 ns. Run 30 (commit acfc7cc) met every clock on seed 2 alone and run 32 (commit 3c2eb28) on seed 4 alone. In the carry trial, whose netlist lacked run 33's closure fixes, seeds 1 and 2 routed and missed clk_core by 0.017 and 0.018 ns after router2 had reported no failing arc, so a seed can still end a few picoseconds short (`runs/full-run-33.rst`, `runs/carry-inputs.rst`, `runs/full-run-32.rst`) |
 | Timing-driven rip-up on placement misses | when a seed's failing arcs come from the placement, router2 with `--tmg-ripup` keeps ripping them up until `make pnr`'s time-out, and the seed is reported as not routed, with its overused wires and failing arcs at the stop but without timing figures (seed 1 of the twenty-first run's netlist, `runs/control-set-trials.rst`; seed 4 of the twenty-third run at iteration 343; seed 1 of the twenty-eighth run, which had a legal route at iteration 91 and was still ripping up 21 to 55 failing arcs at iteration 1,246, `runs/full-run-28.rst`). The rip-up also lengthens a seed that converges late: seed 1 of release 2.1 took 376 router2 iterations with it and 95 without. The time-out was raised from 45 to 60 minutes for that reason. nextpnr-ecp5 0.11 has no option that bounds those iterations |
 | Constant comparisons from synthesis | the comparison map of `synth_ecp5 -cmp2softlogic` (yosys 0.69) flips the equal case of a comparison whose constant is on the left, which made the netlist smoke test of release 1.1 fail; the flow turns such comparisons round and maps them itself (`flow/compare_map.ys`), and the cell check compares constant comparisons on both sides (`runs/netlist-smoke.rst`). Releases 1.2 and 1.3 were synthesized with that map |
-| Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, on seeds 2, 3 and 4 of the twenty-second, on seeds 1, 2 and 3 of release 2.0, on seed 2 of the twenty-third, on all four of the twenty-fourth and of release 2.1 (the same netlist), on seeds 1, 3 and 4 of the twenty-sixth, on seed 2 of the twenty-seventh, on seeds 1 and 2 of the twenty-eighth (seed 1 with a legal route that the rip-up kept reworking) and on all four of release 2.2's netlist, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). The seeds that diverge do so on the planes and the peak finder's slices, plane counts and candidate lists (seed 1 of the twenty-second run, seed 4 of release 2.0, seeds 1, 3 and 4 of the twenty-third run, where the arbiter's recount lanes were among the most overused groups for the first time). With the carry generators (68,243 logic cells) router2 reached a legal route on seeds 1 to 3 of the carry trial and on seeds 1 and 4 of run 33; run 33's seeds 2 and 3 brought their overuse down to 189 and 193 wires and then diverged in the recount, the planes and the slices (`runs/carry-inputs.rst`, `runs/full-run-33.rst`). With the spy tap mend (68,256 cells) it converged on seeds 1, 2, 6 and 7 of eight, seed 2 only at iteration 389 after 2,826 s, and seeds 3, 4, 5 and 8 were stopped at the time-out, most overused in the planes, the peak finder and the recount (`runs/full-run-35.rst`, `runs/full-run-34.rst`). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
+| Router2 convergence | with the partitioned peak finder and no fixed block RAM sites router2 converged on all four seeds of the thirteenth run (1,432 to 1,597 s) on seeds 1, 3 and 4 of the fourteenth (1,402 to 1,640 s), on seeds 1, 2 and 4 of the fifteenth, on seeds 3 and 4 of the sixteenth, on seeds 1, 3 and 4 of the seventeenth, on all four of the eighteenth, on seeds 1 and 2 of the nineteenth, on seeds 2, 3 and 4 of the twentieth and on seeds 1, 2 and 3 of the twenty-first, on seeds 2, 3 and 4 of the twenty-second, on seeds 1, 2 and 3 of release 2.0, on seed 2 of the twenty-third, on all four of the twenty-fourth and of release 2.1 (the same netlist), on seeds 1, 3 and 4 of the twenty-sixth, on seed 2 of the twenty-seventh, on seeds 1 and 2 of the twenty-eighth (seed 1 with a legal route that the rip-up kept reworking) and on all four of release 2.2's netlist, against two of six seeds of release 1.3's netlist, none of four of commit cfae9cd (`runs/full-run-9.rst`), none of six of commit 16c52ed, whose slices fed the snapshot and the compares from one counts register (four with fixed sites, two without, `runs/full-run-12.rst`), and one of two of commit da8ad79 without fixed sites (`runs/partition-trials.rst`). Router2 raises its present-congestion weight without bound, so a seed that does not converge diverges; `--router2-alt-weights` routed none of eight seeds within 45 minutes (`runs/router-weights.rst`). The seeds that diverge do so on the planes and the peak finder's slices, plane counts and candidate lists (seed 1 of the twenty-second run, seed 4 of release 2.0, seeds 1, 3 and 4 of the twenty-third run, where the arbiter's recount lanes were among the most overused groups for the first time). With the carry generators (68,243 logic cells) router2 reached a legal route on seeds 1 to 3 of the carry trial and on seeds 1 and 4 of run 33; run 33's seeds 2 and 3 brought their overuse down to 189 and 193 wires and then diverged in the recount, the planes and the slices (`runs/carry-inputs.rst`, `runs/full-run-33.rst`). With the spy tap mend (68,256 cells) it converged on seeds 1, 2, 6 and 7 of eight, seed 2 only at iteration 389 after 2,826 s, and seeds 3, 4, 5 and 8 were stopped at the time-out, most overused in the planes, the peak finder and the recount (`runs/full-run-35.rst`, `runs/full-run-34.rst`). Run 36 (68,280 cells) converged on seeds 1 and 3 and diverged on seeds 2 and 4 (the recount, the peak finder's lists and the planes), and run 37 (68,398 cells) converged on seeds 1 to 3 and diverged on seed 4 (the recount, the lists and the planes) (`runs/full-run-36.rst`, `runs/full-run-37.rst`). `make pnr` keeps the heat maps and names the congested nets of every seed (`doc/floorplan.rst`, Congestion) |
 | Carry generators | `flow/carry_inputs.py` starts every carry chain with a constant carry input with a half of its own whose LUT4 is 0 and whose generate term gives the carry, so nextpnr adds no feed-in (`doc/floorplan.rst`, Logic cells). The proof on the full netlist rests on yosys's CCU2C model, and that a half whose LUT4 is 0 passes no carry from the slice before it is taken from that model and from nextpnr's own feed-in, which rests on the same property; no device has run it. nextpnr still adds a feed-out CCU2C to the 155 chains whose carry out is read (`runs/carry-inputs.rst`) |
 | Block RAM sites off | the site map of `flow/ram_sites.py` (two planes per block RAM row in radius order, snapshots at the centre gap, the units at the pins beside their banks) and a second map with the snapshots in the middle of each half row routed on none of the seeds of five attempts, two on the finder before the partition and three on the partitioned finder, each with its figures in `doc/floorplan.rst` (Trials of the sites). The map gathered the slices, the chains, the finder's centre and the arbiter in the column at the gap. `make pnr` therefore leaves the block RAMs to the placer (`RAM_SITES=0`), which on seed 4 of the thirteenth run put receiver 7's memories in the middle of the device and on seed 4 of the sixteenth spread receiver 6 far enough to miss sclk_link_r. A map that fixes only the memories of the units at the pins was not tried |
 | Floorplan regions off | the static placer's legalization with the regions did not end at 91 % or at 79 %, and the heap placer found no legal place for the Ethernet bridge inside its region (`runs/floorplan-trials.rst`), so `make pnr` runs with `FLOORPLAN=0` |
