@@ -133,7 +133,7 @@ exists in the tree, so none is kept for an earlier layout; run 37 needed none.
 | Recovery from clock or link loss within 1 ms | met in simulation | `clock_loss` and `link_loss` pass; every link scans its eye before it is up, about 390 us (`runs/tile-tb.rst`); the PLL pull-in is an assumed figure (`doc/clocks.rst`) |
 | Murphi models of the builder protocol and the vote pipeline | pass | `make model` in release 2.2: builder 622,911 states, vote pipeline 357,096 states, every planted model fault fails as expected (`runs/model-check.rst`) |
 | Planted faults caught in CI | met | in the CI steps of run 37 every row is caught as in runs 30, 32, 33, 35 and 36 (F23 follows its rewritten line); F34 and F35 in the request queue, F36 to F38 in the link checker and count store, F42 in the output lanes, F43 in the `TEST_COUNT` reader and F44 in the register file caught since run 30; F39, F40 and F41 shown equivalent and listed with their reasons; F40, F41 and F44 were missed by the check named at their draw, and F44 takes `eth_bridge_tb`, which now reads `MDIO_COUNT` beside a non-zero `REQUEST_DROPS` (`tests/faults.tsv`) |
-| CI within 20 minutes | met alone, not beside the release steps | `make test` of commit b23a3f8 in a clean clone with an empty HOME and an empty build folder on 15 cores, with nothing else running: `53 passed, 0 failed, 3 known failures` in 19.7 minutes, 0.3 minutes inside the aim, with the top-level `spy_gaps_no_room` (about 1 minute) among its tests; the CI steps of run 37: `54 passed, 0 failed, 2 known failures` in 30.4 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); the CI steps of run 35: `53 passed, 0 failed, 3 known failures` in 33.0 minutes on 8 cores beside the other release steps; `make test` of commit 3c2eb28 in the working checkout on 15 cores, with a build folder holding a part of an interrupted run: `53 passed, 0 failed, 3 known failures` in 17.8 minutes; `make test` of commit 33ca593 in the working checkout beside synthesis and four place-and-route runs of a trial: `53 passed, 0 failed, 3 known failures` in 21.8 minutes; the CI steps of run 33: `54 passed, 0 failed, 2 known failures` in 32.6 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); release 2.2: 8.0 minutes alone |
+| CI within 20 minutes | **not met** on the build machine for the head | `make test` of commit be23324 (the RTL of run 37) in a clean clone with an empty HOME and an empty build folder on 15 cores, with nothing else running, twice: `53 passed, 0 failed, 3 known failures` in 25.8 minutes and `54 passed, 0 failed, 2 known failures` in 21.3 minutes (the host tool's expected failure passed in the second), with synthesis taking 1,315 and 1,131 s against 917 s in the synthesis step of run 37; the CI of the landing of commit 3479823 passed in 19.4 minutes (1,163 s); `make test` of commit b23a3f8 in a clean clone with an empty HOME and an empty build folder on 15 cores, with nothing else running: `53 passed, 0 failed, 3 known failures` in 19.7 minutes, 0.3 minutes inside the aim, with the top-level `spy_gaps_no_room` (about 1 minute) among its tests; the CI steps of run 37: `54 passed, 0 failed, 2 known failures` in 30.4 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); the CI steps of run 35: `53 passed, 0 failed, 3 known failures` in 33.0 minutes on 8 cores beside the other release steps; `make test` of commit 3c2eb28 in the working checkout on 15 cores, with a build folder holding a part of an interrupted run: `53 passed, 0 failed, 3 known failures` in 17.8 minutes; `make test` of commit 33ca593 in the working checkout beside synthesis and four place-and-route runs of a trial: `53 passed, 0 failed, 3 known failures` in 21.8 minutes; the CI steps of run 33: `54 passed, 0 failed, 2 known failures` in 32.6 minutes on 8 cores beside the other release steps (the host tool's expected failure passed there); release 2.2: 8.0 minutes alone |
 | Line coverage at least 90 % | met | 97.3 % (6,282 of 6,459 lines) on the passing top-level tests of run 37; run 35: 97.3 %; run 33: 97.3 %; release 2.2: 96.8 % |
 | Four-state run from reset | met | run 37 (commit fc98821): 0 failures on 18 ports and 1,177 handshake signals, with 15 data fields listed with their reasons; run 30's four-state run did not build, because Icarus rejected the count stores' generate loop, fixed in 09c7c0b; it failed on commit ae30999, whose register file loaded an access address without reset, fixed in c2863c9 (`runs/signoff-checks.rst`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met for release 2.3 | the 50 rows of `doc/crossings.csv` with their bounds, checked by `make pnr` on every seed (`scripts/crossing_check.py`, review row D4): every row within its bound on seeds 1 and 2 of run 37, with margins of at least 3.37 and 3.65 ns, the table's routed delays from seed 1; the rows of PLL B's lock into the domain resets are bounded by two `clk_eth` periods since commit 33ca593, derived from the release order, and seed 2's 10.21 ns into the Ethernet resets of run 37, seed 2's 11.38 ns of run 35 and seed 4's 8.41 ns of run 33 would have missed their former bound of 8 ns (`runs/full-run-37.rst`, `runs/full-run-35.rst`, `runs/full-run-33.rst`, `doc/clocks.rst`); releases up to 2.2 printed the routed delays without checking them against bounds |
@@ -177,6 +177,7 @@ exists in the tree, so none is kept for an earlier layout; run 37 needed none.
 | Configuration values | `scripts/init_check.py` takes each register's reset value from yosys's reading of the RTL (`opt_dff`), which can differ from what full synthesis maps, and does not compare an array's initial values with its reset; 24 flip-flops of the link receivers (`position`, `eye_outcome`, `eye_pending`) are listed exceptions because a constant load of theirs maps onto the set. The random-start runs `powerup_1` to `powerup_3` cover three seeds of one bring-up and the case `basic`. Initial values on the read-address registers of the distributed RAMs keep yosys from merging them into the read port, which changes the skid memories of the accumulator banks: the radius plane out of context reaches 165.0, 156.0 and 157.7 MHz on three seeds against 155.8, 161.7 and 155.0 before, at 100 MHz |
 | Late reference test | `late_reference` runs at `LATE_LIMIT` 25 only |
 | Gap marker tests | `spy_gaps_no_room` reaches frames skipped with no room for a marker in 8 frames and a frame that fits while they wait in 2 setups, all of them empty frames; a change of the builder's or the SDRAM's timing can stop the case reaching them, which fails the test rather than passing it. The count of those setups reads the builder's internal signals and does not run on the netlist (`runs/spy-gap-count.rst`) |
+| CI time | `make test` of commit be23324 took 25.8 and 21.3 minutes alone on the build machine, against the aim of twenty minutes, while `make test` of commit b23a3f8 took 19.7 minutes; the head adds about 4 s of simulation to `event_builder_tb` and one check per cycle to `eth_bridge_tb`. The slowest steps are synthesis (1,131 to 1,315 s beside the other steps) and the planted faults F36 to F38 (626 to 704 s each), which end last. The spread between the two runs of the same commit was not traced, and no step was shortened |
 | Crossing check limits | the routed delay of a crossing includes the launching clock's insertion delay, takes the SDF maximum and does not subtract the capturing clock's insertion; the last flip-flop of each reset synchronizer is found by the name of the reset net it drives, so a renamed net is reported as an unlisted crossing; the two memory rows are checked by structure, not by a delay; the check does not verify that a row's registers form a two-flop synchronizer. The PLL locks into the clock monitor are bounded by one monitor window (32.8 us), which the recovery budget counts, and not by a clock period, after the lock of PLL A reached the monitor in 8.36 ns on a layout of commit 68ba1ae. The lock of PLL B into the domain resets is bounded by two `clk_eth` periods, derived from the release order, after the carry trial routed it to the monitor's synchronizer in 9.45 ns against the one period that those rows took before; PLL B sits beside the oscillator pin in the upper left corner, and on run 33's seed 4 the route into the Ethernet resets took 8.41 ns (`doc/clocks.rst`) |
 | Model vote direction | the model votes at (hx - dx, hy - dy) and the tile at (hx + dx, hy + dy) (specification, Grid, banks and patterns); they agree for the symmetric patterns of the rule, so the model cannot check a loaded pattern that is not symmetric |
 | Odd `SPY_READ` writes | the specification gives `SPY_READ` as always even, but a write of an odd value inside the unread range is accepted and kept, and the spy crossing drops its bit 0 |
